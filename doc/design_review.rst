@@ -1,0 +1,195 @@
+=======================
+Vault engine: review
+=======================
+
+Before any design work, the architecture plan was reviewed against the
+requirements by working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards. Each finding below has
+the case that fails, the fix now in the specification, and the test or run
+that covers it. R1 to R13 are the findings on the plan. C1 to C6 were found
+afterwards, when the plan was turned into the exact specification.
+
+.. list-table:: Findings on the plan
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - All 32 lines of a page go to one framer, one every 4 cycles, but its
+       staging bank needs 16 cycles per line, so the streams idle 62% of
+       the time (about 300 MB/s).
+     - serious
+     - Four pages are open at once, one per framer, and the sequencer reads
+       line ``j`` of each in turn, so each bank gets a line every 16 cycles.
+       The budget check covers the group.
+     - The bench's workload figure against 197.5 MB/s per channel. An RTL
+       assertion that no staging bank is written while it drains.
+   * - R2
+     - Energy 300, reserve 50, line cost 1, program cost 100: after the
+       first page the 32-bit check 168 - 132 - 100 wraps to 4,294,967,232,
+       pages keep starting and no manifest is written. 32 times the line cost can also pass
+       2^32.
+     - serious
+     - The cost sum is formed with its carries, compared before any
+       subtraction, and each charge stops at zero.
+     - Bench budget run: reserve below one page, maximum cost registers,
+       energy exactly at the threshold, manifest checked each time.
+   * - R3
+     - A restored page is 517 words, but the ring has 512 and must hold the
+       whole page until its CRC is known, so ready stays low and restore
+       hangs with no status.
+     - serious
+     - Header, trailer and CRC words go to flops and only the 512 data
+       words to the ring.
+     - Bench restore run, including a restore at the full stream rate.
+   * - R4
+     - Both controllers fire on the fall of ``scan_en``, so clk_nand also
+       gets two pulses, and a glitch-free mux held by ``clk_shift`` cannot
+       switch while ``clk_shift`` is stopped.
+     - serious
+     - Static ``capture_core`` and ``capture_nand`` pins. The select and
+       the pulse count live on the free-running functional clock while the
+       tester holds ``clk_shift`` low.
+     - Shift-capture-shift simulation per fast domain (two pulses at the
+       functional period there, none in the other), on RTL and the final
+       netlist. Capture mode sign-off with propagated clocks.
+   * - R5
+     - A 5 ns glitch on ``power_fail`` starts a vault that drops every later
+       mark, so host writes after it are missing at the real power fail.
+     - serious
+     - Marks are never dropped (the tracker comes before the walker on port
+       1 in every state) and ``power_fail`` must pass a 16-cycle filter.
+     - Bench marks run: a glitch shorter than the filter, a mark in the
+       cycle before ``power_fail``, marks throughout a vault. The Murphi
+       message model.
+   * - R6
+     - ``rst_core_n`` alone clears a channel FIFO's write pointer while the
+       nand side keeps 9, and the nand side then sends seven stale words
+       inside a page with no ``ch_tx_last``.
+     - serious
+     - Either reset clears both halves of every FIFO. The page in flight is
+       dropped and the stream restarts at a page boundary.
+     - Bench resets run: each reset alone in mid-page, in each cycle of a
+       transfer between clocks, and an access in the first cycle after it.
+   * - R7
+     - The centre channel beside the framer rows holds 3,048 flops and the
+       bank muxes in 150 x 893 um, 72% full before CRC, relays, taps, tree
+       and repair, and it is the only north-south path for two 128-bit
+       buses.
+     - serious
+     - Corridors cut to 15 um of routing only, centre channel widened to
+       about 210 um of rows, staging banks moved under their macros'
+       port-0 pins.
+     - CI floorplan check of density per region (65% at most) and the
+       global-route congestion map.
+   * - R8
+     - The far framer ring's ``clk1`` pin is 2.3 mm of route from the root
+       and arrives at 2.0 ns, gated flops at 2.5 to 2.8 ns, against DFI
+       flops at 1.2 ns: 0.6 ns of skew cannot be met.
+     - serious
+     - One latency target of about 2.5 ns for every clk_core sink, with the
+       DFI flops between the latest sink less 0.6 ns and the latency that
+       the DFI output budget allows.
+     - The project's insertion and skew script at every corner and mode,
+       and sign-off's port budgets.
+   * - R9
+     - The DFI budget of 4.23 ns is derated, and the plan spent it as if it
+       were not.
+     - minor
+     - The latency, clock to output, buffer and wire, before derating, must
+       fit in 4.03 ns.
+     - Sign-off slack on the DFI outputs.
+   * - R10
+     - A crossing bound of one destination period (13.333 ns) lets a Gray
+       pointer from clk_nand be overtaken by its next value, and was not
+       written in a form that static timing takes.
+     - minor
+     - A maximum delay of 10.0 ns without clock latency, and no hold check,
+       on every path between clk_core and clk_nand in both directions.
+     - Sign-off's constrained and crossings checks.
+   * - R11
+     - At five channels the per-domain rounding needs about 18 chains of
+       600, over the 16 available.
+     - minor
+     - Capacity rule: ``ceil(flops / 600)`` summed per domain at most 16.
+       Any channel count other than 4 reopens the floorplan.
+     - CI scan check.
+   * - R12
+     - A goal of 760 MB/s lets the channels idle 4%.
+     - minor
+     - Goal of 197.5 MB/s of data per channel over at least 16 pages per
+       channel, against 198.07 at zero idle.
+     - The bench's workload figure.
+   * - R13
+     - Only an arriving page can raise a restore error, so a missing page
+       stops restore for good with no status.
+     - minor
+     - A restore timeout set over AXI4-Lite, with cause "missing" and the
+       page number in status.
+     - Bench restore run with a page withheld.
+
+.. list-table:: Findings on the specification
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Charging each line as it is read leaves the cost of a group in
+       flight out of the next group's check, so two checks can both pass
+       and the vault runs into the reserve before its manifest.
+     - serious
+     - The whole cost of a group is taken when its check passes.
+     - Bench budget run: energy left after each group and at the close.
+   * - C2
+     - An uncorrectable DRAM word is dumped without a mark, and restore
+       writes it back with fresh check bits, so the error becomes silent.
+     - serious
+     - A trailer word marks the lines with an uncorrectable word, and
+       restore writes those lines with check bits that read back as
+       uncorrectable.
+     - Bench ecc and restore runs: double-bit errors, trailer mask,
+       poisoned lines read back as uncorrectable.
+   * - C3
+     - A mark during a directory clear on a word that the sweep has not yet
+       reached is erased when the sweep gets there, so that host write is
+       missed at the next power fail.
+     - serious
+     - The clear stops and reports it. A stopped clear leaves a superset of
+       the marks. Software repeats a clear only while the host is not
+       writing, because a repeat erases the mark that stopped the first.
+     - Bench clear run: a mark on a word not yet cleared stops the clear,
+       one on a word already cleared does not. The Murphi pipeline model.
+   * - C4
+     - The walker reads a word on port 1 in the cycle in which port 0
+       writes it, gets the old contents, and misses a region marked
+       before the vault.
+     - serious
+     - The walker also waits in any cycle in which port 0 writes the word
+       that it is about to read.
+     - Bench marks run: a new bit in a word with an old bit, written while
+       the walker reaches it. The Murphi pipeline model.
+   * - C5
+     - A clk_nand reset during a vault drops the pages in flight. Their
+       sequence numbers are then missing on flash, and restore stops.
+     - serious
+     - The vault goes back to the oldest group not wholly sent and sends
+       it again with the same sequence numbers, charging it again.
+       Restore discards a page below the expected number.
+     - Bench resets run (``rst_nand_n`` during a vault, then a restore of
+       every page), restore run with a duplicate page. The Murphi message
+       model.
+   * - C6
+     - With every cost register near 2^32 the group need is about 134 x
+       2^32, which overflows a 38-bit sum, and the check passes.
+     - minor
+     - The budget sum is 40 bits wide.
+     - Bench budget run with maximum cost registers.

@@ -1,0 +1,200 @@
+==========================
+Vault engine: integration
+==========================
+
+``vault_engine`` is delivered to the controller's top level as one hard
+block in sky130hd with eight SRAM macros inside. Its first outline is about
+1,640 x 2,140 um with the margin, and the outline is fixed at RTL freeze. The top places it with its north edge towards the DRAM
+PHY at the connector edge of the die, its south edge towards the flash
+channel sequencers and its west edge towards the AXI4-Lite interconnect, the
+command-bus monitor and the power-fail detector. Test pins are on the east
+edge. The ports and registers are specified in the interface specification.
+
+Clocks
+======
+
+==============  =========  ======  ===========================================================
+pin             frequency  edge    what the top provides
+==============  =========  ======  ===========================================================
+``clk_core``    75 MHz     north   controller PLL
+``clk_ctl``     37.5 MHz   west    same PLL, divided by two, its rising edges arriving at the
+                                   block pin together with every second ``clk_core`` edge
+``clk_nand``    100 MHz    south   flash PLL, no phase relation to the others
+``clk_shift``   25 MHz     east    test pin, low in functional mode
+==============  =========  ======  ===========================================================
+
+The block is timed with ``clk_core`` and ``clk_ctl`` edge-aligned at its
+pins, and every path between them inside is timed. Any skew between the two
+pins at the top must be added to the top's uncertainty on those clocks.
+``clk_nand`` is asynchronous to both. Inside the block the insertion delay
+is at most 3.0 ns on ``clk_core`` and 3.5 ns on ``clk_nand``, which the timing
+models carry. In test mode ``clk_core`` and ``clk_nand`` must keep running at
+their functional frequencies, because the capture clock controllers run on
+them.
+
+Resets and power fail
+=====================
+
+``rst_core_n``, ``rst_ctl_n`` and ``rst_nand_n`` are low active and asynchronous
+at assertion. Each is released through a synchronizer in its own domain, so
+the top needs no synchronizer of its own. Each pin must be held low for at
+least 8 ``clk_core`` periods (106.7 ns). The pins can be driven in any order.
+In test mode the synchronizers are bypassed and the tester holds all three
+high through shift and capture.
+
+A clk_core reset during a vault or restore drops CKE without a self-refresh
+entry and drives ``dfi_reset_n`` low, so the top must not reset that domain
+while the block owns the DRAM.
+
+``power_fail`` is asynchronous and level-sensitive. The block synchronizes it
+and ignores pulses shorter than 15 ``clk_core`` periods, so the detector
+output needs no filter, but it must stay high for at least 17 periods to be
+sure of starting a vault.
+
+DRAM ownership
+==============
+
+The block drives the DRAM only during a vault or a restore. It expects the
+DRAM in self-refresh, with CKE low, when either starts, and leaves it in
+self-refresh when either ends. The PHY must therefore hand the DFI to the
+block only after the host's memory controller has put the DRAM into
+self-refresh, and the host controller must take it back only after the
+block reports VAULT_DONE, RESTORE_DONE or RESTORE_ERROR. While the host
+controller owns the DRAM, the PHY must ignore the block's ``dfi_reset_n``
+and ``dfi_cke``.
+
+Port timing
+===========
+
+DFI is timed against the clock at the block's ``clk_core`` pin, so the
+block's own clock latency is already inside these figures:
+
+- Outputs are valid 8.7 ns before the next ``clk_core`` edge at the block pin
+  and held 0.3 ns after it. The top's wires to the PHY and the PHY's setup
+  must fit in those 8.7 ns.
+- ``dfi_rddata`` and ``dfi_rddata_valid`` must arrive at the block pins 1.5 ns
+  to 8.7 ns after the ``clk_core`` edge at the block pin.
+
+The other budgets are counted from the mean arrival of the clock at the
+block's port registers, and every port is driven and loaded as listed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 22 11 11
+
+   * - ports
+     - clock
+     - in (ns)
+     - out (ns)
+     - driver
+     - load
+   * - ``dfi_*``
+     - clk_core
+     - as above
+     - as above
+     - buf_2
+     - 20 fF
+   * - ``ch_*``
+     - clk_nand
+     - 4.0
+     - 4.0
+     - buf_2
+     - 10 fF
+   * - ``mark_*``
+     - clk_core
+     - 6.0
+     -
+     - buf_2
+     -
+   * - ``ctl_*``
+     - clk_ctl
+     - 13.0
+     - 13.0
+     - buf_2
+     - 10 fF
+   * - ``power_fail``, resets
+     - none
+     - asynchronous
+     -
+     -
+     -
+   * - test pins
+     - clk_shift
+     - static, or timed on the shift clock
+     -
+     -
+     -
+
+An input figure is the latest arrival after the edge. An output figure is
+the time that the top needs after the block pin before the next edge. Every
+output comes straight from a flop, and no input reaches an output without a
+flop between them, so the block adds no path from port to port.
+
+Physical
+========
+
+- Signal pins are on met1 to met4. The abstract blocks met1 to met4 over the
+  whole block, so the top routes over it only on met5, between the block's
+  straps.
+- The supply pins ``vccd1`` and ``vssd1`` are on the met5 straps at the west
+  and east edges. The block's static drop is held to 3% per rail, measured
+  from those pins, so the top's grid must keep its own drop to them within
+  the chip's remaining share.
+- Each SRAM is counted at 8 mW in the block's drop.
+
+Test
+====
+
+The tester sets ``test_mode`` high for shift and capture, and keeps it low
+with ``scan_en`` low in functional mode. There are 16 chains from
+``scan_in[i]`` to ``scan_out[i]``, each of at most 600 flops and of one clock
+domain, shifted on ``clk_shift`` with ``scan_en`` high. The chain description
+gives each chain's domain, length and order.
+
+A capture follows the protocol of the interface specification, Test mode.
+In short:
+
+1. Select one fast domain with ``capture_core`` or ``capture_nand`` during
+   shift, or neither for a clk_ctl capture.
+2. Stop ``clk_shift`` low, then drop ``scan_en``.
+3. For a fast domain, wait while its controller issues exactly two pulses
+   at the functional period. For clk_ctl, apply one ``clk_shift`` pulse.
+4. Raise ``scan_en`` with ``clk_shift`` still low, and resume shift.
+
+The tester never sets both selects at once, and never pulses ``clk_shift``
+while ``scan_en`` changes.
+
+Hand-off views
+==============
+
+The Makefile builds every view from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - content
+   * - GDS
+     - The routed block merged with the standard cells and the SRAM macros,
+       pins on the pin datatype as well as the drawing datatype.
+   * - LEF
+     - Abstract: size, pins with their layers, met1 to met4 obstructions,
+       the met5 supply pins.
+   * - Liberty
+     - One timing model for each mode (functional, shift, capture) at the
+       slow corner (ss, 1.60 V, 100 C) and the fast corner, made from the
+       routed block with its parasitics.
+   * - SDC
+     - The block's constraints for each mode, with clocks on the pins.
+   * - Netlist
+     - The routed Verilog netlist with scan, power pins left out.
+   * - SPEF
+     - Parasitics of the routed block at the minimum and maximum RC
+       corners.
+   * - Scan chain description
+     - For each of the 16 chains: scan input and output pin, clock domain,
+       length and flop order from input to output.
+
+The SRAM macros have a typical Liberty view only, so every timing figure
+and model that includes them is an estimate.

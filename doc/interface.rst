@@ -1,0 +1,1018 @@
+=============================
+Vault engine: interface
+=============================
+
+The vault engine keeps a directory of the 32 KiB regions of a 2 GiB
+battery-backed DRAM area that the host has written. When power fails it reads
+the dirty regions from the DRAM over a 1:1 DFI port, checks them with SEC-DED,
+frames them as 2 KiB pages with a header, a trailer and a CRC-32, and sends
+the pages to four flash channels, until the hold-up energy set over AXI4-Lite
+runs down to its reserve. A manifest page closes every vault. Restore takes
+pages back from the channels in sequence order and writes them to the DRAM.
+
+This document gives what is seen at the ports and registers of
+``vault_engine`` with ``NUM_CHANNELS`` = 4. Cycle counts are of the clock
+named. Edges are rising edges unless stated otherwise. Where this document
+leaves a latency or an order open, a testbench must accept any value or order.
+
+Ports
+=====
+
+Budgets are counted as follows. An input budget gives when the input arrives
+after the clock edge. An output budget is the time that the receiver needs
+before the next clock edge, so the block must make the output valid that long
+before it. The DFI budgets are counted from the clock edge at the block's
+``clk_core`` pin. All other budgets are counted from the mean arrival of the
+clock at the block's own port registers.
+
+Clocks and resets
+-----------------
+
+================  ====  =====  ==========  ==================================================
+port              dir   width  edge        meaning
+================  ====  =====  ==========  ==================================================
+``clk_core``      in    1      north       75 MHz (13.333 ns): DFI, tracker, datapath, framers
+``rst_core_n``    in    1      north       clk_core domain reset, low active, asynchronous
+``clk_ctl``       in    1      west        37.5 MHz (26.666 ns), 2:1 and edge-aligned to clk_core
+``rst_ctl_n``     in    1      west        clk_ctl domain reset, low active, asynchronous
+``clk_nand``      in    1      south       100 MHz (10.0 ns), asynchronous to clk_core
+``rst_nand_n``    in    1      south       clk_nand domain reset, low active, asynchronous
+================  ====  =====  ==========  ==================================================
+
+DFI
+---
+
+Every DFI output comes straight from a flop. Outputs must be valid 8.7 ns
+before the next ``clk_core`` edge at the block pin and held 0.3 ns after it.
+The PHY drives ``dfi_rddata`` and ``dfi_rddata_valid`` 1.5 ns to 8.7 ns after
+the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 5 6 8 12 47
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget (ns)
+     - meaning
+   * - ``dfi_address``
+     - out
+     - 18
+     - clk_core
+     - 8.7 / -0.3
+     - row, column or mode-register opcode, and the command bits [16:14]
+   * - ``dfi_bank``
+     - out
+     - 2
+     - clk_core
+     - 8.7 / -0.3
+     - bank address
+   * - ``dfi_bg``
+     - out
+     - 2
+     - clk_core
+     - 8.7 / -0.3
+     - bank group
+   * - ``dfi_act_n``
+     - out
+     - 1
+     - clk_core
+     - 8.7 / -0.3
+     - activate command, low active
+   * - ``dfi_cs_n``
+     - out
+     - 1
+     - clk_core
+     - 8.7 / -0.3
+     - chip select, low active
+   * - ``dfi_cke``
+     - out
+     - 1
+     - clk_core
+     - 8.7 / -0.3
+     - clock enable
+   * - ``dfi_odt``
+     - out
+     - 1
+     - clk_core
+     - 8.7 / -0.3
+     - on-die termination, always 0
+   * - ``dfi_reset_n``
+     - out
+     - 1
+     - clk_core
+     - 8.7 / -0.3
+     - DRAM reset, 0 while the clk_core domain is in reset, else 1
+   * - ``dfi_wrdata``
+     - out
+     - 144
+     - clk_core
+     - 8.7 / -0.3
+     - write data, two 72-bit beats ``{check, data}``
+   * - ``dfi_wrdata_en``
+     - out
+     - 1
+     - clk_core
+     - 8.7 / -0.3
+     - write data valid
+   * - ``dfi_wrdata_mask``
+     - out
+     - 18
+     - clk_core
+     - 8.7 / -0.3
+     - write mask, always 0
+   * - ``dfi_rddata_en``
+     - out
+     - 1
+     - clk_core
+     - 8.7 / -0.3
+     - read data expected
+   * - ``dfi_rddata``
+     - in
+     - 144
+     - clk_core
+     - 1.5 to 8.7
+     - read data, two 72-bit beats ``{check, data}``
+   * - ``dfi_rddata_valid``
+     - in
+     - 1
+     - clk_core
+     - 1.5 to 8.7
+     - read data valid
+
+Channel streams
+---------------
+
+Channel k uses bits [16k+15:16k] of ``ch_tx_data`` and ``ch_rx_data`` and bit
+k of the other ``ch_*`` vectors. All are on ``clk_nand`` and have a budget of
+4.0 ns in and out.
+
+==================  ====  =====  =========================================================
+port                dir   width  meaning
+==================  ====  =====  =========================================================
+``ch_tx_data``      out   64     page beats towards the channel sequencers
+``ch_tx_valid``     out   4      beat valid
+``ch_tx_last``      out   4      last beat of a page
+``ch_tx_ready``     in    4      the sequencer takes the beat
+``ch_rx_data``      in    64     page beats from the channel sequencers (restore)
+``ch_rx_valid``     in    4      beat valid
+``ch_rx_last``      in    4      last beat of a page
+``ch_rx_ready``     out   4      the block takes the beat
+==================  ====  =====  =========================================================
+
+Region marks and power fail
+---------------------------
+
+=================  ====  =====  ==========  ======  ==============================================
+port               dir   width  clock       budget  meaning
+=================  ====  =====  ==========  ======  ==============================================
+``mark_region``    in    16     clk_core    6.0     number of a region that the host has written
+``mark_valid``     in    1      clk_core    6.0     mark present, at most one per cycle
+``power_fail``     in    1      none        none    power is failing, asynchronous, level
+=================  ====  =====  ==========  ======  ==============================================
+
+AXI4-Lite
+---------
+
+All on ``clk_ctl``, with a budget of 13.0 ns in and out. The register map is
+given under Registers.
+
+=================  ====  =====  ==============================================
+port               dir   width  meaning
+=================  ====  =====  ==============================================
+``ctl_awaddr``     in    12     write byte address
+``ctl_awvalid``    in    1      write address valid
+``ctl_awready``    out   1      write address taken
+``ctl_wdata``      in    32     write data
+``ctl_wstrb``      in    4      byte strobes
+``ctl_wvalid``     in    1      write data valid
+``ctl_wready``     out   1      write data taken
+``ctl_bresp``      out   2      0 OKAY, 2 SLVERR
+``ctl_bvalid``     out   1      write response valid
+``ctl_bready``     in    1      write response taken
+``ctl_araddr``     in    12     read byte address
+``ctl_arvalid``    in    1      read address valid
+``ctl_arready``    out   1      read address taken
+``ctl_rdata``      out   32     read data
+``ctl_rresp``      out   2      0 OKAY, 2 SLVERR
+``ctl_rvalid``     out   1      read data valid
+``ctl_rready``     in    1      read data taken
+``ctl_irq``        out   1      interrupt, high while an enabled IRQ bit is set
+=================  ====  =====  ==============================================
+
+Test
+----
+
+The test pins are on the east edge. They are static in each mode, apart from
+the scan data and ``scan_en``, which are timed on ``clk_shift``. In functional
+mode ``test_mode`` and ``scan_en`` are 0 and the other test inputs are
+ignored.
+
+=================  ====  =====  =========================================================
+port               dir   width  meaning
+=================  ====  =====  =========================================================
+``clk_shift``      in    1      25 MHz (40 ns) shift clock, also the capture clock of clk_ctl flops
+``test_mode``      in    1      0 functional, 1 test
+``scan_en``        in    1      1 shift, 0 capture, and 0 when ``test_mode`` is 0
+``capture_core``   in    1      clk_core receives the two capture pulses
+``capture_nand``   in    1      clk_nand receives the two capture pulses
+``scan_in``        in    16     chain inputs
+``scan_out``       out   16     chain outputs
+=================  ====  =====  =========================================================
+
+Clocks, resets and power fail
+=============================
+
+``clk_ctl`` rises with every second ``clk_core`` edge. ``clk_nand`` has no
+relation to the other two.
+
+Each reset pin asserts its domain's logic at once and is released through a
+two-flop synchronizer on that domain's clock. The reset of a domain ends on
+the second edge of its clock after the pin rises. The first transfer that the
+domain can accept is on the next edge. A mark is therefore accepted from the
+third ``clk_core`` edge after ``rst_core_n`` rises, and an AXI handshake can
+complete from the third ``clk_ctl`` edge after ``rst_ctl_n`` rises. A port
+that takes transfers keeps its ready low, and a port that gives them keeps
+its valid low, while the logic behind it is in reset.
+
+Every reset pin must be held low for at least 8 ``clk_core`` periods
+(106.7 ns), which is 4 ``clk_ctl`` periods and covers two edges of the
+slowest functional clock at every synchronizer. The pins can be asserted and
+released in any order and at any time relative to each other.
+
+Each half of every channel FIFO is reset by either ``rst_core_n`` or
+``rst_nand_n``, so a reset of either domain empties both directions of every
+channel.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - pin
+     - cleared
+     - kept
+   * - ``rst_core_n``
+     - Tracker pipeline, walker, vault and restore state (a vault or restore
+       in progress is abandoned and the state is IDLE afterwards), budget,
+       DFI sequencer, datapath, framers, both halves of every channel FIFO.
+       Core status values read as their reset values. Marks offered during
+       the reset are lost. CONTROL.CLEAR and CONTROL.RESTORE written during
+       the reset are dropped. STATUS.CORE_IN_RESET reads 1 while it lasts.
+       ``dfi_reset_n`` and ``dfi_cke`` are 0 and ``dfi_cs_n`` is 1.
+     - Directory contents (the SRAMs have no reset), every register held in
+       the clk_ctl domain (configuration, CONTROL.ARM, IRQ_STATUS, IRQ_ENABLE,
+       counters).
+   * - ``rst_ctl_n``
+     - Every register to its reset value. All AXI ready and valid outputs
+       and ``ctl_irq`` are low. Counter increments and IRQ events that occur
+       during the reset are lost.
+     - The clk_core and clk_nand logic. A vault or restore in progress goes
+       on with the configuration that it took at its start. Marks are still
+       accepted and set in the directory.
+   * - ``rst_nand_n``
+     - The clk_nand logic and both halves of every channel FIFO.
+       ``ch_tx_valid`` and ``ch_rx_ready`` are low. The page in flight on
+       each channel is dropped, and each stream starts again at a page
+       boundary. During a vault the pages are sent again (see Vault,
+       A clk_nand reset during a vault). During restore see Restore.
+     - Directory, registers, DRAM state.
+
+The core status values are STATUS bits [5:0] and [11:7], ENERGY_LEFT,
+PAGES_WRITTEN, FIRST_SEQ, LAST_SEQ and RESTORE_PAGE.
+
+Note that a reset of the clk_core domain during a vault or restore drops CKE
+without a self-refresh entry and drives ``dfi_reset_n`` low, so the DRAM
+contents are not kept.
+
+Power fail
+----------
+
+``power_fail`` is synchronized into ``clk_core`` by two flops and then
+filtered. The filter output rises on the 16th consecutive ``clk_core`` edge
+at which the synchronized input is high, and falls on the first edge at
+which it is low. A pulse shorter than 15 ``clk_core`` periods (200 ns) is
+therefore always ignored, and one longer than 17 periods (226.7 ns) always
+counts. Between the two the outcome depends on where the clock edges fall.
+An ignored pulse changes no state. STATUS.POWER_FAIL shows the filter
+output.
+
+A vault starts in any ``clk_core`` cycle in which the filter output is high,
+CONTROL.ARM is 1 and the state is IDLE, CLEARING, VAULT_DONE, RESTORE_DONE or
+RESTORE_ERROR. Starting clears CONTROL.ARM. Once started, a vault runs to its
+manifest whatever ``power_fail`` does afterwards. A vault never starts in
+RESTORING or while a vault runs.
+
+Region marks and the directory
+==============================
+
+The directory holds one bit per region in four 512 x 32 SRAMs, 65,536 bits in
+all. Region ``r`` (``mark_region``) is bit ``r[4:0]`` of word ``r[13:5]`` of
+directory RAM ``r[15:14]``. A directory word ``w`` of RAM ``m`` so holds the
+regions ``32 * (512 * m + w)`` to ``32 * (512 * m + w) + 31``.
+
+A mark is accepted on every ``clk_core`` edge at which ``mark_valid`` is high
+and the clk_core domain is out of reset. There is no back-pressure and no
+mark is ever dropped, in any state. The tracker sets the mark's bit with a
+read-modify-write of its word:
+
+========  ======================================================================
+edge      step
+========  ======================================================================
+1         the mark is registered at the pin
+2         the port-1 read address is registered in the SRAM
+3         the read data, valid after the falling edge, is registered and merged
+4         the merged word is registered on port 0 and written at the next falling edge
+========  ======================================================================
+
+Mark-to-directory is four cycles: a read issued at edge 5 or later sees the
+bit.
+
+Up to two writes of earlier marks can be in flight when a mark reads its word.
+When one of them is to the same RAM and word, its data is used in the merge
+in place of the SRAM data. A port-1 read that meets a port-0 write of the same
+address in the same cycle also takes the data being written. Two or more
+marks to one word in consecutive cycles therefore leave all their bits set,
+and marks to one bit leave that bit set.
+
+MARK_COUNT counts every accepted mark, repeats included.
+
+Walker
+------
+
+The walker reads the four RAMs in order, RAM 0 word 0 to RAM 3 word 511, on
+port 1, so regions come out in ascending order. It starts when a vault has
+started and no mark is in the tracker pipeline, so every mark accepted before
+the vault started is in the directory when the walker reads its word. A
+continuous stream of marks delays the start for as long as it lasts.
+
+On port 1 the tracker comes first. The walker waits in every cycle in which
+the tracker reads that RAM, and in every cycle in which port 0 of that RAM
+writes the word that the walker is about to read. During a vault, a mark on a
+word that the walker has not yet read is dumped in this vault. A mark on a
+word that it has already read is kept in the directory for the next vault but
+not dumped in this one.
+
+The walker does not change the directory.
+
+Directory clear
+---------------
+
+CONTROL.CLEAR starts a clear when the state is IDLE, VAULT_DONE, RESTORE_DONE
+or RESTORE_ERROR, and is dropped in any other state. The state is CLEARING
+while the sweep runs. The sweep writes zero to word ``p`` of all four RAMs at
+once on port 0, for ``p`` = 0 to 511, one index per cycle. Tracker writes come
+first on port 0, and the sweep waits in any cycle in which one of them
+writes. Undisturbed, the clear takes 512 cycles.
+
+When a mark's write lands on a word whose index is ``p`` or above (a word that
+the sweep has not yet cleared, in any RAM), the sweep stops at once:
+STATUS.CLEAR_ABORTED is set and the words from ``p`` on keep their contents.
+A mark on a word that is already cleared is kept and does not stop the
+sweep. When the sweep ends, either way, IRQ_STATUS.CLEAR_DONE is set and the
+state returns to IDLE. STATUS.CLEAR_ABORTED is 0 after a clear that
+completes.
+
+A clear that stops leaves more bits set than a completed one, never fewer, so
+the next vault dumps a superset of the regions written. A repeated clear
+would erase the mark that stopped the first one. Software should therefore
+repeat a clear only while the host writes nothing to the persistent area.
+
+A mark whose read of its word comes before the sweep clears that word, and
+whose write lands after, writes the word back with its bits from before the
+clear as well as its own bit. The sweep has passed that word, so it does not
+stop. This too only adds regions to the next vault.
+
+A filtered power fail during a clear stops the sweep as above (with
+STATUS.CLEAR_ABORTED and IRQ_STATUS.CLEAR_DONE set) and, if CONTROL.ARM is 1,
+starts the vault.
+
+Vault
+=====
+
+The vault states, read in STATUS.STATE, are:
+
+=====  ================  ==============================================================
+code   state             meaning
+=====  ================  ==============================================================
+0      IDLE              after reset, after a clear
+1      CLEARING          directory clear in progress
+2      VAULT_WAIT        vault started, DRAM entry and tracker pipeline draining
+3      VAULTING          data pages
+4      CLOSING           manifest page
+5      VAULT_DONE        vault finished, DRAM in self-refresh
+6      RESTORING         restore in progress
+7      RESTORE_DONE      restore finished, DRAM in self-refresh
+8      RESTORE_ERROR     restore stopped on an error, DRAM in self-refresh
+=====  ================  ==============================================================
+
+At its start the vault takes ENERGY, RESERVE, LINE_COST, PROGRAM_COST and
+SEQ_BASE. Writes to them during the vault act on the next one. The DFI entry
+sequence runs (see DFI), and the walker queues the dirty regions in ascending
+order.
+
+Every dirty region is dumped as 16 data pages, ``page_in_region`` 0 to 15, of
+32 lines of 64 bytes. The pages of a region go in four groups of four
+consecutive pages (``page_in_region`` 4g to 4g+3). The first data page of a
+vault has sequence number SEQ_BASE and each later page, the manifest included,
+takes the next number (modulo 2^32). Page ``s`` goes to channel ``s mod 4``.
+Before each group the budget is checked. The vault closes when a check fails,
+or when the walker has finished and every group has been issued.
+
+Closing sends a manifest page with the next sequence number, sets
+PAGES_WRITTEN, FIRST_SEQ, LAST_SEQ and STATUS.MANIFEST_COMPLETE to the
+manifest's values, and puts the DRAM into self-refresh. The state becomes
+VAULT_DONE, and IRQ_STATUS.VAULT_DONE is set, once the manifest's last word
+has left the core side of its channel and the DRAM is in self-refresh. The
+last beats of the manifest can reach ``ch_tx_*`` a few ``clk_nand`` cycles
+after that.
+
+A vault with no dirty region, or whose first check fails, sends only the
+manifest, with zero data pages.
+
+Budget
+------
+
+All budget arithmetic is unsigned and 40 bits wide, so nothing wraps. With
+``G`` = 4 pages per group::
+
+    group_cost = G * (32 * LINE_COST + PROGRAM_COST)
+    need       = RESERVE + group_cost + PROGRAM_COST
+
+ENERGY_LEFT is set to ENERGY when the vault starts. A group passes its check
+when ENERGY_LEFT >= need (exactly at the threshold passes), and its whole
+cost is then taken from ENERGY_LEFT at once. When the check fails, the vault
+closes with a truncated manifest. When the manifest starts, PROGRAM_COST is
+taken from ENERGY_LEFT, stopping at zero. ENERGY_LEFT keeps its value after
+the vault.
+
+For example, with ENERGY 300, RESERVE 50, LINE_COST 1 and PROGRAM_COST 100,
+the first check needs 678 and fails, so the vault writes a manifest with zero
+pages and ENERGY_LEFT ends at 200.
+
+A clk_nand reset during a vault
+-------------------------------
+
+A ``rst_nand_n`` pulse during VAULT_WAIT, VAULTING or CLOSING drops the pages
+in flight on every channel. The vault waits while any channel is in reset.
+It then goes back to the oldest group of which not all four pages were sent
+whole, reads that group again from the DRAM and sends all its pages again
+with the same sequence numbers, followed by every later group. Each group
+sent again is checked and charged again, so a check that fails there closes
+the vault with a manifest that counts only the groups before it. Pages of a
+group that were sent whole before the reset can therefore appear twice on
+flash. If all data pages were sent, only the manifest is sent again, with
+its own sequence number, and PROGRAM_COST is taken again. Lines read again
+count again in CORRECTED_COUNT and UNCORRECTABLE_COUNT.
+
+On each channel the sequence numbers rise strictly, apart from the pages
+sent again after such a reset.
+
+Pages and streams
+=================
+
+A page is 517 words of 32 bits, sent as 1,034 beats of 16 bits. Each word
+goes as its bits [15:0] first and then its bits [31:16]. ``ch_tx_last`` is
+high on the last beat (the high half of the CRC word) and low on all others.
+
+==========  =========================  ===========================================
+word        name                       content
+==========  =========================  ===========================================
+0           header 0                   [15:0] 0x5644, [23:16] kind (0x01 data,
+                                       0x02 manifest), [31:24] flags
+1           header 1                   data: [15:0] region, [19:16]
+                                       page_in_region, [31:20] 0. Manifest: 0
+2           header 2                   sequence number
+3 to 514    data words 0 to 511        line ``j`` (0 to 31) in data words 16j to
+                                       16j+15
+515         trailer                    bit ``j`` set when line ``j`` held an
+                                       uncorrectable word. Manifest: 0
+516         CRC                        CRC-32 of words 0 to 515
+==========  =========================  ===========================================
+
+The flags of a data page are 0. In a manifest, flag bit 0 is 1 when the vault
+completed and 0 when the budget truncated it.
+
+Data word ``i`` of a line holds the line's bytes ``4i`` to ``4i+3``, the lowest
+byte in bits [7:0]. A line's bytes are those of the DRAM line at the page's
+address (see DFI, Address map), after SEC-DED correction.
+
+The manifest's data words are:
+
+======  ===================================================================
+word    content
+======  ===================================================================
+0       number of data pages written in this vault (``pages``)
+1       first data sequence number: SEQ_BASE
+2       last data sequence number: SEQ_BASE + pages - 1 (modulo 2^32),
+        which is SEQ_BASE - 1 when no data page was written
+3       bit 0 complete, bit 1 truncated by the budget
+4-511   0
+======  ===================================================================
+
+The manifest's own sequence number is SEQ_BASE + pages.
+
+Stream handshake
+----------------
+
+A beat moves at a ``clk_nand`` edge at which valid and ready are both high.
+Once valid is high it stays high, with the same data and last, until the beat
+moves. After a reset, the first beat that the block offers on ``ch_tx`` is
+the first beat of a page. On ``ch_rx`` the source must follow the same rules.
+
+Each channel streams its pages back to back. The throughput figure is the
+number of DRAM data bytes in data pages on all channels, divided by the time
+from the first to the last data beat, measured with every ``ch_tx_ready``
+held high over at least 16 pages per channel. It must reach 197.5 MB/s per
+channel. In steady state that allows at most two idle beats between the
+pages of a channel.
+
+CRC-32
+------
+
+The CRC is the one of IEEE 802.3 and zlib: polynomial 0x04C11DB7, reflected,
+initial value 0xFFFFFFFF and final XOR 0xFFFFFFFF. It is taken over the bytes
+of words 0 to 515, each word's lowest byte first, and sent as word 516. For
+reference, the CRC of the ASCII bytes ``123456789`` is 0xCBF43926.
+
+DFI
+===
+
+The port is 1:1: one DFI cycle per ``clk_core`` cycle, one command per cycle,
+to a DDR4 DRAM in DLL-off mode with BL8. Cycle numbers below are of the
+``clk_core`` edges at which the block's DFI outputs change.
+
+Commands
+--------
+
+Commands are coded on ``dfi_cs_n``, ``dfi_act_n`` and ``dfi_address[16]``
+(RAS_n), ``[15]`` (CAS_n) and ``[14]`` (WE_n). Address bits that a command does
+not use are 0.
+
+=========  =====  =====  ====  ====  ====  =================================================
+command    cs_n   act_n  A16   A15   A14   other fields
+=========  =====  =====  ====  ====  ====  =================================================
+DES        1      any    any   any   any   none
+NOP        0      1      1     1     1     none
+ACT        0      0      row   row   row   ``address[13:0]`` row, bank, bg
+READ       0      1      1     0     1     ``address[9:0]`` column, A10 0, A12 1, bank, bg
+WRITE      0      1      1     0     0     as READ
+PRE        0      1      0     1     0     A10 0, bank, bg
+PREA       0      1      0     1     0     A10 1
+REF        0      1      0     0     1     ``dfi_cke`` high
+SRE        0      1      0     0     1     ``dfi_cke`` goes low in the same cycle
+MRS        0      1      0     0     0     ``{dfi_bg[0], dfi_bank}`` register, ``address[13:0]`` opcode
+=========  =====  =====  ====  ====  ====  =================================================
+
+For ACT, bits A16 to A14 carry row bits 16 to 14, which are 0 for every row
+that the block opens. ``dfi_odt`` and ``dfi_wrdata_mask`` are always 0.
+``dfi_cke`` is 0 in reset, in IDLE and CLEARING, and after the self-refresh
+entry that ends a vault or restore.
+
+Address map
+-----------
+
+Line ``j`` (0 to 31) of page ``p`` (0 to 15) of region ``r`` is at:
+
+==========  =====================================
+field       value
+==========  =====================================
+bank group  ``p[1:0]``
+bank        ``p[3:2]``
+row         ``{4'b0, r[15:2]}`` (14 bits)
+column      ``{r[1:0], j[4:0], 3'b000}`` (10 bits)
+==========  =====================================
+
+The four pages of a group therefore lie in the four bank groups, in one bank
+and one row.
+
+Timing
+------
+
+The DRAM model in the testbench checks these spacings in ``clk_core``
+cycles. Each is a minimum, apart from tREFI, which is a maximum. "Same bank"
+means the same bank group and bank.
+
+========  ==============  ==============================  ==========================================
+name      cycles          from                            to
+========  ==============  ==============================  ==========================================
+tXS       28              ``dfi_cke`` rising              first command other than DES or NOP
+tMRD      8               MRS                             next MRS
+tMOD      24              last MRS                        first command other than DES, NOP or MRS
+tRCD      2               ACT                             READ or WRITE in the same bank
+tRP       2               PRE or PREA                     ACT or REF in a bank that it closed
+tRAS      3               ACT                             PRE of the same bank
+tRC       5               ACT                             ACT in the same bank
+tRRD_S    4               ACT                             ACT in another bank group
+tRRD_L    4               ACT                             ACT in the same bank group
+tFAW      16              any ACT                         the fourth ACT after it
+tCCD_S    4               READ or WRITE                   READ or WRITE in another bank group
+tCCD_L    5               READ or WRITE                   READ or WRITE in the same bank group
+tWTR      3               last ``dfi_wrdata_en`` cycle    READ
+tWR       3               last ``dfi_wrdata_en`` cycle    PRE of that bank
+tRTP      2               READ                            PRE of that bank
+tRFC      27              REF                             next command other than DES or NOP
+tCKESR    2               SRE                             ``dfi_cke`` rising
+tREFI     585 (at most)   ``dfi_cke`` rising or REF       next REF
+========  ==============  ==============================  ==========================================
+
+Every bank is precharged when REF or SRE is issued, so a REF or SRE comes
+tRP or more after the PRE or PREA that closed the last open bank. While
+``dfi_cke`` is high the block issues REF often enough to keep tREFI.
+
+Entry and exit
+--------------
+
+Both vault and restore begin with the same entry sequence:
+
+1. ``dfi_cke`` rises (the DRAM leaves self-refresh).
+2. After tXS, MRS to MR1 with opcode 0x0000 (DLL off).
+3. After tMRD, MRS to MR0 with opcode 0x0014 (BL8, CAS latency code 0011).
+4. After tMRD, MRS to MR2 with opcode 0x0000.
+5. The first ACT comes tMOD or more after the last MRS.
+
+At VAULT_DONE, RESTORE_DONE and RESTORE_ERROR the block issues PREA, once
+tRAS, tRTP and tWR allow, and SRE tRP or more after it.
+
+Reads
+-----
+
+A READ at cycle ``t`` has ``dfi_rddata_en`` high in cycles ``t+2`` to ``t+5``.
+The PHY returns four cycles of ``dfi_rddata_valid`` for each READ, in the
+order of the READs. The four cycles of one line are consecutive, and lines
+can be separated by any gap. The first valid cycle of a line comes 2 to 12
+cycles after its first ``dfi_rddata_en`` cycle. The PHY must not raise
+``dfi_rddata_valid`` for a READ that was not issued, nor, after a clk_core
+reset, for a READ issued before it.
+
+In the ``c``-th valid cycle of a line (``c`` = 0 to 3), ``dfi_rddata[71:0]``
+holds line word ``2c`` and ``dfi_rddata[143:72]`` line word ``2c+1``. Each
+72-bit beat is ``{check[7:0], data[63:0]}``. Line word ``w`` holds the line's
+bytes ``8w`` to ``8w+7``, the lowest byte in data bits [7:0].
+
+The block issues at most one READ every four cycles, and consecutive READs
+go to different bank groups. It reads line ``j`` of each of the group's open
+pages in turn, then line ``j+1``.
+
+Writes
+------
+
+A WRITE at cycle ``t`` has ``dfi_wrdata_en`` high in cycles ``t+2`` to ``t+5``,
+with ``dfi_wrdata`` valid in the same cycles, arranged like the read data.
+The value of ``dfi_wrdata`` outside those cycles is not specified.
+
+SEC-DED
+=======
+
+Each 64-bit DRAM word carries 8 check bits of a (72,64) code with odd-weight
+columns. The column code of data bit ``d`` is the ``d``-th 8-bit value of
+Hamming weight 3 in increasing order for ``d`` < 56, and the ``(d-56)``-th
+value of weight 5 in increasing order for ``d`` = 56 to 63:
+
+=====  =======================================
+bits   column codes (hexadecimal)
+=====  =======================================
+0-7    07 0B 0D 0E 13 15 16 19
+8-15   1A 1C 23 25 26 29 2A 2C
+16-23  31 32 34 38 43 45 46 49
+24-31  4A 4C 51 52 54 58 61 62
+32-39  64 68 70 83 85 86 89 8A
+40-47  8C 91 92 94 98 A1 A2 A4
+48-55  A8 B0 C1 C2 C4 C8 D0 E0
+56-63  1F 2F 37 3B 3D 3E 4F 57
+=====  =======================================
+
+Check bit ``c`` is the XOR of the data bits whose column code has bit ``c``
+set. On a read, the syndrome is the stored check XOR the check computed from
+the data read:
+
+- 0: the word is clean.
+- Equal to the column code of data bit ``d``: bit ``d`` is flipped back, and the
+  word counts as corrected.
+- Weight 1: a check bit was flipped, the data is clean, and the word counts
+  as corrected.
+- Anything else: the word is uncorrectable. Its data is passed on as read,
+  and its line's bit is set in the page trailer.
+
+CORRECTED_COUNT and UNCORRECTABLE_COUNT count words, one per 72-bit beat.
+
+On a restore write the check bits are computed from the data. Every word of a
+line whose trailer bit is set is written with its check bits XOR 0x03, so
+that it reads back as uncorrectable.
+
+Restore
+=======
+
+Software writes RESTORE_FIRST, RESTORE_COUNT and RESTORE_TIMEOUT and then
+CONTROL.RESTORE, in IDLE, VAULT_DONE, RESTORE_DONE or RESTORE_ERROR (in any
+other state it is dropped). Restore takes those three values at its start.
+The DFI entry sequence runs, and restore then expects pages ``s`` =
+RESTORE_FIRST to RESTORE_FIRST + RESTORE_COUNT - 1 in turn, page ``s`` on
+channel ``s mod 4``. RESTORE_PAGE shows the expected page.
+
+Each channel takes one whole page at a time from ``ch_rx``. The header,
+trailer and CRC words are held in flops and the 512 data words in the
+framer's SRAM. The block counts 1,034 beats per page and does not check
+``ch_rx_last``, which the source sets on the last beat as on ``ch_tx``. A
+channel that holds a whole page takes at most 16 beats of the next one until
+the held page is written or discarded. ``ch_rx_ready`` is low while the
+channel is in reset.
+
+When the expected page ``s`` is held whole on channel ``s mod 4``, it is judged
+in this order:
+
+============================================  =============================================
+condition                                     outcome
+============================================  =============================================
+CRC of words 0 to 515 differs from word 516   RESTORE_ERROR, cause 1 (CRC)
+magic is not 0x5644, or kind is not data      RESTORE_ERROR, cause 2 (header)
+sequence number below ``s``                   discarded, restore waits for the channel's
+                                              next page
+sequence number above ``s``                   RESTORE_ERROR, cause 3 (sequence)
+sequence number equal to ``s``                written, and ``s+1`` becomes expected
+============================================  =============================================
+
+A written page goes to the DRAM at the region and ``page_in_region`` of its
+header, 32 lines by the address map above, SEC-DED encoded, with the lines
+of its trailer poisoned. Pages on other channels wait in their framers until
+their turn.
+
+When RESTORE_TIMEOUT is not zero and page ``s`` is not held whole within
+RESTORE_TIMEOUT ``clk_core`` cycles from the cycle in which it became the
+expected page, restore stops with RESTORE_ERROR, cause 4 (missing). A
+discarded page does not restart the count. RESTORE_TIMEOUT = 0 waits for
+ever.
+
+Restore ends after the last WRITE of the last page has had its data cycles:
+the DRAM exit sequence runs, the state becomes RESTORE_DONE and
+IRQ_STATUS.RESTORE_DONE is set. RESTORE_PAGE then reads RESTORE_FIRST +
+RESTORE_COUNT. With RESTORE_COUNT = 0, restore ends right after the entry
+sequence. On an error the DRAM exit sequence runs, the state becomes
+RESTORE_ERROR, STATUS.RESTORE_CAUSE gives the cause, RESTORE_PAGE the
+expected page ``s``, and IRQ_STATUS.RESTORE_ERROR is set. Restore does not
+check ``page_in_region`` order.
+
+A ``rst_nand_n`` pulse during restore drops every page that is being
+received or held and not yet written, and the page being written if its
+writing has not finished. The expected page does not change, so the source
+must send again from page ``s`` on. Pages below ``s`` that arrive again are
+discarded as above.
+
+Registers
+=========
+
+The registers sit on ``clk_ctl`` at 12-bit byte addresses, 32 bits wide.
+Address bits [1:0] are ignored.
+
+======  =====================  ================  ============  =====================================
+addr    name                   access            reset         content
+======  =====================  ================  ============  =====================================
+0x000   ID                     RO                0x5645_0104   identification
+0x004   CONTROL                RW and W1         0             commands
+0x008   STATUS                 RO                0             state and flags
+0x00C   IRQ_STATUS             W1C               0             interrupt events
+0x010   IRQ_ENABLE             RW                0             interrupt enables
+0x014   ENERGY                 RW                0             hold-up energy at vault start
+0x018   RESERVE                RW                0             energy kept back
+0x01C   LINE_COST              RW                0             cost of one line read
+0x020   PROGRAM_COST           RW                0             cost of one page program
+0x024   ENERGY_LEFT            RO                0             energy left in the vault
+0x028   SEQ_BASE               RW                0             first sequence number of a vault
+0x02C   PAGES_WRITTEN          RO                0             data pages of the last vault
+0x030   FIRST_SEQ              RO                0             first data sequence number of the last vault
+0x034   LAST_SEQ               RO                0             last data sequence number of the last vault
+0x038   RESTORE_FIRST          RW                0             first page to restore
+0x03C   RESTORE_COUNT          RW                0             number of pages to restore
+0x040   RESTORE_TIMEOUT        RW                0             clk_core cycles per page, 0 for none
+0x044   RESTORE_PAGE           RO                0             expected page, or the page of an error
+0x048   MARK_COUNT             RO, write clears  0             accepted marks
+0x04C   CORRECTED_COUNT        RO, write clears  0             corrected DRAM words
+0x050   UNCORRECTABLE_COUNT    RO, write clears  0             uncorrectable DRAM words
+======  =====================  ================  ============  =====================================
+
+All energy and cost registers are unsigned. The counters wrap at 2^32.
+
+.. list-table:: Fields
+   :header-rows: 1
+   :widths: 16 10 12 62
+
+   * - register
+     - bits
+     - access
+     - meaning
+   * - ID
+     - [7:0]
+     - RO
+     - number of channels, 4
+   * -
+     - [15:8]
+     - RO
+     - version, 1
+   * -
+     - [31:16]
+     - RO
+     - 0x5645
+   * - CONTROL
+     - [0] ARM
+     - RW
+     - a filtered power fail starts a vault. Cleared when a vault starts.
+       A write of 1 is dropped while the state is RESTORING.
+   * -
+     - [1] CLEAR
+     - W1
+     - start a directory clear, reads 0
+   * -
+     - [2] RESTORE
+     - W1
+     - start a restore, reads 0
+   * - STATUS
+     - [3:0] STATE
+     - RO
+     - vault state (see Vault)
+   * -
+     - [4] CLEAR_ABORTED
+     - RO
+     - the last clear was stopped by a mark or a power fail
+   * -
+     - [5] MANIFEST_COMPLETE
+     - RO
+     - the last vault completed without truncation
+   * -
+     - [6] CORE_IN_RESET
+     - RO
+     - the clk_core domain is in reset
+   * -
+     - [7] POWER_FAIL
+     - RO
+     - output of the power-fail filter
+   * -
+     - [11:8] RESTORE_CAUSE
+     - RO
+     - 0 none, 1 CRC, 2 header, 3 sequence, 4 missing
+   * - IRQ_STATUS
+     - [0] VAULT_DONE
+     - W1C
+     - a vault has finished
+   * -
+     - [1] RESTORE_DONE
+     - W1C
+     - a restore has finished
+   * -
+     - [2] RESTORE_ERROR
+     - W1C
+     - a restore has stopped on an error
+   * -
+     - [3] CLEAR_DONE
+     - W1C
+     - a clear has ended, completed or stopped
+   * - IRQ_ENABLE
+     - [3:0]
+     - RW
+     - one enable for each IRQ_STATUS bit
+
+Unlisted bits read 0 and ignore writes. ``ctl_irq`` is high while any bit
+of IRQ_STATUS AND IRQ_ENABLE is set. It comes from a flop and follows a
+change of either register one ``clk_ctl`` cycle later.
+
+Core values cross to ``clk_ctl`` within a few cycles, so a register can show
+an event a few cycles after the port that shows it. Events from the core are
+never lost while the clk_ctl domain is out of reset.
+
+Bus rules
+---------
+
+- The slave takes one write and one read at a time: a new write address or
+  data is taken only after the previous write response has been taken, and
+  a new read address only after the previous read data.
+- Write address and write data can come in either order or together.
+- A mapped address answers OKAY (0). Any other address answers SLVERR (2):
+  the write is ignored and the read returns 0.
+- A write to a read-only register answers OKAY and changes nothing.
+- ``ctl_wstrb`` selects the bytes written. In RW registers only the bytes
+  with their strobe set change. A W1 or W1C bit acts only when the strobe
+  of its byte is set. A counter clears on a write with any strobe set.
+- A write takes effect no later than the cycle in which its response becomes
+  valid. A read whose address is taken at the same edge as the last of the
+  write's address and data returns the value before the write. A read whose
+  address is taken after the write response became valid returns the new
+  value.
+- CONTROL written with CLEAR and RESTORE both set starts the clear only.
+
+Same-cycle rules
+----------------
+
+- IRQ_STATUS: a hardware event and a W1C write of its bit in one cycle leave
+  the bit set.
+- Counters: increments and a clearing write in one cycle leave the number of
+  those increments (1 for a single event).
+- CONTROL.ARM: a vault start and a write of 1 in one cycle leave ARM at 0.
+
+Test mode
+=========
+
+With ``test_mode`` at 1 the reset synchronizers are bypassed, so each
+domain's flops follow their reset pin directly, and the reset pins must be
+held high through shift and capture. In shift mode (``scan_en`` at 1) every
+scanned flop is clocked by ``clk_shift``, and each of the 16 chains runs from
+``scan_in[i]`` to ``scan_out[i]``. ``clk_core`` and ``clk_nand`` keep running at
+their functional frequencies in shift and capture, because the clock
+controllers count on them. The clock controllers' own flops are not scanned.
+
+Capture protocol
+----------------
+
+A capture of the clk_core or the clk_nand domain follows these steps:
+
+1. During shift, ``capture_core`` or ``capture_nand`` is set to select the
+   domain, and the other is held low. The select must be stable at least
+   three periods of its domain's clock before ``scan_en`` falls, and until
+   ``scan_en`` has risen again.
+2. After the last shift pulse, ``clk_shift`` is held low, and ``scan_en``
+   falls.
+3. The selected domain receives exactly two clock pulses at its functional
+   period, on the fourth and fifth edges of its clock after ``scan_en`` falls
+   (one edge later when the fall is close to an edge). The other fast domain
+   and the clk_ctl flops receive none.
+4. ``scan_en`` rises no earlier than 8 periods of the selected clock after it
+   fell, with ``clk_shift`` still low. Shift then resumes.
+
+A capture of the clk_ctl flops is made with both selects low: ``scan_en``
+falls with ``clk_shift`` low, one ``clk_shift`` pulse is applied, and
+``scan_en`` rises with ``clk_shift`` low again. The clk_core and clk_nand
+flops receive no pulse. ``capture_core`` and ``capture_nand`` are never high
+together.
+
+Where requests meet
+===================
+
+The outcome of every case in which two requests meet on one address or
+resource is given above. This table collects them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - Two or more marks on one word in consecutive cycles
+     - Every bit is set, by the bypass of the writes in flight (Region marks
+       and the directory).
+   * - Two or more marks on one bit in consecutive cycles
+     - The bit is set. MARK_COUNT counts each mark.
+   * - A directory read and a write of one address in one cycle
+     - The read takes the data being written.
+   * - A mark and the walker on one RAM in one cycle
+     - The tracker reads first, the walker waits.
+   * - The walker's next word being written on port 0
+     - The walker waits until the write is done, so it never reads a stale
+       word.
+   * - A mark on a word that the walker has passed
+     - Kept in the directory for the next vault, not dumped in this one.
+   * - A mark on a word that the walker has not yet read
+     - Dumped in this vault.
+   * - A mark and the clear sweep on port 0 in one cycle
+     - The mark writes, the sweep waits.
+   * - A mark written to a word that the sweep has not cleared
+     - The clear stops (STATUS.CLEAR_ABORTED).
+   * - A mark written to a word that the sweep has cleared
+     - Kept. The clear goes on.
+   * - A framer SRAM read and write of one address in one cycle
+     - Never happens: a line is written into the SRAM only where the stream
+       has read the previous contents, and the stream reads only words
+       written in earlier cycles.
+   * - Power fail during a directory clear
+     - The clear stops as for a mark, then the vault starts if ARM is 1.
+   * - Power fail during restore
+     - No vault starts and restore goes on. A write of ARM = 1 is dropped.
+       If ARM was already 1 and the filter output is still high when
+       restore ends, the vault starts then.
+   * - Power fail while a vault runs (a second power fail)
+     - No effect. The vault runs to its manifest.
+   * - Power fail after VAULT_DONE
+     - A new vault starts only if software has set ARM again.
+   * - Power fail pulse shorter than the filter
+     - Ignored, no state changes.
+   * - A clk_nand reset during a vault
+     - The pages in flight are sent again with their sequence numbers
+       (Vault).
+   * - A clk_nand reset during restore
+     - Pages not yet written are dropped, the expected page stays
+       (Restore).
+   * - A clk_core reset during a vault or restore
+     - Abandoned, state IDLE, DRAM contents not kept.
+   * - An AXI write and a hardware update of one register in one cycle
+     - IRQ_STATUS keeps the event, counters count it, ARM ends at 0
+       (Same-cycle rules).
+   * - An AXI read and write of one register in one cycle
+     - The read returns the value before the write.
+   * - A command written while the clk_core domain is in reset
+     - Dropped.
+   * - Pages of different channels
+     - The order between channels is free. On one channel pages go in
+       rising sequence number.
+   * - DRAM commands
+     - Their order is free within the timing rules and the order given for
+       reads. Read data is taken in the order of the READs.
+   * - Counter increments and IRQ events of one cycle
+     - Their order is free.

@@ -1,0 +1,488 @@
+==================================
+Vault engine: design specification
+==================================
+
+The vault engine is the power-fail vault of a DDR4 NVDIMM controller. In
+normal operation it records which 32 KiB regions of the 2 GiB persistent
+area the host has written. When power fails it reads those regions from the
+DRAM over DFI, checks and strips SEC-DED, frames the data as 2 KiB pages with
+a header and CRC-32 and streams them to four flash channels, until the
+hold-up energy budget says stop. Restore runs the same path the other way.
+
+The block is one flat level, ``vault_engine``, in sky130hd at 75 MHz, with
+about 36,000 cells and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+A partition would only add budgets and views between levels, and a flat run
+of this size takes minutes in the router. What is seen at the ports and
+registers is specified in the interface specification. This document gives
+the design behind it and derives its main figures.
+
+Data flow and units
+===================
+
+In normal operation the region tracker takes the marks from the command-bus
+monitor, at most one per cycle, and sets their bits in the dirty directory
+(four 512 x 32 SRAMs, one bit per region). Each mark is a read-modify-write
+that lands on the fourth edge after the mark, with a bypass for the two
+writes that can still be in flight.
+
+When the filtered power fail arrives, the vault control takes the DRAM out of
+self-refresh and the walker scans the directory in region order. For each
+dirty region the DFI sequencer reads 16 pages of 32 lines, four pages at a
+time, one per framer. The line datapath corrects each 72-bit beat to 64 bits
+and sends 128 bits a cycle south through relay registers. Each framer's
+staging bank collects a line and writes it into the framer's SRAM, which
+works as a ring. The framer reads the ring out with its header, trailer and
+CRC into the channel port, whose asynchronous FIFO crosses to ``clk_nand``
+and turns each 32-bit word into two 16-bit beats. The budget unit checks and
+charges each group of four pages, and the vault closes with a manifest page.
+
+Restore runs from the channels to the DRAM. Each framer holds one page, with
+its header, trailer and CRC in flops and the data in its ring. The vault
+control judges the pages in sequence order, and the accepted page goes line
+by line through the staging bank and the SEC-DED encoder to a DFI WRITE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - unit
+     - domain
+     - job
+   * - ``ctl_regs``
+     - clk_ctl
+     - AXI4-Lite slave, configuration, status, counters, ``ctl_irq``
+   * - ``region_tracker``
+     - clk_core
+     - mark register, directory read-modify-write with bypass
+   * - ``dirty_walker``
+     - clk_core
+     - directory scan, priority encoder, region queue of four, clear sweep
+   * - ``vault_control``
+     - clk_core
+     - states, page groups and sequence numbers, manifest, restore order,
+       rewind after a clk_nand reset
+   * - ``budget_unit``
+     - clk_core
+     - 40-bit group check and charges
+   * - ``dfi_sequencer``
+     - clk_core
+     - DRAM entry and exit, ACT, READ, WRITE, PRE, REF, the DFI command flops
+   * - ``line_datapath``
+     - clk_core
+     - DFI data flops, SEC-DED check and correction, encoding and poison,
+       read tag FIFO, relays
+   * - ``page_framer`` x 4
+     - clk_core
+     - staging bank, ring SRAM, header, trailer, CRC-32 on both paths, line
+       credits
+   * - ``channel_port`` x 4
+     - clk_core, clk_nand
+     - asynchronous FIFOs both ways, 32 to 16 bits, stream handshakes
+   * - ``clock_controller`` x 2
+     - clk_core, clk_nand
+     - shift clock selection and capture pulses
+
+Cells that need to stay as drawn sit behind wrappers: ``sram_512x32`` (the
+macro, port 0 write and port 1 read), ``clock_gate`` (the kit's latch gate,
+with its test enable on ``scan_en``), ``sync_cell`` (two flops),
+``reset_sync`` and ``clock_mux`` (one kit mux cell).
+
+Unit interfaces
+---------------
+
+The control units and the data units meet at a few handshakes, all on
+``clk_core``:
+
+- The sequencer pushes the framer index of every READ into the datapath's
+  tag FIFO (eight deep). The datapath pops it with the fourth beat of the
+  line and tags each corrected 128-bit beat with it, so each framer takes
+  only its own lines.
+- Each framer gives the sequencer a line credit, which counts the free lines
+  of its ring, less the lines already issued, and a busy flag while its
+  staging bank is still writing a line. The sequencer issues a READ for a
+  framer only when both allow, which also keeps each staging bank to one
+  line per 16 cycles.
+- On the write path the sequencer raises a write beat request for four
+  cycles, one cycle before the WRITE command. The datapath drives the
+  encoded data exactly three cycles after each request cycle, which puts it
+  in the WRITE's data cycles.
+- A framer reports a page as sent when the nand side has taken its CRC word,
+  seen through the FIFO's read pointer synchronized into ``clk_core``. The
+  rewind after a clk_nand reset is based on these reports.
+- The core half of each channel port reports its reset as a level, and the
+  framer then drops its page and returns its credits.
+
+The message rules (mark window, walker start, groups and channels, manifest,
+restore order, rewind) and the tracker pipeline cycle by cycle are checked in
+Murphi models before their RTL is written.
+
+Clocking and modes
+==================
+
+==============  ===================================  =========  ====  =============================
+clock           source                               period     pin   clocks
+==============  ===================================  =========  ====  =============================
+``clk_core``    controller PLL                       13.333 ns  N     DFI, tracker, walker, vault,
+                                                                      budget, datapath, framers
+``clk_ctl``     same PLL, 2:1, edge-aligned          26.666 ns  W     AXI4-Lite and registers
+``clk_nand``    flash PLL, asynchronous              10.0 ns    S     nand side of the channel ports
+``clk_shift``   test pin                             40.0 ns    E     scan shift, clk_ctl capture
+==============  ===================================  =========  ====  =============================
+
+Setup uncertainty is 3% of each period (0.4, 0.8, 0.3 and 1.2 ns) and hold
+uncertainty 50 ps. The three modes are set by case analysis:
+
+=========  =============  ===========  =================================================
+mode       ``test_mode``  ``scan_en``  clocks
+=========  =============  ===========  =================================================
+func       0              0            functional clocks
+shift      1              1            clk_shift at every flop
+capture    1              0            two pulses of clk_core or clk_nand, or one
+                                       clk_shift pulse at the clk_ctl flops
+=========  =============  ===========  =================================================
+
+Paths between ``clk_core`` and ``clk_ctl`` are timed, because the two clocks
+come from one PLL at 2:1 with aligned edges. A register value crosses
+directly, and a command or event crosses as a toggle or a held level so that
+neither side can miss it. Every path between ``clk_core`` and ``clk_nand``
+passes through an asynchronous FIFO or a synchronizer, and is bounded in
+both directions by a maximum delay of 10.0 ns, without clock latency, and
+excluded from hold. 10 ns is the shorter of the two periods, so a Gray
+pointer always settles before its next value is launched.
+
+Clock controller
+----------------
+
+Each of ``clk_core`` and ``clk_nand`` has a clock controller next to its pin
+(``u_core_clock`` and ``u_nand_clock``). Its parts are:
+
+- Two synchronizers on the free-running functional clock, for ``scan_en``
+  and for the domain's capture select.
+- A two-bit pulse count and a pulse enable on the same clock. While the
+  synchronized ``scan_en`` is high they are cleared. When it is low and the
+  select is high, the enable is high for exactly two cycles.
+- A pulse gate (the kit's latch clock gate) on the functional clock, opened
+  by the enable.
+- A mux on ``scan_en`` between the pulse gate and ``clk_shift``, and a mux on
+  ``test_mode`` between the functional clock and that test clock.
+
+In functional mode only the last mux is on the clock path. The select and the
+count live on the functional clock, so no step of the switch needs a
+``clk_shift`` edge, and the tester holds ``clk_shift`` low while ``scan_en``
+changes, so the ``scan_en`` mux always switches between two low inputs. The
+pulses come from consecutive high phases of the functional clock, so they
+are exactly one functional period apart. The unselected domain's gate stays
+closed. ``clk_ctl`` has a plain mux to ``clk_shift`` on ``test_mode``
+(``u_ctl_clock``), and its flops capture on a single ``clk_shift`` pulse.
+The controllers' flops are not scanned.
+
+Capture mode is timed with the clocks defined on the pins and propagated
+through the controllers' gates and muxes, never with clocks created at their
+outputs. The pulse gate's enable is checked against the gate's own setup and
+hold. A simulation of one shift-capture-shift sequence per fast domain shows
+two pulses at the functional period in that domain and none in the other.
+The protocol is given in the interface specification, Test mode.
+
+Resets
+======
+
+Each domain has its own ``reset_sync`` (``u_core_reset``, ``u_ctl_reset``,
+``u_nand_reset``), clocked by that domain's controller output. It asserts at
+once and releases on the second edge. In test mode a mux takes the pin
+directly, so scan controls every reset.
+
+Each half of a channel FIFO has a reset synchronizer of its own, fed by the
+AND of ``rst_core_n`` and ``rst_nand_n``. Either pin therefore clears both
+halves and their pointers stay in step. The page in flight is dropped and
+the stream restarts at a page boundary, and after a clk_nand reset the vault
+sends the lost pages again.
+
+The minimum reset length must cover every synchronizer that a reset reaches
+through a crossing: the far half of each FIFO, and the core and ctl sides of
+each toggle or held level between ``clk_core`` and ``clk_ctl``. Two edges of
+the slowest of these clocks (``clk_ctl``, 53.3 ns) are enough, and we double that
+for margin. The resulting minimum and what each reset alone does are given
+in the interface specification, Clocks, resets and power fail.
+
+Memories
+========
+
+All eight macros are ``sky130_sram_2kbyte_1rw1r_32x512_8``, 683.1 x 416.54 um.
+Port 0 writes and port 1 reads. ``dout0`` is unused and ``wmask0`` is tied
+high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 26 23 23
+
+   * - instance
+     - count
+     - holds
+     - port 0 writes
+     - port 1 reads
+   * - ``u_directory_0`` to ``_3``
+     - 4
+     - dirty directory, 16,384 regions each
+     - tracker merge, clear sweep
+     - tracker, then walker
+   * - ``u_ring`` of each framer
+     - 4
+     - one page of 512 data words
+     - staging bank (vault), received data (restore)
+     - stream (vault), staging bank load (restore)
+
+The macro's read data is valid only after the falling edge, so every read has
+half a cycle. The read data is registered at once, in the rows next to the
+macro's ``dout1`` pins, and any logic on it waits for the next cycle. The
+macros have a typical Liberty view only, so the timing figures that rest on
+it are estimates.
+
+In the R0 orientation the port-0 control pins are on the macro's west side,
+``din0`` on the south edge towards the west, ``dout1`` on the north edge and
+port 1's six side pins (``addr1`` and ``csb1``) on the east side.
+
+Floorplan
+=========
+
+Data enters at the north (DFI) and leaves at the south (channels), so the
+macros stand in two columns of four with the logic in a centre channel
+between them. The west column is mirrored (MY) and the east column is R0, so
+that both columns' port-0 side pins face the centre channel and port 1's side
+pins face the outer corridors. Rows 1 and 2 (north) hold the directory RAMs
+and rows 3 and 4 the framer rings, with framer ``k`` above its channel's
+pins.
+
+Sizes
+-----
+
+The width follows from the columns:
+
+====================================  ===========
+part                                  width (um)
+====================================  ===========
+outer corridors, 2 x 15               30.0
+macros, 2 x 683.1                     1,366.2
+centre channel, macro edge to edge    223.8
+core width                            1,620.0
+====================================  ===========
+
+The centre channel holds 203.8 um of rows between the 10 um halos. The height
+follows from the rows, the gaps and the two strips:
+
+====================================  ===========
+part                                  height (um)
+====================================  ===========
+macro rows, 4 x 416.54                1,666.2
+gaps 1-2 and 2-3, 2 x 60              120.0
+gap 3-4                               80.0
+north strip                           110.0
+south strip                           144.0
+core height                           2,120.2
+====================================  ===========
+
+The gaps include the macros' halos, so they hold 40 um and 60 um of rows. The
+gap below row 3 is wider because it holds row 3's staging banks under their
+``din0`` pins as well as row 4's read registers above its ``dout1`` pins. The
+south strip is taller than the north one because it holds the two row-4
+staging banks and the four channel ports, about 3,400 flops, while the north
+strip holds the DFI flops, the sequencer and the datapath. The core is
+1,620 x 2,120 um, 1.31:1, and the die adds 10 um on every side.
+
+Starting utilization is the standard-cell area at the floorplan (scan flops
+in, before the clock tree and repair, taps excluded) over the core area
+outside the macros, their halos and the outer corridors. That area is
+0.96 mm2, of which the centre channel has 0.38, the gaps 0.19 and the strips
+0.38. The planned 0.42 mm2 of cells so starts at 44%. The outline is set
+again at RTL freeze from the measured area, so that it starts at 45%.
+
+Regions
+-------
+
+================  ==================================================================
+region            content
+================  ==================================================================
+north strip       DFI flops in pin order along the edge, the sequencer, the
+                  datapath, the clk_core controller at the centre beside
+                  ``clk_core``, ``ctl_regs`` at the north-west corner
+centre, north     the 128-bit read and write buses with relays, tracker and walker
+                  beside rows 1 and 2, vault control and budget
+centre, south     the buses, the framer logic beside rows 3 and 4
+gaps              read registers above each macro's ``dout1`` pins, buffers, row 3's
+                  staging banks in the gap below row 3
+south strip       row 4's staging banks, the channel ports under their framers, the
+                  clk_nand controller at the centre beside ``clk_nand``
+outer corridors   routing to port 1's side pins only, no cell rows
+================  ==================================================================
+
+The floorplan script reports the standard-cell density of each region at
+placement (north strip, the two halves of the centre channel, each gap, the
+south strip), and no region may exceed 65%. The rule keeps the centre
+channel, which is also the only north-south path for the two 128-bit buses,
+routable.
+
+Pins
+----
+
+========  =====  ==============================================================
+edge      pins   groups
+========  =====  ==============================================================
+north     338    DFI in bit order, ``clk_core``, ``rst_core_n``
+south     154    channel streams in channel order, ``clk_nand``, ``rst_nand_n``
+west      127    AXI4-Lite, region marks, ``power_fail``, ``clk_ctl``, ``rst_ctl_n``
+east      37     test pins
+========  =====  ==============================================================
+
+The north edge has room for its pins at a pitch of 4.8 um. West pins enter
+where the north strip and the row gaps meet the edge, since the corridors
+have no rows. Signals use met1 to met4, and met5 carries the grid.
+
+Clock tree and DFI budget
+=========================
+
+DFI outputs are timed against the clock at the block pin, so the clock
+latency to the DFI output flops is part of what the block has:
+
+=======================================================  ==========
+step                                                     ns
+=======================================================  ==========
+period                                                   13.333
+less the PHY's output budget                             -8.7
+less setup uncertainty                                   -0.4
+clock latency and output path, derated                   4.233
+the same before the 5% late derate (4.233 / 1.05)        4.03
+less clock to output                                     -0.70
+less output buffer and wire                              -0.35
+latency window of the DFI flops, slow corner             2.98
+=======================================================  ==========
+
+The tree for ``clk_core`` starts at its controller at the north centre, about
+1.0 ns at the slow corner before the first buffer. A trunk runs down the
+centre channel with taps at each macro row and a branch along the north
+strip. Every sink, macros and gated flops included, aims at one latency of
+about 2.5 ns at the slow corner, because the far framer ring's ``clk1`` pin
+is about 2.3 mm of route from the root and a short DFI branch could not
+then meet the skew. The DFI flops must lie between the latest sink less
+0.6 ns and 2.98 ns. Insertion is at most 3.0 ns and skew at most 0.6 ns.
+
+On the input side a late clock only helps setup, since the read data arrives
+by 8.7 ns. Hold at the DFI input flops needs the fast-corner latency to stay
+below 1.5 ns plus the shortest input path, and the hold repair adds delay on
+those 145 inputs where it does not.
+
+The ``clk_nand`` tree starts at the south centre and runs as a spine along
+the south strip, where all its sinks lie. Insertion is at most 3.5 ns and
+skew at most 0.6 ns. ``clk_ctl`` is built to the same latency as ``clk_core``
+at the crossings between them, so that the register paths need no hold
+buffers. In shift mode ``clk_shift`` uses the same trees below the
+controllers' muxes.
+
+Our own scripts measure insertion, skew and clock-pin slew at every corner
+and mode.
+
+Power grid
+==========
+
+The grid has met1 followpins, met4 vertical straps over the standard-cell
+areas and met5 horizontal straps over the whole core, with block pins on the
+met5 straps at the west and east edges. Each macro has met4 ``vccd1`` and
+``vssd1`` straps down its sides. To cross each of them at least four times
+over the macro's 416.54 um height, the met5 straps of each net are at most
+104 um apart.
+
+The limit is a static drop of 3% of 1.60 V, 48 mV, on each rail at the slow
+corner, counting 8 mW (5 mA) per SRAM, 40 mA for the eight. We size met5 for
+twice that current. A 1.6 um met5 strap (0.0285 ohm/sq) across the 1,620 um
+core has 28.9 ohm, and fed from both edges with an even load its drop is
+one eighth of its current times that. At 100 um per net, 21 straps of each
+net carry 80 mA with 14 mV of drop, which leaves the rest of the budget to
+met4, the followpins and the vias. The drop is measured in sign-off with the
+workload's power.
+
+The chip top's own drop to the block pins adds to the block's, so the chip's
+budget must take the block's 3% as the block's share.
+
+Scan
+====
+
+The block has full scan in 16 chains of at most 600 flops, stitched by
+location after a first global placement. A chain never mixes clock domains,
+so no lockup latches are needed, and each domain needs whole chains. The
+capacity rule is that ``ceil(flops / 600)`` summed over ``clk_core``,
+``clk_nand`` and ``clk_ctl`` is at most 16. No chain ends on the first stage
+of a synchronizer.
+
+The planned flops at ``NUM_CHANNELS`` = 4 are about 8,800: DFI 340, staging
+banks 2,048, channel FIFOs 2,400, framers 1,000 plus 640 for the restore
+header and CRC, datapath 700, control and registers 1,700. By domain:
+
+==========  ==============  ======
+domain      flops (plan)    chains
+==========  ==============  ======
+clk_core    about 6,950     12
+clk_nand    about 1,380     3
+clk_ctl     about 480       1
+total       about 8,800     16
+==========  ==============  ======
+
+The clk_nand count is the receive FIFO storage (written on ``clk_nand``) and
+the nand halves' pointers and serializers. The clk_core domain has about 250
+flops of room before a 13th chain, so its count is watched at every
+synthesis. At ``NUM_CHANNELS`` = 5 the per-domain rounding needs about 18
+chains, so 5 and 6 do not fit.
+
+At 25 MHz a full load of 600 flops takes 24 us.
+
+Size and channels
+=================
+
+The plan is about 36,000 cells at ``NUM_CHANNELS`` = 4, of which about 8,800
+flops, in about 0.42 mm2. Every cell serves the function: no logic is added
+to reach a size.
+
+After the first synthesis ``NUM_CHANNELS`` is set, within 3 to 6 and within
+the scan capacity rule, to the value whose cell count is nearest 36,000. By
+the scan rule only 3 and 4 qualify. Any value other than 4 changes the number
+of SRAMs and reopens the floorplan.
+
+Throughput
+==========
+
+A channel drains 16 bits per ``clk_nand`` cycle, 200 MB/s. A page of 1,034
+beats takes 10.34 us and carries 2,048 data bytes, so a channel with no idle
+beat carries 198.07 MB/s of data, and four carry 792.3 MB/s. With ``k`` idle
+beats between pages the steady rate is ``2048 / ((1034 + k) * 10 ns)``:
+
+====  ==============
+k     MB/s
+====  ==============
+0     198.07
+1     197.87
+2     197.68
+3     197.49
+====  ==============
+
+The goal is 197.5 MB/s per channel, which allows 1,036.96 beats per page,
+so we design for at most two idle beats. The bench's figure runs from the
+first to the last data beat over 16 pages or more, which leaves out the last
+page's trailer and CRC and favours the figure slightly. The difference in
+start between channels works the other way.
+
+The rest of the path is faster:
+
+- DRAM reads: one 64-byte line every four cycles is 1,200 MB/s. Where the
+  rotation puts two reads in one bank group, one read every five cycles
+  still gives 960 MB/s. Refresh takes about 35 of every 585 cycles, 6%, so
+  even the slower rotation carries about 900 MB/s against the 792 MB/s that
+  the channels take.
+- Staging banks: each takes a line every 16 cycles, 300 MB/s per framer, so
+  the sequencer's rotation over four framers matches one line every four
+  cycles.
+- Channel FIFO: the core side writes a word per ``clk_core`` cycle, and the
+  nand side reads one every two ``clk_nand`` cycles (20 ns). A pointer round
+  trip through both synchronizers takes up to about 70 ns, fewer than four
+  words at the stream's rate, so eight words keep the stream busy.
+
+The DRAM side is the faster, so the rings fill and the line reads wait on
+the credits. The framer prepares the next page's header while the current
+page's CRC leaves, and the next page's first lines are already in the ring,
+so the gap between pages is set by the framer alone.
