@@ -1,0 +1,16 @@
+# CLK_CORE AND CLK_NAND
+# Every path between the two goes through a channel FIFO's Gray pointers, its words qualified by them, or a two-flop synchronizer.
+# The bound is the shorter period, so a Gray pointer is never overtaken by its next value.
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_core] -to [get_clocks clk_nand]
+# Same bound from the nand side.
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_nand] -to [get_clocks clk_core]
+# The two clocks are unrelated, so no hold check applies between them.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_nand]
+# Same from the nand side.
+set_false_path -hold -from [get_clocks clk_nand] -to [get_clocks clk_core]
+
+# POWER FAIL
+# power_fail is an asynchronous level, taken into clk_core by a two-flop synchronizer.
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports power_fail]
+# No hold check applies to an asynchronous pin.
+set_false_path -hold -from [get_ports power_fail]

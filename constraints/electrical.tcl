@@ -1,0 +1,12 @@
+# DRIVERS
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+
+# LOADS
+# The DFI outputs also carry the wire towards the PHY at the far connector edge.
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports -filter "direction == output" dfi_*]
+
+# TRANSITION
+# The SRAM's address and mask pins carry a 0.04 ns limit that no cell meets, so they are held to this one,
+# half of the kit's own limit at the slow corner.
+set_max_transition 0.75 [current_design]
