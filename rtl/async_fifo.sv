@@ -1,6 +1,7 @@
-// Eight-word asynchronous FIFO with Gray-coded pointers and separate fetch and release of a word.
+// Asynchronous FIFO with Gray-coded pointers and separate fetch and release of a word.
 module async_fifo #(
   parameter int WIDTH = 33,
+  parameter int ADDRESS_BITS = 3,
   parameter bit SEPARATE_RELEASE = 1'b1
 ) (
   input  logic             scan_en,
@@ -10,8 +11,8 @@ module async_fifo #(
   input  logic             write_rst_n,
   input  logic             write_enable,
   input  logic [WIDTH-1:0] write_data,
-  output logic [3:0]       write_count,
-  output logic [3:0]       write_release_count,
+  output logic [ADDRESS_BITS:0] write_count,
+  output logic [ADDRESS_BITS:0] write_release_count,
 
   // READ SIDE
   input  logic             read_clk,
@@ -22,27 +23,29 @@ module async_fifo #(
   output logic [WIDTH-1:0] read_data
 );
 
-  logic [WIDTH-1:0] memory [8];
+  localparam int DEPTH = 1 << ADDRESS_BITS;
 
-  logic [3:0] write_pointer;
-  logic [3:0] write_pointer_next;
-  logic [3:0] write_gray;
-  logic [3:0] write_gray_synced;
-  logic [3:0] write_count_synced;
+  logic [WIDTH-1:0] memory [DEPTH];
 
-  logic [3:0] fetch_pointer;
-  logic [3:0] release_pointer;
-  logic [3:0] release_pointer_next;
-  logic [3:0] release_gray;
-  logic [3:0] release_gray_synced;
+  logic [ADDRESS_BITS:0] write_pointer;
+  logic [ADDRESS_BITS:0] write_pointer_next;
+  logic [ADDRESS_BITS:0] write_gray;
+  logic [ADDRESS_BITS:0] write_gray_synced;
+  logic [ADDRESS_BITS:0] write_count_synced;
+
+  logic [ADDRESS_BITS:0] fetch_pointer;
+  logic [ADDRESS_BITS:0] release_pointer;
+  logic [ADDRESS_BITS:0] release_pointer_next;
+  logic [ADDRESS_BITS:0] release_gray;
+  logic [ADDRESS_BITS:0] release_gray_synced;
 
   // WRITE POINTER
-  assign write_pointer_next = write_pointer + 4'd1;
+  assign write_pointer_next = write_pointer + 1'b1;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      write_pointer <= 4'd0;
-      write_gray <= 4'd0;
+      write_pointer <= '0;
+      write_gray <= '0;
     end else if (write_enable) begin
       write_pointer <= write_pointer_next;
       write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
@@ -50,13 +53,13 @@ module async_fifo #(
   end
 
   // STORAGE
-  for (genvar i = 0; i < 8; i++) begin : g_word
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
     logic             word_clk;
     logic [WIDTH-1:0] word_data;
 
     clock_gate u_word_gate (
       .clk         (write_clk),
-      .enable      (write_enable && write_pointer[2:0] == 3'(i)),
+      .enable      (write_enable && write_pointer[ADDRESS_BITS-1:0] == ADDRESS_BITS'(i)),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
@@ -69,7 +72,7 @@ module async_fifo #(
   end
 
   // RELEASE POINTER INTO THE WRITE CLOCK
-  for (genvar b = 0; b < 4; b++) begin : g_release_sync
+  for (genvar b = 0; b <= ADDRESS_BITS; b++) begin : g_release_sync
     sync_cell u_sync (
       .clk      (write_clk),
       .rst_n    (write_rst_n),
@@ -79,7 +82,7 @@ module async_fifo #(
   end
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b <= ADDRESS_BITS; b++) begin
       write_release_count[b] = ^(release_gray_synced >> b);
     end
   end
@@ -87,7 +90,7 @@ module async_fifo #(
   assign write_count = write_pointer;
 
   // WRITE POINTER INTO THE READ CLOCK
-  for (genvar b = 0; b < 4; b++) begin : g_write_sync
+  for (genvar b = 0; b <= ADDRESS_BITS; b++) begin : g_write_sync
     sync_cell u_sync (
       .clk      (read_clk),
       .rst_n    (read_rst_n),
@@ -97,19 +100,19 @@ module async_fifo #(
   end
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b <= ADDRESS_BITS; b++) begin
       write_count_synced[b] = ^(write_gray_synced >> b);
     end
   end
 
   // READ POINTERS
-  assign release_pointer_next = release_pointer + 4'd1;
+  assign release_pointer_next = release_pointer + 1'b1;
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      fetch_pointer <= 4'd0;
+      fetch_pointer <= '0;
     end else if (read_fetch) begin
-      fetch_pointer <= fetch_pointer + 4'd1;
+      fetch_pointer <= fetch_pointer + 1'b1;
     end
   end
 
@@ -117,7 +120,7 @@ module async_fifo #(
   if (SEPARATE_RELEASE) begin : g_release
     always_ff @(posedge read_clk or negedge read_rst_n) begin
       if (!read_rst_n) begin
-        release_pointer <= 4'd0;
+        release_pointer <= '0;
       end else if (read_release) begin
         release_pointer <= release_pointer_next;
       end
@@ -128,21 +131,21 @@ module async_fifo #(
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      release_gray <= 4'd0;
+      release_gray <= '0;
     end else if (read_release) begin
       release_gray <= release_pointer_next ^ (release_pointer_next >> 1);
     end
   end
 
   assign read_empty = fetch_pointer == write_count_synced;
-  assign read_data = memory[fetch_pointer[2:0]];
+  assign read_data = memory[fetch_pointer[ADDRESS_BITS-1:0]];
 
   // CHECKS
   // The empty reset branches keep these blocks in the asynchronous-reset form that synthesis reads.
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
     end else begin
-      write_overflow: assert (!(write_enable && write_pointer - write_release_count == 4'd8));
+      write_overflow: assert (!(write_enable && write_pointer - write_release_count == (ADDRESS_BITS+1)'(DEPTH)));
     end
   end
 

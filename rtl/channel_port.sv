@@ -137,9 +137,9 @@ module channel_port (
   logic [15:0] rx_low_half;
   logic        rx_fifo_write;
   logic [32:0] rx_fifo_write_word;
-  logic [3:0]  rx_fifo_write_count;
-  logic [3:0]  rx_fifo_release_count;
-  logic [3:0]  rx_fifo_level_next;
+  logic [2:0]  rx_fifo_write_count;
+  logic [2:0]  rx_fifo_release_count;
+  logic [2:0]  rx_fifo_level_next;
   logic        rx_take;
 
   assign rx_take = ch_rx_valid && ch_rx_ready;
@@ -200,7 +200,7 @@ module channel_port (
 
   // RX READY
   // Ready needs room for the two words that beats already taken can still form.
-  assign rx_fifo_level_next = rx_fifo_write_count + {3'd0, rx_fifo_write} - rx_fifo_release_count;
+  assign rx_fifo_level_next = rx_fifo_write_count + {2'd0, rx_fifo_write} - rx_fifo_release_count;
 
   always_ff @(posedge clk_nand or negedge nand_rst_n) begin
     if (!nand_rst_n) begin
@@ -208,7 +208,7 @@ module channel_port (
       ch_rx_ready <= 1'b0;
     end else begin
       rx_page_toggle <= rx_page_toggle_next;
-      ch_rx_ready <= rx_fifo_level_next <= 4'd5 && rx_page_toggle_next == rx_release_synced;
+      ch_rx_ready <= rx_fifo_level_next <= 3'd1 && rx_page_toggle_next == rx_release_synced;
     end
   end
 
@@ -223,8 +223,11 @@ module channel_port (
   assign rx_word = rx_fifo_word[31:0];
   assign rx_last = rx_fifo_word[32];
 
+  // Four words are enough here: restore has no throughput goal, and the depth keeps the clk_nand
+  // flops within two scan chains.
   async_fifo #(
     .WIDTH            (33),
+    .ADDRESS_BITS     (2),
     .SEPARATE_RELEASE (1'b0)
   ) u_rx_fifo (
     .scan_en             (scan_en),
