@@ -11,6 +11,8 @@ set_false_path -hold -from [get_clocks clk_nand] -to [get_clocks clk_core]
 
 # POWER FAIL
 # power_fail is an asynchronous level, taken into clk_core by a two-flop synchronizer.
+# The zero input delay only starts its paths in the timer; the bound below is what limits them.
+set_input_delay 0.0 -clock clk_core [get_ports power_fail]
 set_max_delay -ignore_clock_latency 10.0 -from [get_ports power_fail]
 # No hold check applies to an asynchronous pin.
 set_false_path -hold -from [get_ports power_fail]

@@ -2,6 +2,9 @@
 set capture_selects [get_ports {capture_core capture_nand}]
 
 # The selects are static test pins, each sampled by a two-flop synchronizer on the free-running clock of its controller.
+# The zero input delays only start their paths in the timer; the bound below is what limits them.
+set_input_delay 0.0 -clock clk_core [get_ports capture_core]
+set_input_delay 0.0 -clock clk_nand [get_ports capture_nand]
 set_max_delay -ignore_clock_latency 10.0 -from $capture_selects
 # No hold check applies to an asynchronous pin.
 set_false_path -hold -from $capture_selects
