@@ -1,0 +1,73 @@
+GATESYN  ?= gatesyn
+PNR_EXE  ?= /usr/local/bin/laypnr
+EQCHECK  ?= eqcheck
+
+TOOLS_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# What shapes each stage's result beside its input files; a change reruns it.
+SYNTH_SETTINGS   = $(shell $(GATESYN) --version) $(value run_synthesis)
+LAYOUT_SETTINGS  = $(shell $(PNR_EXE) -version) $(PNR_EXE)
+EQCHECK_SETTINGS = $(shell $(EQCHECK) --version) $(value run_equivalence)
+
+# SYNTHESIS
+# $(1) netlist, $(2) folder for reports and stages, $(3) SDC, $(4) libraries
+# (slow cells first, SRAM last), $(5) LEF files, $(6) RTL files.
+define run_synthesis
+	mkdir -p $(2)
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(6)" SYNTH_SDC=$(3) SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(4)" SYNTH_LEFS="$(5)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(THREADS) SYNTH_OUT=$(1) \
+	SYNTH_STAGES=$(2)/stages SYNTH_REPORTS=$(2) \
+	$(GATESYN) --run-record $(2)/synth.run.json $(TOOLS_DIR)synth.tcl > $(2)/synth.log 2>&1 \
+	  || { tail -40 $(2)/synth.log; exit 1; }
+endef
+
+# LAYOUT
+# The stock flow, driven stage by stage; $(1) is its target.
+define run_layout
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) $(LAYOUT_VARIABLES) $(1)
+endef
+
+# A layout script of our own on a saved database; $(1) script, $(2) log.
+define run_layout_script
+	$(PNR_EXE) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
+
+# The same inside a shell loop, which goes on and sets the shell variable
+# status to 1 on a failure.
+layout_script_status = $(PNR_EXE) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || status=1
+
+# EQUIVALENCE
+# $(1) working folder (no symbolic link on the way), $(2) netlist, $(3) RTL
+# files, $(4) libraries. The scan outputs come off both sides and scan_en is
+# held low, so that the proof covers the functional logic; every clock port
+# is listed, and glitches and crossings are left to sign-off (control_rule).
+define run_equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(4),--lib $(lib)) --remove-port scan_out \
+	  --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(3) > $(1)/reference.log 2>&1 \
+	  || { tail -20 $(1)/reference.log; exit 1; }
+	perl -0pe 's/,\s*scan_out(\s*\))/$$1/; s/\bscan_out,\s*//; s/^\s*output\s+(\[[^\]]*\]\s*)?scan_out;/ wire $$1scan_out;/m' $(2) > $(1)/in/netlist.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(4),'$(lib)'))]" \
+	  "mode: strict" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [clk_core, clk_ctl, clk_nand, clk_shift]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "ignored_cells: [sky130_fd_sc_hd__tapvpwrvgnd_1]" \
+	  "hints: ['$(SYNTH_STAGES_DIR)']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(1)/job.yaml
+	cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 $(1)/run.log; exit $$status
+endef
+
+space := $(subst ,, )
+comma := ,
