@@ -1,0 +1,480 @@
+set flow_dir [file join [file dirname [file normalize [info script]]] .. flow]
+source [file join $flow_dir scan_domains.tcl]
+source [file join $flow_dir density.tcl]
+
+# DATABASE
+# CHECK_STAGE is floorplan or place. CHECK_EDIT names a script that spoils
+# the database first, to show that the check fails.
+set stage $::env(CHECK_STAGE)
+read_db $::env(CHECK_ODB)
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+  source $::env(CHECK_EDIT)
+}
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set results {}
+set failures 0
+
+proc record {name ok detail} {
+  global results failures
+  lappend results [format "%-6s %-28s %s" [expr {$ok ? "pass" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr failures
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+# TARGETS
+set utilization_target 45.0
+set utilization_tolerance 3.0
+set halo 10.0
+set density_limit 65.0
+set chain_count 16
+set chain_length 600
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+
+# FLOW SETTINGS
+set settings [dict create]
+set config [open $::env(FLOW_CONFIG)]
+foreach line [split [read $config] \n] {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+proc setting {name} {
+  global settings
+  if {[dict exists $settings $name]} {
+    return [dict get $settings $name]
+  }
+  return "(unset)"
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+
+# OUTLINE
+# Taller than wide at about 1.3:1, with routing corridors of about 15 um
+# between the die and the core on the west and east.
+set ratio [expr {double([$die dy]) / [$die dx]}]
+record outline_ratio [expr {$ratio >= 1.25 && $ratio <= 1.35}] [format "height/width %.3f" $ratio]
+set west_corridor [um [expr {[$core xMin] - [$die xMin]}]]
+set east_corridor [um [expr {[$die xMax] - [$core xMax]}]]
+record corridors [expr {$west_corridor >= 14.0 && $west_corridor <= 16.0 && $east_corridor >= 14.0 && $east_corridor <= 16.0}] \
+  [format "west %.2f um, east %.2f um" $west_corridor $east_corridor]
+
+# MACROS
+# Eight SRAMs, fixed, in two columns of four: west MY flush with the core's
+# west edge, east R0 flush with its east edge; the directory in rows 1-2,
+# the framer rings in rows 3-4; gaps of 60 um, 80 um below row 3; top edges
+# 0.8 um above a multiple of 6.9 um.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram} {
+    lappend macros $inst
+  }
+}
+record macro_count [expr {[llength $macros] == 8}] "[llength $macros] SRAMs"
+
+set columns [dict create west {} east {}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [string map {\\ {}} [$inst getName]]
+  set side [expr {[$box xMin] + [$box xMax] < 2 * $middle ? "west" : "east"}]
+  dict lappend columns $side [list [$box yMin] $inst]
+
+  record "fixed [$inst getName]" [$inst isFixed] [$inst getPlacementStatus]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+  record "in_core $name" $inside ""
+  set orient [$inst getOrient]
+  if {$side eq "west"} {
+    record "orient $name" [expr {$orient eq "MY"}] "west column, $orient"
+    record "flush $name" [expr {[$box xMin] == [$core xMin]}] [format "%.3f um from the core edge" [um [expr {[$box xMin] - [$core xMin]}]]]
+  } else {
+    record "orient $name" [expr {$orient eq "R0"}] "east column, $orient"
+    record "flush $name" [expr {[$box xMax] == [$core xMax]}] [format "%.3f um from the core edge" [um [expr {[$core xMax] - [$box xMax]}]]]
+  }
+  set top [um [$box yMax]]
+  set offset [expr {fmod($top - 0.8, 6.9)}]
+  set offset [expr {min($offset, 6.9 - $offset)}]
+  record "top_edge $name" [expr {$offset < 0.01}] [format "top %.3f um" $top]
+  foreach other $macros {
+    set o [$other getBBox]
+    if {$other ne $inst && [overlap_area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+          [list [$o xMin] [$o yMin] [$o xMax] [$o yMax]]] > 0} {
+      record "overlap $name" 0 "overlaps [$other getName]"
+    }
+  }
+}
+
+dict for {side entries} $columns {
+  set rows [lsort -integer -decreasing -index 0 $entries]
+  record "column_$side" [expr {[llength $rows] == 4}] "[llength $rows] SRAMs"
+  for {set r 0} {$r < [llength $rows]} {incr r} {
+    set inst [lindex $rows $r 1]
+    set name [string map {\\ {}} [$inst getName]]
+    set kind [expr {$r < 2 ? "directory" : "framer"}]
+    record "row [expr {$r + 1}] $side" [string match "*$kind*" $name] $name
+    if {$r > 0} {
+      set gap [um [expr {[[[lindex $rows [expr {$r - 1}] 1] getBBox] yMin] - [[$inst getBBox] yMax]}]]
+      set want [expr {$r == 3 ? 80.0 : 60.0}]
+      record "gap [expr {$r}]-[expr {$r + 1}] $side" [expr {abs($gap - $want) <= 1.0}] [format "%.2f um" $gap]
+    }
+  }
+}
+
+# HALOS
+# No row, and at placement no cell, within 10 um of an SRAM.
+set halo_dbu [expr {round($halo * $dbu) - 1}]
+set rows_in_halo 0
+set cells_in_halo 0
+foreach inst $macros {
+  set b [$inst getBBox]
+  set keepout [list [expr {[$b xMin] - $halo_dbu}] [expr {[$b yMin] - $halo_dbu}] [expr {[$b xMax] + $halo_dbu}] [expr {[$b yMax] + $halo_dbu}]]
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    if {[overlap_area $keepout [list [$r xMin] [$r yMin] [$r xMax] [$r yMax]]] > 0} {
+      incr rows_in_halo
+    }
+  }
+  if {$stage eq "place"} {
+    foreach cell [$block getInsts] {
+      if {[[$cell getMaster] getType] eq "BLOCK" || ![$cell isPlaced]} {
+        continue
+      }
+      set c [$cell getBBox]
+      if {[overlap_area $keepout [list [$c xMin] [$c yMin] [$c xMax] [$c yMax]]] > 0} {
+        incr cells_in_halo
+      }
+    }
+  }
+}
+record halo_rows [expr {$rows_in_halo == 0}] "$rows_in_halo rows within $halo um of an SRAM"
+if {$stage eq "place"} {
+  record halo_cells [expr {$cells_in_halo == 0}] "$cells_in_halo cells within $halo um of an SRAM"
+}
+
+# STARTING UTILIZATION
+# Cells without taps, at the floorplan with the scan registers in, over the
+# core outside the SRAMs and their halos.
+if {$stage eq "floorplan"} {
+  set cells 0.0
+  set blocked 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} {
+      set b [$inst getBBox]
+      set keepout [list [expr {[$b xMin] - $halo * $dbu}] [expr {[$b yMin] - $halo * $dbu}] [expr {[$b xMax] + $halo * $dbu}] [expr {[$b yMax] + $halo * $dbu}]]
+      set blocked [expr {$blocked + [overlap_area $keepout [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]}]
+    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+      set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set utilization [expr {100.0 * $cells / (double([$core dx]) * [$core dy] - $blocked)}]
+  record utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+    [format "%.1f %% (target %.0f +- %.0f)" $utilization $utilization_target $utilization_tolerance]
+}
+
+# DENSITY PER REGION
+if {$stage eq "place"} {
+  if {[catch {region_densities} densities]} {
+    record density 0 $densities
+  } else {
+    foreach entry $densities {
+      lassign $entry name rows cells
+      set density [expr {$rows > 0 ? 100.0 * $cells / $rows : 0.0}]
+      record "density $name" [expr {$density <= $density_limit}] [format "%.1f %%" $density]
+    }
+  }
+}
+
+# PIN SIDES
+proc pin_side {bterm} {
+  global die
+  set sides {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box yMax] == [$die yMax]} {
+        lappend sides north
+      } elseif {[$box yMin] == [$die yMin]} {
+        lappend sides south
+      } elseif {[$box xMin] == [$die xMin]} {
+        lappend sides west
+      } elseif {[$box xMax] == [$die xMax]} {
+        lappend sides east
+      } else {
+        lappend sides inside
+      }
+    }
+  }
+  return [lsort -unique $sides]
+}
+proc pin_layers {bterm} {
+  set layers {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend layers [[$box getTechLayer] getName]
+    }
+  }
+  return [lsort -unique $layers]
+}
+
+set wanted {
+  {^dfi_}                               north
+  {^(clk_core|rst_core_n)$}             north
+  {^ch_}                                south
+  {^(clk_nand|rst_nand_n)$}             south
+  {^(ctl_|mark_|power_fail$)}           west
+  {^(clk_ctl|rst_ctl_n)$}               west
+  {^(clk_shift|test_mode|scan_|capture_)} east
+}
+set wrong {}
+set unplaced {}
+set high {}
+set pin_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr pin_count
+  set side ""
+  foreach {pattern edge} $wanted {
+    if {[regexp $pattern $name]} {
+      set side $edge
+      break
+    }
+  }
+  set actual [pin_side $bterm]
+  if {$actual eq ""} {
+    lappend unplaced $name
+  } elseif {$actual ne $side} {
+    lappend wrong "$name on $actual, wanted [expr {$side eq "" ? "none" : $side}]"
+  }
+  foreach layer [pin_layers $bterm] {
+    if {$layer ni {met1 met2 met3 met4}} {
+      lappend high "$name on $layer"
+    }
+  }
+}
+record pins_placed [expr {[llength $unplaced] == 0}] "[llength $unplaced] of $pin_count signal pins unplaced [lrange $unplaced 0 4]"
+record pin_sides [expr {[llength $wrong] == 0}] "[llength $wrong] on the wrong side [lrange $wrong 0 4]"
+record pin_layers [expr {[llength $high] == 0}] "[llength $high] signal pins above met4 [lrange $high 0 4]"
+
+# ROUTING LAYERS AND GRID
+# Signals on met1 to met4, the grid on met1, met4 and met5, block supply
+# pins on met5 at the west and east edges, and every SRAM's met4 supply
+# straps crossed at least four times per net by met5.
+record signal_layers [expr {[setting MIN_ROUTING_LAYER] eq "met1" && [setting MAX_ROUTING_LAYER] eq "met4"}] \
+  "MIN_ROUTING_LAYER [setting MIN_ROUTING_LAYER], MAX_ROUTING_LAYER [setting MAX_ROUTING_LAYER]"
+
+foreach net_name {VDD VSS} pin_name {vccd1 vssd1} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    record "grid $net_name" 0 "no net"
+    continue
+  }
+  set layers {}
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      lappend layers $layer
+      if {$layer eq "met5"} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set layers [lsort -unique $layers]
+  record "grid_layers $net_name" [expr {$layers eq {met1 met4 met5}}] "$layers"
+
+  set edges {}
+  foreach bterm [$net getBTerms] {
+    if {[pin_layers $bterm] eq "met5"} {
+      lappend edges {*}[pin_side $bterm]
+    }
+  }
+  set edges [lsort -unique $edges]
+  record "grid_pins $net_name" [expr {$edges eq {east west}}] "met5 pins on: $edges"
+
+  foreach inst $macros {
+    set crossings 0
+    set transform [$inst getTransform]
+    foreach mpin [[[$inst getMaster] findMTerm $pin_name] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[[$geometry getTechLayer] getName] ne "met4"} {
+          continue
+        }
+        set rect [$geometry getBox]
+        $transform apply $rect
+        foreach strap $straps {
+          if {[overlap_area $strap [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]] > 0} {
+            incr crossings
+          }
+        }
+      }
+    }
+    record "crossings $net_name [string map {\\ {}} [$inst getName]]" [expr {$crossings >= 4}] "$crossings met5 crossings"
+  }
+}
+
+# SCAN CHAINS
+# Sixteen chains of at most 600 flops, one clock domain each, the sum over
+# the domains of ceil(flops/600) within sixteen, no chain ending on a
+# synchronizer's first stage, and the netlist wired as the description says.
+if {$stage eq "place"} {
+  set domain_of [dict create]
+  set scan_registers {}
+  set plain {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set is_scan [expr {[$master findMTerm SCD] ne "NULL"}]
+    if {!$is_scan && [scan_twin [$master getName]] eq ""} {
+      continue
+    }
+    lassign [scan_clock_root $inst] port through_mux
+    if {$is_scan} {
+      dict set domain_of [$inst getName] $port
+      lappend scan_registers [$inst getName]
+    } elseif {$through_mux} {
+      lappend plain [$inst getName]
+    }
+  }
+  record scan_coverage [expr {[llength $plain] == 0}] "[llength $plain] registers behind a clock mux left unscanned [lrange $plain 0 4]"
+
+  set sizes [dict create]
+  dict for {name port} $domain_of {
+    dict incr sizes $port
+  }
+  set needed 0
+  dict for {port size} $sizes {
+    incr needed [expr {($size + $chain_length - 1) / $chain_length}]
+  }
+  record scan_capacity [expr {$needed <= $chain_count}] "sum of ceil(flops/$chain_length) is $needed ($sizes)"
+
+  set chains {}
+  set current ""
+  if {[catch {open $::env(CHECK_CHAINS)} file]} {
+    record scan_description 0 $file
+  } else {
+    foreach line [split [read $file] \n] {
+      if {[regexp {^chain (\d+) clock (\S+) length (\d+) in (\S+) out (\S+)$} $line -> index clock length in out]} {
+        if {$current ne ""} {
+          lappend chains $current
+        }
+        set current [list $index $clock $length $in $out {}]
+      } elseif {[regexp {^\s+(\S+)$} $line -> member]} {
+        lset current 5 [concat [lindex $current 5] [list $member]]
+      } elseif {[string trim $line] ne ""} {
+        record scan_description 0 "unread line: $line"
+      }
+    }
+    close $file
+    if {$current ne ""} {
+      lappend chains $current
+    }
+  }
+  set scan_in_ports [llength [lsearch -all -regexp [lmap b [$block getBTerms] {$b getName}] {^scan_in\[}]]
+  record chain_count [expr {[llength $chains] == $chain_count && $scan_in_ports == $chain_count}] \
+    "[llength $chains] chains, $scan_in_ports scan inputs"
+
+  # The net a signal starts on, behind the buffers and pairs of inverters
+  # that repair added; an odd number of inverters gives no net.
+  proc source_net {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 128 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {__(clk)?(buf|inv|dlygate4sd\d)_} [[$driver getMaster] getName] -> clock kind]} {
+        break
+      }
+      if {$kind eq "inv"} {
+        set inverted [expr {!$inverted}]
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return [expr {$inverted ? "NULL" : $net}]
+  }
+
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set seen [dict create]
+  foreach chain $chains {
+    lassign $chain index clock length in out members
+    set faults {}
+    if {[llength $members] != $length} {
+      lappend faults "lists [llength $members] flops"
+    }
+    if {$length > $chain_length} {
+      lappend faults "longer than $chain_length"
+    }
+    set net [[$block findBTerm $in] getNet]
+    foreach name $members {
+      dict incr seen $name
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
+        lappend faults "$name is no scan register"
+        set net ""
+        continue
+      }
+      if {[dict get $domain_of $name] ne $clock} {
+        lappend faults "$name is on [dict get $domain_of $name]"
+      }
+      if {[source_net [[$inst findITerm SCD] getNet]] ne $net} {
+        lappend faults "$name is not fed by the previous link"
+      }
+      if {[source_net [[$inst findITerm SCE] getNet]] ne $scan_enable} {
+        lappend faults "$name has no scan_en"
+      }
+      set net [[$inst findITerm Q] getNet]
+    }
+    if {[source_net [[$block findBTerm $out] getNet]] ne $net} {
+      lappend faults "$out is not driven by the last flop"
+    }
+    set last [$block findInst [lindex $members end]]
+    if {$last ne "NULL" && [scan_first_stage $last $domain_of]} {
+      lappend faults "ends on the first stage of a synchronizer, [lindex $members end]"
+    }
+    record "chain $index" [expr {[llength $faults] == 0}] "$clock, $length flops [lrange $faults 0 2]"
+  }
+  set missing 0
+  set repeated 0
+  foreach name $scan_registers {
+    if {![dict exists $seen $name]} {
+      incr missing
+    } elseif {[dict get $seen $name] > 1} {
+      incr repeated
+    }
+  }
+  record chain_members [expr {$missing == 0 && $repeated == 0}] "$missing scan registers in no chain, $repeated in several"
+}
+
+# REPORT
+set report [open $::env(CHECK_REPORT) w]
+puts $report "floorplan check, $stage stage: [file tail $::env(CHECK_ODB)]"
+foreach line $results {
+  puts $report $line
+}
+puts $report "$failures failed"
+close $report
+foreach line $results {
+  if {[string match FAIL* $line]} {
+    puts $line
+  }
+}
+puts "$stage: [llength $results] checks, $failures failed"
+if {$failures > 0} {
+  exit 1
+}
