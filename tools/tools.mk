@@ -7,7 +7,7 @@ TOOLS_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 # What shapes each stage's result beside its input files; a change reruns it.
 SYNTH_SETTINGS   = $(shell $(GATESYN) --version) $(value run_synthesis)
 LAYOUT_SETTINGS  = $(shell $(PNR_EXE) -version) $(PNR_EXE)
-EQCHECK_SETTINGS = $(shell $(EQCHECK) --version) $(value run_equivalence)
+EQUIV_SETTINGS = $(shell $(EQCHECK) --version) $(value run_equivalence)
 
 # SYNTHESIS
 # $(1) netlist, $(2) folder for reports and stages, $(3) SDC, $(4) libraries
