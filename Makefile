@@ -10,7 +10,7 @@ RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place eqcheck check-floorplan early ci clean-layout
+.PHONY: all synth floorplan place equivalence check-floorplan early ci clean-layout
 all: place
 
 # FOLDERS
@@ -115,13 +115,13 @@ run-place:
 
 # EQUIVALENCE
 # The placed netlist, scan chains and repair buffers included, against the RTL.
-EQCHECK_INPUTS = $(RTL) $(PLACED)/$(TOP).v $(SYNTH_STAGES_DIR)/ladder.txt
+EQUIV_INPUTS = $(RTL) $(PLACED)/$(TOP).v $(SYNTH_STAGES_DIR)/ladder.txt
 
-eqcheck: place
-	$(call stage_if_changed,eqcheck,$(EQCHECK_INPUTS),$(BUILD)/eqcheck/report.json,$(EQCHECK_SETTINGS))
+equivalence: place
+	$(call stage_if_changed,equivalence,$(EQUIV_INPUTS),$(BUILD)/equivalence/report.json,$(EQUIV_SETTINGS))
 
-run-eqcheck:
-	$(call run_equivalence,$(BUILD)/eqcheck,$(PLACED)/$(TOP).v,$(abspath $(RTL)),$(SLOW_LIBS))
+run-equivalence:
+	$(call run_equivalence,$(BUILD)/equivalence,$(PLACED)/$(TOP).v,$(abspath $(RTL)),$(SLOW_LIBS))
 
 # FLOORPLAN AND SCAN TARGETS
 # Always run: the floorplan database for the starting utilization, the
@@ -145,8 +145,8 @@ early: place
 	signoff run signoff/$(TOP).toml --early $(PLACED)/$(TOP).def
 
 # CONTINUOUS INTEGRATION
-ci: place check-floorplan eqcheck early
+ci: place check-floorplan equivalence early
 	signoff run signoff/$(TOP).toml --only lock,design,bench
 
 clean-layout:
-	rm -rf $(ORFS_WORK) $(PLACED) $(STAMPS)/floorplan $(STAMPS)/place $(STAMPS)/eqcheck
+	rm -rf $(ORFS_WORK) $(PLACED) $(STAMPS)/floorplan $(STAMPS)/place $(STAMPS)/equivalence
