@@ -8,7 +8,9 @@ against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards. Each finding below has
 the case that fails, the fix now in the specification, and the test or run
 that covers it. R1 to R13 are the findings on the plan. C1 to C6 were found
-afterwards, when the plan was turned into the exact specification.
+afterwards, when the plan was turned into the exact specification. M1 to M4
+are counterexamples of the protocol models that changed the specification
+(see Protocol models).
 
 .. list-table:: Findings on the plan
    :header-rows: 1
@@ -193,3 +195,61 @@ afterwards, when the plan was turned into the exact specification.
      - minor
      - The budget sum is 40 bits wide.
      - Bench budget run with maximum cost registers.
+
+.. list-table:: Findings of the protocol models
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The walker started once no mark was in the tracker pipeline. Marks
+       at the filter edge and three cycles later keep the pipeline busy on
+       every edge, so any mark stream with at most three idle cycles between
+       marks holds the walker, and the vault, off for as long as it lasts.
+       Starting without the drain instead reads word 0 before the write of
+       a mark registered at the filter edge, and that region is lost.
+     - serious
+     - The walker's first read comes at the fourth edge after the filter
+       edge, whatever marks arrive. A mark registered at the filter edge
+       counts as before the power fail. A later mark is dumped only if its
+       write comes before the walker's read of its word.
+     - Pipeline model cases 1 and 6, message model case 4. Bench tests
+       ``vault_marks_stream`` and ``mark_at_power_fail``.
+   * - M2
+     - A clear command and a mark on directory word 0 in one cycle. The
+       sweep's zero write of word 0 meets the mark's read of word 0, and
+       the merge, which bypassed only mark writes, uses the undefined read
+       data.
+     - serious
+     - The two bypass registers hold the last two port-0 writes of any
+       source, a sweep write as zero. The clear-abort comparison is made in
+       the cycle in which the mark's write is on port 0.
+     - Pipeline model cases 2 and 5. Bench tests ``clear_mark_collision``
+       and ``mark_same_word``.
+   * - M3
+     - Energy for exactly two groups and the manifest, two dirty regions,
+       and a clk_nand reset before any page has left. The rewind charges
+       the first group again without a check, which leaves less than the
+       manifest's cost above the reserve.
+     - serious
+     - A group sent again after a clk_nand reset passes the budget check
+       again like a new group. If it fails, the vault closes there with a
+       truncated manifest that counts only the groups before it.
+     - Message model case 1. Bench test ``nand_reset_budget``.
+   * - M4
+     - One dirty region. The manifest starts as soon as its group is issued
+       and reaches the flash, then a clk_nand reset drops a page of that
+       group before it is reported sent. The group sent again fails its
+       check, a second manifest with no pages follows, and the flash holds
+       two manifests that disagree.
+     - serious
+     - The manifest starts only after every data page has been reported
+       sent, and VAULT_DONE follows the manifest's own report, which comes
+       after its last beat has moved. A manifest sent again after a reset
+       is charged again, stopping at zero.
+     - Message model cases 2 and 5. Bench tests ``nand_reset_manifest`` and
+       ``vault_done_last_beat``.

@@ -59,9 +59,27 @@ DRAM in self-refresh, with CKE low, when either starts, and leaves it in
 self-refresh when either ends. The PHY must therefore hand the DFI to the
 block only after the host's memory controller has put the DRAM into
 self-refresh, and the host controller must take it back only after the
-block reports VAULT_DONE, RESTORE_DONE or RESTORE_ERROR. While the host
+block has lowered ``dfi_cke`` with its self-refresh entry. The block reports
+VAULT_DONE, RESTORE_DONE or RESTORE_ERROR when that exit sequence starts,
+and ``dfi_cke`` falls at most 40 ``clk_core`` cycles later. While the host
 controller owns the DRAM, the PHY must ignore the block's ``dfi_reset_n``
 and ``dfi_cke``.
+
+The block runs the DRAM in DLL-off mode and sets CL 12 in MR0. The PHY must
+absorb the DRAM's read latency and return each line 2 to 12 ``clk_core``
+cycles after its first ``dfi_rddata_en`` cycle, in the order of the READs.
+The latency may differ from one READ to the next.
+
+Flash channels
+==============
+
+During restore the block takes one page
+at a time on each channel and holds ``ch_rx_ready`` low while it writes that
+page to the DRAM, so a channel sequencer must not expect a continuous
+stream. Restore has no throughput target and runs at about 250 MB/s over the
+four channels. Outside restore the block takes and discards what arrives on
+``ch_rx``, so the sequencers should send restore pages only after restore
+has started.
 
 Port timing
 ===========

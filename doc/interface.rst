@@ -257,9 +257,11 @@ channel.
      - Tracker pipeline, walker, vault and restore state (a vault or restore
        in progress is abandoned and the state is IDLE afterwards), budget,
        DFI sequencer, datapath, framers, both halves of every channel FIFO.
-       Core status values read as their reset values. Marks offered during
-       the reset are lost. CONTROL.CLEAR and CONTROL.RESTORE written during
-       the reset are dropped. STATUS.CORE_IN_RESET reads 1 while it lasts.
+       Core status values read 0. Marks offered during the reset are lost.
+       CONTROL.CLEAR and CONTROL.RESTORE written during the reset, or still
+       held from their write when it ends, are dropped (a command is held
+       for one ``clk_ctl`` cycle). STATUS.CORE_IN_RESET reads 1 while it
+       lasts.
        ``dfi_reset_n`` and ``dfi_cke`` are 0 and ``dfi_cs_n`` is 1.
      - Directory contents (the SRAMs have no reset), every register held in
        the clk_ctl domain (configuration, CONTROL.ARM, IRQ_STATUS, IRQ_ENABLE,
@@ -290,19 +292,27 @@ Power fail
 ----------
 
 ``power_fail`` is synchronized into ``clk_core`` by two flops and then
-filtered. The filter output rises on the 16th consecutive ``clk_core`` edge
-at which the synchronized input is high, and falls on the first edge at
-which it is low. A pulse shorter than 15 ``clk_core`` periods (200 ns) is
-therefore always ignored, and one longer than 17 periods (226.7 ns) always
-counts. Between the two the outcome depends on where the clock edges fall.
-An ignored pulse changes no state. STATUS.POWER_FAIL shows the filter
-output.
+filtered. The filter output rises at the end of the 16th consecutive
+``clk_core`` cycle in which the synchronizer output is high, and falls one
+cycle after the synchronizer output falls. A pulse shorter than 15
+``clk_core`` periods (200 ns) is therefore always ignored, and one longer
+than 17 periods (226.7 ns) always counts. Between the two the outcome depends
+on where the clock edges fall. An ignored pulse changes no state.
+STATUS.POWER_FAIL shows the filter output. We call the edge at which the
+filter output rises the filter edge.
 
-A vault starts in any ``clk_core`` cycle in which the filter output is high,
-CONTROL.ARM is 1 and the state is IDLE, CLEARING, VAULT_DONE, RESTORE_DONE or
-RESTORE_ERROR. Starting clears CONTROL.ARM. Once started, a vault runs to its
-manifest whatever ``power_fail`` does afterwards. A vault never starts in
-RESTORING or while a vault runs.
+The filter output starts a vault as a level. A vault starts in any
+``clk_core`` cycle in which the filter output is high, CONTROL.ARM is 1 and
+the state is IDLE, VAULT_DONE, RESTORE_DONE or RESTORE_ERROR, and the state
+is VAULT_WAIT from the next edge, the start edge. When the rise of the filter
+output starts the vault, the start edge is the one after the filter edge.
+A vault therefore also starts when software sets ARM while the filter output
+is high, or when a restore ends with both high. Starting clears CONTROL.ARM.
+
+In CLEARING a high filter output stops the clear, whether ARM is set or not
+(see Directory clear), and the vault then starts if ARM is 1. A vault never
+starts in RESTORING or while a vault runs. Once started, a vault runs to its
+manifest whatever ``power_fail`` does afterwards.
 
 Region marks and the directory
 ==============================
@@ -329,12 +339,14 @@ edge      step
 Mark-to-directory is four cycles: a read issued at edge 5 or later sees the
 bit.
 
-Up to two writes of earlier marks can be in flight when a mark reads its word.
-When one of them is to the same RAM and word, its data is used in the merge
-in place of the SRAM data. A port-1 read that meets a port-0 write of the same
-address in the same cycle also takes the data being written. Two or more
-marks to one word in consecutive cycles therefore leave all their bits set,
-and marks to one bit leave that bit set.
+The data that a mark reads can miss the last two writes on port 0, which
+are still in flight. The tracker therefore keeps those two writes, whatever
+their source: a mark's merged word, or a clear sweep's zero, which counts as
+a write to every RAM. When one of them is to the mark's RAM and word, the
+merge takes the newer such write in place of the SRAM data. This also covers
+a port-1 read that meets a port-0 write of the same address in the same
+cycle. Two or more marks to one word in consecutive cycles therefore leave
+all their bits set, and marks to one bit leave that bit set.
 
 MARK_COUNT counts every accepted mark, repeats included.
 
@@ -342,17 +354,23 @@ Walker
 ------
 
 The walker reads the four RAMs in order, RAM 0 word 0 to RAM 3 word 511, on
-port 1, so regions come out in ascending order. It starts when a vault has
-started and no mark is in the tracker pipeline, so every mark accepted before
-the vault started is in the directory when the walker reads its word. A
-continuous stream of marks delays the start for as long as it lasts.
+port 1, so regions come out in ascending order. Its first read is
+registered at the third edge after the start edge, which is the fourth
+``clk_core`` edge after the filter edge when the filter's rise starts the
+vault. It does not wait for the tracker to empty, and comes later only while
+the tracker holds the port as below. Every mark registered before the start
+edge (at or before the filter edge) has been written by then, so all of them
+are dumped in this vault.
 
 On port 1 the tracker comes first. The walker waits in every cycle in which
 the tracker reads that RAM, and in every cycle in which port 0 of that RAM
-writes the word that the walker is about to read. During a vault, a mark on a
-word that the walker has not yet read is dumped in this vault. A mark on a
-word that it has already read is kept in the directory for the next vault but
-not dumped in this one.
+writes the word that the walker is about to read. A later mark is dumped in
+this vault only if its directory write comes before the walker's read of its
+word. Otherwise it is kept in the directory for the next vault.
+
+The walker advances only in cycles in which the tracker leaves port 1 free.
+Marks have no back-pressure, so a mark on every cycle to one RAM holds the
+walker, and the vault with it, for as long as the stream lasts.
 
 The walker does not change the directory.
 
@@ -367,8 +385,10 @@ first on port 0, and the sweep waits in any cycle in which one of them
 writes. Undisturbed, the clear takes 512 cycles.
 
 When a mark's write lands on a word whose index is ``p`` or above (a word that
-the sweep has not yet cleared, in any RAM), the sweep stops at once:
-STATUS.CLEAR_ABORTED is set and the words from ``p`` on keep their contents.
+the sweep has not yet cleared, in any RAM), the sweep stops at once. The
+comparison is made in the cycle in which the mark's write is on port 0, and
+the sweep issues no write after it. STATUS.CLEAR_ABORTED is set and the
+words from ``p`` on keep their contents.
 A mark on a word that is already cleared is kept and does not stop the
 sweep. When the sweep ends, either way, IRQ_STATUS.CLEAR_DONE is set and the
 state returns to IDLE. STATUS.CLEAR_ABORTED is 0 after a clear that
@@ -380,13 +400,13 @@ would erase the mark that stopped the first one. Software should therefore
 repeat a clear only while the host writes nothing to the persistent area.
 
 A mark whose read of its word comes before the sweep clears that word, and
-whose write lands after, writes the word back with its bits from before the
-clear as well as its own bit. The sweep has passed that word, so it does not
-stop. This too only adds regions to the next vault.
+whose write lands after, merges its bit into the sweep's zero, taken from
+the bypass, and not into the old contents. The sweep has passed that word,
+so it does not stop.
 
-A filtered power fail during a clear stops the sweep as above (with
-STATUS.CLEAR_ABORTED and IRQ_STATUS.CLEAR_DONE set) and, if CONTROL.ARM is 1,
-starts the vault.
+A filtered power fail during a clear stops the sweep, whether CONTROL.ARM is
+set or not. STATUS.CLEAR_ABORTED and IRQ_STATUS.CLEAR_DONE are set as for a
+mark, the state returns to IDLE, and the vault then starts if ARM is 1.
 
 Vault
 =====
@@ -398,13 +418,13 @@ code   state             meaning
 =====  ================  ==============================================================
 0      IDLE              after reset, after a clear
 1      CLEARING          directory clear in progress
-2      VAULT_WAIT        vault started, DRAM entry and tracker pipeline draining
-3      VAULTING          data pages
+2      VAULT_WAIT        vault started, walker not yet started
+3      VAULTING          walker and data pages, DRAM entry at first
 4      CLOSING           manifest page
-5      VAULT_DONE        vault finished, DRAM in self-refresh
+5      VAULT_DONE        vault finished, DRAM put into self-refresh
 6      RESTORING         restore in progress
-7      RESTORE_DONE      restore finished, DRAM in self-refresh
-8      RESTORE_ERROR     restore stopped on an error, DRAM in self-refresh
+7      RESTORE_DONE      restore finished, DRAM put into self-refresh
+8      RESTORE_ERROR     restore stopped on an error, DRAM put into self-refresh
 =====  ================  ==============================================================
 
 At its start the vault takes ENERGY, RESERVE, LINE_COST, PROGRAM_COST and
@@ -420,13 +440,13 @@ takes the next number (modulo 2^32). Page ``s`` goes to channel ``s mod 4``.
 Before each group the budget is checked. The vault closes when a check fails,
 or when the walker has finished and every group has been issued.
 
-Closing sends a manifest page with the next sequence number, sets
-PAGES_WRITTEN, FIRST_SEQ, LAST_SEQ and STATUS.MANIFEST_COMPLETE to the
-manifest's values, and puts the DRAM into self-refresh. The state becomes
-VAULT_DONE, and IRQ_STATUS.VAULT_DONE is set, once the manifest's last word
-has left the core side of its channel and the DRAM is in self-refresh. The
-last beats of the manifest can reach ``ch_tx_*`` a few ``clk_nand`` cycles
-after that.
+Closing sends a manifest page with the next sequence number. The manifest
+starts only after every data page of the vault has been sent whole, that is
+after the last beat of each has moved on its channel. When it starts,
+PAGES_WRITTEN, FIRST_SEQ, LAST_SEQ and STATUS.MANIFEST_COMPLETE take the
+manifest's values. After the manifest's own last beat has moved, the state
+becomes VAULT_DONE, IRQ_STATUS.VAULT_DONE is set and the DRAM exit sequence
+starts (see DFI, Entry and exit).
 
 A vault with no dirty region, or whose first check fails, sends only the
 manifest, with zero data pages.
@@ -455,16 +475,22 @@ A clk_nand reset during a vault
 -------------------------------
 
 A ``rst_nand_n`` pulse during VAULT_WAIT, VAULTING or CLOSING drops the pages
-in flight on every channel. The vault waits while any channel is in reset.
-It then goes back to the oldest group of which not all four pages were sent
-whole, reads that group again from the DRAM and sends all its pages again
-with the same sequence numbers, followed by every later group. Each group
-sent again is checked and charged again, so a check that fails there closes
-the vault with a manifest that counts only the groups before it. Pages of a
-group that were sent whole before the reset can therefore appear twice on
-flash. If all data pages were sent, only the manifest is sent again, with
-its own sequence number, and PROGRAM_COST is taken again. Lines read again
+in flight on every channel. No page is opened while any channel is in
+reset. The vault then goes back to the oldest group of which not all four
+pages were sent whole, reads that group again from the DRAM and sends all its
+pages again with the same sequence numbers, followed by every later group.
+Each group sent again passes the budget check again like a new group and is
+charged again. A check that fails there closes the vault with a truncated
+manifest that counts only the groups before it. Pages of a group that were
+sent whole before the reset can therefore appear twice on flash. If all data
+pages were sent, only the manifest is sent again, with its own sequence
+number, and PROGRAM_COST is taken again, stopping at zero. Lines read again
 count again in CORRECTED_COUNT and UNCORRECTABLE_COUNT.
+
+After such a truncated close, the manifest's sequence number can equal that
+of a data page that reached the flash before the reset on the same channel.
+Restore never reads that data page, and software takes the last page of kind
+manifest on each channel as the manifest.
 
 On each channel the sequence numbers rise strictly, apart from the pages
 sent again after such a reset.
@@ -526,7 +552,9 @@ number of DRAM data bytes in data pages on all channels, divided by the time
 from the first to the last data beat, measured with every ``ch_tx_ready``
 held high over at least 16 pages per channel. It must reach 197.5 MB/s per
 channel. In steady state that allows at most two idle beats between the
-pages of a channel.
+pages of a channel. The block sends none. With ready high, the first beat
+of each page follows the last beat of the page before in the next
+``clk_nand`` cycle.
 
 CRC-32
 ------
@@ -566,7 +594,8 @@ MRS        0      1      0     0     0     ``{dfi_bg[0], dfi_bank}`` register, `
 =========  =====  =====  ====  ====  ====  =================================================
 
 For ACT, bits A16 to A14 carry row bits 16 to 14, which are 0 for every row
-that the block opens. ``dfi_odt`` and ``dfi_wrdata_mask`` are always 0.
+that the block opens. ``dfi_odt`` and ``dfi_wrdata_mask`` are always 0. The
+block drives DES in every cycle without a command and never issues NOP.
 ``dfi_cke`` is 0 in reset, in IDLE and CLEARING, and after the self-refresh
 entry that ends a vault or restore.
 
@@ -628,12 +657,15 @@ Both vault and restore begin with the same entry sequence:
 
 1. ``dfi_cke`` rises (the DRAM leaves self-refresh).
 2. After tXS, MRS to MR1 with opcode 0x0000 (DLL off).
-3. After tMRD, MRS to MR0 with opcode 0x0014 (BL8, CAS latency code 0011).
+3. After tMRD, MRS to MR0 with opcode 0x0014 (BL8, CAS latency 12).
 4. After tMRD, MRS to MR2 with opcode 0x0000.
 5. The first ACT comes tMOD or more after the last MRS.
 
-At VAULT_DONE, RESTORE_DONE and RESTORE_ERROR the block issues PREA, once
-tRAS, tRTP and tWR allow, and SRE tRP or more after it.
+The exit sequence starts when the state becomes VAULT_DONE, RESTORE_DONE or
+RESTORE_ERROR. A refresh that is due or under way is finished first. The
+block then issues PREA, once tRAS, tRTP, tWR and tRFC allow, and SRE tRP or
+more after it. ``dfi_cke`` falls with the SRE, at most 40 ``clk_core`` cycles
+after the state changes.
 
 Reads
 -----
@@ -642,7 +674,8 @@ A READ at cycle ``t`` has ``dfi_rddata_en`` high in cycles ``t+2`` to ``t+5``.
 The PHY returns four cycles of ``dfi_rddata_valid`` for each READ, in the
 order of the READs. The four cycles of one line are consecutive, and lines
 can be separated by any gap. The first valid cycle of a line comes 2 to 12
-cycles after its first ``dfi_rddata_en`` cycle. The PHY must not raise
+cycles after its first ``dfi_rddata_en`` cycle, and this latency can differ
+from one READ to the next. The PHY must not raise
 ``dfi_rddata_valid`` for a READ that was not issued, nor, after a clk_core
 reset, for a READ issued before it.
 
@@ -653,7 +686,8 @@ bytes ``8w`` to ``8w+7``, the lowest byte in data bits [7:0].
 
 The block issues at most one READ every four cycles, and consecutive READs
 go to different bank groups. It reads line ``j`` of each of the group's open
-pages in turn, then line ``j+1``.
+pages in turn, then line ``j+1``, so the READs of one page are at least 16
+cycles apart.
 
 Writes
 ------
@@ -713,11 +747,16 @@ channel ``s mod 4``. RESTORE_PAGE shows the expected page.
 
 Each channel takes one whole page at a time from ``ch_rx``. The header,
 trailer and CRC words are held in flops and the 512 data words in the
-framer's SRAM. The block counts 1,034 beats per page and does not check
-``ch_rx_last``, which the source sets on the last beat as on ``ch_tx``. A
-channel that holds a whole page takes at most 16 beats of the next one until
-the held page is written or discarded. ``ch_rx_ready`` is low while the
-channel is in reset.
+framer's SRAM. A page ends with the beat on which ``ch_rx_last`` is high,
+which the source sets on the last beat as on ``ch_tx``, and a page of any
+length other than 1,034 beats fails its CRC check. ``ch_rx_ready`` is low
+from the beat after a page's last beat until that page has been written or
+discarded, low whenever the channel's receive FIFO (four words) lacks room,
+and low while the channel is in reset.
+
+Outside RESTORING the block takes the beats on ``ch_rx`` and discards them a
+page at a time. A page that is arriving when restore starts can be discarded
+whole, so the sources should start sending after restore has started.
 
 When the expected page ``s`` is held whole on channel ``s mod 4``, it is judged
 in this order:
@@ -727,11 +766,15 @@ condition                                     outcome
 ============================================  =============================================
 CRC of words 0 to 515 differs from word 516   RESTORE_ERROR, cause 1 (CRC)
 magic is not 0x5644, or kind is not data      RESTORE_ERROR, cause 2 (header)
-sequence number below ``s``                   discarded, restore waits for the channel's
+sequence number before ``s``                  discarded, restore waits for the channel's
                                               next page
-sequence number above ``s``                   RESTORE_ERROR, cause 3 (sequence)
+sequence number after ``s``                   RESTORE_ERROR, cause 3 (sequence)
 sequence number equal to ``s``                written, and ``s+1`` becomes expected
 ============================================  =============================================
+
+Sequence numbers are compared as serial numbers modulo 2^32. A page is
+before ``s`` when ``(seq - s) mod 2^32`` is 2^31 or more, and after it when the
+difference is between 1 and 2^31 - 1.
 
 A written page goes to the DRAM at the region and ``page_in_region`` of its
 header, 32 lines by the address map above, SEC-DED encoded, with the lines
@@ -740,24 +783,29 @@ their turn.
 
 When RESTORE_TIMEOUT is not zero and page ``s`` is not held whole within
 RESTORE_TIMEOUT ``clk_core`` cycles from the cycle in which it became the
-expected page, restore stops with RESTORE_ERROR, cause 4 (missing). A
+expected page, restore stops with RESTORE_ERROR, cause 4 (missing). The
+count for the first page starts when the DRAM entry sequence has finished. A
 discarded page does not restart the count. RESTORE_TIMEOUT = 0 waits for
 ever.
 
-Restore ends after the last WRITE of the last page has had its data cycles:
-the DRAM exit sequence runs, the state becomes RESTORE_DONE and
-IRQ_STATUS.RESTORE_DONE is set. RESTORE_PAGE then reads RESTORE_FIRST +
+Restore ends after the last WRITE of the last page has had its data cycles.
+The state then becomes RESTORE_DONE, IRQ_STATUS.RESTORE_DONE is set and the
+DRAM exit sequence starts. RESTORE_PAGE then reads RESTORE_FIRST +
 RESTORE_COUNT. With RESTORE_COUNT = 0, restore ends right after the entry
-sequence. On an error the DRAM exit sequence runs, the state becomes
-RESTORE_ERROR, STATUS.RESTORE_CAUSE gives the cause, RESTORE_PAGE the
-expected page ``s``, and IRQ_STATUS.RESTORE_ERROR is set. Restore does not
-check ``page_in_region`` order.
+sequence.
+
+On an error, the pages accepted before the failing one are first written
+completely. The state then becomes RESTORE_ERROR, IRQ_STATUS.RESTORE_ERROR is
+set and the DRAM exit sequence starts. STATUS.RESTORE_CAUSE gives the cause
+and RESTORE_PAGE the failing page ``s``. RESTORE_CAUSE keeps its value until
+the next restore starts. Restore does not check ``page_in_region`` order.
 
 A ``rst_nand_n`` pulse during restore drops every page that is being
-received or held and not yet written, and the page being written if its
-writing has not finished. The expected page does not change, so the source
-must send again from page ``s`` on. Pages below ``s`` that arrive again are
-discarded as above.
+received, held or written. When pages were being written, the expected page
+goes back to the oldest of them, so the sources must send again from that
+page on. The timeout count of the expected page starts again once the
+channels are out of reset. Pages before the expected one that arrive again
+are discarded as above.
 
 Registers
 =========
@@ -817,7 +865,8 @@ All energy and cost registers are unsigned. The counters wrap at 2^32.
      - [0] ARM
      - RW
      - a filtered power fail starts a vault. Cleared when a vault starts.
-       A write of 1 is dropped while the state is RESTORING.
+       A write of 1 is dropped while the state is RESTORING, and a write
+       of 0 is always taken.
    * -
      - [1] CLEAR
      - W1
@@ -875,37 +924,47 @@ Unlisted bits read 0 and ignore writes. ``ctl_irq`` is high while any bit
 of IRQ_STATUS AND IRQ_ENABLE is set. It comes from a flop and follows a
 change of either register one ``clk_ctl`` cycle later.
 
-Core values cross to ``clk_ctl`` within a few cycles, so a register can show
-an event a few cycles after the port that shows it. Events from the core are
-never lost while the clk_ctl domain is out of reset.
+A read returns the core's status values as they are at the edge that takes
+its address. A core event sets its IRQ_STATUS bit 2 to 3 ``clk_ctl`` cycles
+after the ``clk_core`` cycle of the event, and ``ctl_irq`` follows one
+``clk_ctl`` cycle later. Counter increments and the clearing of CONTROL.ARM
+at a vault start take the same path and delay. Events from the core are
+never lost while the clk_ctl domain is out of reset, and are lost while it
+is in reset.
 
 Bus rules
 ---------
 
 - The slave takes one write and one read at a time: a new write address or
   data is taken only after the previous write response has been taken, and
-  a new read address only after the previous read data.
+  a new read address only after the previous read data. It so takes at
+  most one write every two ``clk_ctl`` cycles.
 - Write address and write data can come in either order or together.
 - A mapped address answers OKAY (0). Any other address answers SLVERR (2):
   the write is ignored and the read returns 0.
 - A write to a read-only register answers OKAY and changes nothing.
-- ``ctl_wstrb`` selects the bytes written. In RW registers only the bytes
-  with their strobe set change. A W1 or W1C bit acts only when the strobe
-  of its byte is set. A counter clears on a write with any strobe set.
-- A write takes effect no later than the cycle in which its response becomes
-  valid. A read whose address is taken at the same edge as the last of the
-  write's address and data returns the value before the write. A read whose
-  address is taken after the write response became valid returns the new
+- ``ctl_wstrb`` selects the bytes written. In the RW registers from ENERGY
+  to RESTORE_TIMEOUT only the bytes with their strobe set change.
+  CONTROL, IRQ_STATUS and IRQ_ENABLE, whose bits all lie in byte 0, take a
+  write only when ``ctl_wstrb[0]`` is set. A counter is cleared whole by a
+  write with any strobe set. A write with no strobe set changes nothing.
+- A write takes effect at the ``clk_ctl`` edge at which both its address and
+  its data are present, and ``ctl_bvalid`` rises at that edge. Read data is
+  sampled at the edge that takes the read address, so a read whose address
+  is taken at the edge at which a write takes effect returns the value
+  before the write, and a read whose address is taken later returns the new
   value.
-- CONTROL written with CLEAR and RESTORE both set starts the clear only.
+- CONTROL written with CLEAR and RESTORE both set starts the clear only. A
+  command written in a state that does not take it is dropped, not kept.
 
 Same-cycle rules
 ----------------
 
 - IRQ_STATUS: a hardware event and a W1C write of its bit in one cycle leave
   the bit set.
-- Counters: increments and a clearing write in one cycle leave the number of
-  those increments (1 for a single event).
+- Counters: increments that fall in the ``clk_ctl`` cycle of a clearing write
+  are kept, so the counter then holds their number. One ``clk_ctl`` cycle
+  carries at most 2 marks and at most 4 corrected or uncorrectable words.
 - CONTROL.ARM: a vault start and a write of 1 in one cycle leave ARM at 0.
 
 Test mode
@@ -961,16 +1020,20 @@ resource is given above. This table collects them.
    * - Two or more marks on one bit in consecutive cycles
      - The bit is set. MARK_COUNT counts each mark.
    * - A directory read and a write of one address in one cycle
-     - The read takes the data being written.
+     - The read takes the data being written, zero for a sweep write.
    * - A mark and the walker on one RAM in one cycle
      - The tracker reads first, the walker waits.
+   * - A mark on every cycle to one RAM during a vault
+     - The walker waits, and the vault with it, for as long as the marks
+       last.
    * - The walker's next word being written on port 0
      - The walker waits until the write is done, so it never reads a stale
        word.
-   * - A mark on a word that the walker has passed
-     - Kept in the directory for the next vault, not dumped in this one.
-   * - A mark on a word that the walker has not yet read
+   * - A mark registered at or before the filter edge
      - Dumped in this vault.
+   * - A later mark
+     - Dumped in this vault if its directory write comes before the walker's
+       read of its word, else kept in the directory for the next vault.
    * - A mark and the clear sweep on port 0 in one cycle
      - The mark writes, the sweep waits.
    * - A mark written to a word that the sweep has not cleared
@@ -982,7 +1045,8 @@ resource is given above. This table collects them.
        has read the previous contents, and the stream reads only words
        written in earlier cycles.
    * - Power fail during a directory clear
-     - The clear stops as for a mark, then the vault starts if ARM is 1.
+     - The clear stops as for a mark, whether ARM is set or not, then the
+       vault starts if ARM is 1.
    * - Power fail during restore
      - No vault starts and restore goes on. A write of ARM = 1 is dropped.
        If ARM was already 1 and the filter output is still high when
@@ -997,8 +1061,9 @@ resource is given above. This table collects them.
      - The pages in flight are sent again with their sequence numbers
        (Vault).
    * - A clk_nand reset during restore
-     - Pages not yet written are dropped, the expected page stays
-       (Restore).
+     - Pages being received, held or written are dropped. The expected page
+       goes back to the oldest page that was being written, and its timeout
+       count starts again (Restore).
    * - A clk_core reset during a vault or restore
      - Abandoned, state IDLE, DRAM contents not kept.
    * - An AXI write and a hardware update of one register in one cycle
@@ -1006,8 +1071,11 @@ resource is given above. This table collects them.
        (Same-cycle rules).
    * - An AXI read and write of one register in one cycle
      - The read returns the value before the write.
-   * - A command written while the clk_core domain is in reset
+   * - A command written while the clk_core domain is in reset, or held
+       when the reset ends
      - Dropped.
+   * - CLEAR and RESTORE in one CONTROL write
+     - The clear is taken, the restore dropped.
    * - Pages of different channels
      - The order between channels is free. On one channel pages go in
        rising sequence number.

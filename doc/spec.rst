@@ -22,8 +22,8 @@ Data flow and units
 In normal operation the region tracker takes the marks from the command-bus
 monitor, at most one per cycle, and sets their bits in the dirty directory
 (four 512 x 32 SRAMs, one bit per region). Each mark is a read-modify-write
-that lands on the fourth edge after the mark, with a bypass for the two
-writes that can still be in flight.
+that lands on the fourth edge after the mark, with a bypass of the last two
+port-0 writes, which can still be in flight.
 
 When the filtered power fail arrives, the vault control takes the DRAM out of
 self-refresh and the walker scans the directory in region order. For each
@@ -106,15 +106,149 @@ The control units and the data units meet at a few handshakes, all on
   cycles, one cycle before the WRITE command. The datapath drives the
   encoded data exactly three cycles after each request cycle, which puts it
   in the WRITE's data cycles.
-- A framer reports a page as sent when the nand side has taken its CRC word,
-  seen through the FIFO's read pointer synchronized into ``clk_core``. The
-  rewind after a clk_nand reset is based on these reports.
+- A framer reports a page as sent when the last beat of its CRC word has
+  moved on the stream. The nand side releases a FIFO word only after its
+  high half has moved, and the framer watches the release pointer,
+  synchronized into ``clk_core``. The rewind after a clk_nand reset is based
+  on these reports.
 - The core half of each channel port reports its reset as a level, and the
   framer then drops its page and returns its credits.
 
 The message rules (mark window, walker start, groups and channels, manifest,
-restore order, rewind) and the tracker pipeline cycle by cycle are checked in
-Murphi models before their RTL is written.
+restore order, rewind) and the tracker pipeline cycle by cycle were checked
+in Murphi models before their RTL was written. The protocol models document
+gives the models and their counterexamples, and the rules below that cite a
+model case come from them.
+
+Control
+=======
+
+Tracker and walker
+------------------
+
+- The tracker has two bypass registers. They hold the last two port-0 writes
+  to the directory whatever their source, the clear sweep's zero writes
+  included, and a sweep write matches its word in every RAM. The merge
+  compares its word with both and takes the newer match. A sweep write left
+  out of the bypass lets a mark merge the undefined word read in the cycle of
+  that write (pipeline model, case 2), and one register is not enough
+  (case 5).
+- On port 0 the tracker comes first and the sweep waits. The clear-abort
+  comparison against the sweep's next index is made in the cycle in which a
+  mark's write is on port 0, and the sweep writes nothing from then on.
+- The walker starts on a fixed schedule. Its first read is registered at the
+  fourth edge after the filter edge, whatever marks arrive. By then the
+  write of every mark registered at or before the filter edge has been made.
+  Waiting for an empty tracker pipeline instead lets marks with up to three
+  idle cycles between them hold the walker off for good (pipeline model,
+  case 1), and starting two edges earlier loses a mark (case 6).
+- On port 1 the tracker comes first. The walker reads only in a cycle that
+  the tracker leaves free and in which port 0 does not write the word that it
+  is about to read (review case C4). No cycle is reserved for the walker,
+  so a mark on every cycle to one RAM holds it, and the vault, for as long
+  as the marks last. Marks have no back-pressure, and we accept this as a
+  known limit.
+- A word read with bits set goes to a priority encoder that queues its
+  regions in a FIFO of four. A set word that returns while the encoder is
+  still busy is dropped and read again, so regions leave in ascending order.
+
+Vault control
+-------------
+
+- Vault control keeps a table of the groups that are not yet fully sent, at
+  most two, or one group and the manifest. For each it holds the region, the
+  page in region and the first sequence number, and it counts the page-sent
+  reports of each framer. A framer sends its pages in sequence order, so a
+  report always belongs to the oldest entry that still lacks one from that
+  framer. No group starts while two are outstanding.
+- No page is opened while any channel is in reset. After a clk_nand reset
+  vault control goes back to the oldest entry and issues it again with the
+  same sequence numbers. A group issued again passes the budget check again
+  like a new group. Charging it without the check can spend the manifest's
+  share of the energy (message model, case 1). When the check fails, the
+  vault closes there with a truncated manifest that counts only the groups
+  before it.
+- The manifest opens only after every data page has been reported sent, and
+  VAULT_DONE follows the manifest's own report. Opening it as soon as the
+  last group is issued lets a later reset drop a data page after the
+  manifest has gone, and the flash then holds two manifests that disagree
+  (message model, case 2). A report taken when the page enters the FIFO
+  instead of after its last beat lets VAULT_DONE come while the manifest can
+  still be lost (case 5).
+- A manifest sent again after a reset is charged again, stopping at zero.
+  That is the only charge that can take the energy left below the reserve.
+- A budget close stops the walker and flushes the region FIFO. Regions that
+  were on their way are dropped.
+
+Restore
+-------
+
+- Each framer holds one page at a time. After a page's last beat its
+  channel port keeps ``ch_rx_ready`` low until the framer has written or
+  dropped the page. The framer's release crosses to ``clk_nand`` as a toggle
+  through a synchronizer.
+- A page ends at ``ch_rx_last``. The CRC check also requires the last word to
+  be word 516, so a page of the wrong length fails as a CRC error.
+- Vault control compares the expected sequence number with the held page's
+  as serial numbers, by the sign of their 32-bit difference, formed in two
+  16-bit halves. An unsigned comparison discards a needed page after the
+  wrap (message model, case 3).
+- Up to four accepted pages, one per framer, are written at once. The
+  sequencer serves their WRITEs round-robin over the framers that have a
+  line staged.
+- A clk_nand reset drops the pages being written, and the expected page goes
+  back to the oldest of them, whose timeout starts again. Pages are accepted
+  in order, one per framer, so the oldest is found from which framers were
+  writing.
+- The timeout counter is loaded whenever a page becomes the expected one and
+  counts only while restore waits for that page, so its first count starts
+  after the DRAM entry sequence.
+- On an error, vault control waits until the pages accepted before it are
+  written and the sequencer is idle, then reports the error and starts the
+  DRAM exit.
+
+DFI sequencer
+-------------
+
+- The sequencer keeps pages open, with a table of the open row of each of
+  the 16 banks. An access to the open row issues at once, an access to
+  another row gets PRE and ACT, and one to a closed bank gets ACT.
+- tRCD, tRAS, tRP and tRTP are counted from the last command of each kind
+  to any bank. This is stricter than per-bank counting and needs one counter
+  per command kind.
+- WRITE to READ and WRITE to PRE are kept 9 cycles or more apart, which
+  covers the two cycles of write latency, the four data cycles and the three
+  of tWTR or tWR. READ to WRITE is kept 20 cycles or more apart. A vault only
+  reads and a restore only writes, so these gaps cost no throughput.
+- A refresh is requested 560 cycles after the last REF or the rise of CKE,
+  25 cycles inside tREFI. The sequencer finishes its access, issues PREA and
+  then REF, so every REF follows a PREA.
+- CKE stays low at least tCKESR after SRE. Cycles without a command are DES.
+- MR0 opcode 0x0014 sets CL 12 in the DDR4 table. In DLL-off mode the read
+  data is not aligned to the clock, so the PHY absorbs the read latency and
+  returns each line 2 to 12 cycles after its first ``dfi_rddata_en`` cycle.
+  The latency can vary from one READ to the next, but lines return in issue
+  order, and the datapath's tag FIFO pairs each line with its framer.
+- Vault reads keep a strict rotation over the four framers, line ``j`` of each
+  page in turn, and wait for a framer's credit rather than skip it. Each
+  framer therefore sees at least 16 cycles between its lines, the staging
+  bank's write time.
+- One register stage sits between the choice of command and the port flops,
+  so the port flops load from flops alone.
+
+Register file
+-------------
+
+- A command (CLEAR, RESTORE) is held for one ``clk_ctl`` cycle, two
+  ``clk_core`` cycles, and taken on its rising edge in ``clk_core``. The edge
+  detector is set by the core reset, so a command still held when the core
+  leaves reset is dropped.
+- Core events of the two ``clk_core`` cycles of each ``clk_ctl`` cycle are
+  summed into one report that ``ctl_regs`` takes at the next ``clk_ctl`` edge,
+  at most 2 marks and 4 ECC words. This puts IRQ_STATUS and the counters 2
+  to 3 ``clk_ctl`` cycles behind the event.
+- STATUS.CORE_IN_RESET comes from a core flop that is low in reset,
+  synchronized into ``clk_ctl``, rather than from the reset net.
 
 Clocking and modes
 ==================
@@ -411,23 +545,29 @@ capacity rule is that ``ceil(flops / 600)`` summed over ``clk_core``,
 ``clk_nand`` and ``clk_ctl`` is at most 16. No chain ends on the first stage
 of a synchronizer.
 
-The planned flops at ``NUM_CHANNELS`` = 4 are about 8,800: DFI 340, staging
-banks 2,048, channel FIFOs 2,400, framers 1,000 plus 640 for the restore
+The planned flops at ``NUM_CHANNELS`` = 4 are about 8,300: DFI 340, staging
+banks 2,048, channel FIFOs 1,900, framers 1,000 plus 640 for the restore
 header and CRC, datapath 700, control and registers 1,700. By domain:
 
 ==========  ==============  ======
 domain      flops (plan)    chains
 ==========  ==============  ======
-clk_core    about 6,950     12
-clk_nand    about 1,380     3
+clk_core    about 6,850     12
+clk_nand    about 1,000     2
 clk_ctl     about 480       1
-total       about 8,800     16
+total       about 8,300     15
 ==========  ==============  ======
 
 The clk_nand count is the receive FIFO storage (written on ``clk_nand``) and
-the nand halves' pointers and serializers. The clk_core domain has about 250
-flops of room before a 13th chain, so its count is watched at every
-synthesis. At ``NUM_CHANNELS`` = 5 the per-domain rounding needs about 18
+the nand halves' pointers and serializers. The receive FIFOs are four words
+deep, against eight for transmit, so that clk_nand fits two chains. With
+eight words it needs three, which leaves too few for clk_core. Two chains
+for clk_nand and one for clk_ctl leave 13 for clk_core, up to 7,800 flops.
+
+The counts that bind are the flow's. The scan step counts the flops of each
+domain, gives each ``ceil(flops / 600)`` chains, stops if they need more than
+16, and hands the spare chains one at a time to the domain with the longest
+chains. At ``NUM_CHANNELS`` = 5 the per-domain rounding needs about 18
 chains, so 5 and 6 do not fit.
 
 At 25 MHz a full load of 600 flops takes 24 us.
@@ -462,7 +602,8 @@ k     MB/s
 ====  ==============
 
 The goal is 197.5 MB/s per channel, which allows 1,036.96 beats per page,
-so we design for at most two idle beats. The bench's figure runs from the
+so at most two idle beats. The design sends none while ready is high. The
+bench's figure runs from the
 first to the last data beat over 16 pages or more, which leaves out the last
 page's trailer and CRC and favours the figure slightly. The difference in
 start between channels works the other way.
@@ -477,12 +618,18 @@ The rest of the path is faster:
 - Staging banks: each takes a line every 16 cycles, 300 MB/s per framer, so
   the sequencer's rotation over four framers matches one line every four
   cycles.
-- Channel FIFO: the core side writes a word per ``clk_core`` cycle, and the
-  nand side reads one every two ``clk_nand`` cycles (20 ns). A pointer round
-  trip through both synchronizers takes up to about 70 ns, fewer than four
-  words at the stream's rate, so eight words keep the stream busy.
+- Transmit FIFO: the core side writes a word per ``clk_core`` cycle, and
+  the nand side reads one every two ``clk_nand`` cycles (20 ns). A pointer
+  round trip through both synchronizers takes up to about 70 ns, fewer than
+  four words at the stream's rate, so eight words keep the stream busy.
 
 The DRAM side is the faster, so the rings fill and the line reads wait on
 the credits. The framer prepares the next page's header while the current
 page's CRC leaves, and the next page's first lines are already in the ring,
-so the gap between pages is set by the framer alone.
+so the first beat of a page follows the last beat of the one before with no
+idle beat.
+
+Restore has no throughput target. Each framer takes one page at a time and
+holds its channel while it writes that page to the DRAM, and the four-word
+receive FIFO does not cover the pointer round trip. We expect about
+250 MB/s over the four channels.
