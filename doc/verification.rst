@@ -1,0 +1,242 @@
+===========================
+Vault engine: verification
+===========================
+
+The vault engine is verified at its top level, through its ports alone, by a
+self-checking testbench and a reference model that were written from the
+interface specification before the RTL. The bench drives the block as the
+controller would: a DDR4 DRAM behind a DFI PHY, four flash channels, an
+AXI4-Lite master, the region marks and ``power_fail``. Every page, register
+and DRAM command that comes out is checked against the model, so the bench
+judges ordering and content and leaves the internal latencies free, except
+where the specification fixes them.
+
+Two smaller benches in ``tests/`` cover what the ports cannot show: the
+capture pulses of the clock controllers, and unknown values on the control
+outputs after reset.
+
+Testbench
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``model/vault_model_pkg.sv``
+     - reference model: SEC-DED (72,64) encode and decode, CRC-32, page
+       format, expected data pages and manifest for a list of regions, DRAM
+       contents with injected bit errors, the 40-bit budget, restore writes
+   * - ``tb/vault_tb_pkg.sv``
+     - state shared by the models: received pages, channel sources, DRAM
+       write log, expected ECC counts, the error count
+   * - ``tb/vault_dram_model.sv``
+     - DDR4 DRAM and PHY behind DFI: command decoding, every timing rule of
+       the interface specification, read data with a drawn latency of 2 to
+       12 cycles, write capture
+   * - ``tb/vault_channel_model.sv``
+     - one flash channel: a sink on ``ch_tx`` with a ready pattern per run,
+       and a page source on ``ch_rx``
+   * - ``tb/vault_bench_if.sv``
+     - the ports, edge counters since each reset, the AXI reset checks
+   * - ``tb/vault_bench_pkg.sv``
+     - the AXI4-Lite master, mark driver, directory model, vault and restore
+       checks, and the runs
+   * - ``tb/vault_engine_tb.sv``
+     - top: the DUT, the models and the clocks
+
+The bench drives and samples each domain 30% of a period after the DUT's
+clock edge, so no input changes at an edge. ``clk_core`` follows
+``+period_ns``, ``clk_ctl`` is exactly twice that period with aligned edges,
+and ``clk_nand`` runs at 10.0 ns with a drawn phase. Every run starts with
+all three resets held for the minimum of 8 ``clk_core`` periods, and judges
+no output before the reset has acted, so the runs also hold from a random
+start state. At power-up the reset pins fall while ``test_mode`` is still
+high, which bypasses the reset synchronizers, so that every flop sees a
+reset edge. A simulated flop from a random start otherwise keeps its value
+until a clock edge, and a flop behind a closed clock gate gets none, though
+in silicon the level resets it. Each run has a watchdog of 3 ms of simulated
+time.
+
+The runs are selected by ``+test=NAME`` and listed in ``design.json``. A run
+ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the cause and stops
+with an error.
+
+What is checked
+---------------
+
+- Pages: every page on every channel is compared word for word with the
+  model (header, 512 data words after correction, trailer, CRC). Page ``s``
+  must come on channel ``s mod 4``, in rising order on each channel, with
+  ``ch_tx_last`` on beat 1,033 alone. The regions dumped must come in
+  ascending order, each a marked one. A region marked before
+  ``power_fail`` rose (or in the 14 cycles after it, before the filter can
+  pass) must be dumped.
+- Manifest and budget: the manifest's counts, flags and status, the number
+  of groups the budget allows (checked in 40-bit arithmetic), ENERGY_LEFT,
+  PAGES_WRITTEN, FIRST_SEQ, LAST_SEQ and STATUS after every vault.
+- DFI: the command coding and unused address bits, the entry and exit
+  sequences, every spacing in the interface specification's timing table,
+  ``dfi_rddata_en`` and ``dfi_wrdata_en`` exactly in cycles ``t+2`` to
+  ``t+5`` of each READ and WRITE, consecutive READs in different bank groups,
+  no two READs for one framer within 16 cycles (a staging bank still
+  draining, review finding R1), ``dfi_odt`` and ``dfi_wrdata_mask`` at 0,
+  ``dfi_reset_n``, and ``dfi_cke``, ``dfi_reset_n`` and ``dfi_cs_n`` in reset.
+- Restore: every DRAM write against the encoded page, poisoned lines with
+  their check bits XOR 0x03, no write of a page that must not be written,
+  every line of every accepted page written, the end state, the cause and
+  RESTORE_PAGE.
+- Streams and bus: valid, data and last held until the beat moves; AXI
+  responses held until taken; ready and valid low while the domain behind a
+  port is in reset, and no handshake before the third edge after its reset
+  pin rises.
+- ECC counters: CORRECTED_COUNT and UNCORRECTABLE_COUNT against the model's
+  count over every line that the DRAM model returned.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - run
+     - content
+     - covers
+   * - ``workload``
+     - Four regions (16 pages per channel) with every ``ch_tx_ready`` high
+       and an ample budget. Prints ``FIGURE vault_mbps``, DRAM data bytes in
+       data pages over the time from the first to the last data beat, and
+       ``FIGURE channels``, and fails below 197.5 MB/s per channel. It also
+       gives the activity for power.
+     - R1, R12
+   * - ``marks``
+     - Marks to one word and to one bit in consecutive cycles, two
+       ``power_fail`` pulses shorter than the filter (5 ns and 14.5 periods)
+       with a mark in one, a mark in the cycle before ``power_fail`` rises,
+       marks throughout the vault. A mark on the last word of RAM 3 just
+       after the start must be dumped; a mark on a word already read must not
+       be, and must appear in the next vault. Bit 7 of word 0 is marked at
+       random cycles while the walker reads that word, whose bit 3 was set
+       long before. MARK_COUNT at the end.
+     - R5, C4
+   * - ``budget``
+     - Seven vaults: reserve below one page program (energy 300, reserve 50,
+       line cost 1, program cost 100), line cost 0x80000000 with energy
+       0xFFFFFFFF and reserve 0, a need above 2^32 that a 32-bit sum would
+       wrap, energy exactly at the third group's threshold and one below
+       it, every group passing, large costs that pass one group. Sequence
+       numbers wrap past 2^32 and start off a multiple of four.
+     - R2, C1, C6
+   * - ``restore``
+     - A whole region (16 pages) at the full stream rate, with ARM written and ``power_fail``
+       raised during it, and its poisoned lines read back by a vault
+       as uncorrectable; a CRC error; a bad magic and a manifest kind; a
+       sequence error; a withheld page ending in the timeout; stale and
+       repeated pages discarded; a restore of no pages.
+     - R3, R13, C2, C5
+   * - ``ecc``
+     - One bit flipped in 72 words (every bit position), two bits in six words
+       (data, data and check, check only, two words of one line), three bits
+       whose syndrome has weight 1. Counters, trailer and clearing writes.
+       The pages are restored and read again as uncorrectable.
+     - C2
+   * - ``clear``
+     - An undisturbed clear empties the directory. A mark on a word not yet
+       cleared stops the clear and is dumped; marks on a cleared word are
+       kept and the clear completes. CLEAR during a vault is dropped.
+       ``power_fail`` during a clear stops it and starts the vault. CLEAR and
+       RESTORE together start the clear only.
+     - C3
+   * - ``stalls``
+     - Random ready on three channels, one channel at 50%, ready held low for
+       25 us on one channel and for 6 us on all. The pages are then restored
+       from sources with gaps.
+     -
+   * - ``regs``
+     - Reset values, every RW register in each order of AW and W, unlisted
+       bits, every strobe pattern, ignored low address bits, unmapped
+       addresses, read-only writes, W1 and W1C bits without their strobe,
+       ``ctl_irq``, counter clears, a clearing write in a stream of marks, a
+       read and a write of one register in one cycle, and a W1C write swept
+       across the cycle of the CLEAR_DONE event.
+     -
+   * - ``resets``
+     - From a random start state. Each reset alone at the minimum length, then
+       an access in the first cycle after it: an AXI read after
+       ``rst_ctl_n``; marks on the first, second and third edges after
+       ``rst_core_n`` (only the third is taken). All three together, then
+       staggered. ``rst_core_n`` and ``rst_ctl_n`` asserted in each of eight
+       cycles after a CLEAR command is taken, across its crossing into
+       ``clk_core``. STATUS during a long ``rst_core_n`` and a CLEAR written
+       then (dropped). ``rst_ctl_n`` during a vault (the vault goes on with
+       its configuration), ``rst_core_n`` during a vault (abandoned, then a
+       full vault), all three during a vault.
+     - R6
+   * - ``nand_resets``
+     - Eight ``rst_nand_n`` pulses during one vault, each timed from a beat on
+       channel 0 and stepped by 1.25 ns across a ``clk_nand`` period. Every
+       page must still arrive, sent again with its own sequence number. The
+       flash copy, repeats included, is then restored, with one more
+       ``rst_nand_n`` pulse in the middle.
+     - R6, C5
+
+Other benches
+=============
+
+``tests/capture_tb.sv`` runs one shift-capture-shift sequence per fast
+domain, four times each with ``scan_en`` falling at a different point of the
+functional clock, and one capture of the clk_ctl flops. It counts rising
+edges at two places: at the outputs of two ``clock_controller`` instances of
+its own, and at ``u_core_clock``, ``u_nand_clock`` and ``u_ctl_clock`` inside
+the top, read through hierarchical references (which the main bench never
+uses). A capture passes when the selected domain gives exactly two pulses,
+one functional period apart (to 1 ps), at least 45% of a period high, on
+the fourth or fifth edge after ``scan_en`` falls, and the other fast domain
+and the clk_ctl flops give none. In shift every probe must follow
+``clk_shift`` pulse for pulse. For a netlist run the probe paths are
+defines (``CORE_CLOCK_PROBE``, ``NAND_CLOCK_PROBE``, ``CTL_CLOCK_PROBE``),
+to be set to a clock pin of one flop in each domain. It ends with
+``CAPTURE PASS``.
+
+``tests/reset_x_tb.sv`` is a four-state simulation. The three resets are
+held for the minimum length, and from the second edge of the reset on, 31
+control outputs are sampled on every falling edge of each functional clock:
+the DFI command, clock enable, reset and data enables, the stream valids
+and readies, every AXI ready, valid and response, and ``ctl_irq``. Register
+reads and writes, a mark and a directory clear run in between, and the
+read data must be known. It ends with ``RESET X PASS``.
+
+Both benches are run by the four-state simulator through the make include
+in ``tools/``, with the kit's cell and SRAM models, and exit with an error on
+a failure. Each was seen to fail on a bad input: a controller that counts
+three capture pulses, and a bench that never asserts ``rst_ctl_n``.
+
+Limits
+======
+
+- The same-cycle rules (a W1C write against an IRQ event, a clearing write
+  against a counter increment) cannot be aligned from the ports without
+  knowing internal latencies. The ``regs`` run sweeps the write across the
+  event and requires the outcome to be monotonic, and the counter sum to
+  stay within the marks of the sweep. A write of ARM in the cycle in which a
+  vault starts is not reachable from the ports with certainty.
+- The collision of the walker with a tracker write (C4) is searched for by
+  marks at random cycles while the walker reads the word, not forced.
+- The DRAM model keeps its contents across a ``clk_core`` reset, which the
+  specification does not promise, and the bench checks no data that rests
+  on them.
+- ``scan_out`` and the scan chains are not exercised by the main bench;
+  scan is inserted by the flow.
+- After ``rst_nand_n`` during a vault, the number of groups charged again is
+  not fixed, so ENERGY_LEFT is only required to be at most the value
+  without repeats.
+
+Running time
+============
+
+All ten runs take about 14 s of CPU time together on the RTL, the longest
+(``resets``) about 2.5 s, and the bench builds in under 20 s. The scenario code
+sits in a class so that the simulator compiles each task once, rather than
+once at every call.
