@@ -71,3 +71,17 @@ endef
 
 space := $(subst ,, )
 comma := ,
+
+# SIMULATION
+# Four-state runs with the kit's cell and SRAM models; $(1) bench top,
+# $(2) bench file, $(3) log. Exit 1 on a failed check.
+POPPY ?= poppy
+KIT_MODELS = -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  -v $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+  -v $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
+
+define run_simulation
+	mkdir -p $(dir $(3))
+	$(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps $(KIT_MODELS) $(RTL) $(2) \
+	  --top $(1) --seed 1 --threads 3 > $(3) 2>&1; status=$$?; tail -3 $(3); exit $$status
+endef
