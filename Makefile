@@ -10,7 +10,8 @@ RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place equivalence check-floorplan early ci clean-layout
+.PHONY: all synth floorplan place cts route final gds clock-report test-clock-report picture signoff equivalence sim-capture sim-reset model \
+  check-floorplan early ci clean-layout
 all: place
 
 # FOLDERS
@@ -83,7 +84,7 @@ run-synth:
 # FLOORPLAN
 # Macros, pins, taps, scan registers and the power grid.
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) $(SRAM_LIB) $(SRAM_LEF) flow/config.mk flow/sdc_strict.tcl \
-  flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl flow/scan_domains.tcl flow/scan_insert.tcl flow/pdn.tcl \
+  flow/floorplan.tcl flow/pins.tcl flow/pin_fences.tcl flow/tapcell.tcl flow/scan_domains.tcl flow/scan_insert.tcl flow/pdn.tcl \
   flow/floorplan_checks.tcl flow/supply_pins.tcl
 
 floorplan: synth
@@ -113,6 +114,94 @@ run-place:
 	PLACED_ODB=$(RESULTS)/3_place.odb PLACED_DIR=$(PLACED) TOP=$(TOP) \
 	  $(call run_layout_script,flow/write_placed.tcl,$(PLACED)/write_placed.log)
 
+# CLOCK TREE
+# The trees, then setup and hold repair on them with the constraints read
+# again (post_cts.tcl).
+CTS_INPUTS = $(STAMPS)/place $(SDC_FILES) flow/config.mk flow/pre_detail_place.tcl flow/pre_cts.tcl \
+  flow/clock_trunk.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/post_cts.tcl
+
+cts: place
+	$(call stage_if_changed,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,$(LAYOUT_SETTINGS))
+
+run-cts:
+	rm -f $(RESULTS)/4_*.odb $(RESULTS)/4_cts.sdc
+	$(call run_layout,do-cts)
+
+# ROUTING
+# Global routing with its repair and antenna repair, detailed routing and
+# fill cells.
+ROUTE_INPUTS = $(STAMPS)/cts flow/config.mk flow/pre_detail_place.tcl flow/pre_global_route.tcl flow/clock_sinks.tcl
+
+route: cts
+	$(call stage_if_changed,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,$(LAYOUT_SETTINGS))
+
+run-route:
+	rm -f $(RESULTS)/5_*.odb $(RESULTS)/5_route.sdc
+	$(call run_layout,do-route)
+
+# FINAL DATABASE AND GDS
+# The final report writes the DEF that sign-off reads; the merged GDS then
+# gets its pin shapes copied to drawn metal.
+FINAL     := $(BUILD)/final
+FINAL_DEF := $(FINAL)/$(TOP).def
+FINAL_GDS := $(FINAL)/$(TOP).gds
+FINAL_INPUTS = $(STAMPS)/route flow/config.mk flow/gds_pins.py
+
+final: route
+	$(call stage_if_changed,final,$(FINAL_INPUTS),$(FINAL_GDS),$(LAYOUT_SETTINGS) $(shell klayout -v))
+
+gds: final
+
+run-final:
+	rm -f $(RESULTS)/6_*
+	$(call run_layout,do-finish)
+	$(call run_layout,do-gds)
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(RESULTS)/6_final.v $(FINAL)/$(TOP).v
+	klayout -b -r flow/gds_pins.py -rd source=$(RESULTS)/6_final.gds -rd target=$(FINAL_GDS)
+
+# CLOCK TREES
+# Insertion, skew and clock-pin slew of every tree at each corner and mode
+# on the final layout; the test run holds the report to tightened limits,
+# on which it must fail.
+CLOCK_REPORT = $(BUILD)/clock_report
+CLOCK_LIMITS ?=
+CLOCK_DB     ?= $(RESULTS)/6_final.odb
+
+clock-report: final
+	CLOCK_DB=$(CLOCK_DB) CLOCK_OUT=$(CLOCK_REPORT) CLOCK_SRAM_LIB=$(SRAM_LIB) CLOCK_THREADS=$(THREADS) \
+	  CLOCK_LIMITS=$(abspath $(CLOCK_LIMITS)) $(call run_layout_script,scripts/clock_report.tcl,$(BUILD)/clock_report.log)
+	@sed -n '/^corner/,$$p' $(BUILD)/clock_report.log
+
+test-clock-report: final
+	@if $(MAKE) --no-print-directory clock-report CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl \
+	    CLOCK_REPORT=$(BUILD)/clock_report_tight > $(BUILD)/clock_report_tight.log 2>&1; then \
+	  echo "the clock report passed tests/cases/clock_limits_tight.tcl"; exit 1; \
+	else \
+	  grep -c "FAIL" $(BUILD)/clock_report_tight.log | sed 's/^/rows failed on the tightened limits: /'; \
+	fi
+
+# PICTURE
+# The routed block for the README.
+picture: final
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_SRAM_LEF=$(SRAM_LEF) PICTURE_FILE=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+
+# SIGN-OFF
+# Every stage again from nothing, then the sign-off command and the
+# project's own checks. Each runs whatever the others gave, and the target
+# fails if any of them failed.
+signoff:
+	rm -rf $(BUILD)/*
+	@status=0; \
+	$(MAKE) --no-print-directory final || exit 1; \
+	for target in check-floorplan clock-report sim-capture sim-reset; do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
+	done; \
+	signoff run signoff/$(TOP).toml || { echo "FAILED: signoff run signoff/$(TOP).toml"; status=1; }; \
+	exit $$status
+
 # EQUIVALENCE
 # The placed netlist, scan chains and repair buffers included, against the RTL.
 EQUIV_INPUTS = $(RTL) $(PLACED)/$(TOP).v $(SYNTH_STAGES_DIR)/ladder.txt
@@ -128,17 +217,67 @@ run-equivalence:
 # placed one for everything else.
 CHECK_CONFIG ?= flow/config.mk
 CHECK_EDIT   ?=
+CHECK_PENDING ?= signoff/pending
 
 check-floorplan: place
 	@status=0; \
 	for stage in floorplan place; do \
 	  if [ $$stage = floorplan ]; then odb=$(RESULTS)/2_floorplan.odb; else odb=$(RESULTS)/3_place.odb; fi; \
-	  FLOW_CONFIG=$(abspath $(CHECK_CONFIG)) CHECK_EDIT=$(abspath $(CHECK_EDIT)) CHECK_STAGE=$$stage CHECK_ODB=$$odb \
+	  FLOW_CONFIG=$(abspath $(CHECK_CONFIG)) CHECK_EDIT=$(abspath $(CHECK_EDIT)) CHECK_STAGE=$$stage CHECK_ODB=$$odb CHECK_PENDING=$(abspath $(CHECK_PENDING)) \
 	  CHECK_CHAINS=$(PLACED)/scan_chains.txt CHECK_REPORT=$(BUILD)/check_$$stage.rpt \
 	  $(call layout_script_status,scripts/check_floorplan.tcl,$(BUILD)/check_$$stage.log); \
-	  grep -h "^FAIL\|checks," $(BUILD)/check_$$stage.log || tail -20 $(BUILD)/check_$$stage.log; \
+	  grep -h "^FAIL\|^OPEN\|checks," $(BUILD)/check_$$stage.log || tail -20 $(BUILD)/check_$$stage.log; \
 	done; \
 	exit $$status
+
+# SMALL BENCHES
+# Capture pulses per fast domain, and unknown control outputs after reset,
+# in the four-state simulator on the RTL.
+sim-capture:
+	$(call run_simulation,capture_tb,tests/capture_tb.sv,$(BUILD)/sim/capture.log)
+
+sim-reset:
+	$(call run_simulation,reset_x_tb,tests/reset_x_tb.sv,$(BUILD)/sim/reset_x.log)
+
+# PROTOCOL MODELS
+# Outside CI; needs the rumur package.
+MODEL_BUILD := $(BUILD)/model
+
+# Case 0 must pass. Every other case must stop on its own counterexample,
+# searched on one thread so that the trace is the same on every run.
+MODEL_RUNS := \
+  "tracker_pipeline 0" \
+  "tracker_pipeline 1 walker not started within the bound after the filtered power fail" \
+  "tracker_pipeline 2 merge used read data from a cycle in which port 0 wrote the same word" \
+  "tracker_pipeline 3 walker read a word in the cycle that port 0 wrote it" \
+  "tracker_pipeline 4 clear sweep erased a mark registered after the clear command" \
+  "tracker_pipeline 5 merge used read data from a cycle in which port 0 wrote the same word" \
+  "tracker_pipeline 6 a region marked before the filtered power fail was not dumped" \
+  "vault_messages 0" \
+  "vault_messages 1 a group was charged without room left for the manifest above the reserve" \
+  "vault_messages 2 a manifest on the flash disagrees with the vault" \
+  "vault_messages 3 restore discarded a page it still needed" \
+  "vault_messages 4 a region marked before the filtered power fail was not dumped" \
+  "vault_messages 5 no manifest on the flash"
+
+
+model:
+	mkdir -p $(MODEL_BUILD)
+	for run in $(MODEL_RUNS); do \
+	  set -- $$run; name=$$1; case=$$2; shift 2; expect="$$*"; \
+	  out=$(MODEL_BUILD)/$$name.case$$case; \
+	  sed "s/^  REJECTED_RULE : 0;/  REJECTED_RULE : $$case;/" model/murphi/$$name.m > $$out.m || exit 1; \
+	  threads=2; [ -n "$$expect" ] && threads=1; \
+	  rumur --threads $$threads --deadlock-detection stuck --output $$out.c $$out.m || exit 1; \
+	  cc -O2 -mcx16 -o $$out $$out.c -lpthread || exit 1; \
+	  status=0; timeout 300 $$out > $$out.log 2>&1 || status=$$?; \
+	  if [ -z "$$expect" ]; then \
+	    [ $$status -eq 0 ] && grep -q "No error found" $$out.log || { echo "FAIL $$name: see $$out.log"; exit 1; }; \
+	  else \
+	    [ $$status -eq 1 ] && grep -qF "$$expect" $$out.log || { echo "FAIL $$name case $$case: see $$out.log"; exit 1; }; \
+	  fi; \
+	  echo "$$name case $$case: $$(grep -E 'states, ' $$out.log | tr -s ' \t' ' ')"; \
+	done
 
 # SIGN-OFF BEFORE ROUTING
 early: place
@@ -149,4 +288,5 @@ ci: place check-floorplan equivalence early
 	signoff run signoff/$(TOP).toml --only lock,design,bench
 
 clean-layout:
-	rm -rf $(ORFS_WORK) $(PLACED) $(STAMPS)/floorplan $(STAMPS)/place $(STAMPS)/equivalence
+	rm -rf $(ORFS_WORK) $(PLACED) $(FINAL) $(STAMPS)/floorplan $(STAMPS)/place $(STAMPS)/cts $(STAMPS)/route \
+	  $(STAMPS)/final $(STAMPS)/equivalence

@@ -27,11 +27,11 @@ export SLOW_LIB_FILES  = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADD
 export FAST_LIB_FILES  = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core of 3457 sites by 778 rows. The west and east corridors (15.18 um)
+# Core of 3949 sites by 846 rows. The west and east corridors (25.3 um)
 # lie between the die and the core, so the macro columns stand flush with
 # the core edges and no row is ever cut to a sliver beside them.
-export DIE_AREA           = 0 0 1620.58 2127.04
-export CORE_AREA          = 15.18 5.44 1605.40 2121.60
+export DIE_AREA           = 0 0 1867.14 2312.00
+export CORE_AREA          = 25.30 5.44 1841.84 2306.56
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)floorplan.tcl
 export IO_CONSTRAINTS     = $(FLOW_DIR)pins.tcl
 
@@ -39,6 +39,7 @@ export IO_CONSTRAINTS     = $(FLOW_DIR)pins.tcl
 # as placement blockages. A halo here would only make the macro placer
 # soft-block the row gaps, where the read registers and staging banks go.
 export MACRO_PLACE_HALO   = 0 0
+export PRE_TAPCELL_TCL    = $(FLOW_DIR)pin_fences.tcl
 export TAPCELL_TCL        = $(FLOW_DIR)tapcell.tcl
 export PRE_PDN_TCL        = $(FLOW_DIR)scan_insert.tcl
 export PDN_TCL            = $(FLOW_DIR)pdn.tcl
@@ -61,3 +62,24 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)place_checks.tcl
 export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
 export MIN_CLK_ROUTING_LAYER = met3
+
+# CLOCK TREE
+# The tree builder bounds skew itself; the repair after it runs in
+# post_cts.tcl, with the constraints read again on the built tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)pre_cts.tcl
+export CTS_ARGS               = -max_skew 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.15
+
+# ROUTING
+# Repair after global routing keeps slew and load a share below their
+# limits: the extracted slew of the first routed run was over the 0.75 ns
+# limit on 837 pins that the estimates had passed.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)pre_global_route.tcl
+export SLEW_MARGIN          = 40
+export CAP_MARGIN           = 20
+
+# FINISH
+# The SRAM's own layout goes into the merged GDS.
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds

@@ -56,6 +56,8 @@ set macro_width [expr {[$sram getWidth] / double($dbu)}]
 set macro_height [expr {[$sram getHeight] / double($dbu)}]
 set halo 10.0
 set south_strip 151.5
+set gap_upper 120.0
+set gap_lower 150.0
 set grid_pitch 6.9
 set grid_offset 0.8
 
@@ -67,9 +69,9 @@ proc snap_step {d pitch} {
 }
 
 set top(4) [snap_top [expr {$core_y0 + $south_strip + $macro_height}] $grid_pitch $grid_offset]
-set top(3) [expr {$top(4) + [snap_step [expr {$macro_height + 80.0}] $grid_pitch]}]
-set top(2) [expr {$top(3) + [snap_step [expr {$macro_height + 60.0}] $grid_pitch]}]
-set top(1) [expr {$top(2) + [snap_step [expr {$macro_height + 60.0}] $grid_pitch]}]
+set top(3) [expr {$top(4) + [snap_step [expr {$macro_height + $gap_lower}] $grid_pitch]}]
+set top(2) [expr {$top(3) + [snap_step [expr {$macro_height + $gap_upper}] $grid_pitch]}]
+set top(1) [expr {$top(2) + [snap_step [expr {$macro_height + $gap_upper}] $grid_pitch]}]
 if {$top(1) + $halo > $core_y1} {
   utl::error FLW 903 "row 1 reaches [format %.2f $top(1)] um, above the core"
 }
@@ -108,10 +110,10 @@ foreach name [dict keys $slots] {
 # data, address and enables, are fenced below the data-in pins, which they
 # write: row 3's in the gap below row 3, row 4's at the top of the south
 # strip. The fences hold during global placement only (see
-# release_fences.tcl). Each is sized to hold its members at 50 %, counted
+# release_fences.tcl). Each is sized to hold its members at 35 %, counted
 # with the scan flops that replace their registers after the floorplan.
-set bank_fill 0.5
-set bank_height 60.0
+set bank_fill 0.35
+set bank_height 100.0
 dict for {name slot} $slots {
   lassign $slot row column
   if {$row < 3} {

@@ -16,12 +16,48 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set results {}
 set failures 0
 
+# PENDING ROWS
+# A miss listed in signoff/pending under floorplan/NAME (spaces in NAME as
+# underscores, * allowed) is reported as open and does not fail the check.
+# A listed row under which nothing fails is itself a failure.
+set pending_rows {}
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    set key [lindex [split [string trim $line]] 0]
+    if {[string match floorplan/* $key]} {
+      dict set pending_rows [string range $key 10 end] 0
+    }
+  }
+  close $handle
+}
+
+set passed_names {}
+
 proc record {name ok detail} {
-  global results failures
-  lappend results [format "%-6s %-28s %s" [expr {$ok ? "pass" : "FAIL"}] $name $detail]
+  global results failures pending_rows passed_names
+  if {$ok} {
+    lappend passed_names [string map {" " _} $name]
+  }
+  set listed ""
   if {!$ok} {
+    dict for {pattern used} $pending_rows {
+      if {[string match $pattern [string map {" " _} $name]]} {
+        dict set pending_rows $pattern 1
+        set listed $pattern
+      }
+    }
+  }
+  if {$ok} {
+    set verdict pass
+  } elseif {$listed ne ""} {
+    set verdict OPEN
+  } else {
+    set verdict FAIL
     incr failures
   }
+  lappend results [format "%-6s %-28s %s" $verdict $name $detail]
 }
 
 proc um {value} {
@@ -462,6 +498,13 @@ if {$stage eq "place"} {
 }
 
 # REPORT
+# A row whose check this stage does not make is left to the other stage.
+dict for {pattern used} $pending_rows {
+  if {!$used && [lsearch -glob $passed_names $pattern] >= 0} {
+    lappend results [format "%-6s %-28s %s" FAIL "pending floorplan/$pattern" "listed, but nothing under it fails"]
+    incr failures
+  }
+}
 set report [open $::env(CHECK_REPORT) w]
 puts $report "floorplan check, $stage stage: [file tail $::env(CHECK_ODB)]"
 foreach line $results {
@@ -470,7 +513,7 @@ foreach line $results {
 puts $report "$failures failed"
 close $report
 foreach line $results {
-  if {[string match FAIL* $line]} {
+  if {[string match FAIL* $line] || [string match OPEN* $line]} {
     puts $line
   }
 }

@@ -1,0 +1,33 @@
+# WIRE ESTIMATES
+# Estimates follow the sign-off extraction rules of the slow corner; with
+# the platform's layer values alone the routed tree came out 30 % slower
+# than its estimate, and the taps were balanced on the wrong figures.
+set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+# BALANCE
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] clock_balance.tcl]
+detailed_placement
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port delays that count from the mean clock arrival take a reference pin
+# once the tree stands, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(RUN_SDC)
+# The scan data paths are timed on the functional clocks as well, so that
+# hold is repaired on them; below the clock controllers the shift clock uses
+# the same trees.
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min

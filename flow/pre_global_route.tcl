@@ -1,0 +1,14 @@
+source [file join [file dirname [info script]] pre_detail_place.tcl]
+
+# WIRE ESTIMATES
+# As after the clock tree, by the slow corner's extraction rules.
+set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+# LAYER ADJUSTMENTS
+# Capacity held back on each layer for the detailed router. met1 carries the
+# cell pins and rails, met2 the pin access, so both keep more in hand.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.15
+set_routing_layers -signal met1-met4 -clock met3-met4

@@ -1,0 +1,222 @@
+set script [file normalize [info script]]
+set root_dir [file dirname [file dirname $script]]
+source [file join $root_dir flow clock_sinks.tcl]
+
+# LIMITS
+# Insertion is judged for the functional clocks wherever they reach their
+# trees (func and capture); in shift mode clk_shift drives every tree and
+# only skew is judged. CLOCK_LIMITS names a file that may change these.
+set limit_insertion [dict create clk_core 3.0 clk_nand 3.5]
+set limit_skew 0.6
+set dfi_latest_top 2.99
+set dfi_below_latest 0.6
+if {[info exists ::env(CLOCK_LIMITS)] && $::env(CLOCK_LIMITS) ne ""} {
+  source $::env(CLOCK_LIMITS)
+}
+
+# CORNERS AND MODES
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set corners {
+  ss_100C_1v60 max
+  ff_n40C_1v95 min
+  tt_025C_1v80 nom
+}
+set modes {func shift capture}
+set trees {
+  core u_core_clock.u_mode_mux.u_cell
+  nand u_nand_clock.u_mode_mux.u_cell
+  ctl u_ctl_clock.u_cell
+}
+set out $::env(CLOCK_OUT)
+file mkdir $out
+
+# A slew limit on clock paths in the constraints, if any; only then is the
+# slew judged.
+proc clock_path_slew_limit {} {
+  global root_dir
+  set limit ""
+  foreach file [glob -nocomplain [file join $root_dir constraints *]] {
+    set text [read [set channel [open $file]]]
+    close $channel
+    foreach line [split $text \n] {
+      if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+.*-clock_path} $line -> value]} {
+        set limit [expr {$limit eq "" ? $value : min($limit, $value)}]
+      }
+    }
+  }
+  return $limit
+}
+
+proc pin_of {iterm} {
+  return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# ONE CORNER: PARASITICS
+# A routed design is extracted with the corner's rules, a placed one
+# estimated by the platform's layer values.
+proc load_corner {corner} {
+  global cell_libs
+  read_liberty $cell_libs/sky130_fd_sc_hd__$corner.lib
+  read_liberty $::env(CLOCK_SRAM_LIB)
+  read_db $::env(CLOCK_DB)
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  return $routed
+}
+
+if {[info exists ::env(CLOCK_STEP)] && $::env(CLOCK_STEP) eq "extract"} {
+  set corner $::env(CLOCK_CORNER)
+  set rc [dict get $corners $corner]
+  if {[load_corner $corner]} {
+    extract_parasitics -ext_model_file $rc_rules/rules.openrcx.sky130A.$rc.calibre
+    write_spef $out/$corner.spef
+  }
+  exit 0
+}
+
+# ONE CORNER AND MODE: MEASURE
+if {[info exists ::env(CLOCK_STEP)] && $::env(CLOCK_STEP) eq "measure"} {
+  set corner $::env(CLOCK_CORNER)
+  set mode $::env(CLOCK_MODE)
+  set routed [load_corner $corner]
+  set ::clock_tree_built 1
+  read_sdc [file join $root_dir constraints $mode.sdc]
+  set_propagated_clock [all_clocks]
+  unset_timing_derate
+  if {$routed} {
+    read_spef $out/$corner.spef
+  } else {
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    estimate_parasitics -placement
+  }
+
+  set block [ord::get_db_block]
+  set rows [open $out/${corner}_$mode.txt w]
+  foreach {tree root} $trees {
+    set inst [$block findInst $root]
+    if {$inst eq "NULL"} {
+      error "no clock root $root"
+    }
+    set net [[$inst findITerm X] getNet]
+    set latencies {}
+    set clocks {}
+    set sink_slew 0.0
+    foreach iterm [clock_sinks $net] {
+      set pin [pin_of $iterm]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq ""} {
+        error "no clock arrives at [get_full_name $pin] in $mode"
+      }
+      lappend latencies $arrival
+      set sink_slew [expr {max($sink_slew, [get_property $pin slew_max])}]
+      foreach clock [get_property $pin clocks] {
+        dict set clocks [get_name $clock] 1
+      }
+    }
+    set tree_slew 0.0
+    foreach iterm [clock_sinks $net 1] {
+      set tree_slew [expr {max($tree_slew, [get_property [pin_of $iterm] slew_max])}]
+    }
+    puts $rows [list $tree [join [dict keys $clocks] +] [llength $latencies] \
+      [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $sink_slew $tree_slew]
+  }
+  set dfi {}
+  foreach name [dfi_output_registers] {
+    set pin [get_pins -quiet "$name/CLK"]
+    if {$pin ne ""} {
+      lappend dfi [get_property $pin arrival_max_rise]
+    }
+  }
+  if {$dfi eq ""} {
+    error "no DFI output registers found"
+  }
+  puts $rows [list dfi_out - [llength $dfi] [tcl::mathfunc::min {*}$dfi] [tcl::mathfunc::max {*}$dfi] 0 0]
+  close $rows
+  exit 0
+}
+
+# ALL CORNERS AND MODES
+# Each corner and mode is measured in a session of its own, since the
+# constraints take reference pins once the tree stands and cannot be read
+# twice in one session.
+set executable [info nameofexecutable]
+set threads [expr {[info exists ::env(CLOCK_THREADS)] ? $::env(CLOCK_THREADS) : 2}]
+foreach {corner rc} $corners {
+  foreach step [concat extract $modes] {
+    set ::env(CLOCK_CORNER) $corner
+    set ::env(CLOCK_STEP) [expr {$step eq "extract" ? "extract" : "measure"}]
+    set ::env(CLOCK_MODE) $step
+    set log $out/${corner}_$step.log
+    if {[catch {exec $executable -threads $threads -exit $script > $log 2>@1} message]} {
+      puts "FAIL $corner $step: session failed, see $log"
+      exit 1
+    }
+  }
+}
+
+set slew_limit [clock_path_slew_limit]
+set report [open $out/clock_report.txt w]
+set failures 0
+set header [format "%-13s %-8s %-5s %-10s %6s %9s %8s %8s %9s %9s  %s" \
+  corner mode tree clock sinks min_ns max_ns skew_ns sink_ps tree_ps result]
+puts $report $header
+puts $header
+foreach {corner rc} $corners {
+  foreach mode $modes {
+    set file $out/${corner}_$mode.txt
+    if {![file exists $file]} {
+      puts "FAIL $corner $mode: no measurement"
+      exit 1
+    }
+    set rows [split [string trim [read [set channel [open $file]]]] \n]
+    close $channel
+    set latest_core ""
+    foreach row $rows {
+      lassign $row tree clock count earliest latest sink_slew tree_slew
+      if {$tree eq "core"} {
+        set latest_core $latest
+      }
+      set faults {}
+      if {$tree ne "dfi_out"} {
+        if {$latest - $earliest > $limit_skew} {
+          lappend faults skew
+        }
+        if {[dict exists $limit_insertion $clock] && $latest > [dict get $limit_insertion $clock]} {
+          lappend faults insertion
+        }
+        if {$slew_limit ne "" && $tree_slew > $slew_limit} {
+          lappend faults slew
+        }
+      } elseif {$mode eq "func" && $corner eq "ss_100C_1v60"} {
+        if {$latest > $dfi_latest_top || $earliest < $latest_core - $dfi_below_latest} {
+          lappend faults window
+        }
+      }
+      set result [expr {$faults eq "" ? "pass" : "FAIL [join $faults ,]"}]
+      if {$faults ne ""} {
+        incr failures
+      }
+      set line [format "%-13s %-8s %-5s %-10s %6d %9.3f %8.3f %8.3f %9.0f %9.0f  %s" $corner $mode $tree $clock $count \
+        $earliest $latest [expr {$latest - $earliest}] [expr {$sink_slew * 1000}] [expr {$tree_slew * 1000}] $result]
+      puts $report $line
+      puts $line
+    }
+  }
+}
+set limits [format "limits: insertion %s ns, skew %.2f ns, DFI outputs %.2f ns below the latest sink to %.2f ns (func, ss), clock-path slew %s" \
+  [join [lmap {clock value} $limit_insertion {format "%s %.2f" $clock $value}] ", "] $limit_skew $dfi_below_latest $dfi_latest_top \
+  [expr {$slew_limit eq "" ? "not set in the constraints" : "$slew_limit ns"}]]
+puts $report $limits
+puts $limits
+close $report
+if {$failures > 0} {
+  puts "clock report: $failures rows over a limit"
+  exit 1
+}
+puts "clock report: every row within its limits"
