@@ -429,6 +429,16 @@ outside the macros, their halos and the outer corridors. That area is
 0.38. The planned 0.42 mm2 of cells so starts at 44%. The outline is set
 again at RTL freeze from the measured area, so that it starts at 45%.
 
+Note that this outline does not route. The SRAM abstracts obstruct met1 to
+met4 almost entirely and met5 carries only the grid, so every signal runs in
+the channel, the gaps and the corridors; global routing overflowed on 43 to
+47% of the die (run r03 of the run table). The layout therefore uses a
+450 um centre channel, gaps of 122 um (149 um below row 3) and 25.3 um
+corridors, on a die of 1,867 x 2,312 um (1.24:1). The starting utilization
+is then 21.6%, which misses the 45% target; the miss is listed as open until
+the floorplan is reviewed again, for example with the read registers and
+staging banks folded closer to the SRAM pins so that the gaps can shrink.
+
 Regions
 -------
 
@@ -575,9 +585,11 @@ At 25 MHz a full load of 600 flops takes 24 us.
 Size and channels
 =================
 
-The plan is about 36,000 cells at ``NUM_CHANNELS`` = 4, of which about 8,800
-flops, in about 0.42 mm2. Every cell serves the function: no logic is added
-to reach a size.
+The plan was about 36,000 cells at ``NUM_CHANNELS`` = 4, of which about 8,800
+flops, in about 0.42 mm2. The first full synthesis (run r01) gave 31,008
+standard cells, of which 9,245 flops and 196 clock gates, in 0.344 mm2, so
+the planned size is 31,000 cells. Every cell serves the function: no logic
+is added to reach a size.
 
 After the first synthesis ``NUM_CHANNELS`` is set, within 3 to 6 and within
 the scan capacity rule, to the value whose cell count is nearest 36,000. By
