@@ -19,21 +19,14 @@ module budget_unit (
   output logic [31:0] energy_left
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     BUDGET_IDLE,
-    BUDGET_SUM_LOW,
-    BUDGET_SUM_MIDDLE,
-    BUDGET_SUM_HIGH,
-    BUDGET_NEED_LOW,
-    BUDGET_NEED_MIDDLE,
-    BUDGET_NEED_HIGH,
-    BUDGET_COMPARE_LOW,
-    BUDGET_COMPARE_HIGH,
-    BUDGET_DECIDE,
-    BUDGET_CHARGE_LOW,
-    BUDGET_CHARGE_HIGH,
-    BUDGET_MANIFEST_LOW,
-    BUDGET_MANIFEST_HIGH
+    BUDGET_GROUP_COST,
+    BUDGET_FIXED_PART,
+    BUDGET_NEED,
+    BUDGET_COMPARE,
+    BUDGET_CHARGE,
+    BUDGET_MANIFEST
   } budget_step_t;
 
   budget_step_t step;
@@ -57,123 +50,186 @@ module budget_unit (
     program_cost_q <= program_cost;
   end
 
-  // GROUP COST AND NEED
-  // A group is four pages of 32 lines, so its cost is 128 line costs and four program
-  // costs. The need adds the reserve and one manifest program. The sums are 40 bits
-  // wide, so they never wrap, and are formed 16 bits a cycle with the carry held in a flop.
-  logic [39:0] line_part;
-  logic [39:0] program_part;
+  // BYTE ADDER
+  // Every sum is 40 bits wide, so none can wrap, and is formed a byte per cycle by one
+  // 8-bit adder whose operands come straight from flops. Both operands shift down through
+  // it and the result bytes enter at the top of the first. A difference adds the inverted
+  // operand with a carry in of one, and its carry out is then set when nothing was borrowed.
+  // An operation takes a cycle to load, five to add and one to hand over its result.
+  logic [39:0] first;
+  logic [39:0] second;
+  logic        carry;
+  logic        subtract;
+  logic        loading;
+  logic        adding;
+  logic [2:0]  byte_index;
+  logic [8:0]  byte_sum;
+  logic        finished;
+
+  assign byte_sum = {1'b0, first[7:0]} + {1'b0, second[7:0] ^ {8{subtract}}} + {8'd0, carry};
+  assign finished = step != BUDGET_IDLE && !loading && !adding;
+
+  // NEXT OPERATION
+  // The group cost and the need are formed once a vault, the compare and the charge once a
+  // group. The comparison is made before anything is subtracted, and a group is charged
+  // only when it passes.
+  budget_step_t next_step;
+  logic         starting;
+  logic         manifest_pending;
+
+  always_comb begin
+    next_step = step;
+    if (step == BUDGET_IDLE) begin
+      if (manifest_pending) begin
+        next_step = BUDGET_MANIFEST;
+      end else if (check_request && !check_done) begin
+        next_step = BUDGET_COMPARE;
+      end
+    end else if (finished) begin
+      case (step)
+        BUDGET_GROUP_COST: next_step = BUDGET_FIXED_PART;
+        BUDGET_FIXED_PART: next_step = BUDGET_NEED;
+        BUDGET_COMPARE:    next_step = carry ? BUDGET_CHARGE : BUDGET_IDLE;
+        default:           next_step = BUDGET_IDLE;
+      endcase
+    end
+  end
+
+  assign starting = (step == BUDGET_IDLE || finished) && next_step != BUDGET_IDLE;
+
+  // OPERAND SOURCES
+  // The sources are chosen by flops set as an operation starts, so that the wide load
+  // multiplexers hang off flops. The need adds the group cost to the fixed part that the
+  // operation before left in place.
+  logic [2:0] first_source;
+  logic [3:0] second_source;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loading <= 1'b0;
+      adding <= 1'b0;
+      byte_index <= 3'd0;
+      first_source <= 3'd0;
+      second_source <= 4'd0;
+      subtract <= 1'b0;
+    end else begin
+      adding <= loading || (adding && byte_index != 3'd4);
+      if (loading) begin
+        byte_index <= 3'd0;
+      end else if (adding) begin
+        byte_index <= byte_index + 3'd1;
+      end
+
+      if (budget_start) begin
+        loading <= 1'b1;
+        adding <= 1'b0;
+        first_source <= 3'b001;
+        second_source <= 4'b0001;
+        subtract <= 1'b0;
+      end else if (starting) begin
+        loading <= 1'b1;
+        first_source[0] <= 1'b0;
+        first_source[1] <= next_step == BUDGET_FIXED_PART;
+        first_source[2] <= next_step == BUDGET_COMPARE || next_step == BUDGET_CHARGE || next_step == BUDGET_MANIFEST;
+        second_source[0] <= 1'b0;
+        second_source[1] <= next_step == BUDGET_FIXED_PART || next_step == BUDGET_MANIFEST;
+        second_source[2] <= next_step == BUDGET_NEED || next_step == BUDGET_CHARGE;
+        second_source[3] <= next_step == BUDGET_COMPARE;
+        subtract <= next_step == BUDGET_COMPARE || next_step == BUDGET_CHARGE || next_step == BUDGET_MANIFEST;
+      end else begin
+        loading <= 1'b0;
+        first_source <= 3'd0;
+        second_source <= 4'd0;
+      end
+    end
+  end
+
+  // ADDER REGISTERS
+  logic        adder_clk;
   logic [39:0] group_cost;
-  logic [32:0] fixed_part;
   logic [39:0] need;
-  logic        cost_carry;
-  logic        fixed_carry;
-  logic        need_carry;
-  logic [16:0] cost_low;
-  logic [16:0] cost_middle;
-  logic [7:0]  cost_high;
-  logic [16:0] fixed_low;
-  logic [16:0] fixed_middle;
-  logic [16:0] need_low;
-  logic [16:0] need_middle;
-  logic [7:0]  need_high;
 
-  assign line_part = {1'b0, line_cost_q, 7'd0};
-  assign program_part = {6'd0, program_cost_q, 2'd0};
-
-  assign cost_low = {1'b0, line_part[15:0]} + {1'b0, program_part[15:0]};
-  assign cost_middle = {1'b0, line_part[31:16]} + {1'b0, program_part[31:16]} + {16'd0, cost_carry};
-  assign cost_high = line_part[39:32] + program_part[39:32] + {7'd0, cost_carry};
-  assign fixed_low = {1'b0, reserve_q[15:0]} + {1'b0, program_cost_q[15:0]};
-  assign fixed_middle = {1'b0, reserve_q[31:16]} + {1'b0, program_cost_q[31:16]} + {16'd0, fixed_carry};
-  assign need_low = {1'b0, group_cost[15:0]} + {1'b0, fixed_part[15:0]};
-  assign need_middle = {1'b0, group_cost[31:16]} + {1'b0, fixed_part[31:16]} + {16'd0, need_carry};
-  assign need_high = group_cost[39:32] + {7'd0, fixed_part[32]} + {7'd0, need_carry};
-
-  logic sum_clk;
-
-  clock_gate u_sum_gate (
+  clock_gate u_adder_gate (
     .clk         (clk),
-    .enable      (step >= BUDGET_SUM_LOW && step <= BUDGET_NEED_HIGH),
+    .enable      (loading || adding),
     .test_enable (scan_en),
-    .gated_clk   (sum_clk)
+    .gated_clk   (adder_clk)
   );
 
-  always_ff @(posedge sum_clk) begin
-    case (step)
-      BUDGET_SUM_LOW: begin
-        group_cost[15:0] <= cost_low[15:0];
-        cost_carry <= cost_low[16];
-        fixed_part[15:0] <= fixed_low[15:0];
-        fixed_carry <= fixed_low[16];
-      end
-      BUDGET_SUM_MIDDLE: begin
-        group_cost[31:16] <= cost_middle[15:0];
-        cost_carry <= cost_middle[16];
-        fixed_part[32:16] <= fixed_middle;
-      end
-      BUDGET_SUM_HIGH: begin
-        group_cost[39:32] <= cost_high;
-      end
-      BUDGET_NEED_LOW: begin
-        need[15:0] <= need_low[15:0];
-        need_carry <= need_low[16];
-      end
-      BUDGET_NEED_MIDDLE: begin
-        need[31:16] <= need_middle[15:0];
-        need_carry <= need_middle[16];
-      end
-      BUDGET_NEED_HIGH: begin
-        need[39:32] <= need_high;
-      end
-      default: ;
-    endcase
+  always_ff @(posedge adder_clk) begin
+    if (first_source[0]) begin
+      first <= {1'b0, line_cost_q, 7'd0};
+    end else if (first_source[1]) begin
+      first <= {8'd0, reserve_q};
+    end else if (first_source[2]) begin
+      first <= {8'd0, energy_left};
+    end else if (adding) begin
+      first <= {byte_sum[7:0], first[39:8]};
+    end
+
+    if (second_source[0]) begin
+      second <= {6'd0, program_cost_q, 2'd0};
+    end else if (second_source[1]) begin
+      second <= {8'd0, program_cost_q};
+    end else if (second_source[2]) begin
+      second <= group_cost;
+    end else if (second_source[3]) begin
+      second <= need;
+    end else begin
+      second <= {8'd0, second[39:8]};
+    end
+
+    carry <= loading ? subtract : byte_sum[8];
   end
 
-  // CHECK
-  // The comparison is made before anything is subtracted. The energy left is below 2^32,
-  // so any need with a bit above 31 set fails.
-  logic [16:0] compare_low;
-  logic [16:0] compare_high;
-  logic        compare_borrow;
-  logic        covered;
+  // GROUP COST AND NEED
+  // A group is four pages of 32 lines, so its cost is 128 line costs and four program
+  // costs. The need adds the reserve and one manifest program.
+  logic group_cost_clk;
+  logic need_clk;
 
-  assign compare_low = {1'b0, energy_left[15:0]} - {1'b0, need[15:0]};
-  assign compare_high = {1'b0, energy_left[31:16]} - {1'b0, need[31:16]} - {16'd0, compare_borrow};
+  clock_gate u_group_cost_gate (
+    .clk         (clk),
+    .enable      (finished && step == BUDGET_GROUP_COST),
+    .test_enable (scan_en),
+    .gated_clk   (group_cost_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (step == BUDGET_COMPARE_LOW) begin
-      compare_borrow <= compare_low[16];
-    end
-    if (step == BUDGET_COMPARE_HIGH) begin
-      covered <= !compare_high[16] && need[39:32] == 8'd0;
-    end
+  always_ff @(posedge group_cost_clk) begin
+    group_cost <= first;
   end
 
-  // CHARGES
+  clock_gate u_need_gate (
+    .clk         (clk),
+    .enable      (finished && step == BUDGET_NEED),
+    .test_enable (scan_en),
+    .gated_clk   (need_clk)
+  );
+
+  always_ff @(posedge need_clk) begin
+    need <= first;
+  end
+
+  // ENERGY LEFT
   // A pass leaves the group cost below the energy left. The manifest charge stops at zero.
-  // Each charge is formed a half word at a time and written back whole.
-  logic [16:0] group_low;
-  logic [16:0] group_high;
-  logic [16:0] program_low;
-  logic [16:0] program_high;
-  logic [15:0] charge_low;
-  logic        charge_borrow;
-  logic        manifest_pending;
+  logic energy_clk;
 
-  assign group_low = {1'b0, energy_left[15:0]} - {1'b0, group_cost[15:0]};
-  assign group_high = {1'b0, energy_left[31:16]} - {1'b0, group_cost[31:16]} - {16'd0, charge_borrow};
-  assign program_low = {1'b0, energy_left[15:0]} - {1'b0, program_cost_q[15:0]};
-  assign program_high = {1'b0, energy_left[31:16]} - {1'b0, program_cost_q[31:16]} - {16'd0, charge_borrow};
+  clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (budget_start || (finished && (step == BUDGET_CHARGE || step == BUDGET_MANIFEST))),
+    .test_enable (scan_en),
+    .gated_clk   (energy_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (step == BUDGET_CHARGE_LOW) begin
-      charge_low <= group_low[15:0];
-      charge_borrow <= group_low[16];
-    end
-    if (step == BUDGET_MANIFEST_LOW) begin
-      charge_low <= program_low[15:0];
-      charge_borrow <= program_low[16];
+  always_ff @(posedge energy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_left <= 32'd0;
+    end else if (budget_start) begin
+      energy_left <= energy;
+    end else if (carry) begin
+      energy_left <= first[31:0];
+    end else begin
+      energy_left <= 32'd0;
     end
   end
 
@@ -181,60 +237,29 @@ module budget_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= BUDGET_IDLE;
-      energy_left <= 32'd0;
       check_done <= 1'b0;
       check_pass <= 1'b0;
       manifest_pending <= 1'b0;
     end else begin
       check_done <= 1'b0;
-      if (manifest_charge) begin
-        manifest_pending <= 1'b1;
-      end
       if (budget_start) begin
-        step <= BUDGET_SUM_LOW;
-        energy_left <= energy;
+        step <= BUDGET_GROUP_COST;
         manifest_pending <= 1'b0;
       end else begin
-        case (step)
-          BUDGET_IDLE: begin
-            if (manifest_pending) begin
-              step <= BUDGET_MANIFEST_LOW;
-              manifest_pending <= manifest_charge;
-            end else if (check_request && !check_done) begin
-              step <= BUDGET_COMPARE_LOW;
-            end
-          end
-          BUDGET_SUM_LOW:      step <= BUDGET_SUM_MIDDLE;
-          BUDGET_SUM_MIDDLE:   step <= BUDGET_SUM_HIGH;
-          BUDGET_SUM_HIGH:     step <= BUDGET_NEED_LOW;
-          BUDGET_NEED_LOW:     step <= BUDGET_NEED_MIDDLE;
-          BUDGET_NEED_MIDDLE:  step <= BUDGET_NEED_HIGH;
-          BUDGET_NEED_HIGH:    step <= BUDGET_IDLE;
-          BUDGET_COMPARE_LOW:  step <= BUDGET_COMPARE_HIGH;
-          BUDGET_COMPARE_HIGH: step <= BUDGET_DECIDE;
-          BUDGET_DECIDE: begin
-            if (covered) begin
-              step <= BUDGET_CHARGE_LOW;
-            end else begin
-              step <= BUDGET_IDLE;
-              check_done <= 1'b1;
-              check_pass <= 1'b0;
-            end
-          end
-          BUDGET_CHARGE_LOW: step <= BUDGET_CHARGE_HIGH;
-          BUDGET_CHARGE_HIGH: begin
-            step <= BUDGET_IDLE;
-            energy_left <= {group_high[15:0], charge_low};
-            check_done <= 1'b1;
-            check_pass <= 1'b1;
-          end
-          BUDGET_MANIFEST_LOW: step <= BUDGET_MANIFEST_HIGH;
-          BUDGET_MANIFEST_HIGH: begin
-            step <= BUDGET_IDLE;
-            energy_left <= program_high[16] ? 32'd0 : {program_high[15:0], charge_low};
-          end
-          default: step <= BUDGET_IDLE;
-        endcase
+        step <= next_step;
+        if (step == BUDGET_IDLE && next_step == BUDGET_MANIFEST) begin
+          manifest_pending <= manifest_charge;
+        end else if (manifest_charge) begin
+          manifest_pending <= 1'b1;
+        end
+        if (finished && step == BUDGET_COMPARE && !carry) begin
+          check_done <= 1'b1;
+          check_pass <= 1'b0;
+        end
+        if (finished && step == BUDGET_CHARGE) begin
+          check_done <= 1'b1;
+          check_pass <= 1'b1;
+        end
       end
     end
   end
@@ -243,7 +268,7 @@ module budget_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      charge_in_range: assert (!(step == BUDGET_CHARGE_HIGH && group_high[16]));
+      charge_in_range: assert (!(finished && step == BUDGET_CHARGE && !carry));
     end
   end
 

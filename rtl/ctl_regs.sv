@@ -185,38 +185,33 @@ module ctl_regs (
   );
 
   // WRITE CHANNEL
-  // Address and data may arrive in either order or together. The write takes effect on
-  // the edge where both are present, and the response follows.
+  // Address and data may arrive in either order or together, and each is registered as it
+  // is taken. The write takes effect at the edge after both are held, decoded from the
+  // registers alone, and the response rises with it.
   logic        aw_held;
   logic        w_held;
-  logic [11:0] aw_address_q;
+  logic [11:2] aw_address_q;
   logic [31:0] w_data_q;
   logic [3:0]  w_strobe_q;
   logic        aw_take;
   logic        w_take;
-  logic        aw_have;
-  logic        w_have;
   logic        write_fire;
-  logic [11:0] write_address;
-  logic [31:0] write_data;
-  logic [3:0]  write_strobe;
   logic        aw_held_next;
   logic        w_held_next;
   logic        bvalid_next;
   logic        aw_clk;
   logic        w_clk;
+  logic        unused_offsets;
 
   assign aw_take = ctl_awvalid && ctl_awready;
   assign w_take = ctl_wvalid && ctl_wready;
-  assign aw_have = aw_held || aw_take;
-  assign w_have = w_held || w_take;
-  assign write_fire = aw_have && w_have;
-  assign write_address = aw_held ? aw_address_q : ctl_awaddr;
-  assign write_data = w_held ? w_data_q : ctl_wdata;
-  assign write_strobe = w_held ? w_strobe_q : ctl_wstrb;
-  assign aw_held_next = aw_have && !write_fire;
-  assign w_held_next = w_have && !write_fire;
+  assign write_fire = aw_held && w_held;
+  assign aw_held_next = aw_take || (aw_held && !write_fire);
+  assign w_held_next = w_take || (w_held && !write_fire);
   assign bvalid_next = write_fire || (ctl_bvalid && !ctl_bready);
+
+  // Byte offsets within a register are ignored.
+  assign unused_offsets = ^{ctl_awaddr[1:0], ctl_araddr[1:0]};
 
   clock_gate u_aw_gate (
     .clk         (clk),
@@ -226,7 +221,7 @@ module ctl_regs (
   );
 
   always_ff @(posedge aw_clk) begin
-    aw_address_q <= ctl_awaddr;
+    aw_address_q <= ctl_awaddr[11:2];
   end
 
   clock_gate u_w_gate (
@@ -247,8 +242,8 @@ module ctl_regs (
   logic [4:0] read_index;
   logic       read_mapped;
 
-  assign write_index = write_address[6:2];
-  assign write_mapped = write_address[11:7] == 5'd0 && write_index <= REG_UNCORRECTABLE_COUNT;
+  assign write_index = aw_address_q[6:2];
+  assign write_mapped = aw_address_q[11:7] == 5'd0 && write_index <= REG_UNCORRECTABLE_COUNT;
   assign read_index = ctl_araddr[6:2];
   assign read_mapped = ctl_araddr[11:7] == 5'd0 && read_index <= REG_UNCORRECTABLE_COUNT;
 
@@ -279,8 +274,8 @@ module ctl_regs (
   logic        write_hit;
 
   assign write_hit = write_fire && write_mapped;
-  assign write_any_lane = write_strobe != 4'd0;
-  assign lane_mask = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
+  assign write_any_lane = w_strobe_q != 4'd0;
+  assign lane_mask = {{8{w_strobe_q[3]}}, {8{w_strobe_q[2]}}, {8{w_strobe_q[1]}}, {8{w_strobe_q[0]}}};
 
   logic [31:0] config_value [8];
   logic [4:0]  config_index [8];
@@ -309,7 +304,7 @@ module ctl_regs (
       if (!rst_n) begin
         config_hold <= 32'd0;
       end else begin
-        config_hold <= (write_data & lane_mask) | (config_hold & ~lane_mask);
+        config_hold <= (w_data_q & lane_mask) | (config_hold & ~lane_mask);
       end
     end
 
@@ -360,9 +355,9 @@ module ctl_regs (
   logic [3:0] irq_status;
   logic [3:0] irq_enable;
 
-  assign write_control = write_hit && write_index == REG_CONTROL && write_strobe[0];
-  assign write_irq_status = write_hit && write_index == REG_IRQ_STATUS && write_strobe[0];
-  assign write_irq_enable = write_hit && write_index == REG_IRQ_ENABLE && write_strobe[0];
+  assign write_control = write_hit && write_index == REG_CONTROL && w_strobe_q[0];
+  assign write_irq_status = write_hit && write_index == REG_IRQ_STATUS && w_strobe_q[0];
+  assign write_irq_enable = write_hit && write_index == REG_IRQ_ENABLE && w_strobe_q[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -375,15 +370,15 @@ module ctl_regs (
     end else begin
       if (taken_flags[0]) begin
         arm <= 1'b0;
-      end else if (write_control && !(write_data[0] && core_state == STATE_RESTORING)) begin
-        arm <= write_data[0];
+      end else if (write_control && !(w_data_q[0] && core_state == STATE_RESTORING)) begin
+        arm <= w_data_q[0];
       end
-      clear_level <= write_control && write_data[1];
-      restore_level <= write_control && write_data[2];
+      clear_level <= write_control && w_data_q[1];
+      restore_level <= write_control && w_data_q[2];
 
-      irq_status <= (irq_status & ~({4{write_irq_status}} & write_data[3:0])) | taken_flags[4:1];
+      irq_status <= (irq_status & ~({4{write_irq_status}} & w_data_q[3:0])) | taken_flags[4:1];
       if (write_irq_enable) begin
-        irq_enable <= write_data[3:0];
+        irq_enable <= w_data_q[3:0];
       end
       ctl_irq <= |(irq_status & irq_enable);
     end

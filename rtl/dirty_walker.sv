@@ -40,9 +40,8 @@ module dirty_walker (
   logic [10:0] flight_b_index;
   logic [31:0] hold;
   logic [10:0] hold_index;
-  logic        hold_empty;
-
-  assign hold_empty = hold == 32'd0;
+  logic [3:0]  byte_busy;  // bytes of hold that are not zero
+  logic        hold_busy;
 
   // READ ISSUE
   // The tracker owns port 1 of a RAM whenever a mark reads it, and a word that port 0
@@ -53,7 +52,7 @@ module dirty_walker (
   assign scan_ram = read_index[10:9];
   assign scan_word = read_index[8:0];
   assign write_blocks = mark_write_valid && mark_write_ram == scan_ram && mark_write_word == scan_word;
-  assign issue = scanning && !read_index[11] && hold_empty && !mark_read_busy[scan_ram] && !write_blocks;
+  assign issue = scanning && !read_index[11] && !hold_busy && !mark_read_busy[scan_ram] && !write_blocks;
   assign scan_read = issue;
 
   // RETURNED WORD
@@ -71,8 +70,8 @@ module dirty_walker (
 
   assign returned = directory_data[32*flight_b_index[10:9] +: 32];
   assign returned_nonzero = ram_nonzero[flight_b_index[10:9]];
-  assign load_hold = flight_b_valid && returned_nonzero && hold_empty;
-  assign rewind = flight_b_valid && returned_nonzero && !hold_empty;
+  assign load_hold = flight_b_valid && returned_nonzero && !hold_busy;
+  assign rewind = flight_b_valid && returned_nonzero && hold_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,29 +101,50 @@ module dirty_walker (
   end
 
   // PRIORITY ENCODER
-  logic [31:0] prefix;
-  logic [31:0] lowest;
-  logic [4:0]  lowest_bit;
-  logic        push;
-  logic [2:0]  queue_count;
+  // The held word is searched a byte at a time. Flops tell which of its bytes still hold
+  // a set bit, so the search picks the lowest such byte and then the lowest bit in it, and
+  // no chain of logic runs over the whole word.
+  logic [1:0] lowest_byte;
+  logic [7:0] chosen_byte;
+  logic [7:0] byte_prefix;
+  logic [7:0] byte_lowest;
+  logic [2:0] bit_in_byte;
+  logic [4:0] lowest_bit;
+  logic       byte_more;
+  logic       push;
+  logic [2:0] queue_count;
 
   always_comb begin
-    prefix = hold;
-    for (int span = 1; span < 32; span = span * 2) begin
-      prefix = prefix | (prefix << span);
+    lowest_byte = 2'd3;
+    for (int part = 2; part >= 0; part--) begin
+      if (byte_busy[part]) begin
+        lowest_byte = 2'(part);
+      end
     end
-    lowest = hold & ~(prefix << 1);
-    for (int bit_index = 0; bit_index < 5; bit_index++) begin
-      lowest_bit[bit_index] = 1'b0;
-      for (int position = 0; position < 32; position++) begin
+  end
+
+  assign chosen_byte = hold[8*lowest_byte +: 8];
+
+  always_comb begin
+    byte_prefix = chosen_byte;
+    for (int span = 1; span < 8; span = span * 2) begin
+      byte_prefix = byte_prefix | (byte_prefix << span);
+    end
+    byte_lowest = chosen_byte & ~(byte_prefix << 1);
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      bit_in_byte[bit_index] = 1'b0;
+      for (int position = 0; position < 8; position++) begin
         if (position[bit_index]) begin
-          lowest_bit[bit_index] = lowest_bit[bit_index] | lowest[position];
+          bit_in_byte[bit_index] = bit_in_byte[bit_index] | byte_lowest[position];
         end
       end
     end
   end
 
-  assign push = !hold_empty && queue_count != 3'd4;
+  assign lowest_bit = {lowest_byte, bit_in_byte};
+  assign byte_more = (chosen_byte & (byte_prefix << 1)) != 8'd0;
+  assign hold_busy = byte_busy != 4'd0;
+  assign push = hold_busy && queue_count != 3'd4;
 
   logic hold_clk;
 
@@ -135,17 +155,24 @@ module dirty_walker (
     .gated_clk   (hold_clk)
   );
 
+  // An empty hold is clocked only to load a returned word that is not zero.
   always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= 32'd0;
+      byte_busy <= 4'd0;
       hold_index <= 11'd0;
     end else if (scan_start) begin
       hold <= 32'd0;
-    end else if (load_hold) begin
+      byte_busy <= 4'd0;
+    end else if (!hold_busy) begin
       hold <= returned;
       hold_index <= flight_b_index;
+      for (int part = 0; part < 4; part++) begin
+        byte_busy[part] <= returned[8*part +: 8] != 8'd0;
+      end
     end else begin
-      hold <= hold & ~lowest;
+      hold[8*lowest_byte +: 8] <= chosen_byte & ~byte_lowest;
+      byte_busy[lowest_byte] <= byte_more;
     end
   end
 
@@ -205,7 +232,7 @@ module dirty_walker (
     end else if (scan_start) begin
       scan_done <= 1'b0;
     end else begin
-      scan_done <= scanning && read_index[11] && !flight_a_valid && !flight_b_valid && hold_empty;
+      scan_done <= scanning && read_index[11] && !flight_a_valid && !flight_b_valid && !hold_busy;
     end
   end
 

@@ -8,7 +8,6 @@ module region_tracker (
   input  logic [15:0]  mark_region,
   input  logic         mark_valid,
   output logic         mark_accepted,
-  output logic         tracker_idle,
 
   // WALKER ACCESS
   input  logic         scan_read,
@@ -209,7 +208,6 @@ module region_tracker (
   assign mark_write_ram = mark3_ram;
   assign mark_write_word = mark3_word;
   assign mark_accepted = mark1_valid;
-  assign tracker_idle = !mark1_valid && !mark2_valid && !mark3_valid;
 
   // CHECKS
   always_ff @(posedge clk or negedge rst_n) begin

@@ -32,7 +32,6 @@ module vault_control (
   output logic [31:0]  restore_page,
 
   // TRACKER AND WALKER
-  input  logic         tracker_idle,
   output logic         scan_start,
   output logic         scan_stop,
   input  logic         scan_done,
@@ -90,7 +89,6 @@ module vault_control (
 );
 
   localparam int POWER_FAIL_FILTER = 16;
-  localparam int DRAIN_CYCLES = 4;
 
   localparam logic [3:0] STATE_IDLE          = 4'd0;
   localparam logic [3:0] STATE_CLEARING      = 4'd1;
@@ -110,13 +108,12 @@ module vault_control (
   typedef enum logic [4:0] {
     STEP_REST,
     STEP_CLEAR,
-    STEP_DRAIN,
+    STEP_WALK_START,
     STEP_PLAN,
     STEP_CHECK,
     STEP_ISSUE,
     STEP_REWIND,
-    STEP_CLOSE_LOW,
-    STEP_CLOSE_HIGH,
+    STEP_CLOSE,
     STEP_MANIFEST_WAIT,
     STEP_MANIFEST_OPEN,
     STEP_MANIFEST_SENT,
@@ -178,7 +175,6 @@ module vault_control (
   logic        head_carry;
   logic [14:0] issue_next_low;
   logic [29:0] issue_high_next;
-  logic [2:0]  drain_count;
   logic        cursor_valid;
   logic [15:0] cursor_region;
   logic [1:0]  cursor_group;
@@ -193,15 +189,15 @@ module vault_control (
   logic        plan_valid;
   logic        plan_ready;
   logic        close_truncated;
-  logic [16:0] close_low;
+  logic [1:0]  close_byte;
   logic [31:0] close_pages;
-  logic [16:0] close_last_low;
   logic [31:0] close_last;
   logic [1:0]  manifest_framer;
   logic        head_sent;
   logic        retire;
   logic        rewind_now;
   logic        rewind_load;
+  logic        budget_close;
 
   assign replaying = issued_count != table_count;
   assign plan_region = replaying ? table_region[issued_count[0]] : cursor_region;
@@ -218,6 +214,7 @@ module vault_control (
                    && (state == STATE_VAULTING || state == STATE_CLOSING)
                    && step != STEP_REWIND && step != STEP_CHECK;
   assign rewind_load = rewind_now || (step == STEP_CHECK && check_done && any_channel_reset);
+  assign budget_close = step == STEP_CHECK && check_done && !any_channel_reset && !check_pass;
 
   // RESTORE REGISTERS
   logic [31:0] expect_seq;
@@ -237,7 +234,8 @@ module vault_control (
   logic [3:0]  chosen_index;
   logic        chosen_crc_ok;
   logic        chosen_header_ok;
-  logic [16:0] difference_low;
+  logic [3:0]  byte_below;
+  logic [3:0]  byte_equal;
   logic        seq_below;
   logic        seq_equal;
   logic [2:0]  rewind_left;
@@ -275,8 +273,8 @@ module vault_control (
       step <= STEP_REST;
       state <= STATE_IDLE;
       restore_cause <= 4'd0;
-      drain_count <= 3'd0;
       close_truncated <= 1'b0;
+      close_byte <= 2'd0;
       guard_count <= 2'd0;
       error_cause <= 4'd0;
       rewind_left <= 3'd0;
@@ -322,9 +320,9 @@ module vault_control (
         case (step)
           STEP_REST: begin
             if (at_rest && vault_go) begin
-              step <= STEP_DRAIN;
+              step <= STEP_WALK_START;
               state <= STATE_VAULT_WAIT;
-              drain_count <= 3'd0;
+              close_truncated <= 1'b0;
               vault_started <= 1'b1;
               budget_start <= 1'b1;
               dram_enter <= 1'b1;
@@ -352,24 +350,26 @@ module vault_control (
           end
 
           // VAULT
-          STEP_DRAIN: begin
-            drain_count <= drain_count + 3'd1;
-            if (tracker_idle || drain_count == 3'(DRAIN_CYCLES - 1)) begin
-              step <= STEP_PLAN;
-              state <= STATE_VAULTING;
-              scan_start <= 1'b1;
-            end
+          // The walker starts on a fixed schedule, with its first read at the third edge after
+          // the start edge, when every mark registered before that edge has been written.
+          // Waiting for an empty tracker instead would let a stream of marks hold it off.
+          STEP_WALK_START: begin
+            step <= STEP_PLAN;
+            state <= STATE_VAULTING;
+            scan_start <= 1'b1;
           end
 
+          // After a budget close the walker is stopped, so a rewind that finds nothing to send
+          // again goes straight back to the truncated manifest.
           STEP_PLAN: begin
             if (plan_valid) begin
               if (plan_ready) begin
                 step <= STEP_CHECK;
               end
-            end else if (!region_valid && scan_done && !scan_start) begin
-              step <= STEP_CLOSE_LOW;
+            end else if (close_truncated || (!region_valid && scan_done && !scan_start)) begin
+              step <= STEP_CLOSE;
+              close_byte <= 2'd0;
               state <= STATE_CLOSING;
-              close_truncated <= 1'b0;
             end
           end
 
@@ -381,7 +381,8 @@ module vault_control (
               end else if (check_pass) begin
                 step <= STEP_ISSUE;
               end else begin
-                step <= STEP_CLOSE_LOW;
+                step <= STEP_CLOSE;
+                close_byte <= 2'd0;
                 state <= STATE_CLOSING;
                 close_truncated <= 1'b1;
                 scan_stop <= 1'b1;
@@ -401,16 +402,17 @@ module vault_control (
           end
 
           // MANIFEST
-          STEP_CLOSE_LOW: begin
-            step <= STEP_CLOSE_HIGH;
+          STEP_CLOSE: begin
+            close_byte <= close_byte + 2'd1;
+            if (close_byte == 2'd3) begin
+              step <= STEP_MANIFEST_WAIT;
+            end
           end
 
-          STEP_CLOSE_HIGH: begin
-            step <= STEP_MANIFEST_WAIT;
-          end
-
+          // The manifest opens only once every data page has been reported sent. Opened
+          // earlier, a later clk_nand reset could drop a data page that it already counts.
           STEP_MANIFEST_WAIT: begin
-            if (issued_count <= 2'd1 && page_open_ready[manifest_framer] && !any_channel_reset) begin
+            if (table_count == 2'd0 && page_open_ready[manifest_framer] && !any_channel_reset) begin
               step <= STEP_MANIFEST_OPEN;
             end
           end
@@ -421,7 +423,7 @@ module vault_control (
           end
 
           STEP_MANIFEST_SENT: begin
-            if (table_count == 2'd0 && sent_count[manifest_framer] != 2'd0) begin
+            if (sent_count[manifest_framer] != 2'd0) begin
               step <= STEP_REST;
               state <= STATE_VAULT_DONE;
               vault_done_event <= 1'b1;
@@ -547,7 +549,9 @@ module vault_control (
         sent_count[framer] <= 2'd0;
       end
     end else begin
-      if (region_take) begin
+      if (budget_close) begin
+        cursor_valid <= 1'b0;
+      end else if (region_take) begin
         cursor_valid <= 1'b1;
         cursor_region <= region;
         cursor_group <= 2'd0;
@@ -572,7 +576,12 @@ module vault_control (
         table_region[table_count[0] ^ retire] <= plan_region;
         table_group[table_count[0] ^ retire] <= plan_group;
       end
-      table_count <= table_count + {1'b0, group_start && !replaying} - {1'b0, retire};
+      // A budget close also drops the groups that a rewind has not yet issued again.
+      if (budget_close) begin
+        table_count <= issued_count - {1'b0, retire};
+      end else begin
+        table_count <= table_count + {1'b0, group_start && !replaying} - {1'b0, retire};
+      end
       issued_count <= issued_count + {1'b0, group_start} - {1'b0, retire};
     end
   end
@@ -676,29 +685,40 @@ module vault_control (
   end
 
   // MANIFEST WORDS
-  // The page count and last sequence number are formed over two cycles, a half word
-  // at a time, before the manifest is opened.
-  logic close_clk;
+  // The page count and the last sequence number are formed a byte per cycle in the four
+  // cycles before the manifest opens, so that no carry runs further than a byte. Both
+  // shift in from the top.
+  logic       close_clk;
+  logic [7:0] issue_byte;
+  logic [7:0] base_byte;
+  logic       pages_borrow;
+  logic       last_borrow;
+  logic [8:0] pages_step;
+  logic [8:0] last_step;
+
+  assign issue_byte = issue_seq[8*close_byte +: 8];
+  assign base_byte = base_seq[8*close_byte +: 8];
+  assign pages_step = {1'b0, issue_byte} - {1'b0, base_byte} - {8'd0, pages_borrow && close_byte != 2'd0};
+  assign last_step = {1'b0, issue_byte} - {8'd0, last_borrow || close_byte == 2'd0};
 
   clock_gate u_close_gate (
     .clk         (clk),
-    .enable      (step == STEP_CLOSE_LOW || step == STEP_CLOSE_HIGH),
+    .enable      (step == STEP_CLOSE),
     .test_enable (scan_en),
     .gated_clk   (close_clk)
   );
 
   always_ff @(posedge close_clk or negedge rst_n) begin
     if (!rst_n) begin
-      close_low <= 17'd0;
-      close_last_low <= 17'd0;
+      pages_borrow <= 1'b0;
+      last_borrow <= 1'b0;
       close_pages <= 32'd0;
       close_last <= 32'd0;
-    end else if (step == STEP_CLOSE_LOW) begin
-      close_low <= {1'b0, issue_seq[15:0]} - {1'b0, base_seq[15:0]};
-      close_last_low <= {1'b0, issue_seq[15:0]} - 17'd1;
     end else begin
-      close_pages <= {issue_seq[31:16] - base_seq[31:16] - {15'd0, close_low[16]}, close_low[15:0]};
-      close_last <= {issue_seq[31:16] - {15'd0, close_last_low[16]}, close_last_low[15:0]};
+      pages_borrow <= pages_step[8];
+      last_borrow <= last_step[8];
+      close_pages <= {pages_step[7:0], close_pages[31:8]};
+      close_last <= {last_step[7:0], close_last[31:8]};
     end
   end
 
@@ -868,24 +888,38 @@ module vault_control (
     chosen_header_ok <= rx_header_ok[expect_framer];
   end
 
-  // Sequence numbers wrap, so a page is below the expected one when the difference
-  // taken modulo 2^32 is negative.
-  logic [15:0] difference_high;
+  // Sequence numbers wrap, so a page is below the expected one when its difference taken
+  // modulo 2^32 is negative. The sign comes from the two top bits and the borrow into bit 31,
+  // which is found from byte compares in the first step and combined in the second.
+  logic [30:0] chosen_low;
+  logic [30:0] expect_low;
+  logic        borrow_high;
 
-  assign difference_high = chosen_seq[31:16] - expect_seq[31:16] - {15'd0, difference_low[16]};
+  assign chosen_low = chosen_seq[30:0];
+  assign expect_low = expect_seq[30:0];
+  assign borrow_high = byte_below[3]
+                    || (byte_equal[3] && byte_below[2])
+                    || (byte_equal[3] && byte_equal[2] && byte_below[1])
+                    || (byte_equal[3] && byte_equal[2] && byte_equal[1] && byte_below[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      difference_low <= 17'd0;
+      byte_below <= 4'd0;
+      byte_equal <= 4'd0;
       seq_below <= 1'b0;
       seq_equal <= 1'b0;
     end else begin
       if (step == STEP_COMPARE_LOW) begin
-        difference_low <= {1'b0, chosen_seq[15:0]} - {1'b0, expect_seq[15:0]};
+        for (int part = 0; part < 3; part++) begin
+          byte_below[part] <= chosen_low[8*part +: 8] < expect_low[8*part +: 8];
+          byte_equal[part] <= chosen_low[8*part +: 8] == expect_low[8*part +: 8];
+        end
+        byte_below[3] <= chosen_low[30:24] < expect_low[30:24];
+        byte_equal[3] <= chosen_low[30:24] == expect_low[30:24];
       end
       if (step == STEP_COMPARE_HIGH) begin
-        seq_below <= difference_high[15];
-        seq_equal <= difference_high == 16'd0 && difference_low[15:0] == 16'd0;
+        seq_below <= chosen_seq[31] ^ expect_seq[31] ^ borrow_high;
+        seq_equal <= &byte_equal && chosen_seq[31] == expect_seq[31];
       end
     end
   end

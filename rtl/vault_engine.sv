@@ -157,7 +157,6 @@ module vault_engine #(
   logic [1:0]  uncorrectable_count_inc;
 
   // TRACKER, WALKER AND DIRECTORY
-  logic         tracker_idle;
   logic         scan_read;
   logic [1:0]   scan_ram;
   logic [8:0]   scan_word;
@@ -309,7 +308,6 @@ module vault_engine #(
     .mark_region       (mark_region),
     .mark_valid        (mark_valid),
     .mark_accepted     (mark_accepted),
-    .tracker_idle      (tracker_idle),
     .scan_read         (scan_read),
     .scan_ram          (scan_ram),
     .scan_word         (scan_word),
@@ -422,7 +420,6 @@ module vault_engine #(
     .first_seq                (first_seq),
     .last_seq                 (last_seq),
     .restore_page             (restore_page),
-    .tracker_idle             (tracker_idle),
     .scan_start               (scan_start),
     .scan_stop                (scan_stop),
     .scan_done                (scan_done),
