@@ -937,8 +937,10 @@ Bus rules
 
 - The slave takes one write and one read at a time: a new write address or
   data is taken only after the previous write response has been taken, and
-  a new read address only after the previous read data. It so takes at
-  most one write every two ``clk_ctl`` cycles.
+  a new read address only after the previous read data. A write takes
+  effect, and ``ctl_bvalid`` rises, one edge after both address and data
+  have been taken, so the slave takes at most one write every three
+  ``clk_ctl`` cycles.
 - Write address and write data can come in either order or together.
 - A mapped address answers OKAY (0). Any other address answers SLVERR (2):
   the write is ignored and the read returns 0.
@@ -948,12 +950,12 @@ Bus rules
   CONTROL, IRQ_STATUS and IRQ_ENABLE, whose bits all lie in byte 0, take a
   write only when ``ctl_wstrb[0]`` is set. A counter is cleared whole by a
   write with any strobe set. A write with no strobe set changes nothing.
-- A write takes effect at the ``clk_ctl`` edge at which both its address and
-  its data are present, and ``ctl_bvalid`` rises at that edge. Read data is
-  sampled at the edge that takes the read address, so a read whose address
-  is taken at the edge at which a write takes effect returns the value
-  before the write, and a read whose address is taken later returns the new
-  value.
+- A write takes effect at the ``clk_ctl`` edge after the one at which both
+  its address and its data have been taken, and ``ctl_bvalid`` rises at that
+  edge. Read data is sampled at the edge that takes the read address, so a
+  read whose address is taken at the edge at which a write takes effect
+  returns the value before the write, and a read whose address is taken
+  later returns the new value.
 - CONTROL written with CLEAR and RESTORE both set starts the clear only. A
   command written in a state that does not take it is dropped, not kept.
 

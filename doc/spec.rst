@@ -156,7 +156,7 @@ Vault control
 -------------
 
 - Vault control keeps a table of the groups that are not yet fully sent, at
-  most two, or one group and the manifest. For each it holds the region, the
+  most two; the manifest opens only when the table is empty. For each it holds the region, the
   page in region and the first sequence number, and it counts the page-sent
   reports of each framer. A framer sends its pages in sequence order, so a
   report always belongs to the oldest entry that still lacks one from that
