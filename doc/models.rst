@@ -292,8 +292,9 @@ Counterexamples
 ---------------
 
 Each case below is replayed by ``make model`` and must stop with its
-message. The bench test named with it must cover the same sequence in the
-RTL.
+message. The bench scenario named with it, given as run / scenario, drives
+the same sequence through the ports of the RTL (``doc/verification.rst``,
+Model counterexamples).
 
 .. list-table::
    :header-rows: 1
@@ -301,52 +302,52 @@ RTL.
    * - case
      - rejected rule
      - error
-     - bench test
+     - run / scenario
    * - pipeline 1
      - walker starts when the pipeline is empty
      - walker not started within the bound after the filtered power fail
-     - ``vault_marks_stream``
+     - ``marks`` / ``vault_marks_stream``
    * - pipeline 2
      - sweep writes are not bypassed
      - merge used read data from a cycle in which port 0 wrote the same word
-     - ``clear_mark_collision``
+     - ``clear`` / ``clear_mark_collision``
    * - pipeline 3
      - no C4 wait
      - walker read a word in the cycle that port 0 wrote it
-     - ``vault_mark_on_walker_word``
+     - ``marks`` / ``vault_mark_on_walker_word``
    * - pipeline 4
      - no C3 abort
      - clear sweep erased a mark registered after the clear command
-     - ``clear_abort``
+     - ``clear`` / ``clear_abort``
    * - pipeline 5
      - one bypass register
      - merge used read data from a cycle in which port 0 wrote the same word
-     - ``mark_same_word``
+     - ``marks`` / ``mark_same_word``
    * - pipeline 6
      - first walker read at the second edge after the filter edge
      - a region marked before the filtered power fail was not dumped
-     - ``mark_at_power_fail``
+     - ``marks`` / ``mark_at_power_fail``
    * - messages 1
      - a rewound group is charged without a check
      - a group was charged without room left for the manifest above the
        reserve
-     - ``nand_reset_budget``
+     - ``nand_resets`` / ``nand_reset_budget``
    * - messages 2
      - the manifest starts when the last group is issued
      - a manifest on the flash disagrees with the vault
-     - ``nand_reset_manifest``
+     - ``nand_resets`` / ``nand_reset_manifest``
    * - messages 3
      - restore compares sequence numbers unsigned
      - restore discarded a page it still needed
-     - ``restore_wrap``
+     - ``restore`` / ``restore_wrap``
    * - messages 4
      - the walker starts without the drain
      - a region marked before the filtered power fail was not dumped
-     - ``mark_at_power_fail``
+     - ``marks`` / ``mark_at_power_fail``
    * - messages 5
      - ``page_sent`` when the page enters the channel FIFO
      - no manifest on the flash
-     - ``vault_done_last_beat``
+     - ``budget`` / ``vault_done_last_beat``
 
 Edges in the pipeline traces are counted from the first edge of the trace.
 A mark is written as (word, bit).

@@ -119,22 +119,26 @@ Runs
        after the start must be dumped; a mark on a word already read must not
        be, and must appear in the next vault. Bit 7 of word 0 is marked at
        random cycles while the walker reads that word, whose bit 3 was set
-       long before. MARK_COUNT at the end.
-     - R5, C4
+       long before. MARK_COUNT at the end. Then the scenarios
+       ``vault_marks_stream``, ``mark_at_power_fail``,
+       ``vault_mark_on_walker_word`` and ``mark_same_word``.
+     - R5, C4, M1, M2
    * - ``budget``
      - Seven vaults: reserve below one page program (energy 300, reserve 50,
        line cost 1, program cost 100), line cost 0x80000000 with energy
        0xFFFFFFFF and reserve 0, a need above 2^32 that a 32-bit sum would
        wrap, energy exactly at the third group's threshold and one below
        it, every group passing, large costs that pass one group. Sequence
-       numbers wrap past 2^32 and start off a multiple of four.
-     - R2, C1, C6
+       numbers wrap past 2^32 and start off a multiple of four. Then the
+       scenario ``vault_done_last_beat``.
+     - R2, C1, C6, M4
    * - ``restore``
      - A whole region (16 pages) at the full stream rate, with ARM written and ``power_fail``
        raised during it, and its poisoned lines read back by a vault
        as uncorrectable; a CRC error; a bad magic and a manifest kind; a
        sequence error; a withheld page ending in the timeout; stale and
-       repeated pages discarded; a restore of no pages.
+       repeated pages discarded; a restore of no pages. Then the scenario
+       ``restore_wrap``.
      - R3, R13, C2, C5
    * - ``ecc``
      - One bit flipped in 72 words (every bit position), two bits in six words
@@ -147,8 +151,9 @@ Runs
        cleared stops the clear and is dumped; marks on a cleared word are
        kept and the clear completes. CLEAR during a vault is dropped.
        ``power_fail`` during a clear stops it and starts the vault. CLEAR and
-       RESTORE together start the clear only.
-     - C3
+       RESTORE together start the clear only. Then the scenarios
+       ``clear_mark_collision`` and ``clear_abort``.
+     - C3, M2
    * - ``stalls``
      - Random ready on three channels, one channel at 50%, ready held low for
        25 us on one channel and for 6 us on all. The pages are then restored
@@ -175,12 +180,152 @@ Runs
        full vault), all three during a vault.
      - R6
    * - ``nand_resets``
-     - Eight ``rst_nand_n`` pulses during one vault, each timed from a beat on
-       channel 0 and stepped by 1.25 ns across a ``clk_nand`` period. Every
-       page must still arrive, sent again with its own sequence number. The
-       flash copy, repeats included, is then restored, with one more
-       ``rst_nand_n`` pulse in the middle.
-     - R6, C5
+     - The scenarios ``nand_reset_budget`` and ``nand_reset_manifest``.
+       Then eight ``rst_nand_n`` pulses during one vault, each timed from a
+       beat on channel 0 and stepped by 1.25 ns across a ``clk_nand``
+       period. Every page must still arrive, sent again with its own
+       sequence number. The flash copy, repeats included, is then restored,
+       with one more ``rst_nand_n`` pulse in the middle.
+     - R6, C5, M3, M4
+
+Model counterexamples
+---------------------
+
+Every counterexample of the protocol models (``doc/models.rst``,
+Counterexamples) has a scenario that drives the same sequence through the
+ports. A scenario prints ``scenario NAME`` when it starts. Each sits at the
+end of its run, apart from the two in ``nand_resets``, which come first.
+
+Most of them only need to know which regions the directory holds, and a
+vault costs 16 pages for every region it dumps. These scenarios use a
+directory probe instead. ARM and ``power_fail`` start a vault, the bench
+reads the header of the first page on channel SEQ_BASE mod 4, which carries
+the lowest dirty region (or the manifest when no bit is set) and leaves long
+before any data, and ``rst_core_n`` then abandons the vault, which keeps
+the directory. A probe takes a few microseconds of simulated time, against
+40 us or more for a vault that dumps a region. It reads only the lowest
+dirty region, so each case makes the bit in question the lowest one, with a
+sentinel region at RAM 0 word 4 or word 8 where the answer can be "not
+set".
+
+Two timings matter at the ports:
+
+- The bench raises ``power_fail`` 30% into a ``clk_core`` cycle, so the
+  synchronizer output is high from the second edge after that and the
+  filter edge, at the end of the 16th cycle, is the 18th edge. The walker's
+  first read comes four edges later. The marks scenarios place their marks
+  against this edge, and check both sides of each boundary.
+- The delay from the CLEAR write to the first sweep write is not specified.
+  The clear scenarios therefore sweep the mark over eight consecutive
+  ``clk_core`` cycles after the write, and sort each outcome as mark
+  erased with the clear, clear stopped, or mark kept. Over the sweep the
+  outcomes must come in that order, the first step must be the first kind,
+  the last step the last kind, and some step must stop the clear. A change
+  of the crossing latency that moves the window out of the sweep fails the
+  run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 10 11 46 14
+
+   * - scenario
+     - run
+     - model case
+     - sequence and check
+     - finding
+   * - ``vault_marks_stream``
+     - ``marks``
+     - pipeline 1
+     - Marks on every cycle to RAM 3 with a region of RAM 0 set before,
+       then marks on every fourth cycle to RAM 0 word 1, from 20 cycles
+       before ``power_fail`` rises. The first page must leave while the
+       stream still runs, and the vault, with a budget of one group, must
+       close truncated with the RAM 0 region.
+     - M1, R5
+   * - ``mark_at_power_fail``
+     - ``marks``
+     - pipeline 6, messages 4
+     - RAM 0 word 0 bit 0 marked at each of the three edges before the
+       filter edge and at the filter edge, one probe each. The region must
+       be the first one dumped.
+     - M1, R5
+   * - ``vault_mark_on_walker_word``
+     - ``marks``
+     - pipeline 3
+     - The same mark with its directory write one cycle before the
+       walker's first read, in the cycle of the read, and one and two
+       cycles after it. Up to the cycle of the read the region must be
+       dumped, because the walker waits for the write. After it the
+       sentinel must come first, and a second probe must find the region
+       kept.
+     - C4, M1
+   * - ``mark_same_word``
+     - ``marks``
+     - pipeline 5
+     - RAM 0 word 0 marked at edges k, k+1 and k+2, the last at the filter
+       edge, so that the walker reads the word four cycles after the last
+       mark. The bits are (0, 9, 20), (9, 0, 20), (9, 20, 0), (0, none,
+       20), (20, none, 0) and (0, 0, 0), so bit 0 takes every place, and it
+       must be dumped first.
+     - M2
+   * - ``clear_mark_collision``
+     - ``clear``
+     - pipeline 2
+     - Bit 0 of word 0 set, then CLEAR with a mark on bit 5 of word 0 one
+       to eight cycles after the write. A clear that completes must not
+       leave bit 0, so the mark whose read meets the sweep's write of
+       word 0 merges into zero. A stopped clear must leave both bits.
+     - M2
+   * - ``clear_abort``
+     - ``clear``
+     - pipeline 4
+     - CLEAR with marks on RAM 1 word 0 and, a cycle later, RAM 0 word 1,
+       one to eight cycles after the write. The second mark must survive
+       every clear that had started before its write, and where the sweep
+       had not passed word 1, CLEAR_ABORTED must be 1.
+     - C3
+   * - ``nand_reset_budget``
+     - ``nand_resets``
+     - messages 1
+     - Energy for exactly two groups and the manifest, one region, and
+       ``rst_nand_n`` 300 beats into the first page. ENERGY_LEFT is read
+       throughout the vault and must stay at or above RESERVE plus
+       PROGRAM_COST in VAULT_WAIT and VAULTING, and end at RESERVE. The
+       manifest must be truncated, count zero or four pages, and be the
+       same wherever it appears.
+     - M3, C5
+   * - ``nand_reset_manifest``
+     - ``nand_resets``
+     - messages 2
+     - Energy for the four groups of one region and the manifest, and the
+       last page of channel 2 held. No manifest may start on channel 0
+       while that page is held. ``rst_nand_n`` then sends the last group
+       again, which fails its check, and every manifest on the streams
+       must be the same truncated one of 12 pages. ENERGY_LEFT ends at
+       RESERVE.
+     - M4, C5
+   * - ``restore_wrap``
+     - ``restore``
+     - messages 3
+     - A vault from SEQ_BASE 0xFFFFFFFF with channel 0 held and
+       ``rst_nand_n`` once page 0xFFFFFFFF is whole, so that this page is
+       twice on channel 3. Restore of the first eight pages as the flash
+       holds them must complete. Restore of eight pages without page
+       0xFFFFFFFF must stop with cause 3 at page 0xFFFFFFFF.
+     - C5
+   * - ``vault_done_last_beat``
+     - ``budget``
+     - messages 5
+     - Energy 300, reserve 50 and program cost 100, so that only the
+       manifest is sent. Its channel is held before its first beat, and
+       again 12 beats before its last. While it is held the state must be
+       CLOSING, IRQ_STATUS.VAULT_DONE clear and ``dfi_cke`` high.
+     - M4
+
+Each scenario was seen to fail on a copy of the RTL in which the rule that
+its case rejects was put back. For pipeline 6 the copy had a filter two
+edges short, which puts the walker's first read two edges early against the
+specified filter edge. The copies are not kept in the repository.
 
 Other benches
 =============
@@ -222,8 +367,20 @@ Limits
   event and requires the outcome to be monotonic, and the counter sum to
   stay within the marks of the sweep. A write of ARM in the cycle in which a
   vault starts is not reachable from the ports with certainty.
-- The collision of the walker with a tracker write (C4) is searched for by
-  marks at random cycles while the walker reads the word, not forced.
+- The walker's read rate after its first read is not specified, so only
+  its first read (RAM 0 word 0) meets a tracker write at a forced cycle
+  (C4). Later words are searched by marks at random cycles.
+- A directory probe reads only the lowest dirty region. The scenarios that
+  use it check one bit per probe, and ``mark_same_word`` moves that bit
+  through every place in turn.
+- ``clear_mark_collision`` marks word 0 alone. Marks on words 1 to 3 in
+  the next sweep cycles, as in the model's trace, can stop the clear at an
+  index that the ports do not show, and a stopped clear may keep the stale
+  bit, so a probe could not tell that case from a merge that missed the
+  bypass.
+- ENERGY_LEFT is read about every 20 ``clk_core`` cycles in
+  ``nand_reset_budget``, so a shorter dip can fall between two reads. Its
+  final value is checked exactly.
 - The DRAM model keeps its contents across a ``clk_core`` reset, which the
   specification does not promise, and the bench checks no data that rests
   on them.
@@ -236,7 +393,9 @@ Limits
 Running time
 ============
 
-All ten runs take about 14 s of CPU time together on the RTL, the longest
-(``resets``) about 2.5 s, and the bench builds in under 20 s. The scenario code
-sits in a class so that the simulator compiles each task once, rather than
-once at every call.
+In one ``signoff run signoff/vault_engine.toml --only design,bench`` on the
+RTL, the ten runs took 18.2 s together (``rtl_simulation_s``), against the
+bound of 40 s. The longest were ``restore`` (3.2 s) and ``marks`` (2.9 s),
+and the bench builds in under 20 s. The model counterexample scenarios add
+about 4 s of this. The scenario code sits in a class so that the simulator
+compiles each task once, rather than once at every call.

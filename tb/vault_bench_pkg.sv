@@ -709,6 +709,619 @@ package vault_bench_pkg;
       check_vault(budget, cutoff, 1'b0, check_counters, must_dump, must_not_dump, dumped);
     endtask
 
+    // SCENARIOS
+    function void scenario(string name);
+      bench_note($sformatf("scenario %s", name));
+    endfunction
+
+    // DIRECTORY PROBE
+    // The first page of a vault carries the lowest dirty region, and its header leaves long before
+    // its data. A probe reads that header and then abandons the vault with a clk_core reset, which
+    // keeps the directory, so that one reading takes a few microseconds instead of a whole vault.
+    task probe_arm(input bit [31:0] seq_base);
+      read_seq_base = seq_base;
+      clear_sink_state();
+      reg_write(ADDR_SEQ_BASE, seq_base);
+      reg_write(ADDR_CONTROL, CONTROL_ARM);
+    endtask
+
+    // Returns the region of the first page of the vault that has just started, or -1 for a manifest.
+    task probe_region(output int region);
+      int channel;
+      real deadline;
+      channel = int'(read_seq_base % CHANNELS);
+      deadline = $realtime + 60000.0;
+      while (beats_taken[channel] < 3) begin
+        @(posedge bus.sample_nand);
+        if ($realtime > deadline)
+          fatal("no page header within 60 us of a probe's power fail");
+      end
+      if (opening_beats[channel][1][7:0] == KIND_MANIFEST)
+        region = -1;
+      else
+        region = int'(opening_beats[channel][2]);
+      @(posedge bus.sample_core);
+      pulse_resets(1'b1, 1'b0, 1'b0, 8);
+      bus.power_fail_drive = 1'b0;
+      pins_now();
+      core_cycles(4);
+      clear_sink_state();
+    endtask
+
+    task probe_directory(input bit [31:0] seq_base, output int region);
+      probe_arm(seq_base);
+      mark_queue.push_back('{ACTION_POWER_HIGH, 0});
+      probe_region(region);
+    endtask
+
+    // POWER FAIL WITH MARKS
+    // power_fail rises after bench edge e, the synchronizer output is high from edge e+2, and the
+    // filter edge is e+18, at the end of the 16th cycle. Entry i of regions is registered at the
+    // filter edge plus from_filter[i], and a negative region leaves that place empty.
+    task power_fail_with_marks(input int regions [$], input int from_filter [$]);
+      int slot;
+      mark_queue.push_back('{ACTION_POWER_HIGH, 0});
+      slot = 1;
+      foreach (regions[i]) begin
+        queue_idle(from_filter[i] + 17 - slot);
+        slot = from_filter[i] + 17;
+        if (regions[i] >= 0)
+          queue_mark(regions[i]);
+        else
+          queue_idle(1);
+        slot++;
+      end
+    endtask
+
+    // CLEAR WITH MARKS
+    // The CLEAR write and the first action leave the same bench edge, so each action keeps its
+    // place relative to the command from run to run.
+    task clear_with_actions(input mark_action_t actions [$], output bit aborted);
+      bit [3:0] seen;
+      bit [31:0] status;
+      @(posedge bus.sample_ctl);
+      #0.5;
+      write_order = 0;
+      foreach (actions[i])
+        mark_queue.push_back(actions[i]);
+      reg_write(ADDR_CONTROL, CONTROL_CLEAR);
+      write_order = -1;
+      wait_irq(IRQ_CLEAR_DONE, 40000.0, seen);
+      reg_read(ADDR_STATUS, status);
+      aborted = status[4];
+      drain_marks();
+    endtask
+
+    // The outcomes of a clear swept across a mark (0 mark erased, 1 clear stopped, 2 mark kept)
+    // must never go back, and the sweep must run from the first to the last through the middle.
+    // The place of the middle depends on the command crossing, which the ports do not fix, so a
+    // sweep that misses it fails rather than passing without the case.
+    function void check_clear_sweep(string what, int classes [$]);
+      bit stopped;
+      stopped = 1'b0;
+      foreach (classes[i]) begin
+        if (i > 0 && classes[i] < classes[i - 1])
+          bench_fail($sformatf("%s: outcome %0d at step %0d after %0d", what, classes[i], i, classes[i - 1]));
+        if (classes[i] == 1)
+          stopped = 1'b1;
+      end
+      if (!stopped)
+        bench_fail($sformatf("%s: no step of the sweep stopped the clear", what));
+      if (classes[0] != 0 || classes[classes.size() - 1] != 2)
+        bench_fail($sformatf("%s: the sweep does not span the start of the clear", what));
+    endfunction
+
+    // VAULT CLOSED AFTER A REWIND
+    // Every manifest on the streams must be the same truncated one, every page it counts must be on
+    // the streams, and every whole data page must be the model's page of its number.
+    task check_rewound_close(input budget_t budget, input bit [15:0] region, output int pages);
+      vault_page manifest;
+      vault_page expected;
+      bit seen [PAGES_PER_REGION];
+      int mismatch;
+      manifest = null;
+      pages = -1;
+      foreach (seen[i])
+        seen[i] = 1'b0;
+      foreach (received[i]) begin
+        bit [31:0] offset;
+        offset = received[i].seq() - budget.seq_base;
+        if (received[i].channel != int'(received[i].seq() % CHANNELS))
+          bench_fail($sformatf("page %08h arrived on channel %0d", received[i].seq(), received[i].channel));
+        if (received[i].kind() == KIND_MANIFEST) begin
+          if (manifest == null)
+            manifest = received[i];
+          else if (manifest.compare(received[i]) >= 0)
+            bench_fail("two manifests on the streams differ");
+        end else if (offset >= PAGES_PER_REGION) begin
+          bench_fail($sformatf("data page %08h beyond the region", received[i].seq()));
+        end else begin
+          seen[offset] = 1'b1;
+          expected = vault_model::data_page(region, offset[3:0], received[i].seq());
+          mismatch = received[i].compare(expected);
+          if (mismatch >= 0)
+            bench_fail($sformatf("page %08h word %0d is %08h, expected %08h", received[i].seq(), mismatch,
+                                 received[i].word[mismatch], expected.word[mismatch]));
+        end
+      end
+      if (manifest == null) begin
+        bench_fail("no manifest page");
+        return;
+      end
+      pages = int'(manifest.data_word(0));
+      expected = vault_model::manifest_page(budget.seq_base, manifest.data_word(0), 1'b0);
+      if (pages > PAGES_PER_REGION || manifest.compare(expected) >= 0)
+        bench_fail($sformatf("manifest of %0d pages is not the truncated one", pages));
+      for (int offset = 0; offset < pages && offset < PAGES_PER_REGION; offset++)
+        if (!seen[offset])
+          bench_fail($sformatf("page %08h counted by the manifest never arrived whole", budget.seq_base + offset));
+      reg_expect(ADDR_STATUS, {26'd0, 1'b0, 1'b0, 4'(STATE_VAULT_DONE)}, 32'h2F, "STATUS after a rewound close");
+      reg_expect(ADDR_PAGES_WRITTEN, pages, '1, "PAGES_WRITTEN after a rewound close");
+      reg_expect(ADDR_FIRST_SEQ, budget.seq_base, '1, "FIRST_SEQ after a rewound close");
+      reg_expect(ADDR_LAST_SEQ, budget.seq_base + pages - 1, '1, "LAST_SEQ after a rewound close");
+    endtask
+
+    // MODEL CASES: MARKS AROUND THE POWER FAIL
+    // A stream of marks through the filter edge must not hold off the walker, so the first page
+    // of the vault must leave while the stream still runs.
+    task scenario_vault_marks_stream();
+      budget_t budget;
+      int dumped [$];
+      int none [$];
+      int must_dump [$];
+      int stream_region;
+      int first_region;
+      int spacing;
+      real start_time;
+      scenario("vault_marks_stream");
+      for (int variant = 0; variant < 2; variant++) begin
+        clear_directory(1'b0);
+        must_dump.delete();
+
+        // every cycle to RAM 3 with a dirty region in RAM 0, or every fourth cycle to RAM 0
+        if (variant == 0) begin
+          first_region = vault_model::region_of(0, 3, 7);
+          stream_region = vault_model::region_of(3, 5, 2);
+          spacing = 1;
+          queue_mark(first_region);
+          drain_marks();
+        end else begin
+          first_region = vault_model::region_of(0, 1, 4);
+          stream_region = first_region;
+          spacing = 4;
+        end
+        must_dump.push_back(first_region);
+
+        // one group, then a truncated close
+        budget = ample_budget(32'h0040_0000 + 32'(variant));
+        budget.energy = 32'(vault_model::group_need(budget.reserve, budget.line_cost, budget.program_cost));
+        write_budget(budget);
+        read_seq_base = budget.seq_base;
+        clear_sink_state();
+        reg_write(ADDR_CONTROL, CONTROL_ARM);
+        for (int i = 0; i < 4000; i += spacing) begin
+          queue_mark(stream_region);
+          queue_idle(spacing - 1);
+        end
+        core_cycles(20);
+        bus.power_fail_drive = 1'b1;
+        power_fail_time = $realtime;
+        start_time = $realtime;
+        while (beats_taken[budget.seq_base % CHANNELS] < 3) begin
+          @(posedge bus.sample_nand);
+          if (mark_queue.size() == 0)
+            fatal("the vault sent no page while the marks streamed");
+        end
+        bench_note($sformatf("first page %0.0f cycles after power_fail rose, %0d marks still queued",
+                             ($realtime - start_time) / core_period, mark_queue.size()));
+        mark_queue.delete();
+        finish_vault(200000.0);
+        check_vault(budget, power_fail_time + 14.0 * core_period, 1'b0, 1'b0, must_dump, none, dumped);
+        if (dumped.size() != 1 || dumped[0] != first_region)
+          bench_fail($sformatf("vault during a mark stream did not start with region %04h", first_region));
+      end
+    endtask
+
+    // Region 0000 marked from three edges before the filter edge up to it must be dumped.
+    task scenario_mark_at_power_fail(input bit [31:0] seq_base);
+      int regions [$];
+      int offsets [$];
+      int target;
+      int sentinel;
+      int found;
+      scenario("mark_at_power_fail");
+      target = vault_model::region_of(0, 0, 0);
+      sentinel = vault_model::region_of(0, 4, 0);
+      write_budget(ample_budget(seq_base));
+      for (int from_filter = -3; from_filter <= 0; from_filter++) begin
+        clear_directory(1'b0);
+        queue_mark(sentinel);
+        drain_marks();
+        probe_arm(seq_base);
+        regions = {target};
+        offsets = {from_filter};
+        power_fail_with_marks(regions, offsets);
+        probe_region(found);
+        bench_note($sformatf("mark %0d edges from the filter edge: first region %0h", from_filter, found));
+        if (found != target)
+          bench_fail($sformatf("region %04h marked %0d edges from the filter edge not dumped", target, from_filter));
+      end
+    endtask
+
+    // The walker's first read of RAM 0 word 0 is registered four edges after the filter edge. A
+    // mark's write to that word in the same cycle holds the walker one cycle, so the mark is
+    // dumped. After a later write the walker has read the old word, and the mark stays in the
+    // directory for the next vault.
+    task scenario_vault_mark_on_walker_word(input bit [31:0] seq_base);
+      int regions [$];
+      int offsets [$];
+      int target;
+      int sentinel;
+      int found;
+      scenario("vault_mark_on_walker_word");
+      target = vault_model::region_of(0, 0, 0);
+      sentinel = vault_model::region_of(0, 4, 0);
+      write_budget(ample_budget(seq_base));
+      for (int from_read = -1; from_read <= 2; from_read++) begin
+        clear_directory(1'b0);
+        queue_mark(sentinel);
+        drain_marks();
+        probe_arm(seq_base);
+        regions = {target};
+        offsets = {from_read + 1};
+        power_fail_with_marks(regions, offsets);
+        probe_region(found);
+        bench_note($sformatf("write %0d cycles from the walker's read: first region %0h", from_read, found));
+        if (from_read <= 0 && found != target)
+          bench_fail($sformatf("mark written %0d cycles from the walker's read not dumped", from_read));
+        if (from_read > 0) begin
+          if (found != sentinel)
+            bench_fail($sformatf("mark written %0d cycles after the walker's read dumped", from_read));
+          probe_directory(seq_base, found);
+          if (found != target)
+            bench_fail($sformatf("mark written %0d cycles after the walker's read not kept", from_read));
+        end
+      end
+    endtask
+
+    // One word marked at edges k, k+1 and k+2, the last at the filter edge, so that the walker
+    // reads the word four cycles after it. Bit 0 takes each place in turn, and must be dumped.
+    task scenario_mark_same_word(input bit [31:0] seq_base);
+      int patterns [6][3];
+      int regions [$];
+      int from_filter [$];
+      int found;
+      scenario("mark_same_word");
+      patterns = '{'{0, 9, 20}, '{9, 0, 20}, '{9, 20, 0}, '{0, -1, 20}, '{20, -1, 0}, '{0, 0, 0}};
+      write_budget(ample_budget(seq_base));
+      foreach (patterns[p]) begin
+        clear_directory(1'b0);
+        regions.delete();
+        from_filter.delete();
+        for (int i = 0; i < 3; i++) begin
+          regions.push_back(patterns[p][i] < 0 ? -1 : int'(vault_model::region_of(0, 0, patterns[p][i])));
+          from_filter.push_back(i - 2);
+        end
+        probe_arm(seq_base);
+        power_fail_with_marks(regions, from_filter);
+        probe_region(found);
+        if (found != 0)
+          bench_fail($sformatf("bits %0d %0d %0d of word 0: first region %0h, expected 0", patterns[p][0],
+                               patterns[p][1], patterns[p][2], found));
+      end
+    endtask
+
+    // MODEL CASES: MARKS AGAINST A CLEAR
+    // Stale bit 0 of word 0, and a mark on bit 5 of word 0 swept across the start of the sweep.
+    // Each step ends with the mark before the sweep (both bits erased), the mark on word 0 before
+    // the sweep cleared it (clear stopped, both kept) or the mark after it (the mark alone kept).
+    // A mark whose read meets the sweep's write of word 0 must merge into the zero.
+    task scenario_clear_mark_collision(input bit [31:0] seq_base);
+      mark_action_t actions [$];
+      int classes [$];
+      int stale;
+      int marked;
+      int sentinel;
+      int found;
+      bit aborted;
+      scenario("clear_mark_collision");
+      write_budget(ample_budget(seq_base));
+      stale = vault_model::region_of(0, 0, 0);
+      marked = vault_model::region_of(0, 0, 5);
+      sentinel = vault_model::region_of(0, 8, 0);
+      for (int offset = 1; offset <= 8; offset++) begin
+        clear_directory(1'b0);
+        queue_mark(stale);
+        drain_marks();
+        actions.delete();
+        for (int i = 0; i < offset; i++)
+          actions.push_back('{ACTION_IDLE, 0});
+        actions.push_back('{ACTION_MARK, marked});
+        clear_with_actions(actions, aborted);
+        queue_mark(sentinel);
+        drain_marks();
+        probe_directory(seq_base, found);
+        bench_note($sformatf("mark %0d cycles after the CLEAR write: stopped %0d, first region %0h", offset, aborted,
+                             found));
+        if (!aborted && found == sentinel)
+          classes.push_back(0);
+        else if (aborted && found == stale)
+          classes.push_back(1);
+        else if (!aborted && found == marked)
+          classes.push_back(2);
+        else begin
+          bench_fail($sformatf("clear with a mark %0d cycles after the write: stopped %0d, first region %0h",
+                               offset, aborted, found));
+          classes.push_back(classes.size() == 0 ? 0 : classes[classes.size() - 1]);
+        end
+      end
+      check_clear_sweep("clear_mark_collision", classes);
+      forget_directory(1'b1);
+    endtask
+
+    // A mark on RAM 1 word 0 and, one cycle later, on RAM 0 word 1, swept across the start of the
+    // sweep. The second mark must be kept once the sweep has started, and on a word not yet
+    // cleared it stops the clear.
+    task scenario_clear_abort(input bit [31:0] seq_base);
+      mark_action_t actions [$];
+      int classes [$];
+      int first;
+      int target;
+      int sentinel;
+      int found;
+      bit aborted;
+      scenario("clear_abort");
+      write_budget(ample_budget(seq_base));
+      first = vault_model::region_of(1, 0, 0);
+      target = vault_model::region_of(0, 1, 0);
+      sentinel = vault_model::region_of(0, 8, 0);
+      for (int offset = 1; offset <= 8; offset++) begin
+        clear_directory(1'b0);
+        actions.delete();
+        for (int i = 0; i < offset; i++)
+          actions.push_back('{ACTION_IDLE, 0});
+        actions.push_back('{ACTION_MARK, first});
+        actions.push_back('{ACTION_MARK, target});
+        clear_with_actions(actions, aborted);
+        queue_mark(sentinel);
+        drain_marks();
+        probe_directory(seq_base, found);
+        bench_note($sformatf("marks %0d cycles after the CLEAR write: stopped %0d, first region %0h", offset, aborted,
+                             found));
+        if (!aborted && found == sentinel)
+          classes.push_back(0);
+        else if (aborted && found == target)
+          classes.push_back(1);
+        else if (!aborted && found == target)
+          classes.push_back(2);
+        else begin
+          bench_fail($sformatf("clear with marks %0d cycles after the write: stopped %0d, first region %0h",
+                               offset, aborted, found));
+          classes.push_back(classes.size() == 0 ? 0 : classes[classes.size() - 1]);
+        end
+      end
+      check_clear_sweep("clear_abort", classes);
+      forget_directory(1'b1);
+    endtask
+
+    // MODEL CASES: THE END OF A VAULT
+    // The manifest alone, held on its channel first before its first beat and then before its
+    // last. The vault must stay in CLOSING with the DRAM awake until the last beat has moved.
+    task scenario_vault_done_last_beat();
+      budget_t budget;
+      int dumped [$];
+      int none [$];
+      int channel;
+      bit [31:0] status;
+      real deadline;
+      scenario("vault_done_last_beat");
+      budget.energy = 32'd300;
+      budget.reserve = 32'd50;
+      budget.line_cost = 32'd1;
+      budget.program_cost = 32'd100;
+      budget.seq_base = 32'h0000_5001;
+      channel = int'(budget.seq_base % CHANNELS);
+      reg_write(ADDR_IRQ_STATUS, 32'hF);
+      ready_low_until[channel] = 1.0e12;
+      start_vault(budget, 1'b0);
+      for (int hold = 0; hold < 2; hold++) begin
+        if (hold == 1) begin
+          ready_low_until[channel] = 0.0;
+          deadline = $realtime + 30000.0;
+          while (beats_taken[channel] < PAGE_BEATS - 12) begin
+            @(posedge bus.sample_nand);
+            if ($realtime > deadline)
+              fatal("the manifest did not move");
+          end
+          ready_low_until[channel] = 1.0e12;
+        end
+        core_cycles(300);
+        if (beats_taken[channel] >= PAGE_BEATS)
+          fatal("the manifest's last beat moved while its channel was to be held");
+        reg_read(ADDR_STATUS, status);
+        if (status[3:0] != 4'd4)
+          bench_fail($sformatf("state %0d with the manifest held after %0d beats, expected CLOSING", status[3:0],
+                               beats_taken[channel]));
+        reg_expect(ADDR_IRQ_STATUS, 32'd0, {28'd0, IRQ_VAULT_DONE}, "VAULT_DONE before the manifest's last beat");
+        if (bus.dfi_cke !== 1'b1)
+          bench_fail("DRAM put into self-refresh before the manifest's last beat");
+      end
+      ready_low_until[channel] = 0.0;
+      finish_vault(100000.0);
+      check_vault(budget, power_fail_time, 1'b0, 1'b0, none, none, dumped);
+      if (received.size() != 1)
+        bench_fail($sformatf("%0d pages in a vault of the manifest alone", received.size()));
+    endtask
+
+    // Energy for exactly two groups and the manifest, and a clk_nand reset in the first page.
+    // The group sent again is checked again, so ENERGY_LEFT never drops below RESERVE plus
+    // PROGRAM_COST before the manifest, and the vault closes truncated.
+    task scenario_nand_reset_budget();
+      budget_t budget;
+      bit [31:0] state_before;
+      bit [31:0] energy_left;
+      bit [31:0] state_after;
+      bit [39:0] floor;
+      int pages;
+      int channel;
+      bit reset_done;
+      bit [15:0] region;
+      scenario("nand_reset_budget");
+      region = 16'h5A5A;
+      queue_mark(region);
+      drain_marks();
+      budget.reserve = 32'd1000;
+      budget.line_cost = 32'd1;
+      budget.program_cost = 32'd10;
+      budget.energy = 32'(vault_model::group_need(budget.reserve, budget.line_cost, budget.program_cost)
+                          + vault_model::group_cost(budget.line_cost, budget.program_cost));
+      budget.seq_base = 32'h0000_F000;
+      channel = int'(budget.seq_base % CHANNELS);
+      floor = {8'd0, budget.reserve} + {8'd0, budget.program_cost};
+      start_vault(budget, 1'b0);
+      reset_done = 1'b0;
+      do begin
+        reg_read(ADDR_STATUS, state_before);
+        reg_read(ADDR_ENERGY_LEFT, energy_left);
+        reg_read(ADDR_STATUS, state_after);
+        if (state_before[3:0] inside {4'd2, 4'd3} && state_after[3:0] inside {4'd2, 4'd3}
+            && {8'd0, energy_left} < floor)
+          bench_fail($sformatf("ENERGY_LEFT %0d in state %0d, below RESERVE plus PROGRAM_COST", energy_left,
+                               state_after[3:0]));
+        if (state_before[3:0] >= 4'd2 && state_before[3:0] <= 4'd5 && energy_left < budget.reserve)
+          bench_fail($sformatf("ENERGY_LEFT %0d below RESERVE", energy_left));
+        if (!reset_done && beats_taken[channel] >= 300) begin
+          @(posedge bus.sample_nand);
+          pulse_resets(1'b0, 1'b0, 1'b1, 8);
+          reset_done = 1'b1;
+        end
+      end while (state_after[3:0] != STATE_VAULT_DONE);
+      if (!reset_done)
+        bench_fail("the vault ended before the clk_nand reset");
+      finish_vault(100000.0);
+      check_rewound_close(budget, region, pages);
+      if (pages != 0 && pages != 4)
+        bench_fail($sformatf("manifest counts %0d pages, the budget allows the first group at most", pages));
+      reg_expect(ADDR_ENERGY_LEFT, budget.reserve, '1, "ENERGY_LEFT after the rewound close");
+      clear_directory(1'b0);
+    endtask
+
+    // Energy for the region's four groups and the manifest, and channel 2 held in its last page.
+    // The manifest must not start. A clk_nand reset then sends the last group again, which fails
+    // its check, so the one manifest is truncated after three groups.
+    task scenario_nand_reset_manifest();
+      budget_t budget;
+      bit [31:0] status;
+      int pages;
+      int held;
+      real deadline;
+      bit [15:0] region;
+      scenario("nand_reset_manifest");
+      region = 16'h6B6B;
+      queue_mark(region);
+      drain_marks();
+      budget.reserve = 32'd1000;
+      budget.line_cost = 32'd1;
+      budget.program_cost = 32'd10;
+      budget.energy = 32'(vault_model::group_need(budget.reserve, budget.line_cost, budget.program_cost)
+                          + 3 * vault_model::group_cost(budget.line_cost, budget.program_cost));
+      budget.seq_base = 32'h0001_F000;
+      held = 2;
+      start_vault(budget, 1'b0);
+      deadline = $realtime + 100000.0;
+      while (beats_taken[held] < 3 * PAGE_BEATS + 400) begin
+        @(posedge bus.sample_nand);
+        if ($realtime > deadline)
+          fatal("channel 2 did not reach its last page");
+      end
+      ready_low_until[held] = 1.0e12;
+      while (beats_taken[0] < 4 * PAGE_BEATS || beats_taken[1] < 4 * PAGE_BEATS
+             || beats_taken[3] < 4 * PAGE_BEATS) begin
+        @(posedge bus.sample_nand);
+        if ($realtime > deadline)
+          fatal("channels 0, 1 and 3 did not finish their pages");
+      end
+      nand_cycles(300);
+      if (beats_taken[0] != 4 * PAGE_BEATS || bus.ch_tx_valid[0] !== 1'b0)
+        bench_fail("manifest started while a data page was still on channel 2");
+      reg_read(ADDR_STATUS, status);
+      if (status[3:0] != 4'd3 && status[3:0] != 4'd4)
+        bench_fail($sformatf("state %0d while a data page is held, expected VAULTING or CLOSING", status[3:0]));
+      @(posedge bus.sample_nand);
+      pulse_resets(1'b0, 1'b0, 1'b1, 8);
+      ready_low_until[held] = 0.0;
+      finish_vault(200000.0);
+      check_rewound_close(budget, region, pages);
+      if (pages != 12)
+        bench_fail($sformatf("manifest counts %0d pages, expected the 12 before the group sent again", pages));
+      reg_expect(ADDR_ENERGY_LEFT, budget.reserve, '1, "ENERGY_LEFT after the rewound close");
+      if (partial_drops[held] == 0)
+        bench_fail("the clk_nand reset cut no page on channel 2");
+      clear_directory(1'b0);
+    endtask
+
+    // MODEL CASES: SEQUENCE NUMBERS ACROSS 2^32
+    // A vault from SEQ_BASE 0xFFFFFFFF whose first group is sent again, so that page 0xFFFFFFFF is
+    // twice on channel 3. Restore must discard the repeat while it expects page 3. Restore of the
+    // pages without page 0xFFFFFFFF must stop with a sequence error at it.
+    task scenario_restore_wrap();
+      vault_page pages [$];
+      vault_page ordered [$];
+      vault_page sent [$];
+      vault_page none_written [$];
+      int dumped [$];
+      int none [$];
+      int copies;
+      budget_t budget;
+      real deadline;
+      scenario("restore_wrap");
+      clear_directory(1'b0);
+      queue_mark(16'h2D2D);
+      drain_marks();
+      budget = ample_budget(32'hFFFF_FFFF);
+      ready_low_until[0] = 1.0e12;
+      start_vault(budget, 1'b0);
+      deadline = $realtime + 100000.0;
+      copies = 0;
+      while (copies == 0) begin
+        @(posedge bus.sample_nand);
+        foreach (received[i])
+          if (received[i].seq() == 32'hFFFF_FFFF)
+            copies++;
+        if ($realtime > deadline)
+          fatal("page FFFFFFFF of the vault never arrived");
+      end
+      pulse_resets(1'b0, 1'b0, 1'b1, 8);
+      ready_low_until[0] = 0.0;
+      finish_vault(300000.0);
+      check_vault(budget, power_fail_time + 14.0 * core_period, 1'b1, 1'b0, none, none, dumped);
+      copies = 0;
+      foreach (received[i])
+        if (received[i].seq() == 32'hFFFF_FFFF)
+          copies++;
+      if (copies < 2)
+        bench_fail($sformatf("page FFFFFFFF sent %0d times, expected again after the clk_nand reset", copies));
+
+      // the first eight pages, as the flash holds them
+      captured_pages(pages);
+      foreach (pages[i])
+        if (pages[i].seq() - budget.seq_base < 8)
+          sent.push_back(pages[i]);
+      unique_pages(sent, budget.seq_base, ordered);
+      start_restore(budget.seq_base, 8, 32'd0);
+      foreach (sent[i])
+        rx_pages[sent[i].seq() % CHANNELS].push_back(sent[i]);
+      finish_restore(ordered, 0, budget.seq_base + 8, 200000.0, 1'b0);
+
+      // page 0xFFFFFFFF withheld
+      build_restore_pages(16'h2E00, 32'hFFFF_FFFF, 8, 64'h8, pages);
+      sent = pages[1:$];
+      start_restore(32'hFFFF_FFFF, 8, 32'd20000);
+      queue_restore_pages(sent);
+      finish_restore(none_written, CAUSE_SEQUENCE, 32'hFFFF_FFFF, 200000.0, 1'b0);
+      flush_channels();
+    endtask
+
     // RESTORE
     function void queue_restore_pages(vault_page pages [$]);
       foreach (pages[i])
@@ -1000,6 +1613,11 @@ package vault_bench_pkg;
       if (dumped.size() != 3 || dumped[0] != 16'h0003 || dumped[1] != 16'h0007 || dumped[2] != 16'h0020)
         bench_fail("the second vault did not start with regions 0003, 0007 and 0020");
       reg_expect(ADDR_MARK_COUNT, marks_accepted[31:0], '1, "MARK_COUNT");
+
+      scenario_vault_marks_stream();
+      scenario_mark_at_power_fail(32'h0003_0000);
+      scenario_vault_mark_on_walker_word(32'h0003_0000);
+      scenario_mark_same_word(32'h0003_0000);
     endtask
 
     // BUDGET
@@ -1049,6 +1667,8 @@ package vault_bench_pkg;
 
       // large costs that still pass one group
       budget_vault(32'hFFFF_FFFF, 32'h1000_0000, 32'h00FF_FFFF, 32'h0FFF_FFFF, 32'h0000_3000, 4);
+
+      scenario_vault_done_last_beat();
     endtask
 
     // RESTORE
@@ -1156,6 +1776,8 @@ package vault_bench_pkg;
       start_restore(32'h0001_0600, 0, 32'd0);
       sent.delete();
       finish_restore(sent, 0, 32'h0001_0600, 50000.0, 1'b0);
+
+      scenario_restore_wrap();
     endtask
 
     // ECC
@@ -1305,6 +1927,9 @@ package vault_bench_pkg;
       if (bus.cke_seen_high)
         bench_fail("restore started by CONTROL with CLEAR and RESTORE set");
       forget_directory(1'b0);
+
+      scenario_clear_mark_collision(32'h0000_0500);
+      scenario_clear_abort(32'h0000_0500);
     endtask
 
     // STALLS
@@ -1721,6 +2346,9 @@ package vault_bench_pkg;
       budget_t budget;
       real cutoff;
       bench_start(1'b1);
+      scenario_nand_reset_budget();
+      scenario_nand_reset_manifest();
+
       queue_mark(16'h2468);
       queue_mark(16'hACE0);
       drain_marks();

@@ -78,6 +78,8 @@ module vault_channel_model #(
   function automatic void take_beat();
     int word_index;
     word_index = beat_index / 2;
+    if (beats_taken[CHANNEL] < 3)
+      opening_beats[CHANNEL][beats_taken[CHANNEL]] = tx_data;
     if (beat_index[0])
       building.word[word_index][31:16] = tx_data;
     else

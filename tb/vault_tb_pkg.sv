@@ -17,6 +17,7 @@ package vault_tb_pkg;
   int ready_percent [CHANNELS];           // chance of ready in each clk_nand cycle
   real ready_low_until [CHANNELS];        // ready held low until this time
   vault_page received [$];                // whole pages in order of their last beat
+  bit [15:0] opening_beats [CHANNELS][3]; // first three beats on each channel since the sinks were cleared
   int partial_drops [CHANNELS];           // pages cut by a reset
   longint beats_taken [CHANNELS];
   real first_data_time;
