@@ -218,8 +218,8 @@ are counterexamples of the protocol models that changed the specification
        counts as before the power fail. A later mark is dumped only if its
        write comes before the walker's read of its word.
      - Pipeline model cases 1 and 6, message model case 4. Bench run
-       ``marks`` (a mark in the cycle before power_fail, marks through a
-       vault); a mark stream at the filter edge is not yet a directed case.
+       ``marks``, scenarios ``vault_marks_stream``, ``mark_at_power_fail``
+       and ``vault_mark_on_walker_word``.
    * - M2
      - A clear command and a mark on directory word 0 in one cycle. The
        sweep's zero write of word 0 meets the mark's read of word 0, and
@@ -229,8 +229,9 @@ are counterexamples of the protocol models that changed the specification
      - The two bypass registers hold the last two port-0 writes of any
        source, a sweep write as zero. The clear-abort comparison is made in
        the cycle in which the mark's write is on port 0.
-     - Pipeline model cases 2 and 5. Bench runs ``clear`` and ``marks``; a
-       mark in the cycle of the clear command is not yet a directed case.
+     - Pipeline model cases 2 and 5. Bench runs ``clear``
+       (``clear_mark_collision``, ``clear_abort``) and ``marks``
+       (``mark_same_word``).
    * - M3
      - Energy for exactly two groups and the manifest, two dirty regions,
        and a clk_nand reset before any page has left. The rewind charges
@@ -240,8 +241,8 @@ are counterexamples of the protocol models that changed the specification
      - A group sent again after a clk_nand reset passes the budget check
        again like a new group. If it fails, the vault closes there with a
        truncated manifest that counts only the groups before it.
-     - Message model case 1. Bench run ``nand_resets``, listed
-       as a miss; the re-check itself is not yet a directed case.
+     - Message model case 1. Bench run ``nand_resets``, scenario
+       ``nand_reset_budget``.
    * - M4
      - One dirty region. The manifest starts as soon as its group is issued
        and reaches the flash, then a clk_nand reset drops a page of that
@@ -253,8 +254,8 @@ are counterexamples of the protocol models that changed the specification
        sent, and VAULT_DONE follows the manifest's own report, which comes
        after its last beat has moved. A manifest sent again after a reset
        is charged again, stopping at zero.
-     - Message model cases 2 and 5. Bench run ``nand_resets``, listed as
-       a miss.
+     - Message model cases 2 and 5. Bench runs ``nand_resets``
+       (``nand_reset_manifest``) and ``budget`` (``vault_done_last_beat``).
    * - F1
      - The planned floorplan routed. The SRAM abstracts obstruct met1 to
        met4 over each macro and met5 carries the grid, so all signals share
