@@ -192,6 +192,8 @@ picture: final
 # Every stage again from nothing, then the sign-off command and the
 # project's own checks. Each runs whatever the others gave, and the target
 # fails if any of them failed.
+SIGNOFF_ARGS ?=
+
 signoff:
 	rm -rf $(BUILD)/*
 	@status=0; \
@@ -199,7 +201,7 @@ signoff:
 	for target in check-floorplan clock-report sim-capture sim-reset; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
 	done; \
-	signoff run signoff/$(TOP).toml || { echo "FAILED: signoff run signoff/$(TOP).toml"; status=1; }; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || { echo "FAILED: signoff run signoff/$(TOP).toml"; status=1; }; \
 	exit $$status
 
 # EQUIVALENCE

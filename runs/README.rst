@@ -56,6 +56,16 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 572,000
+   * - r05
+     - fbd7a57
+     - full sign-off
+     - -2.50
+     - -14.0 (func)
+     - -0.75
+     - none
+     - 0
+     - 572,000
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
-``r03_channel_overflow.rst``, ``r04_first_route.rst``.
+``r03_channel_overflow.rst``, ``r04_first_route.rst``,
+``r05_first_signoff.rst``.
