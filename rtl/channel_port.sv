@@ -91,41 +91,65 @@ module channel_port (
   // TX BEATS
   // A word is fetched when its low half enters the output register, and released only when its
   // high half has moved, so the core side sees the word as sent only once the channel took it.
+  // ch_tx_ready arrives late in the cycle, so the beat and half registers take it only through
+  // their clock gates, and their data comes from flops alone.
   logic        tx_load;
   logic        tx_beat_high;
   logic        tx_high_pending;
   logic [16:0] tx_high_half;
+  logic        tx_beat_waiting;
+  logic        tx_beat_clk;
+  logic        tx_half_clk;
 
   assign tx_load = !ch_tx_valid || ch_tx_ready;
+  assign tx_beat_waiting = tx_high_pending || !tx_fifo_empty;
   assign tx_fifo_fetch = tx_load && !tx_high_pending && !tx_fifo_empty;
   assign tx_fifo_release = ch_tx_valid && ch_tx_ready && tx_beat_high;
 
+  // beat state
   always_ff @(posedge clk_nand or negedge nand_rst_n) begin
     if (!nand_rst_n) begin
       ch_tx_valid <= 1'b0;
-      ch_tx_data <= 16'd0;
-      ch_tx_last <= 1'b0;
       tx_beat_high <= 1'b0;
       tx_high_pending <= 1'b0;
-      tx_high_half <= 17'd0;
     end else if (tx_load) begin
-      if (tx_high_pending) begin
-        ch_tx_valid <= 1'b1;
-        ch_tx_data <= tx_high_half[15:0];
-        ch_tx_last <= tx_high_half[16];
-        tx_beat_high <= 1'b1;
-        tx_high_pending <= 1'b0;
-      end else if (!tx_fifo_empty) begin
-        ch_tx_valid <= 1'b1;
-        ch_tx_data <= tx_fifo_word[15:0];
-        ch_tx_last <= 1'b0;
-        tx_beat_high <= 1'b0;
-        tx_high_pending <= 1'b1;
-        tx_high_half <= tx_fifo_word[32:16];
-      end else begin
-        ch_tx_valid <= 1'b0;
-        tx_beat_high <= 1'b0;
-      end
+      ch_tx_valid <= tx_beat_waiting;
+      tx_beat_high <= tx_high_pending;
+      tx_high_pending <= !tx_high_pending && !tx_fifo_empty;
+    end
+  end
+
+  clock_gate u_tx_beat_gate (
+    .clk         (clk_nand),
+    .enable      (tx_load && tx_beat_waiting),
+    .test_enable (scan_en),
+    .gated_clk   (tx_beat_clk)
+  );
+
+  // beat data
+  always_ff @(posedge tx_beat_clk or negedge nand_rst_n) begin
+    if (!nand_rst_n) begin
+      ch_tx_data <= 16'd0;
+      ch_tx_last <= 1'b0;
+    end else begin
+      ch_tx_data <= tx_high_pending ? tx_high_half[15:0] : tx_fifo_word[15:0];
+      ch_tx_last <= tx_high_pending && tx_high_half[16];
+    end
+  end
+
+  // high half
+  clock_gate u_tx_half_gate (
+    .clk         (clk_nand),
+    .enable      (tx_fifo_fetch),
+    .test_enable (scan_en),
+    .gated_clk   (tx_half_clk)
+  );
+
+  always_ff @(posedge tx_half_clk or negedge nand_rst_n) begin
+    if (!nand_rst_n) begin
+      tx_high_half <= 17'd0;
+    end else begin
+      tx_high_half <= tx_fifo_word[32:16];
     end
   end
 

@@ -190,6 +190,8 @@ module page_framer #(
   logic       stream_issue;
   logic       stream_ring_read;
   logic       credit_return;
+  logic       issue_waiting;
+  logic       line_end_waiting;
   logic [2:0] issue_source;
 
   // The FIFO holds eight words, so it is full when the counts differ in the wrap bit only.
@@ -197,11 +199,17 @@ module page_framer #(
   // Data pages read exactly 512 words, so the ring read pointer is the data word count and a wrap bit.
   assign ring_has_word = ring_fill != {ring_read_wrap, data_word};
   assign page_in_progress = stream_phase != PHASE_HEADER || header_word != 2'd0;
-  assign stream_issue = (page_in_progress || descriptor_valid) && !fifo_full && !restore_active && !channel_reset
-                        && (stream_phase != PHASE_DATA || stream_manifest || ring_has_word);
+
+  // The read count comes late, from the synchronizer through a Gray decode, so the full flag is
+  // applied last to the issue and to the credit return.
+  assign issue_waiting = (page_in_progress || descriptor_valid) && !restore_active && !channel_reset
+                         && (stream_phase != PHASE_DATA || stream_manifest || ring_has_word);
+  assign line_end_waiting = stream_phase == PHASE_DATA && !stream_manifest && ring_has_word && data_word[3:0] == 4'd15
+                            && !restore_active && !channel_reset;
+  assign stream_issue = issue_waiting && !fifo_full;
   assign page_start = stream_issue && !page_in_progress;
   assign stream_ring_read = stream_issue && stream_phase == PHASE_DATA && !stream_manifest;
-  assign credit_return = stream_ring_read && data_word[3:0] == 4'd15;
+  assign credit_return = line_end_waiting && !fifo_full;
 
   // word source
   always_comb begin
@@ -260,7 +268,7 @@ module page_framer #(
   logic [2:0]  stage1_source;
   logic [1:0]  stage1_select;
   logic        stage2_valid;
-  logic [2:0]  stage2_source;
+  logic [7:0]  stage2_sources;     // one-hot source of the stage 2 word
   logic [1:0]  stage2_select;
   logic [31:0] ring_read_data;
   logic        load1_valid;
@@ -279,7 +287,7 @@ module page_framer #(
       stage1_source <= SOURCE_HEADER_0;
       stage1_select <= 2'd0;
       stage2_valid <= 1'b0;
-      stage2_source <= SOURCE_HEADER_0;
+      stage2_sources <= 8'd1 << SOURCE_HEADER_0;
       stage2_select <= 2'd0;
       load1_valid <= 1'b0;
       load1_word <= 4'd0;
@@ -290,7 +298,7 @@ module page_framer #(
       stage1_source <= issue_source;
       stage1_select <= data_word[1:0];
       stage2_valid <= stage1_valid && !channel_reset;
-      stage2_source <= stage1_source;
+      stage2_sources <= 8'd1 << stage1_source;
       stage2_select <= stage1_select;
       load1_valid <= restore_ring_read;
       load1_word <= load_issue_word;
@@ -299,7 +307,7 @@ module page_framer #(
     end
   end
 
-  assign descriptor_taken = stage2_valid && stage2_source == SOURCE_HEADER_2;
+  assign descriptor_taken = stage2_valid && stage2_sources[SOURCE_HEADER_2];
 
   // The macro's read data settles after the falling edge and is registered on the next rising edge.
   clock_gate u_ring_data_gate (
@@ -361,28 +369,32 @@ module page_framer #(
 
   // STREAM WORD
   // The word is written into the channel FIFO from stage 2. The CRC register has taken the trailer
-  // by the time the CRC word reaches this stage.
-  logic [7:0] header_flags;
-  logic       descriptor_manifest;
+  // by the time the CRC word reaches this stage. The source is held one-hot, because the word also
+  // feeds the CRC and a decoded select left too little of the cycle for it.
+  logic [7:0]  header_flags;
+  logic        descriptor_manifest;
+  logic [31:0] source_word [8];
 
   assign descriptor_manifest = descriptor_kind == KIND_MANIFEST;
   assign header_flags = {7'd0, descriptor_manifest && descriptor_complete};
 
   always_comb begin
-    case (stage2_source)
-      SOURCE_HEADER_0: tx_word = {header_flags, 6'd0, descriptor_kind, MAGIC};
-      SOURCE_HEADER_1: tx_word = descriptor_manifest ? 32'd0 : {12'd0, rx_page_index, rx_region};
-      SOURCE_HEADER_2: tx_word = rx_seq;
-      SOURCE_RING: tx_word = ring_read_data;
-      SOURCE_MANIFEST: tx_word = manifest_words[32*stage2_select +: 32];
-      SOURCE_ZERO: tx_word = 32'd0;
-      SOURCE_TRAILER: tx_word = rx_trailer;
-      default: tx_word = ~crc;
-    endcase
+    source_word[SOURCE_HEADER_0] = {header_flags, 6'd0, descriptor_kind, MAGIC};
+    source_word[SOURCE_HEADER_1] = descriptor_manifest ? 32'd0 : {12'd0, rx_page_index, rx_region};
+    source_word[SOURCE_HEADER_2] = rx_seq;
+    source_word[SOURCE_RING] = ring_read_data;
+    source_word[SOURCE_MANIFEST] = manifest_words[32*stage2_select +: 32];
+    source_word[SOURCE_ZERO] = 32'd0;
+    source_word[SOURCE_TRAILER] = rx_trailer;
+    source_word[SOURCE_CRC] = ~crc;
+    tx_word = 32'd0;
+    for (int source = 0; source < 8; source++) begin
+      tx_word = tx_word | (source_word[source] & {32{stage2_sources[source]}});
+    end
   end
 
   assign tx_valid = stage2_valid;
-  assign tx_last = stage2_source == SOURCE_CRC;
+  assign tx_last = stage2_sources[SOURCE_CRC];
 
   // PAGE SENT
   // Words enter the FIFO in issue order, so the CRC word has left once the read count synchronized
@@ -598,6 +610,8 @@ module page_framer #(
   logic       write_request;
   logic [3:0] write_beat_select;
   logic       load_active;
+  logic       line_staged;
+  logic       line_offered;     // staged line whose beats have not started
 
   assign rx_take = rx_valid && rx_ready;
   assign rx_keep_word = rx_pos == 10'd0 ? restore_active : rx_keep;
@@ -696,27 +710,25 @@ module page_framer #(
     if (!rst_n) begin
       write_request <= 1'b0;
     end else begin
-      write_request <= write_request_now && !channel_reset;
+      write_request <= write_request_now;
     end
   end
 
   assign restore_ring_read = load_active && restore_active;
+  assign line_staged = restore_bank_load && load2_word == 4'd15 && !channel_reset && rx_state_next == RX_WRITE;
 
+  // page lines
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_line <= 5'd0;
       load_active <= 1'b0;
       load_issue_word <= 4'd0;
       write_line_ready <= 1'b0;
-      write_beat_select <= 4'b0001;
-      write_beat_poison <= 1'b0;
     end else if (channel_reset || rx_state_next != RX_WRITE) begin
       write_line <= 5'd0;
       load_active <= 1'b0;
       load_issue_word <= 4'd0;
       write_line_ready <= 1'b0;
-      write_beat_select <= 4'b0001;
-      write_beat_poison <= 1'b0;
     end else begin
       if (rx_state == RX_HELD) begin
         load_active <= 1'b1;
@@ -727,19 +739,37 @@ module page_framer #(
           load_active <= 1'b0;
         end
       end
-      if (restore_bank_load && load2_word == 4'd15) begin
+      if (line_staged) begin
         write_line_ready <= 1'b1;
-        write_beat_poison <= rx_trailer[write_line];
       end
       if (write_request_now) begin
         write_line_ready <= 1'b0;
       end
+      if (write_request && write_beat_select[3]) begin
+        write_line <= write_line + 5'd1;
+        load_active <= 1'b1;
+      end
+    end
+  end
+
+  // The sequencer can still issue the WRITE of an offered line after a channel reset has withdrawn
+  // it, so the beat sequence and the bank keep serving that line through the reset. The page itself
+  // is dropped at once, which stops the bank loads, so no later line of it is offered. The line
+  // stays offered to the checks below until its beats start or the next page is accepted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_beat_select <= 4'b0001;
+      write_beat_poison <= 1'b0;
+      line_offered <= 1'b0;
+    end else begin
       if (write_request) begin
         write_beat_select <= {write_beat_select[2:0], write_beat_select[3]};
-        if (write_beat_select[3]) begin
-          write_line <= write_line + 5'd1;
-          load_active <= 1'b1;
-        end
+      end
+      if (line_staged) begin
+        write_beat_poison <= rx_trailer[write_line];
+        line_offered <= 1'b1;
+      end else if (write_request_now || rx_page_accept || !restore_active) begin
+        line_offered <= 1'b0;
       end
     end
   end
@@ -765,7 +795,8 @@ module page_framer #(
       descriptor_overflow: assert (!(page_open && descriptor_valid && !descriptor_taken && !channel_reset));
       issue_without_credit: assert (!(line_issue && credit_count == 6'd0 && !vault_clear));
       push_without_room: assert (!(tx_valid && !tx_ready));
-      unexpected_write_beat: assert (!(write_request_now && !write_line_ready && !write_request && write_beat_select[0]));
+      unexpected_write_beat: assert (!(write_request_now && !line_offered && !write_request && write_beat_select[0]));
+      bank_load_during_beats: assert (!(restore_bank_load && (write_request || !write_beat_select[0])));
     end
   end
 
