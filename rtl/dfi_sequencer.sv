@@ -616,6 +616,10 @@ module dfi_sequencer (
           write_mask[framer] <= 1'b1;
         end else if (write_hold[framer] == 3'd1) begin
           write_mask[framer] <= 1'b0;
+        end else if (sequencer_abort && access_valid && access_write && !issue_write && access_framer == 2'(framer)) begin
+          // An abort cancels a loaded write that never issued, so no hold count will release
+          // its mask; release it here or restore never serves this framer again.
+          write_mask[framer] <= 1'b0;
         end
         if (issue_write && access_framer == 2'(framer)) begin
           write_hold[framer] <= 3'(WRITE_HOLD);
