@@ -199,7 +199,9 @@ Restore
 - A clk_nand reset drops the pages being written, and the expected page goes
   back to the oldest of them, whose timeout starts again. Pages are accepted
   in order, one per framer, so the oldest is found from which framers were
-  writing.
+  writing. A WRITE can still issue a cycle after the reset reaches the
+  framer, so the framer serves a line already requested through all four
+  beats before it drops the page, and the DRAM never receives a wrong line.
 - The timeout counter is loaded whenever a page becomes the expected one and
   counts only while restore waits for that page, so its first count starts
   after the DRAM entry sequence.
