@@ -85,3 +85,12 @@ define run_simulation
 	$(POPPY) sim -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps $(KIT_MODELS) $(RTL) $(2) \
 	  --top $(1) --seed 1 --threads 3 > $(3) 2>&1; status=$$?; tail -3 $(3); exit $$status
 endef
+
+# Netlist runs; $(1) bench top, $(2) bench file, $(3) netlist, $(4) include
+# folder, $(5) log. Registers get a 1 ns delay, so that no flop can take its
+# neighbour's new value through a clock tree of zero-delay buffers.
+define run_netlist_simulation
+	mkdir -p $(dir $(5))
+	$(POPPY) sim -DFUNCTIONAL '-DUNIT_DELAY=#1' --timescale 1ns/1ps $(KIT_MODELS) -I $(4) $(3) $(2) \
+	  --top $(1) --seed 1 --threads 3 > $(5) 2>&1; status=$$?; tail -24 $(5); exit $$status
+endef
