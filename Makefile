@@ -198,7 +198,7 @@ signoff:
 	rm -rf $(BUILD)/*
 	@status=0; \
 	$(MAKE) --no-print-directory final || exit 1; \
-	for target in check-floorplan clock-report sim-capture sim-reset; do \
+	for target in check-floorplan clock-report sim-capture sim-reset sim-scan; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
 	done; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || { echo "FAILED: signoff run signoff/$(TOP).toml"; status=1; }; \
@@ -240,6 +240,22 @@ sim-capture:
 
 sim-reset:
 	$(call run_simulation,reset_x_tb,tests/reset_x_tb.sv,$(BUILD)/sim/reset_x.log)
+
+# SCAN SHIFT
+# A flush of every chain of the final netlist, with the lengths taken from
+# the stitched chain file. SCAN_LENGTH_EDIT names a file of length changes,
+# such as tests/cases/scan_length_long.txt, on which the bench must fail.
+SCAN_NETLIST     ?= $(FINAL)/$(TOP).v
+SCAN_CHAIN_FILE  ?= $(PLACED)/scan_chains.txt
+SCAN_LENGTH_EDIT ?=
+SCAN_SIM         := $(BUILD)/sim/scan
+
+.PHONY: sim-scan
+sim-scan:
+	mkdir -p $(SCAN_SIM)
+	python3 scripts/scan_lengths.py $(SCAN_CHAIN_FILE) $(if $(SCAN_LENGTH_EDIT),--edit $(SCAN_LENGTH_EDIT)) \
+	  -o $(SCAN_SIM)/scan_lengths.svh
+	$(call run_netlist_simulation,scan_flush_tb,tests/scan_flush_tb.sv,$(SCAN_NETLIST),$(SCAN_SIM),$(SCAN_SIM)/scan_flush.log)
 
 # PROTOCOL MODELS
 # Outside CI; needs the rumur package.
