@@ -303,7 +303,7 @@ early: place
 
 # CONTINUOUS INTEGRATION
 ci: place check-floorplan equivalence early
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 clean-layout:
 	rm -rf $(ORFS_WORK) $(PLACED) $(FINAL) $(STAMPS)/floorplan $(STAMPS)/place $(STAMPS)/cts $(STAMPS)/route \

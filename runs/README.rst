@@ -65,7 +65,17 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 572,000
+   * - r06
+     - 646b7a9
+     - full sign-off
+     - -3.55
+     - -41.7 (func)
+     - -0.98
+     - none
+     - 0
+     - 575,449
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
-``r05_first_signoff.rst``.
+``r05_first_signoff.rst``, ``r06_signoff_after_fixes.rst``.
+``signoff.csv`` holds the main figures of r06 for sign-off's record check.
