@@ -4,6 +4,11 @@ design = "design.json"
 # clk_ctl is divided from the same PLL as clk_core and edge-aligned with it
 related_clocks = [["clk_core", "clk_ctl"]]
 
+# The plan's ceiling is 72,000 cells, which the locked file gives as the
+# planned size; a ratio of 1.0 keeps the synthesized netlist under it.
+[limits]
+size_ratio = 1.0
+
 [files]
 synth = "build/vault_engine/synth/vault_engine.v"
 def = "build/vault_engine/final/vault_engine.def"
