@@ -34,7 +34,8 @@ Testbench
    * - ``tb/vault_dram_model.sv``
      - DDR4 DRAM and PHY behind DFI: command decoding, every timing rule of
        the interface specification, read data with a drawn latency of 2 to
-       12 cycles, write capture
+       12 cycles (or in bursts, one slow READ in eight and the rest at the
+       minimum), write capture
    * - ``tb/vault_channel_model.sv``
      - one flash channel: a sink on ``ch_tx`` with a ready pattern per run,
        and a page source on ``ch_rx``
@@ -156,8 +157,9 @@ Runs
      - C3, M2
    * - ``stalls``
      - Random ready on three channels, one channel at 50%, ready held low for
-       25 us on one channel and for 6 us on all. The pages are then restored
-       from sources with gaps.
+       25 us on one channel and for 6 us on all. The PHY returns read data in
+       bursts, so the lines that queue behind each slow READ come back to
+       back. The pages are then restored from sources with gaps.
      -
    * - ``regs``
      - Reset values, every RW register in each order of AW and W, unlisted
@@ -317,9 +319,10 @@ Two timings matter at the ports:
      - ``budget``
      - messages 5
      - Energy 300, reserve 50 and program cost 100, so that only the
-       manifest is sent. Its channel is held before its first beat, and
-       again 12 beats before its last. While it is held the state must be
-       CLOSING, IRQ_STATUS.VAULT_DONE clear and ``dfi_cke`` high.
+       manifest is sent, once on each channel in turn. Its channel is held
+       before its first beat, and again 12 beats before its last, when the
+       CRC word already sits in the channel FIFO. While it is held the state
+       must be CLOSING, IRQ_STATUS.VAULT_DONE clear and ``dfi_cke`` high.
      - M4
 
 Each scenario was seen to fail on a copy of the RTL in which the rule that
@@ -394,8 +397,8 @@ Running time
 ============
 
 In one ``signoff run signoff/vault_engine.toml --only design,bench`` on the
-RTL, the ten runs took 18.2 s together (``rtl_simulation_s``), against the
-bound of 40 s. The longest were ``restore`` (3.2 s) and ``marks`` (2.9 s),
+RTL, the ten runs took 16.2 s together (``rtl_simulation_s``), against the
+bound of 40 s. The longest were ``marks`` (2.7 s) and ``restore`` (2.4 s),
 and the bench builds in under 20 s. The model counterexample scenarios add
 about 4 s of this. The scenario code sits in a class so that the simulator
 compiles each task once, rather than once at every call.

@@ -1108,19 +1108,24 @@ package vault_bench_pkg;
     // The manifest alone, held on its channel first before its first beat and then before its
     // last. The vault must stay in CLOSING with the DRAM awake until the last beat has moved.
     task scenario_vault_done_last_beat();
+      scenario("vault_done_last_beat");
+      for (int channel = 0; channel < CHANNELS; channel++)
+        vault_done_held_manifest(channel);
+    endtask
+
+    // Each channel in turn carries the manifest, so every framer's sent detection is held to
+    // the last beat.
+    task vault_done_held_manifest(input int channel);
       budget_t budget;
       int dumped [$];
       int none [$];
-      int channel;
       bit [31:0] status;
       real deadline;
-      scenario("vault_done_last_beat");
       budget.energy = 32'd300;
       budget.reserve = 32'd50;
       budget.line_cost = 32'd1;
       budget.program_cost = 32'd100;
-      budget.seq_base = 32'h0000_5001;
-      channel = int'(budget.seq_base % CHANNELS);
+      budget.seq_base = 32'h0000_5004 + 32'(channel);
       reg_write(ADDR_IRQ_STATUS, 32'hF);
       ready_low_until[channel] = 1.0e12;
       start_vault(budget, 1'b0);
@@ -1140,8 +1145,8 @@ package vault_bench_pkg;
           fatal("the manifest's last beat moved while its channel was to be held");
         reg_read(ADDR_STATUS, status);
         if (status[3:0] != 4'd4)
-          bench_fail($sformatf("state %0d with the manifest held after %0d beats, expected CLOSING", status[3:0],
-                               beats_taken[channel]));
+          bench_fail($sformatf("state %0d with the manifest held on channel %0d after %0d beats, expected CLOSING",
+                               status[3:0], channel, beats_taken[channel]));
         reg_expect(ADDR_IRQ_STATUS, 32'd0, {28'd0, IRQ_VAULT_DONE}, "VAULT_DONE before the manifest's last beat");
         if (bus.dfi_cke !== 1'b1)
           bench_fail("DRAM put into self-refresh before the manifest's last beat");
@@ -1945,6 +1950,7 @@ package vault_bench_pkg;
       ready_percent[1] = 100;
       ready_percent[2] = 90;
       ready_percent[3] = 50;
+      read_return_bursts = 1'b1;
       budget = ample_budget(32'h0000_0901);
       start_vault(budget, 1'b1);
       ready_low_until[1] = $realtime + 25000.0;

@@ -245,6 +245,8 @@ module vault_dram_model (
       expected_uncorrectable += uncorrectable;
       reads_issued++;
       latency = $urandom_range(read_latency_max, read_latency_min);
+      if (read_return_bursts)
+        latency = reads_issued % 8 == 1 ? read_latency_max : read_latency_min;
       transfer.start = cycle + 2 + latency;
       if (transfer.start < return_free)
         transfer.start = return_free;

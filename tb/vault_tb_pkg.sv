@@ -45,6 +45,7 @@ package vault_tb_pkg;
   bit [31:0] read_seq_base;               // framer of a read is (base + page) mod 4
   int read_latency_min;
   int read_latency_max;
+  bit read_return_bursts;                 // one slow READ in eight, the rest at the minimum
   bit dram_checks_on;
 
   function automatic void clear_sink_state();
@@ -93,6 +94,7 @@ package vault_tb_pkg;
     read_seq_base = '0;
     read_latency_min = 2;
     read_latency_max = 12;
+    read_return_bursts = 1'b0;
     dram_checks_on = 1'b0;
   endfunction
 
