@@ -182,6 +182,67 @@ test-clock-report: final
 	  grep -c "FAIL" $(BUILD)/clock_report_tight.log | sed 's/^/rows failed on the tightened limits: /'; \
 	fi
 
+# HAND-OFF VIEWS
+# Written from the final results as they stand, so that no stage runs
+# again here; after a change, make final comes first. Every timing model
+# and SDC is written in a layout session of its own, with one corner's
+# libraries and parasitics loaded.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+HANDOFF_MODES   := func shift capture
+HANDOFF_INPUTS  := $(RESULTS)/6_final.odb $(FINAL_GDS) $(PLACED)/scan_chains.txt
+HANDOFF_CHAINS  ?= $(PLACED)/scan_chains.txt
+HANDOFF_VIEWS = gds/$(TOP).gds lef/$(TOP).lef netlist/$(TOP).v netlist/$(TOP)_power.v scan/$(TOP)_scan_chains.txt \
+  $(foreach mode,$(HANDOFF_MODES),sdc/$(TOP)_$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),spef/$(TOP)_$(corner).spef \
+    $(foreach mode,$(HANDOFF_MODES),lib/$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_SESSION = HANDOFF_OUT=$(HANDOFF) HANDOFF_TOP=$(TOP) HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_SRAM_LIB=$(SRAM_LIB)
+
+.PHONY: handoff test-scan-trace
+$(HANDOFF_INPUTS):
+	$(MAKE) --no-print-directory final
+
+handoff: $(HANDOFF_INPUTS) $(SRAM_LIB)
+	rm -rf $(HANDOFF)
+	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib log netlist scan sdc spef)
+	cp $(FINAL_GDS) $(HANDOFF)/gds/$(TOP).gds
+	HANDOFF_STEP=abstract $(HANDOFF_SESSION) \
+	  $(call run_layout_script,scripts/handoff_views.tcl,$(HANDOFF)/log/abstract.log)
+	python3 scripts/scan_chains.py $(HANDOFF_CHAINS) $(HANDOFF)/netlist/$(TOP).v -o $(HANDOFF)/scan/$(TOP)_scan_chains.txt \
+	  > $(HANDOFF)/log/scan_chains.log 2>&1 || { grep -h "^FAIL\|^scan_chains:" $(HANDOFF)/log/scan_chains.log; exit 1; }
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_STEP=sdc HANDOFF_MODE=$$mode $(HANDOFF_SESSION) \
+	    $(call run_layout_script,scripts/handoff_views.tcl,$(HANDOFF)/log/sdc_$$mode.log); \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_STEP=extract HANDOFF_CORNER=$$corner $(HANDOFF_SESSION) \
+	    $(call run_layout_script,scripts/handoff_views.tcl,$(HANDOFF)/log/extract_$$corner.log); \
+	  for mode in $(HANDOFF_MODES); do \
+	    HANDOFF_STEP=model HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(HANDOFF_SESSION) \
+	      $(call run_layout_script,scripts/handoff_views.tcl,$(HANDOFF)/log/model_$${mode}_$$corner.log); \
+	  done; \
+	done
+	@missing=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	  if [ -s $(HANDOFF)/$$view ]; then \
+	    printf '%10d  %s\n' $$(stat -c %s $(HANDOFF)/$$view) $$view; \
+	  else \
+	    echo "MISSING $$view"; missing=1; \
+	  fi; \
+	done; \
+	exit $$missing
+
+# The chain trace must fail on a stitch order with two flops swapped.
+test-scan-trace: $(HANDOFF_INPUTS)
+	mkdir -p $(BUILD)/scan_trace_test
+	sed '2{h;d};3{G}' $(PLACED)/scan_chains.txt > $(BUILD)/scan_trace_test/swapped.txt
+	@if python3 scripts/scan_chains.py $(BUILD)/scan_trace_test/swapped.txt $(FINAL)/$(TOP).v \
+	    -o $(BUILD)/scan_trace_test/scan_chains.txt > $(BUILD)/scan_trace_test/trace.log 2>&1; then \
+	  echo "the chain trace passed a swapped stitch order"; exit 1; \
+	else \
+	  grep "^FAIL" $(BUILD)/scan_trace_test/trace.log; \
+	fi
+
 # PICTURE
 # The routed block for the README.
 picture: final

@@ -154,10 +154,10 @@ Physical
 - Signal pins are on met1 to met4. The abstract blocks met1 to met4 over the
   whole block, so the top routes over it only on met5, between the block's
   straps.
-- The supply pins ``vccd1`` and ``vssd1`` are on the met5 straps at the west
-  and east edges. The block's static drop is held to 3% per rail, measured
-  from those pins, so the top's grid must keep its own drop to them within
-  the chip's remaining share.
+- The supply pins ``VDD`` and ``VSS`` are the block's met5 straps, which run
+  across it from the west edge to the east edge. The block's static drop is
+  held to 3% per rail, measured from those pins, so the top's grid must keep
+  its own drop to them within the chip's remaining share.
 - Each SRAM is counted at 8 mW in the block's drop.
 
 Test
@@ -185,34 +185,94 @@ while ``scan_en`` changes.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` writes the views below into ``handoff/`` of the build
+folder. It takes the final layout as it stands and runs no stage again, so
+``make final`` must come first after any change. Only when a final result
+is missing does it run the flow. Each timing model is written in a layout
+session of its own, with only its corner's libraries and its corner's
+extracted parasitics loaded, because a session with several corners gives
+the fast model the slow clock-to-output times. The target fails when a
+session fails, when a scan chain does not trace, or when a view is missing
+or empty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 40 60
 
-   * - view
-     - content
-   * - GDS
+   * - file
+     - content and use
+   * - ``gds/vault_engine.gds``
      - The routed block merged with the standard cells and the SRAM macros,
        pins on the pin datatype as well as the drawing datatype.
-   * - LEF
-     - Abstract: size, pins with their layers, met1 to met4 obstructions,
-       the met5 supply pins.
-   * - Liberty
-     - One timing model for each mode (functional, shift, capture) at the
-       slow corner (ss, 1.60 V, 100 C) and the fast corner, made from the
-       routed block with its parasitics.
-   * - SDC
-     - The block's constraints for each mode, with clocks on the pins.
-   * - Netlist
-     - The routed Verilog netlist with scan, power pins left out.
-   * - SPEF
-     - Parasitics of the routed block at the minimum and maximum RC
-       corners.
-   * - Scan chain description
-     - For each of the 16 chains: scan input and output pin, clock domain,
-       length and flop order from input to output.
+   * - ``lef/vault_engine.lef``
+     - Abstract: size, signal pins on met2 (north and south) and met3 (west
+       and east), obstructions over li1 to met4 on the whole block, and the
+       met5 straps as the ``VDD`` and ``VSS`` pins. met5 is free between
+       the straps.
+   * - ``lib/vault_engine_MODE_CORNER.lib``
+     - One Liberty model for each mode (``func``, ``shift``, ``capture``) at
+       each corner (``ss_100C_1v60``, ``ff_n40C_1v95``, ``tt_025C_1v80``):
+       setup and hold at the inputs, clock to output, and the insertion delay
+       of each clock.
+   * - ``spef/vault_engine_CORNER.spef``
+     - Parasitics of the routed block, extracted with the PDK's maximum,
+       minimum and nominal RC rules for the slow, fast and typical corner.
+   * - ``sdc/vault_engine_MODE.sdc``
+     - The block's constraints for each mode, written out as read on the
+       routed block, so that port delays name the register clock pins that
+       they count from.
+   * - ``netlist/vault_engine.v``
+     - The routed netlist with scan, without supply pins, fill, tap or
+       antenna cells, for simulation and timing.
+   * - ``netlist/vault_engine_power.v``
+     - The same with supply pins and every physical cell, for LVS.
+   * - ``scan/vault_engine_scan_chains.txt``
+     - The 16 scan chains, traced in the netlist above.
 
-The SRAM macros have a typical Liberty view only, so every timing figure
-and model that includes them is an estimate.
+The models are written without the input driving cells of the
+constraints, since the top drives the block's pins with its own cells. The
+layout tool leaves path exceptions with ``-through`` or ``-to`` out of a
+model, so a model can be tighter than the block's own timing.
+
+Scan chain description
+----------------------
+
+Each chain starts with one line, followed by one line per flop in shift
+order. The flop at position 0 takes ``scan_in`` first, and the last flop
+drives ``scan_out``.
+
+.. code-block:: text
+
+   chain 13 scan_in scan_in[13] scan_out scan_out[13] clock clk_ctl length 472
+     0 sky130_fd_sc_hd__sdfrtp_1 u_ctl_regs.mark_count[19]$_DFF_PN0_
+
+==========  ==========================================================
+field       meaning
+==========  ==========================================================
+``chain``   chain number, equal to the index of its scan ports
+``clock``   functional clock of every flop in the chain
+``length``  number of flops
+position    place in the chain, counted from ``scan_in``
+cell        library cell of the flop
+instance    flop instance name in the netlists
+==========  ==========================================================
+
+The order comes from scan stitching after placement. Because repair can
+add buffers and inverters to a chain afterwards, every chain is traced in
+the final netlist from its ``scan_in`` port to its ``scan_out`` port,
+through buffers and an even number of inverters between two flops. A chain
+that reaches another flop, inverts, or ends elsewhere fails the target. ``make test-scan-trace``
+swaps two flops in the stitch order and must fail.
+
+Not checked
+-----------
+
+- The timing models were not compared with flat timing of the block, nor
+  read into a top.
+- The LEF was not read into a top, and its pins were not compared with the
+  GDS.
+- The chain's clock is the domain that stitching gave it, and it was not
+  traced through the clock tree.
+- The SRAM macros have a typical Liberty view only, which is used at every
+  corner, so every timing figure and model that includes them is an
+  estimate.
