@@ -259,18 +259,9 @@ module line_datapath #(
     end
   end
 
-  // The mask is never used, but it leaves from a flop like every other DFI output.
-  logic mask_bit;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mask_bit <= 1'b0;
-    end else begin
-      mask_bit <= 1'b0;
-    end
-  end
-
-  assign dfi_wrdata_mask = {18{mask_bit}};
+  // The mask is never used, so it is tied low like dfi_odt. A flop for it
+  // fanned out to all 18 pins and was the worst DFI output path.
+  assign dfi_wrdata_mask = 18'd0;
 
   // CHECKS
   // The empty reset branch keeps this block in the asynchronous-reset form that synthesis reads.
