@@ -91,7 +91,9 @@ What is checked
 - Streams and bus: valid, data and last held until the beat moves; AXI
   responses held until taken; ready and valid low while the domain behind a
   port is in reset, and no handshake before the third edge after its reset
-  pin rises.
+  pin rises. Because either reset clears both halves of a channel,
+  ``ch_rx_ready`` must also be low at every ``clk_nand`` edge that comes
+  before the second ``clk_core`` edge after ``rst_core_n`` rises.
 - ECC counters: CORRECTED_COUNT and UNCORRECTABLE_COUNT against the model's
   count over every line that the DRAM model returned.
 
@@ -173,7 +175,10 @@ Runs
      - From a random start state. Each reset alone at the minimum length, then
        an access in the first cycle after it: an AXI read after
        ``rst_ctl_n``; marks on the first, second and third edges after
-       ``rst_core_n`` (only the third is taken). All three together, then
+       ``rst_core_n`` (only the third is taken). Eight ``rst_core_n`` pulses
+       with a page offered on every ``ch_rx``, each released a stepped time
+       (0.6 to 9.35 ns) before a ``clk_nand`` edge and soon after a
+       ``clk_core`` edge. All three together, then
        staggered. ``rst_core_n`` and ``rst_ctl_n`` asserted in each of eight
        cycles after a CLEAR command is taken, across its crossing into
        ``clk_core``. STATUS during a long ``rst_core_n`` and a CLEAR written
@@ -392,6 +397,54 @@ Limits
 - After ``rst_nand_n`` during a vault, the number of groups charged again is
   not fixed, so ENERGY_LEFT is only required to be at most the value
   without repeats.
+
+Mutants that survive
+====================
+
+Some mutants change no port behaviour under the input rules of the interface
+specification, and no test can catch them. The equivalence proof of the
+sign-off run starts from zeros with free inputs, so it cannot use those
+rules. We keep them as survivors, for these reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - mutant
+     - reason
+   * - framer 0's full flag of beat 3 set by beat 1 (``beat_full_next``)
+     - The staging bank drains its words in order, and words 12 to 15 are
+       reached no earlier than ten cycles after beat 3 has been loaded.
+       The four valid cycles of a line are consecutive, so the early flag
+       never lets a word drain before its beat.
+   * - ``stage1`` of a channel's release synchronizer never reset
+     - Its input, the core half's release toggle, is cleared by the same
+       reset. The clock keeps running during the reset, which is at least
+       8 ``clk_core`` periods long, so the flop takes the cleared input at
+       its first edge, long before the reset ends. The same mutant in the
+       nand half's reset synchronizer is caught, because there the input is
+       a constant 1 and the nand half leaves reset one edge early.
+   * - ``uncorrectable_count_inc`` never reset
+     - It takes 0 at the first ``clk_core`` edge of the reset, because the
+       syndrome stage is cleared. The counter report that reads it is in
+       reset for the same time.
+   * - ``rx_pos`` bit 8 inverted in the saturation compare
+     - The position then stops at 773 instead of 517. Every other compare
+       on it is below 517, so a longer page behaves the same.
+   * - ``rx_crc_ok`` not cleared by a channel reset
+     - The flag is written with the last word of every kept page, in the
+       same cycle in which the page becomes held, so it is always rewritten
+       before it is read.
+   * - ``page_start`` with ``page_in_progress`` inverted
+     - The page kind is then reloaded on every later word of the page from
+       the descriptor. A framer never holds a descriptor of the other kind
+       while it streams a page, because the manifest opens only after every
+       data page has been sent.
+   * - restore write pointer bit 1 stuck at 0
+     - Only the order of the WRITEs of different framers changes, and the
+       interface specification leaves that order free. Framers 2 and 3 are
+       still served, because framers 0 and 1 each need 16 cycles to load a
+       line.
 
 Running time
 ============

@@ -188,6 +188,36 @@ interface vault_bench_if;
     end
   end
 
+  // RX READY AGAINST THE CORE RESET
+  // Either pin clears both halves of each channel, so ch_rx_ready must stay low at every clk_nand
+  // edge that comes before the second clk_core edge after rst_core_n rises. The ready seen here
+  // is the one that the next clk_nand edge takes. An edge of both clocks at one time is let pass.
+  real last_core_edge;
+  real last_nand_edge;
+
+  initial begin
+    last_core_edge = 0.0;
+    last_nand_edge = 0.0;
+  end
+
+  always @(posedge clk_core)
+    last_core_edge = $realtime;
+
+  always @(posedge clk_nand)
+    last_nand_edge = $realtime;
+
+  always @(posedge sample_nand) begin
+    real core_release;
+    real next_nand_edge;
+    if (checks_on && rst_core_n && core_edges_since_release < 2 && ch_rx_ready !== 4'd0) begin
+      core_release = last_core_edge + real'(2 - core_edges_since_release) * (core_high + core_low);
+      next_nand_edge = last_nand_edge + 10.0;
+      if (core_release > next_nand_edge + 0.001)
+        bench_fail($sformatf("ch_rx_ready %b for the clk_nand edge at %0.3f ns, before the clk_core reset ends at %0.3f ns",
+                             ch_rx_ready, next_nand_edge, core_release));
+    end
+  end
+
   // CKE WATCH
   always @(posedge sample_core) begin
     if (checks_on && dfi_cke === 1'b1)

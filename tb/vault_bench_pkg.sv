@@ -2184,6 +2184,48 @@ package vault_bench_pkg;
     endtask
 
     // RESETS
+    // Each source offers a page outside restore, which the block takes and drops, and rst_core_n
+    // is pulsed eight times. Each release is placed a stepped time before a clk_nand edge and as
+    // soon after a clk_core edge as that allows, which is where an early release of the nand half
+    // would let ch_rx_ready rise before the clk_core reset has ended.
+    task core_reset_against_rx();
+      vault_page pages [$];
+      int rewinds_before;
+      build_restore_pages(16'h0300, 32'd0, CHANNELS, 64'h5151, pages);
+      queue_restore_pages(pages);
+      rewinds_before = rx_rewinds;
+      nand_cycles(40);
+      for (int step = 0; step < 8; step++) begin
+        real lead;
+        real best_release;
+        real best_offset;
+        real now;
+        lead = 0.6 + 1.25 * step;
+        @(posedge bus.sample_core);
+        now = $realtime;
+        best_release = 0.0;
+        best_offset = 1.0e9;
+        for (int edge_index = 1; edge_index <= 6; edge_index++) begin
+          real release_time;
+          real offset;
+          release_time = bus.last_nand_edge + 10.0 * real'(edge_index) - lead + 8.0 * core_period;
+          offset = release_time - bus.last_core_edge;
+          while (offset >= core_period)
+            offset -= core_period;
+          if (release_time > now + 8.0 * core_period + 0.5 && offset > 0.3 && offset < best_offset) begin
+            best_release = release_time;
+            best_offset = offset;
+          end
+        end
+        #(best_release - 8.0 * core_period - now);
+        pulse_resets(1'b1, 1'b0, 1'b0, 8);
+        nand_cycles(30);
+      end
+      if (rx_rewinds - rewinds_before < 8)
+        bench_fail("the pages offered on ch_rx were not taken between the clk_core resets");
+      flush_channels();
+    endtask
+
     task run_resets();
       bit [31:0] value;
       bit [31:0] status;
@@ -2217,6 +2259,9 @@ package vault_bench_pkg;
       @(posedge bus.sample_nand);
       pulse_resets(1'b0, 1'b0, 1'b1, 8);
       nand_cycles(4);
+
+      // CLK_CORE RESET ALONE WITH PAGES OFFERED ON CH_RX
+      core_reset_against_rx();
 
       // ALL THREE TOGETHER, THEN STAGGERED
       @(posedge bus.sample_core);
