@@ -4,6 +4,10 @@ EQCHECK  ?= eqcheck
 
 TOOLS_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 
+# The layout tool's own setting for wire estimates, which the flow's hooks
+# source by this name.
+export WIRE_ESTIMATES := $(TOOLS_DIR)wire_estimates.tcl
+
 # What shapes each stage's result beside its input files; a change reruns it.
 SYNTH_SETTINGS   = $(shell $(GATESYN) --version) $(value run_synthesis)
 LAYOUT_SETTINGS  = $(shell $(PNR_EXE) -version) $(PNR_EXE)
