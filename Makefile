@@ -116,9 +116,10 @@ run-place:
 
 # CLOCK TREE
 # The trees, then setup and hold repair on them with the constraints read
-# again (post_cts.tcl).
+# again (post_cts.tcl), and hold repair in shift and capture mode, each in a
+# session of its own, since one session reads one mode's constraints.
 CTS_INPUTS = $(STAMPS)/place $(SDC_FILES) flow/config.mk flow/pre_detail_place.tcl flow/pre_cts.tcl \
-  flow/clock_trunk.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/post_cts.tcl
+  flow/clock_trunk.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/test_hold.tcl tools/wire_estimates.tcl
 
 cts: place
 	$(call stage_if_changed,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,$(LAYOUT_SETTINGS))
@@ -126,11 +127,15 @@ cts: place
 run-cts:
 	rm -f $(RESULTS)/4_*.odb $(RESULTS)/4_cts.sdc
 	$(call run_layout,do-cts)
+	for mode in shift capture; do \
+	  HOLD_DB=$(RESULTS)/4_cts.odb HOLD_SDC=$(abspath constraints)/$$mode.sdc HOLD_SRAM_LIB=$(SRAM_LIB) \
+	    $(call run_layout_script,flow/test_hold.tcl,$(ORFS_WORK)/logs/sky130hd/$(TOP)/base/4_2_hold_$$mode.log); \
+	done
 
 # ROUTING
 # Global routing with its repair and antenna repair, detailed routing and
 # fill cells.
-ROUTE_INPUTS = $(STAMPS)/cts flow/config.mk flow/pre_detail_place.tcl flow/pre_global_route.tcl flow/clock_sinks.tcl
+ROUTE_INPUTS = $(STAMPS)/cts flow/config.mk flow/pre_detail_place.tcl flow/pre_global_route.tcl flow/clock_sinks.tcl tools/wire_estimates.tcl
 
 route: cts
 	$(call stage_if_changed,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,$(LAYOUT_SETTINGS))
@@ -259,7 +264,7 @@ signoff:
 	rm -rf $(BUILD)/*
 	@status=0; \
 	$(MAKE) --no-print-directory final || exit 1; \
-	for target in check-floorplan clock-report sim-capture sim-reset sim-scan; do \
+	for target in check-floorplan clock-report sim-capture sim-reset sim-scan handoff; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
 	done; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || { echo "FAILED: signoff run signoff/$(TOP).toml"; status=1; }; \

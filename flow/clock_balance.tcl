@@ -1,9 +1,9 @@
-# The tree builder balances each tap of the clk_core trunk on its own, so
-# the taps end at different latencies. Each tap is delayed here, by delay
-# cells ahead of its buffer, to the latest tap's latency at the slow corner.
-# Taps that clock DFI output registers stop at the DFI target instead, since
-# the output budget leaves those registers at most 2.99 ns of latency; the
-# plan allows them to lead the latest sink by up to 0.6 ns.
+# The trees of clk_core and clk_nand are balanced at the slow corner by delay
+# cells, first ahead of each leaf buffer to the latest leaf of its branch
+# (leaves of registers without a gate lack one stage), then ahead of each
+# trunk buffer to the latest branch of the domain. DFI branches stop at their
+# own target instead: the output budget leaves those registers at most
+# 2.98 ns, and port timing wants them near the domain's mean.
 # The clk_ctl tree, whose registers exchange data with clk_core, is delayed
 # after its mux to the mean latency of clk_core. Arrivals are read without
 # derates; the constraints are read again afterwards.
@@ -61,48 +61,73 @@ set ::balance_guess [dict create \
   sky130_fd_sc_hd__clkbuf_2 0.2 \
   sky130_fd_sc_hd__clkdlybuf4s15_1 0.35]
 set ::balance_tolerance 0.04
-set dfi_target 2.9
 
-set block [ord::get_db_block]
+set ::block [ord::get_db_block]
+set block $::block
 unset_timing_derate
 estimate_parasitics -placement
 
-# CLK_CORE TAPS
-set tap_nets [dict create]
-foreach inst [$block getInsts] {
-  if {[string match clk_core_tap_* [$inst getName]]} {
-    set net [[$inst findITerm X] getNet]
-    if {[sink_latencies $net] ne ""} {
-      dict set tap_nets $inst $net
+proc driven_net {inst} {
+  return [[$inst findITerm X] getNet]
+}
+
+proc balance_domain {domain} {
+  global block
+  set trunks {}
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match ${domain}_trunk_* $name]} {
+      lappend trunks $inst
+    } elseif {[regexp "^${domain}_leaf_\\w+?_(\\d+)_\\d+$" $name -> branch]} {
+      dict lappend leaves $branch $inst
     }
   }
-}
-set target 0.0
-dict for {tap net} $tap_nets {
-  set tap_latest [latest $net]
-  set target [expr {max($target, $tap_latest)}]
-  puts [format "%-28s %5d sinks, latest %.3f ns" [$tap getName] [llength [sink_latencies $net]] $tap_latest]
-}
-set dfi_registers [dfi_output_registers]
-set cells 0
-dict for {tap net} $tap_nets {
-  set tap_target $target
-  foreach iterm [clock_sinks $net] {
-    if {[[$iterm getInst] getName] in $dfi_registers} {
-      set tap_target [expr {min($target, $dfi_target)}]
-      break
+  if {$trunks eq ""} {
+    utl::error FLW 975 "no trunk buffers of $domain"
+  }
+
+  # LEAVES
+  set cells 0
+  dict for {branch members} $leaves {
+    set target 0.0
+    foreach leaf $members {
+      set target [expr {max($target, [latest [driven_net $leaf]])}]
+    }
+    foreach leaf $members {
+      incr cells [delay_to [driven_net $leaf] [get_pins [$leaf getName]/A] $target]
     }
   }
-  incr cells [delay_to $net [get_pins [$tap getName]/A] $tap_target]
+
+  # BRANCHES
+  set target 0.0
+  foreach trunk $trunks {
+    if {![string match *_trunk_dfi_* [$trunk getName]]} {
+      set target [expr {max($target, [latest [driven_net $trunk]])}]
+    }
+  }
+  set dfi_target [expr {min($::dfi_latest, $target - $::dfi_lead)}]
+  foreach trunk $trunks {
+    set trunk_target [expr {[string match *_trunk_dfi_* [$trunk getName]] ? $dfi_target : $target}]
+    incr cells [delay_to [driven_net $trunk] [get_pins [$trunk getName]/A] $trunk_target]
+  }
+  set latencies [sink_latencies [driven_net [$block findInst [expr {$domain eq "clk_core" ? "u_core_clock" : "u_nand_clock"}].u_mode_mux.u_cell]]]
+  puts [format "%s balanced to %.3f ns with %d cells: %.3f to %.3f ns, mean %.3f ns" $domain $target $cells \
+    [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [mean $latencies]]
+  return [mean $latencies]
 }
-puts [format "clk_core taps delayed to %.3f ns with %d cells" $target $cells]
+
+# The DFI port registers lead the latest sink by 0.3 ns and stop at 3.05 ns
+# on these estimates. The routed tree came out 0.25 to 0.3 ns later than
+# its estimate, and later still at the far branches, so this puts them
+# within 0.5 ns of the routed mean, as sign-off's port timing wants, and as
+# early as the output budget needs.
+set ::dfi_lead 0.3
+set ::dfi_latest 3.05
+set core_mean [balance_domain clk_core]
+balance_domain clk_nand
 
 # CLK_CTL ROOT
-set core_latencies {}
-dict for {tap net} $tap_nets {
-  lappend core_latencies {*}[sink_latencies $net]
-}
-set core_mean [mean $core_latencies]
 set ctl_net [[[$block findInst u_ctl_clock.u_cell] findITerm X] getNet]
 set ctl_mean [mean [sink_latencies $ctl_net]]
 set cells [delay_to $ctl_net "" [expr {[latest $ctl_net] + $core_mean - $ctl_mean}]]

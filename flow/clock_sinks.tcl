@@ -82,3 +82,37 @@ proc dfi_output_registers {} {
   }
   return $found
 }
+
+# Registers that a DFI input reaches, through buffers and delay cells.
+proc dfi_input_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {![string match dfi_* [$bterm getName]] || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 8 && $nets ne ""} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[$inst findITerm CLK] ne "NULL"} {
+            lappend found [$inst getName]
+          } elseif {[regexp {__(clk)?(buf|inv|dlybuf|dlygate|dlymetal)\w*_\d+$} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $found
+}

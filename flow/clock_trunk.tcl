@@ -1,6 +1,7 @@
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set core [$block getCoreArea]
+# Hooks run inside a procedure, so what the procedures below share is global.
+set ::block [ord::get_db_block]
+set ::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set block $::block
 
 proc output_net {inst pin} {
   set net [[$inst findITerm $pin] getNet]
@@ -10,9 +11,14 @@ proc output_net {inst pin} {
   return $net
 }
 
+proc position {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Places a clock buffer at {x y} (database units, legalized later) between
 # the net given and a new net, and returns the new net.
-proc trunk_buffer {name master x y input} {
+proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
@@ -20,65 +26,44 @@ proc trunk_buffer {name master x y input} {
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
-  foreach pin [$inst getITerms] {
-    if {[$pin isOutputSignal]} {
-      $pin connect $output
-    }
-  }
+  [$inst findITerm X] connect $output
   return $output
 }
 
-# MACRO ROWS
-# The four rows of SRAMs, top first, as {bottom top} in database units.
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    set box [$inst getBBox]
-    set span [list [$box yMin] [$box yMax]]
-    if {$span ni $rows} {
-      lappend rows $span
-    }
+# Cuts a list of items {payload x y ...} in halves along the longer side
+# until each part holds at most max_items within max_span.
+proc split_items {items max_items max_span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $max_items && max($width, $height) <= $max_span} {
+    return [list $items]
   }
-}
-set rows [lsort -integer -decreasing -index 1 $rows]
-if {[llength $rows] != 4} {
-  utl::error FLW 972 "the trunk needs four macro rows, found [llength $rows]"
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set items [lsort -integer -index $axis $items]
+  set half [expr {[llength $items] / 2}]
+  return [concat [split_items [lrange $items 0 [expr {$half - 1}]] $max_items $max_span] \
+    [split_items [lrange $items $half end] $max_items $max_span]]
 }
 
-# BANDS
-# The centre channel beside each macro row, the north strip, the gaps
-# between rows and the south strip are the bands of the trunk, each with its
-# height in database units.
-set channel_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set bands [list [list north [expr {([lindex $rows 0 1] + [$core yMax]) / 2}]]]
-for {set r 0} {$r < 4} {incr r} {
-  lassign [lindex $rows $r] bottom top
-  lappend bands [list row[expr {$r + 1}] [expr {($bottom + $top) / 2}]]
-  if {$r < 3} {
-    lappend bands [list gap[expr {$r + 1}][expr {$r + 2}] [expr {($bottom + [lindex $rows [expr {$r + 1}] 1]) / 2}]]
+proc centre {items} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $items {
+    incr sum_x [lindex $item 1]
+    incr sum_y [lindex $item 2]
   }
+  return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
 }
-lappend bands [list south [expr {([$core yMin] + [lindex $rows 3 0]) / 2}]]
 
-# ROOT AND SPINES
-# The controller's output mux drives two spine buffers beside it. Their
-# nets run down the north and the south half of the centre channel to the
-# bands there.
-set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set root [$block findInst u_core_clock.u_mode_mux.u_cell]
-if {$root eq "NULL"} {
-  utl::error FLW 973 "no clk_core controller output mux"
-}
-$root swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_4]
-set root_net [output_net $root X]
-set root_y [lindex [$root getLocation] 1]
-
-# The capture path through each controller (pulse gate, shift mux, mode
-# mux) is sized up too, since in capture mode it adds to every latency.
+# CLOCK CONTROLLERS
+# The root mux of each controller drives the trunk, and the capture path
+# through the pulse gate and the shift mux adds to every latency in capture
+# mode, so all of them are sized up.
 foreach {name size} {
-  u_core_clock.u_pulse_gate.u_cell sdlclkp_4 u_core_clock.u_shift_mux.u_cell mux2_4
-  u_nand_clock.u_pulse_gate.u_cell sdlclkp_4 u_nand_clock.u_shift_mux.u_cell mux2_4
-  u_nand_clock.u_mode_mux.u_cell mux2_4
+  u_core_clock.u_mode_mux.u_cell mux2_4 u_core_clock.u_pulse_gate.u_cell sdlclkp_4 u_core_clock.u_shift_mux.u_cell mux2_4
+  u_nand_clock.u_mode_mux.u_cell mux2_4 u_nand_clock.u_pulse_gate.u_cell sdlclkp_4 u_nand_clock.u_shift_mux.u_cell mux2_4
 } {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -87,194 +72,186 @@ foreach {name size} {
   $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
 }
 
-set sinks {}
-foreach iterm [$root_net getITerms] {
-  if {![$iterm isOutputSignal]} {
-    lappend sinks $iterm
+source [file join [file dirname [info script]] clock_sinks.tcl]
+set ::dfi_registers [concat [dfi_output_registers] [dfi_input_registers]]
+
+# TREE OF ONE DOMAIN
+# Every path from the controller's mux to a register has the same stages:
+# a trunk buffer beside the mux, a branch buffer amid its leaves, a leaf
+# buffer amid its units, and a clock gate. Registers without a gate hang on
+# leaves of their own, which the balance after the tree delays by the
+# missing gate. A stage of our own for each level keeps the tree four cells
+# deep; the tree builder's clusters and H-tree took seven to nine.
+#
+# A clock gate is copied, with the same enable inputs, for each share of its
+# registers (at most 10 within 50 um), so that no gate needs a tree below it.
+proc build_tree {domain root_name} {
+  global block dbu dfi_registers
+  set root [$block findInst $root_name]
+  if {$root eq "NULL"} {
+    utl::error FLW 973 "no clock root $root_name"
   }
-}
+  set root_net [output_net $root X]
+  lassign [$root getLocation] root_x root_y
+  set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 
-set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set spine_north [trunk_buffer clk_core_spine_north $trunk_master $channel_x $root_y $root_net]
-set spine_south [trunk_buffer clk_core_spine_south $trunk_master $channel_x $root_y $root_net]
-
-proc position {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# The band at a height. Hooks run inside a procedure, so the bands are
-# global.
-set ::clock_bands $bands
-proc band_of {y} {
-  set band ""
-  set distance 0
-  foreach entry $::clock_bands {
-    lassign $entry name band_y
-    if {$band eq "" || abs($y - $band_y) < $distance} {
-      set band $name
-      set distance [expr {abs($y - $band_y)}]
+  # UNITS
+  # {pin x y kind}: kind is gated, direct, dfi (a DFI port register) or
+  # dfigate (the gate of a share of them).
+  set units {}
+  set copies 0
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
     }
-  }
-  return $band
-}
-
-# CLOCK GATES
-# A clock gate drives its registers without a tree of its own, from amid
-# them. Its registers are split by band, and each share is halved along its
-# longer side until it holds at most 12 registers within 60 um. The gate
-# serves the first share and a copy of it, with the same enable inputs,
-# each further share. Without this, registers that one gate clocks across
-# the die take a deep tree below the gate, and every other sink waits for
-# that tree.
-set share_loads 12
-set share_span [expr {round(60.0 * $dbu)}]
-
-proc split_loads {loads max_loads max_span} {
-  set xs [lmap load $loads {lindex [position $load] 0}]
-  set ys [lmap load $loads {lindex [position $load] 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] <= $max_loads && max($width, $height) <= $max_span} {
-    return [list $loads]
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set keyed [lsort -integer -index 0 [lmap load $loads {list [lindex [position $load] $axis] $load}]]
-  set half [expr {[llength $keyed] / 2}]
-  set first [lmap item [lrange $keyed 0 [expr {$half - 1}]] {lindex $item 1}]
-  set second [lmap item [lrange $keyed $half end] {lindex $item 1}]
-  return [concat [split_loads $first $max_loads $max_span] [split_loads $second $max_loads $max_span]]
-}
-
-proc place_amid {inst loads} {
-  set sum_x 0
-  set sum_y 0
-  foreach load $loads {
-    lassign [position $load] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-  $inst setPlacementStatus PLACED
-}
-
-set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-set units {}
-set copies 0
-foreach iterm $sinks {
-  set gate [$iterm getInst]
-  if {![regexp {__s?dlclkp_} [[$gate getMaster] getName]]} {
-    lappend units [list $iterm {*}[position $iterm]]
-    continue
-  }
-  set gated [[$gate findITerm GCLK] getNet]
-  set by_band [dict create]
-  foreach load [$gated getITerms] {
-    if {![$load isOutputSignal]} {
-      dict lappend by_band [band_of [lindex [position $load] 1]] $load
+    set gate [$iterm getInst]
+    if {![regexp {__s?dlclkp_} [[$gate getMaster] getName]]} {
+      set kind [expr {[$gate getName] in $dfi_registers ? "dfi" : "direct"}]
+      lappend units [list $iterm {*}[position $iterm] $kind]
+      continue
     }
-  }
-  set shares {}
-  dict for {band loads} $by_band {
-    lappend shares {*}[split_loads $loads $share_loads $share_span]
-  }
-  if {$shares eq ""} {
-    continue
-  }
-  $gate swapMaster $gate_master
-  place_amid $gate [lindex $shares 0]
-  lappend units [list $iterm {*}[$gate getLocation]]
-  set index 0
-  foreach loads [lrange $shares 1 end] {
-    incr index
-    set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
-    foreach pin [$gate getITerms] {
-      set name [[$pin getMTerm] getName]
-      if {$name ni {CLK GCLK} && [$pin getNet] ne "NULL"} {
-        [$copy findITerm $name] connect [$pin getNet]
+    set gated [[$gate findITerm GCLK] getNet]
+    set loads [lmap load [$gated getITerms] {
+      if {[$load isOutputSignal]} continue
+      list $load {*}[position $load]
+    }]
+    if {$loads eq ""} {
+      continue
+    }
+    # DFI port registers take shares of their own, which join the DFI leaves.
+    set shares {}
+    set port_loads [lmap load $loads {expr {[[[lindex $load 0] getInst] getName] in $dfi_registers ? $load : [continue]}}]
+    set other_loads [lmap load $loads {expr {[[[lindex $load 0] getInst] getName] in $dfi_registers ? [continue] : $load}}]
+    foreach {group kind} [list $other_loads gated $port_loads dfigate] {
+      if {$group ne ""} {
+        foreach share [split_items $group 10 [expr {round(50.0 * $dbu)}]] {
+          lappend shares [list $share $kind]
+        }
       }
     }
-    set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
-    $net setSigType CLOCK
-    [$copy findITerm GCLK] connect $net
-    foreach load $loads {
-      $load disconnect
-      $load connect $net
+    lassign [lindex $shares 0] share kind
+    foreach load $share {
+      if {[[lindex $load 0] getNet] ne $gated} {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $gated
+      }
     }
-    place_amid $copy $loads
-    [$copy findITerm CLK] connect $root_net
-    lappend units [list [$copy findITerm CLK] {*}[$copy getLocation]]
-    incr copies
+    $gate swapMaster $gate_master
+    $gate setLocation {*}[centre $share]
+    $gate setPlacementStatus PLACED
+    lappend units [list $iterm {*}[$gate getLocation] $kind]
+    set index 0
+    foreach entry [lrange $shares 1 end] {
+      lassign $entry share kind
+      incr index
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
+      foreach pin [$gate getITerms] {
+        set name [[$pin getMTerm] getName]
+        if {$name ni {CLK GCLK} && [$pin getNet] ne "NULL"} {
+          [$copy findITerm $name] connect [$pin getNet]
+        }
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach load $share {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $net
+      }
+      $copy setLocation {*}[centre $share]
+      $copy setPlacementStatus PLACED
+      set pin [$copy findITerm CLK]
+      $pin connect $root_net
+      lappend units [list $pin {*}[$copy getLocation] $kind]
+      incr copies
+    }
   }
-}
-puts "clk_core clock gates: $copies copies"
 
-# TAPS
-# The sinks of each band (registers, macros and gates) are cut into runs of
-# at most 96 along the band, west and east of the channel apart, and each
-# run gets a tap amid it, so that no tap needs more than two levels of tree.
-# A band across the die reaches its taps by a rib buffer on each side of
-# the channel; the taps of a channel band hang on the spine.
-set tap_sinks 96
-set by_band [dict create]
-foreach unit $units {
-  lassign $unit iterm x y
-  set band [band_of $y]
-  set wide [expr {![string match row* $band]}]
-  set side [expr {$wide ? ($x < $channel_x ? "west" : "east") : "channel"}]
-  dict lappend by_band "$band $side" $unit
-}
-set tap_nets [dict create]
-dict for {key members} $by_band {
-  lassign $key band side
-  set band_y [lindex [lsearch -inline -index 0 $bands $band] 1]
-  set spine [expr {$band_y > $middle_y ? $spine_north : $spine_south}]
-  set axis [expr {$side eq "channel" ? 2 : 1}]
-  set members [lsort -integer -index $axis $members]
-  set runs [expr {([llength $members] + $tap_sinks - 1) / $tap_sinks}]
-  if {$side ne "channel"} {
-    set feed [trunk_buffer clk_core_rib_${band}_$side $trunk_master $channel_x $band_y $spine]
-  } else {
-    set feed $spine
-  }
-  for {set k 0} {$k < $runs} {incr k} {
-    set run [lrange $members [expr {$k * [llength $members] / $runs}] [expr {($k + 1) * [llength $members] / $runs - 1}]]
-    set middle [lindex $run [expr {[llength $run] / 2}]]
-    set x [expr {$side eq "channel" ? $channel_x : [lindex $middle 1]}]
-    set y [expr {$side eq "channel" ? [lindex $middle 2] : $band_y}]
-    set name clk_core_tap_${band}_${side}_$k
-    set net [trunk_buffer $name $trunk_master $x $y $feed]
-    dict set tap_nets $name $net
-    foreach unit $run {
-      set iterm [lindex $unit 0]
-      $iterm disconnect
-      $iterm connect $net
+  # LEAVES
+  # At most 16 gates or 20 registers within 150 um, each kind apart. With 32
+  # registers the clock-pin slew at typical came to 200 ps against 150 ps.
+  set leaves {}
+  foreach kind {gated direct dfi dfigate} {
+    set members [lsearch -all -inline -index 3 $units $kind]
+    if {$members eq ""} {
+      continue
+    }
+    set limit [expr {$kind in {gated dfigate} ? 16 : 20}]
+    foreach cluster [split_items $members $limit [expr {round(150.0 * $dbu)}]] {
+      lappend leaves [list $cluster {*}[centre $cluster] $kind]
     }
   }
+
+  # BRANCHES
+  # At most eight leaves within 400 um; DFI leaves apart, so that the balance
+  # can hold them at their own latency.
+  set branches {}
+  foreach group [list [lsearch -all -inline -not -index 3 $leaves dfi*] [lsearch -all -inline -index 3 $leaves dfi*]] {
+    if {$group ne ""} {
+      foreach branch [split_items $group 8 [expr {round(400.0 * $dbu)}]] {
+        lappend branches [list $branch {*}[centre $branch]]
+      }
+    }
+  }
+
+  # ROOT DRIVERS
+  # The mux drives a few root buffers beside it, each of them the
+  # trunk buffers of at most 12 neighbouring branches, since forty trunk
+  # buffers on the mux itself added 0.5 ns there.
+  set count 0
+  set roots 0
+  foreach root_group [split_items $branches 12 [expr {round(10000.0 * $dbu)}]] {
+    set driver_net [clock_buffer ${domain}_root_$roots $buffer $root_x $root_y $root_net]
+    incr roots
+    foreach entry $root_group {
+      lassign $entry branch x y
+      set kind [expr {[string match dfi* [lindex $branch 0 3]] ? "dfi" : "main"}]
+      set trunk_net [clock_buffer ${domain}_trunk_${kind}_$count $buffer $root_x $root_y $driver_net]
+      set branch_net [clock_buffer ${domain}_branch_${kind}_$count $buffer $x $y $trunk_net]
+      set leaf_count 0
+      foreach leaf $branch {
+        lassign $leaf cluster leaf_x leaf_y leaf_kind
+        set leaf_net [clock_buffer ${domain}_leaf_${leaf_kind}_${count}_$leaf_count $buffer $leaf_x $leaf_y $branch_net]
+        foreach unit $cluster {
+          set pin [lindex $unit 0]
+          $pin disconnect
+          $pin connect $leaf_net
+        }
+        incr leaf_count
+      }
+      incr count
+    }
+  }
+  puts [format "%s: %d units, %d gate copies, %d leaves, %d branches, %d root buffers" $domain [llength $units] $copies [llength $leaves] $count $roots]
 }
-dict for {name net} $tap_nets {
-  puts [format "%-30s %4d sinks" $name [expr {[llength [$net getITerms]] - 1}]]
-}
+
+build_tree clk_core u_core_clock.u_mode_mux.u_cell
+build_tree clk_nand u_nand_clock.u_mode_mux.u_cell
 
 # NETS FOR THE TREE BUILDER
 # The builder makes trees on the listed nets alone and keeps the clk_core
-# trunk and gates as they are. The gates of clk_nand and clk_ctl get their
-# trees first, in a list of their own, so that the trees from the roots of
-# those two are then balanced against the gated branches. The second list
-# has the clk_core taps, those two roots and the shift clock's net to the
-# three muxes.
+# and clk_nand trees as they are. The gates of clk_ctl get their trees
+# first, in a list of their own, so that the tree from its root is then
+# balanced against the gated branches. The second list has the clk_ctl
+# root and the shift clock's net to the three muxes.
 set gate_nets {}
-foreach inst [$block getInsts] {
-  if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]] && ![string match u_*_clock.* [$inst getName]]} {
-    set clock [[[$inst findITerm CLK] getNet] getName]
+set ctl_sinks [clock_sinks [output_net [$block findInst u_ctl_clock.u_cell] X] 1]
+foreach iterm $ctl_sinks {
+  set inst [$iterm getInst]
+  if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
-    if {![string match clk_core_tap_* $clock] && $gated ne "NULL"} {
+    if {$gated ne "NULL"} {
       lappend gate_nets [$gated getName]
     }
   }
 }
-set root_nets [lmap net [dict values $tap_nets] {$net getName}]
-lappend root_nets [[output_net [$block findInst u_nand_clock.u_mode_mux.u_cell] X] getName]
-lappend root_nets [[output_net [$block findInst u_ctl_clock.u_cell] X] getName]
-lappend root_nets [[[$block findBTerm clk_shift] getNet] getName]
+set root_nets [list [[output_net [$block findInst u_ctl_clock.u_cell] X] getName]]
+# The shift clock's tree starts after its port buffer.
+set shift_net [[$block findBTerm clk_shift] getNet]
+set shift_loads [$shift_net getITerms]
+if {[llength $shift_loads] == 1 && [regexp {__(clk)?buf_} [[[[lindex $shift_loads 0] getInst] getMaster] getName]]} {
+  set shift_net [output_net [[lindex $shift_loads 0] getInst] X]
+}
+lappend root_nets [$shift_net getName]
 set ::clock_tree_nets [list $gate_nets $root_nets]

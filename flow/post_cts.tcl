@@ -2,7 +2,7 @@
 # Estimates follow the sign-off extraction rules of the slow corner; with
 # the platform's layer values alone the routed tree came out 30 % slower
 # than its estimate, and the taps were balanced on the wrong figures.
-set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+source $::env(WIRE_ESTIMATES)
 
 # BALANCE
 set_propagated_clock [all_clocks]

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] pre_detail_place.tcl]
 
 # WIRE ESTIMATES
 # As after the clock tree, by the slow corner's extraction rules.
-set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+source $::env(WIRE_ESTIMATES)
 
 # LAYER ADJUSTMENTS
 # Capacity held back on each layer for the detailed router. met1 carries the

@@ -8,7 +8,7 @@ source [file join $root_dir flow clock_sinks.tcl]
 # only skew is judged. CLOCK_LIMITS names a file that may change these.
 set limit_insertion [dict create clk_core 3.0 clk_nand 3.5]
 set limit_skew 0.6
-set dfi_latest_top 2.99
+set dfi_latest_top 2.98
 set dfi_below_latest 0.6
 if {[info exists ::env(CLOCK_LIMITS)] && $::env(CLOCK_LIMITS) ne ""} {
   source $::env(CLOCK_LIMITS)

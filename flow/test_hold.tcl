@@ -1,0 +1,33 @@
+# LIBRARIES
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+define_corners slow fast
+read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner slow $::env(HOLD_SRAM_LIB)
+read_liberty -corner fast $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty -corner fast $::env(HOLD_SRAM_LIB)
+read_db $::env(HOLD_DB)
+
+# TEST MODE CONSTRAINTS
+# The tree stands, so the port delays take their reference pins.
+set ::clock_tree_built 1
+read_sdc $::env(HOLD_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source $::env(WIRE_ESTIMATES)
+estimate_parasitics -placement
+
+# HOLD REPAIR
+# In shift every domain runs on clk_shift, so the paths between clk_core and
+# clk_nand through the FIFO synchronizers and the scan paths between domains
+# become hold paths that the functional repair never saw. In capture the
+# pulses reach the registers 0.6 ns later than the functional clock, against
+# read data that counts from the pin. The added delay stays far inside the
+# functional setup of these paths.
+report_worst_slack -min
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow*}]
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+report_worst_slack -min
+report_worst_slack -max
+write_db $::env(HOLD_DB)
