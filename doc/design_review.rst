@@ -257,7 +257,7 @@ are counterexamples of the protocol models that changed the specification
      - Message model cases 2 and 5. Bench runs ``nand_resets``
        (``nand_reset_manifest``) and ``budget`` (``vault_done_last_beat``).
    * - F1
-     - The planned floorplan routed. The SRAM abstracts obstruct met1 to
+     - The planned floorplan did not route. The SRAM abstracts obstruct met1 to
        met4 over each macro and met5 carries the grid, so all signals share
        the 224 um channel, the 60/80 um gaps and the 15 um corridors; global
        routing overflowed on 43 to 47 % of the die (run r03).
@@ -266,3 +266,80 @@ are counterexamples of the protocol models that changed the specification
        clean (run r04), but the starting utilization is 21.6 % against the
        45 % target, which stays open; the floorplan needs another review.
      - The floorplan check (open rows), runs r03 and r04.
+
+Floorplan change
+================
+
+The layout departs from the plan's floorplan (F1), so the change was
+reviewed in the same way, against the requirements and the plan only. The
+findings below are computed from the layout's sizes (run r06 and the
+floorplan script). V1 to V3 keep the utilization and outline rows of the
+pending list open; the others changed the clock plan and the checks.
+
+.. list-table:: Findings on the floorplan change
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - 379,933 um2 of cells in 1,759,550 um2 of free core is 21.6 %. At 45 %
+       the free core may be only 844,296 um2, and the two macro columns
+       alone hold 769,286 um2 of it, so the channel would shrink to 53 um.
+     - serious
+     - None by resizing: open in the pending list with its cause.
+     - The floorplan check.
+   * - V2
+     - The die is 1.238:1 against about 1.3:1.
+     - minor
+     - Only with a narrower channel (362 um at this height), not yet tried
+       on the router.
+     - The floorplan check.
+   * - V3
+     - 45 % and 1.3:1 together need a 197.5 um channel and 421.5 um of
+       gaps and strips, tighter than the plan that overflowed. Widening
+       the channel (320 um, then 450 um) is one approach, not three.
+     - serious
+     - Only fewer wires can help: the best candidate stages lines in the
+       north strip and feeds each framer 32 bits, which cuts the wires in a
+       gap by about 73 %. It changes the datapath and has not been tried.
+     - A trial global route of that datapath, then the density check.
+   * - V4
+     - Capture adds 0.63 ns at ss through the pulse gate and the shift
+       mux, so a 2.5 ns functional latency gives 3.13 ns in capture
+       against the 3.0 ns limit, which the clock report applies there too.
+     - serious
+     - None without a faster controller: open with its figure.
+     - The clock report, capture rows.
+   * - V5
+     - The farthest clk_core sinks (the clk_core halves of channel ports 0
+       and 3) are 3.21 mm of route from the clock pin. At the plan's own
+       rate they arrive at 2.8 ns in func and 3.4 ns in capture.
+     - serious
+     - A tree with four stages below the root mux and a balance to the
+       latest sink. The insertion target stays open with its figure.
+     - The clock report.
+   * - V6
+     - (13.333 - 8.7 - 0.4) / 1.05 - 0.70 - 0.35 = 2.98 ns, not 2.99 ns.
+     - minor
+     - The DFI window tops out at 2.98 ns.
+     - The clock report, ``dfi_out`` rows.
+   * - V7
+     - The plan's DFI window ignores the sign-off rule that port registers
+       stay within 0.5 ns of the mean, so a tree from 2.40 to 3.00 ns
+       with a 2.45 ns mean and DFI registers at 2.98 ns passes the window
+       and fails sign-off.
+     - minor
+     - The balance aims the DFI registers at sign-off's rule (0.3 ns
+       before the latest sink on the estimates); the plan's window stays
+       open with the insertion target.
+     - Sign-off ``clocks`` check.
+   * - V8
+     - The specification still gave the planned outline and grid.
+     - minor
+     - The floorplan section gives the built sizes.
+     - This document and the specification.
+

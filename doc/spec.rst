@@ -431,15 +431,32 @@ outside the macros, their halos and the outer corridors. That area is
 0.38. The planned 0.42 mm2 of cells so starts at 44%. The outline is set
 again at RTL freeze from the measured area, so that it starts at 45%.
 
-Note that this outline does not route. The SRAM abstracts obstruct met1 to
-met4 almost entirely and met5 carries only the grid, so every signal runs in
-the channel, the gaps and the corridors; global routing overflowed on 43 to
-47% of the die (run r03 of the run table). The layout therefore uses a
-450 um centre channel, gaps of 122 um (149 um below row 3) and 25.3 um
-corridors, on a die of 1,867 x 2,312 um (1.24:1). The starting utilization
-is then 21.6%, which misses the 45% target; the miss is listed as open until
-the floorplan is reviewed again, for example with the read registers and
-staging banks folded closer to the SRAM pins so that the gaps can shrink.
+This outline does not route. The SRAM abstracts obstruct met1 to met4
+almost entirely and met5 carries only the grid, so every signal runs in the
+channel, the gaps and the corridors, and global routing overflowed on 43 to
+47% of the die (run r03 of the run table). The layout is built to these
+sizes instead:
+
+====================================  ===========
+part                                  size (um)
+====================================  ===========
+outer corridors, outside the core     2 x 25.3
+centre channel, macro edge to edge    450.3
+gaps 1-2 and 2-3                      121.7
+gap 3-4                               149.3
+north strip                           90.9
+south strip                           151.5
+die                                   1,867.1 x 2,312.0
+====================================  ===========
+
+The starting utilization is then 21.6% (380,000 um2 of cells over
+1.76 mm2), which misses the 45% target, and the die is 1.24:1. A review of
+the change (the floorplan change findings of the review document) shows
+that no choice of widths reaches 45% and 1.3:1 together with the present
+wiring: that needs a 197.5 um channel and 421.5 um of gaps and strips,
+tighter than the plan that overflowed. The candidate left is a datapath
+that stages lines in the north strip and feeds each framer 32 bits, which
+has not been tried. Both misses stay open.
 
 Regions
 -------
@@ -502,25 +519,49 @@ latency window of the DFI flops, slow corner             2.98
 =======================================================  ==========
 
 The tree for ``clk_core`` starts at its controller at the north centre, about
-1.0 ns at the slow corner before the first buffer. A trunk runs down the
-centre channel with taps at each macro row and a branch along the north
-strip. Every sink, macros and gated flops included, aims at one latency of
-about 2.5 ns at the slow corner, because the far framer ring's ``clk1`` pin
-is about 2.3 mm of route from the root and a short DFI branch could not
-then meet the skew. The DFI flops must lie between the latest sink less
-0.6 ns and 2.98 ns. Insertion is at most 3.0 ns and skew at most 0.6 ns.
+0.9 ns at the slow corner before the first buffer. Below the controller's
+mux every path to a register has the same four stages:
+
+- root buffers beside the mux, each driving up to 12 trunk buffers, so that
+  the mux itself drives only a few loads;
+- a trunk buffer beside the root for each branch, with its own wire to the
+  branch, up to 2.2 mm long;
+- a branch buffer amid up to eight leaves within 400 um;
+- a leaf buffer amid up to 16 clock gates or 20 ungated registers within
+  150 um, then the clock gate.
+
+Every clock gate is copied, with the same enable, for each group of at most
+10 of its registers within 50 um, so no gate needs a tree below it. Leaves
+of ungated registers lack the gate's stage and get delay cells ahead of
+their leaf buffer instead, and each branch is delayed at its trunk buffer to
+the latest branch. The DFI port registers have branches of their own, aimed on
+the placement estimates at 0.3 ns ahead of the latest sink and at most
+3.05 ns. The routed tree comes out 0.25 to 0.3 ns later than its estimate,
+and later still at the far branches, so this keeps them within sign-off's
+0.5 ns of the routed mean while the output budget still closes; the plan's
+window, which tops out at 2.98 ns, is not met. Wire delay at the
+slow corner is small next to the buffers' own, so the tree keeps long
+unbuffered wires and few stages; the tree builder's H-tree took seven to
+nine stages and a custom trunk with taps and a second tree below them six.
+
+The farthest sinks, the ``clk_core`` halves of the channel ports, are
+3.2 mm of route from the pin, and the tree reaches them after about 3.5 ns
+at the slow corner. The 3.0 ns insertion target is therefore not met, and
+neither is the plan's 2.5 ns for every sink; the miss is listed as open.
 
 On the input side a late clock only helps setup, since the read data arrives
 by 8.7 ns. Hold at the DFI input flops needs the fast-corner latency to stay
 below 1.5 ns plus the shortest input path, and the hold repair adds delay on
 those 145 inputs where it does not.
 
-The ``clk_nand`` tree starts at the south centre and runs as a spine along
-the south strip, where all its sinks lie. Insertion is at most 3.5 ns and
-skew at most 0.6 ns. ``clk_ctl`` is built to the same latency as ``clk_core``
+The ``clk_nand`` tree starts at the south centre and has the same four
+stages, all in the south strip, where its sinks lie. Insertion is at most
+3.5 ns and skew at most 0.6 ns. ``clk_ctl`` is built to the same latency as ``clk_core``
 at the crossings between them, so that the register paths need no hold
 buffers. In shift mode ``clk_shift`` uses the same trees below the
-controllers' muxes.
+controllers' muxes, and a hold repair with the shift constraints, after the
+functional one, pads the paths between the domains that only shift mode
+times.
 
 Our own scripts measure insertion, skew and clock-pin slew at every corner
 and mode.
