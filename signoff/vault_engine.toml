@@ -99,6 +99,10 @@ load_ff = 10
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
+[[timing.offset]]
+name = ["u_datapath.dfi_wrdata*", "u_sequencer.dfi_*", "u_datapath.port_data*", "u_datapath.port_valid*"]
+reason = "DFI is timed against the clock at the block pin, so its port registers are clocked about 1 ns ahead of the clk_core mean: the outputs then leave the PHY its 8.7 ns, and the read data, which may arrive 1.5 ns after the pin's edge, needs little hold delay"
+
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM view limits these pins to 0.04 ns, its largest table index, which no kit cell can drive; the SDC's design-wide transition limit holds them instead"
@@ -108,6 +112,11 @@ reason = "the SRAM view limits these pins to 0.04 ns, its largest table index, w
 what = "constant_output"
 names = ["dfi_odt"]
 reason = "the DRAM runs without on-die termination, so the specification ties it low"
+
+[[allow]]
+what = "constant_output"
+names = ["dfi_wrdata_mask[*]"]
+reason = "every write stores whole lines, so the specification ties the write mask low"
 
 [[allow]]
 what = "unread_input"
