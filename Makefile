@@ -10,7 +10,7 @@ RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final gds clock-report test-clock-report picture signoff equivalence sim-capture sim-reset model \
+.PHONY: all synth floorplan place cts route eco final gds clock-report test-clock-report picture signoff equivalence sim-capture sim-reset model \
   check-floorplan early ci clean-layout
 all: place
 
@@ -114,12 +114,16 @@ run-place:
 	PLACED_ODB=$(RESULTS)/3_place.odb PLACED_DIR=$(PLACED) TOP=$(TOP) \
 	  $(call run_layout_script,flow/write_placed.tcl,$(PLACED)/write_placed.log)
 
+# The flow's list of cells that repair may not use, for the sessions of our
+# own that repair too.
+HOLD_DONT_USE := $(shell sed -n '/^export DONT_USE_CELLS/,/[^\\]$$/p' flow/config.mk | sed 's/.*= *//; s/\\//')
+
 # CLOCK TREE
 # The trees, then setup and hold repair on them with the constraints read
 # again (post_cts.tcl), and hold repair in shift and capture mode, each in a
 # session of its own, since one session reads one mode's constraints.
 CTS_INPUTS = $(STAMPS)/place $(SDC_FILES) flow/config.mk flow/pre_detail_place.tcl flow/pre_cts.tcl \
-  flow/clock_trunk.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/test_hold.tcl tools/wire_estimates.tcl
+  flow/clock_trunk.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/test_hold.tcl flow/port_buffers.tcl tools/wire_estimates.tcl
 
 cts: place
 	$(call stage_if_changed,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,$(LAYOUT_SETTINGS))
@@ -128,7 +132,7 @@ run-cts:
 	rm -f $(RESULTS)/4_*.odb $(RESULTS)/4_cts.sdc
 	$(call run_layout,do-cts)
 	for mode in shift capture; do \
-	  HOLD_DB=$(RESULTS)/4_cts.odb HOLD_SDC=$(abspath constraints)/$$mode.sdc HOLD_SRAM_LIB=$(SRAM_LIB) \
+	  HOLD_DB=$(RESULTS)/4_cts.odb HOLD_SDC=$(abspath constraints)/$$mode.sdc HOLD_SRAM_LIB=$(SRAM_LIB) HOLD_DONT_USE="$(HOLD_DONT_USE)" \
 	    $(call run_layout_script,flow/test_hold.tcl,$(ORFS_WORK)/logs/sky130hd/$(TOP)/base/4_2_hold_$$mode.log); \
 	done
 
@@ -144,15 +148,47 @@ run-route:
 	rm -f $(RESULTS)/5_*.odb $(RESULTS)/5_route.sdc
 	$(call run_layout,do-route)
 
+# ECO
+# Slew, load and timing repair on the routed database with each corner's
+# extraction, then an incremental route. The router's own result stays in
+# 5_3_fillcell.odb, and the repaired one replaces its copy 5_route.odb,
+# which the final stage reads. Figures before and after come from one
+# corner a session.
+ECO          := $(BUILD)/eco
+ECO_CORNERS  := ss_100C_1v60:max ff_n40C_1v95:min
+ECO_VARIABLES = ECO_SDC=$(abspath constraints/func.sdc) ECO_SRAM_LIB=$(SRAM_LIB)
+ECO_INPUTS = $(STAMPS)/route $(SDC_FILES) $(SRAM_LIB) flow/sdc_strict.tcl flow/pre_global_route.tcl \
+  flow/pre_detail_place.tcl flow/eco_measure.tcl flow/eco_repair.tcl
+
+eco: route
+	$(call stage_if_changed,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(LAYOUT_SETTINGS) $(ECO_CORNERS) $(SYNTH_DONT_USE))
+	@cat $(ECO)/figures.txt
+
+run-eco:
+	rm -rf $(ECO) $(RESULTS)/5_4_eco.odb
+	mkdir -p $(ECO)/before $(ECO)/after
+	for pair in $(ECO_CORNERS); do \
+	  ECO_CORNER=$${pair%:*} ECO_RC=$${pair#*:} ECO_DB=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(ECO)/before $(ECO_VARIABLES) \
+	    $(call run_layout_script,flow/eco_measure.tcl,$(ECO)/before/$${pair%:*}.log); \
+	done
+	ECO_INPUT=$(RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(RESULTS)/5_4_eco.odb ECO_SPEF_DIR=$(ECO)/before ECO_REPORTS=$(ECO) \
+	  ECO_DONT_USE="$(SYNTH_DONT_USE) $(HOLD_DONT_USE)" $(ECO_VARIABLES) $(call run_layout_script,flow/eco_repair.tcl,$(ECO)/repair.log)
+	for pair in $(ECO_CORNERS); do \
+	  ECO_CORNER=$${pair%:*} ECO_RC=$${pair#*:} ECO_DB=$(RESULTS)/5_4_eco.odb ECO_OUT=$(ECO)/after $(ECO_VARIABLES) \
+	    $(call run_layout_script,flow/eco_measure.tcl,$(ECO)/after/$${pair%:*}.log); \
+	done
+	for step in before after; do sed "s/^/$$step /" $(ECO)/$$step/*_summary.txt; done > $(ECO)/figures.txt
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+
 # FINAL DATABASE AND GDS
 # The final report writes the DEF that sign-off reads; the merged GDS then
 # gets its pin shapes copied to drawn metal.
 FINAL     := $(BUILD)/final
 FINAL_DEF := $(FINAL)/$(TOP).def
 FINAL_GDS := $(FINAL)/$(TOP).gds
-FINAL_INPUTS = $(STAMPS)/route flow/config.mk flow/gds_pins.py
+FINAL_INPUTS = $(STAMPS)/eco flow/config.mk flow/gds_pins.py
 
-final: route
+final: eco
 	$(call stage_if_changed,final,$(FINAL_INPUTS),$(FINAL_GDS),$(LAYOUT_SETTINGS) $(shell klayout -v))
 
 gds: final
@@ -372,5 +408,5 @@ ci: place check-floorplan equivalence early
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 clean-layout:
-	rm -rf $(ORFS_WORK) $(PLACED) $(FINAL) $(STAMPS)/floorplan $(STAMPS)/place $(STAMPS)/cts $(STAMPS)/route \
-	  $(STAMPS)/final $(STAMPS)/equivalence
+	rm -rf $(ORFS_WORK) $(PLACED) $(ECO) $(FINAL) $(STAMPS)/floorplan $(STAMPS)/place $(STAMPS)/cts $(STAMPS)/route \
+	  $(STAMPS)/eco $(STAMPS)/final $(STAMPS)/equivalence

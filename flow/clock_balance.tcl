@@ -1,11 +1,12 @@
-# The trees of clk_core and clk_nand are balanced at the slow corner by delay
+# The trees of all three domains are balanced at the slow corner by delay
 # cells, first ahead of each leaf buffer to the latest leaf of its branch
 # (leaves of registers without a gate lack one stage), then ahead of each
-# trunk buffer to the latest branch of the domain. DFI branches stop at their
-# own target instead: the output budget leaves those registers at most
-# 2.98 ns, and port timing wants them near the domain's mean.
-# The clk_ctl tree, whose registers exchange data with clk_core, is delayed
-# after its mux to the mean latency of clk_core. Arrivals are read without
+# branch buffer to the latest branch of its trunk, then ahead of each trunk
+# buffer to the latest trunk of the domain. The DFI trunk
+# stop at their own target instead, since the output budget counts their
+# latency from the pin.
+# The clk_ctl tree, whose registers exchange data with clk_core, is then
+# delayed after its mux towards the mean latency of clk_core. Arrivals are read without
 # derates; the constraints are read again afterwards.
 
 source [file join [file dirname [info script]] clock_sinks.tcl]
@@ -56,10 +57,12 @@ proc delay_to {net pin target} {
 
 # Plain clock buffers track the rest of the tree over the corners; the long
 # delay cells came out twice as slow at the slow corner as at the fast one.
+# The guesses are what each cell added ahead of a clkbuf_16 on the first
+# trees; smaller ones overshot the target.
 set ::balance_guess [dict create \
-  sky130_fd_sc_hd__clkbuf_1 0.15 \
-  sky130_fd_sc_hd__clkbuf_2 0.2 \
-  sky130_fd_sc_hd__clkdlybuf4s15_1 0.35]
+  sky130_fd_sc_hd__clkbuf_1 0.3 \
+  sky130_fd_sc_hd__clkbuf_2 0.4 \
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.45]
 set ::balance_tolerance 0.04
 
 set ::block [ord::get_db_block]
@@ -71,15 +74,32 @@ proc driven_net {inst} {
   return [[$inst findITerm X] getNet]
 }
 
-proc balance_domain {domain} {
+# Pads each group of buffers, ahead of each member's input, to the latest
+# sink below any member of its group.
+proc balance_group {members} {
+  set target 0.0
+  foreach inst $members {
+    set target [expr {max($target, [latest [driven_net $inst]])}]
+  }
+  set cells 0
+  foreach inst $members {
+    incr cells [delay_to [driven_net $inst] [get_pins [$inst getName]/A] $target]
+  }
+  return $cells
+}
+
+proc balance_domain {domain root} {
   global block
   set trunks {}
+  set branches [dict create]
   set leaves [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match ${domain}_trunk_* $name]} {
       lappend trunks $inst
-    } elseif {[regexp "^${domain}_leaf_\\w+?_(\\d+)_\\d+$" $name -> branch]} {
+    } elseif {[regexp "^${domain}_branch_\\w+?_(\\d+)_\\d+$" $name -> trunk]} {
+      dict lappend branches $trunk $inst
+    } elseif {[regexp "^${domain}_leaf_\\w+?_(\\d+_\\d+)_\\d+$" $name -> branch]} {
       dict lappend leaves $branch $inst
     }
   }
@@ -87,19 +107,16 @@ proc balance_domain {domain} {
     utl::error FLW 975 "no trunk buffers of $domain"
   }
 
-  # LEAVES
+  # LEAVES, THEN BRANCHES
   set cells 0
   dict for {branch members} $leaves {
-    set target 0.0
-    foreach leaf $members {
-      set target [expr {max($target, [latest [driven_net $leaf]])}]
-    }
-    foreach leaf $members {
-      incr cells [delay_to [driven_net $leaf] [get_pins [$leaf getName]/A] $target]
-    }
+    incr cells [balance_group $members]
+  }
+  dict for {trunk members} $branches {
+    incr cells [balance_group $members]
   }
 
-  # BRANCHES
+  # TRUNKS
   set target 0.0
   foreach trunk $trunks {
     if {![string match *_trunk_dfi_* [$trunk getName]]} {
@@ -111,24 +128,24 @@ proc balance_domain {domain} {
     set trunk_target [expr {[string match *_trunk_dfi_* [$trunk getName]] ? $dfi_target : $target}]
     incr cells [delay_to [driven_net $trunk] [get_pins [$trunk getName]/A] $trunk_target]
   }
-  set latencies [sink_latencies [driven_net [$block findInst [expr {$domain eq "clk_core" ? "u_core_clock" : "u_nand_clock"}].u_mode_mux.u_cell]]]
+  set latencies [sink_latencies [driven_net [$block findInst $root]]]
   puts [format "%s balanced to %.3f ns with %d cells: %.3f to %.3f ns, mean %.3f ns" $domain $target $cells \
     [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [mean $latencies]]
   return [mean $latencies]
 }
 
-# The DFI port registers lead the latest sink by 0.3 ns and stop at 3.05 ns
-# on these estimates. The routed tree came out 0.25 to 0.3 ns later than
-# its estimate, and later still at the far branches, so this puts them
-# within 0.5 ns of the routed mean, as sign-off's port timing wants, and as
-# early as the output budget needs.
+# The DFI port registers are held at 2.2 ns on these estimates, about
+# 2.4 ns once routed, so that the output budget closes with their own
+# clock-to-output and buffer, and so that the read data needs little hold
+# delay against the pin; they are clocked apart from the rest of the domain
+# for pin timing. The lead is only a bound for a very fast tree.
 set ::dfi_lead 0.3
-set ::dfi_latest 3.05
-set core_mean [balance_domain clk_core]
-balance_domain clk_nand
+set ::dfi_latest 2.2
+set core_mean [balance_domain clk_core u_core_clock.u_mode_mux.u_cell]
+balance_domain clk_nand u_nand_clock.u_mode_mux.u_cell
+set ctl_mean [balance_domain clk_ctl u_ctl_clock.u_cell]
 
 # CLK_CTL ROOT
 set ctl_net [[[$block findInst u_ctl_clock.u_cell] findITerm X] getNet]
-set ctl_mean [mean [sink_latencies $ctl_net]]
 set cells [delay_to $ctl_net "" [expr {[latest $ctl_net] + $core_mean - $ctl_mean}]]
 puts [format "clk_ctl mean %.3f ns delayed towards clk_core's %.3f ns with %d cells" $ctl_mean $core_mean $cells]

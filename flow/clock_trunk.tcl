@@ -64,6 +64,7 @@ proc centre {items} {
 foreach {name size} {
   u_core_clock.u_mode_mux.u_cell mux2_4 u_core_clock.u_pulse_gate.u_cell sdlclkp_4 u_core_clock.u_shift_mux.u_cell mux2_4
   u_nand_clock.u_mode_mux.u_cell mux2_4 u_nand_clock.u_pulse_gate.u_cell sdlclkp_4 u_nand_clock.u_shift_mux.u_cell mux2_4
+  u_ctl_clock.u_cell mux2_4
 } {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -77,8 +78,8 @@ set ::dfi_registers [concat [dfi_output_registers] [dfi_input_registers]]
 
 # TREE OF ONE DOMAIN
 # Every path from the controller's mux to a register has the same stages:
-# a trunk buffer beside the mux, a branch buffer amid its leaves, a leaf
-# buffer amid its units, and a clock gate. Registers without a gate hang on
+# a root buffer beside the mux, a trunk buffer amid its branches, a branch
+# buffer amid its leaves, a leaf buffer amid its units, and a clock gate. Registers without a gate hang on
 # leaves of their own, which the balance after the tree delays by the
 # missing gate. A stage of our own for each level keeps the tree four cells
 # deep; the tree builder's clusters and H-tree took seven to nine.
@@ -195,24 +196,49 @@ proc build_tree {domain root_name} {
     }
   }
 
-  # ROOT DRIVERS
-  # The mux drives a few root buffers beside it, each of them the
-  # trunk buffers of at most 12 neighbouring branches, since forty trunk
-  # buffers on the mux itself added 0.5 ns there.
+  # TRUNKS
+  # Neighbouring branches, at most eight within 700 um, share a trunk: a
+  # root buffer beside the mux drives one wire to a trunk buffer amid them.
+  # A trunk of its own for every branch had run 85 wires down the centre
+  # channel, a fifth of its met4, and the router took some of them round
+  # on met2. The DFI branches, which lie beside the mux and must be early,
+  # hang on trunk buffers on the mux itself, one for each half of the north
+  # edge.
+  set main_branches [lmap branch $branches {expr {[string match dfi* [lindex $branch 0 0 3]] ? [continue] : $branch}}]
+  set dfi_branches [lmap branch $branches {expr {[string match dfi* [lindex $branch 0 0 3]] ? $branch : [continue]}}]
+  set trunks [split_items $main_branches 8 [expr {round(700.0 * $dbu)}]]
+  if {$dfi_branches ne ""} {
+    lappend trunks {*}[split_items $dfi_branches 3 [expr {round(1000.0 * $dbu)}]]
+  }
+  # The root buffers hang on a few fan buffers beside the mux, at most six
+  # each: nineteen of them on the mux put 0.33 pF and 0.85 ns of slew there.
+  set main_count [llength [lmap trunk $trunks {expr {[string match dfi* [lindex $trunk 0 0 0 3]] ? [continue] : 1}}]]
+  set fans [expr {max(1, ($main_count + 5) / 6)}]
+  set fan_nets {}
+  for {set k 0} {$k < $fans} {incr k} {
+    lappend fan_nets [clock_buffer ${domain}_fan_$k $buffer $root_x $root_y $root_net]
+  }
   set count 0
   set roots 0
-  foreach root_group [split_items $branches 12 [expr {round(10000.0 * $dbu)}]] {
-    set driver_net [clock_buffer ${domain}_root_$roots $buffer $root_x $root_y $root_net]
-    incr roots
-    foreach entry $root_group {
+  foreach trunk $trunks {
+    set kind [expr {[string match dfi* [lindex $trunk 0 0 0 3]] ? "dfi" : "main"}]
+    lassign [centre $trunk] trunk_x trunk_y
+    if {$kind eq "dfi"} {
+      set driver_net $root_net
+    } else {
+      set fan_net [lindex $fan_nets [expr {$roots % $fans}]]
+      set driver_net [clock_buffer ${domain}_root_$roots $buffer $root_x $root_y $fan_net]
+      incr roots
+    }
+    set trunk_net [clock_buffer ${domain}_trunk_${kind}_$count $buffer $trunk_x $trunk_y $driver_net]
+    set branch_count 0
+    foreach entry $trunk {
       lassign $entry branch x y
-      set kind [expr {[string match dfi* [lindex $branch 0 3]] ? "dfi" : "main"}]
-      set trunk_net [clock_buffer ${domain}_trunk_${kind}_$count $buffer $root_x $root_y $driver_net]
-      set branch_net [clock_buffer ${domain}_branch_${kind}_$count $buffer $x $y $trunk_net]
+      set branch_net [clock_buffer ${domain}_branch_${kind}_${count}_$branch_count $buffer $x $y $trunk_net]
       set leaf_count 0
       foreach leaf $branch {
         lassign $leaf cluster leaf_x leaf_y leaf_kind
-        set leaf_net [clock_buffer ${domain}_leaf_${leaf_kind}_${count}_$leaf_count $buffer $leaf_x $leaf_y $branch_net]
+        set leaf_net [clock_buffer ${domain}_leaf_${leaf_kind}_${count}_${branch_count}_$leaf_count $buffer $leaf_x $leaf_y $branch_net]
         foreach unit $cluster {
           set pin [lindex $unit 0]
           $pin disconnect
@@ -220,33 +246,23 @@ proc build_tree {domain root_name} {
         }
         incr leaf_count
       }
-      incr count
+      incr branch_count
     }
+    incr count
   }
-  puts [format "%s: %d units, %d gate copies, %d leaves, %d branches, %d root buffers" $domain [llength $units] $copies [llength $leaves] $count $roots]
+  puts [format "%s: %d units, %d gate copies, %d leaves, %d branches, %d trunks" $domain [llength $units] $copies [llength $leaves] [llength $branches] $count]
 }
 
 build_tree clk_core u_core_clock.u_mode_mux.u_cell
 build_tree clk_nand u_nand_clock.u_mode_mux.u_cell
+build_tree clk_ctl u_ctl_clock.u_cell
 
-# NETS FOR THE TREE BUILDER
-# The builder makes trees on the listed nets alone and keeps the clk_core
-# and clk_nand trees as they are. The gates of clk_ctl get their trees
-# first, in a list of their own, so that the tree from its root is then
-# balanced against the gated branches. The second list has the clk_ctl
-# root and the shift clock's net to the three muxes.
+# NET FOR THE TREE BUILDER
+# The builder makes a tree on the shift clock's net to the three muxes
+# alone and keeps the trees above as they are. Its gate trees for clk_ctl
+# had left 1.25 ns of slew at their leaves.
 set gate_nets {}
-set ctl_sinks [clock_sinks [output_net [$block findInst u_ctl_clock.u_cell] X] 1]
-foreach iterm $ctl_sinks {
-  set inst [$iterm getInst]
-  if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
-      lappend gate_nets [$gated getName]
-    }
-  }
-}
-set root_nets [list [[output_net [$block findInst u_ctl_clock.u_cell] X] getName]]
+set root_nets {}
 # The shift clock's tree starts after its port buffer.
 set shift_net [[$block findBTerm clk_shift] getNet]
 set shift_loads [$shift_net getITerms]

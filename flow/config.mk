@@ -72,11 +72,22 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.15
 
+# Hold repair may not use the longest delay cells: at 1.2 ns each at the
+# slow corner they padded the DFI read data by 3.5 ns where 1.5 ns served,
+# more than the capture budget leaves. The platform adds its own list.
+export DONT_USE_CELLS = sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd2_1 \
+  sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
+
 # ROUTING
 # Repair after global routing keeps slew and load a share below their
 # limits: the extracted slew of the first routed run was over the 0.75 ns
 # limit on 837 pins that the estimates had passed.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)pre_global_route.tcl
+
+# The block sits at the edge of what the centre channel carries: two of
+# four layouts of one round stopped on overflow still falling after the
+# stock 30 rounds of rip-up and reroute, so the router gets 100.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export SLEW_MARGIN          = 40
 export CAP_MARGIN           = 20
 

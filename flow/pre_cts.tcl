@@ -1,28 +1,7 @@
 source [file join [file dirname [info script]] pre_detail_place.tcl]
 
 # PORT BUFFERS
-# Every input port reaches its logic through a buffer of its own. The clock
-# ports drive the controllers' own registers and the pulse gate as well as
-# the root mux, and without a buffer these registers would hang on the pin
-# with no tree. The placer's port buffering left some ports out.
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set buffered 1
-  foreach iterm [$net getITerms] {
-    if {![regexp {__(clk)?buf_\d+$} [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 0
-    }
-  }
-  if {!$buffered} {
-    set cell [expr {[$bterm getName] in {clk_core clk_nand clk_ctl clk_shift} ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__buf_2"}]
-    insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer
-    puts "port buffer on [$bterm getName]"
-  }
-}
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 # DFI OUTPUT REGISTERS
 # Each register that drives a DFI output, and the buffers after it, moves

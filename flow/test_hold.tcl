@@ -20,12 +20,14 @@ estimate_parasitics -placement
 # In shift every domain runs on clk_shift, so the paths between clk_core and
 # clk_nand through the FIFO synchronizers and the scan paths between domains
 # become hold paths that the functional repair never saw. In capture the
-# pulses reach the registers 0.6 ns later than the functional clock, against
-# read data that counts from the pin. The added delay stays far inside the
-# functional setup of these paths.
+# clk_ctl registers take clk_shift while the clk_core registers take the
+# pulses, 0.6 ns later than the functional clock. The added delay stays far
+# inside the functional setup of these paths. The margin covers the routed tree, which
+# left misses of up to 0.16 ns behind a repair to 0.1 ns on the estimates.
 report_worst_slack -min
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow*}]
-repair_timing -hold -hold_margin 0.05
+set_dont_use $::env(HOLD_DONT_USE)
+repair_timing -hold -hold_margin 0.3
 detailed_placement
 check_placement -verbose
 report_worst_slack -min
