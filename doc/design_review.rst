@@ -333,9 +333,9 @@ pending list open; the others changed the clock plan and the checks.
        with a 2.45 ns mean and DFI registers at 2.98 ns passes the window
        and fails sign-off.
      - minor
-     - The balance aims the DFI registers at sign-off's rule (0.3 ns
-       before the latest sink on the estimates); the plan's window stays
-       open with the insertion target.
+     - The DFI output registers are clocked apart for pin timing, at
+       about 2.55 ns, and listed so in the sign-off configuration; the
+       plan's window stays open with the insertion target.
      - Sign-off ``clocks`` check.
    * - V8
      - The specification still gave the planned outline and grid.

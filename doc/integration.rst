@@ -147,6 +147,18 @@ An input figure is the latest arrival after the edge. An output figure is
 the time that the top needs after the block pin before the next edge. Every
 output comes straight from a flop, and no input reaches an output without a
 flop between them, so the block adds no path from port to port.
+``dfi_odt`` and ``dfi_wrdata_mask`` are tied low.
+
+The DFI port registers are clocked about 1 ns ahead of the rest of
+``clk_core`` (about 2.5 ns after the pin at the slow corner, against a
+mean near 3.5 ns), which is what lets the outputs meet the PHY's budget
+against the pin. A top that times the block flat must keep that offset.
+
+In shift and capture the DFI outputs are not timed: the PHY must be idle
+and the tester does not strobe them, since their registers are observed
+through the scan chains. In capture the tester must hold ``dfi_rddata`` and
+``dfi_rddata_valid`` steady from the fall of ``scan_en`` until after the
+second pulse.
 
 Physical
 ========

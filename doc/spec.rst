@@ -520,12 +520,11 @@ latency window of the DFI flops, slow corner             2.98
 
 The tree for ``clk_core`` starts at its controller at the north centre, about
 0.9 ns at the slow corner before the first buffer. Below the controller's
-mux every path to a register has the same four stages:
+mux every path to a register has the same stages:
 
-- root buffers beside the mux, each driving up to 12 trunk buffers, so that
-  the mux itself drives only a few loads;
-- a trunk buffer beside the root for each branch, with its own wire to the
-  branch, up to 2.2 mm long;
+- a root buffer beside the mux for each trunk, with one wire to it, up to
+  2.2 mm long;
+- a trunk buffer amid up to eight neighbouring branches within 700 um;
 - a branch buffer amid up to eight leaves within 400 um;
 - a leaf buffer amid up to 16 clock gates or 20 ungated registers within
   150 um, then the clock gate.
@@ -533,16 +532,24 @@ mux every path to a register has the same four stages:
 Every clock gate is copied, with the same enable, for each group of at most
 10 of its registers within 50 um, so no gate needs a tree below it. Leaves
 of ungated registers lack the gate's stage and get delay cells ahead of
-their leaf buffer instead, and each branch is delayed at its trunk buffer to
-the latest branch. The DFI port registers have branches of their own, aimed on
-the placement estimates at 0.3 ns ahead of the latest sink and at most
-3.05 ns. The routed tree comes out 0.25 to 0.3 ns later than its estimate,
-and later still at the far branches, so this keeps them within sign-off's
-0.5 ns of the routed mean while the output budget still closes; the plan's
-window, which tops out at 2.98 ns, is not met. Wire delay at the
-slow corner is small next to the buffers' own, so the tree keeps long
-unbuffered wires and few stages; the tree builder's H-tree took seven to
-nine stages and a custom trunk with taps and a second tree below them six.
+their leaf buffer instead, each branch is delayed to the latest branch of
+its trunk, and each trunk to the latest trunk.
+
+The DFI output registers have a trunk of their own, which hangs on the mux
+without a root buffer. They are held at about 2.55 ns at the slow corner,
+0.9 ns ahead of the domain's mean, so that the output budget closes with
+their own clock-to-output and buffer. Sign-off's rule that port
+registers lie within 0.5 ns of the mean therefore lists them as clocked
+apart for pin timing, and the plan's window (the latest sink less 0.6 ns)
+is not met.
+
+Wire delay at the slow corner is small next to the buffers' own, so the
+tree keeps long unbuffered wires and few stages. The tree builder's H-tree
+took seven to nine stages, and a custom trunk with taps and a second tree
+below them six. A wire from the root for every branch (85 of them) took a
+fifth of the centre channel's met4, and the router sent some round on
+met2, so neighbouring branches share a trunk. clk_nand and clk_ctl are
+built by the same script.
 
 The farthest sinks, the ``clk_core`` halves of the channel ports, are
 3.2 mm of route from the pin, and the tree reaches them after about 3.5 ns
@@ -565,6 +572,19 @@ times.
 
 Our own scripts measure insertion, skew and clock-pin slew at every corner
 and mode.
+
+Closure after routing
+---------------------
+
+The routed database goes through an ECO stage before the final one. It
+reads each corner's extraction of the routed layout, gives the driver of
+every pin over its slew or load limit at the slow corner the next drive
+strength, repairs setup and hold in func, legalizes only the new and
+changed cells, and routes their nets again with antenna repair and fill.
+The clock nets and every cell on them are held. The repair after global
+routing and the stock resizer work from global-route estimates, which miss
+the detailed router's detours, and the buffers that they added there broke
+the limits themselves.
 
 Power grid
 ==========
