@@ -173,11 +173,18 @@ run-eco:
 	done
 	ECO_INPUT=$(RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(RESULTS)/5_4_eco.odb ECO_SPEF_DIR=$(ECO)/before ECO_REPORTS=$(ECO) \
 	  ECO_DONT_USE="$(SYNTH_DONT_USE) $(HOLD_DONT_USE)" $(ECO_VARIABLES) $(call run_layout_script,flow/eco_repair.tcl,$(ECO)/repair.log)
-	for pair in $(ECO_CORNERS); do \
-	  ECO_CORNER=$${pair%:*} ECO_RC=$${pair#*:} ECO_DB=$(RESULTS)/5_4_eco.odb ECO_OUT=$(ECO)/after $(ECO_VARIABLES) \
-	    $(call run_layout_script,flow/eco_measure.tcl,$(ECO)/after/$${pair%:*}.log); \
-	done
-	for step in before after; do sed "s/^/$$step /" $(ECO)/$$step/*_summary.txt; done > $(ECO)/figures.txt
+	@if [ ! -f $(RESULTS)/5_4_eco.odb ]; then \
+	  grep "^eco: .*routing violations remain" $(ECO)/repair.log; \
+	  sed "s/^/before /" $(ECO)/before/*_summary.txt > $(ECO)/figures.txt; \
+	  echo "after: not written, the router's own result goes on" >> $(ECO)/figures.txt; \
+	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco.odb; \
+	else \
+	  for pair in $(ECO_CORNERS); do \
+	    ECO_CORNER=$${pair%:*} ECO_RC=$${pair#*:} ECO_DB=$(RESULTS)/5_4_eco.odb ECO_OUT=$(ECO)/after $(ECO_VARIABLES) \
+	      $(call run_layout_script,flow/eco_measure.tcl,$(ECO)/after/$${pair%:*}.log) || exit 1; \
+	  done; \
+	  for step in before after; do sed "s/^/$$step /" $(ECO)/$$step/*_summary.txt; done > $(ECO)/figures.txt; \
+	fi
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 
 # FINAL DATABASE AND GDS

@@ -191,6 +191,22 @@ filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_h
 global_connect
 check_placement -verbose
 
+# ROUTING LEFT CLEAN
+# A round that leaves routing violations is not written, and the stage
+# goes on with the router's own result.
+set remaining 0
+set drc [open $drc_report]
+foreach line [split [read $drc] \n] {
+  if {[string match "violation type:*" $line]} {
+    incr remaining
+  }
+}
+close $drc
+if {$remaining > 0} {
+  puts "eco: $remaining routing violations remain after the incremental route, so the repaired database is not written"
+  exit 0
+}
+
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
