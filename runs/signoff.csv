@@ -1,17 +1,17 @@
 name,figure,value
 vault_engine,bench_channels,4
 vault_engine,bench_vault_mbps,791.6
-vault_engine,cell_area_um2,575449
+vault_engine,cell_area_um2,622222
 vault_engine,core_area_um2,4.18008e+06
 vault_engine,die_area_um2,4.31683e+06
-vault_engine,excepted_endpoints,3706
-vault_engine,exceptions,19
-vault_engine,hold_slack_ns,-0.977793
+vault_engine,excepted_endpoints,4183
+vault_engine,exceptions,21
+vault_engine,hold_slack_ns,-0.082401
 vault_engine,max_delays_ns,10
 vault_engine,period_ns,13.333
-vault_engine,power_mw,144.925
-vault_engine,setup_slack_ns,-3.5488
-vault_engine,synth_cells,29441
-vault_engine,timed_endpoints,64702
+vault_engine,power_mw,147.838
+vault_engine,setup_slack_ns,-0.002832
+vault_engine,synth_cells,29402
+vault_engine,timed_endpoints,65543
 vault_engine,vault_mbps_per_channel,197.9
-vault_engine,wire_length_um,5.00633e+06
+vault_engine,wire_length_um,5.28864e+06

@@ -140,6 +140,13 @@ modes = ["func", "capture"]
 reason = "scan_out copies the last flop of each chain and is read by the tester only at the shift rate after capture"
 
 [[crossing]]
+scheme = "static"
+from = ["dfi_rddata*", "dfi_rddata_valid"]
+to = ["u_datapath.port_data*", "u_datapath.port_valid*"]
+modes = ["capture"]
+reason = "the tester holds the DFI read data steady from the fall of scan_en until after the second capture pulse, so the capture constraints leave these inputs untimed"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["power_fail"]
 reason = "asynchronous level from the board, taken into clk_core by a two-flop synchronizer ahead of the filter"
