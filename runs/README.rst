@@ -74,8 +74,67 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 575,449
+   * - r07
+     - ac222c4
+     - full sign-off
+     - -3.55
+     - -41.7 (func)
+     - -0.98
+     - none
+     - 0
+     - 575,449
+   * - r08
+     - after aa9439b
+     - partial sign-off
+     - -0.62
+     - n/a
+     - -1.05
+     - none
+     - 0
+     - not read
+   * - r09
+     - da53bd9
+     - full sign-off
+     - -0.43
+     - -41.0 (func)
+     - -0.24
+     - none
+     - 0
+     - 580,360
+   * - r10
+     - after da53bd9
+     - partial sign-off
+     - -0.11
+     - -3.9 (func)
+     - -0.06
+     - none
+     - 0
+     - not read
+   * - r11
+     - 75eb29f
+     - ECO stage (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 15 after ECO
+     - n/a
+   * - r12
+     - b93e794
+     - full sign-off
+     - -0.003
+     - -0.003 (func)
+     - -0.08
+     - none
+     - 0
+     - 622,220
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
-``r05_first_signoff.rst``, ``r06_signoff_after_fixes.rst``.
-``signoff.csv`` holds the main figures of r06 for sign-off's record check.
+``r05_first_signoff.rst``, ``r06_signoff_after_fixes.rst``,
+``r07_clean_rebuild.rst``, ``r08_clock_tree_rework.rst``,
+``r09_signoff_new_tree.rst``, ``r10_shared_trunks.rst``,
+``r11_eco_left_shorts.rst``, ``r12_signoff_shared_trunks.rst``.
+``signoff.csv`` holds the main figures of r12 for sign-off's record check.
+The hold column of r08 to r12 is the worst of hold and removal in any mode;
+cell area includes the clock tree and repair cells.
