@@ -128,13 +128,23 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 622,220
+   * - r13
+     - 5e31863
+     - full sign-off
+     - -0.003
+     - -0.003 (func)
+     - -0.08
+     - none
+     - 0
+     - 622,220
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
 ``r05_first_signoff.rst``, ``r06_signoff_after_fixes.rst``,
 ``r07_clean_rebuild.rst``, ``r08_clock_tree_rework.rst``,
 ``r09_signoff_new_tree.rst``, ``r10_shared_trunks.rst``,
-``r11_eco_left_shorts.rst``, ``r12_signoff_shared_trunks.rst``.
+``r11_eco_left_shorts.rst``, ``r12_signoff_shared_trunks.rst``,
+``r13_signoff_open.rst``.
 ``signoff.csv`` holds the main figures of r12 for sign-off's record check.
 The hold column of r08 to r12 is the worst of hold and removal in any mode;
 cell area includes the clock tree and repair cells.
