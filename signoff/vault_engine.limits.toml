@@ -76,3 +76,11 @@ load_ff = 10
 figure = "vault_mbps_per_channel"
 value = "bench_vault_mbps / bench_channels"
 min = 197.5
+
+# OUTLINE
+# 45% starting utilization (every instance of the synthesized netlist, the
+# eight SRAMs included, over the core) at about 1.3:1, with the core margin.
+[[goal]]
+figure = "die_area_um2"
+min = 5700000
+max = 6300000
