@@ -298,14 +298,17 @@ Each of ``clk_core`` and ``clk_nand`` has a clock controller next to its pin
   synchronized ``scan_en`` is high they are cleared. When it is low and the
   select is high, the enable is high for exactly two cycles.
 - A pulse gate (the kit's latch clock gate) on the functional clock, opened
-  by the enable.
-- A mux on ``scan_en`` between the pulse gate and ``clk_shift``, and a mux on
-  ``test_mode`` between the functional clock and that test clock.
+  by the enable in capture and held open through its test enable whenever
+  ``test_mode`` is low.
+- A mux between the pulse gate and ``clk_shift``, selected by ``scan_en``
+  and ``test_mode`` together.
 
-In functional mode only the last mux is on the clock path. The select and the
+The functional clock passes the same gate and mux in every mode, so each
+domain has one clock latency in func and capture, and the two modes differ
+by wire and load only. The select and the
 count live on the functional clock, so no step of the switch needs a
 ``clk_shift`` edge, and the tester holds ``clk_shift`` low while ``scan_en``
-changes, so the ``scan_en`` mux always switches between two low inputs. The
+changes, so the mux always switches between two low inputs. The
 pulses come from consecutive high phases of the functional clock, so they
 are exactly one functional period apart. The unselected domain's gate stays
 closed. ``clk_ctl`` has a plain mux to ``clk_shift`` on ``test_mode``

@@ -13,7 +13,9 @@ module clock_controller (
   logic [1:0] pulse_count;
   logic pulse_enable;
   logic pulse_clk;
-  logic test_clk;
+  logic shift_select;
+
+  assign shift_select = scan_en && test_mode;
 
   // CONTROL FLOPS ON THE FREE-RUNNING CLOCK
   // The synchronizers take no reset: while scan_en is high they settle to an idle count,
@@ -45,10 +47,12 @@ module clock_controller (
   end
 
   // PULSE GATE
+  // Held open through its test enable outside test mode, so that the functional clock
+  // passes the same two cells in every mode and the tree has one latency.
   clock_gate u_pulse_gate (
     .clk         (clk_func),
     .enable      (pulse_enable),
-    .test_enable (1'b0),
+    .test_enable (!test_mode),
     .gated_clk   (pulse_clk)
   );
 
@@ -58,14 +62,7 @@ module clock_controller (
   clock_mux u_shift_mux (
     .clk0    (pulse_clk),
     .clk1    (clk_shift),
-    .select  (scan_en),
-    .clk_out (test_clk)
-  );
-
-  clock_mux u_mode_mux (
-    .clk0    (clk_func),
-    .clk1    (test_clk),
-    .select  (test_mode),
+    .select  (shift_select),
     .clk_out (clk_out)
   );
 
