@@ -141,8 +141,8 @@ proc balance_domain {domain root} {
 # for pin timing. The lead is only a bound for a very fast tree.
 set ::dfi_lead 0.3
 set ::dfi_latest 2.2
-set core_mean [balance_domain clk_core u_core_clock.u_mode_mux.u_cell]
-balance_domain clk_nand u_nand_clock.u_mode_mux.u_cell
+set core_mean [balance_domain clk_core u_core_clock.u_shift_mux.u_cell]
+balance_domain clk_nand u_nand_clock.u_shift_mux.u_cell
 set ctl_mean [balance_domain clk_ctl u_ctl_clock.u_cell]
 
 # CLK_CTL ROOT

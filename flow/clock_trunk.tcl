@@ -58,12 +58,11 @@ proc centre {items} {
 }
 
 # CLOCK CONTROLLERS
-# The root mux of each controller drives the trunk, and the capture path
-# through the pulse gate and the shift mux adds to every latency in capture
-# mode, so all of them are sized up.
+# Every mode's clock passes the pulse gate and the shift mux, and the mux
+# drives the trunk, so both are sized up.
 foreach {name size} {
-  u_core_clock.u_mode_mux.u_cell mux2_4 u_core_clock.u_pulse_gate.u_cell sdlclkp_4 u_core_clock.u_shift_mux.u_cell mux2_4
-  u_nand_clock.u_mode_mux.u_cell mux2_4 u_nand_clock.u_pulse_gate.u_cell sdlclkp_4 u_nand_clock.u_shift_mux.u_cell mux2_4
+  u_core_clock.u_pulse_gate.u_cell sdlclkp_4 u_core_clock.u_shift_mux.u_cell mux2_4
+  u_nand_clock.u_pulse_gate.u_cell sdlclkp_4 u_nand_clock.u_shift_mux.u_cell mux2_4
   u_ctl_clock.u_cell mux2_4
 } {
   set inst [$block findInst $name]
@@ -253,8 +252,8 @@ proc build_tree {domain root_name} {
   puts [format "%s: %d units, %d gate copies, %d leaves, %d branches, %d trunks" $domain [llength $units] $copies [llength $leaves] [llength $branches] $count]
 }
 
-build_tree clk_core u_core_clock.u_mode_mux.u_cell
-build_tree clk_nand u_nand_clock.u_mode_mux.u_cell
+build_tree clk_core u_core_clock.u_shift_mux.u_cell
+build_tree clk_nand u_nand_clock.u_shift_mux.u_cell
 build_tree clk_ctl u_ctl_clock.u_cell
 
 # NET FOR THE TREE BUILDER

@@ -24,8 +24,8 @@ set corners {
 }
 set modes {func shift capture}
 set trees {
-  core u_core_clock.u_mode_mux.u_cell
-  nand u_nand_clock.u_mode_mux.u_cell
+  core u_core_clock.u_shift_mux.u_cell
+  nand u_nand_clock.u_shift_mux.u_cell
   ctl u_ctl_clock.u_cell
 }
 set out $::env(CLOCK_OUT)
