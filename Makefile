@@ -291,11 +291,26 @@ test-scan-trace: $(HANDOFF_INPUTS)
 	  grep "^FAIL" $(BUILD)/scan_trace_test/trace.log; \
 	fi
 
-# PICTURE
-# The routed block for the README.
-picture: final
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_SRAM_LEF=$(SRAM_LEF) PICTURE_FILE=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+# PICTURES
+# Cells by unit and the clk_core tree of the final database, and the
+# congestion that global routing left, each drawn from a text dump of its
+# database; the caption names the commit of the checkout.
+PICTURES     ?= $(BUILD)/pictures
+PICTURE_OUT  ?= doc
+PICTURE_RUN  ?= commit $(shell git describe --always --dirty)
+PICTURE_ROOT := u_core_clock.u_shift_mux.u_cell
+
+.PHONY: pictures
+pictures: final
+	mkdir -p $(PICTURES) $(PICTURE_OUT)
+	for step in cells clock congestion; do \
+	  database=$(RESULTS)/6_final.odb; [ $$step = congestion ] && database=$(RESULTS)/5_1_grt.odb; \
+	  PICTURE_STEP=$$step PICTURE_DB=$$database PICTURE_DATA=$(PICTURES)/$$step.txt PICTURE_CLOCK_ROOT=$(PICTURE_ROOT) \
+	    $(call run_layout_script,scripts/picture_data.tcl,$(PICTURES)/$$step.log); \
+	done
+	python3 scripts/layout_pictures.py --data $(PICTURES) --run "$(PICTURE_RUN)" --output $(PICTURE_OUT)
+
+picture: pictures
 
 # SIGN-OFF
 # Every stage again from nothing, then the sign-off command and the
