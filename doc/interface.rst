@@ -254,7 +254,7 @@ channel.
      - cleared
      - kept
    * - ``rst_core_n``
-     - Tracker pipeline, walker, vault and restore state (a vault or restore
+     - Tracker pipeline and its mark cut-off, walker, vault and restore state (a vault or restore
        in progress is abandoned and the state is IDLE afterwards), budget,
        DFI sequencer, datapath, framers, both halves of every channel FIFO.
        Core status values read 0. Marks offered during the reset are lost.
@@ -271,8 +271,8 @@ channel.
        and ``ctl_irq`` are low. Counter increments and IRQ events that occur
        during the reset are lost.
      - The clk_core and clk_nand logic. A vault or restore in progress goes
-       on with the configuration that it took at its start. Marks are still
-       accepted and set in the directory.
+       on with the configuration that it took at its start. Marks are
+       handled as without the reset.
    * - ``rst_nand_n``
      - The clk_nand logic and both halves of every channel FIFO.
        ``ch_tx_valid`` and ``ch_rx_ready`` are low. The page in flight on
@@ -323,9 +323,10 @@ directory RAM ``r[15:14]``. A directory word ``w`` of RAM ``m`` so holds the
 regions ``32 * (512 * m + w)`` to ``32 * (512 * m + w) + 31``.
 
 A mark is accepted on every ``clk_core`` edge at which ``mark_valid`` is high
-and the clk_core domain is out of reset. There is no back-pressure and no
-mark is ever dropped, in any state. The tracker sets the mark's bit with a
-read-modify-write of its word:
+and the clk_core domain is out of reset. There is no back-pressure. Until a
+vault's walker starts, no mark is dropped, in any state. From then on every
+mark is dropped (see Marks and the vault). The tracker sets the mark's bit
+with a read-modify-write of its word:
 
 ========  ======================================================================
 edge      step
@@ -348,31 +349,77 @@ a port-1 read that meets a port-0 write of the same address in the same
 cycle. Two or more marks to one word in consecutive cycles therefore leave
 all their bits set, and marks to one bit leave that bit set.
 
-MARK_COUNT counts every accepted mark, repeats included.
+MARK_COUNT counts every accepted mark, repeats and dropped marks included.
 
 Walker
 ------
 
 The walker reads the four RAMs in order, RAM 0 word 0 to RAM 3 word 511, on
-port 1, so regions come out in ascending order. Its first read is
-registered at the third edge after the start edge, which is the fourth
-``clk_core`` edge after the filter edge when the filter's rise starts the
-vault. It does not wait for the tracker to empty, and comes later only while
-the tracker holds the port as below. Every mark registered before the start
-edge (at or before the filter edge) has been written by then, so all of them
-are dumped in this vault.
+port 1, so regions come out in ascending order. It starts at the second
+edge after the start edge, and its first read is registered at the third.
+It does not wait for the tracker to empty.
 
-On port 1 the tracker comes first. The walker waits in every cycle in which
-the tracker reads that RAM, and in every cycle in which port 0 of that RAM
-writes the word that the walker is about to read. A later mark is dumped in
-this vault only if its directory write comes before the walker's read of its
-word. Otherwise it is kept in the directory for the next vault.
-
-The walker advances only in cycles in which the tracker leaves port 1 free.
-Marks have no back-pressure, so a mark on every cycle to one RAM holds the
-walker, and the vault with it, for as long as the stream lasts.
+Outside a vault the tracker comes first on port 1. The walker waits in every
+cycle in which the tracker reads that RAM, and in every cycle in which port 0
+of that RAM writes the word that the walker is about to read. From the
+walker's start the tracker no longer touches the directory, so the walker is
+never held during a vault and reads one word per cycle, apart from the
+waits and re-reads of its own encoder.
 
 The walker does not change the directory.
+
+Marks and the vault
+-------------------
+
+The cut-off is the edge at which the walker starts. At that edge the tracker
+drops the marks still in its pipeline, and from it until the walker's scan
+is done it drops every mark at the pin. A dropped mark is counted in
+MARK_COUNT but never written to the directory, so it is neither dumped in
+this vault nor kept for a later one. From the edge after the scan is done
+the tracker records marks again, for the next vault.
+
+Edges are counted from edge 0, the first ``clk_core`` edge at which the
+power-fail synchronizer samples ``power_fail`` high. With CONTROL.ARM set and
+the state IDLE, VAULT_DONE, RESTORE_DONE or RESTORE_ERROR, the vault then
+follows a fixed schedule:
+
+=====  ==================================================================
+edge   event
+=====  ==================================================================
+1      the synchronizer output is high
+17     filter edge, the filter output rises
+18     start edge, the state is VAULT_WAIT
+20     the walker starts (cut-off), the last mark write lands on port 0
+21     the walker's first read (RAM 0 word 0) is registered
+=====  ==================================================================
+
+=========================================  ======================================
+mark registered at the pin at edge         outcome
+=========================================  ======================================
+17 (the filter edge) or earlier            written and dumped in this vault
+18 (the start edge) or later, in the scan   dropped
+after the walker's scan is done            written, dumped in the next vault
+=========================================  ======================================
+
+Every mark up to the filter edge is written by edge 20, so the four-cycle
+mark-to-directory latency holds for all of them. The marks at edges 18 and
+19 are still in the pipeline at the cut-off and are dropped with it, so no
+mark is free between the two rows. Edge 0 can be the first or the second
+edge after the rise at the pin, depending on where the rise falls against
+the clock, so a mark registered at an edge no later than 17 ``clk_core``
+periods after the rise is always dumped.
+
+In other cases the same rule holds relative to the start edge: every mark
+registered before the start edge is dumped, and every mark from it on is
+dropped. This covers a vault that starts after a clear stopped by the power
+fail, and one that starts when software sets ARM while the filter output is
+high.
+
+The scan of all 2,048 directory words takes about 2,100 cycles, so marks
+are dropped for about 28 us of a vault. The host cannot write the DRAM
+while the vault holds the DFI port, so a mark in that time can only come
+from a write that the command-bus monitor saw before the power failed and
+reported late.
 
 Directory clear
 ---------------
@@ -1026,16 +1073,15 @@ resource is given above. This table collects them.
    * - A mark and the walker on one RAM in one cycle
      - The tracker reads first, the walker waits.
    * - A mark on every cycle to one RAM during a vault
-     - The walker waits, and the vault with it, for as long as the marks
-       last.
+     - Dropped from the start edge. The walker is not held.
    * - The walker's next word being written on port 0
      - The walker waits until the write is done, so it never reads a stale
        word.
-   * - A mark registered at or before the filter edge
+   * - A mark registered before the start edge (at or before the filter edge)
      - Dumped in this vault.
-   * - A later mark
-     - Dumped in this vault if its directory write comes before the walker's
-       read of its word, else kept in the directory for the next vault.
+   * - A mark registered at the start edge or later
+     - Dropped until the walker's scan is done, and counted in MARK_COUNT.
+       Later marks are written and kept for the next vault.
    * - A mark and the clear sweep on port 0 in one cycle
      - The mark writes, the sweep waits.
    * - A mark written to a word that the sweep has not cleared

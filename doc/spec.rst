@@ -26,7 +26,9 @@ that lands on the fourth edge after the mark, with a bypass of the last two
 port-0 writes, which can still be in flight.
 
 When the filtered power fail arrives, the vault control takes the DRAM out of
-self-refresh and the walker scans the directory in region order. For each
+self-refresh and the walker scans the directory in region order. From the
+walker's start until its scan is done the tracker drops every mark, so
+the directory stays as the walker reads it. For each
 dirty region the DFI sequencer reads 16 pages of 32 lines, four pages at a
 time, one per framer. The line datapath corrects each 72-bit beat to 64 bits
 and sends 128 bits a cycle south through relay registers. Each framer's
@@ -142,12 +144,22 @@ Tracker and walker
   Waiting for an empty tracker pipeline instead lets marks with up to three
   idle cycles between them hold the walker off for good (pipeline model,
   case 1), and starting two edges earlier loses a mark (case 6).
+- The cut-off is the walker's start. The tracker takes vault control's scan
+  start and, from the edge at which the walker starts (the third after the
+  filter edge), clears the valid bit of every mark in its three stages and
+  registers no new one until the walker's scan is done. The last directory
+  write is therefore at the walker's start edge, from the mark registered at
+  the filter edge, and every mark registered after the filter edge is
+  dropped. There is no window in which a mark may or may not be dumped.
 - On port 1 the tracker comes first. The walker reads only in a cycle that
   the tracker leaves free and in which port 0 does not write the word that it
-  is about to read (review case C4). No cycle is reserved for the walker,
-  so a mark on every cycle to one RAM holds it, and the vault, for as long
-  as the marks last. Marks have no back-pressure, and we accept this as a
-  known limit.
+  is about to read (review case C4). Both can happen only before the
+  cut-off, so once the walker has started no mark holds it. Its first read
+  is at the fourth edge after the filter edge and it then reads one word per
+  free cycle, whatever the marks do.
+- Dropped marks still count in MARK_COUNT. Once the scan is done the
+  tracker records marks again, so a vault that finds the power back leaves
+  the directory recording for the next one.
 - A word read with bits set goes to a priority encoder that queues its
   regions in a FIFO of four. A set word that returns while the encoder is
   still busy is dropped and read again, so regions leave in ascending order.
@@ -348,7 +360,10 @@ Memories
 
 All eight macros are ``sky130_sram_2kbyte_1rw1r_32x512_8``, 683.1 x 416.54 um.
 Port 0 writes and port 1 reads. ``dout0`` is unused and ``wmask0`` is tied
-high.
+high. The wrapper selects neither port while ``scan_en`` is high. Scan shift
+loads random values into the flops that drive the enables, so the SRAMs
+would otherwise be written with shift data, which corrupts the contents that
+capture then reads, and would draw read and write power all through shift.
 
 .. list-table::
    :header-rows: 1

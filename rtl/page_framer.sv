@@ -590,6 +590,7 @@ module page_framer #(
 
   sram_512x32 u_ring (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (ring_write_enable),
     .write_address (ring_write_address),
     .write_data    (ring_write_data),

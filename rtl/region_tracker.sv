@@ -5,6 +5,8 @@ module region_tracker (
   input  logic         scan_en,
 
   // MARKS
+  input  logic         mark_cutoff,
+  input  logic         mark_reopen,
   input  logic [15:0]  mark_region,
   input  logic         mark_valid,
   output logic         mark_accepted,
@@ -30,14 +32,33 @@ module region_tracker (
   input  logic [127:0] ram_read_data
 );
 
+  // CUT-OFF
+  // From the walker's start until its scan is done, marks are counted and dropped. Marks
+  // still in the pipeline are dropped too, so no mark holds the walker once it runs.
+  logic cutoff_seen;
+  logic marks_closed;
+
+  assign marks_closed = cutoff_seen || mark_cutoff;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cutoff_seen <= 1'b0;
+    end else if (mark_cutoff) begin
+      cutoff_seen <= 1'b1;
+    end else if (mark_reopen) begin
+      cutoff_seen <= 1'b0;
+    end
+  end
+
   // PIN REGISTER
+  logic        mark_taken;
   logic        mark1_valid;
   logic [15:0] mark1_region;
   logic        mark_clk;
 
   clock_gate u_mark_gate (
     .clk         (clk),
-    .enable      (mark_valid),
+    .enable      (mark_valid && !marks_closed),
     .test_enable (scan_en),
     .gated_clk   (mark_clk)
   );
@@ -48,9 +69,11 @@ module region_tracker (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      mark_taken <= 1'b0;
       mark1_valid <= 1'b0;
     end else begin
-      mark1_valid <= mark_valid;
+      mark_taken <= mark_valid;
+      mark1_valid <= mark_valid && !marks_closed;
     end
   end
 
@@ -77,7 +100,7 @@ module region_tracker (
     if (!rst_n) begin
       mark2_valid <= 1'b0;
     end else begin
-      mark2_valid <= mark1_valid;
+      mark2_valid <= mark1_valid && !marks_closed;
     end
   end
 
@@ -153,7 +176,7 @@ module region_tracker (
       mark3_hit_recent <= 1'b0;
       mark3_hit_older <= 1'b0;
     end else begin
-      mark3_valid <= mark2_valid;
+      mark3_valid <= mark2_valid && !marks_closed;
       mark3_hit_recent <= mark2_valid && hit_now;
       mark3_hit_older <= mark2_valid && hit_recent;
     end
@@ -207,7 +230,7 @@ module region_tracker (
   assign mark_write_valid = mark3_valid;
   assign mark_write_ram = mark3_ram;
   assign mark_write_word = mark3_word;
-  assign mark_accepted = mark1_valid;
+  assign mark_accepted = mark_taken;
 
   // CHECKS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -215,6 +238,7 @@ module region_tracker (
     end else begin
       port0_shared: assert (!(mark3_valid && clear_write));
       port1_shared: assert (!(mark1_valid && scan_read && scan_ram == mark1_ram));
+      closed_quiet: assert (!(cutoff_seen && (mark1_valid || mark3_valid)));
     end
   end
 

@@ -305,6 +305,8 @@ module vault_engine #(
     .clk               (core_clock),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
+    .mark_cutoff       (scan_start),
+    .mark_reopen       (scan_done),
     .mark_region       (mark_region),
     .mark_valid        (mark_valid),
     .mark_accepted     (mark_accepted),
@@ -329,6 +331,7 @@ module vault_engine #(
   // DIRECTORY RAMS
   sram_512x32 u_directory_0 (
     .clk           (core_clock),
+    .scan_en       (scan_en),
     .write_enable  (directory_write_enable[0]),
     .write_address (directory_write_address),
     .write_data    (directory_write_data[31:0]),
@@ -339,6 +342,7 @@ module vault_engine #(
 
   sram_512x32 u_directory_1 (
     .clk           (core_clock),
+    .scan_en       (scan_en),
     .write_enable  (directory_write_enable[1]),
     .write_address (directory_write_address),
     .write_data    (directory_write_data[63:32]),
@@ -349,6 +353,7 @@ module vault_engine #(
 
   sram_512x32 u_directory_2 (
     .clk           (core_clock),
+    .scan_en       (scan_en),
     .write_enable  (directory_write_enable[2]),
     .write_address (directory_write_address),
     .write_data    (directory_write_data[95:64]),
@@ -359,6 +364,7 @@ module vault_engine #(
 
   sram_512x32 u_directory_3 (
     .clk           (core_clock),
+    .scan_en       (scan_en),
     .write_enable  (directory_write_enable[3]),
     .write_address (directory_write_address),
     .write_data    (directory_write_data[127:96]),
