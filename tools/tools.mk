@@ -98,3 +98,20 @@ define run_netlist_simulation
 	$(POPPY) sim -DFUNCTIONAL '-DUNIT_DELAY=#1' --timescale 1ns/1ps $(KIT_MODELS) -I $(4) $(3) $(2) \
 	  --top $(1) --seed 1 --threads 3 > $(5) 2>&1; status=$$?; tail -24 $(5); exit $$status
 endef
+
+# Netlist runs with plusargs $(6), otherwise as above.
+define run_netlist_simulation_args
+	mkdir -p $(dir $(5))
+	$(POPPY) sim -DFUNCTIONAL '-DUNIT_DELAY=#1' --timescale 1ns/1ps $(KIT_MODELS) -I $(4) $(3) $(2) $(6) \
+	  --top $(1) --seed 1 --threads 3 > $(5) 2>&1; status=$$?; tail -24 $(5); exit $$status
+endef
+
+# Netlist runs with the kit's timing models and the delays of an SDF file,
+# for a shell loop: status is set to 1 on a failure. $(1) bench top, whose
+# design instance is dut, $(2) bench file, $(3) netlist, $(4) include
+# folder, $(5) SDF file, $(6) log, $(7) plusargs. Negative limits act, and
+# a violated check sets its flop to X; every violation is listed beside the
+# log.
+sdf_simulation_status = mkdir -p $(dir $(6)) && $(POPPY) sim '-DUNIT_DELAY=' -neg_tchk -tchk_xgen --timescale 1ns/1ps \
+  $(KIT_MODELS) -I $(4) $(3) $(2) -sdf max:$(1).dut=$(5) -tchk_report $(basename $(6)).violations $(7) \
+  --top $(1) --seed 1 --threads 3 > $(6) 2>&1 || status=1
