@@ -246,7 +246,7 @@ HANDOFF_VIEWS = gds/$(TOP).gds lef/$(TOP).lef netlist/$(TOP).v netlist/$(TOP)_po
     $(foreach mode,$(HANDOFF_MODES),lib/$(TOP)_$(mode)_$(corner).lib))
 HANDOFF_SESSION = HANDOFF_OUT=$(HANDOFF) HANDOFF_TOP=$(TOP) HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_SRAM_LIB=$(SRAM_LIB)
 
-.PHONY: handoff test-scan-trace
+.PHONY: handoff test-scan-trace check-lef test-check-lef port-figures
 $(HANDOFF_INPUTS):
 	$(MAKE) --no-print-directory final
 
@@ -291,6 +291,55 @@ test-scan-trace: $(HANDOFF_INPUTS)
 	  grep "^FAIL" $(BUILD)/scan_trace_test/trace.log; \
 	fi
 
+# ABSTRACT CHECK
+# The abstract read back alone with the technology LEF, every pin compared
+# with the final DEF, and the obstructions held to met1 to met4 over the
+# block and met5 between the supply straps. The test moves one pin of a
+# copy by 1 um and must fail.
+TECH_LEF       := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+LEF_CHECK_FILE ?= $(HANDOFF)/lef/$(TOP).lef
+LEF_CHECK_DIR  ?= $(HANDOFF)/check
+
+$(HANDOFF)/lef/$(TOP).lef:
+	$(MAKE) --no-print-directory handoff
+
+check-lef: $(LEF_CHECK_FILE)
+	mkdir -p $(LEF_CHECK_DIR)
+	LEF_TOP=$(TOP) LEF_TECH=$(TECH_LEF) LEF_FILE=$(abspath $(LEF_CHECK_FILE)) LEF_DUMP=$(LEF_CHECK_DIR)/abstract.txt \
+	  $(call run_layout_script,scripts/lef_pins.tcl,$(LEF_CHECK_DIR)/read.log)
+	python3 scripts/check_lef.py $(LEF_CHECK_DIR)/abstract.txt $(FINAL_DEF) > $(LEF_CHECK_DIR)/check_lef.log 2>&1; \
+	  status=$$?; cat $(LEF_CHECK_DIR)/check_lef.log; exit $$status
+
+test-check-lef: $(HANDOFF)/lef/$(TOP).lef
+	mkdir -p $(BUILD)/lef_check_test
+	awk '/^  PIN / && !pin {pin = 1} pin && /^ *RECT / && !moved {$$3 += 1; $$5 += 1; moved = 1} {print}' \
+	  $(HANDOFF)/lef/$(TOP).lef > $(BUILD)/lef_check_test/moved.lef
+	@if $(MAKE) --no-print-directory check-lef LEF_CHECK_FILE=$(BUILD)/lef_check_test/moved.lef \
+	    LEF_CHECK_DIR=$(BUILD)/lef_check_test > $(BUILD)/lef_check_test/test.log 2>&1; then \
+	  echo "the abstract check passed a moved pin"; exit 1; \
+	else \
+	  grep "^FAIL\|^check_lef:" $(BUILD)/lef_check_test/test.log; \
+	fi
+
+# PORT FIGURES
+# The func models against the block's own port timing at ss and ff, as the
+# table in the integration notes. PORT_RUN and PORT_COMMIT name the layout
+# run that the figures come from.
+PORT_FIGURES := $(HANDOFF)/port_figures
+PORT_RUN     ?= r13
+PORT_COMMIT  ?= 5e31863
+PORT_CORNERS := ss_100C_1v60 ff_n40C_1v95
+
+port-figures: $(HANDOFF)/lef/$(TOP).lef $(SRAM_LIB)
+	mkdir -p $(PORT_FIGURES)
+	for corner in $(PORT_CORNERS); do \
+	  PORT_CORNER=$$corner PORT_DB=$(RESULTS)/6_final.odb PORT_SRAM_LIB=$(SRAM_LIB) \
+	  PORT_SPEF=$(HANDOFF)/spef/$(TOP)_$$corner.spef PORT_OUT=$(PORT_FIGURES)/$$corner.txt \
+	    $(call run_layout_script,scripts/port_timing.tcl,$(PORT_FIGURES)/$$corner.log); \
+	done
+	python3 scripts/model_table.py --run $(PORT_RUN) --commit $(PORT_COMMIT) --models $(HANDOFF)/lib \
+	  --ports $(PORT_FIGURES) --clock-report $(BUILD)/clock_report.log --top $(TOP) --document doc/integration.rst
+
 # PICTURES
 # Cells by unit and the clk_core tree of the final database, and the
 # congestion that global routing left, each drawn from a text dump of its
@@ -322,7 +371,7 @@ signoff:
 	rm -rf $(BUILD)/*
 	@status=0; \
 	$(MAKE) --no-print-directory final || exit 1; \
-	for target in check-floorplan clock-report sim-capture sim-reset sim-scan handoff; do \
+	for target in check-floorplan clock-report sim-capture sim-reset sim-scan handoff check-lef sim-capture-netlist; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
 	done; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || { echo "FAILED: signoff run signoff/$(TOP).toml"; status=1; }; \
@@ -361,6 +410,53 @@ check-floorplan: place
 # in the four-state simulator on the RTL.
 sim-capture:
 	$(call run_simulation,capture_tb,tests/capture_tb.sv,$(BUILD)/sim/capture.log)
+
+# CAPTURE PULSES ON THE FINAL NETLIST
+# Shift, clk_core capture, shift, clk_nand capture and shift on the routed
+# netlist with each corner's SDF, against a zero-delay run of the same
+# netlist whose controller outputs carry two ideal pulses. CAPTURE_MUTANT
+# (one or three) gives the clk_core controller another pulse count, on
+# which the bench must fail.
+CAPTURE_SIM     ?= $(BUILD)/sim/capture_netlist
+CAPTURE_MUTANT  ?=
+CAPTURE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+CAPTURE_NETLIST  = $(if $(CAPTURE_MUTANT),$(CAPTURE_SIM)/mutant.v,$(FINAL)/$(TOP).v)
+CAPTURE_SPEF     = $(foreach corner,$(CAPTURE_CORNERS),$(HANDOFF)/spef/$(TOP)_$(corner).spef)
+
+.PHONY: sim-capture-netlist test-sim-capture-netlist
+$(CAPTURE_SPEF):
+	$(MAKE) --no-print-directory handoff
+
+sim-capture-netlist: $(HANDOFF_INPUTS) $(SRAM_LIB) $(CAPTURE_SPEF)
+	rm -rf $(CAPTURE_SIM)
+	mkdir -p $(CAPTURE_SIM)
+	python3 scripts/capture_netlist.py $(PLACED)/scan_chains.txt $(FINAL)/$(TOP).v -o $(CAPTURE_SIM)/capture_netlist.svh \
+	  $(if $(CAPTURE_MUTANT),--mutant $(CAPTURE_MUTANT) --mutant-netlist $(CAPTURE_NETLIST))
+	for corner in $(CAPTURE_CORNERS); do \
+	  SDF_CORNER=$$corner SDF_DB=$(RESULTS)/6_final.odb SDF_SRAM_LIB=$(SRAM_LIB) SDF_SPEF=$(HANDOFF)/spef/$(TOP)_$$corner.spef \
+	  SDF_OUT=$(CAPTURE_SIM)/$$corner.sdf $(call run_layout_script,scripts/write_sdf.tcl,$(CAPTURE_SIM)/sdf_$$corner.log); \
+	done
+	$(call run_netlist_simulation_args,capture_netlist_tb,tests/capture_netlist_tb.sv,$(CAPTURE_NETLIST),$(CAPTURE_SIM),$(CAPTURE_SIM)/reference.log,+reference +record=$(CAPTURE_SIM)/reference.txt)
+	@status=0; \
+	for corner in $(CAPTURE_CORNERS); do \
+	  log=$(CAPTURE_SIM)/$$corner.log; \
+	  $(call sdf_simulation_status,capture_netlist_tb,tests/capture_netlist_tb.sv,$(CAPTURE_NETLIST),$(CAPTURE_SIM),$(CAPTURE_SIM)/$$corner.sdf,$(CAPTURE_SIM)/$$corner.log,+expected=$(CAPTURE_SIM)/reference.txt); \
+	  grep -q "^CAPTURE PASS" $$log || status=1; \
+	  grep -q "^\[sdf\].*(0 not found, 0 CELLTYPE mismatch).*parse errors 0;" $$log || { echo "$$corner: SDF not annotated on every cell"; status=1; }; \
+	  echo "$$corner:"; grep -o "INTERCONNECT/PORT [^)]*)" $$log | sed 's/^/  /'; \
+	  grep "^capture of\|^CAPTURE\|^\[tchk\]" $$log | sed 's/^/  /'; \
+	done; \
+	exit $$status
+
+test-sim-capture-netlist:
+	@mkdir -p $(BUILD)/sim
+	@for mutant in one three; do \
+	  if $(MAKE) --no-print-directory sim-capture-netlist CAPTURE_MUTANT=$$mutant CAPTURE_SIM=$(BUILD)/sim/capture_$$mutant \
+	      > $(BUILD)/sim/capture_$$mutant.log 2>&1; then \
+	    echo "the capture bench passed a clk_core controller with $$mutant pulse(s)"; exit 1; \
+	  fi; \
+	  echo "$$mutant pulse(s):"; grep -h "gave\|^CAPTURE FAIL:" $(BUILD)/sim/capture_$$mutant/*_1v*.log | sed 's/^/  /'; \
+	done
 
 sim-reset:
 	$(call run_simulation,reset_x_tb,tests/reset_x_tb.sv,$(BUILD)/sim/reset_x.log)

@@ -2,54 +2,191 @@
 Vault engine: integration
 ==========================
 
-``vault_engine`` is delivered to the controller's top level as one hard
-block in sky130hd with eight SRAM macros inside. Its first outline is about
-1,640 x 2,140 um with the margin, and the outline is fixed at RTL freeze. The top places it with its north edge towards the DRAM
-PHY at the connector edge of the die, its south edge towards the flash
-channel sequencers and its west edge towards the AXI4-Lite interconnect, the
-command-bus monitor and the power-fail detector. Test pins are on the east
-edge. The ports and registers are specified in the interface specification.
+``vault_engine`` goes to the controller's top level as one hard block in
+sky130hd, 1,867.14 x 2,312.00 um, with eight SRAM macros inside. The top
+places it with its north edge towards the DRAM PHY at the connector edge of
+the die, its south edge towards the flash channel sequencers and its west
+edge towards the AXI4-Lite interconnect, the command-bus monitor and the
+power-fail detector. Test pins are on the east edge. The ports and registers
+are specified in the interface specification.
+
+Figures that change with each layout run name the run that made them. The
+present ones come from run r13 (commit 5e31863), which is not signed off;
+see Known weaknesses.
+
+Pins
+====
+
+Every signal pin is a single shape on the edge given below. The supply pins
+are described under Power.
+
+=====  =====  =====  ==================================================================
+edge   layer  pins   ports
+=====  =====  =====  ==================================================================
+north  met2   338    ``clk_core``, ``rst_core_n``, ``dfi_*`` (read data, commands,
+                     write data, enables, ``dfi_reset_n``, ``dfi_cke``)
+south  met2   154    ``clk_nand``, ``rst_nand_n``, ``ch_tx_*`` and ``ch_rx_*`` of the
+                     four channels
+west   met3   127    ``clk_ctl``, ``rst_ctl_n``, ``ctl_*``, ``mark_region``,
+                     ``mark_valid``, ``power_fail``
+east   met3   37     ``clk_shift``, ``test_mode``, ``scan_en``, ``capture_core``,
+                     ``capture_nand``, ``scan_in[15:0]``, ``scan_out[15:0]``
+=====  =====  =====  ==================================================================
 
 Clocks
 ======
 
-==============  =========  ======  ===========================================================
-pin             frequency  edge    what the top provides
-==============  =========  ======  ===========================================================
-``clk_core``    75 MHz     north   controller PLL
-``clk_ctl``     37.5 MHz   west    same PLL, divided by two, its rising edges arriving at the
-                                   block pin together with every second ``clk_core`` edge
-``clk_nand``    100 MHz    south   flash PLL, no phase relation to the others
-``clk_shift``   25 MHz     east    test pin, low in functional mode
-==============  =========  ======  ===========================================================
+==============  =========  ===========================================================
+pin             frequency  what the top provides
+==============  =========  ===========================================================
+``clk_core``    75 MHz     controller PLL
+``clk_ctl``     37.5 MHz   same PLL, divided by two, its rising edges arriving at the
+                           block pin together with every second ``clk_core`` edge
+``clk_nand``    100 MHz    flash PLL, no phase relation to the others
+``clk_shift``   25 MHz     test pin, low in functional mode
+==============  =========  ===========================================================
 
 The block is timed with ``clk_core`` and ``clk_ctl`` edge-aligned at its
-pins, and every path between them inside is timed. Any skew between the two
-pins at the top must be added to the top's uncertainty on those clocks.
-``clk_nand`` is asynchronous to both. Inside the block the insertion delay
-is at most 3.0 ns on ``clk_core`` and 3.5 ns on ``clk_nand``, which the timing
-models carry. In test mode ``clk_core`` and ``clk_nand`` must keep running at
-their functional frequencies, because the capture clock controllers run on
-them.
+pins, and every path between them inside is timed, so any skew between the
+two pins at the top must be added to the top's uncertainty on those clocks.
+``clk_nand`` is asynchronous to both, and every crossing inside goes through
+a synchronizer or an asynchronous FIFO. In test mode ``clk_core`` and
+``clk_nand`` must keep running at their functional frequencies, because the
+capture clock controllers run on them.
+
+Insertion delay from the clock pin to the registers, from the clock report
+of r13. The DFI port registers are clocked apart, early, so that the DFI
+outputs meet their budget at the pin; the controllers' own flops are left
+out.
+
+===================  =======  =============  =============
+domain               mode     ss (ns)        ff (ns)
+===================  =======  =============  =============
+clk_core             func     2.24 to 5.09   0.80 to 1.79
+clk_core             capture  2.80 to 5.65   0.98 to 1.97
+clk_core (shift)     shift    4.54 to 7.40   1.62 to 2.60
+DFI port registers   func     2.65 to 2.71   0.94 to 0.97
+clk_nand             func     3.04 to 3.38   1.09 to 1.22
+clk_nand             capture  3.63 to 3.97   1.27 to 1.41
+clk_nand (shift)     shift    6.15 to 6.50   2.18 to 2.31
+clk_ctl              func     3.96 to 4.36   1.42 to 1.56
+clk_ctl (shift)      shift    6.99 to 7.39   2.49 to 2.63
+===================  =======  =============  =============
+
+The targets are 3.0 ns on ``clk_core`` and 3.5 ns on ``clk_nand`` with
+0.6 ns of skew at ss. r13 misses them (see Known weaknesses). In r13 the
+functional clock still bypassed the capture gate, which is why func and
+capture differ; the present RTL passes it in every mode, and the next run
+gives one latency per domain.
+
+Port timing
+===========
+
+DFI is timed against the clock at the block's ``clk_core`` pin, so the
+block's own clock latency is already inside these figures:
+
+- Outputs are valid 8.7 ns before the next ``clk_core`` edge at the block
+  pin and held 0.3 ns after it. The top's wires to the PHY and the PHY's
+  setup must fit in those 8.7 ns.
+- ``dfi_rddata`` and ``dfi_rddata_valid`` must arrive at the block pins
+  1.5 ns to 8.7 ns after the ``clk_core`` edge at the block pin.
+
+The other budgets are counted from the mean arrival of the clock at the
+block's port registers. An input figure is the latest arrival after the
+edge, and an output figure is the time that the top needs after the block
+pin before the next edge.
+
+==================  =========  ============  ========  ======  =======
+ports               clock      in (ns)       out (ns)  driver  load
+==================  =========  ============  ========  ======  =======
+``dfi_*``           clk_core   above         above     buf_2   20 fF
+``ch_*``            clk_nand   4.0           4.0       buf_2   10 fF
+``mark_*``          clk_core   6.0                     buf_2
+``ctl_*``           clk_ctl    13.0          13.0      buf_2   10 fF
+``power_fail``      none       asynchronous            buf_2
+resets              none       asynchronous            buf_2
+``scan_*``          clk_shift  10.0          10.0      buf_2   10 fF
+other test pins     none       static                  buf_2
+==================  =========  ============  ========  ======  =======
+
+Every output comes straight from a flop, and no input reaches an output
+without a flop between them. ``dfi_odt`` and ``dfi_wrdata_mask`` are tied
+low, and ``ctl_awaddr[1:0]`` and ``ctl_araddr[1:0]`` are not read. In shift
+and capture the DFI outputs are not timed: the PHY must be idle and the
+tester does not strobe them.
+
+Timing models against the block
+--------------------------------
+
+The func models were compared with the block's own timing on the routed
+database with each corner's extracted parasitics. Both sides use the same
+libraries, loads and 5% OCV and no input drivers, and the block's figures
+are taken against the clock at its pin with zero port delay and no
+uncertainty.
+
+.. BEGIN PORT FIGURES
+
+Figures of run r13 (commit 5e31863) in ns, written by ``scripts/model_table.py``
+(``make port-figures``) from the func models and from the block's own timing
+with that corner's parasitics. Each row gives the worst port of its group.
+
+==============================  ======  =============  ========  =====  =====  ========  =====  =====
+ports                           corner  timed          figure    model  block  figure    model  block
+==============================  ======  =============  ========  =====  =====  ========  =====  =====
+DFI read data (in)              ss      145            setup     0.623  0.623  hold      0.891  0.891
+DFI commands, write data (out)  ss      172 (19 tied)  latest    3.914  4.119  earliest  3.483  3.319
+Channel 0 stream (in)           ss      19             setup     1.422  1.422  hold      1.541  1.542
+Channel 0 stream (out)          ss      19             latest    6.984  7.395  earliest  4.651  4.671
+AXI4-Lite (in)                  ss      61 (4 tied)    setup     7.197  7.197  hold      2.499  2.499
+AXI4-Lite (out)                 ss      42             latest    7.115  7.588  earliest  5.348  5.165
+clk_core insertion              ss                     earliest  0.239  2.236  latest    5.022  5.089
+clk_nand insertion              ss                     earliest  0.230  3.037  latest    3.488  3.383
+clk_ctl insertion               ss                     earliest  3.867  3.956  latest    4.487  4.356
+DFI read data (in)              ff      145            setup     0.073  0.073  hold      0.363  0.363
+DFI commands, write data (out)  ff      172 (19 tied)  latest    1.326  1.394  earliest  1.218  1.162
+Channel 0 stream (in)           ff      19             setup     0.319  0.319  hold      0.642  0.642
+Channel 0 stream (out)          ff      19             latest    2.375  2.521  earliest  1.617  1.625
+AXI4-Lite (in)                  ff      61 (4 tied)    setup     2.059  2.058  hold      0.902  0.902
+AXI4-Lite (out)                 ff      42             latest    2.438  2.599  earliest  1.890  1.828
+clk_core insertion              ff                     earliest  0.093  0.804  latest    1.766  1.789
+clk_nand insertion              ff                     earliest  0.090  1.086  latest    1.240  1.221
+clk_ctl insertion               ff                     earliest  1.391  1.422  latest    1.594  1.561
+==============================  ======  =============  ========  =====  =====  ========  =====  =====
+
+.. END PORT FIGURES
+
+What the comparison shows:
+
+- Setup and hold at every input agree within 1 ps.
+- The block's latest clock-to-output is 5 to 10% later than the model's
+  (up to 0.59 ns at ss, on ``ctl_rdata[10]``), and its earliest up to
+  0.32 ns earlier (``ctl_rdata[14]``). About 5% each way is the block's OCV,
+  which the models' output arcs do not carry; the rest, on the AXI4-Lite
+  outputs, was not traced. The top must add that margin to the models'
+  output arcs (10% late, 5% early) or time the block flat.
+- The models' earliest clock tree path on ``clk_core`` and ``clk_nand``
+  (0.24 and 0.23 ns at ss) is the controllers' own flops at the root, which
+  the clock report leaves out. Their latest paths agree with the clock
+  report within 0.14 ns.
 
 Resets and power fail
 =====================
 
-``rst_core_n``, ``rst_ctl_n`` and ``rst_nand_n`` are low active and asynchronous
-at assertion. Each is released through a synchronizer in its own domain, so
-the top needs no synchronizer of its own. Each pin must be held low for at
-least 8 ``clk_core`` periods (106.7 ns). The pins can be driven in any order.
-In test mode the synchronizers are bypassed and the tester holds all three
-high through shift and capture.
+``rst_core_n``, ``rst_ctl_n`` and ``rst_nand_n`` are low active and
+asynchronous at assertion. Each is released through a synchronizer in its
+own domain, so the top needs no synchronizer of its own. Each pin must be
+held low for at least 8 ``clk_core`` periods (106.7 ns), and the pins can be
+asserted and released in any order. In test mode the synchronizers are
+bypassed and the tester holds all three high through shift and capture.
 
-A clk_core reset during a vault or restore drops CKE without a self-refresh
-entry and drives ``dfi_reset_n`` low, so the top must not reset that domain
-while the block owns the DRAM.
+A ``clk_core`` reset during a vault or restore drops CKE without a
+self-refresh entry and drives ``dfi_reset_n`` low, so the top must not reset
+that domain while the block owns the DRAM.
 
-``power_fail`` is asynchronous and level-sensitive. The block synchronizes it
-and ignores pulses shorter than 15 ``clk_core`` periods, so the detector
-output needs no filter, but it must stay high for at least 17 periods to be
-sure of starting a vault.
+``power_fail`` is asynchronous and level-sensitive. The block ignores pulses
+shorter than 15 ``clk_core`` periods, so the detector output needs no
+filter, but it must stay high for at least 17 periods to be sure of
+starting a vault.
 
 DRAM ownership
 ==============
@@ -59,118 +196,14 @@ DRAM in self-refresh, with CKE low, when either starts, and leaves it in
 self-refresh when either ends. The PHY must therefore hand the DFI to the
 block only after the host's memory controller has put the DRAM into
 self-refresh, and the host controller must take it back only after the
-block has lowered ``dfi_cke`` with its self-refresh entry. The block reports
-VAULT_DONE, RESTORE_DONE or RESTORE_ERROR when that exit sequence starts,
-and ``dfi_cke`` falls at most 40 ``clk_core`` cycles later. While the host
-controller owns the DRAM, the PHY must ignore the block's ``dfi_reset_n``
-and ``dfi_cke``.
+block has lowered ``dfi_cke``. While the host controller owns the DRAM, the
+PHY must ignore the block's ``dfi_reset_n`` and ``dfi_cke``. The PHY returns
+each line 2 to 12 ``clk_core`` cycles after its first ``dfi_rddata_en``
+cycle, in the order of the READs.
 
-The block runs the DRAM in DLL-off mode and sets CL 12 in MR0. The PHY must
-absorb the DRAM's read latency and return each line 2 to 12 ``clk_core``
-cycles after its first ``dfi_rddata_en`` cycle, in the order of the READs.
-The latency may differ from one READ to the next.
-
-Flash channels
-==============
-
-During restore the block takes one page
-at a time on each channel and holds ``ch_rx_ready`` low while it writes that
-page to the DRAM, so a channel sequencer must not expect a continuous
-stream. Restore has no throughput target and runs at about 250 MB/s over the
-four channels. Outside restore the block takes and discards what arrives on
-``ch_rx``, so the sequencers should send restore pages only after restore
-has started.
-
-Port timing
-===========
-
-DFI is timed against the clock at the block's ``clk_core`` pin, so the
-block's own clock latency is already inside these figures:
-
-- Outputs are valid 8.7 ns before the next ``clk_core`` edge at the block pin
-  and held 0.3 ns after it. The top's wires to the PHY and the PHY's setup
-  must fit in those 8.7 ns.
-- ``dfi_rddata`` and ``dfi_rddata_valid`` must arrive at the block pins 1.5 ns
-  to 8.7 ns after the ``clk_core`` edge at the block pin.
-
-The other budgets are counted from the mean arrival of the clock at the
-block's port registers, and every port is driven and loaded as listed:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 12 22 22 11 11
-
-   * - ports
-     - clock
-     - in (ns)
-     - out (ns)
-     - driver
-     - load
-   * - ``dfi_*``
-     - clk_core
-     - as above
-     - as above
-     - buf_2
-     - 20 fF
-   * - ``ch_*``
-     - clk_nand
-     - 4.0
-     - 4.0
-     - buf_2
-     - 10 fF
-   * - ``mark_*``
-     - clk_core
-     - 6.0
-     -
-     - buf_2
-     -
-   * - ``ctl_*``
-     - clk_ctl
-     - 13.0
-     - 13.0
-     - buf_2
-     - 10 fF
-   * - ``power_fail``, resets
-     - none
-     - asynchronous
-     -
-     -
-     -
-   * - test pins
-     - clk_shift
-     - static, or timed on the shift clock
-     -
-     -
-     -
-
-An input figure is the latest arrival after the edge. An output figure is
-the time that the top needs after the block pin before the next edge. Every
-output comes straight from a flop, and no input reaches an output without a
-flop between them, so the block adds no path from port to port.
-``dfi_odt`` and ``dfi_wrdata_mask`` are tied low.
-
-The DFI port registers are clocked about 1 ns ahead of the rest of
-``clk_core`` (about 2.5 ns after the pin at the slow corner, against a
-mean near 3.5 ns), which is what lets the outputs meet the PHY's budget
-against the pin. A top that times the block flat must keep that offset.
-
-In shift and capture the DFI outputs are not timed: the PHY must be idle
-and the tester does not strobe them, since their registers are observed
-through the scan chains. In capture the tester must hold ``dfi_rddata`` and
-``dfi_rddata_valid`` steady from the fall of ``scan_en`` until after the
-second pulse.
-
-Physical
-========
-
-- Signal pins are on met1 to met4. The abstract blocks met1 to met4 over the
-  whole block, so the top routes over it only on met5, between the block's
-  straps.
-- The supply pins ``VDD`` and ``VSS`` are the block's met5 straps, which run
-  across it from the west edge to the east edge. The block's static drop is
-  held to 3% per rail, measured from those pins, so the top's grid must keep
-  its own drop to them within the chip's remaining share.
-- Each SRAM is counted at 8 mW in the block's drop.
+During restore the block takes one page at a time on each channel and holds
+``ch_rx_ready`` low while it writes that page to the DRAM, so a channel
+sequencer must not expect a continuous stream.
 
 Test
 ====
@@ -178,113 +211,164 @@ Test
 The tester sets ``test_mode`` high for shift and capture, and keeps it low
 with ``scan_en`` low in functional mode. There are 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``, each of at most 600 flops and of one clock
-domain, shifted on ``clk_shift`` with ``scan_en`` high. The chain description
-gives each chain's domain, length and order.
+domain (13 on ``clk_core``, 2 on ``clk_nand``, 1 on ``clk_ctl`` in r13),
+shifted on ``clk_shift`` with ``scan_en`` high. The chain description gives
+each chain's domain, length and order.
 
-A capture follows the protocol of the interface specification, Test mode.
-In short:
+A capture follows the protocol of the interface specification, Test mode:
 
-1. Select one fast domain with ``capture_core`` or ``capture_nand`` during
-   shift, or neither for a clk_ctl capture.
+1. During shift, select one fast domain with ``capture_core`` or
+   ``capture_nand``, at least three of its periods before ``scan_en``
+   falls, or neither for a clk_ctl capture. Never set both.
 2. Stop ``clk_shift`` low, then drop ``scan_en``.
 3. For a fast domain, wait while its controller issues exactly two pulses
-   at the functional period. For clk_ctl, apply one ``clk_shift`` pulse.
-4. Raise ``scan_en`` with ``clk_shift`` still low, and resume shift.
+   at the functional period, on the fourth and fifth edges of its clock
+   after the fall. For clk_ctl, apply one ``clk_shift`` pulse.
+4. Raise ``scan_en`` no earlier than 8 periods of the selected clock after
+   the fall, with ``clk_shift`` still low, and resume shift.
 
-The tester never sets both selects at once, and never pulses ``clk_shift``
-while ``scan_en`` changes.
+The tester must hold ``dfi_rddata`` and ``dfi_rddata_valid`` steady from the
+fall of ``scan_en`` until after the second pulse. The read-data paths carry
+about 1 ns of planned hold delay, set against the PHY's window at the
+functional clock pin, and they are not timed in capture, so an input that
+changes near a pulse could be caught in either cycle. The other functional
+inputs must also be held steady through the capture, as in any scan test.
+
+Power
+=====
+
+- The supply pins ``VDD`` and ``VSS`` are the block's met5 straps, 1.6 um
+  wide, 84 of ``VDD`` and 85 of ``VSS`` alternating at a 13.6 um pitch, each
+  running across the block from the west edge to the east edge. The top
+  joins them at those edges.
+- Signal pins are on met2 and met3. The abstract blocks met1 to met4 over
+  the whole block and met5 between the straps, so the top routes nothing
+  over the block.
+- The static drop limit of 3% per rail is shared between the block and the
+  top, since their drops add. The block's own drop, measured from its pins
+  at the slow corner with 8 mW per SRAM, is 0.077% (1.23 mV) in r13, which
+  leaves the top 2.92% (46.8 mV at 1.60 V).
+
+SRAM views
+==========
+
+The eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros have a typical
+Liberty view only, which serves every corner. Every timing figure that
+includes an SRAM path, and the power and IR figures, are therefore
+estimates, and so are the timing models at ss and ff for those paths.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes the views below into ``handoff/`` of the build
-folder. It takes the final layout as it stands and runs no stage again, so
-``make final`` must come first after any change. Only when a final result
-is missing does it run the flow. Each timing model is written in a layout
-session of its own, with only its corner's libraries and its corner's
-extracted parasitics loaded, because a session with several corners gives
-the fast model the slow clock-to-output times. The target fails when a
-session fails, when a scan chain does not trace, or when a view is missing
-or empty.
+folder from the final layout as it stands, so ``make final`` must come first
+after a change. Each timing model and SPEF is written in a layout session of
+its own with one corner loaded, and the models are written without the
+constraints' input drivers. None of the views is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 42 58
 
-   * - file
-     - content and use
+   * - files
+     - made by
    * - ``gds/vault_engine.gds``
-     - The routed block merged with the standard cells and the SRAM macros,
-       pins on the pin datatype as well as the drawing datatype.
+     - ``make final`` (merged GDS with the pin shapes copied to the
+       drawing datatype), copied by ``make handoff``
    * - ``lef/vault_engine.lef``
-     - Abstract: size, signal pins on met2 (north and south) and met3 (west
-       and east), obstructions over li1 to met4 on the whole block, and the
-       met5 straps as the ``VDD`` and ``VSS`` pins. met5 is free between
-       the straps.
-   * - ``lib/vault_engine_MODE_CORNER.lib``
-     - One Liberty model for each mode (``func``, ``shift``, ``capture``) at
-       each corner (``ss_100C_1v60``, ``ff_n40C_1v95``, ``tt_025C_1v80``):
-       setup and hold at the inputs, clock to output, and the insertion delay
-       of each clock.
-   * - ``spef/vault_engine_CORNER.spef``
-     - Parasitics of the routed block, extracted with the PDK's maximum,
-       minimum and nominal RC rules for the slow, fast and typical corner.
-   * - ``sdc/vault_engine_MODE.sdc``
-     - The block's constraints for each mode, written out as read on the
-       routed block, so that port delays name the register clock pins that
-       they count from.
-   * - ``netlist/vault_engine.v``
-     - The routed netlist with scan, without supply pins, fill, tap or
-       antenna cells, for simulation and timing.
-   * - ``netlist/vault_engine_power.v``
-     - The same with supply pins and every physical cell, for LVS.
+     - ``make handoff``, ``scripts/handoff_views.tcl`` step ``abstract``
+   * - ``netlist/vault_engine.v``, ``netlist/vault_engine_power.v``
+     - the same step; the second has supply pins and every physical cell,
+       for LVS
    * - ``scan/vault_engine_scan_chains.txt``
-     - The 16 scan chains, traced in the netlist above.
+     - ``make handoff``, ``scripts/scan_chains.py`` (every chain traced in
+       the netlist)
+   * - ``sdc/vault_engine_{func,shift,capture}.sdc``
+     - ``make handoff``, step ``sdc``, one session per mode
+   * - ``spef/vault_engine_{ss_100C_1v60,ff_n40C_1v95,tt_025C_1v80}.spef``
+     - ``make handoff``, step ``extract``, one session per corner, with the
+       PDK's maximum, minimum and nominal RC rules
+   * - ``lib/vault_engine_MODE_CORNER.lib`` (9 files)
+     - ``make handoff``, step ``model``, one session per mode and corner
 
-The models are written without the input driving cells of the
-constraints, since the top drives the block's pins with its own cells. The
-layout tool leaves path exceptions with ``-through`` or ``-to`` out of a
-model, so a model can be tighter than the block's own timing.
-
-Scan chain description
-----------------------
-
-Each chain starts with one line, followed by one line per flop in shift
-order. The flop at position 0 takes ``scan_in`` first, and the last flop
-drives ``scan_out``.
+The chain description gives each chain on one line, followed by one line
+per flop in shift order (position, cell, instance). Position 0 takes
+``scan_in`` first and the last flop drives ``scan_out``:
 
 .. code-block:: text
 
    chain 13 scan_in scan_in[13] scan_out scan_out[13] clock clk_ctl length 472
      0 sky130_fd_sc_hd__sdfrtp_1 u_ctl_regs.mark_count[19]$_DFF_PN0_
 
-==========  ==========================================================
-field       meaning
-==========  ==========================================================
-``chain``   chain number, equal to the index of its scan ports
-``clock``   functional clock of every flop in the chain
-``length``  number of flops
-position    place in the chain, counted from ``scan_in``
-cell        library cell of the flop
-instance    flop instance name in the netlists
-==========  ==========================================================
+Checks on the views and the netlist
+-----------------------------------
 
-The order comes from scan stitching after placement. Because repair can
-add buffers and inverters to a chain afterwards, every chain is traced in
-the final netlist from its ``scan_in`` port to its ``scan_out`` port,
-through buffers and an even number of inverters between two flops. A chain
-that reaches another flop, inverts, or ends elsewhere fails the target. ``make test-scan-trace``
-swaps two flops in the stitch order and must fail.
+``make signoff`` runs ``check-lef`` and ``sim-capture-netlist`` after the
+views. On r13's database:
+
+- ``make check-lef`` reads the abstract back in a fresh layout session with
+  the technology LEF alone and compares every pin's shapes, layer and edge
+  with the final DEF: 658 pins equal. ``make test-check-lef`` moves one pin
+  of a copy by 1 um and must fail, which it does on that pin.
+- ``make port-figures`` writes the table above from the models and the
+  block's own timing at ss and ff. It fails when a port has an arc on one
+  side only.
+- ``make sim-capture-netlist`` runs shift, clk_core capture, shift,
+  clk_nand capture and shift on the routed netlist, with the kit's cell
+  models and the SRAM model, at ss and at ff with delays from an SDF that
+  the layout tool writes after reading that corner's SPEF. The expected
+  ``scan_out`` stream comes from a zero-delay run of the same netlist in
+  which each fast controller's output is replaced by the shift clock and
+  two ideal functional pulses. The bench checks two pulses one functional
+  period apart at an ungated register of the selected domain, none at the
+  other two domains' registers, every ``scan_out`` bit of both unloads
+  against the reference, and that only the captured domain's chains
+  change. Both corners pass (about 50 s in all). In the clk_core capture
+  1,299 bits of the 13 clk_core chains differ from what was loaded, 160 of
+  them unknown in both runs (not traced); in the clk_nand capture 148 bits
+  differ. The timing checks report 9 violations at ss and 3 at ff, all in
+  the first 0.3 us before test mode (the first clock edges and two reset
+  release synchronizers), and none in shift or capture. ``make
+  test-sim-capture-netlist`` gives the clk_core controller one pulse and
+  then three, and must fail; both fail on the pulse count and on 13
+  chains.
+
+Known weaknesses
+================
+
+The block is not signed off. The open rows of the sign-off pending list,
+with their figures from r12, whose layout r13 rebuilt to the figure:
+
+- Setup: one DFI output (``dfi_wrdata[68]``) misses by 3 ps at ss. Removal
+  misses by up to 0.08 ns at tt and 0.05 ns at ff on 20 FIFO pointer
+  registers behind the channel-1 core-side reset synchronizer, and hold by
+  0.02 ns at ff on 9 FIFO scan paths in func and capture and 11 in shift.
+- Clocks: ``clk_core`` insertion 2.24 to 5.09 ns with 2.85 ns of skew at
+  ss against 3.0 and 0.6 ns; ``clk_nand`` 3.97 ns in capture against 3.5;
+  the DFI port registers 2.4 ns ahead of the latest sink against the
+  plan's 0.6 ns; clock-pin slew 150.86 ps at typical on 4 pins (limit 150).
+- Electrical: 115 pins over the 0.75 ns slew limit and 5 over their load
+  limit at ss.
+- Mutants: 23 of 30 caught against 26.
+- Floorplan: 21.6% starting utilization against 45%, an outline of 1.24:1
+  against 1.3:1, and gaps and corridors wider than planned, all from the
+  widened layout that routes.
+
+The testbench has no pending row. Other known weaknesses: in r13's
+netlist scan shift writes the directory and ring SRAMs, since port 0 is not
+blocked while ``scan_en`` is high, so the tester must not expect SRAM
+contents to survive a scan test; a mark on every cycle to one directory RAM
+holds the vault off for as long as it lasts.
 
 Not checked
 -----------
 
-- The timing models were not compared with flat timing of the block, nor
-  read into a top.
-- The LEF was not read into a top, and its pins were not compared with the
-  GDS.
-- The chain's clock is the domain that stitching gave it, and it was not
-  traced through the clock tree.
-- The SRAM macros have a typical Liberty view only, which is used at every
-  corner, so every timing figure and model that includes them is an
-  estimate.
+- The views were not read into a top, and the models were not compared
+  with flat timing of a top.
+- The capture-pulse bench ran on r13's netlist, which still has the old
+  controller (a separate test-mode mux); it finds the controller outputs
+  by tracing the netlist, not by name, and the next run's netlist has not
+  been simulated.
+- The simulator leaves 438 of the SDF's 131,767 interconnect delays
+  unannotated, which were not identified. The SRAM model's read timing is
+  its own fixed 3 ns after the falling edge, not the SDF's.

@@ -40,12 +40,45 @@ if {$step eq "model"} {
 }
 
 # ABSTRACT AND NETLISTS
-# The abstract blocks every layer in use, met5 too, which would keep the
-# top's grid off the block; its obstructions are cut back to met4, and the
-# met5 straps stay as the supply pins.
+# The abstract blocks every layer in use, met5 too, which would cover the
+# supply pins; its obstructions are cut back to met4, and met5 is blocked
+# only between the straps, which stay as the supply pins.
 if {$step eq "abstract"} {
   set lef $out/lef/$top.lef
   write_abstract_lef -bloat_occupied_layers $lef.full
+
+  # met5 between the supply straps
+  set block [ord::get_db_block]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set straps {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "met5" && [$box xMin] == [$die xMin] && [$box xMax] == [$die xMax]} {
+          lappend straps [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set gaps {}
+  set bottom [$die yMin]
+  foreach strap [lsort -integer -index 0 -unique $straps] {
+    lassign $strap low high
+    if {$low > $bottom} {
+      lappend gaps [format "     RECT  %g %g %g %g ;" [expr {double([$die xMin]) / $units}] [expr {double($bottom) / $units}] \
+        [expr {double([$die xMax]) / $units}] [expr {double($low) / $units}]]
+    }
+    set bottom [expr {max($bottom, $high)}]
+  }
+  if {$bottom < [$die yMax]} {
+    lappend gaps [format "     RECT  %g %g %g %g ;" [expr {double([$die xMin]) / $units}] [expr {double($bottom) / $units}] \
+      [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]
+  }
+
   set source [open $lef.full]
   set target [open $lef w]
   set in_obstruction 0
@@ -56,6 +89,8 @@ if {$step eq "abstract"} {
     } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
       set in_obstruction 0
       set keep 1
+      puts $target "    LAYER met5 ;"
+      puts $target [join $gaps "\n"]
     } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
       set keep [expr {$layer in {li1 met1 met2 met3 met4}}]
     }
