@@ -27,11 +27,13 @@ export SLOW_LIB_FILES  = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADD
 export FAST_LIB_FILES  = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Core of 3949 sites by 846 rows. The west and east corridors (25.3 um)
-# lie between the die and the core, so the macro columns stand flush with
-# the core edges and no row is ever cut to a sliver beside them.
-export DIE_AREA           = 0 0 1867.14 2312.00
-export CORE_AREA          = 25.30 5.44 1841.84 2306.56
+# Core of 4583 sites by 1007 rows: the synthesized netlist's cells and SRAMs
+# over this core start at 45 %, and the core stands 1.30:1. The west and
+# east corridors (25.3 um) lie between the die and the core, so the macro
+# columns stand flush with the core edges and no row is ever cut to a
+# sliver beside them.
+export DIE_AREA           = 0 0 2158.78 2749.92
+export CORE_AREA          = 25.30 5.44 2133.48 2744.48
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)floorplan.tcl
 export IO_CONSTRAINTS     = $(FLOW_DIR)pins.tcl
 

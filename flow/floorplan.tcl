@@ -50,14 +50,16 @@ if {[dict size $slots] != 8} {
 
 # ROW HEIGHTS
 # Row 4 starts above the south strip. Every top edge sits 0.8 um above a
-# multiple of 6.9 um, the global-route grid, and the gaps are the nearest
-# multiples of that grid to 60 um (80 um below row 3).
+# multiple of 6.9 um, the global-route grid. The strips and gaps follow the
+# wires that run along them (the specification, Floorplan), and the north
+# strip takes what is left.
 set macro_width [expr {[$sram getWidth] / double($dbu)}]
 set macro_height [expr {[$sram getHeight] / double($dbu)}]
 set halo 10.0
-set south_strip 151.5
-set gap_upper 120.0
-set gap_lower 150.0
+set south_strip 300.0
+set gap_lower 250.0
+set gap_middle 150.0
+set gap_upper 140.0
 set grid_pitch 6.9
 set grid_offset 0.8
 
@@ -70,7 +72,7 @@ proc snap_step {d pitch} {
 
 set top(4) [snap_top [expr {$core_y0 + $south_strip + $macro_height}] $grid_pitch $grid_offset]
 set top(3) [expr {$top(4) + [snap_step [expr {$macro_height + $gap_lower}] $grid_pitch]}]
-set top(2) [expr {$top(3) + [snap_step [expr {$macro_height + $gap_upper}] $grid_pitch]}]
+set top(2) [expr {$top(3) + [snap_step [expr {$macro_height + $gap_middle}] $grid_pitch]}]
 set top(1) [expr {$top(2) + [snap_step [expr {$macro_height + $gap_upper}] $grid_pitch]}]
 if {$top(1) + $halo > $core_y1} {
   utl::error FLW 903 "row 1 reaches [format %.2f $top(1)] um, above the core"

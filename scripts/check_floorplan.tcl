@@ -66,8 +66,16 @@ proc um {value} {
 }
 
 # TARGETS
+# Widths of the strips, gaps and corridors are the specification's, from
+# the wiring that runs along each (Floorplan); the gaps may differ by the
+# 6.9 um routing grid that the macros' top edges snap to.
 set utilization_target 45.0
-set utilization_tolerance 3.0
+set utilization_tolerance 1.0
+set ratio_target 1.30
+set ratio_tolerance 0.03
+set corridor_width 25.3
+set gap_widths {140.0 150.0 250.0}
+set gap_tolerance 3.5
 set halo 10.0
 set density_limit 65.0
 set chain_count 16
@@ -96,14 +104,15 @@ set core [$block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 
 # OUTLINE
-# Taller than wide at about 1.3:1, with routing corridors of about 15 um
-# between the die and the core on the west and east.
-set ratio [expr {double([$die dy]) / [$die dx]}]
-record outline_ratio [expr {$ratio >= 1.25 && $ratio <= 1.35}] [format "height/width %.3f" $ratio]
+# The core stands 1.30:1 (height to width), with the routing corridors to
+# port 1's side pins between the die and the core on the west and east.
+set ratio [expr {double([$core dy]) / [$core dx]}]
+record outline_ratio [expr {abs($ratio - $ratio_target) <= $ratio_tolerance}] \
+  [format "core height/width %.3f (target %.2f +- %.2f)" $ratio $ratio_target $ratio_tolerance]
 set west_corridor [um [expr {[$core xMin] - [$die xMin]}]]
 set east_corridor [um [expr {[$die xMax] - [$core xMax]}]]
-record corridors [expr {$west_corridor >= 14.0 && $west_corridor <= 16.0 && $east_corridor >= 14.0 && $east_corridor <= 16.0}] \
-  [format "west %.2f um, east %.2f um" $west_corridor $east_corridor]
+record corridors [expr {abs($west_corridor - $corridor_width) <= 0.5 && abs($east_corridor - $corridor_width) <= 0.5}] \
+  [format "west %.2f um, east %.2f um (target %.1f)" $west_corridor $east_corridor $corridor_width]
 
 # MACROS
 # Eight SRAMs, fixed, in two columns of four: west MY flush with the core's
@@ -159,8 +168,8 @@ dict for {side entries} $columns {
     record "row [expr {$r + 1}] $side" [string match "*$kind*" $name] $name
     if {$r > 0} {
       set gap [um [expr {[[[lindex $rows [expr {$r - 1}] 1] getBBox] yMin] - [[$inst getBBox] yMax]}]]
-      set want [expr {$r == 3 ? 80.0 : 60.0}]
-      record "gap [expr {$r}]-[expr {$r + 1}] $side" [expr {abs($gap - $want) <= 1.0}] [format "%.2f um" $gap]
+      set want [lindex $gap_widths [expr {$r - 1}]]
+      record "gap [expr {$r}]-[expr {$r + 1}] $side" [expr {abs($gap - $want) <= $gap_tolerance}] [format "%.2f um (target %.0f)" $gap $want]
     }
   }
 }
@@ -197,22 +206,25 @@ if {$stage eq "place"} {
 }
 
 # STARTING UTILIZATION
-# Cells without taps, at the floorplan with the scan registers in, over the
-# core outside the SRAMs and their halos.
+# Every instance of the synthesized netlist, the SRAMs included, over the
+# whole core, as the floorplan step counts it. Taps are left out, and a
+# scan register counts at the area of the register that it replaced.
 if {$stage eq "floorplan"} {
   set cells 0.0
-  set blocked 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "BLOCK"} {
-      set b [$inst getBBox]
-      set keepout [list [expr {[$b xMin] - $halo * $dbu}] [expr {[$b yMin] - $halo * $dbu}] [expr {[$b xMax] + $halo * $dbu}] [expr {[$b yMax] + $halo * $dbu}]]
-      set blocked [expr {$blocked + [overlap_area $keepout [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]}]
-    } elseif {[$master getType] ne "CORE_WELLTAP"} {
-      set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      continue
     }
+    if {[regexp {^sky130_fd_sc_hd__s(e?df[a-z]+_\d+)$} [$master getName] -> plain] && [$master findMTerm SCD] ne "NULL"} {
+      set original [[ord::get_db] findMaster sky130_fd_sc_hd__$plain]
+      if {$original ne "NULL"} {
+        set master $original
+      }
+    }
+    set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
   }
-  set utilization [expr {100.0 * $cells / (double([$core dx]) * [$core dy] - $blocked)}]
+  set utilization [expr {100.0 * $cells / (double([$core dx]) * [$core dy])}]
   record utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
     [format "%.1f %% (target %.0f +- %.0f)" $utilization $utilization_target $utilization_tolerance]
 }
