@@ -1,12 +1,10 @@
 # The trees of all three domains are balanced at the slow corner by delay
-# cells, first ahead of each leaf buffer to the latest leaf of its branch
-# (leaves of registers without a gate lack one stage), then ahead of each
-# branch buffer to the latest branch of its trunk, then ahead of each trunk
-# buffer to the latest trunk of the domain. The DFI trunk
-# stop at their own target instead, since the output budget counts their
-# latency from the pin.
-# The clk_ctl tree, whose registers exchange data with clk_core, is then
-# delayed after its mux towards the mean latency of clk_core. Arrivals are read without
+# cells on their early branches only: first ahead of each clock gate or
+# branch buffer, then ahead of each leaf buffer, every one that lies more
+# than the window below the latest sink of its domain is delayed up to that
+# floor. The path to the latest sink is never padded. The clk_ctl tree,
+# whose registers exchange data with clk_core, is then delayed after its mux
+# so that its mean latency meets clk_core's. Arrivals are read without
 # derates; the constraints are read again afterwards.
 
 source [file join [file dirname [info script]] clock_sinks.tcl]
@@ -71,76 +69,88 @@ unset_timing_derate
 estimate_parasitics -placement
 
 proc driven_net {inst} {
-  return [[$inst findITerm X] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  utl::error FLW 976 "[$inst getName] drives no net"
 }
 
-# Pads each group of buffers, ahead of each member's input, to the latest
-# sink below any member of its group.
-proc balance_group {members} {
-  set target 0.0
-  foreach inst $members {
-    set target [expr {max($target, [latest [driven_net $inst]])}]
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    if {[$inst findITerm $name] ne "NULL"} {
+      return [get_pins [$inst getName]/$name]
+    }
   }
+  utl::error FLW 977 "[$inst getName] has no clock input"
+}
+
+# Pads every member whose latest sink lies below the floor up to it. The
+# DFI port registers take a lower floor of their own, at the early end of
+# the window, since their latency counts against the pin budgets.
+proc holds_dfi {inst} {
+  foreach iterm [clock_sinks [driven_net $inst]] {
+    if {[dict exists $::dfi_registers [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc raise_to_floor {members floor dfi_floor} {
   set cells 0
   foreach inst $members {
-    incr cells [delay_to [driven_net $inst] [get_pins [$inst getName]/A] $target]
+    set target [expr {[holds_dfi $inst] ? $dfi_floor : $floor}]
+    incr cells [delay_to [driven_net $inst] [clock_input $inst] $target]
   }
   return $cells
 }
 
 proc balance_domain {domain root} {
   global block
-  set trunks {}
-  set branches [dict create]
-  set leaves [dict create]
+  set root_net [driven_net [$block findInst $root]]
+  set branches {}
+  set leaves {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match ${domain}_trunk_* $name]} {
-      lappend trunks $inst
-    } elseif {[regexp "^${domain}_branch_\\w+?_(\\d+)_\\d+$" $name -> trunk]} {
-      dict lappend branches $trunk $inst
-    } elseif {[regexp "^${domain}_leaf_\\w+?_(\\d+_\\d+)_\\d+$" $name -> branch]} {
-      dict lappend leaves $branch $inst
+      foreach iterm [[driven_net $inst] getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend branches [$iterm getInst]
+        }
+      }
+    } elseif {[string match ${domain}_leaf_* $name]} {
+      lappend leaves $inst
     }
   }
-  if {$trunks eq ""} {
-    utl::error FLW 975 "no trunk buffers of $domain"
+  if {$branches eq "" || $leaves eq ""} {
+    utl::error FLW 975 "no branches or leaves of $domain"
   }
-
-  # LEAVES, THEN BRANCHES
-  set cells 0
-  dict for {branch members} $leaves {
-    incr cells [balance_group $members]
-  }
-  dict for {trunk members} $branches {
-    incr cells [balance_group $members]
-  }
-
-  # TRUNKS
-  set target 0.0
-  foreach trunk $trunks {
-    if {![string match *_trunk_dfi_* [$trunk getName]]} {
-      set target [expr {max($target, [latest [driven_net $trunk]])}]
-    }
-  }
-  set dfi_target [expr {min($::dfi_latest, $target - $::dfi_lead)}]
-  foreach trunk $trunks {
-    set trunk_target [expr {[string match *_trunk_dfi_* [$trunk getName]] ? $dfi_target : $target}]
-    incr cells [delay_to [driven_net $trunk] [get_pins [$trunk getName]/A] $trunk_target]
-  }
-  set latencies [sink_latencies [driven_net [$block findInst $root]]]
-  puts [format "%s balanced to %.3f ns with %d cells: %.3f to %.3f ns, mean %.3f ns" $domain $target $cells \
-    [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [mean $latencies]]
+  set latest [latest $root_net]
+  set floor [expr {$latest - $::balance_window}]
+  set dfi_floor [expr {min($latest - $::dfi_window, $::dfi_latest)}]
+  set cells [raise_to_floor $branches $floor $dfi_floor]
+  incr cells [raise_to_floor $leaves $floor $dfi_floor]
+  set latencies [sink_latencies $root_net]
+  puts [format "%s balanced to a floor of %.3f ns (DFI %.3f ns) with %d cells: %.3f to %.3f ns, mean %.3f ns" $domain \
+    $floor $dfi_floor $cells [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [mean $latencies]]
   return [mean $latencies]
 }
 
-# The DFI port registers are held at 2.2 ns on these estimates, about
-# 2.4 ns once routed, so that the output budget closes with their own
-# clock-to-output and buffer, and so that the read data needs little hold
-# delay against the pin; they are clocked apart from the rest of the domain
-# for pin timing. The lead is only a bound for a very fast tree.
-set ::dfi_lead 0.3
-set ::dfi_latest 2.2
+set ::dfi_registers [dict create]
+foreach name [concat [dfi_output_registers] [dfi_input_registers]] {
+  dict set ::dfi_registers $name 1
+}
+
+# Routing spread the estimated arrivals by about 0.2 ns on the first trees,
+# so the estimates are held to a window of 0.3 ns against the 0.6 ns limit.
+set ::balance_window 0.3
+set ::dfi_window 0.5
+# The DFI port registers hang two levels higher than the rest, and are held
+# at 2.5 ns on these estimates, about 2.7 ns once routed, inside the
+# 2.98 ns that the output budget leaves.
+set ::dfi_latest 2.5
 set core_mean [balance_domain clk_core u_core_clock.u_shift_mux.u_cell]
 balance_domain clk_nand u_nand_clock.u_shift_mux.u_cell
 set ctl_mean [balance_domain clk_ctl u_ctl_clock.u_cell]

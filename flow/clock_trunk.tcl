@@ -33,6 +33,9 @@ proc clock_buffer {name master x y input} {
 # Cuts a list of items {payload x y ...} in halves along the longer side
 # until each part holds at most max_items within max_span.
 proc split_items {items max_items max_span} {
+  if {$items eq ""} {
+    return {}
+  }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -72,21 +75,76 @@ foreach {name size} {
   $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
 }
 
+# One branch: a clock gate (the synthesized one for its first group, a copy
+# with the same enable inputs for each further group) or a plain buffer,
+# and a leaf buffer for each of its leaves.
+proc build_branch {domain branch driver_net} {
+  global block
+  set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+  lassign $branch group x y gate
+  set index [dict get $::tree_counts branches]
+  if {$gate eq ""} {
+    set branch_net [clock_buffer ${domain}_branch_$index $buffer $x $y $driver_net]
+  } elseif {![dict exists $::gate_used $gate]} {
+    dict set ::gate_used $gate 1
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $driver_net
+    $gate swapMaster $gate_master
+    $gate setLocation [expr {$x - [$gate_master getWidth] / 2}] $y
+    $gate setPlacementStatus PLACED
+    set branch_net [[$gate findITerm GCLK] getNet]
+  } else {
+    set copies [dict get $::tree_counts copies]
+    set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$copies"]
+    foreach pin [$gate getITerms] {
+      set name [[$pin getMTerm] getName]
+      if {$name ni {CLK GCLK} && [$pin getNet] ne "NULL"} {
+        [$copy findITerm $name] connect [$pin getNet]
+      }
+    }
+    set branch_net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_copy$copies"]
+    $branch_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $branch_net
+    [$copy findITerm CLK] connect $driver_net
+    $copy setLocation [expr {$x - [$gate_master getWidth] / 2}] $y
+    $copy setPlacementStatus PLACED
+    dict incr ::tree_counts copies
+  }
+  foreach leaf $group {
+    lassign $leaf pins leaf_x leaf_y
+    set leaf_net [clock_buffer ${domain}_leaf_[dict get $::tree_counts leaves] $buffer $leaf_x $leaf_y $branch_net]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $leaf_net
+    }
+    dict incr ::tree_counts leaves
+  }
+  dict incr ::tree_counts branches
+}
+
 source [file join [file dirname [info script]] clock_sinks.tcl]
-set ::dfi_registers [concat [dfi_output_registers] [dfi_input_registers]]
+set ::dfi_set [dict create]
+foreach name [concat [dfi_output_registers] [dfi_input_registers]] {
+  dict set ::dfi_set $name 1
+}
+proc is_dfi {iterm} {
+  return [dict exists $::dfi_set [[$iterm getInst] getName]]
+}
 
 # TREE OF ONE DOMAIN
-# Every path from the controller's mux to a register has the same stages:
-# a root buffer beside the mux, a trunk buffer amid its branches, a branch
-# buffer amid its leaves, a leaf buffer amid its units, and a clock gate. Registers without a gate hang on
-# leaves of their own, which the balance after the tree delays by the
-# missing gate. A stage of our own for each level keeps the tree four cells
-# deep; the tree builder's clusters and H-tree took seven to nine.
-#
-# A clock gate is copied, with the same enable inputs, for each share of its
-# registers (at most 10 within 50 um), so that no gate needs a tree below it.
+# Every path from the controller's mux to a register passes the same five
+# cells: a root buffer beside the mux, a spine buffer amid its trunks, a
+# trunk buffer amid its branches, a clock gate or a plain branch buffer amid
+# its leaves, and a leaf buffer amid at most 20 registers. The gates stand
+# as high as their fan-out allows: a gate is copied, with the same enable
+# inputs, for each group of at most eight of its leaves within 400 um, so
+# that no gate drives more than a branch. Registers without a gate take a
+# plain buffer at that level, which the balance after the tree matches to
+# the gates. The old tree, with the gates copied down to the leaves and
+# four buffer levels above them, was seven cells deep and reached 4.6 ns.
 proc build_tree {domain root_name} {
-  global block dbu dfi_registers
+  global block dbu
   set root [$block findInst $root_name]
   if {$root eq "NULL"} {
     utl::error FLW 973 "no clock root $root_name"
@@ -96,19 +154,20 @@ proc build_tree {domain root_name} {
   set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
   set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 
-  # UNITS
-  # {pin x y kind}: kind is gated, direct, dfi (a DFI port register) or
-  # dfigate (the gate of a share of them).
-  set units {}
-  set copies 0
+  # LEAVES
+  # {pins x y gate}: at most 16 registers within 120 um under one gate, or
+  # without one (gate ""). With 32 registers a leaf's clock-pin slew came to
+  # 200 ps at typical against 150 ps, and 20 within 150 um still cost
+  # 0.56 ns at the slow corner.
+  set leaves {}
+  set ungated {}
   foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set gate [$iterm getInst]
     if {![regexp {__s?dlclkp_} [[$gate getMaster] getName]]} {
-      set kind [expr {[$gate getName] in $dfi_registers ? "dfi" : "direct"}]
-      lappend units [list $iterm {*}[position $iterm] $kind]
+      lappend ungated [list $iterm {*}[position $iterm]]
       continue
     }
     set gated [[$gate findITerm GCLK] getNet]
@@ -119,137 +178,94 @@ proc build_tree {domain root_name} {
     if {$loads eq ""} {
       continue
     }
-    # DFI port registers take shares of their own, which join the DFI leaves.
-    set shares {}
-    set port_loads [lmap load $loads {expr {[[[lindex $load 0] getInst] getName] in $dfi_registers ? $load : [continue]}}]
-    set other_loads [lmap load $loads {expr {[[[lindex $load 0] getInst] getName] in $dfi_registers ? [continue] : $load}}]
-    foreach {group kind} [list $other_loads gated $port_loads dfigate] {
-      if {$group ne ""} {
-        foreach share [split_items $group 10 [expr {round(50.0 * $dbu)}]] {
-          lappend shares [list $share $kind]
-        }
+    foreach kind {0 1} {
+      set group [lmap load $loads {expr {[is_dfi [lindex $load 0]] == $kind ? $load : [continue]}}]
+      foreach cluster [split_items $group 16 [expr {round(120.0 * $dbu)}]] {
+        lappend leaves [list [lmap item $cluster {lindex $item 0}] {*}[centre $cluster] $gate $kind]
       }
-    }
-    lassign [lindex $shares 0] share kind
-    foreach load $share {
-      if {[[lindex $load 0] getNet] ne $gated} {
-        [lindex $load 0] disconnect
-        [lindex $load 0] connect $gated
-      }
-    }
-    $gate swapMaster $gate_master
-    $gate setLocation {*}[centre $share]
-    $gate setPlacementStatus PLACED
-    lappend units [list $iterm {*}[$gate getLocation] $kind]
-    set index 0
-    foreach entry [lrange $shares 1 end] {
-      lassign $entry share kind
-      incr index
-      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
-      foreach pin [$gate getITerms] {
-        set name [[$pin getMTerm] getName]
-        if {$name ni {CLK GCLK} && [$pin getNet] ne "NULL"} {
-          [$copy findITerm $name] connect [$pin getNet]
-        }
-      }
-      set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
-      $net setSigType CLOCK
-      [$copy findITerm GCLK] connect $net
-      foreach load $share {
-        [lindex $load 0] disconnect
-        [lindex $load 0] connect $net
-      }
-      $copy setLocation {*}[centre $share]
-      $copy setPlacementStatus PLACED
-      set pin [$copy findITerm CLK]
-      $pin connect $root_net
-      lappend units [list $pin {*}[$copy getLocation] $kind]
-      incr copies
     }
   }
-
-  # LEAVES
-  # At most 16 gates or 20 registers within 150 um, each kind apart. With 32
-  # registers the clock-pin slew at typical came to 200 ps against 150 ps.
-  set leaves {}
-  foreach kind {gated direct dfi dfigate} {
-    set members [lsearch -all -inline -index 3 $units $kind]
-    if {$members eq ""} {
-      continue
-    }
-    set limit [expr {$kind in {gated dfigate} ? 16 : 20}]
-    foreach cluster [split_items $members $limit [expr {round(150.0 * $dbu)}]] {
-      lappend leaves [list $cluster {*}[centre $cluster] $kind]
+  foreach kind {0 1} {
+    set group [lmap load $ungated {expr {[is_dfi [lindex $load 0]] == $kind ? $load : [continue]}}]
+    foreach cluster [split_items $group 16 [expr {round(120.0 * $dbu)}]] {
+      lappend leaves [list [lmap item $cluster {lindex $item 0}] {*}[centre $cluster] "" $kind]
     }
   }
 
   # BRANCHES
-  # At most eight leaves within 400 um; DFI leaves apart, so that the balance
-  # can hold them at their own latency.
+  # {leaves x y gate}: at most four leaves of one gate within 250 um. Eight
+  # within 400 um left 0.45 ns of slew at the leaves' inputs.
   set branches {}
-  foreach group [list [lsearch -all -inline -not -index 3 $leaves dfi*] [lsearch -all -inline -index 3 $leaves dfi*]] {
-    if {$group ne ""} {
-      foreach branch [split_items $group 8 [expr {round(400.0 * $dbu)}]] {
-        lappend branches [list $branch {*}[centre $branch]]
+  set dfi_branches {}
+  set by_gate [dict create]
+  foreach leaf $leaves {
+    dict lappend by_gate [lrange $leaf 3 4] $leaf
+  }
+  dict for {key members} $by_gate {
+    lassign $key gate kind
+    foreach group [split_items $members 4 [expr {round(250.0 * $dbu)}]] {
+      if {$kind} {
+        lappend dfi_branches [list $group {*}[centre $group] $gate]
+      } else {
+        lappend branches [list $group {*}[centre $group] $gate]
       }
     }
   }
 
-  # TRUNKS
-  # Neighbouring branches, at most eight within 700 um, share a trunk: a
-  # root buffer beside the mux drives one wire to a trunk buffer amid them.
-  # A trunk of its own for every branch had run 85 wires down the centre
-  # channel, a fifth of its met4, and the router took some of them round
-  # on met2. The DFI branches, which lie beside the mux and must be early,
-  # hang on trunk buffers on the mux itself, one for each half of the north
-  # edge.
-  set main_branches [lmap branch $branches {expr {[string match dfi* [lindex $branch 0 0 3]] ? [continue] : $branch}}]
-  set dfi_branches [lmap branch $branches {expr {[string match dfi* [lindex $branch 0 0 3]] ? $branch : [continue]}}]
-  set trunks [split_items $main_branches 8 [expr {round(700.0 * $dbu)}]]
-  if {$dfi_branches ne ""} {
-    lappend trunks {*}[split_items $dfi_branches 3 [expr {round(1000.0 * $dbu)}]]
-  }
-  # The root buffers hang on a few fan buffers beside the mux, at most six
-  # each: nineteen of them on the mux put 0.33 pF and 0.85 ns of slew there.
-  set main_count [llength [lmap trunk $trunks {expr {[string match dfi* [lindex $trunk 0 0 0 3]] ? [continue] : 1}}]]
-  set fans [expr {max(1, ($main_count + 5) / 6)}]
-  set fan_nets {}
-  for {set k 0} {$k < $fans} {incr k} {
-    lappend fan_nets [clock_buffer ${domain}_fan_$k $buffer $root_x $root_y $root_net]
-  }
-  set count 0
-  set roots 0
-  foreach trunk $trunks {
-    set kind [expr {[string match dfi* [lindex $trunk 0 0 0 3]] ? "dfi" : "main"}]
-    lassign [centre $trunk] trunk_x trunk_y
-    if {$kind eq "dfi"} {
-      set driver_net $root_net
-    } else {
-      set fan_net [lindex $fan_nets [expr {$roots % $fans}]]
-      set driver_net [clock_buffer ${domain}_root_$roots $buffer $root_x $root_y $fan_net]
-      incr roots
+  # TRUNKS AND SPINES
+  # At most six branches within 500 um share a trunk buffer, and the trunks
+  # fall into at most eight spines, each with a root buffer of its own
+  # beside the mux, which drives the one long wire to it; 32 roots put
+  # 1.4 ns on the mux. A spine more than 1.3 mm from the mux gets a repeater
+  # halfway down the channel, since one clkbuf_16 on 3 mm of wire left
+  # 0.62 ns of slew.
+  set trunks [split_items $branches 6 [expr {round(500.0 * $dbu)}]]
+  set trunk_items [lmap trunk $trunks {list $trunk {*}[centre $trunk]}]
+  set spine_size [expr {max(1, ([llength $trunk_items] + 7) / 8)}]
+  set spines [split_items $trunk_items $spine_size [expr {round(4000.0 * $dbu)}]]
+  set repeat_distance [expr {round(1300.0 * $dbu)}]
+
+  # DFI PORT REGISTERS
+  # Their branches hang on root buffers of their own beside the mux, at
+  # most six within 1,200 um each, two cells above the leaves where the
+  # rest of the domain has four: the output budget leaves them at most
+  # 2.98 ns of latency at the slow corner, which the full depth does not
+  # reach.
+  set dfi_roots [split_items $dfi_branches 6 [expr {round(1200.0 * $dbu)}]]
+
+  set ::tree_counts [dict create copies 0 branches 0 leaves 0]
+  set ::gate_used [dict create]
+  set spine_count 0
+  set trunk_count 0
+  foreach spine $spines {
+    lassign [centre $spine] spine_x spine_y
+    set root_buffer_net [clock_buffer ${domain}_root_$spine_count $buffer $root_x $root_y $root_net]
+    if {abs($spine_x - $root_x) + abs($spine_y - $root_y) > $repeat_distance} {
+      set root_buffer_net [clock_buffer ${domain}_repeater_$spine_count $buffer $root_x [expr {($root_y + $spine_y) / 2}] $root_buffer_net]
     }
-    set trunk_net [clock_buffer ${domain}_trunk_${kind}_$count $buffer $trunk_x $trunk_y $driver_net]
-    set branch_count 0
-    foreach entry $trunk {
-      lassign $entry branch x y
-      set branch_net [clock_buffer ${domain}_branch_${kind}_${count}_$branch_count $buffer $x $y $trunk_net]
-      set leaf_count 0
-      foreach leaf $branch {
-        lassign $leaf cluster leaf_x leaf_y leaf_kind
-        set leaf_net [clock_buffer ${domain}_leaf_${leaf_kind}_${count}_${branch_count}_$leaf_count $buffer $leaf_x $leaf_y $branch_net]
-        foreach unit $cluster {
-          set pin [lindex $unit 0]
-          $pin disconnect
-          $pin connect $leaf_net
-        }
-        incr leaf_count
+    set spine_net [clock_buffer ${domain}_spine_$spine_count $buffer $spine_x $spine_y $root_buffer_net]
+    foreach trunk_item $spine {
+      lassign $trunk_item trunk trunk_x trunk_y
+      set trunk_net [clock_buffer ${domain}_trunk_$trunk_count $buffer $trunk_x $trunk_y $spine_net]
+      foreach branch $trunk {
+        build_branch $domain $branch $trunk_net
       }
-      incr branch_count
+      incr trunk_count
     }
-    incr count
+    incr spine_count
   }
-  puts [format "%s: %d units, %d gate copies, %d leaves, %d branches, %d trunks" $domain [llength $units] $copies [llength $leaves] [llength $branches] $count]
+  set dfi_count 0
+  foreach group $dfi_roots {
+    set trunk_net [clock_buffer ${domain}_trunk_dfi_$dfi_count $buffer $root_x $root_y $root_net]
+    foreach branch $group {
+      build_branch $domain $branch $trunk_net
+    }
+    incr dfi_count
+  }
+  set leaf_count [dict get $::tree_counts leaves]
+  set branch_count [dict get $::tree_counts branches]
+  set copies [dict get $::tree_counts copies]
+  puts [format "%s: %d leaves, %d branches (%d gate copies), %d trunks, %d spines, %d DFI roots" $domain $leaf_count $branch_count $copies $trunk_count $spine_count $dfi_count]
 }
 
 build_tree clk_core u_core_clock.u_shift_mux.u_cell
