@@ -156,6 +156,17 @@ balance_domain clk_nand u_nand_clock.u_shift_mux.u_cell
 set ctl_mean [balance_domain clk_ctl u_ctl_clock.u_cell]
 
 # CLK_CTL ROOT
+# The delay goes ahead of each root buffer, since one delay cell after the
+# mux that drove all of them left 0.82 ns of slew.
 set ctl_net [[[$block findInst u_ctl_clock.u_cell] findITerm X] getNet]
-set cells [delay_to $ctl_net "" [expr {[latest $ctl_net] + $core_mean - $ctl_mean}]]
+set shift [expr {$core_mean - $ctl_mean}]
+set cells 0
+foreach iterm [$ctl_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set net [driven_net $inst]
+  incr cells [delay_to $net [clock_input $inst] [expr {[latest $net] + $shift}]]
+}
 puts [format "clk_ctl mean %.3f ns delayed towards clk_core's %.3f ns with %d cells" $ctl_mean $core_mean $cells]

@@ -214,16 +214,17 @@ proc build_tree {domain root_name} {
 
   # TRUNKS AND SPINES
   # At most six branches within 500 um share a trunk buffer, and the trunks
-  # fall into at most eight spines, each with a root buffer of its own
-  # beside the mux, which drives the one long wire to it; 32 roots put
-  # 1.4 ns on the mux. A spine more than 1.3 mm from the mux gets a repeater
-  # halfway down the channel, since one clkbuf_16 on 3 mm of wire left
-  # 0.62 ns of slew.
+  # fall into spines of at most six, each with a root buffer of its own
+  # beside the mux, which drives the one long wire to it. 32 roots put
+  # 1.4 ns on the mux, and spines of ten trunks left 0.92 ns of slew. A
+  # spine more than 1.0 mm from the mux gets a repeater halfway down the
+  # channel, since one clkbuf_16 on 3 mm of wire left 0.62 ns of slew, and
+  # on 1.2 mm 0.78 ns once routed.
   set trunks [split_items $branches 6 [expr {round(500.0 * $dbu)}]]
   set trunk_items [lmap trunk $trunks {list $trunk {*}[centre $trunk]}]
-  set spine_size [expr {max(1, ([llength $trunk_items] + 7) / 8)}]
+  set spine_size [expr {min(6, max(1, ([llength $trunk_items] + 7) / 8))}]
   set spines [split_items $trunk_items $spine_size [expr {round(4000.0 * $dbu)}]]
-  set repeat_distance [expr {round(1300.0 * $dbu)}]
+  set repeat_distance [expr {round(1000.0 * $dbu)}]
 
   # DFI PORT REGISTERS
   # Their branches hang on root buffers of their own beside the mux, at

@@ -14,6 +14,10 @@ write_spef $out/$corner.spef
 # CONSTRAINTS AS SIGN-OFF READS THEM
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+# Pins are taken as over their slew limit from 0.65 ns, since sign-off's
+# extraction of the routed block read up to 0.15 ns more than this one on
+# the longest nets (14 misses there against 4 here in r14).
+set_max_transition 0.65 [current_design]
 set_propagated_clock [all_clocks]
 read_spef $out/$corner.spef
 

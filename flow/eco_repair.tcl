@@ -100,7 +100,8 @@ foreach line [split [read $report] \n] {
   }
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $seen [$inst getName]]} {
+    # Port buffers are kept from repair, but not from a stronger size.
+    if {$inst eq "NULL" || ([$inst isDoNotTouch] && ![string match port_buffer* [$inst getName]]) || [dict exists $seen [$inst getName]]} {
       continue
     }
     dict set seen [$inst getName] 1

@@ -28,6 +28,11 @@ foreach bterm [$block getBTerms] {
     if {[regexp {__buf_[12]$} [[$inst getMaster] getName]]} {
       $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_6]
     }
+    # The test and reset pins fan out over the die; at buf_6 the test_mode
+    # net reached the reset bypass muxes with 1.1 ns of slew.
+    if {[regexp {^(test_mode|scan_en|rst_\w+)$} [$bterm getName]] && [regexp {__buf_\d+$} [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+    }
     $inst setDoNotTouch 1
   }
 }

@@ -42,47 +42,24 @@ foreach bterm [$block getBTerms] {
 }
 puts "DFI output registers moved under their pins: $moved"
 
-# DFI OUTPUT DRIVERS
-# Each DFI output register drives its pin itself, at four times the drive.
-# A register of the smallest size behind the port buffer took 1.36 ns from
-# clock to pin at the slow corner, which left the output budget 3 ps short
-# with the register clocked at 2.88 ns.
+source [file join [file dirname [info script]] clock_sinks.tcl]
+
+# DFI OUTPUT REGISTERS, STRONGER
+# Each DFI output register takes four times the drive. At the smallest
+# size it took 1.02 ns from clock to output into its port buffer and the
+# scan wire at the slow corner (r12), which left the output budget 3 ps
+# short with the register clocked at 2.88 ns. Sign-off wants the port
+# buffer itself kept between register and pin.
 set direct 0
-foreach bterm [$block getBTerms] {
-  if {![string match dfi_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
-    continue
+foreach register [dfi_output_registers] {
+  set inst [$block findInst $register]
+  regsub {_\d+$} [[$inst getMaster] getName] {_4} stronger
+  if {[set master [[ord::get_db] findMaster $stronger]] ne "NULL" && $master ne [$inst getMaster]} {
+    $inst swapMaster $master
+    incr direct
   }
-  set net [$bterm getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![regexp {__buf_\d+$} [[$driver getMaster] getName]] || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set register_net [[$driver findITerm A] getNet]
-  set register ""
-  foreach iterm [$register_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set register [$iterm getInst]
-    }
-  }
-  if {$register eq "" || [$register findITerm CLK] eq "NULL"} {
-    continue
-  }
-  $bterm disconnect
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  $bterm connect $register_net
-  regsub {_\d+$} [[$register getMaster] getName] {_4} stronger
-  if {[set master [[ord::get_db] findMaster $stronger]] ne "NULL"} {
-    $register swapMaster $master
-  }
-  incr direct
 }
-puts "DFI outputs driven straight from their registers: $direct"
+puts "DFI output registers upsized: $direct"
 detailed_placement
 
 # CLK_CORE AND CLK_NAND TREES
