@@ -10,6 +10,8 @@ set limit_insertion [dict create clk_core 3.0 clk_nand 3.5]
 set limit_skew 0.6
 set dfi_latest_top 2.98
 set dfi_below_latest 0.6
+# Sign-off's clock-pin slew limit, which it judges at the typical corner.
+set limit_pin_slew [dict create tt_025C_1v80 0.150]
 if {[info exists ::env(CLOCK_LIMITS)] && $::env(CLOCK_LIMITS) ne ""} {
   source $::env(CLOCK_LIMITS)
 }
@@ -126,6 +128,35 @@ if {[info exists ::env(CLOCK_STEP)] && $::env(CLOCK_STEP) eq "measure"} {
     puts $rows [list $tree [join [dict keys $clocks] +] [llength $latencies] \
       [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $sink_slew $tree_slew]
   }
+  # The controllers' own registers run on the free clock ahead of the pulse
+  # gate and are left out of the trees above. Each is listed with its
+  # arrival and the cells its output reaches inside the controller.
+  set excluded [open $out/${corner}_${mode}_excluded.txt w]
+  foreach controller {u_core_clock u_nand_clock} {
+    set gate [$block findInst $controller.u_pulse_gate.u_cell]
+    if {$gate eq "NULL"} {
+      error "no pulse gate in $controller"
+    }
+    foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {$inst eq $gate || [$iterm isOutputSignal] || [$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set loads {}
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          foreach load [[$output getNet] getITerms] {
+            if {![$load isOutputSignal]} {
+              lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
+            }
+          }
+        }
+      }
+      puts $excluded [list [$inst getName] [get_property [pin_of $iterm] arrival_max_rise] $loads]
+    }
+  }
+  close $excluded
+
   set dfi {}
   foreach name [dfi_output_registers] {
     set pin [get_pins -quiet "$name/CLK"]
@@ -193,6 +224,9 @@ foreach {corner rc} $corners {
         if {$slew_limit ne "" && $tree_slew > $slew_limit} {
           lappend faults slew
         }
+        if {[dict exists $limit_pin_slew $corner] && $sink_slew > [dict get $limit_pin_slew $corner]} {
+          lappend faults pin_slew
+        }
       } elseif {$mode eq "func" && $corner eq "ss_100C_1v60"} {
         if {$latest > $dfi_latest_top || $earliest < $latest_core - $dfi_below_latest} {
           lappend faults window
@@ -209,7 +243,35 @@ foreach {corner rc} $corners {
     }
   }
 }
-set limits [format "limits: insertion %s ns, skew %.2f ns, DFI outputs %.2f ns below the latest sink to %.2f ns (func, ss), clock-path slew %s" \
+# CLK_CTL AGAINST CLK_CORE AND THE EXCLUDED REGISTERS
+foreach {corner rc} $corners {
+  set file $out/${corner}_func.txt
+  set rows [split [string trim [read [set channel [open $file]]]] \n]
+  close $channel
+  foreach row $rows {
+    lassign $row tree clock count earliest latest
+    set range($tree) [list $earliest $latest]
+  }
+  set line [format "%-13s func     clk_ctl %.3f to %.3f ns against clk_core %.3f to %.3f ns" $corner \
+    {*}$range(ctl) {*}$range(core)]
+  puts $report $line
+  puts $line
+}
+set file $out/ss_100C_1v60_func_excluded.txt
+set entries [split [string trim [read [set channel [open $file]]]] \n]
+close $channel
+if {$entries eq ""} {
+  puts "FAIL no controller registers found ahead of the pulse gates"
+  exit 1
+}
+foreach entry $entries {
+  lassign $entry name arrival loads
+  set line [format "excluded, on the free clock: %-45s %.3f ns (ss, func), drives %s" $name $arrival [join $loads " "]]
+  puts $report $line
+  puts $line
+}
+
+set limits [format "limits: insertion %s ns, skew %.2f ns, DFI outputs %.2f ns below the latest sink to %.2f ns (func, ss), clock-pin slew 150 ps at tt, clock-path slew %s" \
   [join [lmap {clock value} $limit_insertion {format "%s %.2f" $clock $value}] ", "] $limit_skew $dfi_below_latest $dfi_latest_top \
   [expr {$slew_limit eq "" ? "not set in the constraints" : "$slew_limit ns"}]]
 puts $report $limits
