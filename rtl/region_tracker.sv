@@ -33,7 +33,7 @@ module region_tracker (
 );
 
   // CUT-OFF
-  // From the walker's start until its scan is done, marks are counted and dropped. Marks
+  // From the walker's start until its scan is done or stopped, marks are counted and dropped. Marks
   // still in the pipeline are dropped too, so no mark holds the walker once it runs.
   logic cutoff_seen;
   logic marks_closed;

@@ -306,7 +306,7 @@ module vault_engine #(
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .mark_cutoff       (scan_start),
-    .mark_reopen       (scan_done),
+    .mark_reopen       (scan_done || scan_stop),
     .mark_region       (mark_region),
     .mark_valid        (mark_valid),
     .mark_accepted     (mark_accepted),
