@@ -375,8 +375,9 @@ The cut-off is the edge at which the walker starts. At that edge the tracker
 drops the marks still in its pipeline, and from it until the walker's scan
 is done it drops every mark at the pin. A dropped mark is counted in
 MARK_COUNT but never written to the directory, so it is neither dumped in
-this vault nor kept for a later one. From the edge after the scan is done
-the tracker records marks again, for the next vault.
+this vault nor kept for a later one. From the edge after the scan is done,
+or after the walker is stopped because the budget closes the vault, the
+tracker records marks again, for the next vault.
 
 Edges are counted from edge 0, the first ``clk_core`` edge at which the
 power-fail synchronizer samples ``power_fail`` high. With CONTROL.ARM set and
@@ -393,13 +394,13 @@ edge   event
 21     the walker's first read (RAM 0 word 0) is registered
 =====  ==================================================================
 
-=========================================  ======================================
-mark registered at the pin at edge         outcome
-=========================================  ======================================
-17 (the filter edge) or earlier            written and dumped in this vault
-18 (the start edge) or later, in the scan   dropped
-after the walker's scan is done            written, dumped in the next vault
-=========================================  ======================================
+===========================================  ======================================
+mark registered at the pin at edge           outcome
+===========================================  ======================================
+17 (the filter edge) or earlier              written and dumped in this vault
+18 (the start edge) or later, in the scan    dropped
+after the walker's scan is done or stopped   written, dumped in the next vault
+===========================================  ======================================
 
 Every mark up to the filter edge is written by edge 20, so the four-cycle
 mark-to-directory latency holds for all of them. The marks at edges 18 and
@@ -828,6 +829,14 @@ header, 32 lines by the address map above, SEC-DED encoded, with the lines
 of its trailer poisoned. Pages on other channels wait in their framers until
 their turn.
 
+Up to four accepted pages, one per channel, are written at the same time,
+and the order of the WRITEs of different pages is free. When two pages on
+different channels name the same region and ``page_in_region``, each of the
+32 lines therefore ends with the data of either page, and the DRAM page can
+hold a mix of the two. The pages of one channel, whose sequence numbers
+differ by a multiple of four, are written one after the other in sequence
+order, so the later one wins.
+
 When RESTORE_TIMEOUT is not zero and page ``s`` is not held whole within
 RESTORE_TIMEOUT ``clk_core`` cycles from the cycle in which it became the
 expected page, restore stops with RESTORE_ERROR, cause 4 (missing). The
@@ -1080,7 +1089,8 @@ resource is given above. This table collects them.
    * - A mark registered before the start edge (at or before the filter edge)
      - Dumped in this vault.
    * - A mark registered at the start edge or later
-     - Dropped until the walker's scan is done, and counted in MARK_COUNT.
+     - Dropped until the walker's scan is done or stopped, and counted in
+       MARK_COUNT.
        Later marks are written and kept for the next vault.
    * - A mark and the clear sweep on port 0 in one cycle
      - The mark writes, the sweep waits.
@@ -1130,5 +1140,9 @@ resource is given above. This table collects them.
    * - DRAM commands
      - Their order is free within the timing rules and the order given for
        reads. Read data is taken in the order of the READs.
+   * - Two restored pages that name one DRAM page
+     - On one channel the later page is written last. On different channels
+       the order of their WRITEs is free, and each line holds either page's
+       data (Restore).
    * - Counter increments and IRQ events of one cycle
      - Their order is free.

@@ -27,7 +27,7 @@ port-0 writes, which can still be in flight.
 
 When the filtered power fail arrives, the vault control takes the DRAM out of
 self-refresh and the walker scans the directory in region order. From the
-walker's start until its scan is done the tracker drops every mark, so
+walker's start until its scan is done or stopped the tracker drops every mark, so
 the directory stays as the walker reads it. For each
 dirty region the DFI sequencer reads 16 pages of 32 lines, four pages at a
 time, one per framer. The line datapath corrects each 72-bit beat to 64 bits
@@ -147,7 +147,7 @@ Tracker and walker
 - The cut-off is the walker's start. The tracker takes vault control's scan
   start and, from the edge at which the walker starts (the third after the
   filter edge), clears the valid bit of every mark in its three stages and
-  registers no new one until the walker's scan is done. The last directory
+  registers no new one until the walker's scan is done or stopped. The last directory
   write is therefore at the walker's start edge, from the mark registered at
   the filter edge, and every mark registered after the filter edge is
   dropped. There is no window in which a mark may or may not be dumped.
@@ -157,7 +157,7 @@ Tracker and walker
   cut-off, so once the walker has started no mark holds it. Its first read
   is at the fourth edge after the filter edge and it then reads one word per
   free cycle, whatever the marks do.
-- Dropped marks still count in MARK_COUNT. Once the scan is done the
+- Dropped marks still count in MARK_COUNT. Once the scan is done or stopped the
   tracker records marks again, so a vault that finds the power back leaves
   the directory recording for the next one.
 - A word read with bits set goes to a priority encoder that queues its
@@ -289,6 +289,11 @@ capture    1              0            two pulses of clk_core or clk_nand, or on
                                        clk_shift pulse at the clk_ctl flops
 =========  =============  ===========  =================================================
 
+In capture ``clk_shift`` clocks only the ``clk_ctl`` registers and is
+constrained at their functional period (26.666 ns), edge-aligned with
+``clk_core``; at 40 ns it would meet ``clk_core`` 1 ps apart every three
+cycles.
+
 Paths between ``clk_core`` and ``clk_ctl`` are timed, because the two clocks
 come from one PLL at 2:1 with aligned edges. A register value crosses
 directly, and a command or event crosses as a toggle or a held level so that
@@ -409,72 +414,76 @@ pins.
 Sizes
 -----
 
-The width follows from the columns:
+Starting utilization is the floorplan step's own figure: the area of every
+instance of the synthesized netlist, standard cells and the eight SRAMs, as
+it enters the floorplan (before taps, the scan swap, port buffers and the
+clock tree), over the core area. Sign-off's utilization counts macros the
+same way. The synthesized netlist measures 323,300 um2 of standard cells and
+2,276,300 um2 of SRAM, 2,599,600 um2 in all, so 45% gives a core of
+5.777 mm2. At 1.30:1 (height to width) that is 2,108 x 2,740 um:
 
-====================================  ===========
-part                                  width (um)
-====================================  ===========
-outer corridors, 2 x 15               30.0
-macros, 2 x 683.1                     1,366.2
-centre channel, macro edge to edge    223.8
-core width                            1,620.0
-====================================  ===========
+====================================  =============================
+part                                  size
+====================================  =============================
+core                                  2,108.18 x 2,739.04 um (4,583 sites by 1,007 rows)
+starting utilization                  45.0%
+core height to width                  1.299
+corridors, between core and die       2 x 25.3 um
+die                                   2,158.78 x 2,749.92 um, 5.94 mm2
+====================================  =============================
 
-The centre channel holds 203.8 um of rows between the 10 um halos. The height
-follows from the rows, the gaps and the two strips:
+The width is the two macro columns (2 x 683.1 um) and the centre channel,
+which takes the rest, 742.0 um from macro edge to macro edge. The height is
+the four macro rows (4 x 416.54 um) and 1,072.9 um of strips and gaps.
 
-====================================  ===========
-part                                  height (um)
-====================================  ===========
-macro rows, 4 x 416.54                1,666.2
-gaps 1-2 and 2-3, 2 x 60              120.0
-gap 3-4                               80.0
-north strip                           110.0
-south strip                           144.0
-core height                           2,120.2
-====================================  ===========
+Widths from the wiring
+----------------------
 
-The gaps include the macros' halos, so they hold 40 um and 60 um of rows. The
-gap below row 3 is wider because it holds row 3's staging banks under their
-``din0`` pins as well as row 4's read registers above its ``dout1`` pins. The
-south strip is taller than the north one because it holds the two row-4
-staging banks and the four channel ports, about 3,400 flops, while the north
-strip holds the DFI flops, the sequencer and the datapath. The core is
-1,620 x 2,120 um, 1.31:1, and the die adds 10 um on every side.
+The SRAM abstracts obstruct met1 to met4 almost entirely and met5 carries
+the grid, so every signal runs in the channel, the gaps, the strips and the
+corridors. Along a gap or a strip the wires run east to west on met3, at
+1.47 tracks per um of height; along the channel and the corridors they run
+north to south on met2 and met4, at 3.26 tracks per um of width. The macros'
+pins set the crossing wires:
 
-Starting utilization is the standard-cell area at the floorplan (scan flops
-in, before the clock tree and repair, taps excluded) over the core area
-outside the macros, their halos and the outer corridors. That area is
-0.96 mm2, of which the centre channel has 0.38, the gaps 0.19 and the strips
-0.38. The planned 0.42 mm2 of cells so starts at 44%. The outline is set
-again at RTL freeze from the measured area, so that it starts at 45%.
+- ``din0`` (32), ``addr0`` and ``addr1`` (2 each) on the south edge and
+  ``dout1`` (32), ``clk1`` and ``addr1`` (2) on the north edge, so each gap
+  carries both neighbours' buses to the channel;
+- ``addr0``, ``csb0``, ``web0`` and ``clk0`` on the side that faces the
+  channel;
+- five ``addr1`` pins and ``csb1`` on the side that faces the corridor.
 
-This outline does not route. The SRAM abstracts obstruct met1 to met4
-almost entirely and met5 carries only the grid, so every signal runs in the
-channel, the gaps and the corridors, and global routing overflowed on 43 to
-47% of the die (run r03 of the run table). The layout is built to these
-sizes instead:
+We size each section for its wires at no more than 70% of its tracks, with
+the halos (20 um per gap) added, and give the height left over to the
+sections whose cells need rows:
 
-====================================  ===========
-part                                  size (um)
-====================================  ===========
-outer corridors, outside the core     2 x 25.3
-centre channel, macro edge to edge    450.3
-gaps 1-2 and 2-3                      121.7
-gap 3-4                               149.3
-north strip                           90.9
-south strip                           151.5
-die                                   1,867.1 x 2,312.0
-====================================  ===========
+==============  =============================================  =====  ======  ======  ====
+section         wires across the narrowest cut                 wires  needed  built   use
+==============  =============================================  =====  ======  ======  ====
+north strip     DFI pins above one column and their registers  110    117     225     35%
+gap 1-2         row 1 ``din0`` and row 2 ``dout1`` per column   71     89     140     40%
+gap 2-3         row 2 ``din0`` and row 3 ``dout1`` per column   71     89     150     37%
+gap 3-4         row 3 staging bank (128-bit line in, control)  173    188     250     51%
+                and row 4 ``dout1``
+south strip     row 4 staging bank, two channel ports, clock   214    218     300     50%
+centre channel  read and write buses, framer control, trunks   350    173     742     15%
+corridors       port 1 side and far pins of four macros         40     18      25.3   49%
+==============  =============================================  =====  ======  ======  ====
 
-The starting utilization is then 21.6% (380,000 um2 of cells over
-1.76 mm2), which misses the 45% target, and the die is 1.24:1. A review of
-the change (the floorplan change findings of the review document) shows
-that no choice of widths reaches 45% and 1.3:1 together with the present
-wiring: that needs a 197.5 um channel and 421.5 um of gaps and strips,
-tighter than the plan that overflowed. The candidate left is a datapath
-that stages lines in the north strip and feeds each framer 32 bits, which
-has not been tried. Both misses stay open.
+Needed and built are in um, halos included; use is the wires' share of the
+built section's tracks outside the halos. The channel's width is what the outline leaves between the columns;
+it also holds most of the logic. The gaps below row 3 and the south strip
+are the widest because each holds a staging bank under its macro's ``din0``
+pins, fed by a 128-bit line from the channel, while the other two gaps carry
+only the macros' own buses and the read registers. The figures are checked
+at global route by the congestion per section (runs/, the record of the run
+on this outline), and the floorplan check holds the built widths.
+
+The first outline of the plan (a 224 um channel and 60 to 80 um gaps,
+counting utilization over the free area only) overflowed global routing on
+43 to 47% of the die (run r03), and the widened layout that followed started
+at 21.6% by that count and 63% by the floorplan step's. Both are replaced by
+the sizes above.
 
 Regions
 -------
@@ -536,57 +545,62 @@ less output buffer and wire                              -0.35
 latency window of the DFI flops, slow corner             2.98
 =======================================================  ==========
 
-The tree for ``clk_core`` starts at its controller at the north centre, about
-0.9 ns at the slow corner before the first buffer. Below the controller's
-mux every path to a register has the same stages:
+The tree for ``clk_core`` starts at its controller at the north centre.
+The functional clock passes the pin's buffer, the pulse gate and the mux,
+1.0 ns at the slow corner. Below the mux every path to a register has the
+same five cells:
 
-- a root buffer beside the mux for each trunk, with one wire to it, up to
-  2.2 mm long;
-- a trunk buffer amid up to eight neighbouring branches within 700 um;
-- a branch buffer amid up to eight leaves within 400 um;
-- a leaf buffer amid up to 16 clock gates or 20 ungated registers within
-  150 um, then the clock gate.
+- a root buffer beside the mux for each spine, at most eight, which drives
+  the one long wire to it, with a repeater halfway down the channel where
+  the spine lies more than 1.3 mm away;
+- a spine buffer amid its trunks;
+- a trunk buffer amid at most six branches within 500 um;
+- a clock gate, or a plain branch buffer for registers without one, amid
+  at most four leaves within 250 um; a gate with more leaves is copied,
+  with the same enable inputs, for each such group, so the gates stand as
+  high in the tree as their fan-out allows;
+- a leaf buffer amid at most 16 registers within 120 um.
 
-Every clock gate is copied, with the same enable, for each group of at most
-10 of its registers within 50 um, so no gate needs a tree below it. Leaves
-of ungated registers lack the gate's stage and get delay cells ahead of
-their leaf buffer instead, each branch is delayed to the latest branch of
-its trunk, and each trunk to the latest trunk.
+The delay budget per cell at the slow corner, measured on the placed tree,
+is 0.4 to 0.6 ns: 0.45 ns for a clkbuf_16 that drives 1.2 mm of wire,
+0.5 ns for a clock gate with four leaves and 0.37 ns for a leaf. With the
+farthest sinks (the row-4 staging banks and the ``clk_core`` halves of the
+channel ports) 3.2 mm of route from the pin, the path to them is 3.3 to
+3.5 ns at best, and our trees reach 4.2 to 4.4 ns on the estimates. The
+3.0 ns insertion target is therefore not met, and the miss is listed as
+open. Delay cells balance the early branches up to 0.3 ns below the latest
+sink, first ahead of the gates and branch buffers and then ahead of the
+leaves, and never sit on the path of the latest sink.
 
-The DFI output registers have a trunk of their own, which hangs on the mux
-without a root buffer. They are held at about 2.55 ns at the slow corner,
-0.9 ns ahead of the domain's mean, so that the output budget closes with
-their own clock-to-output and buffer. Sign-off's rule that port
-registers lie within 0.5 ns of the mean therefore lists them as clocked
-apart for pin timing, and the plan's window (the latest sink less 0.6 ns)
-is not met.
+The DFI port registers hang on root buffers of their own on the mux, with
+a gate or branch buffer and a leaf below, two cells above the rest. They
+are held at about 2.5 ns on the estimates, inside the 2.98 ns that the
+output budget leaves, and each output register drives its pin itself at
+four times the drive (a register behind a port buffer took 1.36 ns from
+clock to pin in r12). They are clocked apart from the rest of the domain
+for pin timing, so the 0.6 ns window over every sink is not met either.
 
-Wire delay at the slow corner is small next to the buffers' own, so the
-tree keeps long unbuffered wires and few stages. The tree builder's H-tree
-took seven to nine stages, and a custom trunk with taps and a second tree
-below them six. A wire from the root for every branch (85 of them) took a
-fifth of the centre channel's met4, and the router sent some round on
-met2, so neighbouring branches share a trunk. clk_nand and clk_ctl are
-built by the same script.
+The DFI read registers share the DFI roots and must stay at or below about
+2.65 ns at the slow corner, where the planned delay below still covers
+hold. The DFI read data is registered about 2.6 ns after the edge at the pin and
+changes 1.5 ns after it, so each of the 145 read inputs passes two delay
+cells (dlygate4sd3 and dlygate4sd2, 1.4 ns at the slow corner and 0.5 ns at
+the fast one) placed beside its register in the north strip at placement,
+where they count in the strip's density. Hold repair tops up what remains.
 
-The farthest sinks, the ``clk_core`` halves of the channel ports, are
-3.2 mm of route from the pin, and the tree reaches them after about 3.5 ns
-at the slow corner. The 3.0 ns insertion target is therefore not met, and
-neither is the plan's 2.5 ns for every sink; the miss is listed as open.
-
-On the input side a late clock only helps setup, since the read data arrives
-by 8.7 ns. Hold at the DFI input flops needs the fast-corner latency to stay
-below 1.5 ns plus the shortest input path, and the hold repair adds delay on
-those 145 inputs where it does not.
-
-The ``clk_nand`` tree starts at the south centre and has the same four
-stages, all in the south strip, where its sinks lie. Insertion is at most
-3.5 ns and skew at most 0.6 ns. ``clk_ctl`` is built to the same latency as ``clk_core``
-at the crossings between them, so that the register paths need no hold
-buffers. In shift mode ``clk_shift`` uses the same trees below the
+The ``clk_nand`` tree starts at the south centre and has the same five
+cells, its spines along the south strip where its sinks lie: 2.7 to 3.2 ns
+on the estimates, inside 3.5 ns and a 0.6 ns window. ``clk_ctl`` is built
+by the same script and delayed ahead of its root buffers towards the mean
+latency of ``clk_core``, so that the configuration paths between them need
+little hold padding; the two clocks enter at different pins, so 5% OCV
+still leaves some, which hold repair adds. In shift mode ``clk_shift`` uses the same trees below the
 controllers' muxes, and a hold repair with the shift constraints, after the
 functional one, pads the paths between the domains that only shift mode
-times.
+times. The controllers' own synchronizers, pulse count and pulse enable run
+on the free functional clock ahead of the gate; they feed only the pulse
+gate, whose gating check times them, and the clock report leaves them out
+of the window and the skew figure.
 
 Our own scripts measure insertion, skew and clock-pin slew at every corner
 and mode.
@@ -616,11 +630,11 @@ over the macro's 416.54 um height, the met5 straps of each net are at most
 
 The limit is a static drop of 3% of 1.60 V, 48 mV, on each rail at the slow
 corner, counting 8 mW (5 mA) per SRAM, 40 mA for the eight. We size met5 for
-twice that current. A 1.6 um met5 strap (0.0285 ohm/sq) across the 1,620 um
-core has 28.9 ohm, and fed from both edges with an even load its drop is
-one eighth of its current times that. At 100 um per net, 21 straps of each
-net carry 80 mA with 14 mV of drop, which leaves the rest of the budget to
-met4, the followpins and the vias. The drop is measured in sign-off with the
+twice that current. A 1.6 um met5 strap (0.0285 ohm/sq) across the 2,108 um
+core has 37.6 ohm, and fed from both edges with an even load its drop is
+one eighth of its current times that. At 100 um per net over the 2,739 um
+core, 27 straps of each net carry 80 mA with 13.9 mV of drop, which leaves
+the rest of the budget to met4, the followpins and the vias. The drop is measured in sign-off with the
 workload's power.
 
 The chip top's own drop to the block pins adds to the block's, so the chip's
