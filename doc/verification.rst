@@ -11,9 +11,9 @@ and DRAM command that comes out is checked against the model, so the bench
 judges ordering and content and leaves the internal latencies free, except
 where the specification fixes them.
 
-Two smaller benches in ``tests/`` cover what the ports cannot show: the
-capture pulses of the clock controllers, and unknown values on the control
-outputs after reset.
+Three smaller benches in ``tests/`` cover what the ports cannot show: the
+capture pulses of the clock controllers, unknown values on the control
+outputs after reset, and the scan chains with the SRAMs kept idle in shift.
 
 Testbench
 =========
@@ -57,7 +57,11 @@ start state. At power-up the reset pins fall while ``test_mode`` is still
 high, which bypasses the reset synchronizers, so that every flop sees a
 reset edge. A simulated flop from a random start otherwise keeps its value
 until a clock edge, and a flop behind a closed clock gate gets none, though
-in silicon the level resets it. Each run has a watchdog of 3 ms of simulated
+in silicon the level resets it. The design's own assertions are switched off
+at time zero and switched on once each of the three domains has had its reset
+pin low at one of its clock edges and then two edges after the release,
+because from a random start state they can fire at the first clock edge,
+before any reset has acted. Each run has a watchdog of 3 ms of simulated
 time.
 
 The runs are selected by ``+test=NAME`` and listed in ``design.json``. A run
@@ -119,12 +123,13 @@ Runs
        ``power_fail`` pulses shorter than the filter (5 ns and 14.5 periods)
        with a mark in one, a mark in the cycle before ``power_fail`` rises,
        marks throughout the vault. A mark on the last word of RAM 3 just
-       after the start must be dumped; a mark on a word already read must not
-       be, and must appear in the next vault. Bit 7 of word 0 is marked at
-       random cycles while the walker reads that word, whose bit 3 was set
-       long before. MARK_COUNT at the end. Then the scenarios
+       after ``power_fail`` rises must be dumped; a mark made after the
+       walker's scan is done must not be, and must appear in the next vault.
+       Bit 7 of word 0 is marked at random cycles across the cut-off, with
+       bit 3 set long before. MARK_COUNT at the end. Then the scenarios
        ``vault_marks_stream``, ``mark_at_power_fail``,
-       ``vault_mark_on_walker_word`` and ``mark_same_word``.
+       ``vault_mark_on_walker_word``, ``mark_same_word`` and
+       ``vault_mark_cutoff``.
      - R5, C4, M1, M2
    * - ``budget``
      - Seven vaults: reserve below one page program (energy 300, reserve 50,
@@ -247,7 +252,9 @@ Two timings matter at the ports:
        then marks on every fourth cycle to RAM 0 word 1, from 20 cycles
        before ``power_fail`` rises. The first page must leave while the
        stream still runs, and the vault, with a budget of one group, must
-       close truncated with the RAM 0 region.
+       close truncated with the RAM 0 region. After each truncated vault a
+       new mark must be found by a probe, since the budget stopped the
+       walker before its scan was done.
      - M1, R5
    * - ``mark_at_power_fail``
      - ``marks``
@@ -259,12 +266,11 @@ Two timings matter at the ports:
    * - ``vault_mark_on_walker_word``
      - ``marks``
      - pipeline 3
-     - The same mark with its directory write one cycle before the
-       walker's first read, in the cycle of the read, and one and two
-       cycles after it. Up to the cycle of the read the region must be
-       dumped, because the walker waits for the write. After it the
-       sentinel must come first, and a second probe must find the region
-       kept.
+     - The same mark registered at the filter edge, whose write is the last
+       one before the walker's first read of its word, and at the start edge
+       and the two edges after it. The first must be dumped. The others are
+       dropped at the cut-off, so the sentinel must come first, and a second
+       probe must find the sentinel again.
      - C4, M1
    * - ``mark_same_word``
      - ``marks``
@@ -275,6 +281,20 @@ Two timings matter at the ports:
        20), (20, none, 0) and (0, 0, 0), so bit 0 takes every place, and it
        must be dumped first.
      - M2
+   * - ``vault_mark_cutoff``
+     - ``marks``
+     -
+     - A mark on every cycle to RAM 2 from 40 cycles before ``power_fail``
+       rises until the vault ends: one region throughout, six others at
+       edges 15 to 20 after the first sample of ``power_fail`` (two edges
+       before the filter edge to the walker's start), and one more 6,000
+       cycles after the rise. The vault must end within 250 us of the rise
+       while the stream runs (its 16 data pages and manifest per channel take
+       about 180 us at the stream rate, and the stream lasts 253 us), and dump the stream region and the marks of
+       edges 15 to 17 and nothing else. The next vault must dump those and
+       the late mark, and not the marks of edges 18 to 20. MARK_COUNT counts
+       every mark, dropped ones included.
+     - R5
    * - ``clear_mark_collision``
      - ``clear``
      - pipeline 2
@@ -361,7 +381,17 @@ and readies, every AXI ready, valid and response, and ``ctl_irq``. Register
 reads and writes, a mark and a directory clear run in between, and the
 read data must be known. It ends with ``RESET X PASS``.
 
-Both benches are run by the four-state simulator through the make include
+``tests/scan_flush_tb.sv`` shifts a marker and a pattern through every
+chain of a netlist with scan inserted (``make sim-scan``), with the lengths
+from the stitched chain file, and compares each ``scan_out`` bit. A probe is
+bound into every ``sky130_sram_2kbyte_1rw1r_32x512_8`` instance and counts
+each edge of ``clk0`` or ``clk1`` in shift at which ``csb0`` or ``csb1`` is
+not 1. The run fails unless it finds eight macros and no such edge. On a
+placed netlist of the RTL before the wrapper blocked the chip selects with
+``scan_en`` it failed with 5,194 edges, and on one of the present RTL it
+passes.
+
+The three benches are run by the four-state simulator through the make include
 in ``tools/``, with the kit's cell and SRAM models, and exit with an error on
 a failure. Each was seen to fail on a bad input: a controller that counts
 three capture pulses, and a bench that never asserts ``rst_ctl_n``.
@@ -401,10 +431,12 @@ Limits
 Mutants that survive
 ====================
 
-Some mutants change no port behaviour under the input rules of the interface
-specification, and no test can catch them. The equivalence proof of the
-sign-off run starts from zeros with free inputs, so it cannot use those
-rules. We keep them as survivors, for these reasons:
+The sign-off run draws 30 mutants over all modules and 20 in control logic.
+With the tracker's cut-off also released at the walker's stop (see Open
+faults), the benches catch 22 of the 30 and 17 of the 20 (run ``mut2``).
+Each survivor below was worked through against the interface
+specification's input rules. The equivalence proof of the sign-off run
+starts from zeros with free inputs, so it cannot use those rules.
 
 .. list-table::
    :header-rows: 1
@@ -412,46 +444,115 @@ rules. We keep them as survivors, for these reasons:
 
    * - mutant
      - reason
-   * - framer 0's full flag of beat 3 set by beat 1 (``beat_full_next``)
-     - The staging bank drains its words in order, and words 12 to 15 are
-       reached no earlier than ten cycles after beat 3 has been loaded.
-       The four valid cycles of a line are consecutive, so the early flag
-       never lets a word drain before its beat.
-   * - ``stage1`` of a channel's release synchronizer never reset
-     - Its input, the core half's release toggle, is cleared by the same
-       reset. The clock keeps running during the reset, which is at least
-       8 ``clk_core`` periods long, so the flop takes the cleared input at
-       its first edge, long before the reset ends. The same mutant in the
-       nand half's reset synchronizer is caught, because there the input is
-       a constant 1 and the nand half leaves reset one edge early.
+   * - restore write pointer bit 1 stuck at 0
+     - Only the order of the WRITEs of pages on different channels changes,
+       which the interface specification leaves free, also where two pages
+       name one DRAM page (Restore). Framers 2 and 3 are still served,
+       because framers 0 and 1 each need 16 cycles to load a line.
+   * - framer 0's occupancy flag of beat 3 set by beat 1
+       (``beat_full_next``)
+     - The drain starts one cycle after beat 0 and takes a word per cycle,
+       so words 12 to 15 are reached ten cycles after beat 3, whose four
+       valid cycles follow beat 0 at once. The next line for the same framer
+       comes at least 16 cycles after the last, because the lines of the
+       other three framers, four valid cycles each, return in between. The
+       framer's ``staging_overwrite`` assertion fires on this mutant in the
+       RTL, but the mutants are simulated without assertions.
+   * - ``u_nand_clock`` shift select with ``scan_en`` inverted
+     - It changes the clk_nand clock in test mode only, so shift takes no
+       pulse and capture takes ``clk_shift``. The main bench runs in
+       functional mode, and no port shows the capture pulses.
+       ``tests/capture_tb.sv`` counts them and fails on this mutant.
    * - ``uncorrectable_count_inc`` never reset
      - It takes 0 at the first ``clk_core`` edge of the reset, because the
-       syndrome stage is cleared. The counter report that reads it is in
-       reset for the same time.
-   * - ``rx_pos`` bit 8 inverted in the saturation compare
-     - The position then stops at 773 instead of 517. Every other compare
-       on it is below 517, so a longer page behaves the same.
-   * - ``rx_crc_ok`` not cleared by a channel reset
+       syndrome stage that drives it is cleared, and the counter report that
+       reads it is in reset for at least 8 cycles.
+   * - ``stage1`` of channel 1's release synchronizer never reset
+     - Its input, the core half's release toggle, is cleared by the same
+       reset, and ``clk_nand`` runs through the reset of at least 106.7 ns,
+       so the flop takes the cleared value long before the reset ends.
+   * - framer 1's ``page_start`` with ``page_in_progress`` inverted
+     - The page kind is then reloaded from the descriptor at every word
+       after the first, and it is used only in the data phase. While a page
+       streams its data the descriptor holds that page or a next one of the
+       same kind, because the manifest opens only after every data page has
+       been reported sent, and a new vault only after the manifest's report.
+   * - framer 0's ``rx_pos`` bit 8 inverted in the saturation compare
+     - The position stops at 773 instead of 517. Every other compare on it
+       is at 516 or below and neither value wraps, so a longer page behaves
+       the same and fails its CRC check either way.
+   * - framer 1's ``rx_crc_ok`` not cleared by a channel reset
      - The flag is written with the last word of every kept page, in the
-       same cycle in which the page becomes held, so it is always rewritten
-       before it is read.
-   * - ``page_start`` with ``page_in_progress`` inverted
-     - The page kind is then reloaded on every later word of the page from
-       the descriptor. A framer never holds a descriptor of the other kind
-       while it streams a page, because the manifest opens only after every
-       data page has been sent.
-   * - restore write pointer bit 1 stuck at 0
-     - Only the order of the WRITEs of different framers changes, and the
-       interface specification leaves that order free. Framers 2 and 3 are
-       still served, because framers 0 and 1 each need 16 cycles to load a
-       line.
+       cycle in which the page becomes held, and read only while it is held.
+
+Two of them could be caught with more text in the interface
+specification. The write pointer needs a fixed winner where pages on two
+channels name one DRAM page, for example the later sequence number, which
+the present round-robin does not promise. The shift select needs a port
+value that follows the capture pulses, or the capture simulation among the
+sign-off benches, which needs its probes to come off the ports. The three
+control survivors (framer 3's release stuck at 1, the row gate of bank 13
+held closed, ``seq_down`` stuck at 1) are within that draw's bar.
+
+Open faults
+===========
+
+- After a vault that the budget closes, the tracker drops every later mark
+  until the next ``rst_core_n``. The cut-off is released only when the
+  walker's scan is done, and a budget close stops the walker first. A host
+  write after such a vault, when power returns, is then never recorded. The
+  scenario ``vault_marks_stream`` probes the directory after each truncated
+  vault and fails, and ``nand_resets`` fails because its second scenario
+  marks its region after the truncated vault of the first. With the cut-off
+  also released at the walker's stop (``scan_stop``), every run passes.
+
+Random starts
+=============
+
+Before the assertion gate, 11 of seeds 1 to 60 of ``regs`` in Verilator
+(``+verilator+rand+reset+2 +verilator+seed+N``) stopped at time zero on a
+design assertion (``table_overflow``, ``staging_overwrite``,
+``write_overflow`` and others), and none did after it. A broken copy of
+``table_overflow`` still fired after the gate had switched the assertions
+on, at 134 ns.
+
+Seed 13 of ``marks`` then found a race in the bench. One process moved the
+drives onto the pins 0.2 ns after an edge of any of the three bench clocks,
+and while it waited after a ``clk_nand`` edge it missed a ``clk_core`` edge
+that fell within those 0.2 ns, so a mark stayed on the pin for two cycles
+and MARK_COUNT read one more than the bench had sent. Each bench clock now
+has its own process.
+
+These runs passed on the RTL with the cut-off released at the walker's stop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 34 28
+
+   * - run
+     - starts
+     - result
+   * - all ten runs, Verilator, RTL
+     - ``+verilator+rand+reset+2``, seeds 1 to 20
+     - 200 of 200 passed
+   * - ``signoff run --only gatesim`` (``gs3``)
+     - seeds 1, 2, 3 and all ones
+     - 20 of 20 passed
+   * - ``signoff run --only gatesim --seed 2`` (``gs4``)
+     - seeds 7, 8, 9 and all ones
+     - 20 of 20 passed
+
+The gate-level runs used our own synthesized netlist and a placed netlist in
+place of the final one, both of that RTL, since no routed database of it
+existed yet.
 
 Running time
 ============
 
-In one ``signoff run signoff/vault_engine.toml --only design,bench`` on the
-RTL, the ten runs took 16.2 s together (``rtl_simulation_s``), against the
-bound of 40 s. The longest were ``marks`` (2.7 s) and ``restore`` (2.4 s),
-and the bench builds in under 20 s. The model counterexample scenarios add
-about 4 s of this. The scenario code sits in a class so that the simulator
-compiles each task once, rather than once at every call.
+In one ``signoff run signoff/vault_engine.toml --only bench,coverage,mutants``
+on the RTL with the cut-off released at the walker's stop (run ``mut2``),
+the ten runs took 18.0 s together (``rtl_simulation_s``), against the bound
+of 40 s. The longest were ``marks`` (4.1 s, of which about 2 s for
+``vault_mark_cutoff``) and ``restore`` (2.9 s), and the bench builds in under
+20 s. The scenario code sits in a class so that the simulator compiles each
+task once, rather than once at every call.

@@ -141,7 +141,20 @@ interface vault_bench_if;
     test_mode = 1'b1;
   end
 
-  always @(posedge sample_core or posedge sample_ctl or posedge sample_nand) begin
+  // One process per bench clock: a single process waiting out its delay after one clock's edge
+  // misses an edge of another that comes within the delay, and the pins then keep the old drives
+  // for a whole cycle.
+  always @(posedge sample_core) begin
+    #0.2;
+    update_pins();
+  end
+
+  always @(posedge sample_ctl) begin
+    #0.2;
+    update_pins();
+  end
+
+  always @(posedge sample_nand) begin
     #0.2;
     update_pins();
   end

@@ -49,6 +49,7 @@ package vault_bench_pkg;
   localparam int ACTION_IDLE = 1;
   localparam int ACTION_POWER_HIGH = 2;
   localparam int ACTION_RELEASE_CORE = 3;     // raise rst_core_n and mark in the same cycle
+  localparam int ACTION_POWER_HIGH_MARK = 4;  // raise power_fail and mark in the same cycle
 
   typedef struct {
     int action;
@@ -125,6 +126,13 @@ package vault_bench_pkg;
             ACTION_POWER_HIGH: begin
               bus.power_fail_drive = 1'b1;
               power_fail_time = $realtime;
+            end
+            ACTION_POWER_HIGH_MARK: begin
+              bus.power_fail_drive = 1'b1;
+              power_fail_time = $realtime;
+              bus.mark_valid_drive = 1'b1;
+              bus.mark_region_drive = action.region[15:0];
+              record_mark(action.region);
             end
             ACTION_RELEASE_CORE: begin
               bus.rst_core_n_drive = 1'b1;
@@ -872,6 +880,7 @@ package vault_bench_pkg;
       int stream_region;
       int first_region;
       int spacing;
+      int found;
       real start_time;
       scenario("vault_marks_stream");
       for (int variant = 0; variant < 2; variant++) begin
@@ -919,6 +928,13 @@ package vault_bench_pkg;
         check_vault(budget, power_fail_time + 14.0 * core_period, 1'b0, 1'b0, must_dump, none, dumped);
         if (dumped.size() != 1 || dumped[0] != first_region)
           bench_fail($sformatf("vault during a mark stream did not start with region %04h", first_region));
+
+        // The budget stopped the walker, and the directory must record marks again for the next vault.
+        queue_mark(vault_model::region_of(0, 0, 1));
+        drain_marks();
+        probe_directory(32'h0040_0100 + 32'(variant), found);
+        if (found != vault_model::region_of(0, 0, 1))
+          bench_fail("a mark after a vault that the budget closed was not recorded");
       end
     endtask
 
@@ -948,10 +964,10 @@ package vault_bench_pkg;
       end
     endtask
 
-    // The walker's first read of RAM 0 word 0 is registered four edges after the filter edge. A
-    // mark's write to that word in the same cycle holds the walker one cycle, so the mark is
-    // dumped. After a later write the walker has read the old word, and the mark stays in the
-    // directory for the next vault.
+    // The mark registered at the filter edge is the last one written, on port 0 in the cycle
+    // before the walker's first read of RAM 0 word 0, and must be dumped. Marks registered at the
+    // start edge and the two edges after it are still in the pipeline or at the pin at the cut-off,
+    // so they are dropped: the sentinel comes first, and a second probe must not find them either.
     task scenario_vault_mark_on_walker_word(input bit [31:0] seq_base);
       int regions [$];
       int offsets [$];
@@ -962,26 +978,102 @@ package vault_bench_pkg;
       target = vault_model::region_of(0, 0, 0);
       sentinel = vault_model::region_of(0, 4, 0);
       write_budget(ample_budget(seq_base));
-      for (int from_read = -1; from_read <= 2; from_read++) begin
+      for (int from_filter = 0; from_filter <= 3; from_filter++) begin
         clear_directory(1'b0);
         queue_mark(sentinel);
         drain_marks();
         probe_arm(seq_base);
         regions = {target};
-        offsets = {from_read + 1};
+        offsets = {from_filter};
         power_fail_with_marks(regions, offsets);
         probe_region(found);
-        bench_note($sformatf("write %0d cycles from the walker's read: first region %0h", from_read, found));
-        if (from_read <= 0 && found != target)
-          bench_fail($sformatf("mark written %0d cycles from the walker's read not dumped", from_read));
-        if (from_read > 0) begin
+        bench_note($sformatf("mark %0d edges after the filter edge: first region %0h", from_filter, found));
+        if (from_filter == 0 && found != target)
+          bench_fail("mark registered at the filter edge not dumped");
+        if (from_filter > 0) begin
           if (found != sentinel)
-            bench_fail($sformatf("mark written %0d cycles after the walker's read dumped", from_read));
+            bench_fail($sformatf("mark registered %0d edges after the filter edge dumped", from_filter));
           probe_directory(seq_base, found);
-          if (found != target)
-            bench_fail($sformatf("mark written %0d cycles after the walker's read not kept", from_read));
+          if (found != sentinel)
+            bench_fail($sformatf("mark registered %0d edges after the filter edge kept in the directory", from_filter));
         end
       end
+    endtask
+
+    // MARK CUT-OFF
+    // A mark on every cycle to RAM 2 through the power fail. Region A takes every cycle but seven:
+    // regions B(-2) to B(3) are registered from two edges before the filter edge to three edges
+    // after it, and region D once, long after the walker's scan is done. While the stream runs the
+    // vault must finish within CUTOFF_BOUND_NS of the rise of power_fail, with A and B(-2) to B(0)
+    // dumped. B(1) to B(3) are dropped, so the next vault must dump D, A and B(-2) to B(0) alone.
+    // MARK_COUNT counts the dropped marks too.
+    localparam real CUTOFF_BOUND_NS = 250000.0;
+    localparam int CUTOFF_STREAM = 19000;     // cycles of marks after the rise, beyond the bound
+    localparam int CUTOFF_LATE_MARK = 6000;   // cycle of region D after the rise
+
+    task scenario_vault_mark_cutoff();
+      budget_t budget;
+      int region_a;
+      int region_d;
+      int region_b [6];
+      int must_dump [$];
+      int must_not_dump [$];
+      int dumped [$];
+      real cutoff;
+      real start_time;
+      scenario("vault_mark_cutoff");
+      region_a = vault_model::region_of(2, 9'd40, 3);
+      region_d = vault_model::region_of(2, 9'd10, 5);
+      foreach (region_b[i])
+        region_b[i] = vault_model::region_of(2, 9'(200 + i), 0);
+      clear_directory(1'b0);
+      reg_write(ADDR_MARK_COUNT, 32'd0);
+      marks_accepted = 0;
+
+      // stream, with entry p after the rise registered at edge p + 1 after the bench edge of the rise
+      budget = ample_budget(32'h0050_0000);
+      write_budget(budget);
+      read_seq_base = budget.seq_base;
+      clear_sink_state();
+      reg_write(ADDR_CONTROL, CONTROL_ARM);
+      repeat (40) queue_mark(region_a);
+      mark_queue.push_back('{ACTION_POWER_HIGH_MARK, region_a});
+      for (int p = 1; p <= CUTOFF_STREAM; p++) begin
+        if (p >= 15 && p <= 20)
+          queue_mark(region_b[p - 15]);
+        else if (p == CUTOFF_LATE_MARK)
+          queue_mark(region_d);
+        else
+          queue_mark(region_a);
+      end
+      while (!bus.power_fail_drive)
+        @(posedge bus.sample_core);
+      start_time = $realtime;
+      cutoff = power_fail_time + 14.0 * core_period;
+      finish_vault(CUTOFF_BOUND_NS);
+      if (mark_queue.size() == 0)
+        fatal("the mark stream ended before the vault");
+      bench_note($sformatf("vault done %0.1f us after power_fail rose, %0d marks still queued",
+                           ($realtime - start_time) / 1000.0, mark_queue.size()));
+      mark_queue.delete();
+      drain_marks();
+      reg_expect(ADDR_MARK_COUNT, marks_accepted[31:0], '1, "MARK_COUNT with dropped marks");
+
+      // first vault: the marks up to the filter edge
+      must_dump = {region_a, region_b[0], region_b[1], region_b[2]};
+      must_not_dump = {region_b[3], region_b[4], region_b[5], region_d};
+      check_vault(budget, cutoff, 1'b0, 1'b0, must_dump, must_not_dump, dumped);
+      if (dumped.size() != 4)
+        bench_fail($sformatf("vault through the mark stream dumped %0d regions, expected 4", dumped.size()));
+
+      // next vault: the dropped marks are gone and the late one is kept
+      for (int i = 3; i < 6; i++)
+        dir_first_mark.delete(region_b[i]);
+      must_dump.push_back(region_d);
+      must_not_dump = {region_b[3], region_b[4], region_b[5]};
+      run_vault(ample_budget(32'h0051_0000), 400000.0, 1'b0, must_dump, must_not_dump, dumped);
+      if (dumped.size() != 5)
+        bench_fail($sformatf("vault after the mark stream dumped %0d regions, expected 5", dumped.size()));
     endtask
 
     // One word marked at edges k, k+1 and k+2, the last at the filter edge, so that the walker
@@ -1623,6 +1715,7 @@ package vault_bench_pkg;
       scenario_mark_at_power_fail(32'h0003_0000);
       scenario_vault_mark_on_walker_word(32'h0003_0000);
       scenario_mark_same_word(32'h0003_0000);
+      scenario_vault_mark_cutoff();
     endtask
 
     // BUDGET

@@ -155,6 +155,41 @@ module vault_engine_tb;
     join_none
   end
 
+  // ASSERTION GATE
+  // The design's own assertions stay off until every domain has had its reset pin low at one of
+  // its clock edges and has then left reset through its synchronizer. From a random start state
+  // they can otherwise fire at the first clock edge, before any reset has acted.
+  int reset_progress [3];                 // 0 no reset yet, 1 in reset, then edges since release
+  bit assertions_on;
+
+  initial begin
+    $assertoff;
+    assertions_on = 1'b0;
+    foreach (reset_progress[domain])
+      reset_progress[domain] = 0;
+  end
+
+  task automatic track_reset(input int domain, input logic pin);
+    if (pin === 1'b0)
+      reset_progress[domain] = 1;
+    else if (pin === 1'b1 && reset_progress[domain] != 0 && reset_progress[domain] < 3)
+      reset_progress[domain]++;
+    if (!assertions_on && reset_progress[0] >= 3 && reset_progress[1] >= 3 && reset_progress[2] >= 3) begin
+      assertions_on = 1'b1;
+      $asserton;
+      bench_note("design assertions on");
+    end
+  endtask
+
+  always @(posedge bus.clk_core)
+    track_reset(0, bus.rst_core_n);
+
+  always @(posedge bus.clk_ctl)
+    track_reset(1, bus.rst_ctl_n);
+
+  always @(posedge bus.clk_nand)
+    track_reset(2, bus.rst_nand_n);
+
   // RUN
   initial begin
     vault_bench bench;

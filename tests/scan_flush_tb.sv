@@ -1,3 +1,51 @@
+// SRAM SELECT PROBE
+// Bound into every SRAM macro. Neither port may be selected at any edge of its clock while the
+// block shifts, so the probe counts each edge with csb0 or csb1 low or unknown.
+package scan_select_pkg;
+  int macros;
+  int selected_edges;
+endpackage
+
+module scan_select_probe (
+  input logic clk0,
+  input logic csb0,
+  input logic clk1,
+  input logic csb1
+);
+  import scan_select_pkg::*;
+
+  int reported;
+  string probe_name;
+
+  initial begin
+    macros++;
+    reported = 0;
+    probe_name = $sformatf("%m");
+  end
+
+  task automatic record(input string port, input logic select_n);
+    selected_edges++;
+    if (reported < 3)
+      $display("%s: %s %b at %0.1f ns while shifting", probe_name, port, select_n, $realtime);
+    reported++;
+  endtask
+
+  always @(posedge clk0)
+    if (scan_flush_tb.shifting && csb0 !== 1'b1)
+      record("csb0", csb0);
+
+  always @(posedge clk1)
+    if (scan_flush_tb.shifting && csb1 !== 1'b1)
+      record("csb1", csb1);
+endmodule
+
+bind sky130_sram_2kbyte_1rw1r_32x512_8 scan_select_probe u_scan_select_probe (
+  .clk0 (clk0),
+  .csb0 (csb0),
+  .clk1 (clk1),
+  .csb1 (csb1)
+);
+
 module scan_flush_tb;
 
   `include "scan_lengths.svh"
@@ -153,12 +201,14 @@ module scan_flush_tb;
   // strobed just before the rising edge, so a bit driven in cycle t appears
   // in cycle t + length whether the chain begins on falling-edge flops or not.
   int errors;
+  bit shifting;
   int mismatches [PINS];
   int first_marker [PINS];
   int cycles;
 
   initial begin
     errors = 0;
+    shifting = 1'b0;
     clk_shift = 1'b0;
     scan_in = '0;
     cycles = 0;
@@ -177,6 +227,7 @@ module scan_flush_tb;
         cycles = SCAN_LENGTH[chain] + STREAM;
 
     #200.0;
+    shifting = 1'b1;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       #2.0;
       for (int chain = 0; chain < PINS; chain++)
@@ -200,6 +251,8 @@ module scan_flush_tb;
       clk_shift = 1'b0;
     end
 
+    shifting = 1'b0;
+
     // RESULTS
     $display("chain     clock  length  measured  mismatches  result");
     for (int chain = 0; chain < PINS; chain++) begin
@@ -210,12 +263,22 @@ module scan_flush_tb;
       $display("%5d  %8s  %6d  %8d  %10d  %s", chain, SCAN_CLOCK[chain], SCAN_LENGTH[chain], measured,
                mismatches[chain], mismatches[chain] == 0 ? "pass" : "FAIL");
     end
-    if (errors == 0) begin
-      $display("SCAN PASS: %0d chains, %0d shift cycles", PINS, cycles);
-    end else begin
+    $display("SRAM macros %0d, edges with a port selected while shifting %0d", scan_select_pkg::macros,
+             scan_select_pkg::selected_edges);
+    if (errors != 0)
       $display("SCAN FAIL: %0d of %0d chains", errors, PINS);
-      $error("scan shift simulation failed");
+    if (scan_select_pkg::macros != 8) begin
+      $display("SCAN FAIL: %0d SRAM macros found, 8 expected", scan_select_pkg::macros);
+      errors++;
     end
+    if (scan_select_pkg::selected_edges != 0) begin
+      $display("SCAN FAIL: an SRAM port was selected at %0d clock edges while shifting", scan_select_pkg::selected_edges);
+      errors++;
+    end
+    if (errors == 0)
+      $display("SCAN PASS: %0d chains, %0d shift cycles, no SRAM port selected", PINS, cycles);
+    else
+      $error("scan shift simulation failed");
     $finish;
   end
 
