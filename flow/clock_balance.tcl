@@ -156,17 +156,36 @@ balance_domain clk_nand u_nand_clock.u_shift_mux.u_cell
 set ctl_mean [balance_domain clk_ctl u_ctl_clock.u_cell]
 
 # CLK_CTL ROOT
-# The delay goes ahead of each root buffer, since one delay cell after the
-# mux that drove all of them left 0.82 ns of slew.
-set ctl_net [[[$block findInst u_ctl_clock.u_cell] findITerm X] getNet]
-set shift [expr {$core_mean - $ctl_mean}]
-set cells 0
-foreach iterm [$ctl_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    continue
-  }
-  set inst [$iterm getInst]
-  set net [driven_net $inst]
-  incr cells [delay_to $net [clock_input $inst] [expr {[latest $net] + $shift}]]
-}
+# The delay goes ahead of the mux's functional input, so that it adds to
+# clk_ctl alone: in capture the clk_ctl registers take clk_shift through
+# the other input, and must then stay level with clk_core, which has no
+# such delay. One delay cell after the mux had also left 0.82 ns of slew
+# on the root buffers.
+set ctl_mux [$block findInst u_ctl_clock.u_cell]
+set ctl_net [driven_net $ctl_mux]
+set cells [delay_to $ctl_net [get_pins u_ctl_clock.u_cell/A0] [expr {[latest $ctl_net] + $core_mean - $ctl_mean}]]
 puts [format "clk_ctl mean %.3f ns delayed towards clk_core's %.3f ns with %d cells" $ctl_mean $core_mean $cells]
+
+# SHIFT CLOCK
+# Each mux's shift input is padded to the latest of the three.
+set shift_latest 0.0
+foreach pin $::shift_pins {
+  set shift_latest [expr {max($shift_latest, [get_property [get_pins $pin] arrival_max_rise])}]
+}
+set cells 0
+foreach pin $::shift_pins {
+  for {set round 0} {$round < 8} {incr round} {
+    set short [expr {$shift_latest - [get_property [get_pins $pin] arrival_max_rise]}]
+    if {$short <= $::balance_tolerance} {
+      break
+    }
+    set cell sky130_fd_sc_hd__clkbuf_2
+    if {$short > 0.5} {
+      set cell sky130_fd_sc_hd__clkdlybuf4s15_1
+    }
+    insert_buffer -buffer_cell $cell -load_pins [list [get_pins $pin]] -buffer_name clk_balance
+    estimate_parasitics -placement
+    incr cells
+  }
+}
+puts [format "clk_shift balanced to %.3f ns at the three muxes with %d cells" $shift_latest $cells]

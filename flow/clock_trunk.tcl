@@ -217,9 +217,9 @@ proc build_tree {domain root_name} {
   # fall into spines of at most six, each with a root buffer of its own
   # beside the mux, which drives the one long wire to it. 32 roots put
   # 1.4 ns on the mux, and spines of ten trunks left 0.92 ns of slew. A
-  # spine more than 1.0 mm from the mux gets a repeater halfway down the
-  # channel, since one clkbuf_16 on 3 mm of wire left 0.62 ns of slew, and
-  # on 1.2 mm 0.78 ns once routed.
+  # spine more than 1.0 mm from the mux gets a repeater halfway to it, since
+  # one clkbuf_16 on 3 mm of wire left 0.62 ns of slew, and on 1.2 mm
+  # 0.78 ns once routed.
   set trunks [split_items $branches 6 [expr {round(500.0 * $dbu)}]]
   set trunk_items [lmap trunk $trunks {list $trunk {*}[centre $trunk]}]
   set spine_size [expr {min(6, max(1, ([llength $trunk_items] + 7) / 8))}]
@@ -242,7 +242,7 @@ proc build_tree {domain root_name} {
     lassign [centre $spine] spine_x spine_y
     set root_buffer_net [clock_buffer ${domain}_root_$spine_count $buffer $root_x $root_y $root_net]
     if {abs($spine_x - $root_x) + abs($spine_y - $root_y) > $repeat_distance} {
-      set root_buffer_net [clock_buffer ${domain}_repeater_$spine_count $buffer $root_x [expr {($root_y + $spine_y) / 2}] $root_buffer_net]
+      set root_buffer_net [clock_buffer ${domain}_repeater_$spine_count $buffer [expr {($root_x + $spine_x) / 2}] [expr {($root_y + $spine_y) / 2}] $root_buffer_net]
     }
     set spine_net [clock_buffer ${domain}_spine_$spine_count $buffer $spine_x $spine_y $root_buffer_net]
     foreach trunk_item $spine {
@@ -273,17 +273,44 @@ build_tree clk_core u_core_clock.u_shift_mux.u_cell
 build_tree clk_nand u_nand_clock.u_shift_mux.u_cell
 build_tree clk_ctl u_ctl_clock.u_cell
 
-# NET FOR THE TREE BUILDER
-# The builder makes a tree on the shift clock's net to the three muxes
-# alone and keeps the trees above as they are. Its gate trees for clk_ctl
-# had left 1.25 ns of slew at their leaves.
-set gate_nets {}
-set root_nets {}
-# The shift clock's tree starts after its port buffer.
+# SHIFT CLOCK TO THE THREE MUXES
+# clk_shift reaches each controller's mux through a root buffer of its own
+# beside the port buffer, with a repeater halfway on a wire past 1.0 mm; the
+# balance then pads the early ones to the latest. The tree builder's H-tree
+# to these three pins was seven cells and 3.7 ns deep, which put the
+# clk_ctl registers 2.4 ns after clk_core's in capture.
 set shift_net [[$block findBTerm clk_shift] getNet]
 set shift_loads [$shift_net getITerms]
 if {[llength $shift_loads] == 1 && [regexp {__(clk)?buf_} [[[[lindex $shift_loads 0] getInst] getMaster] getName]]} {
   set shift_net [output_net [[lindex $shift_loads 0] getInst] X]
 }
-lappend root_nets [$shift_net getName]
-set ::clock_tree_nets [list $gate_nets $root_nets]
+set shift_driver ""
+foreach iterm [$shift_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set shift_driver [$iterm getInst]
+  }
+}
+lassign [$shift_driver getLocation] shift_x shift_y
+set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set count 0
+set ::shift_pins {}
+foreach iterm [$shift_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  lassign [position $iterm] x y
+  set net [clock_buffer clk_shift_root_$count $buffer $shift_x $shift_y $shift_net]
+  if {abs($x - $shift_x) + abs($y - $shift_y) > round(1000.0 * $dbu)} {
+    set net [clock_buffer clk_shift_repeater_$count $buffer [expr {($x + $shift_x) / 2}] [expr {($y + $shift_y) / 2}] $net]
+  }
+  $iterm disconnect
+  $iterm connect $net
+  lappend ::shift_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  incr count
+}
+puts "clk_shift: $count roots to the controllers' muxes"
+
+# NETS FOR THE TREE BUILDER
+# Every tree above stands as built; the builder's own step is given the
+# shift clock's port net alone, which it leaves as it is.
+set ::clock_tree_nets [list {} [list [$shift_net getName]]]

@@ -10,7 +10,7 @@
 set block [ord::get_db_block]
 set delayed 0
 foreach bterm [$block getBTerms] {
-  if {![string match dfi_rddata* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+  if {![string match dfi_rddata* [$bterm getName]] || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
     continue
   }
   set net [$bterm getNet]

@@ -14,23 +14,26 @@ write_spef $out/$corner.spef
 # CONSTRAINTS AS SIGN-OFF READS THEM
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
-# Pins are taken as over their slew limit from 0.65 ns, since sign-off's
-# extraction of the routed block read up to 0.15 ns more than this one on
-# the longest nets (14 misses there against 4 here in r14).
+# Pins are taken as over their slew limit from 0.65 ns, a margin on the
+# 0.75 ns limit for the wires that the round itself moves.
 set_max_transition 0.65 [current_design]
 set_propagated_clock [all_clocks]
 read_spef $out/$corner.spef
 
 # REPORTS
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${corner}_electrical.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/${corner}_hold.rpt
+set setup [format %.3f [worst_slack -max]]
+set hold [format %.3f [worst_slack -min]]
 
+# The test pins are constant under the mode's case analysis, which hides
+# the slew on their nets; sign-off judges those nets in every mode (0.89 ns
+# on the test_mode net across the die in r14, unseen here).
+unset_case_analysis [get_ports {test_mode scan_en}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${corner}_electrical.rpt
 set slew [sta::max_slew_violation_count]
 set capacitance [sta::max_capacitance_violation_count]
 set fanout [sta::max_fanout_violation_count]
-set setup [format %.3f [worst_slack -max]]
-set hold [format %.3f [worst_slack -min]]
 set summary [open $out/${corner}_summary.txt w]
 puts $summary "$corner slew $slew capacitance $capacitance fanout $fanout setup $setup hold $hold"
 close $summary

@@ -12,6 +12,7 @@ set_dont_use $::env(ECO_DONT_USE)
 
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
+source $flow_dir/net_span.tcl
 
 # CONSTRAINTS
 # As sign-off reads them: the functional mode on the built tree.
@@ -82,48 +83,90 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# SLEW AND LOAD
-# The driver of every pin over its slew or load limit in the slow corner's
-# extraction takes the next drive strength. repair_design works from global
-# route estimates, which miss the router's detours: it found 12 of 32
-# misses, and the buffers that it added broke the limit themselves.
-set upsized 0
-set seen [dict create]
-set report [open $::env(ECO_SPEF_DIR)/ss_100C_1v60_electrical.rpt]
-foreach line [split [read $report] \n] {
-  if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
-    continue
-  }
-  set pin [get_pins -quiet [string map {[ {\[} ] {\]}} $name]]
-  if {$pin eq ""} {
-    continue
-  }
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    # Port buffers are kept from repair, but not from a stronger size.
-    if {$inst eq "NULL" || ([$inst isDoNotTouch] && ![string match port_buffer* [$inst getName]]) || [dict exists $seen [$inst getName]]} {
+# SLEW, LOAD AND SETUP
+# Slew, load and setup in the functional round; the rounds in shift and
+# capture mode repair the hold misses that only those modes time, after the
+# functional round's changes, and a last round mends the slew of the wires
+# that the earlier ones added or moved, on a fresh extraction.
+if {$::env(ECO_MODE) in {func slew}} {
+  # SLEW AND LOAD
+  # The driver of every pin over its slew or load limit in the slow corner's
+  # extraction takes the next drive strength. repair_design works from global
+  # route estimates, which miss the router's detours: it found 12 of 32
+  # misses, and the buffers that it added broke the limit themselves.
+  set upsized 0
+  set seen [dict create]
+  set report [open $::env(ECO_SPEF_DIR)/ss_100C_1v60_electrical.rpt]
+  foreach line [split [read $report] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
       continue
     }
-    dict set seen [$inst getName] 1
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_)(\d+)$} $master -> stem size]} {
+    set pin [get_pins -quiet [string map {[ {\[} ] {\]}} $name]]
+    if {$pin eq ""} {
       continue
     }
-    foreach bigger {2 4 6 8 12 16} {
-      set stronger [[ord::get_db] findMaster $stem$bigger]
-      if {$bigger > $size && $stronger ne "NULL" && [$stronger getType] eq "CORE"} {
-        $inst swapMaster $stronger
-        incr upsized
-        break
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      # Port buffers are kept from repair, but not from a stronger size.
+      if {$inst eq "NULL" || ([$inst isDoNotTouch] && ![string match port_buffer* [$inst getName]]) || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_)(\d+)$} $master -> stem size]} {
+        continue
+      }
+      foreach bigger {2 4 6 8 12 16} {
+        set stronger [[ord::get_db] findMaster $stem$bigger]
+        if {$bigger > $size && $stronger ne "NULL" && [$stronger getType] eq "CORE"} {
+          $inst swapMaster $stronger
+          incr upsized
+          break
+        }
       }
     }
   }
-}
-close $report
-puts "eco: $upsized drivers of pins over their slew or load limit upsized"
+  close $report
 
-repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+  # Drivers of size 1 or 2 on nets that span more than 500 um take size 4
+  # too: sign-off read 0.89 ns of slew on an inv_2 with 750 um of net that
+  # this session had passed.
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [net_span $net] <= 500.0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [$inst isDoNotTouch] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      if {[regexp {^(sky130_fd_sc_hd__\w+_)([12])$} [[$inst getMaster] getName] -> stem size]} {
+        set stronger [[ord::get_db] findMaster ${stem}4]
+        if {$stronger ne "NULL"} {
+          dict set seen [$inst getName] 1
+          $inst swapMaster $stronger
+          incr upsized
+        }
+      }
+    }
+  }
+  puts "eco: $upsized drivers of pins over their slew or load limit, or of long nets, upsized"
+
+  # Long nets that a stronger driver does not mend, such as the scan wires
+  # between distant registers and the test pins' nets, get buffers; the
+  # test pins are freed from the mode's case analysis for it.
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design -slew_margin 15 -cap_margin 10
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+  if {$::env(ECO_MODE) eq "func"} {
+    repair_timing -setup
+  }
+}
+
+if {$::env(ECO_MODE) ne "slew"} {
+  repair_timing -hold -hold_margin 0.05
+}
 
 # LEGALIZE NEW AND RESIZED CELLS
 # Cells that kept their master and place are locked for the legalizer and

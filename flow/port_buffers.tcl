@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] net_span.tcl]
+
 # Every input port reaches its logic through a buffer of its own. The clock
 # ports drive the controllers' own registers and the pulse gate as well as
 # the root mux, and without a buffer these registers would hang on the pin
@@ -28,9 +30,11 @@ foreach bterm [$block getBTerms] {
     if {[regexp {__buf_[12]$} [[$inst getMaster] getName]]} {
       $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_6]
     }
-    # The test and reset pins fan out over the die; at buf_6 the test_mode
-    # net reached the reset bypass muxes with 1.1 ns of slew.
-    if {[regexp {^(test_mode|scan_en|rst_\w+)$} [$bterm getName]] && [regexp {__buf_\d+$} [[$inst getMaster] getName]]} {
+    # A buffer whose net spans more than 400 um takes the largest size:
+    # at buf_6 the test_mode net reached the reset bypass muxes with 1.1 ns
+    # of slew, and the scan inputs their chains' first registers 1.5 mm
+    # away with 0.8 ns.
+    if {[regexp {__buf_\d+$} [[$inst getMaster] getName]] && [net_span [[$inst findITerm X] getNet]] > 400.0} {
       $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
     }
     $inst setDoNotTouch 1
