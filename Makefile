@@ -156,35 +156,54 @@ run-route:
 # corner a session.
 ECO          := $(BUILD)/eco
 ECO_CORNERS  := ss_100C_1v60:max ff_n40C_1v95:min
+# One round a mode: slew, load, setup and hold in func, then hold alone in
+# shift and in capture, which the functional round's changes can break,
+# then slew alone again on a fresh extraction.
+ECO_MODES    := func shift capture slew
 ECO_VARIABLES = ECO_SDC=$(abspath constraints/func.sdc) ECO_SRAM_LIB=$(SRAM_LIB)
 ECO_INPUTS = $(STAMPS)/route $(SDC_FILES) $(SRAM_LIB) flow/sdc_strict.tcl flow/pre_global_route.tcl \
-  flow/pre_detail_place.tcl flow/eco_measure.tcl flow/eco_repair.tcl
+  flow/pre_detail_place.tcl flow/eco_measure.tcl flow/eco_repair.tcl flow/net_span.tcl constraints/shift.sdc constraints/capture.sdc
 
 eco: route
-	$(call stage_if_changed,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(LAYOUT_SETTINGS) $(ECO_CORNERS) $(SYNTH_DONT_USE))
+	$(call stage_if_changed,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(LAYOUT_SETTINGS) $(ECO_CORNERS) $(ECO_MODES) $(SYNTH_DONT_USE))
 	@cat $(ECO)/figures.txt
 
 run-eco:
-	rm -rf $(ECO) $(RESULTS)/5_4_eco.odb
+	rm -rf $(ECO) $(RESULTS)/5_4_eco*.odb
 	mkdir -p $(ECO)/before $(ECO)/after
 	for pair in $(ECO_CORNERS); do \
 	  ECO_CORNER=$${pair%:*} ECO_RC=$${pair#*:} ECO_DB=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(ECO)/before $(ECO_VARIABLES) \
 	    $(call run_layout_script,flow/eco_measure.tcl,$(ECO)/before/$${pair%:*}.log); \
 	done
-	ECO_INPUT=$(RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(RESULTS)/5_4_eco.odb ECO_SPEF_DIR=$(ECO)/before ECO_REPORTS=$(ECO) \
-	  ECO_DONT_USE="$(SYNTH_DONT_USE) $(HOLD_DONT_USE)" $(ECO_VARIABLES) $(call run_layout_script,flow/eco_repair.tcl,$(ECO)/repair.log)
-	@if [ ! -f $(RESULTS)/5_4_eco.odb ]; then \
-	  grep "^eco: .*routing violations remain" $(ECO)/repair.log; \
-	  sed "s/^/before /" $(ECO)/before/*_summary.txt > $(ECO)/figures.txt; \
-	  echo "after: not written, the router's own result goes on" >> $(ECO)/figures.txt; \
-	  cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco.odb; \
-	else \
-	  for pair in $(ECO_CORNERS); do \
-	    ECO_CORNER=$${pair%:*} ECO_RC=$${pair#*:} ECO_DB=$(RESULTS)/5_4_eco.odb ECO_OUT=$(ECO)/after $(ECO_VARIABLES) \
-	      $(call run_layout_script,flow/eco_measure.tcl,$(ECO)/after/$${pair%:*}.log) || exit 1; \
-	  done; \
-	  for step in before after; do sed "s/^/$$step /" $(ECO)/$$step/*_summary.txt; done > $(ECO)/figures.txt; \
-	fi
+	input=$(RESULTS)/5_3_fillcell.odb; \
+	for mode in $(ECO_MODES); do \
+	  mkdir -p $(ECO)/$$mode; \
+	  sdc=$(abspath constraints)/$$mode.sdc; [ $$mode = slew ] && sdc=$(abspath constraints/func.sdc); \
+	  spef=$(ECO)/before; \
+	  if [ $$mode = slew ]; then \
+	    spef=$(ECO)/$$mode; \
+	    for pair in $(ECO_CORNERS); do \
+	      ECO_CORNER=$${pair%:*} ECO_RC=$${pair#*:} ECO_DB=$$input ECO_OUT=$$spef $(ECO_VARIABLES) \
+	        $(call run_layout_script,flow/eco_measure.tcl,$$spef/$${pair%:*}.log); \
+	    done; \
+	  fi; \
+	  ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$(RESULTS)/5_4_eco_$$mode.odb ECO_SPEF_DIR=$$spef ECO_REPORTS=$(ECO)/$$mode \
+	    ECO_DONT_USE="$(SYNTH_DONT_USE) $(HOLD_DONT_USE)" ECO_SDC=$$sdc ECO_SRAM_LIB=$(SRAM_LIB) \
+	    $(call run_layout_script,flow/eco_repair.tcl,$(ECO)/repair_$$mode.log); \
+	  if [ -f $(RESULTS)/5_4_eco_$$mode.odb ]; then \
+	    input=$(RESULTS)/5_4_eco_$$mode.odb; \
+	  else \
+	    grep "^eco: .*routing violations remain" $(ECO)/repair_$$mode.log; \
+	    echo "$$mode round: not written, the previous result goes on" >> $(ECO)/rounds.txt; \
+	  fi; \
+	done; \
+	cp $$input $(RESULTS)/5_4_eco.odb
+	for pair in $(ECO_CORNERS); do \
+	  ECO_CORNER=$${pair%:*} ECO_RC=$${pair#*:} ECO_DB=$(RESULTS)/5_4_eco.odb ECO_OUT=$(ECO)/after $(ECO_VARIABLES) \
+	    $(call run_layout_script,flow/eco_measure.tcl,$(ECO)/after/$${pair%:*}.log) || exit 1; \
+	done
+	for step in before after; do sed "s/^/$$step /" $(ECO)/$$step/*_summary.txt; done > $(ECO)/figures.txt
+	if [ -f $(ECO)/rounds.txt ]; then cat $(ECO)/rounds.txt >> $(ECO)/figures.txt; fi
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 
 # FINAL DATABASE AND GDS
@@ -371,7 +390,7 @@ signoff:
 	rm -rf $(BUILD)/*
 	@status=0; \
 	$(MAKE) --no-print-directory final || exit 1; \
-	for target in check-floorplan clock-report sim-capture sim-reset sim-scan handoff check-lef sim-capture-netlist; do \
+	for target in check-floorplan clock-report sim-capture sim-reset sim-scan handoff check-lef sim-capture-netlist pictures; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
 	done; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || { echo "FAILED: signoff run signoff/$(TOP).toml"; status=1; }; \
