@@ -343,3 +343,129 @@ pending list open; the others changed the clock plan and the checks.
      - The floorplan section gives the built sizes.
      - This document and the specification.
 
+
+Outline and clock change
+========================
+
+The first layouts showed the plan's outline and clock sections wrong, so
+both were changed and reviewed again against the requirements and the plan
+only. L1 to L6 are the findings on the plan's change; L7 to L13 those on
+the sizes and tree that we built from it (the specification, Floorplan and
+Clock tree and DFI budget). Runs are named in the run table.
+
+.. list-table:: Findings on the outline and clock change
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The plan counted starting utilization over the core outside the
+       macros, halos and corridors. The floorplan step and sign-off count
+       every instance, SRAMs included, over the whole core, and by their
+       count the r12 core started at 62 %.
+     - serious
+     - Utilization is the floorplan step's figure. 2,599,600 um2 at 45 %
+       gives a core of 2,108 x 2,739 um (1.30:1), and the limits hold the
+       die area between 5.70 and 6.30 mm2.
+     - The floorplan check (45 % within one point, 1.30 within 0.03; it
+       fails on r12's outline at 62.2 % and 1.267), sign-off's goal, r14.
+   * - L2
+     - The PHY changes the read data 1.5 ns after the pin's edge and it
+       reaches the register at about 1.7 ns, while a register clocked at
+       2.3 to 2.98 ns must hold it until 2.47 to 3.18 ns.
+     - serious
+     - Two delay cells per read input (1.4 ns at ss, 0.5 ns at ff), placed
+       beside the registers in the north strip at placement.
+     - Sign-off hold at ss, tt and ff, the density check, r14.
+   * - L3
+     - The farthest clk_core sink lands near 3.27 ns with the plan's own
+       stage figures.
+     - serious
+     - A shallower tree (five cells below the mux, gates as high as their
+       fan-out allows, a repeater on long spines, no balance on the latest
+       path). It reaches 4.56 ns routed (5.09 ns in r12): the stages cost
+       0.4 to 0.6 ns each at ss, not 0.3, and the target stays open.
+     - The clock report at ss, func and capture; pending row.
+   * - L4
+     - clk_ctl's own small tree put its registers about 1.35 ns, and the
+       clk_core registers 2.3 to 2.9 ns, after the edge, so about 200
+       configuration bits failed hold by 0.5 to 1.1 ns.
+     - serious
+     - clk_ctl is built by the same script and delayed after its mux to
+       clk_core's mean latency.
+     - The clock report (clk_ctl against clk_core rows), sign-off hold.
+   * - L5
+     - The pulse gate and the shift mux sat only on the capture path, so
+       clk_nand took 3.97 ns in capture against 3.04 to 3.38 ns in func.
+     - serious
+     - The functional clock passes the same gate (held open) and mux in
+       every mode (RTL), and clk_nand has its own tree in the south strip.
+     - The clock report: clk_nand 2.74 to 3.27 ns in func and capture
+       (r14); the capture-pulse simulations.
+   * - L6
+     - The controllers' select and pulse-count registers on the free clock
+       at the root, near 0.3 ns, counted in the skew figure.
+     - minor
+     - They are named in the clock report, with their loads, and left out
+       of the window and skew.
+     - The clock report's excluded lines.
+   * - L7
+     - The farthest path costs at least 1.0 + 4 x 0.4 + 0.5 + 0.37 =
+       3.47 ns with the plan's own per-cell figures, so the insertion and
+       window targets are missed by design, and the DFI registers clocked
+       apart (2.5 against 4.1 to 4.4 ns) make the skew about 1.9 ns.
+     - serious
+     - None found within the requirements: a tree without leaf buffers
+       breaks the clock-pin slew limit, and without the pin buffer the
+       controllers' registers have no tree. The misses stay open with
+       three attempts recorded (r12, r14 and the trials of the run table).
+     - The clock report; pending rows.
+   * - L8
+     - In restore each staging bank sends its line back through the write
+       bus, so gap 3-4 and the south strip carry about 160 more wires than
+       the table counts (333 and 374 wires, 98 % and 88 % of their
+       tracks).
+     - serious
+     - Counted at global route instead: no gcell over capacity after the
+       router's rounds, the worst at 103 % at the gap 3-4 mouth (r14).
+       Staging banks in the channel beside the din0 corner are untried.
+     - The congestion map of r14.
+   * - L9
+     - The DFI window (up to 2.98 ns) does not bound the read registers,
+       which fail hold at ss above about 2.65 ns with the planned delay.
+     - minor
+     - The read registers share the DFI roots and are held at the window's
+       early end (2.5 to 2.7 ns at ss); hold repair tops up.
+     - Sign-off hold at ss and ff.
+   * - L10
+     - clk_ctl and clk_core enter at different pins, so 5 % OCV leaves no
+       common path, and a register crossing at 4.2 against 4.4 ns needs
+       about 0.68 ns of hold margin; "no hold buffers" does not hold.
+     - minor
+     - Claim dropped; hold repair covers these paths.
+     - Sign-off hold.
+   * - L11
+     - In capture clk_shift (40 ns) and clk_core meet 1 ps apart every
+       three cycles.
+     - minor
+     - Already in the capture constraints: clk_shift takes 26.666 ns,
+       edge-aligned with clk_core, since it clocks only clk_ctl's
+       registers there. The specification now says so.
+     - Sign-off slack in capture.
+   * - L12
+     - The strips and gaps add to 1,065 um against 1,072.9 um, and the
+       channel's needed width leaves out its halos (173 um, not 153 um).
+     - minor
+     - The north strip takes the rest (225.2 um as built); the table is
+       corrected.
+     - The floorplan check.
+   * - L13
+     - The power grid section still used the old core width and strap
+       count.
+     - minor
+     - Recomputed for the new core.
+     - Sign-off IR drop.

@@ -101,7 +101,7 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 [[timing.offset]]
 name = ["u_datapath.dfi_wrdata*", "u_sequencer.dfi_*", "u_datapath.port_data*", "u_datapath.port_valid*"]
-reason = "DFI is timed against the clock at the block pin, so its port registers are clocked about 1 ns ahead of the clk_core mean: the outputs then leave the PHY its 8.7 ns, and the read data, which may arrive 1.5 ns after the pin's edge, needs little hold delay"
+reason = "DFI is timed against the clock at the block pin, and the output budget leaves its port registers at most 2.98 ns of latency at ss, which the full clk_core tree (4.1 to 4.5 ns) does not reach, so they hang two levels higher on roots of their own at about 2.5 ns, about 1.5 ns ahead of the clk_core mean; the read data passes a planned hold delay of 1.4 ns at ss"
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
