@@ -432,8 +432,8 @@ Mutants that survive
 ====================
 
 The sign-off run draws 30 mutants over all modules and 20 in control logic.
-With the tracker's cut-off also released at the walker's stop (see Open
-faults), the benches catch 22 of the 30 and 17 of the 20 (run ``mut2``).
+The benches catch 22 of the 30 and 17 of the 20 (run r15 of the run table,
+the same in the development runs before it).
 Each survivor below was worked through against the interface
 specification's input rules. The equivalence proof of the sign-off run
 starts from zeros with free inputs, so it cannot use those rules.
@@ -494,17 +494,18 @@ sign-off benches, which needs its probes to come off the ports. The three
 control survivors (framer 3's release stuck at 1, the row gate of bank 13
 held closed, ``seq_down`` stuck at 1) are within that draw's bar.
 
-Open faults
-===========
+Faults found
+============
 
-- After a vault that the budget closes, the tracker drops every later mark
-  until the next ``rst_core_n``. The cut-off is released only when the
-  walker's scan is done, and a budget close stops the walker first. A host
-  write after such a vault, when power returns, is then never recorded. The
-  scenario ``vault_marks_stream`` probes the directory after each truncated
-  vault and fails, and ``nand_resets`` fails because its second scenario
-  marks its region after the truncated vault of the first. With the cut-off
-  also released at the walker's stop (``scan_stop``), every run passes.
+- After a vault that the budget closes, the tracker dropped every later
+  mark until the next ``rst_core_n``, because its cut-off was released only
+  when the walker's scan was done and a budget close stops the walker first.
+  A host write after such a vault, when power returns, was then never
+  recorded. The scenario ``vault_marks_stream`` probes the directory after
+  each truncated vault and failed, and so did ``nand_resets``, whose second
+  scenario marks its region after the truncated vault of the first. The
+  RTL now also releases the cut-off at the walker's stop (``scan_stop``),
+  and every run passes.
 
 Random starts
 =============
@@ -523,7 +524,7 @@ that fell within those 0.2 ns, so a mark stayed on the pin for two cycles
 and MARK_COUNT read one more than the bench had sent. Each bench clock now
 has its own process.
 
-These runs passed on the RTL with the cut-off released at the walker's stop:
+These development runs passed on the present RTL (before the release run):
 
 .. list-table::
    :header-rows: 1
@@ -535,23 +536,22 @@ These runs passed on the RTL with the cut-off released at the walker's stop:
    * - all ten runs, Verilator, RTL
      - ``+verilator+rand+reset+2``, seeds 1 to 20
      - 200 of 200 passed
-   * - ``signoff run --only gatesim`` (``gs3``)
+   * - ``signoff run --only gatesim``
      - seeds 1, 2, 3 and all ones
      - 20 of 20 passed
-   * - ``signoff run --only gatesim --seed 2`` (``gs4``)
+   * - ``signoff run --only gatesim --seed 2``
      - seeds 7, 8, 9 and all ones
      - 20 of 20 passed
 
-The gate-level runs used our own synthesized netlist and a placed netlist in
-place of the final one, both of that RTL, since no routed database of it
-existed yet.
+The gate-level runs used a synthesized and a placed netlist of that RTL,
+since no routed database of it existed yet; the release run r15 runs
+gatesim on its own netlists at the default seeds.
 
 Running time
 ============
 
 In one ``signoff run signoff/vault_engine.toml --only bench,coverage,mutants``
-on the RTL with the cut-off released at the walker's stop (run ``mut2``),
-the ten runs took 18.0 s together (``rtl_simulation_s``), against the bound
+on the present RTL, the ten runs took 18.0 s together (``rtl_simulation_s``), against the bound
 of 40 s. The longest were ``marks`` (4.1 s, of which about 2 s for
 ``vault_mark_cutoff``) and ``restore`` (2.9 s), and the bench builds in under
 20 s. The scenario code sits in a class so that the simulator compiles each

@@ -78,5 +78,33 @@ reset pins) had 14 slew misses at ss: a port buffer on one long wire
 (0.97 ns), scan wires into SCD pins (up to 1.14 ns), a spine input and
 antenna diodes behind one buffer. The ECO stage saw only 4 of them on its
 own extraction and may not resize port buffers; it now counts slew from
-0.65 ns and may upsize port buffers. The third layout is the one that the
-release run rebuilds.
+0.65 ns and may upsize port buffers. The later layouts fixed, one cause at a time:
+
+=============================================  ===========================
+layout change                                  sign-off (ss unless noted)
+=============================================  ===========================
+spines of at most six trunks, buf_16 on the    slack passes; 14 slew misses
+test and reset pins
+clk_ctl delay ahead of each root buffer,       capture hold -2.44 ns from
+repeater past 1.0 mm                           clk_core to clk_ctl; 10 slew
+own clk_shift roots to the three muxes, the    slack passes; 11 slew misses
+clk_ctl delay ahead of the mux's A0 input
+port buffers sized by their net's span, ECO    shift hold -0.08 ns at ff;
+slew threshold 0.55 ns                         4 slew misses
+ECO rounds per mode (func, shift, capture)     setup -1.74 ns: the DFI read
+                                               delay was also put on the
+                                               output dfi_rddata_en
+read delay on inputs only                      slack passes; 12 slew misses
+test pins free of case analysis in the ECO's   slack passes; 4 slew misses
+slew measurement and repair
+last ECO round for slew on a fresh extraction  slack, clocks and electrical
+                                               pass
+=============================================  ===========================
+
+The capture hold miss came from the tree builder's H-tree on the clk_shift
+net to the three controllers' muxes: seven cells, 3.7 ns at the clk_ctl
+mux, on top of the 1.2 ns that delays clk_ctl to clk_core's mean, so in
+capture the clk_ctl registers saw clk_shift 2.4 ns after the clk_core
+registers saw their pulse. The ECO's slew figures missed the test pins'
+nets because func mode holds those pins constant; sign-off judges them.
+The last layout is the one that the release run r15 rebuilds.
