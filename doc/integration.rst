@@ -3,7 +3,7 @@ Vault engine: integration
 ==========================
 
 ``vault_engine`` goes to the controller's top level as one hard block in
-sky130hd, 1,867.14 x 2,312.00 um, with eight SRAM macros inside. The top
+sky130hd, 2,158.78 x 2,749.92 um, with eight SRAM macros inside. The top
 places it with its north edge towards the DRAM PHY at the connector edge of
 the die, its south edge towards the flash channel sequencers and its west
 edge towards the AXI4-Lite interconnect, the command-bus monitor and the
@@ -11,8 +11,8 @@ power-fail detector. Test pins are on the east edge. The ports and registers
 are specified in the interface specification.
 
 Figures that change with each layout run name the run that made them. The
-present ones come from run r13 (commit 5e31863), which is not signed off;
-see Known weaknesses.
+present ones come from run r15 (commit fa7e04b, release 1.0), which is not
+signed off; see Known weaknesses.
 
 Pins
 ====
@@ -55,29 +55,30 @@ a synchronizer or an asynchronous FIFO. In test mode ``clk_core`` and
 capture clock controllers run on them.
 
 Insertion delay from the clock pin to the registers, from the clock report
-of r13. The DFI port registers are clocked apart, early, so that the DFI
-outputs meet their budget at the pin; the controllers' own flops are left
-out.
+of r15. The DFI port registers are clocked apart, early, so that the DFI
+outputs meet their budget at the pin; the controllers' own flops, on the
+free clock ahead of their pulse gates at about 0.3 ns, are left out.
 
 ===================  =======  =============  =============
 domain               mode     ss (ns)        ff (ns)
 ===================  =======  =============  =============
-clk_core             func     2.24 to 5.09   0.80 to 1.79
-clk_core             capture  2.80 to 5.65   0.98 to 1.97
-clk_core (shift)     shift    4.54 to 7.40   1.62 to 2.60
-DFI port registers   func     2.65 to 2.71   0.94 to 0.97
-clk_nand             func     3.04 to 3.38   1.09 to 1.22
-clk_nand             capture  3.63 to 3.97   1.27 to 1.41
-clk_nand (shift)     shift    6.15 to 6.50   2.18 to 2.31
-clk_ctl              func     3.96 to 4.36   1.42 to 1.56
-clk_ctl (shift)      shift    6.99 to 7.39   2.49 to 2.63
+clk_core             func     2.44 to 4.68   0.88 to 1.65
+clk_core             capture  2.44 to 4.68   0.88 to 1.65
+clk_core (shift)     shift    3.37 to 5.62   1.24 to 2.01
+DFI port registers   func     2.47 to 2.82   0.89 to 0.99
+clk_nand             func     2.97 to 3.42   1.05 to 1.21
+clk_nand             capture  2.97 to 3.42   1.05 to 1.21
+clk_nand (shift)     shift    4.14 to 4.59   1.49 to 1.66
+clk_ctl              func     4.03 to 4.49   1.43 to 1.60
+clk_ctl (shift)      shift    4.11 to 4.58   1.49 to 1.66
 ===================  =======  =============  =============
 
-The targets are 3.0 ns on ``clk_core`` and 3.5 ns on ``clk_nand`` with
-0.6 ns of skew at ss. r13 misses them (see Known weaknesses). In r13 the
-functional clock still bypassed the capture gate, which is why func and
-capture differ; the present RTL passes it in every mode, and the next run
-gives one latency per domain.
+The functional clock passes each controller's pulse gate and mux in every
+mode, so func and capture have one latency. The targets are 3.0 ns on
+``clk_core`` and 3.5 ns on ``clk_nand`` with 0.6 ns of skew at ss;
+``clk_nand`` meets them and ``clk_core`` does not (see Known weaknesses).
+In shift every domain takes ``clk_shift`` through its controller's mux, and
+the three muxes see it within 0.04 ns of each other.
 
 Port timing
 ===========
@@ -126,31 +127,31 @@ uncertainty.
 
 .. BEGIN PORT FIGURES
 
-Figures of run r13 (commit 5e31863) in ns, written by ``scripts/model_table.py``
+Figures of run r15 (commit fa7e04b) in ns, written by ``scripts/model_table.py``
 (``make port-figures``) from the func models and from the block's own timing
 with that corner's parasitics. Each row gives the worst port of its group.
 
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
 ports                           corner  timed          figure    model  block  figure    model  block
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
-DFI read data (in)              ss      145            setup     0.623  0.623  hold      0.891  0.891
-DFI commands, write data (out)  ss      172 (19 tied)  latest    3.914  4.119  earliest  3.483  3.319
-Channel 0 stream (in)           ss      19             setup     1.422  1.422  hold      1.541  1.542
-Channel 0 stream (out)          ss      19             latest    6.984  7.395  earliest  4.651  4.671
-AXI4-Lite (in)                  ss      61 (4 tied)    setup     7.197  7.197  hold      2.499  2.499
-AXI4-Lite (out)                 ss      42             latest    7.115  7.588  earliest  5.348  5.165
-clk_core insertion              ss                     earliest  0.239  2.236  latest    5.022  5.089
-clk_nand insertion              ss                     earliest  0.230  3.037  latest    3.488  3.383
-clk_ctl insertion               ss                     earliest  3.867  3.956  latest    4.487  4.356
-DFI read data (in)              ff      145            setup     0.073  0.073  hold      0.363  0.363
-DFI commands, write data (out)  ff      172 (19 tied)  latest    1.326  1.394  earliest  1.218  1.162
-Channel 0 stream (in)           ff      19             setup     0.319  0.319  hold      0.642  0.642
-Channel 0 stream (out)          ff      19             latest    2.375  2.521  earliest  1.617  1.625
-AXI4-Lite (in)                  ff      61 (4 tied)    setup     2.059  2.058  hold      0.902  0.902
-AXI4-Lite (out)                 ff      42             latest    2.438  2.599  earliest  1.890  1.828
-clk_core insertion              ff                     earliest  0.093  0.804  latest    1.766  1.789
-clk_nand insertion              ff                     earliest  0.090  1.086  latest    1.240  1.221
-clk_ctl insertion               ff                     earliest  1.391  1.422  latest    1.594  1.561
+DFI read data (in)              ss      145            setup     2.752  2.752  hold      0.774  0.774
+DFI commands, write data (out)  ss      172 (19 tied)  latest    3.857  4.052  earliest  3.390  3.232
+Channel 0 stream (in)           ss      19             setup     1.456  1.456  hold      2.047  2.047
+Channel 0 stream (out)          ss      19             latest    6.177  6.488  earliest  5.373  5.258
+AXI4-Lite (in)                  ss      61 (4 tied)    setup     2.770  2.770  hold      3.402  3.402
+AXI4-Lite (out)                 ss      42             latest    8.279  8.736  earliest  6.443  6.284
+clk_core insertion              ss                     earliest  0.239  2.436  latest    4.602  4.684
+clk_nand insertion              ss                     earliest  0.215  2.973  latest    3.474  3.424
+clk_ctl insertion               ss                     earliest  3.944  4.026  latest    4.486  4.488
+DFI read data (in)              ff      145            setup     0.729  0.729  hold      0.320  0.320
+DFI commands, write data (out)  ff      172 (19 tied)  latest    1.311  1.377  earliest  1.187  1.131
+Channel 0 stream (in)           ff      19             setup     0.320  0.320  hold      0.774  0.774
+Channel 0 stream (out)          ff      19             latest    2.107  2.216  earliest  1.863  1.831
+AXI4-Lite (in)                  ff      61 (4 tied)    setup     0.704  0.704  hold      1.223  1.223
+AXI4-Lite (out)                 ff      42             latest    2.822  2.978  earliest  2.235  2.193
+clk_core insertion              ff                     earliest  0.092  0.880  latest    1.618  1.647
+clk_nand insertion              ff                     earliest  0.084  1.046  latest    1.250  1.207
+clk_ctl insertion               ff                     earliest  1.397  1.426  latest    1.592  1.598
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
 
 .. END PORT FIGURES
@@ -211,7 +212,7 @@ Test
 The tester sets ``test_mode`` high for shift and capture, and keeps it low
 with ``scan_en`` low in functional mode. There are 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``, each of at most 600 flops and of one clock
-domain (13 on ``clk_core``, 2 on ``clk_nand``, 1 on ``clk_ctl`` in r13),
+domain (13 on ``clk_core``, 2 on ``clk_nand``, 1 on ``clk_ctl`` in r15),
 shifted on ``clk_shift`` with ``scan_en`` high. The chain description gives
 each chain's domain, length and order.
 
@@ -246,7 +247,7 @@ Power
   over the block.
 - The static drop limit of 3% per rail is shared between the block and the
   top, since their drops add. The block's own drop, measured from its pins
-  at the slow corner with 8 mW per SRAM, is 0.077% (1.23 mV) in r13, which
+  at the slow corner with 8 mW per SRAM, is 0.076% (1.22 mV) in r15, which
   leaves the top 2.92% (46.8 mV at 1.60 V).
 
 SRAM views
@@ -304,7 +305,7 @@ Checks on the views and the netlist
 -----------------------------------
 
 ``make signoff`` runs ``check-lef`` and ``sim-capture-netlist`` after the
-views. On r13's database:
+views. On r15's database:
 
 - ``make check-lef`` reads the abstract back in a fresh layout session with
   the technology LEF alone and compares every pin's shapes, layer and edge
@@ -336,39 +337,29 @@ views. On r13's database:
 Known weaknesses
 ================
 
-The block is not signed off. The open rows of the sign-off pending list,
-with their figures from r12, whose layout r13 rebuilt to the figure:
+The block is not signed off. The release run r15 ended SIGNOFF OPEN with
+28 checks passed; the open rows of the sign-off pending list are:
 
-- Setup: one DFI output (``dfi_wrdata[68]``) misses by 3 ps at ss. Removal
-  misses by up to 0.08 ns at tt and 0.05 ns at ff on 20 FIFO pointer
-  registers behind the channel-1 core-side reset synchronizer, and hold by
-  0.02 ns at ff on 9 FIFO scan paths in func and capture and 11 in shift.
-- Clocks: ``clk_core`` insertion 2.24 to 5.09 ns with 2.85 ns of skew at
-  ss against 3.0 and 0.6 ns; ``clk_nand`` 3.97 ns in capture against 3.5;
-  the DFI port registers 2.4 ns ahead of the latest sink against the
-  plan's 0.6 ns; clock-pin slew 150.86 ps at typical on 4 pins (limit 150).
-- Electrical: 115 pins over the 0.75 ns slew limit and 5 over their load
-  limit at ss.
-- Mutants: 23 of 30 caught against 26.
-- Floorplan: 21.6% starting utilization against 45%, an outline of 1.24:1
-  against 1.3:1, and gaps and corridors wider than planned, all from the
-  widened layout that routes.
+- Mutants: 22 of 30 caught against 26 (control logic 17 of 20, which
+  passes). The survivors and why no port test reaches them are in the
+  verification notes.
+- Clock report: ``clk_core`` insertion 2.44 to 4.68 ns with 2.25 ns of skew
+  at ss against 3.0 and 0.6 ns. The DFI port registers sit at 2.47 to
+  2.82 ns, inside the 2.98 ns that the output budget leaves but 1.9 ns
+  ahead of the latest sink against the plan's 0.6 ns, and the shift-mode
+  skew over the ``clk_core`` registers is the same 2.25 ns. Setup and hold
+  pass in every mode and corner with this tree, so the top sees no timing
+  miss, but it must take the latencies above as they are.
 
-The testbench has no pending row. Other known weaknesses: in r13's
-netlist scan shift writes the directory and ring SRAMs, since port 0 is not
-blocked while ``scan_en`` is high, so the tester must not expect SRAM
-contents to survive a scan test; a mark on every cycle to one directory RAM
-holds the vault off for as long as it lasts.
+Capture mode assumes that the tester holds the DFI read data steady (see
+Test). Marks that arrive while the walker scans a vault's directory are
+dropped and only counted in MARK_COUNT, as the interface states.
 
 Not checked
 -----------
 
 - The views were not read into a top, and the models were not compared
   with flat timing of a top.
-- The capture-pulse bench ran on r13's netlist, which still has the old
-  controller (a separate test-mode mux); it finds the controller outputs
-  by tracing the netlist, not by name, and the next run's netlist has not
-  been simulated.
 - The simulator leaves 438 of the SDF's 131,767 interconnect delays
   unannotated, which were not identified. The SRAM model's read timing is
   its own fixed 3 ns after the falling edge, not the SDF's.

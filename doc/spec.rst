@@ -566,7 +566,8 @@ is 0.4 to 0.6 ns: 0.45 ns for a clkbuf_16 that drives 1.2 mm of wire,
 0.5 ns for a clock gate with four leaves and 0.37 ns for a leaf. With the
 farthest sinks (the row-4 staging banks and the ``clk_core`` halves of the
 channel ports) 3.2 mm of route from the pin, the path to them is 3.3 to
-3.5 ns at best, and our trees reach 4.2 to 4.4 ns on the estimates. The
+3.5 ns at best, and our trees reach 4.2 to 4.4 ns on the estimates and
+4.68 ns routed (run r15). The
 3.0 ns insertion target is therefore not met, and the miss is listed as
 open. Delay cells balance the early branches up to 0.3 ns below the latest
 sink, first ahead of the gates and branch buffers and then ahead of the
@@ -589,13 +590,18 @@ the fast one) placed beside its register in the north strip at placement,
 where they count in the strip's density. Hold repair tops up what remains.
 
 The ``clk_nand`` tree starts at the south centre and has the same five
-cells, its spines along the south strip where its sinks lie: 2.7 to 3.2 ns
-on the estimates, inside 3.5 ns and a 0.6 ns window. ``clk_ctl`` is built
+cells, its spines along the south strip where its sinks lie: 2.97 to
+3.42 ns routed at ss in func and capture (r15), inside 3.5 ns and a 0.6 ns
+window. ``clk_ctl`` is built
 by the same script and delayed ahead of its root buffers towards the mean
 latency of ``clk_core``, so that the configuration paths between them need
 little hold padding; the two clocks enter at different pins, so 5% OCV
 still leaves some, which hold repair adds. In shift mode ``clk_shift`` uses the same trees below the
-controllers' muxes, and a hold repair with the shift constraints, after the
+controllers' muxes. ``clk_shift`` reaches the three muxes through a root
+buffer each beside its port buffer, with a repeater on the long wires, and
+is padded to one arrival there (within 0.04 ns in r15); the tree builder's
+H-tree for those three pins had been 3.7 ns deep. A hold repair with the
+shift constraints, after the
 functional one, pads the paths between the domains that only shift mode
 times. The controllers' own synchronizers, pulse count and pulse enable run
 on the free functional clock ahead of the gate; they feed only the pulse
@@ -608,15 +614,25 @@ and mode.
 Closure after routing
 ---------------------
 
-The routed database goes through an ECO stage before the final one. It
-reads each corner's extraction of the routed layout, gives the driver of
-every pin over its slew or load limit at the slow corner the next drive
-strength, repairs setup and hold in func, legalizes only the new and
-changed cells, and routes their nets again with antenna repair and fill.
-The clock nets and every cell on them are held. The repair after global
-routing and the stock resizer work from global-route estimates, which miss
-the detailed router's detours, and the buffers that they added there broke
-the limits themselves.
+The routed database goes through an ECO stage before the final one, in
+four rounds, each on the previous round's result:
+
+- func: from each corner's extraction of the routed layout, the driver of
+  every pin over 0.65 ns of slew or over its load at the slow corner, and
+  every driver of size 1 or 2 on a net longer than 500 um, takes a stronger
+  size, the remaining long nets get buffers, and setup and hold are
+  repaired in func. The test pins are freed from case analysis for the
+  slew figures, since the mode holds them constant and hides their nets;
+- shift and capture: hold alone, with that mode's constraints, for the
+  paths that only those modes time;
+- slew: the slew repair again on a fresh extraction, for the wires that the
+  earlier rounds added or moved.
+
+Each round legalizes only the new and changed cells and routes their nets
+again with antenna repair and fill, and a round that leaves routing
+violations is not written. The clock nets and every cell on them are held.
+The repair after global routing works from global-route estimates, which
+miss the detailed router's detours.
 
 Power grid
 ==========

@@ -137,6 +137,24 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 622,220
+   * - r14
+     - 09da2ee to d887157
+     - routed, partial sign-off
+     - +0.100
+     - 0
+     - +0.142
+     - none
+     - 0
+     - 595,700
+   * - r15
+     - fa7e04b
+     - full sign-off
+     - +0.100
+     - 0
+     - +0.142
+     - none
+     - 0
+     - 595,701
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -144,7 +162,9 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r07_clean_rebuild.rst``, ``r08_clock_tree_rework.rst``,
 ``r09_signoff_new_tree.rst``, ``r10_shared_trunks.rst``,
 ``r11_eco_left_shorts.rst``, ``r12_signoff_shared_trunks.rst``,
-``r13_signoff_open.rst``.
-``signoff.csv`` holds the main figures of r12 for sign-off's record check.
-The hold column of r08 to r12 is the worst of hold and removal in any mode;
+``r13_signoff_open.rst``, ``r14_outline_and_tree.rst``,
+``r15_release.rst``.
+``signoff.csv`` holds the main figures of r15 for sign-off's record check,
+written by that run (``--record``).
+The hold column of r08 to r15 is the worst of hold and removal in any mode;
 cell area includes the clock tree and repair cells.

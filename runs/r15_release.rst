@@ -1,0 +1,49 @@
+r15: release 1.0, make signoff from a clean clone
+=================================================
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone of
+commit fa7e04b, with an empty build folder. The run took 21 minutes; DRC
+alone took 17 of them, beside the other checks. It rebuilt the last layout of r14 to the figure (worst setup
++0.099819 ns, worst hold +0.141632 ns), since the flow's inputs were the
+same and the thread count was pinned.
+
+Verdict::
+
+  SIGNOFF OPEN vault_engine (not signed off): 28 passed; open: mutants;
+  not applicable: frozen, rebuilt, levels, faults, record
+
+``record`` wrote ``runs/signoff.csv`` rather than comparing it, since the
+outline and the tree moved every figure from r12.
+
+=========================  ============================  ============================
+item                       r13 (old outline)             r15
+=========================  ============================  ============================
+sign-off verdict           OPEN, 26 passed               OPEN, 28 passed
+open checks                mutants, slack, clocks,       mutants
+                           electrical
+worst setup / hold         -0.003 / -0.082 ns            +0.100 / +0.142 ns
+slew misses at ss          115                           0
+die area                   4,316,828 um2                 5,936,472 um2 (goal passes)
+starting utilization       21.6 % (62 % by the flow)     45.0 %
+clk_core at ss             2.24 to 5.09 ns               2.44 to 4.68 ns
+clk_nand at ss, capture    3.97 ns                       3.42 ns
+cell area                  622,220 um2                   595,701 um2
+power                      147.8 mW                      139.1 mW
+IR drop                    0.077 %                       0.076 %
+mutants                    23 of 30                      22 of 30 (control 17 of 20)
+=========================  ============================  ============================
+
+The project's own checks: the floorplan check (85 and 115 checks, none
+failed), the four-state reset bench (2,295 samples of 31 control outputs),
+the scan shift through all 16 chains of the routed netlist with no SRAM
+port selected, the capture-pulse bench on the RTL and on the routed netlist
+with SDF delays at ss and ff (two pulses at the functional period, scan_out
+equal to the reference), the abstract check (658 pins equal to the layout)
+and the hand-off views all passed. The clock report failed on ten rows:
+clk_core insertion and skew at ss in func and capture, its skew at ff and
+tt, the shift-mode skew over the clk_core registers, and the DFI window.
+These stay open in the pending list.
+
+The mutant count moved from 23 to 22 of 30 with the new draw over the
+changed RTL; the mutant on ``u_nand_clock``'s shift select is new and is
+caught only by the capture bench, outside the sign-off benches.
