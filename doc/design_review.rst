@@ -387,7 +387,7 @@ Clock tree and DFI budget). Runs are named in the run table.
      - serious
      - A shallower tree (five cells below the mux, gates as high as their
        fan-out allows, a repeater on long spines, no balance on the latest
-       path). It reaches 4.56 ns routed (5.09 ns in r12): the stages cost
+       path). It reaches 4.68 ns routed (r15; 5.09 ns in r12): the stages cost
        0.4 to 0.6 ns each at ss, not 0.3, and the target stays open.
      - The clock report at ss, func and capture; pending row.
    * - L4
