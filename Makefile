@@ -428,7 +428,7 @@ check-floorplan: place
 # Capture pulses per fast domain, and unknown control outputs after reset,
 # in the four-state simulator on the RTL.
 sim-capture:
-	$(call run_simulation,capture_tb,tests/capture_tb.sv,$(BUILD)/sim/capture.log)
+	$(call run_simulation,capture_tb,tests/bench_clocks.sv tests/capture_tb.sv,$(BUILD)/sim/capture.log)
 
 # CAPTURE PULSES ON THE FINAL NETLIST
 # Shift, clk_core capture, shift, clk_nand capture and shift on the routed
@@ -455,11 +455,11 @@ sim-capture-netlist: $(HANDOFF_INPUTS) $(SRAM_LIB) $(CAPTURE_SPEF)
 	  SDF_CORNER=$$corner SDF_DB=$(RESULTS)/6_final.odb SDF_SRAM_LIB=$(SRAM_LIB) SDF_SPEF=$(HANDOFF)/spef/$(TOP)_$$corner.spef \
 	  SDF_OUT=$(CAPTURE_SIM)/$$corner.sdf $(call run_layout_script,scripts/write_sdf.tcl,$(CAPTURE_SIM)/sdf_$$corner.log); \
 	done
-	$(call run_netlist_simulation_args,capture_netlist_tb,tests/capture_netlist_tb.sv,$(CAPTURE_NETLIST),$(CAPTURE_SIM),$(CAPTURE_SIM)/reference.log,+reference +record=$(CAPTURE_SIM)/reference.txt)
+	$(call run_netlist_simulation_args,capture_netlist_tb,tests/bench_clocks.sv tests/capture_netlist_tb.sv,$(CAPTURE_NETLIST),$(CAPTURE_SIM),$(CAPTURE_SIM)/reference.log,+reference +record=$(CAPTURE_SIM)/reference.txt)
 	@status=0; \
 	for corner in $(CAPTURE_CORNERS); do \
 	  log=$(CAPTURE_SIM)/$$corner.log; \
-	  $(call sdf_simulation_status,capture_netlist_tb,tests/capture_netlist_tb.sv,$(CAPTURE_NETLIST),$(CAPTURE_SIM),$(CAPTURE_SIM)/$$corner.sdf,$(CAPTURE_SIM)/$$corner.log,+expected=$(CAPTURE_SIM)/reference.txt); \
+	  $(call sdf_simulation_status,capture_netlist_tb,tests/bench_clocks.sv tests/capture_netlist_tb.sv,$(CAPTURE_NETLIST),$(CAPTURE_SIM),$(CAPTURE_SIM)/$$corner.sdf,$(CAPTURE_SIM)/$$corner.log,+expected=$(CAPTURE_SIM)/reference.txt); \
 	  grep -q "^CAPTURE PASS" $$log || status=1; \
 	  grep -q "^\[sdf\].*(0 not found, 0 CELLTYPE mismatch).*parse errors 0;" $$log || { echo "$$corner: SDF not annotated on every cell"; status=1; }; \
 	  echo "$$corner:"; grep -o "INTERCONNECT/PORT [^)]*)" $$log | sed 's/^/  /'; \
@@ -478,7 +478,7 @@ test-sim-capture-netlist:
 	done
 
 sim-reset:
-	$(call run_simulation,reset_x_tb,tests/reset_x_tb.sv,$(BUILD)/sim/reset_x.log)
+	$(call run_simulation,reset_x_tb,tests/bench_clocks.sv tests/reset_x_tb.sv,$(BUILD)/sim/reset_x.log)
 
 # SCAN SHIFT
 # A flush of every chain of the final netlist, with the lengths taken from
@@ -494,7 +494,7 @@ sim-scan:
 	mkdir -p $(SCAN_SIM)
 	python3 scripts/scan_lengths.py $(SCAN_CHAIN_FILE) $(if $(SCAN_LENGTH_EDIT),--edit $(SCAN_LENGTH_EDIT)) \
 	  -o $(SCAN_SIM)/scan_lengths.svh
-	$(call run_netlist_simulation,scan_flush_tb,tests/scan_flush_tb.sv,$(SCAN_NETLIST),$(SCAN_SIM),$(SCAN_SIM)/scan_flush.log)
+	$(call run_netlist_simulation,scan_flush_tb,tests/bench_clocks.sv tests/scan_flush_tb.sv,$(SCAN_NETLIST),$(SCAN_SIM),$(SCAN_SIM)/scan_flush.log)
 
 # PROTOCOL MODELS
 # Outside CI; needs the rumur package.

@@ -1,7 +1,5 @@
 module reset_x_tb;
 
-  localparam real CORE_HIGH = 6.666;
-  localparam real CORE_LOW = 6.667;
   localparam real CORE_PERIOD = 13.333;
 
   // CLOCKS
@@ -9,29 +7,14 @@ module reset_x_tb;
   logic clk_ctl;
   logic clk_nand;
 
-  initial begin
-    clk_core = 1'b0;
-    clk_ctl = 1'b0;
-    #1.0;
-    forever begin
-      clk_core = 1'b1;
-      clk_ctl = !clk_ctl;
-      #(CORE_HIGH);
-      clk_core = 1'b0;
-      #(CORE_LOW);
-    end
-  end
-
-  initial begin
-    clk_nand = 1'b0;
-    #2.3;
-    forever begin
-      clk_nand = 1'b1;
-      #5.0;
-      clk_nand = 1'b0;
-      #5.0;
-    end
-  end
+  bench_clocks #(
+    .CORE_START (1.0),
+    .NAND_START (2.3)
+  ) u_clocks (
+    .clk_core (clk_core),
+    .clk_ctl  (clk_ctl),
+    .clk_nand (clk_nand)
+  );
 
   // DUT
   logic rst_core_n;

@@ -50,9 +50,6 @@ module scan_flush_tb;
 
   `include "scan_lengths.svh"
 
-  localparam real CORE_HIGH = 6.666;
-  localparam real CORE_LOW = 6.667;
-  localparam real NAND_PERIOD = 10.0;
   localparam real SHIFT_PERIOD = 40.0;
   localparam int PINS = 16;
   localparam int LEAD = 16;                 // zeros ahead of the marker
@@ -66,29 +63,11 @@ module scan_flush_tb;
   logic clk_ctl;
   logic clk_nand;
 
-  initial begin
-    clk_core = 1'b0;
-    clk_ctl = 1'b0;
-    #0.4;
-    forever begin
-      clk_core = 1'b1;
-      clk_ctl = !clk_ctl;
-      #(CORE_HIGH);
-      clk_core = 1'b0;
-      #(CORE_LOW);
-    end
-  end
-
-  initial begin
-    clk_nand = 1'b0;
-    #3.1;
-    forever begin
-      clk_nand = 1'b1;
-      #(NAND_PERIOD / 2.0);
-      clk_nand = 1'b0;
-      #(NAND_PERIOD / 2.0);
-    end
-  end
+  bench_clocks u_clocks (
+    .clk_core (clk_core),
+    .clk_ctl  (clk_ctl),
+    .clk_nand (clk_nand)
+  );
 
   // DUT
   logic clk_shift;
