@@ -10,7 +10,7 @@ RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route eco final gds clock-report test-clock-report picture signoff equivalence sim-capture sim-reset model \
+.PHONY: all synth floorplan place cts route eco final gds clock-report clock-wires test-clock-report picture signoff equivalence sim-capture sim-reset model \
   check-floorplan early ci clean-layout
 all: place
 
@@ -369,6 +369,12 @@ PICTURE_RUN  ?= commit $(shell git describe --always --dirty)
 PICTURE_ROOT := u_core_clock.u_shift_mux.u_cell
 
 .PHONY: pictures
+# Routed length of each long clock wire against its driver-to-load distance.
+clock-wires: final
+	WIRES_DB=$(RESULTS)/6_final.odb WIRES_OUT=$(BUILD)/clock_wires.txt \
+	  $(call run_layout_script,scripts/clock_wires.tcl,$(BUILD)/clock_wires.log)
+	cat $(BUILD)/clock_wires.txt
+
 pictures: final
 	mkdir -p $(PICTURES) $(PICTURE_OUT)
 	for step in cells clock congestion; do \
@@ -377,6 +383,8 @@ pictures: final
 	    $(call run_layout_script,scripts/picture_data.tcl,$(PICTURES)/$$step.log); \
 	done
 	python3 scripts/layout_pictures.py --data $(PICTURES) --run "$(PICTURE_RUN)" --output $(PICTURE_OUT)
+	python3 scripts/section_congestion.py $(PICTURES)/congestion.txt > $(PICTURES)/sections.txt
+	cat $(PICTURES)/sections.txt
 
 picture: pictures
 
@@ -390,7 +398,7 @@ signoff:
 	rm -rf $(BUILD)/*
 	@status=0; \
 	$(MAKE) --no-print-directory final || exit 1; \
-	for target in check-floorplan clock-report sim-capture sim-reset sim-scan handoff check-lef sim-capture-netlist pictures; do \
+	for target in check-floorplan clock-report clock-wires sim-capture sim-reset sim-scan handoff check-lef sim-capture-netlist pictures; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
 	done; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || { echo "FAILED: signoff run signoff/$(TOP).toml"; status=1; }; \

@@ -430,8 +430,9 @@ Clock tree and DFI budget). Runs are named in the run table.
        the table counts (333 and 374 wires, 98 % and 88 % of their
        tracks).
      - serious
-     - Counted at global route instead: no gcell over capacity after the
-       router's rounds, the worst at 103 % at the gap 3-4 mouth (r14).
+     - Counted at global route instead: gap 3-4 uses 56.5 % and the south
+       strip 55.4 % of their met2 to met4 tracks, with 18 and 27 gcells
+       over, and detailed routing is clean (r15).
        Staging banks in the channel beside the din0 corner are untried.
      - The congestion map of r14.
    * - L9

@@ -475,9 +475,28 @@ built section's tracks outside the halos. The channel's width is what the outlin
 it also holds most of the logic. The gaps below row 3 and the south strip
 are the widest because each holds a staging bank under its macro's ``din0``
 pins, fed by a 128-bit line from the channel, while the other two gaps carry
-only the macros' own buses and the read registers. The figures are checked
-at global route by the congestion per section (runs/, the record of the run
-on this outline), and the floorplan check holds the built widths.
+only the macros' own buses and the read registers. The floorplan check holds
+the built widths, and ``make pictures`` counts the use of each section's
+met2 to met4 tracks at global route. In run r15:
+
+==============  ======  ======  ==========================
+section         use     worst   gcells and layers over
+==============  ======  ======  ==========================
+north strip     48.7%   100%    0
+gap 1-2         47.1%   100%    0
+gap 2-3         44.4%   100%    0
+gap 3-4         56.5%   109%    18
+south strip     55.4%   113%    27
+centre channel  66.9%   127%    1,076
+corridors       37.5%   100%    0
+==============  ======  ======  ==========================
+
+These figures count the tracks that the router's layer adjustments hold
+back as used, so a gcell can read over 100% with tracks still free; the
+router reported every over-full edge as having free tracks, and detailed
+routing ended clean. The strips and gaps stay near the 70% rule on
+average. The channel does not: the wires that cross it are few (15% of
+its tracks), but the logic placed in it, most of the block, fills it.
 
 The first outline of the plan (a 224 um channel and 60 to 80 um gaps,
 counting utilization over the free area only) overflowed global routing on

@@ -17,10 +17,12 @@ r12 floorplan (62.2 %, 1.267, gaps of 121.7 and 149.3 um against 140, 150
 and 250 um). Placement densities: channel south 34.5 %, gaps 3-4 18 %, every
 other region under 11 %.
 
-Global routing after repair: 30.2 % of the met1 to met4 resources in use,
-no gcell over capacity after the router's rounds, the tightest at the
-west mouth of gap 3-4 at 103 % (r12: up to 50,000 overflow at the channel
-mouths). Detailed routing and the ECO route ended with 0 violations.
+Global routing after repair: 30.2 % of the met1 to met4 resources in use;
+the router reports 0.0 % of the die above 100 %, the tightest area at the
+west mouth of gap 3-4 at 103 %, and about 1,700 gcell edges over the
+capacity that its layer adjustments leave, all with free tracks (r12: up to
+50,000 tracks of overflow at the channel mouths). Detailed routing and the
+ECO route ended with 0 violations.
 
 Clock tree
 ----------

@@ -47,3 +47,45 @@ These stay open in the pending list.
 The mutant count moved from 23 to 22 of 30 with the new draw over the
 changed RTL; the mutant on ``u_nand_clock``'s shift select is new and is
 caught only by the capture bench, outside the sign-off benches.
+
+Clock wires and congestion
+--------------------------
+
+``make clock-wires`` and ``make pictures`` on r15's databases (commit
+7b606cc added the scripts; the layout is fa7e04b's). Routed length against
+the Manhattan distance from driver to load, for the 57 clock wires longer
+than 200 um:
+
+====================================  ===========  ===========  =====
+wire                                  routed (um)  distance     ratio
+====================================  ===========  ===========  =====
+longest clk_core, root 6 to spine      1,956        1,613        1.21
+longest clk_core, root 0 to spine      1,631        1,586        1.03
+clk_shift root to the clk_core mux     2,154        1,856        1.16
+worst ratio, clk_ctl repeater 4          999          673        1.48
+the other 53                           within 15 % of the distance
+====================================  ===========  ===========  =====
+
+In r12 one trunk wire ran 4.6 mm for 2.2 mm of distance. Use of the met2 to
+met4 tracks at global route, per section (counting the tracks that the
+layer adjustments hold back as used):
+
+==============  ======  ======  ======
+section         use     worst   over
+==============  ======  ======  ======
+north strip     48.7%   100%    0
+gap 1-2         47.1%   100%    0
+gap 2-3         44.4%   100%    0
+gap 3-4         56.5%   109%    18
+south strip     55.4%   113%    27
+centre channel  66.9%   127%    1,076
+corridors       37.5%   100%    0
+==============  ======  ======  ======
+
+The router reported 1,388 gcell edges over its adjusted capacity by 1,461
+tracks at the end of global routing, all with free tracks, and detailed
+routing ended with 0 violations.
+
+Both scripts were seen to fail on a bad input: ``clock_wires.tcl`` on the
+unrouted tree database (``FAIL clk_core_root_0_net has no routed wire``),
+and ``section_congestion.py`` on a dump without its macros.
