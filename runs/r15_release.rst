@@ -89,3 +89,27 @@ routing ended with 0 violations.
 Both scripts were seen to fail on a bad input: ``clock_wires.tcl`` on the
 unrouted tree database (``FAIL clk_core_root_0_net has no routed wire``),
 and ``section_congestion.py`` on a dump without its macros.
+
+Hold buffers per mode
+---------------------
+
+==========================================  =======  =========================
+step                                        mode     hold buffers inserted
+==========================================  =======  =========================
+repair on the built tree (estimates)        func     1,049
+hold repair, own session (estimates)        shift    7,838
+hold repair, own session (estimates)        capture  84
+repair after global routing                 func     257
+ECO rounds on the routed database           func     9
+                                            shift    237
+                                            capture  3
+==========================================  =======  =========================
+
+In shift ``scan_en`` is held high, so the functional inputs of the scan
+registers are deselected and the shift rounds pad only scan paths: chain
+hops between registers that the clk_core tree clocks up to 2.25 ns apart
+(the DFI port registers early, the rest late) need up to about 2 ns each,
+which is most of the 7,838. The functional repair runs with ``scan_en``
+free, so it pads the scan paths on the functional clocks too. The capture
+rounds pad paths between clk_core and the clk_ctl registers, which take
+clk_shift in that mode.
