@@ -1,7 +1,7 @@
 r14: the 45 % outline and the shallower clock tree
 ===================================================
 
-Layouts on the working tree between commits 09da2ee and 4e6f3bf, built
+Layouts on the working tree between commits 09da2ee and d887157, built
 with ``make final THREADS=8`` in a working build folder and checked with
 ``signoff run --only slack,clocks,electrical,routing,placement`` and the
 clock report. They decided the outline, the tree and the DFI port changes.
