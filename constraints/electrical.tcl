@@ -10,3 +10,8 @@ set_load 0.020 [get_ports -filter "direction == output" dfi_*]
 # The SRAM's address and mask pins carry a 0.04 ns limit that no cell meets, so they are held to this one,
 # half of the kit's own limit at the slow corner.
 set_max_transition 0.75 [current_design]
+
+# Clock paths are held tighter than data: at 0.5 ns a tree stage at the slow
+# corner stays within its 0.4 to 0.6 ns delay budget, and the registers and
+# the SRAM clock pins see sharp edges.
+set_max_transition 0.5 -clock_path [all_clocks]

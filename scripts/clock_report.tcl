@@ -54,6 +54,61 @@ proc pin_of {iterm} {
   return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# STAGES OF ONE CLOCK PATH
+# From a sink up to the clock port, each cell with its delay (output arrival
+# less input arrival), output slew, load, wire and fan-out. A routed net gives
+# its routed length, a placed one its bounding box.
+proc clock_stages {sink} {
+  set block [ord::get_db_block]
+  set corner [sta::cmd_corner]
+  set stages {}
+  set pin [get_pins $sink]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      set port [get_ports -quiet -of_objects $net]
+      if {$port eq ""} {
+        error "clock path from $sink ends at [get_full_name $net] with no driver"
+      }
+      set stages [linsert $stages 0 [list [get_full_name $port] port 0.0 \
+        [get_property $port slew_max] 0.0 0 0 [get_property $port arrival_max_rise]]]
+      return $stages
+    }
+    set inst [get_cells -of_objects $driver]
+    set db_net [$block findNet [get_full_name $net]]
+    set wire [$db_net getWire]
+    if {$wire ne "NULL"} {
+      set length [expr {[$wire getLength] / 1000.0}]
+    } else {
+      set box [$db_net getTermBBox]
+      set length [expr {([$box dx] + [$box dy]) / 1000.0}]
+    }
+    set sta_net [sta::find_net [get_full_name $net]]
+    set load [expr {[$sta_net capacitance $corner max] * 1e15}]
+    set fanout [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    set input ""
+    foreach candidate [get_pins -of_objects $inst -filter "direction == input"] {
+      set port_name [get_property $candidate lib_pin_name]
+      if {$port_name in {A A0 CLK}} {
+        set input $candidate
+        if {$port_name eq "A0"} {
+          break
+        }
+      }
+    }
+    if {$input eq ""} {
+      error "clock path from $sink passes [get_full_name $inst], which has no clock input"
+    }
+    set out_arrival [get_property $driver arrival_max_rise]
+    set in_arrival [get_property $input arrival_max_rise]
+    set stages [linsert $stages 0 [list [get_full_name $inst] [get_property $inst ref_name] \
+      [expr {$out_arrival - $in_arrival}] [get_property $driver slew_max] $load $length $fanout $out_arrival]]
+    set pin $input
+  }
+  error "clock path from $sink is deeper than 32 cells"
+}
+
 # ONE CORNER: PARASITICS
 # A routed design is extracted with the corner's rules, a placed one
 # estimated by the platform's layer values.
@@ -122,8 +177,31 @@ if {[info exists ::env(CLOCK_STEP)] && $::env(CLOCK_STEP) eq "measure"} {
       }
     }
     set tree_slew 0.0
+    set tree_slew_pin ""
     foreach iterm [clock_sinks $net 1] {
-      set tree_slew [expr {max($tree_slew, [get_property [pin_of $iterm] slew_max])}]
+      set slew [get_property [pin_of $iterm] slew_max]
+      if {$slew > $tree_slew} {
+        set tree_slew $slew
+        set tree_slew_pin [get_full_name [pin_of $iterm]]
+      }
+    }
+    set worst_slew($tree) [list $tree_slew $tree_slew_pin]
+    if {$tree eq "core"} {
+      set latest_sink ""
+      set latest -1.0
+      foreach iterm [clock_sinks $net] {
+        set arrival [get_property [pin_of $iterm] arrival_max_rise]
+        if {$arrival > $latest} {
+          set latest $arrival
+          set latest_sink [get_full_name [pin_of $iterm]]
+        }
+      }
+      set stage_file [open $out/${corner}_${mode}_stages.txt w]
+      puts $stage_file [list sink $latest_sink $latest]
+      foreach stage [clock_stages $latest_sink] {
+        puts $stage_file $stage
+      }
+      close $stage_file
     }
     puts $rows [list $tree [join [dict keys $clocks] +] [llength $latencies] \
       [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $sink_slew $tree_slew]
@@ -169,6 +247,11 @@ if {[info exists ::env(CLOCK_STEP)] && $::env(CLOCK_STEP) eq "measure"} {
   }
   puts $rows [list dfi_out - [llength $dfi] [tcl::mathfunc::min {*}$dfi] [tcl::mathfunc::max {*}$dfi] 0 0]
   close $rows
+  set slew_file [open $out/${corner}_${mode}_slew.txt w]
+  foreach tree [array names worst_slew] {
+    puts $slew_file [list $tree {*}$worst_slew($tree)]
+  }
+  close $slew_file
   exit 0
 }
 
@@ -192,6 +275,10 @@ foreach {corner rc} $corners {
 }
 
 set slew_limit [clock_path_slew_limit]
+if {$slew_limit eq ""} {
+  puts "FAIL no clock-path transition limit (set_max_transition -clock_path) in the constraints"
+  exit 1
+}
 set report [open $out/clock_report.txt w]
 set failures 0
 set header [format "%-13s %-8s %-5s %-10s %6s %9s %8s %8s %9s %9s  %s" \
@@ -271,9 +358,51 @@ foreach entry $entries {
   puts $line
 }
 
-set limits [format "limits: insertion %s ns, skew %.2f ns, DFI outputs %.2f ns below the latest sink to %.2f ns (func, ss), clock-pin slew 150 ps at tt, clock-path slew %s" \
+# STAGE TABLE OF THE LATEST CLK_CORE SINK
+foreach mode {func capture} {
+  set file $out/ss_100C_1v60_${mode}_stages.txt
+  if {![file exists $file]} {
+    puts "FAIL no stage table for ss, $mode"
+    exit 1
+  }
+  set lines [split [string trim [read [set channel [open $file]]]] \n]
+  close $channel
+  lassign [lindex $lines 0] - sink latest
+  set line [format "latest clk_core sink at ss in %s: %s at %.3f ns" $mode $sink $latest]
+  puts $report $line
+  puts $line
+  set line [format "  %-48s %-30s %8s %8s %8s %8s %6s %8s" cell master delay_ns slew_ns load_fF wire_um fanout out_ns]
+  puts $report $line
+  puts $line
+  foreach stage [lrange $lines 1 end] {
+    lassign $stage name master delay slew load length fanout arrival
+    set line [format "  %-48s %-30s %8.3f %8.3f %8.1f %8.0f %6d %8.3f" $name $master $delay $slew $load $length $fanout $arrival]
+    puts $report $line
+    puts $line
+  }
+}
+
+# WORST CLOCK-PATH SLEW PER TREE
+foreach {corner rc} $corners {
+  foreach mode $modes {
+    set file $out/${corner}_${mode}_slew.txt
+    if {![file exists $file]} {
+      puts "FAIL no clock-path slew for $corner, $mode"
+      exit 1
+    }
+    foreach entry [split [string trim [read [set channel [open $file]]]] \n] {
+      lassign $entry tree slew pin
+      set line [format "%-13s %-8s %-5s worst clock-path slew %.0f ps at %s" $corner $mode $tree [expr {$slew * 1000}] $pin]
+      puts $report $line
+      puts $line
+    }
+    close $channel
+  }
+}
+
+set limits [format "limits: insertion %s ns, skew %.2f ns, DFI outputs %.2f ns below the latest sink to %.2f ns (func, ss), clock-pin slew 150 ps at tt, clock-path slew %s at every corner" \
   [join [lmap {clock value} $limit_insertion {format "%s %.2f" $clock $value}] ", "] $limit_skew $dfi_below_latest $dfi_latest_top \
-  [expr {$slew_limit eq "" ? "not set in the constraints" : "$slew_limit ns"}]]
+  "$slew_limit ns"]
 puts $report $limits
 puts $limits
 close $report
