@@ -61,12 +61,14 @@ proc centre {items} {
 }
 
 # CLOCK CONTROLLERS
-# Every mode's clock passes the pulse gate and the shift mux, and the mux
-# drives the trunk, so both are sized up.
+# Every mode's clock passes the pin's buffer, the pulse gate and the shift
+# mux, so each takes the largest size of its kind, and the gate and the mux
+# stand abutted beside the buffer: in release 1.0 the three took 1.24 ns at
+# the slow corner, 0.6 ns of it in the mux driving 19 roots.
 foreach {name size} {
-  u_core_clock.u_pulse_gate.u_cell sdlclkp_4 u_core_clock.u_shift_mux.u_cell mux2_4
-  u_nand_clock.u_pulse_gate.u_cell sdlclkp_4 u_nand_clock.u_shift_mux.u_cell mux2_4
-  u_ctl_clock.u_cell mux2_4
+  u_core_clock.u_pulse_gate.u_cell sdlclkp_4 u_core_clock.u_shift_mux.u_cell mux2_8
+  u_nand_clock.u_pulse_gate.u_cell sdlclkp_4 u_nand_clock.u_shift_mux.u_cell mux2_8
+  u_ctl_clock.u_cell mux2_8
 } {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -75,17 +77,38 @@ foreach {name size} {
   $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
 }
 
-# One branch: a clock gate (the synthesized one for its first group, a copy
+proc driver_of {iterm} {
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [$candidate getInst]
+    }
+  }
+  utl::error FLW 978 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
+}
+
+foreach controller {u_core_clock u_nand_clock} {
+  set gate [$block findInst $controller.u_pulse_gate.u_cell]
+  set mux [$block findInst $controller.u_shift_mux.u_cell]
+  set port_buffer [driver_of [$gate findITerm CLK]]
+  lassign [$port_buffer getLocation] x y
+  set x [expr {$x + [[$port_buffer getMaster] getWidth]}]
+  foreach inst [list $gate $mux] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+}
+
+# One leaf: a clock gate (the synthesized one for its first group, a copy
 # with the same enable inputs for each further group) or a plain buffer,
-# and a leaf buffer for each of its leaves.
-proc build_branch {domain branch driver_net} {
+# driving its registers directly.
+proc build_leaf {domain leaf driver_net} {
   global block
   set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
   set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-  lassign $branch group x y gate
-  set index [dict get $::tree_counts branches]
+  lassign $leaf pins x y gate
   if {$gate eq ""} {
-    set branch_net [clock_buffer ${domain}_branch_$index $buffer $x $y $driver_net]
+    set leaf_net [clock_buffer ${domain}_leaf_[dict get $::tree_counts leaves] $buffer $x $y $driver_net]
   } elseif {![dict exists $::gate_used $gate]} {
     dict set ::gate_used $gate 1
     [$gate findITerm CLK] disconnect
@@ -93,7 +116,7 @@ proc build_branch {domain branch driver_net} {
     $gate swapMaster $gate_master
     $gate setLocation [expr {$x - [$gate_master getWidth] / 2}] $y
     $gate setPlacementStatus PLACED
-    set branch_net [[$gate findITerm GCLK] getNet]
+    set leaf_net [[$gate findITerm GCLK] getNet]
   } else {
     set copies [dict get $::tree_counts copies]
     set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$copies"]
@@ -103,24 +126,52 @@ proc build_branch {domain branch driver_net} {
         [$copy findITerm $name] connect [$pin getNet]
       }
     }
-    set branch_net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_copy$copies"]
-    $branch_net setSigType CLOCK
-    [$copy findITerm GCLK] connect $branch_net
+    set leaf_net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_copy$copies"]
+    $leaf_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $leaf_net
     [$copy findITerm CLK] connect $driver_net
     $copy setLocation [expr {$x - [$gate_master getWidth] / 2}] $y
     $copy setPlacementStatus PLACED
     dict incr ::tree_counts copies
   }
-  foreach leaf $group {
-    lassign $leaf pins leaf_x leaf_y
-    set leaf_net [clock_buffer ${domain}_leaf_[dict get $::tree_counts leaves] $buffer $leaf_x $leaf_y $branch_net]
-    foreach pin $pins {
-      $pin disconnect
-      $pin connect $leaf_net
-    }
-    dict incr ::tree_counts leaves
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $leaf_net
   }
-  dict incr ::tree_counts branches
+  dict incr ::tree_counts leaves
+}
+
+# Wide wires for the long clock runs: twice the width and spacing on met3
+# and met4 halve the resistance per um and keep neighbours off them.
+create_ndr -name clock_wide -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
+proc wide_clock_net {net} {
+  assign_ndr -ndr clock_wide -net [$net getName]
+}
+
+# Drives a long wire from {x y} towards {to_x to_y} through repeaters along
+# the route the wire will take: down the centre channel from the root, then
+# across. They stand at most max_segment apart over the reach, the distance
+# to the farthest load, so that the fork at the end counts too. Returns the
+# far end's net.
+proc clock_run {name x y to_x to_y input max_segment reach} {
+  set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set vertical [expr {abs($to_y - $y)}]
+  set length [expr {$vertical + abs($to_x - $x)}]
+  set count [expr {int(ceil(double($reach) / $max_segment)) - 1}]
+  set net $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {min($length, $reach * $index / ($count + 1))}]
+    if {$along <= $vertical} {
+      set point_x $x
+      set point_y [expr {$y + ($to_y > $y ? $along : -$along)}]
+    } else {
+      set point_x [expr {$x + ($to_x > $x ? 1 : -1) * ($along - $vertical)}]
+      set point_y $to_y
+    }
+    set net [clock_buffer ${name}_$index $buffer $point_x $point_y $net]
+    wide_clock_net $net
+  }
+  return $net
 }
 
 source [file join [file dirname [info script]] clock_sinks.tcl]
@@ -133,16 +184,14 @@ proc is_dfi {iterm} {
 }
 
 # TREE OF ONE DOMAIN
-# Every path from the controller's mux to a register passes the same five
-# cells: a root buffer beside the mux, a spine buffer amid its trunks, a
-# trunk buffer amid its branches, a clock gate or a plain branch buffer amid
-# its leaves, and a leaf buffer amid at most 20 registers. The gates stand
-# as high as their fan-out allows: a gate is copied, with the same enable
-# inputs, for each group of at most eight of its leaves within 400 um, so
-# that no gate drives more than a branch. Registers without a gate take a
-# plain buffer at that level, which the balance after the tree matches to
-# the gates. The old tree, with the gates copied down to the leaves and
-# four buffer levels above them, was seven cells deep and reached 4.6 ns.
+# Every path from the controller's mux to a register passes the same four
+# cells and the repeaters of its run: a root buffer beside the mux, a spine
+# buffer amid its trunks, a trunk buffer amid its leaves, and a clock gate or
+# a plain leaf buffer that drives at most 12 or 16 registers within 120 um. A gate
+# is copied, with the same enable inputs, for each further group of its
+# registers. The balance after the tree matches the plain leaves to the
+# gates. Release 1.0's tree had a leaf buffer under every gate and reached
+# 4.68 ns at the slow corner.
 proc build_tree {domain root_name} {
   global block dbu
   set root [$block findInst $root_name]
@@ -152,13 +201,12 @@ proc build_tree {domain root_name} {
   set root_net [output_net $root X]
   lassign [$root getLocation] root_x root_y
   set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-  set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 
   # LEAVES
-  # {pins x y gate}: at most 16 registers within 120 um under one gate, or
-  # without one (gate ""). With 32 registers a leaf's clock-pin slew came to
-  # 200 ps at typical against 150 ps, and 20 within 150 um still cost
-  # 0.56 ns at the slow corner.
+  # {pins x y gate}: at most 12 registers within 120 um under one gate, or
+  # 16 under a plain buffer (gate ""). A gate is the weaker driver: with 16
+  # registers its clock-pin slew came to 0.51 ns at the slow corner, over the
+  # 0.5 ns limit.
   set leaves {}
   set ungated {}
   foreach iterm [$root_net getITerms] {
@@ -180,7 +228,7 @@ proc build_tree {domain root_name} {
     }
     foreach kind {0 1} {
       set group [lmap load $loads {expr {[is_dfi [lindex $load 0]] == $kind ? $load : [continue]}}]
-      foreach cluster [split_items $group 16 [expr {round(120.0 * $dbu)}]] {
+      foreach cluster [split_items $group 12 [expr {round(120.0 * $dbu)}]] {
         lappend leaves [list [lmap item $cluster {lindex $item 0}] {*}[centre $cluster] $gate $kind]
       }
     }
@@ -192,81 +240,76 @@ proc build_tree {domain root_name} {
     }
   }
 
-  # BRANCHES
-  # {leaves x y gate}: at most four leaves of one gate within 250 um. Eight
-  # within 400 um left 0.45 ns of slew at the leaves' inputs.
-  set branches {}
-  set dfi_branches {}
-  set by_gate [dict create]
-  foreach leaf $leaves {
-    dict lappend by_gate [lrange $leaf 3 4] $leaf
-  }
-  dict for {key members} $by_gate {
-    lassign $key gate kind
-    foreach group [split_items $members 4 [expr {round(250.0 * $dbu)}]] {
-      if {$kind} {
-        lappend dfi_branches [list $group {*}[centre $group] $gate]
-      } else {
-        lappend branches [list $group {*}[centre $group] $gate]
-      }
-    }
-  }
-
-  # TRUNKS AND SPINES
-  # At most six branches within 500 um share a trunk buffer, and the trunks
-  # fall into spines of at most six, each with a root buffer of its own
-  # beside the mux, which drives the one long wire to it. 32 roots put
-  # 1.4 ns on the mux, and spines of ten trunks left 0.92 ns of slew. A
-  # spine more than 1.0 mm from the mux gets a repeater halfway to it, since
-  # one clkbuf_16 on 3 mm of wire left 0.62 ns of slew, and on 1.2 mm
-  # 0.78 ns once routed.
-  set trunks [split_items $branches 6 [expr {round(500.0 * $dbu)}]]
+  # TRUNKS, SPINES AND RUNS
+  # At most ten leaves within 400 um share a trunk buffer, at most six
+  # trunks within 800 um a spine buffer, and at most three spines within
+  # 800 um one run: a root buffer beside the mux that drives the long wire
+  # to them through repeaters at most 1.45 mm apart, the fork included. The
+  # gates drive their registers themselves: the leaf buffer below them cost
+  # 0.44 ns at the slow corner in release 1.0, a sixth of the tree.
+  # Repeaters every 700 um cost 0.39 ns each, more than the wire they cut,
+  # and at 1.7 mm the slew reached 0.51 ns. 32 runs put 0.92 ns on the mux,
+  # and spines of nine trunks over 2 mm reached 0.93 ns of slew.
+  set core_leaves [lmap leaf $leaves {expr {[lindex $leaf 4] ? [continue] : $leaf}}]
+  set dfi_leaves [lmap leaf $leaves {expr {[lindex $leaf 4] ? $leaf : [continue]}}]
+  set trunks [split_items $core_leaves 10 [expr {round(400.0 * $dbu)}]]
   set trunk_items [lmap trunk $trunks {list $trunk {*}[centre $trunk]}]
-  set spine_size [expr {min(6, max(1, ([llength $trunk_items] + 7) / 8))}]
-  set spines [split_items $trunk_items $spine_size [expr {round(4000.0 * $dbu)}]]
-  set repeat_distance [expr {round(1000.0 * $dbu)}]
+  set spines [split_items $trunk_items 6 [expr {round(800.0 * $dbu)}]]
+  set spine_items [lmap spine $spines {list $spine {*}[centre $spine]}]
+  set runs [split_items $spine_items 3 [expr {round(800.0 * $dbu)}]]
+  set max_segment [expr {round(1450.0 * $dbu)}]
 
   # DFI PORT REGISTERS
-  # Their branches hang on root buffers of their own beside the mux, at
-  # most six within 1,200 um each, two cells above the leaves where the
-  # rest of the domain has four: the output budget leaves them at most
-  # 2.98 ns of latency at the slow corner, which the full depth does not
-  # reach.
-  set dfi_roots [split_items $dfi_branches 6 [expr {round(1200.0 * $dbu)}]]
+  # Their leaves hang on trunk buffers of their own beside the mux, at most
+  # eight within 1,200 um each, below one root buffer, so that the mux
+  # drives a single load for them. They stand three cells below the mux
+  # where the rest of the domain has four and the repeaters: the output
+  # budget leaves them at most 2.98 ns of latency at the slow corner.
+  set dfi_roots [split_items $dfi_leaves 8 [expr {round(1200.0 * $dbu)}]]
+  if {$dfi_roots ne ""} {
+    set dfi_net [clock_buffer ${domain}_dfi_root $buffer $root_x $root_y $root_net]
+  }
 
-  set ::tree_counts [dict create copies 0 branches 0 leaves 0]
+  set ::tree_counts [dict create copies 0 leaves 0]
   set ::gate_used [dict create]
+  set run_count 0
   set spine_count 0
   set trunk_count 0
-  foreach spine $spines {
-    lassign [centre $spine] spine_x spine_y
-    set root_buffer_net [clock_buffer ${domain}_root_$spine_count $buffer $root_x $root_y $root_net]
-    if {abs($spine_x - $root_x) + abs($spine_y - $root_y) > $repeat_distance} {
-      set root_buffer_net [clock_buffer ${domain}_repeater_$spine_count $buffer [expr {($root_x + $spine_x) / 2}] [expr {($root_y + $spine_y) / 2}] $root_buffer_net]
-    }
-    set spine_net [clock_buffer ${domain}_spine_$spine_count $buffer $spine_x $spine_y $root_buffer_net]
-    foreach trunk_item $spine {
-      lassign $trunk_item trunk trunk_x trunk_y
-      set trunk_net [clock_buffer ${domain}_trunk_$trunk_count $buffer $trunk_x $trunk_y $spine_net]
-      foreach branch $trunk {
-        build_branch $domain $branch $trunk_net
+  foreach run $runs {
+    lassign [centre $run] run_x run_y
+    set run_net [clock_buffer ${domain}_root_$run_count $buffer $root_x $root_y $root_net]
+    wide_clock_net $run_net
+    set reach [tcl::mathfunc::max {*}[lmap spine_item $run {
+      expr {abs([lindex $spine_item 1] - $root_x) + abs([lindex $spine_item 2] - $root_y)}
+    }]]
+    set run_net [clock_run ${domain}_repeater_${run_count} $root_x $root_y $run_x $run_y $run_net $max_segment $reach]
+    foreach spine_item $run {
+      lassign $spine_item spine spine_x spine_y
+      set spine_net [clock_buffer ${domain}_spine_$spine_count $buffer $spine_x $spine_y $run_net]
+      wide_clock_net $spine_net
+      foreach trunk_item $spine {
+        lassign $trunk_item trunk trunk_x trunk_y
+        set trunk_net [clock_buffer ${domain}_trunk_$trunk_count $buffer $trunk_x $trunk_y $spine_net]
+        foreach leaf $trunk {
+          build_leaf $domain $leaf $trunk_net
+        }
+        incr trunk_count
       }
-      incr trunk_count
+      incr spine_count
     }
-    incr spine_count
+    incr run_count
   }
   set dfi_count 0
   foreach group $dfi_roots {
-    set trunk_net [clock_buffer ${domain}_trunk_dfi_$dfi_count $buffer $root_x $root_y $root_net]
-    foreach branch $group {
-      build_branch $domain $branch $trunk_net
+    set trunk_net [clock_buffer ${domain}_trunk_dfi_$dfi_count $buffer $root_x $root_y $dfi_net]
+    foreach leaf $group {
+      build_leaf $domain $leaf $trunk_net
     }
     incr dfi_count
   }
   set leaf_count [dict get $::tree_counts leaves]
-  set branch_count [dict get $::tree_counts branches]
   set copies [dict get $::tree_counts copies]
-  puts [format "%s: %d leaves, %d branches (%d gate copies), %d trunks, %d spines, %d DFI roots" $domain $leaf_count $branch_count $copies $trunk_count $spine_count $dfi_count]
+  puts [format "%s: %d leaves (%d gate copies), %d trunks, %d spines, %d runs, %d DFI roots" $domain $leaf_count $copies $trunk_count $spine_count $run_count $dfi_count]
 }
 
 build_tree clk_core u_core_clock.u_shift_mux.u_cell

@@ -17,7 +17,7 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {!$buffered} {
-    set cell [expr {[$bterm getName] in {clk_core clk_nand clk_ctl clk_shift} ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__buf_6"}]
+    set cell [expr {[$bterm getName] in {clk_core clk_nand clk_ctl clk_shift} ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_6"}]
     insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer
     puts "port buffer on [$bterm getName]"
   }
