@@ -100,8 +100,8 @@ run-floorplan:
 # Global placement, scan stitching, repair and detailed placement; the DEF
 # and netlist of the result serve the early sign-off run and the proof.
 PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scan_domains.tcl flow/scan_stitch.tcl \
-  flow/release_fences.tcl flow/pre_detail_place.tcl flow/density.tcl flow/supply_pins.tcl flow/place_checks.tcl \
-  flow/write_placed.tcl
+  flow/release_fences.tcl flow/repair_classes.tcl flow/net_span.tcl flow/dfi_read_delay.tcl flow/pre_detail_place.tcl \
+  flow/density.tcl flow/supply_pins.tcl flow/place_checks.tcl flow/write_placed.tcl
 
 place: floorplan
 	$(call stage_if_changed,place,$(PLACE_INPUTS),$(PLACED)/$(TOP).def,$(LAYOUT_SETTINGS))
@@ -118,28 +118,39 @@ run-place:
 # own that repair too.
 HOLD_DONT_USE := $(shell sed -n '/^export DONT_USE_CELLS/,/[^\\]$$/p' flow/config.mk | sed 's/.*= *//; s/\\//')
 
+# Hold margins of the test-mode repairs after the tree: the p99 gap at ff
+# between the estimates after the tree and the routed extraction of release
+# 1.0, over endpoints within 0.5 ns of a miss (0.120 ns in shift, 0.092 ns in
+# capture). The ECO rounds repair what lies beyond it on the extraction.
+HOLD_MARGIN_SHIFT   ?= 0.12
+HOLD_MARGIN_CAPTURE ?= 0.10
+
 # CLOCK TREE
 # The trees, then setup and hold repair on them with the constraints read
 # again (post_cts.tcl), and hold repair in shift and capture mode, each in a
 # session of its own, since one session reads one mode's constraints.
-CTS_INPUTS = $(STAMPS)/place $(SDC_FILES) flow/config.mk flow/pre_detail_place.tcl flow/pre_cts.tcl \
-  flow/clock_trunk.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/test_hold.tcl flow/port_buffers.tcl tools/wire_estimates.tcl
+CTS_INPUTS = $(STAMPS)/place $(SDC_FILES) flow/config.mk flow/pre_detail_place.tcl flow/dfi_read_delay.tcl \
+  flow/net_span.tcl flow/pre_cts.tcl flow/clock_trunk.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/test_hold.tcl flow/port_buffers.tcl tools/wire_estimates.tcl
 
 cts: place
-	$(call stage_if_changed,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,$(LAYOUT_SETTINGS))
+	$(call stage_if_changed,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,$(LAYOUT_SETTINGS) $(HOLD_MARGIN_SHIFT) $(HOLD_MARGIN_CAPTURE))
 
 run-cts:
 	rm -f $(RESULTS)/4_*.odb $(RESULTS)/4_cts.sdc
 	$(call run_layout,do-cts)
-	for mode in shift capture; do \
-	  HOLD_DB=$(RESULTS)/4_cts.odb HOLD_SDC=$(abspath constraints)/$$mode.sdc HOLD_SRAM_LIB=$(SRAM_LIB) HOLD_DONT_USE="$(HOLD_DONT_USE)" \
-	    $(call run_layout_script,flow/test_hold.tcl,$(ORFS_WORK)/logs/sky130hd/$(TOP)/base/4_2_hold_$$mode.log); \
-	done
+	HOLD_DB=$(RESULTS)/4_1_cts.odb HOLD_OUT=$(RESULTS)/4_2_hold_shift.odb HOLD_SDC=$(abspath constraints)/shift.sdc \
+	  HOLD_MARGIN=$(HOLD_MARGIN_SHIFT) HOLD_SRAM_LIB=$(SRAM_LIB) HOLD_DONT_USE="$(HOLD_DONT_USE)" \
+	  $(call run_layout_script,flow/test_hold.tcl,$(ORFS_WORK)/logs/sky130hd/$(TOP)/base/4_2_hold_shift.log)
+	HOLD_DB=$(RESULTS)/4_2_hold_shift.odb HOLD_OUT=$(RESULTS)/4_3_hold_capture.odb HOLD_SDC=$(abspath constraints)/capture.sdc \
+	  HOLD_MARGIN=$(HOLD_MARGIN_CAPTURE) HOLD_SRAM_LIB=$(SRAM_LIB) HOLD_DONT_USE="$(HOLD_DONT_USE)" \
+	  $(call run_layout_script,flow/test_hold.tcl,$(ORFS_WORK)/logs/sky130hd/$(TOP)/base/4_3_hold_capture.log)
+	cp $(RESULTS)/4_3_hold_capture.odb $(RESULTS)/4_cts.odb
 
 # ROUTING
 # Global routing with its repair and antenna repair, detailed routing and
 # fill cells.
-ROUTE_INPUTS = $(STAMPS)/cts flow/config.mk flow/pre_detail_place.tcl flow/pre_global_route.tcl flow/clock_sinks.tcl tools/wire_estimates.tcl
+ROUTE_INPUTS = $(STAMPS)/cts flow/config.mk flow/pre_detail_place.tcl flow/dfi_read_delay.tcl flow/pre_global_route.tcl \
+  flow/repair_classes.tcl flow/net_span.tcl flow/clock_sinks.tcl tools/wire_estimates.tcl
 
 route: cts
 	$(call stage_if_changed,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,$(LAYOUT_SETTINGS))
@@ -161,8 +172,9 @@ ECO_CORNERS  := ss_100C_1v60:max ff_n40C_1v95:min
 # then slew alone again on a fresh extraction.
 ECO_MODES    := func shift capture slew
 ECO_VARIABLES = ECO_SDC=$(abspath constraints/func.sdc) ECO_SRAM_LIB=$(SRAM_LIB)
-ECO_INPUTS = $(STAMPS)/route $(SDC_FILES) $(SRAM_LIB) flow/sdc_strict.tcl flow/pre_global_route.tcl \
-  flow/pre_detail_place.tcl flow/eco_measure.tcl flow/eco_repair.tcl flow/net_span.tcl constraints/shift.sdc constraints/capture.sdc
+ECO_INPUTS = $(STAMPS)/route $(SDC_FILES) $(SRAM_LIB) flow/sdc_strict.tcl flow/pre_global_route.tcl flow/repair_classes.tcl \
+  flow/pre_detail_place.tcl flow/dfi_read_delay.tcl flow/eco_measure.tcl flow/eco_repair.tcl flow/net_span.tcl \
+  constraints/shift.sdc constraints/capture.sdc
 
 eco: route
 	$(call stage_if_changed,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(LAYOUT_SETTINGS) $(ECO_CORNERS) $(ECO_MODES) $(SYNTH_DONT_USE))
@@ -248,6 +260,24 @@ test-clock-report: final
 	else \
 	  grep -c "FAIL" $(BUILD)/clock_report_tight.log | sed 's/^/rows failed on the tightened limits: /'; \
 	fi
+
+# ESTIMATES AGAINST EXTRACTION
+# Hold slack per endpoint in every mode at ss and ff, and slew and load per
+# driver at ss, on the final database with placement and global-route
+# estimates and with sign-off's extraction. It reads the final layout and
+# sign-off's parasitics as they stand, so that no stage runs again here.
+ESTIMATE_GAP    ?= $(BUILD)/estimate_gap
+GAP_DB          ?= $(RESULTS)/6_final.odb
+GAP_SPEF_DIR    ?= $(dir $(BUILD))signoff/$(TOP)/parasitics
+GAP_CONSTRAINTS ?= constraints
+
+.PHONY: estimate-gap
+estimate-gap: $(SRAM_LIB)
+	rm -rf $(ESTIMATE_GAP)
+	GAP_DB=$(GAP_DB) GAP_SPEF_DIR=$(GAP_SPEF_DIR) GAP_CONSTRAINTS=$(abspath $(GAP_CONSTRAINTS)) GAP_OUT=$(ESTIMATE_GAP) \
+	  GAP_SRAM_LIB=$(SRAM_LIB) GAP_THREADS=2 GAP_SESSIONS=3 \
+	  $(call run_layout_script,scripts/estimate_gap.tcl,$(BUILD)/estimate_gap.log)
+	@cat $(ESTIMATE_GAP)/estimate_gap.txt
 
 # HAND-OFF VIEWS
 # Written from the final results as they stand, so that no stage runs

@@ -54,6 +54,11 @@ export POST_PDN_TCL       = $(FLOW_DIR)floorplan_checks.tcl
 export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+# Timing-driven placement buffers and sizes while the cells are still
+# bunched, and kept 74,000 um2 of it (10,400 buffers) in release 1.0, which
+# the placement repair on the spread cells then did not need. Its timing
+# weights stay; its netlist changes are dropped.
+export GPL_KEEP_OVERFLOW      = 0
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)scan_stitch.tcl
 export PRE_RESIZE_TCL         = $(FLOW_DIR)release_fences.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)pre_detail_place.tcl
@@ -72,7 +77,10 @@ export PRE_CTS_TCL            = $(FLOW_DIR)pre_cts.tcl
 export CTS_ARGS               = -max_skew 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.15
+# The hold margin after the tree is the p99 gap between the placement
+# estimates and the routed extraction of release 1.0 at ff, over endpoints
+# within 0.5 ns of a miss (0.099 ns); pre_global_route.tcl sets its own.
+export HOLD_SLACK_MARGIN      = 0.10
 
 # Hold repair may not use the longest delay cells: at 1.2 ns each at the
 # slow corner they padded the DFI read data by 3.5 ns where 1.5 ns served,
@@ -81,17 +89,14 @@ export DONT_USE_CELLS = sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4
   sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
 
 # ROUTING
-# Repair after global routing keeps slew and load a share below their
-# limits: the extracted slew of the first routed run was over the 0.75 ns
-# limit on 837 pins that the estimates had passed.
+# The repairs at placement and global route run per net class, with margins
+# set in their hooks (release_fences.tcl, pre_global_route.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)pre_global_route.tcl
 
 # The block sits at the edge of what the centre channel carries: two of
 # four layouts of one round stopped on overflow still falling after the
 # stock 30 rounds of rip-up and reroute, so the router gets 100.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
-export SLEW_MARGIN          = 40
-export CAP_MARGIN           = 20
 
 # FINISH
 # The SRAM's own layout goes into the merged GDS.

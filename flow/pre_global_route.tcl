@@ -12,3 +12,12 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.15
 set_routing_layers -signal met1-met4 -clock met3-met4
+
+# REPAIR MARGINS
+# From the p99 gap between global-route estimates and the routed extraction
+# of release 1.0, per class: slew 8.4, 19.3 and 21.4 % (24.1 % on long nets
+# across a row gap), load 9.6, 23.1 and 26.4 %. Hold misses there by 0.07 to
+# 0.1 ns at ff, and repair here sees the functional mode alone.
+set ::repair_classes {{100 10 10} {500 20 25} {inf 25 30}}
+source [file join [file dirname [info script]] repair_classes.tcl]
+set ::env(HOLD_SLACK_MARGIN) 0.08

@@ -22,14 +22,14 @@ estimate_parasitics -placement
 # become hold paths that the functional repair never saw. In capture the
 # clk_ctl registers take clk_shift while the clk_core registers take the
 # pulses, 0.6 ns later than the functional clock. The added delay stays far
-# inside the functional setup of these paths. The margin covers the routed tree, which
-# left misses of up to 0.16 ns behind a repair to 0.1 ns on the estimates.
+# inside the functional setup of these paths. The margin is set per mode in
+# the Makefile from the measured gap to the routed extraction.
 report_worst_slack -min
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow*}]
 set_dont_use $::env(HOLD_DONT_USE)
-repair_timing -hold -hold_margin 0.3
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 report_worst_slack -min
 report_worst_slack -max
-write_db $::env(HOLD_DB)
+write_db $::env(HOLD_OUT)
