@@ -13,13 +13,23 @@ foreach bterm [$block getBTerms] {
   if {![string match dfi_rddata* [$bterm getName]] || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
     continue
   }
+  # Hold repair may have put buffers ahead of the input buffer by the time
+  # the step runs again, so the search follows single buffers to the end.
   set net [$bterm getNet]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] == 1 && [regexp {__(clk)?buf_\d+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set done 0
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set cells [lmap iterm $loads {[[$iterm getInst] getMaster] getName}]
+    if {[lsearch -regexp $cells {__dlygate4sd[23]_}] >= 0} {
+      set done 1
+      break
+    }
+    if {[llength $loads] != 1 || ![regexp {__((clk)?buf_\d+|dlygate4sd1_1|dlymetal6s\d+s_1)$} [lindex $cells 0]]} {
+      break
+    }
     set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
   }
-  set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-  if {[lsearch -regexp $cells {__dlygate}] >= 0} {
+  if {$done} {
     continue
   }
   insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd2_1 -net [$net getName] -buffer_name dfi_read_delay
