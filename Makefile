@@ -10,7 +10,8 @@ RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route eco final gds clock-report clock-wires test-clock-report picture signoff equivalence sim-capture sim-reset model \
+.PHONY: all synth floorplan place cts route eco final gds clock-report clock-wires test-clock-report reset-noise test-reset-noise picture signoff \
+  equivalence sim-capture sim-reset model \
   check-floorplan early ci clean-layout
 all: place
 
@@ -130,7 +131,8 @@ HOLD_MARGIN_CAPTURE ?= 0.10
 # again (post_cts.tcl), and hold repair in shift and capture mode, each in a
 # session of its own, since one session reads one mode's constraints.
 CTS_INPUTS = $(STAMPS)/place $(SDC_FILES) flow/config.mk flow/pre_detail_place.tcl flow/dfi_read_delay.tcl \
-  flow/net_span.tcl flow/pre_cts.tcl flow/clock_trunk.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/post_cts.tcl flow/test_hold.tcl flow/port_buffers.tcl tools/wire_estimates.tcl
+  flow/net_span.tcl flow/pre_cts.tcl flow/clock_trunk.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/post_cts.tcl \
+  flow/test_hold.tcl flow/port_buffers.tcl flow/scan_domains.tcl flow/scan_reorder.tcl tools/wire_estimates.tcl
 
 cts: place
 	$(call stage_if_changed,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,$(LAYOUT_SETTINGS) $(HOLD_MARGIN_SHIFT) $(HOLD_MARGIN_CAPTURE))
@@ -138,6 +140,8 @@ cts: place
 run-cts:
 	rm -f $(RESULTS)/4_*.odb $(RESULTS)/4_cts.sdc
 	$(call run_layout,do-cts)
+	mkdir -p $(BUILD)/cts
+	cp $(RESULTS)/4_scan_chains.txt $(BUILD)/cts/scan_chains.txt
 	HOLD_DB=$(RESULTS)/4_1_cts.odb HOLD_OUT=$(RESULTS)/4_2_hold_shift.odb HOLD_SDC=$(abspath constraints)/shift.sdc \
 	  HOLD_MARGIN=$(HOLD_MARGIN_SHIFT) HOLD_SRAM_LIB=$(SRAM_LIB) HOLD_DONT_USE="$(HOLD_DONT_USE)" \
 	  $(call run_layout_script,flow/test_hold.tcl,$(ORFS_WORK)/logs/sky130hd/$(TOP)/base/4_2_hold_shift.log)
@@ -287,8 +291,8 @@ estimate-gap: $(SRAM_LIB)
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 HANDOFF_MODES   := func shift capture
-HANDOFF_INPUTS  := $(RESULTS)/6_final.odb $(FINAL_GDS) $(PLACED)/scan_chains.txt
-HANDOFF_CHAINS  ?= $(PLACED)/scan_chains.txt
+HANDOFF_INPUTS  := $(RESULTS)/6_final.odb $(FINAL_GDS) $(BUILD)/cts/scan_chains.txt
+HANDOFF_CHAINS  ?= $(BUILD)/cts/scan_chains.txt
 HANDOFF_VIEWS = gds/$(TOP).gds lef/$(TOP).lef netlist/$(TOP).v netlist/$(TOP)_power.v scan/$(TOP)_scan_chains.txt \
   $(foreach mode,$(HANDOFF_MODES),sdc/$(TOP)_$(mode).sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),spef/$(TOP)_$(corner).spef \
@@ -332,7 +336,7 @@ handoff: $(HANDOFF_INPUTS) $(SRAM_LIB)
 # The chain trace must fail on a stitch order with two flops swapped.
 test-scan-trace: $(HANDOFF_INPUTS)
 	mkdir -p $(BUILD)/scan_trace_test
-	sed '2{h;d};3{G}' $(PLACED)/scan_chains.txt > $(BUILD)/scan_trace_test/swapped.txt
+	sed '2{h;d};3{G}' $(BUILD)/cts/scan_chains.txt > $(BUILD)/scan_trace_test/swapped.txt
 	@if python3 scripts/scan_chains.py $(BUILD)/scan_trace_test/swapped.txt $(FINAL)/$(TOP).v \
 	    -o $(BUILD)/scan_trace_test/scan_chains.txt > $(BUILD)/scan_trace_test/trace.log 2>&1; then \
 	  echo "the chain trace passed a swapped stitch order"; exit 1; \
@@ -487,7 +491,7 @@ $(CAPTURE_SPEF):
 sim-capture-netlist: $(HANDOFF_INPUTS) $(SRAM_LIB) $(CAPTURE_SPEF)
 	rm -rf $(CAPTURE_SIM)
 	mkdir -p $(CAPTURE_SIM)
-	python3 scripts/capture_netlist.py $(PLACED)/scan_chains.txt $(FINAL)/$(TOP).v -o $(CAPTURE_SIM)/capture_netlist.svh \
+	python3 scripts/capture_netlist.py $(BUILD)/cts/scan_chains.txt $(FINAL)/$(TOP).v -o $(CAPTURE_SIM)/capture_netlist.svh \
 	  $(if $(CAPTURE_MUTANT),--mutant $(CAPTURE_MUTANT) --mutant-netlist $(CAPTURE_NETLIST))
 	for corner in $(CAPTURE_CORNERS); do \
 	  SDF_CORNER=$$corner SDF_DB=$(RESULTS)/6_final.odb SDF_SRAM_LIB=$(SRAM_LIB) SDF_SPEF=$(HANDOFF)/spef/$(TOP)_$$corner.spef \
@@ -523,7 +527,7 @@ sim-reset:
 # the stitched chain file. SCAN_LENGTH_EDIT names a file of length changes,
 # such as tests/cases/scan_length_long.txt, on which the bench must fail.
 SCAN_NETLIST     ?= $(FINAL)/$(TOP).v
-SCAN_CHAIN_FILE  ?= $(PLACED)/scan_chains.txt
+SCAN_CHAIN_FILE  ?= $(BUILD)/cts/scan_chains.txt
 SCAN_LENGTH_EDIT ?=
 SCAN_SIM         := $(BUILD)/sim/scan
 

@@ -712,6 +712,50 @@ chains, so 5 and 6 do not fit.
 
 At 25 MHz a full load of 600 flops takes 24 us.
 
+The chains are ordered again once the clock tree stands, before any timing
+repair, because almost every hop from one register's output to the next
+one's scan input is a hold path across the spread of the tree. Scan data
+moves from ``scan_in`` to ``scan_out``, so a hop is safe for hold when the
+capturing register is clocked no later than the launching one. The
+reorder works as follows:
+
+- Each domain keeps its chains and their ports. Its leaf groups (the
+  registers of one leaf buffer) are cut into compact parts by repeated
+  halving along the longer side of their spread, in proportion to the
+  chains on each side, and each part takes the ports of the chain it
+  shares most registers with.
+- Within a chain the groups go from the latest clock arrival at ss on the
+  placement estimates to the earliest. Arrivals are taken in bins of
+  0.1 ns, within which location decides, so inversions stay below the bin.
+- Falling-edge registers still lead, and the DFI port registers, clocked
+  about 1.5 ns earlier than the rest of ``clk_core``, close their chains.
+  No chain ends on the first stage of a synchronizer.
+- Every scan input takes its new predecessor's output net. The repeaters
+  between each port and its chain end stay, and the first and last
+  registers join that path at its point nearest to them with even
+  polarity. Repeaters left driving nothing, hold buffers of old hops among
+  them, are removed.
+
+The placed order is kept for the floorplan and scan check, and the order
+after the tree is what the hand-off, the chain trace and the scan
+simulations read. On the release tree of run r15 the reorder gave:
+
+==========================================  ===========  =============
+figure (shift mode, estimates)              as placed    reordered
+==========================================  ===========  =============
+hops to a later clock, worst                1.889 ns     0.097 ns
+scan wire, Manhattan                        281.5 mm     279.2 mm
+hold endpoints below 0 ns                   240          233
+hold endpoints below 0.3 ns                 8,388        7,406
+of which scan inputs                        6,625        5,676
+hold buffers for a 0.1 ns margin            830          791
+repeaters removed                           \-           938
+==========================================  ===========  =============
+
+Most scan hops stay below a 0.3 ns margin at the fast corner even when
+both registers share a leaf, so the reorder removes the large misses but
+not the count that a 0.3 ns repair pads.
+
 Size and channels
 =================
 

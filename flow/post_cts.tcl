@@ -20,6 +20,9 @@ read_sdc $::env(RUN_SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+# SCAN ORDER ON THE TREE
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # REPAIR
 estimate_parasitics -placement
 repair_timing_helper
