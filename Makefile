@@ -283,6 +283,30 @@ estimate-gap: $(SRAM_LIB)
 	  $(call run_layout_script,scripts/estimate_gap.tcl,$(BUILD)/estimate_gap.log)
 	@cat $(ESTIMATE_GAP)/estimate_gap.txt
 
+# RESET NETS AGAINST THEIR NEIGHBOURS
+# Every net ahead of an asynchronous set or reset pin on the final layout,
+# against the couplings of each corner's extraction; NOISE_SPEF_DIR may name
+# other parasitics (one CORNER.spef each). The test run lowers the limit,
+# on which the check must fail.
+RESET_NOISE     = $(BUILD)/reset_noise
+RESET_NOISE_DB ?= $(RESULTS)/6_final.odb
+NOISE_LIMIT    ?=
+NOISE_SPEF_DIR ?=
+
+reset-noise: final
+	NOISE_DB=$(RESET_NOISE_DB) NOISE_OUT=$(RESET_NOISE) NOISE_SRAM_LIB=$(SRAM_LIB) NOISE_SDC=$(abspath constraints/func.sdc) \
+	  NOISE_THREADS=$(THREADS) NOISE_LIMIT=$(NOISE_LIMIT) NOISE_SPEF_DIR=$(if $(NOISE_SPEF_DIR),$(abspath $(NOISE_SPEF_DIR))) \
+	  $(call run_layout_script,scripts/reset_noise.tcl,$(BUILD)/reset_noise.log)
+	@cat $(RESET_NOISE)/reset_noise.txt
+
+test-reset-noise: final
+	@if $(MAKE) --no-print-directory reset-noise NOISE_LIMIT=0.05 RESET_NOISE=$(BUILD)/reset_noise_low \
+	    > $(BUILD)/reset_noise_low.log 2>&1; then \
+	  echo "the reset noise check passed a limit of 0.05"; exit 1; \
+	else \
+	  grep -c "FAIL$$" $(BUILD)/reset_noise_low/reset_noise.txt | sed 's/^/rows over the lowered limit: /'; \
+	fi
+
 # HAND-OFF VIEWS
 # Written from the final results as they stand, so that no stage runs
 # again here; after a change, make final comes first. Every timing model

@@ -653,6 +653,25 @@ violations is not written. The clock nets and every cell on them are held.
 The repair after global routing works from global-route estimates, which
 miss the detailed router's detours.
 
+Reset nets against their neighbours
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every net from an asynchronous set or reset pin back through buffers and
+inverters to the first other driver is judged on the final layout, at ss
+and ff, from an extraction that keeps the couplings (``make reset-noise``).
+The victim is held by its driver's output resistance R across its total
+capacitance C, so tau = R C. A neighbour with coupling Cc and edge time t
+lifts it by (Cc / C) (tau / t) (1 - exp(-t / tau)) of the supply, and the
+figure of a net adds this over all its neighbours, as if they switched
+together. The limit is 0.30 of the supply: the receiving input switches
+near half the supply, and 0.20 of it is kept as noise margin.
+
+Release 1.0 (run r15) has 366 such nets ahead of 3,069 pins. The net that
+the repair after the clock tree warned about (net13896, 0.74 of the supply
+on estimates) is a 6 um stub on the routed layout at 0.011. Four nets are
+over the limit at ff on the sign-off extraction, the worst net32872 at
+0.394, so the check fails on that release.
+
 Power grid
 ==========
 
