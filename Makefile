@@ -446,6 +446,73 @@ pictures: final
 
 picture: pictures
 
+# CELLS BY SOURCE
+# Every cell of the final database that synthesis did not make, counted by
+# the step that added it and the cause that its name and master give, with
+# the synthesized cells that later steps resized or removed, so that the
+# parts sum to the final standard-cell area. Each database is dumped in a
+# session of its own, four at a time. CELL_RESULTS may name the results of
+# another build, which are only read. Where the two hold sessions' own
+# databases are missing, 4_cts.odb, which both of them wrote, stands for
+# the pair.
+CELL_SOURCES   ?= $(BUILD)/cell_sources
+CELL_RESULTS   ?= $(RESULTS)
+CELL_RUN       ?= commit $(shell git describe --always --dirty)
+CELL_REFERENCE ?= 1_synth
+CELL_STAGES    ?= 2_1_floorplan 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 4_2_hold_shift \
+  4_3_hold_capture 5_1_grt 5_2_route 5_3_fillcell 5_4_eco_func 5_4_eco_shift 5_4_eco_capture 5_4_eco_slew 6_final
+CELL_MERGED    ?= 4_2_hold_shift+4_3_hold_capture=4_cts
+CELL_OPTIONS    = --reference $(CELL_REFERENCE) --merged "$(CELL_MERGED)"
+CELL_DUMPS      = $(foreach stage,$(CELL_REFERENCE) $(CELL_DATABASES),$(CELL_SOURCES)/dumps/$(stage).txt)
+
+.PHONY: cell-sources cell-dumps test-cell-sources
+cell-sources:
+	rm -rf $(CELL_SOURCES)
+	mkdir -p $(CELL_SOURCES)/dumps
+	python3 scripts/cell_sources.py $(CELL_OPTIONS) --stages "$(CELL_STAGES)" --results $(CELL_RESULTS) --databases \
+	  > $(CELL_SOURCES)/databases.txt || { cat $(CELL_SOURCES)/databases.txt; exit 1; }
+	$(MAKE) --no-print-directory -j 4 cell-dumps THREADS=1 CELL_DATABASES="$$(cat $(CELL_SOURCES)/databases.txt)"
+	python3 scripts/cell_sources.py $(CELL_OPTIONS) --stages "$$(cat $(CELL_SOURCES)/databases.txt)" \
+	  --dumps $(CELL_SOURCES)/dumps --run "$(CELL_RUN)" --rst $(CELL_SOURCES)/cell_sources.rst --text $(CELL_SOURCES)/cell_sources.txt
+	cat $(CELL_SOURCES)/cell_sources.txt
+
+cell-dumps: $(CELL_DUMPS)
+
+$(CELL_SOURCES)/dumps/%.txt:
+	CELL_DB=$(CELL_RESULTS)/$*.odb CELL_DUMP=$@ $(call run_layout_script,scripts/cell_sources.tcl,$(CELL_SOURCES)/dumps/$*.log)
+
+# The count must pass on the build as it stands, and fail on a stage list
+# without global placement, whose port buffers then seem to come from the
+# placement repair, on a database that the build does not hold, and on a
+# final design area 10 um2 above the sum of the parts.
+CELL_TEST := $(BUILD)/cell_sources_test
+
+test-cell-sources:
+	@rm -rf $(CELL_TEST) && mkdir -p $(CELL_TEST)
+	@$(MAKE) --no-print-directory cell-sources CELL_SOURCES=$(CELL_TEST)/as_built > $(CELL_TEST)/as_built.log 2>&1 \
+	  || { tail -5 $(CELL_TEST)/as_built.log; echo "the cell count failed on the build as it stands"; exit 1; }
+	@for case in without_global_placement unknown_stage larger_area; do \
+	  log=$(CELL_TEST)/$$case.log; \
+	  if [ $$case = larger_area ]; then \
+	    mkdir -p $(CELL_TEST)/$$case; \
+	    cp -r $(CELL_TEST)/as_built/dumps $(CELL_TEST)/$$case/; \
+	    last=$(CELL_TEST)/$$case/dumps/$(lastword $(CELL_STAGES)).txt; \
+	    awk '$$1 == "design_area" {$$2 = sprintf("%.3f", $$2 + 10)} {print}' $(CELL_TEST)/as_built/dumps/$(lastword $(CELL_STAGES)).txt > $$last; \
+	    command="python3 scripts/cell_sources.py $(CELL_OPTIONS) --stages \"$$(cat $(CELL_TEST)/as_built/databases.txt)\" \
+	      --dumps $(CELL_TEST)/$$case/dumps --text $(CELL_TEST)/$$case/cell_sources.txt"; \
+	  else \
+	    stages="$(filter-out 3_3_place_gp,$(CELL_STAGES))"; \
+	    [ $$case = unknown_stage ] && stages="$(CELL_STAGES) 7_unknown"; \
+	    command="$(MAKE) --no-print-directory cell-sources CELL_SOURCES=$(CELL_TEST)/$$case CELL_STAGES=\"$$stages\""; \
+	  fi; \
+	  if eval "$$command" > $$log 2>&1; then \
+	    echo "the cell count passed the case $$case"; exit 1; \
+	  fi; \
+	  echo "$$case:"; \
+	  grep "^FAIL" $$log | head -3 | sed 's/^/  /'; \
+	  grep -q "^FAIL" $$log || { echo "  failed with no reason given"; exit 1; }; \
+	done
+
 # SIGN-OFF
 # Every stage again from nothing, then the sign-off command and the
 # project's own checks. Each runs whatever the others gave, and the target
