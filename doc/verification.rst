@@ -432,8 +432,11 @@ Mutants that survive
 ====================
 
 The sign-off run draws 30 mutants over all modules and 20 in control logic.
-The benches catch 22 of the 30 and 17 of the 20 (run r15 of the run table,
-the same in the development runs before it).
+The main bench catches 22 of the 30 and 17 of the 20 (run r15 of the run
+table, the same in the development runs before it). With the test-mode bench
+below as an extra bench, a development run of the bench and mutant checks on
+the same RTL catches 23 of the 30 and 17 of the 20. Sign-off counts an extra
+bench only outside a release, so at a release the figure is still 22 of 30.
 Each survivor below was worked through against the interface
 specification's input rules. The equivalence proof of the sign-off run
 starts from zeros with free inputs, so it cannot use those rules.
@@ -458,11 +461,6 @@ starts from zeros with free inputs, so it cannot use those rules.
        other three framers, four valid cycles each, return in between. The
        framer's ``staging_overwrite`` assertion fires on this mutant in the
        RTL, but the mutants are simulated without assertions.
-   * - ``u_nand_clock`` shift select with ``scan_en`` inverted
-     - It changes the clk_nand clock in test mode only, so shift takes no
-       pulse and capture takes ``clk_shift``. The main bench runs in
-       functional mode, and no port shows the capture pulses.
-       ``tests/capture_tb.sv`` counts them and fails on this mutant.
    * - ``uncorrectable_count_inc`` never reset
      - It takes 0 at the first ``clk_core`` edge of the reset, because the
        syndrome stage that drives it is cleared, and the counter report that
@@ -485,14 +483,72 @@ starts from zeros with free inputs, so it cannot use those rules.
      - The flag is written with the last word of every kept page, in the
        cycle in which the page becomes held, and read only while it is held.
 
-Two of them could be caught with more text in the interface
-specification. The write pointer needs a fixed winner where pages on two
-channels name one DRAM page, for example the later sequence number, which
-the present round-robin does not promise. The shift select needs a port
-value that follows the capture pulses, or the capture simulation among the
-sign-off benches, which needs its probes to come off the ports. The three
-control survivors (framer 3's release stuck at 1, the row gate of bank 13
-held closed, ``seq_down`` stuck at 1) are within that draw's bar.
+The write pointer could be caught with more text in the interface
+specification. It needs a fixed winner where pages on two channels name one
+DRAM page, for example the later sequence number, which the present
+round-robin does not promise. The three control survivors (framer 3's
+release stuck at 1, the row gate of bank 13 held closed, ``seq_down`` stuck
+at 1) are within that draw's bar.
+
+Test-mode bench
+---------------
+
+``tests/test_clocking_tb.sv`` drives and reads the ports alone. Its run
+``capture`` is the extra bench of the sign-off configuration. Every output
+comes from a flop, so a capture pulse shows at a functional output whenever
+that flop has a known next value. We set up such values in functional mode
+and then enter shift with ``clk_shift`` low:
+
+- The directory is cleared and a vault is started over it, so that only the
+  manifest is sent. Its stream is held at
+  beat 8, whose next two beats (the high half of SEQ_BASE, then the low half
+  of SEQ_BASE - 1) differ from each other and from beat 8 and beat 11.
+- The DFI command is recorded at every ``clk_core`` edge, and the refresh
+  interval is measured (565 cycles). The block enters shift two edges
+  before a refresh.
+
+In shift the outputs must stay still for 20 ``clk_core`` periods with the
+functional clocks running and for 20 with every clock stopped. A clk_nand
+capture must then change ``ch_tx`` exactly twice, one period apart, to beats
+9 and 10, and leave the DFI and AXI outputs alone. A clk_ctl capture (one
+``clk_shift`` pulse) must move neither the stream nor the DFI. A clk_core
+capture must step the DFI through the two recorded commands before the
+refresh and end on the REF, which one or three pulses would miss, and leave
+the stream alone. The times of the changes are taken at the bench clock
+edges, to 1.5 ns.
+
+The run fails on the shift select mutant above (no change in the clk_nand
+capture, and a beat moved by the clk_ctl pulse), and on controllers that
+give one or three pulses (one or three changes in each fast capture). It
+passes on the RTL in 20 of 20 random starts in the simulator that sign-off
+uses (``+verilator+rand+reset+2``, seeds 1 to 20), and on the release's
+routed netlist in the four-state simulator with the make include's netlist
+options.
+
+Its run ``chains`` needs the scan chains, so it runs only on a netlist with
+scan inserted. On the RTL, where ``scan_out`` is tied low, it fails at once
+because no chain returns the marker. It measures each chain by shifting
+zeros and then a single one, to at most 600 pulses, and shifts a pattern
+through every chain with the functional clocks stopped and again with them
+running. It then loads the chains, captures or holds them in shift, and
+unloads them. On the release's routed netlist it gave:
+
+===========================  ======================================
+measure                      result
+===========================  ======================================
+chain lengths 0 to 12        558 or 559
+chain lengths 13, 14, 15     472, 484, 484
+patterns through 16 chains   exact, with clocks stopped and running
+held in shift                no chain changed
+clk_core capture             chains 0 to 12 changed
+clk_nand capture             chains 14 and 15 changed
+clk_ctl capture              chain 13 changed
+===========================  ======================================
+
+Each chain changes in exactly one kind of capture, so no chain mixes
+domains and no domain is clocked in another's capture. The chains do not
+show how many pulses a capture gave, because the bench does not know which
+flop of a chain is which. The count is shown by the ``capture`` run.
 
 Faults found
 ============

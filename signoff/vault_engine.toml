@@ -201,6 +201,13 @@ scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is held for a whole test session and selects clocks and reset bypasses only"
 
+# TEST-MODE BENCH
+# Capture pulses and shift stillness seen at the functional ports. Its chains run needs a netlist with scan inserted.
+[[extra_bench]]
+top = "test_clocking_tb"
+files = ["tests/bench_clocks.sv", "tests/test_clocking_tb.sv"]
+plusargs = ["+test=capture"]
+
 # POWER
 [power]
 workload = "test=workload"
