@@ -98,11 +98,13 @@ run-floorplan:
 	$(call run_layout,do-1_synth do-floorplan)
 
 # PLACEMENT
-# Global placement, scan stitching, repair and detailed placement; the DEF
-# and netlist of the result serve the early sign-off run and the proof.
-PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scan_domains.tcl flow/scan_stitch.tcl \
-  flow/release_fences.tcl flow/repair_classes.tcl flow/net_span.tcl flow/dfi_read_delay.tcl flow/pre_detail_place.tcl \
-  flow/density.tcl flow/supply_pins.tcl flow/place_checks.tcl flow/write_placed.tcl
+# Global placement, scan stitching, spare cells, repair and detailed
+# placement; the DEF and netlist of the result serve the early sign-off run
+# and the proof.
+PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scan_domains.tcl flow/post_global_place.tcl \
+  flow/scan_stitch.tcl flow/spare_cells.tcl flow/release_fences.tcl flow/repair_classes.tcl flow/net_span.tcl \
+  flow/dfi_read_delay.tcl flow/pre_detail_place.tcl flow/density.tcl flow/supply_pins.tcl flow/place_checks.tcl \
+  flow/write_placed.tcl
 
 place: floorplan
 	$(call stage_if_changed,place,$(PLACE_INPUTS),$(PLACED)/$(TOP).def,$(LAYOUT_SETTINGS))
@@ -523,7 +525,7 @@ signoff:
 	rm -rf $(BUILD)/*
 	@status=0; \
 	$(MAKE) --no-print-directory final || exit 1; \
-	for target in check-floorplan clock-report clock-wires sim-capture sim-reset sim-scan handoff check-lef sim-capture-netlist pictures; do \
+	for target in check-floorplan check-spares clock-report clock-wires sim-capture sim-reset sim-scan handoff check-lef sim-capture-netlist pictures; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
 	done; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || { echo "FAILED: signoff run signoff/$(TOP).toml"; status=1; }; \
@@ -668,6 +670,37 @@ model:
 	  fi; \
 	  echo "$$name case $$case: $$(grep -E 'states, ' $$out.log | tr -s ' \t' ' ')"; \
 	done
+
+# SPARE CELLS
+# The table of spare groups in the integration notes comes from the placed
+# database. The check compares the final DEF with the placed one and fails
+# unless every spare cell keeps its master and its pins on the same nets.
+# The test changes one master and deletes one cell of a copy, and the check
+# must report both.
+SPARE_RUN  ?= commit $(shell git describe --always --dirty)
+SPARE_TEST := $(BUILD)/spare_test
+
+.PHONY: spare-table check-spares test-check-spares
+spare-table: place
+	SPARE_DB=$(RESULTS)/3_place.odb SPARE_DOC=$(abspath doc/integration.rst) SPARE_RUN="$(SPARE_RUN)" \
+	  $(call run_layout_script,scripts/spare_table.tcl,$(BUILD)/spare_table.log)
+	@grep "^spare table:" $(BUILD)/spare_table.log
+
+check-spares: final
+	python3 scripts/check_spares.py $(FINAL_DEF) --reference $(PLACED)/$(TOP).def --lef $(CELL_LEFS)
+
+test-check-spares: final
+	mkdir -p $(SPARE_TEST)
+	sed 's/^\( *- spare_g00_nand2_0 sky130_fd_sc_hd__nand2\)_2 /\1_1 /; /^ *- spare_g01_inv_0 /d' $(FINAL_DEF) > $(SPARE_TEST)/changed.def
+	@if python3 scripts/check_spares.py $(SPARE_TEST)/changed.def --reference $(PLACED)/$(TOP).def --lef $(CELL_LEFS) \
+	    > $(SPARE_TEST)/check.log 2>&1; then \
+	  echo "the spare check passed a changed master and a deleted cell"; exit 1; \
+	elif ! grep -q "spare_g00_nand2_0 is sky130_fd_sc_hd__nand2_1" $(SPARE_TEST)/check.log \
+	    || ! grep -q "spare_g01_inv_0 is gone" $(SPARE_TEST)/check.log; then \
+	  cat $(SPARE_TEST)/check.log; echo "the spare check missed the changed master or the deleted cell"; exit 1; \
+	else \
+	  cat $(SPARE_TEST)/check.log; \
+	fi
 
 # SIGN-OFF BEFORE ROUTING
 early: place

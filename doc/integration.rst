@@ -334,6 +334,78 @@ views. On r15's database:
   then three, and must fail; both fail on the pulse count and on 13
   chains.
 
+Spare cells
+===========
+
+The block carries spare cells for metal-only changes, about 1% of the
+synthesized netlist's cells, in groups of 14 spread over the logic regions
+of the floorplan. Every region that holds logic has a group, and the
+remaining groups go to the regions with the most cell area per group, so
+most of them stand in the southern section of the centre channel. A group
+contains:
+
+- four inverters (``inv_2``), three NAND2 (``nand2_2``), three NOR2
+  (``nor2_2``) and one mux2 (``mux2_2``)
+- one scan flop without reset (``sdfxtp_1``) and one with reset
+  (``sdfrtp_1``), the two kinds that the scan swap gives most
+- one tie cell (``conb_1``)
+
+Every input of a group is tied to the low output of its tie cell, the
+flops' ``CLK``, ``RESET_B``, ``SCD`` and ``SCE`` included, and no spare
+output is connected. The spare flops therefore have no clock and belong to
+no clock tree and no scan chain. Cells are named ``spare_gNN_KIND_N`` (such
+as ``spare_g07_nand2_0``), the tie cells ``spare_gNN_tie`` and their nets
+``spare_gNN_tie_lo``.
+
+The groups are added after global placement and scan stitching, each
+packed around its site, and detailed placement gives them legal positions.
+The gates, the tie cells and the tie nets are marked dont_touch. The flops
+are not, because a dont_touch flop stops the clock tree builder. The
+placement checks accept the spare flops, and no other register, as
+unclocked, and the scan chain checks leave them out by name. ``make
+check-spares`` compares the final DEF with the placed one and fails unless
+every spare cell is still there with its master and every pin on the net it
+had. ``make test-check-spares`` changes one master and deletes one cell of a
+copy, and must fail on both.
+
+To use a spare, a metal-only change takes its inputs off the tie net and
+connects them and its output to the new logic. A spare flop also needs its
+``CLK`` on a leaf net of its domain's tree near the group, and it stays out
+of the scan chains unless the change rewires one.
+
+.. BEGIN SPARE CELLS
+
+Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of commit 0c2ca34-dirty:
+294 spare cells in 21 groups, 2627.5 um2 (21 conb_1, 84 inv_2, 21 mux2_2, 63 nand2_2, 63 nor2_2, 21 sdfrtp_1, 21 sdfxtp_1).
+
+=========  =====================  ==============  ===========  =====
+group      region                 site x, y (um)  extent (um)  cells
+=========  =====================  ==============  ===========  =====
+spare_g00  north strip            1075.5, 2639.8  14.7 x 13.6  14
+spare_g01  centre channel, north  1076.4, 2254.9  20.2 x 10.9  14
+spare_g02  gap 1-2, west          371.2, 2033.2   17.5 x 13.6  14
+spare_g03  gap 1-2, east          1783.7, 2031.8  14.3 x 10.9  14
+spare_g04  centre channel, north  1076.2, 1747.6  17.0 x 13.6  14
+spare_g05  gap 2-3, west          368.9, 1471.5   20.2 x 10.9  14
+spare_g06  gap 2-3, east          1787.1, 1471.5  17.5 x 10.9  14
+spare_g07  centre channel, south  905.3, 1336.9   22.1 x 13.6  14
+spare_g08  centre channel, south  1246.1, 1338.2  21.2 x 16.3  14
+spare_g09  centre channel, south  906.4, 1115.2   18.9 x 16.3  14
+spare_g10  centre channel, south  1251.0, 1112.5  17.9 x 10.9  14
+spare_g11  centre channel, south  907.4, 884.0    20.7 x 10.9  14
+spare_g12  centre channel, south  1250.3, 882.6   23.9 x 13.6  14
+spare_g13  gap 3-4, west          368.0, 854.1    26.7 x 10.9  14
+spare_g14  gap 3-4, east          1787.3, 855.4   17.0 x 13.6  14
+spare_g15  centre channel, south  909.4, 656.9    21.2 x 8.2   14
+spare_g16  centre channel, south  1250.5, 655.5   24.4 x 16.3  14
+spare_g17  centre channel, south  905.5, 433.8    16.1 x 13.6  14
+spare_g18  centre channel, south  1248.7, 432.5   16.1 x 10.9  14
+spare_g19  south strip            559.4, 153.7    18.4 x 13.6  14
+spare_g20  south strip            1591.4, 152.3   28.1 x 10.9  14
+=========  =====================  ==============  ===========  =====
+
+.. END SPARE CELLS
+
 Known weaknesses
 ================
 

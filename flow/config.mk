@@ -59,7 +59,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # the placement repair on the spread cells then did not need. Its timing
 # weights stay; its netlist changes are dropped.
 export GPL_KEEP_OVERFLOW      = 0
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)post_global_place.tcl
 export PRE_RESIZE_TCL         = $(FLOW_DIR)release_fences.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)place_checks.tcl

@@ -14,8 +14,31 @@ foreach net {VDD VSS} {
 
 # CONSTRAINTS
 # Again after scan stitching, which adds the scan outputs as endpoints.
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
-  utl::error FLW 962 "check_setup finds untimed endpoints, unclocked registers, loops or stray generated clocks"
+if {![check_setup -verbose -unconstrained_endpoints -loops -generated_clocks]} {
+  utl::error FLW 962 "check_setup finds untimed endpoints, loops or stray generated clocks"
+}
+
+# The spare flops' clock pins are tied low, so they are the only unclocked
+# registers allowed. Every line of the listing must be read.
+sta::with_output_to_variable unclocked {
+  check_setup -verbose -no_clock
+}
+set listed 0
+set stray {}
+foreach line [split $unclocked \n] {
+  if {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> listed]} {
+    continue
+  }
+  if {[regexp {^\s+(spare_g\d+_\w+/CLK)$} $line -> pin]} {
+    incr listed -1
+    continue
+  }
+  if {[string trim $line] ne ""} {
+    lappend stray [string trim $line]
+  }
+}
+if {$listed != 0 || [llength $stray] > 0} {
+  utl::error FLW 963 "unclocked registers other than the spare flops: [lrange $stray 0 4]"
 }
 
 # DENSITY PER REGION

@@ -383,9 +383,17 @@ if {$stage eq "place"} {
   set domain_of [dict create]
   set scan_registers {}
   set plain {}
+  set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set is_scan [expr {[$master findMTerm SCD] ne "NULL"}]
+
+    # Spare flops are left out by name, because their clock stays tied low
+    # until a metal change uses them and they belong to no domain or chain.
+    if {$is_scan && [string match spare_* [$inst getName]]} {
+      incr spares
+      continue
+    }
     if {!$is_scan && [scan_twin [$master getName]] eq ""} {
       continue
     }
@@ -506,7 +514,8 @@ if {$stage eq "place"} {
       incr repeated
     }
   }
-  record chain_members [expr {$missing == 0 && $repeated == 0}] "$missing scan registers in no chain, $repeated in several"
+  record chain_members [expr {$missing == 0 && $repeated == 0}] \
+    "$missing scan registers in no chain, $repeated in several, $spares spare flops left out"
 }
 
 # REPORT
