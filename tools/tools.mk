@@ -8,6 +8,10 @@ TOOLS_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 # source by this name.
 export WIRE_ESTIMATES := $(TOOLS_DIR)wire_estimates.tcl
 
+# Its own options for setup repair, which the flow's repair steps source by
+# this name.
+export SETUP_REPAIR := $(TOOLS_DIR)setup_repair.tcl
+
 # What shapes each stage's result beside its input files; a change reruns it.
 SYNTH_SETTINGS   = $(shell $(GATESYN) --version) $(value run_synthesis)
 LAYOUT_SETTINGS  = $(shell $(PNR_EXE) -version) $(PNR_EXE)
