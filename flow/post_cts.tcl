@@ -23,9 +23,19 @@ set_propagated_clock [all_clocks]
 # SCAN ORDER ON THE TREE
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
-# REPAIR
+# SLEW AND LOAD ON THE BUILT TREE
+# The gate copies hang on their originals' enable nets, up to a millimetre
+# apart, which no repair has seen yet: one o31ai_1 drove four copies with
+# 6.6 ns of slew, and setup repair then resized 9,700 cells over the whole
+# block. The margins are those of placement.
 estimate_parasitics -placement
-repair_timing_helper
+set ::repair_classes {{100 10 10} {500 28 10} {inf 35 10}}
+source [file join [file dirname [info script]] repair_classes.tcl]
+repair_design_helper
+
+# REPAIR
+source $::env(SETUP_REPAIR)
+repair_timing_helper {*}$::setup_repair_args
 detailed_placement
 check_placement -verbose
 
