@@ -61,10 +61,10 @@ proc centre {items} {
 }
 
 # CLOCK CONTROLLERS
-# Every mode's clock passes the pin's buffer, the pulse gate and the shift
-# mux, so each takes the largest size of its kind, and the gate and the mux
-# stand abutted beside the buffer: in release 1.0 the three took 1.24 ns at
-# the slow corner, 0.6 ns of it in the mux driving 19 roots.
+# Every mode's clock passes the pulse gate and the shift mux, so each takes
+# the largest size of its kind, and the gate and the mux stand abutted
+# beside the pin's buffer: in release 1.0 the buffer and these two took
+# 1.24 ns at the slow corner, 0.6 ns of it in the mux driving 19 roots.
 foreach {name size} {
   u_core_clock.u_pulse_gate.u_cell sdlclkp_4 u_core_clock.u_shift_mux.u_cell mux2_8
   u_nand_clock.u_pulse_gate.u_cell sdlclkp_4 u_nand_clock.u_shift_mux.u_cell mux2_8
@@ -86,10 +86,19 @@ proc driver_of {iterm} {
   utl::error FLW 978 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
 }
 
+# The pulse gate takes its clock from the pin itself, ahead of the pin's
+# buffer, which keeps the controller's own registers: that buffer cost
+# 0.24 ns on every path of the tree at the slow corner in release 1.0.
 foreach controller {u_core_clock u_nand_clock} {
   set gate [$block findInst $controller.u_pulse_gate.u_cell]
   set mux [$block findInst $controller.u_shift_mux.u_cell]
   set port_buffer [driver_of [$gate findITerm CLK]]
+  if {![regexp {__clkbuf_\d+$} [[$port_buffer getMaster] getName]]} {
+    utl::error FLW 979 "[$gate getName] takes its clock from [$port_buffer getName], not from the pin's buffer"
+  }
+  set pin_net [[$port_buffer findITerm A] getNet]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $pin_net
   lassign [$port_buffer getLocation] x y
   set x [expr {$x + [[$port_buffer getMaster] getWidth]}]
   foreach inst [list $gate $mux] {

@@ -215,7 +215,16 @@ if {[info exists ::env(CLOCK_STEP)] && $::env(CLOCK_STEP) eq "measure"} {
     if {$gate eq "NULL"} {
       error "no pulse gate in $controller"
     }
-    foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+    # They hang on the pin's buffer, beside the gate or ahead of it.
+    set nets [list [[$gate findITerm CLK] getNet]]
+    foreach iterm [[lindex $nets 0] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+    set iterms [concat {*}[lmap net $nets {$net getITerms}]]
+    foreach iterm $iterms {
       set inst [$iterm getInst]
       if {$inst eq $gate || [$iterm isOutputSignal] || [$inst findITerm CLK] eq "NULL"} {
         continue
