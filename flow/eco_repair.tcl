@@ -164,8 +164,12 @@ if {$::env(ECO_MODE) in {func slew}} {
   }
 }
 
+# Hold is judged on the extraction itself here, so only ends that miss are
+# repaired. At a margin of 0 or more the repair also pads ends that meet
+# hold narrowly: the shift round of the first layouts on the new tree found
+# no miss and still added 655 to 1,040 buffers.
 if {$::env(ECO_MODE) ne "slew"} {
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin -0.001
 }
 
 # LEGALIZE NEW AND RESIZED CELLS
