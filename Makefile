@@ -134,7 +134,9 @@ HOLD_MARGIN_CAPTURE ?= 0.10
 # session of its own, since one session reads one mode's constraints.
 CTS_INPUTS = $(STAMPS)/place $(SDC_FILES) flow/config.mk flow/pre_detail_place.tcl flow/dfi_read_delay.tcl \
   flow/net_span.tcl flow/pre_cts.tcl flow/clock_trunk.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/post_cts.tcl \
-  flow/test_hold.tcl flow/port_buffers.tcl flow/scan_domains.tcl flow/scan_reorder.tcl tools/wire_estimates.tcl
+  flow/test_hold.tcl flow/port_buffers.tcl flow/scan_domains.tcl flow/scan_reorder.tcl flow/repair_classes.tcl \
+  tools/wire_estimates.tcl \
+  tools/setup_repair.tcl
 
 cts: place
 	$(call stage_if_changed,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,$(LAYOUT_SETTINGS) $(HOLD_MARGIN_SHIFT) $(HOLD_MARGIN_CAPTURE))
@@ -156,7 +158,7 @@ run-cts:
 # Global routing with its repair and antenna repair, detailed routing and
 # fill cells.
 ROUTE_INPUTS = $(STAMPS)/cts flow/config.mk flow/pre_detail_place.tcl flow/dfi_read_delay.tcl flow/pre_global_route.tcl \
-  flow/repair_classes.tcl flow/net_span.tcl flow/clock_sinks.tcl tools/wire_estimates.tcl
+  flow/reset_spacing.tcl flow/repair_classes.tcl flow/net_span.tcl flow/clock_sinks.tcl tools/wire_estimates.tcl
 
 route: cts
 	$(call stage_if_changed,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,$(LAYOUT_SETTINGS))
@@ -179,7 +181,7 @@ ECO_CORNERS  := ss_100C_1v60:max ff_n40C_1v95:min
 ECO_MODES    := func shift capture slew
 ECO_VARIABLES = ECO_SDC=$(abspath constraints/func.sdc) ECO_SRAM_LIB=$(SRAM_LIB)
 ECO_INPUTS = $(STAMPS)/route $(SDC_FILES) $(SRAM_LIB) flow/sdc_strict.tcl flow/pre_global_route.tcl flow/repair_classes.tcl \
-  flow/pre_detail_place.tcl flow/dfi_read_delay.tcl flow/eco_measure.tcl flow/eco_repair.tcl flow/net_span.tcl \
+  flow/reset_spacing.tcl flow/pre_detail_place.tcl flow/dfi_read_delay.tcl flow/eco_measure.tcl flow/eco_repair.tcl flow/net_span.tcl \
   constraints/shift.sdc constraints/capture.sdc
 
 eco: route

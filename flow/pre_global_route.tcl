@@ -13,6 +13,8 @@ set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.15
 set_routing_layers -signal met1-met4 -clock met3-met4
 
+source [file join [file dirname [info script]] reset_spacing.tcl]
+
 # REPAIR MARGINS
 # From the p99 gap between global-route estimates and the routed extraction
 # of release 1.0, per class: slew 8.4, 19.3 and 21.4 % (24.1 % on long nets
