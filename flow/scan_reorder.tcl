@@ -85,7 +85,8 @@ set ::arrival [dict create]
 set dfi [dict create]
 set ::leaf_of [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+  # Spare flops keep their clock tied low and join no chain.
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set name [$inst getName]
