@@ -470,3 +470,110 @@ Clock tree and DFI budget). Runs are named in the run table.
      - minor
      - Recomputed for the new core.
      - Sign-off IR drop.
+
+
+Clock, scan order, margins and spares (release 1.1)
+===================================================
+
+For release 1.1 the clock tree structure, the scan order, the repair
+margins and the spare cells changed, and the changed sections of the
+specification (Spare cells, Clock tree and DFI budget, Repair margins,
+Closure after routing, Scan) were reviewed again against the requirements
+and the plan only. N1 to N10 are its findings.
+
+.. list-table:: Findings on the release 1.1 change
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - The section's own stage figures put the farthest clk_core sink at
+       3.25 ns or more (controller 1.2, root, repeater and spine 0.4 each,
+       trunk 0.3, gate 0.55), and the DFI registers at 2.4 to 2.6 ns, so
+       the 3.0 ns insertion and the 0.6 ns window are missed by design.
+     - serious
+     - The pulse gate now takes its clock from the pin, ahead of the pin's
+       buffer, which keeps only the controller's own registers. The mux
+       keeps its 17 roots, since a level of root buffers below it costs a
+       cell. The miss stays open with the stage table in the pending row.
+     - The clock report's stage table at ss in func and capture; pending
+       row.
+   * - N2
+     - The 0.5 ns clock-path limit has no margin: a run of 1.45 mm ends in
+       a fork of up to three spines, about 2.2 mm of wire on one driver,
+       and the 25 to 35 % gap between estimates and extraction on long
+       nets takes a 0.38 ns estimate to the limit. The DFI trunks drive up
+       to 1.2 mm of minimum-width wire.
+     - serious
+     - The limit is checked on the routed extraction at ss and ff in every
+       mode, on every clock pin of the trees; the figures of the release
+       run are in the clock report. The root, repeater and spine wires are
+       wide, the DFI trunk wires are not.
+     - The clock report's slew column and sign-off electrical.
+   * - N3
+     - The 42 spare flops have no clock and join no chain, so an
+       unclocked-register or chain check would report them, and each tie
+       cell drives 28 held inputs.
+     - serious
+     - Unclocked and unchained by intent, since a spare must not toggle.
+       The placement check allows exactly the spare flops as unclocked
+       registers (and was seen to fail on one other), and the floorplan
+       and scan checks leave them out by name. The tie nets carry no
+       transition.
+     - The placement check, the floorplan check, sign-off structure and
+       LVS.
+   * - N4
+     - No step uses the spares, and 294 cells are 0.8 % of the planned
+       36,000.
+     - minor
+     - They serve a later metal-only change, which the integration notes
+       describe. 294 is 1.0 % of the 29,384 synthesized cells, which is
+       the count the section names.
+     - The integration notes.
+   * - N5
+     - DFI read-data hold binds at ss, but the hold repairs were taken to
+       run at ff only.
+     - minor
+     - Every repair session loads the slow and the fast corner and repairs
+       hold at both.
+     - Sign-off hold at ss, tt and ff.
+   * - N6
+     - Margins equal to the p99 gap leave about one end in a hundred for
+       the ECO, the gaps were measured on the old tree, and the last ECO
+       round (slew) is followed by no timing check.
+     - serious
+     - The ECO rounds repair hold on the extraction itself, and sign-off
+       times every mode and corner after the last round. The gap of the
+       new tree is read again from the release run.
+     - Sign-off slack in every mode and corner.
+   * - N7
+     - The reset-noise check fails on release 1.0 (four nets over 0.30 of
+       the supply at ff) and no closure step acts on it.
+     - serious
+     - The check runs on the release layout and its result is recorded;
+       nets over the limit are listed as open where no round mends them.
+     - ``make reset-noise`` on the final extraction.
+   * - N8
+     - Two parts could take the ports of the same chain.
+     - minor
+     - The reorder already assigns parts to chains one to one, largest
+       overlap first; the text now says so.
+     - The chain trace (16 distinct port pairs), the shift simulation.
+   * - N9
+     - The DFI output registers that close the chains drive the next scan
+       input and the scan-out path from the Q that drives the pin.
+     - minor
+     - The scan load is timed in every port budget at sign-off.
+     - Sign-off port budgets at ss.
+   * - N10
+     - The scan section puts the DFI registers 1.5 ns ahead of the domain
+       where the clock section gives 0.7 to 1.1 ns; "the same four cells"
+       leaves out the DFI branch; the clk_ctl hold claim differs from the
+       plan.
+     - minor
+     - The figures and exceptions are aligned in the specification.
+     - This document and the specification.

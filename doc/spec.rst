@@ -545,6 +545,20 @@ The north edge has room for its pins at a pitch of 4.8 um. West pins enter
 where the north strip and the row gaps meet the edge, since the corridors
 have no rows. Signals use met1 to met4, and met5 carries the grid.
 
+Spare cells
+-----------
+
+About 1 % of the synthesized cell count stands as spare cells for
+metal-only changes: 21 groups of 14 cells, each with four inverters, three
+NAND2 and three NOR2 at drive 2, a mux2, one sdfxtp and one sdfrtp scan
+flop, and a tie cell whose low output holds every spare input and the
+flops' clocks. The groups are placed after global placement, one in every
+region that holds logic and the rest where the cell area per group is
+highest, and are named ``spare_*``. The gates and tie cells are held from
+repair; the flops are not, since the tree builder stops on a held flop, but
+they join no tree and no chain. The integration notes list the groups and
+where they stand.
+
 Clock tree and DFI budget
 =========================
 
@@ -565,38 +579,49 @@ latency window of the DFI flops, slow corner             2.98
 =======================================================  ==========
 
 The tree for ``clk_core`` starts at its controller at the north centre.
-The functional clock passes the pin's buffer, the pulse gate and the mux,
-1.0 ns at the slow corner. Below the mux every path to a register has the
-same five cells:
+The functional clock passes the pulse gate (sdlclkp_4) and the mux
+(mux2_8), each the largest of its kind, with the gate and the mux
+abutted beside the pin's buffer (clkbuf_16). The gate takes its
+clock from the pin itself, and the pin's buffer drives only the
+controller's own registers. Below the mux every path to a register, the
+DFI port registers apart (see below), has the same four cells and the
+repeaters of its run:
 
-- a root buffer beside the mux for each spine, at most eight, which drives
-  the one long wire to it, with a repeater halfway down the channel where
-  the spine lies more than 1.3 mm away;
-- a spine buffer amid its trunks;
-- a trunk buffer amid at most six branches within 500 um;
-- a clock gate, or a plain branch buffer for registers without one, amid
-  at most four leaves within 250 um; a gate with more leaves is copied,
-  with the same enable inputs, for each such group, so the gates stand as
-  high in the tree as their fan-out allows;
-- a leaf buffer amid at most 16 registers within 120 um.
+- a root buffer beside the mux for each run of at most three spines
+  within 800 um, which drives the long wire to them through repeaters at
+  most 1.45 mm apart, counted to the farthest spine of the run;
+- a spine buffer amid at most six trunks within 800 um;
+- a trunk buffer amid at most ten leaves within 400 um;
+- a leaf: the clock gate itself, copied with the same enable inputs for
+  each further group, driving at most 12 registers within 120 um, or a
+  plain clkbuf_16 driving at most 16 registers without a gate.
+
+The root, repeater and spine wires take a wide rule on met3 and met4
+(0.6 um width and spacing, twice the minimum). All tree cells are clkbuf_16.
 
 The delay budget per cell at the slow corner, measured on the placed tree,
-is 0.4 to 0.6 ns: 0.45 ns for a clkbuf_16 that drives 1.2 mm of wire,
-0.5 ns for a clock gate with four leaves and 0.37 ns for a leaf. With the
-farthest sinks (the row-4 staging banks and the ``clk_core`` halves of the
-channel ports) 3.2 mm of route from the pin, the path to them is 3.3 to
-3.5 ns at best, and our trees reach 4.2 to 4.4 ns on the estimates and
-4.68 ns routed (run r15). The
-3.0 ns insertion target is therefore not met, and the miss is listed as
-open. Delay cells balance the early branches up to 0.3 ns below the latest
-sink, first ahead of the gates and branch buffers and then ahead of the
-leaves, and never sit on the path of the latest sink.
+is 0.4 to 0.6 ns: about 0.5 ns for a clkbuf_16 that drives 1.1 to 1.3 mm
+of wide wire, 0.55 ns for a gate that drives its registers and 0.3 to
+0.45 ns for a trunk. The controller costs 1.2 ns, 0.58 ns of it in the mux
+that drives the 17 root buffers. With the farthest sinks (the staging
+banks of the outer rows and the ``clk_core`` halves of the channel ports)
+about 3.2 mm of route from the pin, the path to them is 3.3 to 3.5 ns at
+best. The stage table of the latest sink is part of the clock report.
+Delay cells balance the early branches up to 0.3 ns below the latest sink,
+ahead of the leaves, and never sit on the path of the latest sink.
 
-The DFI port registers hang on root buffers of their own on the mux, with
-a gate or branch buffer and a leaf below, two cells above the rest. They
-are held at about 2.5 ns on the estimates, inside the 2.98 ns that the
-output budget leaves, and each output register drives its pin itself at
-four times the drive (a register behind a port buffer took 1.36 ns from
+Every clock path is held to 0.5 ns of transition at every corner, set in
+each mode's constraints as a clock-path limit. At 0.5 ns a tree stage at
+the slow corner stays within its delay budget; with repeaters 1.7 mm apart
+the run wires reached 0.51 ns on the estimates, and spines of nine trunks
+over 2 mm reached 0.93 ns.
+
+The DFI port registers hang on a root buffer of their own on the mux and
+on trunk buffers beside it, each driving at most eight leaves within
+1.2 mm, one cell above the rest of the domain and without its runs. They
+are held at about 2.4 to 2.6 ns on the estimates, inside the 2.98 ns that
+the output budget leaves, and each output register drives its pin itself
+at four times the drive (a register behind a port buffer took 1.36 ns from
 clock to pin in r12). They are clocked apart from the rest of the domain
 for pin timing, so the 0.6 ns window over every sink is not met either.
 
@@ -608,7 +633,7 @@ cells (dlygate4sd3 and dlygate4sd2, 1.4 ns at the slow corner and 0.5 ns at
 the fast one) placed beside its register in the north strip at placement,
 where they count in the strip's density. Hold repair tops up what remains.
 
-The ``clk_nand`` tree starts at the south centre and has the same five
+The ``clk_nand`` tree starts at the south centre and has the same four
 cells, its spines along the south strip where its sinks lie: 2.97 to
 3.42 ns routed at ss in func and capture (r15), inside 3.5 ns and a 0.6 ns
 window. ``clk_ctl`` is built
@@ -629,6 +654,40 @@ of the window and the skew figure.
 
 Our own scripts measure insertion, skew and clock-pin slew at every corner
 and mode.
+
+Repair margins
+--------------
+
+The repairs before routing judge slew, load and hold on wire estimates,
+which miss the routed extraction by more on longer nets. Their margins are
+the 99th percentile of that gap, measured on release 1.0's layout (run
+r16). Slew and load are repaired in one pass per class of net length,
+longest first with the shorter nets held, since the constraints take one
+transition limit for the whole design.
+
+=============  ===============  ==================  ==================
+net span (um)  placement slew   global-route slew   global-route load
+=============  ===============  ==================  ==================
+under 100      10 %             10 %                10 %
+100 to 500     28 %             20 %                25 %
+over 500       35 %             25 %                30 %
+=============  ===============  ==================  ==================
+
+Loads at placement keep 10 %, since they bind on a handful of nets and the
+repair at global route judges them nearer. Hold is repaired to these
+margins at the fast corner:
+
+==============================  ======  =====================
+repair                          margin  measured gap (p99)
+==============================  ======  =====================
+func, after the tree            0.10    0.099
+shift, after the tree           0.12    0.120
+capture, after the tree         0.10    0.092
+func, at global route           0.08    0.072
+==============================  ======  =====================
+
+The ECO rounds on the routed database repair what lies beyond these
+margins, on the extraction itself.
 
 Closure after routing
 ---------------------
@@ -739,15 +798,16 @@ capturing register is clocked no later than the launching one. The
 reorder works as follows:
 
 - Each domain keeps its chains and their ports. Its leaf groups (the
-  registers of one leaf buffer) are cut into compact parts by repeated
-  halving along the longer side of their spread, in proportion to the
-  chains on each side, and each part takes the ports of the chain it
-  shares most registers with.
+  registers of one leaf, a gate or a plain leaf buffer) are cut into
+  compact parts by repeated halving along the longer side of their spread,
+  in proportion to the chains on each side, and each part takes the ports
+  of the chain it shares most registers with, one part to one chain,
+  largest overlap first.
 - Within a chain the groups go from the latest clock arrival at ss on the
   placement estimates to the earliest. Arrivals are taken in bins of
   0.1 ns, within which location decides, so inversions stay below the bin.
 - Falling-edge registers still lead, and the DFI port registers, clocked
-  about 1.5 ns earlier than the rest of ``clk_core``, close their chains.
+  1.0 to 1.5 ns earlier than the rest of ``clk_core``, close their chains.
   No chain ends on the first stage of a synchronizer.
 - Every scan input takes its new predecessor's output net. The repeaters
   between each port and its chain end stay, and the first and last
@@ -773,7 +833,8 @@ repeaters removed                           \-           938
 
 Most scan hops stay below a 0.3 ns margin at the fast corner even when
 both registers share a leaf, so the reorder removes the large misses but
-not the count that a 0.3 ns repair pads.
+not the count that a 0.3 ns repair pads. The shift repair therefore takes
+the measured margin of 0.12 ns (see Repair margins).
 
 Size and channels
 =================
