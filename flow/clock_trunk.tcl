@@ -109,11 +109,14 @@ foreach controller {u_core_clock u_nand_clock} {
 }
 
 # One leaf: a clock gate (the synthesized one for its first group, a copy
-# with the same enable inputs for each further group) or a plain buffer,
-# driving its registers directly.
+# with the same enable inputs for each further group) that drives a
+# clkbuf_8 leaf buffer, or a plain clkbuf_16 leaf buffer, which drives the
+# registers. Gates that drove their registers themselves put 0.21 ns of
+# slew on the clock pins at the typical corner against 0.15 ns.
 proc build_leaf {domain leaf driver_net} {
   global block
   set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set gated_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
   set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
   lassign $leaf pins x y gate
   if {$gate eq ""} {
@@ -125,7 +128,7 @@ proc build_leaf {domain leaf driver_net} {
     $gate swapMaster $gate_master
     $gate setLocation [expr {$x - [$gate_master getWidth] / 2}] $y
     $gate setPlacementStatus PLACED
-    set leaf_net [[$gate findITerm GCLK] getNet]
+    set gate_net [[$gate findITerm GCLK] getNet]
   } else {
     set copies [dict get $::tree_counts copies]
     set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$copies"]
@@ -135,13 +138,16 @@ proc build_leaf {domain leaf driver_net} {
         [$copy findITerm $name] connect [$pin getNet]
       }
     }
-    set leaf_net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_copy$copies"]
-    $leaf_net setSigType CLOCK
-    [$copy findITerm GCLK] connect $leaf_net
+    set gate_net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_copy$copies"]
+    $gate_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $gate_net
     [$copy findITerm CLK] connect $driver_net
     $copy setLocation [expr {$x - [$gate_master getWidth] / 2}] $y
     $copy setPlacementStatus PLACED
     dict incr ::tree_counts copies
+  }
+  if {$gate ne ""} {
+    set leaf_net [clock_buffer ${domain}_leaf_[dict get $::tree_counts leaves] $gated_buffer $x $y $gate_net]
   }
   foreach pin $pins {
     $pin disconnect
@@ -157,19 +163,24 @@ proc wide_clock_net {net} {
   assign_ndr -ndr clock_wide -net [$net getName]
 }
 
-# Drives a long wire from {x y} towards {to_x to_y} through repeaters along
-# the route the wire will take: down the centre channel from the root, then
-# across. They stand at most max_segment apart over the reach, the distance
-# to the farthest load, so that the fork at the end counts too. Returns the
-# far end's net.
-proc clock_run {name x y to_x to_y input max_segment reach} {
+# Drives a long wire from {x y} to {to_x to_y} through repeaters at most
+# max_segment apart along the route the wire will take: down the centre
+# channel from the root, then across. A run that forks to several spines
+# ends in a repeater of its own at the fork, since the last segment and
+# the fork on one driver reached 0.65 ns of slew at the slow corner once
+# routed. Returns the far end's net.
+proc clock_run {name x y to_x to_y input max_segment fork} {
   set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
   set vertical [expr {abs($to_y - $y)}]
   set length [expr {$vertical + abs($to_x - $x)}]
-  set count [expr {int(ceil(double($reach) / $max_segment)) - 1}]
+  set count [expr {int(ceil(double($length) / $max_segment))}]
+  if {!$fork} {
+    incr count -1
+  }
+  set parts [expr {$fork ? $count : $count + 1}]
   set net $input
   for {set index 1} {$index <= $count} {incr index} {
-    set along [expr {min($length, $reach * $index / ($count + 1))}]
+    set along [expr {round(double($length) * $index / $parts)}]
     if {$along <= $vertical} {
       set point_x $x
       set point_y [expr {$y + ($to_y > $y ? $along : -$along)}]
@@ -193,14 +204,15 @@ proc is_dfi {iterm} {
 }
 
 # TREE OF ONE DOMAIN
-# Every path from the controller's mux to a register passes the same four
-# cells and the repeaters of its run: a root buffer beside the mux, a spine
-# buffer amid its trunks, a trunk buffer amid its leaves, and a clock gate or
-# a plain leaf buffer that drives at most 12 or 16 registers within 120 um. A gate
-# is copied, with the same enable inputs, for each further group of its
-# registers. The balance after the tree matches the plain leaves to the
-# gates. Release 1.0's tree had a leaf buffer under every gate and reached
-# 4.68 ns at the slow corner.
+# Every path from the controller's mux to a register passes a root buffer
+# beside the mux, the repeaters of its run, a spine buffer amid its trunks,
+# a trunk buffer amid its leaves, and a leaf: a clock gate with a clkbuf_8
+# below it, or a plain clkbuf_16, for at most 16 registers within 120 um. A
+# gate is copied, with the same enable inputs, for each further group of
+# its registers. The balance after the tree matches the plain leaves to the
+# gated ones. Release 1.0's tree had a branch level between trunk and
+# leaf, the pin's buffer on every path, and reached 4.68 ns at the slow
+# corner.
 proc build_tree {domain root_name} {
   global block dbu
   set root [$block findInst $root_name]
@@ -212,10 +224,8 @@ proc build_tree {domain root_name} {
   set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 
   # LEAVES
-  # {pins x y gate}: at most 12 registers within 120 um under one gate, or
-  # 16 under a plain buffer (gate ""). A gate is the weaker driver: with 16
-  # registers its clock-pin slew came to 0.51 ns at the slow corner, over the
-  # 0.5 ns limit.
+  # {pins x y gate}: at most 16 registers within 120 um under one gate, or
+  # under none (gate "").
   set leaves {}
   set ungated {}
   foreach iterm [$root_net getITerms] {
@@ -237,7 +247,7 @@ proc build_tree {domain root_name} {
     }
     foreach kind {0 1} {
       set group [lmap load $loads {expr {[is_dfi [lindex $load 0]] == $kind ? $load : [continue]}}]
-      foreach cluster [split_items $group 12 [expr {round(120.0 * $dbu)}]] {
+      foreach cluster [split_items $group 16 [expr {round(120.0 * $dbu)}]] {
         lappend leaves [list [lmap item $cluster {lindex $item 0}] {*}[centre $cluster] $gate $kind]
       }
     }
@@ -253,12 +263,10 @@ proc build_tree {domain root_name} {
   # At most ten leaves within 400 um share a trunk buffer, at most six
   # trunks within 800 um a spine buffer, and at most three spines within
   # 800 um one run: a root buffer beside the mux that drives the long wire
-  # to them through repeaters at most 1.45 mm apart, the fork included. The
-  # gates drive their registers themselves: the leaf buffer below them cost
-  # 0.44 ns at the slow corner in release 1.0, a sixth of the tree.
-  # Repeaters every 700 um cost 0.39 ns each, more than the wire they cut,
-  # and at 1.7 mm the slew reached 0.51 ns. 32 runs put 0.92 ns on the mux,
-  # and spines of nine trunks over 2 mm reached 0.93 ns of slew.
+  # to them through repeaters at most 1.45 mm apart. Repeaters every 700 um
+  # cost 0.39 ns each, more than the wire they cut, and at 1.7 mm the slew
+  # reached 0.51 ns. 32 runs put 0.92 ns on the mux, and spines of nine
+  # trunks over 2 mm reached 0.93 ns of slew.
   set core_leaves [lmap leaf $leaves {expr {[lindex $leaf 4] ? [continue] : $leaf}}]
   set dfi_leaves [lmap leaf $leaves {expr {[lindex $leaf 4] ? $leaf : [continue]}}]
   set trunks [split_items $core_leaves 10 [expr {round(400.0 * $dbu)}]]
@@ -288,10 +296,8 @@ proc build_tree {domain root_name} {
     lassign [centre $run] run_x run_y
     set run_net [clock_buffer ${domain}_root_$run_count $buffer $root_x $root_y $root_net]
     wide_clock_net $run_net
-    set reach [tcl::mathfunc::max {*}[lmap spine_item $run {
-      expr {abs([lindex $spine_item 1] - $root_x) + abs([lindex $spine_item 2] - $root_y)}
-    }]]
-    set run_net [clock_run ${domain}_repeater_${run_count} $root_x $root_y $run_x $run_y $run_net $max_segment $reach]
+    set fork [expr {[llength $run] > 1}]
+    set run_net [clock_run ${domain}_repeater_${run_count} $root_x $root_y $run_x $run_y $run_net $max_segment $fork]
     foreach spine_item $run {
       lassign $spine_item spine spine_x spine_y
       set spine_net [clock_buffer ${domain}_spine_$spine_count $buffer $spine_x $spine_y $run_net]
