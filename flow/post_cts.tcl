@@ -27,9 +27,11 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 # The gate copies hang on their originals' enable nets, up to a millimetre
 # apart, which no repair has seen yet: one o31ai_1 drove four copies with
 # 6.6 ns of slew, and setup repair then resized 9,700 cells over the whole
-# block. The margins are those of placement.
+# block. Only the limits themselves are kept here, since the repair at
+# global route applies the measured margins on better estimates: at the
+# placement margins this step added 2,425 buffers.
 estimate_parasitics -placement
-set ::repair_classes {{100 10 10} {500 28 10} {inf 35 10}}
+set ::repair_classes {{inf 0 0}}
 source [file join [file dirname [info script]] repair_classes.tcl]
 repair_design_helper
 
