@@ -177,8 +177,9 @@ ECO          := $(BUILD)/eco
 ECO_CORNERS  := ss_100C_1v60:max ff_n40C_1v95:min
 # One round a mode: slew, load, setup and hold in func, then hold alone in
 # shift and in capture, which the functional round's changes can break,
-# then slew alone again on a fresh extraction.
-ECO_MODES    := func shift capture slew
+# then slew alone twice, each on a fresh extraction: one slew round left 8
+# pins over the limit on the wires that it had added itself.
+ECO_MODES    := func shift capture slew slew_again
 ECO_VARIABLES = ECO_SDC=$(abspath constraints/func.sdc) ECO_SRAM_LIB=$(SRAM_LIB)
 ECO_INPUTS = $(STAMPS)/route $(SDC_FILES) $(SRAM_LIB) flow/sdc_strict.tcl flow/pre_global_route.tcl flow/repair_classes.tcl \
   flow/reset_spacing.tcl flow/pre_detail_place.tcl flow/dfi_read_delay.tcl flow/eco_measure.tcl flow/eco_repair.tcl flow/net_span.tcl \
@@ -198,9 +199,9 @@ run-eco:
 	input=$(RESULTS)/5_3_fillcell.odb; \
 	for mode in $(ECO_MODES); do \
 	  mkdir -p $(ECO)/$$mode; \
-	  sdc=$(abspath constraints)/$$mode.sdc; [ $$mode = slew ] && sdc=$(abspath constraints/func.sdc); \
+	  sdc=$(abspath constraints)/$$mode.sdc; case $$mode in slew*) sdc=$(abspath constraints/func.sdc);; esac; \
 	  spef=$(ECO)/before; \
-	  if [ $$mode = slew ]; then \
+	  if [ $${mode%_again} = slew ]; then \
 	    spef=$(ECO)/$$mode; \
 	    for pair in $(ECO_CORNERS); do \
 	      ECO_CORNER=$${pair%:*} ECO_RC=$${pair#*:} ECO_DB=$$input ECO_OUT=$$spef $(ECO_VARIABLES) \
@@ -464,7 +465,8 @@ CELL_RESULTS   ?= $(RESULTS)
 CELL_RUN       ?= commit $(shell git describe --always --dirty)
 CELL_REFERENCE ?= 1_synth
 CELL_STAGES    ?= 2_1_floorplan 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 4_2_hold_shift \
-  4_3_hold_capture 5_1_grt 5_2_route 5_3_fillcell 5_4_eco_func 5_4_eco_shift 5_4_eco_capture 5_4_eco_slew 6_final
+  4_3_hold_capture 5_1_grt 5_2_route 5_3_fillcell 5_4_eco_func 5_4_eco_shift 5_4_eco_capture 5_4_eco_slew \
+  5_4_eco_slew_again 6_final
 CELL_MERGED    ?= 4_2_hold_shift+4_3_hold_capture=4_cts
 CELL_OPTIONS    = --reference $(CELL_REFERENCE) --merged "$(CELL_MERGED)"
 CELL_DUMPS      = $(foreach stage,$(CELL_REFERENCE) $(CELL_DATABASES),$(CELL_SOURCES)/dumps/$(stage).txt)

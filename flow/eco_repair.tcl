@@ -88,7 +88,7 @@ global_route -start_incremental
 # capture mode repair the hold misses that only those modes time, after the
 # functional round's changes, and a last round mends the slew of the wires
 # that the earlier ones added or moved, on a fresh extraction.
-if {$::env(ECO_MODE) in {func slew}} {
+if {$::env(ECO_MODE) in {func slew slew_again}} {
   # SLEW AND LOAD
   # The driver of every pin over its slew or load limit in the slow corner's
   # extraction takes the next drive strength. repair_design works from global
@@ -168,7 +168,7 @@ if {$::env(ECO_MODE) in {func slew}} {
 # repaired. At a margin of 0 or more the repair also pads ends that meet
 # hold narrowly: the shift round of the first layouts on the new tree found
 # no miss and still added 655 to 1,040 buffers.
-if {$::env(ECO_MODE) ne "slew"} {
+if {$::env(ECO_MODE) ni {slew slew_again}} {
   repair_timing -hold -hold_margin -0.001
 }
 

@@ -77,6 +77,7 @@ STEPS = {
     "5_4_eco_shift": "ECO round, shift",
     "5_4_eco_capture": "ECO round, capture",
     "5_4_eco_slew": "ECO round, slew",
+    "5_4_eco_slew_again": "ECO round, slew again",
     "6_final": "final",
 }
 
