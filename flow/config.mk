@@ -92,6 +92,9 @@ export DONT_USE_CELLS = sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4
 # The repairs at placement and global route run per net class, with margins
 # set in their hooks (release_fences.tcl, pre_global_route.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)pre_global_route.tcl
+# Nets that the repair at global route adds ahead of reset pins take their
+# spacing too.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)reset_spacing.tcl
 
 # The block sits at the edge of what the centre channel carries: two of
 # four layouts of one round stopped on overflow still falling after the

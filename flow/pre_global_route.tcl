@@ -15,6 +15,29 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 source [file join [file dirname [info script]] reset_spacing.tcl]
 
+# Spacing keeps the neighbours off one layer only. A long reset net also
+# gets the strongest driver of its kind, since a lower driver resistance
+# lets less of the coupled charge through: one buf_12 net with 63 % of its
+# capacitance coupled still reached 0.36 of the supply at ff. The repair
+# below legalizes the larger cells; the ECO rounds, which legalize only
+# what they change themselves, leave the drivers as they are.
+source [file join [file dirname [info script]] net_span.tcl]
+set upsized 0
+foreach name [expr {[info exists ::env(ECO_MODE)] ? {} : $::reset_net_names}] {
+  set net [[ord::get_db_block] findNet $name]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [$inst isDoNotTouch] || [net_span $net] <= 200.0} {
+      continue
+    }
+    if {[regexp {^(sky130_fd_sc_hd__(clk)?(buf|inv)_)(\d+)$} [[$inst getMaster] getName] -> stem - - size] && $size < 16} {
+      $inst swapMaster [[ord::get_db] findMaster ${stem}16]
+      incr upsized
+    }
+  }
+}
+puts "drivers of long reset nets upsized: $upsized"
+
 # REPAIR MARGINS
 # From the p99 gap between global-route estimates and the routed extraction
 # of release 1.0, per class: slew 8.4, 19.3 and 21.4 % (24.1 % on long nets

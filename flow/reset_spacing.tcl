@@ -33,6 +33,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 foreach name [dict keys $reset_nets] {
-  assign_ndr -ndr reset_spacing -net $name
+  if {[[[ord::get_db_block] findNet $name] getNonDefaultRule] eq "NULL"} {
+    assign_ndr -ndr reset_spacing -net $name
+  }
 }
 puts "reset nets at triple spacing: [dict size $reset_nets]"
+set ::reset_net_names [dict keys $reset_nets]

@@ -129,6 +129,11 @@ if {[info exists ::env(NOISE_CORNER)]} {
     if {![dict exists $async_pins $master]} {
       continue
     }
+    # Spare flops hold no state until a metal change uses them, and their
+    # pins sit on a tie net.
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     foreach pin [dict keys [dict get $async_pins $master]] {
       set net [[$inst findITerm $pin] getNet]
       if {$net eq "NULL"} {
