@@ -589,32 +589,41 @@ repeaters of its run:
 
 - a root buffer beside the mux for each run of at most three spines
   within 800 um, which drives the long wire to them through repeaters at
-  most 1.45 mm apart, counted to the farthest spine of the run;
+  most 1.45 mm apart; a run that forks to several spines ends in a
+  repeater at the fork;
 - a spine buffer amid at most six trunks within 800 um;
 - a trunk buffer amid at most ten leaves within 400 um;
-- a leaf: the clock gate itself, copied with the same enable inputs for
-  each further group, driving at most 12 registers within 120 um, or a
-  plain clkbuf_16 driving at most 16 registers without a gate.
+- a leaf of at most 16 registers within 120 um: the clock gate, copied
+  with the same enable inputs for each further group, driving a clkbuf_8,
+  or a plain clkbuf_16 for registers without a gate.
+
+A gate that drove its registers itself put 0.21 ns of slew on the clock
+pins at tt, against sign-off's 0.15 ns, so each gate drives one leaf
+buffer. The plain leaves are one cell shorter and are balanced to the
+gated ones.
 
 The root, repeater and spine wires take a wide rule on met3 and met4
 (0.6 um width and spacing, twice the minimum). All tree cells are clkbuf_16.
 
 The delay budget per cell at the slow corner, measured on the placed tree,
-is 0.4 to 0.6 ns: about 0.5 ns for a clkbuf_16 that drives 1.1 to 1.3 mm
-of wide wire, 0.55 ns for a gate that drives its registers and 0.3 to
-0.45 ns for a trunk. The controller costs 1.2 ns, 0.58 ns of it in the mux
+is 0.3 to 0.6 ns: about 0.5 ns for a clkbuf_16 that drives 1.1 to 1.3 mm
+of wide wire, 0.3 to 0.45 ns for a trunk, and about 0.35 ns each for a
+gate that drives its leaf buffer and for the leaf buffer. The controller costs 1.2 ns, 0.58 ns of it in the mux
 that drives the 17 root buffers. With the farthest sinks (the staging
 banks of the outer rows and the ``clk_core`` halves of the channel ports)
 about 3.2 mm of route from the pin, the path to them is 3.3 to 3.5 ns at
 best. The stage table of the latest sink is part of the clock report.
-Delay cells balance the early branches up to 0.3 ns below the latest sink,
-ahead of the leaves, and never sit on the path of the latest sink.
+Delay cells balance the early branches up to 0.4 ns below the latest sink
+(routing spread the estimated arrivals by about 0.2 ns), ahead of the
+leaves, and never sit on the path of the latest sink.
 
 Every clock path is held to 0.5 ns of transition at every corner, set in
-each mode's constraints as a clock-path limit. At 0.5 ns a tree stage at
-the slow corner stays within its delay budget; with repeaters 1.7 mm apart
-the run wires reached 0.51 ns on the estimates, and spines of nine trunks
-over 2 mm reached 0.93 ns.
+each mode's constraints as a clock-path limit, and measured by the clock
+report on the extraction of the final layout at every pin of the trees.
+At 0.5 ns a tree stage at the slow corner stays within its delay budget.
+With repeaters 1.7 mm apart the run wires reached 0.51 ns on the
+estimates, spines of nine trunks over 2 mm reached 0.93 ns, and a run's
+last repeater that drove a fork of three spines reached 0.65 ns routed.
 
 The DFI port registers hang on a root buffer of their own on the mux and
 on trunk buffers beside it, each driving at most eight leaves within
@@ -693,7 +702,7 @@ Closure after routing
 ---------------------
 
 The routed database goes through an ECO stage before the final one, in
-four rounds, each on the previous round's result:
+five rounds, each on the previous round's result:
 
 - func: from each corner's extraction of the routed layout, the driver of
   every pin over 0.65 ns of slew or over its load at the slow corner, and
@@ -703,8 +712,13 @@ four rounds, each on the previous round's result:
   slew figures, since the mode holds them constant and hides their nets;
 - shift and capture: hold alone, with that mode's constraints, for the
   paths that only those modes time;
-- slew: the slew repair again on a fresh extraction, for the wires that the
-  earlier rounds added or moved.
+- slew, twice: the slew repair again on a fresh extraction, for the wires
+  that the earlier rounds added or moved. One such round left 8 pins over
+  the limit on wires that it had added itself.
+
+Hold is repaired on the extraction itself, so only the ends that miss are
+padded (a margin of -0.001 ns): at a margin of zero or more the repair
+also padded ends that met hold, 655 to 1,040 of them in the shift round.
 
 Each round legalizes only the new and changed cells and routes their nets
 again with antenna repair and fill, and a round that leaves routing
@@ -730,6 +744,12 @@ the repair after the clock tree warned about (net13896, 0.74 of the supply
 on estimates) is a 6 um stub on the routed layout at 0.011. Four nets are
 over the limit at ff on the sign-off extraction, the worst net32872 at
 0.394, so the check fails on that release.
+
+Since then every such net is routed at three times the minimum spacing,
+by a non-default rule set before global and detailed routing, and the
+driver of each one longer than 200 um takes the largest size of its kind
+before global routing. Spacing keeps neighbours off the same layer only,
+and a lower driver resistance lets less of the coupled charge through.
 
 Power grid
 ==========
