@@ -144,8 +144,9 @@ foreach name [concat [dfi_output_registers] [dfi_input_registers]] {
 }
 
 # Routing spread the estimated arrivals by about 0.2 ns on the first trees,
-# so the estimates are held to a window of 0.4 ns against the 0.6 ns limit.
-set ::balance_window 0.4
+# so the estimates are held to a window of 0.35 ns against the 0.6 ns limit
+# (at 0.4 ns clk_nand came to 0.604 ns routed).
+set ::balance_window 0.35
 set ::dfi_window 0.5
 # The DFI port registers hang two levels higher than the rest, and are held
 # at 2.5 ns on these estimates, about 2.7 ns once routed, inside the

@@ -108,17 +108,19 @@ foreach controller {u_core_clock u_nand_clock} {
   }
 }
 
-# One leaf: a clock gate (the synthesized one for its first group, a copy
-# with the same enable inputs for each further group) that drives a
-# clkbuf_8 leaf buffer, or a plain clkbuf_16 leaf buffer, which drives the
-# registers. Gates that drove their registers themselves put 0.21 ns of
-# slew on the clock pins at the typical corner against 0.15 ns.
+# One leaf: a leaf buffer that drives the registers, behind a clock gate
+# (the synthesized one for its first group, a copy with the same enable
+# inputs for each further group) or straight on the trunk. The buffer is a
+# clkbuf_16 for more than eight registers, a clkbuf_8 for five to eight and
+# a clkbuf_4 for fewer. Gates that drove their registers themselves put
+# 0.21 ns of slew on the clock pins at the typical corner against 0.15 ns,
+# and clkbuf_8 buffers with 16 registers 0.18 ns.
 proc build_leaf {domain leaf driver_net} {
   global block
-  set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-  set gated_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
   set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
   lassign $leaf pins x y gate
+  set size [expr {[llength $pins] <= 4 ? 4 : ([llength $pins] <= 8 ? 8 : 16)}]
+  set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
   if {$gate eq ""} {
     set leaf_net [clock_buffer ${domain}_leaf_[dict get $::tree_counts leaves] $buffer $x $y $driver_net]
   } elseif {![dict exists $::gate_used $gate]} {
@@ -147,7 +149,7 @@ proc build_leaf {domain leaf driver_net} {
     dict incr ::tree_counts copies
   }
   if {$gate ne ""} {
-    set leaf_net [clock_buffer ${domain}_leaf_[dict get $::tree_counts leaves] $gated_buffer $x $y $gate_net]
+    set leaf_net [clock_buffer ${domain}_leaf_[dict get $::tree_counts leaves] $buffer $x $y $gate_net]
   }
   foreach pin $pins {
     $pin disconnect
@@ -206,8 +208,8 @@ proc is_dfi {iterm} {
 # TREE OF ONE DOMAIN
 # Every path from the controller's mux to a register passes a root buffer
 # beside the mux, the repeaters of its run, a spine buffer amid its trunks,
-# a trunk buffer amid its leaves, and a leaf: a clock gate with a clkbuf_8
-# below it, or a plain clkbuf_16, for at most 16 registers within 120 um. A
+# a trunk buffer amid its leaves, and a leaf buffer for at most 16
+# registers within 120 um, behind a clock gate or straight on the trunk. A
 # gate is copied, with the same enable inputs, for each further group of
 # its registers. The balance after the tree matches the plain leaves to the
 # gated ones. Release 1.0's tree had a branch level between trunk and
@@ -261,20 +263,21 @@ proc build_tree {domain root_name} {
 
   # TRUNKS, SPINES AND RUNS
   # At most ten leaves within 400 um share a trunk buffer, at most six
-  # trunks within 800 um a spine buffer, and at most three spines within
+  # trunks within 600 um a spine buffer (within 800 um the routed slew at a
+  # trunk reached 0.53 ns), and at most three spines within
   # 800 um one run: a root buffer beside the mux that drives the long wire
-  # to them through repeaters at most 1.45 mm apart. Repeaters every 700 um
-  # cost 0.39 ns each, more than the wire they cut, and at 1.7 mm the slew
-  # reached 0.51 ns. 32 runs put 0.92 ns on the mux, and spines of nine
+  # to them through repeaters at most 1.2 mm apart. Repeaters every 700 um
+  # cost 0.39 ns each, more than the wire they cut; at 1.45 mm the routed
+  # slew reached 0.56 ns, and at 1.7 mm the estimate 0.51 ns. 32 runs put 0.92 ns on the mux, and spines of nine
   # trunks over 2 mm reached 0.93 ns of slew.
   set core_leaves [lmap leaf $leaves {expr {[lindex $leaf 4] ? [continue] : $leaf}}]
   set dfi_leaves [lmap leaf $leaves {expr {[lindex $leaf 4] ? $leaf : [continue]}}]
   set trunks [split_items $core_leaves 10 [expr {round(400.0 * $dbu)}]]
   set trunk_items [lmap trunk $trunks {list $trunk {*}[centre $trunk]}]
-  set spines [split_items $trunk_items 6 [expr {round(800.0 * $dbu)}]]
+  set spines [split_items $trunk_items 6 [expr {round(600.0 * $dbu)}]]
   set spine_items [lmap spine $spines {list $spine {*}[centre $spine]}]
   set runs [split_items $spine_items 3 [expr {round(800.0 * $dbu)}]]
-  set max_segment [expr {round(1450.0 * $dbu)}]
+  set max_segment [expr {round(1200.0 * $dbu)}]
 
   # DFI PORT REGISTERS
   # Their leaves hang on trunk buffers of their own beside the mux, at most
@@ -333,8 +336,9 @@ build_tree clk_ctl u_ctl_clock.u_cell
 
 # SHIFT CLOCK TO THE THREE MUXES
 # clk_shift reaches each controller's mux through a root buffer of its own
-# beside the port buffer, with a repeater halfway on a wire past 1.0 mm; the
-# balance then pads the early ones to the latest. The tree builder's H-tree
+# beside the port buffer and a run of wide wire with repeaters at most
+# 1.2 mm apart (one repeater on 3.8 mm to the clk_nand mux left 0.87 ns of
+# slew); the balance then pads the early ones to the latest. The tree builder's H-tree
 # to these three pins was seven cells and 3.7 ns deep, which put the
 # clk_ctl registers 2.4 ns after clk_core's in capture.
 set shift_net [[$block findBTerm clk_shift] getNet]
@@ -358,9 +362,8 @@ foreach iterm [$shift_net getITerms] {
   }
   lassign [position $iterm] x y
   set net [clock_buffer clk_shift_root_$count $buffer $shift_x $shift_y $shift_net]
-  if {abs($x - $shift_x) + abs($y - $shift_y) > round(1000.0 * $dbu)} {
-    set net [clock_buffer clk_shift_repeater_$count $buffer [expr {($x + $shift_x) / 2}] [expr {($y + $shift_y) / 2}] $net]
-  }
+  wide_clock_net $net
+  set net [clock_run clk_shift_repeater_$count $shift_x $shift_y $x $y $net [expr {round(1200.0 * $dbu)}] 0]
   $iterm disconnect
   $iterm connect $net
   lappend ::shift_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
