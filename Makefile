@@ -175,11 +175,13 @@ run-route:
 # corner a session.
 ECO          := $(BUILD)/eco
 ECO_CORNERS  := ss_100C_1v60:max ff_n40C_1v95:min
-# One round a mode: slew, load, setup and hold in func, then hold alone in
-# shift and in capture, which the functional round's changes can break,
-# then slew alone twice, each on a fresh extraction: one slew round left 8
-# pins over the limit on the wires that it had added itself.
-ECO_MODES    := func shift capture slew slew_again
+# One round a mode, each on a fresh extraction of the round before: slew,
+# load, setup and hold in func, then slew alone twice (one slew round left
+# 8 pins over the limit on wires that it had added itself), then hold alone
+# in shift and in capture, which the larger drivers of the slew rounds can
+# break (a scan input missed by 0.031 ns when they came last), and a last
+# slew round for the antenna buffers of the hold rounds.
+ECO_MODES    := func slew slew_again shift capture slew_last
 ECO_VARIABLES = ECO_SDC=$(abspath constraints/func.sdc) ECO_SRAM_LIB=$(SRAM_LIB)
 ECO_INPUTS = $(STAMPS)/route $(SDC_FILES) $(SRAM_LIB) flow/sdc_strict.tcl flow/pre_global_route.tcl flow/repair_classes.tcl \
   flow/reset_spacing.tcl flow/pre_detail_place.tcl flow/dfi_read_delay.tcl flow/eco_measure.tcl flow/eco_repair.tcl flow/net_span.tcl \
@@ -201,7 +203,7 @@ run-eco:
 	  mkdir -p $(ECO)/$$mode; \
 	  sdc=$(abspath constraints)/$$mode.sdc; case $$mode in slew*) sdc=$(abspath constraints/func.sdc);; esac; \
 	  spef=$(ECO)/before; \
-	  if [ $${mode%_again} = slew ]; then \
+	  if [ $$input != $(RESULTS)/5_3_fillcell.odb ]; then \
 	    spef=$(ECO)/$$mode; \
 	    for pair in $(ECO_CORNERS); do \
 	      ECO_CORNER=$${pair%:*} ECO_RC=$${pair#*:} ECO_DB=$$input ECO_OUT=$$spef $(ECO_VARIABLES) \
@@ -465,8 +467,8 @@ CELL_RESULTS   ?= $(RESULTS)
 CELL_RUN       ?= commit $(shell git describe --always --dirty)
 CELL_REFERENCE ?= 1_synth
 CELL_STAGES    ?= 2_1_floorplan 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 4_2_hold_shift \
-  4_3_hold_capture 5_1_grt 5_2_route 5_3_fillcell 5_4_eco_func 5_4_eco_shift 5_4_eco_capture 5_4_eco_slew \
-  5_4_eco_slew_again 6_final
+  4_3_hold_capture 5_1_grt 5_2_route 5_3_fillcell 5_4_eco_func 5_4_eco_slew 5_4_eco_slew_again 5_4_eco_shift \
+  5_4_eco_capture 5_4_eco_slew_last 6_final
 CELL_MERGED    ?= 4_2_hold_shift+4_3_hold_capture=4_cts
 CELL_OPTIONS    = --reference $(CELL_REFERENCE) --merged "$(CELL_MERGED)"
 CELL_DUMPS      = $(foreach stage,$(CELL_REFERENCE) $(CELL_DATABASES),$(CELL_SOURCES)/dumps/$(stage).txt)

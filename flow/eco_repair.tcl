@@ -88,7 +88,7 @@ global_route -start_incremental
 # capture mode repair the hold misses that only those modes time, after the
 # functional round's changes, and a last round mends the slew of the wires
 # that the earlier ones added or moved, on a fresh extraction.
-if {$::env(ECO_MODE) in {func slew slew_again}} {
+if {$::env(ECO_MODE) eq "func" || [string match slew* $::env(ECO_MODE)]} {
   # SLEW AND LOAD
   # The driver of every pin over its slew or load limit in the slow corner's
   # extraction takes the next drive strength. repair_design works from global
@@ -155,9 +155,13 @@ if {$::env(ECO_MODE) in {func slew slew_again}} {
   # Long nets that a stronger driver does not mend, such as the scan wires
   # between distant registers and the test pins' nets, get buffers; the
   # test pins are freed from the mode's case analysis for it.
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  repair_design -slew_margin 15 -cap_margin 10
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  # The later slew rounds only upsize, since the buffers of the first one
+  # brought new misses on their own routed wires.
+  if {$::env(ECO_MODE) in {func slew}} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_design -slew_margin 15 -cap_margin 10
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+  }
 
   if {$::env(ECO_MODE) eq "func"} {
     repair_timing -setup
@@ -168,7 +172,7 @@ if {$::env(ECO_MODE) in {func slew slew_again}} {
 # repaired. At a margin of 0 or more the repair also pads ends that meet
 # hold narrowly: the shift round of the first layouts on the new tree found
 # no miss and still added 655 to 1,040 buffers.
-if {$::env(ECO_MODE) ni {slew slew_again}} {
+if {![string match slew* $::env(ECO_MODE)]} {
   repair_timing -hold -hold_margin -0.001
 }
 
