@@ -15,28 +15,31 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 source [file join [file dirname [info script]] reset_spacing.tcl]
 
-# Spacing keeps the neighbours off one layer only. A long reset net also
-# gets the strongest driver of its kind, since a lower driver resistance
-# lets less of the coupled charge through: one buf_12 net with 63 % of its
-# capacitance coupled still reached 0.36 of the supply at ff. The repair
-# below legalizes the larger cells; the ECO rounds, which legalize only
-# what they change themselves, leave the drivers as they are.
+# Spacing keeps the neighbours off one layer only. A reset net over 200 um
+# also gets the strongest driver of its kind, and one with more than 16
+# loads at least size 8, since a lower driver resistance lets less of the
+# coupled charge through: one buf_12 net with 63 % of its capacitance
+# coupled still reached 0.36 of the supply at ff, and a buf_4 with 126
+# loads 0.39. The repair below legalizes the larger cells; the ECO rounds,
+# which legalize only what they change themselves, leave the drivers as
+# they are.
 source [file join [file dirname [info script]] net_span.tcl]
 set upsized 0
 foreach name [expr {[info exists ::env(ECO_MODE)] ? {} : $::reset_net_names}] {
   set net [[ord::get_db_block] findNet $name]
+  set size_wanted [expr {[net_span $net] > 200.0 ? 16 : ([llength [$net getITerms]] > 17 ? 8 : 0)}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] || [$inst isDoNotTouch] || [net_span $net] <= 200.0} {
+    if {![$iterm isOutputSignal] || [$inst isDoNotTouch]} {
       continue
     }
-    if {[regexp {^(sky130_fd_sc_hd__(clk)?(buf|inv)_)(\d+)$} [[$inst getMaster] getName] -> stem - - size] && $size < 16} {
-      $inst swapMaster [[ord::get_db] findMaster ${stem}16]
+    if {[regexp {^(sky130_fd_sc_hd__(clk)?(buf|inv)_)(\d+)$} [[$inst getMaster] getName] -> stem - - size] && $size < $size_wanted} {
+      $inst swapMaster [[ord::get_db] findMaster ${stem}$size_wanted]
       incr upsized
     }
   }
 }
-puts "drivers of long reset nets upsized: $upsized"
+puts "drivers of reset nets upsized: $upsized"
 
 # REPAIR MARGINS
 # From the p99 gap between global-route estimates and the routed extraction
