@@ -78,6 +78,7 @@ STEPS = {
     "5_4_eco_capture": "ECO round, capture",
     "5_4_eco_slew": "ECO round, slew",
     "5_4_eco_slew_again": "ECO round, slew again",
+    "5_4_eco_slew_last": "ECO round, slew last",
     "6_final": "final",
 }
 
@@ -106,8 +107,9 @@ CLASSES = [
     ("clock gate copies", r".*_copy\d+", r"sky130_fd_sc_hd__sdlclkp_\d+", r"4_1_cts"),
     ("timing repair, rebuffering", r"rebuffer\d+", BUFFER + "|" + DELAY, REPAIR),
     ("timing repair, remapped gates", r"remap\d+", r"sky130_fd_sc_hd__\w+", REPAIR),
-    ("repair for slew", r"load_slew\d+", BUFFER, REPAIR),
+    ("repair for slew", r"load_slew\d+", BUFFER + "|" + DELAY, REPAIR),
     ("repair for load", r"max_cap\d+", BUFFER, REPAIR),
+    ("repair for wire length", r"wire\d+", BUFFER, REPAIR),
 ]
 ROOM = ("fill", "decap")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(clk)?inv_\d+$")
