@@ -677,13 +677,18 @@ transition limit for the whole design.
 =============  ===============  ==================  ==================
 net span (um)  placement slew   global-route slew   global-route load
 =============  ===============  ==================  ==================
-under 100      10 %             10 %                10 %
-100 to 500     28 %             20 %                25 %
-over 500       35 %             25 %                30 %
+under 100      5 %              10 %                10 %
+100 to 500     12 %             20 %                25 %
+over 500       16 %             25 %                30 %
 =============  ===============  ==================  ==================
 
-Loads at placement keep 10 %, since they bind on a handful of nets and the
-repair at global route judges them nearer. Hold is repaired to these
+At global route the margins are the p99 gap between the global-route
+estimates and the extraction. At placement they cover only the gap
+between placement and global-route estimates, since the repair at global
+route follows: the ratio of the two p99 slew gaps is 1.00, 1.12 and 1.19
+by class. Loads at placement keep 10 %, since they bind on a handful of
+nets. The repair after the tree keeps the limits alone and mends what the
+tree's gate copies and moves broke. Hold is repaired to these
 margins at the fast corner:
 
 ==============================  ======  =====================
@@ -702,7 +707,8 @@ Closure after routing
 ---------------------
 
 The routed database goes through an ECO stage before the final one, in
-five rounds, each on the previous round's result:
+five rounds, each on the previous round's result and a fresh extraction
+of it:
 
 - func: from each corner's extraction of the routed layout, the driver of
   every pin over 0.65 ns of slew or over its load at the slow corner, and
@@ -710,11 +716,13 @@ five rounds, each on the previous round's result:
   size, the remaining long nets get buffers, and setup and hold are
   repaired in func. The test pins are freed from case analysis for the
   slew figures, since the mode holds them constant and hides their nets;
+- slew, twice: the slew repair again, for the wires that the earlier
+  rounds added or moved. One such round left 8 pins over the limit on
+  wires that it had added itself, so the second only upsizes;
 - shift and capture: hold alone, with that mode's constraints, for the
-  paths that only those modes time;
-- slew, twice: the slew repair again on a fresh extraction, for the wires
-  that the earlier rounds added or moved. One such round left 8 pins over
-  the limit on wires that it had added itself.
+  paths that only those modes time and for those that the larger drivers
+  of the slew rounds made faster (a scan input missed by 0.031 ns when the
+  slew rounds came last).
 
 Hold is repaired on the extraction itself, so only the ends that miss are
 padded (a margin of -0.001 ns): at a margin of zero or more the repair
