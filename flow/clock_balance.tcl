@@ -168,15 +168,29 @@ set cells [delay_to $ctl_net [get_pins u_ctl_clock.u_cell/A0] [expr {[latest $ct
 puts [format "clk_ctl mean %.3f ns delayed towards clk_core's %.3f ns with %d cells" $ctl_mean $core_mean $cells]
 
 # SHIFT CLOCK
-# Each mux's shift input is padded to the latest of the three.
+# Each mux's shift input is padded to the latest of the three. The clk_nand
+# mux takes as much again as its tree is shallower than clk_core's, so that
+# in shift both domains' registers sit around one mean: sign-off measures
+# the port registers of all three against it, and clk_nand's came 1.23 ns
+# early against a limit of 1.2 ns.
 set shift_latest 0.0
 foreach pin $::shift_pins {
   set shift_latest [expr {max($shift_latest, [get_property [get_pins $pin] arrival_max_rise])}]
 }
+set depth [dict create]
+foreach mux {u_core_clock.u_shift_mux.u_cell u_nand_clock.u_shift_mux.u_cell} {
+  set mux_net [driven_net [$block findInst $mux]]
+  dict set depth $mux [expr {[mean [sink_latencies $mux_net]] - [get_property [get_pins $mux/X] arrival_max_rise]}]
+}
+set nand_lag [expr {max(0.0, [dict get $depth u_core_clock.u_shift_mux.u_cell] - [dict get $depth u_nand_clock.u_shift_mux.u_cell])}]
 set cells 0
 foreach pin $::shift_pins {
+  set target $shift_latest
+  if {[string match u_nand_clock.* $pin]} {
+    set target [expr {$shift_latest + $nand_lag}]
+  }
   for {set round 0} {$round < 8} {incr round} {
-    set short [expr {$shift_latest - [get_property [get_pins $pin] arrival_max_rise]}]
+    set short [expr {$target - [get_property [get_pins $pin] arrival_max_rise]}]
     if {$short <= $::balance_tolerance} {
       break
     }
@@ -189,4 +203,4 @@ foreach pin $::shift_pins {
     incr cells
   }
 }
-puts [format "clk_shift balanced to %.3f ns at the three muxes with %d cells" $shift_latest $cells]
+puts [format "clk_shift balanced to %.3f ns at the three muxes, %.3f ns more at clk_nand's, with %d cells" $shift_latest $nand_lag $cells]
