@@ -14,9 +14,11 @@ write_spef $out/$corner.spef
 # CONSTRAINTS AS SIGN-OFF READS THEM
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
-# Pins are taken as over their slew limit from 0.65 ns, a margin on the
-# 0.75 ns limit for the wires that the round itself moves.
-set_max_transition 0.65 [current_design]
+# Pins are taken as over their slew limit from 0.6 ns, a margin on the
+# 0.75 ns limit for the wires that the round itself moves and for sign-off's
+# extraction, which read up to 0.89 ns on long nets that this one put under
+# 0.65 ns.
+set_max_transition 0.6 [current_design]
 set_propagated_clock [all_clocks]
 read_spef $out/$corner.spef
 

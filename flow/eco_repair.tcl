@@ -128,11 +128,12 @@ if {$::env(ECO_MODE) eq "func" || [string match slew* $::env(ECO_MODE)]} {
   }
   close $report
 
-  # Drivers of size 1 or 2 on nets that span more than 500 um take size 4
-  # too: sign-off read 0.89 ns of slew on an inv_2 with 750 um of net that
-  # this session had passed.
+  # Drivers on nets that span more than 400 um take size 8 where their kind
+  # has it, over 1,000 um size 16, else the largest below: sign-off read
+  # 0.89 ns of slew on an inv_2 with 750 um of net, and 1.14 ns on a buf_4
+  # with 660 um, both of which this session's own extraction had passed.
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [net_span $net] <= 500.0} {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [net_span $net] <= 400.0} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -140,12 +141,20 @@ if {$::env(ECO_MODE) eq "func" || [string match slew* $::env(ECO_MODE)]} {
       if {![$iterm isOutputSignal] || [$inst isDoNotTouch] || [dict exists $seen [$inst getName]]} {
         continue
       }
-      if {[regexp {^(sky130_fd_sc_hd__\w+_)([12])$} [[$inst getMaster] getName] -> stem size]} {
-        set stronger [[ord::get_db] findMaster ${stem}4]
-        if {$stronger ne "NULL"} {
+      if {![regexp {^(sky130_fd_sc_hd__\w+_)(\d+)$} [[$inst getMaster] getName] -> stem size]} {
+        continue
+      }
+      set wanted [expr {[net_span $net] > 1000.0 ? 16 : 8}]
+      if {$size >= $wanted} {
+        continue
+      }
+      foreach bigger [lsort -integer -decreasing [lmap candidate {16 12 8 6 4 2} {expr {$candidate <= $wanted ? $candidate : [continue]}}]] {
+        set stronger [[ord::get_db] findMaster $stem$bigger]
+        if {$bigger > $size && $stronger ne "NULL"} {
           dict set seen [$inst getName] 1
           $inst swapMaster $stronger
           incr upsized
+          break
         }
       }
     }
@@ -154,12 +163,14 @@ if {$::env(ECO_MODE) eq "func" || [string match slew* $::env(ECO_MODE)]} {
 
   # Long nets that a stronger driver does not mend, such as the scan wires
   # between distant registers and the test pins' nets, get buffers; the
-  # test pins are freed from the mode's case analysis for it.
+  # test pins are freed from the mode's case analysis for it. The margin is
+  # the p99 gap of long nets between global-route estimates and the routed
+  # extraction (24 %).
   # The later slew rounds only upsize, since the buffers of the first one
   # brought new misses on their own routed wires.
   if {$::env(ECO_MODE) in {func slew}} {
     unset_case_analysis [get_ports {test_mode scan_en}]
-    repair_design -slew_margin 15 -cap_margin 10
+    repair_design -slew_margin 25 -cap_margin 10
     set_case_analysis 0 [get_ports {test_mode scan_en}]
   }
 
