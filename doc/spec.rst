@@ -589,18 +589,20 @@ repeaters of its run:
 
 - a root buffer beside the mux for each run of at most three spines
   within 800 um, which drives the long wire to them through repeaters at
-  most 1.45 mm apart; a run that forks to several spines ends in a
+  most 1.2 mm apart; a run that forks to several spines ends in a
   repeater at the fork;
-- a spine buffer amid at most six trunks within 800 um;
+- a spine buffer amid at most six trunks within 600 um;
 - a trunk buffer amid at most ten leaves within 400 um;
-- a leaf of at most 16 registers within 120 um: the clock gate, copied
-  with the same enable inputs for each further group, driving a clkbuf_8,
-  or a plain clkbuf_16 for registers without a gate.
+- a leaf of at most 16 registers within 120 um: a leaf buffer (clkbuf_16
+  for more than eight registers, clkbuf_8 for five to eight, clkbuf_4 for
+  fewer), behind the clock gate, copied with the same enable inputs for
+  each further group, or straight on the trunk for registers without a
+  gate.
 
 A gate that drove its registers itself put 0.21 ns of slew on the clock
-pins at tt, against sign-off's 0.15 ns, so each gate drives one leaf
-buffer. The plain leaves are one cell shorter and are balanced to the
-gated ones.
+pins at tt, against sign-off's 0.15 ns, and a clkbuf_8 with 16 registers
+0.18 ns, so each gate drives one leaf buffer sized to its registers. The
+plain leaves are one cell shorter and are balanced to the gated ones.
 
 The root, repeater and spine wires take a wide rule on met3 and met4
 (0.6 um width and spacing, twice the minimum). All tree cells are clkbuf_16.
@@ -613,8 +615,8 @@ that drives the 17 root buffers. With the farthest sinks (the staging
 banks of the outer rows and the ``clk_core`` halves of the channel ports)
 about 3.2 mm of route from the pin, the path to them is 3.3 to 3.5 ns at
 best. The stage table of the latest sink is part of the clock report.
-Delay cells balance the early branches up to 0.4 ns below the latest sink
-(routing spread the estimated arrivals by about 0.2 ns), ahead of the
+Delay cells balance the early branches up to 0.35 ns below the latest
+sink (routing spread the estimated arrivals by about 0.2 ns), ahead of the
 leaves, and never sit on the path of the latest sink.
 
 Every clock path is held to 0.5 ns of transition at every corner, set in
@@ -622,8 +624,9 @@ each mode's constraints as a clock-path limit, and measured by the clock
 report on the extraction of the final layout at every pin of the trees.
 At 0.5 ns a tree stage at the slow corner stays within its delay budget.
 With repeaters 1.7 mm apart the run wires reached 0.51 ns on the
-estimates, spines of nine trunks over 2 mm reached 0.93 ns, and a run's
-last repeater that drove a fork of three spines reached 0.65 ns routed.
+estimates and at 1.45 mm 0.56 ns routed, spines of nine trunks over 2 mm
+reached 0.93 ns, and a run's last repeater that drove a fork of three
+spines reached 0.65 ns routed.
 
 The DFI port registers hang on a root buffer of their own on the mux and
 on trunk buffers beside it, each driving at most eight leaves within

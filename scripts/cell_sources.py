@@ -102,7 +102,7 @@ CLASSES = [
     ("DFI read delays", r"dfi_\w+", DELAY, r"3_5_place_dp|4_1_cts|5_1_grt|5_4_eco_\w+"),
     ("port buffers, placer", r"(input|output)\d+", BUFFER, r"3_3_place_gp"),
     ("port buffers, own", r"port_buffer\d+", BUFFER, r"4_1_cts"),
-    ("tree buffers", r"clk_(core|nand|ctl|shift)_\w+|clkbuf_\d+_\w+", BUFFER, r"4_1_cts"),
+    ("tree buffers", r"clk_(core|nand|ctl|shift)_\w+|clkbuf_(leaf_)?\d+_\w+", BUFFER, r"4_1_cts"),
     ("tree balance delays", r"clk_balance\d+", DELAY, r"4_1_cts"),
     ("clock gate copies", r".*_copy\d+", r"sky130_fd_sc_hd__sdlclkp_\d+", r"4_1_cts"),
     ("timing repair, rebuffering", r"rebuffer\d+", BUFFER + "|" + DELAY, REPAIR),
