@@ -531,7 +531,8 @@ signoff:
 	rm -rf $(BUILD)/*
 	@status=0; \
 	$(MAKE) --no-print-directory final || exit 1; \
-	for target in check-floorplan check-spares clock-report clock-wires sim-capture sim-reset sim-scan handoff check-lef sim-capture-netlist pictures; do \
+	for target in check-floorplan check-spares clock-report clock-wires cell-sources reset-noise sim-capture sim-reset sim-scan handoff \
+	    check-lef sim-capture-netlist pictures; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
 	done; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || { echo "FAILED: signoff run signoff/$(TOP).toml"; status=1; }; \

@@ -654,8 +654,10 @@ latency of ``clk_core``, so that the configuration paths between them need
 little hold padding; the two clocks enter at different pins, so 5% OCV
 still leaves some, which hold repair adds. In shift mode ``clk_shift`` uses the same trees below the
 controllers' muxes. ``clk_shift`` reaches the three muxes through a root
-buffer each beside its port buffer, with a repeater on the long wires, and
-is padded to one arrival there (within 0.04 ns in r15); the tree builder's
+buffer each beside its port buffer, with repeaters at most 1.2 mm apart
+on wide wire, and is padded to one arrival there, the clk_nand mux later
+again by as much as its tree is shallower than clk_core's, so that in
+shift the port registers of both domains sit around one mean; the tree builder's
 H-tree for those three pins had been 3.7 ns deep. A hold repair with the
 shift constraints, after the
 functional one, pads the paths between the domains that only shift mode
@@ -714,10 +716,11 @@ five rounds, each on the previous round's result and a fresh extraction
 of it:
 
 - func: from each corner's extraction of the routed layout, the driver of
-  every pin over 0.65 ns of slew or over its load at the slow corner, and
-  every driver of size 1 or 2 on a net longer than 500 um, takes a stronger
-  size, the remaining long nets get buffers, and setup and hold are
-  repaired in func. The test pins are freed from case analysis for the
+  every pin over 0.6 ns of slew or over its load at the slow corner takes a
+  stronger size, and every driver on a net longer than 400 um size 8 (16
+  beyond 1,000 um), since sign-off's extraction read up to 1.14 ns on long
+  nets that this one put under 0.65 ns. The remaining long nets get
+  buffers at a 25 % margin, and setup and hold are repaired in func. The test pins are freed from case analysis for the
   slew figures, since the mode holds them constant and hides their nets;
 - slew, twice: the slew repair again, for the wires that the earlier
   rounds added or moved. One such round left 8 pins over the limit on
