@@ -375,33 +375,33 @@ of the scan chains unless the change rewires one.
 
 .. BEGIN SPARE CELLS
 
-Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of commit 0c2ca34-dirty:
+Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of commit ba18544 (run r18):
 294 spare cells in 21 groups, 2627.5 um2 (21 conb_1, 84 inv_2, 21 mux2_2, 63 nand2_2, 63 nor2_2, 21 sdfrtp_1, 21 sdfxtp_1).
 
 =========  =====================  ==============  ===========  =====
 group      region                 site x, y (um)  extent (um)  cells
 =========  =====================  ==============  ===========  =====
-spare_g00  north strip            1075.5, 2639.8  14.7 x 13.6  14
-spare_g01  centre channel, north  1076.4, 2254.9  20.2 x 10.9  14
-spare_g02  gap 1-2, west          371.2, 2033.2   17.5 x 13.6  14
-spare_g03  gap 1-2, east          1783.7, 2031.8  14.3 x 10.9  14
-spare_g04  centre channel, north  1076.2, 1747.6  17.0 x 13.6  14
-spare_g05  gap 2-3, west          368.9, 1471.5   20.2 x 10.9  14
-spare_g06  gap 2-3, east          1787.1, 1471.5  17.5 x 10.9  14
-spare_g07  centre channel, south  905.3, 1336.9   22.1 x 13.6  14
-spare_g08  centre channel, south  1246.1, 1338.2  21.2 x 16.3  14
-spare_g09  centre channel, south  906.4, 1115.2   18.9 x 16.3  14
-spare_g10  centre channel, south  1251.0, 1112.5  17.9 x 10.9  14
-spare_g11  centre channel, south  907.4, 884.0    20.7 x 10.9  14
-spare_g12  centre channel, south  1250.3, 882.6   23.9 x 13.6  14
-spare_g13  gap 3-4, west          368.0, 854.1    26.7 x 10.9  14
-spare_g14  gap 3-4, east          1787.3, 855.4   17.0 x 13.6  14
-spare_g15  centre channel, south  909.4, 656.9    21.2 x 8.2   14
-spare_g16  centre channel, south  1250.5, 655.5   24.4 x 16.3  14
-spare_g17  centre channel, south  905.5, 433.8    16.1 x 13.6  14
-spare_g18  centre channel, south  1248.7, 432.5   16.1 x 10.9  14
-spare_g19  south strip            559.4, 153.7    18.4 x 13.6  14
-spare_g20  south strip            1591.4, 152.3   28.1 x 10.9  14
+spare_g00  north strip            1076.4, 2639.8  13.8 x 13.6  14
+spare_g01  gap 1-2, west          369.6, 2033.2   21.6 x 13.6  14
+spare_g02  gap 1-2, east          1785.7, 2031.8  21.2 x 10.9  14
+spare_g03  centre channel, north  1078.9, 2003.3  17.9 x 13.6  14
+spare_g04  gap 2-3, west          368.0, 1471.5   20.2 x 10.9  14
+spare_g05  gap 2-3, east          1784.8, 1470.2  13.8 x 13.6  14
+spare_g06  centre channel, south  848.9, 1308.3   20.7 x 10.9  14
+spare_g07  centre channel, south  1078.0, 1307.0  21.6 x 13.6  14
+spare_g08  centre channel, south  1305.2, 1307.0  12.4 x 13.6  14
+spare_g09  centre channel, south  851.7, 1024.1   24.4 x 13.6  14
+spare_g10  centre channel, south  1076.4, 1025.4  21.2 x 16.3  14
+spare_g11  centre channel, south  1306.6, 1024.1  16.1 x 19.0  14
+spare_g12  gap 3-4, west          368.5, 852.7    23.0 x 13.6  14
+spare_g13  gap 3-4, east          1790.5, 854.1   23.5 x 16.3  14
+spare_g14  centre channel, south  851.9, 743.9    21.2 x 13.6  14
+spare_g15  centre channel, south  1076.4, 746.6   14.7 x 13.6  14
+spare_g16  centre channel, south  1304.6, 743.9   17.5 x 13.6  14
+spare_g17  centre channel, south  905.0, 462.4    14.3 x 10.9  14
+spare_g18  centre channel, south  1246.1, 461.0   17.5 x 13.6  14
+spare_g19  south strip            558.7, 151.0    17.0 x 13.6  14
+spare_g20  south strip            1597.6, 151.0   22.1 x 13.6  14
 =========  =====================  ==============  ===========  =====
 
 .. END SPARE CELLS

@@ -11,9 +11,11 @@ and DRAM command that comes out is checked against the model, so the bench
 judges ordering and content and leaves the internal latencies free, except
 where the specification fixes them.
 
-Three smaller benches in ``tests/`` cover what the ports cannot show: the
-capture pulses of the clock controllers, unknown values on the control
-outputs after reset, and the scan chains with the SRAMs kept idle in shift.
+Smaller benches in ``tests/`` cover what the main bench does not show: the
+capture pulses of the clock controllers (inside the block, and at the
+ports alone in the test-mode bench, which sign-off runs as an extra
+bench), unknown values on the control outputs after reset, and the scan
+chains with the SRAMs kept idle in shift.
 
 Testbench
 =========

@@ -155,6 +155,33 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 595,701
+   * - r16
+     - after 0c2ca34
+     - estimates against r15's extraction
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r17
+     - 7f3f868 to b6561bd
+     - ten layouts, partial sign-off
+     - +0.21 to +0.35
+     - 0
+     - -0.031 to +0.020
+     - none
+     - n/a
+     - 527,851 to 553,921
+   * - r18
+     - ba18544
+     - full sign-off
+     - +0.225
+     - 0
+     - +0.016
+     - none
+     - 0
+     - 553,921
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -163,8 +190,9 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r09_signoff_new_tree.rst``, ``r10_shared_trunks.rst``,
 ``r11_eco_left_shorts.rst``, ``r12_signoff_shared_trunks.rst``,
 ``r13_signoff_open.rst``, ``r14_outline_and_tree.rst``,
-``r15_release.rst``.
-``signoff.csv`` holds the main figures of r15 for sign-off's record check,
+``r15_release.rst``, ``r15_reset_noise.rst``, ``r16_estimate_gap.rst``,
+``r17_release_1_1_layouts.rst``, ``r18_release_1_1.rst``.
+``signoff.csv`` holds the main figures of r18 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
 cell area includes the clock tree and repair cells.
