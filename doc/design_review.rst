@@ -509,10 +509,11 @@ and the plan only. N1 to N10 are its findings.
        nets takes a 0.38 ns estimate to the limit. The DFI trunks drive up
        to 1.2 mm of minimum-width wire.
      - serious
-     - The limit is checked on the routed extraction at ss and ff in every
-       mode, on every clock pin of the trees; the figures of the release
-       run are in the clock report. The root, repeater and spine wires are
-       wide, the DFI trunk wires are not.
+     - The limit is checked on the routed extraction at every corner and
+       mode, on every pin of the trees. The first routed trees reached 0.65
+       and 0.56 ns, so a forking run now ends in a repeater of its own,
+       repeaters stand at most 1.2 mm apart and spines span 600 um: 0.472 ns
+       in r18. The DFI trunk wires stay at the default width.
      - The clock report's slew column and sign-off electrical.
    * - N3
      - The 42 spare flops have no clock and join no chain, so an
@@ -546,16 +547,18 @@ and the plan only. N1 to N10 are its findings.
        the ECO, the gaps were measured on the old tree, and the last ECO
        round (slew) is followed by no timing check.
      - serious
-     - The ECO rounds repair hold on the extraction itself, and sign-off
-       times every mode and corner after the last round. The gap of the
-       new tree is read again from the release run.
+     - The ECO rounds repair hold on the extraction itself, each round on a
+       fresh extraction, and the hold rounds now follow the slew rounds,
+       which had broken a scan-input hold by 0.031 ns (r17). Sign-off
+       times every mode and corner after the last round.
      - Sign-off slack in every mode and corner.
    * - N7
      - The reset-noise check fails on release 1.0 (four nets over 0.30 of
        the supply at ff) and no closure step acts on it.
      - serious
-     - The check runs on the release layout and its result is recorded;
-       nets over the limit are listed as open where no round mends them.
+     - Reset nets are routed at triple spacing and their drivers sized up
+       by length and fan-out; release 1.0's four nets fell below the limit,
+       and two new ones (0.30 and 0.33 at ff) are listed as open.
      - ``make reset-noise`` on the final extraction.
    * - N8
      - Two parts could take the ports of the same chain.
