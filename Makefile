@@ -176,13 +176,18 @@ run-route:
 ECO          := $(BUILD)/eco
 ECO_CORNERS  := ss_100C_1v60:max ff_n40C_1v95:min
 # One round a mode, each on a fresh extraction of the round before: slew,
-# load, setup and hold in func, then slew alone twice (one slew round left
-# 8 pins over the limit on wires that it had added itself), then hold alone
+# load, setup and hold in func, then slew alone twice, the first in shift
+# mode, where the scan wires are timed (one slew round left 8 pins over the
+# limit on wires that it had added itself), then hold alone
 # in shift and in capture, which the larger drivers of the slew rounds can
 # break (a scan input missed by 0.031 ns when they came last), and a last
 # slew round for the antenna buffers of the hold rounds.
 ECO_MODES    := func slew slew_again shift capture slew_last
 ECO_VARIABLES = ECO_SDC=$(abspath constraints/func.sdc) ECO_SRAM_LIB=$(SRAM_LIB)
+# The slow corner's slew again in shift mode, on the SPEF of its functional
+# session; $(1) database, $(2) folder.
+eco_shift_slew = ECO_CORNER=ss_100C_1v60 ECO_RC=max ECO_DB=$(1) ECO_OUT=$(2) ECO_MEASURE_MODE=shift \
+  ECO_SDC=$(abspath constraints/shift.sdc) ECO_SRAM_LIB=$(SRAM_LIB) $(call run_layout_script,flow/eco_measure.tcl,$(2)/ss_100C_1v60_shift.log)
 ECO_INPUTS = $(STAMPS)/route $(SDC_FILES) $(SRAM_LIB) flow/sdc_strict.tcl flow/pre_global_route.tcl flow/repair_classes.tcl \
   flow/reset_spacing.tcl flow/pre_detail_place.tcl flow/dfi_read_delay.tcl flow/eco_measure.tcl flow/eco_repair.tcl flow/net_span.tcl \
   constraints/shift.sdc constraints/capture.sdc
@@ -198,10 +203,11 @@ run-eco:
 	  ECO_CORNER=$${pair%:*} ECO_RC=$${pair#*:} ECO_DB=$(RESULTS)/5_3_fillcell.odb ECO_OUT=$(ECO)/before $(ECO_VARIABLES) \
 	    $(call run_layout_script,flow/eco_measure.tcl,$(ECO)/before/$${pair%:*}.log); \
 	done
+	$(call eco_shift_slew,$(RESULTS)/5_3_fillcell.odb,$(ECO)/before)
 	input=$(RESULTS)/5_3_fillcell.odb; \
 	for mode in $(ECO_MODES); do \
 	  mkdir -p $(ECO)/$$mode; \
-	  sdc=$(abspath constraints)/$$mode.sdc; case $$mode in slew*) sdc=$(abspath constraints/func.sdc);; esac; \
+	  sdc=$(abspath constraints)/$$mode.sdc; case $$mode in slew) sdc=$(abspath constraints/shift.sdc);; slew*) sdc=$(abspath constraints/func.sdc);; esac; \
 	  spef=$(ECO)/before; \
 	  if [ $$input != $(RESULTS)/5_3_fillcell.odb ]; then \
 	    spef=$(ECO)/$$mode; \
@@ -209,6 +215,7 @@ run-eco:
 	      ECO_CORNER=$${pair%:*} ECO_RC=$${pair#*:} ECO_DB=$$input ECO_OUT=$$spef $(ECO_VARIABLES) \
 	        $(call run_layout_script,flow/eco_measure.tcl,$$spef/$${pair%:*}.log); \
 	    done; \
+	    $(call eco_shift_slew,$$input,$$spef); \
 	  fi; \
 	  ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$(RESULTS)/5_4_eco_$$mode.odb ECO_SPEF_DIR=$$spef ECO_REPORTS=$(ECO)/$$mode \
 	    ECO_DONT_USE="$(SYNTH_DONT_USE) $(HOLD_DONT_USE)" ECO_SDC=$$sdc ECO_SRAM_LIB=$(SRAM_LIB) \
@@ -225,6 +232,7 @@ run-eco:
 	  ECO_CORNER=$${pair%:*} ECO_RC=$${pair#*:} ECO_DB=$(RESULTS)/5_4_eco.odb ECO_OUT=$(ECO)/after $(ECO_VARIABLES) \
 	    $(call run_layout_script,flow/eco_measure.tcl,$(ECO)/after/$${pair%:*}.log) || exit 1; \
 	done
+	$(call eco_shift_slew,$(RESULTS)/5_4_eco.odb,$(ECO)/after)
 	for step in before after; do sed "s/^/$$step /" $(ECO)/$$step/*_summary.txt; done > $(ECO)/figures.txt
 	if [ -f $(ECO)/rounds.txt ]; then cat $(ECO)/rounds.txt >> $(ECO)/figures.txt; fi
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb

@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 source $flow_dir/net_span.tcl
 
 # CONSTRAINTS
-# As sign-off reads them: the functional mode on the built tree.
+# As sign-off reads them: the round's mode on the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -96,8 +96,14 @@ if {$::env(ECO_MODE) eq "func" || [string match slew* $::env(ECO_MODE)]} {
   # misses, and the buffers that it added broke the limit themselves.
   set upsized 0
   set seen [dict create]
-  set report [open $::env(ECO_SPEF_DIR)/ss_100C_1v60_electrical.rpt]
-  foreach line [split [read $report] \n] {
+  # The slow corner's reports of both modes, functional and shift.
+  set lines {}
+  foreach file [glob $::env(ECO_SPEF_DIR)/ss_100C_1v60*_electrical.rpt] {
+    set report [open $file]
+    lappend lines {*}[split [read $report] \n]
+    close $report
+  }
+  foreach line $lines {
     if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
       continue
     }
@@ -126,52 +132,23 @@ if {$::env(ECO_MODE) eq "func" || [string match slew* $::env(ECO_MODE)]} {
       }
     }
   }
-  close $report
-
-  # Drivers on nets that span more than 400 um take size 8 where their kind
-  # has it, over 1,000 um size 16, else the largest below: sign-off read
-  # 0.89 ns of slew on an inv_2 with 750 um of net, and 1.14 ns on a buf_4
-  # with 660 um, both of which this session's own extraction had passed.
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [net_span $net] <= 400.0} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] || [$inst isDoNotTouch] || [dict exists $seen [$inst getName]]} {
-        continue
-      }
-      if {![regexp {^(sky130_fd_sc_hd__\w+_)(\d+)$} [[$inst getMaster] getName] -> stem size]} {
-        continue
-      }
-      set wanted [expr {[net_span $net] > 1000.0 ? 16 : 8}]
-      if {$size >= $wanted} {
-        continue
-      }
-      foreach bigger [lsort -integer -decreasing [lmap candidate {16 12 8 6 4 2} {expr {$candidate <= $wanted ? $candidate : [continue]}}]] {
-        set stronger [[ord::get_db] findMaster $stem$bigger]
-        if {$bigger > $size && $stronger ne "NULL"} {
-          dict set seen [$inst getName] 1
-          $inst swapMaster $stronger
-          incr upsized
-          break
-        }
-      }
-    }
-  }
-  puts "eco: $upsized drivers of pins over their slew or load limit, or of long nets, upsized"
+  puts "eco: $upsized drivers of pins over their slew or load limit upsized"
 
   # Long nets that a stronger driver does not mend, such as the scan wires
   # between distant registers and the test pins' nets, get buffers; the
-  # test pins are freed from the mode's case analysis for it. The margin is
-  # the p99 gap of long nets between global-route estimates and the routed
-  # extraction (24 %).
+  # test pins are freed from the functional mode's case analysis for it,
+  # and the first slew round runs in shift mode, where the scan wires are
+  # timed. The margin is the p99 gap of long nets between global-route
+  # estimates and the routed extraction (24 %).
   # The later slew rounds only upsize, since the buffers of the first one
   # brought new misses on their own routed wires.
-  if {$::env(ECO_MODE) in {func slew}} {
+  if {$::env(ECO_MODE) eq "func"} {
     unset_case_analysis [get_ports {test_mode scan_en}]
     repair_design -slew_margin 25 -cap_margin 10
     set_case_analysis 0 [get_ports {test_mode scan_en}]
+  }
+  if {$::env(ECO_MODE) eq "slew"} {
+    repair_design -slew_margin 25 -cap_margin 10
   }
 
   if {$::env(ECO_MODE) eq "func"} {
