@@ -714,23 +714,27 @@ Closure after routing
 ---------------------
 
 The routed database goes through an ECO stage before the final one, in
-five rounds, each on the previous round's result and a fresh extraction
+six rounds, each on the previous round's result and a fresh extraction
 of it:
 
 - func: from each corner's extraction of the routed layout, the driver of
   every pin over 0.6 ns of slew or over its load at the slow corner takes a
-  stronger size, and every driver on a net longer than 400 um size 8 (16
-  beyond 1,000 um), since sign-off's extraction read up to 1.14 ns on long
-  nets that this one put under 0.65 ns. The remaining long nets get
-  buffers at a 25 % margin, and setup and hold are repaired in func. The test pins are freed from case analysis for the
+  stronger size. The slew is read in func and again in shift mode, since
+  the layout tool gives no slew to buffers of scan wires in func (sign-off
+  read 1.21 ns on such a chain that the functional reading had passed).
+  The remaining long nets get buffers at a 25 % margin, and setup and hold
+  are repaired in func. The test pins are freed from case analysis for the
   slew figures, since the mode holds them constant and hides their nets;
 - slew, twice: the slew repair again, for the wires that the earlier
-  rounds added or moved. One such round left 8 pins over the limit on
-  wires that it had added itself, so the second only upsizes;
+  rounds added or moved, the first in shift mode, where the scan wires are
+  timed. One such round left 8 pins over the limit on wires that it had
+  added itself, so the second only upsizes;
 - shift and capture: hold alone, with that mode's constraints, for the
   paths that only those modes time and for those that the larger drivers
   of the slew rounds made faster (a scan input missed by 0.031 ns when the
-  slew rounds came last).
+  slew rounds came last);
+- slew, once more: upsizing only, for the antenna buffers that the hold
+  rounds add.
 
 Hold is repaired on the extraction itself, so only the ends that miss are
 padded (a margin of -0.001 ns): at a margin of zero or more the repair

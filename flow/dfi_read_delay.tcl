@@ -13,8 +13,9 @@ foreach bterm [$block getBTerms] {
   if {![string match dfi_rddata* [$bterm getName]] || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
     continue
   }
-  # Hold repair may have put buffers ahead of the input buffer by the time
-  # the step runs again, so the search follows single buffers to the end.
+  # Hold and slew repair may have put buffers ahead of the delay cells by
+  # the time the step runs again, so the search follows single buffers to
+  # the end.
   set net [$bterm getNet]
   set done 0
   for {set depth 0} {$depth < 8} {incr depth} {
@@ -24,7 +25,7 @@ foreach bterm [$block getBTerms] {
       set done 1
       break
     }
-    if {[llength $loads] != 1 || ![regexp {__((clk)?buf_\d+|dlygate4sd1_1|dlymetal6s\d+s_1)$} [lindex $cells 0]]} {
+    if {[llength $loads] != 1 || ![regexp {__((clk)?buf_\d+|clkdlybuf4s\d+_\d+|dlygate4sd1_1|dlymetal6s\d+s_1)$} [lindex $cells 0]]} {
       break
     }
     set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
