@@ -595,7 +595,8 @@ repeaters of its run:
 - a trunk buffer amid at most ten leaves within 400 um;
 - a leaf of at most 16 registers within 120 um: a leaf buffer (clkbuf_16
   for more than eight registers, clkbuf_8 for five to eight, clkbuf_4 for
-  fewer), behind the clock gate, copied with the same enable inputs for
+  fewer, and clkbuf_8 for those whose pins span more than 120 um), behind
+  the clock gate, copied with the same enable inputs for
   each further group, or straight on the trunk for registers without a
   gate.
 
@@ -693,8 +694,11 @@ At global route the margins are the p99 gap between the global-route
 estimates and the extraction. At placement they cover only the gap
 between placement and global-route estimates, since the repair at global
 route follows: the ratio of the two p99 slew gaps is 1.00, 1.12 and 1.19
-by class. Loads at placement keep 10 %, since they bind on a handful of
-nets. The repair after the tree keeps the limits alone and mends what the
+by class. Every repair estimates wires by the slow corner's extraction
+rules, on which the gap was measured; on the layer values alone the
+placement repair saw long nets 20 to 30 % faster, and the repair after
+the tree found 859 slew misses again (run r19). Loads at placement keep
+10 %, since they bind on a handful of nets. The repair after the tree keeps the limits alone and mends what the
 tree's gate copies and moves broke. Hold is repaired to these
 margins at the fast corner:
 

@@ -10,6 +10,14 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# WIRE ESTIMATES
+# The margins below were measured on estimates by the extraction rules, as
+# after the tree. On the platform's layer values alone this repair saw long
+# nets 20 to 30 % faster, and the repair after the tree found 859 of them
+# over the limit again.
+source $::env(WIRE_ESTIMATES)
+estimate_parasitics -placement
+
 # REPAIR MARGINS
 # The repair at global route follows on better estimates, with margins
 # that cover the rest of the way to the routed extraction, so the margins
