@@ -114,12 +114,26 @@ foreach controller {u_core_clock u_nand_clock} {
 # clkbuf_16 for more than eight registers, a clkbuf_8 for five to eight and
 # a clkbuf_4 for fewer. Gates that drove their registers themselves put
 # 0.21 ns of slew on the clock pins at the typical corner against 0.15 ns,
-# and clkbuf_8 buffers with 16 registers 0.18 ns.
+# and clkbuf_8 buffers with 16 registers 0.18 ns. A clkbuf_4 whose pins
+# span more than 120 um takes size 8: one over four registers 240 um apart
+# put 0.165 ns on them.
 proc build_leaf {domain leaf driver_net} {
   global block
   set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
   lassign $leaf pins x y gate
   set size [expr {[llength $pins] <= 4 ? 4 : ([llength $pins] <= 8 ? 8 : 16)}]
+  set xs [list $x]
+  set ys [list $y]
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    lappend xs $pin_x
+    lappend ys $pin_y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+  if {$size == 4 && $span > 120.0} {
+    set size 8
+  }
   set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
   if {$gate eq ""} {
     set leaf_net [clock_buffer ${domain}_leaf_[dict get $::tree_counts leaves] $buffer $x $y $driver_net]
