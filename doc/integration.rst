@@ -375,33 +375,33 @@ of the scan chains unless the change rewires one.
 
 .. BEGIN SPARE CELLS
 
-Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of commit ba18544 (run r18):
+Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of commit ee11e90 (run r20):
 294 spare cells in 21 groups, 2627.5 um2 (21 conb_1, 84 inv_2, 21 mux2_2, 63 nand2_2, 63 nor2_2, 21 sdfrtp_1, 21 sdfxtp_1).
 
 =========  =====================  ==============  ===========  =====
 group      region                 site x, y (um)  extent (um)  cells
 =========  =====================  ==============  ===========  =====
-spare_g00  north strip            1076.4, 2639.8  13.8 x 13.6  14
-spare_g01  gap 1-2, west          369.6, 2033.2   21.6 x 13.6  14
-spare_g02  gap 1-2, east          1785.7, 2031.8  21.2 x 10.9  14
-spare_g03  centre channel, north  1078.9, 2003.3  17.9 x 13.6  14
-spare_g04  gap 2-3, west          368.0, 1471.5   20.2 x 10.9  14
-spare_g05  gap 2-3, east          1784.8, 1470.2  13.8 x 13.6  14
-spare_g06  centre channel, south  848.9, 1308.3   20.7 x 10.9  14
-spare_g07  centre channel, south  1078.0, 1307.0  21.6 x 13.6  14
-spare_g08  centre channel, south  1305.2, 1307.0  12.4 x 13.6  14
-spare_g09  centre channel, south  851.7, 1024.1   24.4 x 13.6  14
-spare_g10  centre channel, south  1076.4, 1025.4  21.2 x 16.3  14
-spare_g11  centre channel, south  1306.6, 1024.1  16.1 x 19.0  14
-spare_g12  gap 3-4, west          368.5, 852.7    23.0 x 13.6  14
-spare_g13  gap 3-4, east          1790.5, 854.1   23.5 x 16.3  14
-spare_g14  centre channel, south  851.9, 743.9    21.2 x 13.6  14
-spare_g15  centre channel, south  1076.4, 746.6   14.7 x 13.6  14
-spare_g16  centre channel, south  1304.6, 743.9   17.5 x 13.6  14
-spare_g17  centre channel, south  905.0, 462.4    14.3 x 10.9  14
-spare_g18  centre channel, south  1246.1, 461.0   17.5 x 13.6  14
-spare_g19  south strip            558.7, 151.0    17.0 x 13.6  14
-spare_g20  south strip            1597.6, 151.0   22.1 x 13.6  14
+spare_g00  north strip            1075.7, 2639.8  14.3 x 13.6  14
+spare_g01  gap 1-2, west          365.7, 2033.2   16.6 x 13.6  14
+spare_g02  gap 1-2, east          1785.0, 2031.8  14.3 x 10.9  14
+spare_g03  centre channel, north  1076.2, 2001.9  16.1 x 16.3  14
+spare_g04  gap 2-3, west          364.6, 1471.5   15.2 x 16.3  14
+spare_g05  gap 2-3, east          1786.2, 1471.5  14.7 x 10.9  14
+spare_g06  centre channel, south  848.7, 1308.3   21.2 x 10.9  14
+spare_g07  centre channel, south  1077.5, 1307.0  22.5 x 13.6  14
+spare_g08  centre channel, south  1304.8, 1307.0  14.3 x 13.6  14
+spare_g09  centre channel, south  853.5, 1024.1   21.6 x 13.6  14
+spare_g10  centre channel, south  1076.9, 1025.4  22.1 x 16.3  14
+spare_g11  centre channel, south  1305.0, 1025.4  21.2 x 16.3  14
+spare_g12  gap 3-4, west          367.5, 854.1    21.2 x 10.9  14
+spare_g13  gap 3-4, east          1789.6, 852.7   24.4 x 13.6  14
+spare_g14  centre channel, south  851.2, 743.9    18.9 x 13.6  14
+spare_g15  centre channel, south  1077.5, 746.6   17.0 x 13.6  14
+spare_g16  centre channel, south  1304.1, 743.9   19.3 x 13.6  14
+spare_g17  centre channel, south  904.6, 462.4    14.3 x 10.9  14
+spare_g18  centre channel, south  1248.2, 463.8   17.0 x 13.6  14
+spare_g19  south strip            557.3, 152.3    19.8 x 10.9  14
+spare_g20  south strip            1592.3, 151.0   26.2 x 8.2   14
 =========  =====================  ==============  ===========  =====
 
 .. END SPARE CELLS

@@ -616,7 +616,7 @@ that drives the 17 root buffers. With the farthest sinks (the staging
 banks of the outer rows and the ``clk_core`` halves of the channel ports)
 about 3.2 mm of route from the pin, the path to them is 3.3 to 3.5 ns at
 best. The stage table of the latest sink is part of the clock report. The
-routed tree of release 1.1 reaches 4.76 ns at ss (run r18), so the 3.0 ns
+routed tree of release 1.1 reaches 4.64 ns at ss (run r20), so the 3.0 ns
 insertion target is not met, and the miss is listed as open.
 Delay cells balance the early branches up to 0.35 ns below the latest
 sink (routing spread the estimated arrivals by about 0.2 ns), ahead of the
@@ -649,8 +649,8 @@ the fast one) placed beside its register in the north strip at placement,
 where they count in the strip's density. Hold repair tops up what remains.
 
 The ``clk_nand`` tree starts at the south centre and has the same four
-cells, its spines along the south strip where its sinks lie: 2.62 to
-3.21 ns routed at ss in func and capture (r18), inside 3.5 ns and a 0.6 ns
+cells, its spines along the south strip where its sinks lie: 2.56 to
+3.13 ns routed at ss in func and capture (r20), inside 3.5 ns and a 0.6 ns
 window. ``clk_ctl`` is built
 by the same script and delayed ahead of its root buffers towards the mean
 latency of ``clk_core``, so that the configuration paths between them need

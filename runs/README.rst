@@ -182,6 +182,24 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 553,921
+   * - r19
+     - 870a70a to ee11e90
+     - five layouts, partial sign-off
+     - +0.016 to +0.224
+     - 0
+     - +0.019 to +0.025
+     - none
+     - 0
+     - 532,760 to 537,935 (diodes apart)
+   * - r20
+     - ee11e90
+     - full sign-off
+     - +0.016
+     - 0
+     - +0.025
+     - none
+     - 0
+     - 533,821
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -191,8 +209,9 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r11_eco_left_shorts.rst``, ``r12_signoff_shared_trunks.rst``,
 ``r13_signoff_open.rst``, ``r14_outline_and_tree.rst``,
 ``r15_release.rst``, ``r15_reset_noise.rst``, ``r16_estimate_gap.rst``,
-``r17_release_1_1_layouts.rst``, ``r18_release_1_1.rst``.
-``signoff.csv`` holds the main figures of r18 for sign-off's record check,
+``r17_release_1_1_layouts.rst``, ``r18_release_1_1.rst``,
+``r19_area_recovery.rst``, ``r20_release_1_1.rst``.
+``signoff.csv`` holds the main figures of r20 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
 cell area includes the clock tree and repair cells.
