@@ -558,7 +558,8 @@ and the plan only. N1 to N10 are its findings.
      - serious
      - Reset nets are routed at triple spacing and their drivers sized up
        by length and fan-out; release 1.0's four nets fell below the limit,
-       and two new ones (0.30 and 0.33 at ff) are listed as open.
+       and two new ones (0.30 and 0.33 at ff, r18) were listed as open;
+       on r20's layout none is over the limit (worst 0.264).
      - ``make reset-noise`` on the final extraction.
    * - N8
      - Two parts could take the ports of the same chain.

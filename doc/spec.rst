@@ -774,6 +774,8 @@ by a non-default rule set before global and detailed routing, and the
 driver of each one longer than 200 um takes the largest size of its kind
 before global routing. Spacing keeps neighbours off the same layer only,
 and a lower driver resistance lets less of the coupled charge through.
+On the layout of run r20 the worst net is at 0.264 of the supply at ff,
+and none is over the limit.
 
 Power grid
 ==========
