@@ -200,6 +200,33 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 533,821
+   * - r21a
+     - after 658a8cd
+     - ECO, stopped
+     - not kept
+     - not kept
+     - not kept
+     - none
+     - router 0
+     - 527,995 at global route
+   * - r21b
+     - after 658a8cd
+     - ECO, stopped
+     - +0.239 at global route
+     - 0
+     - +0.113 at global route
+     - none
+     - router 0
+     - 530,025 at global route
+   * - r21c
+     - after 658a8cd
+     - ECO, stopped
+     - -0.051 routed, +0.039 after the ECO's func round
+     - -0.1 routed, 0 after it
+     - +0.113 at global route
+     - none
+     - router 0
+     - 525,981 at global route
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -210,7 +237,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r13_signoff_open.rst``, ``r14_outline_and_tree.rst``,
 ``r15_release.rst``, ``r15_reset_noise.rst``, ``r16_estimate_gap.rst``,
 ``r17_release_1_1_layouts.rst``, ``r18_release_1_1.rst``,
-``r19_area_recovery.rst``, ``r20_release_1_1.rst``.
+``r19_area_recovery.rst``, ``r20_release_1_1.rst``,
+``r21_area_attempt.rst``.
 ``signoff.csv`` holds the main figures of r20 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
