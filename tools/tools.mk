@@ -119,3 +119,39 @@ endef
 sdf_simulation_status = mkdir -p $(dir $(6)) && $(POPPY) sim '-DUNIT_DELAY=' -neg_tchk -tchk_xgen --timescale 1ns/1ps \
   $(KIT_MODELS) -I $(4) $(3) $(2) -sdf max:$(1).dut=$(5) -tchk_report $(basename $(6)).violations $(7) \
   --top $(1) --seed 1 --threads 3 > $(6) 2>&1 || status=1
+
+# MUTANTS AGAINST THE DESIGN
+# One unit of the RTL against a changed copy of it, from reset, for a shell
+# loop: status is set to 1 unless the copy is proved equal. $(1) working
+# folder, $(2) unit, $(3) files of the design, $(4) files of the copy, whose
+# unit keeps its name, $(5) libraries, $(6) clock ports, $(7) ticks for which
+# the reset is held, $(8) the reset and $(9) the held inputs, each as
+# NAME=VALUE,.., $(10) parameters of the unit on both sides and $(11) on the
+# copy alone (-G NAME=VALUE). The verdict line of the log is printed.
+mutant_equivalence_status = rm -rf $(1) && mkdir -p $(1)/in \
+  && $(GATESYN) ref --top $(2) $(10) $(foreach lib,$(5),--lib $(lib)) -o $(1)/in/reference.v $(3) > $(1)/reference.log 2>&1 \
+  && $(GATESYN) --top $(2) $(10) $(11) $(foreach lib,$(5),--lib $(lib)) $(foreach lef,$(CELL_LEFS),--lef $(lef)) --same-polarity \
+       --threads $(THREADS) $(foreach cell,$(SYNTH_DONT_USE),--dont-use '$(cell)') --stages $(1)/in/stages -o $(1)/in/netlist.v $(4) \
+       > $(1)/synth.log 2>&1 \
+  && printf '%s\n' \
+       "input_paths:" \
+       "  - ['in/reference.v', 'in/reference.v.boxes']" \
+       "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+       "verilog_design1_top: '$(2)'" \
+       "verilog_design2_top: '$(2)'" \
+       "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(5),'$(lib)'))]" \
+       "mode: reset" \
+       "golden_x: free" \
+       "coarse_cells: true" \
+       "clock: [$$(echo $(6) | sed 's/,/, /g')]" \
+       "control_rule: off" \
+       "reset: {$$(echo $(8) | sed 's/=/: /g; s/,/, /g')}" \
+       "reset_cycles: $(7)" \
+       "constants: {$$(echo $(9) | sed 's/=/: /g; s/,/, /g')}" \
+       "hints: ['in/stages']" \
+       "threads: $(THREADS)" \
+       "budget_wall_s: 600" \
+       "report_json: report.json" \
+       "log_file: eqcheck.log" > $(1)/job.yaml \
+  && (cd $(1) && $(EQCHECK) --config job.yaml > run.log 2>&1) || status=1; \
+  grep -h "Verdict" $(1)/run.log 2>/dev/null || tail -3 $(1)/synth.log $(1)/reference.log
