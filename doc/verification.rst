@@ -434,63 +434,215 @@ Mutants that survive
 ====================
 
 The sign-off run draws 30 mutants over all modules and 20 in control logic.
-The main bench catches 22 of the 30 and 17 of the 20 (run r15 of the run
-table, the same in the development runs before it). With the test-mode bench
-below as an extra bench, a development run of the bench and mutant checks on
-the same RTL catches 23 of the 30 and 17 of the 20. Sign-off counts an extra
-bench only outside a release, so at a release the figure is still 22 of 30.
-Each survivor below was worked through against the interface
-specification's input rules. The equivalence proof of the sign-off run
-starts from zeros with free inputs, so it cannot use those rules.
+In a development run of the bench and mutant checks (``signoff run
+signoff/vault_engine.toml --only bench,mutants`` on commit 68e8f53), the
+main bench with the test-mode bench below as an extra bench catches 23 of
+the 30 and 17 of the 20. The test-mode bench adds the shift select mutant of
+the clk_nand clock controller (``scan_en`` inverted in ``shift_select``).
+Sign-off counts an extra bench only outside a release, so at a release the
+figure is 22 of 30, the same as in run r15.
+
+Sign-off replaces a mutant only when its own proof, which starts from zeros
+with free inputs, shows that no output changes. That proof cannot use the
+interface specification's input rules and reset lengths, so we prove the
+survivors ourselves. Each one is reproduced as a patch in ``tests/mutants``
+applied to a copy of the RTL. The unit that holds it and the patched copy run
+side by side on the same inputs, from one arbitrary start state with the
+reset asserted, and the proof shows that their outputs never differ. Where
+that needs a rule on the unit's inputs, the harness assumes it, and the
+tables below say where the rule comes from. Six of the seven survivors are
+proved this way and one stays listed.
+
+``make mutant-survivors`` runs every proof and fails unless all of them
+pass. ``make test-mutant-survivors`` runs each proof once more on a patch in
+``tests/cases`` that does change the ports, and fails unless every proof
+rejects its patch.
+
+Proofs
+------
+
+The equivalence checker was tried first on every survivor, unit against
+patched unit from a reset of 8 clock ticks with free inputs after it. It
+reports a difference or no answer for five (listed at the end of this
+section), because a difference is reachable once the inputs break a rule
+that it has no way to hold. It proved the rx position mutant once, with 4
+threads in 35 s, but stopped undecided on the same job with 2 and 3 threads
+after about 550 s, so that one is not counted as proved by it. All six are
+proved with SymbiYosys by k-induction (yosys-smtbmc and z3), with the clocks
+as free inputs. Besides the outputs, each harness asserts a relation between
+the two copies' registers that makes the induction close. The SRAM macro is
+cut out, and the read data of the two copies is tied together while the
+proof checks that both macros see the same writes and reads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 24 28 30 18
 
    * - mutant
-     - reason
-   * - restore write pointer bit 1 stuck at 0
-     - Only the order of the WRITEs of pages on different channels changes,
-       which the interface specification leaves free, also where two pages
-       name one DRAM page (Restore). Framers 2 and 3 are still served,
-       because framers 0 and 1 each need 16 cycles to load a line.
-   * - framer 0's occupancy flag of beat 3 set by beat 1
-       (``beat_full_next``)
-     - The drain starts one cycle after beat 0 and takes a word per cycle,
-       so words 12 to 15 are reached ten cycles after beat 3, whose four
-       valid cycles follow beat 0 at once. The next line for the same framer
-       comes at least 16 cycles after the last, because the lines of the
-       other three framers, four valid cycles each, return in between. The
-       framer's ``staging_overwrite`` assertion fires on this mutant in the
-       RTL, but the mutants are simulated without assertions.
-   * - ``uncorrectable_count_inc`` never reset
-     - It takes 0 at the first ``clk_core`` edge of the reset, because the
-       syndrome stage that drives it is cleared, and the counter report that
-       reads it is in reset for at least 8 cycles.
-   * - ``stage1`` of channel 1's release synchronizer never reset
-     - Its input, the core half's release toggle, is cleared by the same
-       reset, and ``clk_nand`` runs through the reset of at least 106.7 ns,
-       so the flop takes the cleared value long before the reset ends.
-   * - framer 1's ``page_start`` with ``page_in_progress`` inverted
-     - The page kind is then reloaded from the descriptor at every word
-       after the first, and it is used only in the data phase. While a page
-       streams its data the descriptor holds that page or a next one of the
-       same kind, because the manifest opens only after every data page has
-       been reported sent, and a new vault only after the manifest's report.
+     - proof
+     - rules assumed
+     - result
    * - framer 0's ``rx_pos`` bit 8 inverted in the saturation compare
-     - The position stops at 773 instead of 517. Every other compare on it
-       is at 516 or below and neither value wraps, so a longer page behaves
-       the same and fails its CRC check either way.
+       (``rx_pos_saturation``)
+     - the two framers have equal outputs. The design's position stays at
+       or below 517, and the copy's is equal to it or both have stopped.
+     - none
+     - passes, depth 2, in 76 s
    * - framer 1's ``rx_crc_ok`` not cleared by a channel reset
-     - The flag is written with the last word of every kept page, in the
-       cycle in which the page becomes held, and read only while it is held.
+       (``rx_crc_ok_channel_reset``)
+     - the two framers have equal outputs, apart from ``rx_crc_ok``, which
+       is equal while ``rx_page_ready`` is high. Vault control
+       (``rx_crc_ok_use``) judges a page in STEP_DECIDE only on a flag taken
+       in a cycle in which that page was held, and reads the flag it took
+       (``chosen_crc_ok``) in STEP_DECIDE alone.
+     - none
+     - both pass, induction at depth 2 and 16
+   * - ``uncorrectable_count_inc`` never reset
+       (``uncorrectable_count_reset``)
+     - the two datapaths have equal outputs, and the count is equal once
+       the reset has seen two clock edges
+     - a reset covers at least two ``clk_core`` edges
+     - passes, depth 8
+   * - ``stage1`` of channel 1's release synchronizer never reset
+       (``release_toggle_reset``, ``release_sync_stage1_reset``)
+     - the channel port's release toggle is low while its clk_nand half is
+       in reset, and the two synchronizers then have equal outputs
+     - a framer releases a page only after taking its last word, a reset
+       covers two ``clk_nand`` edges
+     - both pass, depth 12 and 8
+   * - framer 1's ``page_start`` with ``page_in_progress`` inverted
+       (``page_start_in_progress``)
+     - the two framers have equal outputs, and equal page kinds outside the
+       header phase
+     - a page opens only while the framer is ready, and a page of the other
+       kind only once every page opened before has been reported sent or
+       dropped by a channel reset
+     - passes, depth 4
+   * - framer 0's occupancy flag of beat 3 set by beat 1
+       (``beat_full_early``)
+     - the two framers have equal outputs. The harness follows each line
+       from its first beat and requires the drain to be at word n - 1 in
+       cycle n.
+     - whole lines, lines of one framer 16 cycles apart, no accepted beat
+       after a dropped one, at most 32 lines in flight
+     - passes, depth 4, in 22 minutes
 
-The write pointer could be caught with more text in the interface
-specification. It needs a fixed winner where pages on two channels name one
-DRAM page, for example the later sequence number, which the present
-round-robin does not promise. The three control survivors (framer 3's
-release stuck at 1, the row gate of bank 13 held closed, ``seq_down`` stuck
-at 1) are within that draw's bar.
+The rules come from the RTL that drives each unit and from the interface
+specification:
+
+- The reset lengths follow from the minimum of 8 ``clk_core`` periods
+  (106.7 ns, ten ``clk_nand`` periods) and the two synchronizer edges
+  after it. Every reader of ``uncorrectable_count_inc`` in ``ctl_regs`` is
+  held by the same synchronized reset.
+- A framer sets ``rx_page_release`` only from RX_RECEIVE on a taken last
+  word, or from RX_HELD and RX_WRITE, which only such a word enters, and
+  its channel reset returns it to RX_RECEIVE. The receive FIFO of a channel
+  stays empty until its clk_nand half has left reset.
+- Vault control opens a group only with ``page_open_ready`` high on every
+  framer, and the manifest only once ``table_count`` is zero, that is once
+  every data group has been retired on four ``page_sent`` reports. A new
+  vault starts only after the manifest's ``page_sent``. Pages are otherwise
+  dropped only by a channel reset.
+- The PHY returns the four valid cycles of a line together and lines in
+  the order of the READs, and the relay never stalls. The sequencer reads
+  line j of the four pages of a group in turn, so the lines of the other
+  three framers, four beats each, come between two lines of one framer.
+  After a channel reset it starts no read until ``sequencer_idle``, which
+  waits for ``read_busy`` to fall. It issues a read only on a framer's
+  credit, and a framer has 32.
+
+The proofs and the equivalence checker run in functional mode, with
+``scan_en`` and ``test_mode`` low where the unit has them. The beat proof
+also steps the clock regularly, with one input sample a period.
+
+Seen to fail
+------------
+
+``make test-mutant-survivors`` gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - proof
+     - patch in ``tests/cases``
+     - result
+   * - ``rx_pos_saturation``
+     - framer 0 saturates at 516
+     - induction fails on ``related``
+   * - ``rx_crc_ok_channel_reset``
+     - framer 1's flag not written at a page's last word
+     - induction fails on ``crc_flag`` and ``related``
+   * - ``rx_crc_ok_use``
+     - a page is offered without ``rx_page_ready``
+     - counterexample at step 6 (``taken_while_held``)
+   * - ``uncorrectable_count_reset``
+     - the count holds its value between beats
+     - induction fails on ``count``
+   * - ``release_toggle_reset``
+     - the release toggle has no reset
+     - counterexample at step 1 (``toggle_low``)
+   * - ``release_sync_stage1_reset``
+     - ``stage1`` is set, not cleared, by the reset
+     - counterexample at step 4 (``first_stage``)
+   * - ``page_start_in_progress``
+     - framer 1 takes the page kind from the open bus
+     - induction fails on ``related``
+   * - ``beat_full_early``
+     - framer 0 never marks beat 3 full
+     - induction fails on ``related``
+
+An induction that fails is no pass, and with it the proof stays open. The
+patches change the ports, so these proofs cannot pass on them.
+
+What stays listed
+-----------------
+
+The restore write pointer with bit 1 stuck at 0 (``write_pointer_bit1``)
+changes only the order of the WRITEs of pages on different channels. The
+interface specification leaves that order free, also where two pages name
+one DRAM page (Restore), so no port test can catch it. What the
+specification does promise for restore is that every line of every
+accepted page is written once with its data, and the pages of one channel
+in sequence order. A proof of that needs the framers, the sequencer and the
+DRAM timing together, and we have not run one. The equivalence checker
+finds ``dfi_address`` different, as expected.
+
+The three control survivors (framer 3's release stuck at 1, the row gate of
+bank 13 held closed, ``seq_down`` stuck at 1) are within that draw's bar and
+have not been worked through.
+
+The equivalence checker on each survivor (``make mutant-equivalence``), unit
+against the patched unit from a reset of 8 ticks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - mutant
+     - unit
+     - answer
+   * - ``write_pointer_bit1``
+     - ``dfi_sequencer``
+     - not equivalent, ``dfi_address[5]``
+   * - ``beat_full_early``
+     - ``page_framer``
+     - not equivalent, ``staging_busy``
+   * - ``uncorrectable_count_reset``
+     - ``line_datapath``
+     - not equivalent, ``uncorrectable_count_inc`` in a later reset
+   * - ``release_sync_stage1_reset``
+     - ``channel_port``
+     - not equivalent, ``ch_rx_ready``
+   * - ``page_start_in_progress``
+     - ``page_framer``
+     - not equivalent, the ring read address
+   * - ``rx_pos_saturation``
+     - ``page_framer``
+     - equivalent with 4 threads, no answer with 2 and 3
+   * - ``rx_crc_ok_channel_reset``
+     - ``page_framer``
+     - no answer (no relation found between the registers)
 
 Test-mode bench
 ---------------
