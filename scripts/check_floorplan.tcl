@@ -74,8 +74,10 @@ set utilization_tolerance 1.0
 set ratio_target 1.30
 set ratio_tolerance 0.03
 set corridor_width 25.3
-set gap_widths {140.0 150.0 250.0}
+set gap_widths {300.0 170.0 130.0}
 set gap_tolerance 3.5
+set north_strip_height 253.0
+set south_strip_height 220.0
 set halo 10.0
 set density_limit 65.0
 set chain_count 16
@@ -116,9 +118,8 @@ record corridors [expr {abs($west_corridor - $corridor_width) <= 0.5 && abs($eas
 
 # MACROS
 # Eight SRAMs, fixed, in two columns of four: west MY flush with the core's
-# west edge, east R0 flush with its east edge; the directory in rows 1-2,
-# the framer rings in rows 3-4; gaps of 60 um, 80 um below row 3; top edges
-# 0.8 um above a multiple of 6.9 um.
+# west edge, east R0 flush with its east edge; the framer rings in rows 1-2,
+# the directory in rows 3-4; top edges 0.8 um above a multiple of 6.9 um.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram} {
@@ -164,7 +165,7 @@ dict for {side entries} $columns {
   for {set r 0} {$r < [llength $rows]} {incr r} {
     set inst [lindex $rows $r 1]
     set name [string map {\\ {}} [$inst getName]]
-    set kind [expr {$r < 2 ? "directory" : "framer"}]
+    set kind [expr {$r < 2 ? "framer" : "directory"}]
     record "row [expr {$r + 1}] $side" [string match "*$kind*" $name] $name
     if {$r > 0} {
       set gap [um [expr {[[[lindex $rows [expr {$r - 1}] 1] getBBox] yMin] - [[$inst getBBox] yMax]}]]
@@ -172,6 +173,29 @@ dict for {side entries} $columns {
       record "gap [expr {$r}]-[expr {$r + 1}] $side" [expr {abs($gap - $want) <= $gap_tolerance}] [format "%.2f um (target %.0f)" $gap $want]
     }
   }
+}
+
+# ROW EDGES
+# Top and bottom of each row over both columns, in database units, for the
+# strips, the pin stretches and the unit regions below.
+set row_edges {}
+if {[llength [dict get $columns west]] == 4 && [llength [dict get $columns east]] == 4} {
+  set west_rows [lsort -integer -decreasing -index 0 [dict get $columns west]]
+  set east_rows [lsort -integer -decreasing -index 0 [dict get $columns east]]
+  foreach west_entry $west_rows east_entry $east_rows {
+    set west_box [[lindex $west_entry 1] getBBox]
+    set east_box [[lindex $east_entry 1] getBBox]
+    lappend row_edges [list [expr {max([$west_box yMax], [$east_box yMax])}] [expr {min([$west_box yMin], [$east_box yMin])}]]
+  }
+  set channel_x0 [expr {max([[[lindex $west_rows 0 1] getBBox] xMax], [[[lindex $west_rows 3 1] getBBox] xMax]) + round($halo * $dbu)}]
+  set channel_x1 [expr {min([[[lindex $east_rows 0 1] getBBox] xMin], [[[lindex $east_rows 3 1] getBBox] xMin]) - round($halo * $dbu)}]
+
+  set north_strip [um [expr {[$core yMax] - [lindex $row_edges 0 0]}]]
+  set south_strip [um [expr {[lindex $row_edges 3 1] - [$core yMin]}]]
+  record north_strip [expr {abs($north_strip - $north_strip_height) <= $gap_tolerance}] \
+    [format "%.2f um (target %.0f)" $north_strip $north_strip_height]
+  record south_strip [expr {abs($south_strip - $south_strip_height) <= $gap_tolerance}] \
+    [format "%.2f um (target %.0f)" $south_strip $south_strip_height]
 }
 
 # HALOS
@@ -238,6 +262,159 @@ if {$stage eq "place"} {
       lassign $entry name rows cells
       set density [expr {$rows > 0 ? 100.0 * $cells / $rows : 0.0}]
       record "density $name" [expr {$density <= $density_limit}] [format "%.1f %%" $density]
+    }
+  }
+}
+
+# UNIT PLACEMENT
+# The unit fences hold during global placement only, so the legalized
+# registers are judged against the fence regions widened by 30 um. A
+# register is a cell with a CLK pin, clock gates included, and belongs to
+# the unit whose name it starts with. Channel-port registers go by the
+# controller mux that their clock comes from.
+if {$stage eq "place"} {
+  source [file join $flow_dir clock_sinks.tcl]
+  set unit_margin 30.0
+  set unit_share 95.0
+  set read_reach 120.0
+  set read_count 32
+
+  proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  proc domain_registers {mux} {
+    global block
+    set inst [$block findInst $mux]
+    if {$inst eq "NULL"} {
+      error "no clock mux $mux"
+    }
+    set found [dict create]
+    foreach iterm [clock_sinks [[$inst findITerm X] getNet] 1] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        dict set found [$iterm getInst] 1
+      }
+    }
+    return $found
+  }
+
+  # Directory read registers
+  # Repair may have buffered the dout1 nets, so the loads are followed
+  # through buffers to the registers' D pins.
+  set read_registers [dict create]
+  foreach inst $macros {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match *directory* $name]} {
+      continue
+    }
+    set ends {}
+    set members {}
+    foreach iterm [$inst getITerms] {
+      if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend ends [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set nets [list [$iterm getNet]]
+      while {$nets ne ""} {
+        set next {}
+        foreach net $nets {
+          foreach load [$net getITerms] {
+            set cell [$load getInst]
+            if {[$load isOutputSignal] || $cell eq $inst} {
+              continue
+            }
+            if {[regexp {__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds)_\d+$} [[$cell getMaster] getName]]} {
+              lappend next [[$cell findITerm X] getNet]
+            } elseif {[[$load getMTerm] getName] eq "D" && [[$cell getMaster] findMTerm CLK] ne "NULL"} {
+              lappend members $cell
+              dict set read_registers $cell 1
+            }
+          }
+        }
+        set nets $next
+      }
+    }
+    if {$ends eq ""} {
+      record "read_registers $name" 0 "no dout1 pins connected"
+      continue
+    }
+    set ends [lsort -integer -index 0 $ends]
+    set channel_end [expr {[lindex $ends 0 0] + [lindex $ends end 0] < 2 * $middle ? [lindex $ends end] : [lindex $ends 0]}]
+    set farthest 0.0
+    foreach cell $members {
+      lassign [centre $cell] x y
+      set farthest [expr {max($farthest, hypot($x - [lindex $channel_end 0], $y - [lindex $channel_end 1]))}]
+    }
+    set farthest [um $farthest]
+    record "read_registers $name" [expr {[llength $members] == $read_count && $farthest <= $read_reach}] \
+      [format "%d registers (%d wanted), farthest %.1f um from the channel end of dout1 (at most %.0f)" \
+        [llength $members] $read_count $farthest $read_reach]
+  }
+
+  # Unit regions
+  # North half: the centre channel from the top of row 3 up, and the north
+  # strip. Tracker and walker: the channel beside the upper half of row 3.
+  # Nand halves: the south strip. The tracker's read registers stand in the
+  # gaps above their macros, so they are judged above and left out here.
+  if {[llength $row_edges] != 4} {
+    record unit_regions 0 "no macro rows to find the regions from"
+  } elseif {[catch {list [domain_registers u_core_clock.u_shift_mux.u_cell] [domain_registers u_nand_clock.u_shift_mux.u_cell]} domains]} {
+    record unit_regions 0 $domains
+  } else {
+    lassign $domains core_registers nand_registers
+    set halo_width [expr {round($halo * $dbu)}]
+    set row3_top [lindex $row_edges 2 0]
+    set row3_middle [expr {($row3_top + [lindex $row_edges 2 1]) / 2}]
+    set regions [dict create \
+      north_units [list \
+        [list $channel_x0 [expr {$row3_top + $halo_width}] $channel_x1 [$core yMax]] \
+        [list [$core xMin] [expr {[lindex $row_edges 0 0] + $halo_width}] [$core xMax] [$core yMax]]] \
+      tracker_walker [list [list $channel_x0 $row3_middle $channel_x1 [expr {$row3_top + $halo_width}]]] \
+      nand_halves [list [list [$core xMin] [$core yMin] [$core xMax] [expr {[lindex $row_edges 3 1] - $halo_width}]]]]
+
+    set units {
+      framers          north_units    {^g_channel\[\d+\]\.u_framer\.}  any
+      channel_core     north_units    {^g_channel\[\d+\]\.u_channel\.} core
+      datapath         north_units    {^u_datapath\.}                  any
+      vault            north_units    {^u_vault\.}                     any
+      budget           north_units    {^u_budget\.}                    any
+      sequencer        north_units    {^u_sequencer\.}                 any
+      control_regs     north_units    {^u_ctl_regs\.}                  any
+      tracker          tracker_walker {^u_tracker\.}                   any
+      walker           tracker_walker {^u_walker\.}                    any
+      channel_nand     nand_halves    {^g_channel\[\d+\]\.u_channel\.} nand
+    }
+    set margin [expr {round($unit_margin * $dbu)}]
+    foreach {unit region pattern domain} $units {
+      set total 0
+      set inside 0
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm CLK] eq "NULL" || [dict exists $read_registers $inst]
+            || ![regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+          continue
+        }
+        if {($domain eq "core" && ![dict exists $core_registers $inst])
+            || ($domain eq "nand" && ![dict exists $nand_registers $inst])} {
+          continue
+        }
+        incr total
+        if {![$inst isPlaced]} {
+          continue
+        }
+        lassign [centre $inst] x y
+        foreach box [dict get $regions $region] {
+          lassign $box x0 y0 x1 y1
+          if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
+            incr inside
+            break
+          }
+        }
+      }
+      set share [expr {$total > 0 ? 100.0 * $inside / $total : 0.0}]
+      record "unit $unit" [expr {$total > 0 && $share >= $unit_share}] \
+        [format "%.1f %% of %d registers in %s (at least %.0f)" $share $total $region $unit_share]
     }
   }
 }
@@ -314,6 +491,45 @@ foreach bterm [$block getBTerms] {
 record pins_placed [expr {[llength $unplaced] == 0}] "[llength $unplaced] of $pin_count signal pins unplaced [lrange $unplaced 0 4]"
 record pin_sides [expr {[llength $wrong] == 0}] "[llength $wrong] on the wrong side [lrange $wrong 0 4]"
 record pin_layers [expr {[llength $high] == 0}] "[llength $high] signal pins above met4 [lrange $high 0 4]"
+
+# PIN STRETCHES
+# The marks enter the west edge in the gap between rows 2 and 3, beside the
+# tracker, and power_fail in the north strip with the control port.
+proc pin_stretch {pattern} {
+  global block
+  set low ""
+  set high ""
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp $pattern [$bterm getName]]} {
+      continue
+    }
+    incr count
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
+        set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
+      }
+    }
+  }
+  return [list $count $low $high]
+}
+if {[llength $row_edges] != 4} {
+  record mark_pins 0 "no macro rows to place the pins against"
+  record power_fail_pin 0 "no macro rows to place the pin against"
+} else {
+  set gap_low [lindex $row_edges 2 0]
+  set gap_high [lindex $row_edges 1 1]
+  lassign [pin_stretch {^mark_}] count low high
+  record mark_pins [expr {$count > 0 && $low ne "" && $low >= $gap_low && $high <= $gap_high}] \
+    [format "%d pins at %s to %s um, gap 2-3 from %.2f to %.2f um" $count \
+      [expr {$low eq "" ? "-" : [format %.2f [um $low]]}] [expr {$high eq "" ? "-" : [format %.2f [um $high]]}] \
+      [um $gap_low] [um $gap_high]]
+  set strip_low [lindex $row_edges 0 0]
+  lassign [pin_stretch {^power_fail$}] count low high
+  record power_fail_pin [expr {$count == 1 && $low ne "" && $low >= $strip_low}] \
+    [format "at %s um, north strip from %.2f um" [expr {$low eq "" ? "-" : [format %.2f [um $low]]}] [um $strip_low]]
+}
 
 # ROUTING LAYERS AND GRID
 # Signals on met1 to met4, the grid on met1, met4 and met5, block supply
