@@ -1,9 +1,10 @@
 #!/bin/sh
-# Runs one proof of tests/mutants: prove.sh NAME BUILD_FOLDER [PATCH]
-# A PATCH given replaces the proof's own mutant, or changes the design files of a proof that has none.
 set -e
 name=$1
 work=$2/$name
+
+# A third argument names a patch that replaces the proof's own mutant, or that changes the design
+# files of a proof that has no mutant.
 patch_file=${3:-tests/mutants/$name.patch}
 
 # DESIGN FILES
