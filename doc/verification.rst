@@ -525,7 +525,7 @@ proof checks that both macros see the same writes and reads.
        cycle n.
      - whole lines, lines of one framer 16 cycles apart, no accepted beat
        after a dropped one, at most 32 lines in flight
-     - passes, depth 4, in 22 minutes
+     - passes, depth 4, in 19 to 22 minutes
 
 The rules come from the RTL that drives each unit and from the interface
 specification:
