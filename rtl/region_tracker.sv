@@ -124,19 +124,15 @@ module region_tracker (
     end
   end
 
+  // These registers stand at the far end of the clock tree, beside the macros, so they
+  // load on an enable rather than behind a clock gate, which would add a stage there.
   for (genvar ram = 0; ram < 4; ram++) begin : g_read
-    logic        read_clk;
     logic [31:0] read_hold;
 
-    clock_gate u_read_gate (
-      .clk         (clk),
-      .enable      (read_pending[ram]),
-      .test_enable (scan_en),
-      .gated_clk   (read_clk)
-    );
-
-    always_ff @(posedge read_clk) begin
-      read_hold <= ram_read_data[32*ram +: 32];
+    always_ff @(posedge clk) begin
+      if (read_pending[ram]) begin
+        read_hold <= ram_read_data[32*ram +: 32];
+      end
     end
 
     assign read_word[ram] = read_hold;
