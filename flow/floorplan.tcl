@@ -11,9 +11,10 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 # MACRO SLOTS
-# Directory RAM k goes to row 1 + k/2, framer RAM k to row 3 + k%2, and both
-# kinds to column k%2 and k/2 respectively, so that framers 0 and 1 stand over
-# the west half of the channel pins and framers 2 and 3 over the east half.
+# Framer RAM k goes to row 1 + k%2 and directory RAM k to row 3 + k/2, in
+# column k/2 and k%2 respectively: the framers, the datapath and the DFI
+# port stand together in the north half beside the clk_core root, and only
+# the channel streams and the walker's region numbers cross the die.
 proc macro_index {name key} {
   set parts [split [string map {\\ {}} $name] .]
   for {set i 0} {$i < [llength $parts]} {incr i} {
@@ -37,9 +38,9 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   if {[set k [macro_index $name directory]] >= 0} {
-    dict set slots $name [list [expr {1 + $k / 2}] [expr {$k % 2}]]
+    dict set slots $name [list [expr {3 + $k / 2}] [expr {$k % 2}]]
   } elseif {[set k [macro_index $name framer]] >= 0} {
-    dict set slots $name [list [expr {3 + $k % 2}] [expr {$k / 2}]]
+    dict set slots $name [list [expr {1 + $k % 2}] [expr {$k / 2}]]
   } else {
     utl::error FLW 901 "SRAM $name belongs to neither the directory nor a framer"
   }
@@ -56,10 +57,10 @@ if {[dict size $slots] != 8} {
 set macro_width [expr {[$sram getWidth] / double($dbu)}]
 set macro_height [expr {[$sram getHeight] / double($dbu)}]
 set halo 10.0
-set south_strip 300.0
-set gap_lower 250.0
-set gap_middle 150.0
-set gap_upper 140.0
+set south_strip 220.0
+set gap_lower 130.0
+set gap_middle 170.0
+set gap_upper 300.0
 set grid_pitch 6.9
 set grid_offset 0.8
 
@@ -105,77 +106,6 @@ foreach name [dict keys $slots] {
   set x1 [expr {min([$box xMax] + round($halo * $dbu), [$core xMax])}]
   set y1 [expr {min([$box yMax] + round($halo * $dbu), [$core yMax])}]
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
-}
-
-# STAGING BANKS
-# Each framer's staging bank, and the cells that drive its SRAM's port-0
-# data, address and enables, are fenced below the data-in pins, which they
-# write: row 3's in the gap below row 3, row 4's at the top of the south
-# strip. The fences hold during global placement only (see
-# release_fences.tcl). Each is sized to hold its members at 35 %, counted
-# with the scan flops that replace their registers after the floorplan.
-set bank_fill 0.35
-set bank_height 100.0
-dict for {name slot} $slots {
-  lassign $slot row column
-  if {$row < 3} {
-    continue
-  }
-  set macro [$block findInst $name]
-  set framer [string range $name 0 [expr {[string first .u_ring $name] - 1}]]
-  set members [dict create]
-  foreach inst [$block getInsts] {
-    if {[string first "$framer.g_bank" [$inst getName]] == 0} {
-      dict set members $inst 1
-    }
-  }
-  if {[dict size $members] == 0} {
-    utl::warn FLW 904 "no staging bank cells found under $framer"
-    continue
-  }
-  foreach iterm [$macro getITerms] {
-    if {[regexp {^(din0|addr0|csb0|web0)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      foreach driver [[$iterm getNet] getITerms] {
-        if {[$driver isOutputSignal]} {
-          dict set members [$driver getInst] 1
-        }
-      }
-    }
-  }
-  set area 0.0
-  foreach inst [dict keys $members] {
-    set master [$inst getMaster]
-    if {[set twin [scan_twin [$master getName]]] ne ""} {
-      set master $twin
-    }
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-  }
-
-  set pins_x0 [$core xMax]
-  set pins_x1 [$core xMin]
-  foreach iterm [$macro getITerms] {
-    if {[string match {din0*} [[$iterm getMTerm] getName]]} {
-      set box [$iterm getBBox]
-      set pins_x0 [expr {min($pins_x0, [$box xMin])}]
-      set pins_x1 [expr {max($pins_x1, [$box xMax])}]
-    }
-  }
-  set height [expr {round($bank_height * $dbu)}]
-  set width [expr {round($area / $bank_fill / $height)}]
-  set x0 [expr {max(($pins_x0 + $pins_x1 - $width) / 2, [$core xMin])}]
-  set x1 [expr {min($x0 + $width, [$core xMax])}]
-  set y1 [expr {[[$macro getBBox] yMin] - round($halo * $dbu)}]
-  set y0 [expr {$y1 - $height}]
-
-  set k [macro_index $name framer]
-  set region [odb::dbRegion_create $block staging_bank_$k]
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region staging_bank_$k]
-  foreach inst [dict keys $members] {
-    $group addInst $inst
-  }
-  puts [format "staging bank %d: %d cells fenced to x %.2f-%.2f y %.2f-%.2f" $k [dict size $members] \
-    [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 }
 
 puts [format "north strip %.2f um, south strip %.2f um, centre channel %.2f um" \

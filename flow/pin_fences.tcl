@@ -107,6 +107,7 @@ foreach bterm [$block getBTerms] {
     set nets $next
   }
 }
+set band_height 0
 foreach direction {out in} {
   set members [lsort -unique [dict get $port_registers $direction]]
   set xs [lsort -integer [dict get $port_span $direction]]
@@ -123,4 +124,240 @@ foreach direction {out in} {
   }
   set height [expr {max(round([cell_area $members] / $band_fill / ($x1 - $x0)), round(3 * 2.72 * $dbu))}]
   fence dfi_${direction}_registers $members [list $x0 [expr {[$core yMax] - $height}] $x1 [$core yMax]]
+  set band_height [expr {max($band_height, $height)}]
 }
+
+# UNIT REGIONS
+# The registers of each unit are held to their half of the die during
+# global placement, and the logic between them follows its wires. Left
+# free, the placer pulled the framers, the channel ports and most of the
+# control into the south half, between the framer macros of release 1.1,
+# and the channel ports spread over the whole height between their framer
+# and their pins. Each channel port is split by clock: the clk_core half
+# (the outbound FIFO's storage) with the framers, the clk_nand half in the
+# south strip.
+source [file join [file dirname [info script]] clock_sinks.tcl]
+proc domain_registers {mux} {
+  set net [[[[ord::get_db_block] findInst $mux] findITerm X] getNet]
+  set found [dict create]
+  foreach iterm [clock_sinks $net] {
+    dict set found [$iterm getInst] 1
+  }
+  return $found
+}
+set core_registers [domain_registers u_core_clock.u_shift_mux.u_cell]
+set nand_registers [domain_registers u_nand_clock.u_shift_mux.u_cell]
+
+set framer_bottom [$core yMax]
+set framer_top [$core yMin]
+set directory_top [$core yMin]
+set directory_bottom [$core yMax]
+set channel_x0 [$core xMin]
+set channel_x1 [$core xMax]
+set sram [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $sram} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[string match *framer* [$inst getName]]} {
+    set framer_bottom [expr {min($framer_bottom, [$box yMin])}]
+    set framer_top [expr {max($framer_top, [$box yMax])}]
+  } else {
+    set directory_top [expr {max($directory_top, [$box yMax])}]
+    set directory_bottom [expr {min($directory_bottom, [$box yMin])}]
+  }
+  if {[$box xMin] == [$core xMin]} {
+    set channel_x0 [expr {max($channel_x0, [$box xMax])}]
+  } else {
+    set channel_x1 [expr {min($channel_x1, [$box xMin])}]
+  }
+}
+set halo [expr {round(10.0 * $dbu)}]
+set middle_gap [expr {($framer_bottom + $directory_top) / 2}]
+
+# DIRECTORY READ REGISTERS
+# The registers behind each directory macro's port-1 data sit in the gap
+# above it, at the channel end of its data pins, where the run of the
+# clk_core tree that feeds the macro's clock pins passes.
+set read_fill 0.35
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $sram || [string match *framer* [$inst getName]]} {
+    continue
+  }
+  set members [dict create]
+  set pins_x {}
+  foreach iterm [$inst getITerms] {
+    if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    lappend pins_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[[$load getInst] getMaster] findMTerm CLK] ne "NULL"} {
+        dict set members [$load getInst] 1
+      }
+    }
+  }
+  if {[dict size $members] == 0} {
+    utl::error FLW 907 "no read registers behind [$inst getName]"
+  }
+  set box [$inst getBBox]
+  set height [expr {round(30.0 * $dbu)}]
+  set width [expr {round([cell_area [dict keys $members]] / $read_fill / $height)}]
+  set pins_x [lsort -integer $pins_x]
+  if {[$box xMin] == [$core xMin]} {
+    set x1 [lindex $pins_x end]
+    set x0 [expr {$x1 - $width}]
+  } else {
+    set x0 [lindex $pins_x 0]
+    set x1 [expr {$x0 + $width}]
+  }
+  set y0 [expr {[$box yMax] + $halo}]
+  fence read_registers_[string map {. _} [$inst getName]] [dict keys $members] [list $x0 $y0 $x1 [expr {$y0 + $height}]]
+}
+
+proc unit_cells {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] eq "NULL" && [[$inst getMaster] getType] eq "CORE" && [regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# UNIT OF EVERY CELL
+# Synthesis keeps the unit's name only on registers, clock gates and
+# macros. Other cells join the unit that most of their neighbours on small
+# nets belong to, over a few passes outwards from the named ones. A region
+# keeps every cell that does not belong to it outside, so with the
+# registers alone fenced, their logic piled up along the region's edges
+# and global routing overflowed there.
+proc label_cells {patterns} {
+  set block [ord::get_db_block]
+  set labels [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach {label pattern} $patterns {
+      if {[regexp $pattern $name]} {
+        dict set labels $inst $label
+        break
+      }
+    }
+  }
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set added [dict create]
+    foreach inst [$block getInsts] {
+      if {[dict exists $labels $inst] || [$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set votes [dict create]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour ne $inst && [dict exists $labels $neighbour]} {
+            dict incr votes [dict get $labels $neighbour]
+          }
+        }
+      }
+      set best ""
+      dict for {label count} $votes {
+        if {$best eq "" || $count > [dict get $votes $best]} {
+          set best $label
+        }
+      }
+      if {$best ne ""} {
+        dict set added $inst $best
+      }
+    }
+    if {[dict size $added] == 0} {
+      break
+    }
+    set labels [dict merge $labels $added]
+  }
+  return $labels
+}
+
+# NORTH HALF
+# The framers, the clk_core halves of the channel ports, the datapath, the
+# vault control, the budget, the sequencer and the register file share one
+# region: the centre channel from the bottom of row 2 up, and the north
+# strip.
+# Left free, the placer put this mass in the channel between rows 2 and 4,
+# drawn by the channel ports' clk_nand halves; with a box for each unit
+# (the framers in the channel beside their macros, the control in the
+# north strip) global routing overflowed at the boxes' edges and did not
+# converge.
+set labels [label_cells {
+  north {^(u_datapath|u_sequencer|u_vault|u_budget|u_ctl_regs|g_channel\[\d+\]\.u_framer)\.}
+  south {^(u_tracker|u_walker)\.}
+  channel {^g_channel\[\d+\]\.u_channel\.}
+}]
+# A channel port is split by clock: its registers by their clock, its
+# other cells by the side that most of their channel-port neighbours lie on.
+dict for {inst label} $labels {
+  if {$label eq "channel" && [dict exists $core_registers $inst]} {
+    dict set labels $inst north
+  } elseif {$label eq "channel" && [dict exists $nand_registers $inst]} {
+    dict set labels $inst strip
+  }
+}
+dict for {inst label} $labels {
+  if {$label ne "channel"} {
+    continue
+  }
+  set votes [dict create north 0 strip 0]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 24} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set side [expr {[dict exists $labels [$other getInst]] ? [dict get $labels [$other getInst]] : ""}]
+      if {$side in {north strip}} {
+        dict incr votes $side
+      }
+    }
+  }
+  dict set labels $inst [expr {[dict get $votes strip] > [dict get $votes north] ? "strip" : "north"}]
+}
+set north {}
+set south {}
+set strip {}
+dict for {inst label} $labels {
+  lappend $label $inst
+}
+set strip_bottom [expr {$framer_top + $halo}]
+# A region keeps out every cell that is not its own, the port buffers and
+# the DFI read delays too, which placement adds later: with the north strip
+# fenced to its edge, the input buffers of DFI read data went 700 um from
+# their pins and put 10 ns of wire on those paths. A band of 40 um along
+# each pin edge stays free.
+set edge_margin [expr {round(40.0 * $dbu)}]
+set region [odb::dbRegion_create $block north_units]
+odb::dbBox_create $region [expr {$channel_x0 + $halo}] [expr {$framer_bottom - $halo}] [expr {$channel_x1 - $halo}] $strip_bottom
+odb::dbBox_create $region [expr {[$core xMin] + $edge_margin}] $strip_bottom [expr {[$core xMax] - $edge_margin}] \
+  [expr {[$core yMax] - $band_height - $edge_margin}]
+set group [odb::dbGroup_create $region north_units]
+foreach inst $north {
+  $group addInst $inst
+}
+puts "north_units: [llength $north] cells fenced to the channel above row 3 and the north strip"
+
+# SOUTH HALF
+# The tracker and the walker take the channel between rows 2 and 3, the
+# nearest place to the root beside their macros (beside the upper half of
+# row 3 their registers came 0.25 ns later); the clk_nand halves of the
+# channel ports take the south strip.
+fence tracker_walker $south [list [expr {$channel_x0 + $halo}] [expr {$directory_top + $halo}] \
+  [expr {$channel_x1 - $halo}] [expr {$framer_bottom - $halo}]]
+fence nand_halves $strip [list [expr {[$core xMin] + $edge_margin}] [expr {[$core yMin] + $edge_margin}] \
+  [expr {[$core xMax] - $edge_margin}] [expr {$directory_bottom - $halo}]]

@@ -90,7 +90,6 @@ foreach span [lsort -real -decreasing -index 1 $blocked] {
 }
 lappend free [list $core_y0 $top]
 set north_strip [lindex $free 0]
-set upper_gap [lindex $free [expr {min(1, [llength $free] - 1)}]]
 set middle_gap [lindex $free [expr {min(2, [llength $free] - 1)}]]
 
 # NORTH: DFI AND THE CORE CLOCK
@@ -109,8 +108,9 @@ place_along {clk_core rst_core_n} north [expr {$centre - 5.0}] [expr {$centre + 
 place_along $dfi_in north [expr {$centre + 5.0}] [expr {$core_x1 - 5.0}]
 
 # SOUTH: ONE STRETCH PER CHANNEL
-# Channel k lies under framer k: channels 0 and 1 under the west column,
-# 2 and 3 under the east column, with clk_nand and rst_nand_n at the centre.
+# Channels 0 and 1 under the west column, 2 and 3 under the east column,
+# each beside its nand half in the south strip, with clk_nand and
+# rst_nand_n at the centre.
 set macro_width [expr {[[[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8] getWidth] / double($dbu)}]
 set channels [llength [port_bits ch_tx_valid]]
 set half [expr {$macro_width / 2.0}]
@@ -129,18 +129,19 @@ for {set k 0} {$k < $channels} {incr k} {
 }
 place_along {clk_nand rst_nand_n} south [expr {$centre - 5.0}] [expr {$centre + 5.0}]
 
-# WEST: CONTROL PORT, MARKS, POWER FAIL
-# The register file sits at the north-west corner, the tracker beside rows
-# 1 and 2, and the vault control further down the centre channel.
+# WEST: CONTROL PORT, POWER FAIL, MARKS
+# The register file and power_fail sit at the north-west corner. The marks
+# enter at the gap between rows 2 and 3, beside the tracker at the north end
+# of the directory rows.
 set axi {clk_ctl rst_ctl_n}
 foreach port {ctl_awaddr ctl_awvalid ctl_awready ctl_wdata ctl_wstrb ctl_wvalid ctl_wready
               ctl_bresp ctl_bvalid ctl_bready ctl_araddr ctl_arvalid ctl_arready
               ctl_rdata ctl_rresp ctl_rvalid ctl_rready ctl_irq} {
   lappend axi {*}[port_bits $port]
 }
+lappend axi power_fail
 place_along $axi west {*}$north_strip
-place_along [concat [port_bits mark_region] [port_bits mark_valid]] west {*}$upper_gap
-place_along {power_fail} west {*}$middle_gap
+place_along [concat [port_bits mark_region] [port_bits mark_valid]] west {*}$middle_gap
 
 # EAST: TEST
 set test {clk_shift test_mode scan_en capture_core capture_nand}
