@@ -13,25 +13,48 @@ foreach bterm [$block getBTerms] {
   if {![string match dfi_rddata* [$bterm getName]] || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
     continue
   }
-  # Hold and slew repair may have put buffers ahead of the delay cells by
-  # the time the step runs again, so the search follows single buffers to
-  # the end.
+  # Hold, slew and antenna repair may have put buffers and diodes ahead of
+  # the delay cells by the time the step runs again, so the search goes
+  # through every buffer below the pin, and knows the delay cells by name
+  # as well, since setup repair may have resized them. A walk along single
+  # loads stopped
+  # at a diode or an antenna buffer beside a slew buffer, and the step then
+  # tried to insert ahead of a held buffer inside the ECO.
   set net [$bterm getNet]
+  set nets [list $net]
   set done 0
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set cells [lmap iterm $loads {[[$iterm getInst] getMaster] getName}]
-    if {[lsearch -regexp $cells {__dlygate4sd[23]_}] >= 0} {
-      set done 1
-      break
+  for {set depth 0} {$depth < 16 && $nets ne "" && !$done} {incr depth} {
+    set next {}
+    foreach search $nets {
+      foreach iterm [$search getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[regexp {__dlygate4sd[23]_} $master] || [string match dfi_read_delay* [[$iterm getInst] getName]]} {
+          set done 1
+        } elseif {[regexp {__((clk)?buf_\d+|clkdlybuf4s\d+_\d+|dlygate4sd1_1|dlymetal6s\d+s_1)$} $master]} {
+          set output [[$iterm getInst] findITerm X]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
     }
-    if {[llength $loads] != 1 || ![regexp {__((clk)?buf_\d+|clkdlybuf4s\d+_\d+|dlygate4sd1_1|dlymetal6s\d+s_1)$} [lindex $cells 0]]} {
-      break
-    }
-    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    set nets $next
   }
   if {$done} {
     continue
+  }
+
+  # The delay goes after the input buffer, at the end of the chain of
+  # single buffers from the pin.
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![regexp {__(clk)?buf_\d+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
   }
   insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd2_1 -net [$net getName] -buffer_name dfi_read_delay
   insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net [$net getName] -buffer_name dfi_read_delay
