@@ -107,6 +107,53 @@ proc raise_to_floor {members floor dfi_floor} {
   return $cells
 }
 
+# Macro clock pins that hang straight on a run of the tree are padded one
+# by one, each ahead of its own pin.
+proc raise_macro_pins {root_net domain floor} {
+  set cells 0
+  foreach iterm [clock_sinks $root_net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] ne "BLOCK" || [string match ${domain}_leaf_* [[driver_of_net [$iterm getNet]] getName]]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    for {set round 0} {$round < 16} {incr round} {
+      set short [expr {$floor - [get_property $pin arrival_max_rise]}]
+      if {$short <= $::balance_tolerance} {
+        break
+      }
+      set cell ""
+      dict for {name delay} $::balance_guess {
+        if {$delay <= $short + $::balance_tolerance && ($cell eq "" || $delay > [dict get $::balance_guess $cell])} {
+          set cell $name
+        }
+      }
+      if {$cell eq ""} {
+        break
+      }
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name clk_balance
+      estimate_parasitics -placement
+      incr cells
+    }
+    # A clkbuf_1 ahead of a macro's clock pin put 0.1505 ns on it at tt,
+    # against sign-off's 0.15 ns, so the cell next to the pin takes size 4.
+    set driver [driver_of_net [[$inst findITerm [[$iterm getMTerm] getName]] getNet]]
+    if {[string match clk_balance* [$driver getName]] && ![regexp {__clkbuf_(4|8|16)$} [[$driver getMaster] getName]]} {
+      $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+    }
+  }
+  return $cells
+}
+
+proc driver_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 980 "[$net getName] has no driver"
+}
+
 proc balance_domain {domain root} {
   global block
   set root_net [driven_net [$block findInst $root]]
@@ -128,10 +175,18 @@ proc balance_domain {domain root} {
     utl::error FLW 975 "no branches or leaves of $domain"
   }
   set latest [latest $root_net]
+  foreach iterm [clock_sinks $root_net] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin arrival_max_rise] >= $latest} {
+      puts [format "%s latest sink before the balance: %s at %.3f ns" $domain [get_full_name $pin] $latest]
+      break
+    }
+  }
   set floor [expr {$latest - $::balance_window}]
   set dfi_floor [expr {min($latest - $::dfi_window, $::dfi_latest)}]
   set cells [raise_to_floor $branches $floor $dfi_floor]
   incr cells [raise_to_floor $leaves $floor $dfi_floor]
+  incr cells [raise_macro_pins $root_net $domain $floor]
   set latencies [sink_latencies $root_net]
   puts [format "%s balanced to a floor of %.3f ns (DFI %.3f ns) with %d cells: %.3f to %.3f ns, mean %.3f ns" $domain \
     $floor $dfi_floor $cells [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [mean $latencies]]

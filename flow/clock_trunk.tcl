@@ -244,13 +244,19 @@ proc build_tree {domain root_name} {
   # under none (gate "").
   set leaves {}
   set ungated {}
+  set direct_macros {}
   foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set gate [$iterm getInst]
     if {![regexp {__s?dlclkp_} [[$gate getMaster] getName]]} {
-      lappend ungated [list $iterm {*}[position $iterm]]
+      lassign [position $iterm] pin_x pin_y
+      if {[[$gate getMaster] getType] eq "BLOCK" && abs($pin_y - $root_y) > $::far_distance} {
+        lappend direct_macros [list [list macro $iterm] $pin_x $pin_y]
+      } else {
+        lappend ungated [list $iterm $pin_x $pin_y]
+      }
       continue
     }
     set gated [[$gate findITerm GCLK] getNet]
@@ -276,22 +282,32 @@ proc build_tree {domain root_name} {
   }
 
   # TRUNKS, SPINES AND RUNS
-  # At most ten leaves within 400 um share a trunk buffer, at most six
+  # At most ten leaves within 400 um share a trunk buffer and at most six
   # trunks within 600 um a spine buffer (within 800 um the routed slew at a
-  # trunk reached 0.53 ns), and at most three spines within
-  # 800 um one run: a root buffer beside the mux that drives the long wire
-  # to them through repeaters at most 1.2 mm apart. Repeaters every 700 um
-  # cost 0.39 ns each, more than the wire they cut; at 1.45 mm the routed
-  # slew reached 0.56 ns, and at 1.7 mm the estimate 0.51 ns. 32 runs put 0.92 ns on the mux, and spines of nine
-  # trunks over 2 mm reached 0.93 ns of slew.
+  # trunk reached 0.53 ns). Trunks more than 1.25 mm below or above the
+  # root, and the macro clock pins there, go without a spine. At most four
+  # such items within 700 um share a run. Repeaters every 700 um cost
+  # 0.39 ns each, more than the wire they cut; a root that drove 1.2 mm
+  # reached 0.39 ns of routed slew, and one repeater that fed eight spines
+  # over 1.3 mm 0.68 ns.
   set core_leaves [lmap leaf $leaves {expr {[lindex $leaf 4] ? [continue] : $leaf}}]
   set dfi_leaves [lmap leaf $leaves {expr {[lindex $leaf 4] ? $leaf : [continue]}}]
   set trunks [split_items $core_leaves 10 [expr {round(400.0 * $dbu)}]]
-  set trunk_items [lmap trunk $trunks {list $trunk {*}[centre $trunk]}]
-  set spines [split_items $trunk_items 6 [expr {round(600.0 * $dbu)}]]
+  set near_trunks {}
+  set far_items $direct_macros
+  foreach trunk $trunks {
+    lassign [centre $trunk] trunk_x trunk_y
+    if {abs($trunk_y - $root_y) > $::far_distance} {
+      lappend far_items [list [list trunk $trunk] $trunk_x $trunk_y]
+    } else {
+      lappend near_trunks [list $trunk $trunk_x $trunk_y]
+    }
+  }
+  set spines [split_items $near_trunks 6 [expr {round(600.0 * $dbu)}]]
   set spine_items [lmap spine $spines {list $spine {*}[centre $spine]}]
-  set runs [split_items $spine_items 3 [expr {round(800.0 * $dbu)}]]
+  set runs [split_items [concat $spine_items $far_items] 4 [expr {round(700.0 * $dbu)}]]
   set max_segment [expr {round(1200.0 * $dbu)}]
+  set fork_distance [expr {round(500.0 * $dbu)}]
 
   # DFI PORT REGISTERS
   # Their leaves hang on trunk buffers of their own beside the mux, at most
@@ -304,30 +320,86 @@ proc build_tree {domain root_name} {
     set dfi_net [clock_buffer ${domain}_dfi_root $buffer $root_x $root_y $root_net]
   }
 
+  # RUNS
+  # Each run's root buffer drives a wide wire towards the item of the run
+  # nearest the mux, through repeaters at most 1.2 mm apart, the last at
+  # that item, where the run forks; a run within 500 um of the mux forks at
+  # the root itself. Repeaters 1.35 mm apart routed to 1.65 mm of wire and
+  # 0.56 ns of slew (run r23). Its items are spines, far trunks, or far
+  # macros' clock pins, which need no leaf, only the clock-path slew limit,
+  # and are padded by the balance.
   set ::tree_counts [dict create copies 0 leaves 0]
   set ::gate_used [dict create]
   set run_count 0
   set spine_count 0
   set trunk_count 0
-  foreach run $runs {
-    lassign [centre $run] run_x run_y
-    set run_net [clock_buffer ${domain}_root_$run_count $buffer $root_x $root_y $root_net]
+
+  # BRANCHES
+  # With more than six runs the mux drives a branch buffer beside it for
+  # each eight runs, taken in order of their direction from the root, and
+  # the run roots hang on the branches. A branch with its short wire costs
+  # about 0.2 ns at the slow corner; the mux took 0.57 ns with 17 roots and
+  # 0.34 ns with four (the controller trial), so the runs can stay short.
+  set run_drivers {}
+  if {[llength $runs] > 6} {
+    set ordered [lmap run $runs {
+      lassign [centre $run] x y
+      list [expr {atan2($y - $root_y, $x - $root_x)}] $run
+    }]
+    set runs [lmap entry [lsort -real -index 0 $ordered] {lindex $entry 1}]
+    set branches [expr {int(ceil([llength $runs] / 8.0))}]
+    set per_branch [expr {int(ceil([llength $runs] / double($branches)))}]
+    for {set index 0} {$index < [llength $runs]} {incr index} {
+      if {$index % $per_branch == 0} {
+        set branch_net [clock_buffer ${domain}_branch_[expr {$index / $per_branch}] $buffer $root_x $root_y $root_net]
+      }
+      lappend run_drivers $branch_net
+    }
+  } else {
+    set run_drivers [lrepeat [llength $runs] $root_net]
+  }
+
+  foreach run $runs run_driver $run_drivers {
+    set run_x ""
+    foreach item $run {
+      lassign $item payload x y
+      set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+      if {$run_x eq "" || $distance < $nearest} {
+        set nearest $distance
+        set run_x $x
+        set run_y $y
+      }
+    }
+    set run_net [clock_buffer ${domain}_root_$run_count $buffer $root_x $root_y $run_driver]
     wide_clock_net $run_net
-    set fork [expr {[llength $run] > 1}]
-    set run_net [clock_run ${domain}_repeater_${run_count} $root_x $root_y $run_x $run_y $run_net $max_segment $fork]
-    foreach spine_item $run {
-      lassign $spine_item spine spine_x spine_y
-      set spine_net [clock_buffer ${domain}_spine_$spine_count $buffer $spine_x $spine_y $run_net]
-      wide_clock_net $spine_net
-      foreach trunk_item $spine {
-        lassign $trunk_item trunk trunk_x trunk_y
-        set trunk_net [clock_buffer ${domain}_trunk_$trunk_count $buffer $trunk_x $trunk_y $spine_net]
-        foreach leaf $trunk {
+    if {abs($run_x - $root_x) + abs($run_y - $root_y) > $fork_distance} {
+      set run_net [clock_run ${domain}_repeater_${run_count} $root_x $root_y $run_x $run_y $run_net $max_segment 1]
+    }
+    foreach item $run {
+      lassign $item payload item_x item_y
+      if {[lindex $payload 0] eq "macro"} {
+        set pin [lindex $payload 1]
+        $pin disconnect
+        $pin connect $run_net
+      } elseif {[lindex $payload 0] eq "trunk"} {
+        set trunk_net [clock_buffer ${domain}_trunk_$trunk_count $buffer $item_x $item_y $run_net]
+        foreach leaf [lindex $payload 1] {
           build_leaf $domain $leaf $trunk_net
         }
         incr trunk_count
+      } else {
+        set spine_net [clock_buffer ${domain}_spine_$spine_count $buffer $item_x $item_y $run_net]
+        wide_clock_net $spine_net
+        foreach trunk_item $payload {
+          lassign $trunk_item trunk trunk_x trunk_y
+          set trunk_net [clock_buffer ${domain}_trunk_$trunk_count $buffer $trunk_x $trunk_y $spine_net]
+          foreach leaf $trunk {
+            build_leaf $domain $leaf $trunk_net
+          }
+          incr trunk_count
+        }
+        incr spine_count
       }
-      incr spine_count
     }
     incr run_count
   }
@@ -344,6 +416,10 @@ proc build_tree {domain root_name} {
   puts [format "%s: %d leaves (%d gate copies), %d trunks, %d spines, %d runs, %d DFI roots" $domain $leaf_count $copies $trunk_count $spine_count $run_count $dfi_count]
 }
 
+# Sinks more than 1.25 mm from the root in height, the tracker, the walker
+# and the directory, hang on taps of their own; there the macro clock pins
+# take the tap's net without a leaf, and trunks go without a spine.
+set ::far_distance [expr {round(1250.0 * $::dbu)}]
 build_tree clk_core u_core_clock.u_shift_mux.u_cell
 build_tree clk_nand u_nand_clock.u_shift_mux.u_cell
 build_tree clk_ctl u_ctl_clock.u_cell

@@ -5,6 +5,8 @@
 source $::env(WIRE_ESTIMATES)
 
 # BALANCE
+# The tree as built is kept for its stage table before any padding.
+write_db $::env(RESULTS_DIR)/4_1_unbalanced.odb
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_balance.tcl]
 detailed_placement
