@@ -259,6 +259,34 @@ run-final:
 	cp $(RESULTS)/6_final.v $(FINAL)/$(TOP).v
 	klayout -b -r flow/gds_pins.py -rd source=$(RESULTS)/6_final.gds -rd target=$(FINAL_GDS)
 
+# CLOCK CONTROLLER TRIAL
+# The clk_core controller alone on the placed database, at the slow corner:
+# pulse gate and mux with 1, 3, 4, 6 and 17 branch roots on the mux.
+CONTROLLER_TRIAL = $(BUILD)/controller_trial.txt
+
+.PHONY: controller-trial clock-estimate
+controller-trial: place
+	TRIAL_DB=$(RESULTS)/3_place.odb TRIAL_SRAM_LIB=$(SRAM_LIB) TRIAL_OUT=$(CONTROLLER_TRIAL) \
+	  $(call run_layout_script,scripts/controller_trial.tcl,$(BUILD)/controller_trial.log)
+	@cat $(CONTROLLER_TRIAL)
+
+# PLACED TREE
+# Arrivals per class of sink at the slow corner on placement estimates, in
+# func and capture, with the stage table of each class's latest sink: the
+# tree as built and the tree after the balance.
+CLOCK_ESTIMATE = $(BUILD)/clock_estimate
+
+clock-estimate: cts
+	@mkdir -p $(CLOCK_ESTIMATE)
+	for database in 4_1_unbalanced 4_cts; do \
+	  for mode in func capture; do \
+	    CLOCK_DB=$(RESULTS)/$$database.odb CLOCK_SRAM_LIB=$(SRAM_LIB) CLOCK_MODE=$$mode \
+	      CLOCK_OUT=$(CLOCK_ESTIMATE)/$${database}_$$mode.txt \
+	      $(call run_layout_script,scripts/clock_estimate.tcl,$(CLOCK_ESTIMATE)/$${database}_$$mode.log); \
+	  done; \
+	done
+	@head -12 $(CLOCK_ESTIMATE)/4_1_unbalanced_func.txt $(CLOCK_ESTIMATE)/4_cts_func.txt $(CLOCK_ESTIMATE)/4_cts_capture.txt
+
 # CLOCK TREES
 # Insertion, skew and clock-pin slew of every tree at each corner and mode
 # on the final layout; the test run holds the report to tightened limits,
@@ -540,10 +568,13 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final || exit 1; \
 	for target in check-floorplan check-spares clock-report clock-wires cell-sources reset-noise sim-capture sim-reset sim-scan handoff \
-	    check-lef sim-capture-netlist pictures; do \
+	    check-lef sim-capture-netlist pictures clock-estimate; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory mutant-survivors > $(BUILD)/mutant_survivors.log 2>&1 & proofs=$$!; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || { echo "FAILED: signoff run signoff/$(TOP).toml"; status=1; }; \
+	wait $$proofs || { echo "FAILED: make mutant-survivors"; status=1; }; \
+	cat $(BUILD)/mutant_survivors.log; \
 	exit $$status
 
 # EQUIVALENCE
@@ -724,6 +755,75 @@ early: place
 # CONTINUOUS INTEGRATION
 ci: place check-floorplan equivalence early
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
+
+# SURVIVING MUTANTS
+# Proofs that six surviving mutants of the sign-off draw leave the ports
+# unchanged under the interface's rules (tests/mutants), each on the unit
+# that holds it with the unit's inputs held to those rules.
+# test-mutant-survivors checks that each proof rejects a changed design that
+# does change the ports (tests/cases). The restore write pointer mutant has
+# no proof, because it changes only the order of WRITEs between channels,
+# which the interface leaves free.
+MUTANT_BUILD  ?= $(BUILD)/mutants
+MUTANT_PROOFS := rx_pos_saturation rx_crc_ok_channel_reset rx_crc_ok_use uncorrectable_count_reset \
+  release_toggle_reset release_sync_stage1_reset page_start_in_progress beat_full_early
+MUTANT_CASES  := rx_pos_saturation:rx_pos_saturation_516 rx_crc_ok_channel_reset:rx_crc_ok_stale \
+  rx_crc_ok_use:crc_flag_unheld uncorrectable_count_reset:uncorrectable_count_held \
+  release_toggle_reset:release_toggle_unreset release_sync_stage1_reset:release_sync_stage1_set \
+  page_start_in_progress:page_kind_from_bus beat_full_early:beat_full_never
+
+.PHONY: mutant-survivors test-mutant-survivors mutant-equivalence
+mutant-survivors:
+	@mkdir -p $(MUTANT_BUILD)
+	@status=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	  tests/mutants/prove.sh $$proof $(MUTANT_BUILD)/proofs > $(MUTANT_BUILD)/$$proof.log 2>&1 || status=1; \
+	  echo "$$proof: $$(grep -h 'DONE' $(MUTANT_BUILD)/$$proof.log || tail -1 $(MUTANT_BUILD)/$$proof.log)"; \
+	done; \
+	exit $$status
+
+# A proof must end on a failed assertion, not pass and not stop on an error.
+test-mutant-survivors:
+	@mkdir -p $(MUTANT_BUILD)
+	@status=0; \
+	for entry in $(MUTANT_CASES); do \
+	  proof=$${entry%%:*}; case=$${entry#*:}; log=$(MUTANT_BUILD)/$$case.log; \
+	  if tests/mutants/prove.sh $$proof $(MUTANT_BUILD)/cases tests/cases/$$case.patch > $$log 2>&1; then \
+	    echo "$$proof passed tests/cases/$$case.patch"; status=1; \
+	  elif grep -q "failed assertion" $$log; then \
+	    echo "$$proof rejects $$case: $$(grep -h -m1 'failed assertion' $$log | sed 's/.*failed assertion //')"; \
+	  else \
+	    echo "$$proof did not run on $$case: see $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The equivalence checker's answer for each survivor, unit against the
+# patched unit from a reset of 8 ticks. It cannot hold the inputs to the
+# interface's rules after the reset, so the target records its answers and
+# fails on none. Each entry: mutant, unit, clocks, reset, held inputs,
+# parameters on both sides and on the copy alone.
+MUTANT_UNITS := \
+  write_pointer_bit1:dfi_sequencer:clk:rst_n=0:scan_en=0:: \
+  beat_full_early:page_framer:clk:rst_n=0:scan_en=0:FRAMER_INDEX=0: \
+  uncorrectable_count_reset:line_datapath:clk:rst_n=0:scan_en=0:: \
+  release_sync_stage1_reset:channel_port:clk_core,clk_nand:rst_core_n=0,rst_nand_n=0:scan_en=0,test_mode=0::RELEASE_STAGE1_RESET=0 \
+  page_start_in_progress:page_framer:clk:rst_n=0:scan_en=0:FRAMER_INDEX=1: \
+  rx_pos_saturation:page_framer:clk:rst_n=0:scan_en=0:FRAMER_INDEX=0: \
+  rx_crc_ok_channel_reset:page_framer:clk:rst_n=0:scan_en=0:FRAMER_INDEX=1:
+
+mutant-equivalence: $(SRAM_LIB)
+	@mkdir -p $(MUTANT_BUILD)/equivalence
+	@for entry in $(MUTANT_UNITS); do \
+	  name=$$(echo $$entry | cut -d: -f1); unit=$$(echo $$entry | cut -d: -f2); clocks=$$(echo $$entry | cut -d: -f3); \
+	  resets=$$(echo $$entry | cut -d: -f4); held=$$(echo $$entry | cut -d: -f5); \
+	  both=$$(echo $$entry | cut -d: -f6); copy=$$(echo $$entry | cut -d: -f7); \
+	  folder=$(MUTANT_BUILD)/equivalence/$$name; \
+	  rm -rf $$folder.copy && mkdir -p $$folder.copy && cp -r rtl $$folder.copy/ \
+	    && patch -s -d $$folder.copy -p1 < tests/mutants/$$name.patch; \
+	  echo "$$name ($$unit):"; \
+	  $(call mutant_equivalence_status,$$folder,$$unit,$(abspath $(RTL)),$(addprefix $$folder.copy/,$(RTL)),$(SLOW_LIBS),$$clocks,8,$$resets,$$held,$${both:+-G $$both},$${copy:+-G $$copy}); \
+	done
 
 clean-layout:
 	rm -rf $(ORFS_WORK) $(PLACED) $(ECO) $(FINAL) $(STAMPS)/floorplan $(STAMPS)/place $(STAMPS)/cts $(STAMPS)/route \

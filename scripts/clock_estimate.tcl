@@ -1,0 +1,131 @@
+set root_dir [file dirname [file dirname [file normalize [info script]]]]
+source [file join $root_dir flow clock_sinks.tcl]
+source [file join $root_dir scripts clock_stages.tcl]
+
+# PLACED TREE AT THE SLOW CORNER
+# Wires are estimated by the slow corner's extraction rules, as in the
+# flow's own steps after the tree, without derates.
+set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+read_liberty $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $::env(CLOCK_SRAM_LIB)
+read_db $::env(CLOCK_DB)
+set ::clock_tree_built 1
+set mode $::env(CLOCK_MODE)
+read_sdc [file join $root_dir constraints $mode.sdc]
+set_propagated_clock [all_clocks]
+unset_timing_derate
+source $::env(WIRE_ESTIMATES)
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+proc net_of {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no clock root $inst_name"
+  }
+  return [[$inst findITerm X] getNet]
+}
+
+# SINK CLASSES
+# Each register or macro clock pin below a root goes to one class, by the
+# unit that its instance belongs to.
+set dfi [dict create]
+foreach name [concat [dfi_output_registers] [dfi_input_registers]] {
+  dict set dfi $name 1
+}
+proc sink_class {tree iterm} {
+  global dfi
+  set inst [$iterm getInst]
+  set name [string map {\\ {}} [$inst getName]]
+  if {$tree ne "core"} {
+    return $tree
+  }
+  if {[dict exists $dfi [$inst getName]]} {
+    return dfi_port
+  }
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    return [expr {[string match *framer* $name] ? "framer_macros" : "directory_macros"}]
+  }
+  if {[string match u_tracker.g_read* $name]} {
+    return directory_read
+  }
+  if {[regexp {^(u_tracker|u_walker)\.} $name]} {
+    return tracker_walker
+  }
+  return north_registers
+}
+
+set arrivals [dict create]
+set class_latest [dict create]
+set latest -1.0
+set latest_sink ""
+foreach {tree root} {core u_core_clock.u_shift_mux.u_cell nand u_nand_clock.u_shift_mux.u_cell ctl u_ctl_clock.u_cell} {
+  foreach iterm [clock_sinks [net_of $root]] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      error "no clock arrives at [get_full_name $pin] in $mode"
+    }
+    set class [sink_class $tree $iterm]
+    dict lappend arrivals $class $arrival
+    if {![dict exists $class_latest $class] || $arrival > [lindex [dict get $class_latest $class] 0]} {
+      dict set class_latest $class [list $arrival [get_full_name $pin]]
+    }
+    if {$tree eq "core" && $arrival > $latest} {
+      set latest $arrival
+      set latest_sink [get_full_name $pin]
+    }
+  }
+}
+
+# REPORT
+set report [open $::env(CLOCK_OUT) w]
+puts $report "mode $mode, slow corner, placement estimates"
+puts $report [format "%-18s %6s %8s %8s %8s" class sinks earliest latest spread]
+set core_min 1e9
+set core_max 0.0
+foreach class {dfi_port north_registers framer_macros tracker_walker directory_read directory_macros ctl nand} {
+  if {![dict exists $arrivals $class]} {
+    error "no sinks in class $class"
+  }
+  set values [dict get $arrivals $class]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  puts $report [format "%-18s %6d %8.3f %8.3f %8.3f" $class [llength $values] $low $high [expr {$high - $low}]]
+  if {$class ne "nand"} {
+    set core_min [expr {min($core_min, $low)}]
+    set core_max [expr {max($core_max, $high)}]
+  }
+}
+puts $report [format "clk_core and clk_ctl window %.3f to %.3f ns (%.3f ns)" $core_min $core_max [expr {$core_max - $core_min}]]
+puts $report "\nlatest clk_core sink $latest_sink at [format %.3f $latest] ns"
+
+# TREE SLEW
+# The worst transition at any pin of the trees, against the 0.5 ns limit
+# on clock paths.
+set worst 0.0
+set worst_pin ""
+foreach root {u_core_clock.u_shift_mux.u_cell u_nand_clock.u_shift_mux.u_cell u_ctl_clock.u_cell} {
+  foreach iterm [clock_sinks [net_of $root] 1] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+puts $report [format "worst tree slew %.3f ns at %s" $worst $worst_pin]
+
+# STAGE TABLES
+# The latest sink of each class, from the port down.
+dict for {class entry} $class_latest {
+  lassign $entry arrival sink
+  puts $report "\n$class: latest sink $sink at [format %.3f $arrival] ns"
+  puts $report [format "%-44s %-28s %7s %7s %8s %8s %5s" cell type delay slew load_fF wire_um fanout]
+  foreach stage [clock_stages $sink] {
+    lassign $stage name type delay slew load length fanout
+    puts $report [format "%-44s %-28s %7.3f %7.3f %8.1f %8.0f %5d" $name $type $delay $slew $load $length $fanout]
+  }
+}
+close $report
