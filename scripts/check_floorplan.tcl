@@ -355,7 +355,7 @@ if {$stage eq "place"} {
 
   # Unit regions
   # North half: the centre channel from the top of row 3 up, and the north
-  # strip. Tracker and walker: the channel beside the upper half of row 3.
+  # strip. Tracker and walker: the channel between rows 2 and 3.
   # Nand halves: the south strip. The tracker's read registers stand in the
   # gaps above their macros, so they are judged above and left out here.
   if {[llength $row_edges] != 4} {
@@ -366,12 +366,12 @@ if {$stage eq "place"} {
     lassign $domains core_registers nand_registers
     set halo_width [expr {round($halo * $dbu)}]
     set row3_top [lindex $row_edges 2 0]
-    set row3_middle [expr {($row3_top + [lindex $row_edges 2 1]) / 2}]
+    set row2_bottom [lindex $row_edges 1 1]
     set regions [dict create \
       north_units [list \
         [list $channel_x0 [expr {$row3_top + $halo_width}] $channel_x1 [$core yMax]] \
         [list [$core xMin] [expr {[lindex $row_edges 0 0] + $halo_width}] [$core xMax] [$core yMax]]] \
-      tracker_walker [list [list $channel_x0 $row3_middle $channel_x1 [expr {$row3_top + $halo_width}]]] \
+      tracker_walker [list [list $channel_x0 $row3_top $channel_x1 $row2_bottom]] \
       nand_halves [list [list [$core xMin] [$core yMin] [$core xMax] [expr {[lindex $row_edges 3 1] - $halo_width}]]]]
 
     set units {
