@@ -403,13 +403,21 @@ port 1's six side pins (``addr1`` and ``csb1``) on the east side.
 Floorplan
 =========
 
-Data enters at the north (DFI) and leaves at the south (channels), so the
-macros stand in two columns of four with the logic in a centre channel
-between them. The west column is mirrored (MY) and the east column is R0, so
-that both columns' port-0 side pins face the centre channel and port 1's side
-pins face the outer corridors. Rows 1 and 2 (north) hold the directory RAMs
-and rows 3 and 4 the framer rings, with framer ``k`` above its channel's
-pins.
+DFI data enters at the north edge and the channel streams leave at the
+south, so the macros stand in two columns of four with the logic in a centre
+channel between them. The west column is mirrored (MY) and the east column
+is R0, so that both columns' port-0 side pins face the centre channel and
+port 1's side pins face the outer corridors.
+
+The wide, register-heavy part of the data path lies next to the DFI edge
+and the ``clk_core`` root: rows 1 and 2 (north) hold the four framer rings,
+and rows 3 and 4 the four directory RAMs. Framer ``k`` stands in row
+``1 + k mod 2`` of column ``k / 2``, and directory RAM ``k`` in row
+``3 + k / 2`` of column ``k mod 2``. The die is then crossed only by narrow
+interfaces: the channel streams, split by clock at their FIFOs, and the
+walker's region numbers. Release 1.1 had the two kinds the other way round,
+with about 30,000 of its 46,700 cells 1.5 to 3.2 mm of route from the
+``clk_core`` root, and both 128-bit line buses crossing the die.
 
 Sizes
 -----
@@ -453,56 +461,38 @@ pins set the crossing wires:
   channel;
 - five ``addr1`` pins and ``csb1`` on the side that faces the corridor.
 
-We size each section for its wires at no more than 70% of its tracks, with
-the halos (20 um per gap) added, and give the height left over to the
-sections whose cells need rows:
+Each section needs its wires at no more than 70% of its tracks, with the
+halos (10 um at each macro edge) added. The height left over goes to the
+sections whose cells need rows, which are now the north ones:
 
-==============  =============================================  =====  ======  ======  ====
-section         wires across the narrowest cut                 wires  needed  built   use
-==============  =============================================  =====  ======  ======  ====
-north strip     DFI pins above one column and their registers  110    117     225     35%
-gap 1-2         row 1 ``din0`` and row 2 ``dout1`` per column   71     89     140     40%
-gap 2-3         row 2 ``din0`` and row 3 ``dout1`` per column   71     89     150     37%
-gap 3-4         row 3 staging bank (128-bit line in, control)  173    188     250     51%
-                and row 4 ``dout1``
-south strip     row 4 staging bank, two channel ports, clock   214    218     300     50%
-centre channel  read and write buses, framer control, trunks   350    173     742     15%
-corridors       port 1 side and far pins of four macros         40     18      25.3   49%
-==============  =============================================  =====  ======  ======  ====
+==============  ==============================================  =====  ======  ======
+section         wires across the narrowest cut                  wires  needed  built
+==============  ==============================================  =====  ======  ======
+north strip     DFI pins above one column and their registers,   142    148     253
+                row 1 ``dout1`` to its read registers
+gap 1-2         row 1 ``din0`` from its staging bank and row 2   71      89     300
+                ``dout1`` per column
+gap 2-3         row 2 ``din0`` and row 3 ``dout1`` per column,   88     106     170
+                the region marks
+gap 3-4         row 3 ``din0`` and row 4 ``dout1`` per column    71      89     130
+south strip     two channel ports' stream pins and their         80      88     220
+                clk_nand halves per column
+centre channel  channel streams, region numbers, the tree's      360    168     742
+                runs and the read data of rows 3 and 4
+corridors       port 1 side and far pins of four macros          40      18      25.3
+==============  ==============================================  =====  ======  ======
 
-Needed and built are in um, halos included; use is the wires' share of the
-built section's tracks outside the halos. The channel's width is what the outline leaves between the columns;
-it also holds most of the logic. The gaps below row 3 and the south strip
-are the widest because each holds a staging bank under its macro's ``din0``
-pins, fed by a 128-bit line from the channel, while the other two gaps carry
-only the macros' own buses and the read registers. The floorplan check holds
-the built widths, and ``make pictures`` counts the use of each section's
-met2 to met4 tracks at global route. In run r15:
-
-==============  ======  ======  ==========================
-section         use     worst   gcells and layers over
-==============  ======  ======  ==========================
-north strip     48.7%   100%    0
-gap 1-2         47.1%   100%    0
-gap 2-3         44.4%   100%    0
-gap 3-4         56.5%   109%    18
-south strip     55.4%   113%    27
-centre channel  66.9%   127%    1,076
-corridors       37.5%   100%    0
-==============  ======  ======  ==========================
-
-These figures count the tracks that the router's layer adjustments hold
-back as used, so a gcell can read over 100% with tracks still free; the
-router reported every over-full edge as having free tracks, and detailed
-routing ended clean. The strips and gaps stay near the 70% rule on
-average. The channel does not: the wires that cross it are few (15% of
-its tracks), but the logic placed in it, most of the block, fills it.
-
-The first outline of the plan (a 224 um channel and 60 to 80 um gaps,
-counting utilization over the free area only) overflowed global routing on
-43 to 47% of the die (run r03), and the widened layout that followed started
-at 21.6% by that count and 63% by the floorplan step's. Both are replaced by
-the sizes above.
+Needed and built are in um, halos included. In release 1.1 the gaps below
+the framer rows and the south strip were the widest (250 and 300 um),
+because each held a staging bank under its macro's ``din0`` pins. The banks
+now stand in the channel against their macro's inner lower corner (design
+review, F3), so about 80 wires enter each half-gap from a bank, and the
+gaps of the directory rows carry only the macros' own buses. The height so
+freed goes to gap 1-2, which lies amid the framer logic and the four
+staging banks, and to the north strip, which now also holds the register
+file, the vault control, the budget and the sequencer. The floorplan check
+holds the built widths, and ``make pictures`` counts the use of each
+section's met2 to met4 tracks at global route (see below).
 
 Regions
 -------
@@ -510,24 +500,39 @@ Regions
 ================  ==================================================================
 region            content
 ================  ==================================================================
-north strip       DFI flops in pin order along the edge, the sequencer, the
-                  datapath, the clk_core controller at the centre beside
-                  ``clk_core``, ``ctl_regs`` at the north-west corner
-centre, north     the 128-bit read and write buses with relays, tracker and walker
-                  beside rows 1 and 2, vault control and budget
-centre, south     the buses, the framer logic beside rows 3 and 4
-gaps              read registers above each macro's ``dout1`` pins, buffers, row 3's
-                  staging banks in the gap below row 3
-south strip       row 4's staging banks, the channel ports under their framers, the
-                  clk_nand controller at the centre beside ``clk_nand``
+north strip       DFI flops in pin order along the edge with the read-data hold
+                  delays, the clk_core controller at the centre beside
+                  ``clk_core``, the register file at the north-west corner beside
+                  the AXI4-Lite pins, the vault control and budget west of the
+                  root, the sequencer east of it
+centre, north     the framers' logic and staging banks, the datapath, the
+                  ``clk_core`` halves of the channel ports
+gap 2-3 and the   the tracker and the walker, beside the upper half of row 3
+channel at row 3
+gaps              read registers above each macro's ``dout1`` pins: for the
+                  directory at the channel end of the pins
+centre, south     routing: channel streams, region numbers, the tree's runs
+south strip       the ``clk_nand`` halves of the channel ports, the clk_nand
+                  controller at the centre beside ``clk_nand``
 outer corridors   routing to port 1's side pins only, no cell rows
 ================  ==================================================================
 
+Synthesis keeps unit names only on registers, clock gates and macros, so the
+floorplan script gives every other cell the unit that most of its
+neighbours on small nets belong to, and holds each unit's cells to its
+region during global placement only. A region keeps out every cell that
+does not belong to it: with the registers alone held, their logic piled up
+along the regions' edges and global routing did not converge (run r22).
+Each channel port is split by clock: its registers by the controller that
+clocks them, its other cells by the side that most of their neighbours lie
+on. The outbound FIFO's storage thus stays with ``clk_core`` in the north
+and the inbound FIFO's with ``clk_nand`` in the south strip, and only the
+stream side, the Gray pointers and the read data cross the die, bounded by
+the crossings' 10 ns maximum delay.
+
 The floorplan script reports the standard-cell density of each region at
 placement (north strip, the two halves of the centre channel, each gap, the
-south strip), and no region may exceed 65%. The rule keeps the centre
-channel, which is also the only north-south path for the two 128-bit buses,
-routable.
+south strip), and no region may exceed 65%.
 
 Pins
 ----
@@ -537,13 +542,15 @@ edge      pins   groups
 ========  =====  ==============================================================
 north     338    DFI in bit order, ``clk_core``, ``rst_core_n``
 south     154    channel streams in channel order, ``clk_nand``, ``rst_nand_n``
-west      127    AXI4-Lite, region marks, ``power_fail``, ``clk_ctl``, ``rst_ctl_n``
+west      127    AXI4-Lite, ``power_fail``, ``clk_ctl`` and ``rst_ctl_n`` in
+                 the north strip; region marks in gap 2-3
 east      37     test pins
 ========  =====  ==============================================================
 
 The north edge has room for its pins at a pitch of 4.8 um. West pins enter
 where the north strip and the row gaps meet the edge, since the corridors
-have no rows. Signals use met1 to met4, and met5 carries the grid.
+have no rows: the marks where the tracker stands, the control port where the
+register file stands. Signals use met1 to met4, and met5 carries the grid.
 
 Spare cells
 -----------
@@ -578,99 +585,149 @@ less output buffer and wire                              -0.35
 latency window of the DFI flops, slow corner             2.98
 =======================================================  ==========
 
+Controller
+----------
+
 The tree for ``clk_core`` starts at its controller at the north centre.
 The functional clock passes the pulse gate (sdlclkp_4) and the mux
-(mux2_8), each the largest of its kind, with the gate and the mux
-abutted beside the pin's buffer (clkbuf_16). The gate takes its
-clock from the pin itself, and the pin's buffer drives only the
-controller's own registers. Below the mux every path to a register, the
-DFI port registers apart (see below), has the same four cells and the
-repeaters of its run:
+(mux2_8), each the largest of its kind, abutted beside the pin. The gate
+takes its clock from the pin itself, and the pin's buffer drives only the
+controller's own registers. The controller alone was tried on a placed
+database with ``make controller-trial`` (slow corner, placement estimates,
+mux loads being clkbuf_16 branch buffers beside it):
 
-- a root buffer beside the mux for each run of at most three spines
-  within 800 um, which drives the long wire to them through repeaters at
-  most 1.2 mm apart; a run that forks to several spines ends in a
-  repeater at the fork;
-- a spine buffer amid at most six trunks within 600 um;
-- a trunk buffer amid at most ten leaves within 400 um;
-- a leaf of at most 16 registers within 120 um: a leaf buffer (clkbuf_16
-  for more than eight registers, clkbuf_8 for five to eight, clkbuf_4 for
-  fewer, and clkbuf_8 for those whose pins span more than 120 um), behind
-  the clock gate, copied with the same enable inputs for
-  each further group, or straight on the trunk for registers without a
-  gate.
+=====  ============  ==========  =========  ===================
+loads  pin to gate   gate        mux        pin to mux output
+=====  ============  ==========  =========  ===================
+1      0.167         0.355       0.275      0.797
+3      0.167         0.355       0.323      0.845
+4      0.167         0.355       0.344      0.866
+6      0.167         0.355       0.378      0.900
+17     0.167         0.355       0.562      1.085
+=====  ============  ==========  =========  ===================
 
-A gate that drove its registers itself put 0.21 ns of slew on the clock
-pins at tt, against sign-off's 0.15 ns, and a clkbuf_8 with 16 registers
-0.18 ns, so each gate drives one leaf buffer sized to its registers. The
-plain leaves are one cell shorter and are balanced to the gated ones.
+The gate and the mux take 0.68 to 0.70 ns with three or four loads,
+against the plan's 0.65 ns and release 1.1's 0.93 ns with 17, and the
+0.17 ns from the pin to the gate comes on top (design review, F1). So the
+mux drives at most four loads: the DFI root and, where there are more
+than six runs, one branch buffer beside it for each eight runs. A branch
+costs about 0.33 ns; it lets the runs stay short and many.
+
+Structure
+---------
+
+Below the mux, every register path has these cells:
+
+- the DFI port registers: the DFI root, a trunk buffer beside the mux for
+  at most eight leaves within 1.2 mm, and the leaf;
+- every other sink: a branch buffer, a run's root buffer beside the mux,
+  the run's repeaters, then at the run's fork a spine buffer, a trunk
+  buffer and a leaf (with the clock gate ahead of the leaf where the
+  registers are gated).
+
+A run serves at most four items within 700 um. It is a root buffer that
+drives a wide wire towards the item nearest the mux, through repeaters at
+most 1.2 mm apart, the last at that item, where the run forks; a run
+within 500 um of the mux forks at the root itself. The items of a run are
+spines (at most six trunks within 600 um) in the north half, and in the
+south half, more than 1.25 mm below the root, trunks without a spine and
+the macros' clock pins, which hang on the fork itself (design review, F2).
+A trunk serves at most ten leaves within 400 um, and a leaf at most 16
+registers within 120 um: a leaf buffer (clkbuf_16 for more than eight
+registers, clkbuf_8 for five to eight, clkbuf_4 for fewer, and clkbuf_8 for
+those whose pins span more than 120 um) behind the clock gate, copied with
+the same enable inputs for each further group, or straight on the trunk
+for registers without a gate. A gate that drove its registers itself put
+0.21 ns of slew on the clock pins at tt, against sign-off's 0.15 ns. The
+directory's read registers load on an enable rather than behind a gate,
+since they stand at the far end of the tree.
 
 The root, repeater and spine wires take a wide rule on met3 and met4
-(0.6 um width and spacing, twice the minimum). All tree cells are clkbuf_16.
+(0.6 um width and spacing, twice the minimum). All tree cells are clkbuf_16
+except the leaves. Every clock path is held to 0.5 ns of transition at
+every corner, set in each mode's constraints as a clock-path limit and
+measured by the clock report on the extraction of the final layout at
+every pin of the trees. Repeaters 1.35 mm apart routed to 1.65 mm of wire
+and 0.56 ns (run r23b); at 1.2 mm the worst is 0.42 ns.
 
-The delay budget per cell at the slow corner, measured on the placed tree,
-is 0.3 to 0.6 ns: about 0.5 ns for a clkbuf_16 that drives 1.1 to 1.3 mm
-of wide wire, 0.3 to 0.45 ns for a trunk, and about 0.35 ns each for a
-gate that drives its leaf buffer and for the leaf buffer. The controller costs 1.2 ns, 0.58 ns of it in the mux
-that drives the 17 root buffers. With the farthest sinks (the staging
-banks of the outer rows and the ``clk_core`` halves of the channel ports)
-about 3.2 mm of route from the pin, the path to them is 3.3 to 3.5 ns at
-best. The stage table of the latest sink is part of the clock report. The
-routed tree of release 1.1 reaches 4.64 ns at ss (run r20), so the 3.0 ns
-insertion target is not met, and the miss is listed as open.
+Stage budget
+------------
+
+From the stage delays measured on release 1.1 and on the placed trees of
+this floorplan (slow corner, placement estimates), each class of sink has
+this path. The pin to the gate and the controller are 0.17 and 0.70 ns,
+a branch 0.33 ns, a root or repeater that drives 0.8 to 1.2 mm of run
+0.40 to 0.55 ns, a spine 0.35 to 0.45 ns, a trunk 0.30 to 0.45 ns, a clock
+gate ahead of its leaf 0.30 to 0.35 ns and a leaf 0.26 to 0.30 ns.
+
+=============================  ===================================================  ===========
+sinks                          path below the controller                            estimate
+=============================  ===================================================  ===========
+DFI port registers             DFI root, trunk, leaf                                2.3 to 2.6
+gated registers, north half    branch, root, spine, trunk, gate, leaf, and a        2.9 to 3.4
+                               repeater beyond 500 um
+tracker and walker, gated      branch, root, one or two repeaters, trunk, gate,     3.1 to 3.5
+(gap 2-3, 1.4 mm)              leaf
+directory read registers       branch, root, two or three repeaters, trunk, leaf    3.2 to 3.6
+(2.3 to 2.6 mm)
+directory macros' clock pins   branch, root, two or three repeaters                 2.4 to 2.8,
+                                                                                    padded
+``clk_ctl``                    its mux, root, repeater, spine, trunk, gate, leaf,   delayed to
+                               with a delay ahead of its mux                        clk_core's mean
+``clk_nand``                   its controller, root, repeater, spine, trunk,        2.0 to 2.4
+                               gate, leaf
+=============================  ===================================================  ===========
+
+The estimate falls short of the routed tree by about 0.3 ns at the latest
+sink (r20: 4.31 estimated, 4.64 routed; r23d: 3.55 estimated, 3.90 routed).
+So no class meets the plan's 3.0 ns less that gap, and the tracker, the
+walker and the directory reach about 3.7 to 3.9 ns routed. The plan's
+estimate assumed that the root drives the trunks of the north half
+directly and the tracker's trunks after one repeater; with about 800
+leaves the fan-out needs a spine or a branch level more, and the routed
+runs are 10 to 30 % longer than the planned ones. The miss is listed as
+open with the stage table of the latest sink.
+
+Balance and window
+------------------
+
 Delay cells balance the early branches up to 0.35 ns below the latest
-sink (routing spread the estimated arrivals by about 0.2 ns), ahead of the
-leaves, and never sit on the path of the latest sink.
+sink on the estimates, ahead of the leaves and at the far macros' clock
+pins, and never sit on the path of the latest sink. A clkbuf_1 ahead of a
+macro clock pin put 0.1505 ns on it at tt (r23c), so the cell next to a macro
+pin is at least a clkbuf_4. The DFI port registers are held at 2.5 ns on
+the estimates, about 2.6 ns routed, inside the 2.98 ns that the output
+budget leaves; each output register drives its pin at four times the
+drive. With the latest sink near 3.8 ns routed, a 0.6 ns window over every
+sink would put the DFI registers above 3.2 ns, past their output budget,
+so the DFI window stays open with the insertion target.
 
-Every clock path is held to 0.5 ns of transition at every corner, set in
-each mode's constraints as a clock-path limit, and measured by the clock
-report on the extraction of the final layout at every pin of the trees.
-At 0.5 ns a tree stage at the slow corner stays within its delay budget.
-With repeaters 1.7 mm apart the run wires reached 0.51 ns on the
-estimates and at 1.45 mm 0.56 ns routed, spines of nine trunks over 2 mm
-reached 0.93 ns, and a run's last repeater that drove a fork of three
-spines reached 0.65 ns routed.
+The DFI read registers share the DFI roots. The DFI read data is
+registered about 2.5 ns after the edge at the pin and changes 1.5 ns after
+it, so each of the 145 read inputs passes two delay cells (dlygate4sd3 and
+dlygate4sd2, 1.4 ns at the slow corner and 0.5 ns at the fast one) placed
+beside its register in the north strip at placement (design review, F4:
+the port registers stayed near 2.5 ns, so the planned delay stayed as in
+release 1.1). Hold repair tops up what remains.
 
-The DFI port registers hang on a root buffer of their own on the mux and
-on trunk buffers beside it, each driving at most eight leaves within
-1.2 mm, one cell above the rest of the domain and without its runs. They
-are held at about 2.4 to 2.6 ns on the estimates, inside the 2.98 ns that
-the output budget leaves, and each output register drives its pin itself
-at four times the drive (a register behind a port buffer took 1.36 ns from
-clock to pin in r12). They are clocked apart from the rest of the domain
-for pin timing, so the 0.6 ns window over every sink is not met either.
-
-The DFI read registers share the DFI roots and must stay at or below about
-2.65 ns at the slow corner, where the planned delay below still covers
-hold. The DFI read data is registered about 2.6 ns after the edge at the pin and
-changes 1.5 ns after it, so each of the 145 read inputs passes two delay
-cells (dlygate4sd3 and dlygate4sd2, 1.4 ns at the slow corner and 0.5 ns at
-the fast one) placed beside its register in the north strip at placement,
-where they count in the strip's density. Hold repair tops up what remains.
-
-The ``clk_nand`` tree starts at the south centre and has the same four
-cells, its spines along the south strip where its sinks lie: 2.56 to
-3.13 ns routed at ss in func and capture (r20), inside 3.5 ns and a 0.6 ns
-window. ``clk_ctl`` is built
-by the same script and delayed ahead of its root buffers towards the mean
-latency of ``clk_core``, so that the configuration paths between them need
-little hold padding; the two clocks enter at different pins, so 5% OCV
-still leaves some, which hold repair adds. In shift mode ``clk_shift`` uses the same trees below the
+``clk_nand`` starts at the south centre with the same cells, its spines
+along the south strip where its sinks lie. ``clk_ctl`` is built by the same
+script and delayed ahead of its mux towards the mean latency of
+``clk_core``. In shift mode ``clk_shift`` uses the same trees below the
 controllers' muxes. ``clk_shift`` reaches the three muxes through a root
-buffer each beside its port buffer, with repeaters at most 1.2 mm apart
-on wide wire, and is padded to one arrival there, the clk_nand mux later
-again by as much as its tree is shallower than clk_core's, so that in
-shift the port registers of both domains sit around one mean; the tree builder's
-H-tree for those three pins had been 3.7 ns deep. A hold repair with the
-shift constraints, after the
-functional one, pads the paths between the domains that only shift mode
-times. The controllers' own synchronizers, pulse count and pulse enable run
-on the free functional clock ahead of the gate; they feed only the pulse
-gate, whose gating check times them, and the clock report leaves them out
-of the window and the skew figure.
+buffer each beside its port buffer, with repeaters at most 1.2 mm apart on
+wide wire, and is padded to one arrival there, the clk_nand mux later again
+by as much as its tree is shallower than clk_core's. The controllers' own
+synchronizers, pulse count and pulse enable run on the free functional
+clock ahead of the gate; they feed only the pulse gate, whose gating check
+times them, and the clock report leaves them out of the window and the
+skew figure.
 
-Our own scripts measure insertion, skew and clock-pin slew at every corner
-and mode.
+``make clock-estimate`` reports the arrivals of each class at the slow
+corner on the placed tree, before and after the balance, in func and
+capture, with each class's latest stage table. ``make clock-report``
+measures insertion, skew and clock-pin slew at every corner and mode on
+the final extraction.
 
 Repair margins
 --------------
