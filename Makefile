@@ -727,6 +727,15 @@ SPARE_RUN  ?= commit $(shell git describe --always --dirty)
 SPARE_TEST := $(BUILD)/spare_test
 
 .PHONY: spare-table check-spares test-check-spares
+# PIN POSITIONS
+# The table of pin positions by port in the integration notes, from the
+# final DEF.
+PIN_RUN ?= commit $(shell git describe --always --dirty)
+
+.PHONY: pin-table
+pin-table: final
+	python3 scripts/pin_table.py $(FINAL_DEF) --doc doc/integration.rst --run "$(PIN_RUN)"
+
 spare-table: place
 	SPARE_DB=$(RESULTS)/3_place.odb SPARE_DOC=$(abspath doc/integration.rst) SPARE_RUN="$(SPARE_RUN)" \
 	  $(call run_layout_script,scripts/spare_table.tcl,$(BUILD)/spare_table.log)

@@ -14,8 +14,13 @@ set mode $::env(CLOCK_MODE)
 read_sdc [file join $root_dir constraints $mode.sdc]
 set_propagated_clock [all_clocks]
 unset_timing_derate
-source $::env(WIRE_ESTIMATES)
-estimate_parasitics -placement
+# A routed database is read with its extraction instead, when one is given.
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  source $::env(WIRE_ESTIMATES)
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 proc net_of {inst_name} {
@@ -80,7 +85,7 @@ foreach {tree root} {core u_core_clock.u_shift_mux.u_cell nand u_nand_clock.u_sh
 
 # REPORT
 set report [open $::env(CLOCK_OUT) w]
-puts $report "mode $mode, slow corner, placement estimates"
+puts $report "mode $mode, slow corner, [expr {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne "" ? "extraction" : "placement estimates"}]"
 puts $report [format "%-18s %6s %8s %8s %8s" class sinks earliest latest spread]
 set core_min 1e9
 set core_max 0.0
