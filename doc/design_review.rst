@@ -581,3 +581,126 @@ and the plan only. N1 to N10 are its findings.
      - minor
      - The figures and exceptions are aligned in the specification.
      - This document and the specification.
+
+
+Floorplan for release 2
+=======================
+
+Release 2 puts the framer rings in the north rows and the directory in the
+south rows, to bring the register mass of the block next to the DFI edge
+and the ``clk_core`` root. The plan for it was reviewed by working the
+clock estimate, the gap and channel tracks, region density, the DFI and
+port budgets, the crossings and the pin counts with release 1.1's measured
+figures (F1 to F4). The changed sections of the specification (Floorplan,
+Clock tree and DFI budget) were then given to one reviewer with the
+requirements and the specification only (P1 onwards).
+
+.. list-table:: Findings on the release 2 floorplan
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The stage estimate left out the 0.17 ns of pin and wire that r20's
+       latest path carried beyond its stage delays, so the tracker's row
+       came to 3.17 ns against 3.0.
+     - serious
+     - The pin to the gate is budgeted on its own line, and the
+       controller alone was tried first: 0.68 to 0.70 ns with three or
+       four loads on the mux, plus the 0.17 ns from the pin.
+     - ``make controller-trial``; ``make clock-estimate`` on the placed
+       tree (r23d: 3.55 ns at the latest sink); the clock report on the
+       routed layout (r23d and r24).
+   * - F2
+     - Row 4's outer ``clk1`` is about 3.0 mm of route from the root, so
+       through r20's controller and four run stages it lands near 3.4 ns,
+       whichever macros stand there.
+     - serious
+     - The mux drives at most four loads; the far macros' clock pins and
+       the directory read registers hang on their run's fork without a
+       spine, gate or leaf, and the read registers load on an enable.
+       The macro pins then arrive at 2.4 to 2.8 ns and are padded. The
+       landscape outline was not estimated, since the far macros are not
+       the latest sinks.
+     - Clock report at ss (r24); the latest sink is a row 4 read
+       register at 3.90 ns (r23d), the insertion target stays open.
+   * - F3
+     - With the staging banks under their framer macros' ``din0`` pins,
+       each half-gap at the channel edge carries 340 to 360 wires against
+       205 and 220 met3 tracks.
+     - minor
+     - The banks stand in the channel against their macro's inner lower
+       corner, in the framer's half of the channel, and gap 1-2 is 300 um.
+     - Global routing converged (r23d) and ``make pictures`` reports the
+       track use per section (r24).
+   * - F4
+     - Port flops at 2.6 to 2.9 ns would need 1.3 to 1.65 ns of read-data
+       hold delay at ss, not the planned 1 ns.
+     - minor
+     - The DFI port registers stayed at 2.41 to 2.60 ns routed, so the two
+       planned delay cells (1.4 ns at ss) stay; hold repair tops up.
+     - Sign-off hold at ss and ff on the DFI read inputs (r24).
+   * - P1
+     - The stage budget gave ``clk_nand`` 2.0 to 2.4 ns, which is the path
+       below its controller; with the controller's 0.87 ns the stage sum
+       is 2.9 to 3.5 ns, about 3.5 ns routed, at the 3.5 ns target.
+     - serious
+     - The table now gives stage sums with the pin and controller, beside
+       the placed and routed arrivals. ``clk_nand`` has a single run along
+       the south strip and measures 2.01 to 2.48 ns routed; its stream
+       budgets pass.
+     - Clock report at ss (r24); sign-off port budgets.
+   * - P2
+     - The DFI read hold delay was sized without derate and uncertainty:
+       with the registers at 2.6 ns the slow corner needs about 1.35 ns,
+       against 1.4 planned, and hold repair was said to act at ff only.
+     - serious
+     - The check is worked in the specification; the ECO rounds repair
+       hold on both corners' extraction, and the registers stay at or
+       below 2.62 ns routed.
+     - Sign-off hold at ss and ff on the DFI read inputs (r24).
+   * - P3
+     - The stage table did not add up: the north-half class left out its
+       repeater, row 2's staging banks and the framer rings' clock pins
+       had no class, and "no class meets 2.7 ns" was false for the DFI
+       registers and the macro pins.
+     - minor
+     - Stage sums per class, with those classes added and measured
+       arrivals beside them; the sentence is corrected.
+     - ``make clock-estimate`` and the clock report (r24).
+   * - P4
+     - "At most four loads on the mux" contradicts branches only above
+       six runs: with six runs the mux drives seven loads.
+     - minor
+     - The text gives the rule as built (five loads in r24).
+     - Stage table of the latest sink (r24: mux 0.39 ns, five loads).
+   * - P5
+     - The width table breaks its own rule: the corridors would need the
+       halo, the channel has two halos (178 um), the south strip also
+       carries row 4's ``din0`` (116 wires), and the north strip the
+       register file's outputs.
+     - minor
+     - The halos end at the core edge, so the corridors carry none and
+       keep 25.3 um, clean in every layout; the other counts are
+       corrected and all fit the built heights.
+     - Track use per section at global route and sign-off routing (r24).
+   * - P6
+     - The read address of each FIFO's storage mux also crosses the die,
+       and the pointer round trip grows to about 90 ns, four and a half
+       words.
+     - minor
+     - Both are listed: same-clock paths timed at the reader's period, and
+       eight words still cover the round trip.
+     - Sign-off slack (r24); the workload run, 197.9 MB/s per channel.
+   * - P7
+     - A DFI trunk beside the mux drives leaves up to 1.2 mm away on a
+       plain wire, which no measured slew covers.
+     - minor
+     - Measured: every pin of the trees is read by the clock report, and
+       the worst clock-path slew at ss is 0.42 ns; the DFI registers sit
+       at 2.41 to 2.62 ns.
+     - Clock report at every corner (r24).

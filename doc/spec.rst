@@ -468,31 +468,54 @@ sections whose cells need rows, which are now the north ones:
 ==============  ==============================================  =====  ======  ======
 section         wires across the narrowest cut                  wires  needed  built
 ==============  ==============================================  =====  ======  ======
-north strip     DFI pins above one column and their registers,   142    148     253
-                row 1 ``dout1`` to its read registers
+north strip     DFI pins above one column and their registers,   200    204     253
+                row 1 ``dout1`` to its read registers, the
+                register file's outputs to the control
 gap 1-2         row 1 ``din0`` from its staging bank and row 2   71      89     300
                 ``dout1`` per column
 gap 2-3         row 2 ``din0`` and row 3 ``dout1`` per column,   88     106     170
                 the region marks
 gap 3-4         row 3 ``din0`` and row 4 ``dout1`` per column    71      89     130
-south strip     two channel ports' stream pins and their         80      88     220
-                clk_nand halves per column
-centre channel  channel streams, region numbers, the tree's      360    168     742
+south strip     two channel ports' stream pins and their         116    123     220
+                clk_nand halves, row 4 ``din0`` and address
+                pins per column
+centre channel  channel streams, region numbers, the tree's      360    178     742
                 runs and the read data of rows 3 and 4
 corridors       port 1 side and far pins of four macros          40      18      25.3
 ==============  ==============================================  =====  ======  ======
 
-Needed and built are in um, halos included. In release 1.1 the gaps below
+Needed and built are in um, halos included. The macro columns stand flush
+with the core edges, so their halos end at the core and the corridors
+carry no halo; the corridors keep release 1.0's 25.3 um, on which routing
+has been clean in every layout. In release 1.1 the gaps below
 the framer rows and the south strip were the widest (250 and 300 um),
 because each held a staging bank under its macro's ``din0`` pins. The banks
 now stand in the channel against their macro's inner lower corner (design
 review, F3), so about 80 wires enter each half-gap from a bank, and the
 gaps of the directory rows carry only the macros' own buses. The height so
-freed goes to gap 1-2, which lies amid the framer logic and the four
-staging banks, and to the north strip, which now also holds the register
-file, the vault control, the budget and the sequencer. The floorplan check
-holds the built widths, and ``make pictures`` counts the use of each
-section's met2 to met4 tracks at global route (see below).
+freed goes to gap 1-2, which lies amid the framer logic and the staging
+banks of row 1, and to the north strip, which holds the datapath's read
+side. The floorplan check holds the built widths, and ``make pictures``
+counts the use of each section's met2 to met4 tracks at global route. In
+run r24:
+
+==============  ======  ======  ==========================
+section         use     worst   gcells and layers over
+==============  ======  ======  ==========================
+north strip     48.6%   100%    0
+gap 1-2         42.9%   100%    0
+gap 2-3         44.0%   100%    0
+gap 3-4         44.6%   100%    0
+south strip     44.6%   100%    0
+centre channel  69.6%   127%    3,192
+corridors       36.3%   100%    0
+==============  ======  ======  ==========================
+
+These figures count the tracks that the router's layer adjustments hold
+back as used, so a gcell can read over 100% with tracks still free; the
+router ended with no edge short of tracks, and detailed routing ended
+clean. The channel holds most of the logic, as in release 1.1 (68.0% in
+r20).
 
 Regions
 -------
@@ -502,11 +525,10 @@ region            content
 ================  ==================================================================
 north strip       DFI flops in pin order along the edge with the read-data hold
                   delays, the clk_core controller at the centre beside
-                  ``clk_core``, the register file at the north-west corner beside
-                  the AXI4-Lite pins, the vault control and budget west of the
-                  root, the sequencer east of it
-centre, north     the framers' logic and staging banks, the datapath, the
-                  ``clk_core`` halves of the channel ports
+                  ``clk_core``, the datapath's read side
+centre, north     the framers' logic and staging banks, the sequencer, the
+                  vault control, the budget, the register file, the rest of
+                  the datapath, the ``clk_core`` halves of the channel ports
 gap 2-3 and the   the tracker and the walker, beside the upper half of row 3
 channel at row 3
 gaps              read registers above each macro's ``dout1`` pins: for the
@@ -517,6 +539,13 @@ south strip       the ``clk_nand`` halves of the channel ports, the clk_nand
 outer corridors   routing to port 1's side pins only, no cell rows
 ================  ==================================================================
 
+These units share one region, the channel from the bottom of row 2 up
+and the north strip, and the placer arranges them inside it: the register
+file, the vault control and the budget stand on the channel's west side
+between rows 1 and 2, about 1.2 mm of route from the root. Boxes of
+their own for each unit (the control in the north strip) overflowed
+global routing (run r22).
+
 Synthesis keeps unit names only on registers, clock gates and macros, so the
 floorplan script gives every other cell the unit that most of its
 neighbours on small nets belong to, and holds each unit's cells to its
@@ -526,9 +555,12 @@ along the regions' edges and global routing did not converge (run r22).
 Each channel port is split by clock: its registers by the controller that
 clocks them, its other cells by the side that most of their neighbours lie
 on. The outbound FIFO's storage thus stays with ``clk_core`` in the north
-and the inbound FIFO's with ``clk_nand`` in the south strip, and only the
-stream side, the Gray pointers and the read data cross the die, bounded by
-the crossings' 10 ns maximum delay.
+and the inbound FIFO's with ``clk_nand`` in the south strip. Across the
+die run the Gray pointers and the read data, bounded by the crossings'
+10 ns maximum delay, and each FIFO's read address to its storage's read
+mux and the word back, which are paths of the reading clock and are timed
+at its period (10 ns for the outbound FIFO, 13.333 ns for the inbound
+one); sign-off's slack covers both.
 
 The floorplan script reports the standard-cell density of each region at
 placement (north strip, the two halves of the centre channel, each gap, the
@@ -549,8 +581,8 @@ east      37     test pins
 
 The north edge has room for its pins at a pitch of 4.8 um. West pins enter
 where the north strip and the row gaps meet the edge, since the corridors
-have no rows: the marks where the tracker stands, the control port where the
-register file stands. Signals use met1 to met4, and met5 carries the grid.
+have no rows: the marks where the tracker stands, the control port in the
+north strip, whose 13 ns budget covers the way to the register file. Signals use met1 to met4, and met5 carries the grid.
 
 Spare cells
 -----------
@@ -609,9 +641,10 @@ loads  pin to gate   gate        mux        pin to mux output
 The gate and the mux take 0.68 to 0.70 ns with three or four loads,
 against the plan's 0.65 ns and release 1.1's 0.93 ns with 17, and the
 0.17 ns from the pin to the gate comes on top (design review, F1). So the
-mux drives at most four loads: the DFI root and, where there are more
-than six runs, one branch buffer beside it for each eight runs. A branch
-costs about 0.33 ns; it lets the runs stay short and many.
+mux drives few loads: the DFI root and, where there are more than six
+runs, one branch buffer beside it for each eight runs (five loads in r24,
+with 31 runs); with six runs or fewer it drives the run roots itself. A
+branch costs about 0.33 ns; it lets the runs stay short and many.
 
 Structure
 ---------
@@ -653,40 +686,47 @@ and 0.56 ns (run r23b); at 1.2 mm the worst is 0.42 ns.
 Stage budget
 ------------
 
-From the stage delays measured on release 1.1 and on the placed trees of
-this floorplan (slow corner, placement estimates), each class of sink has
-this path. The pin to the gate and the controller are 0.17 and 0.70 ns,
-a branch 0.33 ns, a root or repeater that drives 0.8 to 1.2 mm of run
-0.40 to 0.55 ns, a spine 0.35 to 0.45 ns, a trunk 0.30 to 0.45 ns, a clock
-gate ahead of its leaf 0.30 to 0.35 ns and a leaf 0.26 to 0.30 ns.
+The stage delays at the slow corner, measured on release 1.1 and on the
+placed trees of this floorplan, are: pin to the gate 0.12 to 0.17 ns, the
+controller 0.70 to 0.75 ns, a branch 0.33 ns, a root or repeater that
+drives 0.8 to 1.2 mm of run 0.40 to 0.55 ns, a spine 0.35 to 0.45 ns, a
+trunk 0.30 to 0.45 ns, a clock gate ahead of its leaf 0.30 to 0.35 ns and a
+leaf 0.26 to 0.30 ns. Their sums per class of sink (pin and controller
+included, one repeater for every 1.2 mm of run beyond the first), the
+arrivals on the placed tree before the balance (``make clock-estimate``)
+and on the routed layout (clock report), both of r24:
 
-=============================  ===================================================  ===========
-sinks                          path below the controller                            estimate
-=============================  ===================================================  ===========
-DFI port registers             DFI root, trunk, leaf                                2.3 to 2.6
-gated registers, north half    branch, root, spine, trunk, gate, leaf, and a        2.9 to 3.4
-                               repeater beyond 500 um
-tracker and walker, gated      branch, root, one or two repeaters, trunk, gate,     3.1 to 3.5
-(gap 2-3, 1.4 mm)              leaf
-directory read registers       branch, root, two or three repeaters, trunk, leaf    3.2 to 3.6
-(2.3 to 2.6 mm)
-directory macros' clock pins   branch, root, two or three repeaters                 2.4 to 2.8,
-                                                                                    padded
-``clk_ctl``                    its mux, root, repeater, spine, trunk, gate, leaf,   delayed to
-                               with a delay ahead of its mux                        clk_core's mean
-``clk_nand``                   its controller, root, repeater, spine, trunk,        2.0 to 2.4
-                               gate, leaf
-=============================  ===================================================  ===========
+============================  ======================================  =======  ==========  ============
+sinks                         path below the controller               stages   placed      routed
+============================  ======================================  =======  ==========  ============
+DFI port registers            DFI root, trunk, leaf                   2.1-2.5  1.7 to 2.3  2.41 to 2.62
+gated registers, north half   branch, root, repeater beyond 500 um,   2.9-3.9  2.6 to 3.5  3.14 to 3.58
+(framers, datapath, control,  spine, trunk, gate, leaf
+row 2's staging banks)
+framer rings' clock pins      as registers, on ungated leaves         2.4-3.2  2.4 to 3.0  3.12 to 3.37
+tracker and walker, gated     branch, root, one or two repeaters,     3.2-4.1  2.9 to 3.3  3.22 to 3.56
+(gap 2-3, 1.4 mm)             trunk, gate, leaf
+directory read registers      branch, root, two or three repeaters,   3.2-4.2  3.0 to 3.6  3.32 to 3.90
+(2.3 to 2.6 mm)               trunk, leaf
+directory macros' clock pins  branch, root, two or three repeaters    2.3-3.0  2.5 to 3.0  3.31 to 3.65
+``clk_nand``                  its controller, root, repeater, spine,  2.0-2.9  1.7 to 2.4  2.01 to 2.48
+                              trunk, gate, leaf (one run)
+============================  ======================================  =======  ==========  ============
 
-The estimate falls short of the routed tree by about 0.3 ns at the latest
-sink (r20: 4.31 estimated, 4.64 routed; r23d: 3.55 estimated, 3.90 routed).
-So no class meets the plan's 3.0 ns less that gap, and the tracker, the
-walker and the directory reach about 3.7 to 3.9 ns routed. The plan's
-estimate assumed that the root drives the trunks of the north half
-directly and the tracker's trunks after one repeater; with about 800
-leaves the fan-out needs a spine or a branch level more, and the routed
-runs are 10 to 30 % longer than the planned ones. The miss is listed as
-open with the stage table of the latest sink.
+The placed figures are before the balance, the routed ones after it. The
+routed tree is later than the placed one by about 0.3 ns at the latest
+sink (r20: 4.31 estimated, 4.64 routed; r23d: 3.55 estimated, 3.90
+routed). Before the balance only the DFI registers, the framer rings and
+the directory macros' clock pins are within the plan's 3.0 ns less that
+gap; the balance raises every class but the DFI registers to about 3.1 ns
+or more routed, and the latest sink, a directory read register of row 4,
+is at 3.90 ns. The plan's estimate assumed that the root drives the trunks
+of the north half directly and the tracker's trunks after one repeater;
+with about 800 leaves the fan-out needs a spine or a branch level more,
+and the routed runs are 10 to 30 % longer than the planned ones. The miss is listed as open with the stage
+table of the latest sink. ``clk_nand`` has one run along the south strip
+and stays within its 3.5 ns; the budgets of its stream ports are timed by
+sign-off from the mean arrival of its tree.
 
 Balance and window
 ------------------
@@ -708,7 +748,12 @@ it, so each of the 145 read inputs passes two delay cells (dlygate4sd3 and
 dlygate4sd2, 1.4 ns at the slow corner and 0.5 ns at the fast one) placed
 beside its register in the north strip at placement (design review, F4:
 the port registers stayed near 2.5 ns, so the planned delay stayed as in
-release 1.1). Hold repair tops up what remains.
+release 1.1). With the registers at up to 2.62 ns routed, the check at
+the slow corner needs 1.5 + 0.95 d >= 1.05 x 2.62 + 0.05 plus the
+register's hold time, so d about 1.38 ns, close to the 1.4 ns planned. Hold
+is therefore repaired at both corners: the ECO rounds repair it on each
+corner's extraction, and sign-off's hold at ss and ff passes on every
+input (r24).
 
 ``clk_nand`` starts at the south centre with the same cells, its spines
 along the south strip where its sinks lie. ``clk_ctl`` is built by the same
@@ -989,8 +1034,12 @@ The rest of the path is faster:
   cycles.
 - Transmit FIFO: the core side writes a word per ``clk_core`` cycle, and
   the nand side reads one every two ``clk_nand`` cycles (20 ns). A pointer
-  round trip through both synchronizers takes up to about 70 ns, fewer than
-  four words at the stream's rate, so eight words keep the stream busy.
+  round trip through both synchronizers takes up to about 70 ns, and with
+  the FIFO's storage in the north and its reader in the south strip the
+  pointers cross the die twice more, each within the crossings' 10 ns
+  bound: up to about 90 ns, four and a half words at the stream's rate, so
+  eight words still keep the stream busy (the workload run measures 197.9
+  MB/s per channel, r24).
 
 The DRAM side is the faster, so the rings fill and the line reads wait on
 the credits. The framer prepares the next page's header while the current
