@@ -11,8 +11,9 @@ power-fail detector. Test pins are on the east edge. The ports and registers
 are specified in the interface specification.
 
 Figures that change with each layout run name the run that made them. The
-present ones come from run r15 (commit fa7e04b, release 1.0), which is not
-signed off; see Known weaknesses.
+clock, pin and spare figures come from run r24 (commit c7f61b3, release 2),
+which is not signed off; the timing models' comparison is still that of run
+r15 (release 1.0). See Known weaknesses.
 
 Pins
 ====
@@ -32,6 +33,85 @@ west   met3   127    ``clk_ctl``, ``rst_ctl_n``, ``ctl_*``, ``mark_region``,
 east   met3   37     ``clk_shift``, ``test_mode``, ``scan_en``, ``capture_core``,
                      ``capture_nand``, ``scan_in[15:0]``, ``scan_out[15:0]``
 =====  =====  =====  ==================================================================
+
+Pin positions
+-------------
+
+The DFI pins run along the north edge in port order, commands and write
+data west of ``clk_core``, read data east of it. The channel pins lie in
+four stretches on the south edge, channels 0 and 1 under the west column
+and 2 and 3 under the east. On the west edge the control port and
+``power_fail`` enter in the north strip beside the register file, and the
+region marks between rows 2 and 3 beside the tracker.
+
+.. BEGIN PIN POSITIONS
+
+Written by ``scripts/pin_table.py`` from the final DEF of commit c7f61b3 (run r24). Positions run
+west to east on the north and south edges and south to north on the west
+and east edges, measured from the die's lower left corner.
+
+=====  ================  ====  =========  =======
+edge   port              pins  from (um)  to (um)
+=====  ================  ====  =========  =======
+east   scan_out          16    19.38      1286.90
+east   scan_in           16    1314.78    2589.78
+east   capture_nand      1     2618.34    2618.34
+east   capture_core      1     2646.22    2646.22
+east   scan_en           1     2674.10    2674.10
+east   test_mode         1     2702.66    2702.66
+east   clk_shift         1     2730.54    2730.54
+north  dfi_address       18    32.89      125.81
+north  dfi_bank          2     131.33     136.85
+north  dfi_bg            2     142.37     147.89
+north  dfi_act_n         1     153.41     153.41
+north  dfi_cs_n          1     158.93     158.93
+north  dfi_cke           1     164.45     164.45
+north  dfi_odt           1     169.51     169.51
+north  dfi_reset_n       1     175.03     175.03
+north  dfi_wrdata        144   180.55     962.55
+north  dfi_wrdata_en     1     967.61     967.61
+north  dfi_wrdata_mask   18    973.13     1066.05
+north  dfi_rddata_en     1     1071.57    1071.57
+north  clk_core          1     1077.09    1077.09
+north  rst_core_n        1     1081.69    1081.69
+north  dfi_rddata        144   1088.13    2117.61
+north  dfi_rddata_valid  1     2124.97    2124.97
+south  ch_tx_data        64    34.73      1932.23
+south  ch_tx_valid       4     174.11     1940.97
+south  ch_tx_last        4     182.85     1949.71
+south  ch_tx_ready       4     191.59     1958.45
+south  ch_rx_data        64    200.33     2097.83
+south  ch_rx_valid       4     340.17     2106.57
+south  ch_rx_last        4     348.91     2115.31
+south  ch_rx_ready       4     357.65     2124.05
+south  clk_nand          1     1077.09    1077.09
+south  rst_nand_n        1     1081.69    1081.69
+west   mark_valid        1     1192.38    1192.38
+west   mark_region       16    1202.58    1352.86
+west   power_fail        1     2492.54    2492.54
+west   ctl_irq           1     2495.26    2495.26
+west   ctl_rready        1     2497.30    2497.30
+west   ctl_rvalid        1     2500.02    2500.02
+west   ctl_rresp         2     2502.06    2504.10
+west   ctl_rdata         32    2506.82    2577.54
+west   ctl_arready       1     2580.26    2580.26
+west   ctl_arvalid       1     2582.30    2582.30
+west   ctl_araddr        12    2585.02    2610.18
+west   ctl_bready        1     2612.22    2612.22
+west   ctl_bvalid        1     2614.94    2614.94
+west   ctl_bresp         2     2616.98    2619.02
+west   ctl_wready        1     2621.74    2621.74
+west   ctl_wvalid        1     2623.78    2623.78
+west   ctl_wstrb         4     2625.82    2633.30
+west   ctl_wdata         32    2635.34    2706.74
+west   ctl_awready       1     2708.78    2708.78
+west   ctl_awvalid       1     2710.82    2710.82
+west   ctl_awaddr        12    2713.54    2738.70
+west   rst_ctl_n         1     2740.74    2740.74
+west   clk_ctl           1     2743.46    2743.46
+=====  ================  ====  =========  =======
+
+.. END PIN POSITIONS
 
 Clocks
 ======
@@ -55,22 +135,23 @@ a synchronizer or an asynchronous FIFO. In test mode ``clk_core`` and
 capture clock controllers run on them.
 
 Insertion delay from the clock pin to the registers, from the clock report
-of r15. The DFI port registers are clocked apart, early, so that the DFI
-outputs meet their budget at the pin; the controllers' own flops, on the
-free clock ahead of their pulse gates at about 0.3 ns, are left out.
+of r24 (commit c7f61b3, release 2). The DFI port registers are clocked
+apart, early, so that the DFI outputs meet their budget at the pin; the
+controllers' own flops, on the free clock ahead of their pulse gates, are
+left out.
 
 ===================  =======  =============  =============
 domain               mode     ss (ns)        ff (ns)
 ===================  =======  =============  =============
-clk_core             func     2.44 to 4.68   0.88 to 1.65
-clk_core             capture  2.44 to 4.68   0.88 to 1.65
-clk_core (shift)     shift    3.37 to 5.62   1.24 to 2.01
-DFI port registers   func     2.47 to 2.82   0.89 to 0.99
-clk_nand             func     2.97 to 3.42   1.05 to 1.21
-clk_nand             capture  2.97 to 3.42   1.05 to 1.21
-clk_nand (shift)     shift    4.14 to 4.59   1.49 to 1.66
-clk_ctl              func     4.03 to 4.49   1.43 to 1.60
-clk_ctl (shift)      shift    4.11 to 4.58   1.49 to 1.66
+clk_core             func     2.41 to 3.90   0.85 to 1.41
+clk_core             capture  2.41 to 3.90   0.85 to 1.41
+clk_core (shift)     shift    3.96 to 5.45   1.44 to 1.99
+DFI port registers   func     2.41 to 2.60   0.86 to 0.92
+clk_nand             func     2.01 to 2.48   0.72 to 0.88
+clk_nand             capture  2.01 to 2.48   0.72 to 0.88
+clk_nand (shift)     shift    4.50 to 4.97   1.66 to 1.82
+clk_ctl              func     2.95 to 3.46   1.07 to 1.25
+clk_ctl (shift)      shift    4.14 to 4.65   1.50 to 1.68
 ===================  =======  =============  =============
 
 The functional clock passes each controller's pulse gate and mux in every
@@ -375,33 +456,33 @@ of the scan chains unless the change rewires one.
 
 .. BEGIN SPARE CELLS
 
-Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of commit ee11e90 (run r20):
+Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of commit c7f61b3 (run r24):
 294 spare cells in 21 groups, 2627.5 um2 (21 conb_1, 84 inv_2, 21 mux2_2, 63 nand2_2, 63 nor2_2, 21 sdfrtp_1, 21 sdfxtp_1).
 
 =========  =====================  ==============  ===========  =====
 group      region                 site x, y (um)  extent (um)  cells
 =========  =====================  ==============  ===========  =====
-spare_g00  north strip            1075.7, 2639.8  14.3 x 13.6  14
-spare_g01  gap 1-2, west          365.7, 2033.2   16.6 x 13.6  14
-spare_g02  gap 1-2, east          1785.0, 2031.8  14.3 x 10.9  14
-spare_g03  centre channel, north  1076.2, 2001.9  16.1 x 16.3  14
-spare_g04  gap 2-3, west          364.6, 1471.5   15.2 x 16.3  14
-spare_g05  gap 2-3, east          1786.2, 1471.5  14.7 x 10.9  14
-spare_g06  centre channel, south  848.7, 1308.3   21.2 x 10.9  14
-spare_g07  centre channel, south  1077.5, 1307.0  22.5 x 13.6  14
-spare_g08  centre channel, south  1304.8, 1307.0  14.3 x 13.6  14
-spare_g09  centre channel, south  853.5, 1024.1   21.6 x 13.6  14
-spare_g10  centre channel, south  1076.9, 1025.4  22.1 x 16.3  14
-spare_g11  centre channel, south  1305.0, 1025.4  21.2 x 16.3  14
-spare_g12  gap 3-4, west          367.5, 854.1    21.2 x 10.9  14
-spare_g13  gap 3-4, east          1789.6, 852.7   24.4 x 13.6  14
-spare_g14  centre channel, south  851.2, 743.9    18.9 x 13.6  14
-spare_g15  centre channel, south  1077.5, 746.6   17.0 x 13.6  14
-spare_g16  centre channel, south  1304.1, 743.9   19.3 x 13.6  14
-spare_g17  centre channel, south  904.6, 462.4    14.3 x 10.9  14
-spare_g18  centre channel, south  1248.2, 463.8   17.0 x 13.6  14
-spare_g19  south strip            557.3, 152.3    19.8 x 10.9  14
-spare_g20  south strip            1592.3, 151.0   26.2 x 8.2   14
+spare_g00  north strip            1078.9, 2624.8  16.1 x 10.9  14
+spare_g01  centre channel, north  849.9, 2333.8   13.3 x 16.3  14
+spare_g02  centre channel, north  1076.9, 2333.8  25.8 x 10.9  14
+spare_g03  centre channel, north  1306.2, 2333.8  17.0 x 10.9  14
+spare_g04  centre channel, north  849.2, 2038.6   18.4 x 13.6  14
+spare_g05  centre channel, north  1077.8, 2035.9  20.2 x 13.6  14
+spare_g06  centre channel, north  1306.6, 2035.9  26.2 x 13.6  14
+spare_g07  gap 1-2, west          367.3, 1925.8   17.0 x 10.9  14
+spare_g08  gap 1-2, east          1786.2, 1925.8  15.6 x 10.9  14
+spare_g09  centre channel, north  848.0, 1739.4   13.3 x 13.6  14
+spare_g10  centre channel, north  1076.4, 1739.4  18.4 x 13.6  14
+spare_g11  centre channel, north  1305.9, 1739.4  25.8 x 13.6  14
+spare_g12  centre channel, north  845.5, 1443.0   20.2 x 19.0  14
+spare_g13  centre channel, north  1079.8, 1440.2  30.8 x 8.2   14
+spare_g14  centre channel, north  1302.5, 1440.2  24.4 x 13.6  14
+spare_g15  gap 2-3, west          368.7, 1273.0   17.0 x 10.9  14
+spare_g16  gap 2-3, east          1786.4, 1273.0  17.0 x 10.9  14
+spare_g17  centre channel, south  1076.2, 743.9   21.6 x 8.2   14
+spare_g18  gap 3-4, west          368.5, 707.2    15.6 x 10.9  14
+spare_g19  gap 3-4, east          1784.8, 705.8   19.3 x 13.6  14
+spare_g20  south strip            1075.9, 110.2   26.7 x 8.2   14
 =========  =====================  ==============  ===========  =====
 
 .. END SPARE CELLS

@@ -227,6 +227,51 @@ area excludes macros, taps and fill.
      - none
      - router 0
      - 525,981 at global route
+   * - r22
+     - between 68e8f53 and e9623f7
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 86,178 to 413,604 tracks at the first pass (trials a to g)
+     - n/a
+     - 497,458 to 601,099 at placement (513,888 in trial g)
+   * - r23a
+     - between e9623f7 and c7f61b3
+     - final
+     - +0.330 (sign-off)
+     - 0
+     - -0.0004 (shift, ff)
+     - none
+     - router 0
+     - not counted
+   * - r23b
+     - between e9623f7 and c7f61b3
+     - final
+     - +0.349 (sign-off)
+     - 0
+     - +0.007
+     - none
+     - router 0
+     - not counted
+   * - r23d
+     - c7f61b3
+     - final
+     - +0.093 (sign-off)
+     - 0
+     - +0.031
+     - none
+     - router 0
+     - 503,290 at placement
+   * - r24
+     - c7f61b3
+     - full sign-off (release 2.0)
+     - +0.093
+     - 0
+     - +0.031
+     - none
+     - 0
+     - 509,153
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -238,8 +283,9 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r15_release.rst``, ``r15_reset_noise.rst``, ``r16_estimate_gap.rst``,
 ``r17_release_1_1_layouts.rst``, ``r18_release_1_1.rst``,
 ``r19_area_recovery.rst``, ``r20_release_1_1.rst``,
-``r21_area_attempt.rst``.
-``signoff.csv`` holds the main figures of r20 for sign-off's record check,
+``r21_area_attempt.rst``, ``r22_floorplan_regions.rst``,
+``r23_release_2_layouts.rst``, ``r24_release_2.rst``.
+``signoff.csv`` holds the main figures of r24 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
 cell area includes the clock tree and repair cells.
