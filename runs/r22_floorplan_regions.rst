@@ -66,3 +66,23 @@ Two more causes showed in the first layouts of g (r23):
   they now stand.
 
 Pictures of each trial were looked at, not kept.
+
+Floorplan check on release 1.1
+------------------------------
+
+The floorplan check now expects the release 2 rows, gaps and strips, the
+marks and ``power_fail`` pins where the new units stand, at least 95 % of
+each unit's registers in its region, and each directory read register
+within 120 um of the channel end of its ``dout1`` pins. On r20's
+floorplan it fails 18 rows and on r20's placement 32, every new or changed
+row among them, for example::
+
+  FAIL   row 1 west                   u_directory_0.u_macro
+  FAIL   gap 3-4 west                 252.76 um (target 130)
+  FAIL   read_registers u_directory_2.u_macro 32 registers (32 wanted), farthest 328.8 um from the channel end of dout1 (at most 120)
+  FAIL   unit framers                 0.2 % of 3368 registers in north_units (at least 95)
+  FAIL   unit channel_nand            1.0 % of 992 registers in nand_halves (at least 95)
+  FAIL   mark_pins                    17 pins at 1964.71 to 2098.97 um, gap 2-3 from 1394.60 to 1543.86 um
+
+On the release 2 layout it passes all 89 and 133 rows (r24), and the bad
+case of ``tests/cases`` still fails 5 and 12 rows there.
