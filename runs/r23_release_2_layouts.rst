@@ -15,16 +15,16 @@ estimates (against 4.31 in r20), with the mux driving 17 roots (0.58 ns)
 and runs that ended in a repeater feeding their spines. The steps that
 followed, latest clk_core sink before the balance:
 
-============================================================  =========
-tree                                                           latest
-============================================================  =========
-release 1.1's tree on the new placement                        3.98 ns
+==============================================================  =========
+tree                                                            latest
+==============================================================  =========
+release 1.1's tree on the new placement                         3.98 ns
 runs with their items on the nearest repeater, 5 within 1.1 mm  3.61 ns
-the same with 4 within 700 um (29 runs, mux 0.8 ns)            4.15 ns
-branch buffers under the mux, fork at the centre               3.87 ns
-fork at the item nearest the mux                               3.80 ns
-tracker and walker in the gap between rows 2 and 3             3.41 ns
-============================================================  =========
+the same with 4 within 700 um (29 runs, mux 0.8 ns)             4.15 ns
+branch buffers under the mux, fork at the centre                3.87 ns
+fork at the item nearest the mux                                3.80 ns
+tracker and walker in the gap between rows 2 and 3              3.41 ns
+==============================================================  =========
 
 Routed layouts
 --------------
