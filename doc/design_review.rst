@@ -613,8 +613,8 @@ requirements and the specification only (P1 onwards).
        controller alone was tried first: 0.68 to 0.70 ns with three or
        four loads on the mux, plus the 0.17 ns from the pin.
      - ``make controller-trial``; ``make clock-estimate`` on the placed
-       tree (r23d: 3.55 ns at the latest sink); the clock report on the
-       routed layout (r23d and r24).
+       tree (r25: 3.42 ns at the latest sink); the clock report on the
+       routed layout (r24 and r25).
    * - F2
      - Row 4's outer ``clk1`` is about 3.0 mm of route from the root, so
        through r20's controller and four run stages it lands near 3.4 ns,
@@ -626,8 +626,8 @@ requirements and the specification only (P1 onwards).
        The macro pins then arrive at 2.4 to 2.8 ns and are padded. The
        landscape outline was not estimated, since the far macros are not
        the latest sinks.
-     - Clock report at ss (r24); the latest sink is a row 4 read
-       register at 3.90 ns (r23d), the insertion target stays open.
+     - Clock report at ss (r25); the latest sink is a row 4 read
+       register at 3.67 ns, the insertion target stays open.
    * - F3
      - With the staging banks under their framer macros' ``din0`` pins,
        each half-gap at the channel edge carries 340 to 360 wires against
@@ -636,14 +636,14 @@ requirements and the specification only (P1 onwards).
      - The banks stand in the channel against their macro's inner lower
        corner, in the framer's half of the channel, and gap 1-2 is 300 um.
      - Global routing converged (r23d) and ``make pictures`` reports the
-       track use per section (r24).
+       track use per section (r25).
    * - F4
      - Port flops at 2.6 to 2.9 ns would need 1.3 to 1.65 ns of read-data
        hold delay at ss, not the planned 1 ns.
      - minor
-     - The DFI port registers stayed at 2.41 to 2.60 ns routed, so the two
+     - The DFI port registers stayed at 2.43 to 2.64 ns routed, so the two
        planned delay cells (1.4 ns at ss) stay; hold repair tops up.
-     - Sign-off hold at ss and ff on the DFI read inputs (r24).
+     - Sign-off hold at ss and ff on the DFI read inputs (r25).
    * - P1
      - The stage budget gave ``clk_nand`` 2.0 to 2.4 ns, which is the path
        below its controller; with the controller's 0.87 ns the stage sum
@@ -651,9 +651,9 @@ requirements and the specification only (P1 onwards).
      - serious
      - The table now gives stage sums with the pin and controller, beside
        the placed and routed arrivals. ``clk_nand`` has a single run along
-       the south strip and measures 2.01 to 2.48 ns routed; its stream
+       the south strip and measures 2.01 to 2.47 ns routed; its stream
        budgets pass.
-     - Clock report at ss (r24); sign-off port budgets.
+     - Clock report at ss (r25); sign-off port budgets.
    * - P2
      - The DFI read hold delay was sized without derate and uncertainty:
        with the registers at 2.6 ns the slow corner needs about 1.35 ns,
@@ -661,8 +661,8 @@ requirements and the specification only (P1 onwards).
      - serious
      - The check is worked in the specification; the ECO rounds repair
        hold on both corners' extraction, and the registers stay at or
-       below 2.62 ns routed.
-     - Sign-off hold at ss and ff on the DFI read inputs (r24).
+       below 2.64 ns routed.
+     - Sign-off hold at ss and ff on the DFI read inputs (r25).
    * - P3
      - The stage table did not add up: the north-half class left out its
        repeater, row 2's staging banks and the framer rings' clock pins
@@ -671,13 +671,13 @@ requirements and the specification only (P1 onwards).
      - minor
      - Stage sums per class, with those classes added and measured
        arrivals beside them; the sentence is corrected.
-     - ``make clock-estimate`` and the clock report (r24).
+     - ``make clock-estimate`` and the clock report (r25).
    * - P4
      - "At most four loads on the mux" contradicts branches only above
        six runs: with six runs the mux drives seven loads.
      - minor
-     - The text gives the rule as built (five loads in r24).
-     - Stage table of the latest sink (r24: mux 0.39 ns, five loads).
+     - The text gives the rule as built (six loads in r25).
+     - Stage table of the latest sink (r25: mux 0.40 ns, six loads).
    * - P5
      - The width table breaks its own rule: the corridors would need the
        halo, the channel has two halos (178 um), the south strip also
@@ -687,7 +687,7 @@ requirements and the specification only (P1 onwards).
      - The halos end at the core edge, so the corridors carry none and
        keep 25.3 um, clean in every layout; the other counts are
        corrected and all fit the built heights.
-     - Track use per section at global route and sign-off routing (r24).
+     - Track use per section at global route and sign-off routing (r25).
    * - P6
      - The read address of each FIFO's storage mux also crosses the die,
        and the pointer round trip grows to about 90 ns, four and a half
@@ -695,12 +695,12 @@ requirements and the specification only (P1 onwards).
      - minor
      - Both are listed: same-clock paths timed at the reader's period, and
        eight words still cover the round trip.
-     - Sign-off slack (r24); the workload run, 197.9 MB/s per channel.
+     - Sign-off slack (r25); the workload run, 197.9 MB/s per channel.
    * - P7
      - A DFI trunk beside the mux drives leaves up to 1.2 mm away on a
        plain wire, which no measured slew covers.
      - minor
      - Measured: every pin of the trees is read by the clock report, and
-       the worst clock-path slew at ss is 0.42 ns; the DFI registers sit
-       at 2.41 to 2.62 ns.
-     - Clock report at every corner (r24).
+       the worst clock-path slew at ss is 0.43 ns; the DFI registers sit
+       at 2.43 to 2.64 ns.
+     - Clock report at every corner (r25).

@@ -11,7 +11,7 @@ power-fail detector. Test pins are on the east edge. The ports and registers
 are specified in the interface specification.
 
 Figures that change with each layout run name the run that made them. The
-clock, pin and spare figures come from run r24 (commit c7f61b3, release 2),
+clock, pin and spare figures come from run r25 (commit ad98f5a, release 2),
 which is not signed off; the timing models' comparison is still that of run
 r15 (release 1.0). See Known weaknesses.
 
@@ -46,7 +46,7 @@ region marks between rows 2 and 3 beside the tracker.
 
 .. BEGIN PIN POSITIONS
 
-Written by ``scripts/pin_table.py`` from the final DEF of commit c7f61b3 (run r24). Positions run
+Written by ``scripts/pin_table.py`` from the final DEF of commit ad98f5a (run r25). Positions run
 west to east on the north and south edges and south to north on the west
 and east edges, measured from the die's lower left corner.
 
@@ -135,7 +135,7 @@ a synchronizer or an asynchronous FIFO. In test mode ``clk_core`` and
 capture clock controllers run on them.
 
 Insertion delay from the clock pin to the registers, from the clock report
-of r24 (commit c7f61b3, release 2). The DFI port registers are clocked
+of r25 (commit ad98f5a, release 2). The DFI port registers are clocked
 apart, early, so that the DFI outputs meet their budget at the pin; the
 controllers' own flops, on the free clock ahead of their pulse gates, are
 left out.
@@ -143,15 +143,15 @@ left out.
 ===================  =======  =============  =============
 domain               mode     ss (ns)        ff (ns)
 ===================  =======  =============  =============
-clk_core             func     2.41 to 3.90   0.85 to 1.41
-clk_core             capture  2.41 to 3.90   0.85 to 1.41
-clk_core (shift)     shift    3.96 to 5.45   1.44 to 1.99
-DFI port registers   func     2.41 to 2.60   0.86 to 0.92
-clk_nand             func     2.01 to 2.48   0.72 to 0.88
-clk_nand             capture  2.01 to 2.48   0.72 to 0.88
-clk_nand (shift)     shift    4.50 to 4.97   1.66 to 1.82
+clk_core             func     2.43 to 3.67   0.86 to 1.32
+clk_core             capture  2.43 to 3.67   0.86 to 1.32
+clk_core (shift)     shift    4.00 to 5.25   1.45 to 1.91
+DFI port registers   func     2.43 to 2.64   0.86 to 0.93
+clk_nand             func     2.01 to 2.47   0.72 to 0.87
+clk_nand             capture  2.01 to 2.47   0.72 to 0.87
+clk_nand (shift)     shift    4.31 to 4.77   1.59 to 1.74
 clk_ctl              func     2.95 to 3.46   1.07 to 1.25
-clk_ctl (shift)      shift    4.14 to 4.65   1.50 to 1.68
+clk_ctl (shift)      shift    4.14 to 4.64   1.50 to 1.68
 ===================  =======  =============  =============
 
 The functional clock passes each controller's pulse gate and mux in every
@@ -456,7 +456,7 @@ of the scan chains unless the change rewires one.
 
 .. BEGIN SPARE CELLS
 
-Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of commit c7f61b3 (run r24):
+Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of commit ad98f5a (run r25):
 294 spare cells in 21 groups, 2627.5 um2 (21 conb_1, 84 inv_2, 21 mux2_2, 63 nand2_2, 63 nor2_2, 21 sdfrtp_1, 21 sdfxtp_1).
 
 =========  =====================  ==============  ===========  =====

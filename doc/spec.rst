@@ -497,24 +497,24 @@ freed goes to gap 1-2, which lies amid the framer logic and the staging
 banks of row 1, and to the north strip, which holds the datapath's read
 side. The floorplan check holds the built widths, and ``make pictures``
 counts the use of each section's met2 to met4 tracks at global route. In
-run r24:
+run r25:
 
 ==============  ======  ======  ==========================
 section         use     worst   gcells and layers over
 ==============  ======  ======  ==========================
-north strip     48.6%   100%    0
-gap 1-2         42.9%   100%    0
+north strip     48.2%   100%    0
+gap 1-2         43.1%   100%    0
 gap 2-3         44.0%   100%    0
-gap 3-4         44.6%   100%    0
-south strip     44.6%   100%    0
-centre channel  69.6%   127%    3,192
-corridors       36.3%   100%    0
+gap 3-4         44.8%   100%    0
+south strip     44.4%   100%    0
+centre channel  70.2%   120%    2,797
+corridors       36.1%   100%    0
 ==============  ======  ======  ==========================
 
 These figures count the tracks that the router's layer adjustments hold
 back as used, so a gcell can read over 100% with tracks still free; the
-router ended with no edge short of tracks, and detailed routing ended
-clean. The channel holds most of the logic, as in release 1.1 (68.0% in
+global router ended with 60 edges short of tracks (337 in r20), and
+detailed routing ended clean. The channel holds most of the logic, as in release 1.1 (68.0% in
 r20).
 
 Regions
@@ -642,8 +642,8 @@ The gate and the mux take 0.68 to 0.70 ns with three or four loads,
 against the plan's 0.65 ns and release 1.1's 0.93 ns with 17, and the
 0.17 ns from the pin to the gate comes on top (design review, F1). So the
 mux drives few loads: the DFI root and, where there are more than six
-runs, one branch buffer beside it for each eight runs (five loads in r24,
-with 31 runs); with six runs or fewer it drives the run roots itself. A
+runs, one branch buffer beside it for each eight runs (six loads in r25,
+with 36 runs); with six runs or fewer it drives the run roots itself. A
 branch costs about 0.33 ns; it lets the runs stay short and many.
 
 Structure
@@ -658,7 +658,8 @@ Below the mux, every register path has these cells:
   buffer and a leaf (with the clock gate ahead of the leaf where the
   registers are gated).
 
-A run serves at most four items within 700 um. It is a root buffer that
+A run serves at most four spines within 700 um, or at most three far
+items within 400 um. It is a root buffer that
 drives a wide wire towards the item nearest the mux, through repeaters at
 most 1.2 mm apart, the last at that item, where the run forks; a run
 within 500 um of the mux forks at the root itself. The items of a run are
@@ -681,7 +682,7 @@ except the leaves. Every clock path is held to 0.5 ns of transition at
 every corner, set in each mode's constraints as a clock-path limit and
 measured by the clock report on the extraction of the final layout at
 every pin of the trees. Repeaters 1.35 mm apart routed to 1.65 mm of wire
-and 0.56 ns (run r23b); at 1.2 mm the worst is 0.42 ns.
+and 0.56 ns (run r23b); at 1.2 mm the worst is 0.43 ns (r25).
 
 Stage budget
 ------------
@@ -694,33 +695,34 @@ trunk 0.30 to 0.45 ns, a clock gate ahead of its leaf 0.30 to 0.35 ns and a
 leaf 0.26 to 0.30 ns. Their sums per class of sink (pin and controller
 included, one repeater for every 1.2 mm of run beyond the first), the
 arrivals on the placed tree before the balance (``make clock-estimate``)
-and on the routed layout (clock report), both of r24:
+and on the routed layout (clock report), both of r25:
 
 ============================  ======================================  =======  ==========  ============
 sinks                         path below the controller               stages   placed      routed
 ============================  ======================================  =======  ==========  ============
-DFI port registers            DFI root, trunk, leaf                   2.1-2.5  1.7 to 2.3  2.41 to 2.62
-gated registers, north half   branch, root, repeater beyond 500 um,   2.9-3.9  2.6 to 3.5  3.14 to 3.58
+DFI port registers            DFI root, trunk, leaf                   2.1-2.5  1.7 to 2.3  2.43 to 2.64
+gated registers, north half   branch, root, repeater beyond 500 um,   2.9-3.9  2.5 to 3.4  3.02 to 3.60
 (framers, datapath, control,  spine, trunk, gate, leaf
 row 2's staging banks)
-framer rings' clock pins      as registers, on ungated leaves         2.4-3.2  2.4 to 3.0  3.12 to 3.37
-tracker and walker, gated     branch, root, one or two repeaters,     3.2-4.1  2.9 to 3.3  3.22 to 3.56
+framer rings' clock pins      as registers, on ungated leaves         2.4-3.2  2.4 to 2.8  3.10 to 3.24
+tracker and walker, gated     branch, root, one or two repeaters,     3.2-4.1  2.9 to 3.3  3.08 to 3.49
 (gap 2-3, 1.4 mm)             trunk, gate, leaf
-directory read registers      branch, root, two or three repeaters,   3.2-4.2  3.0 to 3.6  3.32 to 3.90
+directory read registers      branch, root, two or three repeaters,   3.2-4.2  2.9 to 3.3  3.22 to 3.67
 (2.3 to 2.6 mm)               trunk, leaf
-directory macros' clock pins  branch, root, two or three repeaters    2.3-3.0  2.5 to 3.0  3.31 to 3.65
-``clk_nand``                  its controller, root, repeater, spine,  2.0-2.9  1.7 to 2.4  2.01 to 2.48
+directory macros' clock pins  branch, root, two or three repeaters    2.3-3.0  2.5 to 3.0  3.15 to 3.38
+``clk_nand``                  its controller, root, repeater, spine,  2.0-2.9  1.7 to 2.4  2.01 to 2.47
                               trunk, gate, leaf (one run)
 ============================  ======================================  =======  ==========  ============
 
 The placed figures are before the balance, the routed ones after it. The
 routed tree is later than the placed one by about 0.3 ns at the latest
-sink (r20: 4.31 estimated, 4.64 routed; r23d: 3.55 estimated, 3.90
-routed). Before the balance only the DFI registers, the framer rings and
+sink (r20: 4.31 estimated, 4.64 routed; r24: 3.58 estimated, 3.90
+routed; r25: 3.42 estimated, 3.67 routed). Before the balance only the DFI registers, the framer rings and
 the directory macros' clock pins are within the plan's 3.0 ns less that
 gap; the balance raises every class but the DFI registers to about 3.1 ns
 or more routed, and the latest sink, a directory read register of row 4,
-is at 3.90 ns. The plan's estimate assumed that the root drives the trunks
+is at 3.67 ns (3.90 ns in r24, where far items shared runs four at a time
+within 700 um and one hung on 1.1 mm of fork wire). The plan's estimate assumed that the root drives the trunks
 of the north half directly and the tracker's trunks after one repeater;
 with about 800 leaves the fan-out needs a spine or a branch level more,
 and the routed runs are 10 to 30 % longer than the planned ones. The miss is listed as open with the stage
@@ -738,8 +740,8 @@ macro clock pin put 0.1505 ns on it at tt (r23c), so the cell next to a macro
 pin is at least a clkbuf_4. The DFI port registers are held at 2.5 ns on
 the estimates, about 2.6 ns routed, inside the 2.98 ns that the output
 budget leaves; each output register drives its pin at four times the
-drive. With the latest sink near 3.8 ns routed, a 0.6 ns window over every
-sink would put the DFI registers above 3.2 ns, past their output budget,
+drive. With the latest sink at 3.67 ns routed, a 0.6 ns window over every
+sink would put the DFI registers above 3.07 ns, past their output budget,
 so the DFI window stays open with the insertion target.
 
 The DFI read registers share the DFI roots. The DFI read data is
@@ -748,12 +750,12 @@ it, so each of the 145 read inputs passes two delay cells (dlygate4sd3 and
 dlygate4sd2, 1.4 ns at the slow corner and 0.5 ns at the fast one) placed
 beside its register in the north strip at placement (design review, F4:
 the port registers stayed near 2.5 ns, so the planned delay stayed as in
-release 1.1). With the registers at up to 2.62 ns routed, the check at
-the slow corner needs 1.5 + 0.95 d >= 1.05 x 2.62 + 0.05 plus the
-register's hold time, so d about 1.38 ns, close to the 1.4 ns planned. Hold
+release 1.1). With the registers at up to 2.64 ns routed, the check at
+the slow corner needs 1.5 + 0.95 d >= 1.05 x 2.64 + 0.05 plus the
+register's hold time, so d about 1.39 ns, close to the 1.4 ns planned. Hold
 is therefore repaired at both corners: the ECO rounds repair it on each
 corner's extraction, and sign-off's hold at ss and ff passes on every
-input (r24).
+input (r25).
 
 ``clk_nand`` starts at the south centre with the same cells, its spines
 along the south strip where its sinks lie. ``clk_ctl`` is built by the same
@@ -1039,7 +1041,7 @@ The rest of the path is faster:
   pointers cross the die twice more, each within the crossings' 10 ns
   bound: up to about 90 ns, four and a half words at the stream's rate, so
   eight words still keep the stream busy (the workload run measures 197.9
-  MB/s per channel, r24).
+  MB/s per channel, r25).
 
 The DRAM side is the faster, so the rings fill and the line reads wait on
 the credits. The framer prepares the next page's header while the current

@@ -265,13 +265,22 @@ area excludes macros, taps and fill.
      - 503,290 at placement
    * - r24
      - c7f61b3
-     - full sign-off (release 2.0)
+     - full sign-off (release 2.0 candidate)
      - +0.093
      - 0
      - +0.031
      - none
      - 0
      - 509,153
+   * - r25
+     - ad98f5a
+     - full sign-off (release 2.0)
+     - +0.367
+     - 0
+     - +0.032
+     - none
+     - 0
+     - 507,387
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -284,8 +293,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r17_release_1_1_layouts.rst``, ``r18_release_1_1.rst``,
 ``r19_area_recovery.rst``, ``r20_release_1_1.rst``,
 ``r21_area_attempt.rst``, ``r22_floorplan_regions.rst``,
-``r23_release_2_layouts.rst``, ``r24_release_2.rst``.
-``signoff.csv`` holds the main figures of r24 for sign-off's record check,
+``r23_release_2_layouts.rst``, ``r24_release_2.rst``, ``r25_release_2.rst``.
+``signoff.csv`` holds the main figures of r25 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
 cell area includes the clock tree and repair cells.

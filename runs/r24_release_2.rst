@@ -1,5 +1,5 @@
-r24: release 2.0, make signoff from a clean clone
-=================================================
+r24: release 2.0 candidate, make signoff from a clean clone
+===========================================================
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone of
 commit c7f61b3, with an empty build folder. The flow took about 6 minutes
@@ -80,11 +80,10 @@ Stage table of the latest sink at ss (the clock report's)::
   clk_core_trunk_18                  clkbuf_16   0.330  out 3.628
   clk_core_leaf_76                   clkbuf_16   0.264  out 3.893
 
-Release 2.0 beats release 1.1 in every clock figure and keeps every other
-check at least as good, so it is made the current release. The insertion
-target, the window and the shift skew stay open: the far directory
-registers need three repeaters at 1.2 mm spacing, and the north half a
-spine level below its runs (``doc/spec.rst``, Stage budget).
+The latest sink hung on 1.1 mm of fork wire, because far items shared
+runs four at a time within 700 um. Splitting them three at a time within
+400 um took 0.23 ns off the latest sink, so the release was built again
+from that commit (run r25), and r24 stays as its first candidate.
 
 Cells by source
 ---------------
