@@ -497,19 +497,20 @@ freed goes to gap 1-2, which lies amid the framer logic and the staging
 banks of row 1, and to the north strip, which holds the datapath's read
 side. The floorplan check holds the built widths, and ``make pictures``
 counts the use of each section's met2 to met4 tracks at global route. In
-run r25:
+run r25, with release 1.1's (r20, whose gaps from the top were 140, 150
+and 250 um and south strip 300 um) beside it:
 
-==============  ======  ======  ==========================
-section         use     worst   gcells and layers over
-==============  ======  ======  ==========================
-north strip     48.2%   100%    0
-gap 1-2         43.1%   100%    0
-gap 2-3         44.0%   100%    0
-gap 3-4         44.8%   100%    0
-south strip     44.4%   100%    0
-centre channel  70.2%   120%    2,797
-corridors       36.1%   100%    0
-==============  ======  ======  ==========================
+==============  ======  ======  ==========================  ==========
+section         use     worst   gcells and layers over      r20 use
+==============  ======  ======  ==========================  ==========
+north strip     48.2%   100%    0                           50.0%
+gap 1-2         43.1%   100%    0                           46.3%
+gap 2-3         44.0%   100%    0                           46.1%
+gap 3-4         44.8%   100%    0                           60.1%
+south strip     44.4%   100%    0                           57.7%
+centre channel  70.2%   120%    2,797                       68.0%
+corridors       36.1%   100%    0                           41.4%
+==============  ======  ======  ==========================  ==========
 
 These figures count the tracks that the router's layer adjustments hold
 back as used, so a gcell can read over 100% with tracks still free; the
