@@ -834,6 +834,24 @@ mutant-equivalence: $(SRAM_LIB)
 	  $(call mutant_equivalence_status,$$folder,$$unit,$(abspath $(RTL)),$(addprefix $$folder.copy/,$(RTL)),$(SLOW_LIBS),$$clocks,8,$$resets,$$held,$${both:+-G $$both},$${copy:+-G $$copy}); \
 	done
 
+# METAL-ONLY CHANGE (RELEASE 2.1)
+# The frozen RTL, model and bench of release 2.0 are copied into the build
+# folder and patched there; design.json of the copy names the patched files
+# for the change's own sign-off configuration.
+ECO1         := $(BUILD)/eco1
+ECO1_SOURCES := $(BUILD_DIR)/eco1/src
+ECO1_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
+
+.PHONY: eco1-sources
+eco1-sources:
+	rm -rf $(ECO1)/src
+	mkdir -p $(ECO1)/src
+	cp -r rtl model tb $(ECO1)/src/
+	for patch in $(ECO1_PATCHES); do \
+	  if [ -f $$patch ]; then patch -s -d $(ECO1)/src -p1 < $$patch || exit 1; fi; \
+	done
+	python3 scripts/eco_design.py design.json $(ECO1_SOURCES) $(if $(wildcard eco/bench_runs.txt),--runs eco/bench_runs.txt) > $(ECO1)/src/design.json
+
 clean-layout:
 	rm -rf $(ORFS_WORK) $(PLACED) $(ECO) $(FINAL) $(STAMPS)/floorplan $(STAMPS)/place $(STAMPS)/cts $(STAMPS)/route \
 	  $(STAMPS)/eco $(STAMPS)/final $(STAMPS)/equivalence

@@ -872,7 +872,7 @@ Address bits [1:0] are ignored.
 ======  =====================  ================  ============  =====================================
 addr    name                   access            reset         content
 ======  =====================  ================  ============  =====================================
-0x000   ID                     RO                0x5645_0104   identification
+0x000   ID                     RO                0x5645_0204   identification (0x5645_0104 in release 2.0)
 0x004   CONTROL                RW and W1         0             commands
 0x008   STATUS                 RO                0             state and flags
 0x00C   IRQ_STATUS             W1C               0             interrupt events
@@ -912,7 +912,7 @@ All energy and cost registers are unsigned. The counters wrap at 2^32.
    * -
      - [15:8]
      - RO
-     - version, 1
+     - version, 2 (1 in release 2.0)
    * -
      - [31:16]
      - RO
@@ -971,14 +971,43 @@ All energy and cost registers are unsigned. The counters wrap at 2^32.
      - [3] CLEAR_DONE
      - W1C
      - a clear has ended, completed or stopped
+   * -
+     - [4] VAULT_TRUNCATED
+     - W1C
+     - a vault has ended with a truncated manifest (release 2.1; reads 0 in
+       release 2.0)
    * - IRQ_ENABLE
-     - [3:0]
+     - [4:0]
      - RW
-     - one enable for each IRQ_STATUS bit
+     - one enable for each IRQ_STATUS bit (bit 4 from release 2.1)
 
 Unlisted bits read 0 and ignore writes. ``ctl_irq`` is high while any bit
-of IRQ_STATUS AND IRQ_ENABLE is set. It comes from a flop and follows a
-change of either register one ``clk_ctl`` cycle later.
+of IRQ_STATUS AND IRQ_ENABLE is set, bit 4 included. It comes from a flop
+and follows a change of either register one ``clk_ctl`` cycle later.
+
+Vault truncated
+---------------
+
+Release 2.1 adds IRQ_STATUS.VAULT_TRUNCATED and its enable. Release 2.0
+has neither, and there both read 0 and ignore writes.
+
+- The bit is set at the ``clk_ctl`` edge that sets IRQ_STATUS.VAULT_DONE
+  for a vault, if STATUS.MANIFEST_COMPLETE is 0 in the ``clk_ctl`` cycle
+  that ends at that edge.
+- STATUS.MANIFEST_COMPLETE takes the manifest's value when the manifest
+  page starts, before the vault's done event, and keeps it until the next
+  vault's manifest starts. The value read at the VAULT_DONE edge is
+  therefore the value of the vault being reported. Each vault sets
+  VAULT_DONE at exactly one edge, so a truncated vault sets VAULT_TRUNCATED
+  once, and a complete vault never sets it.
+- A vault that ends while ``rst_ctl_n`` is asserted sets neither bit, as
+  for every core event.
+- A W1C write of 1 to bit 4 clears it. A truncated vault's set in the
+  cycle of that write leaves the bit set.
+- ``rst_ctl_n`` clears the bit and its enable, also in the middle of a
+  vault. The vault goes on, and its end sets the bit if the reset has
+  ended by then. ``rst_core_n`` alone leaves both as they are, and a vault
+  that it abandons never reaches VAULT_DONE, so it sets no bit.
 
 A read returns the core's status values as they are at the edge that takes
 its address. A core event sets its IRQ_STATUS bit 2 to 3 ``clk_ctl`` cycles
