@@ -11,9 +11,9 @@ power-fail detector. Test pins are on the east edge. The ports and registers
 are specified in the interface specification.
 
 Figures that change with each layout run name the run that made them. The
-clock, pin and spare figures come from run r25 (commit ad98f5a, release 2),
-which is not signed off; the timing models' comparison is still that of run
-r15 (release 1.0). See Known weaknesses.
+clock, pin and spare figures and the comparison of the timing models with
+the block come from run r25 (commit ad98f5a, release 2.0), which is not
+signed off (see Known weaknesses).
 
 Pins
 ====
@@ -208,31 +208,31 @@ uncertainty.
 
 .. BEGIN PORT FIGURES
 
-Figures of run r15 (commit fa7e04b) in ns, written by ``scripts/model_table.py``
+Figures of run r25 (commit ad98f5a) in ns, written by ``scripts/model_table.py``
 (``make port-figures``) from the func models and from the block's own timing
 with that corner's parasitics. Each row gives the worst port of its group.
 
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
 ports                           corner  timed          figure    model  block  figure    model  block
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
-DFI read data (in)              ss      145            setup     2.752  2.752  hold      0.774  0.774
-DFI commands, write data (out)  ss      172 (19 tied)  latest    3.857  4.052  earliest  3.390  3.232
-Channel 0 stream (in)           ss      19             setup     1.456  1.456  hold      2.047  2.047
-Channel 0 stream (out)          ss      19             latest    6.177  6.488  earliest  5.373  5.258
-AXI4-Lite (in)                  ss      61 (4 tied)    setup     2.770  2.770  hold      3.402  3.402
-AXI4-Lite (out)                 ss      42             latest    8.279  8.736  earliest  6.443  6.284
-clk_core insertion              ss                     earliest  0.239  2.436  latest    4.602  4.684
-clk_nand insertion              ss                     earliest  0.215  2.973  latest    3.474  3.424
-clk_ctl insertion               ss                     earliest  3.944  4.026  latest    4.486  4.488
-DFI read data (in)              ff      145            setup     0.729  0.729  hold      0.320  0.320
-DFI commands, write data (out)  ff      172 (19 tied)  latest    1.311  1.377  earliest  1.187  1.131
-Channel 0 stream (in)           ff      19             setup     0.320  0.320  hold      0.774  0.774
-Channel 0 stream (out)          ff      19             latest    2.107  2.216  earliest  1.863  1.831
-AXI4-Lite (in)                  ff      61 (4 tied)    setup     0.704  0.704  hold      1.223  1.223
-AXI4-Lite (out)                 ff      42             latest    2.822  2.978  earliest  2.235  2.193
-clk_core insertion              ff                     earliest  0.092  0.880  latest    1.618  1.647
-clk_nand insertion              ff                     earliest  0.084  1.046  latest    1.250  1.207
-clk_ctl insertion               ff                     earliest  1.397  1.426  latest    1.592  1.598
+DFI read data (in)              ss      145            setup     0.896  0.896  hold      0.685  0.685
+DFI commands, write data (out)  ss      172 (19 tied)  latest    3.566  3.746  earliest  3.217  3.065
+Channel 0 stream (in)           ss      19             setup     1.402  1.402  hold      1.350  1.350
+Channel 0 stream (out)          ss      19             latest    3.911  4.231  earliest  3.214  3.198
+AXI4-Lite (in)                  ss      61 (4 tied)    setup     4.528  4.528  hold      2.853  2.853
+AXI4-Lite (out)                 ss      42             latest    6.193  6.784  earliest  4.364  4.189
+clk_core insertion              ss                     earliest  0.198  2.425  latest    3.637  3.670
+clk_nand insertion              ss                     earliest  0.191  2.013  latest    2.586  2.472
+clk_ctl insertion               ss                     earliest  2.834  2.948  latest    3.562  3.457
+DFI read data (in)              ff      145            setup     0.177  0.177  hold      0.277  0.277
+DFI commands, write data (out)  ff      172 (19 tied)  latest    1.219  1.292  earliest  1.104  1.051
+Channel 0 stream (in)           ff      19             setup     0.279  0.279  hold      0.528  0.528
+Channel 0 stream (out)          ff      19             latest    1.327  1.450  earliest  1.096  1.105
+AXI4-Lite (in)                  ff      61 (4 tied)    setup     1.190  1.190  hold      1.051  1.051
+AXI4-Lite (out)                 ff      42             latest    2.124  2.343  earliest  1.544  1.483
+clk_core insertion              ff                     earliest  0.079  0.861  latest    1.312  1.318
+clk_nand insertion              ff                     earliest  0.076  0.723  latest    0.918  0.873
+clk_ctl insertion               ff                     earliest  1.029  1.070  latest    1.270  1.248
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
 
 .. END PORT FIGURES
@@ -240,16 +240,18 @@ clk_ctl insertion               ff                     earliest  1.397  1.426  l
 What the comparison shows:
 
 - Setup and hold at every input agree within 1 ps.
-- The block's latest clock-to-output is 5 to 10% later than the model's
-  (up to 0.59 ns at ss, on ``ctl_rdata[10]``), and its earliest up to
-  0.32 ns earlier (``ctl_rdata[14]``). About 5% each way is the block's OCV,
-  which the models' output arcs do not carry; the rest, on the AXI4-Lite
+- The block's latest clock-to-output is 5 to 11% later than the model's at
+  ss (up to 0.59 ns, on ``ctl_rdata[31]``) and 5 to 14% later at ff, where
+  the channel outputs differ most (``ch_tx_data[12]``, 1.450 against
+  1.277 ns). Its earliest is up to 5% earlier (0.19 ns at ss, on
+  ``ctl_rdata[0]``). About 5% each way is the block's OCV, which the
+  models' output arcs do not carry. The rest, on the channel and AXI4-Lite
   outputs, was not traced. The top must add that margin to the models'
-  output arcs (10% late, 5% early) or time the block flat.
+  output arcs (14% late, 5% early) or time the block flat.
 - The models' earliest clock tree path on ``clk_core`` and ``clk_nand``
-  (0.24 and 0.23 ns at ss) is the controllers' own flops at the root, which
-  the clock report leaves out. Their latest paths agree with the clock
-  report within 0.14 ns.
+  (0.20 and 0.19 ns at ss) is the controllers' own flops at the root, which
+  the clock report leaves out. The latest paths, and the earliest on
+  ``clk_ctl``, agree with the clock report within 0.12 ns.
 
 Resets and power fail
 =====================
@@ -490,19 +492,53 @@ spare_g20  south strip            1075.9, 110.2   26.7 x 8.2   14
 Known weaknesses
 ================
 
-The block is not signed off. The release run r15 ended SIGNOFF OPEN with
-28 checks passed; the open rows of the sign-off pending list are:
+The block is not signed off. The release run of 2.0, r25 (``make signoff``
+of commit ad98f5a), ended SIGNOFF OPEN with 28 checks passed and the mutant
+check open. Setup and hold pass in every mode at ss, tt and ff on sign-off's
+extraction, with +0.367 ns of worst setup slack (func, ss) and +0.032 ns of
+worst hold slack (shift, ff), so the top sees no timing miss inside the
+block. It must take the clock latencies below as they are. The open items,
+each with its figure from r25:
 
-- Mutants: 22 of 30 caught against 26 (control logic 17 of 20, which
-  passes). The survivors and why no port test reaches them are in the
-  verification notes.
-- Clock report: ``clk_core`` insertion 2.44 to 4.68 ns with 2.25 ns of skew
-  at ss against 3.0 and 0.6 ns. The DFI port registers sit at 2.47 to
-  2.82 ns, inside the 2.98 ns that the output budget leaves but 1.9 ns
-  ahead of the latest sink against the plan's 0.6 ns, and the shift-mode
-  skew over the ``clk_core`` registers is the same 2.25 ns. Setup and hold
-  pass in every mode and corner with this tree, so the top sees no timing
-  miss, but it must take the latencies above as they are.
+- ``clk_core`` insertion is 2.43 to 3.67 ns at ss in func and capture, with
+  1.25 ns of skew, against targets of 3.0 and 0.6 ns. At tt its skew is
+  0.69 ns in all three modes. ``clk_nand`` (2.01 to 2.47 ns, 0.46 ns of
+  skew) and ``clk_ctl`` (2.95 to 3.46 ns) meet their targets, and at ff
+  every domain passes.
+- The DFI port registers sit at 2.43 to 2.64 ns at ss. That is inside the
+  2.98 ns that the output budget leaves, but 1.03 ns ahead of the latest
+  ``clk_core`` sink against the plan's window of 0.6 ns.
+- In shift mode the ``clk_core`` registers see the same 1.25 ns of skew at
+  ss on ``clk_shift``.
+- The main bench catches 22 of 30 mutants against 26 (23 with the
+  test-mode bench), and 17 of 20 control mutants, which passes. Six of the
+  seven survivors are proved to leave the ports unchanged under the
+  interface's input rules and reset lengths, and the seventh changes only
+  the order of writes between channels, which the interface leaves free.
+  The verification notes describe each one.
+
+``clk_core`` arrivals by class of sink at ss in func, on the clock report's
+extraction of r25:
+
+===========================  =====  =============  ===========
+sinks                        count  earliest (ns)  latest (ns)
+===========================  =====  =============  ===========
+DFI port registers           317    2.43           2.64
+registers of the north half  6,457  3.02           3.60
+framer SRAM clock pins       8      3.10           3.24
+tracker and walker           359    3.08           3.49
+directory read registers     128    3.22           3.67
+directory SRAM clock pins    8      3.15           3.38
+===========================  =====  =============  ===========
+
+The latest sink is a directory read register of row 4, about 2.6 mm of
+route from the tree's root. The DFI port figure counts the read-data
+registers as well as the 172 output registers of the window above.
+
+Every figure on a path through an SRAM rests on the typical-only SRAM view
+and is an estimate (see SRAM views), and so are the power (135.4 mW in r25,
+97.3 mW of it in the SRAMs) and the IR drop (0.075 %, 1.2 mV). The timing
+models' output arcs carry no OCV (see Timing models against the block).
 
 Capture mode assumes that the tester holds the DFI read data steady (see
 Test). Marks that arrive while the walker scans a vault's directory are
@@ -513,6 +549,7 @@ Not checked
 
 - The views were not read into a top, and the models were not compared
   with flat timing of a top.
-- The simulator leaves 438 of the SDF's 131,767 interconnect delays
-  unannotated, which were not identified. The SRAM model's read timing is
-  its own fixed 3 ns after the falling edge, not the SDF's.
+- In the capture simulation of r25's routed netlist the simulator applies
+  112,337 of the SDF's 112,969 interconnect delays and reports 307 of them
+  unresolved. Those not applied were not identified. The SRAM model's read
+  timing is its own fixed 3 ns after the falling edge, not the SDF's.

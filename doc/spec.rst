@@ -783,9 +783,14 @@ Repair margins
 The repairs before routing judge slew, load and hold on wire estimates,
 which miss the routed extraction by more on longer nets. Their margins are
 the 99th percentile of that gap, measured on release 1.0's layout (run
-r16). Slew and load are repaired in one pass per class of net length,
-longest first with the shorter nets held, since the constraints take one
-transition limit for the whole design.
+r16). Run r26 measured it again on release 2.0's layout. There the hold
+margins on a fixed netlist and the global-route margins of nets over
+100 um still cover it, while short nets at global route (11.4 % of slew,
+12.8 % of load), the placement slew of short and medium nets and hold
+measured from the step databases (p99 0.105 to 0.144 ns) exceed their
+margins, so the ECO rounds repair more. Slew and load are repaired in one
+pass per class of net length, longest first with the shorter nets held,
+since the constraints take one transition limit for the whole design.
 
 =============  ===============  ==================  ==================
 net span (um)  placement slew   global-route slew   global-route load

@@ -281,6 +281,15 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 507,387
+   * - r26
+     - ad98f5a
+     - measurement on r25
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,

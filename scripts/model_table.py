@@ -146,7 +146,9 @@ def read_clock_report(path, corner):
     with open(path) as source:
         for line in source:
             words = line.split()
-            if len(words) >= 7 and words[0] == corner and words[1] == "func" and words[2] in DOMAINS.values():
+            # The tree's slew lines share the first columns; only the insertion rows end in a result.
+            if len(words) >= 7 and words[0] == corner and words[1] == "func" and words[2] in DOMAINS.values() \
+                    and words[3].startswith("clk_"):
                 insertion[words[2]] = {"min": float(words[5]), "max": float(words[6])}
     for domain in DOMAINS.values():
         if domain not in insertion:
