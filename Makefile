@@ -467,6 +467,7 @@ port-figures: $(HANDOFF)/lef/$(TOP).lef $(SRAM_LIB)
 PICTURES     ?= $(BUILD)/pictures
 PICTURE_OUT  ?= doc
 PICTURE_RUN  ?= commit $(shell git describe --always --dirty)
+PICTURE_MARKED ?=
 PICTURE_ROOT := u_core_clock.u_shift_mux.u_cell
 
 .PHONY: pictures
@@ -483,7 +484,8 @@ pictures: final
 	  PICTURE_STEP=$$step PICTURE_DB=$$database PICTURE_DATA=$(PICTURES)/$$step.txt PICTURE_CLOCK_ROOT=$(PICTURE_ROOT) \
 	    $(call run_layout_script,scripts/picture_data.tcl,$(PICTURES)/$$step.log); \
 	done
-	python3 scripts/layout_pictures.py --data $(PICTURES) --run "$(PICTURE_RUN)" --output $(PICTURE_OUT)
+	python3 scripts/layout_pictures.py --data $(PICTURES) --run "$(PICTURE_RUN)" --output $(PICTURE_OUT) \
+	  $(if $(PICTURE_MARKED),--marked $(PICTURE_MARKED))
 	python3 scripts/section_congestion.py $(PICTURES)/congestion.txt > $(PICTURES)/sections.txt
 	cat $(PICTURES)/sections.txt
 
@@ -741,8 +743,12 @@ spare-table: place
 	  $(call run_layout_script,scripts/spare_table.tcl,$(BUILD)/spare_table.log)
 	@grep "^spare table:" $(BUILD)/spare_table.log
 
+# SPARES_USED names the spares that a metal change uses (eco/used_spares.txt).
+SPARES_USED ?=
+
 check-spares: final
-	python3 scripts/check_spares.py $(FINAL_DEF) --reference $(PLACED)/$(TOP).def --lef $(CELL_LEFS)
+	python3 scripts/check_spares.py $(FINAL_DEF) --reference $(PLACED)/$(TOP).def --lef $(CELL_LEFS) \
+	  $(if $(SPARES_USED),--used $(SPARES_USED))
 
 test-check-spares: final
 	mkdir -p $(SPARE_TEST)
@@ -835,14 +841,20 @@ mutant-equivalence: $(SRAM_LIB)
 	done
 
 # METAL-ONLY CHANGE (RELEASE 2.1)
-# The frozen RTL, model and bench of release 2.0 are copied into the build
-# folder and patched there; design.json of the copy names the patched files
-# for the change's own sign-off configuration.
-ECO1         := $(BUILD)/eco1
-ECO1_SOURCES := $(BUILD_DIR)/eco1/src
+# The frozen RTL, model and bench of release 2.0 are copied and patched in
+# a build folder of the change's own, whose layout holds the routed
+# database that the change's stage writes from release 2.0's final one.
+# That folder has the base build's shape, so that the project's checks run
+# on it with BUILD_DIR set and the base stages taken as made (-o).
+ECO1_DIR     ?= build/$(TOP)_eco1
+ECO1         := $(shell mkdir -p $(ECO1_DIR) && realpath $(ECO1_DIR))
 ECO1_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
+ECO1_RESULTS := $(ECO1)/layout/results/sky130hd/$(TOP)/base
+ECO1_RTL      = $(addprefix $(ECO1)/src/,$(RTL))
+ECO1_REPORTS := $(ECO1)/eco
+ECO1_MAKE     = $(MAKE) --no-print-directory -o final -o place -o cts BUILD_DIR=$(ECO1_DIR)
 
-.PHONY: eco1-sources
+.PHONY: eco1-sources eco1-synth eco1 eco1-checks
 eco1-sources:
 	rm -rf $(ECO1)/src
 	mkdir -p $(ECO1)/src
@@ -850,7 +862,83 @@ eco1-sources:
 	for patch in $(ECO1_PATCHES); do \
 	  if [ -f $$patch ]; then patch -s -d $(ECO1)/src -p1 < $$patch || exit 1; fi; \
 	done
-	python3 scripts/eco_design.py design.json $(ECO1_SOURCES) $(if $(wildcard eco/bench_runs.txt),--runs eco/bench_runs.txt) > $(ECO1)/src/design.json
+	python3 scripts/eco_design.py design.json $(ECO1_DIR)/src $(if $(wildcard eco/bench_runs.txt),--runs eco/bench_runs.txt) \
+	  > $(ECO1)/src/design.json
+
+# The patched RTL synthesized as the base was, for the proof of the change.
+eco1-synth: eco1-sources $(SRAM_LIB) $(SRAM_LEF)
+	$(call run_synthesis,$(ECO1)/synth/$(TOP).v,$(ECO1)/synth,$(abspath $(FLOW_SDC)),$(SLOW_LIBS),$(CELL_LEFS) $(SRAM_LEF),$(ECO1_RTL))
+	@cat $(ECO1)/synth/synth_summary.txt
+
+# The change on release 2.0's final database, then the flow's final report
+# and GDS on the result, in the change's own layout folder.
+ECO1_INPUTS = $(STAMPS)/final eco/vault_truncated.tcl $(BUILD)/cts/scan_chains.txt flow/config.mk flow/gds_pins.py
+
+eco1: final
+	$(call stage_if_changed,eco1,$(ECO1_INPUTS),$(ECO1)/final/$(TOP).gds,$(LAYOUT_SETTINGS) $(shell klayout -v))
+	@cat $(ECO1_REPORTS)/figures.txt
+
+run-eco1:
+	rm -rf $(ECO1)/layout $(ECO1)/final $(ECO1)/cts $(ECO1)/place $(ECO1_REPORTS)
+	mkdir -p $(ECO1_RESULTS) $(ECO1)/final $(ECO1)/cts $(ECO1)/place $(ECO1_REPORTS)
+	ECO1_START=$(RESULTS)/6_final.odb ECO1_CHAINS_IN=$(BUILD)/cts/scan_chains.txt ECO1_CHAINS_OUT=$(ECO1)/cts/scan_chains.txt \
+	  ECO1_REPORTS=$(ECO1_REPORTS) ECO1_OUT=$(ECO1_RESULTS)/5_route.odb \
+	  $(call run_layout_script,eco/vault_truncated.tcl,$(ECO1_REPORTS)/vault_truncated.log)
+	cp $(RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
+	cp $(PLACED)/$(TOP).def $(ECO1)/place/$(TOP).def
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) \
+	  $(subst WORK_HOME=$(ORFS_WORK),WORK_HOME=$(ECO1)/layout,$(LAYOUT_VARIABLES)) do-finish do-gds
+	cp $(ECO1_RESULTS)/6_final.def $(ECO1)/final/$(TOP).def
+	cp $(ECO1_RESULTS)/6_final.v $(ECO1)/final/$(TOP).v
+	klayout -b -r flow/gds_pins.py -rd source=$(ECO1_RESULTS)/6_final.gds -rd target=$(ECO1)/final/$(TOP).gds
+
+# CHECKS OF THE CHANGE
+# The project's own checks on the change's layout and on the patched RTL,
+# each in the change's build folder.
+ECO1_CHECKS := check-spares clock-report clock-wires reset-noise sim-scan sim-capture sim-reset handoff check-lef \
+  sim-capture-netlist pictures
+ECO1_CHECK_VARIABLES = SPARES_USED=eco/used_spares.txt RTL="$(ECO1_RTL)" PICTURE_OUT=$(ECO1)/pictures/doc \
+  PICTURE_MARKED=eco/used_spares.txt
+
+eco1-checks: eco1
+	cp $(RESULTS)/5_1_grt.odb $(ECO1_RESULTS)/5_1_grt.odb
+	@status=0; \
+	for target in $(ECO1_CHECKS); do \
+	  $(ECO1_MAKE) $$target $(ECO1_CHECK_VARIABLES) || { echo "FAILED: make $$target on the change"; status=1; }; \
+	done; \
+	exit $$status
+
+# The spare check on the change must fail where a used spare is not
+# declared, and where a declared one is gone.
+ECO1_SPARE_TEST := $(ECO1)/spare_test
+
+.PHONY: test-check-spares-eco1
+test-check-spares-eco1: eco1
+	mkdir -p $(ECO1_SPARE_TEST)
+	sed 1d eco/used_spares.txt > $(ECO1_SPARE_TEST)/undeclared.txt
+	sed "/^ *- $$(head -1 eco/used_spares.txt) /d" $(ECO1)/final/$(TOP).def > $(ECO1_SPARE_TEST)/removed.def
+	@for case in undeclared removed; do \
+	  def=$(ECO1)/final/$(TOP).def; used=$(ECO1_SPARE_TEST)/undeclared.txt; \
+	  if [ $$case = removed ]; then def=$(ECO1_SPARE_TEST)/removed.def; used=eco/used_spares.txt; fi; \
+	  if python3 scripts/check_spares.py $$def --reference $(PLACED)/$(TOP).def --lef $(CELL_LEFS) --used $$used \
+	      > $(ECO1_SPARE_TEST)/$$case.log 2>&1; then \
+	    echo "the spare check passed the case $$case"; exit 1; \
+	  fi; \
+	  echo "$$case:"; grep "^FAIL" $(ECO1_SPARE_TEST)/$$case.log | head -3 | sed 's/^/  /'; \
+	done
+	@grep -q "$$(head -1 eco/used_spares.txt) pins changed" $(ECO1_SPARE_TEST)/undeclared.log \
+	  || { echo "the undeclared spare was not named"; exit 1; }
+	@grep -q "$$(head -1 eco/used_spares.txt) is gone" $(ECO1_SPARE_TEST)/removed.log \
+	  || { echo "the removed spare was not named"; exit 1; }
+
+# The table of used spares in the specification, from the change's database.
+MAP_RUN ?= commit $(shell git describe --always --dirty)
+
+.PHONY: spare-map
+spare-map: eco1
+	MAP_DB=$(ECO1_RESULTS)/6_final.odb MAP_DOC=$(abspath doc/spec.rst) MAP_RUN="$(MAP_RUN)" \
+	  $(call run_layout_script,scripts/spare_map.tcl,$(ECO1_REPORTS)/spare_map.log)
+	@grep "^spare map:" $(ECO1_REPORTS)/spare_map.log
 
 clean-layout:
 	rm -rf $(ORFS_WORK) $(PLACED) $(ECO) $(FINAL) $(STAMPS)/floorplan $(STAMPS)/place $(STAMPS)/cts $(STAMPS)/route \

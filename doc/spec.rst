@@ -1059,3 +1059,115 @@ Restore has no throughput target. Each framer takes one page at a time and
 holds its channel while it writes that page to the DRAM, and the four-word
 receive FIFO does not cover the pointer round trip. We expect about
 250 MB/s over the four channels.
+
+Metal-only change (release 2.1)
+-------------------------------
+
+Release 2.1 adds IRQ_STATUS.VAULT_TRUNCATED, its enable and ID version 2
+(see the interface, Registers, Vault truncated) to release 2.0's routed
+database on the spare cells, with every cell of release 2.0 in its place.
+The RTL of release 2.0 stays as it is. The change is a patch in ``eco/``
+that ``make eco1-sources`` applies to a copy of the RTL, the reference
+model and the testbench, and ``eco/vault_truncated.tcl`` makes it on the
+final database (``make eco1``), in a build folder of its own.
+
+Logic
+~~~~~
+
+The change lives in the clk_ctl domain of ``ctl_regs``. Its set term reads
+the same report flop that sets VAULT_DONE (``taken_flags[1]``) and the
+MANIFEST_COMPLETE flop of ``vault_control``, which is loaded when the
+manifest page opens and holds until the next vault's manifest, so the two
+belong to the same vault at the VAULT_DONE edge. The manifest flop is on
+``clk_core`` and is timed to the ``clk_ctl`` register like every other
+status input of the register file.
+
+- IRQ_STATUS[4] next = (bit 4 AND NOT (status write strobe AND write data
+  bit 4)) OR (VAULT_DONE report AND NOT MANIFEST_COMPLETE).
+- IRQ_ENABLE[4] next = enable write select ? write data bit 4 : bit 4.
+- ``ctl_irq`` next = old input OR (bit 4 of both registers).
+- Read data bit 4 gets bit 4 of IRQ_STATUS or IRQ_ENABLE where the read
+  mux selects address bits [6:2] of 3 or 4. The term enters the first
+  product of the mux's last gate, whose other input zeroes an unmapped
+  address.
+- Read data bit 8 is cleared and bit 9 set where address bits [6:2] are 0,
+  the first after the mux's last gate, the second through its first
+  product, so that unmapped addresses still read 0.
+
+The script finds every net from the register file's registers: the status
+write strobe is the one net two levels ahead of all four IRQ_STATUS bits,
+the enable write select the net that pairs with the write data in the load
+mux of every IRQ_ENABLE bit, the read selects the nets that the read mux
+pairs with IRQ_STATUS and IRQ_ENABLE bits 1 to 3, and the ID select the one
+net in the read cone of every bit that ID sets and of no other bit. A
+search that ends on more or fewer than one net stops the script.
+
+Spares
+~~~~~~
+
+The change needs 19 gates and two registers with an asynchronous reset,
+built from NAND2, NOR2, inverters and mux2 alone: six NAND2, five NOR2,
+six inverters and two mux2 (one of them as an AND, with A0 and S on the same
+input). Two groups hold that, and each group has one sdfrtp: the group
+nearest the read mux (``spare_g04``) takes the read terms and IRQ_ENABLE[4],
+and the nearest other group to the interrupt registers (``spare_g01``)
+takes IRQ_STATUS[4], its set and clear, and the ``ctl_irq`` term. No spare
+input stays on its tie net. Within 300 um of the interrupt registers
+stand ``spare_g04`` and ``spare_g01`` (22 gates, two sdfrtp); ``spare_g05``
+is the next, at 315 um.
+
+.. BEGIN SPARE MAP
+
+Written by ``scripts/spare_map.tcl`` (``make spare-map``) from the database of commit 6f363db-dirty. 21 spare cells used in spare_g01 and spare_g04; 252 spare cells are left, tie cells included.
+
+============================================================================  ==================  ========  ==============================  =============
+function                                                                      spare cell          master    pins driven                     farthest (um)
+============================================================================  ==================  ========  ==============================  =============
+VAULT_DONE report inverted                                                    spare_g01_inv_0     inv_2     spare_g01_nor2_0/A              4
+set term inverted                                                             spare_g01_inv_1     inv_2     spare_g01_nand2_2/B             8
+ctl_irq register input                                                        spare_g01_inv_2     inv_2     u_ctl_regs.ctl_irq$_DFF_PN0_/D  319
+IRQ_STATUS[4] and IRQ_ENABLE[4]                                               spare_g01_mux2_0    mux2_2    spare_g01_nor2_1/B              6
+W1C clear of bit 4, NAND of the IRQ_STATUS write strobe and write data bit 4  spare_g01_nand2_0   nand2_2   spare_g01_nand2_1/B             6
+bit 4 kept unless cleared                                                     spare_g01_nand2_1   nand2_2   spare_g01_nand2_2/A             2
+next IRQ_STATUS[4], kept or set                                               spare_g01_nand2_2   nand2_2   spare_g01_sdfrtp_0/D            10
+set term, VAULT_DONE report and not MANIFEST_COMPLETE                         spare_g01_nor2_0    nor2_2    spare_g01_inv_1/A               2
+NOR of the old ctl_irq input and the new term                                 spare_g01_nor2_1    nor2_2    spare_g01_inv_2/A               14
+IRQ_STATUS[4] register                                                        spare_g01_sdfrtp_0  sdfrtp_1  spare_g01_nand2_1/A and 4 more  308
+first product of the bit 4 read mux inverted                                  spare_g04_inv_0     inv_2     spare_g04_nor2_0/A              3
+read data bit 8 inverted                                                      spare_g04_inv_1     inv_2     spare_g04_nor2_1/A              4
+first product of the bit 9 read mux inverted                                  spare_g04_inv_2     inv_2     spare_g04_nor2_2/A              2
+next IRQ_ENABLE[4], load mux on the IRQ_ENABLE write select                   spare_g04_mux2_0    mux2_2    spare_g04_sdfrtp_0/D            13
+read select of IRQ_STATUS and bit 4                                           spare_g04_nand2_0   nand2_2   spare_g04_nand2_2/A             6
+read select of IRQ_ENABLE and bit 4                                           spare_g04_nand2_1   nand2_2   spare_g04_nand2_2/B             2
+read data bit 4 of either register                                            spare_g04_nand2_2   nand2_2   spare_g04_nor2_0/B              17
+first product of the bit 4 read mux, cleared by the new term                  spare_g04_nor2_0    nor2_2    _26821_/A1                      108
+read data bit 8, cleared at the ID address                                    spare_g04_nor2_1    nor2_2    hold103391/A                    112
+first product of the bit 9 read mux, cleared at the ID address                spare_g04_nor2_2    nor2_2    _26876_/A1                      125
+IRQ_ENABLE[4] register                                                        spare_g04_sdfrtp_0  sdfrtp_1  spare_g01_mux2_0/A1 and 3 more  289
+============================================================================  ==================  ========  ==============================  =============
+
+.. END SPARE MAP
+
+Registers, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare register takes the reset net of the IRQ registers and the
+nearest ``clk_ctl`` leaf net that no clock gate lies ahead of. Both join
+scan chain 13, the ``clk_ctl`` chain, after its member nearest to them:
+the register takes that member's scan output and scan enable, and the
+next member takes the register's output. The chain grows from 472 to 474
+flops, and the change writes the new chain file that the hand-off scan
+description and the scan shift simulation read.
+
+Routing
+~~~~~~~
+
+Every net that gains or loses a pin (the nets of the change, the tie nets
+of the two groups, the two leaf nets, the reset and scan nets and the nets
+that the change taps) loses its wire, and is routed again by an
+incremental global route and a detailed route. Every other net is held
+under dont_touch. Antennas are cured by metal bridges alone
+(``detailed_route -bridge_antennas``), since a metal-only change adds no
+diode. The global route runs with unlimited capacity, because at its
+normal capacity it rerouted the nets around the 25 tracks of overflow that
+the new wires made in the crowded logic between the framer macros.

@@ -79,7 +79,7 @@ def read_def(path):
     return cells, connections
 
 
-def check_structure(cells, connections, lef_pins):
+def check_structure(cells, connections, lef_pins, used):
     faults = []
     groups = {}
     for name in cells:
@@ -99,6 +99,14 @@ def check_structure(cells, connections, lef_pins):
                 faults.append(f"{name}: master {master} not in the LEF")
                 continue
             pins = connections.get(name, {})
+            if name in used:
+                # A used spare has left its tie net and drives the change.
+                for pin in lef_pins[master]["input"]:
+                    if pins.get(pin) in (None, net):
+                        faults.append(f"{name}/{pin} is declared used but is on {pins.get(pin, 'no net')}")
+                if not any(pin in pins for pin in lef_pins[master]["output"]):
+                    faults.append(f"{name} is declared used but drives nothing")
+                continue
             for pin in lef_pins[master]["input"]:
                 if pins.get(pin) != net:
                     faults.append(f"{name}/{pin} is on {pins.get(pin, 'no net')}, not {net}")
@@ -112,7 +120,7 @@ def check_structure(cells, connections, lef_pins):
     return groups, faults
 
 
-def compare(reference, checked, reference_connections, checked_connections):
+def compare(reference, checked, reference_connections, checked_connections, used):
     faults = []
     moved = 0.0
     for name, cell in sorted(reference.items()):
@@ -128,6 +136,8 @@ def compare(reference, checked, reference_connections, checked_connections):
             dx = abs(other["location"][0] - cell["location"][0])
             dy = abs(other["location"][1] - cell["location"][1])
             moved = max(moved, (dx + dy) / 1000.0)
+        if name in used:
+            continue
         before = {pin: net for pin, net in reference_connections.get(name, {}).items()}
         after = {pin: net for pin, net in checked_connections.get(name, {}).items()}
         if before != after:
@@ -143,7 +153,13 @@ def main():
     parser.add_argument("def_file", help="DEF to check, such as the final layout's")
     parser.add_argument("--reference", required=True, help="DEF that the spare cells were placed in")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEF files, for the pin directions")
+    parser.add_argument("--used", help="file naming the spare cells that a metal change uses, one a line")
     arguments = parser.parse_args()
+
+    used = set()
+    if arguments.used:
+        with open(arguments.used) as names:
+            used = {line.split()[0] for line in names if line.strip() and not line.startswith("#")}
 
     lef_pins = read_lef_pins(arguments.lef)
     reference, reference_connections = read_def(arguments.reference)
@@ -151,13 +167,14 @@ def main():
     if not reference:
         fail(f"{arguments.reference}: no spare cells")
 
-    groups, faults = check_structure(checked, checked_connections, lef_pins)
-    moved, differences = compare(reference, checked, reference_connections, checked_connections)
+    groups, faults = check_structure(checked, checked_connections, lef_pins, used)
+    moved, differences = compare(reference, checked, reference_connections, checked_connections, used)
     faults += differences
+    faults += [f"{name} is declared used but is not a spare of the reference" for name in sorted(used - set(reference))]
 
     for fault in faults:
         print(f"FAIL {fault}")
-    print(f"check_spares: {len(checked)} of {len(reference)} spare cells in {len(groups)} groups, "
+    print(f"check_spares: {len(checked)} of {len(reference)} spare cells in {len(groups)} groups, {len(used)} declared used, "
           f"largest move {moved:.2f} um since the reference, {len(faults)} faults")
     sys.exit(1 if faults else 0)
 

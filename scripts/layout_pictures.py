@@ -183,7 +183,7 @@ def assign_units(cells):
             for index in range(len(cells))]
 
 
-def placement(dump, path, caption):
+def placement(dump, path, caption, marked):
     picture = Picture(dump)
     cells = dump["cell"]
     units = assign_units(cells)
@@ -197,6 +197,15 @@ def placement(dump, path, caption):
     for label, colour, pattern in UNITS + [UNASSIGNED + ("",)]:
         picture.legend(colour, f"{label} ({counts[label]})")
     unnamed = sum(1 for cell in cells if unit_of(cell[0]) is None)
+    if marked:
+        mark = picture.layer("#000000")
+        found = [cell for cell in cells if cell[0] in marked]
+        if len(found) != len(marked):
+            raise SystemExit(f"layout_pictures: {len(marked) - len(found)} marked cells are not in the layout")
+        for cell in found:
+            x0, y0, x1, y1 = (int(value) for value in cell[2:6])
+            picture.dot(mark, (x0 + x1) / 2, (y0 + y1) / 2, 7)
+        picture.legend("#000000", f"used spares ({len(found)})")
     picture.outline(dump, "#000000")
     picture.save(path, f"{caption}: {len(cells)} cells by unit, {unnamed} unnamed ones by their neighbours")
 
@@ -277,9 +286,15 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--data", required=True, help="folder of cells.txt, clock.txt and congestion.txt")
 parser.add_argument("--run", required=True, help="run named in each caption")
 parser.add_argument("--output", required=True, help="folder for the pictures")
+parser.add_argument("--marked", help="file naming cells to mark in the placement, one a line")
 arguments = parser.parse_args()
 
+marked = set()
+if arguments.marked:
+    with open(arguments.marked) as names:
+        marked = {line.split()[0] for line in names if line.strip()}
+
 caption = f"vault_engine, {arguments.run}"
-placement(read_dump(f"{arguments.data}/cells.txt"), f"{arguments.output}/placement.png", caption)
+placement(read_dump(f"{arguments.data}/cells.txt"), f"{arguments.output}/placement.png", caption, marked)
 clock_tree(read_dump(f"{arguments.data}/clock.txt"), f"{arguments.output}/clock_tree.png", caption)
 congestion(read_dump(f"{arguments.data}/congestion.txt"), f"{arguments.output}/congestion.png", caption)

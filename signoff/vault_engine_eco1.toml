@@ -1,8 +1,34 @@
 include = ["signoff/vault_engine.limits.toml", "signoff/vault_engine.common.toml"]
 name = "vault_engine_eco1"
-design = "build/vault_engine/eco1/src/design.json"
+design = "build/vault_engine_eco1/src/design.json"
 
 [files]
-synth = "build/vault_engine/eco1/synth/vault_engine.v"
-def = "build/vault_engine/eco1/final/vault_engine.def"
-gds = "build/vault_engine/eco1/final/vault_engine.gds"
+synth = "build/vault_engine_eco1/synth/vault_engine.v"
+def = "build/vault_engine_eco1/final/vault_engine.def"
+gds = "build/vault_engine_eco1/final/vault_engine.gds"
+
+# RELEASE 2.0 KEPT
+# A metal-only change: every cell of release 2.0 stays where it is, fill
+# included, and only wiring changes. The two spare registers that the change
+# uses join the clk_ctl tree on leaf nets near them, so the tree is compared
+# without them.
+[frozen]
+start = "build/vault_engine/final/vault_engine.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+except = ["spare*"]
+reason = "the spare registers that take IRQ_STATUS[4] and IRQ_ENABLE[4] are clocked from clk_ctl leaf nets by the change"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
