@@ -566,7 +566,7 @@ test-cell-sources:
 SIGNOFF_ARGS ?=
 
 signoff:
-	rm -rf $(BUILD)/*
+	rm -rf $(BUILD)/* $(ECO1)/*
 	@status=0; \
 	$(MAKE) --no-print-directory final || exit 1; \
 	for target in check-floorplan check-spares clock-report clock-wires cell-sources reset-noise sim-capture sim-reset sim-scan handoff \
@@ -577,6 +577,10 @@ signoff:
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || { echo "FAILED: signoff run signoff/$(TOP).toml"; status=1; }; \
 	wait $$proofs || { echo "FAILED: make mutant-survivors"; status=1; }; \
 	cat $(BUILD)/mutant_survivors.log; \
+	for target in eco1-synth eco1 eco1-checks test-check-spares-eco1; do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
+	done; \
+	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS) || { echo "FAILED: signoff run signoff/$(TOP)_eco1.toml"; status=1; }; \
 	exit $$status
 
 # EQUIVALENCE
@@ -770,6 +774,8 @@ early: place
 # CONTINUOUS INTEGRATION
 ci: place check-floorplan equivalence early
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory eco1-sources
+	signoff run signoff/$(TOP)_eco1.toml --only design,bench --out $(ECO1)/signoff_ci
 
 # SURVIVING MUTANTS
 # Proofs that six surviving mutants of the sign-off draw leave the ports
@@ -902,6 +908,7 @@ ECO1_CHECK_VARIABLES = SPARES_USED=eco/used_spares.txt RTL="$(ECO1_RTL)" PICTURE
 
 eco1-checks: eco1
 	cp $(RESULTS)/5_1_grt.odb $(ECO1_RESULTS)/5_1_grt.odb
+	$(ECO1_MAKE) $(ECO1)/views/$(SRAM)_TT_1p8V_25C.lib $(ECO1)/views/$(SRAM).lef
 	@status=0; \
 	for target in $(ECO1_CHECKS); do \
 	  $(ECO1_MAKE) $$target $(ECO1_CHECK_VARIABLES) || { echo "FAILED: make $$target on the change"; status=1; }; \
