@@ -577,7 +577,7 @@ signoff:
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || { echo "FAILED: signoff run signoff/$(TOP).toml"; status=1; }; \
 	wait $$proofs || { echo "FAILED: make mutant-survivors"; status=1; }; \
 	cat $(BUILD)/mutant_survivors.log; \
-	for target in eco1-synth eco1 eco1-checks test-check-spares-eco1; do \
+	for target in eco1-synth eco1 eco1-checks test-check-spares-eco1 check-eco1-route; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
 	done; \
 	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS) || { echo "FAILED: signoff run signoff/$(TOP)_eco1.toml"; status=1; }; \
@@ -882,7 +882,7 @@ ECO1_INPUTS = $(STAMPS)/final eco/vault_truncated.tcl $(BUILD)/cts/scan_chains.t
 
 eco1: final
 	$(call stage_if_changed,eco1,$(ECO1_INPUTS),$(ECO1)/final/$(TOP).gds,$(LAYOUT_SETTINGS) $(shell klayout -v))
-	@cat $(ECO1_REPORTS)/figures.txt
+	@grep -v "^moved " $(ECO1_REPORTS)/figures.txt
 
 run-eco1:
 	rm -rf $(ECO1)/layout $(ECO1)/final $(ECO1)/cts $(ECO1)/place $(ECO1_REPORTS)
@@ -914,6 +914,15 @@ eco1-checks: eco1
 	  $(ECO1_MAKE) $$target $(ECO1_CHECK_VARIABLES) || { echo "FAILED: make $$target on the change"; status=1; }; \
 	done; \
 	exit $$status
+
+# The change reroutes the nets that it touches and no other; the stage's
+# figures count the nets whose wire length the routers changed besides.
+.PHONY: check-eco1-route
+check-eco1-route: eco1
+	@awk '$$1 == "nets_rerouted" || $$1 == "other_nets_moved" || $$1 == "routing_violations" {print} \
+	  $$1 == "other_nets_moved" {found = 1; if ($$2 > 0) bad = 1} \
+	  END {if (!found) {print "no other_nets_moved figure"; exit 1} if (bad) {print "FAIL other nets were rerouted"; exit 1}}' \
+	  $(ECO1_REPORTS)/figures.txt
 
 # The spare check on the change must fail where a used spare is not
 # declared, and where a declared one is gone.

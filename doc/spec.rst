@@ -1086,88 +1086,121 @@ status input of the register file.
   bit 4)) OR (VAULT_DONE report AND NOT MANIFEST_COMPLETE).
 - IRQ_ENABLE[4] next = enable write select ? write data bit 4 : bit 4.
 - ``ctl_irq`` next = old input OR (bit 4 of both registers).
-- Read data bit 4 gets bit 4 of IRQ_STATUS or IRQ_ENABLE where the read
-  mux selects address bits [6:2] of 3 or 4. The term enters the first
-  product of the mux's last gate, whose other input zeroes an unmapped
-  address.
-- Read data bit 8 is cleared and bit 9 set where address bits [6:2] are 0,
-  the first after the mux's last gate, the second through its first
-  product, so that unmapped addresses still read 0.
+- Read data bit 4 gets T = (IRQ_STATUS select AND IRQ_STATUS[4]) OR
+  (IRQ_ENABLE select AND IRQ_ENABLE[4]). The mux of each read data bit ends
+  in an a31oi whose B input zeroes unmapped addresses, and an a221oi drives
+  its first product. Both inputs of that a221oi's B product take T in an
+  OR, (B1 | T) AND (B2 | T) = B1 AND B2 | T, so the product carries T and
+  the mapping check after it still holds.
+- Read data bit 9 takes the ID select into the B product of its own
+  a221oi in the same way. Bit 8 takes the select through one input of an
+  a21oi of its mux, and that input moves to a tie cell's low output.
 
-The script finds every net from the register file's registers: the status
+The script finds every net from the register file's registers. The status
 write strobe is the one net two levels ahead of all four IRQ_STATUS bits,
-the enable write select the net that pairs with the write data in the load
-mux of every IRQ_ENABLE bit, the read selects the nets that the read mux
-pairs with IRQ_STATUS and IRQ_ENABLE bits 1 to 3, and the ID select the one
-net in the read cone of every bit that ID sets and of no other bit. A
-search that ends on more or fewer than one net stops the script.
+and the enable write select the net that pairs with the write data in the
+load mux of every IRQ_ENABLE bit. The read selects are the nets that the
+read mux pairs with IRQ_STATUS and IRQ_ENABLE bits 1 to 3, and the ID
+select is the one net in the read cone of every bit that ID sets and of no
+other bit. A search that ends on more or fewer than one net stops the
+script, and so does a read mux of another shape.
 
-Spares
-~~~~~~
+Spares and added cells
+~~~~~~~~~~~~~~~~~~~~~~
 
-The change needs 19 gates and two registers with an asynchronous reset,
-built from NAND2, NOR2, inverters and mux2 alone: six NAND2, five NOR2,
-six inverters and two mux2 (one of them as an AND, with A0 and S on the same
-input). Two groups hold that, and each group has one sdfrtp: the group
-nearest the read mux (``spare_g04``) takes the read terms and IRQ_ENABLE[4],
-and the nearest other group to the interrupt registers (``spare_g01``)
-takes IRQ_STATUS[4], its set and clear, and the ``ctl_irq`` term. No spare
-input stays on its tie net. Within 300 um of the interrupt registers
-stand ``spare_g04`` and ``spare_g01`` (22 gates, two sdfrtp); ``spare_g05``
-is the next, at 315 um.
+The change needs 24 gates and two registers with an asynchronous reset,
+built from NAND2, NOR2, inverters and mux2. The gate count is set by the
+wire, not the logic. The nets that the change taps near the read mux (the
+IRQ_STATUS and IRQ_ENABLE read decodes, the write data register and the
+VAULT_DONE report) come from x1 cells, at 0.18 to 0.36 ns of slew at the
+slow corner. The first layout tapped them from spare_g04 and spare_g01,
+100 to 400 um away, and sign-off read 0.83 to 1.87 ns against the 0.75 ns
+limit on 48 pins (run r27). Only inverters and muxes can drive the 300 um
+between two groups, so every long connection costs a repeater.
+
+``spare_g04`` is the only group within 130 um of those drivers, and its 11
+gates are all taken by the read terms and by the repeaters that reach the
+interrupt group, ``spare_g01``, 300 um north. Three more cells are needed
+beside the x1 drivers, so the spares within reach fall three gates short.
+The change therefore adds three cells, each on the site of a fill cell of
+its own width, and moves none: a buf_2 beside the read decode, a buf_2
+beside the write data register, and an and2b_4, a third of the way from
+the report register to ``spare_g09``, which repeats MANIFEST_COMPLETE from
+beside its register. Placement is kept in place of the base layers, as the
+specification allows for this case.
 
 .. BEGIN SPARE MAP
 
-Written by ``scripts/spare_map.tcl`` (``make spare-map``) from the database of commit 6f363db-dirty. 21 spare cells used in spare_g01 and spare_g04; 252 spare cells are left, tie cells included.
+Written by ``scripts/spare_map.tcl`` (``make spare-map``) from the database of commit 4df9388-dirty. 27 spare cells used in spare_g01, spare_g04, spare_g09, and 3 cells added; 246 spare cells are left, besides the tie cells.
 
-============================================================================  ==================  ========  ==============================  =============
-function                                                                      spare cell          master    pins driven                     farthest (um)
-============================================================================  ==================  ========  ==============================  =============
-VAULT_DONE report inverted                                                    spare_g01_inv_0     inv_2     spare_g01_nor2_0/A              4
-set term inverted                                                             spare_g01_inv_1     inv_2     spare_g01_nand2_2/B             8
-ctl_irq register input                                                        spare_g01_inv_2     inv_2     u_ctl_regs.ctl_irq$_DFF_PN0_/D  319
-IRQ_STATUS[4] and IRQ_ENABLE[4]                                               spare_g01_mux2_0    mux2_2    spare_g01_nor2_1/B              6
-W1C clear of bit 4, NAND of the IRQ_STATUS write strobe and write data bit 4  spare_g01_nand2_0   nand2_2   spare_g01_nand2_1/B             6
-bit 4 kept unless cleared                                                     spare_g01_nand2_1   nand2_2   spare_g01_nand2_2/A             2
-next IRQ_STATUS[4], kept or set                                               spare_g01_nand2_2   nand2_2   spare_g01_sdfrtp_0/D            10
-set term, VAULT_DONE report and not MANIFEST_COMPLETE                         spare_g01_nor2_0    nor2_2    spare_g01_inv_1/A               2
-NOR of the old ctl_irq input and the new term                                 spare_g01_nor2_1    nor2_2    spare_g01_inv_2/A               14
-IRQ_STATUS[4] register                                                        spare_g01_sdfrtp_0  sdfrtp_1  spare_g01_nand2_1/A and 4 more  308
-first product of the bit 4 read mux inverted                                  spare_g04_inv_0     inv_2     spare_g04_nor2_0/A              3
-read data bit 8 inverted                                                      spare_g04_inv_1     inv_2     spare_g04_nor2_1/A              4
-first product of the bit 9 read mux inverted                                  spare_g04_inv_2     inv_2     spare_g04_nor2_2/A              2
-next IRQ_ENABLE[4], load mux on the IRQ_ENABLE write select                   spare_g04_mux2_0    mux2_2    spare_g04_sdfrtp_0/D            13
-read select of IRQ_STATUS and bit 4                                           spare_g04_nand2_0   nand2_2   spare_g04_nand2_2/A             6
-read select of IRQ_ENABLE and bit 4                                           spare_g04_nand2_1   nand2_2   spare_g04_nand2_2/B             2
-read data bit 4 of either register                                            spare_g04_nand2_2   nand2_2   spare_g04_nor2_0/B              17
-first product of the bit 4 read mux, cleared by the new term                  spare_g04_nor2_0    nor2_2    _26821_/A1                      108
-read data bit 8, cleared at the ID address                                    spare_g04_nor2_1    nor2_2    hold103391/A                    112
-first product of the bit 9 read mux, cleared at the ID address                spare_g04_nor2_2    nor2_2    _26876_/A1                      125
-IRQ_ENABLE[4] register                                                        spare_g04_sdfrtp_0  sdfrtp_1  spare_g01_mux2_0/A1 and 3 more  289
-============================================================================  ==================  ========  ==============================  =============
+============================================================================  =======================  ========  ========================================  =============
+function                                                                      spare cell               master    pins driven                               farthest (um)
+============================================================================  =======================  ========  ========================================  =============
+IRQ_STATUS read select, repeated beside its decoder                           eco1_status_read_buffer  buf_2     spare_g04_nand2_0/A                       93
+set term, VAULT_DONE report and not MANIFEST_COMPLETE                         eco1_truncated_gate      and2b_4   spare_g01_inv_0/A                         344
+write data bit 4, repeated beside its register                                eco1_write_data_buffer   buf_2     spare_g01_nand2_0/B, spare_g01_mux2_0/A0  233
+set term inverted                                                             spare_g01_inv_0          inv_2     spare_g01_nand2_2/B                       10
+IRQ_STATUS[4] inverted                                                        spare_g01_inv_1          inv_2     spare_g01_inv_2/A, spare_g01_nor2_0/A     7
+IRQ_STATUS[4] repeated to the read group                                      spare_g01_inv_2          inv_2     spare_g04_nand2_0/B                       294
+ctl_irq register input                                                        spare_g01_inv_3          inv_2     u_ctl_regs.ctl_irq$_DFF_PN0_/D            321
+next IRQ_ENABLE[4], load mux on the IRQ_ENABLE write select                   spare_g01_mux2_0         mux2_2    spare_g04_sdfrtp_0/D                      289
+W1C clear of bit 4, NAND of the IRQ_STATUS write strobe and write data bit 4  spare_g01_nand2_0        nand2_2   spare_g01_nand2_1/B                       6
+bit 4 kept unless cleared                                                     spare_g01_nand2_1        nand2_2   spare_g01_nand2_2/A                       2
+next IRQ_STATUS[4], kept or set                                               spare_g01_nand2_2        nand2_2   spare_g01_sdfrtp_0/D                      10
+IRQ_STATUS[4] and IRQ_ENABLE[4]                                               spare_g01_nor2_0         nor2_2    spare_g01_nor2_1/B                        9
+NOR of the old ctl_irq input and the new term                                 spare_g01_nor2_1         nor2_2    spare_g01_inv_3/A                         11
+IRQ_ENABLE[4] again                                                           spare_g01_nor2_2         nor2_2    spare_g01_mux2_0/A1                       18
+IRQ_STATUS[4] register                                                        spare_g01_sdfrtp_0       sdfrtp_1  spare_g01_nand2_1/A and 2 more            120
+IRQ_ENABLE[4] inverted, to the interrupt group                                spare_g04_inv_0          inv_2     spare_g01_nor2_0/B and 2 more             316
+B1 of bit 4's first product or the term                                       spare_g04_inv_1          inv_2     _26818_/B1                                99
+B2 of bit 4's first product or the term                                       spare_g04_inv_2          inv_2     _26818_/B2                                97
+B2 of bit 9's first product or the ID select                                  spare_g04_inv_3          inv_2     _26873_/B2                                116
+B1 of bit 9's first product or the ID select                                  spare_g04_mux2_0         mux2_2    _26873_/B1                                112
+IRQ_STATUS read and bit 4                                                     spare_g04_nand2_0        nand2_2   spare_g04_nand2_2/A                       6
+IRQ_ENABLE read and bit 4                                                     spare_g04_nand2_1        nand2_2   spare_g04_nand2_2/B                       2
+read data bit 4 of either register                                            spare_g04_nand2_2        nand2_2   spare_g04_nor2_0/B, spare_g04_nor2_1/B    17
+B1 of bit 4's first product or the term, inverted                             spare_g04_nor2_0         nor2_2    spare_g04_inv_1/A                         4
+B2 of bit 4's first product or the term, inverted                             spare_g04_nor2_1         nor2_2    spare_g04_inv_2/A                         5
+B2 of bit 9's first product or the ID select, inverted                        spare_g04_nor2_2         nor2_2    spare_g04_inv_3/A                         3
+IRQ_ENABLE[4] register                                                        spare_g04_sdfrtp_0       sdfrtp_1  spare_g04_inv_0/A and 2 more              19
+constant 0 in place of bit 8's ID select                                      spare_g04_tie            conb_1    spare_g04_sdfxtp_0/D and 4 more           100
+MANIFEST_COMPLETE inverted                                                    spare_g09_inv_0          inv_2     spare_g09_inv_1/A                         5
+MANIFEST_COMPLETE repeated                                                    spare_g09_inv_1          inv_2     eco1_truncated_gate/A_N                   308
+============================================================================  =======================  ========  ========================================  =============
 
 .. END SPARE MAP
 
 Registers, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each spare register takes the reset net of the IRQ registers and the
-nearest ``clk_ctl`` leaf net that no clock gate lies ahead of. Both join
-scan chain 13, the ``clk_ctl`` chain, after its member nearest to them:
-the register takes that member's scan output and scan enable, and the
-next member takes the register's output. The chain grows from 472 to 474
-flops, and the change writes the new chain file that the hand-off scan
-description and the scan shift simulation read.
+Each spare register takes the nearest copy of the clk_ctl reset with the
+same source and sense as the IRQ registers' and the strongest driver (a
+buf_16), and the nearest clk_ctl leaf net that no clock gate lies ahead
+of. As in the flow's leaf rule, a leaf driver below size 8 is taken only
+within 120 um, so the IRQ_STATUS[4] register hangs 221 um from a clkbuf_16
+and the IRQ_ENABLE[4] register 35 um from a clkbuf_4. Both join scan chain
+13, the clk_ctl chain, after its member nearest to them: the register
+takes that member's scan output and scan enable, and the next member takes
+the register's output. The chain grows from 472 to 474 flops, and the
+change writes the chain file that the hand-off scan description and the
+scan shift simulation read.
 
 Routing
 ~~~~~~~
 
 Every net that gains or loses a pin (the nets of the change, the tie nets
-of the two groups, the two leaf nets, the reset and scan nets and the nets
-that the change taps) loses its wire, and is routed again by an
-incremental global route and a detailed route. Every other net is held
-under dont_touch. Antennas are cured by metal bridges alone
-(``detailed_route -bridge_antennas``), since a metal-only change adds no
-diode. The global route runs with unlimited capacity, because at its
-normal capacity it rerouted the nets around the 25 tracks of overflow that
-the new wires made in the crowded logic between the framer macros.
+of the used groups, the two leaf nets, the reset and scan nets and the nets
+that the change taps) loses its wire and is routed again by an incremental
+global route and a detailed route. Every other net is held under
+dont_touch. Antennas are cured by metal bridges alone
+(``detailed_route -bridge_antennas``), since the change adds no diode.
+
+The routers do not keep to the touched nets. The new wires leave about 60
+tracks of overflow in the crowded logic between the framer macros, and the
+incremental global route reroutes the nets around it, dont_touch or not;
+the detailed router then moves neighbours to reach the spare cells' pins,
+which stand among wired logic. Sign-off counts every net whose wire
+changed as rerouted. A global route with unlimited capacity moved more
+nets, and a detailed route alone left longer wires and failed the slew
+limit. ``make check-eco1-route`` fails while any other net moves, and the
+figure stands in the pending list.

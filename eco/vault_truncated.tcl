@@ -124,7 +124,6 @@ proc distance {a b} {
 set write_data [pin_net [register u_ctl_regs.w_data_q\[4\]] Q]
 set vault_done [pin_net [register u_ctl_regs.taken_flags\[1\]] Q]
 set manifest_complete [pin_net [register u_vault.manifest_complete_status] Q]
-set irq_reset [pin_net [register u_ctl_regs.irq_status\[0\]] RESET_B]
 
 # The IRQ_STATUS write strobe is the one net two levels ahead of all four
 # status bits; the IRQ_ENABLE write select is the net that the load mux of
@@ -155,6 +154,14 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 set status_write [only "IRQ_STATUS write strobe" [intersect $ahead]]
 set enable_write [only "IRQ_ENABLE write select" [intersect $selects]]
+
+# The select's complement, ahead of the inverter that makes it, is the
+# stronger net of the two.
+set enable_source [[driver $enable_write] getInst]
+if {![string match *__inv_* [[$enable_source getMaster] getName]]} {
+  error "the IRQ_ENABLE write select does not come from an inverter"
+}
+set enable_write_n [lindex [input_nets $enable_source] 0]
 
 # Read decodes: the selects that the read mux pairs with IRQ_STATUS and
 # IRQ_ENABLE bits 1 to 3 (address bits [6:2] equal to 3 and 4, the upper
@@ -191,26 +198,66 @@ dict for {bit cells} $read_cones {
 }
 set id_read [only "read select of ID" [lmap net [intersect $inside] {expr {$net in $outside ? [continue] : $net}}]]
 
-# Points where the new terms enter: the ctl_irq register's input, and for
-# read data bits 4, 8 and 9 the mux gate ahead of the hold delays.
-proc mux_gate {bit} {
+# The mux of each read data bit ends in an a31oi, whose other input zeroes
+# unmapped addresses; an a221oi drives its first product.
+proc read_gates {bit} {
   set net [pin_net [register u_ctl_regs.ctl_rdata\[$bit\]] D]
   while {[llength [input_nets [set inst [[driver $net] getInst]]]] == 1} {
     set net [lindex [input_nets $inst] 0]
   }
-  return $inst
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__a31oi_1"} {
+    error "the read mux of bit $bit ends in [[$inst getMaster] getName]"
+  }
+  set first [[driver [pin_net $inst A1]] getInst]
+  if {![string match *__a221oi_* [[$first getMaster] getName]]} {
+    error "the first product of bit $bit comes from [[$first getMaster] getName]"
+  }
+  return [list $inst $first]
 }
-set irq_register [register u_ctl_regs.ctl_irq]
-set read4_gate [mux_gate 4]
-set read8_gate [mux_gate 8]
-set read9_gate [mux_gate 9]
+lassign [read_gates 4] read4_gate read4_product
+lassign [read_gates 9] read9_gate read9_product
 
-foreach name {write_data vault_done manifest_complete irq_reset status_write enable_write status_read enable_read id_read} {
+# Bit 8 takes the ID select through one gate of its cone, straight or
+# through a buffer.
+set id_pins {}
+foreach inst [dict get $read_cones 8] {
+  if {[string match *__buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {$net eq $id_read} {
+      lappend id_pins $iterm
+      continue
+    }
+    set source NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set source [$other getInst]
+      }
+    }
+    if {$source ne "NULL" && [string match *__buf_* [[$source getMaster] getName]] && [input_nets $source] eq [list $id_read]} {
+      lappend id_pins $iterm
+    }
+  }
+}
+set id_pin8 [only "ID select pin of bit 8" $id_pins]
+set id_copy [$id_pin8 getNet]
+
+set irq_register [register u_ctl_regs.ctl_irq]
+set irq_old [pin_net $irq_register D]
+
+foreach name {write_data vault_done manifest_complete status_write enable_write enable_write_n status_read
+    enable_read id_read id_copy irq_old} {
   puts [format "eco: %-18s %s" $name [[set $name] getName]]
 }
-foreach name {read4_gate read8_gate read9_gate} {
+foreach name {read4_gate read4_product read9_gate read9_product} {
   puts [format "eco: %-18s %s %s" $name [[set $name] getName] [[[set $name] getMaster] getName]]
 }
+puts "eco: bit 8 takes the ID select at [[$id_pin8 getInst] getName]/[[$id_pin8 getMTerm] getName]"
 
 # SPARE GROUPS
 # The group nearest the read mux takes the read terms and the enable
@@ -221,16 +268,6 @@ foreach inst [$block getInsts] {
   if {[regexp {^(spare_g\d+)_(inv|nand2|nor2|mux2|sdfrtp|sdfxtp)_\d+$} [$inst getName] -> group kind]} {
     dict lappend groups $group [list $kind $inst]
   }
-}
-proc group_centre {members} {
-  set x 0
-  set y 0
-  foreach member $members {
-    lassign [centre [lindex $member 1]] cx cy
-    incr x $cx
-    incr y $cy
-  }
-  return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
 }
 proc cells_centre {insts} {
   set x 0
@@ -248,7 +285,7 @@ proc nearest_group {groups point skip} {
     if {$group in $skip} {
       continue
     }
-    set d [distance [group_centre [dict get $groups $group]] $point]
+    set d [distance [cells_centre [lmap member [dict get $groups $group] {lindex $member 1}]] $point]
     if {$best eq "" || $d < $best_distance} {
       set best $group
       set best_distance $d
@@ -261,7 +298,7 @@ set irq_registers [list $irq_register]
 for {set bit 0} {$bit < 4} {incr bit} {
   lappend irq_registers [register u_ctl_regs.irq_status\[$bit\]] [register u_ctl_regs.irq_enable\[$bit\]]
 }
-set read_group [nearest_group $groups [cells_centre [list $read4_gate $read8_gate $read9_gate]] {}]
+set read_group [nearest_group $groups [cells_centre [list $read4_product $read9_product [$id_pin8 getInst]]] {}]
 set irq_group [nearest_group $groups [cells_centre $irq_registers] [list $read_group]]
 puts "eco: read terms in $read_group, status and interrupt in $irq_group"
 
@@ -303,27 +340,58 @@ proc move_pin {iterm net} {
   touch $net
 }
 
-# A spare gate leaves its tie net, input by input, and drives its own net.
+# A gate takes its inputs, pin by pin, off the tie net and drives its own net.
 proc gate {inst inputs output} {
   foreach {pin net} $inputs {
     move_pin [$inst findITerm $pin] $net
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [string match spare_g*_tie_lo [[$iterm getNet] getName]]} {
-      error "[$inst getName]/[[$iterm getMTerm] getName] is still tied"
+    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [string match spare_g*_tie_lo [[$iterm getNet] getName]])} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is left unconnected or tied"
     }
   }
   move_pin [driver_of_inst $inst] $output
   return $output
 }
 
-# Every pin that an old net reached moves to a new net.
-proc take_loads {old new} {
-  foreach iterm [$old getITerms] {
-    if {[$iterm isInputSignal]} {
-      move_pin $iterm $new
+# ADDED CELLS
+# The decode of IRQ_STATUS reads, the write data register and the VAULT_DONE
+# report come from x1 cells that can drive no wire as long as the way to
+# the interrupt group, and spare_g04, the one group close enough, has no
+# gate left. Three cells are added, each on the site of a fill cell of its
+# own width beside the net it taps; no other cell moves.
+set added {}
+proc add_cell {master_name name point} {
+  global added
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set width [$master getWidth]
+  set best NULL
+  foreach inst [$block getInsts] {
+    set fill [$inst getMaster]
+    if {![string match sky130_fd_sc_hd__fill_* [$fill getName]] || [$fill getWidth] != $width} {
+      continue
+    }
+    set d [distance [centre $inst] $point]
+    if {$best eq "NULL" || $d < $best_distance} {
+      set best $inst
+      set best_distance $d
     }
   }
+  if {$best eq "NULL"} {
+    error "no fill cell as wide as $master_name"
+  }
+  set location [$best getLocation]
+  set orient [$best getOrient]
+  puts [format "eco: %s (%s) on the site of %s, %.1f um from its mark" $name $master_name [$best getName] \
+    [expr {$best_distance / 1000.0}]]
+  odb::dbInst_destroy $best
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  lappend added $inst
+  return $inst
 }
 
 # ROUTING SETTINGS
@@ -347,7 +415,27 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
-# STATUS REGISTER, SET AND CLEAR
+# STRONG COPIES
+set status_read_copy [gate [add_cell sky130_fd_sc_hd__buf_2 eco1_status_read_buffer [centre [[driver $status_read] getInst]]] \
+  [list A $status_read] [new_net eco1_status_read]]
+set write_data_copy [gate [add_cell sky130_fd_sc_hd__buf_2 eco1_write_data_buffer [centre [[driver $write_data] getInst]]] \
+  [list A $write_data] [new_net eco1_write_data_4]]
+# The set term, VAULT_DONE report and not MANIFEST_COMPLETE, in one cell
+# beside the report register.
+# The manifest register is 400 um further; two inverters of the group
+# beside it repeat it.
+set manifest_group [nearest_group $groups [centre [[driver $manifest_complete] getInst]] [list $read_group $irq_group]]
+set manifest_n [gate [take $manifest_group inv] [list A $manifest_complete] [new_net eco1_manifest_complete_n]]
+set manifest_repeat [gate [take $manifest_group inv] [list A $manifest_n] [new_net eco1_manifest_complete]]
+# The gate stands a third of the way from the report register, an x1 flop,
+# to the inverters that repeat the manifest register.
+lassign [centre [[driver $vault_done] getInst]] report_x report_y
+lassign [centre [[driver $manifest_repeat] getInst]] repeat_x repeat_y
+set mark [list [expr {$report_x + ($repeat_x - $report_x) / 3}] [expr {$report_y + ($repeat_y - $report_y) / 3}]]
+set truncated [gate [add_cell sky130_fd_sc_hd__and2b_4 eco1_truncated_gate $mark] \
+  [list A_N $manifest_repeat B $vault_done] [new_net eco1_vault_truncated]]
+
+# REGISTERS
 set status_flop [take $irq_group sdfrtp]
 set status_q [new_net eco1_irq_status_4]
 set enable_flop [take $read_group sdfrtp]
@@ -355,54 +443,58 @@ set enable_q [new_net eco1_irq_enable_4]
 move_pin [driver_of_inst $status_flop] $status_q
 move_pin [driver_of_inst $enable_flop] $enable_q
 
-set clear_n [gate [take $irq_group nand2] [list A $status_write B $write_data] [new_net eco1_status_clear_n]]
+# STATUS BIT 4, SET AND CLEAR
+set clear_n [gate [take $irq_group nand2] [list A $status_write B $write_data_copy] [new_net eco1_status_clear_n]]
 set keep_n [gate [take $irq_group nand2] [list A $status_q B $clear_n] [new_net eco1_status_keep_n]]
-set done_n [gate [take $irq_group inv] [list A $vault_done] [new_net eco1_vault_done_n]]
-set truncated [gate [take $irq_group nor2] [list A $done_n B $manifest_complete] [new_net eco1_vault_truncated]]
 set truncated_n [gate [take $irq_group inv] [list A $truncated] [new_net eco1_vault_truncated_n]]
 set status_next [gate [take $irq_group nand2] [list A $keep_n B $truncated_n] [new_net eco1_status_next]]
 
+# COPIES BETWEEN THE GROUPS
+# Only inverters and muxes drive the 300 um between the two groups.
+set status_n [gate [take $irq_group inv] [list A $status_q] [new_net eco1_irq_status_4_n]]
+set status_copy [gate [take $irq_group inv] [list A $status_n] [new_net eco1_irq_status_4_copy]]
+set enable_n [gate [take $read_group inv] [list A $enable_q] [new_net eco1_irq_enable_4_n]]
+
 # INTERRUPT
-# The mux with A0 and S on the status bit gives status AND enable.
-set irq_old [pin_net $irq_register D]
-set irq_term [gate [take $irq_group mux2] [list A0 $status_q A1 $enable_q S $status_q] [new_net eco1_irq_term]]
+set irq_term [gate [take $irq_group nor2] [list A $status_n B $enable_n] [new_net eco1_irq_term]]
 set irq_any_n [gate [take $irq_group nor2] [list A $irq_old B $irq_term] [new_net eco1_irq_any_n]]
 set irq_next [new_net eco1_irq_next]
 move_pin [$irq_register findITerm D] $irq_next
 gate [take $irq_group inv] [list A $irq_any_n] $irq_next
 
-# ENABLE REGISTER
-set enable_next [gate [take $read_group mux2] [list A0 $enable_q A1 $write_data S $enable_write] [new_net eco1_enable_next]]
+# ENABLE BIT 4
+# The write select's complement picks the held value.
+set enable_copy [gate [take $irq_group nor2] [list A $enable_n B $enable_n] [new_net eco1_irq_enable_4_copy]]
+set enable_next [gate [take $irq_group mux2] [list A0 $write_data_copy A1 $enable_copy S $enable_write_n] \
+  [new_net eco1_enable_next]]
 
 # READ DATA BIT 4
-# IRQ_STATUS and IRQ_ENABLE take bit 4 into the first product of the mux's
-# last gate, whose other input zeroes unmapped addresses.
-if {[[$read4_gate getMaster] getName] ne "sky130_fd_sc_hd__a31oi_1" || [[$read9_gate getMaster] getName] ne "sky130_fd_sc_hd__a31oi_1"} {
-  error "the read mux of bits 4 and 9 does not end in a31oi"
-}
-set status_pick_n [gate [take $read_group nand2] [list A $status_read B $status_q] [new_net eco1_read_status_n]]
+# Both inputs of the B product of the first product's a221oi take the term
+# in an OR, so that the product holds the term: (B1 | T) & (B2 | T).
+set status_pick_n [gate [take $read_group nand2] [list A $status_read_copy B $status_copy] [new_net eco1_read_status_n]]
 set enable_pick_n [gate [take $read_group nand2] [list A $enable_read B $enable_q] [new_net eco1_read_enable_n]]
 set read4_term [gate [take $read_group nand2] [list A $status_pick_n B $enable_pick_n] [new_net eco1_read4_term]]
-set read4_product [pin_net $read4_gate A1]
-set read4_product_n [gate [take $read_group inv] [list A $read4_product] [new_net eco1_read4_product_n]]
-set read4_new [new_net eco1_read4_product]
-move_pin [$read4_gate findITerm A1] $read4_new
-gate [take $read_group nor2] [list A $read4_product_n B $read4_term] $read4_new
+foreach pin {B1 B2} {
+  set old [pin_net $read4_product $pin]
+  set either_n [gate [take $read_group nor2] [list A $old B $read4_term] [new_net eco1_read4_[string tolower $pin]_n]]
+  set either [new_net eco1_read4_[string tolower $pin]]
+  move_pin [$read4_product findITerm $pin] $either
+  gate [take $read_group inv] [list A $either_n] $either
+}
 
 # ID VERSION 2
-# Bit 8 is cleared after the mux, which has already zeroed unmapped
-# addresses; bit 9 is set through the first product, so that they are.
-set read8_old [[driver_of_inst $read8_gate] getNet]
-set read8_new [new_net eco1_read8]
-take_loads $read8_old $read8_new
-set read8_n [gate [take $read_group inv] [list A $read8_old] [new_net eco1_read8_n]]
-gate [take $read_group nor2] [list A $read8_n B $id_read] $read8_new
-
-set read9_product [pin_net $read9_gate A1]
-set read9_product_n [gate [take $read_group inv] [list A $read9_product] [new_net eco1_read9_product_n]]
-set read9_new [new_net eco1_read9_product]
-move_pin [$read9_gate findITerm A1] $read9_new
-gate [take $read_group nor2] [list A $read9_product_n B $id_read] $read9_new
+# Bit 8 drops the ID select for the tie net of the read group; bit 9 takes
+# it into both inputs of the B product of its first product, as bit 4.
+move_pin $id_pin8 [$block findNet ${read_group}_tie_lo]
+set b1 [new_net eco1_read9_b1]
+set old [pin_net $read9_product B1]
+move_pin [$read9_product findITerm B1] $b1
+gate [take $read_group mux2] [list A0 $old A1 $id_copy S $id_copy] $b1
+set old [pin_net $read9_product B2]
+set b2_n [gate [take $read_group nor2] [list A $old B $id_copy] [new_net eco1_read9_b2_n]]
+set b2 [new_net eco1_read9_b2]
+move_pin [$read9_product findITerm B2] $b2
+gate [take $read_group inv] [list A $b2_n] $b2
 
 # REGISTER CLOCKS AND RESETS
 # Each spare register hangs on the nearest leaf net of clk_ctl that no
@@ -453,10 +545,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# As in the flow's leaf rule, a leaf driver below size 8 reaches no more
+# than 120 um.
 proc nearest_leaf {inst leaves} {
   set best ""
   foreach net $leaves {
     set d [distance [centre [[driver $net] getInst]] [centre $inst]]
+    if {[drive $net] < 8 && $d > 120000} {
+      continue
+    }
     if {$best eq "" || $d < $best_distance} {
       set best $net
       set best_distance $d
@@ -464,11 +561,61 @@ proc nearest_leaf {inst leaves} {
   }
   return $best
 }
+# The clk_ctl reset reaches the register file through buffer and inverter
+# trees; a copy of the IRQ registers' own, with the same source and sense,
+# and the strongest driver, takes the spare registers.
+proc reset_source {net} {
+  set inversions 0
+  while {1} {
+    set inst [[driver $net] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {__(buf|inv|clkbuf|clkinv)_} $master -> kind]} {
+      return [list [$net getName] [expr {$inversions % 2}]]
+    }
+    if {[string match *inv $kind]} {
+      incr inversions
+    }
+    set net [lindex [input_nets $inst] 0]
+  }
+}
+proc drive {net} {
+  regexp {_(\d+)$} [[[[driver $net] getInst] getMaster] getName] -> size
+  return $size
+}
+set irq_reset_source [reset_source [pin_net [register u_ctl_regs.irq_status\[0\]] RESET_B]]
+set resets {}
+foreach inst [$block getInsts] {
+  if {[string match u_ctl_regs.* [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
+    set net [pin_net $inst RESET_B]
+    if {$net ni $resets && [reset_source $net] eq $irq_reset_source} {
+      lappend resets $net
+    }
+  }
+}
+set strongest [lindex [lsort -integer -decreasing [lmap net $resets {drive $net}]] 0]
+set resets [lmap net $resets {expr {[drive $net] == $strongest ? $net : [continue]}}]
+
+proc nearest_net {inst nets} {
+  set best ""
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set d [distance [centre [$iterm getInst]] [centre $inst]]
+      if {$best eq "" || $d < $best_distance} {
+        set best $net
+        set best_distance $d
+      }
+    }
+  }
+  return $best
+}
+
 foreach flop [list $status_flop $enable_flop] next [list $status_next $enable_next] {
   set leaf [nearest_leaf $flop $leaves]
+  set reset [nearest_net $flop $resets]
   move_pin [$flop findITerm D] $next
   move_pin [$flop findITerm CLK] $leaf
-  move_pin [$flop findITerm RESET_B] $irq_reset
+  move_pin [$flop findITerm RESET_B] $reset
+  puts "eco: [$flop getName] reset from [$reset getName], driven by [[[[driver $reset] getInst] getMaster] getName]"
   puts [format "eco: %s on %s, %.0f um from its driver" [$flop getName] [$leaf getName] \
     [expr {[distance [centre [[driver $leaf] getInst]] [centre $flop]] / double($dbu)}]]
 }
@@ -532,6 +679,9 @@ foreach chain $chains {
 }
 close $chain_file
 
+# The added cells take their supplies from the rows.
+global_connect
+
 # ROUTE THE TOUCHED NETS
 # The touched nets lose their wires and are routed again; every other net
 # is held under dont_touch, so that neither router moves it. Antennas are
@@ -554,7 +704,7 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $touched] nets touched, [llength $used] spare cells used"
 
-global_route -end_incremental -infinite_cap -congestion_report_file $::env(ECO1_REPORTS)/congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(ECO1_REPORTS)/congestion.rpt
 set drc_report $::env(ECO1_REPORTS)/route_drc.rpt
 detailed_route -bridge_antennas -output_drc $drc_report -droute_end_iter 64 -verbose 1
 set antennas [check_antennas -report_file $::env(ECO1_REPORTS)/antennas.rpt]
@@ -576,7 +726,7 @@ foreach group [list $read_group $irq_group] {
 # detailed router, which rips up neighbours under dont_touch too.
 set rerouted 0
 set moved {}
-set added 0.0
+set wire_added 0.0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -586,7 +736,7 @@ foreach net [$block getNets] {
   set after [wire_length $net]
   if {[dict exists $touched $name]} {
     incr rerouted
-    set added [expr {$added + ($after - $before) / double($dbu)}]
+    set wire_added [expr {$wire_added + ($after - $before) / double($dbu)}]
   } elseif {$after != $before} {
     lappend moved $name
   }
@@ -601,13 +751,17 @@ foreach line [split [read $drc] \n] {
 close $drc
 
 set figures [open $::env(ECO1_REPORTS)/figures.txt w]
-foreach {name value} [list spare_cells_used [llength $used] nets_rerouted $rerouted wire_added_um [format %.1f $added] \
+foreach {name value} [list spare_cells_used [expr {[llength $used] + 1}] cells_added [llength $added] nets_rerouted $rerouted wire_added_um [format %.1f $wire_added] \
     other_nets_moved [llength $moved] routing_violations $violations antenna_violations $antennas] {
   puts $figures "$name $value"
   puts "eco: $name $value"
 }
 foreach inst $used {
   puts $figures "used [$inst getName] [[$inst getMaster] getName]"
+}
+puts $figures "used ${read_group}_tie sky130_fd_sc_hd__conb_1"
+foreach inst $added {
+  puts $figures "added [$inst getName] [[$inst getMaster] getName]"
 }
 foreach name $moved {
   puts $figures "moved $name"

@@ -116,6 +116,9 @@ def check_structure(cells, connections, lef_pins, used):
                     faults.append(f"{name}/{pin} drives {pins[pin]}")
         found = set(connections.get(("net", net), {}).get("pins", []))
         for instance, pin in sorted(found - expected):
+            # A used tie cell may hold the input of a gate outside the spares low.
+            if tie in used and not SPARE.match(instance):
+                continue
             faults.append(f"{net} also reaches {instance}/{pin}")
     return groups, faults
 

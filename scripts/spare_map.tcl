@@ -5,27 +5,36 @@ set dbu [$block getDbUnitsPerMicron]
 # ROLES
 # Each used spare is known by the net that it drives.
 set roles {
+  eco1_status_read         {IRQ_STATUS read select, repeated beside its decoder}
+  eco1_write_data_4        {write data bit 4, repeated beside its register}
+  eco1_vault_truncated     {set term, VAULT_DONE report and not MANIFEST_COMPLETE}
+  eco1_manifest_complete_n {MANIFEST_COMPLETE inverted}
+  eco1_manifest_complete   {MANIFEST_COMPLETE repeated}
   eco1_irq_status_4        {IRQ_STATUS[4] register}
   eco1_irq_enable_4        {IRQ_ENABLE[4] register}
   eco1_status_clear_n      {W1C clear of bit 4, NAND of the IRQ_STATUS write strobe and write data bit 4}
   eco1_status_keep_n       {bit 4 kept unless cleared}
-  eco1_vault_done_n        {VAULT_DONE report inverted}
-  eco1_vault_truncated     {set term, VAULT_DONE report and not MANIFEST_COMPLETE}
   eco1_vault_truncated_n   {set term inverted}
   eco1_status_next         {next IRQ_STATUS[4], kept or set}
+  eco1_irq_status_4_n      {IRQ_STATUS[4] inverted}
+  eco1_irq_status_4_copy   {IRQ_STATUS[4] repeated to the read group}
+  eco1_irq_enable_4_n      {IRQ_ENABLE[4] inverted, to the interrupt group}
+  eco1_irq_enable_4_copy   {IRQ_ENABLE[4] again}
   eco1_irq_term            {IRQ_STATUS[4] and IRQ_ENABLE[4]}
   eco1_irq_any_n           {NOR of the old ctl_irq input and the new term}
   eco1_irq_next            {ctl_irq register input}
   eco1_enable_next         {next IRQ_ENABLE[4], load mux on the IRQ_ENABLE write select}
-  eco1_read_status_n       {read select of IRQ_STATUS and bit 4}
-  eco1_read_enable_n       {read select of IRQ_ENABLE and bit 4}
+  eco1_read_status_n       {IRQ_STATUS read and bit 4}
+  eco1_read_enable_n       {IRQ_ENABLE read and bit 4}
   eco1_read4_term          {read data bit 4 of either register}
-  eco1_read4_product_n     {first product of the bit 4 read mux inverted}
-  eco1_read4_product       {first product of the bit 4 read mux, cleared by the new term}
-  eco1_read8_n             {read data bit 8 inverted}
-  eco1_read8               {read data bit 8, cleared at the ID address}
-  eco1_read9_product_n     {first product of the bit 9 read mux inverted}
-  eco1_read9_product       {first product of the bit 9 read mux, cleared at the ID address}
+  eco1_read4_b1_n          {B1 of bit 4's first product or the term, inverted}
+  eco1_read4_b1            {B1 of bit 4's first product or the term}
+  eco1_read4_b2_n          {B2 of bit 4's first product or the term, inverted}
+  eco1_read4_b2            {B2 of bit 4's first product or the term}
+  eco1_read9_b1            {B1 of bit 9's first product or the ID select}
+  eco1_read9_b2_n          {B2 of bit 9's first product or the ID select, inverted}
+  eco1_read9_b2            {B2 of bit 9's first product or the ID select}
+  tie                      {constant 0 in place of bit 8's ID select}
 }
 
 proc centre {inst} {
@@ -39,10 +48,16 @@ set rows {}
 set used_groups [dict create]
 set groups [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^(spare_g\d+)_(inv|nand2|nor2|mux2|sdfrtp|sdfxtp)_\d+$} [$inst getName] -> group kind]} {
+  set name [$inst getName]
+  if {[regexp {^(spare_g\d+)_(inv|nand2|nor2|mux2|sdfrtp|sdfxtp|tie)(_\d+)?$} $name -> group kind]} {
+    if {$kind ne "tie"} {
+      dict lappend groups $group $inst
+    }
+  } elseif {[string match eco1_* $name]} {
+    set group added
+  } else {
     continue
   }
-  dict lappend groups $group $inst
   set output NULL
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -53,7 +68,21 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [$output getNet]
-  if {![dict exists $roles [$net getName]]} {
+  set role_name [$net getName]
+  # A tie cell counts as used where its net reaches a cell outside the spares.
+  if {[string match *_tie_lo $role_name]} {
+    set outside 0
+    foreach iterm [$net getITerms] {
+      if {![string match spare_g* [[$iterm getInst] getName]]} {
+        set outside 1
+      }
+    }
+    if {!$outside} {
+      continue
+    }
+    set role_name tie
+  }
+  if {![dict exists $roles $role_name]} {
     puts "FAIL [$inst getName] drives [$net getName], which is not a net of the change"
     exit 1
   }
@@ -69,7 +98,7 @@ foreach inst [$block getInsts] {
   }
   dict incr used_groups $group
   set load_text [expr {[llength $loads] > 2 ? "[lindex $loads 0] and [expr {[llength $loads] - 1}] more" : [join $loads ", "]}]
-  lappend rows [list [dict get $roles [$net getName]] [$inst getName] [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] ""] \
+  lappend rows [list [dict get $roles $role_name] [$inst getName] [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] ""] \
     $load_text [format %.0f [expr {$farthest / double($dbu)}]]]
 }
 if {[llength $rows] != [dict size $roles]} {
@@ -95,7 +124,11 @@ foreach group [dict keys $groups] {
   incr left [llength [dict get $groups $group]]
 }
 set left [expr {$left - [llength $rows]}]
-set summary "[llength $rows] spare cells used in [join [lsort [dict keys $used_groups]] { and }]; $left spare cells are left, besides the tie cells."
+set added_count [expr {[dict exists $used_groups added] ? [dict get $used_groups added] : 0}]
+set spare_count [expr {[llength $rows] - $added_count}]
+set spare_groups [lsort [lmap group [dict keys $used_groups] {expr {$group eq "added" ? [continue] : $group}}]]
+set left [expr {$left + $added_count}]
+set summary "$spare_count spare cells used in [join $spare_groups {, }], and $added_count cells added; $left spare cells are left, besides the tie cells."
 set lines [list ".. BEGIN SPARE MAP" "" \
   "Written by ``scripts/spare_map.tcl`` (``make spare-map``) from the database of $::env(MAP_RUN). $summary" \
   "" $rule [table_line $titles $widths] $rule]
