@@ -704,3 +704,94 @@ requirements and the specification only (P1 onwards).
        the worst clock-path slew at ss is 0.43 ns; the DFI registers sit
        at 2.43 to 2.64 ns.
      - Clock report at every corner (r25).
+
+Metal-only change (release 2.1)
+===============================
+
+The change of release 2.1 was reviewed by one reviewer, given only the
+requirements, the specification and its spare map of the first layout.
+The reviewer worked the set condition at a vault's end, complete and
+truncated vaults, each reset alone, hold and shift timing, routing in the
+crowded channel and antennas through the documents. E numbers continue the
+table. Where the fix is a layout run, the run is r27 or r28.
+
+.. list-table:: Findings on the metal-only change
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A complete vault ends, and ``rst_core_n`` asserts between the edge
+       that takes the report and the edge that sets VAULT_DONE. MANIFEST
+       COMPLETE reads 0 in reset, so VAULT_TRUNCATED is set with VAULT_DONE.
+     - serious
+     - No metal-only cure: the complete flag would have to travel with the
+       event in the report. The interface states the exception (Vault
+       truncated), and the integration notes list it.
+     - Listed, not tested: the bench resets the core only in mid-vault.
+   * - E2
+     - If synthesis had folded bit 4 at 0x00C and 0x010, or bit 9 at 0x000,
+       into the mux's zeroing input, the new terms would never show.
+     - serious
+     - The terms now enter the a221oi ahead of the zeroing a31oi, and the
+       script stops unless the mux ends in that shape. The change's netlist
+       is proved equal to the patched RTL.
+     - Sign-off equiv on the change (r28).
+   * - E3
+     - Nothing forces the found W1C strobe to include ``ctl_wstrb[0]``; a
+       write with only byte 1's strobe could clear bit 4.
+     - minor
+     - The proof covers it; the bench writes bit 4 without strobe 0 and
+       expects it kept.
+     - Sign-off equiv; ``truncated_irq`` run.
+   * - E4
+     - A vault armed during the previous one, whose first budget check fails
+       at once, could open its manifest before the previous vault's VAULT
+       DONE edge and so lend it its MANIFEST_COMPLETE.
+     - minor
+     - Not cured in metal. The interface reads MANIFEST_COMPLETE at that
+       edge, and the integration notes list the case; the margin, a few
+       clk_core cycles, rests on the walker's and the close sequence's
+       pipeline and was not measured.
+     - Listed, not tested.
+   * - E5
+     - Hold: no buffer can be added, the spare registers' scan hops and the
+       re-routed leaf and data nets could push padded ends below 0.
+     - serious
+     - The change is timed in every mode at ss and ff on its own
+       extraction; the register that hangs on a distant leaf takes a
+       clkbuf_16, and its scan hop is timed in shift.
+     - Sign-off slack, hold 0 or more in every mode and corner (r28).
+   * - E6
+     - A spare register 300 um from a clkbuf_4 leaf breaks the leaf rule;
+       the re-routed reset net keeps no spacing rule and no upsized driver.
+     - serious
+     - The first layout failed the clock-pin slew (168 ps at tt). A leaf
+       below size 8 is now taken only within 120 um, and each register
+       takes the strongest copy of the reset, a buf_16. The reset-noise
+       check runs on the change.
+     - Sign-off clocks and electrical; ``make reset-noise`` on the change
+       (r28).
+   * - E7
+     - The global route at unlimited capacity left the detour to the
+       detailed router, and the text does not say what moved.
+     - serious
+     - The route runs at normal capacity. The record gives the routing
+       result, the nets touched and the other nets that the routers moved.
+     - ``make check-eco1-route`` (fails, listed), sign-off routing (r28).
+   * - E8
+     - A met4 antenna cannot be bridged, since met5 carries the grid.
+     - minor
+     - The route found no antenna violation, so no cure was needed.
+     - Sign-off antenna on the change (r28).
+   * - E9
+     - The spare map's count of cells left and its source commit were
+       wrong, and 300 um was not defined.
+     - minor
+     - The map counts cells without the tie cells, and is written again
+       from the release commit; distances are Manhattan, cell to cell.
+     - The spare map of r28.

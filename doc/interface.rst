@@ -1008,6 +1008,12 @@ has neither, and there both read 0 and ignore writes.
   vault. The vault goes on, and its end sets the bit if the reset has
   ended by then. ``rst_core_n`` alone leaves both as they are, and a vault
   that it abandons never reaches VAULT_DONE, so it sets no bit.
+- Two cases break the rule that a complete vault never sets the bit,
+  because MANIFEST_COMPLETE is read at the VAULT_DONE edge and not carried
+  with the event. A ``rst_core_n`` that asserts after a complete vault's
+  end and before its VAULT_DONE edge sets it, since MANIFEST_COMPLETE
+  reads 0 in reset. A next vault that starts at once and opens its
+  manifest before that edge lends its own MANIFEST_COMPLETE.
 
 A read returns the core's status values as they are at the edge that takes
 its address. A core event sets its IRQ_STATUS bit 2 to 3 ``clk_ctl`` cycles
