@@ -449,6 +449,7 @@ PORT_FIGURES := $(HANDOFF)/port_figures
 PORT_RUN     ?= r13
 PORT_COMMIT  ?= 5e31863
 PORT_CORNERS := ss_100C_1v60 ff_n40C_1v95
+PORT_MARKER  ?= PORT FIGURES
 
 port-figures: $(HANDOFF)/lef/$(TOP).lef $(SRAM_LIB)
 	mkdir -p $(PORT_FIGURES)
@@ -458,7 +459,8 @@ port-figures: $(HANDOFF)/lef/$(TOP).lef $(SRAM_LIB)
 	    $(call run_layout_script,scripts/port_timing.tcl,$(PORT_FIGURES)/$$corner.log); \
 	done
 	python3 scripts/model_table.py --run $(PORT_RUN) --commit $(PORT_COMMIT) --models $(HANDOFF)/lib \
-	  --ports $(PORT_FIGURES) --clock-report $(BUILD)/clock_report.log --top $(TOP) --document doc/integration.rst
+	  --ports $(PORT_FIGURES) --clock-report $(BUILD)/clock_report.log --top $(TOP) --document doc/integration.rst \
+	  --marker "$(PORT_MARKER)"
 
 # PICTURES
 # Cells by unit and the clk_core tree of the final database, and the
@@ -952,7 +954,7 @@ MAP_RUN ?= commit $(shell git describe --always --dirty)
 
 .PHONY: spare-map
 spare-map: eco1
-	MAP_DB=$(ECO1_RESULTS)/6_final.odb MAP_DOC=$(abspath doc/spec.rst) MAP_RUN="$(MAP_RUN)" \
+	MAP_DB=$(ECO1_RESULTS)/6_final.odb MAP_DOC=$(abspath doc/spec.rst) MAP_NOTES=$(abspath doc/integration.rst) MAP_RUN="$(MAP_RUN)" \
 	  $(call run_layout_script,scripts/spare_map.tcl,$(ECO1_REPORTS)/spare_map.log)
 	@grep "^spare map:" $(ECO1_REPORTS)/spare_map.log
 

@@ -10,10 +10,37 @@ edge towards the AXI4-Lite interconnect, the command-bus monitor and the
 power-fail detector. Test pins are on the east edge. The ports and registers
 are specified in the interface specification.
 
-Figures that change with each layout run name the run that made them. The
-clock, pin and spare figures and the comparison of the timing models with
-the block come from run r25 (commit ad98f5a, release 2.0), which is not
-signed off (see Known weaknesses).
+Figures that change with each layout run name the run that made them.
+Release 2.1 is the current release; its figures come from run r28, the
+figures of release 2.0 from run r25 (commit ad98f5a). Neither is signed
+off (see Known weaknesses).
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with one functional change made on its routed
+layout: IRQ_STATUS[4] VAULT_TRUNCATED and its enable IRQ_ENABLE[4], which
+``ctl_irq`` counts like bits 0 to 3, and ID version 2 (ID reads
+0x5645_0204). The interface specification gives the set condition and the
+two cases in which a complete vault can also set the bit. Nothing else
+changes for the top:
+
+- Ports, pin shapes and positions, the outline, the abstract and every
+  release 2.0 cell in its place are kept; sign-off's frozen check holds
+  them to release 2.0's layout.
+- The change uses 27 spare cells in ``spare_g01``, ``spare_g04`` and
+  ``spare_g09`` and adds three cells on the sites of fill cells (two
+  buf_2 and one and2b_4). No cell was moved or removed.
+- Two spare registers join the ``clk_ctl`` tree, so ``clk_ctl`` has 474
+  sinks instead of 472, and scan chain 13 has 474 flops instead of 472.
+  Every other chain is unchanged; the scan description of 2.1 lists them.
+- The routers moved 182 nets besides the 52 that the change touched, all
+  in the register file's corner of the centre channel (see Known
+  weaknesses). Timing, slew and load still pass at every corner.
+- The hand-off views (GDS, LEF, a Liberty file for each mode and corner,
+  netlist, SPEF, SDC, scan description) are written again from 2.1's
+  database. The LEF is unchanged but for its date, and the timing models
+  differ from 2.0's by the figures below.
 
 Pins
 ====
@@ -135,7 +162,8 @@ a synchronizer or an asynchronous FIFO. In test mode ``clk_core`` and
 capture clock controllers run on them.
 
 Insertion delay from the clock pin to the registers, from the clock report
-of r25 (commit ad98f5a, release 2). The DFI port registers are clocked
+of r28 (release 2.1). Release 2.0 (r25) has the same figures to two
+decimals, with 472 ``clk_ctl`` sinks instead of 474. The DFI port registers are clocked
 apart, early, so that the DFI outputs meet their budget at the pin; the
 controllers' own flops, on the free clock ahead of their pulse gates, are
 left out.
@@ -236,6 +264,40 @@ clk_ctl insertion               ff                     earliest  1.029  1.070  l
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
 
 .. END PORT FIGURES
+
+Release 2.1 changes no port and no clock tree but for two leaf loads, and
+its models and figures are written again from its own views.
+
+.. BEGIN PORT FIGURES 2.1
+
+Figures of run r28 (commit pending) in ns, written by ``scripts/model_table.py``
+(``make port-figures``) from the func models and from the block's own timing
+with that corner's parasitics. Each row gives the worst port of its group.
+
+==============================  ======  =============  ========  =====  =====  ========  =====  =====
+ports                           corner  timed          figure    model  block  figure    model  block
+==============================  ======  =============  ========  =====  =====  ========  =====  =====
+DFI read data (in)              ss      145            setup     0.896  0.896  hold      0.685  0.685
+DFI commands, write data (out)  ss      172 (19 tied)  latest    3.566  3.746  earliest  3.217  3.065
+Channel 0 stream (in)           ss      19             setup     1.402  1.402  hold      1.350  1.350
+Channel 0 stream (out)          ss      19             latest    3.911  4.231  earliest  3.214  3.198
+AXI4-Lite (in)                  ss      61 (4 tied)    setup     4.532  4.532  hold      2.854  2.854
+AXI4-Lite (out)                 ss      42             latest    6.199  6.790  earliest  4.364  4.190
+clk_core insertion              ss                     earliest  0.198  2.425  latest    3.637  3.670
+clk_nand insertion              ss                     earliest  0.191  2.013  latest    2.586  2.472
+clk_ctl insertion               ss                     earliest  2.835  2.950  latest    3.562  3.458
+DFI read data (in)              ff      145            setup     0.177  0.177  hold      0.277  0.277
+DFI commands, write data (out)  ff      172 (19 tied)  latest    1.219  1.292  earliest  1.104  1.051
+Channel 0 stream (in)           ff      19             setup     0.279  0.279  hold      0.528  0.528
+Channel 0 stream (out)          ff      19             latest    1.327  1.450  earliest  1.096  1.105
+AXI4-Lite (in)                  ff      61 (4 tied)    setup     1.193  1.193  hold      1.051  1.051
+AXI4-Lite (out)                 ff      42             latest    2.125  2.345  earliest  1.544  1.483
+clk_core insertion              ff                     earliest  0.079  0.861  latest    1.312  1.318
+clk_nand insertion              ff                     earliest  0.076  0.723  latest    0.918  0.873
+clk_ctl insertion               ff                     earliest  1.029  1.071  latest    1.270  1.249
+==============================  ======  =============  ========  =====  =====  ========  =====  =====
+
+.. END PORT FIGURES 2.1
 
 What the comparison shows:
 
@@ -456,6 +518,26 @@ connects them and its output to the new logic. A spare flop also needs its
 ``CLK`` on a leaf net of its domain's tree near the group, and it stays out
 of the scan chains unless the change rewires one.
 
+Release 2.1 uses the spares below; the specification's spare map gives the
+function of each used cell. ``make check-spares`` on 2.1 reads the used
+cells from ``eco/used_spares.txt`` and holds every other spare to its place
+and tie net, as before.
+
+.. BEGIN SPARES LEFT
+
+Written by ``scripts/spare_map.tcl`` from the database of commit f851412-dirty. The groups that the change used keep
+the cells below and their tie cell; every other group keeps its 14 cells.
+
+=========  ==================================================
+group      cells left
+=========  ==================================================
+spare_g01  1 sdfxtp
+spare_g04  1 sdfxtp
+spare_g09  2 inv, 1 mux2, 3 nand2, 3 nor2, 1 sdfrtp, 1 sdfxtp
+=========  ==================================================
+
+.. END SPARES LEFT
+
 .. BEGIN SPARE CELLS
 
 Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of commit ad98f5a (run r25):
@@ -516,6 +598,22 @@ each with its figure from r25:
   interface's input rules and reset lengths, and the seventh changes only
   the order of writes between channels, which the interface leaves free.
   The verification notes describe each one.
+
+Release 2.1 (r28) keeps every figure above and the open items, and adds
+these:
+
+- A complete vault can set VAULT_TRUNCATED in two cases that the interface
+  names: a ``rst_core_n`` between the vault's end and its VAULT_DONE edge,
+  and a next vault that opens its manifest before that edge. Neither is
+  tested; the second rests on pipeline margins that were not measured.
+- The change is not metal-only: the spares within reach fell three cells
+  short, and three cells were added on fill sites, with every release 2.0
+  cell kept in place.
+- The routers moved 182 nets besides the 52 that the change touched. The
+  project's own route check fails on that figure, and it stands in the
+  pending list.
+- The mutant check of the change's configuration catches 23 of 30 with
+  the patched bench; no mutant of that draw falls in the new logic.
 
 ``clk_core`` arrivals by class of sink at ss in func, on the clock report's
 extraction of r25:

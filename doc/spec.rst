@@ -1131,7 +1131,7 @@ specification allows for this case.
 
 .. BEGIN SPARE MAP
 
-Written by ``scripts/spare_map.tcl`` (``make spare-map``) from the database of commit 4df9388-dirty. 27 spare cells used in spare_g01, spare_g04, spare_g09, and 3 cells added; 246 spare cells are left, besides the tie cells.
+Written by ``scripts/spare_map.tcl`` (``make spare-map``) from the database of commit f851412-dirty. 27 spare cells used in spare_g01, spare_g04, spare_g09, and 3 cells added; 246 spare cells are left, besides the tie cells.
 
 ============================================================================  =======================  ========  ========================================  =============
 function                                                                      spare cell               master    pins driven                               farthest (um)

@@ -5,8 +5,7 @@ import re
 import sys
 
 CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
-BEGIN = ".. BEGIN PORT FIGURES"
-END = ".. END PORT FIGURES"
+MARKER = "PORT FIGURES"
 GROUPS = [
     ("DFI read data", "clk_core", re.compile(r"dfi_rddata(\[\d+\]|_valid)$")),
     ("DFI commands, write data", "clk_core", re.compile(r"dfi_(?!rddata\[|rddata_valid)\w+(\[\d+\])?$")),
@@ -193,7 +192,7 @@ def compare(model, ports):
     return rows, faults
 
 
-def render(rows_by_corner, insertion_by_corner, run, commit):
+def render(rows_by_corner, insertion_by_corner, run, commit, marker):
     names = {"setup": "setup", "hold": "hold", "max": "latest", "min": "earliest"}
     table = [("ports", "corner", "timed", "figure", "model", "block", "figure", "model", "block")]
     for corner, rows in rows_by_corner.items():
@@ -212,11 +211,11 @@ def render(rows_by_corner, insertion_by_corner, run, commit):
     widths = [max(len(row[column]) for row in table) for column in range(len(table[0]))]
     rule = "  ".join("=" * width for width in widths)
     body = ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in table]
-    return [BEGIN, "",
+    return [f".. BEGIN {marker}", "",
             f"Figures of run {run} (commit {commit}) in ns, written by ``scripts/model_table.py``",
             "(``make port-figures``) from the func models and from the block's own timing",
             "with that corner's parasitics. Each row gives the worst port of its group.", "",
-            rule, body[0], rule] + body[1:] + [rule, "", END]
+            rule, body[0], rule] + body[1:] + [rule, "", f".. END {marker}"]
 
 
 def main():
@@ -228,6 +227,7 @@ def main():
     parser.add_argument("--clock-report", required=True)
     parser.add_argument("--top", default="vault_engine")
     parser.add_argument("--document", required=True, help="integration notes to update between the markers")
+    parser.add_argument("--marker", default=MARKER, help="name of the marked block, as in '.. BEGIN NAME'")
     arguments = parser.parse_args()
 
     rows_by_corner = {}
@@ -250,12 +250,13 @@ def main():
 
     with open(arguments.document) as source:
         text = source.read()
-    if BEGIN not in text or END not in text:
-        fail(f"{arguments.document}: markers {BEGIN!r} and {END!r} not found")
-    head = text[:text.index(BEGIN)]
-    tail = text[text.index(END) + len(END):]
+    begin, end = f".. BEGIN {arguments.marker}", f".. END {arguments.marker}"
+    if begin not in text or end not in text:
+        fail(f"{arguments.document}: markers {begin!r} and {end!r} not found")
+    head = text[:text.index(begin)]
+    tail = text[text.index(end) + len(end):]
     with open(arguments.document, "w") as target:
-        target.write(head + "\n".join(render(rows_by_corner, insertion_by_corner, arguments.run, arguments.commit)) + tail)
+        target.write(head + "\n".join(render(rows_by_corner, insertion_by_corner, arguments.run, arguments.commit, arguments.marker)) + tail)
     print(f"model_table: {arguments.document} updated with the figures of {arguments.run}")
 
 

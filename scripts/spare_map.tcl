@@ -137,6 +137,53 @@ foreach row $rows {
 }
 lappend lines $rule "" ".. END SPARE MAP"
 
+# SPARES LEFT
+# For the integration notes: what each group that the change touched keeps.
+set left_rows {}
+foreach group [lsort [dict keys $groups]] {
+  set kinds [dict create]
+  set touched 0
+  foreach inst [dict get $groups $group] {
+    set output_used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output_used 1
+      }
+    }
+    if {$output_used} {
+      set touched 1
+    } else {
+      regexp {__(\w+)_\d+$} [[$inst getMaster] getName] -> kind
+      dict incr kinds $kind
+    }
+  }
+  if {$touched} {
+    lappend left_rows [list $group [join [lmap kind [lsort [dict keys $kinds]] {format "%d %s" [dict get $kinds $kind] $kind}] ", "]]
+  }
+}
+set left_lines [list ".. BEGIN SPARES LEFT" "" \
+  "Written by ``scripts/spare_map.tcl`` from the database of $::env(MAP_RUN). The groups that the change used keep" \
+  "the cells below and their tie cell; every other group keeps its 14 cells." "" \
+  "=========  ==================================================" \
+  "group      cells left" \
+  "=========  =================================================="]
+foreach row $left_rows {
+  lappend left_lines [format "%-9s  %s" {*}$row]
+}
+lappend left_lines "=========  ==================================================" "" ".. END SPARES LEFT"
+set file [open $::env(MAP_NOTES)]
+set notes [read $file]
+close $file
+set begin [string first ".. BEGIN SPARES LEFT" $notes]
+set end [string first ".. END SPARES LEFT" $notes]
+if {$begin < 0 || $end < $begin} {
+  puts "FAIL $::env(MAP_NOTES) has no spares-left markers"
+  exit 1
+}
+set file [open $::env(MAP_NOTES) w]
+puts -nonewline $file [string replace $notes $begin [expr {$end + [string length ".. END SPARES LEFT"] - 1}] [join $left_lines \n]]
+close $file
+
 set file [open $::env(MAP_DOC)]
 set text [read $file]
 close $file
