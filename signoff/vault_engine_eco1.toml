@@ -34,3 +34,13 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# CROSSINGS OF THE CHANGE
+# The two spare registers belong to the register file, whose capture-mode
+# crossings the shared settings list by its instance name.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["spare_g*_sdfrtp_*"]
+modes = ["capture"]
+reason = "IRQ_STATUS[4] and IRQ_ENABLE[4] are register-file flops on spare cells; in capture clk_shift clocks them only while both capture selects are low, when clk_core and clk_nand are stopped, so the status they take is static"
