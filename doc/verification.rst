@@ -766,3 +766,58 @@ of 40 s. The longest were ``marks`` (4.1 s, of which about 2 s for
 ``vault_mark_cutoff``) and ``restore`` (2.9 s), and the bench builds in under
 20 s. The scenario code sits in a class so that the simulator compiles each
 task once, rather than once at every call.
+
+Release 2.1 bench
+=================
+
+Release 2.1's RTL, reference model and testbench are release 2.0's with the
+patches in ``eco/`` (``make eco1-sources``), and the change's sign-off
+configuration runs the patched bench on the patched RTL and on the final
+netlist of the metal-only change. The bench for the change was written from
+the interface specification, not from the RTL patch.
+
+The model gives the ID value and the interrupt bits of 2.1, and every
+checked vault now checks IRQ_STATUS[4] against the manifest's complete flag
+and clears it, so the old runs cover the bit too. Two runs are added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it checks
+   * - ``truncated_irq``
+     - A vault truncated by the budget sets bits 4 and 0 together. With
+       bits 1 to 3 enabled and bit 4 set, ``ctl_irq`` stays low; enabling,
+       disabling and enabling bit 4 moves ``ctl_irq`` one ``clk_ctl`` cycle
+       after each write takes effect. Writes without strobe 0, of other
+       bits or of bits 31:5 leave bit 4 set, and its W1C clear drops
+       ``ctl_irq`` a cycle later. Two complete vaults (a manifest-only one
+       and a full region) leave IRQ_STATUS at exactly 0x01. A calibration
+       vault finds the edge that sets VAULT_DONE, and ten vaults then aim a
+       W1C of bit 4 at offsets -2 to +2 from it; each trial checks the bit
+       against the two edges, and the run fails unless the clear and the
+       set meet in one cycle at least once (two of ten in every seed). ID
+       reads 0x5645_0204.
+   * - ``truncated_reset``
+     - ``rst_ctl_n`` is held for its minimum length in mid-vault, once while
+       vaulting and once while closing, with bit 4 and its enable set. Both
+       read 0 after the reset, the vault goes on, and its end sets 0x11 and
+       raises ``ctl_irq``. A read and a write of IRQ_ENABLE are presented in
+       the first cycle after each reset ends; the read returns 0 and the
+       write takes effect.
+
+Not tested: a vault that ends while ``rst_ctl_n`` is asserted, ``rst_core_n``
+alone with bit 4 set, and the two cases in which a complete vault can set
+the bit (the interface, Vault truncated).
+
+The change's mutant draw catches 23 of 30 with the patched bench, the same
+survivors as release 2.0; every mutant drawn in ``ctl_regs`` is caught, and
+no survivor lies in the change's logic. Draws with other seeds (2 to 5)
+caught 25 to 28 of 30 and put no mutant in the new logic either.
+
+On the metal-only layout the patched bench passes on the final netlist
+(sign-off's gate-level check, r28), and the project's own benches run on
+it as on release 2.0: the scan shift through all 16 chains (chain 13 now
+474 flops), the capture pulses with SDF at ss and ff, and the four-state
+reset bench on the patched RTL.
