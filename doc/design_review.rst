@@ -795,3 +795,13 @@ table. Where the fix is a layout run, the run is r27 or r28.
      - The map counts cells without the tie cells, and is written again
        from the release commit; distances are Manhattan, cell to cell.
      - The spare map of r28.
+   * - E10
+     - Found while writing the change's bench: the interface let an AXI
+       handshake complete at the third ``clk_ctl`` edge after
+       ``rst_ctl_n`` rises, but the ready outputs are registered and rise
+       only at that edge, so the first handshake completes at the fourth.
+     - minor
+     - The interface now states the fourth edge; the RTL of both releases
+       is unchanged.
+     - ``truncated_reset`` logs the edge of the first access after each
+       reset (4 and 4 in every run).

@@ -232,8 +232,9 @@ Each reset pin asserts its domain's logic at once and is released through a
 two-flop synchronizer on that domain's clock. The reset of a domain ends on
 the second edge of its clock after the pin rises. The first transfer that the
 domain can accept is on the next edge. A mark is therefore accepted from the
-third ``clk_core`` edge after ``rst_core_n`` rises, and an AXI handshake can
-complete from the third ``clk_ctl`` edge after ``rst_ctl_n`` rises. A port
+third ``clk_core`` edge after ``rst_core_n`` rises. The AXI ready outputs come
+from flops that rise at that third ``clk_ctl`` edge after ``rst_ctl_n``
+rises, so the first AXI handshake completes at the fourth. A port
 that takes transfers keeps its ready low, and a port that gives them keeps
 its valid low, while the logic behind it is in reset.
 

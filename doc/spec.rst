@@ -1108,9 +1108,9 @@ script, and so does a read mux of another shape.
 Spares and added cells
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The change needs 24 gates and two registers with an asynchronous reset,
-built from NAND2, NOR2, inverters and mux2. The gate count is set by the
-wire, not the logic. The nets that the change taps near the read mux (the
+The change takes 27 gates (24 spares and three added cells) and two spare
+registers with an asynchronous reset. The gate count is set by the wire,
+not the logic. The nets that the change taps near the read mux (the
 IRQ_STATUS and IRQ_ENABLE read decodes, the write data register and the
 VAULT_DONE report) come from x1 cells, at 0.18 to 0.36 ns of slew at the
 slow corner. The first layout tapped them from spare_g04 and spare_g01,
