@@ -1065,7 +1065,8 @@ Metal-only change (release 2.1)
 
 Release 2.1 adds IRQ_STATUS.VAULT_TRUNCATED, its enable and ID version 2
 (see the interface, Registers, Vault truncated) to release 2.0's routed
-database on the spare cells, with every cell of release 2.0 in its place.
+database, on spare cells and three added cells, with every cell of release
+2.0 in its place.
 The RTL of release 2.0 stays as it is. The change is a patch in ``eco/``
 that ``make eco1-sources`` applies to a copy of the RTL, the reference
 model and the testbench, and ``eco/vault_truncated.tcl`` makes it on the
@@ -1126,8 +1127,8 @@ The change therefore adds three cells, each on the site of a fill cell of
 its own width, and moves none: a buf_2 beside the read decode, a buf_2
 beside the write data register, and an and2b_4, a third of the way from
 the report register to ``spare_g09``, which repeats MANIFEST_COMPLETE from
-beside its register. Placement is kept in place of the base layers, as the
-specification allows for this case.
+beside its register. Sign-off then holds the placement of every release
+2.0 cell in place of the base layers, and holds the added cells to three.
 
 .. BEGIN SPARE MAP
 
