@@ -266,11 +266,12 @@ clk_ctl insertion               ff                     earliest  1.029  1.070  l
 .. END PORT FIGURES
 
 Release 2.1 changes no port and no clock tree but for two leaf loads, and
-its models and figures are written again from its own views.
+its models and figures are written again from its own views. They differ
+from 2.0's by 6 ps at most, on the AXI4-Lite ports and ``clk_ctl``.
 
 .. BEGIN PORT FIGURES 2.1
 
-Figures of run r28 (commit pending) in ns, written by ``scripts/model_table.py``
+Figures of run r28 (commit f07d9b7) in ns, written by ``scripts/model_table.py``
 (``make port-figures``) from the func models and from the block's own timing
 with that corner's parasitics. Each row gives the worst port of its group.
 
@@ -357,7 +358,7 @@ Test
 The tester sets ``test_mode`` high for shift and capture, and keeps it low
 with ``scan_en`` low in functional mode. There are 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``, each of at most 600 flops and of one clock
-domain (13 on ``clk_core``, 2 on ``clk_nand``, 1 on ``clk_ctl`` in r15),
+domain (13 on ``clk_core``, 2 on ``clk_nand``, 1 on ``clk_ctl`` in r25 and r28),
 shifted on ``clk_shift`` with ``scan_en`` high. The chain description gives
 each chain's domain, length and order.
 
@@ -392,8 +393,8 @@ Power
   over the block.
 - The static drop limit of 3% per rail is shared between the block and the
   top, since their drops add. The block's own drop, measured from its pins
-  at the slow corner with 8 mW per SRAM, is 0.076% (1.22 mV) in r15, which
-  leaves the top 2.92% (46.8 mV at 1.60 V).
+  at the slow corner with 8 mW per SRAM, is 0.075% (1.2 mV) in r25 and in
+  r28, which leaves the top 2.92% (46.8 mV at 1.60 V).
 
 SRAM views
 ==========
@@ -450,7 +451,8 @@ Checks on the views and the netlist
 -----------------------------------
 
 ``make signoff`` runs ``check-lef`` and ``sim-capture-netlist`` after the
-views. On r15's database:
+views, on release 2.0's database and again on 2.1's. In r28 both give what
+r25 gave for 2.0:
 
 - ``make check-lef`` reads the abstract back in a fresh layout session with
   the technology LEF alone and compares every pin's shapes, layer and edge
@@ -469,12 +471,15 @@ views. On r15's database:
   period apart at an ungated register of the selected domain, none at the
   other two domains' registers, every ``scan_out`` bit of both unloads
   against the reference, and that only the captured domain's chains
-  change. Both corners pass (about 50 s in all). In the clk_core capture
-  1,299 bits of the 13 clk_core chains differ from what was loaded, 160 of
-  them unknown in both runs (not traced); in the clk_nand capture 148 bits
-  differ. The timing checks report 9 violations at ss and 3 at ff, all in
-  the first 0.3 us before test mode (the first clock edges and two reset
-  release synchronizers), and none in shift or capture. ``make
+  change. Both corners pass. The timing checks report 581 violations at ss
+  and 15 at ff on release 2.0 (r25 and r28 alike), and 581 and 14 on 2.1:
+  7 in the first microsecond (the
+  controllers' first clock edges and their select synchronizers), 528
+  pulse-width misses of at most 42 ps on clk_nand registers of the channel
+  FIFOs at about 5.3 us, early in the first shift load, and 46 setup misses
+  at about 309 us. The bench still finds ``scan_out`` equal to the
+  reference in both unloads; the misses were not traced further and are
+  listed under Known weaknesses. In r15 they were 9 and 3. ``make
   test-sim-capture-netlist`` gives the clk_core controller one pulse and
   then three, and must fail; both fail on the pulse count and on 13
   chains.
@@ -525,7 +530,7 @@ and tie net, as before.
 
 .. BEGIN SPARES LEFT
 
-Written by ``scripts/spare_map.tcl`` from the database of commit f851412-dirty. The groups that the change used keep
+Written by ``scripts/spare_map.tcl`` from the database of commit f07d9b7 (run r28). The groups that the change used keep
 the cells below and their tie cell; every other group keeps its 14 cells.
 
 =========  ==================================================
@@ -614,6 +619,12 @@ these:
   pending list.
 - The mutant check of the change's configuration catches 23 of 30 with
   the patched bench; no mutant of that draw falls in the new logic.
+
+Both releases share a weakness found by the capture bench on the routed
+netlist: with SDF delays at ss it reports 528 pulse-width misses on the
+channel FIFOs' clk_nand registers early in the first shift load, and 46
+setup misses later (Checks on the views and the netlist). The bench still
+passes, and the misses were not traced.
 
 ``clk_core`` arrivals by class of sink at ss in func, on the clock report's
 extraction of r25:

@@ -1132,7 +1132,7 @@ beside its register. Sign-off then holds the placement of every release
 
 .. BEGIN SPARE MAP
 
-Written by ``scripts/spare_map.tcl`` (``make spare-map``) from the database of commit f851412-dirty. 27 spare cells used in spare_g01, spare_g04, spare_g09, and 3 cells added; 246 spare cells are left, besides the tie cells.
+Written by ``scripts/spare_map.tcl`` (``make spare-map``) from the database of commit f07d9b7 (run r28). 27 spare cells used in spare_g01, spare_g04, spare_g09, and 3 cells added; 246 spare cells are left, besides the tie cells.
 
 ============================================================================  =======================  ========  ========================================  =============
 function                                                                      spare cell               master    pins driven                               farthest (um)

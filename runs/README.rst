@@ -308,6 +308,15 @@ area excludes macros, taps and fill.
      - none
      - router 0
      - 507,407
+   * - r28
+     - f07d9b7
+     - full sign-off (release 2.1, both configurations)
+     - +0.367
+     - 0
+     - +0.032
+     - none
+     - 0
+     - 507,407
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -321,7 +330,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r19_area_recovery.rst``, ``r20_release_1_1.rst``,
 ``r21_area_attempt.rst``, ``r22_floorplan_regions.rst``,
 ``r23_release_2_layouts.rst``, ``r24_release_2.rst``, ``r25_release_2.rst``, ``r26_estimate_gap.rst``,
-``r27_metal_change_layouts.rst``.
+``r27_metal_change_layouts.rst``, ``r28_release_2_1.rst``.
 ``signoff.csv`` holds the main figures of r25 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;

@@ -15,3 +15,19 @@ vault_engine,synth_cells,29424
 vault_engine,timed_endpoints,62502
 vault_engine,vault_mbps_per_channel,197.9
 vault_engine,wire_length_um,4.23798e+06
+vault_engine_eco1,bench_channels,4
+vault_engine_eco1,bench_vault_mbps,791.6
+vault_engine_eco1,cell_area_um2,507407
+vault_engine_eco1,core_area_um2,5.77439e+06
+vault_engine_eco1,die_area_um2,5.93647e+06
+vault_engine_eco1,excepted_endpoints,4185
+vault_engine_eco1,exceptions,21
+vault_engine_eco1,hold_slack_ns,0.031918
+vault_engine_eco1,max_delays_ns,10
+vault_engine_eco1,period_ns,13.333
+vault_engine_eco1,power_mw,135.428
+vault_engine_eco1,setup_slack_ns,0.367243
+vault_engine_eco1,synth_cells,29384
+vault_engine_eco1,timed_endpoints,62518
+vault_engine_eco1,vault_mbps_per_channel,197.9
+vault_engine_eco1,wire_length_um,4.24287e+06
