@@ -568,7 +568,7 @@ test-cell-sources:
 SIGNOFF_ARGS ?=
 
 signoff:
-	rm -rf $(BUILD)/* $(ECO1)/*
+	rm -rf $(BUILD)/*
 	@status=0; \
 	$(MAKE) --no-print-directory final || exit 1; \
 	for target in check-floorplan check-spares clock-report clock-wires cell-sources reset-noise sim-capture sim-reset sim-scan handoff \
@@ -579,10 +579,6 @@ signoff:
 	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || { echo "FAILED: signoff run signoff/$(TOP).toml"; status=1; }; \
 	wait $$proofs || { echo "FAILED: make mutant-survivors"; status=1; }; \
 	cat $(BUILD)/mutant_survivors.log; \
-	for target in eco1-synth eco1 eco1-checks test-check-spares-eco1 check-eco1-route; do \
-	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
-	done; \
-	signoff run signoff/$(TOP)_eco1.toml $(SIGNOFF_ARGS) || { echo "FAILED: signoff run signoff/$(TOP)_eco1.toml"; status=1; }; \
 	exit $$status
 
 # EQUIVALENCE
@@ -749,7 +745,7 @@ spare-table: place
 	  $(call run_layout_script,scripts/spare_table.tcl,$(BUILD)/spare_table.log)
 	@grep "^spare table:" $(BUILD)/spare_table.log
 
-# SPARES_USED names the spares that a metal change uses (eco/used_spares.txt).
+# SPARES_USED names the spares that a metal-only change uses, one per line.
 SPARES_USED ?=
 
 check-spares: final
@@ -776,8 +772,6 @@ early: place
 # CONTINUOUS INTEGRATION
 ci: place check-floorplan equivalence early
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
-	$(MAKE) --no-print-directory eco1-sources
-	signoff run signoff/$(TOP)_eco1.toml --only design,bench --out $(ECO1)/signoff_ci
 
 # SURVIVING MUTANTS
 # Proofs that six surviving mutants of the sign-off draw leave the ports
@@ -847,116 +841,6 @@ mutant-equivalence: $(SRAM_LIB)
 	  echo "$$name ($$unit):"; \
 	  $(call mutant_equivalence_status,$$folder,$$unit,$(abspath $(RTL)),$(addprefix $$folder.copy/,$(RTL)),$(SLOW_LIBS),$$clocks,8,$$resets,$$held,$${both:+-G $$both},$${copy:+-G $$copy}); \
 	done
-
-# METAL-ONLY CHANGE (RELEASE 2.1)
-# The frozen RTL, model and bench of release 2.0 are copied and patched in
-# a build folder of the change's own, whose layout holds the routed
-# database that the change's stage writes from release 2.0's final one.
-# That folder has the base build's shape, so that the project's checks run
-# on it with BUILD_DIR set and the base stages taken as made (-o).
-ECO1_DIR     ?= build/$(TOP)_eco1
-ECO1         := $(shell mkdir -p $(ECO1_DIR) && realpath $(ECO1_DIR))
-ECO1_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
-ECO1_RESULTS := $(ECO1)/layout/results/sky130hd/$(TOP)/base
-ECO1_RTL      = $(addprefix $(ECO1)/src/,$(RTL))
-ECO1_REPORTS := $(ECO1)/eco
-ECO1_MAKE     = $(MAKE) --no-print-directory -o final -o place -o cts BUILD_DIR=$(ECO1_DIR)
-
-.PHONY: eco1-sources eco1-synth eco1 eco1-checks
-eco1-sources:
-	rm -rf $(ECO1)/src
-	mkdir -p $(ECO1)/src
-	cp -r rtl model tb $(ECO1)/src/
-	for patch in $(ECO1_PATCHES); do \
-	  if [ -f $$patch ]; then patch -s -d $(ECO1)/src -p1 < $$patch || exit 1; fi; \
-	done
-	python3 scripts/eco_design.py design.json $(ECO1_DIR)/src $(if $(wildcard eco/bench_runs.txt),--runs eco/bench_runs.txt) \
-	  > $(ECO1)/src/design.json
-
-# The patched RTL synthesized as the base was, for the proof of the change.
-eco1-synth: eco1-sources $(SRAM_LIB) $(SRAM_LEF)
-	$(call run_synthesis,$(ECO1)/synth/$(TOP).v,$(ECO1)/synth,$(abspath $(FLOW_SDC)),$(SLOW_LIBS),$(CELL_LEFS) $(SRAM_LEF),$(ECO1_RTL))
-	@cat $(ECO1)/synth/synth_summary.txt
-
-# The change on release 2.0's final database, then the flow's final report
-# and GDS on the result, in the change's own layout folder.
-ECO1_INPUTS = $(STAMPS)/final eco/vault_truncated.tcl $(BUILD)/cts/scan_chains.txt flow/config.mk flow/gds_pins.py
-
-eco1: final
-	$(call stage_if_changed,eco1,$(ECO1_INPUTS),$(ECO1)/final/$(TOP).gds,$(LAYOUT_SETTINGS) $(shell klayout -v))
-	@grep -v "^moved " $(ECO1_REPORTS)/figures.txt
-
-run-eco1:
-	rm -rf $(ECO1)/layout $(ECO1)/final $(ECO1)/cts $(ECO1)/place $(ECO1_REPORTS)
-	mkdir -p $(ECO1_RESULTS) $(ECO1)/final $(ECO1)/cts $(ECO1)/place $(ECO1_REPORTS)
-	ECO1_START=$(RESULTS)/6_final.odb ECO1_CHAINS_IN=$(BUILD)/cts/scan_chains.txt ECO1_CHAINS_OUT=$(ECO1)/cts/scan_chains.txt \
-	  ECO1_REPORTS=$(ECO1_REPORTS) ECO1_OUT=$(ECO1_RESULTS)/5_route.odb \
-	  $(call run_layout_script,eco/vault_truncated.tcl,$(ECO1_REPORTS)/vault_truncated.log)
-	cp $(RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
-	cp $(PLACED)/$(TOP).def $(ECO1)/place/$(TOP).def
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) \
-	  $(subst WORK_HOME=$(ORFS_WORK),WORK_HOME=$(ECO1)/layout,$(LAYOUT_VARIABLES)) do-finish do-gds
-	cp $(ECO1_RESULTS)/6_final.def $(ECO1)/final/$(TOP).def
-	cp $(ECO1_RESULTS)/6_final.v $(ECO1)/final/$(TOP).v
-	klayout -b -r flow/gds_pins.py -rd source=$(ECO1_RESULTS)/6_final.gds -rd target=$(ECO1)/final/$(TOP).gds
-
-# CHECKS OF THE CHANGE
-# The project's own checks on the change's layout and on the patched RTL,
-# each in the change's build folder.
-ECO1_CHECKS := check-spares clock-report clock-wires reset-noise sim-scan sim-capture sim-reset handoff check-lef \
-  sim-capture-netlist pictures
-ECO1_CHECK_VARIABLES = SPARES_USED=eco/used_spares.txt RTL="$(ECO1_RTL)" PICTURE_OUT=$(ECO1)/pictures/doc \
-  PICTURE_MARKED=eco/used_spares.txt
-
-eco1-checks: eco1
-	cp $(RESULTS)/5_1_grt.odb $(ECO1_RESULTS)/5_1_grt.odb
-	$(ECO1_MAKE) $(ECO1)/views/$(SRAM)_TT_1p8V_25C.lib $(ECO1)/views/$(SRAM).lef
-	@status=0; \
-	for target in $(ECO1_CHECKS); do \
-	  $(ECO1_MAKE) $$target $(ECO1_CHECK_VARIABLES) || { echo "FAILED: make $$target on the change"; status=1; }; \
-	done; \
-	exit $$status
-
-# The change reroutes the nets that it touches and no other; the stage's
-# figures count the nets whose wire length the routers changed besides.
-.PHONY: check-eco1-route
-check-eco1-route: eco1
-	@awk '$$1 == "nets_rerouted" || $$1 == "other_nets_moved" || $$1 == "routing_violations" {print} \
-	  $$1 == "other_nets_moved" {found = 1; if ($$2 > 0) bad = 1} \
-	  END {if (!found) {print "no other_nets_moved figure"; exit 1} if (bad) {print "FAIL other nets were rerouted"; exit 1}}' \
-	  $(ECO1_REPORTS)/figures.txt
-
-# The spare check on the change must fail where a used spare is not
-# declared, and where a declared one is gone.
-ECO1_SPARE_TEST := $(ECO1)/spare_test
-
-.PHONY: test-check-spares-eco1
-test-check-spares-eco1: eco1
-	mkdir -p $(ECO1_SPARE_TEST)
-	sed 1d eco/used_spares.txt > $(ECO1_SPARE_TEST)/undeclared.txt
-	sed "/^ *- $$(head -1 eco/used_spares.txt) /d" $(ECO1)/final/$(TOP).def > $(ECO1_SPARE_TEST)/removed.def
-	@for case in undeclared removed; do \
-	  def=$(ECO1)/final/$(TOP).def; used=$(ECO1_SPARE_TEST)/undeclared.txt; \
-	  if [ $$case = removed ]; then def=$(ECO1_SPARE_TEST)/removed.def; used=eco/used_spares.txt; fi; \
-	  if python3 scripts/check_spares.py $$def --reference $(PLACED)/$(TOP).def --lef $(CELL_LEFS) --used $$used \
-	      > $(ECO1_SPARE_TEST)/$$case.log 2>&1; then \
-	    echo "the spare check passed the case $$case"; exit 1; \
-	  fi; \
-	  echo "$$case:"; grep "^FAIL" $(ECO1_SPARE_TEST)/$$case.log | head -3 | sed 's/^/  /'; \
-	done
-	@grep -q "$$(head -1 eco/used_spares.txt) pins changed" $(ECO1_SPARE_TEST)/undeclared.log \
-	  || { echo "the undeclared spare was not named"; exit 1; }
-	@grep -q "$$(head -1 eco/used_spares.txt) is gone" $(ECO1_SPARE_TEST)/removed.log \
-	  || { echo "the removed spare was not named"; exit 1; }
-
-# The table of used spares in the specification, from the change's database.
-MAP_RUN ?= commit $(shell git describe --always --dirty)
-
-.PHONY: spare-map
-spare-map: eco1
-	MAP_DB=$(ECO1_RESULTS)/6_final.odb MAP_DOC=$(abspath doc/spec.rst) MAP_NOTES=$(abspath doc/integration.rst) MAP_RUN="$(MAP_RUN)" \
-	  $(call run_layout_script,scripts/spare_map.tcl,$(ECO1_REPORTS)/spare_map.log)
-	@grep "^spare map:" $(ECO1_REPORTS)/spare_map.log
 
 clean-layout:
 	rm -rf $(ORFS_WORK) $(PLACED) $(ECO) $(FINAL) $(STAMPS)/floorplan $(STAMPS)/place $(STAMPS)/cts $(STAMPS)/route \

@@ -87,7 +87,9 @@
       "+test=stalls",
       "+test=regs",
       "+test=resets +verilator+rand+reset+2",
-      "+test=nand_resets"
+      "+test=nand_resets",
+      "+test=truncated_irq",
+      "+test=truncated_reset +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,2 +1,0 @@
-+test=truncated_irq
-+test=truncated_reset +verilator+rand+reset+2
