@@ -5,6 +5,8 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/clock_latch.sv",
+    "rtl/clock_select.sv",
     "rtl/clock_controller.sv",
     "rtl/sram_512x32.sv",
     "rtl/relay_stage.sv",

@@ -1,4 +1,5 @@
-// Capture clock controller: functional clock, shift clock, or two capture pulses at the functional period.
+// Capture clock controller: functional clock, shift clock, or two capture pulses at the functional period,
+// through one AND-OR cell on the clock path.
 module clock_controller (
   input  logic clk_func,
   input  logic clk_shift,
@@ -12,7 +13,6 @@ module clock_controller (
   logic select_sync;
   logic [1:0] pulse_count;
   logic pulse_enable;
-  logic pulse_clk;
   logic shift_select;
 
   assign shift_select = scan_en && test_mode;
@@ -46,24 +46,32 @@ module clock_controller (
     end
   end
 
-  // PULSE GATE
-  // Held open through its test enable outside test mode, so that the functional clock
-  // passes the same two cells in every mode and the tree has one latency.
-  clock_gate u_pulse_gate (
-    .clk         (clk_func),
-    .enable      (pulse_enable),
-    .test_enable (!test_mode),
-    .gated_clk   (pulse_clk)
+  // CLOCK ENABLE
+  // Outside test mode the functional clock passes; in test mode only the two capture
+  // pulses do. The latch is transparent while the functional clock is low, so the
+  // enable reaches the AND-OR only in the low phase and never cuts a high one.
+  logic clock_enable;
+  logic enable_latched;
+
+  assign clock_enable = pulse_enable || !test_mode;
+
+  clock_latch u_enable_latch (
+    .clk      (clk_func),
+    .data_in  (clock_enable),
+    .data_out (enable_latched)
   );
 
   // CLOCK SELECTION
-  // scan_en switches between the shift clock and the pulse gate only while both are low:
-  // the tester holds clk_shift low around the capture window, and the gate is closed.
-  clock_mux u_shift_mux (
-    .clk0    (pulse_clk),
-    .clk1    (clk_shift),
-    .select  (shift_select),
-    .clk_out (clk_out)
+  // One AND-OR on the clock path in every mode: the functional clock under the latched
+  // enable, or clk_shift under the shift select. scan_en changes only while clk_shift is
+  // low and the capture pulses are over, and test_mode only under the domain resets, so
+  // the term that closes is low when it closes.
+  clock_select u_clock_select (
+    .clk_a    (clk_func),
+    .enable_a (enable_latched),
+    .clk_b    (clk_shift),
+    .enable_b (shift_select),
+    .clk_out  (clk_out)
   );
 
 endmodule
