@@ -7,6 +7,7 @@
     "rtl/clock_mux.sv",
     "rtl/clock_latch.sv",
     "rtl/clock_select.sv",
+    "rtl/clock_and.sv",
     "rtl/clock_controller.sv",
     "rtl/sram_512x32.sv",
     "rtl/relay_stage.sv",

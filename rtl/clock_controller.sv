@@ -15,11 +15,16 @@ module clock_controller (
   logic pulse_enable;
   logic shift_select;
 
-  assign shift_select = scan_en && test_mode;
+  clock_and u_shift_select (
+    .a (scan_en),
+    .b (test_mode),
+    .y (shift_select)
+  );
 
   // CONTROL FLOPS ON THE FREE-RUNNING CLOCK
   // The synchronizers take no reset: while scan_en is high they settle to an idle count,
-  // and in functional mode their output is never selected.
+  // and in functional mode their output is never selected. The count stops at two, so
+  // that an unknown count from power-up gives no pulse rather than three.
   sync_cell u_scan_en_sync (
     .clk      (clk_func),
     .rst_n    (1'b1),
@@ -38,7 +43,7 @@ module clock_controller (
     if (scan_en_sync) begin
       pulse_count <= 2'd0;
       pulse_enable <= 1'b0;
-    end else if (select_sync && pulse_count != 2'd2) begin
+    end else if (select_sync && pulse_count < 2'd2) begin
       pulse_count <= pulse_count + 2'd1;
       pulse_enable <= 1'b1;
     end else begin
