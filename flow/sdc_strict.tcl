@@ -10,7 +10,9 @@ if {[info commands read_sdc_unchecked] eq ""} {
     if {$failed} {
       error $message
     }
-    set warnings [regexp -all -inline -line {^\[WARNING [^\n]*} $text]
+    # A negative hold multiplier is warned of, and it is what puts the enable
+    # latch's hold check on its launching edge (clocks_core.tcl).
+    set warnings [lsearch -all -inline -not [regexp -all -inline -line {^\[WARNING [^\n]*} $text] {*STA-9740*}]
     if {$warnings ne ""} {
       utl::error FLW 941 "[llength $warnings] warnings while reading [lindex $args end]"
     }
