@@ -32,15 +32,26 @@ module capture_netlist_tb;
   `include "capture_netlist.svh"
 
   // FUNCTIONAL CLOCKS
+  // The clocks start 20 ns in, after the pins set at time 0 have settled through
+  // their buffer chains. An earlier first edge meets controller inputs that are
+  // still unknown in the netlist, and a first low phase shorter than the flops'
+  // minimum pulse width.
   logic clk_core;
   logic clk_ctl;
   logic clk_nand;
+  real core_rise;
 
-  bench_clocks u_clocks (
+  bench_clocks #(
+    .CORE_START (20.4),
+    .NAND_START (23.1)
+  ) u_clocks (
     .clk_core (clk_core),
     .clk_ctl  (clk_ctl),
     .clk_nand (clk_nand)
   );
+
+  always @(posedge clk_core)
+    core_rise = $realtime;
 
   // DUT
   // Every functional input is held at a fixed nonzero value, as the tester
@@ -154,8 +165,7 @@ module capture_netlist_tb;
   initial begin
     reference = $test$plusargs("reference");
     if (reference) begin
-      force `CORE_ROOT = ideal_core;
-      force `NAND_ROOT = ideal_nand;
+      `FORCE_IDEAL_ROOTS
     end
   end
 
@@ -205,6 +215,13 @@ module capture_netlist_tb;
     errors++;
     $display("CAPTURE FAIL at %0.3f ns: %s", $realtime, message);
   endfunction
+
+  // ENABLES OF THE AND-OR COPIES
+  // Checked from the end of the first reset, when the functional clocks run
+  // and the enables are known.
+  bit checking;
+
+  `SELECT_CHECKS
 
   // SHIFT
   // scan_in changes just after the falling edge of clk_shift and scan_out is
@@ -323,6 +340,18 @@ module capture_netlist_tb;
     #(3.0 * SHIFT_PERIOD);
   endtask
 
+  // TEST MODE ENTRY
+  // test_mode changes on a clk_nand edge that comes within 4 ns after a clk_core
+  // edge on which clk_ctl fell. Each controller's enable latch is then closed
+  // when the change reaches it, and the clk_ctl mux switches between two low
+  // clocks, so no domain gets a shortened pulse.
+  task automatic enter_test_mode();
+    do
+      @(posedge clk_nand);
+    while (clk_ctl || !clk_core || $realtime - core_rise > 4.0);
+    test_mode = 1'b1;
+  endtask
+
   // UNLOAD RESULTS
   // Chains of the captured domain must change, and every other chain must
   // give back exactly what it loaded.
@@ -386,17 +415,23 @@ module capture_netlist_tb;
     if (SCAN_CHAINS != PINS)
       fail($sformatf("the chain file has %0d chains, the block %0d scan pins", SCAN_CHAINS, PINS));
 
-    // functional reset, then test mode with the pins released
+    // functional reset, test_mode set inside it with scan_en low
     rst_n = 1'b1;
     #0.1;
     rst_n = 1'b0;
+    repeat (8)
+      @(posedge clk_core);
+    enter_test_mode();
     #(8.0 * CORE_PERIOD);
     rst_n = 1'b1;
-    #200.0;
-    test_mode = 1'b1;
+    checking = 1'b1;
+
+    // shift selected while every scan clock is stopped
+    #(CORE_PERIOD);
     scan_en = 1'b1;
+    #(SHIFT_PERIOD);
     capture_core = 1'b1;
-    #(3.0 * SHIFT_PERIOD);
+    #(2.0 * SHIFT_PERIOD);
 
     shift(0, 0);
     capture(1'b1);
