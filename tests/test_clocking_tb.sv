@@ -1,4 +1,53 @@
-// Test-mode clocking seen at the ports: shift stillness, the capture pulses per domain, and the scan chains.
+// Test-mode clocking seen at the ports and at the clock pins of the kit's clock cells.
+
+// CLOCK PIN RECORDS
+// Sign-off flattens the design for its mutants, so the bench cannot name a
+// net inside it. A probe is bound instead to the output of every kit AND-OR
+// and latch clock gate, which both forms keep, and the runs pick their pins
+// by instance name.
+package clock_pin_records;
+
+  string pin_name [$];
+  int edge_pin [$];
+  real edge_at [$];
+  bit edge_level [$];
+  bit recording;
+
+  function automatic int enrol(string name);
+    pin_name.push_back(name);
+    return pin_name.size() - 1;
+  endfunction
+
+  function automatic void note(int pin, bit level);
+    if (recording) begin
+      edge_pin.push_back(pin);
+      edge_at.push_back($realtime);
+      edge_level.push_back(level);
+    end
+  endfunction
+
+endpackage
+
+module clock_pin_probe (
+  input wire pin
+);
+
+  int index;
+
+  initial
+    index = clock_pin_records::enrol($sformatf("%m"));
+
+  always @(posedge pin)
+    clock_pin_records::note(index, 1'b1);
+
+  always @(negedge pin)
+    clock_pin_records::note(index, 1'b0);
+
+endmodule
+
+bind sky130_fd_sc_hd__a22o_1 clock_pin_probe u_pin_probe (.pin (X));
+bind sky130_fd_sc_hd__sdlclkp_1 clock_pin_probe u_pin_probe (.pin (GCLK));
+
 module test_clocking_tb;
 
   localparam real CORE_PERIOD = 13.333;
@@ -613,6 +662,597 @@ module test_clocking_tb;
     reset_block();
   endtask
 
+  // SCAN_EN AT THE PROTOCOL LIMITS
+  // Each capture is framed by shift pulses. In a fast capture scan_en falls
+  // right after the last one or at the end of its shift cycle, and rises
+  // exactly 8 periods of the selected clock later or after that, with the
+  // fall placed at each planned phase of the selected clock. The records of
+  // each capture are then judged at the clock pins below and at the outputs.
+  localparam int PINS = 7;
+  localparam int PHASES = 7;
+  localparam int LEAD_PULSES = 3;
+  localparam int TRAIL_PULSES = 3;
+  localparam real CORE_HIGH = 6.666;
+  localparam real NAND_HIGH = 5.0;
+  localparam real SHIFT_HIGH = SHIFT_PERIOD / 2.0;
+  localparam real TOUCH = 0.01;             // "right after" and "just before" an edge
+  localparam real NEAR = 0.1;               // a change this close to an edge may take one edge more
+  localparam real SAME = 0.0005;            // equal times, below the 1 ps resolution
+  localparam real MIN_SHARE = 0.4;          // shortest high or low time, as a share of the period
+
+  // Pins and outputs are compared with the bench clocks to 50 ps, which holds
+  // for the RTL and for a netlist without delays.
+  localparam real LAG = 0.05;
+
+  int pin_record [PINS];
+  real shift_rise [$];
+  real shift_fall [$];
+  bit shift_scan_en [$];                    // scan_en at each clk_shift rise
+  real clock_rise [2][$];
+  real clock_fall [2][$];
+  real output_change [GROUPS][$];
+  real capture_rise [2][$];
+  int phase_hits [2][2][PHASES];            // domain, fall or rise, phase
+  int first_edge_hits [2][6];
+  int capture_output_changes [3];
+  int shift_output_changes [3];
+  int pin_shift_pulses [PINS];
+  int pin_capture_pulses [PINS];
+
+  // The roots are the clock pins of every ungated flop of their domain, the
+  // DFI command registers and the channel handshake registers among them.
+  function automatic string pin_path(int pin);
+    case (pin)
+      0: return "u_core_clock.u_clock_select.u_cell";
+      1: return "u_sequencer.u_access_gate.u_cell";
+      2: return "u_datapath.u_port_gate.u_cell";
+      3: return "u_nand_clock.u_clock_select.u_cell";
+      4: return $sformatf("g_channel[%0d].u_channel.u_tx_beat_gate.u_cell", MANIFEST_CHANNEL);
+      5: return "g_channel[0].u_channel.u_tx_half_gate.u_cell";
+      default: return "u_ctl_regs.u_rdata_gate.u_cell";
+    endcase
+  endfunction
+
+  function automatic int pin_domain(int pin);
+    return pin < 3 ? 0 : (pin < 6 ? 1 : 2);
+  endfunction
+
+  function automatic bit pin_is_root(int pin);
+    return pin == 0 || pin == 3;
+  endfunction
+
+  function automatic string domain_name(int domain);
+    case (domain)
+      0: return "clk_core";
+      1: return "clk_nand";
+      default: return "clk_ctl";
+    endcase
+  endfunction
+
+  function automatic real domain_period(int domain);
+    return domain == 0 ? CORE_PERIOD : NAND_PERIOD;
+  endfunction
+
+  function automatic real domain_high(int domain);
+    return domain == 0 ? CORE_HIGH : NAND_HIGH;
+  endfunction
+
+  function automatic string phase_name(int phase);
+    case (phase)
+      0: return "on the rising edge";
+      1: return "just after the rising edge";
+      2: return "in the high phase";
+      3: return "just before the falling edge";
+      4: return "just after the falling edge";
+      5: return "in the low phase";
+      default: return "just before the rising edge";
+    endcase
+  endfunction
+
+  function automatic real phase_offset(int phase, int domain);
+    real period = domain_period(domain);
+    real high = domain_high(domain);
+    case (phase)
+      0: return 0.0;
+      1: return TOUCH;
+      2: return high / 2.0;
+      3: return high - TOUCH;
+      4: return high + TOUCH;
+      5: return (high + period) / 2.0;
+      default: return period - TOUCH;
+    endcase
+  endfunction
+
+  function automatic int phase_of(real offset, int domain);
+    real period = domain_period(domain);
+    real high = domain_high(domain);
+    if (offset < SAME || offset > period - SAME)
+      return 0;
+    if (offset <= NEAR)
+      return 1;
+    if (offset >= period - NEAR)
+      return 6;
+    if (offset < high - NEAR)
+      return 2;
+    if (offset < high)
+      return 3;
+    if (offset <= high + NEAR)
+      return 4;
+    return 5;
+  endfunction
+
+  // offset of a time after the last rising edge of a domain clock at the port
+  function automatic real offset_after_rise(real at, int domain);
+    real last;
+    last = -1.0;
+    foreach (clock_rise[domain][k])
+      if (clock_rise[domain][k] <= at + SAME)
+        last = clock_rise[domain][k];
+    return last < 0.0 ? -1.0 : at - last;
+  endfunction
+
+  function automatic bit trails(real at, real source);
+    return at >= source - SAME && at <= source + LAG;
+  endfunction
+
+  function automatic bit name_has(string name, string part);
+    for (int start = 0; start + part.len() <= name.len(); start++)
+      if (name.substr(start, start + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void find_pins();
+    for (int pin = 0; pin < PINS; pin++) begin
+      int found;
+      found = 0;
+      pin_record[pin] = -1;
+      foreach (clock_pin_records::pin_name[index])
+        if (name_has(clock_pin_records::pin_name[index], {".", pin_path(pin), "."})) begin
+          pin_record[pin] = index;
+          found++;
+        end
+      if (found != 1)
+        fail($sformatf("clock pin %s found %0d times among %0d probes", pin_path(pin), found,
+                       clock_pin_records::pin_name.size()));
+    end
+  endfunction
+
+  // SOURCE AND OUTPUT RECORDS
+  always @(posedge clk_shift)
+    if (clock_pin_records::recording) begin
+      shift_rise.push_back($realtime);
+      shift_scan_en.push_back(scan_en);
+    end
+
+  always @(negedge clk_shift)
+    if (clock_pin_records::recording)
+      shift_fall.push_back($realtime);
+
+  always @(posedge clk_core)
+    if (clock_pin_records::recording)
+      clock_rise[0].push_back($realtime);
+
+  always @(negedge clk_core)
+    if (clock_pin_records::recording)
+      clock_fall[0].push_back($realtime);
+
+  always @(posedge clk_nand)
+    if (clock_pin_records::recording)
+      clock_rise[1].push_back($realtime);
+
+  always @(negedge clk_nand)
+    if (clock_pin_records::recording)
+      clock_fall[1].push_back($realtime);
+
+  always @(core_outputs)
+    if (clock_pin_records::recording)
+      output_change[0].push_back($realtime);
+
+  always @(nand_outputs)
+    if (clock_pin_records::recording)
+      output_change[1].push_back($realtime);
+
+  always @(ctl_outputs)
+    if (clock_pin_records::recording)
+      output_change[2].push_back($realtime);
+
+  always @(scan_out)
+    if (clock_pin_records::recording)
+      output_change[3].push_back($realtime);
+
+  // A window keeps the last few source edges ahead of it, so that the
+  // phase of a change early in the next window can still be found.
+  task automatic start_records();
+    clock_pin_records::edge_pin.delete();
+    clock_pin_records::edge_at.delete();
+    clock_pin_records::edge_level.delete();
+    shift_rise.delete();
+    shift_fall.delete();
+    shift_scan_en.delete();
+    for (int domain = 0; domain < 2; domain++) begin
+      while (clock_rise[domain].size() > 2)
+        void'(clock_rise[domain].pop_front());
+      while (clock_fall[domain].size() > 2)
+        void'(clock_fall[domain].pop_front());
+      capture_rise[domain].delete();
+    end
+    for (int group = 0; group < GROUPS; group++)
+      output_change[group].delete();
+    clock_pin_records::recording = 1'b1;
+  endtask
+
+  function automatic bit root_took(int domain, real at);
+    foreach (capture_rise[domain][k])
+      if (capture_rise[domain][k] == at)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // CLOCK PIN CHECKS
+  // Every pulse at a pin must be a clk_shift pulse or, for the selected
+  // domain between the fall and the rise of scan_en, a pulse of its
+  // functional clock, with both edges trailing the source's. Every shift
+  // pulse must reach every pin, and a clk_ctl capture pulse no fast pin.
+  // The root of the selected domain takes exactly the two capture pulses,
+  // on the fourth and fifth rising edges after the fall, one later when
+  // the fall is near an edge, and each gated pin takes some of them.
+  function automatic void check_pin(string step, int pin, int selected, real fall_time, real rise_time);
+    real rise_at [$];
+    real fall_at [$];
+    int shift_hits [$];
+    bit high;
+    int domain;
+    string name;
+    domain = pin_domain(pin);
+    name = pin_path(pin);
+    high = 1'b0;
+
+    foreach (clock_pin_records::edge_pin[e])
+      if (clock_pin_records::edge_pin[e] == pin_record[pin]) begin
+        if (clock_pin_records::edge_level[e]) begin
+          rise_at.push_back(clock_pin_records::edge_at[e]);
+          high = 1'b1;
+        end else if (!high) begin
+          fail($sformatf("%s: %s fell at %0.3f ns without a rise in the window", step, name,
+                         clock_pin_records::edge_at[e]));
+        end else begin
+          fall_at.push_back(clock_pin_records::edge_at[e]);
+          high = 1'b0;
+        end
+      end
+    if (high) begin
+      fail($sformatf("%s: %s still high at the end of the window", step, name));
+      void'(rise_at.pop_back());
+    end
+
+    foreach (shift_rise[s])
+      shift_hits.push_back(0);
+
+    foreach (rise_at[k]) begin
+      real width;
+      bit legal;
+      width = fall_at[k] - rise_at[k];
+      legal = 1'b0;
+
+      foreach (shift_rise[s])
+        if (s < shift_fall.size() && trails(rise_at[k], shift_rise[s]) && trails(fall_at[k], shift_fall[s])) begin
+          shift_hits[s]++;
+          if (shift_scan_en[s] || domain == 2)
+            pin_shift_pulses[pin]++;
+          else
+            fail($sformatf("%s: %s took the clk_ctl capture pulse at %0.3f ns", step, name, rise_at[k]));
+          legal = 1'b1;
+        end
+
+      if (!legal && domain < 2) begin
+        foreach (clock_rise[domain][c])
+          if (trails(rise_at[k], clock_rise[domain][c])) begin
+            foreach (clock_fall[domain][f])
+              if (clock_fall[domain][f] > clock_rise[domain][c] && trails(fall_at[k], clock_fall[domain][f])
+                  && clock_fall[domain][f] < clock_rise[domain][c] + domain_period(domain)) begin
+                if (domain != selected)
+                  fail($sformatf("%s: %s took a %s pulse at %0.3f ns outside its own capture", step, name,
+                                 domain_name(domain), rise_at[k]));
+                else if (rise_at[k] < fall_time || rise_at[k] > rise_time)
+                  fail($sformatf("%s: %s took a %s pulse at %0.3f ns outside the capture (%0.3f to %0.3f ns)", step,
+                                 name, domain_name(domain), rise_at[k], fall_time, rise_time));
+                else if (pin_is_root(pin) || root_took(domain, clock_rise[domain][c]))
+                  pin_capture_pulses[pin]++;
+                else
+                  fail($sformatf("%s: %s took a pulse at %0.3f ns that its root did not", step, name, rise_at[k]));
+                if (pin_is_root(pin))
+                  capture_rise[domain].push_back(clock_rise[domain][c]);
+                legal = 1'b1;
+              end
+          end
+      end
+
+      if (!legal)
+        fail($sformatf("%s: %s pulse at %0.3f ns, %0.3f ns wide, matches no clock pulse", step, name, rise_at[k],
+                       width));
+      if (domain < 2 && width < MIN_SHARE * domain_period(domain))
+        fail($sformatf("%s: %s pulse at %0.3f ns is %0.3f ns wide", step, name, rise_at[k], width));
+      if (k > 0 && domain < 2 && rise_at[k] - fall_at[k - 1] < MIN_SHARE * domain_period(domain))
+        fail($sformatf("%s: %s low for %0.3f ns before %0.3f ns", step, name, rise_at[k] - fall_at[k - 1],
+                       rise_at[k]));
+    end
+
+    foreach (shift_hits[s])
+      if (shift_scan_en[s] && shift_hits[s] != 1)
+        fail($sformatf("%s: the shift pulse at %0.3f ns reached %s %0d times", step, shift_rise[s], name,
+                       shift_hits[s]));
+  endfunction
+
+  function automatic void check_capture(string step, int selected, real fall_time);
+    real after [$];
+    real period;
+    int first;
+    bit coincident;
+    bit near;
+    period = domain_period(selected);
+    coincident = 1'b0;
+    near = 1'b0;
+    foreach (clock_rise[selected][c]) begin
+      real distance;
+      distance = clock_rise[selected][c] - fall_time;
+      if (distance > SAME)
+        after.push_back(clock_rise[selected][c]);
+      if (distance <= SAME && distance >= -SAME)
+        coincident = 1'b1;
+      if (distance <= NEAR && distance >= -NEAR)
+        near = 1'b1;
+    end
+
+    if (capture_rise[selected].size() != 2) begin
+      fail($sformatf("%s: the %s root took %0d capture pulses, 2 expected", step, domain_name(selected),
+                     capture_rise[selected].size()));
+      return;
+    end
+    first = -1;
+    foreach (after[c])
+      if (after[c] == capture_rise[selected][0])
+        first = c + 1;
+    if (!(first == 4 || (near && first == 5) || (coincident && first == 3)))
+      fail($sformatf("%s: the first capture pulse came on rising edge %0d after scan_en fell", step, first));
+    else
+      first_edge_hits[selected][first]++;
+    if (capture_rise[selected][1] - capture_rise[selected][0] < period - SAME
+        || capture_rise[selected][1] - capture_rise[selected][0] > period + SAME)
+      fail($sformatf("%s: capture pulses %0.3f ns apart, period %0.3f ns", step,
+                     capture_rise[selected][1] - capture_rise[selected][0], period));
+  endfunction
+
+  // OUTPUT CHECKS
+  // An output may change only as its domain's root is clocked: clk_ctl
+  // outputs on clk_shift, and scan_out with any domain.
+  function automatic bit clocked_at(int group, real at);
+    if (group == 2 || group == 3)
+      foreach (shift_rise[s])
+        if (trails(at, shift_rise[s]))
+          return 1'b1;
+    for (int domain = 0; domain < 2; domain++)
+      if (group == domain || group == 3)
+        foreach (clock_pin_records::edge_pin[e])
+          if (clock_pin_records::edge_pin[e] == pin_record[domain == 0 ? 0 : 3]
+              && clock_pin_records::edge_level[e] && trails(at, clock_pin_records::edge_at[e]))
+            return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void check_outputs(string step, real fall_time, real rise_time);
+    for (int group = 0; group < GROUPS; group++) begin
+      real last;
+      last = -1.0;
+      foreach (output_change[group][k]) begin
+        if (output_change[group][k] == last)
+          continue;
+        last = output_change[group][k];
+        if (!clocked_at(group, last))
+          fail($sformatf("%s: %s changed at %0.3f ns with no clock pulse of its domain", step, group_name(group),
+                         last));
+        else if (group < 3 && last > fall_time && last < rise_time)
+          capture_output_changes[group]++;
+        else if (group < 3)
+          shift_output_changes[group]++;
+      end
+    end
+  endfunction
+
+  task automatic check_window(string step, int selected, real fall_time, real rise_time);
+    #(LAG + 1.0);
+    clock_pin_records::recording = 1'b0;
+    for (int pin = 0; pin < PINS; pin++)
+      check_pin(step, pin, selected, fall_time, rise_time);
+    if (selected >= 0)
+      check_capture(step, selected, fall_time);
+    check_outputs(step, fall_time, rise_time);
+    start_records();
+  endtask
+
+  // SHIFT PULSES AND CAPTURES
+  task automatic wait_rise(int domain);
+    if (domain == 0)
+      @(posedge clock_core);
+    else
+      @(posedge clock_nand);
+  endtask
+
+  task automatic shift_pulses(int count);
+    for (int pulse = 0; pulse < count; pulse++) begin
+      if (pulse > 0)
+        #(SHIFT_PERIOD - SHIFT_HIGH);
+      clk_shift = 1'b1;
+      #(SHIFT_HIGH);
+      clk_shift = 1'b0;
+    end
+  endtask
+
+  task automatic limit_capture(int selected, bit latest_fall, bit later_rise, int phase);
+    string step;
+    string fall_kind;
+    string rise_kind;
+    real fall_offset;
+    real rise_offset;
+    real gap;
+    real lead;
+    real fall_time;
+    real rise_time;
+    int edges;
+    int rise_phase;
+    int measured;
+
+    rise_phase = later_rise ? (phase + 3) % PHASES : phase;
+    fall_kind = latest_fall ? "at the end of the last shift cycle" : "right after the last shift pulse";
+    rise_kind = later_rise ? "later" : "exactly 8 periods later";
+    step = $sformatf("%s capture, scan_en falling %s %s and rising %s %s", domain_name(selected), fall_kind,
+                     phase_name(phase), rise_kind, phase_name(rise_phase));
+    fall_offset = phase_offset(phase, selected);
+    rise_offset = phase_offset(rise_phase, selected);
+    gap = latest_fall ? SHIFT_PERIOD - SHIFT_HIGH - TOUCH : TOUCH;
+    lead = gap + SHIFT_HIGH + (LEAD_PULSES - 1) * SHIFT_PERIOD;
+
+    // lead pulses, timed from an edge of the selected clock
+    wait_rise(selected);
+    edges = 1;
+    while (edges * domain_period(selected) + fall_offset - lead < 1.0)
+      edges++;
+    fork
+      begin
+        #(edges * domain_period(selected) + fall_offset - lead);
+        shift_pulses(LEAD_PULSES);
+      end
+      begin
+        repeat (edges)
+          wait_rise(selected);
+        if (fall_offset > 0.0)
+          #(fall_offset);
+        scan_en = 1'b0;
+        fall_time = $realtime;
+      end
+    join
+
+    // rise, then shift resumes a quarter shift period later
+    repeat (later_rise ? 9 + phase % 2 : 8)
+      wait_rise(selected);
+    if (rise_offset > 0.0)
+      #(rise_offset);
+    scan_en = 1'b1;
+    rise_time = $realtime;
+    #(SHIFT_PERIOD / 4.0);
+    shift_pulses(TRAIL_PULSES);
+
+    measured = phase_of(offset_after_rise(fall_time, selected), selected);
+    if (measured != phase)
+      fail($sformatf("%s: scan_en fell %s", step, phase_name(measured)));
+    phase_hits[selected][0][measured]++;
+    measured = phase_of(offset_after_rise(rise_time, selected), selected);
+    if (measured != rise_phase)
+      fail($sformatf("%s: scan_en rose %s", step, phase_name(measured)));
+    phase_hits[selected][1][measured]++;
+    if (!later_rise && (rise_time - fall_time < 8.0 * domain_period(selected) - SAME
+                        || rise_time - fall_time > 8.0 * domain_period(selected) + SAME))
+      fail($sformatf("%s: scan_en rose %0.3f ns after its fall", step, rise_time - fall_time));
+
+    check_window(step, selected, fall_time, rise_time);
+  endtask
+
+  // A clk_ctl capture: scan_en falls right after the last shift pulse or a
+  // quarter shift period before the capture pulse, and rises right after
+  // it or a quarter period before shift resumes.
+  task automatic ctl_limit_capture(bit latest_fall, bit latest_rise);
+    string step;
+    real fall_gap;
+    real rise_gap;
+    real fall_time;
+    real rise_time;
+    fall_gap = latest_fall ? SHIFT_PERIOD / 4.0 : TOUCH;
+    rise_gap = latest_rise ? SHIFT_PERIOD / 4.0 : TOUCH;
+    step = $sformatf("clk_ctl capture, scan_en falling %0.2f ns after the last shift pulse and rising %0.2f ns after",
+                     fall_gap, rise_gap);
+
+    shift_pulses(LEAD_PULSES);
+    #(fall_gap);
+    scan_en = 1'b0;
+    fall_time = $realtime;
+    #(SHIFT_PERIOD - SHIFT_HIGH - fall_gap);
+    shift_pulses(1);
+    #(rise_gap);
+    scan_en = 1'b1;
+    rise_time = $realtime;
+    #(SHIFT_PERIOD - SHIFT_HIGH - rise_gap);
+    shift_pulses(TRAIL_PULSES);
+    check_window(step, -1, fall_time, rise_time);
+  endtask
+
+  // LIMITS RUN
+  // Test mode is entered under the resets, with scan_en low, and shift
+  // starts from the reset state. The AXI master keeps a read request and
+  // rready high, so the clk_ctl outputs move at clk_shift pulses and must
+  // hold through every fast capture. The selects change in shift, at least
+  // four periods of the newly selected clock before the next fall.
+  task automatic run_limits();
+    find_pins();
+    if (errors != 0)
+      return;
+
+    rst_n = 1'b0;
+    #(2.0 * CORE_PERIOD);
+    test_mode = 1'b1;
+    #(10.0 * CORE_PERIOD);
+    ctl_araddr = 12'h008;
+    ctl_arvalid = 1'b1;
+    ctl_rready = 1'b1;
+    rst_n = 1'b1;
+    #(2.0 * CORE_PERIOD);
+    start_records();
+    scan_en = 1'b1;
+    #(SHIFT_PERIOD / 4.0);
+    shift_pulses(4);
+    check_window("shift after entry", -1, 0.0, 0.0);
+
+    // A broken controller fails every capture, so the run stops after 20 errors.
+    for (int selected = 0; selected < 2; selected++) begin
+      capture_core = selected == 0;
+      capture_nand = selected == 1;
+      #(4.0 * domain_period(selected));
+      for (int kind = 0; kind < 4; kind++)
+        for (int phase = 0; phase < PHASES; phase++)
+          if (errors < 20)
+            limit_capture(selected, kind[1], kind[0], phase);
+    end
+    if (errors != 0)
+      return;
+    capture_core = 1'b0;
+    capture_nand = 1'b0;
+    shift_pulses(2);
+    check_window("shift after the selects fall", -1, 0.0, 0.0);
+    for (int kind = 0; kind < 4; kind++)
+      if (errors < 20)
+        ctl_limit_capture(kind[1], kind[0]);
+    if (errors != 0)
+      return;
+
+    for (int pin = 0; pin < PINS; pin++)
+      $display("%s: %0d shift pulses, %0d capture pulses", pin_path(pin), pin_shift_pulses[pin],
+               pin_capture_pulses[pin]);
+    for (int group = 0; group < 3; group++)
+      $display("%s changed at %0d shift pulses and %0d capture pulses", group_name(group),
+               shift_output_changes[group], capture_output_changes[group]);
+    for (int domain = 0; domain < 2; domain++) begin
+      $display("%s captures: first pulse on the 3rd, 4th or 5th rising edge after the fall %0d, %0d and %0d times",
+               domain_name(domain), first_edge_hits[domain][3], first_edge_hits[domain][4], first_edge_hits[domain][5]);
+      for (int phase = 0; phase < PHASES; phase++) begin
+        $display("  scan_en %s: fell %0d times, rose %0d times", phase_name(phase), phase_hits[domain][0][phase],
+                 phase_hits[domain][1][phase]);
+        if (phase_hits[domain][0][phase] == 0)
+          fail($sformatf("scan_en never fell %s of %s", phase_name(phase), domain_name(domain)));
+        if (phase_hits[domain][1][phase] == 0)
+          fail($sformatf("scan_en never rose %s of %s", phase_name(phase), domain_name(domain)));
+      end
+    end
+  endtask
+
   // CHAINS
   // Shift zeros, then a single one, and count the pulses until it appears on
   // each scan_out. scan_in changes after the falling edge of clk_shift and
@@ -684,24 +1324,32 @@ module test_clocking_tb;
   endtask
 
   // Load a pattern, capture, and unload it against what was loaded. The
-  // chains that differ belong to the domain that was clocked.
+  // chains that differ belong to the domain that was clocked. A fast
+  // capture is made at the protocol's limits: the select is set before the
+  // load, scan_en falls right after the last load pulse and rises exactly 8
+  // periods of the selected clock later, and the unload follows at once.
   task automatic chain_capture(input int kind, input int seed, output logic [15:0] changed);
     logic [15:0] seen;
     logic [15:0] drive;
-    real fall_time;
+    capture_core = kind == 0;
+    capture_nand = kind == 1;
     for (int cycle = 0; cycle < longest; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++)
         drive[chain] = pattern_bit(seed, chain, cycle);
       shift_cycle(drive, seen);
     end
-    if (kind == 3)
+    if (kind == 3) begin
       hold_shift("loaded chains in shift with clk_shift low", 40.0 * CORE_PERIOD);
-    else if (kind == 2)
+    end else if (kind == 2) begin
       capture_ctl();
-    else
-    begin
-      capture_fast(kind == 0, 1.7, fall_time);
-      finish_capture();
+    end else begin
+      #(TOUCH);
+      start_watch();
+      scan_en = 1'b0;
+      #(8.0 * domain_period(kind));
+      watching = 1'b0;
+      scan_en = 1'b1;
+      expect_still($sformatf("%s capture at the protocol's limits", domain_name(kind)), kind);
     end
     changed = '0;
     for (int cycle = 0; cycle < longest; cycle++) begin
@@ -711,6 +1359,8 @@ module test_clocking_tb;
             && seen[chain] !== pattern_bit(seed, chain, longest - chain_length[chain] + cycle))
           changed[chain] = 1'b1;
     end
+    capture_core = 1'b0;
+    capture_nand = 1'b0;
   endtask
 
   task automatic run_chains();
@@ -751,6 +1401,7 @@ module test_clocking_tb;
         fail($sformatf("no chain changed in a %s capture", group_name(kind)));
     if (clocked != 16'hFFFF)
       $display("chains %04h kept their pattern in every capture, so their domain is not shown", ~clocked);
+    pattern_through("shift after the captures", 3);
   endtask
 
   // RUNS
@@ -789,6 +1440,7 @@ module test_clocking_tb;
     case (test)
       "capture": run_capture();
       "chains": run_chains();
+      "limits": run_limits();
       default: fail($sformatf("no run named %s", test));
     endcase
 
