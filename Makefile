@@ -181,8 +181,13 @@ ECO_CORNERS  := ss_100C_1v60:max ff_n40C_1v95:min
 # limit on wires that it had added itself), then hold alone
 # in shift and in capture, which the larger drivers of the slew rounds can
 # break (a scan input missed by 0.031 ns when they came last), and a last
-# slew round for the antenna buffers of the hold rounds.
-ECO_MODES    := func slew slew_again shift capture slew_last
+# slew round for the antenna buffers of the hold rounds. Two rounds ahead of
+# them re-balance clk_core on the extraction: every sink more than 0.6 ns
+# below the latest one is padded to 0.4 ns below it, since no pad adds less
+# than about 0.25 ns, and the DFI port registers to 2.90 ns at most, inside
+# their 2.98 ns and their output paths' slack.
+ECO_MODES    := clock clock_again func slew slew_again shift capture slew_last
+ECO_CLOCK    := ECO_CLOCK_WINDOW=0.40 ECO_CLOCK_DFI_TOP=2.90
 ECO_VARIABLES = ECO_SDC=$(abspath constraints/func.sdc) ECO_SRAM_LIB=$(SRAM_LIB)
 # The slow corner's slew again in shift mode, on the SPEF of its functional
 # session; $(1) database, $(2) folder.
@@ -190,10 +195,11 @@ eco_shift_slew = ECO_CORNER=ss_100C_1v60 ECO_RC=max ECO_DB=$(1) ECO_OUT=$(2) ECO
   ECO_SDC=$(abspath constraints/shift.sdc) ECO_SRAM_LIB=$(SRAM_LIB) $(call run_layout_script,flow/eco_measure.tcl,$(2)/ss_100C_1v60_shift.log)
 ECO_INPUTS = $(STAMPS)/route $(SDC_FILES) $(SRAM_LIB) flow/sdc_strict.tcl flow/pre_global_route.tcl flow/repair_classes.tcl \
   flow/reset_spacing.tcl flow/pre_detail_place.tcl flow/dfi_read_delay.tcl flow/eco_measure.tcl flow/eco_repair.tcl flow/net_span.tcl \
+  flow/clock_sinks.tcl \
   constraints/shift.sdc constraints/capture.sdc
 
 eco: route
-	$(call stage_if_changed,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(LAYOUT_SETTINGS) $(ECO_CORNERS) $(ECO_MODES) $(SYNTH_DONT_USE))
+	$(call stage_if_changed,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(LAYOUT_SETTINGS) $(ECO_CORNERS) $(ECO_MODES) $(ECO_CLOCK) $(SYNTH_DONT_USE))
 	@cat $(ECO)/figures.txt
 
 run-eco:
@@ -207,7 +213,7 @@ run-eco:
 	input=$(RESULTS)/5_3_fillcell.odb; \
 	for mode in $(ECO_MODES); do \
 	  mkdir -p $(ECO)/$$mode; \
-	  sdc=$(abspath constraints)/$$mode.sdc; case $$mode in slew) sdc=$(abspath constraints/shift.sdc);; slew*) sdc=$(abspath constraints/func.sdc);; esac; \
+	  sdc=$(abspath constraints)/$$mode.sdc; case $$mode in slew) sdc=$(abspath constraints/shift.sdc);; slew*|clock*) sdc=$(abspath constraints/func.sdc);; esac; \
 	  spef=$(ECO)/before; \
 	  if [ $$input != $(RESULTS)/5_3_fillcell.odb ]; then \
 	    spef=$(ECO)/$$mode; \
@@ -218,7 +224,7 @@ run-eco:
 	    $(call eco_shift_slew,$$input,$$spef); \
 	  fi; \
 	  ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$(RESULTS)/5_4_eco_$$mode.odb ECO_SPEF_DIR=$$spef ECO_REPORTS=$(ECO)/$$mode \
-	    ECO_DONT_USE="$(SYNTH_DONT_USE) $(HOLD_DONT_USE)" ECO_SDC=$$sdc ECO_SRAM_LIB=$(SRAM_LIB) \
+	    ECO_DONT_USE="$(SYNTH_DONT_USE) $(HOLD_DONT_USE)" ECO_SDC=$$sdc ECO_SRAM_LIB=$(SRAM_LIB) $(ECO_CLOCK) \
 	    $(call run_layout_script,flow/eco_repair.tcl,$(ECO)/repair_$$mode.log); \
 	  if [ -f $(RESULTS)/5_4_eco_$$mode.odb ]; then \
 	    input=$(RESULTS)/5_4_eco_$$mode.odb; \
@@ -468,9 +474,13 @@ port-figures: $(HANDOFF)/lef/$(TOP).lef $(SRAM_LIB)
 # database; the caption names the commit of the checkout.
 PICTURES     ?= $(BUILD)/pictures
 PICTURE_OUT  ?= doc
-PICTURE_RUN  ?= commit $(shell git describe --always --dirty)
+# The caption names the commit, and the tracked files that differ from it,
+# since a run's own output (the pictures of an earlier run) can make the
+# tree dirty.
+PICTURE_CHANGED = $(strip $(shell git status --porcelain --untracked-files=no 2>/dev/null | awk '{print $$2}'))
+PICTURE_RUN  ?= commit $(shell git rev-parse --short HEAD)$(if $(PICTURE_CHANGED), with $(PICTURE_CHANGED) changed)
 PICTURE_MARKED ?=
-PICTURE_ROOT := u_core_clock.u_shift_mux.u_cell
+PICTURE_ROOT := u_core_clock.u_clock_select.u_cell
 
 .PHONY: pictures
 # Routed length of each long clock wire against its driver-to-load distance.
@@ -507,7 +517,8 @@ CELL_RESULTS   ?= $(RESULTS)
 CELL_RUN       ?= commit $(shell git describe --always --dirty)
 CELL_REFERENCE ?= 1_synth
 CELL_STAGES    ?= 2_1_floorplan 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 4_2_hold_shift \
-  4_3_hold_capture 5_1_grt 5_2_route 5_3_fillcell 5_4_eco_func 5_4_eco_slew 5_4_eco_slew_again 5_4_eco_shift \
+  4_3_hold_capture 5_1_grt 5_2_route 5_3_fillcell 5_4_eco_clock 5_4_eco_clock_again 5_4_eco_func 5_4_eco_slew \
+  5_4_eco_slew_again 5_4_eco_shift \
   5_4_eco_capture 5_4_eco_slew_last 6_final
 CELL_MERGED    ?= 4_2_hold_shift+4_3_hold_capture=4_cts
 CELL_OPTIONS    = --reference $(CELL_REFERENCE) --merged "$(CELL_MERGED)"
@@ -654,13 +665,15 @@ sim-capture-netlist: $(HANDOFF_INPUTS) $(SRAM_LIB) $(CAPTURE_SPEF)
 
 test-sim-capture-netlist:
 	@mkdir -p $(BUILD)/sim
-	@for mutant in one three; do \
+	@for mutant in one three open; do \
 	  if $(MAKE) --no-print-directory sim-capture-netlist CAPTURE_MUTANT=$$mutant CAPTURE_SIM=$(BUILD)/sim/capture_$$mutant \
 	      > $(BUILD)/sim/capture_$$mutant.log 2>&1; then \
-	    echo "the capture bench passed a clk_core controller with $$mutant pulse(s)"; exit 1; \
+	    echo "the capture bench passed a clk_core controller with the change $$mutant"; exit 1; \
 	  fi; \
-	  echo "$$mutant pulse(s):"; grep -h "gave\|^CAPTURE FAIL:" $(BUILD)/sim/capture_$$mutant/*_1v*.log | sed 's/^/  /'; \
+	  echo "$$mutant:"; grep -h "gave\|changed while\|^CAPTURE FAIL:" $(BUILD)/sim/capture_$$mutant/*_1v*.log | sort -u | head -6 | sed 's/^/  /'; \
 	done
+	@grep -q "changed while its clock was not low" $(BUILD)/sim/capture_open/*_1v*.log \
+	  || { echo "the enable check missed the latch that is open while its clock is high"; exit 1; }
 
 sim-reset:
 	$(call run_simulation,reset_x_tb,tests/bench_clocks.sv tests/reset_x_tb.sv,$(BUILD)/sim/reset_x.log)

@@ -66,6 +66,18 @@ set ::balance_tolerance 0.04
 set ::block [ord::get_db_block]
 set block $::block
 unset_timing_derate
+hold_enable_latches
+
+# CONTROLLER SIZES
+# The tree builder's repair of the shift clock's nets took the first
+# AND-OR of clk_core to size 2 (r31), so every copy is set to size 4 again.
+foreach controller {u_core_clock u_nand_clock} {
+  foreach cell [select_cells $controller] {
+    if {[[$cell getMaster] getName] ne "sky130_fd_sc_hd__a22o_4"} {
+      $cell swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__a22o_4]
+    }
+  }
+}
 estimate_parasitics -placement
 
 proc driven_net {inst} {
@@ -154,9 +166,8 @@ proc driver_of_net {net} {
   utl::error FLW 980 "[$net getName] has no driver"
 }
 
-proc balance_domain {domain root} {
+proc balance_domain {domain root_net} {
   global block
-  set root_net [driven_net [$block findInst $root]]
   set branches {}
   set leaves {}
   foreach inst [$block getInsts] {
@@ -198,18 +209,18 @@ foreach name [concat [dfi_output_registers] [dfi_input_registers]] {
   dict set ::dfi_registers $name 1
 }
 
-# Routing spread the estimated arrivals by about 0.2 ns on the first trees,
-# so the estimates are held to a window of 0.35 ns against the 0.6 ns limit
-# (at 0.4 ns clk_nand came to 0.604 ns routed).
-set ::balance_window 0.35
-set ::dfi_window 0.5
-# The DFI port registers hang two levels higher than the rest, and are held
-# at 2.5 ns on these estimates, about 2.7 ns once routed, inside the
-# 2.98 ns that the output budget leaves.
-set ::dfi_latest 2.5
-set core_mean [balance_domain clk_core u_core_clock.u_shift_mux.u_cell]
-balance_domain clk_nand u_nand_clock.u_shift_mux.u_cell
-set ctl_mean [balance_domain clk_ctl u_ctl_clock.u_cell]
+# Routing adds 0.25 to 0.33 ns at the latest sink and about 0.1 ns at the
+# DFI registers (r25), so every sink, the DFI registers included, is held
+# to 0.30 ns below the latest one on these estimates against the 0.6 ns
+# window. The DFI port registers are held at 2.66 ns at most, about
+# 2.85 ns once routed: at 2.75 and 2.70 ns they routed to 2.91 and 2.89 ns,
+# where DFI outputs failed setup by up to 0.06 and 0.03 ns (r31).
+set ::balance_window 0.30
+set ::dfi_window 0.30
+set ::dfi_latest 2.66
+set core_mean [balance_domain clk_core [domain_nets u_core_clock]]
+balance_domain clk_nand [domain_nets u_nand_clock]
+set ctl_mean [balance_domain clk_ctl [driven_net [$block findInst u_ctl_clock.u_cell]]]
 
 # CLK_CTL ROOT
 # The delay goes ahead of the mux's functional input, so that it adds to
@@ -223,29 +234,33 @@ set cells [delay_to $ctl_net [get_pins u_ctl_clock.u_cell/A0] [expr {[latest $ct
 puts [format "clk_ctl mean %.3f ns delayed towards clk_core's %.3f ns with %d cells" $ctl_mean $core_mean $cells]
 
 # SHIFT CLOCK
-# Each mux's shift input is padded to the latest of the three. The clk_nand
-# mux takes as much again as its tree is shallower than clk_core's, so that
-# in shift both domains' registers sit around one mean: sign-off measures
-# the port registers of all three against it, and clk_nand's came 1.23 ns
-# early against a limit of 1.2 ns.
+# Each controller's shift input is padded to the latest of the three. The
+# clk_nand controller takes as much again as its tree is shallower than
+# clk_core's, so that in shift both domains' registers sit around one mean:
+# sign-off measures the port registers of all three against it, and
+# clk_nand's came 1.23 ns early against a limit of 1.2 ns.
+proc group_arrival {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+}
 set shift_latest 0.0
-foreach pin $::shift_pins {
-  set shift_latest [expr {max($shift_latest, [get_property [get_pins $pin] arrival_max_rise])}]
+foreach pins $::shift_pins {
+  set shift_latest [expr {max($shift_latest, [group_arrival $pins])}]
 }
 set depth [dict create]
-foreach mux {u_core_clock.u_shift_mux.u_cell u_nand_clock.u_shift_mux.u_cell} {
-  set mux_net [driven_net [$block findInst $mux]]
-  dict set depth $mux [expr {[mean [sink_latencies $mux_net]] - [get_property [get_pins $mux/X] arrival_max_rise]}]
+foreach controller {u_core_clock u_nand_clock} {
+  set nets [domain_nets $controller]
+  set outputs [lmap cell [select_cells $controller] {get_property [get_pins [$cell getName]/X] arrival_max_rise}]
+  dict set depth $controller [expr {[mean [sink_latencies $nets]] - [mean $outputs]}]
 }
-set nand_lag [expr {max(0.0, [dict get $depth u_core_clock.u_shift_mux.u_cell] - [dict get $depth u_nand_clock.u_shift_mux.u_cell])}]
+set nand_lag [expr {max(0.0, [dict get $depth u_core_clock] - [dict get $depth u_nand_clock])}]
 set cells 0
-foreach pin $::shift_pins {
+foreach pins $::shift_pins {
   set target $shift_latest
-  if {[string match u_nand_clock.* $pin]} {
+  if {[string match u_nand_clock.* [lindex $pins 0]]} {
     set target [expr {$shift_latest + $nand_lag}]
   }
   for {set round 0} {$round < 8} {incr round} {
-    set short [expr {$target - [get_property [get_pins $pin] arrival_max_rise]}]
+    set short [expr {$target - [group_arrival $pins]}]
     if {$short <= $::balance_tolerance} {
       break
     }
@@ -253,9 +268,30 @@ foreach pin $::shift_pins {
     if {$short > 0.5} {
       set cell sky130_fd_sc_hd__clkdlybuf4s15_1
     }
-    insert_buffer -buffer_cell $cell -load_pins [list [get_pins $pin]] -buffer_name clk_balance
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -buffer_name clk_balance
     estimate_parasitics -placement
     incr cells
   }
+  # The cell next to the twelve AND-OR copies drives them at size 8: a
+  # clkbuf_2 there left 0.73 ns of slew on their shift inputs (r31).
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex [get_pins $pins] 0]] -filter "direction == output"]]
+  set driver_inst [$block findInst [get_full_name $driver]]
+  if {[string match clk_balance* [$driver_inst getName]] && ![regexp {__clkbuf_(8|16)$} [[$driver_inst getMaster] getName]]} {
+    $driver_inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+  }
 }
-puts [format "clk_shift balanced to %.3f ns at the three muxes, %.3f ns more at clk_nand's, with %d cells" $shift_latest $nand_lag $cells]
+puts [format "clk_shift balanced to %.3f ns at the three controllers, %.3f ns more at clk_nand's, with %d cells" $shift_latest $nand_lag $cells]
+release_enable_latches
+
+# CONTROLLER CELLS HELD
+# The repairs after the tree size every cell for area once any end fails,
+# so the AND-OR copies, their latch and their shift select's AND are held
+# as built.
+foreach controller {u_core_clock u_nand_clock} {
+  foreach cell [select_cells $controller] {
+    $cell setDoNotTouch 1
+  }
+  foreach name {u_enable_latch.u_cell u_shift_select.u_cell} {
+    [$block findInst $controller.$name] setDoNotTouch 1
+  }
+}

@@ -1,8 +1,8 @@
-# Register and macro clock pins below a net, through buffers, inverters,
-# delay cells and clock gates; with every set, all input pins on the way.
-proc clock_sinks {net {every 0}} {
+# Register and macro clock pins below one net or a list of nets, through
+# buffers, inverters, delay cells and clock gates; with every set, all input
+# pins on the way.
+proc clock_sinks {nets {every 0}} {
   set sinks {}
-  set nets [list $net]
   while {$nets ne ""} {
     set next {}
     foreach net $nets {
@@ -36,9 +36,32 @@ proc clock_sinks {net {every 0}} {
   return $sinks
 }
 
-proc sink_latencies {net} {
+# LATENCY FIGURES
+# The timer carries the enable latch's data arrival through the AND-OR to
+# every clock pin below it, where arrival figures would take it for the
+# clock's. While latencies are read, the latches' outputs are held at 1,
+# their value in func; in shift they stay cut.
+proc hold_enable_latches {} {
+  if {[info exists ::sdc_mode] && $::sdc_mode eq "shift"} {
+    return
+  }
+  foreach latch {u_core_clock.u_enable_latch.u_cell u_nand_clock.u_enable_latch.u_cell} {
+    set_case_analysis 1 [get_pins $latch/Q]
+  }
+}
+
+proc release_enable_latches {} {
+  if {[info exists ::sdc_mode] && $::sdc_mode eq "shift"} {
+    return
+  }
+  foreach latch {u_core_clock.u_enable_latch.u_cell u_nand_clock.u_enable_latch.u_cell} {
+    unset_case_analysis [get_pins $latch/Q]
+  }
+}
+
+proc sink_latencies {nets} {
   set latencies {}
-  foreach iterm [clock_sinks $net] {
+  foreach iterm [clock_sinks $nets] {
     set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     if {$pin ne ""} {
       set arrival [get_property $pin arrival_max_rise]
@@ -115,4 +138,28 @@ proc dfi_input_registers {} {
     }
   }
   return $found
+}
+
+# CONTROLLER OUTPUTS
+# The AND-OR of a controller and its copies, found on the enable latch's
+# output, and the nets that they drive.
+proc select_cells {controller} {
+  set latch [[ord::get_db_block] findInst $controller.u_enable_latch.u_cell]
+  if {$latch eq "NULL"} {
+    utl::error FLW 982 "no enable latch in $controller"
+  }
+  set cells {}
+  foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {__a22o_} [[[$iterm getInst] getMaster] getName]]} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  if {$cells eq ""} {
+    utl::error FLW 983 "no AND-OR on the enable latch of $controller"
+  }
+  return $cells
+}
+
+proc domain_nets {controller} {
+  return [lmap cell [select_cells $controller] {[$cell findITerm X] getNet}]
 }

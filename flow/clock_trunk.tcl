@@ -61,13 +61,14 @@ proc centre {items} {
 }
 
 # CLOCK CONTROLLERS
-# Every mode's clock passes the pulse gate and the shift mux, so each takes
-# the largest size of its kind, and the gate and the mux stand abutted
-# beside the pin's buffer: in release 1.0 the buffer and these two took
-# 1.24 ns at the slow corner, 0.6 ns of it in the mux driving 19 roots.
+# Every mode's clock passes the AND-OR of its controller, which takes the
+# largest size, and clk_ctl's mux. The enable latch drives the copies of the
+# AND-OR, so it takes size 4 too.
 foreach {name size} {
-  u_core_clock.u_pulse_gate.u_cell sdlclkp_4 u_core_clock.u_shift_mux.u_cell mux2_8
-  u_nand_clock.u_pulse_gate.u_cell sdlclkp_4 u_nand_clock.u_shift_mux.u_cell mux2_8
+  u_core_clock.u_clock_select.u_cell a22o_4 u_core_clock.u_enable_latch.u_cell dlxtn_4
+  u_core_clock.u_shift_select.u_cell and2_4
+  u_nand_clock.u_clock_select.u_cell a22o_4 u_nand_clock.u_enable_latch.u_cell dlxtn_4
+  u_nand_clock.u_shift_select.u_cell and2_4
   u_ctl_clock.u_cell mux2_8
 } {
   set inst [$block findInst $name]
@@ -86,26 +87,66 @@ proc driver_of {iterm} {
   utl::error FLW 978 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
 }
 
-# The pulse gate takes its clock from the pin itself, ahead of the pin's
-# buffer, which keeps the controller's own registers: that buffer cost
-# 0.24 ns on every path of the tree at the slow corner in release 1.0.
+# The AND-OR and the enable latch of clk_nand take their clock from the pin
+# itself, ahead of the pin's buffer, which keeps the controller's own
+# registers: that buffer cost 0.24 ns on every path of the tree at the slow
+# corner in release 1.0. clk_core's copies stay behind the pin's buffer,
+# which takes their inputs off the limits' driver (controller trial). The
+# shift select's AND stands beside them, since scan_en must reach every
+# copy well within a low phase of clk_shift.
 foreach controller {u_core_clock u_nand_clock} {
-  set gate [$block findInst $controller.u_pulse_gate.u_cell]
-  set mux [$block findInst $controller.u_shift_mux.u_cell]
-  set port_buffer [driver_of [$gate findITerm CLK]]
+  set select [$block findInst $controller.u_clock_select.u_cell]
+  set latch [$block findInst $controller.u_enable_latch.u_cell]
+  set shift_select [$block findInst $controller.u_shift_select.u_cell]
+  set port_buffer [driver_of [$select findITerm A1]]
   if {![regexp {__clkbuf_\d+$} [[$port_buffer getMaster] getName]]} {
-    utl::error FLW 979 "[$gate getName] takes its clock from [$port_buffer getName], not from the pin's buffer"
+    utl::error FLW 979 "[$select getName] takes its clock from [$port_buffer getName], not from the pin's buffer"
   }
-  set pin_net [[$port_buffer findITerm A] getNet]
-  [$gate findITerm CLK] disconnect
-  [$gate findITerm CLK] connect $pin_net
+  if {$controller ni $::env(CLOCK_BUFFERED_CONTROLLERS)} {
+    set pin_net [[$port_buffer findITerm A] getNet]
+    foreach iterm [list [$select findITerm A1] [$latch findITerm GATE_N]] {
+      $iterm disconnect
+      $iterm connect $pin_net
+    }
+  }
   lassign [$port_buffer getLocation] x y
   set x [expr {$x + [[$port_buffer getMaster] getWidth]}]
-  foreach inst [list $gate $mux] {
+  foreach inst [list $shift_select $latch $select] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     set x [expr {$x + [[$inst getMaster] getWidth]}]
   }
+}
+
+# Copies of a controller's AND-OR on the same four inputs, abutted in the
+# rows below it, each driving a new net. The controller trial chose their
+# number: with 59 runs and the DFI root, twelve copies behind the pin's
+# buffer put the run roots of clk_core at 0.91 ns from the pin at the slow
+# corner with 0.26 ns of slew. On the pin itself six copies took 0.97 ns
+# with 0.45 ns of slew and eight 1.04 ns, and a branch level 0.96 ns.
+proc select_copies {select count} {
+  global block
+  set nets [list [output_net $select X]]
+  lassign [$select getLocation] x y
+  set width [[$select getMaster] getWidth]
+  set row_height [expr {round(2.72 * $::dbu)}]
+  for {set index 1} {$index < $count} {incr index} {
+    set copy [odb::dbInst_create $block [$select getMaster] "[$select getName]_copy$index"]
+    foreach pin {A1 A2 B1 B2} {
+      [$copy findITerm $pin] connect [[$select findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$copy getName]_net"]
+    $net setSigType CLOCK
+    [$copy findITerm X] connect $net
+    $copy setLocation [expr {$x + (($index - 1) / 2) * $width}] [expr {$y - (1 + ($index - 1) % 2) * $row_height}]
+    $copy setPlacementStatus PLACED
+    lappend nets $net
+  }
+  # No repair may put a buffer between the enable latch and the copies.
+  if {[$select findITerm A2] ne "NULL"} {
+    [[$select findITerm A2] getNet] setDoNotTouch 1
+  }
+  return $nets
 }
 
 # One leaf: a leaf buffer that drives the registers, behind a clock gate
@@ -114,9 +155,9 @@ foreach controller {u_core_clock u_nand_clock} {
 # clkbuf_16 for more than eight registers, a clkbuf_8 for five to eight and
 # a clkbuf_4 for fewer. Gates that drove their registers themselves put
 # 0.21 ns of slew on the clock pins at the typical corner against 0.15 ns,
-# and clkbuf_8 buffers with 16 registers 0.18 ns. A clkbuf_4 whose pins
-# span more than 120 um takes size 8: one over four registers 240 um apart
-# put 0.165 ns on them.
+# and clkbuf_8 buffers with 16 registers 0.18 ns. A leaf whose pins span
+# more than 120 um takes the next size: a clkbuf_4 over four registers
+# 240 um apart put 0.165 ns on them, and a clkbuf_8 over eight 0.157 ns.
 proc build_leaf {domain leaf driver_net} {
   global block
   set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
@@ -131,8 +172,8 @@ proc build_leaf {domain leaf driver_net} {
   }
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
     - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
-  if {$size == 4 && $span > 120.0} {
-    set size 8
+  if {$span > 120.0 && $size < 16} {
+    set size [expr {$size * 2}]
   }
   set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
   if {$gate eq ""} {
@@ -194,9 +235,18 @@ proc clock_run {name x y to_x to_y input max_segment fork} {
     incr count -1
   }
   set parts [expr {$fork ? $count : $count + 1}]
+  # Where the last repeater but one can stand within 150 um of the fork,
+  # the repeaters go a full segment apart and that one drives the fork, so
+  # that a run just over a segment long does not take a stage more. Never
+  # ahead of a macro's clock pin (fork 2 there).
+  set spacing ""
+  if {$fork == 1 && $count > 1 && $length - ($count - 1) * $max_segment <= round(150.0 * $::dbu)} {
+    incr count -1
+    set spacing $max_segment
+  }
   set net $input
   for {set index 1} {$index <= $count} {incr index} {
-    set along [expr {round(double($length) * $index / $parts)}]
+    set along [expr {$spacing ne "" ? $index * $spacing : round(double($length) * $index / $parts)}]
     if {$along <= $vertical} {
       set point_x $x
       set point_y [expr {$y + ($to_y > $y ? $along : -$along)}]
@@ -229,7 +279,7 @@ proc is_dfi {iterm} {
 # gated ones. Release 1.0's tree had a branch level between trunk and
 # leaf, the pin's buffer on every path, and reached 4.68 ns at the slow
 # corner.
-proc build_tree {domain root_name} {
+proc build_tree {domain root_name {copies 1}} {
   global block dbu
   set root [$block findInst $root_name]
   if {$root eq "NULL"} {
@@ -307,7 +357,7 @@ proc build_tree {domain root_name} {
   }
   set spines [split_items $near_trunks 6 [expr {round(600.0 * $dbu)}]]
   set spine_items [lmap spine $spines {list $spine {*}[centre $spine]}]
-  set runs [concat [split_items $spine_items 4 [expr {round(700.0 * $dbu)}]] \
+  set runs [concat [split_items $spine_items $::env(CLOCK_RUN_SPINES) [expr {round(700.0 * $dbu)}]] \
     [split_items $far_items 3 [expr {round(400.0 * $dbu)}]]]
   set max_segment [expr {round(1200.0 * $dbu)}]
   set fork_distance [expr {round(500.0 * $dbu)}]
@@ -337,29 +387,20 @@ proc build_tree {domain root_name} {
   set spine_count 0
   set trunk_count 0
 
-  # BRANCHES
-  # With more than six runs the mux drives a branch buffer beside it for
-  # each eight runs, taken in order of their direction from the root, and
-  # the run roots hang on the branches. A branch with its short wire costs
-  # about 0.2 ns at the slow corner; the mux took 0.57 ns with 17 roots and
-  # 0.34 ns with four (the controller trial), so the runs can stay short.
+  # COPIES OF THE AND-OR
+  # The DFI root and the run roots hang on the AND-OR and its copies, taken
+  # in order of their direction from the root, so that each copy drives
+  # neighbours.
+  set ordered [lmap run $runs {
+    lassign [centre $run] x y
+    list [expr {atan2($y - $root_y, $x - $root_x)}] $run
+  }]
+  set runs [lmap entry [lsort -real -index 0 $ordered] {lindex $entry 1}]
+  set select_nets [select_copies $root $copies]
+  set per_copy [expr {int(ceil(([llength $runs] + 1) / double($copies)))}]
   set run_drivers {}
-  if {[llength $runs] > 6} {
-    set ordered [lmap run $runs {
-      lassign [centre $run] x y
-      list [expr {atan2($y - $root_y, $x - $root_x)}] $run
-    }]
-    set runs [lmap entry [lsort -real -index 0 $ordered] {lindex $entry 1}]
-    set branches [expr {int(ceil([llength $runs] / 8.0))}]
-    set per_branch [expr {int(ceil([llength $runs] / double($branches)))}]
-    for {set index 0} {$index < [llength $runs]} {incr index} {
-      if {$index % $per_branch == 0} {
-        set branch_net [clock_buffer ${domain}_branch_[expr {$index / $per_branch}] $buffer $root_x $root_y $root_net]
-      }
-      lappend run_drivers $branch_net
-    }
-  } else {
-    set run_drivers [lrepeat [llength $runs] $root_net]
+  for {set index 1} {$index <= [llength $runs]} {incr index} {
+    lappend run_drivers [lindex $select_nets [expr {$index / $per_copy}]]
   }
 
   foreach run $runs run_driver $run_drivers {
@@ -375,8 +416,11 @@ proc build_tree {domain root_name} {
     }
     set run_net [clock_buffer ${domain}_root_$run_count $buffer $root_x $root_y $run_driver]
     wide_clock_net $run_net
-    if {abs($run_x - $root_x) + abs($run_y - $root_y) > $fork_distance} {
-      set run_net [clock_run ${domain}_repeater_${run_count} $root_x $root_y $run_x $run_y $run_net $max_segment 1]
+    set forked [expr {abs($run_x - $root_x) + abs($run_y - $root_y) > $fork_distance}]
+    if {$forked} {
+      set macros [llength [lmap item $run {expr {[lindex $item 0 0] eq "macro" ? 1 : [continue]}}]]
+      set run_net [clock_run ${domain}_repeater_${run_count} $root_x $root_y $run_x $run_y $run_net $max_segment \
+        [expr {$macros ? 2 : 1}]]
     }
     foreach item $run {
       lassign $item payload item_x item_y
@@ -385,11 +429,33 @@ proc build_tree {domain root_name} {
         $pin disconnect
         $pin connect $run_net
       } elseif {[lindex $payload 0] eq "trunk"} {
-        set trunk_net [clock_buffer ${domain}_trunk_$trunk_count $buffer $item_x $item_y $run_net]
+        # The same for a run that serves one trunk, whose repeater drives
+        # the leaves.
+        if {$forked && [llength $run] == 1} {
+          set trunk_net $run_net
+        } else {
+          set trunk_net [clock_buffer ${domain}_trunk_$trunk_count $buffer $item_x $item_y $run_net]
+        }
         foreach leaf [lindex $payload 1] {
           build_leaf $domain $leaf $trunk_net
         }
         incr trunk_count
+      } elseif {$forked && [llength $run] == 1} {
+        # A run that serves one spine ends in a repeater at the spine's
+        # centre, which drives the trunks itself: a spine buffer there
+        # would only add a stage.
+        foreach trunk_item $payload {
+          lassign $trunk_item trunk trunk_x trunk_y
+          if {[llength $payload] == 1} {
+            set trunk_net $run_net
+          } else {
+            set trunk_net [clock_buffer ${domain}_trunk_$trunk_count $buffer $trunk_x $trunk_y $run_net]
+          }
+          foreach leaf $trunk {
+            build_leaf $domain $leaf $trunk_net
+          }
+          incr trunk_count
+        }
       } else {
         set spine_net [clock_buffer ${domain}_spine_$spine_count $buffer $item_x $item_y $run_net]
         wide_clock_net $spine_net
@@ -423,46 +489,52 @@ proc build_tree {domain root_name} {
 # and the directory, hang on taps of their own; there the macro clock pins
 # take the tap's net without a leaf, and trunks go without a spine.
 set ::far_distance [expr {round(1250.0 * $::dbu)}]
-build_tree clk_core u_core_clock.u_shift_mux.u_cell
-build_tree clk_nand u_nand_clock.u_shift_mux.u_cell
+build_tree clk_core u_core_clock.u_clock_select.u_cell $::env(CLOCK_SELECT_COPIES)
+build_tree clk_nand u_nand_clock.u_clock_select.u_cell
 build_tree clk_ctl u_ctl_clock.u_cell
 
-# SHIFT CLOCK TO THE THREE MUXES
-# clk_shift reaches each controller's mux through a root buffer of its own
-# beside the port buffer and a run of wide wire with repeaters at most
-# 1.2 mm apart (one repeater on 3.8 mm to the clk_nand mux left 0.87 ns of
-# slew); the balance then pads the early ones to the latest. The tree builder's H-tree
-# to these three pins was seven cells and 3.7 ns deep, which put the
-# clk_ctl registers 2.4 ns after clk_core's in capture.
+# SHIFT CLOCK TO THE CONTROLLERS
+# clk_shift reaches each controller (the AND-OR and its copies, or clk_ctl's
+# mux) through a root buffer of its own beside the port buffer and a run of
+# wide wire with repeaters at most 1.2 mm apart (one repeater on 3.8 mm to
+# the clk_nand mux left 0.87 ns of slew); the balance then pads the early
+# ones to the latest. The tree builder's H-tree to these pins was seven
+# cells and 3.7 ns deep, which put the clk_ctl registers 2.4 ns after
+# clk_core's in capture.
 set shift_net [[$block findBTerm clk_shift] getNet]
 set shift_loads [$shift_net getITerms]
 if {[llength $shift_loads] == 1 && [regexp {__(clk)?buf_} [[[[lindex $shift_loads 0] getInst] getMaster] getName]]} {
   set shift_net [output_net [[lindex $shift_loads 0] getInst] X]
 }
 set shift_driver ""
+set targets [dict create]
 foreach iterm [$shift_net getITerms] {
   if {[$iterm isOutputSignal]} {
     set shift_driver [$iterm getInst]
+  } else {
+    regsub {_copy\d+$} [[$iterm getInst] getName] {} target
+    dict lappend targets $target $iterm
   }
 }
 lassign [$shift_driver getLocation] shift_x shift_y
 set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set count 0
 set ::shift_pins {}
-foreach iterm [$shift_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    continue
-  }
-  lassign [position $iterm] x y
+dict for {target pins} $targets {
+  lassign [position [lindex $pins 0]] x y
   set net [clock_buffer clk_shift_root_$count $buffer $shift_x $shift_y $shift_net]
   wide_clock_net $net
   set net [clock_run clk_shift_repeater_$count $shift_x $shift_y $x $y $net [expr {round(1200.0 * $dbu)}] 0]
-  $iterm disconnect
-  $iterm connect $net
-  lappend ::shift_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set names {}
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  lappend ::shift_pins $names
   incr count
 }
-puts "clk_shift: $count roots to the controllers' muxes"
+puts "clk_shift: $count roots to the controllers"
 
 # NETS FOR THE TREE BUILDER
 # Every tree above stands as built; the builder's own step is given the

@@ -77,6 +77,12 @@ export PRE_CTS_TCL            = $(FLOW_DIR)pre_cts.tcl
 export CTS_ARGS               = -max_skew 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)post_cts.tcl
+# Copies of clk_core's AND-OR that drive the run roots, behind the pin's
+# buffer, from the controller trial.
+export CLOCK_SELECT_COPIES        = 12
+export CLOCK_BUFFERED_CONTROLLERS = u_core_clock
+# Spines that one run of clk_core serves in the north half.
+export CLOCK_RUN_SPINES           = 1
 # The hold margin after the tree is the p99 gap between the placement
 # estimates and the routed extraction of release 1.0 at ff, over endpoints
 # within 0.5 ns of a miss (0.099 ns); pre_global_route.tcl sets its own.

@@ -1,11 +1,11 @@
 # DFI READ DATA HOLD DELAY
 # The PHY changes the read data 1.5 ns after the clock edge at the pin, and
-# the port registers see the edge about 2.6 ns after it at the slow corner,
-# so every read-data input needs about 1.1 ns of hold delay there. It is
-# planned as two delay cells between the input buffer and the register,
-# placed beside the register in the north strip: 1.4 ns at the slow corner
-# and 0.5 ns at the fast one, where the tree is 1.5 ns. Hold repair tops up
-# what remains. Inputs that already pass a delay cell are left alone, so
+# the port registers see the edge up to 2.92 ns after it at the slow corner,
+# so every read-data input needs about 1.75 ns of hold delay there. It is
+# planned as three delay cells between the input buffer and the register,
+# placed beside the register in the north strip: about 1.85 ns at the slow
+# corner and 0.65 ns at the fast one, where the tree is about 1.6 ns. Hold
+# repair tops up what remains. Inputs that already pass a delay cell are left alone, so
 # the step can run again.
 set block [ord::get_db_block]
 set delayed 0
@@ -58,6 +58,7 @@ foreach bterm [$block getBTerms] {
   }
   insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd2_1 -net [$net getName] -buffer_name dfi_read_delay
   insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -net [$net getName] -buffer_name dfi_read_delay
+  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -net [$net getName] -buffer_name dfi_read_delay
   incr delayed
 }
 puts "DFI read data inputs given their hold delay: $delayed"

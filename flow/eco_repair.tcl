@@ -26,11 +26,13 @@ source $flow_dir/pre_global_route.tcl
 
 # CLOCK NETS UNTOUCHED
 # The clock nets and every cell on them are held, so that no tree wire is
-# routed again and the tree keeps the latencies that sign-off measured.
+# routed again and the tree keeps the latencies that sign-off measured. The
+# re-balance rounds alone change the tree.
+set clock_round [string match clock* $::env(ECO_MODE)]
 set held_nets {}
 set held_insts {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
+  if {$clock_round || [$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
     continue
   }
   $net setDoNotTouch 1
@@ -44,7 +46,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [llength $held_nets] clock nets and [llength $held_insts] cells on them held"
-if {[llength $held_nets] == 0} {
+if {[llength $held_nets] == 0 && !$clock_round} {
   error "no net of the routed database is marked as a clock net"
 }
 
@@ -82,6 +84,217 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# RE-BALANCE OF CLK_CORE
+# On the slow corner's extraction, every leaf of clk_core whose latest
+# register lies more than the window below the latest sink of the tree, and
+# every macro clock pin there, is padded up to that floor by delay cells
+# ahead of it, and the DFI port registers up to their own top. Routing
+# spread the placed arrivals from 0.30 ns to about 0.6 ns, which only the
+# extraction shows.
+if {$clock_round} {
+  source $flow_dir/clock_sinks.tcl
+  hold_enable_latches
+  set window $::env(ECO_CLOCK_WINDOW)
+  set dfi_top $::env(ECO_CLOCK_DFI_TOP)
+  set dfi_registers [dict create]
+  foreach name [concat [dfi_output_registers] [dfi_input_registers]] {
+    dict set dfi_registers $name 1
+  }
+  # The setup slack of each DFI output register, with the derates, before
+  # the latencies are read without them as the clock report reads them.
+  set output_slack [dict create]
+  foreach name [dfi_output_registers] {
+    set slack [get_property [get_pins $name/Q] slack_max]
+    if {$slack ne "" && $slack < 1e10} {
+      dict set output_slack $name $slack
+    }
+  }
+  unset_timing_derate
+  proc driver_of_pin {iterm} {
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        return [$candidate getInst]
+      }
+    }
+  }
+  # SLEW ON LONG TREE NETS
+  # A run segment that routed 27 % longer than it was placed reached
+  # 0.52 ns of slew at the slow corner against the 0.5 ns limit (r31). A
+  # tree net over 0.49 ns at any load gets a clkbuf_16 halfway along its
+  # path, down the centre channel and then across, on the same wide rule.
+  # The stage it adds makes its run later, so nets within the limit are
+  # left as they are.
+  set tree_nets [dict create]
+  foreach iterm [clock_sinks [domain_nets u_core_clock] 1] {
+    dict set tree_nets [$iterm getNet] 1
+  }
+  set split 0
+  foreach net [dict keys $tree_nets] {
+    set driver [driver_of_pin [lindex [$net getITerms] 0]]
+    if {$driver eq "" || ![string match *__clkbuf_16 [[$driver getMaster] getName]]} {
+      continue
+    }
+    set worst 0.0
+    set far ""
+    set far_distance -1
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
+        set far_distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set far [list $x $y]
+      }
+    }
+    if {$worst <= 0.49} {
+      continue
+    }
+    lassign $far far_x far_y
+    set half [expr {$far_distance / 2}]
+    if {$half <= abs($far_y - $driver_y)} {
+      set x $driver_x
+      set y [expr {$driver_y + ($far_y > $driver_y ? $half : -$half)}]
+    } else {
+      set x [expr {$driver_x + ($far_x > $driver_x ? 1 : -1) * ($half - abs($far_y - $driver_y))}]
+      set y $far_y
+    }
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set buffer [odb::dbInst_create $block $master "clk_rebalance_split_$split"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "clk_rebalance_split_${split}_net"]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $output setNonDefaultRule [$net getNonDefaultRule]
+    }
+    puts [format "eco: %s split halfway, %.3f ns of slew at ss" [$net getName] $worst]
+    incr split
+  }
+
+  set nets [domain_nets u_core_clock]
+  set latencies [sink_latencies $nets]
+  set latest [tcl::mathfunc::max {*}$latencies]
+  set floor [expr {$latest - $window}]
+  set dfi_floor [expr {min($floor, $dfi_top)}]
+  puts [format "eco: clk_core %.3f to %.3f ns before the re-balance, floor %.3f ns, DFI %.3f ns" \
+    [tcl::mathfunc::min {*}$latencies] $latest $floor $dfi_floor]
+  # Delays that each cell was seen to add ahead of a leaf buffer at the slow
+  # corner on the first layouts (r31); each is measured again as it goes
+  # in, on the pin loads of the new net. No cell adds less than about
+  # 0.25 ns there, so a pad is taken only where it overshoots the floor by
+  # 0.08 ns at most.
+  set guesses [dict create sky130_fd_sc_hd__clkdlybuf4s15_1 0.37 sky130_fd_sc_hd__clkbuf_2 0.30 \
+    sky130_fd_sc_hd__clkbuf_16 0.28 sky130_fd_sc_hd__clkbuf_1 0.27]
+  proc latest_below {inst} {
+    return [tcl::mathfunc::max {*}[sink_latencies [[$inst findITerm X] getNet]]]
+  }
+  set padded 0
+  set cells 0
+  set resized 0
+  foreach iterm [clock_sinks $nets 1] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set is_macro [expr {[[$inst getMaster] getType] eq "BLOCK"}]
+    if {!$is_macro && ![string match clk_core_leaf_* $name]} {
+      continue
+    }
+    set target $floor
+    set ceiling [expr {$latest - 0.02}]
+    if {$is_macro} {
+      set pin [get_pins "$name/[[$iterm getMTerm] getName]"]
+    } else {
+      set pin [get_pins $name/A]
+      # A DFI leaf is held below its floor by the output paths of its
+      # registers: a pad may take at most their slack, less 0.1 ns.
+      foreach sink [clock_sinks [[$inst findITerm X] getNet]] {
+        set register [[$sink getInst] getName]
+        if {[dict exists $dfi_registers $register]} {
+          set target [expr {min($target, $dfi_floor)}]
+        }
+        if {[dict exists $output_slack $register]} {
+          set target [expr {min($target, [latest_below $inst] + [dict get $output_slack $register] / 1.05 - 0.1)}]
+        }
+      }
+      if {$target < $floor} {
+        set ceiling [expr {$target + 0.03}]
+      }
+    }
+    set inserted 0
+    for {set round 0} {$round < 4} {incr round} {
+      set arrival [expr {$is_macro ? [get_property $pin arrival_max_rise] : [latest_below $inst]}]
+      set short [expr {$target - $arrival}]
+      set cell ""
+      dict for {candidate delay} $guesses {
+        if {$delay <= $short + 0.08 && ($cell eq "" || $delay > [dict get $guesses $cell])} {
+          set cell $candidate
+        }
+      }
+      if {$cell eq "" || $short < 0.2} {
+        break
+      }
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name clk_rebalance
+      set added [expr {($is_macro ? [get_property $pin arrival_max_rise] : [latest_below $inst]) - $arrival}]
+      if {$added > 0} {
+        dict set guesses $cell $added
+      }
+      incr inserted
+      incr cells
+    }
+    # A DFI leaf still below its floor by less than any pad adds takes a
+    # smaller size, a step of 0.02 to 0.1 ns, while its registers' clock
+    # pins stay within 0.25 ns of slew at ss (about 0.14 ns at tt). On
+    # every leaf this moved 358 cells and routed 712 clock nets again (r31).
+    if {!$is_macro && $target < $floor} {
+      foreach smaller {8 4} {
+        set arrival [latest_below $inst]
+        set master [[$inst getMaster] getName]
+        if {$arrival >= $target - 0.02 || ![regexp {__clkbuf_(\d+)$} $master -> size] || $size <= $smaller} {
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$smaller]
+        set after [latest_below $inst]
+        set slew 0.0
+        foreach sink [clock_sinks [[$inst findITerm X] getNet]] {
+          set slew [expr {max($slew, [get_property [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"] slew_max])}]
+        }
+        if {$after > $ceiling || $slew > 0.25} {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+          break
+        }
+        incr resized
+      }
+    }
+    if {$inserted > 0} {
+      incr padded
+    }
+    # The cell next to a macro pin is at least a clkbuf_4: a clkbuf_1 there
+    # put 0.1505 ns on the pin at tt.
+    set driver [driver_of_pin [$inst findITerm [[$iterm getMTerm] getName]]]
+    if {$is_macro && $inserted > 0 && ![regexp {__clkbuf_(4|8|16)$} [[$driver getMaster] getName]]} {
+      $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clk_rebalance* [$inst getName]]} {
+      [[$inst findITerm X] getNet] setSigType CLOCK
+    }
+  }
+  puts "eco: $padded leaves and macro pins of clk_core padded with $cells cells, $resized leaves made smaller"
+  release_enable_latches
+}
 
 # SLEW, LOAD AND SETUP
 # Slew, load and setup in the functional round; the rounds in shift and
@@ -160,7 +373,7 @@ if {$::env(ECO_MODE) eq "func" || [string match slew* $::env(ECO_MODE)]} {
 # repaired. At a margin of 0 or more the repair also pads ends that meet
 # hold narrowly: the shift round of the first layouts on the new tree found
 # no miss and still added 655 to 1,040 buffers.
-if {![string match slew* $::env(ECO_MODE)]} {
+if {![string match slew* $::env(ECO_MODE)] && !$clock_round} {
   repair_timing -hold -hold_margin -0.001
 }
 

@@ -145,8 +145,8 @@ proc domain_registers {mux} {
   }
   return $found
 }
-set core_registers [domain_registers u_core_clock.u_shift_mux.u_cell]
-set nand_registers [domain_registers u_nand_clock.u_shift_mux.u_cell]
+set core_registers [domain_registers u_core_clock.u_clock_select.u_cell]
+set nand_registers [domain_registers u_nand_clock.u_clock_select.u_cell]
 
 set framer_bottom [$core yMax]
 set framer_top [$core yMin]

@@ -49,3 +49,24 @@ puts "drivers of reset nets upsized: $upsized"
 set ::repair_classes {{100 10 10} {500 20 25} {inf 25 30}}
 source [file join [file dirname [info script]] repair_classes.tcl]
 set ::env(HOLD_SLACK_MARGIN) 0.08
+
+# DFI OUTPUT REGISTERS HELD
+# The repairs size every cell for area once any end fails, and took the DFI
+# output registers from size 4 back to 1 (r31), which left their output
+# paths no slack for the latency that the balance gives them. They are set
+# to size 4 again and held.
+if {![info exists ::env(ECO_MODE)]} {
+  source [file join [file dirname [info script]] clock_sinks.tcl]
+  set held 0
+  foreach name [dfi_output_registers] {
+    set inst [[ord::get_db_block] findInst $name]
+    regsub {_\d+$} [[$inst getMaster] getName] {_4} stronger
+    set master [[ord::get_db] findMaster $stronger]
+    if {$master ne "NULL" && $master ne [$inst getMaster]} {
+      $inst swapMaster $master
+    }
+    $inst setDoNotTouch 1
+    incr held
+  }
+  puts "DFI output registers held at size 4: $held"
+}

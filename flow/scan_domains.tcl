@@ -37,6 +37,9 @@ proc scan_clock_root {inst} {
       if {$kind eq "mux2i"} {
         set inverted [expr {!$inverted}]
       }
+    } elseif {[regexp {__a22o_} $master]} {
+      set through_mux 1
+      set iterm [$cell findITerm A1]
     } elseif {[regexp {__(s?dl?clkp)_} $master]} {
       set iterm [$cell findITerm CLK]
     } elseif {[regexp {__(clk)?(inv)_} $master]} {
