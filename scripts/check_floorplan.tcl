@@ -360,7 +360,7 @@ if {$stage eq "place"} {
   # gaps above their macros, so they are judged above and left out here.
   if {[llength $row_edges] != 4} {
     record unit_regions 0 "no macro rows to find the regions from"
-  } elseif {[catch {list [domain_registers u_core_clock.u_shift_mux.u_cell] [domain_registers u_nand_clock.u_shift_mux.u_cell]} domains]} {
+  } elseif {[catch {list [domain_registers u_core_clock.u_clock_select.u_cell] [domain_registers u_nand_clock.u_clock_select.u_cell]} domains]} {
     record unit_regions 0 $domains
   } else {
     lassign $domains core_registers nand_registers

@@ -14,6 +14,7 @@ set mode $::env(CLOCK_MODE)
 read_sdc [file join $root_dir constraints $mode.sdc]
 set_propagated_clock [all_clocks]
 unset_timing_derate
+hold_enable_latches
 # A routed database is read with its extraction instead, when one is given.
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
@@ -64,8 +65,9 @@ set arrivals [dict create]
 set class_latest [dict create]
 set latest -1.0
 set latest_sink ""
-foreach {tree root} {core u_core_clock.u_shift_mux.u_cell nand u_nand_clock.u_shift_mux.u_cell ctl u_ctl_clock.u_cell} {
-  foreach iterm [clock_sinks [net_of $root]] {
+set tree_nets [dict create core [domain_nets u_core_clock] nand [domain_nets u_nand_clock] ctl [net_of u_ctl_clock.u_cell]]
+dict for {tree nets} $tree_nets {
+  foreach iterm [clock_sinks $nets] {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq ""} {
@@ -110,8 +112,8 @@ puts $report "\nlatest clk_core sink $latest_sink at [format %.3f $latest] ns"
 # on clock paths.
 set worst 0.0
 set worst_pin ""
-foreach root {u_core_clock.u_shift_mux.u_cell u_nand_clock.u_shift_mux.u_cell u_ctl_clock.u_cell} {
-  foreach iterm [clock_sinks [net_of $root] 1] {
+dict for {tree nets} $tree_nets {
+  foreach iterm [clock_sinks $nets 1] {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > $worst} {
@@ -123,14 +125,21 @@ foreach root {u_core_clock.u_shift_mux.u_cell u_nand_clock.u_shift_mux.u_cell u_
 puts $report [format "worst tree slew %.3f ns at %s" $worst $worst_pin]
 
 # STAGE TABLES
-# The latest sink of each class, from the port down.
+# The latest sink of each class, from the port down. Each cell's delay is
+# its output's arrival less its input's, and the wire ahead of it is its
+# input's arrival less the previous cell's output.
 dict for {class entry} $class_latest {
   lassign $entry arrival sink
   puts $report "\n$class: latest sink $sink at [format %.3f $arrival] ns"
-  puts $report [format "%-44s %-28s %7s %7s %8s %8s %5s" cell type delay slew load_fF wire_um fanout]
+  puts $report [format "%-44s %-28s %7s %7s %7s %8s %8s %5s" cell type wire_ns delay slew load_fF wire_um fanout]
+  set previous ""
   foreach stage [clock_stages $sink] {
-    lassign $stage name type delay slew load length fanout
-    puts $report [format "%-44s %-28s %7.3f %7.3f %8.1f %8.0f %5d" $name $type $delay $slew $load $length $fanout]
+    lassign $stage name type delay slew load length fanout out
+    set wire [expr {$previous eq "" ? 0.0 : $out - $delay - $previous}]
+    puts $report [format "%-44s %-28s %7.3f %7.3f %7.3f %8.1f %8.0f %5d" $name $type $wire $delay $slew $load $length $fanout]
+    set previous $out
   }
+  set input [get_property [get_pins $sink] arrival_max_rise]
+  puts $report [format "%-44s %-28s %7.3f" [get_full_name [get_pins $sink]] sink [expr {$input - $previous}]]
 }
 close $report

@@ -9,6 +9,7 @@ source [file join $root_dir scripts clock_stages.tcl]
 # only skew is judged. CLOCK_LIMITS names a file that may change these.
 set limit_insertion [dict create clk_core 3.0 clk_nand 3.5]
 set limit_skew 0.6
+set scan_en_lead 10.0
 set dfi_latest_top 2.98
 set dfi_below_latest 0.6
 # Sign-off's clock-pin slew limit, which it judges at the typical corner.
@@ -27,8 +28,8 @@ set corners {
 }
 set modes {func shift capture}
 set trees {
-  core u_core_clock.u_shift_mux.u_cell
-  nand u_nand_clock.u_shift_mux.u_cell
+  core u_core_clock
+  nand u_nand_clock
   ctl u_ctl_clock.u_cell
 }
 set out $::env(CLOCK_OUT)
@@ -92,6 +93,7 @@ if {[info exists ::env(CLOCK_STEP)] && $::env(CLOCK_STEP) eq "measure"} {
   read_sdc [file join $root_dir constraints $mode.sdc]
   set_propagated_clock [all_clocks]
   unset_timing_derate
+  hold_enable_latches
   if {$routed} {
     read_spef $out/$corner.spef
   } else {
@@ -102,11 +104,15 @@ if {[info exists ::env(CLOCK_STEP)] && $::env(CLOCK_STEP) eq "measure"} {
   set block [ord::get_db_block]
   set rows [open $out/${corner}_$mode.txt w]
   foreach {tree root} $trees {
-    set inst [$block findInst $root]
-    if {$inst eq "NULL"} {
-      error "no clock root $root"
+    if {$tree eq "ctl"} {
+      set inst [$block findInst $root]
+      if {$inst eq "NULL"} {
+        error "no clock root $root"
+      }
+      set net [[$inst findITerm X] getNet]
+    } else {
+      set net [domain_nets $root]
     }
-    set net [[$inst findITerm X] getNet]
     set latencies {}
     set clocks {}
     set sink_slew 0.0
@@ -152,17 +158,14 @@ if {[info exists ::env(CLOCK_STEP)] && $::env(CLOCK_STEP) eq "measure"} {
     puts $rows [list $tree [join [dict keys $clocks] +] [llength $latencies] \
       [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] $sink_slew $tree_slew]
   }
-  # The controllers' own registers run on the free clock ahead of the pulse
-  # gate and are left out of the trees above. Each is listed with its
+  # The controllers' own registers run on the free clock ahead of the
+  # AND-OR and are left out of the trees above. Each is listed with its
   # arrival and the cells its output reaches inside the controller.
   set excluded [open $out/${corner}_${mode}_excluded.txt w]
   foreach controller {u_core_clock u_nand_clock} {
-    set gate [$block findInst $controller.u_pulse_gate.u_cell]
-    if {$gate eq "NULL"} {
-      error "no pulse gate in $controller"
-    }
-    # They hang on the pin's buffer, beside the gate or ahead of it.
-    set nets [list [[$gate findITerm CLK] getNet]]
+    set gate [lindex [select_cells $controller] 0]
+    # They hang on the pin's buffer, beside the AND-OR or ahead of it.
+    set nets [list [[$gate findITerm A1] getNet]]
     foreach iterm [[lindex $nets 0] getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isOutputSignal] && [regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} {
@@ -189,6 +192,29 @@ if {[info exists ::env(CLOCK_STEP)] && $::env(CLOCK_STEP) eq "measure"} {
     }
   }
   close $excluded
+
+  # SCAN_EN AT THE SHIFT SELECTS
+  # In shift, the latest arrival of scan_en at the shift select of every
+  # AND-OR copy, from the pin, against the earliest arrival of clk_shift at
+  # the same copies. The test protocol moves scan_en at least
+  # scan_en_lead ns ahead of a clk_shift edge at the pin.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay 0.0 -clock clk_shift [get_ports scan_en]
+    set select_file [open $out/${corner}_scan_en.txt w]
+    foreach controller {u_core_clock u_nand_clock} {
+      set select_latest 0.0
+      set shift_earliest 1e9
+      foreach cell [select_cells $controller] {
+        set name [$cell getName]
+        set select_latest [expr {max($select_latest, [get_property [get_pins $name/B2] arrival_max_rise], \
+          [get_property [get_pins $name/B2] arrival_max_fall])}]
+        set shift_earliest [expr {min($shift_earliest, [get_property [get_pins $name/B1] arrival_min_rise])}]
+      }
+      puts $select_file [list $controller $select_latest $shift_earliest]
+    }
+    close $select_file
+  }
 
   set dfi {}
   foreach name [dfi_output_registers] {
@@ -303,7 +329,7 @@ set file $out/ss_100C_1v60_func_excluded.txt
 set entries [split [string trim [read [set channel [open $file]]]] \n]
 close $channel
 if {$entries eq ""} {
-  puts "FAIL no controller registers found ahead of the pulse gates"
+  puts "FAIL no controller registers found ahead of the AND-OR"
   exit 1
 }
 foreach entry $entries {
@@ -311,6 +337,27 @@ foreach entry $entries {
   set line [format "excluded, on the free clock: %-45s %.3f ns (ss, func), drives %s" $name $arrival [join $loads " "]]
   puts $report $line
   puts $line
+}
+
+foreach {corner rc} $corners {
+  set file $out/${corner}_scan_en.txt
+  if {![file exists $file]} {
+    puts "FAIL no scan_en arrivals for $corner"
+    exit 1
+  }
+  foreach entry [split [string trim [read [set channel [open $file]]]] \n] {
+    lassign $entry controller select_latest shift_earliest
+    set margin [expr {$scan_en_lead + $shift_earliest - $select_latest}]
+    set result [expr {$margin >= 0.0 ? "pass" : "FAIL scan_en"}]
+    if {$margin < 0.0} {
+      incr failures
+    }
+    set line [format "%-13s shift    %-12s scan_en at the shift selects %.3f ns, clk_shift %.3f ns, margin %.3f ns  %s" \
+      $corner $controller $select_latest $shift_earliest $margin $result]
+    puts $report $line
+    puts $line
+  }
+  close $channel
 }
 
 # STAGE TABLE OF THE LATEST CLK_CORE SINK
@@ -355,9 +402,9 @@ foreach {corner rc} $corners {
   }
 }
 
-set limits [format "limits: insertion %s ns, skew %.2f ns, DFI outputs %.2f ns below the latest sink to %.2f ns (func, ss), clock-pin slew 150 ps at tt, clock-path slew %s at every corner" \
+set limits [format "limits: insertion %s ns, skew %.2f ns, DFI outputs %.2f ns below the latest sink to %.2f ns (func, ss), clock-pin slew 150 ps at tt, clock-path slew %s at every corner, scan_en at the shift selects ahead of clk_shift with %.1f ns of lead" \
   [join [lmap {clock value} $limit_insertion {format "%s %.2f" $clock $value}] ", "] $limit_skew $dfi_below_latest $dfi_latest_top \
-  "$slew_limit ns"]
+  "$slew_limit ns" $scan_en_lead]
 puts $report $limits
 puts $limits
 close $report

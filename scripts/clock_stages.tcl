@@ -31,10 +31,15 @@ proc clock_stages {sink} {
     set sta_net [sta::find_net [get_full_name $net]]
     set load [expr {[$sta_net capacitance $corner max] * 1e15}]
     set fanout [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    # The functional input of a mux or an AND-OR, the shift one in shift.
+    set clock_inputs {A A0 CLK}
+    if {[string match *__a22o_* [get_property $inst ref_name]]} {
+      set clock_inputs [expr {[info exists ::sdc_mode] && $::sdc_mode eq "shift" ? "B1" : "A1"}]
+    }
     set input ""
     foreach candidate [get_pins -of_objects $inst -filter "direction == input"] {
       set port_name [get_property $candidate lib_pin_name]
-      if {$port_name in {A A0 CLK}} {
+      if {$port_name in $clock_inputs} {
         set input $candidate
         if {$port_name eq "A0"} {
           break

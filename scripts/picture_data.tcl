@@ -44,7 +44,7 @@ if {$::env(PICTURE_STEP) eq "cells"} {
 }
 
 # CLOCK TREE
-# Every net below the controller's mux, stage by stage, as lines from the
+# Every net below the controller's mux or AND-OR copies, stage by stage, as lines from the
 # driver to each load. Clock gates, buffers and muxes on their data inputs
 # are followed, every other load is a sink.
 if {$::env(PICTURE_STEP) eq "clock"} {
@@ -54,6 +54,15 @@ if {$::env(PICTURE_STEP) eq "clock"} {
   }
   puts $out [concat root [list [$root getName]] [centre_of $root]]
   set drivers [list [$root findITerm X]]
+  # An AND-OR root stands for every copy of it on the same enable.
+  if {[regexp {__a22o_} [[$root getMaster] getName]]} {
+    set drivers {}
+    foreach iterm [[[$root findITerm A2] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [regexp {__a22o_} [[[$iterm getInst] getMaster] getName]]} {
+        lappend drivers [[$iterm getInst] findITerm X]
+      }
+    }
+  }
   for {set level 1} {$drivers ne ""} {incr level} {
     set next {}
     foreach driver $drivers {
@@ -75,7 +84,8 @@ if {$::env(PICTURE_STEP) eq "clock"} {
           set kind gate
           lappend next [$inst findITerm GCLK]
         } elseif {[regexp {__(clk)?(buf|inv|dlybuf|dlygate|dlymetal)\w*_\d+$} $master]
-            || ([regexp {__mux2i?_} $master] && [[$iterm getMTerm] getName] in {A0 A1})} {
+            || ([regexp {__mux2i?_} $master] && [[$iterm getMTerm] getName] in {A0 A1})
+            || ([regexp {__a22o_} $master] && [[$iterm getMTerm] getName] in {A1 B1})} {
           set kind buffer
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal]} {
