@@ -805,3 +805,130 @@ table. Where the fix is a layout run, the run is r27 or r28.
        is unchanged.
      - ``truncated_reset`` logs the edge of the first access after each
        reset (4 and 4 in every run).
+
+Clock controller derivative (release 3.0)
+=========================================
+
+Release 3.0 replaces the pulse gate and mux of each fast controller by one
+AND-OR with a latched enable, and balances the clk_core tree tighter. The
+plan's own review found five serious issues, listed here as X1 to X5 (C is
+taken in this file). The changed specification (Clocking and modes, Clock
+controller) was then reviewed by one reviewer with only the requirements,
+the specification, the interface's Test mode section, the RTL and the
+constraints, who found K1 to K6. Runs r30 to r32 are in the run table.
+
+.. list-table:: Findings of the plan review of the derivative
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - The latest-sink estimate left out stages: 0.06 ns of wire between
+       stages, a last repeater that the plan dropped although its item is
+       880 um away, and the AND-OR driving five loads.
+     - serious
+     - The placed-tree report gives every stage of each class's latest
+       sink with the wire ahead of it, and a run's last repeater is left
+       out only where the one ahead stands within 150 um of the fork, never
+       ahead of a macro clock pin.
+     - ``make clock-estimate`` (r30, r32); the clock report at ss.
+   * - X2
+     - Copies of the AND-OR load the clk_core pin, which the limits'
+       buf_2 drives, so the pin stage grows from 0.12 to about 0.4 ns.
+     - serious
+     - The controller trial counts the limits' driver, the copies' inputs
+       and the latch, and chose the number of copies; the insertion target
+       stays listed.
+     - ``make controller-trial`` (r30); the clock report.
+   * - X3
+     - Release 2.0's balance to 0.35 ns on estimates left the routed window
+       at 0.65 ns and more.
+     - serious
+     - Balance to 0.30 ns on estimates, DFI registers included, and two
+       re-balance rounds on the extraction in the ECO stage.
+     - The clock report at ss, tt and ff (r32).
+   * - X4
+     - In shift the timer passes no constant through the latch, so
+       clk_core would reach the scan flops with clk_shift.
+     - serious
+     - Shift mode sets the case on the latch output (Clock controller).
+     - Sign-off shift-mode slack and the constraint checks (r32).
+   * - X5
+     - No gating check would be inferred on an AND-OR, so the enable would
+       go unchecked.
+     - serious
+     - Explicit data checks from each copy's functional clock pin to its
+       enable pin in func and capture, with multicycle settings that put
+       them on the right edges (Clock controller).
+     - The checks' timing report in r32, and the enable check of the
+       capture simulation on the routed netlist.
+
+.. list-table:: Findings of the review of the specified controller
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - ``scan_en`` is a case constant in every mode, so its arrival at the
+       copies' shift selects is never timed. On the placed database it took
+       7 to 10 ns, through one AND shared by both controllers 2.65 mm
+       apart. A late change could clip the first shift pulse, or let the
+       clk_ctl capture pulse through to the fast domains.
+     - serious
+     - Each controller has its own AND, placed beside its copies. The
+       interface now gives the lead: ``scan_en`` changes at least 10 ns
+       from a ``clk_shift`` edge, and the clk_ctl pulse comes at least
+       10 ns after its fall. The clock report checks that ``scan_en``
+       reaches every copy within that lead at every corner. The case on
+       ``scan_en`` is kept in shift, since timing it would also time the
+       8,300 scan mux selects that the protocol holds.
+     - The clock report's scan_en rows (r32); the test-mode bench case that
+       moves ``scan_en`` at the protocol's limits.
+   * - K2
+     - The specification's Clock tree section still described the pulse
+       gate and mux, their stage delays and the DFI window built on them.
+     - serious
+     - Rewritten for the AND-OR, its copies and the latch, with the trial's
+       figures and the routed ones.
+     - The clock report and ``make clock-estimate`` (r32).
+   * - K3
+     - Six copies with ten loads each left 0.45 ns of slew at the run
+       roots on estimates, close to the 0.5 ns limit.
+     - minor
+     - Eight copies, at most eight loads each.
+     - The clock report's clock-path slew at every corner (r32).
+   * - K4
+     - The layout tool's timer infers a gating check on the AND-OR and the
+       sign-off timer does not; the constraints' loop over the copies
+       could match nothing without a message.
+     - minor
+     - The constraints switch the inferred check off and keep the explicit
+       ones, and stop when the latch is found but no copy. The layout
+       tool's warning on the negative hold multiplier is expected.
+     - Sign-off's exceptions and sdc checks (r32).
+   * - K5
+     - The pulse count has no reset. A count of 3 from power-up gave three
+       pulses, and a capture after a short ``scan_en`` high gave none.
+     - minor
+     - The count stops at two, so an unknown count gives no pulse. The
+       interface requires ``scan_en`` high for four ``clk_core`` periods
+       before each fall.
+     - The capture benches, which shift before every capture. A four-state
+       run from an unknown count was not made.
+   * - K6
+     - The claim that the domain resets contain a runt at a ``test_mode``
+       change left out the SRAMs and the clock gates, and no bench tried
+       it; two RTL benches entered test mode against the rule.
+     - minor
+     - The interface states that memory contents are not kept across a
+       ``test_mode`` change. The capture bench on the routed netlist enters
+       test mode under the resets with ``scan_en`` low.
+     - Listed: no bench changes ``test_mode`` inside a latch's window.

@@ -206,9 +206,9 @@ Test
 ----
 
 The test pins are on the east edge. They are static in each mode, apart from
-the scan data and ``scan_en``, which are timed on ``clk_shift``. In functional
-mode ``test_mode`` and ``scan_en`` are 0 and the other test inputs are
-ignored.
+the scan data, which are timed on ``clk_shift``, and ``scan_en``, which
+follows the rules of Test mode below. In functional mode ``test_mode`` and
+``scan_en`` are 0 and the other test inputs are ignored.
 
 =================  ====  =====  =========================================================
 port               dir   width  meaning
@@ -873,7 +873,7 @@ Address bits [1:0] are ignored.
 ======  =====================  ================  ============  =====================================
 addr    name                   access            reset         content
 ======  =====================  ================  ============  =====================================
-0x000   ID                     RO                0x5645_0204   identification (0x5645_0104 in release 2.0)
+0x000   ID                     RO                0x5645_0204   identification, unchanged in release 3.0 (0x5645_0104 in release 2.0)
 0x004   CONTROL                RW and W1         0             commands
 0x008   STATUS                 RO                0             state and flags
 0x00C   IRQ_STATUS             W1C               0             interrupt events
@@ -913,7 +913,9 @@ All energy and cost registers are unsigned. The counters wrap at 2^32.
    * -
      - [15:8]
      - RO
-     - version, 2 (1 in release 2.0)
+     - version, 2 (1 in release 2.0). It counts functional revisions of
+       the register map, so release 3.0, which has release 2.1's function,
+       keeps 2.
    * -
      - [31:16]
      - RO
@@ -1066,11 +1068,31 @@ Test mode
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, so each
 domain's flops follow their reset pin directly, and the reset pins must be
-held high through shift and capture. In shift mode (``scan_en`` at 1) every
-scanned flop is clocked by ``clk_shift``, and each of the 16 chains runs from
-``scan_in[i]`` to ``scan_out[i]``. ``clk_core`` and ``clk_nand`` keep running at
-their functional frequencies in shift and capture, because the clock
-controllers count on them. The clock controllers' own flops are not scanned.
+held high through shift and capture. ``rst_core_n``, ``rst_ctl_n`` and
+``rst_nand_n`` must be asserted, and ``scan_en`` low, while ``test_mode``
+changes, from at least one ``clk_core`` period before the change until at
+least the minimum reset length after it (Clocks, resets and power fail).
+``test_mode`` switches the clock controllers and the clk_ctl clock mux with
+no timing relation to any clock, so each domain's clock can carry a runt
+pulse at that moment.
+
+In shift mode (``scan_en`` at 1) every scanned flop is clocked by
+``clk_shift``, and each of the 16 chains runs from ``scan_in[i]`` to
+``scan_out[i]``. ``clk_core`` and ``clk_nand`` keep running at their
+functional frequencies in shift and capture, because the clock controllers
+count on them. The clock controllers' own flops are not scanned.
+
+``scan_en`` switches the clock controllers between ``clk_shift`` and the
+functional clock, and it is not timed against ``clk_shift`` inside the
+block. Every change of ``scan_en`` must therefore come while ``clk_shift``
+is low, at least 10 ns after its falling edge and at least 10 ns before its
+next rising edge at the pins. The block's own check is that ``scan_en``
+reaches every controller within that lead (clock report, every corner).
+``scan_en`` must also stay high for at least four periods of ``clk_core``
+before each fall, so that the controllers' pulse counts are cleared.
+
+Memory contents are not kept across a change of ``test_mode``, since the
+SRAM clocks can take a runt pulse at that moment.
 
 Capture protocol
 ----------------
@@ -1091,7 +1113,8 @@ A capture of the clk_core or the clk_nand domain follows these steps:
    fell, with ``clk_shift`` still low. Shift then resumes.
 
 A capture of the clk_ctl flops is made with both selects low: ``scan_en``
-falls with ``clk_shift`` low, one ``clk_shift`` pulse is applied, and
+falls with ``clk_shift`` low, one ``clk_shift`` pulse is applied no earlier
+than 10 ns after that fall, and
 ``scan_en`` rises with ``clk_shift`` low again. The clk_core and clk_nand
 flops receive no pulse. ``capture_core`` and ``capture_nand`` are never high
 together.

@@ -306,38 +306,133 @@ pointer always settles before its next value is launched.
 Clock controller
 ----------------
 
-Each of ``clk_core`` and ``clk_nand`` has a clock controller next to its pin
-(``u_core_clock`` and ``u_nand_clock``). Its parts are:
+Each of ``clk_core`` and ``clk_nand`` has a clock controller beside its pin
+(``u_core_clock`` and ``u_nand_clock``). Below the pin its clock passes one
+AND-OR cell, the kit's ``a22o`` behind the ``clock_select`` wrapper. One term
+is the functional clock under a latched enable, and the other is
+``clk_shift`` under the shift select (``scan_en`` and ``test_mode``). The
+controller contains:
 
 - Two synchronizers on the free-running functional clock, for ``scan_en``
   and for the domain's capture select.
-- A two-bit pulse count and a pulse enable on the same clock. While the
-  synchronized ``scan_en`` is high they are cleared. When it is low and the
-  select is high, the enable is high for exactly two cycles.
-- A pulse gate (the kit's latch clock gate) on the functional clock, opened
-  by the enable in capture and held open through its test enable whenever
-  ``test_mode`` is low.
-- A mux between the pulse gate and ``clk_shift``, selected by ``scan_en``
-  and ``test_mode`` together.
+- A two-bit pulse count and a pulse enable on the same clock. The
+  synchronized ``scan_en`` clears them. While it is low and the select is
+  high, the pulse enable is high for exactly two cycles.
+- The enable latch, the kit's ``dlxtn`` behind the ``clock_latch`` wrapper.
+  It is transparent while the functional clock is low. Its input is the
+  pulse enable or the inverse of ``test_mode``, so outside test mode the
+  functional term is always open.
+- The AND-OR.
 
-The functional clock passes the same gate and mux in every mode, so each
-domain has one clock latency in func and capture, and the two modes differ
-by wire and load only. The select and the
-count live on the functional clock, so no step of the switch needs a
-``clk_shift`` edge, and the tester holds ``clk_shift`` low while ``scan_en``
-changes, so the mux always switches between two low inputs. The
-pulses come from consecutive high phases of the functional clock, so they
-are exactly one functional period apart. The unselected domain's gate stays
-closed. ``clk_ctl`` has a plain mux to ``clk_shift`` on ``test_mode``
+The functional clock passes the same AND-OR in func and capture, so each
+domain has one clock latency in both modes. The synchronizers, the count, the
+pulse enable and the latch stay on the free clock and are not scanned.
+
+The layout places a number of clones chosen by the controller trial
+(``make controller-trial``) beside the pin. Every clone has the same four
+inputs and drives its own share of the tree's run roots, and the one latch
+feeds them all.
+
+``clk_ctl`` keeps its plain mux to ``clk_shift`` on ``test_mode``
 (``u_ctl_clock``), and its flops capture on a single ``clk_shift`` pulse.
-The controllers' flops are not scanned.
 
-Capture mode is timed with the clocks defined on the pins and propagated
-through the controllers' gates and muxes, never with clocks created at their
-outputs. The pulse gate's enable is checked against the gate's own setup and
-hold. A simulation of one shift-capture-shift sequence per fast domain shows
-two pulses at the functional period in that domain and none in the other.
-The protocol is given in the interface specification, Test mode.
+A term of the AND-OR may open or close only while its own clock is low. The
+functional term changes only through the latch, which passes a new enable
+only in the low phase of the functional clock. The shift term changes with
+``scan_en``, which the tester moves only while ``clk_shift`` is low.
+``test_mode`` is the one input that meets no clock, and the domain resets
+cover it. Each change is listed below.
+
+.. list-table:: Mode changes at the clock controllers
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - change
+     - what switches
+     - why no clock glitches
+   * - func to shift
+     - ``test_mode`` rises, then ``scan_en`` rises. The latch removes the
+       functional enable in the next low phase of the functional clock,
+       and the shift term opens.
+     - ``test_mode`` changes as in the last row. ``scan_en`` rises with
+       ``clk_shift`` low.
+   * - shift to func
+     - ``scan_en`` falls, then ``test_mode`` falls. The shift term closes,
+       and the latch restores the functional enable in a low phase.
+     - ``scan_en`` falls with ``clk_shift`` low. If a capture select is
+       still high, this fall starts a capture and its two pulses follow.
+       ``test_mode`` changes as in the last row.
+   * - shift to capture
+     - ``scan_en`` falls after the last shift pulse. The shift term
+       closes. The functional term stays closed, because the synchronized
+       ``scan_en`` still holds the pulse enable low.
+     - ``clk_shift`` is held low from the last shift pulse.
+   * - the two capture pulses
+     - The pulse enable rises on an edge of the functional clock and falls
+       two edges later. The latch passes each change in the following low
+       phase, so the AND-OR passes two whole high phases, one functional
+       period apart.
+     - At every AND-OR copy the enable changes only while the functional
+       clock is low there. The latch's own checks and the data checks
+       below time this. The shift select is low and ``clk_shift`` is held
+       low.
+   * - capture to shift
+     - ``scan_en`` rises after the pulses, and the shift term opens. The
+       synchronized ``scan_en`` then clears the count and keeps the pulse
+       enable low.
+     - ``scan_en`` rises with ``clk_shift`` low, and no earlier than the
+       interface allows after its fall. The latch has closed the functional
+       term by then.
+   * - clk_ctl capture
+     - ``scan_en`` falls and later rises with both capture selects low, and
+       ``u_ctl_clock`` passes one ``clk_shift`` pulse.
+     - Neither pulse enable rises, and the shift select is low during the
+       ``clk_shift`` pulse, so ``clk_core`` and ``clk_nand`` get no pulse.
+       ``u_ctl_clock`` does not switch.
+   * - any change of ``test_mode``
+     - The latch input and the shift select of both controllers, the select
+       of ``u_ctl_clock`` and the reset bypasses all switch at once.
+     - ``test_mode`` is timed against no clock. The latch can close as its
+       input changes, so a domain clock can carry a runt pulse or lose part
+       of one. The domain resets are therefore asserted while ``test_mode``
+       changes (interface specification, Test mode), so that a runt reaches
+       only flops held in reset or without a reset value. ``scan_en`` is
+       low, so the shift select stays low.
+
+The clocks are defined on the pins and propagate through the AND-OR and its
+clones in every mode. No clock is created at a controller output. Three
+constraints concern the new cells:
+
+- In shift, case analysis sets the latch output to 0, which cuts the
+  functional term. The case on ``test_mode`` cannot do this, because the
+  timer does not pass a constant through a latch, and without the cut both
+  the functional clock and ``clk_shift`` would reach every scan flop. The case
+  holds in shift because the synchronized ``scan_en`` keeps the pulse
+  enable low.
+- In func and capture, each AND-OR copy has explicit data checks from its
+  functional clock pin to its enable pin, with setup against the rising
+  clock and hold against the falling one. The sign-off timer infers no
+  clock gating check on an AND-OR, so without them the enable would go
+  unchecked. A data check is timed on one edge by default and its hold a
+  cycle early, so multicycle settings from the latch (setup 1, hold -1) put
+  the setup on the next rising edge and the hold on the falling edge that
+  launches the enable. The layout tool's timer does infer a gating check
+  there, which those settings would move by a cycle, so the constraints
+  switch it off; the layout tool warns of the negative multiplier, and
+  that warning is expected.
+- The latch keeps its own setup and hold checks, which time the pulse
+  enable into it.
+
+The ``scan_en`` term is not timed, since ``scan_en`` is a constant in the
+case analysis of every mode. It rests on the test protocol and on the SDF
+simulation.
+
+The capture-pulse simulation of each fast domain runs one
+shift-capture-shift sequence on the routed netlist with SDF at ss and ff.
+It must show two pulses at the functional period in the selected domain and
+none in the other. Timing checks are turned off only on the synchronizers'
+first stages, which sample asynchronous pins. The protocol is given in the
+interface specification, Test mode.
 
 Resets
 ======
@@ -621,161 +716,160 @@ latency window of the DFI flops, slow corner             2.98
 Controller
 ----------
 
-The tree for ``clk_core`` starts at its controller at the north centre.
-The functional clock passes the pulse gate (sdlclkp_4) and the mux
-(mux2_8), each the largest of its kind, abutted beside the pin. The gate
-takes its clock from the pin itself, and the pin's buffer drives only the
-controller's own registers. The controller alone was tried on a placed
-database with ``make controller-trial`` (slow corner, placement estimates,
-mux loads being clkbuf_16 branch buffers beside it):
+The tree for ``clk_core`` starts at its controller at the north centre
+(Clocking and modes, Clock controller). The pin's port buffer (clkbuf_16)
+drives the controller's own registers, its enable latch (dlxtn_4) and
+twelve copies of its AND-OR (a22o_4), abutted beside it, and each copy
+drives five of the 60 loads below it: the 59 run roots and the DFI root.
+``clk_nand`` has one AND-OR on its pin, ahead of its port buffer, driving
+the roots of its five runs. The copies, the latch and the shift select's
+AND are held from every repair once the tree stands.
 
-=====  ============  ==========  =========  ===================
-loads  pin to gate   gate        mux        pin to mux output
-=====  ============  ==========  =========  ===================
-1      0.167         0.355       0.275      0.797
-3      0.167         0.355       0.323      0.845
-4      0.167         0.355       0.344      0.866
-6      0.167         0.355       0.378      0.900
-17     0.167         0.355       0.562      1.085
-=====  ============  ==========  =========  ===================
+The controller alone was tried on a placed database with ``make
+controller-trial``, at the slow corner on placement estimates, with the
+limits' input driver (buf_2) on the pin and clkbuf_16 loads beside the
+copies (r30):
 
-The gate and the mux take 0.68 to 0.70 ns with three or four loads,
-against the plan's 0.65 ns and release 1.1's 0.93 ns with 17, and the
-0.17 ns from the pin to the gate comes on top (design review, F1). So the
-mux drives few loads: the DFI root and, where there are more than six
-runs, one branch buffer beside it for each eight runs (six loads in r25,
-with 36 runs); with six runs or fewer it drives the run roots itself. A
-branch costs about 0.33 ns; it lets the runs stay short and many.
+============================  ======  =====  ========  =======  ===========
+structure                     copies  loads  to copy   copy     to roots
+============================  ======  =====  ========  =======  ===========
+copies on the pin             1       60     0.126     1.867    2.033
+copies on the pin             6       10     0.288     0.682    0.973
+copies on the pin             8       8      0.355     0.676    1.036
+copies on the pin             12      5      0.475     0.641    1.117
+one branch level, on the pin  2       5      0.169     0.451    0.986
+one branch level, on the pin  3       3      0.208     0.418    0.956
+behind the port buffer        8       8      0.452     0.526    0.983
+behind the port buffer        12      5      0.473     0.441    0.914
+behind the port buffer        16      4      0.501     0.434    0.933
+============================  ======  =====  ========  =======  ===========
+
+Each copy's input loads the pin, so on the pin the stage from the limits'
+driver grows from 0.13 ns with one AND-OR to 0.48 ns with twelve copies
+(design review, X2). Behind the port buffer the copies cost the buffer's
+0.3 ns but no more as they grow in number, and twelve copies with five
+loads each reach the run roots at 0.91 ns with 0.26 ns of slew, inside the
+0.95 ns that the plan allows and against 1.22 ns in release 2.0 (pin, gate,
+mux and branch). With 36 runs, where the north half's runs serve up to four
+spines, six copies on the pin gave 0.85 ns, but the spine level cost more
+than it saved.
 
 Structure
 ---------
 
-Below the mux, every register path has these cells:
+Below the controller, every register path has these cells:
 
-- the DFI port registers: the DFI root, a trunk buffer beside the mux for
-  at most eight leaves within 1.2 mm, and the leaf;
-- every other sink: a branch buffer, a run's root buffer beside the mux,
-  the run's repeaters, then at the run's fork a spine buffer, a trunk
-  buffer and a leaf (with the clock gate ahead of the leaf where the
-  registers are gated).
+- the DFI port registers: the DFI root, a trunk buffer beside the
+  controller for at most eight leaves within 1.2 mm, and the leaf;
+- every other sink: a run's root buffer beside the controller, the run's
+  repeaters, a trunk buffer and a leaf (with the clock gate ahead of the
+  leaf where the registers are gated).
 
-A run serves at most four spines within 700 um, or at most three far
-items within 400 um. It is a root buffer that
-drives a wide wire towards the item nearest the mux, through repeaters at
-most 1.2 mm apart, the last at that item, where the run forks; a run
-within 500 um of the mux forks at the root itself. The items of a run are
-spines (at most six trunks within 600 um) in the north half, and in the
-south half, more than 1.25 mm below the root, trunks without a spine and
-the macros' clock pins, which hang on the fork itself (design review, F2).
-A trunk serves at most ten leaves within 400 um, and a leaf at most 16
-registers within 120 um: a leaf buffer (clkbuf_16 for more than eight
-registers, clkbuf_8 for five to eight, clkbuf_4 for fewer, and clkbuf_8 for
-those whose pins span more than 120 um) behind the clock gate, copied with
-the same enable inputs for each further group, or straight on the trunk
-for registers without a gate. A gate that drove its registers itself put
-0.21 ns of slew on the clock pins at tt, against sign-off's 0.15 ns. The
+A run serves one spine's trunks (at most six within 600 um) in the north
+half, or at most three far items within 400 um more than 1.25 mm below the
+root: trunks, or the macros' clock pins, which hang on the fork itself
+(design review, F2). It is a root buffer that drives a wide wire towards
+the item nearest the controller through repeaters at most 1.2 mm apart,
+the last at the fork; a run within 500 um of the controller forks at the
+root itself. The repeater at the fork drives the run's trunks itself, and
+where the run serves a single trunk it is that trunk, since a buffer at
+the same place would only add a stage. A run's last repeater is left out
+only where the one ahead can stand within 150 um of the fork, the
+repeaters then a full segment apart, and never ahead of a macro clock pin
+(design review, X1). A trunk serves at most ten leaves within 400 um, and a
+leaf at most 16 registers within 120 um: a leaf buffer (clkbuf_16 for more
+than eight registers, clkbuf_8 for five to eight, clkbuf_4 for fewer, and
+the next size where the pins span more than 120 um) behind the clock gate,
+copied with the same enable inputs for each further group, or straight on
+the trunk for registers without a gate. A gate that drove its registers
+itself put 0.21 ns of slew on the clock pins at tt, against sign-off's
+0.15 ns, and a clkbuf_8 over eight registers 0.157 ns (r31). The
 directory's read registers load on an enable rather than behind a gate,
 since they stand at the far end of the tree.
 
-The root, repeater and spine wires take a wide rule on met3 and met4
-(0.6 um width and spacing, twice the minimum). All tree cells are clkbuf_16
-except the leaves. Every clock path is held to 0.5 ns of transition at
-every corner, set in each mode's constraints as a clock-path limit and
-measured by the clock report on the extraction of the final layout at
-every pin of the trees. Repeaters 1.35 mm apart routed to 1.65 mm of wire
-and 0.56 ns (run r23b); at 1.2 mm the worst is 0.43 ns (r25).
+The root and repeater wires take a wide rule on met3 and met4 (0.6 um width
+and spacing, twice the minimum). All tree cells are clkbuf_16 except the
+leaves. Every clock path is held to 0.5 ns of transition at every corner,
+set in each mode's constraints as a clock-path limit and measured by the
+clock report on the extraction of the final layout at every pin of the
+trees. Repeaters 1.35 mm apart routed to 1.65 mm of wire and 0.56 ns (run
+r23b). At 1.2 mm the worst was 0.43 ns in r25, but one segment of 1.17 mm
+routed to 1.48 mm and 0.52 ns in r31, so the ECO stage splits a tree net
+over 0.47 ns with a clkbuf_16 halfway along it.
 
 Stage budget
 ------------
 
-The stage delays at the slow corner, measured on release 1.1 and on the
-placed trees of this floorplan, are: pin to the gate 0.12 to 0.17 ns, the
-controller 0.70 to 0.75 ns, a branch 0.33 ns, a root or repeater that
-drives 0.8 to 1.2 mm of run 0.40 to 0.55 ns, a spine 0.35 to 0.45 ns, a
-trunk 0.30 to 0.45 ns, a clock gate ahead of its leaf 0.30 to 0.35 ns and a
-leaf 0.26 to 0.30 ns. Their sums per class of sink (pin and controller
-included, one repeater for every 1.2 mm of run beyond the first), the
-arrivals on the placed tree before the balance (``make clock-estimate``)
-and on the routed layout (clock report), both of r25:
+The stage delays at the slow corner on the placed trees of release 3.0
+(r30, r31) are: the pin and its buffer 0.40 to 0.45 ns, a copy of the
+AND-OR with five loads 0.44 to 0.46 ns, a root or repeater that drives 0.6
+to 1.2 mm of run 0.40 to 0.55 ns, the fork's repeater 0.37 to 0.43 ns, a
+trunk 0.30 to 0.36 ns, a clock gate ahead of its leaf 0.31 to 0.35 ns and a
+leaf 0.25 to 0.31 ns, with 0.00 to 0.03 ns of wire between stages. Each
+class's latest sink on the placed tree before the balance (``make
+clock-estimate``, stage by stage with the wire ahead of each) and the
+routed arrivals after the balance and the re-balance (clock report) are
+given in the run records; their summary at ss:
 
-============================  ======================================  =======  ==========  ============
-sinks                         path below the controller               stages   placed      routed
-============================  ======================================  =======  ==========  ============
-DFI port registers            DFI root, trunk, leaf                   2.1-2.5  1.7 to 2.3  2.43 to 2.64
-gated registers, north half   branch, root, repeater beyond 500 um,   2.9-3.9  2.5 to 3.4  3.02 to 3.60
-(framers, datapath, control,  spine, trunk, gate, leaf
-row 2's staging banks)
-framer rings' clock pins      as registers, on ungated leaves         2.4-3.2  2.4 to 2.8  3.10 to 3.24
-tracker and walker, gated     branch, root, one or two repeaters,     3.2-4.1  2.9 to 3.3  3.08 to 3.49
-(gap 2-3, 1.4 mm)             trunk, gate, leaf
-directory read registers      branch, root, two or three repeaters,   3.2-4.2  2.9 to 3.3  3.22 to 3.67
-(2.3 to 2.6 mm)               trunk, leaf
-directory macros' clock pins  branch, root, two or three repeaters    2.3-3.0  2.5 to 3.0  3.15 to 3.38
-``clk_nand``                  its controller, root, repeater, spine,  2.0-2.9  1.7 to 2.4  2.01 to 2.47
-                              trunk, gate, leaf (one run)
-============================  ======================================  =======  ==========  ============
+.. BEGIN CLOCK CLASSES
 
-The placed figures are before the balance, the routed ones after it. The
-routed tree is later than the placed one by about 0.3 ns at the latest
-sink (r20: 4.31 estimated, 4.64 routed; r24: 3.58 estimated, 3.90
-routed; r25: 3.42 estimated, 3.67 routed). Before the balance only the DFI registers, the framer rings and
-the directory macros' clock pins are within the plan's 3.0 ns less that
-gap; the balance raises every class but the DFI registers to about 3.1 ns
-or more routed, and the latest sink, a directory read register of row 4,
-is at 3.67 ns (3.90 ns in r24, where far items shared runs four at a time
-within 700 um and one hung on 1.1 mm of fork wire). The plan's estimate assumed that the root drives the trunks
-of the north half directly and the tracker's trunks after one repeater;
-with about 800 leaves the fan-out needs a spine or a branch level more,
-and the routed runs are 10 to 30 % longer than the planned ones. The miss is listed as open with the stage
-table of the latest sink. ``clk_nand`` has one run along the south strip
-and stays within its 3.5 ns; the budgets of its stream ports are timed by
-sign-off from the mean arrival of its tree.
+Filled from the release run.
+
+.. END CLOCK CLASSES
 
 Balance and window
 ------------------
 
-Delay cells balance the early branches up to 0.35 ns below the latest
+Delay cells balance the early branches up to 0.30 ns below the latest
 sink on the estimates, ahead of the leaves and at the far macros' clock
-pins, and never sit on the path of the latest sink. A clkbuf_1 ahead of a
-macro clock pin put 0.1505 ns on it at tt (r23c), so the cell next to a macro
-pin is at least a clkbuf_4. The DFI port registers are held at 2.5 ns on
-the estimates, about 2.6 ns routed, inside the 2.98 ns that the output
-budget leaves; each output register drives its pin at four times the
-drive. With the latest sink at 3.67 ns routed, a 0.6 ns window over every
-sink would put the DFI registers above 3.07 ns, past their output budget,
-so the DFI window stays open with the insertion target.
+pins, the DFI registers included, and never sit on the path of the latest
+sink. The DFI port registers are padded to 2.70 ns at most on the
+estimates, about 2.85 ns routed: at 2.75 ns they routed to 2.91 ns, where
+43 DFI outputs failed setup by up to 0.06 ns (r31). A clkbuf_1 ahead of a
+macro clock pin put 0.1505 ns on it at tt (r23c), so the cell next to a
+macro pin is at least a clkbuf_4. No delay cell adds less than about
+0.25 ns ahead of a leaf at ss, so the balance on the estimates reaches its
+floor only to within that step.
+
+Routing spreads the placed arrivals: by 0.19 ns at the latest sink and up
+to 0.17 ns at the DFI registers in r31. So the ECO stage begins with two
+re-balance rounds on the extraction at ss (Closure after routing): a leaf
+or macro pin more than 0.6 ns below the latest sink is padded to 0.4 ns
+below it, and a DFI leaf to 2.90 ns at most and to no more than the setup
+slack of its registers' output paths allows. The DFI port registers must
+lie inside the 0.6 ns window below the latest sink and at 2.98 ns or
+earlier, so the window can close only with the latest sink at 3.58 ns or
+earlier.
 
 The DFI read registers share the DFI roots. The DFI read data is
-registered about 2.5 ns after the edge at the pin and changes 1.5 ns after
-it, so each of the 145 read inputs passes two delay cells (dlygate4sd3 and
-dlygate4sd2, 1.4 ns at the slow corner and 0.5 ns at the fast one) placed
-beside its register in the north strip at placement (design review, F4:
-the port registers stayed near 2.5 ns, so the planned delay stayed as in
-release 1.1). With the registers at up to 2.64 ns routed, the check at
-the slow corner needs 1.5 + 0.95 d >= 1.05 x 2.64 + 0.05 plus the
-register's hold time, so d about 1.39 ns, close to the 1.4 ns planned. Hold
-is therefore repaired at both corners: the ECO rounds repair it on each
-corner's extraction, and sign-off's hold at ss and ff passes on every
-input (r25).
+registered about 2.85 ns after the edge at the pin and changes 1.5 ns after
+it, so each of the 145 read inputs passes three delay cells (dlygate4sd3,
+dlygate4sd2 and dlygate4sd1, about 1.85 ns at the slow corner and 0.65 ns
+at the fast one) placed beside its register in the north strip at
+placement. The check at the slow corner needs 1.5 + 0.95 d >= 1.05 x 2.9 +
+0.05 plus the register's hold time, so d of about 1.75 ns. Hold is repaired
+at both corners: the ECO rounds repair it on each corner's extraction.
 
-``clk_nand`` starts at the south centre with the same cells, its spines
-along the south strip where its sinks lie. ``clk_ctl`` is built by the same
+``clk_nand`` starts at the south centre with the same cells, its runs along
+the south strip where its sinks lie. ``clk_ctl`` is built by the same
 script and delayed ahead of its mux towards the mean latency of
 ``clk_core``. In shift mode ``clk_shift`` uses the same trees below the
-controllers' muxes. ``clk_shift`` reaches the three muxes through a root
-buffer each beside its port buffer, with repeaters at most 1.2 mm apart on
-wide wire, and is padded to one arrival there, the clk_nand mux later again
-by as much as its tree is shallower than clk_core's. The controllers' own
-synchronizers, pulse count and pulse enable run on the free functional
-clock ahead of the gate; they feed only the pulse gate, whose gating check
-times them, and the clock report leaves them out of the window and the
-skew figure.
+controllers' AND-ORs. ``clk_shift`` reaches each controller (all copies of
+its AND-OR, or clk_ctl's mux) through a root buffer beside its port buffer,
+with repeaters at most 1.2 mm apart on wide wire, and is padded to one
+arrival there, the clk_nand controller later again by as much as its tree
+is shallower than clk_core's. The controllers' own synchronizers, pulse
+count and pulse enable run on the free functional clock ahead of the
+AND-OR. They feed the enable latch, whose checks and the data checks at
+the copies time them, and the clock report leaves them out of the window
+and the skew figure.
 
 ``make clock-estimate`` reports the arrivals of each class at the slow
 corner on the placed tree, before and after the balance, in func and
 capture, with each class's latest stage table. ``make clock-report``
 measures insertion, skew and clock-pin slew at every corner and mode on
-the final extraction.
+the final extraction, and the arrival of ``scan_en`` at every copy's shift
+select against the 10 ns lead that the test protocol gives.
 
 Repair margins
 --------------
@@ -828,8 +922,13 @@ Closure after routing
 ---------------------
 
 The routed database goes through an ECO stage before the final one, in
-six rounds, each on the previous round's result and a fresh extraction
+eight rounds, each on the previous round's result and a fresh extraction
 of it:
+
+- clock, twice: the re-balance of clk_core at ss (Balance and window). The
+  first round also splits a tree net over 0.47 ns of slew with a clkbuf_16
+  halfway along it. These are the only rounds that change the tree, and
+  they route its changed nets again;
 
 - func: from each corner's extraction of the routed layout, the driver of
   every pin over 0.6 ns of slew or over its load at the slow corner takes a
@@ -856,7 +955,8 @@ also padded ends that met hold, 655 to 1,040 of them in the shift round.
 
 Each round legalizes only the new and changed cells and routes their nets
 again with antenna repair and fill, and a round that leaves routing
-violations is not written. The clock nets and every cell on them are held.
+violations is not written. After the clock rounds the clock nets and every
+cell on them are held.
 The repair after global routing works from global-route estimates, which
 miss the detailed router's detours.
 
@@ -1063,145 +1163,11 @@ receive FIFO does not cover the pointer round trip. We expect about
 Metal-only change (release 2.1)
 -------------------------------
 
-Release 2.1 adds IRQ_STATUS.VAULT_TRUNCATED, its enable and ID version 2
+Release 2.1 added IRQ_STATUS.VAULT_TRUNCATED, its enable and ID version 2
 (see the interface, Registers, Vault truncated) to release 2.0's routed
-database, on spare cells and three added cells, with every cell of release
-2.0 in its place.
-The RTL of release 2.0 stays as it is. The change is a patch in ``eco/``
-that ``make eco1-sources`` applies to a copy of the RTL, the reference
-model and the testbench, and ``eco/vault_truncated.tcl`` makes it on the
-final database (``make eco1``), in a build folder of its own.
-
-Logic
-~~~~~
-
-The change lives in the clk_ctl domain of ``ctl_regs``. Its set term reads
-the same report flop that sets VAULT_DONE (``taken_flags[1]``) and the
-MANIFEST_COMPLETE flop of ``vault_control``, which is loaded when the
-manifest page opens and holds until the next vault's manifest, so the two
-belong to the same vault at the VAULT_DONE edge. The manifest flop is on
-``clk_core`` and is timed to the ``clk_ctl`` register like every other
-status input of the register file.
-
-- IRQ_STATUS[4] next = (bit 4 AND NOT (status write strobe AND write data
-  bit 4)) OR (VAULT_DONE report AND NOT MANIFEST_COMPLETE).
-- IRQ_ENABLE[4] next = enable write select ? write data bit 4 : bit 4.
-- ``ctl_irq`` next = old input OR (bit 4 of both registers).
-- Read data bit 4 gets T = (IRQ_STATUS select AND IRQ_STATUS[4]) OR
-  (IRQ_ENABLE select AND IRQ_ENABLE[4]). The mux of each read data bit ends
-  in an a31oi whose B input zeroes unmapped addresses, and an a221oi drives
-  its first product. Both inputs of that a221oi's B product take T in an
-  OR, (B1 | T) AND (B2 | T) = B1 AND B2 | T, so the product carries T and
-  the mapping check after it still holds.
-- Read data bit 9 takes the ID select into the B product of its own
-  a221oi in the same way. Bit 8 takes the select through one input of an
-  a21oi of its mux, and that input moves to a tie cell's low output.
-
-The script finds every net from the register file's registers. The status
-write strobe is the one net two levels ahead of all four IRQ_STATUS bits,
-and the enable write select the net that pairs with the write data in the
-load mux of every IRQ_ENABLE bit. The read selects are the nets that the
-read mux pairs with IRQ_STATUS and IRQ_ENABLE bits 1 to 3, and the ID
-select is the one net in the read cone of every bit that ID sets and of no
-other bit. A search that ends on more or fewer than one net stops the
-script, and so does a read mux of another shape.
-
-Spares and added cells
-~~~~~~~~~~~~~~~~~~~~~~
-
-The change takes 27 gates (24 spares and three added cells) and two spare
-registers with an asynchronous reset. The gate count is set by the wire,
-not the logic. The nets that the change taps near the read mux (the
-IRQ_STATUS and IRQ_ENABLE read decodes, the write data register and the
-VAULT_DONE report) come from x1 cells, at 0.18 to 0.36 ns of slew at the
-slow corner. The first layout tapped them from spare_g04 and spare_g01,
-100 to 400 um away, and sign-off read 0.83 to 1.87 ns against the 0.75 ns
-limit on 48 pins (run r27). Only inverters and muxes can drive the 300 um
-between two groups, so every long connection costs a repeater.
-
-``spare_g04`` is the only group within 130 um of those drivers, and its 11
-gates are all taken by the read terms and by the repeaters that reach the
-interrupt group, ``spare_g01``, 300 um north. Three more cells are needed
-beside the x1 drivers, so the spares within reach fall three gates short.
-The change therefore adds three cells, each on the site of a fill cell of
-its own width, and moves none: a buf_2 beside the read decode, a buf_2
-beside the write data register, and an and2b_4, a third of the way from
-the report register to ``spare_g09``, which repeats MANIFEST_COMPLETE from
-beside its register. Sign-off then holds the placement of every release
-2.0 cell in place of the base layers, and holds the added cells to three.
-
-.. BEGIN SPARE MAP
-
-Written by ``scripts/spare_map.tcl`` (``make spare-map``) from the database of commit f07d9b7 (run r28). 27 spare cells used in spare_g01, spare_g04, spare_g09, and 3 cells added; 246 spare cells are left, besides the tie cells.
-
-============================================================================  =======================  ========  ========================================  =============
-function                                                                      spare cell               master    pins driven                               farthest (um)
-============================================================================  =======================  ========  ========================================  =============
-IRQ_STATUS read select, repeated beside its decoder                           eco1_status_read_buffer  buf_2     spare_g04_nand2_0/A                       93
-set term, VAULT_DONE report and not MANIFEST_COMPLETE                         eco1_truncated_gate      and2b_4   spare_g01_inv_0/A                         344
-write data bit 4, repeated beside its register                                eco1_write_data_buffer   buf_2     spare_g01_nand2_0/B, spare_g01_mux2_0/A0  233
-set term inverted                                                             spare_g01_inv_0          inv_2     spare_g01_nand2_2/B                       10
-IRQ_STATUS[4] inverted                                                        spare_g01_inv_1          inv_2     spare_g01_inv_2/A, spare_g01_nor2_0/A     7
-IRQ_STATUS[4] repeated to the read group                                      spare_g01_inv_2          inv_2     spare_g04_nand2_0/B                       294
-ctl_irq register input                                                        spare_g01_inv_3          inv_2     u_ctl_regs.ctl_irq$_DFF_PN0_/D            321
-next IRQ_ENABLE[4], load mux on the IRQ_ENABLE write select                   spare_g01_mux2_0         mux2_2    spare_g04_sdfrtp_0/D                      289
-W1C clear of bit 4, NAND of the IRQ_STATUS write strobe and write data bit 4  spare_g01_nand2_0        nand2_2   spare_g01_nand2_1/B                       6
-bit 4 kept unless cleared                                                     spare_g01_nand2_1        nand2_2   spare_g01_nand2_2/A                       2
-next IRQ_STATUS[4], kept or set                                               spare_g01_nand2_2        nand2_2   spare_g01_sdfrtp_0/D                      10
-IRQ_STATUS[4] and IRQ_ENABLE[4]                                               spare_g01_nor2_0         nor2_2    spare_g01_nor2_1/B                        9
-NOR of the old ctl_irq input and the new term                                 spare_g01_nor2_1         nor2_2    spare_g01_inv_3/A                         11
-IRQ_ENABLE[4] again                                                           spare_g01_nor2_2         nor2_2    spare_g01_mux2_0/A1                       18
-IRQ_STATUS[4] register                                                        spare_g01_sdfrtp_0       sdfrtp_1  spare_g01_nand2_1/A and 2 more            120
-IRQ_ENABLE[4] inverted, to the interrupt group                                spare_g04_inv_0          inv_2     spare_g01_nor2_0/B and 2 more             316
-B1 of bit 4's first product or the term                                       spare_g04_inv_1          inv_2     _26818_/B1                                99
-B2 of bit 4's first product or the term                                       spare_g04_inv_2          inv_2     _26818_/B2                                97
-B2 of bit 9's first product or the ID select                                  spare_g04_inv_3          inv_2     _26873_/B2                                116
-B1 of bit 9's first product or the ID select                                  spare_g04_mux2_0         mux2_2    _26873_/B1                                112
-IRQ_STATUS read and bit 4                                                     spare_g04_nand2_0        nand2_2   spare_g04_nand2_2/A                       6
-IRQ_ENABLE read and bit 4                                                     spare_g04_nand2_1        nand2_2   spare_g04_nand2_2/B                       2
-read data bit 4 of either register                                            spare_g04_nand2_2        nand2_2   spare_g04_nor2_0/B, spare_g04_nor2_1/B    17
-B1 of bit 4's first product or the term, inverted                             spare_g04_nor2_0         nor2_2    spare_g04_inv_1/A                         4
-B2 of bit 4's first product or the term, inverted                             spare_g04_nor2_1         nor2_2    spare_g04_inv_2/A                         5
-B2 of bit 9's first product or the ID select, inverted                        spare_g04_nor2_2         nor2_2    spare_g04_inv_3/A                         3
-IRQ_ENABLE[4] register                                                        spare_g04_sdfrtp_0       sdfrtp_1  spare_g04_inv_0/A and 2 more              19
-constant 0 in place of bit 8's ID select                                      spare_g04_tie            conb_1    spare_g04_sdfxtp_0/D and 4 more           100
-MANIFEST_COMPLETE inverted                                                    spare_g09_inv_0          inv_2     spare_g09_inv_1/A                         5
-MANIFEST_COMPLETE repeated                                                    spare_g09_inv_1          inv_2     eco1_truncated_gate/A_N                   308
-============================================================================  =======================  ========  ========================================  =============
-
-.. END SPARE MAP
-
-Registers, clocks and scan
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each spare register takes the nearest copy of the clk_ctl reset with the
-same source and sense as the IRQ registers' and the strongest driver (a
-buf_16), and the nearest clk_ctl leaf net that no clock gate lies ahead
-of. As in the flow's leaf rule, a leaf driver below size 8 is taken only
-within 120 um, so the IRQ_STATUS[4] register hangs 221 um from a clkbuf_16
-and the IRQ_ENABLE[4] register 35 um from a clkbuf_4. Both join scan chain
-13, the clk_ctl chain, after its member nearest to them: the register
-takes that member's scan output and scan enable, and the next member takes
-the register's output. The chain grows from 472 to 474 flops, and the
-change writes the chain file that the hand-off scan description and the
-scan shift simulation read.
-
-Routing
-~~~~~~~
-
-Every net that gains or loses a pin (the nets of the change, the tie nets
-of the used groups, the two leaf nets, the reset and scan nets and the nets
-that the change taps) loses its wire and is routed again by an incremental
-global route and a detailed route. Every other net is held under
-dont_touch. Antennas are cured by metal bridges alone
-(``detailed_route -bridge_antennas``), since the change adds no diode.
-
-The routers do not keep to the touched nets. The new wires leave about 60
-tracks of overflow in the crowded logic between the framer macros, and the
-incremental global route reroutes the nets around it, dont_touch or not;
-the detailed router then moves neighbours to reach the spare cells' pins,
-which stand among wired logic. Sign-off counts every net whose wire
-changed as rerouted. A global route with unlimited capacity moved more
-nets, and a detailed route alone left longer wires and failed the slew
-limit. ``make check-eco1-route`` fails while any other net moves, and the
-figure stands in the pending list.
+database, on spare cells and three cells added on fill sites, with every
+cell of release 2.0 in its place. The change was a patch to a copy of the
+RTL, the reference model and the testbench, and a scripted stage on the
+final database. Release 3.0 has the change in the RTL, so its layout keeps
+the full set of spare cells (Spare cells). Release 2.1's logic, spare map
+and routing are in its commit, f07d9b7, and its run record (r27, r28).

@@ -647,8 +647,10 @@ against the patched unit from a reset of 8 ticks:
 Test-mode bench
 ---------------
 
-``tests/test_clocking_tb.sv`` drives and reads the ports alone. Its run
-``capture`` is the extra bench of the sign-off configuration. Every output
+``tests/test_clocking_tb.sv`` drives the ports and reads them, and reads
+the clock at the outputs of the clock controllers' kit cells through probes
+bound into them. Its runs ``capture`` and ``limits`` are the extra bench of
+the sign-off configuration. Every output
 comes from a flop, so a capture pulse shows at a functional output whenever
 that flop has a known next value. We set up such values in functional mode
 and then enter shift with ``clk_shift`` low:
@@ -678,6 +680,32 @@ passes on the RTL in 20 of 20 random starts in the simulator that sign-off
 uses (``+verilator+rand+reset+2``, seeds 1 to 20), and on the release's
 routed netlist in the four-state simulator with the make include's netlist
 options.
+
+Its run ``limits`` moves ``scan_en`` at the protocol's limits with the
+functional clocks running. It enters test mode under the resets with
+``scan_en`` low, and then makes 56 captures of the fast domains (two
+domains, ``scan_en`` falling right after the last shift pulse or at the end
+of that shift cycle, rising exactly eight periods later or later, each at
+seven phases of the functional clock, on its edges and 10 ps to either side)
+and four clk_ctl captures. Since the RTL has no delays, 10 ps stands for the
+interface's 10 ns lead. At seven clock pins (both fast roots, four gated
+fast pins and one clk_ctl gate) every pulse must match a ``clk_shift`` pulse
+or a capture pulse of the selected domain, no pulse or low time may be
+shorter than 40 % of its period, every shift pulse must reach every pin,
+and no fast pin may take the clk_ctl pulse. The selected root must take
+exactly two pulses one period apart, and an output may change only when
+its own domain is clocked. The run fails if a planned phase is never hit.
+It failed on copies of the controller whose latch is transparent while the
+clock is high (21 errors) or whose shift select comes from the synchronized
+``scan_en`` (which only this run catches), and on copies without the latch,
+with one or three pulses, or with the count cleared by the raw ``scan_en``.
+Its pin probes find the controller cells by their kit names, so it runs on
+the RTL and on netlists without copies or resizing, not on the routed one.
+
+The ``capture`` run enters test mode in mid-vault with the resets released,
+against the interface's rule for ``test_mode``. In the RTL the change cannot
+cut a pulse, and the run needs the state that the vault leaves, so it is
+kept as it is; the benches on the routed netlist follow the rule.
 
 Its run ``chains`` needs the scan chains, so it runs only on a netlist with
 scan inserted. On the RTL, where ``scan_out`` is tied low, it fails at once
@@ -770,11 +798,12 @@ task once, rather than once at every call.
 Release 2.1 bench
 =================
 
-Release 2.1's RTL, reference model and testbench are release 2.0's with the
-patches in ``eco/`` (``make eco1-sources``), and the change's sign-off
-configuration runs the patched bench on the patched RTL and on the final
-netlist of the metal-only change. The bench for the change was written from
-the interface specification, not from the RTL patch.
+Release 2.1's RTL, reference model and testbench were release 2.0's with
+patches applied, and its own sign-off configuration ran the patched bench on
+the patched RTL and on the final netlist of the metal-only change. The bench
+for the change was written from the interface specification, not from the
+RTL patch. Release 3.0 has the patched RTL, model and bench in place, and
+the two runs below among the design's bench runs.
 
 The model gives the ID value and the interrupt bits of 2.1, and every
 checked vault now checks IRQ_STATUS[4] against the manifest's complete flag
