@@ -31,7 +31,9 @@ if {$sdc_mode eq "shift"} {
   # A data check is timed on one edge by default, and its hold a cycle
   # early. The latch launches the enable on the falling edge, so its setup
   # goes to the next rising edge and its hold to that same falling edge.
-  # The latch drives nothing but the copies' enables.
+  # The latch drives nothing but the copies' enables. The capture bench on
+  # the routed netlist checks at every copy, with SDF at ss and ff, that the
+  # enable changes only while the clock is low.
   set_multicycle_path 1 -setup -from [get_cells u_core_clock.u_enable_latch.u_cell]
   set_multicycle_path -1 -hold -from [get_cells u_core_clock.u_enable_latch.u_cell]
 }

@@ -372,10 +372,37 @@ if {$::env(ECO_MODE) eq "func" || [string match slew* $::env(ECO_MODE)]} {
 # Hold is judged on the extraction itself here, so only ends that miss are
 # repaired. At a margin of 0 or more the repair also pads ends that meet
 # hold narrowly: the shift round of the first layouts on the new tree found
-# no miss and still added 655 to 1,040 buffers.
+# no miss and still added 655 to 1,040 buffers. At -0.001 ns it left an end
+# that missed by 0.0001 ns (r33).
 if {![string match slew* $::env(ECO_MODE)] && !$clock_round} {
-  repair_timing -hold -hold_margin -0.001
+  repair_timing -hold -hold_margin -0.0001
 }
+
+# RESET NETS OF THE ROUND
+# The repairs of a round can put new buffers on the reset nets. They take
+# the triple spacing and the driver sizes that the reset nets got at global
+# route, and a net over 100 um takes size 8 at least: a buf_4 that a slew
+# repair added on 227 um of a reset net reached 0.304 of the supply at ff
+# (r33), and one on 146 um 0.333 once the rounds had routed its neighbours
+# again.
+source $flow_dir/reset_spacing.tcl
+set upsized 0
+foreach name $::reset_net_names {
+  set net [$block findNet $name]
+  set span [net_span $net]
+  set size_wanted [expr {$span > 200.0 ? 16 : ([llength [$net getITerms]] > 17 || $span > 100.0 ? 8 : 0)}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [$inst isDoNotTouch]} {
+      continue
+    }
+    if {[regexp {^(sky130_fd_sc_hd__(clk)?(buf|inv)_)(\d+)$} [[$inst getMaster] getName] -> stem - - size] && $size < $size_wanted} {
+      $inst swapMaster [[ord::get_db] findMaster ${stem}$size_wanted]
+      incr upsized
+    }
+  }
+}
+puts "eco: $upsized drivers of reset nets upsized"
 
 # LEGALIZE NEW AND RESIZED CELLS
 # Cells that kept their master and place are locked for the legalizer and

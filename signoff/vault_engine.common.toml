@@ -111,6 +111,11 @@ names = ["dfi_wrdata_mask[*]"]
 reason = "every write stores whole lines, so the specification ties the write mask low"
 
 [[allow]]
+what = "latch"
+names = ["u_core_clock.u_enable_latch.u_cell", "u_nand_clock.u_enable_latch.u_cell"]
+reason = "each fast clock controller holds its clock enable in a latch that is transparent while the functional clock is low, so that the enable reaches the AND-OR on the clock path only in the low phase (specification, Clock controller)"
+
+[[allow]]
 what = "unread_input"
 names = ["ctl_awaddr[0]", "ctl_awaddr[1]", "ctl_araddr[0]", "ctl_araddr[1]"]
 reason = "registers are 32-bit words, so the two low address bits are ignored by the specification"
