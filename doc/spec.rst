@@ -950,7 +950,7 @@ of it:
   rounds add.
 
 Hold is repaired on the extraction itself, so only the ends that miss are
-padded (a margin of -0.001 ns): at a margin of zero or more the repair
+padded (a margin of -0.0001 ns): at a margin of zero or more the repair
 also padded ends that met hold, 655 to 1,040 of them in the shift round.
 
 Each round legalizes only the new and changed cells and routes their nets
