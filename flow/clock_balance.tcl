@@ -70,7 +70,7 @@ hold_enable_latches
 
 # CONTROLLER SIZES
 # The tree builder's repair of the shift clock's nets took the first
-# AND-OR of clk_core to size 2 (r31), so every copy is set to size 4 again.
+# AND-OR of clk_core to size 2 (r32), so every copy is set to size 4 again.
 foreach controller {u_core_clock u_nand_clock} {
   foreach cell [select_cells $controller] {
     if {[[$cell getMaster] getName] ne "sky130_fd_sc_hd__a22o_4"} {
@@ -214,7 +214,7 @@ foreach name [concat [dfi_output_registers] [dfi_input_registers]] {
 # to 0.30 ns below the latest one on these estimates against the 0.6 ns
 # window. The DFI port registers are held at 2.66 ns at most, about
 # 2.85 ns once routed: at 2.75 and 2.70 ns they routed to 2.91 and 2.89 ns,
-# where DFI outputs failed setup by up to 0.06 and 0.03 ns (r31).
+# where DFI outputs failed setup by up to 0.06 and 0.03 ns (r32).
 set ::balance_window 0.30
 set ::dfi_window 0.30
 set ::dfi_latest 2.66
@@ -273,7 +273,7 @@ foreach pins $::shift_pins {
     incr cells
   }
   # The cell next to the twelve AND-OR copies drives them at size 8: a
-  # clkbuf_2 there left 0.73 ns of slew on their shift inputs (r31).
+  # clkbuf_2 there left 0.73 ns of slew on their shift inputs (r32).
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex [get_pins $pins] 0]] -filter "direction == output"]]
   set driver_inst [$block findInst [get_full_name $driver]]
   if {[string match clk_balance* [$driver_inst getName]] && ![regexp {__clkbuf_(8|16)$} [[$driver_inst getMaster] getName]]} {

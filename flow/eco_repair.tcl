@@ -120,7 +120,7 @@ if {$clock_round} {
   }
   # SLEW ON LONG TREE NETS
   # A run segment that routed 27 % longer than it was placed reached
-  # 0.52 ns of slew at the slow corner against the 0.5 ns limit (r31). A
+  # 0.52 ns of slew at the slow corner against the 0.5 ns limit (r32). A
   # tree net over 0.49 ns at any load gets a clkbuf_16 halfway along its
   # path, down the centre channel and then across, on the same wide rule.
   # The stage it adds makes its run later, so nets within the limit are
@@ -192,7 +192,7 @@ if {$clock_round} {
   puts [format "eco: clk_core %.3f to %.3f ns before the re-balance, floor %.3f ns, DFI %.3f ns" \
     [tcl::mathfunc::min {*}$latencies] $latest $floor $dfi_floor]
   # Delays that each cell was seen to add ahead of a leaf buffer at the slow
-  # corner on the first layouts (r31); each is measured again as it goes
+  # corner on the first layouts (r32); each is measured again as it goes
   # in, on the pin loads of the new net. No cell adds less than about
   # 0.25 ns there, so a pad is taken only where it overshoots the floor by
   # 0.08 ns at most.
@@ -256,7 +256,7 @@ if {$clock_round} {
     # A DFI leaf still below its floor by less than any pad adds takes a
     # smaller size, a step of 0.02 to 0.1 ns, while its registers' clock
     # pins stay within 0.25 ns of slew at ss (about 0.14 ns at tt). On
-    # every leaf this moved 358 cells and routed 712 clock nets again (r31).
+    # every leaf this moved 358 cells and routed 712 clock nets again (r32).
     if {!$is_macro && $target < $floor} {
       foreach smaller {8 4} {
         set arrival [latest_below $inst]

@@ -52,7 +52,7 @@ set ::env(HOLD_SLACK_MARGIN) 0.08
 
 # DFI OUTPUT REGISTERS HELD
 # The repairs size every cell for area once any end fails, and took the DFI
-# output registers from size 4 back to 1 (r31), which left their output
+# output registers from size 4 back to 1 (r32), which left their output
 # paths no slack for the latency that the balance gives them. They are set
 # to size 4 again and held.
 if {![info exists ::env(ECO_MODE)]} {
