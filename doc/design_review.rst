@@ -815,7 +815,7 @@ plan's own review found five serious issues, listed here as X1 to X5 (C is
 taken in this file). The changed specification (Clocking and modes, Clock
 controller) was then reviewed by one reviewer with only the requirements,
 the specification, the interface's Test mode section, the RTL and the
-constraints, who found K1 to K6. Runs r30 to r32 are in the run table.
+constraints, who found K1 to K6. Runs r31 to r34 are in the run table.
 
 .. list-table:: Findings of the plan review of the derivative
    :header-rows: 1
@@ -835,7 +835,7 @@ constraints, who found K1 to K6. Runs r30 to r32 are in the run table.
        sink with the wire ahead of it, and a run's last repeater is left
        out only where the one ahead stands within 150 um of the fork, never
        ahead of a macro clock pin.
-     - ``make clock-estimate`` (r30, r32); the clock report at ss.
+     - ``make clock-estimate`` (r31, r34); the clock report at ss.
    * - X2
      - Copies of the AND-OR load the clk_core pin, which the limits'
        buf_2 drives, so the pin stage grows from 0.12 to about 0.4 ns.
@@ -843,20 +843,20 @@ constraints, who found K1 to K6. Runs r30 to r32 are in the run table.
      - The controller trial counts the limits' driver, the copies' inputs
        and the latch, and chose the number of copies; the insertion target
        stays listed.
-     - ``make controller-trial`` (r30); the clock report.
+     - ``make controller-trial`` (r31); the clock report.
    * - X3
      - Release 2.0's balance to 0.35 ns on estimates left the routed window
        at 0.65 ns and more.
      - serious
      - Balance to 0.30 ns on estimates, DFI registers included, and two
        re-balance rounds on the extraction in the ECO stage.
-     - The clock report at ss, tt and ff (r32).
+     - The clock report at ss, tt and ff (r34).
    * - X4
      - In shift the timer passes no constant through the latch, so
        clk_core would reach the scan flops with clk_shift.
      - serious
      - Shift mode sets the case on the latch output (Clock controller).
-     - Sign-off shift-mode slack and the constraint checks (r32).
+     - Sign-off shift-mode slack and the constraint checks (r34).
    * - X5
      - No gating check would be inferred on an AND-OR, so the enable would
        go unchecked.
@@ -864,7 +864,7 @@ constraints, who found K1 to K6. Runs r30 to r32 are in the run table.
      - Explicit data checks from each copy's functional clock pin to its
        enable pin in func and capture, with multicycle settings that put
        them on the right edges (Clock controller).
-     - The checks' timing report in r32, and the enable check of the
+     - The checks' timing report in r34, and the enable check of the
        capture simulation on the routed netlist.
 
 .. list-table:: Findings of the review of the specified controller
@@ -890,7 +890,7 @@ constraints, who found K1 to K6. Runs r30 to r32 are in the run table.
        reaches every copy within that lead at every corner. The case on
        ``scan_en`` is kept in shift, since timing it would also time the
        8,300 scan mux selects that the protocol holds.
-     - The clock report's scan_en rows (r32); the test-mode bench case that
+     - The clock report's scan_en rows (r34); the test-mode bench case that
        moves ``scan_en`` at the protocol's limits.
    * - K2
      - The specification's Clock tree section still described the pulse
@@ -898,13 +898,13 @@ constraints, who found K1 to K6. Runs r30 to r32 are in the run table.
      - serious
      - Rewritten for the AND-OR, its copies and the latch, with the trial's
        figures and the routed ones.
-     - The clock report and ``make clock-estimate`` (r32).
+     - The clock report and ``make clock-estimate`` (r34).
    * - K3
      - Six copies with ten loads each left 0.45 ns of slew at the run
        roots on estimates, close to the 0.5 ns limit.
      - minor
      - Eight copies, at most eight loads each.
-     - The clock report's clock-path slew at every corner (r32).
+     - The clock report's clock-path slew at every corner (r34).
    * - K4
      - The layout tool's timer infers a gating check on the AND-OR and the
        sign-off timer does not; the constraints' loop over the copies
@@ -913,7 +913,7 @@ constraints, who found K1 to K6. Runs r30 to r32 are in the run table.
      - The constraints switch the inferred check off and keep the explicit
        ones, and stop when the latch is found but no copy. The layout
        tool's warning on the negative hold multiplier is expected.
-     - Sign-off's exceptions and sdc checks (r32).
+     - Sign-off's exceptions and sdc checks (r34).
    * - K5
      - The pulse count has no reset. A count of 3 from power-up gave three
        pulses, and a capture after a short ``scan_en`` high gave none.

@@ -11,36 +11,34 @@ power-fail detector. Test pins are on the east edge. The ports and registers
 are specified in the interface specification.
 
 Figures that change with each layout run name the run that made them.
-Release 2.1 is the current release; its figures come from run r28, the
-figures of release 2.0 from run r25 (commit ad98f5a). Neither is signed
-off (see Known weaknesses).
+Release 3.0 is the current release; its figures come from run r34 (commit
+4bf042c). Releases 2.0 and 2.1 are built from their own commits (r25,
+ad98f5a, and r28, f07d9b7). None is signed off (see Known weaknesses).
 
-Release 2.1
+Release 3.0
 ===========
 
-Release 2.1 is release 2.0 with one functional change made on its routed
-layout: IRQ_STATUS[4] VAULT_TRUNCATED and its enable IRQ_ENABLE[4], which
-``ctl_irq`` counts like bits 0 to 3, and ID version 2 (ID reads
-0x5645_0204). The interface specification gives the set condition and the
-two cases in which a complete vault can also set the bit. Nothing else
-changes for the top:
+Release 3.0 has release 2.1's function (IRQ_STATUS[4] VAULT_TRUNCATED, its
+enable, ID 0x5645_0204) in the RTL, and new clock controllers on
+``clk_core`` and ``clk_nand``: one AND-OR on the clock path, copied twelve
+times on ``clk_core``, in place of the pulse gate and the mux. For the top:
 
-- Ports, pin shapes and positions, the outline, the abstract and every
-  release 2.0 cell in its place are kept; sign-off's frozen check holds
-  them to release 2.0's layout.
-- The change uses 27 spare cells in ``spare_g01``, ``spare_g04`` and
-  ``spare_g09`` and adds three cells on the sites of fill cells (two
-  buf_2 and one and2b_4). No cell was moved or removed.
-- Two spare registers join the ``clk_ctl`` tree, so ``clk_ctl`` has 474
-  sinks instead of 472, and scan chain 13 has 474 flops instead of 472.
-  Every other chain is unchanged; the scan description of 2.1 lists them.
-- The routers moved 182 nets besides the 52 that the change touched, all
-  in the register file's corner of the centre channel (see Known
-  weaknesses). Timing, slew and load still pass at every corner.
+- Ports, pin shapes and positions, the outline and the port budgets are
+  release 2.0's.
+- The clock latencies change (Clocks): ``clk_core`` is 2.63 to 3.35 ns at
+  ss in place of 2.43 to 3.67 ns, and the DFI port registers 2.63 to
+  2.78 ns in place of 2.43 to 2.64 ns. The timing models carry the new
+  figures.
+- ``test_mode`` may change only while ``rst_core_n``, ``rst_ctl_n`` and
+  ``rst_nand_n`` are asserted and ``scan_en`` is low, and memory contents
+  are not kept across the change (interface, Test mode).
+- ``scan_en`` changes at least 10 ns from either edge of ``clk_shift``, and
+  stays high for at least four ``clk_core`` periods before each fall; the
+  clk_ctl capture pulse comes at least 10 ns after ``scan_en`` falls.
+- The spare cells are the full set again, placed by the flow, since no
+  change has used them.
 - The hand-off views (GDS, LEF, a Liberty file for each mode and corner,
-  netlist, SPEF, SDC, scan description) are written again from 2.1's
-  database. The LEF is unchanged but for its date, and the timing models
-  differ from 2.0's by the figures below.
+  netlist, SPEF, SDC, scan description) are written from 3.0's database.
 
 Pins
 ====
@@ -73,7 +71,7 @@ region marks between rows 2 and 3 beside the tracker.
 
 .. BEGIN PIN POSITIONS
 
-Written by ``scripts/pin_table.py`` from the final DEF of commit ad98f5a (run r25). Positions run
+Written by ``scripts/pin_table.py`` from the final DEF of run r34, commit 4bf042c. Positions run
 west to east on the north and south edges and south to north on the west
 and east edges, measured from the die's lower left corner.
 
@@ -162,32 +160,31 @@ a synchronizer or an asynchronous FIFO. In test mode ``clk_core`` and
 capture clock controllers run on them.
 
 Insertion delay from the clock pin to the registers, from the clock report
-of r28 (release 2.1). Release 2.0 (r25) has the same figures to two
-decimals, with 472 ``clk_ctl`` sinks instead of 474. The DFI port registers are clocked
-apart, early, so that the DFI outputs meet their budget at the pin; the
-controllers' own flops, on the free clock ahead of their pulse gates, are
-left out.
+of r34 (release 3.0). The DFI port registers are clocked apart, early, so
+that the DFI outputs meet their budget at the pin; the controllers' own
+flops, on the free clock ahead of their AND-ORs, are left out.
 
 ===================  =======  =============  =============
 domain               mode     ss (ns)        ff (ns)
 ===================  =======  =============  =============
-clk_core             func     2.43 to 3.67   0.86 to 1.32
-clk_core             capture  2.43 to 3.67   0.86 to 1.32
-clk_core (shift)     shift    4.00 to 5.25   1.45 to 1.91
-DFI port registers   func     2.43 to 2.64   0.86 to 0.93
-clk_nand             func     2.01 to 2.47   0.72 to 0.87
-clk_nand             capture  2.01 to 2.47   0.72 to 0.87
-clk_nand (shift)     shift    4.31 to 4.77   1.59 to 1.74
-clk_ctl              func     2.95 to 3.46   1.07 to 1.25
-clk_ctl (shift)      shift    4.14 to 4.64   1.50 to 1.68
+clk_core             func     2.62 to 3.35   0.95 to 1.20
+clk_core             capture  2.62 to 3.35   0.95 to 1.20
+clk_core (shift)     shift    4.38 to 5.11   1.58 to 1.83
+DFI port registers   func     2.62 to 2.78   0.95 to 1.00
+clk_nand             func     1.72 to 2.23   0.63 to 0.79
+clk_nand             capture  1.72 to 2.23   0.63 to 0.79
+clk_nand (shift)     shift    4.15 to 4.66   1.53 to 1.70
+clk_ctl              func     2.58 to 3.02   0.93 to 1.10
+clk_ctl (shift)      shift    4.04 to 4.48   1.46 to 1.63
 ===================  =======  =============  =============
 
-The functional clock passes each controller's pulse gate and mux in every
-mode, so func and capture have one latency. The targets are 3.0 ns on
-``clk_core`` and 3.5 ns on ``clk_nand`` with 0.6 ns of skew at ss;
-``clk_nand`` meets them and ``clk_core`` does not (see Known weaknesses).
-In shift every domain takes ``clk_shift`` through its controller's mux, and
-the three muxes see it within 0.04 ns of each other.
+The functional clock passes each controller's AND-OR in func and capture,
+so the two modes have one latency. The targets are 3.0 ns on ``clk_core``
+and 3.5 ns on ``clk_nand`` with 0.6 ns of skew at ss; ``clk_nand`` meets
+them and ``clk_core`` does not (see Known weaknesses). In shift every
+domain takes ``clk_shift`` through its controller's AND-OR or mux, and
+``scan_en`` reaches every AND-OR copy with at least 2.9 ns of the 10 ns
+lead that the protocol gives to spare, at every corner.
 
 Port timing
 ===========
@@ -236,85 +233,50 @@ uncertainty.
 
 .. BEGIN PORT FIGURES
 
-Figures of run r25 (commit ad98f5a) in ns, written by ``scripts/model_table.py``
+Figures of run r34 (commit 4bf042c) in ns, written by ``scripts/model_table.py``
 (``make port-figures``) from the func models and from the block's own timing
 with that corner's parasitics. Each row gives the worst port of its group.
 
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
 ports                           corner  timed          figure    model  block  figure    model  block
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
-DFI read data (in)              ss      145            setup     0.896  0.896  hold      0.685  0.685
-DFI commands, write data (out)  ss      172 (19 tied)  latest    3.566  3.746  earliest  3.217  3.065
-Channel 0 stream (in)           ss      19             setup     1.402  1.402  hold      1.350  1.350
-Channel 0 stream (out)          ss      19             latest    3.911  4.231  earliest  3.214  3.198
-AXI4-Lite (in)                  ss      61 (4 tied)    setup     4.528  4.528  hold      2.853  2.853
-AXI4-Lite (out)                 ss      42             latest    6.193  6.784  earliest  4.364  4.189
-clk_core insertion              ss                     earliest  0.198  2.425  latest    3.637  3.670
-clk_nand insertion              ss                     earliest  0.191  2.013  latest    2.586  2.472
-clk_ctl insertion               ss                     earliest  2.834  2.948  latest    3.562  3.457
-DFI read data (in)              ff      145            setup     0.177  0.177  hold      0.277  0.277
-DFI commands, write data (out)  ff      172 (19 tied)  latest    1.219  1.292  earliest  1.104  1.051
-Channel 0 stream (in)           ff      19             setup     0.279  0.279  hold      0.528  0.528
-Channel 0 stream (out)          ff      19             latest    1.327  1.450  earliest  1.096  1.105
-AXI4-Lite (in)                  ff      61 (4 tied)    setup     1.190  1.190  hold      1.051  1.051
-AXI4-Lite (out)                 ff      42             latest    2.124  2.343  earliest  1.544  1.483
-clk_core insertion              ff                     earliest  0.079  0.861  latest    1.312  1.318
-clk_nand insertion              ff                     earliest  0.076  0.723  latest    0.918  0.873
-clk_ctl insertion               ff                     earliest  1.029  1.070  latest    1.270  1.248
+DFI read data (in)              ss      145            setup     0.852  0.852  hold      1.080  1.080
+DFI commands, write data (out)  ss      172 (19 tied)  latest    3.866  4.070  earliest  3.528  3.358
+Channel 0 stream (in)           ss      19             setup     2.411  2.410  hold      1.069  1.069
+Channel 0 stream (out)          ss      19             latest    3.750  4.030  earliest  2.998  3.020
+AXI4-Lite (in)                  ss      61 (4 tied)    setup     6.233  6.233  hold      2.283  2.283
+AXI4-Lite (out)                 ss      42             latest    6.019  6.586  earliest  3.908  3.749
+clk_core insertion              ss                     earliest  0.283  2.624  latest    3.228  3.354
+clk_nand insertion              ss                     earliest  0.000  1.721  latest    2.148  2.229
+clk_ctl insertion               ss                     earliest  2.464  2.579  latest    3.169  3.016
+DFI read data (in)              ff      145            setup     0.150  0.150  hold      0.433  0.433
+DFI commands, write data (out)  ff      172 (19 tied)  latest    1.321  1.390  earliest  1.225  1.166
+Channel 0 stream (in)           ff      19             setup     0.740  0.740  hold      0.432  0.432
+Channel 0 stream (out)          ff      19             latest    1.267  1.369  earliest  1.024  1.029
+AXI4-Lite (in)                  ff      61 (4 tied)    setup     1.719  1.719  hold      0.843  0.843
+AXI4-Lite (out)                 ff      42             latest    2.023  2.234  earliest  1.366  1.308
+clk_core insertion              ff                     earliest  0.113  0.947  latest    1.166  1.195
+clk_nand insertion              ff                     earliest  0.000  0.628  latest    0.765  0.793
+clk_ctl insertion               ff                     earliest  0.888  0.930  latest    1.145  1.099
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
 
 .. END PORT FIGURES
 
-Release 2.1 changes no port and no clock tree but for two leaf loads, and
-its models and figures are written again from its own views. They differ
-from 2.0's by 6 ps at most, on the AXI4-Lite ports and ``clk_ctl``.
-
-.. BEGIN PORT FIGURES 2.1
-
-Figures of run r28 (commit f07d9b7) in ns, written by ``scripts/model_table.py``
-(``make port-figures``) from the func models and from the block's own timing
-with that corner's parasitics. Each row gives the worst port of its group.
-
-==============================  ======  =============  ========  =====  =====  ========  =====  =====
-ports                           corner  timed          figure    model  block  figure    model  block
-==============================  ======  =============  ========  =====  =====  ========  =====  =====
-DFI read data (in)              ss      145            setup     0.896  0.896  hold      0.685  0.685
-DFI commands, write data (out)  ss      172 (19 tied)  latest    3.566  3.746  earliest  3.217  3.065
-Channel 0 stream (in)           ss      19             setup     1.402  1.402  hold      1.350  1.350
-Channel 0 stream (out)          ss      19             latest    3.911  4.231  earliest  3.214  3.198
-AXI4-Lite (in)                  ss      61 (4 tied)    setup     4.532  4.532  hold      2.854  2.854
-AXI4-Lite (out)                 ss      42             latest    6.199  6.790  earliest  4.364  4.190
-clk_core insertion              ss                     earliest  0.198  2.425  latest    3.637  3.670
-clk_nand insertion              ss                     earliest  0.191  2.013  latest    2.586  2.472
-clk_ctl insertion               ss                     earliest  2.835  2.950  latest    3.562  3.458
-DFI read data (in)              ff      145            setup     0.177  0.177  hold      0.277  0.277
-DFI commands, write data (out)  ff      172 (19 tied)  latest    1.219  1.292  earliest  1.104  1.051
-Channel 0 stream (in)           ff      19             setup     0.279  0.279  hold      0.528  0.528
-Channel 0 stream (out)          ff      19             latest    1.327  1.450  earliest  1.096  1.105
-AXI4-Lite (in)                  ff      61 (4 tied)    setup     1.193  1.193  hold      1.051  1.051
-AXI4-Lite (out)                 ff      42             latest    2.125  2.345  earliest  1.544  1.483
-clk_core insertion              ff                     earliest  0.079  0.861  latest    1.312  1.318
-clk_nand insertion              ff                     earliest  0.076  0.723  latest    0.918  0.873
-clk_ctl insertion               ff                     earliest  1.029  1.071  latest    1.270  1.249
-==============================  ======  =============  ========  =====  =====  ========  =====  =====
-
-.. END PORT FIGURES 2.1
-
 What the comparison shows:
 
 - Setup and hold at every input agree within 1 ps.
-- The block's latest clock-to-output is 5 to 11% later than the model's at
-  ss (up to 0.59 ns, on ``ctl_rdata[31]``) and 5 to 14% later at ff, where
-  the channel outputs differ most (``ch_tx_data[12]``, 1.450 against
-  1.277 ns). Its earliest is up to 5% earlier (0.19 ns at ss, on
-  ``ctl_rdata[0]``). About 5% each way is the block's OCV, which the
-  models' output arcs do not carry. The rest, on the channel and AXI4-Lite
+- The block's latest clock-to-output is 5 to 10 % later than the model's
+  at ss (up to 0.59 ns, on the AXI4-Lite outputs) and 5 to 11 % later at
+  ff. Its earliest is up to 5 % earlier (0.17 ns at ss, on the DFI
+  outputs). About 5 % each way is the block's OCV, which the models'
+  output arcs do not carry. The rest, on the channel and AXI4-Lite
   outputs, was not traced. The top must add that margin to the models'
-  output arcs (14% late, 5% early) or time the block flat.
-- The models' earliest clock tree path on ``clk_core`` and ``clk_nand``
-  (0.20 and 0.19 ns at ss) is the controllers' own flops at the root, which
-  the clock report leaves out. The latest paths, and the earliest on
-  ``clk_ctl``, agree with the clock report within 0.12 ns.
+  output arcs (11 % late, 5 % early) or time the block flat.
+- The models' earliest clock tree path on ``clk_core`` (0.28 ns at ss) is
+  the controller's own flops behind the port buffer, and on ``clk_nand``
+  (0 ns) the controller's flops on the pin, which the clock report leaves
+  out. The latest paths, and the earliest on ``clk_ctl``, agree with the
+  clock report within 0.16 ns.
 
 Resets and power fail
 =====================
@@ -356,9 +318,11 @@ Test
 ====
 
 The tester sets ``test_mode`` high for shift and capture, and keeps it low
-with ``scan_en`` low in functional mode. There are 16 chains from
+with ``scan_en`` low in functional mode. It changes ``test_mode`` only with
+the three resets asserted and ``scan_en`` low, and moves ``scan_en`` at
+least 10 ns from either edge of ``clk_shift`` (interface, Test mode). There are 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``, each of at most 600 flops and of one clock
-domain (13 on ``clk_core``, 2 on ``clk_nand``, 1 on ``clk_ctl`` in r25 and r28),
+domain (13 on ``clk_core``, 2 on ``clk_nand``, 1 on ``clk_ctl`` in r25, r28 and r34),
 shifted on ``clk_shift`` with ``scan_en`` high. The chain description gives
 each chain's domain, length and order.
 
@@ -393,8 +357,8 @@ Power
   over the block.
 - The static drop limit of 3% per rail is shared between the block and the
   top, since their drops add. The block's own drop, measured from its pins
-  at the slow corner with 8 mW per SRAM, is 0.075% (1.2 mV) in r25 and in
-  r28, which leaves the top 2.92% (46.8 mV at 1.60 V).
+  at the slow corner with 8 mW per SRAM, is 0.075% (1.2 mV) in r25, r28
+  and r34, which leaves the top 2.92% (46.8 mV at 1.60 V).
 
 SRAM views
 ==========
@@ -451,13 +415,12 @@ Checks on the views and the netlist
 -----------------------------------
 
 ``make signoff`` runs ``check-lef`` and ``sim-capture-netlist`` after the
-views, on release 2.0's database and again on 2.1's. In r28 both give what
-r25 gave for 2.0:
+views. In r34:
 
 - ``make check-lef`` reads the abstract back in a fresh layout session with
   the technology LEF alone and compares every pin's shapes, layer and edge
-  with the final DEF: 658 pins equal. ``make test-check-lef`` moves one pin
-  of a copy by 1 um and must fail, which it does on that pin.
+  with the final DEF: 658 pins equal. ``make test-check-lef`` moves one
+  pin of a copy by 1 um and must fail, which it does on that pin.
 - ``make port-figures`` writes the table above from the models and the
   block's own timing at ss and ff. It fails when a port has an arc on one
   side only.
@@ -466,23 +429,19 @@ r25 gave for 2.0:
   models and the SRAM model, at ss and at ff with delays from an SDF that
   the layout tool writes after reading that corner's SPEF. The expected
   ``scan_out`` stream comes from a zero-delay run of the same netlist in
-  which each fast controller's output is replaced by the shift clock and
-  two ideal functional pulses. The bench checks two pulses one functional
+  which each AND-OR copy's output is replaced by the shift clock and two
+  ideal functional pulses. The bench checks two pulses one functional
   period apart at an ungated register of the selected domain, none at the
   other two domains' registers, every ``scan_out`` bit of both unloads
-  against the reference, and that only the captured domain's chains
-  change. Both corners pass. The timing checks report 581 violations at ss
-  and 15 at ff on release 2.0 (r25 and r28 alike), and 581 and 14 on 2.1:
-  7 in the first microsecond (the
-  controllers' first clock edges and their select synchronizers), 528
-  pulse-width misses of at most 42 ps on clk_nand registers of the channel
-  FIFOs at about 5.3 us, early in the first shift load, and 46 setup misses
-  at about 309 us. The bench still finds ``scan_out`` equal to the
-  reference in both unloads; the misses were not traced further and are
-  listed under Known weaknesses. In r15 they were 9 and 3. ``make
-  test-sim-capture-netlist`` gives the clk_core controller one pulse and
-  then three, and must fail; both fail on the pulse count and on 13
-  chains.
+  against the reference, that only the captured domain's chains change,
+  and that every copy's latched enable changes only while its clock is
+  low. Both corners pass with no timing-check violation. The bench enters
+  test mode as the interface requires; its old entry, with ``test_mode``
+  and ``scan_en`` raised together and the clocks starting before the pins
+  had settled, gave release 2.1's 581 violations at ss (run r30). ``make
+  test-sim-capture-netlist`` gives the clk_core controller one pulse, then
+  three, then an enable latch open while the clock is high, and must fail
+  on each.
 
 Spare cells
 ===========
@@ -523,55 +482,35 @@ connects them and its output to the new logic. A spare flop also needs its
 ``CLK`` on a leaf net of its domain's tree near the group, and it stays out
 of the scan chains unless the change rewires one.
 
-Release 2.1 uses the spares below; the specification's spare map gives the
-function of each used cell. ``make check-spares`` on 2.1 reads the used
-cells from ``eco/used_spares.txt`` and holds every other spare to its place
-and tie net, as before.
-
-.. BEGIN SPARES LEFT
-
-Written by ``scripts/spare_map.tcl`` from the database of commit f07d9b7 (run r28). The groups that the change used keep
-the cells below and their tie cell; every other group keeps its 14 cells.
-
-=========  ==================================================
-group      cells left
-=========  ==================================================
-spare_g01  1 sdfxtp
-spare_g04  1 sdfxtp
-spare_g09  2 inv, 1 mux2, 3 nand2, 3 nor2, 1 sdfrtp, 1 sdfxtp
-=========  ==================================================
-
-.. END SPARES LEFT
-
 .. BEGIN SPARE CELLS
 
-Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of commit ad98f5a (run r25):
+Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of run r34, commit 4bf042c:
 294 spare cells in 21 groups, 2627.5 um2 (21 conb_1, 84 inv_2, 21 mux2_2, 63 nand2_2, 63 nor2_2, 21 sdfrtp_1, 21 sdfxtp_1).
 
 =========  =====================  ==============  ===========  =====
 group      region                 site x, y (um)  extent (um)  cells
 =========  =====================  ==============  ===========  =====
-spare_g00  north strip            1078.9, 2624.8  16.1 x 10.9  14
-spare_g01  centre channel, north  849.9, 2333.8   13.3 x 16.3  14
-spare_g02  centre channel, north  1076.9, 2333.8  25.8 x 10.9  14
-spare_g03  centre channel, north  1306.2, 2333.8  17.0 x 10.9  14
-spare_g04  centre channel, north  849.2, 2038.6   18.4 x 13.6  14
-spare_g05  centre channel, north  1077.8, 2035.9  20.2 x 13.6  14
-spare_g06  centre channel, north  1306.6, 2035.9  26.2 x 13.6  14
-spare_g07  gap 1-2, west          367.3, 1925.8   17.0 x 10.9  14
-spare_g08  gap 1-2, east          1786.2, 1925.8  15.6 x 10.9  14
-spare_g09  centre channel, north  848.0, 1739.4   13.3 x 13.6  14
-spare_g10  centre channel, north  1076.4, 1739.4  18.4 x 13.6  14
-spare_g11  centre channel, north  1305.9, 1739.4  25.8 x 13.6  14
-spare_g12  centre channel, north  845.5, 1443.0   20.2 x 19.0  14
-spare_g13  centre channel, north  1079.8, 1440.2  30.8 x 8.2   14
-spare_g14  centre channel, north  1302.5, 1440.2  24.4 x 13.6  14
-spare_g15  gap 2-3, west          368.7, 1273.0   17.0 x 10.9  14
-spare_g16  gap 2-3, east          1786.4, 1273.0  17.0 x 10.9  14
-spare_g17  centre channel, south  1076.2, 743.9   21.6 x 8.2   14
-spare_g18  gap 3-4, west          368.5, 707.2    15.6 x 10.9  14
-spare_g19  gap 3-4, east          1784.8, 705.8   19.3 x 13.6  14
-spare_g20  south strip            1075.9, 110.2   26.7 x 8.2   14
+spare_g00  north strip            1079.8, 2624.8  17.0 x 10.9  14
+spare_g01  centre channel, north  851.7, 2333.8   16.1 x 10.9  14
+spare_g02  centre channel, north  1077.3, 2332.4  26.7 x 19.0  14
+spare_g03  centre channel, north  1302.7, 2332.4  23.9 x 13.6  14
+spare_g04  centre channel, north  850.1, 2037.3   22.1 x 10.9  14
+spare_g05  centre channel, north  1077.3, 2038.6  25.8 x 13.6  14
+spare_g06  centre channel, north  1305.9, 2037.3  19.3 x 10.9  14
+spare_g07  gap 1-2, west          368.0, 1925.8   18.4 x 10.9  14
+spare_g08  gap 1-2, east          1784.8, 1924.4  12.9 x 13.6  14
+spare_g09  centre channel, north  850.8, 1740.8   13.3 x 16.3  14
+spare_g10  centre channel, north  1079.2, 1740.8  18.4 x 16.3  14
+spare_g11  centre channel, north  1306.6, 1740.8  16.1 x 10.9  14
+spare_g12  centre channel, north  850.5, 1441.6   20.2 x 16.3  14
+spare_g13  centre channel, north  1076.6, 1443.0  19.8 x 13.6  14
+spare_g14  centre channel, north  1304.6, 1441.6  20.2 x 16.3  14
+spare_g15  gap 2-3, west          368.5, 1273.0   15.6 x 10.9  14
+spare_g16  gap 2-3, east          1786.6, 1273.0  16.6 x 10.9  14
+spare_g17  centre channel, south  1075.9, 745.3   18.4 x 16.3  14
+spare_g18  gap 3-4, west          369.1, 707.2    18.9 x 10.9  14
+spare_g19  gap 3-4, east          1786.6, 707.2   19.3 x 10.9  14
+spare_g20  south strip            1077.1, 108.8   21.6 x 10.9  14
 =========  =====================  ==============  ===========  =====
 
 .. END SPARE CELLS
@@ -579,75 +518,72 @@ spare_g20  south strip            1075.9, 110.2   26.7 x 8.2   14
 Known weaknesses
 ================
 
-The block is not signed off. The release run of 2.0, r25 (``make signoff``
-of commit ad98f5a), ended SIGNOFF OPEN with 28 checks passed and the mutant
-check open. Setup and hold pass in every mode at ss, tt and ff on sign-off's
-extraction, with +0.367 ns of worst setup slack (func, ss) and +0.032 ns of
-worst hold slack (shift, ff), so the top sees no timing miss inside the
-block. It must take the clock latencies below as they are. The open items,
-each with its figure from r25:
+The block is not signed off. The release run of 3.0, r34 (``make signoff``
+of commit 4bf042c), ended SIGNOFF OPEN with the mutant check open. Setup
+and hold pass in every mode at ss, tt and ff on sign-off's extraction, so
+the top sees no timing miss inside the block. It must take the clock
+latencies below as they are. The open items, each with its figure from
+r34:
 
-- ``clk_core`` insertion is 2.43 to 3.67 ns at ss in func and capture, with
-  1.25 ns of skew, against targets of 3.0 and 0.6 ns. At tt its skew is
-  0.69 ns in all three modes. ``clk_nand`` (2.01 to 2.47 ns, 0.46 ns of
-  skew) and ``clk_ctl`` (2.95 to 3.46 ns) meet their targets, and at ff
-  every domain passes.
-- The DFI port registers sit at 2.43 to 2.64 ns at ss. That is inside the
-  2.98 ns that the output budget leaves, but 1.03 ns ahead of the latest
-  ``clk_core`` sink against the plan's window of 0.6 ns.
-- In shift mode the ``clk_core`` registers see the same 1.25 ns of skew at
+- ``clk_core`` insertion is 2.62 to 3.35 ns at ss in func and capture, with
+  0.73 ns of skew, against targets of 3.0 and 0.6 ns. At tt and ff its skew
+  is 0.38 and 0.25 ns. ``clk_nand`` (1.72 to 2.23 ns, 0.51 ns of skew) and
+  ``clk_ctl`` (2.58 to 3.02 ns) meet their targets.
+- The DFI output registers sit at 2.62 to 2.78 ns at ss, inside the
+  2.98 ns that the output budget leaves but 0.73 ns below the latest
+  ``clk_core`` sink against the window of 0.6 ns. Every other sink lies
+  within 0.60 ns of the latest one. The DFI registers cannot move later:
+  at size 4 they take 0.92 ns from clock to output at ss, where the budget
+  assumed 0.70 ns, so their outputs fail setup beyond about 2.86 ns.
+- In shift mode the ``clk_core`` registers see the same 0.73 ns of skew at
   ss on ``clk_shift``.
-- The main bench catches 22 of 30 mutants against 26 (23 with the
-  test-mode bench), and 17 of 20 control mutants, which passes. Six of the
-  seven survivors are proved to leave the ports unchanged under the
-  interface's input rules and reset lengths, and the seventh changes only
-  the order of writes between channels, which the interface leaves free.
-  The verification notes describe each one.
+- The main bench catches 23 of 30 mutants and both benches 25 of 30,
+  against 26, and 17 of 20 control mutants, which passes. Four of the five
+  survivors are proved to leave the ports unchanged under the interface's
+  input rules and reset lengths, and the fifth changes only the order of
+  writes between channels, which the interface leaves free. The
+  verification notes describe each one.
+- The standard-cell area (logic without taps) is 524,294 um2 against the
+  goal of 520,000 um2.
 
-Release 2.1 (r28) keeps every figure above and the open items, and adds
-these:
+Weaknesses found by reasoning or review and not tested:
 
 - A complete vault can set VAULT_TRUNCATED in two cases that the interface
   names: a ``rst_core_n`` between the vault's end and its VAULT_DONE edge,
-  and a next vault that opens its manifest before that edge. Neither is
-  tested; the second rests on pipeline margins that were not measured.
-- The change is not metal-only: the spares within reach fell three cells
-  short, and three cells were added on fill sites, with every release 2.0
-  cell kept in place.
-- The routers moved 182 nets besides the 52 that the change touched. The
-  project's own route check fails on that figure, and it stands in the
-  pending list.
-- The mutant check of the change's configuration catches 23 of 30 with
-  the patched bench; no mutant of that draw falls in the new logic.
-
-Both releases share a weakness found by the capture bench on the routed
-netlist: with SDF delays at ss it reports 528 pulse-width misses on the
-channel FIFOs' clk_nand registers early in the first shift load, and 46
-setup misses later (Checks on the views and the netlist). The bench still
-passes, and the misses were not traced.
+  and a next vault that opens its manifest before that edge. The second
+  rests on pipeline margins that were not measured.
+- ``test_mode`` is timed against no clock. A change under the resets is
+  what the interface allows, and no bench changes it inside a latch's
+  window; memory contents are not kept across it.
+- The test-mode bench's ``capture`` run enters test mode with the resets
+  released, against the interface's rule; the RTL cannot cut a pulse
+  there, and the benches on the routed netlist follow the rule.
+- The controllers' pulse counts and latches are outside the scan chains.
+  The chain test and the capture simulation cover them.
 
 ``clk_core`` arrivals by class of sink at ss in func, on the clock report's
-extraction of r25:
+extraction of r34:
 
 ===========================  =====  =============  ===========
 sinks                        count  earliest (ns)  latest (ns)
 ===========================  =====  =============  ===========
-DFI port registers           317    2.43           2.64
-registers of the north half  6,457  3.02           3.60
-framer SRAM clock pins       8      3.10           3.24
-tracker and walker           359    3.08           3.49
-directory read registers     128    3.22           3.67
-directory SRAM clock pins    8      3.15           3.38
+DFI output registers         172    2.62           2.78
+DFI read registers and the   317    2.62           3.03
+output ones together
+registers of the north half  6,457  2.75           3.22
+framer SRAM clock pins       8      2.86           2.99
+tracker and walker           359    2.82           3.35
+directory read registers     128    2.96           3.20
+directory SRAM clock pins    8      2.84           3.17
 ===========================  =====  =============  ===========
 
-The latest sink is a directory read register of row 4, about 2.6 mm of
-route from the tree's root. The DFI port figure counts the read-data
-registers as well as the 172 output registers of the window above.
+The latest sink is a walker register behind a run of 1.6 mm from the
+tree's root.
 
 Every figure on a path through an SRAM rests on the typical-only SRAM view
-and is an estimate (see SRAM views), and so are the power (135.4 mW in r25,
-97.3 mW of it in the SRAMs) and the IR drop (0.075 %, 1.2 mV). The timing
-models' output arcs carry no OCV (see Timing models against the block).
+and is an estimate (see SRAM views), and so are the power (138.5 mW in r34, 97.4 mW of it in the SRAMs) and the
+IR drop (0.075 %). The timing models' output arcs carry no OCV (see Timing
+models against the block).
 
 Capture mode assumes that the tester holds the DFI read data steady (see
 Test). Marks that arrive while the walker scans a vault's directory are
@@ -658,7 +594,7 @@ Not checked
 
 - The views were not read into a top, and the models were not compared
   with flat timing of a top.
-- In the capture simulation of r25's routed netlist the simulator applies
-  112,337 of the SDF's 112,969 interconnect delays and reports 307 of them
-  unresolved. Those not applied were not identified. The SRAM model's read
-  timing is its own fixed 3 ns after the falling edge, not the SDF's.
+- In the capture simulation the SRAM model's read timing is its own fixed
+  3 ns after the falling edge, not the SDF's.
+- The estimate gap of the repair margins (``make estimate-gap``) was not
+  measured again on release 3.0's layout.

@@ -592,26 +592,29 @@ freed goes to gap 1-2, which lies amid the framer logic and the staging
 banks of row 1, and to the north strip, which holds the datapath's read
 side. The floorplan check holds the built widths, and ``make pictures``
 counts the use of each section's met2 to met4 tracks at global route. In
-run r25, with release 1.1's (r20, whose gaps from the top were 140, 150
-and 250 um and south strip 300 um) beside it:
+run r34 (release 3.0), with release 2.0's (r25) and release 1.1's (r20,
+whose gaps from the top were 140, 150 and 250 um and south strip 300 um)
+beside it:
 
-==============  ======  ======  ==========================  ==========
-section         use     worst   gcells and layers over      r20 use
-==============  ======  ======  ==========================  ==========
-north strip     48.2%   100%    0                           50.0%
-gap 1-2         43.1%   100%    0                           46.3%
-gap 2-3         44.0%   100%    0                           46.1%
-gap 3-4         44.8%   100%    0                           60.1%
-south strip     44.4%   100%    0                           57.7%
-centre channel  70.2%   120%    2,797                       68.0%
-corridors       36.1%   100%    0                           41.4%
-==============  ======  ======  ==========================  ==========
+==============  ======  ======  ===========  ========  ========
+section         use     worst   over (r34)   r25 use   r20 use
+==============  ======  ======  ===========  ========  ========
+north strip     49.0%   100%    0            48.2%     50.0%
+gap 1-2         42.6%   100%    0            43.1%     46.3%
+gap 2-3         44.4%   100%    0            44.0%     46.1%
+gap 3-4         45.1%   100%    0            44.8%     60.1%
+south strip     44.7%   100%    0            44.4%     57.7%
+centre channel  71.4%   127%    2,042        70.2%     68.0%
+corridors       37.2%   100%    0            36.1%     41.4%
+==============  ======  ======  ===========  ========  ========
 
 These figures count the tracks that the router's layer adjustments hold
-back as used, so a gcell can read over 100% with tracks still free; the
-global router ended with 60 edges short of tracks (337 in r20), and
-detailed routing ended clean. The channel holds most of the logic, as in release 1.1 (68.0% in
-r20).
+back as used, so a gcell can read over 100% with tracks still free, and
+"over" counts the gcells and layers above 100% (2,797 in r25). The channel
+holds most of the logic, as in releases 1.1 and 2.0. Release 3.0's tree
+has 59 runs where 2.0's had 36, and its balance cells, yet the channel's
+use rose by 1.2 points and fewer gcells stand over capacity; the north
+strip rose by 0.8 points. Detailed routing ended clean in both.
 
 Regions
 -------
@@ -728,7 +731,7 @@ AND are held from every repair once the tree stands.
 The controller alone was tried on a placed database with ``make
 controller-trial``, at the slow corner on placement estimates, with the
 limits' input driver (buf_2) on the pin and clkbuf_16 loads beside the
-copies (r30):
+copies (r31):
 
 ============================  ======  =====  ========  =======  ===========
 structure                     copies  loads  to copy   copy     to roots
@@ -783,7 +786,7 @@ the next size where the pins span more than 120 um) behind the clock gate,
 copied with the same enable inputs for each further group, or straight on
 the trunk for registers without a gate. A gate that drove its registers
 itself put 0.21 ns of slew on the clock pins at tt, against sign-off's
-0.15 ns, and a clkbuf_8 over eight registers 0.157 ns (r31). The
+0.15 ns, and a clkbuf_8 over eight registers 0.157 ns (r32). The
 directory's read registers load on an enable rather than behind a gate,
 since they stand at the far end of the tree.
 
@@ -794,14 +797,14 @@ set in each mode's constraints as a clock-path limit and measured by the
 clock report on the extraction of the final layout at every pin of the
 trees. Repeaters 1.35 mm apart routed to 1.65 mm of wire and 0.56 ns (run
 r23b). At 1.2 mm the worst was 0.43 ns in r25, but one segment of 1.17 mm
-routed to 1.48 mm and 0.52 ns in r31, so the ECO stage splits a tree net
+routed to 1.48 mm and 0.52 ns in r32, so the ECO stage splits a tree net
 over 0.47 ns with a clkbuf_16 halfway along it.
 
 Stage budget
 ------------
 
 The stage delays at the slow corner on the placed trees of release 3.0
-(r30, r31) are: the pin and its buffer 0.40 to 0.45 ns, a copy of the
+(r31, r32) are: the pin and its buffer 0.40 to 0.45 ns, a copy of the
 AND-OR with five loads 0.44 to 0.46 ns, a root or repeater that drives 0.6
 to 1.2 mm of run 0.40 to 0.55 ns, the fork's repeater 0.37 to 0.43 ns, a
 trunk 0.30 to 0.36 ns, a clock gate ahead of its leaf 0.31 to 0.35 ns and a
@@ -811,11 +814,25 @@ clock-estimate``, stage by stage with the wire ahead of each) and the
 routed arrivals after the balance and the re-balance (clock report) are
 given in the run records; their summary at ss:
 
-.. BEGIN CLOCK CLASSES
+============================  ======  ==============  ==============  ==============
+sinks                         count   placed, before  placed, after   routed
+============================  ======  ==============  ==============  ==============
+DFI port registers            317     1.99 to 2.61    2.54 to 2.73    2.62 to 3.03
+registers of the north half   6,457   2.07 to 3.04    2.66 to 3.05    2.75 to 3.22
+framer SRAM clock pins        8       1.83 to 2.61    2.70 to 2.92    2.86 to 2.99
+tracker and walker            359     2.45 to 3.10    2.65 to 3.11    2.82 to 3.35
+directory read registers      128     2.46 to 2.85    2.70 to 2.93    2.96 to 3.20
+directory SRAM clock pins     8       2.23 to 2.80    2.57 to 2.85    2.84 to 3.17
+``clk_nand``                  968     1.69 to 2.17    1.71 to 2.17    1.72 to 2.23
+============================  ======  ==============  ==============  ==============
 
-Filled from the release run.
-
-.. END CLOCK CLASSES
+Figures of r34 at ss in func: before the balance, after it and the repair
+after the tree (``make clock-estimate``), and on the final extraction
+after the re-balance rounds (the clock report's extraction). The DFI row
+counts the read registers with the 172 output registers, which lie at
+2.62 to 2.78 ns routed. The placed tree's latest sink gains 0.25 ns in
+routing (3.11 to 3.35 ns, the walker's byte registers behind a run of
+1.6 mm), within the 0.25 to 0.33 ns that the plan took.
 
 Balance and window
 ------------------
@@ -823,23 +840,28 @@ Balance and window
 Delay cells balance the early branches up to 0.30 ns below the latest
 sink on the estimates, ahead of the leaves and at the far macros' clock
 pins, the DFI registers included, and never sit on the path of the latest
-sink. The DFI port registers are padded to 2.70 ns at most on the
-estimates, about 2.85 ns routed: at 2.75 ns they routed to 2.91 ns, where
-43 DFI outputs failed setup by up to 0.06 ns (r31). A clkbuf_1 ahead of a
+sink. The DFI port registers are padded to 2.66 ns at most on the
+estimates, 2.62 to 2.78 ns routed (r34): at 2.75 and 2.70 ns they routed to
+2.91 and 2.89 ns, where DFI outputs failed setup by up to 0.06 ns (r32). A clkbuf_1 ahead of a
 macro clock pin put 0.1505 ns on it at tt (r23c), so the cell next to a
 macro pin is at least a clkbuf_4. No delay cell adds less than about
 0.25 ns ahead of a leaf at ss, so the balance on the estimates reaches its
 floor only to within that step.
 
-Routing spreads the placed arrivals: by 0.19 ns at the latest sink and up
-to 0.17 ns at the DFI registers in r31. So the ECO stage begins with two
-re-balance rounds on the extraction at ss (Closure after routing): a leaf
-or macro pin more than 0.6 ns below the latest sink is padded to 0.4 ns
-below it, and a DFI leaf to 2.90 ns at most and to no more than the setup
-slack of its registers' output paths allows. The DFI port registers must
-lie inside the 0.6 ns window below the latest sink and at 2.98 ns or
-earlier, so the window can close only with the latest sink at 3.58 ns or
-earlier.
+Routing spreads the placed arrivals: by 0.19 to 0.25 ns at the latest sink
+and by -0.05 to +0.17 ns at the DFI registers (r32, r34). So the ECO stage
+begins with two re-balance rounds on the extraction at ss (Closure after
+routing): a leaf or macro pin more than 0.6 ns below the latest sink is
+padded to 0.4 ns below it, and a DFI leaf to 2.90 ns at most and to no
+more than the setup slack of its registers' output paths allows, or made
+one size smaller where no pad fits. The DFI output registers must lie
+inside the 0.6 ns window below the latest sink, and their outputs fail
+setup beyond about 2.86 ns at ss: at size 4 they take 0.92 ns from clock to
+output there, not the 0.70 ns of the budget above. So the window closes
+only with the latest sink at about 3.46 ns or earlier and the DFI output
+registers within 0.14 ns of each other. In r34 every other sink lies
+within 0.60 ns of the latest one (2.75 to 3.35 ns), and the DFI output
+registers at 2.62 to 2.78 ns leave the window at 0.73 ns.
 
 The DFI read registers share the DFI roots. The DFI read data is
 registered about 2.85 ns after the edge at the pin and changes 1.5 ns after

@@ -398,6 +398,24 @@ in ``tools/``, with the kit's cell and SRAM models, and exit with an error on
 a failure. Each was seen to fail on a bad input: a controller that counts
 three capture pulses, and a bench that never asserts ``rst_ctl_n``.
 
+The capture bench on the routed netlist (``tests/capture_netlist_tb.sv``,
+``make sim-capture-netlist``) runs shift, a clk_core capture, shift, a
+clk_nand capture and shift with SDF delays at ss and ff, against a
+zero-delay reference run. Its clocks start 20 ns in, after the pins set at
+time 0 have settled, and it enters test mode as the interface requires:
+``test_mode`` rises alone inside the reset with ``scan_en`` low, then the
+reset ends and ``scan_en`` rises with ``clk_shift`` low. At every copy of
+each fast controller's AND-OR it checks that the latched enable changes
+only while that copy's functional clock is low, which is the relation that
+the constraints' multicycle data checks assume. The synchronizers' first
+stages have zero limits on the checks of their asynchronous input, and no
+other check is changed. On release 2.1's netlist the bench's old stimulus
+gave 581 timing-check violations at ss and 15 at ff, all traced to it (run
+r30); on release 3.0's netlist the bench reports none. ``make
+test-sim-capture-netlist`` must fail on three changed netlists: a clk_core
+controller that gives one pulse, one that gives three, and one whose
+enable latch is transparent while its clock is high.
+
 Limits
 ======
 
@@ -434,13 +452,17 @@ Mutants that survive
 ====================
 
 The sign-off run draws 30 mutants over all modules and 20 in control logic.
-In a development run of the bench and mutant checks (``signoff run
-signoff/vault_engine.toml --only bench,mutants`` on commit 68e8f53), the
-main bench with the test-mode bench below as an extra bench catches 23 of
-the 30 and 17 of the 20. The test-mode bench adds the shift select mutant of
-the clk_nand clock controller (``scan_en`` inverted in ``shift_select``).
-Sign-off counts an extra bench only outside a release, so at a release the
-figure is 22 of 30, the same as in run r15.
+On release 3.0 (run r34) the main bench with the test-mode bench as an
+extra bench catches 25 of the 30 and 17 of the 20, and the main bench alone
+23 of the 30; sign-off counts an extra bench only outside a release. Five
+mutants of the draw fall in the clock controllers, and all are caught: the
+shift select's ``test_mode`` input stuck at 0 (by the ``limits`` run
+alone), the pulse enable's clear inverted (by the ``capture`` run), the
+latch's data and the AND-OR's enable inverted, and clk_ctl's mux input
+stuck at 0 (by the main bench). In a draw with another seed the ``limits``
+run alone caught three more there (shift select stuck at 1, B2 inverted,
+the latch's clock stuck at 0). The five survivors are release 2.0's: the
+restore write pointer and four of the six that release 2.0's proofs cover.
 
 Sign-off replaces a mutant only when its own proof, which starts from zeros
 with free inputs, shows that no output changes. That proof cannot use the
@@ -450,13 +472,15 @@ applied to a copy of the RTL. The unit that holds it and the patched copy run
 side by side on the same inputs, from one arbitrary start state with the
 reset asserted, and the proof shows that their outputs never differ. Where
 that needs a rule on the unit's inputs, the harness assumes it, and the
-tables below say where the rule comes from. Six of the seven survivors are
-proved this way and one stays listed.
+tables below say where the rule comes from. All eight proofs below pass on
+release 3.0's RTL (r34), though only four of their mutants are in its draw,
+and the write pointer mutant stays listed.
 
 ``make mutant-survivors`` runs every proof and fails unless all of them
 pass. ``make test-mutant-survivors`` runs each proof once more on a patch in
 ``tests/cases`` that does change the ports, and fails unless every proof
-rejects its patch.
+rejects its patch; on release 3.0's RTL every one of the eight rejected its
+patch.
 
 Proofs
 ------

@@ -317,6 +317,60 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 507,407
+   * - r29
+     - 039c16e
+     - full sign-off (release 2.1's change in the RTL, release 2.0's flow)
+     - +0.327
+     - 0
+     - +0.006
+     - none
+     - 0
+     - 517,296
+   * - r30
+     - f07d9b7 (r28's netlist)
+     - capture bench on the routed netlist, traced
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r31
+     - after aeb40e8
+     - placement and tree (controller trial, placed-tree gate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r32a-f
+     - after aeb40e8 to e4f4c92
+     - route and ECO, clock report
+     - -0.296 to +0.103
+     - \-
+     - \-
+     - none
+     - router 0
+     - \-
+   * - r33
+     - 06b6dce
+     - full sign-off (first release run of 3.0, failed)
+     - +0.085
+     - 0
+     - -0.0001
+     - none
+     - 0
+     - 523,095
+   * - r34
+     - 4bf042c
+     - full sign-off (release 3.0)
+     - +0.082
+     - 0
+     - +0.002
+     - none
+     - 0
+     - 524,294
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -330,8 +384,11 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r19_area_recovery.rst``, ``r20_release_1_1.rst``,
 ``r21_area_attempt.rst``, ``r22_floorplan_regions.rst``,
 ``r23_release_2_layouts.rst``, ``r24_release_2.rst``, ``r25_release_2.rst``, ``r26_estimate_gap.rst``,
-``r27_metal_change_layouts.rst``, ``r28_release_2_1.rst``.
-``signoff.csv`` holds the main figures of r25 for sign-off's record check,
+``r27_metal_change_layouts.rst``, ``r28_release_2_1.rst``,
+``r29_folded_rtl.rst``, ``r30_capture_bench_trace.rst``,
+``r31_controller_and_placed_tree.rst``, ``r32_release_3_layouts.rst``,
+``r33_release_3_attempt.rst``, ``r34_release_3.rst``.
+``signoff.csv`` holds the main figures of r34 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
 cell area includes the clock tree and repair cells.

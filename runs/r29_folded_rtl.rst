@@ -25,7 +25,7 @@ coverage                     pass, lines 99.1 %, branches 98.2 %
 mutants                      23 of 30 (open, as in release 2.1)
 size, structure, equiv, rtl  pass
 gatesim                      24 of 24
-slack, electrical, clocks    pass; setup +0.327 ns at ss (func)
+slack, electrical, clocks    pass; setup +0.327 ns at ss (func), hold +0.006 ns
 DRC, LVS, antennas, IR       pass
 mutant proofs                all passed (``make mutant-survivors``)
 ===========================  ===================================
