@@ -663,6 +663,8 @@ sim-capture-netlist: $(HANDOFF_INPUTS) $(SRAM_LIB) $(CAPTURE_SPEF)
 	done; \
 	exit $$status
 
+# The zero-delay reference run stops a changed netlist that fails it, so its
+# log is read with the corners' ones.
 test-sim-capture-netlist:
 	@mkdir -p $(BUILD)/sim
 	@for mutant in one three open; do \
@@ -670,9 +672,9 @@ test-sim-capture-netlist:
 	      > $(BUILD)/sim/capture_$$mutant.log 2>&1; then \
 	    echo "the capture bench passed a clk_core controller with the change $$mutant"; exit 1; \
 	  fi; \
-	  echo "$$mutant:"; grep -h "gave\|changed while\|^CAPTURE FAIL:" $(BUILD)/sim/capture_$$mutant/*_1v*.log | sort -u | head -6 | sed 's/^/  /'; \
+	  echo "$$mutant:"; grep -h "gave\|changed while\|^CAPTURE FAIL:" $(BUILD)/sim/capture_$$mutant/*.log | sort -u | head -6 | sed 's/^/  /'; \
 	done
-	@grep -q "changed while its clock was not low" $(BUILD)/sim/capture_open/*_1v*.log \
+	@grep -q "changed while its clock was not low" $(BUILD)/sim/capture_open/*.log \
 	  || { echo "the enable check missed the latch that is open while its clock is high"; exit 1; }
 
 sim-reset:
