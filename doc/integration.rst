@@ -11,9 +11,13 @@ power-fail detector. Test pins are on the east edge. The ports and registers
 are specified in the interface specification.
 
 Figures that change with each layout run name the run that made them.
-Release 3.0 is the current release; its figures come from run r34 (commit
-4bf042c). Releases 2.0 and 2.1 are built from their own commits (r25,
-ad98f5a, and r28, f07d9b7). None is signed off (see Known weaknesses).
+These notes describe release 3.0, whose figures come from run r34 (commit
+4bf042c). Release 2.1 (f07d9b7, r28) stays the current release, because
+3.0 does not beat it in every clock figure (clk_nand's skew is 0.51 against
+0.46 ns and the worst clock-path slew 468 against 429 ps, both within their
+limits); its notes are in its commit. Releases 2.0 and 2.1 are built from
+their own commits (r25, ad98f5a, and r28, f07d9b7). None is signed off (see
+Known weaknesses).
 
 Release 3.0
 ===========

@@ -4,8 +4,11 @@ r34: release 3.0, make signoff from a clean clone
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone of
 commit 4bf042c, with an empty build folder. A first start stopped when the
 disk filled with earlier builds; those were removed and the run was
-started again from nothing. It took about 30 minutes, with the mutant
-proofs beside sign-off.
+started again from nothing. It took 44 minutes, the last of them for the
+slowest mutant proof, and ended with status 2 from the clock report alone.
+``make test-sim-capture-netlist`` on its database failed the one-pulse,
+three-pulse and open-latch netlists as it must, once its log search took
+in the reference run (8eeeaf7).
 
 Verdict::
 
@@ -72,3 +75,9 @@ specification (Floorplan). Standard-cell area 524,294 um2 (open against
 520,000 um2), 487 hold buffers, 4.45 m of wire. The port figures, the pin
 table and the spare table in the integration notes were written from
 this run's database.
+
+Release 3.0 beats 2.1 in every clk_core figure, but not in clk_nand's skew
+(0.508 against 0.458 ns) or the worst clock-path slew (468 against 429 ps),
+both within their limits, and it misses the area goal that 2.1 met. The
+placed-tree gate was not met (r31). So release 2.1 stays the current
+release, and 3.0 stands as made.
