@@ -811,7 +811,7 @@ Clock controller derivative (release 3.0)
 
 Release 3.0 replaces the pulse gate and mux of each fast controller by one
 AND-OR with a latched enable, and balances the clk_core tree tighter. The
-plan's own review found five serious issues, listed here as X1 to X5 (C is
+plan's own review found five serious faults, listed here as X1 to X5 (C is
 taken in this file). The changed specification (Clocking and modes, Clock
 controller) was then reviewed by one reviewer with only the requirements,
 the specification, the interface's Test mode section, the RTL and the
