@@ -12,10 +12,11 @@ are specified in the interface specification.
 
 Figures that change with each layout run name the run that made them.
 These notes describe release 3.0, whose figures come from run r34 (commit
-4bf042c). Release 2.1 (f07d9b7, r28) stays the current release, because
-3.0 does not beat it in every clock figure (clk_nand's skew is 0.51 against
-0.46 ns and the worst clock-path slew 468 against 429 ps, both within their
-limits); its notes are in its commit. Releases 2.0 and 2.1 are built from
+4bf042c), the current release. It passes every check that release 2.1
+(f07d9b7, r28) passes and is nearer than 2.1 to every specification clock
+target that 2.1 misses. Its two worse clock figures, clk_nand's skew (0.51
+against 0.46 ns) and the worst clock-path slew (468 against 429 ps), are
+within their limits. The notes of 2.1 are in its commit. Releases 2.0 and 2.1 are built from
 their own commits (r25, ad98f5a, and r28, f07d9b7). None is signed off (see
 Known weaknesses).
 
