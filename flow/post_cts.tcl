@@ -25,6 +25,10 @@ set_propagated_clock [all_clocks]
 # SCAN ORDER ON THE TREE
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
+# FAR LOADS OF THE DFI OUTPUT REGISTERS
+source [file join [file dirname [info script]] dfi_outputs.tcl]
+isolate_dfi_output_loads
+
 # SLEW AND LOAD ON THE BUILT TREE
 # The gate copies hang on their originals' enable nets, up to a millimetre
 # apart, which no repair has seen yet: one o31ai_1 drove four copies with

@@ -44,22 +44,9 @@ puts "DFI output registers moved under their pins: $moved"
 
 source [file join [file dirname [info script]] clock_sinks.tcl]
 
-# DFI OUTPUT REGISTERS, STRONGER
-# Each DFI output register takes four times the drive. At the smallest
-# size it took 1.02 ns from clock to output into its port buffer and the
-# scan wire at the slow corner (r12), which left the output budget 3 ps
-# short with the register clocked at 2.88 ns. Sign-off wants the port
-# buffer itself kept between register and pin.
-set direct 0
-foreach register [dfi_output_registers] {
-  set inst [$block findInst $register]
-  regsub {_\d+$} [[$inst getMaster] getName] {_4} stronger
-  if {[set master [[ord::get_db] findMaster $stronger]] ne "NULL" && $master ne [$inst getMaster]} {
-    $inst swapMaster $master
-    incr direct
-  }
-}
-puts "DFI output registers upsized: $direct"
+# DFI OUTPUT REGISTER AND PORT BUFFER SIZES
+source [file join [file dirname [info script]] dfi_outputs.tcl]
+dfi_output_sizes 0
 detailed_placement
 
 # CLK_CORE AND CLK_NAND TREES

@@ -50,23 +50,13 @@ set ::repair_classes {{100 10 10} {500 20 25} {inf 25 30}}
 source [file join [file dirname [info script]] repair_classes.tcl]
 set ::env(HOLD_SLACK_MARGIN) 0.08
 
-# DFI OUTPUT REGISTERS HELD
-# The repairs size every cell for area once any end fails, and took the DFI
-# output registers from size 4 back to 1 (r32), which left their output
-# paths no slack for the latency that the balance gives them. They are set
-# to size 4 again and held.
+# DFI OUTPUT PATHS HELD
+# The repairs took the DFI output registers to size 1 and their port
+# buffers to buf_1 (r32, r35), so both are set again and held, and the
+# loads that the hold sessions hung on the registers are moved off the
+# output path.
 if {![info exists ::env(ECO_MODE)]} {
-  source [file join [file dirname [info script]] clock_sinks.tcl]
-  set held 0
-  foreach name [dfi_output_registers] {
-    set inst [[ord::get_db_block] findInst $name]
-    regsub {_\d+$} [[$inst getMaster] getName] {_4} stronger
-    set master [[ord::get_db] findMaster $stronger]
-    if {$master ne "NULL" && $master ne [$inst getMaster]} {
-      $inst swapMaster $master
-    }
-    $inst setDoNotTouch 1
-    incr held
-  }
-  puts "DFI output registers held at size 4: $held"
+  source [file join [file dirname [info script]] dfi_outputs.tcl]
+  isolate_dfi_output_loads
+  dfi_output_sizes 1
 }
