@@ -98,9 +98,7 @@ proc clock_input {inst} {
   utl::error FLW 977 "[$inst getName] has no clock input"
 }
 
-# Pads every member whose latest sink lies below the floor up to it. The
-# DFI port registers take a lower floor of their own, at the early end of
-# the window, since their latency counts against the pin budgets.
+# Pads every member whose latest sink lies below the floor up to it.
 proc holds_dfi {inst} {
   foreach iterm [clock_sinks [driven_net $inst]] {
     if {[dict exists $::dfi_registers [[$iterm getInst] getName]]} {
@@ -110,11 +108,10 @@ proc holds_dfi {inst} {
   return 0
 }
 
-proc raise_to_floor {members floor dfi_floor} {
+proc raise_to_floor {members floor} {
   set cells 0
   foreach inst $members {
-    set target [expr {[holds_dfi $inst] ? $dfi_floor : $floor}]
-    incr cells [delay_to [driven_net $inst] [clock_input $inst] $target]
+    incr cells [delay_to [driven_net $inst] [clock_input $inst] $floor]
   }
   return $cells
 }
@@ -178,7 +175,7 @@ proc balance_domain {domain root_net} {
           lappend branches [$iterm getInst]
         }
       }
-    } elseif {[string match ${domain}_leaf_* $name]} {
+    } elseif {[string match ${domain}_leaf_* $name] && ![holds_dfi $inst]} {
       lappend leaves $inst
     }
   }
@@ -194,13 +191,12 @@ proc balance_domain {domain root_net} {
     }
   }
   set floor [expr {$latest - $::balance_window}]
-  set dfi_floor [expr {min($latest - $::dfi_window, $::dfi_latest)}]
-  set cells [raise_to_floor $branches $floor $dfi_floor]
-  incr cells [raise_to_floor $leaves $floor $dfi_floor]
+  set cells [raise_to_floor $branches $floor]
+  incr cells [raise_to_floor $leaves $floor]
   incr cells [raise_macro_pins $root_net $domain $floor]
   set latencies [sink_latencies $root_net]
-  puts [format "%s balanced to a floor of %.3f ns (DFI %.3f ns) with %d cells: %.3f to %.3f ns, mean %.3f ns" $domain \
-    $floor $dfi_floor $cells [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [mean $latencies]]
+  puts [format "%s balanced to a floor of %.3f ns with %d cells: %.3f to %.3f ns, mean %.3f ns" $domain \
+    $floor $cells [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [mean $latencies]]
   return [mean $latencies]
 }
 
@@ -209,16 +205,114 @@ foreach name [concat [dfi_output_registers] [dfi_input_registers]] {
   dict set ::dfi_registers $name 1
 }
 
-# Routing adds 0.25 to 0.33 ns at the latest sink and about 0.1 ns at the
-# DFI registers (r25), so every sink, the DFI registers included, is held
-# to 0.30 ns below the latest one on these estimates against the 0.6 ns
-# window. The DFI port registers are held at 2.66 ns at most, about
-# 2.85 ns once routed: at 2.75 and 2.70 ns they routed to 2.91 and 2.89 ns,
-# where DFI outputs failed setup by up to 0.06 and 0.03 ns (r32).
+# Routing adds 0.25 to 0.33 ns at the latest sink (r25), so every sink is
+# held to 0.30 ns below the latest one on these estimates against the
+# 0.6 ns window.
 set ::balance_window 0.30
-set ::dfi_window 0.30
-set ::dfi_latest 2.66
 set core_mean [balance_domain clk_core [domain_nets u_core_clock]]
+
+# DFI SUBTREES
+# In the output subtree each ungated leaf first takes the buffer in place
+# of a gate that brings it nearest the gated leaves' mean. Each leaf of
+# either subtree then takes the size that brings it nearest its subtree's
+# median, with a sharp edge kept at its registers, and each subtree's
+# arrival is set by delay cells ahead of its root alone. Its top of 2.72 ns
+# routes to about 2.92 ns (the subtrees gained 0.18 to 0.20 ns in routing,
+# r37): below the output paths' limit of about 2.96 ns (r35), and within
+# what the read-data delays cover.
+set ::subtree_top 2.72
+
+proc sink_slew {net} {
+  set worst 0.0
+  foreach iterm [clock_sinks $net] {
+    set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+  }
+  return $worst
+}
+
+proc subtree_leaves {net} {
+  set leaves {}
+  foreach iterm [clock_sinks $net 1] {
+    if {[string match clk_core_leaf_* [[$iterm getInst] getName]]} {
+      lappend leaves [$iterm getInst]
+    }
+  }
+  return [lsort -unique $leaves]
+}
+
+foreach kind {output input} {
+  set root [$block findInst clk_core_${kind}_root]
+  if {$root eq "NULL"} {
+    utl::error FLW 984 "no root of the DFI $kind subtree"
+  }
+  set subtree_net [driven_net $root]
+  set leaves [subtree_leaves $subtree_net]
+
+  # UNGATED LEAVES
+  set gated {}
+  set matches {}
+  foreach leaf $leaves {
+    set driver [driver_of_net [[$leaf findITerm A] getNet]]
+    if {[string match clk_core_match_* [$driver getName]]} {
+      lappend matches $driver
+    } else {
+      lappend gated [latest [driven_net $leaf]]
+    }
+  }
+  if {$matches ne "" && $gated ne ""} {
+    set gated_mean [mean $gated]
+    foreach match $matches {
+      set leaf_net [driven_net [[lindex [lmap iterm [[driven_net $match] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]]
+      set best ""
+      foreach size {clkbuf_1 clkbuf_2 clkbuf_4 clkdlybuf4s15_1 clkdlybuf4s15_2 clkdlybuf4s18_1 clkdlybuf4s18_2} {
+        $match swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+        estimate_parasitics -placement
+        set gap [expr {abs([latest $leaf_net] - $gated_mean)}]
+        if {$best eq "" || $gap < $best_gap} {
+          set best $size
+          set best_gap $gap
+        }
+      }
+      $match swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$best]
+      puts [format "%s: %s, %.3f ns from the gated leaves' mean" [$match getName] $best $best_gap]
+    }
+    estimate_parasitics -placement
+  }
+
+  # LEAF SIZES
+  set arrivals [lsort -real [lmap leaf $leaves {latest [driven_net $leaf]}]]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set resized 0
+  foreach leaf $leaves {
+    set original [[$leaf getMaster] getName]
+    set best ""
+    foreach size {clkbuf_4 clkbuf_8 clkbuf_16} {
+      $leaf swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+      estimate_parasitics -placement
+      set gap [expr {abs([latest [driven_net $leaf]] - $median)}]
+      if {[sink_slew [driven_net $leaf]] <= 0.12 && ($best eq "" || $gap < $best_gap)} {
+        set best sky130_fd_sc_hd__$size
+        set best_gap $gap
+      }
+    }
+    if {$best eq ""} {
+      set best $original
+    }
+    $leaf swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $original} {
+      incr resized
+    }
+  }
+  estimate_parasitics -placement
+
+  # ARRIVAL AT THE ROOT
+  set cells [delay_to $subtree_net [get_pins clk_core_${kind}_root/A] $::subtree_top]
+  set latencies [sink_latencies $subtree_net]
+  puts [format "DFI %s subtree: %d leaves, %d resized, %d delay cells ahead of its root, %.3f to %.3f ns, spread %.3f ns" \
+    $kind [llength $leaves] $resized $cells [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+    [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]]
+}
 balance_domain clk_nand [domain_nets u_nand_clock]
 set ctl_mean [balance_domain clk_ctl [driven_net [$block findInst u_ctl_clock.u_cell]]]
 

@@ -161,8 +161,13 @@ proc select_copies {select count} {
 proc build_leaf {domain leaf driver_net} {
   global block
   set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-  lassign $leaf pins x y gate
+  lassign $leaf pins x y gate kind
   set size [expr {[llength $pins] <= 4 ? 4 : ([llength $pins] <= 8 ? 8 : 16)}]
+  # The DFI output registers take the largest leaf buffer, since a slow
+  # clock edge adds to their clock-to-output delay.
+  if {$kind > 0} {
+    set size 16
+  }
   set xs [list $x]
   set ys [list $y]
   foreach pin $pins {
@@ -176,7 +181,13 @@ proc build_leaf {domain leaf driver_net} {
     set size [expr {$size * 2}]
   }
   set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
-  if {$gate eq ""} {
+  if {$gate eq "" && $kind == 2} {
+    # An ungated DFI output leaf takes a buffer in place of the gate, so
+    # that it stays level with the gated ones beside it.
+    set match [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+    set match_net [clock_buffer ${domain}_match_[dict get $::tree_counts leaves] $match $x $y $driver_net]
+    set leaf_net [clock_buffer ${domain}_leaf_[dict get $::tree_counts leaves] $buffer $x $y $match_net]
+  } elseif {$gate eq ""} {
     set leaf_net [clock_buffer ${domain}_leaf_[dict get $::tree_counts leaves] $buffer $x $y $driver_net]
   } elseif {![dict exists $::gate_used $gate]} {
     dict set ::gate_used $gate 1
@@ -244,14 +255,23 @@ proc clock_run {name x y to_x to_y input max_segment fork} {
     incr count -1
     set spacing $max_segment
   }
+  # From a root inside the centre channel the repeaters follow the straight
+  # line towards the item, its x held inside the channel, and then go
+  # across: stacked at the root's x, the runs' wide wires detoured by up to
+  # 330 um and 60 % of their length around each other (r37).
+  set channel_x $x
+  if {$x >= $::channel_left && $x <= $::channel_right} {
+    set channel_x [expr {min(max($to_x, $::channel_left), $::channel_right)}]
+  }
+  set diagonal [expr {$vertical + abs($channel_x - $x)}]
   set net $input
   for {set index 1} {$index <= $count} {incr index} {
     set along [expr {$spacing ne "" ? $index * $spacing : round(double($length) * $index / $parts)}]
-    if {$along <= $vertical} {
-      set point_x $x
-      set point_y [expr {$y + ($to_y > $y ? $along : -$along)}]
+    if {$diagonal > 0 && $along <= $diagonal} {
+      set point_x [expr {round($x + ($channel_x - $x) * double($along) / $diagonal)}]
+      set point_y [expr {round($y + ($to_y - $y) * double($along) / $diagonal)}]
     } else {
-      set point_x [expr {$x + ($to_x > $x ? 1 : -1) * ($along - $vertical)}]
+      set point_x [expr {$channel_x + ($to_x > $channel_x ? 1 : -1) * ($along - $diagonal)}]
       set point_y $to_y
     }
     set net [clock_buffer ${name}_$index $buffer $point_x $point_y $net]
@@ -260,13 +280,68 @@ proc clock_run {name x y to_x to_y input max_segment fork} {
   return $net
 }
 
+# CENTRE CHANNEL
+# Between the macro columns, 20 um clear of them.
+set ::channel_left 0
+set ::channel_right [[$block getDieArea] xMax]
+set die_centre [expr {[[$block getDieArea] xMax] / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {([$box xMin] + [$box xMax]) / 2 < $die_centre} {
+    set ::channel_left [expr {max($::channel_left, [$box xMax] + round(20.0 * $::dbu))}]
+  } else {
+    set ::channel_right [expr {min($::channel_right, [$box xMin] - round(20.0 * $::dbu))}]
+  }
+}
+puts [format "centre channel %.1f to %.1f um" [expr {$::channel_left / double($::dbu)}] [expr {$::channel_right / double($::dbu)}]]
+
 source [file join [file dirname [info script]] clock_sinks.tcl]
 set ::dfi_set [dict create]
-foreach name [concat [dfi_output_registers] [dfi_input_registers]] {
+foreach name [dfi_input_registers] {
   dict set ::dfi_set $name 1
 }
+foreach name [dfi_output_registers] {
+  dict set ::dfi_set $name 2
+}
+
+# 0 for other sinks, 1 for a DFI input register, 2 for a DFI output register.
 proc is_dfi {iterm} {
-  return [dict exists $::dfi_set [[$iterm getInst] getName]]
+  set name [[$iterm getInst] getName]
+  return [expr {[dict exists $::dfi_set $name] ? [dict get $::dfi_set $name] : 0}]
+}
+
+# At most 16 registers within 120 um share a leaf, and the DFI registers
+# at most 12 within 100 um, for a sharper edge.
+proc leaf_limits {kind} {
+  if {$kind > 0} {
+    return [list 12 [expr {round(100.0 * $::dbu)}]]
+  }
+  return [list 16 [expr {round(120.0 * $::dbu)}]]
+}
+
+# Buffers over the leaves of a DFI subtree, in halves along the strip
+# until a trunk holds at most six leaves. Each buffer stands at the centre
+# of what it drives.
+proc dfi_subtree {domain kind items net} {
+  if {[llength $items] <= 6} {
+    foreach leaf $items {
+      build_leaf $domain $leaf $net
+    }
+    return
+  }
+  set items [lsort -integer -index 1 $items]
+  set half [expr {[llength $items] / 2}]
+  set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  foreach part [list [lrange $items 0 [expr {$half - 1}]] [lrange $items $half end]] {
+    lassign [centre $part] x y
+    set part_net [clock_buffer ${domain}_${kind}_[dict get $::tree_counts $kind] $buffer $x $y $net]
+    dict incr ::tree_counts $kind
+    wide_clock_net $part_net
+    dfi_subtree $domain $kind $part $part_net
+  }
 }
 
 # TREE OF ONE DOMAIN
@@ -317,16 +392,16 @@ proc build_tree {domain root_name {copies 1}} {
     if {$loads eq ""} {
       continue
     }
-    foreach kind {0 1} {
+    foreach kind {0 1 2} {
       set group [lmap load $loads {expr {[is_dfi [lindex $load 0]] == $kind ? $load : [continue]}}]
-      foreach cluster [split_items $group 16 [expr {round(120.0 * $dbu)}]] {
+      foreach cluster [split_items $group {*}[leaf_limits $kind]] {
         lappend leaves [list [lmap item $cluster {lindex $item 0}] {*}[centre $cluster] $gate $kind]
       }
     }
   }
-  foreach kind {0 1} {
+  foreach kind {0 1 2} {
     set group [lmap load $ungated {expr {[is_dfi [lindex $load 0]] == $kind ? $load : [continue]}}]
-    foreach cluster [split_items $group 16 [expr {round(120.0 * $dbu)}]] {
+    foreach cluster [split_items $group {*}[leaf_limits $kind]] {
       lappend leaves [list [lmap item $cluster {lindex $item 0}] {*}[centre $cluster] "" $kind]
     }
   }
@@ -343,7 +418,8 @@ proc build_tree {domain root_name {copies 1}} {
   # reached 0.39 ns of routed slew, and one repeater that fed eight spines
   # over 1.3 mm 0.68 ns.
   set core_leaves [lmap leaf $leaves {expr {[lindex $leaf 4] ? [continue] : $leaf}}]
-  set dfi_leaves [lmap leaf $leaves {expr {[lindex $leaf 4] ? $leaf : [continue]}}]
+  set dfi_leaves [lmap leaf $leaves {expr {[lindex $leaf 4] == 1 ? $leaf : [continue]}}]
+  set output_leaves [lmap leaf $leaves {expr {[lindex $leaf 4] == 2 ? $leaf : [continue]}}]
   set trunks [split_items $core_leaves 10 [expr {round(400.0 * $dbu)}]]
   set near_trunks {}
   set far_items $direct_macros
@@ -362,17 +438,6 @@ proc build_tree {domain root_name {copies 1}} {
   set max_segment [expr {round(1200.0 * $dbu)}]
   set fork_distance [expr {round(500.0 * $dbu)}]
 
-  # DFI PORT REGISTERS
-  # Their leaves hang on trunk buffers of their own beside the mux, at most
-  # eight within 1,200 um each, below one root buffer, so that the mux
-  # drives a single load for them. They stand three cells below the mux
-  # where the rest of the domain has four and the repeaters: the output
-  # budget leaves them at most 2.98 ns of latency at the slow corner.
-  set dfi_roots [split_items $dfi_leaves 8 [expr {round(1200.0 * $dbu)}]]
-  if {$dfi_roots ne ""} {
-    set dfi_net [clock_buffer ${domain}_dfi_root $buffer $root_x $root_y $root_net]
-  }
-
   # RUNS
   # Each run's root buffer drives a wide wire towards the item of the run
   # nearest the mux, through repeaters at most 1.2 mm apart, the last at
@@ -381,14 +446,14 @@ proc build_tree {domain root_name {copies 1}} {
   # 0.56 ns of slew (run r23). Its items are spines, far trunks, or far
   # macros' clock pins, which need no leaf, only the clock-path slew limit,
   # and are padded by the balance.
-  set ::tree_counts [dict create copies 0 leaves 0]
+  set ::tree_counts [dict create copies 0 leaves 0 output 0 input 0]
   set ::gate_used [dict create]
   set run_count 0
   set spine_count 0
   set trunk_count 0
 
   # COPIES OF THE AND-OR
-  # The DFI root and the run roots hang on the AND-OR and its copies, taken
+  # The DFI roots and the run roots hang on the AND-OR and its copies, taken
   # in order of their direction from the root, so that each copy drives
   # neighbours.
   set ordered [lmap run $runs {
@@ -397,9 +462,10 @@ proc build_tree {domain root_name {copies 1}} {
   }]
   set runs [lmap entry [lsort -real -index 0 $ordered] {lindex $entry 1}]
   set select_nets [select_copies $root $copies]
-  set per_copy [expr {int(ceil(([llength $runs] + 1) / double($copies)))}]
+  set roots [expr {($dfi_leaves ne "") + ($output_leaves ne "")}]
+  set per_copy [expr {int(ceil(([llength $runs] + $roots) / double($copies)))}]
   set run_drivers {}
-  for {set index 1} {$index <= [llength $runs]} {incr index} {
+  for {set index $roots} {$index < [llength $runs] + $roots} {incr index} {
     lappend run_drivers [lindex $select_nets [expr {$index / $per_copy}]]
   }
 
@@ -472,17 +538,24 @@ proc build_tree {domain root_name {copies 1}} {
     }
     incr run_count
   }
-  set dfi_count 0
-  foreach group $dfi_roots {
-    set trunk_net [clock_buffer ${domain}_trunk_dfi_$dfi_count $buffer $root_x $root_y $dfi_net]
-    foreach leaf $group {
-      build_leaf $domain $leaf $trunk_net
+
+  # DFI REGISTERS
+  # The output registers and the input registers each take a subtree of
+  # their own along the north strip, below a root buffer beside the mux.
+  # The balance sets each subtree's arrival by delay cells ahead of its
+  # root alone. The read-data hold delays follow the input registers.
+  foreach kind {output input} items [list $output_leaves $dfi_leaves] {
+    if {$items ne ""} {
+      set subtree_net [clock_buffer ${domain}_${kind}_root $buffer $root_x $root_y $root_net]
+      wide_clock_net $subtree_net
+      dfi_subtree $domain $kind $items $subtree_net
     }
-    incr dfi_count
   }
   set leaf_count [dict get $::tree_counts leaves]
   set copies [dict get $::tree_counts copies]
-  puts [format "%s: %d leaves (%d gate copies), %d trunks, %d spines, %d runs, %d DFI roots" $domain $leaf_count $copies $trunk_count $spine_count $run_count $dfi_count]
+  puts [format "%s: %d leaves (%d gate copies), %d trunks, %d spines, %d runs, DFI leaves %d output and %d input under %d and %d buffers" \
+    $domain $leaf_count $copies $trunk_count $spine_count $run_count [llength $output_leaves] [llength $dfi_leaves] \
+    [dict get $::tree_counts output] [dict get $::tree_counts input]]
 }
 
 # Sinks more than 1.25 mm from the root in height, the tracker, the walker

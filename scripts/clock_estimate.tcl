@@ -36,8 +36,11 @@ proc net_of {inst_name} {
 # Each register or macro clock pin below a root goes to one class, by the
 # unit that its instance belongs to.
 set dfi [dict create]
-foreach name [concat [dfi_output_registers] [dfi_input_registers]] {
-  dict set dfi $name 1
+foreach name [dfi_input_registers] {
+  dict set dfi $name dfi_input
+}
+foreach name [dfi_output_registers] {
+  dict set dfi $name dfi_output
 }
 proc sink_class {tree iterm} {
   global dfi
@@ -47,7 +50,7 @@ proc sink_class {tree iterm} {
     return $tree
   }
   if {[dict exists $dfi [$inst getName]]} {
-    return dfi_port
+    return [dict get $dfi [$inst getName]]
   }
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     return [expr {[string match *framer* $name] ? "framer_macros" : "directory_macros"}]
@@ -91,7 +94,7 @@ puts $report "mode $mode, slow corner, [expr {[info exists ::env(CLOCK_SPEF)] &&
 puts $report [format "%-18s %6s %8s %8s %8s" class sinks earliest latest spread]
 set core_min 1e9
 set core_max 0.0
-foreach class {dfi_port north_registers framer_macros tracker_walker directory_read directory_macros ctl nand} {
+foreach class {dfi_output dfi_input north_registers framer_macros tracker_walker directory_read directory_macros ctl nand} {
   if {![dict exists $arrivals $class]} {
     error "no sinks in class $class"
   }
