@@ -10,7 +10,7 @@ RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route eco final gds clock-report clock-wires test-clock-report reset-noise test-reset-noise picture signoff \
+.PHONY: all synth floorplan place cts route eco final gds clock-report dfi-paths clock-wires test-clock-report reset-noise test-reset-noise picture signoff \
   equivalence sim-capture sim-reset model \
   check-floorplan early ci clean-layout
 all: place
@@ -133,7 +133,7 @@ HOLD_MARGIN_CAPTURE ?= 0.10
 # again (post_cts.tcl), and hold repair in shift and capture mode, each in a
 # session of its own, since one session reads one mode's constraints.
 CTS_INPUTS = $(STAMPS)/place $(SDC_FILES) flow/config.mk flow/pre_detail_place.tcl flow/dfi_read_delay.tcl \
-  flow/net_span.tcl flow/pre_cts.tcl flow/clock_trunk.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/post_cts.tcl \
+  flow/net_span.tcl flow/pre_cts.tcl flow/dfi_outputs.tcl flow/clock_trunk.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/post_cts.tcl \
   flow/test_hold.tcl flow/port_buffers.tcl flow/scan_domains.tcl flow/scan_reorder.tcl flow/repair_classes.tcl \
   tools/wire_estimates.tcl \
   tools/setup_repair.tcl
@@ -158,7 +158,7 @@ run-cts:
 # Global routing with its repair and antenna repair, detailed routing and
 # fill cells.
 ROUTE_INPUTS = $(STAMPS)/cts flow/config.mk flow/pre_detail_place.tcl flow/dfi_read_delay.tcl flow/pre_global_route.tcl \
-  flow/reset_spacing.tcl flow/repair_classes.tcl flow/net_span.tcl flow/clock_sinks.tcl tools/wire_estimates.tcl
+  flow/reset_spacing.tcl flow/repair_classes.tcl flow/net_span.tcl flow/clock_sinks.tcl flow/dfi_outputs.tcl tools/wire_estimates.tcl
 
 route: cts
 	$(call stage_if_changed,route,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,$(LAYOUT_SETTINGS))
@@ -181,13 +181,15 @@ ECO_CORNERS  := ss_100C_1v60:max ff_n40C_1v95:min
 # limit on wires that it had added itself), then hold alone
 # in shift and in capture, which the larger drivers of the slew rounds can
 # break (a scan input missed by 0.031 ns when they came last), and a last
-# slew round for the antenna buffers of the hold rounds. Two rounds ahead of
-# them re-balance clk_core on the extraction: every sink more than 0.6 ns
-# below the latest one is padded to 0.4 ns below it, since no pad adds less
-# than about 0.25 ns, and the DFI port registers to 2.90 ns at most, inside
-# their 2.98 ns and their output paths' slack.
-ECO_MODES    := clock clock_again func slew slew_again shift capture slew_last
-ECO_CLOCK    := ECO_CLOCK_WINDOW=0.40 ECO_CLOCK_DFI_TOP=2.90
+# slew round for the antenna buffers of the hold rounds. Ahead of them, one
+# round mends the slew of long tree nets and two re-balance clk_core on the
+# extraction: every leaf whose latest sink lies 0.55 ns or more below the
+# latest one is padded to 0.35 ns below it, since no pad adds less than about
+# 0.25 ns and one takes only a shortfall of 0.2 ns or more. At 0.4 ns a
+# leaf 0.603 ns below the latest sink stayed unpadded (r37). The DFI
+# subtrees keep the arrival that the balance gave them.
+ECO_MODES    := clock_slew clock clock_again func slew slew_again shift capture slew_last
+ECO_CLOCK    := ECO_CLOCK_WINDOW=0.35
 ECO_VARIABLES = ECO_SDC=$(abspath constraints/func.sdc) ECO_SRAM_LIB=$(SRAM_LIB)
 # The slow corner's slew again in shift mode, on the SPEF of its functional
 # session; $(1) database, $(2) folder.
@@ -195,7 +197,7 @@ eco_shift_slew = ECO_CORNER=ss_100C_1v60 ECO_RC=max ECO_DB=$(1) ECO_OUT=$(2) ECO
   ECO_SDC=$(abspath constraints/shift.sdc) ECO_SRAM_LIB=$(SRAM_LIB) $(call run_layout_script,flow/eco_measure.tcl,$(2)/ss_100C_1v60_shift.log)
 ECO_INPUTS = $(STAMPS)/route $(SDC_FILES) $(SRAM_LIB) flow/sdc_strict.tcl flow/pre_global_route.tcl flow/repair_classes.tcl \
   flow/reset_spacing.tcl flow/pre_detail_place.tcl flow/dfi_read_delay.tcl flow/eco_measure.tcl flow/eco_repair.tcl flow/net_span.tcl \
-  flow/clock_sinks.tcl \
+  flow/clock_sinks.tcl flow/dfi_outputs.tcl \
   constraints/shift.sdc constraints/capture.sdc
 
 eco: route
@@ -292,6 +294,17 @@ clock-estimate: cts
 	  done; \
 	done
 	@head -12 $(CLOCK_ESTIMATE)/4_1_unbalanced_func.txt $(CLOCK_ESTIMATE)/4_cts_func.txt $(CLOCK_ESTIMATE)/4_cts_capture.txt
+
+# DFI OUTPUT PATHS
+# The worst path of each DFI output register at the slow corner, on the
+# clock report's extraction of the final layout, in its parts.
+DFI_PATHS = $(BUILD)/dfi_paths
+
+dfi-paths: final
+	@test -f $(CLOCK_REPORT)/ss_100C_1v60.spef || { echo "no extraction in $(CLOCK_REPORT): run make clock-report first"; exit 1; }
+	DFI_DB=$(RESULTS)/6_final.odb DFI_SPEF=$(CLOCK_REPORT)/ss_100C_1v60.spef DFI_SRAM_LIB=$(SRAM_LIB) DFI_OUT=$(DFI_PATHS) \
+	  $(call run_layout_script,scripts/dfi_output_paths.tcl,$(BUILD)/dfi_paths.log)
+	@cat $(DFI_PATHS)/summary.txt
 
 # CLOCK TREES
 # Insertion, skew and clock-pin slew of every tree at each corner and mode
@@ -517,7 +530,7 @@ CELL_RESULTS   ?= $(RESULTS)
 CELL_RUN       ?= commit $(shell git describe --always --dirty)
 CELL_REFERENCE ?= 1_synth
 CELL_STAGES    ?= 2_1_floorplan 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 4_2_hold_shift \
-  4_3_hold_capture 5_1_grt 5_2_route 5_3_fillcell 5_4_eco_clock 5_4_eco_clock_again 5_4_eco_func 5_4_eco_slew \
+  4_3_hold_capture 5_1_grt 5_2_route 5_3_fillcell 5_4_eco_clock_slew 5_4_eco_clock 5_4_eco_clock_again 5_4_eco_func 5_4_eco_slew \
   5_4_eco_slew_again 5_4_eco_shift \
   5_4_eco_capture 5_4_eco_slew_last 6_final
 CELL_MERGED    ?= 4_2_hold_shift+4_3_hold_capture=4_cts

@@ -85,30 +85,18 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# RE-BALANCE OF CLK_CORE
-# On the slow corner's extraction, every leaf of clk_core whose latest
-# register lies more than the window below the latest sink of the tree, and
-# every macro clock pin there, is padded up to that floor by delay cells
-# ahead of it, and the DFI port registers up to their own top. Routing
-# spread the placed arrivals from 0.30 ns to about 0.6 ns, which only the
-# extraction shows.
+# CLOCK ROUNDS
+# The first mends the slew of long tree nets alone, so that the re-balance
+# rounds after it read their arrivals on a fresh extraction of the mended
+# tree: with repeaters moved in the same round, the arrivals read 4.22 ns
+# at the latest sink (r37).
 if {$clock_round} {
   source $flow_dir/clock_sinks.tcl
   hold_enable_latches
   set window $::env(ECO_CLOCK_WINDOW)
-  set dfi_top $::env(ECO_CLOCK_DFI_TOP)
   set dfi_registers [dict create]
   foreach name [concat [dfi_output_registers] [dfi_input_registers]] {
     dict set dfi_registers $name 1
-  }
-  # The setup slack of each DFI output register, with the derates, before
-  # the latencies are read without them as the clock report reads them.
-  set output_slack [dict create]
-  foreach name [dfi_output_registers] {
-    set slack [get_property [get_pins $name/Q] slack_max]
-    if {$slack ne "" && $slack < 1e10} {
-      dict set output_slack $name $slack
-    }
   }
   unset_timing_derate
   proc driver_of_pin {iterm} {
@@ -120,17 +108,40 @@ if {$clock_round} {
   }
   # SLEW ON LONG TREE NETS
   # A run segment that routed 27 % longer than it was placed reached
-  # 0.52 ns of slew at the slow corner against the 0.5 ns limit (r32). A
-  # tree net over 0.49 ns at any load gets a clkbuf_16 halfway along its
-  # path, down the centre channel and then across, on the same wide rule.
-  # The stage it adds makes its run later, so nets within the limit are
-  # left as they are.
+  # 0.52 ns of slew at the slow corner against the 0.5 ns limit (r32), and
+  # runs in the crowded centre channel routed up to 60 % longer, 330 um to
+  # the side (r37). Where such a segment ends in a run of single repeaters,
+  # they all move back by a third of the segment, as long as the last one's
+  # own net stays within 1,150 um, which adds no stage: a split halfway
+  # added 0.45 ns to a run and made its padded branches the latest sinks
+  # (r37). Any other tree net over 0.49 ns gets a
+  # clkbuf_16 halfway along its path, down the centre channel and then
+  # across, on the same wide rule. Nets within the limit are left as they
+  # are.
   set tree_nets [dict create]
   foreach iterm [clock_sinks [domain_nets u_core_clock] 1] {
     dict set tree_nets [$iterm getNet] 1
   }
+  # The repeaters of a run below a net, down to the one at its fork.
+  proc run_repeaters {net} {
+    set chain {}
+    while {1} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set repeater [[lindex $loads 0] getInst]
+      if {![regexp {^clk_core_repeater_} [$repeater getName]] || [[$repeater findITerm X] getNet] eq "NULL"} {
+        break
+      }
+      lappend chain $repeater
+      set net [[$repeater findITerm X] getNet]
+    }
+    return $chain
+  }
   set split 0
-  foreach net [dict keys $tree_nets] {
+  set moved [dict create]
+  foreach net [expr {$::env(ECO_MODE) eq "clock_slew" ? [dict keys $tree_nets] : {}}] {
     set driver [driver_of_pin [lindex [$net getITerms] 0]]
     if {$driver eq "" || ![string match *__clkbuf_16 [[$driver getMaster] getName]]} {
       continue
@@ -151,10 +162,38 @@ if {$clock_round} {
         set far [list $x $y]
       }
     }
-    if {$worst <= 0.49} {
+    if {$worst <= 0.49 || [dict exists $moved [$driver getName]]} {
       continue
     }
     lassign $far far_x far_y
+    set shift [expr {$far_distance / 3}]
+    set chain [run_repeaters $net]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    if {$chain ne "" && [net_span [[[lindex $chain end] findITerm X] getNet]] + double($shift) / $dbu <= 1150.0} {
+      set moves {}
+      foreach repeater $chain {
+        set input [[$repeater findITerm A] getNet]
+        set source [driver_of_pin [lindex [$input getITerms] 0]]
+        lassign [$source getLocation] from_x from_y
+        lassign [$repeater getLocation] to_x to_y
+        set along [expr {abs($to_x - $from_x) + abs($to_y - $from_y) - $shift}]
+        if {$along <= abs($to_y - $from_y)} {
+          set x $from_x
+          set y [expr {$from_y + ($to_y > $from_y ? $along : -$along)}]
+        } else {
+          set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * ($along - abs($to_y - $from_y))}]
+          set y $to_y
+        }
+        lappend moves $repeater $x $y
+      }
+      foreach {repeater x y} $moves {
+        $repeater setLocation $x $y
+        dict set moved [$repeater getName] 1
+      }
+      puts [format "eco: %d repeaters after %s moved %.0f um back, %.3f ns of slew at ss" [llength $chain] \
+        [$net getName] [expr {double($shift) / $dbu}] $worst]
+      continue
+    }
     set half [expr {$far_distance / 2}]
     if {$half <= abs($far_y - $driver_y)} {
       set x $driver_x
@@ -184,13 +223,21 @@ if {$clock_round} {
     incr split
   }
 
+}
+
+# RE-BALANCE OF CLK_CORE
+# On the slow corner's extraction, every leaf of clk_core outside the DFI
+# subtrees whose latest register lies more than the window below the
+# latest sink of the tree, and every macro clock pin there, is padded up to
+# that floor by delay cells ahead of it. Routing spread the placed arrivals
+# from 0.30 ns to about 0.6 ns, which only the extraction shows.
+if {$clock_round && $::env(ECO_MODE) ne "clock_slew"} {
   set nets [domain_nets u_core_clock]
   set latencies [sink_latencies $nets]
   set latest [tcl::mathfunc::max {*}$latencies]
   set floor [expr {$latest - $window}]
-  set dfi_floor [expr {min($floor, $dfi_top)}]
-  puts [format "eco: clk_core %.3f to %.3f ns before the re-balance, floor %.3f ns, DFI %.3f ns" \
-    [tcl::mathfunc::min {*}$latencies] $latest $floor $dfi_floor]
+  puts [format "eco: clk_core %.3f to %.3f ns before the re-balance, floor %.3f ns" \
+    [tcl::mathfunc::min {*}$latencies] $latest $floor]
   # Delays that each cell was seen to add ahead of a leaf buffer at the slow
   # corner on the first layouts (r32); each is measured again as it goes
   # in, on the pin loads of the new net. No cell adds less than about
@@ -203,7 +250,6 @@ if {$clock_round} {
   }
   set padded 0
   set cells 0
-  set resized 0
   foreach iterm [clock_sinks $nets 1] {
     set inst [$iterm getInst]
     set name [$inst getName]
@@ -211,26 +257,15 @@ if {$clock_round} {
     if {!$is_macro && ![string match clk_core_leaf_* $name]} {
       continue
     }
+    # The DFI subtrees are balanced each as one, at its root.
+    if {!$is_macro && [dict exists $dfi_registers [[[lindex [clock_sinks [[$inst findITerm X] getNet]] 0] getInst] getName]]} {
+      continue
+    }
     set target $floor
-    set ceiling [expr {$latest - 0.02}]
     if {$is_macro} {
       set pin [get_pins "$name/[[$iterm getMTerm] getName]"]
     } else {
       set pin [get_pins $name/A]
-      # A DFI leaf is held below its floor by the output paths of its
-      # registers: a pad may take at most their slack, less 0.1 ns.
-      foreach sink [clock_sinks [[$inst findITerm X] getNet]] {
-        set register [[$sink getInst] getName]
-        if {[dict exists $dfi_registers $register]} {
-          set target [expr {min($target, $dfi_floor)}]
-        }
-        if {[dict exists $output_slack $register]} {
-          set target [expr {min($target, [latest_below $inst] + [dict get $output_slack $register] / 1.05 - 0.1)}]
-        }
-      }
-      if {$target < $floor} {
-        set ceiling [expr {$target + 0.03}]
-      }
     }
     set inserted 0
     for {set round 0} {$round < 4} {incr round} {
@@ -253,30 +288,6 @@ if {$clock_round} {
       incr inserted
       incr cells
     }
-    # A DFI leaf still below its floor by less than any pad adds takes a
-    # smaller size, a step of 0.02 to 0.1 ns, while its registers' clock
-    # pins stay within 0.25 ns of slew at ss (about 0.14 ns at tt). On
-    # every leaf this moved 358 cells and routed 712 clock nets again (r32).
-    if {!$is_macro && $target < $floor} {
-      foreach smaller {8 4} {
-        set arrival [latest_below $inst]
-        set master [[$inst getMaster] getName]
-        if {$arrival >= $target - 0.02 || ![regexp {__clkbuf_(\d+)$} $master -> size] || $size <= $smaller} {
-          continue
-        }
-        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$smaller]
-        set after [latest_below $inst]
-        set slew 0.0
-        foreach sink [clock_sinks [[$inst findITerm X] getNet]] {
-          set slew [expr {max($slew, [get_property [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"] slew_max])}]
-        }
-        if {$after > $ceiling || $slew > 0.25} {
-          $inst swapMaster [[ord::get_db] findMaster $master]
-          break
-        }
-        incr resized
-      }
-    }
     if {$inserted > 0} {
       incr padded
     }
@@ -292,7 +303,7 @@ if {$clock_round} {
       [[$inst findITerm X] getNet] setSigType CLOCK
     }
   }
-  puts "eco: $padded leaves and macro pins of clk_core padded with $cells cells, $resized leaves made smaller"
+  puts "eco: $padded leaves and macro pins of clk_core padded with $cells cells"
   release_enable_latches
 }
 
@@ -369,13 +380,11 @@ if {$::env(ECO_MODE) eq "func" || [string match slew* $::env(ECO_MODE)]} {
   }
 }
 
-# Hold is judged on the extraction itself here, so only ends that miss are
-# repaired. At a margin of 0 or more the repair also pads ends that meet
-# hold narrowly: the shift round of the first layouts on the new tree found
-# no miss and still added 655 to 1,040 buffers. At -0.001 ns it left an end
-# that missed by 0.0001 ns (r33).
+# Hold is judged on the extraction itself here, with a margin of 0.025 ns:
+# this extraction reads hold slack at ff 0.017 to 0.025 ns (p99) higher than
+# sign-off's, and its worst shift end 0.023 ns higher (r36).
 if {![string match slew* $::env(ECO_MODE)] && !$clock_round} {
-  repair_timing -hold -hold_margin -0.0001
+  repair_timing -hold -hold_margin 0.025
 }
 
 # RESET NETS OF THE ROUND
