@@ -199,12 +199,13 @@ from = ["test_mode"]
 reason = "test_mode is held for a whole test session and selects clocks and reset bypasses only"
 
 # TEST-MODE BENCH
-# Capture pulses and shift stillness seen at the functional ports, and scan_en switched at the protocol's limits
-# seen at the clock pins. Its chains run needs a netlist with scan inserted.
+# Capture pulses seen at the functional ports, from reset within the test-mode rules (capture) and in mid-vault
+# with test_mode raised under running clocks (capture_live), and scan_en switched at the protocol's limits seen at
+# the clock pins. Its chains run needs a netlist with scan inserted.
 [[extra_bench]]
 top = "test_clocking_tb"
 files = ["tests/bench_clocks.sv", "tests/test_clocking_tb.sv"]
-plusargs = ["+test=capture", "+test=limits"]
+plusargs = ["+test=capture", "+test=capture_live", "+test=limits"]
 
 # POWER
 [power]

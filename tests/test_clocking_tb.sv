@@ -69,6 +69,7 @@ module test_clocking_tb;
   logic clock_ctl;
   logic clock_nand;
   logic functional_running;
+  logic nand_pulses;                        // clk_nand alone, for bench-made pulses
   logic core_enable;
   logic ctl_enable;
   logic nand_enable;
@@ -89,7 +90,7 @@ module test_clocking_tb;
     ctl_enable <= functional_running;
 
   always @(negedge clock_nand)
-    nand_enable <= functional_running;
+    nand_enable <= functional_running || nand_pulses;
 
   assign clk_core = clock_core && core_enable;
   assign clk_ctl = clock_ctl && ctl_enable;
@@ -106,6 +107,7 @@ module test_clocking_tb;
   logic [15:0] scan_out;
   logic power_fail;
   logic [3:0] ch_tx_ready;
+  logic [3:0] ch_rx_valid;
   logic [11:0] ctl_awaddr;
   logic ctl_awvalid;
   logic [31:0] ctl_wdata;
@@ -167,7 +169,7 @@ module test_clocking_tb;
     .ch_tx_last       (ch_tx_last),
     .ch_tx_ready      (ch_tx_ready),
     .ch_rx_data       (64'd0),
-    .ch_rx_valid      (4'd0),
+    .ch_rx_valid      (ch_rx_valid),
     .ch_rx_last       (4'd0),
     .ch_rx_ready      (ch_rx_ready),
     .mark_region      (16'd0),
@@ -442,7 +444,8 @@ module test_clocking_tb;
   end
 
   // TEST MODE ENTRY AND EXIT
-  // test_mode and scan_en rise together with clk_shift low. A clock that is
+  // test_mode and scan_en rise together with clk_shift low and the resets
+  // released, which the interface does not allow. In the RTL a clock that is
   // high at that moment falls early, and none gives another rising edge.
   task automatic enter_shift();
     clk_shift = 1'b0;
@@ -542,14 +545,16 @@ module test_clocking_tb;
       fail($sformatf("%s: last change %0.3f ns after scan_en fell", step, change_time[group][count - 1] - fall_time));
   endfunction
 
-  // CAPTURE RUN
+  // LIVE CAPTURE RUN
+  // Shift is entered in mid-vault with every clock running and the resets
+  // released (enter_shift), so this run lies outside the interface's rule.
   // One vault over an empty directory, so that only the manifest is sent.
   // Its stream is held at HELD_BEAT, and the refresh interval is measured.
   // The block then enters shift two clk_core edges before a refresh: a
   // clk_nand capture must move the stream two beats and leave the DFI as it
   // is, a clk_ctl capture moves neither, and a clk_core capture must end on
   // the REF, which one or three pulses would miss.
-  task automatic run_capture();
+  task automatic run_capture_live();
     logic [31:0] status;
     int interval;
     int target;
@@ -1253,6 +1258,250 @@ module test_clocking_tb;
     end
   endtask
 
+  // TEST-MODE SESSION
+  // Test mode is entered and left under the resets with scan_en low, so every
+  // domain starts from its reset state. clk_shift pulses only in clk_ctl
+  // captures, never while scan_en is high, so a netlist's chains are never
+  // shifted.
+  localparam real FALL_AT = 0.4;            // scan_en falls this share of a period after an edge
+  localparam int CAPTURE_EDGES = 10;        // scan_en rises after this many edges of the selected clock
+  localparam real SCAN_GAP = 15.0;          // scan_en to and from the clk_ctl capture pulse
+  localparam int FILLS = 12;                // clk_nand captures, and bench-made pulse pairs
+  localparam logic [11:0] STATUS = 12'h008;
+
+  task automatic enter_test_mode();
+    clk_shift = 1'b0;
+    scan_en = 1'b0;
+    capture_core = 1'b0;
+    capture_nand = 1'b0;
+    rst_n = 1'b0;
+    functional_running = 1'b1;
+    #(2.0 * CORE_PERIOD);
+    test_mode = 1'b1;
+    #(10.0 * CORE_PERIOD);
+    rst_n = 1'b1;
+    #(2.0 * CORE_PERIOD);
+    scan_en = 1'b1;
+  endtask
+
+  // Channel 0 offers a beat at every edge, channel 1 only at the fourth edge
+  // after scan_en falls, channel 2 only at the fifth, and channel 3 at every
+  // edge but those two.
+  function automatic logic [3:0] offered(int edge_number);
+    case (edge_number)
+      4: return 4'b0011;
+      5: return 4'b0101;
+      default: return 4'b1001;
+    endcase
+  endfunction
+
+  // The fall lies 0.4 of a period after an edge, far from the next one, so
+  // the two pulses are due on the fourth and fifth edges after it. With
+  // offer set, ch_rx_valid follows offered() edge by edge. With rise_fail
+  // set, power_fail rises between the fourth and the fifth edge.
+  task automatic session_capture(input int domain, input bit offer, input bit rise_fail, input string step);
+    real period;
+    period = domain_period(domain);
+    capture_core = domain == 0;
+    capture_nand = domain == 1;
+    hold_shift({step, ": select set in shift"}, 6.0 * CORE_PERIOD);
+    wait_rise(domain);
+    #(FALL_AT * period);
+    start_watch();
+    scan_en = 1'b0;
+    for (int edge_number = 1; edge_number <= CAPTURE_EDGES; edge_number++) begin
+      wait_rise(domain);
+      #(DRIVE * period);
+      if (offer)
+        ch_rx_valid = offered(edge_number + 1);
+      if (rise_fail && edge_number == 4)
+        power_fail = 1'b1;
+    end
+    #(SETTLE + 0.1);
+    watching = 1'b0;
+    scan_en = 1'b1;
+    expect_still(step, domain);
+    capture_core = 1'b0;
+    capture_nand = 1'b0;
+  endtask
+
+  // The same two edges and beats in functional mode, with clk_nand gated by
+  // the bench and the other clocks stopped.
+  task automatic reference_pulses(input bit offer);
+    wait_rise(1);
+    #(FALL_AT * NAND_PERIOD);
+    for (int edge_number = 1; edge_number <= CAPTURE_EDGES; edge_number++) begin
+      wait_rise(1);
+      #(DRIVE * NAND_PERIOD);
+      if (offer)
+        ch_rx_valid = offered(edge_number + 1);
+      if (edge_number == 3)
+        nand_pulses = 1'b1;
+      if (edge_number == 5)
+        nand_pulses = 1'b0;
+    end
+  endtask
+
+  task automatic session_ctl_capture(string step);
+    hold_shift({step, ": shift before the clk_ctl capture"}, 5.0 * CORE_PERIOD);
+    start_watch();
+    scan_en = 1'b0;
+    #(SCAN_GAP);
+    clk_shift = 1'b1;
+    #(SHIFT_PERIOD / 2.0);
+    clk_shift = 1'b0;
+    #(SCAN_GAP);
+    watching = 1'b0;
+    scan_en = 1'b1;
+    expect_still({step, ": clk_ctl capture"}, 2);
+  endtask
+
+  // ctl_arvalid and ctl_rready stay high through the session, so reads of
+  // STATUS follow one another, one clk_ctl edge per capture. The first read
+  // to complete here may hold data taken before the last fast capture, so
+  // the second is returned.
+  task automatic session_read(input string step, output logic [31:0] data);
+    int completed;
+    completed = 0;
+    data = 'x;
+    for (int capture = 0; capture < 12 && completed < 2; capture++) begin
+      bit taken;
+      logic [31:0] read_data;
+      taken = ctl_rvalid === 1'b1;
+      read_data = ctl_rdata;
+      session_ctl_capture(step);
+      if (taken) begin
+        completed++;
+        data = read_data;
+      end
+    end
+    if (completed < 2)
+      fail($sformatf("%s: %0d reads of STATUS completed in 12 clk_ctl captures", step, completed));
+  endtask
+
+  // clk_core must have left reset, and no vault start, since ARM is 0.
+  function automatic void check_filter(string step, logic [31:0] status, bit expected);
+    if (status[7] !== expected || status[6] !== 1'b0 || status[3:0] !== 4'd0)
+      fail($sformatf("%s: STATUS 0x%08h, expected POWER_FAIL %b with CORE_IN_RESET 0 and state IDLE", step, status,
+                     expected));
+  endfunction
+
+  function automatic string capture_number(int capture);
+    return capture == 0 ? "none" : $sformatf("%0d", capture);
+  endfunction
+
+  // CAPTURE RUN
+  // clk_nand: from reset, ch_rx_ready is the one output that moves without
+  // clk_core, as the receive FIFOs fill. Each channel is offered beats at
+  // its own edges (see offered), and the readiness after each capture must
+  // equal that after each pair of bench-made pulses on the same edges in
+  // functional mode, where no beat leaves the FIFOs either. One pulse
+  // leaves channel 1 or 2 empty, and a third pulse fills channel 3, which
+  // the reference never fills. The latency from a beat to ch_rx_ready is
+  // left open, hence the reference.
+  //
+  // clk_core: the power-fail filter counts edges. Its output, read in
+  // STATUS.POWER_FAIL, rises on edge 17 from the first edge that samples
+  // power_fail high. With power_fail high ahead of the first capture that
+  // is the second pulse of the ninth capture, and with power_fail rising
+  // between the pulses of the first capture, the first pulse of the tenth.
+  // One pulse fewer anywhere delays the first, one more advances the
+  // second, and a steady one or three a capture fail both. The output falls
+  // on the third edge after power_fail falls, in the second capture.
+  //
+  // clk_ctl: the reads between the fast captures advance one edge per
+  // capture, and the counts above hold only if no clk_ctl capture reached
+  // clk_core or clk_nand.
+  task automatic run_capture();
+    logic [3:0] reference [FILLS];
+    int rose [2];
+    logic [31:0] status;
+
+    // bench-made clk_nand pulses
+    functional_running = 1'b0;
+    ch_rx_valid = 4'b0000;
+    #(4.0 * CORE_PERIOD);
+    reference_pulses(1'b0);
+    ch_rx_valid = offered(0);
+    for (int fill = 0; fill < FILLS; fill++) begin
+      reference_pulses(1'b1);
+      reference[fill] = ch_rx_ready;
+    end
+    $write("ch_rx_ready after each pair of bench-made pulses:");
+    foreach (reference[fill])
+      $write(" %b", reference[fill]);
+    $display("");
+    if (reference[FILLS - 1] !== 4'b1000)
+      fail($sformatf("ch_rx_ready %b after %0d pairs of bench-made pulses, 1000 expected", reference[FILLS - 1],
+                     FILLS));
+
+    // clk_nand captures
+    ch_rx_valid = 4'b0000;
+    enter_test_mode();
+    ctl_araddr = STATUS;
+    ctl_arvalid = 1'b1;
+    ctl_rready = 1'b1;
+    session_capture(1, 1'b0, 1'b0, "clk_nand capture with no beat offered");
+    ch_rx_valid = offered(0);
+    for (int fill = 0; fill < FILLS; fill++) begin
+      session_capture(1, 1'b1, 1'b0, $sformatf("clk_nand capture %0d", fill + 1));
+      if (ch_rx_ready !== reference[fill])
+        fail($sformatf("clk_nand capture %0d: ch_rx_ready %b, %b after the same beats on two bench-made pulses",
+                       fill + 1, ch_rx_ready, reference[fill]));
+      session_ctl_capture($sformatf("after clk_nand capture %0d", fill + 1));
+    end
+
+    // clk_core captures
+    power_fail = 1'b1;
+    session_read("power_fail high before the clk_core captures", status);
+    if (status[7] !== 1'b0)
+      fail("STATUS.POWER_FAIL set before any clk_core capture");
+    rose[0] = 0;
+    for (int capture = 1; capture <= 10 && rose[0] == 0; capture++) begin
+      session_capture(0, 1'b0, 1'b0, $sformatf("clk_core capture %0d", capture));
+      session_read($sformatf("after clk_core capture %0d", capture), status);
+      check_filter($sformatf("after clk_core capture %0d", capture), status, status[7] === 1'b1);
+      if (status[7] === 1'b1)
+        rose[0] = capture;
+    end
+    if (rose[0] != 9)
+      fail($sformatf("power_fail high before the first clk_core capture: STATUS.POWER_FAIL set after capture %s, %s",
+                     capture_number(rose[0]), "9 expected"));
+
+    power_fail = 1'b0;
+    for (int capture = 1; capture <= 2; capture++) begin
+      session_capture(0, 1'b0, 1'b0, $sformatf("clk_core capture %0d with power_fail low", capture));
+      session_read($sformatf("after clk_core capture %0d with power_fail low", capture), status);
+      check_filter($sformatf("after clk_core capture %0d with power_fail low", capture), status, capture == 1);
+    end
+
+    rose[1] = 0;
+    for (int capture = 1; capture <= 11 && rose[1] == 0; capture++) begin
+      session_capture(0, 1'b0, capture == 1,
+                      $sformatf("clk_core capture %0d, power_fail rising in the first", capture));
+      session_read($sformatf("after clk_core capture %0d, power_fail rising in the first", capture), status);
+      check_filter($sformatf("after clk_core capture %0d, power_fail rising in the first", capture), status,
+                   status[7] === 1'b1);
+      if (status[7] === 1'b1)
+        rose[1] = capture;
+    end
+    if (rose[1] != 10)
+      fail($sformatf("power_fail rising between two pulses: STATUS.POWER_FAIL set after capture %s, 10 expected",
+                     capture_number(rose[1])));
+
+    if (errors == 0)
+      $display("captures: clk_nand as two bench-made pulses in %0d captures, %s %0d and %0d", FILLS,
+               "power-fail filter up after clk_core captures", rose[0], rose[1]);
+
+    ctl_arvalid = 1'b0;
+    ctl_rready = 1'b0;
+    ch_rx_valid = 4'b0000;
+    reset_block();
+    ctl_read(12'h000, status);
+    if (status !== 32'h5645_0204)
+      fail($sformatf("ID 0x%08h after test mode, 0x56450204 expected", status));
+  endtask
+
   // CHAINS
   // Shift zeros, then a single one, and count the pulses until it appears on
   // each scan_out. scan_in changes after the falling edge of clk_shift and
@@ -1410,6 +1659,7 @@ module test_clocking_tb;
     errors = 0;
     watching = 1'b0;
     functional_running = 1'b1;
+    nand_pulses = 1'b0;
     core_enable = 1'b1;
     ctl_enable = 1'b1;
     nand_enable = 1'b1;
@@ -1423,6 +1673,7 @@ module test_clocking_tb;
     scan_in = '0;
     power_fail = 1'b0;
     ch_tx_ready = 4'h0;
+    ch_rx_valid = 4'h0;
     ctl_awaddr = '0;
     ctl_awvalid = 1'b0;
     ctl_wdata = '0;
@@ -1439,6 +1690,7 @@ module test_clocking_tb;
       test = "capture";
     case (test)
       "capture": run_capture();
+      "capture_live": run_capture_live();
       "chains": run_chains();
       "limits": run_limits();
       default: fail($sformatf("no run named %s", test));
