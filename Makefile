@@ -680,6 +680,50 @@ test-sim-capture-netlist:
 sim-reset:
 	$(call run_simulation,reset_x_tb,tests/bench_clocks.sv tests/reset_x_tb.sv,$(BUILD)/sim/reset_x.log)
 
+# TEST-MODE BENCH
+# The sign-off runs of the test-mode bench on the RTL, in the four-state
+# simulator, each with its own log.
+CLOCKING_RUNS := capture capture_live limits
+CLOCKING_SIM  ?= $(BUILD)/sim/clocking
+
+.PHONY: sim-clocking test-sim-clocking $(addprefix sim-clocking-,$(CLOCKING_RUNS))
+sim-clocking: $(addprefix sim-clocking-,$(CLOCKING_RUNS))
+
+$(addprefix sim-clocking-,$(CLOCKING_RUNS)): sim-clocking-%:
+	$(call run_simulation,test_clocking_tb,tests/bench_clocks.sv tests/test_clocking_tb.sv +test=$*,$(CLOCKING_SIM)/$*.log)
+
+# The capture run must fail on copies of the controller that give one pulse,
+# three pulses, whose enable latch is open while its clock is high, or whose
+# shift select ignores scan_en, so that the clk_ctl capture pulse reaches the
+# fast domains. The copies are made here from rtl/clock_controller.sv and are
+# not kept.
+CONTROLLER_COPIES := $(BUILD)/sim/controller_copies
+
+test-sim-clocking:
+	@rm -rf $(CONTROLLER_COPIES) && mkdir -p $(CONTROLLER_COPIES)
+	@perl -pe "s/pulse_count < 2'd2/pulse_count < 2'd1/" rtl/clock_controller.sv > $(CONTROLLER_COPIES)/one.sv
+	@perl -pe "s/pulse_count < 2'd2/pulse_count < 2'd3/" rtl/clock_controller.sv > $(CONTROLLER_COPIES)/three.sv
+	@perl -pe '$$latch = 1 if /u_enable_latch/; $$latch = 0 if $$latch && s/\.clk(\s+)\(clk_func\)/.clk$$1(!clk_func)/' \
+	  rtl/clock_controller.sv > $(CONTROLLER_COPIES)/open.sv
+	@perl -pe '$$select = 1 if /u_shift_select/; $$select = 0 if $$select && s/\.a \(scan_en\)/.a (test_mode)/' \
+	  rtl/clock_controller.sv > $(CONTROLLER_COPIES)/leak.sv
+	@for change in one three open leak; do \
+	  if cmp -s rtl/clock_controller.sv $(CONTROLLER_COPIES)/$$change.sv; then \
+	    echo "the change $$change no longer applies to rtl/clock_controller.sv"; exit 1; \
+	  fi; \
+	  if $(MAKE) --no-print-directory sim-clocking-capture CLOCKING_SIM=$(CONTROLLER_COPIES)/$$change \
+	      RTL="$(filter-out rtl/clock_controller.sv,$(RTL)) $(CONTROLLER_COPIES)/$$change.sv" \
+	      > $(CONTROLLER_COPIES)/$$change.log 2>&1; then \
+	    echo "the capture run passed a controller with the change $$change"; exit 1; \
+	  fi; \
+	  grep -q "^BENCH FAIL" $(CONTROLLER_COPIES)/$$change/capture.log \
+	    || { echo "the capture run did not run on the change $$change: see $(CONTROLLER_COPIES)/$$change.log"; exit 1; }; \
+	  echo "$$change: $$(grep -c '^BENCH FAIL at' $(CONTROLLER_COPIES)/$$change/capture.log) errors, the first of each kind:"; \
+	  for kind in "ch_rx_ready [01]*, " "STATUS.POWER_FAIL set after" "clk_ctl capture: clk_"; do \
+	    grep -h -m1 "^BENCH FAIL at.*$$kind" $(CONTROLLER_COPIES)/$$change/capture.log | sed 's/^/  /'; \
+	  done; \
+	done
+
 # SCAN SHIFT
 # A flush of every chain of the final netlist, with the lengths taken from
 # the stitched chain file. SCAN_LENGTH_EDIT names a file of length changes,
