@@ -559,9 +559,11 @@ Weaknesses found by reasoning or review and not tested:
 - ``test_mode`` is timed against no clock. A change under the resets is
   what the interface allows, and no bench changes it inside a latch's
   window; memory contents are not kept across it.
-- The test-mode bench's ``capture`` run enters test mode with the resets
-  released, against the interface's rule; the RTL cannot cut a pulse
-  there, and the benches on the routed netlist follow the rule.
+- The test-mode bench's ``capture_live`` run (r34's ``capture`` run)
+  enters test mode with the resets released, against the interface's rule.
+  The RTL cannot cut a pulse there. The ``capture`` run now follows the
+  rule and counts the pulses from the reset state, and the benches on the
+  routed netlist follow it too.
 - The controllers' pulse counts and latches are outside the scan chains.
   The chain test and the capture simulation cover them.
 

@@ -673,11 +673,110 @@ Test-mode bench
 
 ``tests/test_clocking_tb.sv`` drives the ports and reads them, and reads
 the clock at the outputs of the clock controllers' kit cells through probes
-bound into them. Its runs ``capture`` and ``limits`` are the extra bench of
-the sign-off configuration. Every output
-comes from a flop, so a capture pulse shows at a functional output whenever
-that flop has a known next value. We set up such values in functional mode
-and then enter shift with ``clk_shift`` low:
+bound into them. Its runs ``capture``, ``capture_live`` and ``limits`` are
+the extra bench of the sign-off configuration, and ``make sim-clocking``
+runs the three on the RTL in the four-state simulator.
+
+The ``capture`` run keeps to the interface's test-mode rules. It holds all
+three resets low from two ``clk_core`` periods before ``test_mode`` rises
+until ten periods after, with ``scan_en`` low, then releases the resets and
+raises ``scan_en`` with ``clk_shift`` low. It leaves test mode the same way
+and reads ID in functional mode. Every domain therefore starts from its
+reset state, and the run builds the state that shows a pulse count through
+the ports. ``clk_shift`` pulses only in clk_ctl captures, so a netlist's
+chains are never shifted. In a fast capture the select is set six
+``clk_core`` periods ahead, and ``scan_en`` falls 0.4 of a period after an
+edge of the selected clock, well away from the next edge, so the two pulses
+are due on the fourth and fifth edges after the fall. ``scan_en`` rises
+after the tenth. A clk_ctl capture leaves 15 ns between each change of
+``scan_en`` and the ``clk_shift`` pulse.
+
+From reset the clk_nand domain moves no output unless data arrive, so the
+run fills the receive FIFOs through ``ch_rx``. No beat leaves them without
+``clk_core`` edges. Each channel is offered beats at edges of its own:
+
+=======  ===================================================
+channel  ``ch_rx_valid`` high at
+=======  ===================================================
+0        every edge
+1        the fourth edge after ``scan_en`` falls only
+2        the fifth edge only
+3        every edge but the fourth and the fifth
+=======  ===================================================
+
+The interface leaves open how many beats the four-word FIFO takes and when
+``ch_rx_ready`` falls after them. The run therefore first makes a reference
+in functional mode, with ``clk_core`` and ``clk_ctl`` stopped and
+``clk_nand`` gated by the bench to the same two edges, with the same beats.
+After each of 12 clk_nand captures ``ch_rx_ready`` must equal the reference
+after the same pair. On the RTL both give 1111, 1111, 1110, 1100 and then
+1000 (channel 3 on the left), so channels 0 to 2 fill and channel 3 never
+does. A missing pulse leaves channel 1 or 2 short, a third pulse fills
+channel 3, and one or three pulses a capture change when channel 0 fills.
+
+The clk_core count is read from the power-fail filter (interface, Power
+fail), whose output STATUS.POWER_FAIL shows. The output rises on edge 17
+from the first edge that samples ``power_fail`` high, and falls on the
+third edge after ``power_fail`` falls. CONTROL.ARM is 0 after the reset, so
+no vault starts. STATUS is read after every clk_core capture:
+
+==================================================  ===========================
+series                                              STATUS.POWER_FAIL
+==================================================  ===========================
+``power_fail`` high before the first capture        1 from capture 9 (edge 17
+                                                    is its second pulse)
+``power_fail`` low                                  1 after capture 1, 0 after
+                                                    capture 2
+``power_fail`` rising between the pulses of the     1 from capture 10 (edge 17
+first capture                                       is its first pulse)
+==================================================  ===========================
+
+A pulse missing in the first series, or one too many in the last, moves the
+rise by a capture. One or three pulses a capture fail every series.
+
+Between the fast captures the run reads STATUS with ``ctl_arvalid`` and
+``ctl_rready`` held high, so reads follow one another at one ``clk_ctl``
+edge per clk_ctl capture. The first read to complete after a fast capture
+may carry data taken before it, so the second is checked, and it must come
+within 12 clk_ctl captures. In every capture and every stretch of shift the
+outputs of the other domains must stay still. The reference comparison and
+the filter series include all the clk_ctl captures between them, so a
+clk_ctl pulse that reached ``clk_nand`` or ``clk_core`` would change them
+too.
+
+The run passes on the RTL in the four-state simulator and in the simulator
+that sign-off uses from 20 random starts (``+verilator+rand+reset+2``, seeds
+1 to 20), in 21 us of simulated time. It has not been run on a netlist.
+``make test-sim-clocking`` makes copies of the controller in the build
+folder and fails unless the run fails on each:
+
+========================================  ==================================
+copy                                      first failures (13 errors each,
+                                          40 for the last)
+========================================  ==================================
+one pulse (count stops at 1)              ``ch_rx_ready`` 1111 after clk_nand
+                                          capture 3 (1110 expected), filter
+                                          never up in the first series
+three pulses (count stops at 3)           1110 after capture 2 (1111), filter
+                                          up after capture 6
+enable latch open while its clock is      as three pulses
+high
+shift select without ``scan_en``          a ``clk_core`` output moved in the
+                                          first clk_ctl capture, filter up
+                                          after capture 3
+========================================  ==================================
+
+In the sign-off mutant draw the run catches the pulse enable's clear
+inverted, as the former run did, and the draw's counts stay at 25 of 30
+and 17 of 20.
+
+The ``capture_live`` run is the former ``capture`` run, unchanged. It is
+kept because it is the only run in which ``test_mode`` changes with every
+clock running and the resets released, and it shows that in the RTL such a
+change neither adds nor loses a clock edge. Every output comes from a flop,
+so a capture pulse shows at a functional output whenever that flop has a
+known next value. The run sets up such values in functional mode and then
+enters shift with ``clk_shift`` low:
 
 - The directory is cleared and a vault is started over it, so that only the
   manifest is sent. Its stream is held at
@@ -687,15 +786,17 @@ and then enter shift with ``clk_shift`` low:
   interval is measured (565 cycles). The block enters shift two edges
   before a refresh.
 
-In shift the outputs must stay still for 20 ``clk_core`` periods with the
-functional clocks running and for 20 with every clock stopped. A clk_nand
-capture must then change ``ch_tx`` exactly twice, one period apart, to beats
-9 and 10, and leave the DFI and AXI outputs alone. A clk_ctl capture (one
-``clk_shift`` pulse) must move neither the stream nor the DFI. A clk_core
-capture must step the DFI through the two recorded commands before the
-refresh and end on the REF, which one or three pulses would miss, and leave
-the stream alone. The times of the changes are taken at the bench clock
-edges, to 1.5 ns.
+``test_mode`` and ``scan_en`` rise together. In shift the outputs must stay
+still for 20 ``clk_core`` periods with the functional clocks running and for
+20 with every clock stopped, and the DFI must still show the command of two
+edges before the refresh, which an edge added or lost at the change would
+move. A clk_nand capture must then change ``ch_tx`` exactly twice, one
+period apart, to beats 9 and 10, and leave the DFI and AXI outputs alone. A
+clk_ctl capture (one ``clk_shift`` pulse) must move neither the stream nor
+the DFI. A clk_core capture must step the DFI through the two recorded
+commands before the refresh and end on the REF, which one or three pulses
+would miss, and leave the stream alone. The times of the changes are taken
+at the bench clock edges, to 1.5 ns.
 
 The run fails on the shift select mutant above (no change in the clk_nand
 capture, and a beat moved by the clk_ctl pulse), and on controllers that
@@ -704,6 +805,14 @@ passes on the RTL in 20 of 20 random starts in the simulator that sign-off
 uses (``+verilator+rand+reset+2``, seeds 1 to 20), and on the release's
 routed netlist in the four-state simulator with the make include's netlist
 options.
+
+Its expected outcome on the RTL is BENCH PASS. It lies outside the
+interface's rule, which asks for the three resets asserted and ``scan_en``
+low while ``test_mode`` changes. ``test_mode`` meets no clock, so at the
+change a domain clock can carry a runt pulse, and memory contents are not
+kept across it. In the RTL the latch cannot cut a pulse there and the SRAM
+models keep their contents, but a netlist with delays may fail this run
+without a fault in the design.
 
 Its run ``limits`` moves ``scan_en`` at the protocol's limits with the
 functional clocks running. It enters test mode under the resets with
@@ -725,11 +834,6 @@ clock is high (21 errors) or whose shift select comes from the synchronized
 with one or three pulses, or with the count cleared by the raw ``scan_en``.
 Its pin probes find the controller cells by their kit names, so it runs on
 the RTL and on netlists without copies or resizing, not on the routed one.
-
-The ``capture`` run enters test mode in mid-vault with the resets released,
-against the interface's rule for ``test_mode``. In the RTL the change cannot
-cut a pulse, and the run needs the state that the vault leaves, so it is
-kept as it is; the benches on the routed netlist follow the rule.
 
 Its run ``chains`` needs the scan chains, so it runs only on a netlist with
 scan inserted. On the RTL, where ``scan_out`` is tied low, it fails at once
