@@ -332,6 +332,36 @@ estimate-gap: $(SRAM_LIB)
 	  $(call run_layout_script,scripts/estimate_gap.tcl,$(BUILD)/estimate_gap.log)
 	@cat $(ESTIMATE_GAP)/estimate_gap.txt
 
+# HOLD BUFFERS BY ENDPOINT
+# Every hold buffer of one database with the endpoints that it drives and
+# the step that added it, and in each mode the hold slack of those
+# endpoints with the clock arrivals at launch and capture, at ff unless
+# TRACE_CORNER names another corner. A routed database is extracted as the
+# clock report does, unless TRACE_SPEF names a SPEF; a step database before
+# routing is timed on the estimates of its repair. TRACE_RESULTS and
+# TRACE_CONSTRAINTS may name another build and checkout, which are only
+# read. TRACE_REFERENCE names the folder of another trace, whose endpoints
+# are then timed too and compared; for figures of both sides, each is run
+# again with the other as its reference.
+HOLD_TRACE        ?= $(BUILD)/hold_trace
+TRACE_RESULTS     ?= $(RESULTS)
+TRACE_STAGE       ?= 6_final
+TRACE_CORNER      ?= ff_n40C_1v95
+TRACE_CONSTRAINTS ?= constraints
+TRACE_SPEF        ?=
+TRACE_REFERENCE   ?=
+
+.PHONY: hold-trace
+hold-trace: $(SRAM_LIB)
+	rm -rf $(HOLD_TRACE)
+	mkdir -p $(HOLD_TRACE)
+	TRACE_RESULTS=$(abspath $(TRACE_RESULTS)) TRACE_STAGE=$(TRACE_STAGE) TRACE_CORNER=$(TRACE_CORNER) \
+	  TRACE_CONSTRAINTS=$(abspath $(TRACE_CONSTRAINTS)) \
+	  TRACE_SPEF=$(if $(TRACE_SPEF),$(abspath $(TRACE_SPEF))) TRACE_REFERENCE=$(if $(TRACE_REFERENCE),$(abspath $(TRACE_REFERENCE))) \
+	  TRACE_OUT=$(abspath $(HOLD_TRACE)) TRACE_SRAM_LIB=$(SRAM_LIB) TRACE_THREADS=$(THREADS) \
+	  $(call run_layout_script,scripts/hold_trace.tcl,$(HOLD_TRACE)/hold_trace.log)
+	@cat $(HOLD_TRACE)/hold_trace.txt
+
 # RESET NETS AGAINST THEIR NEIGHBOURS
 # Every net ahead of an asynchronous set or reset pin on the final layout,
 # against the couplings of each corner's extraction; NOISE_SPEF_DIR may name
