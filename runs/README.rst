@@ -371,6 +371,15 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 524,294
+   * - r36
+     - 4bf042c, ad98f5a
+     - measurement on r34 and on release 2.0 rebuilt (hold buffers, estimate gap)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -387,7 +396,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r27_metal_change_layouts.rst``, ``r28_release_2_1.rst``,
 ``r29_folded_rtl.rst``, ``r30_capture_bench_trace.rst``,
 ``r31_controller_and_placed_tree.rst``, ``r32_release_3_layouts.rst``,
-``r33_release_3_attempt.rst``, ``r34_release_3.rst``.
+``r33_release_3_attempt.rst``, ``r34_release_3.rst``,
+``r36_hold_buffers.rst``.
 ``signoff.csv`` holds the main figures of r34 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
