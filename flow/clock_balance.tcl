@@ -217,9 +217,9 @@ set core_mean [balance_domain clk_core [domain_nets u_core_clock]]
 # either subtree then takes the size that brings it nearest its subtree's
 # median, with a sharp edge kept at its registers, and each subtree's
 # arrival is set by delay cells ahead of its root alone. Its top of 2.72 ns
-# routes to about 2.92 ns (the subtrees gained 0.18 to 0.20 ns in routing,
-# r37): below the output paths' limit of about 2.96 ns (r35), and within
-# what the read-data delays cover.
+# routes to about 2.9 ns (the subtrees gained 0.12 to 0.20 ns in routing,
+# r37): below the output paths' limit of about 2.98 ns, and within what the
+# read-data delays cover.
 set ::subtree_top 2.72
 
 proc sink_slew {net} {

@@ -37,10 +37,10 @@ proc dfi_output_paths {} {
 
 # REGISTER AND PORT BUFFER SIZES
 # The register takes size 1 and its port buffer a clkbuf_2. The larger
-# output stages of sizes 2 and 4 are slower at these loads: on r37's final
+# output stages of sizes 2 and 4 are slower at these loads: on one final
 # extraction the worst clock to output at the slow corner was 0.778 ns at
-# size 1 with a clkbuf_2, 0.840 ns at size 2 with a buf_6, and 1.060 ns at
-# size 4 in r34 (r35). Size 1 slows down quickly with a long scan wire, so
+# size 1 with a clkbuf_2 and 0.840 ns at size 2 with a buf_6 (r37g), and
+# 1.060 ns at size 4 in r34 (r35). Size 1 slows down quickly with a long scan wire, so
 # such loads are buffered off the output (below). With hold set, both cells
 # and the net to the pin are kept from later repairs, which size every cell
 # for area, and buffers that the repair after the tree put between them
