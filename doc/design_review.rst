@@ -932,3 +932,138 @@ constraints, who found K1 to K6. Runs r31 to r34 are in the run table.
        ``test_mode`` change. The capture bench on the routed netlist enters
        test mode under the resets with ``scan_en`` low.
      - Listed: no bench changes ``test_mode`` inside a latch's window.
+
+DFI subtrees (release 3.1)
+==========================
+
+Release 3.1 gives the DFI output and input registers subtrees of their
+own, fixes the DFI output paths at their causes, lays the runs along a
+line inside the centre channel, and adds a clock-slew round and a hold
+margin to the ECO stage. The changed specification section (Clock tree and
+DFI budget) was given, with the requirements and the unchanged Clocking
+and modes section, to one reviewer who had no part in it, after the
+layouts of r37 and before the release run. The reviewer found D1 to D12 (D
+for the DFI subtrees). Runs r35 to r38 are in the run table.
+
+.. list-table:: Findings of the review of the DFI subtrees
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The placed gate let the DFI output band lie 0.55 ns below the
+       latest sink, and routing gains the latest sink up to 0.13 ns more
+       than the subtrees, so the routed band could leave the window. The
+       input band and the output band's top were not gated at all.
+     - serious
+     - The gate now holds the output top at 2.78 ns and both bands within
+       0.47 ns of the latest sink on the estimates. On r37h the output
+       band passes (0.41 ns, top 2.742 ns); the input band lies 0.478 ns
+       below and misses the new bound by 0.008 ns. No step moves a
+       subtree after routing.
+     - The clock report's skew and DFI rows at ss (r38): input band
+       0.52 ns and output band 0.44 ns below the latest sink. Listed: no
+       correction after routing if a band leaves the window.
+   * - D2
+     - Nothing before routing bounds insertion against 3.354 ns: with a
+       gain of 0.25 ns the placed latest sink of r37h (3.112 ns) would
+       route to 3.362 ns. The stated gains (0.19 to 0.25 ns) did not
+       include r37h's 0.165 ns.
+     - serious
+     - The gain range is corrected to 0.17 to 0.25 ns. Insertion is
+       judged routed.
+     - The clock report's insertion row (r38, 3.277 ns). Listed: no gate
+       on insertion before routing.
+   * - D3
+     - A split in the clock-slew round adds about 0.45 ns to its run; on
+       the latest run that would break insertion and the window. A move
+       lengthens the fork's net, and the 1,150 um limit was not said to
+       be placed.
+     - serious
+     - The text names the fork's repeater among those moved and the
+       limit as placed half perimeter. The round changed nothing on
+       r37h. A split is not prevented.
+     - The clock report's insertion, skew, DFI and slew rows on the final
+       extraction (r38). Listed: a split near the latest sink is caught
+       only there.
+   * - D4
+     - The last slew round upsizes after the hold rounds, and a scan hold
+       miss of 0.031 ns once came from such an order; the 0.025 ns margin
+       is the 99th percentile of the gap, measured at ff only.
+     - serious
+     - Stated in the specification. No round was added.
+     - Sign-off's hold check in every mode at ss, tt and ff (r37g: +0.119
+       ns at ff in every mode; r38).
+   * - D5
+     - A clkbuf_8 over eight registers put 0.157 ns on the clock pins at
+       tt in r32, and the rule that takes the next size when the pins span
+       more than 120 um read as a contradiction of the 120 um cluster.
+     - serious
+     - The cluster's longer side is 120 um at most; the next size follows
+       from the pins' half perimeter. Stated in the text.
+     - The clock report's clock-pin slew at tt, every pin (r38, 118 ps
+       worst against 150 ps) and sign-off's clocks check.
+   * - D6
+     - The re-balance judges a leaf by its latest register, so an earlier
+       register of the same leaf can stay more than 0.6 ns below the
+       latest sink; it runs at ss only.
+     - serious
+     - Stated in the text.
+     - The clock report judges every register at ss, tt and ff in func,
+       shift and capture (r38).
+   * - D7
+     - If repeater spacing were measured on the straight line, a diagonal
+       run could route 1.7 mm between repeaters. Runs whose item lies
+       beyond the channel are held at its edge, where they could stack
+       again. The channel's width is not given.
+     - serious
+     - Spacing is the Manhattan length along the run, 1.2 mm at most, as
+       before. The channel spans 728 to 1,430 um. Stacking at the edges is
+       not prevented.
+     - The clock report's tree slew (r38, 426 ps worst). Listed: runs
+       held at a channel edge.
+   * - D8
+     - The clock-slew round mends clk_core alone, in func; clk_nand,
+       clk_ctl and clk_shift's own runs are held without it. Its 0.49 ns
+       threshold leaves 0.01 ns against the limit.
+     - minor
+     - None.
+     - The clock report's tree slew of every tree in every mode at every
+       corner (r38: clk_nand 311, clk_ctl 349 ps at ss).
+   * - D9
+     - The budget table gives the plan's 0.70 and 0.35 ns, not the chosen
+       cells' figures at the pin's load, and the net between register and
+       port buffer is not held, so a later buffer could land there.
+     - minor
+     - The DFI output path section gives the chosen cells' figures
+       (0.728 and 0.303 ns, 3.000 ns at most); buffers between register
+       and port buffer are removed before global route.
+     - ``make dfi-paths`` on the final extraction (r37h, r38).
+   * - D10
+     - Figures disagreed: the subtree top against the placed band, and the
+       hold-margin argument. Older margins (placement slew over 500 um,
+       short nets at global route, the shift margin at its p99) sit at or
+       under their measured gaps (r26).
+     - minor
+     - The top is stated to within 0.04 ns, and the argument uses
+       release 3.0's two readings of its worst shift end. The older
+       margins are unchanged.
+     - The ECO rounds on the extraction and sign-off's checks (r38).
+   * - D11
+     - No clk_ctl or shift-domain figures were given, and the clk_nand
+       shift offset was undefined.
+     - minor
+     - The offset is the difference of mean depth on the estimates;
+       routed clk_ctl and shift figures are given.
+     - The clock report's clk_ctl and shift rows (r38).
+   * - D12
+     - The read-data hold margin and its limits were not stated.
+     - minor
+     - The section gives the hold time, the latest input arrival that the
+       delay cells cover at ss (2.99 ns) and the routed arrivals at ss and
+       ff.
+     - Sign-off's hold check (r38).

@@ -716,14 +716,70 @@ less output buffer and wire                              -0.35
 latency window of the DFI flops, slow corner             2.98
 =======================================================  ==========
 
+DFI output path
+---------------
+
+The budget's 0.70 ns from clock to output is a plain register's figure.
+The DFI output registers are reset scan registers (sdfrtp), and in release
+3.0 they could take no more than 2.72 to 3.05 ns of clock latency at the
+slow corner before their outputs failed setup. ``make dfi-paths`` breaks
+the worst path of each of the 172 registers into its parts on the final
+extraction. Worst register of each layout, without derates:
+
+=====================================  ==============  ==============
+part                                   r34 (3.0)       r37h (3.1)
+=====================================  ==============  ==============
+register                               sdfrtp_4        sdfrtp_1
+clock transition at the register       0.19            0.13 at most
+load on the output                     11 fF           5 to 10 fF
+clock to output                        0.971           0.728
+port buffer and wire                   0.308           0.303
+derate on the data path                0.064           0.052
+latest clock arrival at slack 0        2.753           3.000
+least over all 172 registers           2.715           2.985
+=====================================  ==============  ==============
+
+We traced four causes (r35):
+
+- Size 4 is slower than the smaller sizes at these loads: at ss, 0.19 ns
+  of clock transition and 11 fF the Liberty gives 0.97 ns against 0.83 ns
+  at size 2. The repairs took some registers to size 1, which is faster
+  still on a short net but slows down quickly with a scan wire.
+- The scan input that each register also drives lay up to 147 um away,
+  where the chain left the pin order, and put up to 25 fF on the output.
+- The re-balance had made DFI leaves smaller to delay them, leaving up to
+  0.21 ns of clock transition at the registers. Each 0.1 ns costs about
+  0.04 ns of clock to output.
+- Repair left clkbuf_2 and buf_1 port buffers, and in one layout put a
+  clkbuf_1 between a register and its port buffer (0.18 ns, r37a).
+
+With the chosen cells, 0.13 ns of clock transition and the pin's 20 fF
+plus about 3 fF of wire, the path takes 0.728 ns from clock to output and
+0.303 ns through the port buffer and wire, against the budget's 0.70 and
+0.35 ns: a latency of 3.000 ns at most for the worst register, 2.985 ns
+for the least of all 172, so the 2.98 ns of the table still binds. The
+distance from register to pin (7 to 57 um) and the derate are small.
+So a load other than the port buffer that lies more than 20 um from its
+register is driven through a buf_1 beside the register, after the tree
+and again before global route, and each register then takes size 1 and
+its port buffer a clkbuf_2, both held from global route on, and any
+buffer between them is removed there. On one layout, size 2 with buf_6
+port buffers gave 2.979 ns at the least, size 1 with clkbuf_2 2.982 ns,
+and size 1 also saves 1,700 um2 (r37g).
+The DFI leaves take their size in the balance with the clock transition
+at their registers held to 0.12 ns on the estimates, and the re-balance
+after routing leaves them alone.
+
 Controller
 ----------
 
 The tree for ``clk_core`` starts at its controller at the north centre
 (Clocking and modes, Clock controller). The pin's port buffer (clkbuf_16)
 drives the controller's own registers, its enable latch (dlxtn_4) and
-twelve copies of its AND-OR (a22o_4), abutted beside it, and each copy
-drives five of the 60 loads below it: the 59 run roots and the DFI root.
+13 copies of its AND-OR (a22o_4), abutted beside it, and each copy drives
+five of the 61 loads below it: the 59 run roots and the roots of the two
+DFI subtrees. With twelve copies for these loads each drove six, which put
+the latest sink 0.05 ns later on the estimates (r37).
 ``clk_nand`` has one AND-OR on its pin, ahead of its port buffer, driving
 the roots of its five runs. The copies, the latch and the shift select's
 AND are held from every repair once the tree stands.
@@ -762,11 +818,20 @@ Structure
 
 Below the controller, every register path has these cells:
 
-- the DFI port registers: the DFI root, a trunk buffer beside the
-  controller for at most eight leaves within 1.2 mm, and the leaf;
+- the DFI output registers: the root of their subtree beside the
+  controller, the delay cells that set its arrival, two or three levels of
+  clkbuf_16 along the north strip, the clock gate (or, for the ungated
+  sequencer registers, a buffer in its place) and the leaf;
+- the DFI input registers: the same without the gate;
 - every other sink: a run's root buffer beside the controller, the run's
   repeaters, a trunk buffer and a leaf (with the clock gate ahead of the
   leaf where the registers are gated).
+
+Each DFI subtree serves only its own registers, at most 12 within 100 um
+to a leaf, and is cut in halves along the strip, a buffer at the centre of
+each half, until a trunk holds at most six leaves: the output subtree has
+22 leaves under six buffers over 1 mm west of the controller, and the
+input subtree 17 leaves east of it.
 
 A run serves one spine's trunks (at most six within 600 um) in the north
 half, or at most three far items within 400 um more than 1.25 mm below the
@@ -774,7 +839,11 @@ root: trunks, or the macros' clock pins, which hang on the fork itself
 (design review, F2). It is a root buffer that drives a wide wire towards
 the item nearest the controller through repeaters at most 1.2 mm apart,
 the last at the fork; a run within 500 um of the controller forks at the
-root itself. The repeater at the fork drives the run's trunks itself, and
+root itself. The repeaters follow the straight line from the root towards
+the item, its x held inside the centre channel, 20 um clear of the macro
+columns, and then go across to it. Stacked at the root's x, the runs'
+wide wires detoured by up to 330 um and 60 % of their length around each
+other (r37b to r37d). The repeater at the fork drives the run's trunks itself, and
 where the run serves a single trunk it is that trunk, since a buffer at
 the same place would only add a stage. A run's last repeater is left out
 only where the one ahead can stand within 150 um of the fork, the
@@ -782,7 +851,8 @@ repeaters then a full segment apart, and never ahead of a macro clock pin
 (design review, X1). A trunk serves at most ten leaves within 400 um, and a
 leaf at most 16 registers within 120 um: a leaf buffer (clkbuf_16 for more
 than eight registers, clkbuf_8 for five to eight, clkbuf_4 for fewer, and
-the next size where the pins span more than 120 um) behind the clock gate,
+the next size where the pins' half perimeter exceeds 120 um, within a
+cluster whose longer side is 120 um at most) behind the clock gate,
 copied with the same enable inputs for each further group, or straight on
 the trunk for registers without a gate. A gate that drove its registers
 itself put 0.21 ns of slew on the clock pins at tt, against sign-off's
@@ -797,8 +867,10 @@ set in each mode's constraints as a clock-path limit and measured by the
 clock report on the extraction of the final layout at every pin of the
 trees. Repeaters 1.35 mm apart routed to 1.65 mm of wire and 0.56 ns (run
 r23b). At 1.2 mm the worst was 0.43 ns in r25, but one segment of 1.17 mm
-routed to 1.48 mm and 0.52 ns in r32, so the ECO stage splits a tree net
-over 0.47 ns with a clkbuf_16 halfway along it.
+routed to 1.48 mm and 0.52 ns in r32, and runs stacked at the root's x
+routed up to 1.86 mm on segments placed at 1.2 mm (r37c). The ECO stage
+moves the repeaters of a run over 0.49 ns back, or splits the net
+(Closure after routing).
 
 Stage budget
 ------------
@@ -812,65 +884,90 @@ leaf 0.25 to 0.31 ns, with 0.00 to 0.03 ns of wire between stages. Each
 class's latest sink on the placed tree before the balance (``make
 clock-estimate``, stage by stage with the wire ahead of each) and the
 routed arrivals after the balance and the re-balance (clock report) are
-given in the run records; their summary at ss:
+given in the run records; their summary at ss for release 3.1 (r37h):
 
 ============================  ======  ==============  ==============  ==============
 sinks                         count   placed, before  placed, after   routed
 ============================  ======  ==============  ==============  ==============
-DFI port registers            317     1.99 to 2.61    2.54 to 2.73    2.62 to 3.03
-registers of the north half   6,457   2.07 to 3.04    2.66 to 3.05    2.75 to 3.22
-framer SRAM clock pins        8       1.83 to 2.61    2.70 to 2.92    2.86 to 2.99
-tracker and walker            359     2.45 to 3.10    2.65 to 3.11    2.82 to 3.35
-directory read registers      128     2.46 to 2.85    2.70 to 2.93    2.96 to 3.20
-directory SRAM clock pins     8       2.23 to 2.80    2.57 to 2.85    2.84 to 3.17
-``clk_nand``                  968     1.69 to 2.17    1.71 to 2.17    1.72 to 2.23
+DFI output registers          172     2.36 to 2.51    2.70 to 2.74    2.84 to 2.89
+DFI input registers           145     2.12 to 2.16    2.63 to 2.69    2.76 to 2.84
+registers of the north half   6,457   1.92 to 3.04    2.67 to 3.04    2.74 to 3.14
+framer SRAM clock pins        8       1.84 to 2.33    2.68 to 2.81    2.76 to 2.93
+tracker and walker            359     2.40 to 3.11    2.66 to 3.11    2.83 to 3.28
+directory read registers      128     2.37 to 2.83    2.76 to 2.89    2.91 to 3.04
+directory SRAM clock pins     8       2.27 to 2.60    2.69 to 2.87    2.87 to 3.07
+``clk_nand``                  968     1.68 to 2.17    1.71 to 2.17    1.75 to 2.22
 ============================  ======  ==============  ==============  ==============
 
-Figures of r34 at ss in func: before the balance, after it and the repair
-after the tree (``make clock-estimate``), and on the final extraction
-after the re-balance rounds (the clock report's extraction). The DFI row
-counts the read registers with the 172 output registers, which lie at
-2.62 to 2.78 ns routed. The placed tree's latest sink gains 0.25 ns in
-routing (3.11 to 3.35 ns, the walker's byte registers behind a run of
-1.6 mm), within the 0.25 to 0.33 ns that the plan took.
+The latest sink is a walker register at 3.28 ns routed, 1.6 mm of run
+from the root: pin and port buffer 0.41, AND-OR copy 0.47, run root 0.46,
+repeater 0.48, the fork's repeater 0.46, trunk 0.37, clock gate 0.35 and
+leaf 0.28 ns. The fork's repeater drives three trunks over 400 um, and
+each trunk six gates and leaves over 230 um, so the trunk stage cannot go
+without a fork load of about 18 gates over 600 um of wire. It stays, and
+the clock gate stays with every gated leaf.
 
 Balance and window
 ------------------
 
 Delay cells balance the early branches up to 0.30 ns below the latest
 sink on the estimates, ahead of the leaves and at the far macros' clock
-pins, the DFI registers included, and never sit on the path of the latest
-sink. The DFI port registers are padded to 2.66 ns at most on the
-estimates, 2.62 to 2.78 ns routed (r34): at 2.75 and 2.70 ns they routed to
-2.91 and 2.89 ns, where DFI outputs failed setup by up to 0.06 ns (r32). A clkbuf_1 ahead of a
+pins, and never sit on the path of the latest sink. A clkbuf_1 ahead of a
 macro clock pin put 0.1505 ns on it at tt (r23c), so the cell next to a
 macro pin is at least a clkbuf_4. No delay cell adds less than about
 0.25 ns ahead of a leaf at ss, so the balance on the estimates reaches its
 floor only to within that step.
 
-Routing spreads the placed arrivals: by 0.19 to 0.25 ns at the latest sink
-and by -0.05 to +0.17 ns at the DFI registers (r32, r34). So the ECO stage
-begins with two re-balance rounds on the extraction at ss (Closure after
-routing): a leaf or macro pin more than 0.6 ns below the latest sink is
-padded to 0.4 ns below it, and a DFI leaf to 2.90 ns at most and to no
-more than the setup slack of its registers' output paths allows, or made
-one size smaller where no pad fits. The DFI output registers must lie
-inside the 0.6 ns window below the latest sink, and their outputs fail
-setup beyond about 2.86 ns at ss: at size 4 they take 0.92 ns from clock to
-output there, not the 0.70 ns of the budget above. So the window closes
-only with the latest sink at about 3.46 ns or earlier and the DFI output
-registers within 0.14 ns of each other. In r34 every other sink lies
-within 0.60 ns of the latest one (2.75 to 3.35 ns), and the DFI output
-registers at 2.62 to 2.78 ns leave the window at 0.73 ns.
+The DFI subtrees are balanced each as one structure, and no leaf of them
+is padded. In the output subtree each ungated leaf takes the buffer in
+place of a gate (clkbuf_1 to clkdlybuf4s18_2) that brings it nearest the
+gated leaves' mean. Each leaf of either subtree then takes the size,
+clkbuf_4 to clkbuf_16, that brings it nearest its subtree's median with
+at most 0.12 ns of clock transition at its registers. Delay cells ahead of
+each subtree's root then set its arrival, to within 0.04 ns of 2.72 ns on
+the estimates, the last cell overshooting by up to 0.03 ns.
+The subtrees gained 0.12 to 0.20 ns in routing (r37a to r37h), so they
+land at about 2.9 ns, within the DFI output paths' limit of about 2.98 ns
+(DFI output path) and within 0.55 ns of the latest sink.
 
-The DFI read registers share the DFI roots. The DFI read data is
-registered about 2.85 ns after the edge at the pin and changes 1.5 ns after
-it, so each of the 145 read inputs passes three delay cells (dlygate4sd3,
-dlygate4sd2 and dlygate4sd1, about 1.85 ns at the slow corner and 0.65 ns
-at the fast one) placed beside its register in the north strip at
-placement. The check at the slow corner needs 1.5 + 0.95 d >= 1.05 x 2.9 +
-0.05 plus the register's hold time, so d of about 1.75 ns. Hold is repaired
-at both corners: the ECO rounds repair it on each corner's extraction.
+The gate before routing, on the estimates at ss (``make clock-estimate``):
+a DFI output spread of 0.10 ns at most, the output band's top at 2.78 ns
+at most, and both DFI bands no more than 0.47 ns below the latest sink, so
+that routing gains of 0.12 ns at the DFI registers and 0.25 ns at the
+latest sink leave them inside the 0.6 ns window (design review, D1). The
+routed bands are judged by the clock report's skew and DFI rows. Figures
+at ss in func:
+
+==========================  ======  ===============  ==============
+sinks                       count   placed (r37h)    routed (r37h)
+==========================  ======  ===============  ==============
+DFI output registers        172     2.702 to 2.742   2.842 to 2.887
+DFI input registers         145     2.634 to 2.687   2.756 to 2.835
+latest sink                         3.112            3.277
+==========================  ======  ===============  ==============
+
+Routing spreads the other placed arrivals by 0.17 to 0.25 ns at the latest
+sink (r32, r34, r37h). So the ECO stage begins with a round that mends the
+slew of long tree nets and two re-balance rounds on the extraction at ss
+(Closure after routing): a leaf or macro pin outside the DFI subtrees
+whose latest sink lies 0.55 ns or more below the latest sink is padded to
+0.35 ns below it. A pad takes a shortfall of 0.2 ns or more, and a leaf is
+judged by its latest register, so an earlier register of the same leaf can
+stay lower: in r37e, at a floor 0.4 ns below the latest sink, the earliest
+north register stayed 0.603 ns below it. The clock report judges every
+register.
+
+The DFI read data is registered about 2.85 ns after the edge at the pin
+and changes 1.5 ns after it, so each of the 145 read inputs passes three
+delay cells (dlygate4sd3, dlygate4sd2 and dlygate4sd1, about 1.85 ns at
+the slow corner and 0.65 ns at the fast one) placed beside its register
+in the north strip at placement. The check at the slow corner needs 1.5 +
+0.95 d >= 1.05 x 2.9 + 0.05 plus the register's hold time (about
+0.07 ns), so d of about 1.75 ns. With d of 1.85 ns the input registers can
+take about 2.99 ns at ss; routed they lie at 2.76 to 2.84 ns (r37h), and
+at 0.97 to 1.17 ns at ff, where the cells give about 0.65 ns. Hold is
+repaired at both corners: the ECO rounds repair it on each corner's
+extraction.
 
 ``clk_nand`` starts at the south centre with the same cells, its runs along
 the south strip where its sinks lie. ``clk_ctl`` is built by the same
@@ -880,7 +977,11 @@ controllers' AND-ORs. ``clk_shift`` reaches each controller (all copies of
 its AND-OR, or clk_ctl's mux) through a root buffer beside its port buffer,
 with repeaters at most 1.2 mm apart on wide wire, and is padded to one
 arrival there, the clk_nand controller later again by as much as its tree
-is shallower than clk_core's. The controllers' own synchronizers, pulse
+is shallower than clk_core's: the difference of the two trees' mean depth
+below their AND-ORs on the estimates. Routed at ss (r37h), clk_ctl lies at
+2.60 to 3.02 ns in func (skew 0.43 ns), and in shift the three trees at
+4.29 to 4.83 (clk_core), 4.17 to 4.65 (clk_nand) and 4.18 to 4.61 ns
+(clk_ctl). The controllers' own synchronizers, pulse
 count and pulse enable run on the free functional clock ahead of the
 AND-OR. They feed the enable latch, whose checks and the data checks at
 the copies time them, and the clock report leaves them out of the window
@@ -944,12 +1045,22 @@ Closure after routing
 ---------------------
 
 The routed database goes through an ECO stage before the final one, in
-eight rounds, each on the previous round's result and a fresh extraction
+nine rounds, each on the previous round's result and a fresh extraction
 of it:
 
-- clock, twice: the re-balance of clk_core at ss (Balance and window). The
-  first round also splits a tree net over 0.47 ns of slew with a clkbuf_16
-  halfway along it. These are the only rounds that change the tree, and
+- clock slew: a clk_core tree net over 0.49 ns of slew at ss that ends in
+  a run of single repeaters has them all, the fork's repeater included,
+  moved back towards its driver by a third of its placed length, as long
+  as the fork's own net then spans 1,150 um at most (placed, half
+  perimeter), which adds no stage. The moved nets are extracted again by
+  the rounds after, and the clock report measures slew at every pin of
+  every tree on the final extraction. Any other such net is split halfway with a
+  clkbuf_16. A split added 0.45 ns to a run and made its padded branches
+  the latest sinks (r37b), and moving repeaters in the round that also
+  re-balanced left the re-balance reading stale wires and 4.22 ns at the
+  latest sink (r37d);
+- clock, twice: the re-balance of clk_core at ss (Balance and window).
+  These and the round before are the only ones that change the tree, and
   they route its changed nets again;
 
 - func: from each corner's extraction of the routed layout, the driver of
@@ -971,9 +1082,14 @@ of it:
 - slew, once more: upsizing only, for the antenna buffers that the hold
   rounds add.
 
-Hold is repaired on the extraction itself, so only the ends that miss are
-padded (a margin of -0.0001 ns): at a margin of zero or more the repair
-also padded ends that met hold, 655 to 1,040 of them in the shift round.
+Hold is repaired on the extraction itself with a margin of 0.025 ns. This
+extraction reads hold slack at ff 0.017 to 0.025 ns (p99) higher than
+sign-off's (r36): release 3.0's worst shift end read +0.025 ns on it and
++0.002 ns at sign-off, and the earlier margin of -0.0001 ns did not cover
+that gap. The margin adds about 200 hold buffers (r37g). It covers the
+99th percentile, not the worst end, and the last slew round, which only
+upsizes, comes after the hold rounds: sign-off's hold check at every
+corner and mode judges what remains (design review, D4).
 
 Each round legalizes only the new and changed cells and routes their nets
 again with antenna repair and fill, and a round that leaves routing

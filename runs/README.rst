@@ -371,6 +371,15 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 524,294
+   * - r35
+     - fb97e23 (r34's layout), 43d69ea
+     - measurement (DFI output paths)
+     - +0.031
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - r36
      - 4bf042c, ad98f5a
      - measurement on r34 and on release 2.0 rebuilt (hold buffers, estimate gap)
@@ -380,6 +389,15 @@ area excludes macros, taps and fill.
      - \-
      - \-
      - \-
+   * - r37a-h
+     - after fb97e23 to 47d40f2
+     - route and ECO, clock report (DFI subtrees)
+     - -0.125 to +0.126
+     - \-
+     - \-
+     - none
+     - router 0
+     - 523,520 (h)
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -397,7 +415,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r29_folded_rtl.rst``, ``r30_capture_bench_trace.rst``,
 ``r31_controller_and_placed_tree.rst``, ``r32_release_3_layouts.rst``,
 ``r33_release_3_attempt.rst``, ``r34_release_3.rst``,
-``r36_hold_buffers.rst``.
+``r35_dfi_output_paths.rst``, ``r36_hold_buffers.rst``,
+``r37_release_3_1_layouts.rst``.
 ``signoff.csv`` holds the main figures of r34 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
