@@ -11,28 +11,24 @@ power-fail detector. Test pins are on the east edge. The ports and registers
 are specified in the interface specification.
 
 Figures that change with each layout run name the run that made them.
-These notes describe release 3.0, whose figures come from run r34 (commit
-4bf042c), the current release. It passes every check that release 2.1
-(f07d9b7, r28) passes and is nearer than 2.1 to every specification clock
-target that 2.1 misses. Its two worse clock figures, clk_nand's skew (0.51
-against 0.46 ns) and the worst clock-path slew (468 against 429 ps), are
-within their limits. The notes of 2.1 are in its commit. Releases 2.0 and 2.1 are built from
-their own commits (r25, ad98f5a, and r28, f07d9b7). None is signed off (see
+These notes describe release 3.1, the current release, whose figures come
+from run r38 (commit bd6013c). Release 3.0 (4bf042c, r34) and releases
+2.0 and 2.1 are built from their own commits (r25, ad98f5a, and r28,
+f07d9b7), and their notes are in those commits. None is signed off (see
 Known weaknesses).
 
-Release 3.0
+Release 3.1
 ===========
 
-Release 3.0 has release 2.1's function (IRQ_STATUS[4] VAULT_TRUNCATED, its
-enable, ID 0x5645_0204) in the RTL, and new clock controllers on
-``clk_core`` and ``clk_nand``: one AND-OR on the clock path, copied twelve
-times on ``clk_core``, in place of the pulse gate and the mux. For the top:
+Release 3.1 has release 3.0's function, ports and floorplan, and a new
+clk_core tree with DFI subtrees of its own. For the top:
 
-- Ports, pin shapes and positions, the outline and the port budgets are
-  release 2.0's.
-- The clock latencies change (Clocks): ``clk_core`` is 2.63 to 3.35 ns at
-  ss in place of 2.43 to 3.67 ns, and the DFI port registers 2.63 to
-  2.78 ns in place of 2.43 to 2.64 ns. The timing models carry the new
+- Ports, pin shapes and positions, the outline, the port budgets and the
+  test protocol are release 3.0's.
+- The clock latencies change (Clocks): ``clk_core`` is 2.74 to 3.28 ns at
+  ss in place of 2.62 to 3.35 ns, and the DFI output registers 2.84 to
+  2.89 ns in place of 2.62 to 2.78 ns. The DFI port timing against the
+  clock at the block pin is unchanged, and the timing models carry the new
   figures.
 - ``test_mode`` may change only while ``rst_core_n``, ``rst_ctl_n`` and
   ``rst_nand_n`` are asserted and ``scan_en`` is low, and memory contents
@@ -40,10 +36,8 @@ times on ``clk_core``, in place of the pulse gate and the mux. For the top:
 - ``scan_en`` changes at least 10 ns from either edge of ``clk_shift``, and
   stays high for at least four ``clk_core`` periods before each fall; the
   clk_ctl capture pulse comes at least 10 ns after ``scan_en`` falls.
-- The spare cells are the full set again, placed by the flow, since no
-  change has used them.
 - The hand-off views (GDS, LEF, a Liberty file for each mode and corner,
-  netlist, SPEF, SDC, scan description) are written from 3.0's database.
+  netlist, SPEF, SDC, scan description) are written from 3.1's database.
 
 Pins
 ====
@@ -76,7 +70,7 @@ region marks between rows 2 and 3 beside the tracker.
 
 .. BEGIN PIN POSITIONS
 
-Written by ``scripts/pin_table.py`` from the final DEF of run r34, commit 4bf042c. Positions run
+Written by ``scripts/pin_table.py`` from the final DEF of run r38, commit bd6013c. Positions run
 west to east on the north and south edges and south to north on the west
 and east edges, measured from the die's lower left corner.
 
@@ -165,31 +159,33 @@ a synchronizer or an asynchronous FIFO. In test mode ``clk_core`` and
 capture clock controllers run on them.
 
 Insertion delay from the clock pin to the registers, from the clock report
-of r34 (release 3.0). The DFI port registers are clocked apart, early, so
-that the DFI outputs meet their budget at the pin; the controllers' own
-flops, on the free clock ahead of their AND-ORs, are left out.
+of r38 (release 3.1). The DFI output and input registers each hang on a
+subtree of their own, clocked early within the window so that the DFI
+outputs meet their budget at the pin; the controllers' own flops, on the
+free clock ahead of their AND-ORs, are left out.
 
 ===================  =======  =============  =============
 domain               mode     ss (ns)        ff (ns)
 ===================  =======  =============  =============
-clk_core             func     2.62 to 3.35   0.95 to 1.20
-clk_core             capture  2.62 to 3.35   0.95 to 1.20
-clk_core (shift)     shift    4.38 to 5.11   1.58 to 1.83
-DFI port registers   func     2.62 to 2.78   0.95 to 1.00
-clk_nand             func     1.72 to 2.23   0.63 to 0.79
-clk_nand             capture  1.72 to 2.23   0.63 to 0.79
-clk_nand (shift)     shift    4.15 to 4.66   1.53 to 1.70
-clk_ctl              func     2.58 to 3.02   0.93 to 1.10
-clk_ctl (shift)      shift    4.04 to 4.48   1.46 to 1.63
+clk_core             func     2.74 to 3.28   0.97 to 1.17
+clk_core             capture  2.74 to 3.28   0.97 to 1.17
+clk_core (shift)     shift    4.29 to 4.83   1.55 to 1.74
+DFI output registers func     2.84 to 2.89   1.01 to 1.04
+clk_nand             func     1.75 to 2.22   0.63 to 0.79
+clk_nand             capture  1.75 to 2.22   0.63 to 0.79
+clk_nand (shift)     shift    4.17 to 4.65   1.53 to 1.69
+clk_ctl              func     2.60 to 3.02   0.94 to 1.10
+clk_ctl (shift)      shift    4.18 to 4.61   1.52 to 1.68
 ===================  =======  =============  =============
 
 The functional clock passes each controller's AND-OR in func and capture,
 so the two modes have one latency. The targets are 3.0 ns on ``clk_core``
 and 3.5 ns on ``clk_nand`` with 0.6 ns of skew at ss; ``clk_nand`` meets
-them and ``clk_core`` does not (see Known weaknesses). In shift every
-domain takes ``clk_shift`` through its controller's AND-OR or mux, and
-``scan_en`` reaches every AND-OR copy with at least 2.9 ns of the 10 ns
-lead that the protocol gives to spare, at every corner.
+them, and ``clk_core`` meets its skew (0.54 ns) but not its insertion (see
+Known weaknesses). In shift every domain takes ``clk_shift`` through its
+controller's AND-OR or mux, and ``scan_en`` reaches every AND-OR copy with
+at least 3.4 ns of the 10 ns lead that the protocol gives to spare, at
+every corner.
 
 Port timing
 ===========
@@ -238,31 +234,31 @@ uncertainty.
 
 .. BEGIN PORT FIGURES
 
-Figures of run r34 (commit 4bf042c) in ns, written by ``scripts/model_table.py``
+Figures of run r38 (commit bd6013c) in ns, written by ``scripts/model_table.py``
 (``make port-figures``) from the func models and from the block's own timing
 with that corner's parasitics. Each row gives the worst port of its group.
 
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
 ports                           corner  timed          figure    model  block  figure    model  block
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
-DFI read data (in)              ss      145            setup     0.852  0.852  hold      1.080  1.080
-DFI commands, write data (out)  ss      172 (19 tied)  latest    3.866  4.070  earliest  3.528  3.358
-Channel 0 stream (in)           ss      19             setup     2.411  2.410  hold      1.069  1.069
-Channel 0 stream (out)          ss      19             latest    3.750  4.030  earliest  2.998  3.020
-AXI4-Lite (in)                  ss      61 (4 tied)    setup     6.233  6.233  hold      2.283  2.283
-AXI4-Lite (out)                 ss      42             latest    6.019  6.586  earliest  3.908  3.749
-clk_core insertion              ss                     earliest  0.283  2.624  latest    3.228  3.354
-clk_nand insertion              ss                     earliest  0.000  1.721  latest    2.148  2.229
-clk_ctl insertion               ss                     earliest  2.464  2.579  latest    3.169  3.016
-DFI read data (in)              ff      145            setup     0.150  0.150  hold      0.433  0.433
-DFI commands, write data (out)  ff      172 (19 tied)  latest    1.321  1.390  earliest  1.225  1.166
-Channel 0 stream (in)           ff      19             setup     0.740  0.740  hold      0.432  0.432
-Channel 0 stream (out)          ff      19             latest    1.267  1.369  earliest  1.024  1.029
-AXI4-Lite (in)                  ff      61 (4 tied)    setup     1.719  1.719  hold      0.843  0.843
-AXI4-Lite (out)                 ff      42             latest    2.023  2.234  earliest  1.366  1.308
-clk_core insertion              ff                     earliest  0.113  0.947  latest    1.166  1.195
-clk_nand insertion              ff                     earliest  0.000  0.628  latest    0.765  0.793
-clk_ctl insertion               ff                     earliest  0.888  0.930  latest    1.145  1.099
+DFI read data (in)              ss      145            setup     1.271  1.271  hold      0.737  0.737
+DFI commands, write data (out)  ss      172 (19 tied)  latest    3.781  3.975  earliest  3.618  3.446
+Channel 0 stream (in)           ss      19             setup     2.264  2.264  hold      1.061  1.061
+Channel 0 stream (out)          ss      19             latest    3.760  4.036  earliest  3.033  3.046
+AXI4-Lite (in)                  ss      61 (4 tied)    setup     6.378  6.378  hold      2.177  2.177
+AXI4-Lite (out)                 ss      42             latest    5.785  6.295  earliest  4.010  3.850
+clk_core insertion              ss                     earliest  0.285  2.737  latest    3.165  3.277
+clk_nand insertion              ss                     earliest  0.000  1.750  latest    2.148  2.221
+clk_ctl insertion               ss                     earliest  2.481  2.595  latest    3.175  3.023
+DFI read data (in)              ff      145            setup     0.268  0.268  hold      0.325  0.325
+DFI commands, write data (out)  ff      172 (19 tied)  latest    1.344  1.413  earliest  1.275  1.216
+Channel 0 stream (in)           ff      19             setup     0.689  0.689  hold      0.422  0.422
+Channel 0 stream (out)          ff      19             latest    1.270  1.370  earliest  1.032  1.034
+AXI4-Lite (in)                  ff      61 (4 tied)    setup     1.804  1.804  hold      0.805  0.805
+AXI4-Lite (out)                 ff      42             latest    1.953  2.139  earliest  1.400  1.338
+clk_core insertion              ff                     earliest  0.114  0.973  latest    1.142  1.168
+clk_nand insertion              ff                     earliest  0.000  0.632  latest    0.767  0.790
+clk_ctl insertion               ff                     earliest  0.899  0.941  latest    1.147  1.102
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
 
 .. END PORT FIGURES
@@ -327,7 +323,7 @@ with ``scan_en`` low in functional mode. It changes ``test_mode`` only with
 the three resets asserted and ``scan_en`` low, and moves ``scan_en`` at
 least 10 ns from either edge of ``clk_shift`` (interface, Test mode). There are 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``, each of at most 600 flops and of one clock
-domain (13 on ``clk_core``, 2 on ``clk_nand``, 1 on ``clk_ctl`` in r25, r28 and r34),
+domain (13 on ``clk_core``, 2 on ``clk_nand``, 1 on ``clk_ctl`` in r25, r28, r34 and r38),
 shifted on ``clk_shift`` with ``scan_en`` high. The chain description gives
 each chain's domain, length and order.
 
@@ -362,8 +358,8 @@ Power
   over the block.
 - The static drop limit of 3% per rail is shared between the block and the
   top, since their drops add. The block's own drop, measured from its pins
-  at the slow corner with 8 mW per SRAM, is 0.075% (1.2 mV) in r25, r28
-  and r34, which leaves the top 2.92% (46.8 mV at 1.60 V).
+  at the slow corner with 8 mW per SRAM, is 0.075% (1.2 mV) in r25, r28,
+  r34 and r38, which leaves the top 2.92% (46.8 mV at 1.60 V).
 
 SRAM views
 ==========
@@ -420,7 +416,7 @@ Checks on the views and the netlist
 -----------------------------------
 
 ``make signoff`` runs ``check-lef`` and ``sim-capture-netlist`` after the
-views. In r34:
+views. In r38:
 
 - ``make check-lef`` reads the abstract back in a fresh layout session with
   the technology LEF alone and compares every pin's shapes, layer and edge
@@ -489,7 +485,7 @@ of the scan chains unless the change rewires one.
 
 .. BEGIN SPARE CELLS
 
-Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of run r34, commit 4bf042c:
+Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of run r38, commit bd6013c:
 294 spare cells in 21 groups, 2627.5 um2 (21 conb_1, 84 inv_2, 21 mux2_2, 63 nand2_2, 63 nor2_2, 21 sdfrtp_1, 21 sdfxtp_1).
 
 =========  =====================  ==============  ===========  =====
@@ -523,32 +519,26 @@ spare_g20  south strip            1077.1, 108.8   21.6 x 10.9  14
 Known weaknesses
 ================
 
-The block is not signed off. The release run of 3.0, r34 (``make signoff``
-of commit 4bf042c), ended SIGNOFF OPEN with the mutant check open. Setup
+The block is not signed off. The release run of 3.1, r38 (``make signoff``
+of commit bd6013c), ended SIGNOFF OPEN with the mutant check open. Setup
 and hold pass in every mode at ss, tt and ff on sign-off's extraction, so
 the top sees no timing miss inside the block. It must take the clock
 latencies below as they are. The open items, each with its figure from
-r34:
+r38:
 
-- ``clk_core`` insertion is 2.62 to 3.35 ns at ss in func and capture, with
-  0.73 ns of skew, against targets of 3.0 and 0.6 ns. At tt and ff its skew
-  is 0.38 and 0.25 ns. ``clk_nand`` (1.72 to 2.23 ns, 0.51 ns of skew) and
-  ``clk_ctl`` (2.58 to 3.02 ns) meet their targets.
-- The DFI output registers sit at 2.62 to 2.78 ns at ss, inside the
-  2.98 ns that the output budget leaves but 0.73 ns below the latest
-  ``clk_core`` sink against the window of 0.6 ns. Every other sink lies
-  within 0.60 ns of the latest one. The DFI registers cannot move later:
-  at size 4 they take 0.92 ns from clock to output at ss, where the budget
-  assumed 0.70 ns, so their outputs fail setup beyond about 2.86 ns.
-- In shift mode the ``clk_core`` registers see the same 0.73 ns of skew at
-  ss on ``clk_shift``.
+- ``clk_core`` insertion is 2.74 to 3.28 ns at ss in func and capture,
+  against the target of 3.0 ns. Its skew, 0.54, 0.29 and 0.20 ns at ss, tt
+  and ff, meets the 0.6 ns target, and so do the DFI output registers
+  (2.84 to 2.89 ns, 0.44 ns below the latest sink, inside 2.98 ns), the
+  shift-mode skew of each domain, ``clk_nand`` (1.75 to 2.22 ns, 0.47 ns of
+  skew) and ``clk_ctl`` (2.60 to 3.02 ns).
 - The main bench catches 23 of 30 mutants and both benches 25 of 30,
   against 26, and 17 of 20 control mutants, which passes. Four of the five
   survivors are proved to leave the ports unchanged under the interface's
   input rules and reset lengths, and the fifth changes only the order of
   writes between channels, which the interface leaves free. The
   verification notes describe each one.
-- The standard-cell area (logic without taps) is 524,294 um2 against the
+- The standard-cell area (logic without taps) is 523,520 um2 against the
   goal of 520,000 um2.
 
 Weaknesses found by reasoning or review and not tested:
@@ -567,28 +557,30 @@ Weaknesses found by reasoning or review and not tested:
   routed netlist follow it too.
 - The controllers' pulse counts and latches are outside the scan chains.
   The chain test and the capture simulation cover them.
+- No step moves a DFI subtree after routing if its band leaves the
+  window, and a split of a long tree net near the latest sink would be
+  caught only by the clock report (design review, D1 and D3).
 
 ``clk_core`` arrivals by class of sink at ss in func, on the clock report's
-extraction of r34:
+extraction of r38:
 
 ===========================  =====  =============  ===========
 sinks                        count  earliest (ns)  latest (ns)
 ===========================  =====  =============  ===========
-DFI output registers         172    2.62           2.78
-DFI read registers and the   317    2.62           3.03
-output ones together
-registers of the north half  6,457  2.75           3.22
-framer SRAM clock pins       8      2.86           2.99
-tracker and walker           359    2.82           3.35
-directory read registers     128    2.96           3.20
-directory SRAM clock pins    8      2.84           3.17
+DFI output registers         172    2.84           2.89
+DFI input registers          145    2.76           2.84
+registers of the north half  6,457  2.74           3.14
+framer SRAM clock pins       8      2.76           2.93
+tracker and walker           359    2.83           3.28
+directory read registers     128    2.91           3.04
+directory SRAM clock pins    8      2.87           3.07
 ===========================  =====  =============  ===========
 
 The latest sink is a walker register behind a run of 1.6 mm from the
 tree's root.
 
 Every figure on a path through an SRAM rests on the typical-only SRAM view
-and is an estimate (see SRAM views), and so are the power (138.5 mW in r34, 97.4 mW of it in the SRAMs) and the
+and is an estimate (see SRAM views), and so are the power (138.4 mW in r38, 97.4 mW of it in the SRAMs) and the
 IR drop (0.075 %). The timing models' output arcs carry no OCV (see Timing
 models against the block).
 

@@ -592,29 +592,30 @@ freed goes to gap 1-2, which lies amid the framer logic and the staging
 banks of row 1, and to the north strip, which holds the datapath's read
 side. The floorplan check holds the built widths, and ``make pictures``
 counts the use of each section's met2 to met4 tracks at global route. In
-run r34 (release 3.0), with release 2.0's (r25) and release 1.1's (r20,
-whose gaps from the top were 140, 150 and 250 um and south strip 300 um)
+run r38 (release 3.1), with release 3.0's (r34) and release 2.0's (r25)
 beside it:
 
 ==============  ======  ======  ===========  ========  ========
-section         use     worst   over (r34)   r25 use   r20 use
+section         use     worst   over (r38)   r34 use   r25 use
 ==============  ======  ======  ===========  ========  ========
-north strip     49.0%   100%    0            48.2%     50.0%
-gap 1-2         42.6%   100%    0            43.1%     46.3%
-gap 2-3         44.4%   100%    0            44.0%     46.1%
-gap 3-4         45.1%   100%    0            44.8%     60.1%
-south strip     44.7%   100%    0            44.4%     57.7%
-centre channel  71.4%   127%    2,042        70.2%     68.0%
-corridors       37.2%   100%    0            36.1%     41.4%
+north strip     49.0%   100%    0            49.0%     48.2%
+gap 1-2         42.8%   100%    0            42.6%     43.1%
+gap 2-3         44.5%   100%    0            44.4%     44.0%
+gap 3-4         45.1%   100%    0            45.1%     44.8%
+south strip     44.8%   100%    0            44.7%     44.4%
+centre channel  71.3%   120%    1,709        71.4%     70.2%
+corridors       37.2%   100%    0            37.2%     36.1%
 ==============  ======  ======  ===========  ========  ========
 
 These figures count the tracks that the router's layer adjustments hold
 back as used, so a gcell can read over 100% with tracks still free, and
-"over" counts the gcells and layers above 100% (2,797 in r25). The channel
-holds most of the logic, as in releases 1.1 and 2.0. Release 3.0's tree
-has 59 runs where 2.0's had 36, and its balance cells, yet the channel's
-use rose by 1.2 points and fewer gcells stand over capacity; the north
-strip rose by 0.8 points. Detailed routing ended clean in both.
+"over" counts the gcells and layers above 100% (2,042 in r34 and 2,797 in
+r25). The channel holds most of the logic, as in releases 1.1 and 2.0.
+Release 3.0's tree has 59 runs where 2.0's had 36, and its balance cells,
+yet the channel's use rose by 1.2 points and fewer gcells stand over
+capacity. Release 3.1's runs, spread across the channel instead of
+stacked at the root's x, leave fewer gcells over capacity again (1,709).
+Detailed routing ended clean in all three.
 
 Regions
 -------
@@ -884,7 +885,8 @@ leaf 0.25 to 0.31 ns, with 0.00 to 0.03 ns of wire between stages. Each
 class's latest sink on the placed tree before the balance (``make
 clock-estimate``, stage by stage with the wire ahead of each) and the
 routed arrivals after the balance and the re-balance (clock report) are
-given in the run records; their summary at ss for release 3.1 (r37h):
+given in the run records; their summary at ss for release 3.1 (r37h, and
+r38, which repeats it):
 
 ============================  ======  ==============  ==============  ==============
 sinks                         count   placed, before  placed, after   routed

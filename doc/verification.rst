@@ -452,9 +452,9 @@ Mutants that survive
 ====================
 
 The sign-off run draws 30 mutants over all modules and 20 in control logic.
-On release 3.0 (run r34) the main bench with the test-mode bench as an
-extra bench catches 25 of the 30 and 17 of the 20, and the main bench alone
-23 of the 30; sign-off counts an extra bench only outside a release. Five
+On releases 3.0 and 3.1 (runs r34 and r38), whose RTL is the same, the
+main bench with the test-mode bench as an extra bench catches 25 of the 30
+and 17 of the 20, and the main bench alone 23 of the 30; sign-off counts an extra bench only outside a release. Five
 mutants of the draw fall in the clock controllers, and all are caught: the
 shift select's ``test_mode`` input stuck at 0 (by the ``limits`` run
 alone), the pulse enable's clear inverted (by the ``capture`` run), the
@@ -473,7 +473,7 @@ side by side on the same inputs, from one arbitrary start state with the
 reset asserted, and the proof shows that their outputs never differ. Where
 that needs a rule on the unit's inputs, the harness assumes it, and the
 tables below say where the rule comes from. All eight proofs below pass on
-release 3.0's RTL (r34), though only four of their mutants are in its draw,
+release 3.1's RTL (r38), though only four of their mutants are in its draw,
 and the write pointer mutant stays listed.
 
 ``make mutant-survivors`` runs every proof and fails unless all of them

@@ -398,6 +398,15 @@ area excludes macros, taps and fill.
      - none
      - router 0
      - 523,520 (h)
+   * - r38
+     - bd6013c
+     - full sign-off (release 3.1)
+     - +0.231
+     - 0
+     - +0.106
+     - none
+     - 0
+     - 523,520
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -416,8 +425,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r31_controller_and_placed_tree.rst``, ``r32_release_3_layouts.rst``,
 ``r33_release_3_attempt.rst``, ``r34_release_3.rst``,
 ``r35_dfi_output_paths.rst``, ``r36_hold_buffers.rst``,
-``r37_release_3_1_layouts.rst``.
-``signoff.csv`` holds the main figures of r34 for sign-off's record check,
+``r37_release_3_1_layouts.rst``, ``r38_release_3_1.rst``.
+``signoff.csv`` holds the main figures of r38 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
 cell area includes the clock tree and repair cells.
