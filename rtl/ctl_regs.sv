@@ -62,7 +62,7 @@ module ctl_regs (
   input  logic [1:0]  uncorrectable_inc
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5645_0204;
+  localparam logic [31:0] ID_VALUE = 32'h5645_0304;
   localparam logic [3:0]  STATE_RESTORING = 4'd6;
   localparam logic [1:0]  RESP_OKAY = 2'd0;
   localparam logic [1:0]  RESP_SLVERR = 2'd2;
@@ -94,6 +94,8 @@ module ctl_regs (
   // and the reverse in one core period. A toggle from the ctl side marks the core cycle that
   // follows each ctl edge. Events of the two core cycles before a ctl edge are summed into
   // one report that the ctl side reads at that edge, so none is lost or counted twice.
+  // A vault's end crosses as two one-hot bits, complete and truncated. A core reset can then
+  // drop the event, but no bit clears on its own to turn a complete vault into a truncated one.
   logic       ctl_phase;
   logic       phase_seen;
   logic       first_half;
@@ -105,14 +107,19 @@ module ctl_regs (
   logic       held_mark;
   logic [1:0] held_corrected;
   logic [1:0] held_uncorrectable;
-  logic [4:0] held_flags;
-  logic [4:0] event_flags;
+  logic [5:0] held_flags;
+  logic [5:0] event_flags;
+  logic       done_complete;
+  logic       done_truncated;
   logic [1:0] report_mark;
   logic [2:0] report_corrected;
   logic [2:0] report_uncorrectable;
-  logic [4:0] report_flags;
+  logic [5:0] report_flags;
 
-  assign event_flags = {clear_done_event, restore_error_event, restore_done_event, vault_done_event, vault_started};
+  // The manifest status is loaded when the manifest page opens, ahead of the done event.
+  assign done_complete = vault_done_event && manifest_complete;
+  assign done_truncated = vault_done_event && !manifest_complete;
+  assign event_flags = {clear_done_event, restore_error_event, restore_done_event, done_truncated, done_complete, vault_started};
 
   // The phase copy takes no reset so that it is right in the first cycle after a core reset.
   always_ff @(posedge clk_core) begin
@@ -126,16 +133,16 @@ module ctl_regs (
       held_mark <= 1'b0;
       held_corrected <= 2'd0;
       held_uncorrectable <= 2'd0;
-      held_flags <= 5'd0;
+      held_flags <= 6'd0;
       report_mark <= 2'd0;
       report_corrected <= 3'd0;
       report_uncorrectable <= 3'd0;
-      report_flags <= 5'd0;
+      report_flags <= 6'd0;
     end else if (first_half) begin
       held_mark <= 1'b0;
       held_corrected <= 2'd0;
       held_uncorrectable <= 2'd0;
-      held_flags <= 5'd0;
+      held_flags <= 6'd0;
       report_mark <= {1'b0, held_mark} + {1'b0, mark_event};
       report_corrected <= {1'b0, held_corrected} + {1'b0, corrected_inc};
       report_uncorrectable <= {1'b0, held_uncorrectable} + {1'b0, uncorrectable_inc};
@@ -326,7 +333,7 @@ module ctl_regs (
   logic [1:0] taken_mark;
   logic [2:0] taken_corrected;
   logic [2:0] taken_uncorrectable;
-  logic [4:0] taken_flags;
+  logic [5:0] taken_flags;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -335,7 +342,7 @@ module ctl_regs (
       taken_mark <= 2'd0;
       taken_corrected <= 3'd0;
       taken_uncorrectable <= 3'd0;
-      taken_flags <= 5'd0;
+      taken_flags <= 6'd0;
     end else begin
       ctl_phase <= !ctl_phase;
       report_armed <= 1'b1;
@@ -354,15 +361,13 @@ module ctl_regs (
   logic       write_irq_enable;
   logic [4:0] irq_status;
   logic [4:0] irq_enable;
-  logic       vault_truncated;
+  logic [4:0] irq_events;
 
   assign write_control = write_hit && write_index == REG_CONTROL && w_strobe_q[0];
   assign write_irq_status = write_hit && write_index == REG_IRQ_STATUS && w_strobe_q[0];
   assign write_irq_enable = write_hit && write_index == REG_IRQ_ENABLE && w_strobe_q[0];
 
-  // The manifest status is loaded when the manifest page opens, before the vault's done
-  // event, and holds until the next vault's manifest, so it belongs to the vault reported.
-  assign vault_truncated = taken_flags[1] && !manifest_complete;
+  assign irq_events = {taken_flags[2], taken_flags[5:3], taken_flags[1] || taken_flags[2]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -381,7 +386,7 @@ module ctl_regs (
       clear_level <= write_control && w_data_q[1];
       restore_level <= write_control && w_data_q[2];
 
-      irq_status <= (irq_status & ~({5{write_irq_status}} & w_data_q[4:0])) | {vault_truncated, taken_flags[4:1]};
+      irq_status <= (irq_status & ~({5{write_irq_status}} & w_data_q[4:0])) | irq_events;
       if (write_irq_enable) begin
         irq_enable <= w_data_q[4:0];
       end
