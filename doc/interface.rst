@@ -258,7 +258,9 @@ channel.
      - Tracker pipeline and its mark cut-off, walker, vault and restore state (a vault or restore
        in progress is abandoned and the state is IDLE afterwards), budget,
        DFI sequencer, datapath, framers, both halves of every channel FIFO.
-       Core status values read 0. Marks offered during the reset are lost.
+       Core status values read 0. Marks offered during the reset are lost,
+       and so are events and counter increments whose report has not yet
+       been taken (Reports from the core).
        CONTROL.CLEAR and CONTROL.RESTORE written during the reset, or still
        held from their write when it ends, are dropped (a command is held
        for one ``clk_ctl`` cycle). STATUS.CORE_IN_RESET reads 1 while it
@@ -838,6 +840,16 @@ hold a mix of the two. The pages of one channel, whose sequence numbers
 differ by a multiple of four, are written one after the other in sequence
 order, so the later one wins.
 
+The block's own vaults never put such a pair on two channels of one
+restore range. A vault writes whole groups of four pages, so its manifest
+keeps the channel of SEQ_BASE. When a later vault starts on another
+channel, the earlier vault's manifest lies inside every range that covers
+pages of both, and restore stops there with RESTORE_ERROR, cause 2, before
+any page of the later vault. When it starts on the same channel, the pages
+that name one DRAM page lie on one channel, and the later page is written
+last. The mixed outcome above therefore needs flash content built by other
+means.
+
 When RESTORE_TIMEOUT is not zero and page ``s`` is not held whole within
 RESTORE_TIMEOUT ``clk_core`` cycles from the cycle in which it became the
 expected page, restore stops with RESTORE_ERROR, cause 4 (missing). The
@@ -873,7 +885,7 @@ Address bits [1:0] are ignored.
 ======  =====================  ================  ============  =====================================
 addr    name                   access            reset         content
 ======  =====================  ================  ============  =====================================
-0x000   ID                     RO                0x5645_0204   identification, unchanged in release 3.0 (0x5645_0104 in release 2.0)
+0x000   ID                     RO                0x5645_0304   identification (0x5645_0204 in releases 2.1 to 3.1)
 0x004   CONTROL                RW and W1         0             commands
 0x008   STATUS                 RO                0             state and flags
 0x00C   IRQ_STATUS             W1C               0             interrupt events
@@ -913,9 +925,8 @@ All energy and cost registers are unsigned. The counters wrap at 2^32.
    * -
      - [15:8]
      - RO
-     - version, 2 (1 in release 2.0). It counts functional revisions of
-       the register map, so release 3.0, which has release 2.1's function,
-       keeps 2.
+     - version, 3 (2 in releases 2.1 to 3.1, 1 in release 2.0). It
+       counts functional revisions of the register map and its events.
    * -
      - [31:16]
      - RO
@@ -994,15 +1005,16 @@ Vault truncated
 Release 2.1 adds IRQ_STATUS.VAULT_TRUNCATED and its enable. Release 2.0
 has neither, and there both read 0 and ignore writes.
 
-- The bit is set at the ``clk_ctl`` edge that sets IRQ_STATUS.VAULT_DONE
-  for a vault, if STATUS.MANIFEST_COMPLETE is 0 in the ``clk_ctl`` cycle
-  that ends at that edge.
-- STATUS.MANIFEST_COMPLETE takes the manifest's value when the manifest
-  page starts, before the vault's done event, and keeps it until the next
-  vault's manifest starts. The value read at the VAULT_DONE edge is
-  therefore the value of the vault being reported. Each vault sets
-  VAULT_DONE at exactly one edge, so a truncated vault sets VAULT_TRUNCATED
-  once, and a complete vault never sets it.
+- VAULT_TRUNCATED is set exactly when a truncated vault sets VAULT_DONE,
+  at the same ``clk_ctl`` edge. A complete vault never sets it.
+- The vault's end reaches the registers as one of two events, done
+  complete or done truncated, chosen in the ``clk_core`` cycle of the end
+  from the manifest that the vault has just sent (release 4.0). Each sets
+  VAULT_DONE, and only done truncated sets VAULT_TRUNCATED. A core reset
+  can drop the event (Reports from the core) but never changes its kind.
+- STATUS.MANIFEST_COMPLETE keeps its meaning. It takes the manifest's
+  value when the manifest page starts and keeps it until the next vault's
+  manifest starts.
 - A vault that ends while ``rst_ctl_n`` is asserted sets neither bit, as
   for every core event.
 - A W1C write of 1 to bit 4 clears it. A truncated vault's set in the
@@ -1011,20 +1023,68 @@ has neither, and there both read 0 and ignore writes.
   vault. The vault goes on, and its end sets the bit if the reset has
   ended by then. ``rst_core_n`` alone leaves both as they are, and a vault
   that it abandons never reaches VAULT_DONE, so it sets no bit.
-- Two cases break the rule that a complete vault never sets the bit,
-  because MANIFEST_COMPLETE is read at the VAULT_DONE edge and not carried
-  with the event. A ``rst_core_n`` that asserts after a complete vault's
-  end and before its VAULT_DONE edge sets it, since MANIFEST_COMPLETE
-  reads 0 in reset. A next vault that starts at once and opens its
-  manifest before that edge lends its own MANIFEST_COMPLETE.
+
+Releases 2.1 to 3.1 read MANIFEST_COMPLETE at the VAULT_DONE edge instead,
+so a ``rst_core_n`` between a complete vault's end and that edge set
+VAULT_TRUNCATED. Release 4.0 has no such case.
+
+Reports from the core
+---------------------
+
+Core events and counter increments reach the clk_ctl registers in a report
+that the core forms over the two ``clk_core`` cycles of each ``clk_ctl``
+cycle. Each event or increment belongs to one ``clk_core`` edge, its event
+edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event or increment
+     - event edge
+   * - vault start (clears CONTROL.ARM)
+     - the start edge, at which the state becomes VAULT_WAIT
+   * - VAULT_DONE, and VAULT_TRUNCATED for a truncated vault
+     - the edge at which the state becomes VAULT_DONE
+   * - RESTORE_DONE, RESTORE_ERROR
+     - the edge at which the state becomes RESTORE_DONE or RESTORE_ERROR
+   * - CLEAR_DONE
+     - the edge at which the state leaves CLEARING
+   * - MARK_COUNT
+     - the edge that registers the mark at the pin
+   * - CORRECTED_COUNT, UNCORRECTABLE_COUNT
+     - two edges after the edge that registers the ``dfi_rddata_valid``
+       cycle of the beat that holds the word
+
+The report is taken at the take edge T, a ``clk_ctl`` edge:
+
+- when the event edge is also a ``clk_ctl`` edge, T is the next
+  ``clk_ctl`` edge, two ``clk_core`` edges later;
+- otherwise T is the second ``clk_ctl`` edge after the event edge, three
+  ``clk_core`` edges later.
+
+IRQ_STATUS, the counters and CONTROL.ARM change at the ``clk_ctl`` edge
+after T, and ``ctl_irq`` follows one ``clk_ctl`` edge after that. A core
+event therefore sets its IRQ_STATUS bit 2 to 2.5 ``clk_ctl`` cycles after
+its event edge.
+
+A ``rst_core_n`` that falls after the event edge and before T drops the
+event or increment. No IRQ_STATUS bit is set, no counter moves and
+CONTROL.ARM is not cleared. The window is therefore the two or three
+``clk_core`` cycles before T. A fall after T leaves the event to take
+effect as without the reset. The pin is asynchronous, so a fall within
+5 ns of T can go either way. A fall at or before the event edge holds the
+logic that makes the event in reset, so the event does not occur. When a
+vault start is dropped, ARM stays 1 and the state is IDLE after the reset,
+so a vault starts again if the filter output is still high.
+
+Outside that window, events and increments are never lost while the
+clk_ctl domain is out of reset, and they are lost while it is in reset.
+The report at the first ``clk_ctl`` edge after the clk_ctl reset ends was
+formed during it and is dropped too.
 
 A read returns the core's status values as they are at the edge that takes
-its address. A core event sets its IRQ_STATUS bit 2 to 3 ``clk_ctl`` cycles
-after the ``clk_core`` cycle of the event, and ``ctl_irq`` follows one
-``clk_ctl`` cycle later. Counter increments and the clearing of CONTROL.ARM
-at a vault start take the same path and delay. Events from the core are
-never lost while the clk_ctl domain is out of reset, and are lost while it
-is in reset.
+its address.
 
 Bus rules
 ---------

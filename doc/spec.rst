@@ -260,7 +260,20 @@ Register file
 - Core events of the two ``clk_core`` cycles of each ``clk_ctl`` cycle are
   summed into one report that ``ctl_regs`` takes at the next ``clk_ctl`` edge,
   at most 2 marks and 4 ECC words. This puts IRQ_STATUS and the counters 2
-  to 3 ``clk_ctl`` cycles behind the event.
+  to 2.5 ``clk_ctl`` cycles behind the event. The core half of the report is
+  cleared by ``rst_core_n``, so an event is lost when the core reset meets it
+  in the two or three ``clk_core`` cycles before the take edge (interface,
+  Reports from the core).
+- The report carries six one-hot event bits: vault start, done complete,
+  done truncated, restore done, restore error and clear done. The vault's
+  end is split in the ``clk_core`` cycle of the event by the manifest status,
+  which is loaded when the manifest page opens. A report bit that said
+  "complete" beside a plain done bit could clear before it under a core
+  reset that meets the take edge, since the two flops leave reset at
+  different times through the reset tree, and a complete vault would then
+  read as truncated. With one bit per outcome a reset can drop the event
+  but never change its kind. VAULT_DONE takes either bit, VAULT_TRUNCATED
+  only the second.
 - STATUS.CORE_IN_RESET comes from a core flop that is low in reset,
   synchronized into ``clk_ctl``, rather than from the reset net.
 
