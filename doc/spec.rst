@@ -269,8 +269,8 @@ Register file
   end is split in the ``clk_core`` cycle of the event by the manifest status,
   which is loaded when the manifest page opens. A report bit that said
   "complete" beside a plain done bit could clear before it under a core
-  reset that meets the take edge, since the two flops leave reset at
-  different times through the reset tree, and a complete vault would then
+  reset that meets the take edge, since the reset tree clears the two
+  flops at different times, and a complete vault would then
   read as truncated. With one bit per outcome a reset can drop the event
   but never change its kind. VAULT_DONE takes either bit, VAULT_TRUNCATED
   only the second.
