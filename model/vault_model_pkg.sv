@@ -18,9 +18,10 @@ package vault_model_pkg;
   localparam bit [7:0] KIND_MANIFEST = 8'h02;
 
   // REGISTER VALUES
-  localparam bit [7:0] VERSION = 8'd2;
+  localparam bit [7:0] VERSION = 8'd3;
   localparam bit [31:0] ID_VALUE = {16'h5645, VERSION, 8'(CHANNELS)};
   localparam bit [4:0] IRQ_BITS = 5'h1F;  // implemented bits of IRQ_STATUS and IRQ_ENABLE
+  localparam int TAKE_TO_IRQ = 2;         // clk_ctl edges from a report's take edge to the rise of ctl_irq
 
   // SEC-DED COLUMNS
   function automatic bit [511:0] build_column_codes();
@@ -306,6 +307,29 @@ package vault_model_pkg;
     // IRQ_STATUS bits set by the end of a vault
     static function bit [4:0] vault_irq(bit complete);
       return {!complete, 4'b0001};
+    endfunction
+
+    // REPORTS FROM THE CORE
+    // clk_core edges from an event edge to the clk_ctl edge that takes its report
+    static function int take_delay(bit event_on_ctl_edge);
+      return event_on_ctl_edge ? 2 : 3;
+    endfunction
+
+    // A rst_core_n fall before the take edge drops the event, also when it comes before the
+    // event edge, where the event does not occur. Within 5 ns of the take edge either outcome
+    // is allowed. Returns 1 kept, 0 dropped, -1 either.
+    static function int report_kept(real fall_from_take_ns);
+      if (fall_from_take_ns > 5.0)
+        return 1;
+      if (fall_from_take_ns < -5.0)
+        return 0;
+      return -1;
+    endfunction
+
+    // The event and its kind cross together, so a kept vault end sets both of its bits and a
+    // dropped one sets neither.
+    static function bit [4:0] vault_reset_irq(bit complete, bit kept);
+      return kept ? vault_irq(complete) : 5'd0;
     endfunction
 
     // BUDGET
