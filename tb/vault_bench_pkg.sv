@@ -2084,6 +2084,203 @@ package vault_bench_pkg;
       finish_restore(pages, 0, budget.seq_base + 16, 400000.0, 1'b0);
     endtask
 
+    // REPORT WINDOW
+    // A rst_core_n fall is placed in the middle of each clk_core cycle from five and a half periods
+    // before a report's take edge to two and a half after it, so every fall is 6.7 ns from the
+    // nearest clock edge and its outcome is fixed.
+    localparam int SWEEP_FIRST = -5;
+    localparam int SWEEP_LAST = 2;
+    localparam real NAND_PERIOD = 10.0;     // clk_nand of the bench clocks
+    real ctl_origin;                        // a clk_ctl rising edge, set by find_ctl_origin
+
+    function longint to_ps(real time_ns);
+      return longint'(time_ns * 1000.0);
+    endfunction
+
+    task find_ctl_origin();
+      @(posedge bus.sample_ctl);
+      ctl_origin = bus.last_core_edge;
+    endtask
+
+    function real core_edge_after(real time_ns);
+      longint period;
+      longint steps;
+      period = to_ps(core_period);
+      steps = (to_ps(time_ns) - to_ps(ctl_origin) + period - 1) / period;
+      return ctl_origin + real'(steps) * core_period;
+    endfunction
+
+    function bit on_ctl_edge(real edge_time);
+      return ((to_ps(edge_time) - to_ps(ctl_origin) + to_ps(core_period) / 2) / to_ps(core_period)) % 2 == 0;
+    endfunction
+
+    // Checks one trial's outcome against its fall and returns 1 kept, 0 dropped.
+    function int judge_fall(string what, real fall_from_take, bit kept, bit dropped, string seen);
+      int expected;
+      expected = vault_model::report_kept(fall_from_take);
+      if (!kept && !dropped) begin
+        bench_fail($sformatf("%s: fall %0.1f ns from the take edge left %s, neither the event nor nothing", what,
+                             fall_from_take, seen));
+        return 0;
+      end
+      if (expected >= 0 && int'(kept) != expected)
+        bench_fail($sformatf("%s: fall %0.1f ns from the take edge left %s, expected the event %s", what,
+                             fall_from_take, seen, expected ? "kept" : "dropped"));
+      return int'(kept);
+    endfunction
+
+    // Waits for ctl_irq up to the given time and returns its rise as a take edge, or -1.
+    task take_from_irq(input real until_time, output real take);
+      take = -1.0;
+      while ($realtime < until_time) begin
+        @(posedge bus.sample_ctl);
+        if (bus.ctl_irq === 1'b1) begin
+          take = bus.last_core_edge - 2.0 * real'(TAKE_TO_IRQ) * core_period;
+          return;
+        end
+      end
+    endtask
+
+    // COMMAND EVENTS
+    // RESTORE with RESTORE_COUNT 0 ends right after the DFI entry, and an undisturbed CLEAR ends
+    // after its sweep; neither waits for clk_nand. Each trial is counted from the clk_ctl edge at
+    // which the command's write takes effect, where ctl_bvalid rises. Without a fall the trial
+    // measures the take edge from the rise of ctl_irq.
+    function string command_name(bit [31:0] command);
+      if (command == CONTROL_CLEAR)
+        return "CLEAR_DONE";
+      return "RESTORE_DONE";
+    endfunction
+
+    task command_report_trial(input bit [31:0] command, input bit [4:0] irq_bit, input bit with_fall,
+                              input real fall_from_take, inout real take_from_write, output int kept);
+      string what;
+      real effect_edge;
+      real take;
+      real seen_take;
+      real fall_time;
+      bit [31:0] value;
+      bit [31:0] status;
+      what = command_name(command);
+      pulse_resets(1'b1, 1'b0, 1'b0, 8);
+      core_cycles(4);
+      reg_write(ADDR_IRQ_STATUS, {27'd0, IRQ_BITS});
+      reg_write(ADDR_IRQ_ENABLE, {27'd0, irq_bit});
+      write_order = 0;
+      fork
+        reg_write(ADDR_CONTROL, command);
+        begin
+          @(posedge bus.sample_ctl);
+          while (bus.ctl_bvalid !== 1'b1)
+            @(posedge bus.sample_ctl);
+          effect_edge = bus.last_core_edge;
+        end
+      join
+      write_order = -1;
+
+      if (!with_fall) begin
+        wait_irq_level(1'b1, 20000.0, {what, " with no reset"});
+        take_from_write = bus.last_core_edge - 2.0 * real'(TAKE_TO_IRQ) * core_period - effect_edge;
+        reg_read(ADDR_IRQ_STATUS, value);
+        if (value != {27'd0, irq_bit})
+          bench_fail($sformatf("%s: IRQ_STATUS %08h with no reset", what, value));
+        reg_read(ADDR_STATUS, status);
+        if (status[3:0] != (command == CONTROL_CLEAR ? STATE_IDLE : STATE_RESTORE_DONE) || status[4])
+          bench_fail($sformatf("%s: STATUS %08h with no reset", what, status));
+        kept = 1;
+        return;
+      end
+
+      take = effect_edge + take_from_write;
+      fall_time = take + fall_from_take;
+      fork
+        begin
+          #(fall_time - $realtime);
+          pulse_resets(1'b1, 1'b0, 1'b0, 8);
+        end
+        take_from_irq(take + 2.0 * real'(TAKE_TO_IRQ + 3) * core_period, seen_take);
+      join
+      reg_read(ADDR_IRQ_STATUS, value);
+      kept = judge_fall(what, fall_from_take, value == {27'd0, irq_bit}, value == 32'd0,
+                        $sformatf("IRQ_STATUS %08h", value));
+      if (kept && seen_take >= 0.0 && to_ps(seen_take) != to_ps(take))
+        bench_fail($sformatf("%s: take edge %0.1f ns from the measured one", what, seen_take - take));
+      if (!kept && seen_take >= 0.0)
+        bench_fail($sformatf("%s: ctl_irq rose with the event dropped", what));
+      reg_expect(ADDR_STATUS, 32'd0, 32'hF, {what, ": state after the core reset"});
+    endtask
+
+    task command_report_sweep(input bit [31:0] command, input bit [4:0] irq_bit);
+      real take_from_write;
+      int kept;
+      string outcomes;
+      command_report_trial(command, irq_bit, 1'b0, 0.0, take_from_write, kept);
+      outcomes = "";
+      for (int step = SWEEP_FIRST; step <= SWEEP_LAST; step++) begin
+        command_report_trial(command, irq_bit, 1'b1, (real'(step) + 0.5) * core_period, take_from_write, kept);
+        outcomes = {outcomes, kept ? "k" : "-"};
+      end
+      bench_note($sformatf("%s: take edge %0d clk_core cycles after the write, falls %0d.5 to %0d.5 cycles from it: %s",
+                           command_name(command), int'(take_from_write / core_period), SWEEP_FIRST, SWEEP_LAST,
+                           outcomes));
+    endtask
+
+    // MARK COUNT
+    // The event edge is the clk_core edge that registers the mark, which the bench chooses, so the
+    // take edge follows from the clk_ctl phase alone. The mark is queued just after the edge before
+    // the event edge, and the fall is timed from the take edge.
+    task mark_report_trial(input bit event_on_ctl, input real fall_from_take, output int kept);
+      string what;
+      real event_edge;
+      real take;
+      real fall_time;
+      bit [31:0] value;
+      reg_write(ADDR_MARK_COUNT, 32'd0);
+      @(posedge bus.sample_core);
+      event_edge = bus.last_core_edge + 8.0 * core_period;
+      if (on_ctl_edge(event_edge) != event_on_ctl)
+        event_edge += core_period;
+      take = event_edge + real'(vault_model::take_delay(event_on_ctl)) * core_period;
+      fall_time = take + fall_from_take;
+      fork
+        begin
+          #(event_edge - core_period + 1.0 - $realtime);
+          queue_mark(vault_model::region_of(1, 9'h1F0, 5));
+        end
+        begin
+          #(fall_time - $realtime);
+          pulse_resets(1'b1, 1'b0, 1'b0, 8);
+        end
+      join
+      core_cycles(4);
+      ctl_cycles(2);
+      reg_read(ADDR_MARK_COUNT, value);
+      what = "MARK_COUNT, event edge off a clk_ctl edge";
+      if (event_on_ctl)
+        what = "MARK_COUNT, event edge on a clk_ctl edge";
+      kept = judge_fall(what, fall_from_take, value == 32'd1, value == 32'd0, $sformatf("MARK_COUNT %0d", value));
+    endtask
+
+    task mark_report_sweep();
+      int kept;
+      string outcomes;
+      for (int phase = 0; phase < 2; phase++) begin
+        string what;
+        what = "off";
+        if (phase == 0)
+          what = "on";
+        outcomes = "";
+        for (int step = SWEEP_FIRST; step <= SWEEP_LAST; step++) begin
+          mark_report_trial(phase == 0, (real'(step) + 0.5) * core_period, kept);
+          outcomes = {outcomes, kept ? "k" : "-"};
+        end
+        bench_note($sformatf("MARK_COUNT, event edge %s a clk_ctl edge: falls %0d.5 to %0d.5 cycles from the take edge: %s",
+                             what, SWEEP_FIRST, SWEEP_LAST, outcomes));
+      end
+      marks_accepted = 0;
+      forget_directory(1'b1);
+    endtask
+
     // REGISTERS
     task check_register_values(input bit [31:0] values [21], input string what);
       bit [31:0] value;
@@ -2293,6 +2490,19 @@ package vault_bench_pkg;
       if (value[3:0] != STATE_IDLE)
         bench_fail("clears of the sweep did not end");
       check_register_values(values, "at the end");
+
+      // ID OF RELEASE 4.0
+      reg_expect(ADDR_ID, 32'h5645_0304, '1, "ID");
+
+      // CORE RESET AGAINST THE REPORT OF EACH EVENT
+      find_ctl_origin();
+      reg_write(ADDR_RESTORE_FIRST, 32'h0000_0040);
+      reg_write(ADDR_RESTORE_COUNT, 32'd0);
+      reg_write(ADDR_RESTORE_TIMEOUT, 32'd0);
+      command_report_sweep(CONTROL_RESTORE, IRQ_RESTORE_DONE);
+      command_report_sweep(CONTROL_CLEAR, IRQ_CLEAR_DONE);
+      mark_report_sweep();
+      reg_write(ADDR_IRQ_ENABLE, 32'd0);
     endtask
 
     // RESETS
@@ -2745,6 +2955,159 @@ package vault_bench_pkg;
       reg_write(ADDR_IRQ_ENABLE, 32'd0);
     endtask
 
+    // NEXT VAULT'S MARGIN
+    // The first vault runs from an empty directory and completes. ARM is set again and power_fail
+    // held during it, so the second vault starts from VAULT_DONE. Its region is marked once the
+    // first manifest shows on its channel, after the walker's scan, and its first check fails. The
+    // margin is counted from the first vault's VAULT_DONE edge, one clk_ctl edge after the take
+    // edge found from ctl_irq, to the second vault's DRAM entry and manifest as the ports show
+    // them. FIRST_SEQ takes the manifest's value when the manifest starts.
+    task scenario_next_vault_margin();
+      budget_t first;
+      budget_t second;
+      bit [31:0] value;
+      bit [31:0] energy_left;
+      real cke_falls [$];
+      real cke_rises [$];
+      bit cke_level;
+      bit watching;
+      real done_edge;
+      longint done_index;
+      longint last_old_read;
+      longint first_new_read;
+      real beat_time;
+      real deadline;
+      int cke_fall;
+      int cke_rise;
+      vault_page expected;
+      int manifests;
+      scenario("next_vault_margin");
+      clear_directory(1'b0);
+      reg_write(ADDR_IRQ_STATUS, {27'd0, IRQ_BITS});
+      reg_write(ADDR_IRQ_ENABLE, {27'd0, IRQ_VAULT_DONE | IRQ_VAULT_TRUNCATED});
+      first = failing_budget(32'h0000_9000);
+      second = failing_budget(32'h0000_9101);
+      start_vault(first, 1'b0);
+      deadline = $realtime + 2000.0;
+      do begin
+        reg_read(ADDR_STATUS, value);
+        if ($realtime > deadline)
+          fatal("next_vault_margin: the first vault did not start");
+      end while (value[3:0] == STATE_IDLE);
+      ctl_cycles(4);
+      reg_expect(ADDR_CONTROL, 32'd0, 32'h1, "ARM after the first vault started");
+      write_budget(second);
+      reg_write(ADDR_CONTROL, CONTROL_ARM);
+
+      // MARK FOR THE SECOND VAULT
+      deadline = $realtime + 60000.0;
+      while (beats_taken[first.seq_base % CHANNELS] == 0) begin
+        nand_cycles(10);
+        if ($realtime > deadline)
+          fatal("next_vault_margin: no manifest from the first vault");
+      end
+      queue_mark(vault_model::region_of(0, 9'h000, 7));
+      drain_marks();
+
+      // PORT SIGNS OF THE SECOND VAULT
+      watching = 1'b1;
+      cke_level = bus.dfi_cke;
+      beat_time = -1.0;
+      last_old_read = -1;
+      first_new_read = -1;
+      fork
+        while (watching) begin
+          @(posedge bus.sample_core);
+          if (bus.dfi_cke !== cke_level) begin
+            cke_level = bus.dfi_cke;
+            if (cke_level)
+              cke_rises.push_back(bus.last_core_edge);
+            else
+              cke_falls.push_back(bus.last_core_edge);
+          end
+        end
+        while (watching && beat_time < 0.0) begin
+          @(posedge bus.sample_nand);
+          if (bus.ch_tx_valid[second.seq_base % CHANNELS] === 1'b1)
+            beat_time = bus.last_nand_edge;
+        end
+        begin
+          wait_irq_level(1'b1, 60000.0, "end of the first vault");
+          done_index = bus.ctl_cycle - longint'(TAKE_TO_IRQ) + 1;
+          done_edge = bus.last_core_edge - 2.0 * real'(TAKE_TO_IRQ - 1) * core_period;
+          reg_read(ADDR_IRQ_STATUS, value);
+          if (value != {27'd0, vault_model::vault_irq(1'b1)})
+            bench_fail($sformatf("next_vault_margin: IRQ_STATUS %08h after the first vault, which completed", value));
+          reg_write(ADDR_IRQ_STATUS, {27'd0, IRQ_BITS});
+          deadline = $realtime + 5000.0;
+          do begin
+            reg_read(ADDR_FIRST_SEQ, value);
+            if (value == first.seq_base)
+              last_old_read = read_accept_edge;
+            else if (value == second.seq_base)
+              first_new_read = read_accept_edge;
+            else
+              bench_fail($sformatf("next_vault_margin: FIRST_SEQ %08h", value));
+            if ($realtime > deadline)
+              fatal("next_vault_margin: the second vault's manifest did not start");
+          end while (first_new_read < 0);
+          wait_irq_level(1'b0, 1000.0, "VAULT_DONE of the first vault cleared");
+          wait_irq_level(1'b1, 30000.0, "end of the second vault");
+          reg_read(ADDR_IRQ_STATUS, value);
+          if (value != {27'd0, vault_model::vault_irq(1'b0)})
+            bench_fail($sformatf("next_vault_margin: IRQ_STATUS %08h after the second vault, which was truncated",
+                                 value));
+          reg_write(ADDR_IRQ_STATUS, {27'd0, IRQ_BITS});
+          watching = 1'b0;
+        end
+      join
+      after_vault_done();
+
+      // FIGURES
+      cke_fall = -1;
+      cke_rise = -1;
+      foreach (cke_falls[i])
+        if (cke_fall < 0 && cke_falls[i] > done_edge)
+          cke_fall = int'((cke_falls[i] - done_edge) / core_period);
+      foreach (cke_rises[i])
+        if (cke_rise < 0 && cke_rises[i] > done_edge)
+          cke_rise = int'((cke_rises[i] - done_edge) / core_period);
+      bench_note($sformatf("next vault: from the first vault's VAULT_DONE edge, dfi_cke falls after %0d and rises after %0d clk_core cycles, FIRST_SEQ changes after %0d to %0d, the manifest's first beat moves after %0.1f",
+                           cke_fall, cke_rise, last_old_read < 0 ? -1 : 2 * (last_old_read - done_index),
+                           2 * (first_new_read - done_index), (beat_time - done_edge) / core_period));
+      if (beat_time < 0.0 || cke_rise < 0)
+        bench_fail("next_vault_margin: no DRAM entry or manifest of the second vault seen");
+
+      // BOTH MANIFESTS
+      manifests = 0;
+      foreach (received[i]) begin
+        int mismatch;
+        if (received[i].kind() != KIND_MANIFEST)
+          continue;
+        manifests++;
+        if (received[i].seq() == first.seq_base)
+          expected = vault_model::manifest_page(first.seq_base, 32'd0, 1'b1);
+        else
+          expected = vault_model::manifest_page(second.seq_base, 32'd0, 1'b0);
+        mismatch = received[i].compare(expected);
+        if (mismatch >= 0)
+          bench_fail($sformatf("next_vault_margin: manifest %08h word %0d is %08h, expected %08h", received[i].seq(),
+                               mismatch, received[i].word[mismatch], expected.word[mismatch]));
+      end
+      if (manifests != 2 || received.size() != 2)
+        bench_fail($sformatf("next_vault_margin: %0d pages, %0d of them manifests, expected two manifests",
+                             received.size(), manifests));
+      void'(vault_model::budget_groups(second.energy, second.reserve, second.line_cost, second.program_cost, 1,
+                                       energy_left));
+      reg_expect(ADDR_STATUS, STATE_VAULT_DONE, 32'h3F, "STATUS after the second vault");
+      reg_expect(ADDR_PAGES_WRITTEN, 32'd0, '1, "PAGES_WRITTEN after the second vault");
+      reg_expect(ADDR_FIRST_SEQ, second.seq_base, '1, "FIRST_SEQ after the second vault");
+      reg_expect(ADDR_LAST_SEQ, second.seq_base - 32'd1, '1, "LAST_SEQ after the second vault");
+      reg_expect(ADDR_ENERGY_LEFT, energy_left, '1, "ENERGY_LEFT after the second vault");
+      reg_expect(ADDR_CONTROL, 32'd0, 32'h1, "ARM after the second vault");
+      reg_write(ADDR_IRQ_ENABLE, 32'd0);
+    endtask
+
     // VAULT_TRUNCATED AND ITS ENABLE
     task run_truncated_irq();
       bit [31:0] value;
@@ -2817,6 +3180,126 @@ package vault_bench_pkg;
         bench_fail($sformatf("vault of one group dumped %0d regions", dumped.size()));
 
       scenario_truncated_w1c();
+      scenario_next_vault_margin();
+    endtask
+
+    // VAULT END AGAINST A CORE RESET
+    // A vault of the manifest alone. When the last beat of the manifest is offered, the sink holds
+    // it and lets it move at a clk_nand edge 3.3 to 6.7 ns before a clk_ctl edge, the release edge.
+    // The block is then idle until that beat, and the beat's crossing back to clk_core meets the
+    // same order of clock edges in every trial, which the drifting clk_nand phase would not give
+    // otherwise. Without a fall the trial measures the take edge from the rise of ctl_irq and
+    // returns it counted from the release edge.
+    task vault_report_trial(input budget_t budget, input bit complete, input bit with_fall, input real fall_from_take,
+                            inout real take_from_release, output int kept);
+      string what;
+      int channel;
+      real release_nand;
+      real release_edge;
+      real take;
+      real seen_take;
+      real fall_time;
+      real deadline;
+      bit [31:0] value;
+      int dumped [$];
+      int none [$];
+      what = "truncated vault";
+      if (complete)
+        what = "complete vault";
+      channel = int'(budget.seq_base % CHANNELS);
+      pulse_resets(1'b1, 1'b0, 1'b0, 8);
+      core_cycles(4);
+      reg_write(ADDR_IRQ_STATUS, {27'd0, IRQ_BITS});
+      reg_write(ADDR_IRQ_ENABLE, {27'd0, IRQ_VAULT_DONE | IRQ_VAULT_TRUNCATED});
+      write_budget(budget);
+      read_seq_base = budget.seq_base;
+      clear_sink_state();
+      reg_write(ADDR_CONTROL, CONTROL_ARM);
+      @(posedge bus.sample_ctl);
+      bus.power_fail_drive = 1'b1;
+      pins_now();
+      power_fail_time = $realtime;
+
+      // HOLD THE LAST BEAT
+      // The sink decides its ready 3 ns after each clk_nand edge for the next one, so a count
+      // of 1,033 beats seen at an edge still leaves the last beat to be held.
+      deadline = $realtime + 60000.0;
+      while (beats_taken[channel] < PAGE_BEATS - 1) begin
+        @(posedge bus.clk_nand);
+        if ($realtime > deadline)
+          fatal($sformatf("%s: the manifest did not reach its last beat", what));
+      end
+      release_nand = -1.0;
+      for (int k = 10; k < 40 && release_nand < 0.0; k++) begin
+        real candidate;
+        real lead;
+        candidate = bus.last_nand_edge + real'(k) * NAND_PERIOD;
+        release_edge = core_edge_after(candidate);
+        lead = release_edge - candidate;
+        if (on_ctl_edge(release_edge) && lead > core_period / 4.0 + 0.02 && lead < core_period / 2.0 - 0.02)
+          release_nand = candidate;
+      end
+      ready_low_until[channel] = release_nand - NAND_PERIOD;
+
+      if (!with_fall) begin
+        wait_irq_level(1'b1, 5000.0, {what, " with no reset"});
+        take_from_release = bus.last_core_edge - 2.0 * real'(TAKE_TO_IRQ) * core_period - release_edge;
+        if (beats_taken[channel] != PAGE_BEATS || ready_low_until[channel] > $realtime)
+          bench_fail($sformatf("%s: the last beat was not held", what));
+        ready_low_until[channel] = 0.0;
+        reg_read(ADDR_IRQ_STATUS, value);
+        if (value != {27'd0, vault_model::vault_irq(complete)})
+          bench_fail($sformatf("%s: IRQ_STATUS %08h with no reset", what, value));
+        reg_write(ADDR_IRQ_STATUS, {27'd0, IRQ_BITS});
+        after_vault_done();
+        check_vault(budget, power_fail_time, 1'b0, 1'b0, none, none, dumped, 1'b0);
+        kept = 1;
+        return;
+      end
+
+      // RESET
+      take = release_edge + take_from_release;
+      fall_time = take + fall_from_take;
+      fork
+        begin
+          #(fall_time - $realtime);
+          pulse_resets(1'b1, 1'b0, 1'b0, 8);
+          bus.power_fail_drive = 1'b0;
+        end
+        begin
+          #(release_nand + 1.0 - $realtime);
+          if (fall_time > release_nand && beats_taken[channel] != PAGE_BEATS)
+            bench_fail($sformatf("%s: the last beat did not move at the chosen clk_nand edge", what));
+        end
+        take_from_irq(take + 2.0 * real'(TAKE_TO_IRQ + 3) * core_period, seen_take);
+      join
+      ready_low_until[channel] = 0.0;
+      reg_read(ADDR_IRQ_STATUS, value);
+      kept = judge_fall(what, fall_from_take, value == {27'd0, vault_model::vault_irq(complete)}, value == 32'd0,
+                        $sformatf("IRQ_STATUS %08h", value));
+      if (kept && seen_take >= 0.0 && to_ps(seen_take) != to_ps(take))
+        bench_fail($sformatf("%s: take edge %0.1f ns from the measured one", what, seen_take - take));
+      if (!kept && seen_take >= 0.0)
+        bench_fail($sformatf("%s: ctl_irq rose with the event dropped", what));
+      reg_expect(ADDR_STATUS, 32'd0, 32'hF, {what, ": state after the core reset"});
+    endtask
+
+    task vault_report_sweep(input budget_t budget, input bit complete);
+      string what;
+      real take_from_release;
+      int kept;
+      string outcomes;
+      vault_report_trial(budget, complete, 1'b0, 0.0, take_from_release, kept);
+      outcomes = "";
+      for (int step = SWEEP_FIRST; step <= SWEEP_LAST; step++) begin
+        vault_report_trial(budget, complete, 1'b1, (real'(step) + 0.5) * core_period, take_from_release, kept);
+        outcomes = {outcomes, kept ? "k" : "-"};
+      end
+      what = "truncated";
+      if (complete)
+        what = "complete";
+      bench_note($sformatf("%s vault: take edge %0d clk_core cycles after the release edge, falls %0d.5 to %0d.5 cycles from it: %s",
+                           what, int'(take_from_release / core_period), SWEEP_FIRST, SWEEP_LAST, outcomes));
     endtask
 
     // CLK_CTL RESET IN A TRUNCATED VAULT
@@ -2903,6 +3386,18 @@ package vault_bench_pkg;
           bench_fail($sformatf("vault across the clk_ctl reset dumped %0d regions, expected 1", dumped.size()));
       end
       irq_after_write(ADDR_IRQ_STATUS, {27'd0, IRQ_VAULT_TRUNCATED}, 1'b0, "VAULT_TRUNCATED cleared");
+      reg_write(ADDR_IRQ_ENABLE, 32'd0);
+
+      // CORE RESET AGAINST THE VAULT'S END
+      // complete from an empty directory, then truncated at the first check by one region
+      find_ctl_origin();
+      clear_directory(1'b0);
+      budget = failing_budget(32'h0000_7400);
+      budget.energy = 32'd0;
+      vault_report_sweep(budget, 1'b1);
+      queue_mark(vault_model::region_of(0, 9'h000, 3));
+      drain_marks();
+      vault_report_sweep(failing_budget(32'h0000_7500), 1'b0);
       reg_write(ADDR_IRQ_ENABLE, 32'd0);
     endtask
 
