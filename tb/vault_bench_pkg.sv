@@ -2114,14 +2114,14 @@ package vault_bench_pkg;
       return ((to_ps(edge_time) - to_ps(ctl_origin) + to_ps(core_period) / 2) / to_ps(core_period)) % 2 == 0;
     endfunction
 
-    // Checks one trial's outcome against its fall and returns 1 kept, 0 dropped.
+    // Checks one trial's outcome against its fall and returns 1 kept, 0 dropped, -1 neither.
     function int judge_fall(string what, real fall_from_take, bit kept, bit dropped, string seen);
       int expected;
       expected = vault_model::report_kept(fall_from_take);
       if (!kept && !dropped) begin
         bench_fail($sformatf("%s: fall %0.1f ns from the take edge left %s, neither the event nor nothing", what,
                              fall_from_take, seen));
-        return 0;
+        return -1;
       end
       if (expected >= 0 && int'(kept) != expected)
         bench_fail($sformatf("%s: fall %0.1f ns from the take edge left %s, expected the event %s", what,
@@ -2130,6 +2130,14 @@ package vault_bench_pkg;
     endfunction
 
     // Waits for ctl_irq up to the given time and returns its rise as a take edge, or -1.
+    function string outcome_mark(int kept);
+      if (kept > 0)
+        return "k";
+      if (kept == 0)
+        return "-";
+      return "x";
+    endfunction
+
     task take_from_irq(input real until_time, output real take);
       take = -1.0;
       while ($realtime < until_time) begin
@@ -2203,9 +2211,9 @@ package vault_bench_pkg;
       reg_read(ADDR_IRQ_STATUS, value);
       kept = judge_fall(what, fall_from_take, value == {27'd0, irq_bit}, value == 32'd0,
                         $sformatf("IRQ_STATUS %08h", value));
-      if (kept && seen_take >= 0.0 && to_ps(seen_take) != to_ps(take))
+      if (kept == 1 && seen_take >= 0.0 && to_ps(seen_take) != to_ps(take))
         bench_fail($sformatf("%s: take edge %0.1f ns from the measured one", what, seen_take - take));
-      if (!kept && seen_take >= 0.0)
+      if (kept == 0 && seen_take >= 0.0)
         bench_fail($sformatf("%s: ctl_irq rose with the event dropped", what));
       reg_expect(ADDR_STATUS, 32'd0, 32'hF, {what, ": state after the core reset"});
     endtask
@@ -2218,7 +2226,7 @@ package vault_bench_pkg;
       outcomes = "";
       for (int step = SWEEP_FIRST; step <= SWEEP_LAST; step++) begin
         command_report_trial(command, irq_bit, 1'b1, (real'(step) + 0.5) * core_period, take_from_write, kept);
-        outcomes = {outcomes, kept ? "k" : "-"};
+        outcomes = {outcomes, outcome_mark(kept)};
       end
       bench_note($sformatf("%s: take edge %0d clk_core cycles after the write, falls %0d.5 to %0d.5 cycles from it: %s",
                            command_name(command), int'(take_from_write / core_period), SWEEP_FIRST, SWEEP_LAST,
@@ -2272,7 +2280,7 @@ package vault_bench_pkg;
         outcomes = "";
         for (int step = SWEEP_FIRST; step <= SWEEP_LAST; step++) begin
           mark_report_trial(phase == 0, (real'(step) + 0.5) * core_period, kept);
-          outcomes = {outcomes, kept ? "k" : "-"};
+          outcomes = {outcomes, outcome_mark(kept)};
         end
         bench_note($sformatf("MARK_COUNT, event edge %s a clk_ctl edge: falls %0d.5 to %0d.5 cycles from the take edge: %s",
                              what, SWEEP_FIRST, SWEEP_LAST, outcomes));
@@ -3230,15 +3238,17 @@ package vault_bench_pkg;
           fatal($sformatf("%s: the manifest did not reach its last beat", what));
       end
       release_nand = -1.0;
-      for (int k = 10; k < 40 && release_nand < 0.0; k++) begin
+      for (int k = 10; k < 400 && release_nand < 0.0; k++) begin
         real candidate;
         real lead;
         candidate = bus.last_nand_edge + real'(k) * NAND_PERIOD;
         release_edge = core_edge_after(candidate);
         lead = release_edge - candidate;
-        if (on_ctl_edge(release_edge) && lead > core_period / 4.0 + 0.02 && lead < core_period / 2.0 - 0.02)
+        if (on_ctl_edge(release_edge) && lead > core_period / 4.0 + 0.01 && lead < core_period / 2.0 - 0.01)
           release_nand = candidate;
       end
+      if (release_nand < 0.0)
+        fatal($sformatf("%s: no clk_nand edge to release the last beat", what));
       ready_low_until[channel] = release_nand - NAND_PERIOD;
 
       if (!with_fall) begin
@@ -3277,9 +3287,9 @@ package vault_bench_pkg;
       reg_read(ADDR_IRQ_STATUS, value);
       kept = judge_fall(what, fall_from_take, value == {27'd0, vault_model::vault_irq(complete)}, value == 32'd0,
                         $sformatf("IRQ_STATUS %08h", value));
-      if (kept && seen_take >= 0.0 && to_ps(seen_take) != to_ps(take))
+      if (kept == 1 && seen_take >= 0.0 && to_ps(seen_take) != to_ps(take))
         bench_fail($sformatf("%s: take edge %0.1f ns from the measured one", what, seen_take - take));
-      if (!kept && seen_take >= 0.0)
+      if (kept == 0 && seen_take >= 0.0)
         bench_fail($sformatf("%s: ctl_irq rose with the event dropped", what));
       reg_expect(ADDR_STATUS, 32'd0, 32'hF, {what, ": state after the core reset"});
     endtask
@@ -3293,7 +3303,7 @@ package vault_bench_pkg;
       outcomes = "";
       for (int step = SWEEP_FIRST; step <= SWEEP_LAST; step++) begin
         vault_report_trial(budget, complete, 1'b1, (real'(step) + 0.5) * core_period, take_from_release, kept);
-        outcomes = {outcomes, kept ? "k" : "-"};
+        outcomes = {outcomes, outcome_mark(kept)};
       end
       what = "truncated";
       if (complete)
