@@ -2123,13 +2123,15 @@ package vault_bench_pkg;
                              fall_from_take, seen));
         return -1;
       end
-      if (expected >= 0 && int'(kept) != expected)
-        bench_fail($sformatf("%s: fall %0.1f ns from the take edge left %s, expected the event %s", what,
-                             fall_from_take, seen, expected ? "kept" : "dropped"));
+      if (expected == 1 && !kept)
+        bench_fail($sformatf("%s: fall %0.1f ns from the take edge left %s, expected the event kept", what,
+                             fall_from_take, seen));
+      if (expected == 0 && kept)
+        bench_fail($sformatf("%s: fall %0.1f ns from the take edge left %s, expected the event dropped", what,
+                             fall_from_take, seen));
       return int'(kept);
     endfunction
 
-    // Waits for ctl_irq up to the given time and returns its rise as a take edge, or -1.
     function string outcome_mark(int kept);
       if (kept > 0)
         return "k";
@@ -2138,6 +2140,7 @@ package vault_bench_pkg;
       return "x";
     endfunction
 
+    // Waits for ctl_irq up to the given time and returns its rise as a take edge, or -1.
     task take_from_irq(input real until_time, output real take);
       take = -1.0;
       while ($realtime < until_time) begin
