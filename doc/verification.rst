@@ -29,7 +29,9 @@ Testbench
    * - ``model/vault_model_pkg.sv``
      - reference model: SEC-DED (72,64) encode and decode, CRC-32, page
        format, expected data pages and manifest for a list of regions, DRAM
-       contents with injected bit errors, the 40-bit budget, restore writes
+       contents with injected bit errors, the 40-bit budget, restore writes,
+       the ID, the take edge of a core event's report and the outcome of a
+       ``rst_core_n`` fall against it
    * - ``tb/vault_tb_pkg.sv``
      - state shared by the models: received pages, channel sources, DRAM
        write log, expected ECC counts, the error count
@@ -176,7 +178,9 @@ Runs
        addresses, read-only writes, W1 and W1C bits without their strobe,
        ``ctl_irq``, counter clears, a clearing write in a stream of marks, a
        read and a write of one register in one cycle, and a W1C write swept
-       across the cycle of the CLEAR_DONE event.
+       across the cycle of the CLEAR_DONE event. ID 0x5645_0304. Then
+       ``rst_core_n`` swept across the reports of RESTORE_DONE, CLEAR_DONE
+       and MARK_COUNT (Release 4.0 bench).
      -
    * - ``resets``
      - From a random start state. Each reset alone at the minimum length, then
@@ -916,12 +920,29 @@ gatesim on its own netlists at the default seeds.
 Running time
 ============
 
-In one ``signoff run signoff/vault_engine.toml --only bench,coverage,mutants``
-on the present RTL, the ten runs took 18.0 s together (``rtl_simulation_s``), against the bound
-of 40 s. The longest were ``marks`` (4.1 s, of which about 2 s for
-``vault_mark_cutoff``) and ``restore`` (2.9 s), and the bench builds in under
-20 s. The scenario code sits in a class so that the simulator compiles each
-task once, rather than once at every call.
+In one ``signoff run signoff/vault_engine.toml --only design,bench`` on
+release 4.0's RTL, the twelve runs took 20.8 s together
+(``rtl_simulation_s``), against the bound of 40 s, and the bench line read
+``PASS bench 18 of 18 items passed, 18 s``. The longest were ``marks``
+(3.8 s) and ``restore`` (2.5 s), and the bench builds in under 20 s. The
+scenario code sits in a class so that the simulator compiles each task
+once, rather than once at every call.
+
+The release 4.0 cases add about 2.3 s. The machine's load moves a whole
+sign-off run by a second or more, so the three runs that carry them were
+timed alone, three times each, before and after:
+
+====================  ==========  ==========  ===================================
+run                   before (s)  after (s)   added
+====================  ==========  ==========  ===================================
+``regs``              0.64        0.90        restore, clear and mark sweeps, ID
+``truncated_irq``     1.24        1.44        ``next_vault_margin``
+``truncated_reset``   0.28        2.07        the two vault sweeps
+====================  ==========  ==========  ===================================
+
+A vault with no dirty region is the longest trial (about 40 us of simulated
+time), because the walker scans all 2,048 directory words before the
+manifest. The complete vault's sweep therefore takes most of the added time.
 
 Release 2.1 bench
 =================
@@ -955,18 +976,20 @@ and clears it, so the old runs cover the bit too. Two runs are added:
        W1C of bit 4 at offsets -2 to +2 from it; each trial checks the bit
        against the two edges, and the run fails unless the clear and the
        set meet in one cycle at least once (two of ten in every seed). ID
-       reads 0x5645_0204.
+       reads the model's value, 0x5645_0304 from release 4.0. Then the
+       scenario ``next_vault_margin`` (Release 4.0 bench).
    * - ``truncated_reset``
      - ``rst_ctl_n`` is held for its minimum length in mid-vault, once while
        vaulting and once while closing, with bit 4 and its enable set. Both
        read 0 after the reset, the vault goes on, and its end sets 0x11 and
        raises ``ctl_irq``. A read and a write of IRQ_ENABLE are presented in
        the first cycle after each reset ends; the read returns 0 and the
-       write takes effect.
+       write takes effect. Then ``rst_core_n`` swept across the end of a
+       complete and of a truncated vault (Release 4.0 bench).
 
-Not tested: a vault that ends while ``rst_ctl_n`` is asserted, ``rst_core_n``
-alone with bit 4 set, and the two cases in which a complete vault can set
-the bit (the interface, Vault truncated).
+Not tested: a vault that ends while ``rst_ctl_n`` is asserted, and
+``rst_core_n`` alone with bit 4 set. A ``rst_core_n`` against a vault's
+end is swept by the release 4.0 bench.
 
 The change's mutant draw catches 23 of 30 with the patched bench, the same
 survivors as release 2.0; every mutant drawn in ``ctl_regs`` is caught, and
@@ -978,3 +1001,200 @@ On the metal-only layout the patched bench passes on the final netlist
 it as on release 2.0: the scan shift through all 16 chains (chain 13 now
 474 flops), the capture pulses with SDF at ss and ff, and the four-state
 reset bench on the patched RTL.
+
+Release 4.0 bench
+=================
+
+Release 4.0 sends a vault's end to the clk_ctl registers as one of two
+events, done complete or done truncated, so VAULT_TRUNCATED is set exactly
+when a truncated vault sets VAULT_DONE. The interface now gives, for every
+core event and counter increment, its event edge, the ``clk_ctl`` edge T
+that takes its report, and the outcome of a ``rst_core_n`` fall against T
+(Reports from the core). The model follows it: ID version 3
+(0x5645_0304), T two ``clk_core`` edges after an event edge that is also a
+``clk_ctl`` edge and three otherwise, a fall after T keeps the event and a
+fall before it drops the event, and a vault's end under such a fall sets
+both of its bits or neither. Every check of the release 3.1 bench stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - case
+     - run
+     - check
+   * - complete and truncated vault
+     - ``truncated_reset``
+     - A vault of the manifest alone, complete from an empty directory
+       and truncated by a first check that fails on one region. One trial
+       without a reset finds T, then eight trials place a ``rst_core_n``
+       fall at T + (k + 0.5) ``clk_core`` periods, k = -5 to 2. IRQ_STATUS
+       must hold VAULT_DONE with VAULT_TRUNCATED equal to the vault's kind,
+       or nothing, and the event must be kept exactly when the fall comes
+       after T. A dropped event leaves ``ctl_irq`` low and a kept one
+       raises it two ``clk_ctl`` edges after the predicted T. STATUS reads
+       IDLE after every reset.
+   * - RESTORE_DONE, CLEAR_DONE
+     - ``regs``
+     - The same sweep on a restore with RESTORE_COUNT 0, which ends right
+       after the DFI entry, and on an undisturbed clear.
+   * - MARK_COUNT
+     - ``regs``
+     - The same sweep on one mark, with its event edge on a ``clk_ctl``
+       edge and then off one. MARK_COUNT must read 1 or 0.
+   * - ``next_vault_margin``
+     - ``truncated_irq``
+     - The next vault's margin after VAULT_DONE (below), and both vaults'
+       VAULT_DONE and VAULT_TRUNCATED, manifests and status registers.
+   * - ID
+     - ``regs``
+     - ID reads 0x5645_0304, written out in the bench apart from the model.
+
+Finding the take edge
+---------------------
+
+The bench works from the ports alone, so every case runs on the
+synthesized and final netlists too. T is found in one of three ways:
+
+- MARK_COUNT. The event edge is the edge that registers the mark at the
+  pin, which the bench chooses, so T follows from the ``clk_ctl`` phase
+  and the interface's rule alone. This is the one case in which the bench
+  knows the event edge, and it checks the whole window, also the difference
+  between the two phases.
+- RESTORE_DONE and CLEAR_DONE. Neither waits for ``clk_nand``. Each trial
+  is timed from the ``clk_ctl`` edge at which the command's write takes
+  effect, where ``ctl_bvalid`` rises. In the trial without a reset, T is
+  two ``clk_ctl`` edges before ``ctl_irq`` rises, since IRQ_STATUS changes
+  at the edge after T and ``ctl_irq`` follows one edge later.
+- Vault ends. The state becomes VAULT_DONE after the manifest's last beat
+  has crossed back from ``clk_nand``. The bench clocks drift against each
+  other by 1 ps in every 40 ns (clk_core at 13.333 ns against 10.0 ns), so
+  the order of the ``clk_nand`` and ``clk_core`` edges changes about every
+  130 us of simulated time, and a repeat of the whole vault from the same
+  ``clk_core`` phase can meet a different order within one sweep. We
+  therefore hold the last beat at the sink and let it move at a
+  ``clk_nand`` edge 3.3 to 6.7 ns before a ``clk_ctl`` edge, the release
+  edge. The block has nothing else to do while the beat is held, so the
+  crossing meets the same order of edges in every trial, and T is counted
+  from the release edge.
+
+A fall after T cross-checks the method, because the kept event shows its
+own T through ``ctl_irq``. The bench fails when that T differs from the
+prediction. The falls lie in the middle of a ``clk_core`` cycle, 6.7 ns
+from every clock edge, outside the 5 ns in which the interface allows
+either outcome. The event edge lies two or three cycles before T, so the
+first three or four falls come before it and abandon the vault, restore or
+clear, which must set nothing either. Each reset is held for the minimum
+of 8 ``clk_core`` periods.
+
+On the present RTL every sweep gives the expected pattern, dropped for the
+five falls before T and kept for the three after it:
+
+==============================  ===============================================  ==========
+event                           T                                                outcomes
+==============================  ===============================================  ==========
+complete vault                  6 ``clk_core`` cycles after the release edge     -----kkk
+truncated vault                 6 ``clk_core`` cycles after the release edge     -----kkk
+RESTORE_DONE                    78 cycles after the write takes effect           -----kkk
+CLEAR_DONE                      518 cycles after the write takes effect          -----kkk
+MARK_COUNT, on a ``clk_ctl``    2 cycles after the event edge                    -----kkk
+MARK_COUNT, off a ``clk_ctl``   3 cycles after the event edge                    -----kkk
+==============================  ===============================================  ==========
+
+The same figures came from 24 seeds of the three runs in Verilator
+(``+verilator+seed+1`` to ``24``, ``truncated_reset`` from a random start
+state), from seed 1 in the four-state simulator, and from sign-off's
+gate-level check on a synthesized netlist of release 4.0, where every run
+of the bench passed from its three random starts and from all ones. The
+final netlist did not exist yet, so that half of the check could not run.
+
+Next vault's margin
+-------------------
+
+The first vault runs from an empty directory and completes. During it,
+ARM is set again, the second vault's budget and SEQ_BASE are written, and
+``power_fail`` stays high, so the second vault starts as soon as the first
+reaches VAULT_DONE. Its region is marked once the first manifest shows on
+its channel, which is after the walker's scan, and its first budget check
+fails. The margin is counted from the first vault's VAULT_DONE edge, the
+``clk_ctl`` edge after its T, which the bench finds from ``ctl_irq``.
+FIRST_SEQ takes the manifest's value when the manifest starts and is read
+back to back, so the reads bracket the manifest's start. Over the 24
+seeds:
+
+==========================================================  ======================
+port sign after the first vault's VAULT_DONE edge           ``clk_core`` cycles
+==========================================================  ======================
+``dfi_cke`` falls (the first vault's self-refresh entry)    7
+``dfi_cke`` rises (the second vault's DRAM entry)           9
+FIRST_SEQ reads the second vault's SEQ_BASE                 after 92, by 94
+the second manifest's first beat on ``ch_tx``               97.7 to 98.2
+==========================================================  ======================
+
+The second vault so opens its manifest 93 or 94 ``clk_core`` cycles after
+the first vault's VAULT_DONE edge, and 95 or 96 after its take edge. Of
+these, about 84 cycles are the DRAM entry from the rise of ``dfi_cke``,
+against the plan's estimate of about 70, and 9 are the first vault's
+self-refresh entry and tCKESR. Each run prints its own bracket, which is
+6 to 8 cycles wide.
+
+Seen to fail
+------------
+
+Each case was run on release 3.1's control registers (``git show
+bd6013c:rtl/ctl_regs.sv`` in place of ``rtl/ctl_regs.sv``), and where 3.1
+passes it, on a copy of the present RTL with a patch from ``tests/cases``.
+The bench was built in Verilator as sign-off builds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - case
+     - input
+     - first failing line
+   * - ID
+     - release 3.1
+     - ``ID: register 000 reads 56450204, expected 56450304``
+   * - complete vault
+     - release 3.1
+     - ``complete vault: fall 6.7 ns from the take edge left IRQ_STATUS
+       00000011, neither the event nor nothing`` (also at 20.0 ns,
+       outcomes ``-----xxk``)
+   * - truncated vault
+     - ``report_without_core_reset.patch``
+     - ``truncated vault: fall -6.7 ns from the take edge left IRQ_STATUS
+       00000011, expected the event dropped``
+   * - RESTORE_DONE
+     - ``report_without_core_reset.patch``
+     - ``RESTORE_DONE: fall -20.0 ns from the take edge left IRQ_STATUS
+       00000002, expected the event dropped``
+   * - CLEAR_DONE
+     - ``report_without_core_reset.patch``
+     - ``CLEAR_DONE: fall -6.7 ns from the take edge left IRQ_STATUS
+       00000008, expected the event dropped``
+   * - MARK_COUNT
+     - ``report_without_core_reset.patch``
+     - ``MARK_COUNT, event edge off a clk_ctl edge: fall -20.0 ns from the
+       take edge left MARK_COUNT 1, expected the event dropped`` (and
+       at -6.7 ns on either phase)
+   * - ``next_vault_margin``
+     - ``truncated_bit_never_set.patch``
+     - ``next_vault_margin: IRQ_STATUS 00000001 after the second vault,
+       which was truncated``
+
+Release 3.1 passes the truncated vault and the other events, whose report
+is the same as in 4.0, and the margin, which it never came near.
+``report_without_core_reset.patch`` takes the reset off the report's
+``clk_core`` flops, so an event that is already in the report survives a
+fall before T. It keeps the vault's end for a fall at T - 0.5 periods
+only, since the vault logic that makes the event is itself in reset at the
+next edge. ``truncated_bit_never_set.patch`` never sets VAULT_TRUNCATED,
+and also fails many checks of the release 2.1 runs.
+
+On release 3.1 the complete vault's bad outcome shows only for the two
+falls between T and the ``clk_ctl`` edge after it, which set VAULT_DONE
+and VAULT_TRUNCATED together. A fall between the vault's end and T drops
+the event there too, as in release 4.0. The interface's remark on releases
+2.1 to 3.1 (Vault truncated) places the fault between the vault's end and
+the VAULT_DONE edge, which is wider than what 3.1 does.
