@@ -1152,10 +1152,11 @@ The bench was built in Verilator as sign-off builds it.
 
    * - case
      - input
-     - first failing line
+     - failing line
    * - ID
      - release 3.1
-     - ``ID: register 000 reads 56450204, expected 56450304``
+     - ``ID: register 000 reads 56450204, expected 56450304 (mask
+       ffffffff)``, in ``regs`` and in ``truncated_irq``
    * - complete vault
      - release 3.1
      - ``complete vault: fall 6.7 ns from the take edge left IRQ_STATUS
