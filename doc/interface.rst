@@ -255,8 +255,8 @@ channel.
      - cleared
      - kept
    * - ``rst_core_n``
-     - Tracker pipeline and its mark cut-off, walker, vault and restore state (a vault or restore
-       in progress is abandoned and the state is IDLE afterwards), budget,
+     - Tracker pipeline and its mark cut-off, walker, vault and restore state (a vault, restore
+       or directory clear in progress is abandoned and the state is IDLE afterwards), budget,
        DFI sequencer, datapath, framers, both halves of every channel FIFO.
        Core status values read 0. Marks offered during the reset are lost,
        and so are events and counter increments whose report has not yet
@@ -1025,8 +1025,9 @@ has neither, and there both read 0 and ignore writes.
   that it abandons never reaches VAULT_DONE, so it sets no bit.
 
 Releases 2.1 to 3.1 read MANIFEST_COMPLETE at the VAULT_DONE edge instead,
-so a ``rst_core_n`` between a complete vault's end and that edge set
-VAULT_TRUNCATED. Release 4.0 has no such case.
+so a ``rst_core_n`` that fell after the take edge of a complete vault's
+report and before its VAULT_DONE edge set VAULT_TRUNCATED. Release 4.0 has
+no such case.
 
 Reports from the core
 ---------------------
