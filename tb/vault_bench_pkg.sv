@@ -1894,7 +1894,76 @@ package vault_bench_pkg;
       sent.delete();
       finish_restore(sent, 0, 32'h0001_0600, 50000.0, 1'b0);
 
+      scenario_restore_held_pages();
+      scenario_restore_rewind_carry();
       scenario_restore_wrap();
+    endtask
+
+    // HELD PAGES IN ONE BANK
+    // Pages s+1 to s+3 arrive while page s is withheld, so they wait whole in their framers.
+    // All four are page 7 of their region, in one bank, with rows 0x1B9B and 0 taking turns,
+    // so each WRITE of the interleaved pages finds the bank open on the other row.
+    task scenario_restore_held_pages();
+      vault_page pages [$];
+      bit [15:0] regions [CHANNELS];
+      real deadline;
+      scenario("restore_held_pages");
+      clear_sources();
+      regions = '{16'h6E6C, 16'h0001, 16'h6E6F, 16'h0002};
+      pages.delete();
+      for (int k = 0; k < CHANNELS; k++)
+        pages.push_back(vault_model::restore_page(regions[k], 4'd7, 32'h0002_0700 + k, 32'd0, 64'h10 + k));
+      start_restore(32'h0002_0700, CHANNELS, 32'd0);
+      for (int k = 1; k < CHANNELS; k++)
+        rx_pages[k].push_back(pages[k]);
+
+      deadline = $realtime + 40000.0;
+      while (rx_next[1] == 0 || rx_next[2] == 0 || rx_next[3] == 0) begin
+        @(posedge bus.sample_nand);
+        if ($realtime > deadline)
+          fatal("pages 00020701 to 00020703 were not taken");
+      end
+      for (int cycle = 0; cycle < 200; cycle++) begin
+        @(posedge bus.sample_nand);
+        if (bus.ch_rx_ready[3:1] !== 3'b000) begin
+          bench_fail($sformatf("ch_rx_ready %b while channels 1 to 3 hold a page", bus.ch_rx_ready));
+          break;
+        end
+      end
+
+      rx_pages[0].push_back(pages[0]);
+      finish_restore(pages, 0, 32'h0002_0704, 100000.0, 1'b0);
+    endtask
+
+    // REWIND ACROSS A CARRY
+    // A clk_nand reset while pages 0002FFFC to 0002FFFF are written, with 00030000 expected,
+    // sends the expected page back across the carry out of the low half.
+    task scenario_restore_rewind_carry();
+      vault_page pages [$];
+      bit [31:0] page_number;
+      real deadline;
+      scenario("restore_rewind_carry");
+      clear_sources();
+      build_restore_pages(16'h4470, 32'h0002_FFFC, 8, 64'h11, pages);
+      start_restore(32'h0002_FFFC, 8, 32'd0);
+      queue_restore_pages(pages);
+
+      deadline = $realtime + 40000.0;
+      page_number = 32'h0002_FFFC;
+      while (page_number != 32'h0003_0000) begin
+        reg_read(ADDR_RESTORE_PAGE, page_number);
+        if ($realtime > deadline)
+          fatal($sformatf("RESTORE_PAGE %08h, 00030000 never expected", page_number));
+      end
+      if (page_fully_written(pages[3].region(), pages[3].page_index()))
+        fatal("page 0002FFFF written whole before the clk_nand reset");
+      pulse_resets(1'b0, 1'b0, 1'b1, 8);
+      core_cycles(20);
+      reg_read(ADDR_RESTORE_PAGE, page_number);
+      if (page_number - 32'h0002_FFFC > 32'd3)
+        bench_fail($sformatf("RESTORE_PAGE %08h after the clk_nand reset, 0002FFFC to 0002FFFF expected",
+                             page_number));
+      finish_restore(pages, 0, 32'h0003_0004, 300000.0, 1'b1);
     endtask
 
     // ECC
