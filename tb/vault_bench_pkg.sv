@@ -1901,15 +1901,16 @@ package vault_bench_pkg;
 
     // HELD PAGES IN ONE BANK
     // Pages s+1 to s+3 arrive while page s is withheld, so they wait whole in their framers.
-    // All four are page 7 of their region, in one bank, with rows 0x1B9B and 0 taking turns,
-    // so each WRITE of the interleaved pages finds the bank open on the other row.
+    // All four are page 7 of their region, in one bank, with row 0x1B9B taking turns with rows
+    // 0x3FFF and 0, so each WRITE of the interleaved pages finds the bank open on another row.
+    // Rows 0 and 0x3FFF are the start values of a row register from zeros and from ones.
     task scenario_restore_held_pages();
       vault_page pages [$];
       bit [15:0] regions [CHANNELS];
       real deadline;
       scenario("restore_held_pages");
       clear_sources();
-      regions = '{16'h6E6C, 16'h0001, 16'h6E6F, 16'h0002};
+      regions = '{16'h6E6C, 16'hFFFD, 16'h6E6F, 16'h0002};
       pages.delete();
       for (int k = 0; k < CHANNELS; k++)
         pages.push_back(vault_model::restore_page(regions[k], 4'd7, 32'h0002_0700 + k, 32'd0, 64'h10 + k));
