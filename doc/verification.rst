@@ -147,8 +147,11 @@ Runs
        raised during it, and its poisoned lines read back by a vault
        as uncorrectable; a CRC error; a bad magic and a manifest kind; a
        sequence error; a withheld page ending in the timeout; stale and
-       repeated pages discarded; a restore of no pages. Then the scenario
-       ``restore_wrap``.
+       repeated pages discarded; a restore of no pages. Then the cases
+       ``restore_held_pages`` (three pages held whole behind a withheld
+       one keep ``ch_rx_ready`` low, and are then written to one bank in
+       three rows) and ``restore_rewind_carry`` (a ``rst_nand_n`` rewind
+       across the low half's carry), and the scenario ``restore_wrap``.
      - R3, R13, C2, C5
    * - ``ecc``
      - One bit flipped in 72 words (every bit position), two bits in six words
@@ -452,17 +455,88 @@ Mutants that survive
 ====================
 
 The sign-off run draws 30 mutants over all modules and 20 in control logic.
-On releases 3.0 and 3.1 (runs r34 and r38), whose RTL is the same, the
-main bench with the test-mode bench as an extra bench catches 25 of the 30
-and 17 of the 20, and the main bench alone 23 of the 30; sign-off counts an extra bench only outside a release. Five
-mutants of the draw fall in the clock controllers, and all are caught: the
-shift select's ``test_mode`` input stuck at 0 (by the ``limits`` run
-alone), the pulse enable's clear inverted (by the ``capture`` run), the
-latch's data and the AND-OR's enable inverted, and clk_ctl's mux input
-stuck at 0 (by the main bench). In a draw with another seed the ``limits``
-run alone caught three more there (shift select stuck at 1, B2 inverted,
-the latch's clock stuck at 0). The five survivors are release 2.0's: the
-restore write pointer and four of the six that release 2.0's proofs cover.
+A draw depends only on the text of each expression, and release 4.0 changes
+only the control registers' report and ID, so its draw is release 3.1's: the
+same 51 mutants with the same changes, one in vault control (94) set aside
+by sign-off's own rule and redrawn as before, and only the line numbers in
+``ctl_regs`` moved. No mutant of the draw falls in the new report bits.
+
+.. list-table:: Mutants caught, from ``signoff run --only mutants``
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - benches
+     - release 3.1 (r38)
+     - release 4.0, 3.1's bench
+     - release 4.0, restore cases added
+   * - all modules, main and test-mode bench
+     - 25 of 30
+     - 25 of 30
+     - 25 of 30
+   * - all modules, main bench alone
+     - 23 of 30
+     - 23 of 30
+     - 23 of 30
+   * - control logic, main bench alone
+     - 17 of 20
+     - 17 of 20
+     - 20 of 20
+
+Sign-off counts the test-mode bench only outside a release. Two mutants of
+the draw are caught by it alone: the clk_nand pulse enable's clear
+inverted (``capture``) and the shift select's ``test_mode`` input stuck at
+0 (``limits``). The main bench catches the other three drawn in the clock
+controllers (the latch's data and the AND-OR's enable inverted, clk_ctl's
+mux input stuck at 0). In a draw with another seed the ``limits`` run alone
+caught three more there (shift select stuck at 1, B2 inverted, the latch's
+clock stuck at 0).
+
+Every survivor of release 3.1's draw is listed below with what it changes
+at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 30 28
+
+   * - mutant
+     - change
+     - at the ports
+     - answer
+   * - 0
+     - restore write pointer bit 1 stuck at 0
+     - the order of WRITEs between channels
+     - free by the interface (What stays listed)
+   * - 1
+     - framer 0's occupancy flag of beat 3 set by beat 1
+     - none under the interface's rules
+     - proof ``beat_full_early``
+   * - 15
+     - ``uncorrectable_count_inc`` never reset
+     - none for a reset of the minimum length
+     - proof ``uncorrectable_count_reset``
+   * - 18
+     - ``stage1`` of channel 1's release synchronizer never reset
+     - none for a reset of the minimum length
+     - proofs ``release_toggle_reset`` and ``release_sync_stage1_reset``
+   * - 25
+     - framer 1's ``page_start`` with ``page_in_progress`` inverted
+     - none under the interface's rules
+     - proof ``page_start_in_progress``
+   * - 92
+     - framer 3's ``rx_page_release`` stuck at 1
+     - ``ch_rx_ready[3]`` rises while channel 3 holds a page
+     - caught by ``restore_held_pages``
+   * - 95
+     - the row register of bank 13 (bank group 3, bank 1) never loaded
+     - an access to page 7 of a region in the register's start row goes
+       to the row that bank 13 has open
+     - caught by ``restore_held_pages``
+   * - 106
+     - ``seq_low_zero`` loaded from the compare with 1 in every cycle
+       without a step
+     - the first step of a rewind from a low half of 0 or 1 takes the
+       wrong borrow, so RESTORE_PAGE and the expected page are 0x10000 off
+     - caught by ``restore_rewind_carry``
 
 Sign-off replaces a mutant only when its own proof, which starts from zeros
 with free inputs, shows that no output changes. That proof cannot use the
@@ -473,14 +547,15 @@ side by side on the same inputs, from one arbitrary start state with the
 reset asserted, and the proof shows that their outputs never differ. Where
 that needs a rule on the unit's inputs, the harness assumes it, and the
 tables below say where the rule comes from. All eight proofs below pass on
-release 3.1's RTL (r38), though only four of their mutants are in its draw,
-and the write pointer mutant stays listed.
+release 4.0's RTL, though only four of their mutants are in its draw.
+None of the units that they cover changed in release 4.0, and the reader of
+``uncorrectable_count_inc`` in ``ctl_regs`` keeps its reset.
 
 ``make mutant-survivors`` runs every proof and fails unless all of them
 pass. ``make test-mutant-survivors`` runs each proof once more on a patch in
 ``tests/cases`` that does change the ports, and fails unless every proof
-rejects its patch; on release 3.0's RTL every one of the eight rejected its
-patch.
+rejects its patch. On release 3.0's RTL and again on release 4.0's, every
+one of the eight rejected its patch.
 
 Proofs
 ------
@@ -549,7 +624,7 @@ proof checks that both macros see the same writes and reads.
        cycle n.
      - whole lines, lines of one framer 16 cycles apart, no accepted beat
        after a dropped one, at most 32 lines in flight
-     - passes, depth 4, in 19 to 22 minutes
+     - passes, depth 4, in 19 to 30 minutes
 
 The rules come from the RTL that drives each unit and from the interface
 specification:
@@ -624,17 +699,18 @@ What stays listed
 
 The restore write pointer with bit 1 stuck at 0 (``write_pointer_bit1``)
 changes only the order of the WRITEs of pages on different channels. The
-interface specification leaves that order free, also where two pages name
-one DRAM page (Restore), so no port test can catch it. What the
-specification does promise for restore is that every line of every
-accepted page is written once with its data, and the pages of one channel
-in sequence order. A proof of that needs the framers, the sequencer and the
-DRAM timing together, and we have not run one. The equivalence checker
-finds ``dfi_address`` different, as expected.
-
-The three control survivors (framer 3's release stuck at 1, the row gate of
-bank 13 held closed, ``seq_down`` stuck at 1) are within that draw's bar and
-have not been worked through.
+round robin then starts its search at framer 0 or 1, so framers 2 and 3
+can wait while framers 0 and 1 have lines staged. They wait at most until
+those two pages are written, because a channel takes its next page only
+after the one before has been written, and the next pages on channels 0
+and 1 are not accepted before those on channels 2 and 3. The interface
+specification leaves the order and the latency of these WRITEs free, also
+where two pages name one DRAM page (Restore), so no port test can catch
+it. What the specification does promise for restore is that every line of
+every accepted page is written once with its data, and the pages of one
+channel in sequence order. A proof of that needs the framers, the
+sequencer and the DRAM timing together, and we have not run one. The
+equivalence checker finds ``dfi_address`` different, as expected.
 
 The equivalence checker on each survivor (``make mutant-equivalence``), unit
 against the patched unit from a reset of 8 ticks:
@@ -667,6 +743,69 @@ against the patched unit from a reset of 8 ticks:
    * - ``rx_crc_ok_channel_reset``
      - ``page_framer``
      - no answer (no relation found between the registers)
+
+Control survivors
+-----------------
+
+The three control survivors of release 3.1's draw each break a promise of
+the interface specification, and the ``restore`` run now has a case for
+each. The cases use the ports alone, so they also run on the netlists.
+
+- Framer 3's ``rx_page_release`` stuck at 1 flips the channel's release
+  toggle in every ``clk_core`` cycle, so the receive gate opens about half
+  the time whatever the framer holds. The interface keeps ``ch_rx_ready``
+  low from the beat after a page's last beat until the page has been
+  written or discarded. In ``restore_held_pages`` page s is withheld while
+  pages s+1 to s+3 arrive whole, so none of them can be written, and
+  ``ch_rx_ready[3:1]`` must stay low for 200 ``clk_nand`` cycles.
+- The row register of bank 13 never loads, so it keeps its start value
+  (0x3FFF in sign-off's mutant runs, which start from ones, and any row in
+  silicon). An access to bank 13 while it is open on another row then
+  reads a hit whenever its own row equals that value, and the READ or
+  WRITE goes to the open row. The block's vaults scan regions upwards and
+  rarely meet this, but restore takes pages in any order. The four pages
+  of ``restore_held_pages`` are page 7 of regions 0x6E6C, 0xFFFD, 0x6E6F
+  and 0x0002, so their interleaved WRITEs go to bank 13 with row 0x1B9B in
+  turn with rows 0x3FFF and 0, the start values from ones and from zeros.
+  Every line must be written at its own address.
+- ``seq_low_zero`` tells a rewind step to borrow from the high half of the
+  expected page. With the mutant it takes ``expect_seq[15:0] == 1`` in
+  every cycle without a step, so the first step of a rewind from a low half
+  of 0 borrows nothing and one from 1 borrows wrongly. In
+  ``restore_rewind_carry`` pages 0x0002FFFC to 0x0002FFFF are being written
+  with 0x00030000 expected when ``rst_nand_n`` is pulsed for 8 ``clk_core``
+  periods. RESTORE_PAGE must then read one of the four, and the restore
+  must complete once the sources send again. The run fails if page
+  0x0002FFFF is already written whole at the pulse, since the case then
+  tests no rewind.
+
+We rebuilt the bench against the mutated RTL of a mutants-only sign-off run
+and ran ``restore`` with each mutant switched on, from zeros and from ones.
+With no mutant on it passes from both, and from random start states (seeds
+2 to 5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - mutant
+     - ``restore`` run with the mutant on
+   * - 92
+     - ``ch_rx_ready 1001 while channels 1 to 3 hold a page``
+   * - 95
+     - ``restore wrote region 6e6d page 7 line 0, not a written page`` from
+       ones, and the same for region 6e6e from zeros, on every line of the
+       page in the start row
+   * - 106
+     - ``RESTORE_PAGE 0003fffc after the clk_nand reset``, then no
+       RESTORE_DONE within 300 us
+
+A first version of the bank case used rows 0x1B9B and 0 alone. It caught
+mutant 95 from zeros, but the mutant survived sign-off's own run, which
+starts from ones, so row 0x3FFF was added.
+
+The two cases add 157 us of simulated time to the run (693 to 850 us),
+about 0.6 s.
 
 Test-mode bench
 ---------------
