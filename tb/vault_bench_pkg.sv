@@ -2082,6 +2082,9 @@ package vault_bench_pkg;
       start_restore(budget.seq_base, 16, 32'd20000);
       queue_restore_pages(pages);
       finish_restore(pages, 0, budget.seq_base + 16, 400000.0, 1'b0);
+
+      // CLK_CORE CAPTURES FROM RESET
+      test_mode_core_captures();
     endtask
 
     // REGISTERS
@@ -2498,6 +2501,524 @@ package vault_bench_pkg;
       write_budget(budget);
       budget.seq_base = 32'h0000_0D00;
       run_vault(budget, 300000.0, 1'b0, none, none, dumped);
+
+      // TEST MODE ENTRY AND EXIT
+      test_mode_entry_exit();
+    endtask
+
+    // TEST MODE
+    // Every run of this bench also runs on the netlists, where scan is stitched, so test mode is
+    // used here only in ways that hold in every view: scan_en is high only while clk_shift is
+    // still, so no chain moves, and clk_shift pulses only with scan_en low, where the clk_ctl
+    // flops take their functional inputs. The AXI master below therefore works on clk_shift.
+    localparam real SHIFT_MARGIN = 10.0;    // scan_en and the AXI inputs change this far from clk_shift edges
+    localparam real SHIFT_HIGH = 20.0;
+    localparam int CAPTURE_EDGES = 10;      // scan_en rises after this many edges of the selected clock
+    localparam int NAND_CAPTURES = 12;
+
+    logic [190:0] held_value [4];
+    bit [3:0] held_groups;
+    bit [3:0] moved_groups;
+    real moved_at [4];
+    bit watch_on;
+    int power_rise_edge;                    // power_fail rises just before this edge of a clk_core capture
+    bit offer_pattern;                      // channel beats on chosen edges of a clk_nand capture
+
+    // OUTPUTS BY DOMAIN
+    function logic [190:0] output_group(int group);
+      case (group)
+        0: return {bus.dfi_address, bus.dfi_bank, bus.dfi_bg, bus.dfi_act_n, bus.dfi_cs_n, bus.dfi_cke, bus.dfi_odt,
+                   bus.dfi_reset_n, bus.dfi_wrdata, bus.dfi_wrdata_en, bus.dfi_wrdata_mask, bus.dfi_rddata_en};
+        1: return 191'({bus.ch_tx_data, bus.ch_tx_valid, bus.ch_tx_last, bus.ch_rx_ready});
+        2: return 191'({bus.ctl_awready, bus.ctl_wready, bus.ctl_bresp, bus.ctl_bvalid, bus.ctl_arready, bus.ctl_rdata,
+                        bus.ctl_rresp, bus.ctl_rvalid, bus.ctl_irq});
+        default: return 191'(bus.scan_out);
+      endcase
+    endfunction
+
+    function string group_name(int group);
+      case (group)
+        0: return "DFI outputs";
+        1: return "channel outputs";
+        2: return "AXI outputs";
+        default: return "scan_out";
+      endcase
+    endfunction
+
+    function void compare_held();
+      for (int group = 0; group < 4; group++)
+        if (held_groups[group] && !moved_groups[group] && output_group(group) !== held_value[group]) begin
+          moved_groups[group] = 1'b1;
+          moved_at[group] = $realtime;
+        end
+    endfunction
+
+    // Groups 0 to 3: clk_core, clk_nand and clk_ctl outputs, scan_out.
+    function void hold_outputs(bit [3:0] groups);
+      for (int group = 0; group < 4; group++)
+        held_value[group] = output_group(group);
+      held_groups = groups;
+      moved_groups = '0;
+    endfunction
+
+    function void expect_held(string step);
+      compare_held();
+      for (int group = 0; group < 4; group++)
+        if (moved_groups[group])
+          bench_fail($sformatf("%s: %s changed at %0.1f ns", step, group_name(group), moved_at[group]));
+      held_groups = '0;
+    endfunction
+
+    task watch_outputs();
+      while (watch_on) begin
+        @(posedge bus.sample_core or posedge bus.sample_nand or posedge bus.sample_ctl or negedge bus.clk_shift);
+        compare_held();
+      end
+    endtask
+
+    function void expect_reset_outputs(string step);
+      if (bus.ctl_awready !== 1'b0 || bus.ctl_wready !== 1'b0 || bus.ctl_arready !== 1'b0 || bus.ctl_bvalid !== 1'b0
+          || bus.ctl_rvalid !== 1'b0 || bus.ctl_irq !== 1'b0)
+        bench_fail($sformatf("%s: AXI ready %b%b%b, valid %b%b, ctl_irq %b, all 0 expected", step, bus.ctl_awready,
+                             bus.ctl_wready, bus.ctl_arready, bus.ctl_bvalid, bus.ctl_rvalid, bus.ctl_irq));
+      if (bus.dfi_cke !== 1'b0 || bus.dfi_reset_n !== 1'b0 || bus.dfi_cs_n !== 1'b1)
+        bench_fail($sformatf("%s: dfi_cke %b dfi_reset_n %b dfi_cs_n %b, 0 0 1 expected", step, bus.dfi_cke,
+                             bus.dfi_reset_n, bus.dfi_cs_n));
+      if (bus.ch_tx_valid !== 4'd0 || bus.ch_rx_ready !== 4'd0)
+        bench_fail($sformatf("%s: ch_tx_valid %b ch_rx_ready %b, both 0 expected", step, bus.ch_tx_valid,
+                             bus.ch_rx_ready));
+    endfunction
+
+    // ENTRY AND EXIT
+    // The resets are asserted and scan_en is low from two clk_core periods before test_mode
+    // changes until ten after it.
+    task set_resets(input bit level);
+      bus.rst_core_n_drive = level;
+      bus.rst_ctl_n_drive = level;
+      bus.rst_nand_n_drive = level;
+      pins_now();
+    endtask
+
+    task enter_test_mode();
+      bus.scan_en_drive = 1'b0;
+      bus.capture_core_drive = 1'b0;
+      bus.capture_nand_drive = 1'b0;
+      bus.clk_shift_drive = 1'b0;
+      set_resets(1'b0);
+      #(2.0 * core_period);
+      expect_reset_outputs("resets low before test_mode rises");
+      bus.test_mode_drive = 1'b1;
+      pins_now();
+      #(10.0 * core_period);
+      expect_reset_outputs("resets low in test mode");
+
+      // The DFI keeps its reset values while clk_core is stopped.
+      dram_checks_on = 1'b0;
+      set_resets(1'b1);
+      power_rise_edge = 0;
+      offer_pattern = 1'b0;
+      watch_on = 1'b1;
+      held_groups = '0;
+      fork
+        watch_outputs();
+      join_none
+      hold_outputs(4'b1111);
+      #(6.0 * core_period);
+      expect_held("resets released in test mode with scan_en low and clk_shift still");
+    endtask
+
+    task leave_test_mode();
+      bus.scan_en_drive = 1'b0;
+      bus.capture_core_drive = 1'b0;
+      bus.capture_nand_drive = 1'b0;
+      bus.ctl_arvalid_drive = 1'b0;
+      bus.ctl_rready_drive = 1'b0;
+      bus.power_fail_drive = 1'b0;
+      pins_now();
+      #(SHIFT_MARGIN);
+      watch_on = 1'b0;
+      set_resets(1'b0);
+      #(2.0 * core_period);
+      bus.test_mode_drive = 1'b0;
+      pins_now();
+      dram_checks_on = 1'b1;
+      #(10.0 * core_period);
+      expect_reset_outputs("resets low after test_mode falls");
+      clear_sources();
+      for (int k = 0; k < CHANNELS; k++)
+        rx_valid_percent[k] = 100;
+      set_resets(1'b1);
+      core_cycles(16);
+    endtask
+
+    // AXI ON CLK_SHIFT
+    // clk_ctl takes clk_shift whenever test_mode is high. Each cycle starts SHIFT_MARGIN after the
+    // last fall, when the inputs change, and the outputs are judged before the next rise.
+    task shift_cycle();
+      #(SHIFT_MARGIN);
+      bus.clk_shift_drive = 1'b1;
+      pins_now();
+      #(SHIFT_HIGH);
+      bus.clk_shift_drive = 1'b0;
+      pins_now();
+      #(SHIFT_MARGIN);
+    endtask
+
+    task shift_read(input bit [11:0] address, input string step, output bit [31:0] data);
+      bit address_taken;
+      bit data_taken;
+      bus.ctl_araddr_drive = address;
+      bus.ctl_arvalid_drive = 1'b1;
+      bus.ctl_rready_drive = 1'b1;
+      pins_now();
+      address_taken = 1'b0;
+      data_taken = 1'b0;
+      data = '0;
+      for (int cycle = 0; cycle < 8 && !data_taken; cycle++) begin
+        bit address_fire;
+        address_fire = !address_taken && bus.ctl_arready === 1'b1;
+        if (bus.ctl_rvalid === 1'b1) begin
+          if (!address_taken)
+            bench_fail($sformatf("%s: ctl_rvalid high before the address was taken", step));
+          if (bus.ctl_rresp !== 2'b00)
+            bench_fail($sformatf("%s: read of %03h answered %0d", step, address, bus.ctl_rresp));
+          data = bus.ctl_rdata;
+          data_taken = 1'b1;
+        end
+        shift_cycle();
+        if (address_fire) begin
+          address_taken = 1'b1;
+          bus.ctl_arvalid_drive = 1'b0;
+          pins_now();
+        end
+      end
+      bus.ctl_arvalid_drive = 1'b0;
+      bus.ctl_rready_drive = 1'b0;
+      pins_now();
+      if (!data_taken)
+        bench_fail($sformatf("%s: read of %03h not answered in 8 clk_shift cycles", step, address));
+    endtask
+
+    task shift_write(input bit [11:0] address, input bit [31:0] data, input string step);
+      bit address_taken;
+      bit data_taken;
+      bit response_taken;
+      bus.ctl_awaddr_drive = address;
+      bus.ctl_wdata_drive = data;
+      bus.ctl_wstrb_drive = 4'hF;
+      bus.ctl_awvalid_drive = 1'b1;
+      bus.ctl_wvalid_drive = 1'b1;
+      bus.ctl_bready_drive = 1'b1;
+      pins_now();
+      address_taken = 1'b0;
+      data_taken = 1'b0;
+      response_taken = 1'b0;
+      for (int cycle = 0; cycle < 8 && !response_taken; cycle++) begin
+        bit address_fire;
+        bit data_fire;
+        address_fire = !address_taken && bus.ctl_awready === 1'b1;
+        data_fire = !data_taken && bus.ctl_wready === 1'b1;
+        if (bus.ctl_bvalid === 1'b1) begin
+          if (!(address_taken && data_taken))
+            bench_fail($sformatf("%s: ctl_bvalid high before the address and data were taken", step));
+          if (bus.ctl_bresp !== 2'b00)
+            bench_fail($sformatf("%s: write of %03h answered %0d", step, address, bus.ctl_bresp));
+          response_taken = 1'b1;
+        end
+        shift_cycle();
+        if (address_fire) begin
+          address_taken = 1'b1;
+          bus.ctl_awvalid_drive = 1'b0;
+        end
+        if (data_fire) begin
+          data_taken = 1'b1;
+          bus.ctl_wvalid_drive = 1'b0;
+        end
+        pins_now();
+      end
+      bus.ctl_awvalid_drive = 1'b0;
+      bus.ctl_wvalid_drive = 1'b0;
+      bus.ctl_bready_drive = 1'b0;
+      pins_now();
+      if (!response_taken)
+        bench_fail($sformatf("%s: write of %03h not answered in 8 clk_shift cycles", step, address));
+    endtask
+
+    // SHIFT WITH CLK_SHIFT STILL
+    task shift_hold(input string step, input real duration);
+      bus.scan_en_drive = 1'b1;
+      pins_now();
+      hold_outputs(4'b1111);
+      #(duration);
+      expect_held(step);
+    endtask
+
+    // STATUS is read with both selects low, which is a capture of the clk_ctl flops alone. scan_en
+    // has been high for at least four clk_core periods.
+    task status_read(input string step, output bit [31:0] status);
+      bus.scan_en_drive = 1'b0;
+      pins_now();
+      hold_outputs(4'b0011);
+      shift_read(ADDR_STATUS, step, status);
+      expect_held({step, ": read of STATUS on clk_shift"});
+      bus.scan_en_drive = 1'b1;
+      pins_now();
+      if (status[3:0] != STATE_IDLE)
+        bench_fail($sformatf("%s: STATUS %08h, state IDLE expected", step, status));
+    endtask
+
+    // The core status values read 0 until STATUS.CORE_IN_RESET has fallen, which in test mode
+    // needs a clk_core capture after the reset and then clk_shift edges. This capture and its
+    // reads come before any count.
+    task core_out_of_reset();
+      bit [31:0] status;
+      test_capture(0, "first clk_core capture from reset", status);
+      for (int read = 1; read <= 4 && status[6] !== 1'b0; read++) begin
+        shift_hold("shift between reads of STATUS", 5.0 * core_period);
+        status_read($sformatf("read %0d of STATUS after the first clk_core capture", read), status);
+      end
+      if (status[6] !== 1'b0)
+        bench_fail($sformatf("STATUS %08h after a clk_core capture and five reads, CORE_IN_RESET 0 expected", status));
+    endtask
+
+    function void expect_power_fail(string step, bit [31:0] status, bit expected);
+      if (status[6] !== 1'b0 || status[7] !== expected)
+        bench_fail($sformatf("%s: STATUS %08h, CORE_IN_RESET 0 and POWER_FAIL %0d expected", step, status, expected));
+    endfunction
+
+    // FAST CAPTURES
+    // Channel 0 is offered a beat at every clk_nand edge, channel 1 only at the fourth edge after
+    // scan_en falls, channel 2 only at the fifth and channel 3 at every other. The channel model
+    // decides valid 3 ns after each edge for the next one.
+    function void offer_for_edge(int domain, int edge_number);
+      if (domain == 0 && edge_number == power_rise_edge) begin
+        bus.power_fail_drive = 1'b1;
+        pins_now();
+      end
+      if (domain == 1 && offer_pattern) begin
+        rx_valid_percent[0] = 100;
+        rx_valid_percent[1] = (edge_number == 4) ? 100 : 0;
+        rx_valid_percent[2] = (edge_number == 5) ? 100 : 0;
+        rx_valid_percent[3] = (edge_number == 4 || edge_number == 5) ? 0 : 100;
+      end
+    endfunction
+
+    task wait_domain_edge(input int domain);
+      if (domain == 0)
+        @(posedge bus.clk_core);
+      else
+        @(posedge bus.clk_nand);
+    endtask
+
+    // One capture of clk_core (domain 0) or clk_nand (domain 1) from shift, then a read of STATUS.
+    // scan_en falls 0.4 of a period after an edge of the selected clock, away from the next one,
+    // so the two pulses are due on the fourth and fifth edges after the fall. A read of STATUS is
+    // presented throughout, and clk_shift is still, so no AXI output may move.
+    task test_capture(input int domain, input string step, output bit [31:0] status);
+      real period;
+      period = (domain == 0) ? core_period : 10.0;
+      bus.ctl_araddr_drive = ADDR_STATUS;
+      bus.ctl_arvalid_drive = 1'b1;
+      bus.ctl_rready_drive = 1'b1;
+      bus.capture_core_drive = (domain == 0);
+      bus.capture_nand_drive = (domain == 1);
+      shift_hold({step, ": select set in shift"}, 6.0 * core_period);
+
+      wait_domain_edge(domain);
+      #1.0;
+      offer_for_edge(domain, 1);
+      #(0.4 * period - 1.0);
+      bus.scan_en_drive = 1'b0;
+      pins_now();
+      hold_outputs(domain == 0 ? 4'b0110 : 4'b0101);
+      for (int edge_number = 1; edge_number <= CAPTURE_EDGES; edge_number++) begin
+        wait_domain_edge(domain);
+        #1.0;
+        offer_for_edge(domain, edge_number + 1);
+      end
+      #(0.4 * period - 1.0);
+      bus.scan_en_drive = 1'b1;
+      pins_now();
+      expect_held(step);
+
+      hold_outputs(4'b1111);
+      #(period);
+      bus.capture_core_drive = 1'b0;
+      bus.capture_nand_drive = 1'b0;
+      pins_now();
+      #(5.0 * core_period);
+      expect_held({step, ": shift after the capture"});
+      status_read(step, status);
+    endtask
+
+    // ENTRY, AXI ON CLK_SHIFT AND EXIT
+    // A read presented with clk_shift still must not be answered on clk_ctl. Afterwards the
+    // directory is cleared, since memory contents are not kept across test mode, and a vault runs.
+    task test_mode_entry_exit();
+      bit [31:0] value;
+      int dumped [$];
+      int none [$];
+      enter_test_mode();
+      expect_reset_outputs("resets released in test mode");
+
+      bus.ctl_araddr_drive = ADDR_ID;
+      bus.ctl_arvalid_drive = 1'b1;
+      bus.ctl_rready_drive = 1'b1;
+      pins_now();
+      hold_outputs(4'b1111);
+      #(4.0 * 2.0 * core_period);
+      expect_held("read of ID presented for four clk_ctl periods with clk_shift still");
+
+      hold_outputs(4'b0011);
+      shift_read(ADDR_ID, "ID in test mode", value);
+      if (value !== ID_VALUE)
+        bench_fail($sformatf("ID in test mode reads %08h, expected %08h", value, ID_VALUE));
+      shift_write(ADDR_SEQ_BASE, 32'hC3A5_0F96, "SEQ_BASE in test mode");
+      shift_read(ADDR_SEQ_BASE, "SEQ_BASE in test mode", value);
+      if (value !== 32'hC3A5_0F96)
+        bench_fail($sformatf("SEQ_BASE written in test mode reads %08h", value));
+      expect_held("AXI accesses on clk_shift");
+      shift_hold("shift with clk_shift still", 6.0 * core_period);
+      leave_test_mode();
+
+      reg_expect(ADDR_SEQ_BASE, 32'd0, '1, "SEQ_BASE after test mode");
+      reg_expect(ADDR_STATUS, 32'd0, 32'hFFF, "STATUS after test mode");
+      forget_directory(1'b1);
+      clear_directory(1'b0);
+      queue_mark(16'h7123);
+      drain_marks();
+      run_vault(ample_budget(32'h0000_0E00), 300000.0, 1'b0, none, none, dumped);
+      if (dumped.size() != 1 || dumped[0] != 16'h7123)
+        bench_fail("vault after test mode did not dump exactly the one region marked");
+    endtask
+
+    // CLK_NAND CAPTURES
+    // power_fail is high from the start, so the power-fail filter counts every clk_core edge. With
+    // clk_core stopped no beat leaves a receive FIFO, and each channel's ready falls once the beats
+    // offered on the pulse edges have filled it. One pulse leaves channel 1 or 2 ready, a pulse on
+    // any other edge fills channel 3. The clk_core captures that follow must raise the filter on
+    // the second pulse of the ninth: the synchronizer output is high from the second edge, and
+    // the filter rises at the end of its 16th cycle, the 18th edge.
+    task test_mode_nand_captures();
+      vault_page pages [$];
+      bit [31:0] status;
+      logic [3:0] ready;
+      logic [3:0] ready_before;
+      int full_after [CHANNELS];
+      int rose;
+      build_restore_pages(16'h0400, 32'd0, CHANNELS, 64'h7E57, pages);
+      queue_restore_pages(pages);
+      for (int k = 0; k < CHANNELS; k++) begin
+        rx_valid_percent[k] = 0;
+        full_after[k] = 0;
+      end
+      enter_test_mode();
+      core_out_of_reset();
+      bus.power_fail_drive = 1'b1;
+      pins_now();
+
+      test_capture(1, "clk_nand capture with no beat offered", status);
+      if (bus.ch_rx_ready !== 4'b1111)
+        bench_fail($sformatf("ch_rx_ready %b after a clk_nand capture from reset, 1111 expected", bus.ch_rx_ready));
+      ready_before = bus.ch_rx_ready;
+      offer_pattern = 1'b1;
+      for (int capture = 1; capture <= NAND_CAPTURES; capture++) begin
+        test_capture(1, $sformatf("clk_nand capture %0d", capture), status);
+        expect_power_fail($sformatf("after clk_nand capture %0d", capture), status, 1'b0);
+        ready = bus.ch_rx_ready;
+        for (int k = 0; k < CHANNELS; k++) begin
+          if (ready[k] !== 1'b0 && ready[k] !== 1'b1)
+            bench_fail($sformatf("ch_rx_ready[%0d] unknown after clk_nand capture %0d", k, capture));
+          else if (ready[k] && !ready_before[k])
+            bench_fail($sformatf("ch_rx_ready[%0d] rose after clk_nand capture %0d with clk_core stopped", k, capture));
+          else if (!ready[k] && ready_before[k])
+            full_after[k] = capture;
+        end
+        ready_before = ready;
+      end
+      bench_note($sformatf("clk_nand captures: channels full after captures %0d %0d %0d %0d (0 for none)", full_after[0],
+                           full_after[1], full_after[2], full_after[3]));
+      if (full_after[3] != 0)
+        bench_fail($sformatf("channel 3, offered beats off the pulse edges only, full after clk_nand capture %0d",
+                             full_after[3]));
+      for (int k = 1; k < 3; k++)
+        if (full_after[k] == 0)
+          bench_fail($sformatf("channel %0d, offered a beat on edge %0d only, still ready after %0d clk_nand captures", k,
+                               k + 3, NAND_CAPTURES));
+      if (full_after[1] - full_after[2] > 1 || full_after[2] - full_after[1] > 1)
+        bench_fail($sformatf("channels 1 and 2, one beat a capture each, full after clk_nand captures %0d and %0d",
+                             full_after[1], full_after[2]));
+      if (full_after[0] == 0 || (full_after[1] != 0 && full_after[0] > full_after[1])
+          || (full_after[2] != 0 && full_after[0] > full_after[2]))
+        bench_fail($sformatf("channel 0, offered a beat on every edge, full after clk_nand capture %0d", full_after[0]));
+
+      // clk_core captures, with channel 3 offered a beat on every edge
+      offer_pattern = 1'b0;
+      for (int k = 0; k < CHANNELS; k++)
+        rx_valid_percent[k] = (k == 3) ? 100 : 0;
+      rose = 0;
+      for (int capture = 1; capture <= 10 && rose == 0; capture++) begin
+        test_capture(0, $sformatf("clk_core capture %0d after the clk_nand captures", capture), status);
+        if (status[6] !== 1'b0)
+          bench_fail($sformatf("STATUS %08h after clk_core capture %0d, CORE_IN_RESET 0 expected", status, capture));
+        if (status[7] === 1'b1)
+          rose = capture;
+      end
+      if (rose != 9)
+        bench_fail($sformatf("power_fail high from before the clk_nand captures: STATUS.POWER_FAIL set after clk_core %s",
+                             rose == 0 ? "capture 10 still not" : $sformatf("capture %0d, 9 expected", rose)));
+      else
+        bench_note("power_fail high from before the clk_nand captures: power-fail filter up after clk_core capture 9");
+      if (bus.ch_rx_ready !== ready_before)
+        bench_fail($sformatf("ch_rx_ready %b after the clk_core captures, %b before", bus.ch_rx_ready, ready_before));
+      leave_test_mode();
+      reg_expect(ADDR_STATUS, 32'd0, 32'hFFF, "STATUS after test mode");
+    endtask
+
+    // CLK_CORE CAPTURE PULSE POSITIONS
+    // power_fail rises in the first capture of a series, and the filter must rise on the 18th
+    // clk_core edge that samples it high. Rising after the third edge, it is first taken by the
+    // first pulse, and the filter rises after capture 9; rising between the pulses, after capture
+    // 10. Pulses one edge early or late move one of the two, and one or three pulses move both.
+    // The filter falls on the third edge after power_fail falls, in the second capture.
+    task core_capture_series(input string step, input int rise_edge, input int expected);
+      bit [31:0] status;
+      int rose;
+      rose = 0;
+      power_rise_edge = rise_edge;
+      for (int capture = 1; capture <= expected + 1 && rose == 0; capture++) begin
+        test_capture(0, $sformatf("%s, clk_core capture %0d", step, capture), status);
+        power_rise_edge = 0;
+        if (status[6] !== 1'b0)
+          bench_fail($sformatf("%s: STATUS %08h after clk_core capture %0d, CORE_IN_RESET 0 expected", step, status,
+                               capture));
+        if (status[7] === 1'b1)
+          rose = capture;
+      end
+      if (rose != expected)
+        bench_fail($sformatf("%s: STATUS.POWER_FAIL set after clk_core %s", step,
+                             rose == 0 ? $sformatf("capture %0d still not", expected + 1)
+                                       : $sformatf("capture %0d, %0d expected", rose, expected)));
+      else
+        bench_note($sformatf("%s: power-fail filter up after clk_core capture %0d", step, rose));
+    endtask
+
+    task test_mode_core_captures();
+      bit [31:0] status;
+      enter_test_mode();
+      core_out_of_reset();
+      core_capture_series("power_fail rising after the third edge", 4, 9);
+
+      bus.power_fail_drive = 1'b0;
+      pins_now();
+      for (int capture = 1; capture <= 2; capture++) begin
+        test_capture(0, $sformatf("clk_core capture %0d with power_fail low", capture), status);
+        expect_power_fail($sformatf("after clk_core capture %0d with power_fail low", capture), status, capture == 1);
+      end
+
+      core_capture_series("power_fail rising between the pulses", 5, 10);
+      leave_test_mode();
+      reg_expect(ADDR_STATUS, 32'd0, 32'hFFF, "STATUS after test mode");
     endtask
 
     // CLK_NAND RESETS DURING A VAULT
@@ -2547,6 +3068,9 @@ package vault_bench_pkg;
       finish_restore(ordered, 0, budget.seq_base + ordered.size(), 800000.0, 1'b1);
       if (rx_rewinds == 0)
         bench_fail("the clk_nand reset in restore cut no page");
+
+      // CLK_NAND CAPTURES FROM RESET
+      test_mode_nand_captures();
     endtask
 
     // INTERRUPT OUTPUT CHECKS
