@@ -2507,10 +2507,9 @@ package vault_bench_pkg;
     endtask
 
     // TEST MODE
-    // Every run of this bench also runs on the netlists, where scan is stitched, so test mode is
-    // used here only in ways that hold in every view: scan_en is high only while clk_shift is
-    // still, so no chain moves, and clk_shift pulses only with scan_en low, where the clk_ctl
-    // flops take their functional inputs. The AXI master below therefore works on clk_shift.
+    // Every run also runs on the stitched netlists, so scan_en is high only while clk_shift is
+    // still, and clk_shift pulses only with scan_en low. No chain moves, and the clk_ctl flops
+    // take their functional inputs.
     localparam real SHIFT_MARGIN = 10.0;    // scan_en and the AXI inputs change this far from clk_shift edges
     localparam real SHIFT_HIGH = 20.0;
     localparam int CAPTURE_EDGES = 10;      // scan_en rises after this many edges of the selected clock
@@ -2590,8 +2589,7 @@ package vault_bench_pkg;
     endfunction
 
     // ENTRY AND EXIT
-    // The resets are asserted and scan_en is low from two clk_core periods before test_mode
-    // changes until ten after it.
+    // Resets and scan_en low from two clk_core periods before test_mode changes until ten after.
     task set_resets(input bit level);
       bus.rst_core_n_drive = level;
       bus.rst_ctl_n_drive = level;
@@ -2612,7 +2610,7 @@ package vault_bench_pkg;
       #(10.0 * core_period);
       expect_reset_outputs("resets low in test mode");
 
-      // The DFI keeps its reset values while clk_core is stopped.
+      // The DFI keeps its reset values while clk_core is stopped, which the DRAM model would reject.
       dram_checks_on = 1'b0;
       set_resets(1'b1);
       power_rise_edge = 0;
@@ -2628,6 +2626,8 @@ package vault_bench_pkg;
     endtask
 
     task leave_test_mode();
+      // scan_en high for five clk_core periods before it falls
+      #(5.0 * core_period);
       bus.scan_en_drive = 1'b0;
       bus.capture_core_drive = 1'b0;
       bus.capture_nand_drive = 1'b0;
@@ -2652,8 +2652,7 @@ package vault_bench_pkg;
     endtask
 
     // AXI ON CLK_SHIFT
-    // clk_ctl takes clk_shift whenever test_mode is high. Each cycle starts SHIFT_MARGIN after the
-    // last fall, when the inputs change, and the outputs are judged before the next rise.
+    // clk_ctl takes clk_shift whenever test_mode is high. Inputs change SHIFT_MARGIN after a fall.
     task shift_cycle();
       #(SHIFT_MARGIN);
       bus.clk_shift_drive = 1'b1;
@@ -2767,9 +2766,8 @@ package vault_bench_pkg;
         bench_fail($sformatf("%s: STATUS %08h, state IDLE expected", step, status));
     endtask
 
-    // The core status values read 0 until STATUS.CORE_IN_RESET has fallen, which in test mode
-    // needs a clk_core capture after the reset and then clk_shift edges. This capture and its
-    // reads come before any count.
+    // In test mode STATUS.CORE_IN_RESET falls only after a clk_core capture, and the core status
+    // values read 0 until it does, so this comes before any count.
     task core_out_of_reset();
       bit [31:0] status;
       test_capture(0, "first clk_core capture from reset", status);
@@ -2787,9 +2785,8 @@ package vault_bench_pkg;
     endfunction
 
     // FAST CAPTURES
-    // Channel 0 is offered a beat at every clk_nand edge, channel 1 only at the fourth edge after
-    // scan_en falls, channel 2 only at the fifth and channel 3 at every other. The channel model
-    // decides valid 3 ns after each edge for the next one.
+    // Beats on channel 0 at every clk_nand edge, on 1 at the fourth after scan_en falls, on 2 at
+    // the fifth and on 3 at every other. The channel model sets valid 3 ns after the edge before.
     function void offer_for_edge(int domain, int edge_number);
       if (domain == 0 && edge_number == power_rise_edge) begin
         bus.power_fail_drive = 1'b1;
@@ -2810,10 +2807,9 @@ package vault_bench_pkg;
         @(posedge bus.clk_nand);
     endtask
 
-    // One capture of clk_core (domain 0) or clk_nand (domain 1) from shift, then a read of STATUS.
-    // scan_en falls 0.4 of a period after an edge of the selected clock, away from the next one,
-    // so the two pulses are due on the fourth and fifth edges after the fall. A read of STATUS is
-    // presented throughout, and clk_shift is still, so no AXI output may move.
+    // Capture of clk_core (domain 0) or clk_nand (domain 1), then a read of STATUS. scan_en falls
+    // 0.4 of a period after an edge, so the pulses are due on the fourth and fifth edges. The read
+    // is presented throughout, and no AXI output may move before clk_shift pulses.
     task test_capture(input int domain, input string step, output bit [31:0] status);
       real period;
       period = (domain == 0) ? core_period : 10.0;
@@ -2852,8 +2848,7 @@ package vault_bench_pkg;
     endtask
 
     // ENTRY, AXI ON CLK_SHIFT AND EXIT
-    // A read presented with clk_shift still must not be answered on clk_ctl. Afterwards the
-    // directory is cleared, since memory contents are not kept across test mode, and a vault runs.
+    // Memory contents are not kept across test mode, so the directory is cleared before the vault.
     task test_mode_entry_exit();
       bit [31:0] value;
       int dumped [$];
@@ -2893,12 +2888,8 @@ package vault_bench_pkg;
     endtask
 
     // CLK_NAND CAPTURES
-    // power_fail is high from the start, so the power-fail filter counts every clk_core edge. With
-    // clk_core stopped no beat leaves a receive FIFO, and each channel's ready falls once the beats
-    // offered on the pulse edges have filled it. One pulse leaves channel 1 or 2 ready, a pulse on
-    // any other edge fills channel 3. The clk_core captures that follow must raise the filter on
-    // the second pulse of the ninth: the synchronizer output is high from the second edge, and
-    // the filter rises at the end of its 16th cycle, the 18th edge.
+    // The FIFO depth and the ready latency are open, so the channels are judged against each
+    // other. power_fail is high throughout, and the filter rises on the 18th clk_core edge.
     task test_mode_nand_captures();
       vault_page pages [$];
       bit [31:0] status;
@@ -2976,11 +2967,8 @@ package vault_bench_pkg;
     endtask
 
     // CLK_CORE CAPTURE PULSE POSITIONS
-    // power_fail rises in the first capture of a series, and the filter must rise on the 18th
-    // clk_core edge that samples it high. Rising after the third edge, it is first taken by the
-    // first pulse, and the filter rises after capture 9; rising between the pulses, after capture
-    // 10. Pulses one edge early or late move one of the two, and one or three pulses move both.
-    // The filter falls on the third edge after power_fail falls, in the second capture.
+    // The filter rises on the 18th edge that samples power_fail high: after capture 9 when it
+    // rises before the fourth edge, after capture 10 when it rises between the pulses.
     task core_capture_series(input string step, input int rise_edge, input int expected);
       bit [31:0] status;
       int rose;
