@@ -11,11 +11,13 @@ and DRAM command that comes out is checked against the model, so the bench
 judges ordering and content and leaves the internal latencies free, except
 where the specification fixes them.
 
-Smaller benches in ``tests/`` cover what the main bench does not show: the
-capture pulses of the clock controllers (inside the block, and at the
-ports alone in the test-mode bench, which sign-off runs as an extra
-bench), unknown values on the control outputs after reset, and the scan
-chains with the SRAMs kept idle in shift.
+The main bench also counts the capture pulses of the clock controllers at
+the ports, in test-mode cases that hold on the RTL and on the netlists
+alike. Smaller benches in ``tests/`` cover what the main bench does not
+show: shift and the clock controllers' own pins (inside the block, and at
+the ports in the test-mode bench, which sign-off runs as an extra bench),
+unknown values on the control outputs after reset, and the scan chains
+with the SRAMs kept idle in shift.
 
 Testbench
 =========
@@ -168,7 +170,8 @@ Runs
      - Random ready on three channels, one channel at 50%, ready held low for
        25 us on one channel and for 6 us on all. The PHY returns read data in
        bursts, so the lines that queue behind each slow READ come back to
-       back. The pages are then restored from sources with gaps.
+       back. The pages are then restored from sources with gaps. Then
+       clk_core captures from reset (Test mode in the main bench).
      -
    * - ``regs``
      - Reset values, every RW register in each order of AW and W, unlisted
@@ -191,7 +194,9 @@ Runs
        ``clk_core``. STATUS during a long ``rst_core_n`` and a CLEAR written
        then (dropped). ``rst_ctl_n`` during a vault (the vault goes on with
        its configuration), ``rst_core_n`` during a vault (abandoned, then a
-       full vault), all three during a vault.
+       full vault), all three during a vault. Then test mode entered and
+       left under the resets, with AXI accesses on ``clk_shift`` (Test mode
+       in the main bench).
      - R6
    * - ``nand_resets``
      - The scenarios ``nand_reset_budget`` and ``nand_reset_manifest``.
@@ -199,7 +204,9 @@ Runs
        beat on channel 0 and stepped by 1.25 ns across a ``clk_nand``
        period. Every page must still arrive, sent again with its own
        sequence number. The flash copy, repeats included, is then restored,
-       with one more ``rst_nand_n`` pulse in the middle.
+       with one more ``rst_nand_n`` pulse in the middle. Then clk_nand
+       captures from reset, followed by clk_core captures (Test mode in the
+       main bench).
      - R6, C5, M3, M4
 
 Model counterexamples
@@ -443,7 +450,10 @@ Limits
   specification does not promise, and the bench checks no data that rests
   on them.
 - ``scan_out`` and the scan chains are not exercised by the main bench;
-  scan is inserted by the flow.
+  scan is inserted by the flow. The main bench never pulses ``clk_shift``
+  with ``scan_en`` high, so it does not show that ``clk_shift`` clocks the
+  clk_core and clk_nand flops in shift. The test-mode bench and the chain
+  flush show that.
 - After ``rst_nand_n`` during a vault, the number of groups charged again is
   not fixed, so ENERGY_LEFT is only required to be at most the value
   without repeats.
@@ -860,6 +870,151 @@ domains and no domain is clocked in another's capture. The chains do not
 show how many pulses a capture gave, because the bench does not know which
 flop of a chain is which. The count is shown by the ``capture`` run.
 
+Test mode in the main bench
+===========================
+
+At a release, sign-off counts the main bench alone, so the test-mode cases
+that can be judged at the ports sit in three of its runs. Every run of the
+main bench also runs on the synthesized and the final netlists, where the
+chains are stitched, so the cases use test mode only where the three views
+agree:
+
+- Test mode is entered and left with all three resets and ``scan_en`` low,
+  from two ``clk_core`` periods before ``test_mode`` changes until ten
+  after. Every domain therefore starts from its reset state.
+- ``scan_en`` is high only while ``clk_shift`` is still, and for at least
+  five ``clk_core`` periods before each fall, so no chain moves.
+- ``clk_shift`` pulses only with ``scan_en`` and both selects low. clk_ctl
+  takes ``clk_shift`` whenever ``test_mode`` is high, so the AXI accesses
+  in test mode are made on ``clk_shift``, and the clk_ctl flops take their
+  functional inputs.
+
+The AXI master for test mode runs ``clk_shift`` at 40 ns. Its inputs change
+10 ns after a falling edge, and the outputs are read before the next rising
+edge. A fast capture follows the capture protocol as in the test-mode
+bench's ``capture`` run. The select is set six ``clk_core`` periods ahead,
+``scan_en`` falls 0.4 of a period after an edge of the selected clock, so
+the two pulses are due on the fourth and fifth edges after the fall, and it
+rises after the tenth edge. A read of STATUS is presented on the AXI during
+the capture and completed on ``clk_shift`` after it. Through every capture,
+read and stretch of shift, the outputs of each domain that is not clocked
+must stay still (DFI, channel and AXI outputs, and ``scan_out`` in shift).
+
+After the resets rise in test mode, STATUS.CORE_IN_RESET reads 1 until a
+clk_core capture has been made, and the core status values read 0 while it
+does. Before any count, a case therefore makes one clk_core capture with
+``power_fail`` low and reads STATUS until CORE_IN_RESET is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - case
+   * - ``resets``
+     - The outputs hold their reset values before and after ``test_mode``
+       rises, and after it falls. After the release, a read of ID presented
+       for four ``clk_ctl`` periods with ``clk_shift`` still must not be
+       answered. ID is then read, and SEQ_BASE written and read back, on
+       ``clk_shift``, while the DFI and channel outputs stay still. After the
+       exit SEQ_BASE and STATUS read 0. Memory contents are not kept across
+       test mode, so the directory is cleared, and a vault of one marked
+       region is checked.
+   * - ``nand_resets``
+     - ``power_fail`` is high throughout. A clk_nand capture with no beat
+       offered must leave ``ch_rx_ready`` at 1111. In 12 clk_nand captures
+       the channels are offered beats as in the test-mode bench (channel 0
+       at every edge, 1 at the fourth only, 2 at the fifth only, 3 at every
+       other), and STATUS.POWER_FAIL must stay 0. In the clk_core captures
+       that follow, with channel 3 offered a beat at every edge, the filter
+       must rise after capture 9 and ``ch_rx_ready`` must not change.
+   * - ``stalls``
+     - Three series of clk_core captures (below).
+
+The main bench cannot stop its clocks, so the clk_nand case has no
+functional-mode reference. The interface leaves open how many beats the
+receive FIFO takes and when ``ch_rx_ready`` falls, so the channels are
+compared with each other. Channel 3 must stay ready, channels 1 and 2 must
+fill within one capture of each other, and channel 0 no later than either.
+On the RTL and on both netlists they filled after captures 3, 4 and 5,
+and channel 3 never did.
+
+For clk_core the filter output rises at the end of the 16th cycle in which
+the synchronizer output is high, on the 18th edge that samples
+``power_fail`` high. STATUS is read after every capture:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - series in ``stalls``
+     - STATUS.POWER_FAIL
+   * - ``power_fail`` rising after the third edge of the first capture
+     - 1 from capture 9
+   * - ``power_fail`` low
+     - 1 after capture 1, 0 after capture 2
+   * - ``power_fail`` rising between the pulses of the first capture
+     - 1 from capture 10
+
+Pulses one edge early move the first series, and pulses one edge late the
+last. One or three pulses a capture move both.
+
+We made the controller copies of ``make test-sim-clocking`` and ran the
+twelve runs with each in place of ``rtl/clock_controller.sv``. The other
+nine runs pass on every copy. The ``resets`` case counts no pulses, so it
+passes on the first three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - copy
+     - run
+     - first failure
+   * - one pulse
+     - ``stalls``
+     - power_fail rising after the third edge: STATUS.POWER_FAIL set after
+       clk_core capture 10 still not
+   * -
+     - ``nand_resets``
+     - channel 2, offered a beat on edge 5 only, still ready after 12
+       clk_nand captures
+   * - three pulses
+     - ``stalls``
+     - power_fail rising after the third edge: STATUS.POWER_FAIL set after
+       clk_core capture 6, 9 expected
+   * -
+     - ``nand_resets``
+     - channel 3, offered beats off the pulse edges only, full after
+       clk_nand capture 5
+   * - enable latch open while its clock is high
+     - ``stalls``
+     - as three pulses, capture 7
+   * -
+     - ``nand_resets``
+     - as three pulses, capture 4
+   * - shift select without ``scan_en``
+     - ``resets``
+     - AXI accesses on clk_shift: DFI outputs changed
+   * -
+     - ``stalls``, ``nand_resets``
+     - first clk_core capture from reset: read of STATUS on clk_shift:
+       channel outputs changed
+
+Every copy is caught by a port-level case. Two further copies show the
+limit of these cases. With the pulse enable set rather than cleared while
+``scan_en`` is high, all three runs fail (the fast outputs move in shift).
+With the shift select's ``test_mode`` input tied low, every run passes,
+because ``clk_shift`` never pulses with ``scan_en`` high in the main bench.
+Only the test-mode bench's ``limits`` run and the chain flush catch it, so
+at a release, where the main bench alone counts, that mutant survives.
+
+With the model at ID version 3, the twelve runs pass on the RTL in the
+simulator that sign-off uses and, for the three runs, in the four-state
+simulator and from ten random starts (``+verilator+rand+reset+2``, seeds 1
+to 10). ``signoff run --only gatesim`` passed 24 of 24 on the release's
+synthesized and final netlists, from three random starts and all ones.
+
 Faults found
 ============
 
@@ -916,12 +1071,27 @@ gatesim on its own netlists at the default seeds.
 Running time
 ============
 
-In one ``signoff run signoff/vault_engine.toml --only bench,coverage,mutants``
-on the present RTL, the ten runs took 18.0 s together (``rtl_simulation_s``), against the bound
-of 40 s. The longest were ``marks`` (4.1 s, of which about 2 s for
-``vault_mark_cutoff``) and ``restore`` (2.9 s), and the bench builds in under
-20 s. The scenario code sits in a class so that the simulator compiles each
-task once, rather than once at every call.
+In one ``signoff run signoff/vault_engine.toml --only design,bench`` on the
+release 4.0 RTL, the twelve runs took 17.5 s together
+(``rtl_simulation_s``), against the bound of 40 s. The machine was shared,
+and the same runs vary by about 20% between repeats. The longest were
+``marks`` (4.9 s, of which about 2 s for ``vault_mark_cutoff``) and
+``restore`` (2.9 s), and the bench builds in under 20 s. The scenario code
+sits in a class so that the simulator compiles each task once, rather than
+once at every call.
+
+The test-mode cases add 96 us of simulated time, most of it the directory
+clear and the vault after the exit in ``resets``. Each run before and after
+them, the best of three on the RTL:
+
+===============  ==============  ==========  ==========
+run              simulated time  before (s)  after (s)
+                 added (us)
+===============  ==============  ==========  ==========
+``stalls``       10              0.84        0.98
+``resets``       77              1.59        2.04
+``nand_resets``  9               1.76        1.87
+===============  ==============  ==========  ==========
 
 Release 2.1 bench
 =================
