@@ -730,9 +730,11 @@ table. Where the fix is a layout run, the run is r27 or r28.
        COMPLETE reads 0 in reset, so VAULT_TRUNCATED is set with VAULT_DONE.
      - serious
      - No metal-only cure: the complete flag would have to travel with the
-       event in the report. The interface states the exception (Vault
-       truncated), and the integration notes list it.
-     - Listed, not tested: the bench resets the core only in mid-vault.
+       event in the report. Release 2.1 listed the case. Release 4.0
+       carries the outcome as two one-hot bits (G3), and the case is gone.
+     - Release 4.0's complete-vault sweep in the ``truncated_reset`` run,
+       which fails on release 3.1's RTL with VAULT_TRUNCATED set for a
+       fall 6.7 ns after the take edge.
    * - E2
      - If synthesis had folded bit 4 at 0x00C and 0x010, or bit 9 at 0x000,
        into the mux's zeroing input, the new terms would never show.
@@ -753,11 +755,12 @@ table. Where the fix is a layout run, the run is r27 or r28.
        at once, could open its manifest before the previous vault's VAULT
        DONE edge and so lend it its MANIFEST_COMPLETE.
      - minor
-     - Not cured in metal. The interface reads MANIFEST_COMPLETE at that
-       edge, and the integration notes list the case; the margin, a few
-       clk_core cycles, rests on the walker's and the close sequence's
-       pipeline and was not measured.
-     - Listed, not tested.
+     - Not cured in metal. From release 4.0 the outcome travels with the
+       event, so the case cannot arise. The margin that kept it out of
+       reach was measured there: the second vault's manifest opens 93 to
+       94 clk_core cycles after the first vault's VAULT_DONE edge, 84 of
+       them the DRAM entry.
+     - The ``truncated_irq`` run's next-vault case (release 4.0).
    * - E5
      - Hold: no buffer can be added, the spare registers' scan hops and the
        re-routed leaf and data nets could push padded ends below 0.
@@ -1067,3 +1070,102 @@ for the DFI subtrees). Runs r35 to r38 are in the run table.
        delay cells cover at ss (2.99 ns) and the routed arrivals at ss and
        ff.
      - Sign-off's hold check (r38).
+
+Functional change (release 4.0)
+================================
+
+Release 4.0 carries the vault's outcome with its done event, states what a
+core reset does to every report in flight to clk_ctl, sets ID version 3 and
+gives the design's own bench the port-level test-mode cases. The plan's
+section was reviewed by one reviewer who had no part in it, given the
+requirements, the plan, the interface's Restore, Vault truncated and
+free-order sections, the specification's vault control, restore and
+sequencer sections, the RTL of vault control, the sequencer, the control
+registers and the framer's restore path, and the benches' run lists. The
+plan's first draft also made restore write a later page last wherever two
+pages on different channels name one DRAM page. G numbers continue the
+table.
+
+.. list-table:: Findings of the review of the functional change
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Vault A (SEQ_BASE 0x100, one region) writes pages 0x100 to 0x10F
+       and its manifest 0x110. Vault B starts at 0x111, so its pages of
+       the same region move one channel over. A restore of 0x100 with a
+       count of 0x21 meets A's manifest at 0x110 and stops with cause 2
+       before any page of B, so the later-page-last rule cures no case
+       that the block's own vaults make.
+     - serious
+     - The restore-order change was dropped. The interface's Restore
+       section says why pages of two vaults never meet in one range and
+       keeps "either page's data" for hand-built content.
+     - The interface's text. No test, since the case cannot be made.
+   * - G2
+     - A truncated vault's done event at clk_core edge E, and
+       ``rst_core_n`` at E+1, before the clk_ctl edge that takes the
+       report: neither VAULT_DONE nor VAULT_TRUNCATED is set, though the
+       manifest is on flash, while the interface said that core events
+       are never lost while clk_ctl is out of reset.
+     - serious
+     - The interface gives each event's edge, the take edge and the window
+       of two or three clk_core cycles in which a core reset drops it
+       (Reports from the core). VAULT_TRUNCATED is set exactly when a
+       truncated vault sets VAULT_DONE.
+     - The sweeps of ``rst_core_n`` in mid-cycle from 5.5 clk_core
+       periods before each take edge to 2.5 after it: a complete and a
+       truncated vault (``truncated_reset`` run), RESTORE_DONE, CLEAR_DONE
+       and MARK_COUNT on both clk_ctl phases (``regs`` run). Each gives
+       five dropped and three kept.
+   * - G3
+     - The report holds done and a complete flag. ``rst_core_n`` falls
+       just before the take edge, the reset tree clears the two flops at
+       different times, and clk_ctl takes done without complete: a
+       complete vault reads as truncated. Zero-delay simulation cannot
+       show it.
+     - serious
+     - The outcome crosses as two one-hot bits, done complete and done
+       truncated. A reset can drop the event but no single bit turns a
+       complete vault into a truncated one.
+     - The specification's Register file section gives the encoding and
+       its reason. The reset sweep of G2.
+   * - G4
+     - Under the dropped restore-order rule, page s+1 half written when
+       ``rst_nand_n`` pulses is sent again and fails its CRC, leaving a
+       DRAM page of half of each of two pages.
+     - serious, withdrawn with G1
+     - None needed: the rule went with G1, and the interface's rule for a
+       page dropped part-written stays.
+     - Nothing new.
+   * - G5
+     - A shift-clock check in the design's bench cannot pass on the
+       stitched netlists: gate simulation runs every run of that bench on
+       the synthesized and final netlists, where ``clk_shift`` edges with
+       ``scan_en`` high shift the chains.
+     - serious
+     - The design's bench takes only checks that hold in every view:
+       entry and exit under the resets, capture pulses counted from a
+       reset state with ``scan_en`` high and no ``clk_shift`` edge, and
+       AXI accesses in test mode on ``clk_shift``. The shift check stays
+       in the test-mode bench and the chain simulation.
+     - The ``resets`` run (entry and exit under the resets, AXI on
+       ``clk_shift``), the ``nand_resets`` run (clk_nand pulses counted
+       through the receive FIFOs) and the ``stalls`` run (clk_core pulses
+       through the power-fail filter), on the RTL and both netlists. Each
+       fails on the one-pulse, three-pulse, open-latch and leaky-select
+       controllers. A shift select that ignores ``test_mode`` passes them,
+       since the bench never pulses ``clk_shift`` with ``scan_en`` high;
+       only the test-mode bench catches it.
+
+The minor notes were taken into the plan and the interface: clk_ctl
+selects ``clk_shift`` on ``test_mode`` alone, so the rule that nothing
+moves while either select is low holds only for clk_core and clk_nand, and
+the design's bench makes its test-mode AXI accesses on ``clk_shift``.
+E4's window cannot be reached, so the bench measures the margin instead of
+expecting a failure (E4 above).
