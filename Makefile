@@ -767,6 +767,50 @@ test-sim-clocking:
 	  done; \
 	done
 
+# DESIGN BENCH ON BROKEN COPIES
+# The design's own bench must fail its test-mode runs on each controller
+# copy above, its report sweeps on a copy whose report ignores the core
+# reset, and its next-vault case on a copy that never sets VAULT_TRUNCATED.
+# Each case is a copy of the RTL and the runs that must fail on it.
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_COPIES := $(BUILD)/sim/bench_copies
+BENCH_CASES := one:resets,nand_resets,stalls three:resets,nand_resets,stalls open:resets,nand_resets,stalls \
+  leak:resets,nand_resets,stalls report_without_core_reset:truncated_reset,regs truncated_bit_never_set:truncated_irq
+
+.PHONY: test-bench-cases run-bench-copy
+test-bench-cases:
+	@rm -rf $(BENCH_COPIES) && mkdir -p $(BENCH_COPIES)
+	@status=0; \
+	for case in $(BENCH_CASES); do \
+	  name=$${case%%:*}; runs=$${case#*:}; copy=$(BENCH_COPIES)/$$name; \
+	  mkdir -p $$copy && cp -r rtl $$copy/; \
+	  case $$name in \
+	    one) perl -pi -e "s/pulse_count < 2'd2/pulse_count < 2'd1/" $$copy/rtl/clock_controller.sv ;; \
+	    three) perl -pi -e "s/pulse_count < 2'd2/pulse_count < 2'd3/" $$copy/rtl/clock_controller.sv ;; \
+	    open) perl -pi -e '$$latch = 1 if /u_enable_latch/; $$latch = 0 if $$latch && s/\.clk(\s+)\(clk_func\)/.clk$$1(!clk_func)/' \
+	      $$copy/rtl/clock_controller.sv ;; \
+	    leak) perl -pi -e '$$select = 1 if /u_shift_select/; $$select = 0 if $$select && s/\.a \(scan_en\)/.a (test_mode)/' \
+	      $$copy/rtl/clock_controller.sv ;; \
+	    *) patch -s -d $$copy -p1 < tests/cases/$$name.patch ;; \
+	  esac; \
+	  if diff -qr rtl $$copy/rtl > /dev/null; then echo "the change $$name no longer applies"; exit 1; fi; \
+	  caught=""; \
+	  for run in $$(echo $$runs | tr , ' '); do \
+	    $(MAKE) --no-print-directory run-bench-copy BENCH_RUN=$$run BENCH_LOG=$$copy/$$run.log \
+	      RTL="$(addprefix $$copy/,$(RTL))" > /dev/null 2>&1; \
+	    grep -q "^BENCH PASS" $$copy/$$run.log && continue; \
+	    grep -q "BENCH FAIL\|Error\|error:" $$copy/$$run.log \
+	      || { echo "$$name, run $$run: no verdict, see $$copy/$$run.log"; exit 1; }; \
+	    caught="$$caught $$run"; \
+	    echo "$$name, run $$run: $$(grep -m1 'BENCH FAIL\|Error' $$copy/$$run.log)"; \
+	  done; \
+	  [ -n "$$caught" ] || { echo "FAIL: every run passed the change $$name"; status=1; }; \
+	done; \
+	exit $$status
+
+run-bench-copy:
+	$(call run_simulation,vault_engine_tb,$(BENCH_FILES) +test=$(BENCH_RUN) +period_ns=13.333,$(BENCH_LOG))
+
 # SCAN SHIFT
 # A flush of every chain of the final netlist, with the lengths taken from
 # the stitched chain file. SCAN_LENGTH_EDIT names a file of length changes,

@@ -1479,6 +1479,16 @@ The bench was built in Verilator as sign-off builds it.
      - ``next_vault_margin: IRQ_STATUS 00000001 after the second vault,
        which was truncated``
 
+``make test-bench-cases`` repeats the patched copies in the four-state
+simulator, together with the four controller copies of the test-mode
+bench (one pulse, three pulses, an open enable latch, a shift select that
+ignores ``scan_en``) against the ``resets``, ``nand_resets`` and ``stalls``
+runs. It fails when a copy passes every run that is meant to catch it. On
+release 4.0's RTL every copy was caught: one, three and open by
+``nand_resets`` and ``stalls``, leak by all three, the report without its
+core reset by ``truncated_reset`` and ``regs``, and VAULT_TRUNCATED never
+set by ``truncated_irq``.
+
 Release 3.1 passes the truncated vault and the other events, whose report
 is the same as in 4.0, and the margin, which it never came near.
 ``report_without_core_reset.patch`` takes the reset off the report's
