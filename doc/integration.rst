@@ -17,27 +17,28 @@ from run r38 (commit bd6013c). Release 3.0 (4bf042c, r34) and releases
 f07d9b7), and their notes are in those commits. None is signed off (see
 Known weaknesses).
 
-Release 3.1
+Release 4.0
 ===========
 
-Release 3.1 has release 3.0's function, ports and floorplan, and a new
-clk_core tree with DFI subtrees of its own. For the top:
+Release 4.0 has release 3.1's ports, floorplan, constraints and flow, and
+one change in the function. For software and the top:
 
-- Ports, pin shapes and positions, the outline, the port budgets and the
-  test protocol are release 3.0's.
-- The clock latencies change (Clocks): ``clk_core`` is 2.74 to 3.28 ns at
-  ss in place of 2.62 to 3.35 ns, and the DFI output registers 2.84 to
-  2.89 ns in place of 2.62 to 2.78 ns. The DFI port timing against the
-  clock at the block pin is unchanged, and the timing models carry the new
-  figures.
-- ``test_mode`` may change only while ``rst_core_n``, ``rst_ctl_n`` and
-  ``rst_nand_n`` are asserted and ``scan_en`` is low, and memory contents
-  are not kept across the change (interface, Test mode).
-- ``scan_en`` changes at least 10 ns from either edge of ``clk_shift``, and
-  stays high for at least four ``clk_core`` periods before each fall; the
-  clk_ctl capture pulse comes at least 10 ns after ``scan_en`` falls.
+- IRQ_STATUS.VAULT_TRUNCATED is set exactly when a truncated vault sets
+  VAULT_DONE. The vault's outcome now travels with its done event, so the
+  two cases of releases 2.1 to 3.1 in which a complete vault set the bit
+  are gone (interface, Vault truncated).
+- A ``rst_core_n`` that falls in the two or three ``clk_core`` cycles
+  before the ``clk_ctl`` edge that takes a core event's report drops that
+  event or counter increment: no IRQ_STATUS bit is set, no counter moves
+  and CONTROL.ARM is not cleared (interface, Reports from the core).
+  Software that resets the core domain should read STATUS and the counters
+  afterwards rather than wait for an interrupt from just before the reset.
+- ID reads 0x5645_0304 (version 3). Nothing else in the register map
+  changes.
+- Pins, the outline, the port budgets and the test protocol are release
+  3.1's. The clock latencies move by the layout's own figures (Clocks).
 - The hand-off views (GDS, LEF, a Liberty file for each mode and corner,
-  netlist, SPEF, SDC, scan description) are written from 3.1's database.
+  netlist, SPEF, SDC, scan description) are written from 4.0's database.
 
 Pins
 ====
@@ -543,10 +544,12 @@ r38:
 
 Weaknesses found by reasoning or review and not tested:
 
-- A complete vault can set VAULT_TRUNCATED in two cases that the interface
-  names: a ``rst_core_n`` between the vault's end and its VAULT_DONE edge,
-  and a next vault that opens its manifest before that edge. The second
-  rests on pipeline margins that were not measured.
+- A core event or counter increment is lost when ``rst_core_n`` falls in
+  the two or three ``clk_core`` cycles before its report is taken, as the
+  interface states. The benches sweep the reset over that window for a
+  complete and a truncated vault, RESTORE_DONE, CLEAR_DONE and MARK_COUNT,
+  and not for RESTORE_ERROR, the vault start or the SEC-DED counts, which
+  take the same report.
 - ``test_mode`` is timed against no clock. A change under the resets is
   what the interface allows, and no bench changes it inside a latch's
   window; memory contents are not kept across it.

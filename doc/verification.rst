@@ -1214,9 +1214,9 @@ gatesim on its own netlists at the default seeds.
 Running time
 ============
 
-The twelve runs of the design's bench on release 4.0's RTL take
-BENCH_TOTAL s together in the release run (``rtl_simulation_s``), against
-the bound of 40 s. The longest are ``marks`` and ``restore``, and the bench
+The twelve runs of the design's bench on release 4.0's RTL took 26.3 s
+together in r39's bench check (``rtl_simulation_s``), on a machine busy
+with a layout, against the bound of 40 s. The longest are ``marks`` and ``restore``, and the bench
 builds in under 20 s. The scenario code sits in a class so that the
 simulator compiles each task once, rather than once at every call. The
 machine's load moves a whole sign-off run by a second or more, so the runs
