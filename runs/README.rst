@@ -407,6 +407,15 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 523,520
+   * - r39
+     - 7aa27dd, 0a24321
+     - route and ECO, layout checks, bench and mutants (release 4.0's RTL)
+     - +0.112
+     - 0
+     - +0.066
+     - none
+     - router 0
+     - 524,510
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -425,7 +434,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r31_controller_and_placed_tree.rst``, ``r32_release_3_layouts.rst``,
 ``r33_release_3_attempt.rst``, ``r34_release_3.rst``,
 ``r35_dfi_output_paths.rst``, ``r36_hold_buffers.rst``,
-``r37_release_3_1_layouts.rst``, ``r38_release_3_1.rst``.
+``r37_release_3_1_layouts.rst``, ``r38_release_3_1.rst``,
+``r39_functional_change_layout.rst``.
 ``signoff.csv`` holds the main figures of r38 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
