@@ -922,6 +922,16 @@ each trunk six gates and leaves over 230 um, so the trunk stage cannot go
 without a fork load of about 18 gates over 600 um of wire. It stays, and
 the clock gate stays with every gated leaf.
 
+Release 4.0 keeps the structure. Its layout (r39, repeated by r40) draws
+the placement and the clustering again around the changed netlist, and
+one leaf becomes the latest sink at 3.35 ns: 16 registers of channel 2's
+outbound FIFO, whose trunk lies 1.44 mm below the root and so shares a far
+run with a second far trunk 434 um away. The fork's repeater drives both
+(0.42 ns), and the trunk six leaves over 317 um. Every other sink lies at
+3.28 ns or earlier, and the window at ss is 2.82 to 3.35 ns (0.53 ns).
+The latest sink therefore moves by about 0.07 ns with the clustering of
+one far run, which no step after the tree corrects.
+
 Balance and window
 ------------------
 

@@ -482,7 +482,7 @@ by sign-off's own rule and redrawn as before, and only the line numbers in
    * - benches
      - release 3.1 (r38)
      - release 4.0, 3.1's bench
-     - release 4.0, restore cases added
+     - release 4.0 (r40)
    * - all modules, main and test-mode bench
      - 25 of 30
      - 25 of 30
@@ -490,20 +490,24 @@ by sign-off's own rule and redrawn as before, and only the line numbers in
    * - all modules, main bench alone
      - 23 of 30
      - 23 of 30
-     - 23 of 30
+     - 24 of 30
    * - control logic, main bench alone
      - 17 of 20
      - 17 of 20
      - 20 of 20
 
-Sign-off counts the test-mode bench only outside a release. Two mutants of
-the draw are caught by it alone: the clk_nand pulse enable's clear
-inverted (``capture``) and the shift select's ``test_mode`` input stuck at
-0 (``limits``). The main bench catches the other three drawn in the clock
-controllers (the latch's data and the AND-OR's enable inverted, clk_ctl's
-mux input stuck at 0). In a draw with another seed the ``limits`` run alone
-caught three more there (shift select stuck at 1, B2 inverted, the latch's
-clock stuck at 0).
+Sign-off counts the test-mode bench only outside a release. In release
+3.1 two mutants of the draw were caught by it alone: the clk_nand pulse
+enable's clear inverted (``capture``) and the shift select's ``test_mode``
+input stuck at 0 (``limits``). With the test-mode cases in the main bench,
+release 4.0's ``stalls`` run catches the first. The second stays with the
+test-mode bench: it shows only when ``clk_shift`` pulses with ``scan_en``
+high, which the main bench never does, since its runs also run on the
+stitched netlists (design review, G5). The main bench catches the other
+three drawn in the clock controllers (the latch's data and the AND-OR's
+enable inverted, clk_ctl's mux input stuck at 0). In a draw with another
+seed the ``limits`` run alone caught three more there (shift select stuck
+at 1, B2 inverted, the latch's clock stuck at 0).
 
 Every survivor of release 3.1's draw is listed below with what it changes
 at the ports.
@@ -1214,9 +1218,9 @@ gatesim on its own netlists at the default seeds.
 Running time
 ============
 
-The twelve runs of the design's bench on release 4.0's RTL took 26.3 s
-together in r39's bench check (``rtl_simulation_s``), on a machine busy
-with a layout, against the bound of 40 s. The longest are ``marks`` and ``restore``, and the bench
+The twelve runs of the design's bench on release 4.0's RTL took 24.7 s
+together in the release run r40 (``rtl_simulation_s``), on a machine busy
+with the mutant proofs, against the bound of 40 s (26.3 s in r39). The longest are ``marks`` and ``restore``, and the bench
 builds in under 20 s. The scenario code sits in a class so that the
 simulator compiles each task once, rather than once at every call. The
 machine's load moves a whole sign-off run by a second or more, so the runs

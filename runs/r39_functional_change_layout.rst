@@ -27,9 +27,26 @@ Placed gate
   tracker_walker        359    2.769    3.103    0.335
   latest clk_core sink g_channel[2].u_channel.u_tx_fifo.g_word[0].word_data[6] at 3.178 ns
 
-The DFI output spread is 0.044 ns (gate 0.10 ns) and the band lies 0.46
-to 0.50 ns below the latest sink. The latest sink is 0.066 ns later than
-r37h's 3.112 ns. The layout went on to routing with that traced below.
+Against the specification's gate before routing:
+
+=================================================  =========  ============  =========
+figure                                             gate       r37h (3.1)    r39
+=================================================  =========  ============  =========
+DFI output spread                                  <= 0.10    0.039         0.044
+DFI output band's top                              <= 2.78    2.742         2.721
+DFI output band below the latest sink              <= 0.47    0.410         0.500
+DFI input band below the latest sink               <= 0.47    0.478         0.485
+latest sink                                                   3.112         3.178
+=================================================  =========  ============  =========
+
+The spread and the top pass. Both bands miss the 0.47 ns bound, the
+output band by 0.030 ns and the input band by 0.015 ns, because the latest
+sink moved up by 0.066 ns (traced below) while the subtrees stay at their
+set arrival of 2.72 ns. The layout went on to routing anyway, to see
+whether routing kept the bands inside the 0.6 ns window, which the bound
+protects: routed, the output band lies 0.484 ns and the input band
+0.506 ns below the latest sink, and the window at ss is 0.530 ns. That
+departure from the gate is listed.
 
 Routed figures against release 3.1
 ----------------------------------
