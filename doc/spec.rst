@@ -848,9 +848,14 @@ each half, until a trunk holds at most six leaves: the output subtree has
 input subtree 17 leaves east of it.
 
 A run serves one spine's trunks (at most six within 600 um) in the north
-half, or at most three far items within 400 um more than 1.25 mm below the
+half, or at most three far items within 300 um more than 1.25 mm below the
 root: trunks, or the macros' clock pins, which hang on the fork itself
-(design review, F2). It is a root buffer that drives a wide wire towards
+(design review, F2). Far items were grouped within 400 um up to release
+3.1. On release 4.0's placement that put two trunks 434 um apart on one
+fork, whose repeater then took 0.42 ns, and the near trunk held the latest
+sink at 3.35 ns (r39). Within 300 um those two take runs of their own,
+clk_core has 60 runs in place of 58, and the latest sink falls to
+3.19 ns (r41). It is a root buffer that drives a wide wire towards
 the item nearest the controller through repeaters at most 1.2 mm apart,
 the last at the fork; a run within 500 um of the controller forks at the
 root itself. The repeaters follow the straight line from the root towards
@@ -922,15 +927,15 @@ each trunk six gates and leaves over 230 um, so the trunk stage cannot go
 without a fork load of about 18 gates over 600 um of wire. It stays, and
 the clock gate stays with every gated leaf.
 
-Release 4.0 keeps the structure. Its layout (r39, repeated by r40) draws
-the placement and the clustering again around the changed netlist, and
-one leaf becomes the latest sink at 3.35 ns: 16 registers of channel 2's
-outbound FIFO, whose trunk lies 1.44 mm below the root and so shares a far
-run with a second far trunk 434 um away. The fork's repeater drives both
-(0.42 ns), and the trunk six leaves over 317 um. Every other sink lies at
-3.28 ns or earlier, and the window at ss is 2.82 to 3.35 ns (0.53 ns).
-The latest sink therefore moves by about 0.07 ns with the clustering of
-one far run, which no step after the tree corrects.
+Release 4.0's first layout on release 3.1's flow (r39, repeated by r40)
+drew the placement and the clustering again around the changed netlist,
+and one leaf became the latest sink at 3.35 ns: 16 registers of channel
+2's outbound FIFO, whose trunk lies 1.44 mm below the root and so shared a
+far run with a second far trunk 434 um away. The fork's repeater drove
+both (0.42 ns), and the trunk six leaves over 317 um, while every other
+sink lay at 3.28 ns or earlier. With far items grouped within 300 um (run
+above) the latest sink is a tracker register at 3.19 ns behind a spine
+run, and the window at ss is 2.72 to 3.19 ns (0.47 ns, r41).
 
 Balance and window
 ------------------

@@ -412,8 +412,9 @@ proc build_tree {domain root_name {copies 1}} {
   # trunk reached 0.53 ns). Trunks more than 1.25 mm below or above the
   # root, and the macro clock pins there, go without a spine. At most four
   # spines within 700 um share a run, and at most three far items within
-  # 400 um: with four within 700 um a row 4 read register hung on 1.1 mm
-  # of fork wire and was the latest sink (r24). Repeaters every 700 um cost
+  # 300 um: with four within 700 um a row 4 read register hung on 1.1 mm
+  # of fork wire and was the latest sink (r24), and with two 434 um apart
+  # the fork took 0.42 ns and its near trunk held the latest sink (r39). Repeaters every 700 um cost
   # 0.39 ns each, more than the wire they cut; a root that drove 1.2 mm
   # reached 0.39 ns of routed slew, and one repeater that fed eight spines
   # over 1.3 mm 0.68 ns.
@@ -434,7 +435,7 @@ proc build_tree {domain root_name {copies 1}} {
   set spines [split_items $near_trunks 6 [expr {round(600.0 * $dbu)}]]
   set spine_items [lmap spine $spines {list $spine {*}[centre $spine]}]
   set runs [concat [split_items $spine_items $::env(CLOCK_RUN_SPINES) [expr {round(700.0 * $dbu)}]] \
-    [split_items $far_items 3 [expr {round(400.0 * $dbu)}]]]
+    [split_items $far_items 3 [expr {round(300.0 * $dbu)}]]]
   set max_segment [expr {round(1200.0 * $dbu)}]
   set fork_distance [expr {round(500.0 * $dbu)}]
 

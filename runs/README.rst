@@ -418,13 +418,22 @@ area excludes macros, taps and fill.
      - 524,510
    * - r40
      - 460b9bf
-     - full sign-off (release 4.0)
+     - full sign-off (release 4.0 on release 3.1's tree, superseded)
      - +0.112
      - 0
      - +0.066
      - none
      - 0
      - 524,510
+   * - r41
+     - after 78be74f
+     - tree, route and ECO, layout checks (far runs within 300 um)
+     - +0.124
+     - 0
+     - +0.115
+     - none
+     - router 0
+     - 521,690
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -444,7 +453,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r33_release_3_attempt.rst``, ``r34_release_3.rst``,
 ``r35_dfi_output_paths.rst``, ``r36_hold_buffers.rst``,
 ``r37_release_3_1_layouts.rst``, ``r38_release_3_1.rst``,
-``r39_functional_change_layout.rst``, ``r40_release_4_0.rst``.
+``r39_functional_change_layout.rst``, ``r40_release_4_0.rst``,
+``r41_far_runs.rst``.
 ``signoff.csv`` holds the main figures of r40 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
