@@ -1169,3 +1169,65 @@ moves while either select is low holds only for clk_core and clk_nand, and
 the design's bench makes its test-mode AXI accesses on ``clk_shift``.
 E4's window cannot be reached, so the bench measures the margin instead of
 expecting a failure (E4 above).
+
+Far runs (release 4.0)
+======================
+
+Release 4.0 groups far items of the clk_core tree within 300 um in place
+of 400 um, after r39 put the latest sink behind a far run's fork (r41).
+The changed rule, the specification's clock-tree text and the records of
+r39 and r41 were given to one reviewer who had no part in the change,
+after r41 and while the release run r42 ran. H numbers are new.
+
+.. list-table:: Findings of the review of the far-run rule
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The rule bounds the longer side of the items' box, not the fork's
+       wire. Two far trunks 290 um apart in x and in y pass it and share
+       a fork over about 580 um, more than r39's failing fork (454 um,
+       114 fF, 0.42 ns). r41's placed gate passes by 0.046 ns, less than
+       the 0.066 ns that one such fork cost r39, so another placement can
+       fail the gate again.
+     - serious
+     - No fix in release 4.0, whose placement passes every gate with the
+       rule (the latest far fork takes 0.38 ns routed). Listed: the next
+       layout change bounds each far run by the fork's wire and has the
+       placed estimate report the worst far fork.
+     - The placed gate in ``make clock-estimate`` and the clock report
+       on every layout (r41, r42).
+   * - H2
+     - The latest sink of r41 was said to hang on a spine run. It hangs on
+       a far run of three trunks that the change left as it was (3.22 ns
+       in r39).
+     - minor
+     - The specification, r41's record and the pending list say so.
+     - The clock report's stage table (r41, r42).
+   * - H3
+     - The run count rose by two, but splitting the 434 um pair adds one.
+       The other is r39's run 12, three trunks over 315 um, which the
+       documents did not name.
+     - minor
+     - Both splits are named in the specification and r41's record.
+     - The tree's own count in the layout log (r41, r42).
+   * - H4
+     - The specification's controller text gave 59 run roots and 61
+       loads, which neither layout has. The copies take five loads each
+       in order, so 64 runs would put six on eleven copies.
+     - minor
+     - The text gives 60 runs and the limit of 63.
+     - The tree's own count in the layout log.
+   * - H5
+     - The congestion figures of r39 and r41 were read at different
+       iterations of the global route, and the worse one was put on the
+       new runs, whose wires do not reach the tightest spot.
+     - minor
+     - r41's record compares them at the same iteration (3,875 against
+       3,650 tracks) and drops the cause.
+     - Sign-off's routing check and the router's result (r42).

@@ -791,9 +791,11 @@ The tree for ``clk_core`` starts at its controller at the north centre
 (Clocking and modes, Clock controller). The pin's port buffer (clkbuf_16)
 drives the controller's own registers, its enable latch (dlxtn_4) and
 13 copies of its AND-OR (a22o_4), abutted beside it, and each copy drives
-five of the 61 loads below it: the 59 run roots and the roots of the two
-DFI subtrees. With twelve copies for these loads each drove six, which put
-the latest sink 0.05 ns later on the estimates (r37).
+at most five of the loads below it: the run roots (59 in release 3.1, 60
+in release 4.0) and the roots of the two DFI subtrees. With twelve copies
+for these loads each drove six, which put the latest sink 0.05 ns later on
+the estimates (r37). The copies take the loads in order of direction,
+five at a time, so 63 runs is the most that keeps five loads a copy.
 ``clk_nand`` has one AND-OR on its pin, ahead of its port buffer, driving
 the roots of its five runs. The copies, the latch and the shift select's
 AND are held from every repair once the tree stands.
@@ -853,9 +855,12 @@ root: trunks, or the macros' clock pins, which hang on the fork itself
 (design review, F2). Far items were grouped within 400 um up to release
 3.1. On release 4.0's placement that put two trunks 434 um apart on one
 fork, whose repeater then took 0.42 ns, and the near trunk held the latest
-sink at 3.35 ns (r39). Within 300 um those two take runs of their own,
-clk_core has 60 runs in place of 58, and the latest sink falls to
-3.19 ns (r41). It is a root buffer that drives a wide wire towards
+sink at 3.35 ns (r39). Within 300 um those two take runs of their own, and
+so do the trunks of a second far run that spanned 315 um, so clk_core has
+60 runs in place of 58, and the latest sink falls to 3.19 ns (r41). The
+span is the longer side of the items' bounding box, so three items at the
+corners of a 300 um square still share one fork over about 600 um of wire
+(design review, H1). It is a root buffer that drives a wide wire towards
 the item nearest the controller through repeaters at most 1.2 mm apart,
 the last at the fork; a run within 500 um of the controller forks at the
 root itself. The repeaters follow the straight line from the root towards
@@ -934,8 +939,9 @@ and one leaf became the latest sink at 3.35 ns: 16 registers of channel
 far run with a second far trunk 434 um away. The fork's repeater drove
 both (0.42 ns), and the trunk six leaves over 317 um, while every other
 sink lay at 3.28 ns or earlier. With far items grouped within 300 um (run
-above) the latest sink is a tracker register at 3.19 ns behind a spine
-run, and the window at ss is 2.72 to 3.19 ns (0.47 ns, r41).
+above) the latest sink is a tracker register at 3.19 ns, behind a far run
+of three trunks that the change left as it was (3.22 ns in r39), and the
+window at ss is 2.72 to 3.19 ns (0.47 ns, r41).
 
 Balance and window
 ------------------

@@ -1,5 +1,10 @@
-r40: release 4.0, make signoff from a clean clone
-=================================================
+r40: release 4.0 on release 3.1's tree, make signoff from a clean clone
+======================================================================
+
+This run made release 4.0 first, at commit 460b9bf, with release 3.1's
+flow. Its tree put one leaf at 3.351 ns (r39). The cause was fixed in the
+tree's grouping of far runs (r41), and r42 made release 4.0 again at
+commit 433e154. This record keeps what r40 measured.
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone of
 commit 460b9bf, with an empty build folder. The layout took 7 minutes and
@@ -66,4 +71,5 @@ dfi-paths``, both run on r39's identical layout, and ``make
 test-bench-cases``, run on the same RTL and bench outside this run.
 
 The hand-off views, the port figures, the pin table and the spare table
-in the integration notes and the pictures in ``doc/`` come from this run.
+in the integration notes and the pictures in ``doc/`` came from this run
+at 78be74f, and were written again from r42.

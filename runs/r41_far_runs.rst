@@ -9,8 +9,9 @@ away, and the fork's repeater, placed at the near trunk, drove both:
 0.421 ns into 114 fF, against about 0.35 ns for a fork with one near load.
 
 The tree now groups far items within 300 um (``flow/clock_trunk.tcl``).
-The two trunks take runs of their own, clk_core has 60 runs in place of
-58, and every other rule of the tree stays. The layout was rebuilt from
+The two trunks take runs of their own, and so do the three trunks of r39's
+run 12, whose items spanned 315 um (x 526 to 841 um). clk_core has 60
+runs in place of 58, and every other rule of the tree stays. The layout was rebuilt from
 the tree on r40's placement (``make clock-estimate``, ``make final``,
 ``make clock-report``, and sign-off's layout checks as in r39, every one
 passed), at eight threads.
@@ -52,10 +53,12 @@ standard-cell area, um2                523,520        524,510        521,690
 power                                  138.4 mW       138.4 mW       137.8 mW
 =====================================  =============  =============  =============
 
-The latest sink is now a tracker register at 3.185 ns behind a spine run
-(``u_tracker.mark1_region[14]``: AND-OR copy 0.46, run root 0.41,
-repeater 0.40, fork 0.35, trunk 0.36, clock gate 0.35, leaf 0.27 ns on the
-estimates). The late leaf of r39 moved with its own run well inside the
+The latest sink is now a tracker register at 3.185 ns behind a far run of
+three trunks, which the change left as it was (r39's run 18, where the
+same register lay at 3.222 ns). Stage table at ss, routed
+(``u_tracker.mark1_region[14]``): pin and port buffer 0.43, AND-OR copy
+0.46, run root 0.44, repeater 0.45, the fork's repeater 0.38 (83 fF over
+261 um), trunk 0.36 (108 fF over 428 um), clock gate 0.35, leaf 0.27 ns. The late leaf of r39 moved with its own run well inside the
 window. The insertion, the skew at every corner, the clock-path slew and
 the area are better than release 3.1's. Still worse than 3.1: setup in
 func, on ``dfi_rddata_en`` (+0.124 ns), the hold buffers (764), clk_ctl's
@@ -63,9 +66,11 @@ shift-mode skew (0.526 ns) and sign-off's clock-pin slew at tt (121 ps),
 each within its limit. The first global route stopped at 3,799 tracks over
 the flow's adjusted capacity, every edge with free tracks left, with its
 tightest spot at (1118, 1670) um at 110 % of what detailed routing can
-fill (0.5 % of the die above 100 %): the placement is r39's, and the two
-more runs add wide wires in the centre channel. The router ended with no
-violation.
+fill (0.5 % of the die above 100 %). It stops once no edge is short of
+tracks, which r41 reached at iteration 29 and r39 at 42; at iteration 28
+the two read 3,875 and 3,650 tracks. The added runs' wires do not reach
+the tightest spot, and the total wire fell from 5.48 to 5.45 m. The
+router ended with no violation.
 
 The change goes into release 4.0, which the plan lays out with release
 3.1's flow. It is the one flow change, and r42 is the release run.
