@@ -12,7 +12,7 @@ are specified in the interface specification.
 
 Figures that change with each layout run name the run that made them.
 These notes describe release 4.0, the current release, whose figures come
-from run r40 (commit 460b9bf). Releases 3.1 (bd6013c, r38), 3.0 (4bf042c,
+from run r42 (commit 433e154). Releases 3.1 (bd6013c, r38), 3.0 (4bf042c,
 r34), 2.0 and 2.1 are built from their own commits (r25, ad98f5a, and r28,
 f07d9b7), and their notes are in those commits. None is signed off (see
 Known weaknesses).
@@ -71,7 +71,7 @@ region marks between rows 2 and 3 beside the tracker.
 
 .. BEGIN PIN POSITIONS
 
-Written by ``scripts/pin_table.py`` from the final DEF of run r40, commit 460b9bf. Positions run
+Written by ``scripts/pin_table.py`` from the final DEF of run r42, commit 433e154. Positions run
 west to east on the north and south edges and south to north on the west
 and east edges, measured from the die's lower left corner.
 
@@ -160,7 +160,7 @@ a synchronizer or an asynchronous FIFO. In test mode ``clk_core`` and
 capture clock controllers run on them.
 
 Insertion delay from the clock pin to the registers, from the clock report
-of r40 (release 4.0). The DFI output and input registers each hang on a
+of r42 (release 4.0). The DFI output and input registers each hang on a
 subtree of their own, clocked early within the window so that the DFI
 outputs meet their budget at the pin; the controllers' own flops, on the
 free clock ahead of their AND-ORs, are left out.
@@ -168,24 +168,24 @@ free clock ahead of their AND-ORs, are left out.
 ===================  =======  =============  =============
 domain               mode     ss (ns)        ff (ns)
 ===================  =======  =============  =============
-clk_core             func     2.82 to 3.35   1.00 to 1.19
-clk_core             capture  2.82 to 3.35   1.00 to 1.19
-clk_core (shift)     shift    4.36 to 4.88   1.55 to 1.74
-DFI output registers func     2.87 to 2.92   1.03 to 1.06
-clk_nand             func     1.69 to 2.14   0.61 to 0.76
-clk_nand             capture  1.69 to 2.14   0.61 to 0.76
-clk_nand (shift)     shift    4.09 to 4.55   1.51 to 1.65
-clk_ctl              func     2.61 to 3.14   0.94 to 1.14
-clk_ctl (shift)      shift    4.29 to 4.82   1.55 to 1.75
+clk_core             func     2.72 to 3.19   0.97 to 1.14
+clk_core             capture  2.72 to 3.19   0.97 to 1.14
+clk_core (shift)     shift    4.28 to 4.75   1.55 to 1.72
+DFI output registers func     2.85 to 2.89   1.02 to 1.05
+clk_nand             func     1.69 to 2.14   0.62 to 0.76
+clk_nand             capture  1.69 to 2.14   0.62 to 0.76
+clk_nand (shift)     shift    4.11 to 4.56   1.52 to 1.66
+clk_ctl              func     2.55 to 3.08   0.92 to 1.12
+clk_ctl (shift)      shift    4.17 to 4.70   1.51 to 1.71
 ===================  =======  =============  =============
 
 The functional clock passes each controller's AND-OR in func and capture,
 so the two modes have one latency. The targets are 3.0 ns on ``clk_core``
 and 3.5 ns on ``clk_nand`` with 0.6 ns of skew at ss; ``clk_nand`` meets
-them, and ``clk_core`` meets its skew (0.53 ns) but not its insertion (see
+them, and ``clk_core`` meets its skew (0.47 ns) but not its insertion (see
 Known weaknesses). In shift every domain takes ``clk_shift`` through its
 controller's AND-OR or mux, and ``scan_en`` reaches every AND-OR copy with
-at least 4.2 ns of the 10 ns lead that the protocol gives to spare, at
+at least 4.0 ns of the 10 ns lead that the protocol gives to spare, at
 every corner.
 
 Port timing
@@ -235,31 +235,31 @@ uncertainty.
 
 .. BEGIN PORT FIGURES
 
-Figures of run r40 (commit 460b9bf) in ns, written by ``scripts/model_table.py``
+Figures of run r42 (commit 433e154) in ns, written by ``scripts/model_table.py``
 (``make port-figures``) from the func models and from the block's own timing
 with that corner's parasitics. Each row gives the worst port of its group.
 
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
 ports                           corner  timed          figure    model  block  figure    model  block
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
-DFI read data (in)              ss      145            setup     1.120  1.120  hold      0.686  0.686
-DFI commands, write data (out)  ss      172 (19 tied)  latest    3.830  4.027  earliest  3.635  3.465
-Channel 0 stream (in)           ss      19             setup     2.549  2.549  hold      0.742  0.742
-Channel 0 stream (out)          ss      19             latest    3.647  3.957  earliest  3.039  2.908
-AXI4-Lite (in)                  ss      61 (4 tied)    setup     7.526  7.526  hold      1.945  1.945
-AXI4-Lite (out)                 ss      42             latest    5.549  5.940  earliest  4.006  3.882
-clk_core insertion              ss                     earliest  0.291  2.821  latest    3.199  3.351
-clk_nand insertion              ss                     earliest  0.000  1.685  latest    2.098  2.138
-clk_ctl insertion               ss                     earliest  2.487  2.606  latest    3.248  3.142
-DFI read data (in)              ff      145            setup     0.216  0.216  hold      0.304  0.304
-DFI commands, write data (out)  ff      172 (19 tied)  latest    1.359  1.429  earliest  1.279  1.219
-Channel 0 stream (in)           ff      19             setup     0.777  0.777  hold      0.310  0.310
-Channel 0 stream (out)          ff      19             latest    1.229  1.353  earliest  1.037  1.015
-AXI4-Lite (in)                  ff      61 (4 tied)    setup     2.186  2.186  hold      0.728  0.728
-AXI4-Lite (out)                 ff      42             latest    1.911  2.054  earliest  1.395  1.350
-clk_core insertion              ff                     earliest  0.116  0.999  latest    1.154  1.192
-clk_nand insertion              ff                     earliest  0.000  0.614  latest    0.747  0.759
-clk_ctl insertion               ff                     earliest  0.895  0.939  latest    1.171  1.142
+DFI read data (in)              ss      145            setup     1.179  1.179  hold      0.717  0.717
+DFI commands, write data (out)  ss      172 (19 tied)  latest    3.842  4.045  earliest  3.625  3.458
+Channel 0 stream (in)           ss      19             setup     2.508  2.508  hold      0.720  0.720
+Channel 0 stream (out)          ss      19             latest    3.634  3.937  earliest  3.050  2.909
+AXI4-Lite (in)                  ss      61 (4 tied)    setup     7.187  7.187  hold      1.916  1.916
+AXI4-Lite (out)                 ss      42             latest    5.388  5.840  earliest  3.927  3.786
+clk_core insertion              ss                     earliest  0.290  2.715  latest    3.085  3.185
+clk_nand insertion              ss                     earliest  0.000  1.686  latest    2.098  2.137
+clk_ctl insertion               ss                     earliest  2.436  2.551  latest    3.216  3.077
+DFI read data (in)              ff      145            setup     0.240  0.240  hold      0.319  0.319
+DFI commands, write data (out)  ff      172 (19 tied)  latest    1.361  1.433  earliest  1.273  1.214
+Channel 0 stream (in)           ff      19             setup     0.758  0.758  hold      0.303  0.303
+Channel 0 stream (out)          ff      19             latest    1.234  1.349  earliest  1.044  1.015
+AXI4-Lite (in)                  ff      61 (4 tied)    setup     2.123  2.123  hold      0.721  0.721
+AXI4-Lite (out)                 ff      42             latest    1.861  2.023  earliest  1.367  1.309
+clk_core insertion              ff                     earliest  0.115  0.968  latest    1.119  1.140
+clk_nand insertion              ff                     earliest  0.000  0.615  latest    0.747  0.759
+clk_ctl insertion               ff                     earliest  0.879  0.921  latest    1.160  1.117
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
 
 .. END PORT FIGURES
@@ -324,7 +324,7 @@ with ``scan_en`` low in functional mode. It changes ``test_mode`` only with
 the three resets asserted and ``scan_en`` low, and moves ``scan_en`` at
 least 10 ns from either edge of ``clk_shift`` (interface, Test mode). There are 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``, each of at most 600 flops and of one clock
-domain (13 on ``clk_core``, 2 on ``clk_nand``, 1 on ``clk_ctl`` in r25, r28, r34, r38 and r40),
+domain (13 on ``clk_core``, 2 on ``clk_nand``, 1 on ``clk_ctl`` in r25, r28, r34, r38, r40 and r42),
 shifted on ``clk_shift`` with ``scan_en`` high. The chain description gives
 each chain's domain, length and order.
 
@@ -360,7 +360,7 @@ Power
 - The static drop limit of 3% per rail is shared between the block and the
   top, since their drops add. The block's own drop, measured from its pins
   at the slow corner with 8 mW per SRAM, is 0.075% (1.2 mV) in r25, r28,
-  r34, r38 and r40, which leaves the top 2.92% (46.8 mV at 1.60 V).
+  r34, r38, r40 and r42, which leaves the top 2.92% (46.8 mV at 1.60 V).
 
 SRAM views
 ==========
@@ -417,7 +417,7 @@ Checks on the views and the netlist
 -----------------------------------
 
 ``make signoff`` runs ``check-lef`` and ``sim-capture-netlist`` after the
-views. In r40:
+views. In r42:
 
 - ``make check-lef`` reads the abstract back in a fresh layout session with
   the technology LEF alone and compares every pin's shapes, layer and edge
@@ -486,7 +486,7 @@ of the scan chains unless the change rewires one.
 
 .. BEGIN SPARE CELLS
 
-Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of run r40, commit 460b9bf:
+Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of run r42, commit 433e154:
 294 spare cells in 21 groups, 2627.5 um2 (21 conb_1, 84 inv_2, 21 mux2_2, 63 nand2_2, 63 nor2_2, 21 sdfrtp_1, 21 sdfxtp_1).
 
 =========  =====================  ==============  ===========  =====
@@ -520,20 +520,19 @@ spare_g20  south strip            1077.3, 110.2   15.6 x 13.6  14
 Known weaknesses
 ================
 
-The block is not signed off. The release run of 4.0, r40 (``make signoff``
-of commit 460b9bf), ended SIGNOFF OPEN with the mutant check open. Setup
+The block is not signed off. The release run of 4.0, r42 (``make signoff``
+of commit 433e154), ended SIGNOFF OPEN with the mutant check open. Setup
 and hold pass in every mode at ss, tt and ff on sign-off's extraction, so
 the top sees no timing miss inside the block. It must take the clock
 latencies below as they are. The open items, each with its figure from
-r40:
+r42:
 
-- ``clk_core`` insertion is 2.82 to 3.35 ns at ss in func and capture,
-  against the target of 3.0 ns. One leaf of 16 registers lies at 3.35 ns
-  and every other sink at 3.28 ns or earlier. The skew, 0.53, 0.29 and
-  0.19 ns at ss, tt and ff, meets the 0.6 ns target, and so do the DFI
-  output registers (2.87 to 2.92 ns, 0.48 ns below the latest sink, inside
-  2.98 ns), the shift-mode skew of each domain, ``clk_nand`` (1.69 to
-  2.14 ns, 0.45 ns of skew) and ``clk_ctl`` (2.61 to 3.14 ns).
+- ``clk_core`` insertion is 2.72 to 3.19 ns at ss in func and capture,
+  against the target of 3.0 ns. The skew, 0.47, 0.26 and 0.17 ns at ss, tt
+  and ff, meets the 0.6 ns target, and so do the DFI output registers
+  (2.85 to 2.89 ns, 0.34 ns below the latest sink, inside 2.98 ns), the
+  shift-mode skew of each domain, ``clk_nand`` (1.69 to 2.14 ns, 0.45 ns
+  of skew) and ``clk_ctl`` (2.55 to 3.08 ns).
 - The design's bench catches 24 of 30 mutants and both benches 25 of 30,
   against 26, and 20 of 20 control mutants, which passes. Four of the
   survivors are proved to leave the ports unchanged under the interface's
@@ -542,7 +541,7 @@ r40:
   ``clk_shift`` pulse with ``scan_en`` high, which the design's bench
   cannot make on the stitched netlists. The verification notes describe
   each one.
-- The standard-cell area (logic without taps) is 524,510 um2 against the
+- The standard-cell area (logic without taps) is 521,690 um2 against the
   goal of 520,000 um2.
 
 Weaknesses found by reasoning or review and not tested:
@@ -565,31 +564,31 @@ Weaknesses found by reasoning or review and not tested:
   The chain test and the capture simulation cover them.
 - No step moves a DFI subtree after routing if its band leaves the
   window, and a split of a long tree net near the latest sink would be
-  caught only by the clock report (design review, D1 and D3). No step
-  corrects the latest sink when the clustering of one far run puts a leaf
-  late, as in r39 and r40.
+  caught only by the clock report (design review, D1 and D3). The tree's
+  far runs are bounded by their items' box and not by the fork's wire, so
+  another placement can put a far fork over about 580 um and move the
+  latest sink (design review, H1).
 
 ``clk_core`` arrivals by class of sink at ss in func, on the clock report's
-extraction of r40:
+extraction of r42:
 
 ===========================  =====  =============  ===========
 sinks                        count  earliest (ns)  latest (ns)
 ===========================  =====  =============  ===========
-DFI output registers         172    2.87           2.92
-DFI input registers          145    2.85           2.91
-registers of the north half  6,459  2.82           3.35
-framer SRAM clock pins       8      2.87           2.98
-tracker and walker           359    2.90           3.22
-directory read registers     128    2.89           3.08
-directory SRAM clock pins    8      2.90           3.13
+DFI output registers         172    2.85           2.89
+DFI input registers          145    2.79           2.86
+registers of the north half  6,459  2.72           3.15
+framer SRAM clock pins       8      2.75           2.94
+tracker and walker           359    2.81           3.19
+directory read registers     128    2.84           3.04
+directory SRAM clock pins    8      2.79           3.12
 ===========================  =====  =============  ===========
 
-The latest sink is a leaf of channel 2's outbound FIFO registers, whose
-trunk shares a run of 1.6 mm from the tree's root with a second trunk
-434 um away.
+The latest sink is a tracker register behind a far run of three trunks,
+1.4 mm from the tree's root.
 
 Every figure on a path through an SRAM rests on the typical-only SRAM view
-and is an estimate (see SRAM views), and so are the power (138.4 mW in r40, 97.4 mW of it in the SRAMs) and the
+and is an estimate (see SRAM views), and so are the power (137.8 mW in r42, 97.4 mW of it in the SRAMs) and the
 IR drop (0.075 %). The timing models' output arcs carry no OCV (see Timing
 models against the block).
 

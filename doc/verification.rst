@@ -482,7 +482,7 @@ by sign-off's own rule and redrawn as before, and only the line numbers in
    * - benches
      - release 3.1 (r38)
      - release 4.0, 3.1's bench
-     - release 4.0 (r40)
+     - release 4.0 (r40, r42)
    * - all modules, main and test-mode bench
      - 25 of 30
      - 25 of 30
@@ -1218,9 +1218,10 @@ gatesim on its own netlists at the default seeds.
 Running time
 ============
 
-The twelve runs of the design's bench on release 4.0's RTL took 24.7 s
-together in the release run r40 (``rtl_simulation_s``), on a machine busy
-with the mutant proofs, against the bound of 40 s (26.3 s in r39). The longest are ``marks`` and ``restore``, and the bench
+The twelve runs of the design's bench on release 4.0's RTL took 30.0 s
+together in the release run r42 (``rtl_simulation_s``), on a machine busy
+with another layout's checks, against the bound of 40 s (26.3 s in r39
+and 24.7 s in r40). The longest are ``marks`` and ``restore``, and the bench
 builds in under 20 s. The scenario code sits in a class so that the
 simulator compiles each task once, rather than once at every call. The
 machine's load moves a whole sign-off run by a second or more, so the runs

@@ -434,6 +434,15 @@ area excludes macros, taps and fill.
      - none
      - router 0
      - 521,690
+   * - r42
+     - 433e154
+     - full sign-off (release 4.0)
+     - +0.124
+     - 0
+     - +0.115
+     - none
+     - 0
+     - 521,690
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -454,8 +463,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r35_dfi_output_paths.rst``, ``r36_hold_buffers.rst``,
 ``r37_release_3_1_layouts.rst``, ``r38_release_3_1.rst``,
 ``r39_functional_change_layout.rst``, ``r40_release_4_0.rst``,
-``r41_far_runs.rst``.
-``signoff.csv`` holds the main figures of r40 for sign-off's record check,
+``r41_far_runs.rst``, ``r42_release_4_0.rst``.
+``signoff.csv`` holds the main figures of r42 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
 cell area includes the clock tree and repair cells.
