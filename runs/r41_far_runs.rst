@@ -72,5 +72,5 @@ the two read 3,875 and 3,650 tracks. The added runs' wires do not reach
 the tightest spot, and the total wire fell from 5.48 to 5.45 m. The
 router ended with no violation.
 
-The change goes into release 4.0, which the plan lays out with release
-3.1's flow. It is the one flow change, and r42 is the release run.
+The change goes into release 4.0 as the one change to release 3.1's flow,
+and r42 is the release run.
