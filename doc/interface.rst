@@ -670,32 +670,226 @@ and one row.
 Timing
 ------
 
-The DRAM model in the testbench checks these spacings in ``clk_core``
-cycles. Each is a minimum, apart from tREFI, which is a maximum. "Same bank"
-means the same bank group and bank.
+The DRAM is a DDR4 SDRAM of 8 Gb density in the x8 organization (four bank
+groups of four banks, 1 KB page), speed bin DDR4-2400U (CL-tRCD-tRP
+18-18-18), run in DLL-off mode at a case temperature of 0 to 85 °C. The
+figures are those of the JEDEC standard JESD79-4, DDR4 SDRAM, for this part:
+tRFC and tREFI from its section "Refresh Command" (refresh parameters by
+device density), tRCD, tRP and tRAS from "Speed Bin Tables", the other
+spacings from "Timing Parameters by Speed Grade", and CL, CWL and tCK from
+"DLL-off Mode". 2400U is the slowest bin of DDR4-2400, and the x4
+organization has no larger minimum, so a part of a faster 2400 bin or of
+width x4 meets every count too. A part of 16 Gb needs a longer tRFC and tXS.
 
-========  ==============  ==============================  ==========================================
-name      cycles          from                            to
-========  ==============  ==============================  ==========================================
-tXS       28              ``dfi_cke`` rising              first command other than DES or NOP
-tMRD      8               MRS                             next MRS
-tMOD      24              last MRS                        first command other than DES, NOP or MRS
-tRCD      2               ACT                             READ or WRITE in the same bank
-tRP       2               PRE or PREA                     ACT or REF in a bank that it closed
-tRAS      3               ACT                             PRE of the same bank
-tRC       5               ACT                             ACT in the same bank
-tRRD_S    4               ACT                             ACT in another bank group
-tRRD_L    4               ACT                             ACT in the same bank group
-tFAW      16              any ACT                         the fourth ACT after it
-tCCD_S    4               READ or WRITE                   READ or WRITE in another bank group
-tCCD_L    5               READ or WRITE                   READ or WRITE in the same bank group
-tWTR      3               last ``dfi_wrdata_en`` cycle    READ
-tWR       3               last ``dfi_wrdata_en`` cycle    PRE of that bank
-tRTP      2               READ                            PRE of that bank
-tRFC      27              REF                             next command other than DES or NOP
-tCKESR    2               SRE                             ``dfi_cke`` rising
-tREFI     585 (at most)   ``dfi_cke`` rising or REF       next REF
-========  ==============  ==============================  ==========================================
+A minimum given as an nCK term and a nanosecond term is the greater of the
+two, so at tCK = 13.333 ns it takes max(n, ceil(t / 13.333)) cycles.
+Cycles are counted between the ``clk_core`` edges at which the block's DFI
+outputs change. The PHY passes every command with the same latency, so the
+DRAM sees the same spacing. Each is a minimum, apart from tREFI, which is a
+maximum. "Same bank" means the same bank group and bank, and the end of a
+write burst is CWL + 4 = 13 cycles after its WRITE.
+
+.. list-table:: DDR4 spacings in DLL-off mode at 13.333 ns
+   :header-rows: 1
+   :widths: 9 30 25 16 8 12
+
+   * - name
+     - from, to
+     - standard
+     - part
+     - cycles
+     - block
+   * - tXS
+     - ``dfi_cke`` rising, first command other than DES
+     - tRFC1 + 10 ns
+     - 360 ns
+     - 28
+     - 28
+   * - tMRD
+     - MRS, next MRS
+     - 8 nCK
+     - 8 nCK
+     - 8
+     - 8
+   * - tMOD
+     - last MRS, first command other than DES or MRS
+     - max(24 nCK, 15 ns)
+     - 24 nCK, 15 ns
+     - 24
+     - 24
+   * - tRCD
+     - ACT, READ or WRITE in the same bank
+     - speed bin
+     - 15 ns
+     - 2
+     - 2
+   * - tRP
+     - PRE or PREA, ACT or REF in a bank that it closed
+     - speed bin
+     - 15 ns
+     - 2
+     - 2
+   * - tRAS
+     - ACT, PRE of the same bank
+     - speed bin, at most 9 x tREFI
+     - 32 ns
+     - 3
+     - 3
+   * - tRC
+     - ACT, ACT in the same bank
+     - tRAS + tRP
+     - 47 ns
+     - 4
+     - 5 (tRAS + tRP)
+   * - tRRD_S
+     - ACT, ACT in another bank group
+     - max(4 nCK, t) by page size and bin
+     - 4 nCK, 3.3 ns
+     - 4
+     - 4
+   * - tRRD_L
+     - ACT, ACT in the same bank group
+     - max(4 nCK, t) by page size and bin
+     - 4 nCK, 4.9 ns
+     - 4
+     - 4
+   * - tFAW
+     - any ACT, the fourth ACT after it
+     - max(n, t) by page size and bin
+     - 20 nCK, 21 ns
+     - 20
+     - 20
+   * - tCCD_S
+     - READ or WRITE, READ or WRITE in another bank group
+     - 4 nCK
+     - 4 nCK
+     - 4
+     - 4
+   * - tCCD_L
+     - READ or WRITE, READ or WRITE in the same bank group
+     - max(5 nCK, t) by bin
+     - 5 nCK, 5 ns
+     - 5
+     - 5
+   * - tWTR_S
+     - end of a write burst, READ in another bank group
+     - max(2 nCK, 2.5 ns)
+     - 2 nCK, 2.5 ns
+     - 2, so WRITE to READ 15
+     - 17
+   * - tWTR_L
+     - end of a write burst, READ in the same bank group
+     - max(4 nCK, 7.5 ns)
+     - 4 nCK, 7.5 ns
+     - 4, so WRITE to READ 17
+     - 17
+   * - tWR
+     - end of a write burst, PRE of that bank
+     - 15 ns
+     - 15 ns
+     - 2, so WRITE to PRE 15
+     - 15
+   * - tRTP
+     - READ, PRE of that bank
+     - max(4 nCK, 7.5 ns)
+     - 4 nCK, 7.5 ns
+     - 4
+     - 4
+   * - tRTW
+     - READ, WRITE
+     - RL + 4 - WL + 2 nCK
+     - 7 nCK
+     - 7
+     - 20
+   * - tRFC
+     - REF, next command other than DES
+     - tRFC1 by density
+     - 350 ns
+     - 27
+     - 27
+   * - tCKE
+     - ``dfi_cke`` change, its next change
+     - max(3 nCK, 5 ns)
+     - 3 nCK, 5 ns
+     - 3
+     - 4 low, a whole vault high
+   * - tCKESR
+     - SRE, ``dfi_cke`` rising
+     - tCKE + 1 nCK
+     - 4 nCK
+     - 4
+     - 4
+   * - tCKSRE
+     - SRE, the DRAM clock stopping
+     - max(5 nCK, 10 ns)
+     - 5 nCK, 10 ns
+     - 5
+     - never stops
+   * - tCKSRX
+     - the DRAM clock running, ``dfi_cke`` rising
+     - max(5 nCK, 10 ns)
+     - 5 nCK, 10 ns
+     - 5
+     - see below
+   * - tREFI
+     - ``dfi_cke`` rising or REF, next REF (at most)
+     - by case temperature
+     - 7.8 us at 0 to 85 °C
+     - 585
+     - 560 plus the access under way
+
+The block's WRITE to READ count of 17 covers both tWTR terms. Its READ to
+WRITE count of 20 and its ACT to ACT count of 5 in one bank exceed their
+minimums. A vault only reads and a restore only writes, so neither WRITE to
+READ nor READ to WRITE occurs in operation.
+
+.. list-table:: DDR4 values and rules in DLL-off mode
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - item
+     - standard
+     - block
+   * - tCK in DLL-off mode
+     - 8 ns or more, no maximum but tREFI
+     - 13.333 ns
+   * - CL (MR0 A6:A4, A2)
+     - DLL-off mode need only support CL 10
+     - CL 10, MR0 opcode 0x0004
+   * - CWL (MR2 A5:A3)
+     - DLL-off mode need only support CWL 9
+     - CWL 9, MR2 opcode 0x0000
+   * - DLL (MR1 A0)
+     - 0 for DLL-off mode
+     - MR1 opcode 0x0000
+   * - burst length (MR0 A1:A0)
+     - 00 for a fixed BL8
+     - 00
+   * - WR and RTP for auto-precharge (MR0 A13, A11:A9)
+     - WR at least tWR in nCK, RTP at least tRTP
+     - WR 10, RTP 5, unused since the block never auto-precharges
+   * - additive latency, termination, write CRC (MR1, MR2)
+     - off
+     - off, with ``dfi_odt`` 0
+   * - self-refresh mode (MR2 A7:A6)
+     - manual, normal range, for 0 to 85 °C
+     - 00
+   * - MR3 to MR6
+     - geardown, MPR, fine-granularity refresh, command address latency,
+       parity, preamble and tCCD_L settings
+     - not written, must hold their off or 1x settings and tCCD_L of 5 nCK
+       or less
+   * - self-refresh exit with a clock change
+     - the DLL is turned off by MR1 before SRE, and after SRX and tXS the
+       mode registers are set and tMOD passes before the next command
+     - the DRAM must enter the self-refresh that a vault or restore leaves
+       with its DLL off, and the block then writes MR1, MR0 and MR2 after tXS
+       and waits tMOD
+
+The block never stops the DRAM clock. The PHY must keep it running for
+tCKSRE after each SRE, and for tCKSRX before ``dfi_cke`` rises. An SRE can be
+followed by a core reset, which holds ``dfi_cke`` low for at least 8 cycles
+(Clocks, resets and power fail), so tCKESR holds across it.
 
 Every bank is precharged when REF or SRE is issued, so a REF or SRE comes
 tRP or more after the PRE or PREA that closed the last open bank. While
@@ -708,7 +902,7 @@ Both vault and restore begin with the same entry sequence:
 
 1. ``dfi_cke`` rises (the DRAM leaves self-refresh).
 2. After tXS, MRS to MR1 with opcode 0x0000 (DLL off).
-3. After tMRD, MRS to MR0 with opcode 0x0014 (BL8, CAS latency 12).
+3. After tMRD, MRS to MR0 with opcode 0x0004 (BL8, CAS latency 10).
 4. After tMRD, MRS to MR2 with opcode 0x0000.
 5. The first ACT comes tMOD or more after the last MRS.
 
@@ -885,7 +1079,7 @@ Address bits [1:0] are ignored.
 ======  =====================  ================  ============  =====================================
 addr    name                   access            reset         content
 ======  =====================  ================  ============  =====================================
-0x000   ID                     RO                0x5645_0304   identification (0x5645_0204 in releases 2.1 to 3.1)
+0x000   ID                     RO                0x5645_0404   identification (0x5645_0304 in release 4.0)
 0x004   CONTROL                RW and W1         0             commands
 0x008   STATUS                 RO                0             state and flags
 0x00C   IRQ_STATUS             W1C               0             interrupt events
@@ -925,8 +1119,8 @@ All energy and cost registers are unsigned. The counters wrap at 2^32.
    * -
      - [15:8]
      - RO
-     - version, 3 (2 in releases 2.1 to 3.1, 1 in release 2.0). It
-       counts functional revisions of the register map and its events.
+     - version, 4 (3 in release 4.0, 2 in releases 2.1 to 3.1, 1 in
+       release 2.0). It counts functional revisions of the block.
    * -
      - [31:16]
      - RO

@@ -230,15 +230,17 @@ DFI sequencer
 - tRCD, tRAS, tRP and tRTP are counted from the last command of each kind
   to any bank. This is stricter than per-bank counting and needs one counter
   per command kind.
-- WRITE to READ and WRITE to PRE are kept 9 cycles or more apart, which
-  covers the two cycles of write latency, the four data cycles and the three
-  of tWTR or tWR. READ to WRITE is kept 20 cycles or more apart. A vault only
-  reads and a restore only writes, so these gaps cost no throughput.
+- WRITE to READ is kept 17 cycles or more apart and WRITE to PRE 15 or more.
+  At the DRAM the write burst ends CWL + 4 = 13 cycles after the WRITE, and
+  tWTR_L adds 4 cycles and tWR 2. READ to WRITE is kept 20 cycles or more
+  apart. A vault only reads and a restore only writes, so these gaps cost no
+  throughput.
 - A refresh is requested 560 cycles after the last REF or the rise of CKE,
   25 cycles inside tREFI. The sequencer finishes its access, issues PREA and
   then REF, so every REF follows a PREA.
 - CKE stays low at least tCKESR after SRE. Cycles without a command are DES.
-- MR0 opcode 0x0014 sets CL 12 in the DDR4 table. In DLL-off mode the read
+- MR0 opcode 0x0004 sets CL 10, the one CAS latency that DLL-off mode must
+  support, and MR2 opcode 0x0000 sets CWL 9. In DLL-off mode the read
   data is not aligned to the clock, so the PHY absorbs the read latency and
   returns each line 2 to 12 cycles after its first ``dfi_rddata_en`` cycle.
   The latency can vary from one READ to the next, but lines return in issue

@@ -18,7 +18,7 @@ package vault_model_pkg;
   localparam bit [7:0] KIND_MANIFEST = 8'h02;
 
   // REGISTER VALUES
-  localparam bit [7:0] VERSION = 8'd3;
+  localparam bit [7:0] VERSION = 8'd4;
   localparam bit [31:0] ID_VALUE = {16'h5645, VERSION, 8'(CHANNELS)};
   localparam bit [4:0] IRQ_BITS = 5'h1F;  // implemented bits of IRQ_STATUS and IRQ_ENABLE
   localparam int TAKE_TO_IRQ = 2;         // clk_ctl edges from a report's take edge to the rise of ctl_irq

@@ -62,7 +62,7 @@ module ctl_regs (
   input  logic [1:0]  uncorrectable_inc
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5645_0304;
+  localparam logic [31:0] ID_VALUE = 32'h5645_0404;
   localparam logic [3:0]  STATE_RESTORING = 4'd6;
   localparam logic [1:0]  RESP_OKAY = 2'd0;
   localparam logic [1:0]  RESP_SLVERR = 2'd2;

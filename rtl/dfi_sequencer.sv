@@ -52,8 +52,8 @@ module dfi_sequencer (
 
   // TIMING IN CLOCK CYCLES
   // Gaps count from one command to the next at the command stage. Write-to-precharge
-  // and write-to-read are taken from the WRITE itself: two cycles of latency, four data
-  // cycles and the three cycles of tWR or tWTR.
+  // and write-to-read are taken from the WRITE itself: the burst ends CWL + 4 = 13 cycles
+  // later, and tWR adds 2 cycles and tWTR_L 4.
   localparam int T_XS        = 28;
   localparam int T_MRD       = 8;
   localparam int T_MOD       = 24;
@@ -61,14 +61,14 @@ module dfi_sequencer (
   localparam int T_RP        = 2;
   localparam int T_RAS       = 3;
   localparam int T_RRD       = 4;
-  localparam int T_FAW       = 16;
+  localparam int T_FAW       = 20;
   localparam int T_CCD_S     = 4;
   localparam int T_CCD_L     = 5;
-  localparam int T_RTP       = 2;
+  localparam int T_RTP       = 4;
   localparam int T_RFC       = 27;
-  localparam int T_CKESR     = 2;
-  localparam int T_WRITE_PRE = 9;
-  localparam int T_WRITE_RD  = 9;
+  localparam int T_CKESR     = 4;
+  localparam int T_WRITE_PRE = 15;
+  localparam int T_WRITE_RD  = 17;
   localparam int T_READ_WR   = 20;
   localparam int REFRESH_DUE = 560;
   localparam int READ_DRAIN  = 32;
@@ -251,7 +251,7 @@ module dfi_sequencer (
       2'd1:    mrs_number = 3'd0;
       default: mrs_number = 3'd2;
     endcase
-    mrs_opcode = (entry_step == 2'd1) ? 14'h0014 : 14'h0000;
+    mrs_opcode = (entry_step == 2'd1) ? 14'h0004 : 14'h0000;
   end
 
   // COMMAND CHOICE

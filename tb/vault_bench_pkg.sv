@@ -2576,7 +2576,7 @@ package vault_bench_pkg;
       check_register_values(values, "at the end");
 
       // ID OF RELEASE 4.0
-      reg_expect(ADDR_ID, 32'h5645_0304, '1, "ID");
+      reg_expect(ADDR_ID, 32'h5645_0404, '1, "ID");
 
       // CORE RESET AGAINST THE REPORT OF EACH EVENT
       find_ctl_origin();

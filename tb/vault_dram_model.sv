@@ -315,8 +315,8 @@ module vault_dram_model (
     case (mrs_step)
       0: if (register_number != 1 || opcode != 14'h0000)
            complain($sformatf("first MRS is MR%0d %04h, expected MR1 0000", register_number, opcode));
-      1: if (register_number != 0 || opcode != 14'h0014)
-           complain($sformatf("second MRS is MR%0d %04h, expected MR0 0014", register_number, opcode));
+      1: if (register_number != 0 || opcode != 14'h0004)
+           complain($sformatf("second MRS is MR%0d %04h, expected MR0 0004", register_number, opcode));
       2: if (register_number != 2 || opcode != 14'h0000)
            complain($sformatf("third MRS is MR%0d %04h, expected MR2 0000", register_number, opcode));
       default: complain("MRS outside the entry sequence");

@@ -1498,8 +1498,8 @@ module test_clocking_tb;
     ch_rx_valid = 4'b0000;
     reset_block();
     ctl_read(12'h000, status);
-    if (status !== 32'h5645_0304)
-      fail($sformatf("ID 0x%08h after test mode, 0x56450304 expected", status));
+    if (status !== 32'h5645_0404)
+      fail($sformatf("ID 0x%08h after test mode, 0x56450404 expected", status));
   endtask
 
   // CHAINS
