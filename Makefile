@@ -635,6 +635,29 @@ signoff:
 	cat $(BUILD)/mutant_survivors.log; \
 	exit $$status
 
+# SPEED GRADE 2
+# Grade 2 is measured on the grade 1 layout: its bench with clk_nand at
+# 7.5 ns, and its timing on the routed database. Its design description is
+# written from design.json.
+GRADE2_DESIGN := designs/$(TOP)_sg2.json
+GRADE2_OUT    := $(BUILD)/grade2
+
+.PHONY: grade-designs check-grade-designs grade2-bench grade2-timing
+grade-designs:
+	python3 scripts/grade_design.py sg2 -o $(GRADE2_DESIGN)
+
+check-grade-designs:
+	@mkdir -p $(GRADE2_OUT)
+	@python3 scripts/grade_design.py sg2 -o $(GRADE2_OUT)/design.json
+	@diff -u $(GRADE2_DESIGN) $(GRADE2_OUT)/design.json \
+	  || { echo "$(GRADE2_DESIGN) differs from what design.json gives: run make grade-designs"; exit 1; }
+
+grade2-bench: check-grade-designs
+	signoff run signoff/$(TOP)_sg2.toml --only design,bench --out $(GRADE2_OUT)/bench
+
+grade2-timing: final check-grade-designs
+	signoff run signoff/$(TOP)_sg2.toml --only timing --out $(GRADE2_OUT)/timing
+
 # EQUIVALENCE
 # The placed netlist, scan chains and repair buffers included, against the RTL.
 EQUIV_INPUTS = $(RTL) $(PLACED)/$(TOP).v $(SYNTH_STAGES_DIR)/ladder.txt
@@ -916,7 +939,7 @@ early: place
 	signoff run signoff/$(TOP).toml --early $(PLACED)/$(TOP).def
 
 # CONTINUOUS INTEGRATION
-ci: place check-floorplan equivalence early
+ci: check-grade-designs place check-floorplan equivalence early
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 # SURVIVING MUTANTS

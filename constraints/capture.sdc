@@ -3,6 +3,7 @@ set core_port_clock clk_core
 set nand_port_clock clk_nand
 set ctl_port_clock clk_shift
 set constraints_dir [file dirname [info script]]
+source $constraints_dir/grade.tcl
 
 # CLOCKS
 # In capture clk_shift clocks only the clk_ctl flops, so it takes their functional period, edge-aligned with clk_core.

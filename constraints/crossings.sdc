@@ -1,9 +1,9 @@
 # CLK_CORE AND CLK_NAND
 # Every path between the two goes through a channel FIFO's Gray pointers, its words qualified by them, or a two-flop synchronizer.
 # The bound is the shorter period, so a Gray pointer is never overtaken by its next value.
-set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_core] -to [get_clocks clk_nand]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] -to [get_clocks clk_nand]
 # Same bound from the nand side.
-set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_nand] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_nand] -to [get_clocks clk_core]
 # The two clocks are unrelated, so no hold check applies between them.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_nand]
 # Same from the nand side.

@@ -4,6 +4,7 @@ set nand_port_clock clk_shift
 set ctl_port_clock clk_shift
 set shift_period 40.0
 set constraints_dir [file dirname [info script]]
+source $constraints_dir/grade.tcl
 
 # CLOCKS
 source $constraints_dir/clocks_core.tcl

@@ -6,19 +6,6 @@ related_clocks = [["clk_core", "clk_ctl"]]
 [limits]
 size_ratio = 1.0
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
 # TEST MODES
 # The controllers' own flops stay on the functional clocks while shifting.
 [[timing.clock]]
@@ -26,12 +13,6 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 13.333
 uncertainty_ns = [0.05, 0.4]
-
-[[timing.clock]]
-name = "clk_nand"
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.05, 0.3]
 
 # The functional budgets also hold in the test modes, counted from the mean arrival of the clock
 # that each port's flops have in that mode.
@@ -42,14 +23,6 @@ input_ns = [1.5, 8.7]
 output_ns = [-0.3, 8.7]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
-
-[[timing.port]]
-name = "ch_*"
-modes = ["shift", "capture"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver = "sky130_fd_sc_hd__buf_2"
-load_ff = 10
 
 [[timing.port]]
 name = "mark_*"

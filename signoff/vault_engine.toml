@@ -1,4 +1,4 @@
-include = ["signoff/vault_engine.limits.toml", "signoff/vault_engine.common.toml"]
+include = ["signoff/vault_engine.limits.toml", "signoff/vault_engine.modes.toml", "signoff/vault_engine.common.toml"]
 design = "design.json"
 
 [files]
