@@ -68,6 +68,7 @@ module vault_engine_tb;
   // DRAM AND PHY
   vault_dram_model u_dram (
     .sample_clk       (bus.sample_core),
+    .clk_period_ns    (bus.core_high + bus.core_low),
     .rst_core_n       (bus.rst_core_n),
     .dfi_address      (bus.dfi_address),
     .dfi_bank         (bus.dfi_bank),
