@@ -775,7 +775,10 @@ test-sim-clocking:
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_COPIES := $(BUILD)/sim/bench_copies
 BENCH_CASES := one:resets,nand_resets,stalls three:resets,nand_resets,stalls open:resets,nand_resets,stalls \
-  leak:resets,nand_resets,stalls report_without_core_reset:truncated_reset,regs truncated_bit_never_set:truncated_irq
+  leak:resets,nand_resets,stalls report_without_core_reset:truncated_reset,regs truncated_bit_never_set:truncated_irq \
+  ddr4_trtp_2:workload,marks,budget,restore,ecc,clear,stalls,resets,nand_resets,truncated_irq,truncated_reset \
+  ddr4_tckesr_2:truncated_irq ddr4_write_pre_9:restore,ecc,stalls,nand_resets \
+  ddr4_mr0_cl_12:workload,marks,budget,restore,ecc,clear,stalls,regs,resets,nand_resets,truncated_irq,truncated_reset
 
 .PHONY: test-bench-cases run-bench-copy
 test-bench-cases:
