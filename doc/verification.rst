@@ -38,8 +38,9 @@ Testbench
      - state shared by the models: received pages, channel sources, DRAM
        write log, expected ECC counts, the error count
    * - ``tb/vault_dram_model.sv``
-     - DDR4 DRAM and PHY behind DFI: command decoding, every timing rule of
-       the interface specification, read data with a drawn latency of 2 to
+     - DDR4 DRAM and PHY behind DFI: command decoding, the part's DDR4
+       spacings and DLL-off mode-register values at the bench's clock
+       period (DRAM model, below), read data with a drawn latency of 2 to
        12 cycles (or in bursts, one slow READ in eight and the rest at the
        minimum), write capture
    * - ``tb/vault_channel_model.sv``
@@ -88,7 +89,8 @@ What is checked
   of groups the budget allows (checked in 40-bit arithmetic), ENERGY_LEFT,
   PAGES_WRITTEN, FIRST_SEQ, LAST_SEQ and STATUS after every vault.
 - DFI: the command coding and unused address bits, the entry and exit
-  sequences, every spacing in the interface specification's timing table,
+  sequences, every spacing and DLL-off value of the interface
+  specification's Timing section that the ports show (DRAM model, below),
   ``dfi_rddata_en`` and ``dfi_wrdata_en`` exactly in cycles ``t+2`` to
   ``t+5`` of each READ and WRITE, consecutive READs in different bank groups,
   no two READs for one framer within 16 cycles (a staging bank still
@@ -184,7 +186,7 @@ Runs
        addresses, read-only writes, W1 and W1C bits without their strobe,
        ``ctl_irq``, counter clears, a clearing write in a stream of marks, a
        read and a write of one register in one cycle, and a W1C write swept
-       across the cycle of the CLEAR_DONE event. ID 0x5645_0304. Then
+       across the cycle of the CLEAR_DONE event. ID 0x5645_0404. Then
        ``rst_core_n`` swept across the reports of RESTORE_DONE, CLEAR_DONE
        and MARK_COUNT (Release 4.0 bench).
      -
@@ -370,6 +372,300 @@ Each scenario was seen to fail on a copy of the RTL in which the rule that
 its case rejects was put back. For pipeline 6 the copy had a filter two
 edges short, which puts the walker's first read two edges early against the
 specified filter edge. The copies are not kept in the repository.
+
+DRAM model
+==========
+
+The DRAM model stands for a DDR4 part and its PHY, and it judges every
+command at the DFI ports by the part's own timing. The part is the one
+that the interface specification names (DFI, Timing): an 8 Gb x8
+DDR4-2400U in DLL-off mode at 0 to 85 °C. The model holds the part's
+figures as a table of the standard's nCK term and the part's nanosecond
+term, and turns each into ``clk_core`` cycles at the period that the bench
+runs at. A minimum is max(n, ceil(t / tCK)) cycles and a maximum is
+floor(t / tCK) cycles. The RTL's own cycle counts are never used, so a count
+that is below the part's minimum fails at the first command that uses it.
+
+The period reaches the model from the bench top. ``+period_ns`` sets
+``clk_core`` there (13.333 ns by default, and sign-off and the Makefile
+pass 13.333), and the top passes the period that it drives, rounded to
+1 ps, to the model. At the first edge the model prints its counts, for
+example ``DRAM model at tCK 13.333 ns: tXS 28 tMRD 8 ... tCKESR 4``. It
+also measures the time between its clock edges and fails when that
+differs from the period it was given by more than 1 ps, or when the
+period is below the DLL-off minimum of 8 ns.
+
+Part figures
+------------
+
+The table is the model's, as typed in. Cycles are at 13.333 ns, and a
+complaint names the parameter, the two commands with their cycles and the
+minimum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 37 10 14 12 14
+
+   * - parameter
+     - from, to
+     - nCK
+     - ns
+     - cycles
+     - release 4.0's model
+   * - tXS
+     - ``dfi_cke`` rising, any command
+     -
+     - 360 (tRFC1 + 10)
+     - 28
+     - 28
+   * - tMRD
+     - MRS, MRS
+     - 8
+     -
+     - 8
+     - 8
+   * - tMOD
+     - last MRS, any command but MRS
+     - 24
+     - 15
+     - 24
+     - 24
+   * - tRCD
+     - ACT, READ or WRITE in its bank
+     -
+     - 15
+     - 2
+     - 2
+   * - tRP
+     - PRE or PREA, ACT, REF, SRE or MRS
+     -
+     - 15
+     - 2
+     - 2
+   * - tRAS
+     - ACT, PRE of its bank
+     -
+     - 32
+     - 3
+     - 3
+   * - tRAS_MAX
+     - ACT, PRE of its bank (at most)
+     -
+     - 70,200 (9 x tREFI)
+     - 5,265
+     - none
+   * - tRC
+     - ACT, ACT in the same bank
+     -
+     - 47
+     - 4
+     - 5
+   * - tRRD_S
+     - ACT, ACT in another bank group
+     - 4
+     - 3.3
+     - 4
+     - 4
+   * - tRRD_L
+     - ACT, ACT in the same bank group
+     - 4
+     - 4.9
+     - 4
+     - 4
+   * - tFAW
+     - ACT, the fourth ACT after it
+     - 20
+     - 21
+     - 20
+     - 16
+   * - tCCD_S
+     - READ or WRITE, READ or WRITE in another bank group
+     - 4
+     -
+     - 4
+     - 4
+   * - tCCD_L
+     - READ or WRITE, READ or WRITE in the same bank group
+     - 5
+     - 5
+     - 5
+     - 5
+   * - tWTR_S
+     - end of a write burst, READ in another bank group
+     - 2
+     - 2.5
+     - 2 (WRITE to READ 15)
+     - 3 after the last data cycle (8)
+   * - tWTR_L
+     - end of a write burst, READ in the same bank group
+     - 4
+     - 7.5
+     - 4 (WRITE to READ 17)
+     - as tWTR_S
+   * - tWR
+     - end of a write burst, PRE of its bank
+     -
+     - 15
+     - 2 (WRITE to PRE 15)
+     - 3 after the last data cycle (8)
+   * - tRTP
+     - READ, PRE of its bank
+     - 4
+     - 7.5
+     - 4
+     - 2
+   * - tRFC
+     - REF, any command
+     -
+     - 350 (tRFC1)
+     - 27
+     - 27
+   * - tCKE
+     - ``dfi_cke`` change, its next change
+     - 3
+     - 5
+     - 3
+     - none
+   * - tCKESR
+     - SRE, ``dfi_cke`` rising
+     - tCKE + 1
+     -
+     - 4
+     - 2
+   * - tREFI
+     - ``dfi_cke`` rising or REF, REF (at most)
+     -
+     - 7,800
+     - 585
+     - 585
+
+Two spacings depend on the mode registers that the block wrote at its
+entry. The end of a write burst is WL + 4 cycles after its WRITE, with WL
+= CWL + AL from MR2 and MR1, so 13 cycles. READ to WRITE (tRTW) must be at
+least RL + 4 - WL + 2 cycles, with RL = CL + AL from MR0, so 7 cycles.
+Release 4.0's model had no READ to WRITE check. tRRD and tCCD are now
+checked against the last ACT or column command of every bank group rather
+than against the last one alone, and tWTR against the last WRITE of every
+bank group.
+
+Mode registers
+--------------
+
+Every MRS is decoded field by field against the DLL-off values
+(interface specification, DFI, Timing), and a complaint names the register
+and field, for example ``MR0 CL (A12, A6:A4, A2) 12, DLL-off mode needs CL
+10``.
+
+========  =====================  =================================================
+register  field                  required
+========  =====================  =================================================
+MR0       BL (A1:A0)             00, fixed BL8
+MR0       CL (A12, A6:A4, A2)    10
+MR0       WR and RTP             WR at least tWR in nCK, RTP at least tRTP in nCK
+          (A13, A11:A9)          (the code is not reserved)
+MR1       DLL enable (A0)        0
+MR1       AL (A4:A3)             00
+MR1       RTT_NOM (A10:A8)       000
+MR2       CWL (A5:A3)            9
+MR2       self-refresh (A7:A6)   00, manual, normal temperature range
+MR2       RTT_WR (A10:A9)        00
+MR2       write CRC (A12)        0
+========  =====================  =================================================
+
+The check of the entry sequence stays as well: MR1 0x0000, MR0 0x0004 and
+MR2 0x0000 in that order, which holds the bits that the table does not
+name.
+
+What the ports do not show
+--------------------------
+
+- tCKSRE and tCKSRX are not checked. They bound the DRAM clock around
+  self-refresh, and the bench never stops that clock.
+- MR3 to MR6 are never written, so their settings (geardown, MPR,
+  fine-granularity refresh, command address latency, parity, preamble and
+  their tCCD_L) cannot be seen, and the model does not check them.
+- The rule that the DRAM enters the self-refresh that a vault or restore
+  leaves with its DLL off concerns the controller that ran the DRAM before
+  the power fail, and the model cannot see it.
+- The model counts at the DFI ports and takes the PHY's command latency
+  as equal for every command, as the interface specification does.
+- Five ACTs within tFAW never occur in the runs, so the tFAW check is not
+  exercised (Seen to fail, below). WRITE to READ and READ to WRITE never
+  occur either, since a vault only reads and a restore only writes.
+
+Seen to fail
+------------
+
+We ran the design's bench with release 4.0's sequencer (``git show
+433e154:rtl/dfi_sequencer.sv`` in place of ``rtl/dfi_sequencer.sv``), built
+in Verilator as sign-off builds it. Every run fails, and in every run the
+first failing line is MR0's CAS latency at the first entry, for example
+``DFI cycle 744: MR0 CL (A12, A6:A4, A2) 12, DLL-off mode needs CL 10``
+in ``workload``. The first line of each other parameter:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - parameter
+     - runs, and the first failing line in the first of them
+   * - tRTP
+     - every run but ``regs``. ``DFI cycle 1836: tRTP: PREA of bank 4 3
+       cycles after its READ at cycle 1833, minimum 4`` (``workload``)
+   * - tWR
+     - ``restore``, ``ecc``, ``stalls``, ``nand_resets``. ``DFI cycle
+       2323: tWR: PREA of bank 0 9 cycles after its WRITE at cycle 2314,
+       minimum 15 (burst end WL 9 + 4, then 2)`` (``restore``)
+   * - tCKESR
+     - ``truncated_irq``. ``DFI cycle 25582: tCKESR: CKE rise 2 cycles
+       after SRE at cycle 25580, minimum 4 (tCKE 3 + 1)``, with tCKE low
+       (minimum 3) on the same edge
+
+tCKESR fails only in ``truncated_irq``, whose ``next_vault_margin`` case
+starts the second vault as soon as the first reaches VAULT_DONE, so that
+the second entry follows the first vault's SRE with no ``rst_core_n``
+between. ``regs`` issues no ACT, so its only failure is MR0.
+
+Each count that release 4.0 had below the standard then has its own patch
+in ``tests/cases``, on the present RTL, run in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - patch
+     - runs that fail
+     - first failing line
+   * - ``ddr4_trtp_2.patch``
+     - every run but ``regs``
+     - ``DFI cycle 1828: tRTP: PREA of bank 4 3 cycles after its READ at
+       cycle 1825, minimum 4`` (``workload``)
+   * - ``ddr4_tckesr_2.patch``
+     - ``truncated_irq``
+     - ``DFI cycle 25530: tCKESR: CKE rise 2 cycles after SRE at cycle
+       25528, minimum 4 (tCKE 3 + 1)``
+   * - ``ddr4_write_pre_9.patch``
+     - ``restore``, ``ecc``, ``stalls``, ``nand_resets``
+     - ``DFI cycle 2323: tWR: PREA of bank 0 9 cycles after its WRITE at
+       cycle 2314, minimum 15 (burst end WL 9 + 4, then 2)`` (``restore``)
+   * - ``ddr4_mr0_cl_12.patch``
+     - all twelve
+     - ``DFI cycle 736: MR0 CL (A12, A6:A4, A2) 12, DLL-off mode needs CL
+       10`` (``workload``)
+   * - ``ddr4_tfaw_16.patch``
+     - none
+     - every run passes
+   * - ``ddr4_write_read_9.patch``
+     - none
+     - every run passes
+
+``make test-bench-cases`` repeats the first four against the runs listed.
+The last two stay listed as misses and are not in that target, which
+fails on a copy that every run passes. WRITE to READ never occurs in
+operation. For tFAW, the closest that any run brings five ACTs is 35
+cycles (``workload`` and ``marks``) and 43 in ``restore``, on release
+4.0's sequencer and on the present one, so a count of 16 is never reached.
+No case was added for it.
 
 Other benches
 =============
@@ -1243,6 +1539,32 @@ run                   before (s)  after (s)   added
 A vault with no dirty region is the longest trial (about 40 us of simulated
 time), because the walker scans all 2,048 directory words before the
 manifest, so the complete vault's sweep takes most of the added time.
+
+With release 4.1's DRAM model the twelve runs took 21.9 s together under
+sign-off's build (``signoff run`` with ``--only design,bench``, on four
+cores), and 24.9 s and 30.8 s in two more runs while the machine was
+busier. The same RTL with release 4.0's model took 23.5 s and 29.5 s. Run
+one after the other on one core each, the two bench builds took 31.1 s
+(release 4.0's model) and 30.6 s (4.1's), so the model's cost is within the
+noise of the machine's load. The runs of the 21.9 s sign-off run:
+
+=====================  ========
+run                    time (s)
+=====================  ========
+``workload``           0.70
+``marks``              3.91
+``budget``             1.18
+``restore``            3.87
+``ecc``                1.03
+``clear``              1.92
+``stalls``             0.99
+``regs``               0.85
+``resets``             2.08
+``nand_resets``        2.12
+``truncated_irq``      1.41
+``truncated_reset``    1.89
+all twelve             21.94
+=====================  ========
 
 Release 2.1 bench
 =================
