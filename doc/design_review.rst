@@ -1231,3 +1231,98 @@ after r41 and while the release run r42 ran. H numbers are new.
      - r41's record compares them at the same iteration (3,875 against
        3,650 tracks) and drops the cause.
      - Sign-off's routing check and the router's result (r42).
+
+DDR4 timing and speed grade 2 (releases 4.1 and 5.0)
+=====================================================
+
+The plan for a second speed grade was reviewed by one reviewer, given the
+requirements, the whole plan, both grades' limits, the interface's DRAM
+timing, power-fail, reset and report sections, the specification's
+throughput and sequencer sections, release 4.0's README section and run
+record, the sequencer's timing constants, the bench's clock generation,
+the DRAM model and the design description. The plan's first draft ran grade
+2 at clk_core 90 MHz, clk_ctl 45 MHz and clk_nand 125 MHz, with every setup
+budget scaled to the period. S numbers are new.
+
+.. list-table:: Findings of the review of speed grade 2
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - At 90 MHz a DFI output is required 11.111 - 7.25 - 0.333 = 3.528 ns
+       after the pin's edge. Release 4.0's worst DFI output register leaves
+       4.233 - 1.05 x 2.914 = 1.173 ns after its clock, so its latency must
+       fall to 2.243 ns, against the draft's 2.7 ns, which left out the port
+       buffer, the wire and the derate. Every clk_core sink would then have
+       to arrive by 2.84 ns, against 3.19 ns in release 4.0.
+     - serious
+     - Grade 2 keeps clk_core, clk_ctl and every DFI budget of grade 1 and
+       raises clk_nand alone, to 133 MHz (7.5 ns). The DRAM side at 75 MHz
+       carries about 1,100 MB/s against the 1,054 MB/s that four channels
+       then take.
+     - Grade 2's workload run and its throughput goal of 263.5 MB/s per
+       channel (``make grade2-bench``).
+   * - S2
+     - The sequencer's gap counters are 5 bits. At 90 MHz tRFC and tXS need
+       32 and 33 cycles, ``5'(32)`` is 0, and an ACT could follow REF after
+       one cycle.
+     - serious, withdrawn with S1
+     - clk_core's period stays, so tRFC and tXS stay at 27 and 28 cycles.
+       Every count that release 4.1 raises fits its counter: WRITE to READ
+       17 and WRITE to PRE 15 in the 5-bit write counter, tFAW 20 in the
+       5-bit window counters, tRTP 4 in the 6-bit read counter and tCKESR 4
+       in the 5-bit wait counter.
+     - The DRAM model's checks in nCK and nanoseconds, on every run.
+   * - S3
+     - The DDR4 standard gives tRTP as the greater of 4 nCK and 7.5 ns, and
+       tCKESR as tCKE + 1 nCK with tCKE the greater of 3 nCK and 5 ns, so
+       both need 4 cycles. The sequencer used 2 for both, and so did the
+       DRAM model, so every bench run passed. A vault put PREA two cycles
+       after its last READ at every refresh and row change, and CKE rose two
+       cycles after SRE when a second vault followed a first.
+     - serious, a fault of releases 1.0 to 4.0
+     - Release 4.1 sets every count to the standard's minimum for the part
+       that the interface names (Timing), and the DRAM model checks each
+       spacing as the greater of its two terms at the bench's period. The
+       audit found four more faults of the same releases: tFAW 16 against
+       20 cycles, WRITE to PRE 9 against 15 (tWR from the burst's end at
+       CWL + 4), WRITE to READ 9 against 17 (tWTR_L), and MR0 at CL 12,
+       where DLL-off mode need only support CL 10.
+     - The model fails release 4.0's sequencer in all twelve runs. Each
+       fault has a copy of the sequencer in ``make test-bench-cases``:
+       tRTP 2 fails eleven runs, tCKESR 2 the ``truncated_irq`` run, WRITE
+       to PRE 9 four runs and CL 12 all twelve. tFAW 16 and WRITE to READ
+       9 pass every run, since no run puts five ACTs within 20 cycles and
+       no run writes before it reads. Both are listed.
+   * - S4
+     - Capture declares clk_shift at 26.666 ns, twice clk_core, to time
+       clk_ctl against clk_core 2:1. At clk_core 11.111 ns that relation
+       breaks and every clk_ctl to clk_core path fails in capture. The
+       common configuration also held ``ch_*`` at 4.0 ns and clk_nand's
+       shift period at 10 ns in the test modes.
+     - serious
+     - With clk_core unchanged the capture relation stands. Each grade has
+       its own modes and test-mode entries (``ch_*`` at 3.0 ns and clk_nand
+       at 7.5 ns in shift for grade 2), and the constraints take the
+       grade's clk_nand period, uncertainty, channel budget and crossing
+       bound from one table.
+     - Sign-off's constraint and timing checks on ``vault_engine_sg2``
+       (``make grade2-timing``).
+   * - S5
+     - At 8 ns a page with three idle beats carries 246.87 MB/s, which
+       passed the draft's goal of 246.8, while grade 1's 197.5 rejects
+       three.
+     - serious
+     - At 7.5 ns the goal is 263.5 MB/s, which passes two idle beats
+       (263.58) and fails three (263.32).
+     - The locked goal, on grade 2's workload run.
+
+The minor note, that the clock report's DFI top of 2.98 ns is a grade 1
+figure, holds: a figure that a grade changes is taken from the grade's
+configuration. Grade 2 keeps every clk_core figure, so the clock report is
+the same at both grades.

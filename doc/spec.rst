@@ -318,6 +318,20 @@ both directions by a maximum delay of 10.0 ns, without clock latency, and
 excluded from hold. 10 ns is the shorter of the two periods, so a Gray
 pointer always settles before its next value is launched.
 
+Speed grade 2 runs the flash channels at the next NV-DDR2 timing mode, with
+``clk_nand`` at 7.5 ns, and keeps the other three clocks. It is timed on the
+grade 1 layout and is not yet released. The constraints take the grade's
+``clk_nand`` period, its 3% setup uncertainty, the channel streams' budget
+of 40% of the period and the crossing bound, the shorter of the two periods,
+from one table, picked by the configuration's ``speed_grade``:
+
+=====  ===========  ===========  ==============  ==============
+grade  clk_nand     uncertainty  channel budget  crossing bound
+=====  ===========  ===========  ==============  ==============
+1      10.0 ns      0.3 ns       4.0 ns          10.0 ns
+2      7.5 ns       0.225 ns     3.0 ns          7.5 ns
+=====  ===========  ===========  ==============  ==============
+
 Clock controller
 ----------------
 
