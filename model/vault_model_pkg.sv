@@ -332,6 +332,15 @@ package vault_model_pkg;
       return kept ? vault_irq(complete) : 5'd0;
     endfunction
 
+    // THROUGHPUT GOAL
+    // Data rate of one channel with two idle beats between pages, rounded down to 0.5 MB/s, so
+    // that three idle beats fail: 197.5 MB/s at 10 ns and 263.5 MB/s at 7.5 ns.
+    static function real stream_goal_mbps(real nand_period_ns);
+      real two_idle;
+      two_idle = 1000.0 * real'(PAGE_DATA_BYTES) / (real'(PAGE_BEATS + 2) * nand_period_ns);
+      return $floor(2.0 * two_idle) / 2.0;
+    endfunction
+
     // BUDGET
     static function bit [39:0] group_cost(bit [31:0] line_cost, bit [31:0] program_cost);
       bit [39:0] per_page;

@@ -12,6 +12,10 @@ interface vault_bench_if;
   real core_high;
   real core_low;
   real core_sample;
+  real nand_period;                       // +nand_period_ns
+  real nand_high;
+  real nand_low;
+  real nand_sample;
   real nand_phase;
 
   // DUT PORTS
@@ -224,7 +228,7 @@ interface vault_bench_if;
     real next_nand_edge;
     if (checks_on && rst_core_n && core_edges_since_release < 2 && ch_rx_ready !== 4'd0) begin
       core_release = last_core_edge + real'(2 - core_edges_since_release) * (core_high + core_low);
-      next_nand_edge = last_nand_edge + 10.0;
+      next_nand_edge = last_nand_edge + nand_period;
       if (core_release > next_nand_edge + 0.001)
         bench_fail($sformatf("ch_rx_ready %b for the clk_nand edge at %0.3f ns, before the clk_core reset ends at %0.3f ns",
                              ch_rx_ready, next_nand_edge, core_release));

@@ -75,6 +75,7 @@ package vault_bench_pkg;
     // BENCH STATE
     virtual vault_bench_if bus;
     real core_period;
+    real nand_period;
     string test_name;
     int write_order;                        // -1 draws the order of AW and W for each write
     bus_request_t write_requests [$];
@@ -1597,6 +1598,7 @@ package vault_bench_pkg;
       int dumped [$];
       int none [$];
       real megabytes_per_second;
+      real goal;
       bench_start(1'b1);
       // two words of RAM 1 with two regions each
       queue_mark(vault_model::region_of(1, 9'h0AA, 9));
@@ -1616,8 +1618,9 @@ package vault_bench_pkg;
                                / (last_data_time - first_data_time);
         $display("FIGURE vault_mbps %0.1f", megabytes_per_second);
         $display("FIGURE channels %0d", CHANNELS);
-        if (megabytes_per_second / CHANNELS < 197.5)
-          bench_fail($sformatf("%0.1f MB/s per channel, below 197.5", megabytes_per_second / CHANNELS));
+        goal = vault_model::stream_goal_mbps(nand_period);
+        if (megabytes_per_second / CHANNELS < goal)
+          bench_fail($sformatf("%0.1f MB/s per channel, below %0.1f", megabytes_per_second / CHANNELS, goal));
       end
     endtask
 
@@ -2163,7 +2166,6 @@ package vault_bench_pkg;
     // nearest clock edge and its outcome is fixed.
     localparam int SWEEP_FIRST = -5;
     localparam int SWEEP_LAST = 2;
-    localparam real NAND_PERIOD = 10.0;     // clk_nand of the bench clocks
     real ctl_origin;                        // a clk_ctl rising edge, set by find_ctl_origin
 
     function longint to_ps(real time_ns);
@@ -2606,7 +2608,7 @@ package vault_bench_pkg;
         real best_release;
         real best_offset;
         real now;
-        lead = 0.6 + 1.25 * step;
+        lead = nand_period * (0.06 + 0.125 * real'(step));
         @(posedge bus.sample_core);
         now = $realtime;
         best_release = 0.0;
@@ -2614,7 +2616,7 @@ package vault_bench_pkg;
         for (int edge_index = 1; edge_index <= 6; edge_index++) begin
           real release_time;
           real offset;
-          release_time = bus.last_nand_edge + 10.0 * real'(edge_index) - lead + 8.0 * core_period;
+          release_time = bus.last_nand_edge + nand_period * real'(edge_index) - lead + 8.0 * core_period;
           offset = release_time - bus.last_core_edge;
           while (offset >= core_period)
             offset -= core_period;
@@ -2781,7 +2783,7 @@ package vault_bench_pkg;
       start_vault(budget, 1'b0);
       while (received.size() < 1)
         nand_cycles(20);
-      #3.1;
+      #(0.31 * nand_period);
       pulse_resets(1'b1, 1'b1, 1'b1, 8);
       @(posedge bus.sample_core);
       bus.power_fail_drive = 1'b0;
@@ -3077,7 +3079,8 @@ package vault_bench_pkg;
 
     // FAST CAPTURES
     // Beats on channel 0 at every clk_nand edge, on 1 at the fourth after scan_en falls, on 2 at
-    // the fifth and on 3 at every other. The channel model sets valid 3 ns after the edge before.
+    // the fifth and on 3 at every other. The channel model sets valid 30% of a period after the edge
+    // before.
     function void offer_for_edge(int domain, int edge_number);
       if (domain == 0 && edge_number == power_rise_edge) begin
         bus.power_fail_drive = 1'b1;
@@ -3103,7 +3106,7 @@ package vault_bench_pkg;
     // is presented throughout, and no AXI output may move before clk_shift pulses.
     task test_capture(input int domain, input string step, output bit [31:0] status);
       real period;
-      period = (domain == 0) ? core_period : 10.0;
+      period = (domain == 0) ? core_period : nand_period;
       bus.ctl_araddr_drive = ADDR_STATUS;
       bus.ctl_arvalid_drive = 1'b1;
       bus.ctl_rready_drive = 1'b1;
@@ -3326,7 +3329,7 @@ package vault_bench_pkg;
         target = beats_taken[0] + 200 + 97 * step;
         while (beats_taken[0] < target)
           @(posedge bus.sample_nand);
-        #(1.25 * step);
+        #(nand_period / 8.0 * real'(step));
         pulse_resets(1'b0, 1'b0, 1'b1, 8);
       end
       finish_vault(800000.0);
@@ -3814,8 +3817,8 @@ package vault_bench_pkg;
       power_fail_time = $realtime;
 
       // HOLD THE LAST BEAT
-      // The sink decides its ready 3 ns after each clk_nand edge for the next one, so a count
-      // of 1,033 beats seen at an edge still leaves the last beat to be held.
+      // The sink decides its ready 30% of a period after each clk_nand edge for the next one, so a
+      // count of 1,033 beats seen at an edge still leaves the last beat to be held.
       deadline = $realtime + 60000.0;
       while (beats_taken[channel] < PAGE_BEATS - 1) begin
         @(posedge bus.clk_nand);
@@ -3826,7 +3829,7 @@ package vault_bench_pkg;
       for (int k = 10; k < 400 && release_nand < 0.0; k++) begin
         real candidate;
         real lead;
-        candidate = bus.last_nand_edge + real'(k) * NAND_PERIOD;
+        candidate = bus.last_nand_edge + real'(k) * nand_period;
         release_edge = core_edge_after(candidate);
         lead = release_edge - candidate;
         if (on_ctl_edge(release_edge) && lead > core_period / 4.0 + 0.01 && lead < core_period / 2.0 - 0.01)
@@ -3834,7 +3837,7 @@ package vault_bench_pkg;
       end
       if (release_nand < 0.0)
         fatal($sformatf("%s: no clk_nand edge to release the last beat", what));
-      ready_low_until[channel] = release_nand - NAND_PERIOD;
+      ready_low_until[channel] = release_nand - nand_period;
 
       if (!with_fall) begin
         wait_irq_level(1'b1, 5000.0, {what, " with no reset"});
@@ -4054,6 +4057,7 @@ package vault_bench_pkg;
         test_name = "workload";
       if (!$value$plusargs("period_ns=%f", core_period))
         core_period = 13.333;
+      nand_period = nand_period_ns();
       vault_model::reset_dram(vault_model::mix64({32'h5641_554C, $urandom}));
 
       // model self-checks against the documented column codes and CRC
@@ -4077,7 +4081,7 @@ package vault_bench_pkg;
         irq_watch();
         watchdog();
       join_none
-      bench_note($sformatf("test %s, clk_core %0.3f ns", test_name, core_period));
+      bench_note($sformatf("test %s, clk_core %0.3f ns, clk_nand %0.3f ns", test_name, core_period, nand_period));
       case (test_name)
         "workload": run_workload();
         "marks": run_marks();

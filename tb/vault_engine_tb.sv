@@ -106,17 +106,24 @@ module vault_engine_tb;
 
   // CLOCKS
   // clk_ctl toggles at every clk_core rising edge, so the two stay edge-aligned at 2:1.
-  // +period_ns sets clk_core, and clk_nand stays at 10 ns with a drawn phase.
+  // +period_ns sets clk_core and +nand_period_ns clk_nand, which starts at a drawn phase of
+  // 17% to 27% of its period.
   initial begin
     real period;
     int period_ps;
+    int nand_ps;
     if (!$value$plusargs("period_ns=%f", period))
       period = 13.333;
     period_ps = $rtoi(period * 1000.0 + 0.5);
     bus.core_high = real'(period_ps / 2) / 1000.0;
     bus.core_low = real'(period_ps - period_ps / 2) / 1000.0;
     bus.core_sample = real'((3 * period_ps) / 10) / 1000.0;
-    bus.nand_phase = 1.7 + real'($urandom_range(999, 0)) / 1000.0;
+    bus.nand_period = nand_period_ns();
+    nand_ps = $rtoi(bus.nand_period * 1000.0 + 0.5);
+    bus.nand_high = real'(nand_ps / 2) / 1000.0;
+    bus.nand_low = real'(nand_ps - nand_ps / 2) / 1000.0;
+    bus.nand_sample = real'((3 * nand_ps) / 10) / 1000.0;
+    bus.nand_phase = real'((17 * nand_ps) / 100 + (nand_ps * $urandom_range(999, 0)) / 10000) / 1000.0;
     bus.clk_core = 1'b0;
     bus.clk_ctl = 1'b0;
     bus.clk_nand = 1'b0;
@@ -143,13 +150,13 @@ module vault_engine_tb;
         #(bus.nand_phase);
         forever begin
           bus.clk_nand = 1'b1;
-          #3.0;
+          #(bus.nand_sample);
           bus.sample_nand = 1'b1;
-          #2.0;
+          #(bus.nand_high - bus.nand_sample);
           bus.clk_nand = 1'b0;
-          #3.0;
+          #(bus.nand_sample);
           bus.sample_nand = 1'b0;
-          #2.0;
+          #(bus.nand_low - bus.nand_sample);
         end
       end
     join_none

@@ -13,6 +13,15 @@ package vault_tb_pkg;
     $display("[%0.1f ns] %s", $realtime, message);
   endfunction
 
+  // CLK_NAND PERIOD
+  // +nand_period_ns, 10 ns by default, in whole picoseconds as the bench clock runs it.
+  function automatic real nand_period_ns();
+    real period;
+    if (!$value$plusargs("nand_period_ns=%f", period))
+      period = 10.0;
+    return real'($rtoi(period * 1000.0 + 0.5)) / 1000.0;
+  endfunction
+
   // CHANNEL SINKS
   int ready_percent [CHANNELS];           // chance of ready in each clk_nand cycle
   real ready_low_until [CHANNELS];        // ready held low until this time
