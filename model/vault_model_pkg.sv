@@ -22,6 +22,8 @@ package vault_model_pkg;
   localparam bit [31:0] ID_VALUE = {16'h5645, VERSION, 8'(CHANNELS)};
   localparam bit [4:0] IRQ_BITS = 5'h1F;  // implemented bits of IRQ_STATUS and IRQ_ENABLE
   localparam int TAKE_TO_IRQ = 2;         // clk_ctl edges from a report's take edge to the rise of ctl_irq
+  localparam int START_EDGE = 18;         // clk_core edges from the first sample of power_fail high
+  localparam int COUNT_EVENT_DELAY = 2;   // clk_core edges from registering a read beat to its counts' event
 
   // SEC-DED COLUMNS
   function automatic bit [511:0] build_column_codes();
@@ -330,6 +332,17 @@ package vault_model_pkg;
     // dropped one sets neither.
     static function bit [4:0] vault_reset_irq(bit complete, bit kept);
       return kept ? vault_irq(complete) : 5'd0;
+    endfunction
+
+    // A kept vault start clears CONTROL.ARM, and a dropped one leaves it set.
+    static function bit start_reset_arm(bit kept);
+      return !kept;
+    endfunction
+
+    // The corrected and uncorrectable words of one read beat share its event edge, so a fall
+    // keeps both increments or neither.
+    static function bit [63:0] count_reset_values(int corrected, int uncorrectable, bit kept);
+      return kept ? {32'(uncorrectable), 32'(corrected)} : 64'd0;
     endfunction
 
     // THROUGHPUT GOAL

@@ -2207,6 +2207,12 @@ package vault_bench_pkg;
       return int'(kept);
     endfunction
 
+    function string side_word(bit on_ctl);
+      if (on_ctl)
+        return "on";
+      return "off";
+    endfunction
+
     function string outcome_mark(int kept);
       if (kept > 0)
         return "k";
@@ -2228,14 +2234,26 @@ package vault_bench_pkg;
     endtask
 
     // COMMAND EVENTS
-    // RESTORE with RESTORE_COUNT 0 ends right after the DFI entry, and an undisturbed CLEAR ends
-    // after its sweep; neither waits for clk_nand. Each trial is counted from the clk_ctl edge at
-    // which the command's write takes effect, where ctl_bvalid rises. Without a fall the trial
-    // measures the take edge from the rise of ctl_irq.
-    function string command_name(bit [31:0] command);
-      if (command == CONTROL_CLEAR)
-        return "CLEAR_DONE";
-      return "RESTORE_DONE";
+    // RESTORE with RESTORE_COUNT 0 ends right after the DFI entry, RESTORE with one page that no
+    // source sends ends in RESTORE_ERROR at its timeout, and an undisturbed CLEAR ends after its
+    // sweep; none waits for clk_nand. Each trial is counted from the clk_ctl edge at which the
+    // command's write takes effect, where ctl_bvalid rises. Without a fall the trial measures the
+    // take edge from the rise of ctl_irq.
+    function string event_name(bit [4:0] irq_bit);
+      case (irq_bit)
+        IRQ_CLEAR_DONE: return "CLEAR_DONE";
+        IRQ_RESTORE_ERROR: return "RESTORE_ERROR";
+        default: return "RESTORE_DONE";
+      endcase
+    endfunction
+
+    // STATUS at the end of a command event with no reset: the state, CLEAR_ABORTED and the cause.
+    function bit [11:0] event_status(bit [4:0] irq_bit);
+      case (irq_bit)
+        IRQ_CLEAR_DONE: return 12'(STATE_IDLE);
+        IRQ_RESTORE_ERROR: return {4'(CAUSE_MISSING), 4'd0, 4'(STATE_RESTORE_ERROR)};
+        default: return 12'(STATE_RESTORE_DONE);
+      endcase
     endfunction
 
     task command_report_trial(input bit [31:0] command, input bit [4:0] irq_bit, input bit with_fall,
@@ -2247,7 +2265,7 @@ package vault_bench_pkg;
       real fall_time;
       bit [31:0] value;
       bit [31:0] status;
-      what = command_name(command);
+      what = event_name(irq_bit);
       pulse_resets(1'b1, 1'b0, 1'b0, 8);
       core_cycles(4);
       reg_write(ADDR_IRQ_STATUS, {27'd0, IRQ_BITS});
@@ -2271,7 +2289,7 @@ package vault_bench_pkg;
         if (value != {27'd0, irq_bit})
           bench_fail($sformatf("%s: IRQ_STATUS %08h with no reset", what, value));
         reg_read(ADDR_STATUS, status);
-        if (status[3:0] != (command == CONTROL_CLEAR ? STATE_IDLE : STATE_RESTORE_DONE) || status[4])
+        if ((status[11:0] & 12'hF1F) != event_status(irq_bit))
           bench_fail($sformatf("%s: STATUS %08h with no reset", what, status));
         kept = 1;
         return;
@@ -2307,7 +2325,7 @@ package vault_bench_pkg;
         outcomes = {outcomes, outcome_mark(kept)};
       end
       bench_note($sformatf("%s: take edge %0d clk_core cycles after the write, falls %0d.5 to %0d.5 cycles from it: %s",
-                           command_name(command), int'(take_from_write / core_period), SWEEP_FIRST, SWEEP_LAST,
+                           event_name(irq_bit), int'(take_from_write / core_period), SWEEP_FIRST, SWEEP_LAST,
                            outcomes));
     endtask
 
@@ -2586,6 +2604,11 @@ package vault_bench_pkg;
       reg_write(ADDR_RESTORE_COUNT, 32'd0);
       reg_write(ADDR_RESTORE_TIMEOUT, 32'd0);
       command_report_sweep(CONTROL_RESTORE, IRQ_RESTORE_DONE);
+      reg_write(ADDR_RESTORE_COUNT, 32'd1);
+      reg_write(ADDR_RESTORE_TIMEOUT, 32'd20);
+      command_report_sweep(CONTROL_RESTORE, IRQ_RESTORE_ERROR);
+      reg_write(ADDR_RESTORE_COUNT, 32'd0);
+      reg_write(ADDR_RESTORE_TIMEOUT, 32'd0);
       command_report_sweep(CONTROL_CLEAR, IRQ_CLEAR_DONE);
       mark_report_sweep();
       reg_write(ADDR_IRQ_ENABLE, 32'd0);
@@ -3900,6 +3923,185 @@ package vault_bench_pkg;
                            what, int'(take_from_release / core_period), SWEEP_FIRST, SWEEP_LAST, outcomes));
     endtask
 
+    // VAULT START AGAINST A CORE RESET
+    // The bench raises power_fail 0.2 ns after a bench edge, so the next clk_core edge is the first
+    // to sample it high, and the start edge follows from the interface's schedule. The rise is
+    // moved by a cycle where needed to put the start edge on or off a clk_ctl edge. power_fail
+    // falls with rst_core_n, so no second vault starts after the reset. A kept start has cleared
+    // CONTROL.ARM, and a dropped one leaves it set.
+    task start_report_trial(input bit event_on_ctl, input real fall_from_take, output int kept);
+      real event_edge;
+      real take;
+      real fall_time;
+      bit [31:0] value;
+      bit arm;
+      string what;
+      what = {"vault start, event edge ", side_word(event_on_ctl), " a clk_ctl edge"};
+      pulse_resets(1'b1, 1'b0, 1'b0, 8);
+      core_cycles(4);
+      reg_write(ADDR_CONTROL, CONTROL_ARM);
+      @(posedge bus.sample_core);
+      event_edge = bus.last_core_edge + real'(1 + START_EDGE) * core_period;
+      if (on_ctl_edge(event_edge) != event_on_ctl) begin
+        @(posedge bus.sample_core);
+        event_edge += core_period;
+      end
+      take = event_edge + real'(vault_model::take_delay(event_on_ctl)) * core_period;
+      fall_time = take + fall_from_take;
+      bus.power_fail_drive = 1'b1;
+      power_fail_time = $realtime;
+      #(fall_time - $realtime);
+      bus.power_fail_drive = 1'b0;
+      pulse_resets(1'b1, 1'b0, 1'b0, 8);
+      core_cycles(4);
+      ctl_cycles(2);
+      reg_read(ADDR_CONTROL, value);
+      arm = value[0];
+      kept = judge_fall(what, fall_from_take, arm == vault_model::start_reset_arm(1'b1),
+                        arm == vault_model::start_reset_arm(1'b0), $sformatf("CONTROL.ARM %0d", arm));
+      reg_expect(ADDR_STATUS, 32'd0, 32'hF, {what, ": state after the core reset"});
+    endtask
+
+    task start_report_sweep();
+      int kept;
+      string outcomes;
+      for (int phase = 0; phase < 2; phase++) begin
+        outcomes = "";
+        for (int step = SWEEP_FIRST; step <= SWEEP_LAST; step++) begin
+          start_report_trial(phase == 0, (real'(step) + 0.5) * core_period, kept);
+          outcomes = {outcomes, outcome_mark(kept)};
+        end
+        bench_note($sformatf("vault start, event edge %s a clk_ctl edge: falls %0d.5 to %0d.5 cycles from the take edge: %s",
+                             side_word(phase == 0), SWEEP_FIRST, SWEEP_LAST, outcomes));
+      end
+      reg_write(ADDR_CONTROL, 32'd0);
+    endtask
+
+    // SEC-DED COUNTS AGAINST A CORE RESET
+    // Line 0 of the region's first page holds a corrected word and an uncorrectable one in the
+    // same read beat, so both counts share one event edge. The bench finds the beat at the port,
+    // as the clk_core edge at which dfi_rddata_valid is high with a nonzero syndrome, with the DRAM
+    // latency held fixed. A trial without a fall measures that edge from the first edge that
+    // samples power_fail high, and the later trials move the rise by a cycle where needed to put
+    // the event edge on or off a clk_ctl edge. Both counts must read 1 or both 0.
+    localparam int COUNT_LATENCY = 4;       // DRAM read latency in the count trials
+
+    task count_report_trial(input bit with_fall, input bit event_on_ctl, input real fall_from_take,
+                            inout real beat_from_rise, output int kept);
+      string what;
+      real rise_edge;
+      real beat_edge;
+      real event_edge;
+      real take;
+      real fall_time;
+      bit watching;
+      bit [31:0] corrected;
+      bit [31:0] uncorrectable;
+      bit [63:0] counts;
+      what = {"SEC-DED counts, event edge ", side_word(event_on_ctl), " a clk_ctl edge"};
+      pulse_resets(1'b1, 1'b0, 1'b0, 8);
+      core_cycles(4);
+      reg_write(ADDR_CORRECTED_COUNT, 32'd0);
+      reg_write(ADDR_UNCORRECTABLE_COUNT, 32'd0);
+      clear_sink_state();
+      reg_write(ADDR_CONTROL, CONTROL_ARM);
+      @(posedge bus.sample_core);
+      rise_edge = bus.last_core_edge + core_period;
+      event_edge = rise_edge + beat_from_rise + real'(COUNT_EVENT_DELAY) * core_period;
+      if (with_fall && on_ctl_edge(event_edge) != event_on_ctl) begin
+        @(posedge bus.sample_core);
+        rise_edge += core_period;
+        event_edge += core_period;
+      end
+      take = event_edge + real'(vault_model::take_delay(event_on_ctl)) * core_period;
+      fall_time = take + fall_from_take;
+      bus.power_fail_drive = 1'b1;
+      power_fail_time = $realtime;
+      beat_edge = -1.0;
+      watching = 1'b1;
+
+      // The DRAM model drives each beat 0.3 of a period after an edge, so it is steady at the next.
+      fork
+        while (watching && beat_edge < 0.0) begin
+          @(posedge bus.clk_core);
+          if (bus.dfi_rddata_valid === 1'b1 && bus.rst_core_n === 1'b1) begin
+            bit [63:0] data;
+            if (vault_model::secded_decode(bus.dfi_rddata[71:0], data) != 0
+                || vault_model::secded_decode(bus.dfi_rddata[143:72], data) != 0)
+              beat_edge = $realtime;
+          end
+        end
+        begin
+          if (!with_fall) begin
+            #(rise_edge + 400.0 * core_period - $realtime);
+            if (beat_edge < 0.0)
+              fatal("SEC-DED counts: no read beat with an error within 400 cycles of the first sample of power_fail");
+            beat_from_rise = beat_edge - rise_edge;
+          end else begin
+            #(fall_time - $realtime);
+            bus.power_fail_drive = 1'b0;
+            pulse_resets(1'b1, 1'b0, 1'b0, 8);
+          end
+          watching = 1'b0;
+        end
+      join
+      bus.power_fail_drive = 1'b0;
+      if (with_fall && beat_edge >= 0.0 && to_ps(beat_edge - rise_edge) != to_ps(beat_from_rise))
+        bench_fail($sformatf("%s: the read beat came %0.1f ns from the measured one", what,
+                             beat_edge - rise_edge - beat_from_rise));
+      if (with_fall && beat_edge < 0.0 && fall_time > rise_edge + beat_from_rise + 1.0)
+        bench_fail($sformatf("%s: no read beat with an error before the fall", what));
+      core_cycles(4);
+      ctl_cycles(2);
+      reg_read(ADDR_CORRECTED_COUNT, corrected);
+      reg_read(ADDR_UNCORRECTABLE_COUNT, uncorrectable);
+      counts = {uncorrectable, corrected};
+      if (!with_fall) begin
+        if (counts != vault_model::count_reset_values(1, 1, 1'b1))
+          bench_fail($sformatf("SEC-DED counts with no reset: CORRECTED_COUNT %0d and UNCORRECTABLE_COUNT %0d, 1 and 1 expected",
+                               corrected, uncorrectable));
+        kept = 1;
+        return;
+      end
+      kept = judge_fall(what, fall_from_take, counts == vault_model::count_reset_values(1, 1, 1'b1),
+                        counts == vault_model::count_reset_values(1, 1, 1'b0),
+                        $sformatf("CORRECTED_COUNT %0d and UNCORRECTABLE_COUNT %0d", corrected, uncorrectable));
+      reg_expect(ADDR_STATUS, 32'd0, 32'hF, {what, ": state after the core reset"});
+    endtask
+
+    task count_report_sweep(input bit [15:0] region);
+      budget_t budget;
+      real beat_from_rise;
+      int kept;
+      string outcomes;
+      budget = ample_budget(32'h0000_7600);
+      write_budget(budget);
+      read_seq_base = budget.seq_base;
+      inject_error(region, 0, 0, 0, 72'd1 << 17);
+      inject_error(region, 0, 0, 1, (72'd1 << 5) | (72'd1 << 40));
+      read_latency_min = COUNT_LATENCY;
+      read_latency_max = COUNT_LATENCY;
+      beat_from_rise = 0.0;
+      count_report_trial(1'b0, 1'b0, 0.0, beat_from_rise, kept);
+      bench_note($sformatf("SEC-DED counts: error beat registered %0d clk_core cycles after power_fail is first sampled",
+                           int'(beat_from_rise / core_period)));
+      for (int phase = 0; phase < 2; phase++) begin
+        outcomes = "";
+        for (int step = SWEEP_FIRST; step <= SWEEP_LAST; step++) begin
+          count_report_trial(1'b1, phase == 0, (real'(step) + 0.5) * core_period, beat_from_rise, kept);
+          outcomes = {outcomes, outcome_mark(kept)};
+        end
+        bench_note($sformatf("SEC-DED counts, event edge %s a clk_ctl edge: falls %0d.5 to %0d.5 cycles from the take edge: %s",
+                             side_word(phase == 0), SWEEP_FIRST, SWEEP_LAST, outcomes));
+      end
+      pulse_resets(1'b1, 1'b0, 1'b0, 8);
+      read_latency_min = 2;
+      read_latency_max = 12;
+      inject_error(region, 0, 0, 0, 72'd0);
+      inject_error(region, 0, 0, 1, 72'd0);
+      reg_write(ADDR_CONTROL, 32'd0);
+    endtask
+
     // CLK_CTL RESET IN A TRUNCATED VAULT
     // Bit 4 and its enable are set before each reset, so the reset must clear both. The first
     // reset falls in the first data pages and the second in the manifest. The accesses after each
@@ -3997,6 +4199,10 @@ package vault_bench_pkg;
       drain_marks();
       vault_report_sweep(failing_budget(32'h0000_7500), 1'b0);
       reg_write(ADDR_IRQ_ENABLE, 32'd0);
+
+      // CORE RESET AGAINST THE VAULT START AND THE SEC-DED COUNTS
+      start_report_sweep();
+      count_report_sweep(vault_model::region_of(0, 9'h000, 3));
     endtask
 
     // WATCHDOG
