@@ -775,7 +775,9 @@ test-sim-clocking:
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_COPIES := $(BUILD)/sim/bench_copies
 BENCH_CASES := one:resets,nand_resets,stalls three:resets,nand_resets,stalls open:resets,nand_resets,stalls \
-  leak:resets,nand_resets,stalls report_without_core_reset:truncated_reset,regs truncated_bit_never_set:truncated_irq
+  leak:resets,nand_resets,stalls report_without_core_reset:truncated_reset,regs truncated_bit_never_set:truncated_irq \
+  restore_error_kept_in_core_reset:regs vault_start_kept_in_core_reset:truncated_reset \
+  corrected_count_kept_in_core_reset:truncated_reset
 
 .PHONY: test-bench-cases run-bench-copy
 test-bench-cases:
