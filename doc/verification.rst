@@ -33,7 +33,8 @@ Testbench
        format, expected data pages and manifest for a list of regions, DRAM
        contents with injected bit errors, the 40-bit budget, restore writes,
        the ID, the take edge of a core event's report and the outcome of a
-       ``rst_core_n`` fall against it
+       ``rst_core_n`` fall against it, the throughput goal for the
+       ``clk_nand`` period
    * - ``tb/vault_tb_pkg.sv``
      - state shared by the models: received pages, channel sources, DRAM
        write log, expected ECC counts, the error count
@@ -56,7 +57,8 @@ Testbench
 The bench drives and samples each domain 30% of a period after the DUT's
 clock edge, so no input changes at an edge. ``clk_core`` follows
 ``+period_ns``, ``clk_ctl`` is exactly twice that period with aligned edges,
-and ``clk_nand`` runs at 10.0 ns with a drawn phase. Every run starts with
+and ``clk_nand`` follows ``+nand_period_ns`` (10 ns when it is not given)
+with a drawn phase (clk_nand period, below). Every run starts with
 all three resets held for the minimum of 8 ``clk_core`` periods, and judges
 no output before the reset has acted, so the runs also hold from a random
 start state. At power-up the reset pins fall while ``test_mode`` is still
@@ -73,6 +75,61 @@ time.
 The runs are selected by ``+test=NAME`` and listed in ``design.json``. A run
 ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the cause and stops
 with an error.
+
+clk_nand period
+---------------
+
+The same twelve runs serve both speed grades, so the bench takes the
+``clk_nand`` period from ``+nand_period_ns``, rounded to 1 ps. Every bench
+time that rests on ``clk_nand`` is a fraction or a multiple of that period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - time
+     - rule
+     - at 10 ns and 7.5 ns
+   * - high and low phases
+     - half a period each
+     - 5.0 and 3.75 ns
+   * - sample and drive point of the channel models
+     - 30% of a period after each edge
+     - 3.0 and 2.25 ns
+   * - first edge (drawn once a run)
+     - 17% to 27% of a period after 0
+     - 1.7 to 2.7 ns, 1.275 to 2.025 ns
+   * - next edge in the ``ch_rx_ready`` check after a core reset
+     - one period after the last edge
+     -
+   * - lead of the eight ``rst_core_n`` releases in ``resets``
+     - 6% of a period plus eighths of a period
+     - 0.6 to 9.35 ns, 0.45 to 7.01 ns
+   * - offset of the eight ``rst_nand_n`` pulses in ``nand_resets``
+     - eighths of a period
+     - 1.25 and 0.94 ns steps
+   * - the three resets in a vault in ``resets``
+     - 31% of a period after a bench edge
+     - 3.1 and 2.325 ns
+   * - ``scan_en`` in a clk_nand capture
+     - 0.4 of a period after an edge
+     - 4.0 and 3.0 ns
+   * - release edge of a held last beat in ``truncated_reset``
+     - whole periods after a seen edge, and the sink's ready one period
+       before it
+     -
+   * - throughput goal per channel (``workload``)
+     - data rate with two idle beats a page, rounded down to 0.5 MB/s
+     - 197.5 and 263.5 MB/s
+
+Cycle counts of ``clk_nand`` (waits, beat counts and capture edges) follow
+the clock itself. Timeouts in nanoseconds are upper bounds that a shorter
+period only makes easier to meet, so they stay.
+
+At 10 ns every run gives the same log as before the plusarg, line for line
+in the four-state simulator apart from the first line, which now names the
+``clk_nand`` period. The workload still measures 791.5 MB/s there and
+791.6 MB/s in the simulator that sign-off uses.
 
 What is checked
 ---------------
@@ -121,8 +178,9 @@ Runs
      - Four regions (16 pages per channel) with every ``ch_tx_ready`` high
        and an ample budget. Prints ``FIGURE vault_mbps``, DRAM data bytes in
        data pages over the time from the first to the last data beat, and
-       ``FIGURE channels``, and fails below 197.5 MB/s per channel. It also
-       gives the activity for power.
+       ``FIGURE channels``, and fails below the goal per channel (197.5 MB/s
+       at 10 ns, 263.5 MB/s at 7.5 ns). It also gives the activity for
+       power.
      - R1, R12
    * - ``marks``
      - Marks to one word and to one bit in consecutive cycles, two
@@ -184,9 +242,10 @@ Runs
        addresses, read-only writes, W1 and W1C bits without their strobe,
        ``ctl_irq``, counter clears, a clearing write in a stream of marks, a
        read and a write of one register in one cycle, and a W1C write swept
-       across the cycle of the CLEAR_DONE event. ID 0x5645_0304. Then
-       ``rst_core_n`` swept across the reports of RESTORE_DONE, CLEAR_DONE
-       and MARK_COUNT (Release 4.0 bench).
+       across the cycle of the CLEAR_DONE event. ID 0x5645_0404. Then
+       ``rst_core_n`` swept across the reports of RESTORE_DONE,
+       RESTORE_ERROR, CLEAR_DONE and MARK_COUNT (Release 4.0 bench, Release
+       4.1 bench).
      -
    * - ``resets``
      - From a random start state. Each reset alone at the minimum length, then
@@ -464,6 +523,10 @@ Limits
 - After ``rst_nand_n`` during a vault, the number of groups charged again is
   not fixed, so ENERGY_LEFT is only required to be at most the value
   without repeats.
+- The SEC-DED sweep fixes the DRAM model's read latency through
+  ``read_latency_min`` and ``read_latency_max`` in ``tb/vault_tb_pkg.sv``.
+  A DRAM model that draws its latency some other way must keep that
+  control, or the sweep cannot place its falls.
 
 Mutants that survive
 ====================
@@ -1244,6 +1307,26 @@ A vault with no dirty region is the longest trial (about 40 us of simulated
 time), because the walker scans all 2,048 directory words before the
 manifest, so the complete vault's sweep takes most of the added time.
 
+Release 4.1's sweeps add 19 us of simulated time to ``regs`` and 64 us to
+``truncated_reset``. In sign-off's bench check the twelve runs then took
+21.9 s together (``rtl_simulation_s``, four runs at a time), against the
+bound of 40 s. That figure moves by several seconds with the machine's
+load (33.4 s for the bench before the change on a busier machine), so we
+also ran each run of sign-off's build alone on one processor, the best of
+three, before and after:
+
+====================  ==========  ==========
+run                   before (s)  after (s)
+====================  ==========  ==========
+``regs``              0.79        0.86
+``truncated_reset``   1.65        1.97
+the other ten         16.78       16.57
+all twelve            19.22       19.40
+====================  ==========  ==========
+
+The other ten runs did not change, so their difference is the spread of the
+measurement.
+
 Release 2.1 bench
 =================
 
@@ -1285,7 +1368,8 @@ and clears it, so the old runs cover the bit too. Two runs are added:
        raises ``ctl_irq``. A read and a write of IRQ_ENABLE are presented in
        the first cycle after each reset ends; the read returns 0 and the
        write takes effect. Then ``rst_core_n`` swept across the end of a
-       complete and of a truncated vault (Release 4.0 bench).
+       complete and of a truncated vault (Release 4.0 bench), the vault
+       start and the SEC-DED counts (Release 4.1 bench).
 
 Not tested: a vault that ends while ``rst_ctl_n`` is asserted, and
 ``rst_core_n`` alone with bit 4 set. A ``rst_core_n`` against a vault's
@@ -1509,3 +1593,195 @@ and VAULT_TRUNCATED together. A fall between the vault's end and T drops
 the event there too, as in release 4.0. The interface's remark on releases
 2.1 to 3.1 (Vault truncated) places the fault between the vault's end and
 the VAULT_DONE edge, which is wider than what 3.1 does.
+
+Release 4.1 bench
+=================
+
+Release 4.1 adds the ``clk_nand`` plusarg (clk_nand period) and sweeps
+``rst_core_n`` across the three reports that the release 4.0 bench left
+out: RESTORE_ERROR, the vault start and the SEC-DED counts. Each sweep is
+release 4.0's, with eight falls at T + (k + 0.5) ``clk_core`` periods for
+k = -5 to 2, and the model gives the outcome of each fall by the rules of
+the interface (Reports from the core). Every check of the release 4.0
+bench stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - case
+     - run
+     - sequence and check
+   * - RESTORE_ERROR
+     - ``regs``
+     - A restore of one page with RESTORE_TIMEOUT 20 and no page offered,
+       which stops with cause 4 once the DFI entry and the timeout have
+       passed. IRQ_STATUS must hold RESTORE_ERROR alone or nothing, and
+       the trial without a fall must end in RESTORE_ERROR with cause 4.
+   * - vault start
+     - ``truncated_reset``
+     - ARM is set and ``power_fail`` raised, with the start edge on a
+       ``clk_ctl`` edge and then off one. CONTROL.ARM must read 0 when the
+       start is kept and 1 when it is dropped, and STATUS must read IDLE
+       after the reset. ``power_fail`` falls with ``rst_core_n``, so that
+       no vault starts after the reset.
+   * - SEC-DED counts
+     - ``truncated_reset``
+     - A vault of one region whose first line holds a word with one
+       flipped data bit and, in the same read beat, a word with two. The
+       two increments share one event edge, so CORRECTED_COUNT and
+       UNCORRECTABLE_COUNT must both read 1 or both 0. The event edge is
+       placed on a ``clk_ctl`` edge and then off one.
+
+Each case finds its take edge from the ports:
+
+- RESTORE_ERROR as RESTORE_DONE, from the ``clk_ctl`` edge at which the
+  command's write takes effect.
+- The vault start as MARK_COUNT, since the bench knows the event edge. It
+  raises ``power_fail`` 0.2 ns after a bench edge, so the next
+  ``clk_core`` edge is edge 0 of the interface's schedule (Marks and the
+  vault) and the start edge is edge 18. The rise is moved by one cycle
+  where that is needed to put the start edge on the wanted side.
+- The SEC-DED counts from the read beat. At every ``clk_core`` edge the
+  bench decodes the DFI read data that the edge registers and takes the
+  first beat with a nonzero syndrome. The event edge is two edges later.
+  The DRAM model's read latency is held at 4 cycles in these trials, so
+  the beat comes at a fixed edge after edge 0, which a trial without a
+  fall measures (120 cycles). A later trial fails if the beat comes
+  anywhere else, or does not come although the fall is later.
+
+On the present RTL every sweep gives the expected pattern:
+
+=========================================  =======================================  ==========
+event                                      T                                        outcomes
+=========================================  =======================================  ==========
+RESTORE_ERROR                              98 cycles after the write takes effect   -----kkk
+vault start, on a ``clk_ctl`` edge         2 cycles after the start edge            -----kkk
+vault start, off a ``clk_ctl`` edge        3 cycles after the start edge            -----kkk
+SEC-DED counts, on a ``clk_ctl`` edge      2 cycles after the event edge            -----kkk
+SEC-DED counts, off a ``clk_ctl`` edge     3 cycles after the event edge            -----kkk
+=========================================  =======================================  ==========
+
+The same came from ``regs`` and ``truncated_reset`` in the simulator that
+sign-off uses from random start states (``+verilator+rand+reset+2``, seeds
+1 to 16 at 10 ns and 1 to 8 at 7.5 ns), and from seed 1 in the four-state
+simulator at both periods. The netlist runs were not made.
+
+Seen to fail
+------------
+
+Each case was run on a copy of the RTL with a patch from ``tests/cases``
+that keeps one bit of the report through a core reset. The bench without
+the release 4.1 sweeps passes all twelve runs on each copy, in the
+four-state simulator. With the sweeps each copy fails, in the four-state
+simulator and in sign-off's build, with the same lines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - patch
+     - run
+     - first failing line, and the outcomes
+   * - ``restore_error_kept_in_core_reset.patch``
+     - ``regs``
+     - ``RESTORE_ERROR: fall -20.0 ns from the take edge left IRQ_STATUS
+       00000004, expected the event dropped``, outcomes ``---kkkkk``
+   * - ``vault_start_kept_in_core_reset.patch``
+     - ``truncated_reset``
+     - ``vault start, event edge on a clk_ctl edge: fall -6.7 ns from the
+       take edge left CONTROL.ARM 0, expected the event dropped``,
+       outcomes ``----kkkk`` on and ``---kkkkk`` off a ``clk_ctl`` edge
+   * - ``corrected_count_kept_in_core_reset.patch``
+     - ``truncated_reset``
+     - ``SEC-DED counts, event edge on a clk_ctl edge: fall -6.7 ns from
+       the take edge left CORRECTED_COUNT 6 and UNCORRECTABLE_COUNT 0,
+       neither the event nor nothing``, outcomes ``----xxkk`` and
+       ``---xxxkk``
+
+The corrected count's patch keeps the count in the report while the reset
+lasts, so the ``clk_ctl`` side takes it at every edge of the reset, and the
+uncorrectable count, which keeps its reset, is dropped. The three copies
+are in ``make test-bench-cases``, which catches all nine. The report
+without its core reset is now also caught by the three new sweeps, which
+find the event kept for every fall after its event edge (``----kkkk`` on a
+``clk_ctl`` edge, ``---kkkkk`` off one).
+
+Speed grade 2
+-------------
+
+The twelve runs were also made with ``+nand_period_ns=7.5`` on the present
+RTL, seed 1, as a measurement. No sign-off configuration runs them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - run
+     - four-state
+     - sign-off's build
+     - first failing line
+   * - ``workload``
+     - pass
+     - pass
+     -
+   * - ``marks``
+     - fail
+     - pass
+     - ``ch_rx_ready 1111 for the clk_nand edge at 412164.000 ns, before the
+       clk_core reset ends at 412164.029 ns``
+   * - ``budget``, ``restore``, ``ecc``, ``nand_resets``, ``truncated_irq``
+     - pass
+     - pass
+     -
+   * - ``clear``
+     - pass
+     - fail
+     - ``ch_rx_ready 1111 for the clk_nand edge at 320806.305 ns, before the
+       clk_core reset ends at 320806.313 ns``
+   * - ``stalls``
+     - fail
+     - pass
+     - ``ch_rx_ready 1111 for the clk_nand edge at 235914.000 ns, before the
+       clk_core reset ends at 235915.102 ns``
+   * - ``regs``
+     - fail
+     - pass
+     - ``ch_rx_ready 1111 for the clk_nand edge at 175996.500 ns, before the
+       clk_core reset ends at 175996.600 ns``
+   * - ``resets``
+     - fail
+     - fail
+     - ``ch_rx_ready 1111 for the clk_nand edge at 11439.000 ns, before the
+       clk_core reset ends at 11440.714 ns`` (four-state)
+   * - ``truncated_reset``
+     - fail
+     - pass
+     - ``ch_rx_ready 1111 for the clk_nand edge at 141384.000 ns, before the
+       clk_core reset ends at 141384.132 ns``
+
+Every failure is this one check, and every sweep, scenario and page check
+passes. The check holds ``ch_rx_ready`` low at every ``clk_nand`` edge
+before the second ``clk_core`` edge after ``rst_core_n`` rises, because
+the core half of each receive FIFO is in reset until then. In the RTL the
+``clk_nand`` half leaves reset through its own two-flop synchronizer on the
+second ``clk_nand`` edge after the pin rises, and ``ch_rx_ready`` rises at
+the next. The first edge that can take a beat is then more than three
+periods after the rise: 30 ns at 10 ns, later than the second ``clk_core``
+edge (26.7 ns at most), but 22.5 ns at 7.5 ns. Over the runs above and
+eight random starts of ``regs`` and ``truncated_reset`` the 29 failures
+came 0.001 to 2.7 ns early, and which run shows one depends on the drawn
+phase. This is a shortfall of the design at 7.5 ns, not of the bench, and
+it stays listed. One more stage on that synchronizer would put the first
+such edge more than four periods (30 ns) after the rise.
+
+The workload gives 1,054.8 MB/s in the four-state simulator and
+1,055.7 MB/s in sign-off's build (1,054.9 to 1,055.7 MB/s over eight
+random starts), 263.7 to 263.9 MB/s per channel against the goal of
+263.5. From the second page to the sixteenth every channel sends its
+pages back to back with no idle beat (one page every 7,755 ns). The first
+page of each channel waits 33 to 58 beats for its first lines from the
+DRAM (15 to 42 at 10 ns), and the figure, which starts at the first data
+beat, includes those waits. The manifest follows 45 beats after the last
+data page.
+
