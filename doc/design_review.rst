@@ -759,8 +759,9 @@ table. Where the fix is a layout run, the run is r27 or r28.
        event, so the case cannot arise. The margin that kept it out of
        reach was measured there: the second vault's manifest opens 93 to
        94 clk_core cycles after the first vault's VAULT_DONE edge, 84 of
-       them the DRAM entry.
-     - The ``truncated_irq`` run's next-vault case (release 4.0).
+       them the DRAM entry. Release 4.1's tCKESR of 4 cycles adds 2: 95 to
+       96 cycles.
+     - The ``truncated_irq`` run's next-vault case (releases 4.0 and 4.1).
    * - E5
      - Hold: no buffer can be added, the spare registers' scan hops and the
        re-routed leaf and data nets could push padded ends below 0.

@@ -1832,17 +1832,19 @@ seeds:
 port sign after the first vault's VAULT_DONE edge           ``clk_core`` cycles
 ==========================================================  ======================
 ``dfi_cke`` falls (the first vault's self-refresh entry)    7
-``dfi_cke`` rises (the second vault's DRAM entry)           9
-FIRST_SEQ reads the second vault's SEQ_BASE                 after 92, by 94
-the second manifest's first beat on ``ch_tx``               97.7 to 98.2
+``dfi_cke`` rises (the second vault's DRAM entry)           11
+FIRST_SEQ reads the second vault's SEQ_BASE                 after 94, by 96
+the second manifest's first beat on ``ch_tx``               99.5 to 100.2
 ==========================================================  ======================
 
-The second vault so opens its manifest 93 or 94 ``clk_core`` cycles after
-the first vault's VAULT_DONE edge, and 95 or 96 after its take edge. Of
+The second vault so opens its manifest 95 or 96 ``clk_core`` cycles after
+the first vault's VAULT_DONE edge, and 97 or 98 after its take edge. Of
 these, about 84 cycles are the DRAM entry from the rise of ``dfi_cke``,
-against the plan's estimate of about 70, and 9 are the first vault's
+against the plan's estimate of about 70, and 11 are the first vault's
 self-refresh entry and tCKESR. Each run prints its own bracket, which is
-6 to 8 cycles wide.
+6 to 8 cycles wide. These are release 4.1's figures (24 seeds, four-state,
+commit 1130a92). Release 4.0, with tCKESR at 2 cycles, gave 2 cycles less
+at every row from ``dfi_cke``'s rise: 9, after 92 by 94, and 97.7 to 98.2.
 
 Seen to fail
 ------------
