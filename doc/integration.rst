@@ -17,6 +17,41 @@ r34), 2.0 and 2.1 are built from their own commits (r25, ad98f5a, and r28,
 f07d9b7), and their notes are in those commits. None is signed off (see
 Known weaknesses).
 
+Release 4.1
+===========
+
+Release 4.1 has release 4.0's ports, floorplan, constraints and flow, and
+sets every DDR4 spacing of the sequencer at the standard's minimum for the
+part that the interface names (Timing). For the DRAM, the PHY and software:
+
+- The DRAM is 8 Gb DDR4 of width x8 or x4 and speed bin DDR4-2400U or
+  faster, in DLL-off mode at a case temperature of 0 to 85 C. A denser part
+  needs a longer tRFC and tXS than the block gives.
+- PREA comes 4 cycles or more after a READ (tRTP, was 2), CKE rises 4
+  cycles or more after SRE (tCKESR, was 2), a fifth ACT 20 cycles or more
+  after the first of four (tFAW, was 16), and PRE 15 cycles or more after a
+  WRITE (tWR from the burst's end, was 9). Releases 1.0 to 4.0 broke the
+  first, second and fourth in operation (design review, S3).
+- MR0 is written with opcode 0x0004, CAS latency 10, the one latency that
+  DLL-off mode must support (was 0x0014, CL 12). The PHY's read path must
+  be set for CL 10 and CWL 9. The DFI timing of the read and write enables
+  is unchanged.
+- The block writes MR1, MR0 and MR2 only. The DRAM must enter the
+  self-refresh that the block takes over with its DLL already off, as the
+  standard's switch from DLL on to DLL off requires, and MR3 to MR6 must
+  hold the settings that the interface's values table gives. The block
+  never stops the DRAM clock, so the PHY meets tCKSRE and tCKSRX if it
+  stops it.
+- A second vault that follows a first opens its manifest 2 cycles later,
+  95 to 96 clk_core cycles after the first VAULT_DONE edge. At each
+  refresh and row change a vault waits up to 2 cycles more and a restore up
+  to 6. The vault's rate is unchanged.
+- ID reads 0x5645_0404 (version 4). Nothing else in the register map
+  changes.
+- Pins, the outline, the port budgets and the test protocol are release
+  4.0's. The clock latencies move by the layout's own figures (Clocks).
+- The hand-off views are written from 4.1's database.
+
 Release 4.0
 ===========
 
