@@ -1,4 +1,4 @@
-r45: speed grade 2 measured on release 4.1
+r46: speed grade 2 measured on release 4.1
 ===========================================
 
 Grade 2 runs ``clk_nand`` at 7.5 ns and keeps the other clocks. It was
