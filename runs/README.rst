@@ -443,6 +443,24 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 521,690
+   * - r43
+     - be6fb9a
+     - final layout, slack and clock checks (release 4.1's RTL)
+     - +0.220
+     - 0
+     - +0.102
+     - none
+     - not run
+     - 522,003
+   * - r44
+     - 1130a92
+     - full sign-off (release 4.1, superseded by r45)
+     - +0.220
+     - 0
+     - +0.102
+     - none
+     - 0
+     - 522,003
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -463,7 +481,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r35_dfi_output_paths.rst``, ``r36_hold_buffers.rst``,
 ``r37_release_3_1_layouts.rst``, ``r38_release_3_1.rst``,
 ``r39_functional_change_layout.rst``, ``r40_release_4_0.rst``,
-``r41_far_runs.rst``, ``r42_release_4_0.rst``.
+``r41_far_runs.rst``, ``r42_release_4_0.rst``,
+``r43_ddr4_fix_layout.rst``, ``r44_release_4_1_attempt.rst``.
 ``signoff.csv`` holds the main figures of r42 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
