@@ -1970,6 +1970,44 @@ package vault_bench_pkg;
       finish_restore(pages, 0, 32'h0003_0004, 300000.0, 1'b1);
     endtask
 
+    // CLK_NAND RESETS AGAINST THE RESTORE WRITES
+    // Each pulse falls a stepped number of clk_core cycles after the first DFI WRITE that follows
+    // the previous pulse, so that across the steps some pulse meets a WRITE that the sequencer has
+    // taken but not yet issued. No page is written whole within the steps, so every pulse sends the
+    // sources back to the same pages.
+    localparam int RESET_ON_WRITE_STEPS = 16;
+
+    task wait_dfi_write(input real timeout_ns);
+      real deadline;
+      deadline = $realtime + timeout_ns;
+      do begin
+        @(posedge bus.sample_core);
+        if ($realtime > deadline)
+          fatal("no DFI WRITE within the wait");
+      end while (!(bus.dfi_cke === 1'b1 && bus.dfi_cs_n === 1'b0 && bus.dfi_act_n === 1'b1
+                   && bus.dfi_address[16:14] === 3'b100));
+    endtask
+
+    task scenario_restore_reset_on_write();
+      vault_page pages [$];
+      int rewinds_before;
+      scenario("restore_reset_on_write");
+      clear_sources();
+      build_restore_pages(16'h5A40, 32'h0003_1000, 8, 64'h21, pages);
+      start_restore(32'h0003_1000, 8, 32'd0);
+      queue_restore_pages(pages);
+      rewinds_before = rx_rewinds;
+      for (int step = 0; step < RESET_ON_WRITE_STEPS; step++) begin
+        wait_dfi_write(60000.0);
+        core_cycles(step);
+        pulse_resets(1'b0, 1'b0, 1'b1, 8);
+      end
+      if (rx_rewinds - rewinds_before < RESET_ON_WRITE_STEPS)
+        bench_fail($sformatf("%0d source rewinds for %0d clk_nand resets during the restore writes",
+                             rx_rewinds - rewinds_before, RESET_ON_WRITE_STEPS));
+      finish_restore(pages, 0, 32'h0003_1008, 300000.0, 1'b1);
+    endtask
+
     // ECC
     function void inject_error(bit [15:0] region, int page, int line, int position, bit [71:0] flips);
       dram_error_mask[vault_model::word_key(vault_model::line_key(region, 4'(page), 5'(line)), position)] = flips;
@@ -3373,6 +3411,9 @@ package vault_bench_pkg;
       finish_restore(ordered, 0, budget.seq_base + ordered.size(), 800000.0, 1'b1);
       if (rx_rewinds == 0)
         bench_fail("the clk_nand reset in restore cut no page");
+
+      // CLK_NAND RESETS AGAINST THE RESTORE WRITES
+      scenario_restore_reset_on_write();
 
       // CLK_NAND CAPTURES FROM RESET
       test_mode_nand_captures();
