@@ -803,7 +803,7 @@ BENCH_CASES := one:resets,nand_resets,stalls three:resets,nand_resets,stalls ope
   ddr4_tckesr_2:truncated_irq ddr4_write_pre_9:restore,ecc,stalls,nand_resets \
   ddr4_mr0_cl_12:workload,marks,budget,restore,ecc,clear,stalls,regs,resets,nand_resets,truncated_irq,truncated_reset \
   restore_error_kept_in_core_reset:regs vault_start_kept_in_core_reset:truncated_reset \
-  corrected_count_kept_in_core_reset:truncated_reset
+  corrected_count_kept_in_core_reset:truncated_reset abort_keeps_write_mask:nand_resets
 
 .PHONY: test-bench-cases run-bench-copy
 test-bench-cases:
