@@ -272,9 +272,10 @@ Runs
        beat on channel 0 and stepped by 1.25 ns across a ``clk_nand``
        period. Every page must still arrive, sent again with its own
        sequence number. The flash copy, repeats included, is then restored,
-       with one more ``rst_nand_n`` pulse in the middle. Then clk_nand
-       captures from reset, followed by clk_core captures (Test mode in the
-       main bench).
+       with one more ``rst_nand_n`` pulse in the middle, and the case
+       ``restore_reset_on_write`` (sixteen pulses stepped across the DFI
+       WRITEs of a restore). Then clk_nand captures from reset, followed by
+       clk_core captures (Test mode in the main bench).
      - R6, C5, M3, M4
 
 Model counterexamples
@@ -2109,3 +2110,69 @@ DRAM (15 to 42 at 10 ns), and the figure, which starts at the first data
 beat, includes those waits. The manifest follows 45 beats after the last
 data page.
 
+clk_nand resets against restore writes
+======================================
+
+A ``rst_nand_n`` pulse during restore makes vault control abort the
+sequencer. When the abort meets a WRITE that the sequencer has taken from a
+framer but not yet issued, no WRITE follows to end that framer's write
+hold, so the sequencer must free the framer itself. Without that the framer
+is never served again and the restore hangs after the pulse. Release 4.1's
+spacings moved the restore WRITEs, and none of the bench's pulses met such
+a WRITE any more. Sign-off's coverage check then listed the branch in
+``dfi_sequencer`` that frees the framer as never reached.
+
+The case ``restore_reset_on_write`` in ``nand_resets`` times its pulses
+from the DFI port. It restores eight pages (0x00031000 to 0x00031007, two
+per channel) with RESTORE_TIMEOUT 0. For step k = 0 to 15 the bench waits
+for the first WRITE command on the DFI port since the previous pulse, then
+k ``clk_core`` cycles, and holds ``rst_nand_n`` low for the minimum 8
+``clk_core`` periods. No page is written whole within 15 cycles of its first
+WRITE, so each pulse sends the sources back to their first pages and the
+next step sees the same WRITE pattern from its start. The checks are:
+
+- at least one source rewind for each pulse
+- RESTORE_DONE, and RESTORE_PAGE 0x00031008
+- every line of the eight pages written with the model's data and check
+  bits, repeated lines allowed, and no other line written
+- the end within 300 us of the last pulse
+
+All of them are made at the ports, so the netlist runs take the case as it
+is. The WRITEs of the four pages come in bursts, and a temporary probe
+inside the RTL, which is not part of the bench, showed the abort meeting a
+taken WRITE at steps 0 to 2, 6 to 8 and 12 to 14.
+
+Results on the present RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - result
+   * - ``nand_resets``, 10 ns, both simulators
+     - pass, 293 line writes in the case
+   * - ``nand_resets``, 7.5 ns, four-state
+     - pass
+   * - sign-off coverage (design bench)
+     - the branch is reached, with lines at 99.4% (was 99.3%) and branches at 99.0%
+       (was 98.9%)
+   * - ``nand_resets`` time in sign-off's build
+     - 3.03 s (was 1.94 s), 994 us simulated (was 584 us)
+   * - twelve runs in sign-off's build
+     - 20.8 s (``rtl_simulation_s``), against 21.9 s before on a busier
+       machine
+
+The copy ``tests/cases/abort_keeps_write_mask.patch`` drops the branch.
+The bench without the case passes ``nand_resets``, ``restore``, ``stalls``
+and ``ecc`` on it. With the case, ``nand_resets`` fails in both simulators
+with ``no interrupt for IRQ bits 00110 within 300000 ns``, the restore hung
+after the first pulse that met a taken WRITE. The copy is in ``make
+test-bench-cases``.
+
+At 7.5 ns in sign-off's build, seed 1, the case passes (294 line writes).
+``clear``, ``resets`` and ``nand_resets`` fail only on the ``ch_rx_ready``
+check after a ``clk_core`` reset that Speed grade 2 above lists. In
+``nand_resets`` it now comes in the clk_nand captures that follow the new
+case, since they start later against the drawn ``clk_nand`` phase. The
+other nine runs pass. The netlist runs were not made.
