@@ -1612,7 +1612,7 @@ one after the other on one core each, the two bench builds took 31.1 s
 (release 4.0's model) and 30.6 s (4.1's), so the model's cost is within the
 noise of the machine's load. The runs of the 21.9 s sign-off run:
 
-=====================  =
+=====================  ========
 run                    time (s)
 =====================  ========
 ``workload``           0.70
@@ -1629,7 +1629,7 @@ run                    time (s)
 ``truncated_reset``    1.89
 all twelve             21.94
 =====================  ========
-=======
+
 Release 4.1's sweeps add 19 us of simulated time to ``regs`` and 64 us to
 ``truncated_reset``. In sign-off's bench check the twelve runs then took
 21.9 s together (``rtl_simulation_s``, four runs at a time), against the
@@ -1682,7 +1682,7 @@ and clears it, so the old runs cover the bit too. Two runs are added:
        W1C of bit 4 at offsets -2 to +2 from it; each trial checks the bit
        against the two edges, and the run fails unless the clear and the
        set meet in one cycle at least once (two of ten in every seed). ID
-       reads the model's value, 0x5645_0304 from release 4.0. Then the
+       reads the model's value, 0x5645_0404 from release 4.1. Then the
        scenario ``next_vault_margin`` (Release 4.0 bench).
    * - ``truncated_reset``
      - ``rst_ctl_n`` is held for its minimum length in mid-vault, once while

@@ -1,5 +1,5 @@
 r40: release 4.0 on release 3.1's tree, make signoff from a clean clone
-======================================================================
+=======================================================================
 
 This run made release 4.0 first, at commit 460b9bf, with release 3.1's
 flow. Its tree put one leaf at 3.351 ns (r39). The cause was fixed in the

@@ -67,25 +67,23 @@ Sign-off's timing group at grade 2::
 Hold passes in every mode and corner (+0.102 ns at ff). Every setup miss is
 at ss. By class, worst slack, failing endpoints and their sum (ns):
 
-=======================  ==========================  ======================
-class                    ss, func and capture        ff, func and capture
-=======================  ==========================  ======================
-clk_nand internal        -0.863, 38, -10.6           +4.66 / +2.32 (capture)
-crossing clk_core to     -0.847, 1, -0.85            +4.88
-clk_nand (7.5 ns)
-crossing clk_nand to     -1.495, 121, -55.7          +4.73
-clk_core (7.5 ns)
-``ch_*`` inputs (3.0 ns) -0.501, 4, -1.58            +2.71
-``ch_*`` outputs         +1.887                      +3.50
-hold, every class        +0.35 or more               +0.105 or more
-=======================  ==========================  ======================
+=================================  ======================  =========================
+class                              ss, func and capture    ff, func and capture
+=================================  ======================  =========================
+clk_nand internal                  -0.863, 38, -10.6       +4.66, +2.32 in capture
+crossing clk_core to clk_nand      -0.847, 1, -0.85        +4.88
+crossing clk_nand to clk_core      -1.495, 121, -55.7      +4.73
+``ch_*`` inputs (3.0 ns)           -0.501, 4, -1.58        +2.71
+``ch_*`` outputs (3.0 ns)          +1.887                  +3.50
+hold, every class                  +0.35 or more           +0.105 or more
+=================================  ======================  =========================
 
 In capture the clk_nand internal class is the two capture pulses at 7.5 ns,
 with the same worst path. The worst path of each failing class:
 
 - **clk_nand to clk_core crossing, -1.43 ns (sign-off).** The inbound FIFO's
-  word (``g_channel[1].u_channel.u_rx_fifo.g_word[1].word_data[16]``), in
-  the south strip, through the read mux and three repeaters across the
+  word (``g_channel[1].u_channel.u_rx_fifo.g_word[1].word_data[16]``)
+  through the read mux and three repeaters across the
   die (0.5 to 0.6 ns each) into the framer's CRC, whose XOR tree takes
   another 4.3 ns in the same clk_core cycle, to ``u_framer.crc[28]``: 8.29
   ns against 7.5 ns less 0.64 ns of setup. It needs 1.43 ns, which a
