@@ -7,11 +7,11 @@ configuration (``signoff/vault_engine_sg2.toml``, its design description
 and its test-mode entries):
 
 - ``signoff run signoff/vault_engine_sg2.toml --only design,bench`` on
-  commit 1130a92 (``make grade2-bench``), the twelve runs with
+  the release commit f1aa418 (``make grade2-bench``), the twelve runs with
   ``+nand_period_ns=7.5``;
-- ``signoff run signoff/vault_engine_sg2.toml --only timing`` on r43's
-  routed database, whose final DEF is r44's to the byte
-  (``make grade2-timing``);
+- ``signoff run signoff/vault_engine_sg2.toml --only timing`` on the
+  release run's routed database (``make grade2-timing`` after r45), whose
+  final DEF is r43's and r44's to the byte;
 - the setup and hold of each path class at ss and ff in func and capture,
   from the timer on the same database with the clock report's own
   extraction (its worst path reads 0.07 ns worse than sign-off's).
@@ -29,9 +29,9 @@ holds the stream back at 7.5 ns.
 Bench
 -----
 
-Ten of the twelve runs pass. ``clear`` and ``resets`` fail one check of the
-interface's reset rule, that a port keeps its ready low while the logic
-behind it is in reset::
+Nine of the twelve runs pass. ``clear``, ``resets`` and ``nand_resets``
+fail one check of the interface's reset rule, that a port keeps its ready
+low while the logic behind it is in reset::
 
   run/test=clear: BENCH FAIL at 320801.1 ns: ch_rx_ready 1111 for the
   clk_nand edge at 320806.305 ns, before the clk_core reset ends at
@@ -39,6 +39,9 @@ behind it is in reset::
   run/test=resets: BENCH FAIL at 11486.1 ns: ch_rx_ready 1111 for the
   clk_nand edge at 11491.305 ns, before the clk_core reset ends at
   11494.046 ns
+  run/test=nand_resets: BENCH FAIL at 845666.1 ns: ch_rx_ready 1111 for
+  the clk_nand edge at 845671.305 ns, before the clk_core reset ends at
+  845673.191 ns
 
 After ``rst_core_n`` rises, a channel's clk_nand half leaves reset through
 its own two-flop synchronizer and raises ``ch_rx_ready`` one edge later,
@@ -46,7 +49,9 @@ more than three clk_nand periods after the rise. At 10 ns that is later
 than the core reset's end (at most 26.7 ns); at 7.5 ns it can come from
 22.5 ns, up to 2.7 ns before it. Which run meets the window depends on the
 drawn clk_nand phase: in the four-state simulator ``marks``, ``stalls``,
-``regs``, ``resets`` and ``truncated_reset`` fail the same check. This is a design
+``regs``, ``resets`` and ``truncated_reset`` fail the same check at commit
+1130a92, and at that commit ``nand_resets`` passed in sign-off's build,
+before its restore case moved its later resets. This is a design
 shortfall at grade 2: one more synchronizer stage, or the ready held by the
 core side's reset, would cure it.
 
