@@ -16,6 +16,7 @@ read_spef $::env(PORT_SPEF)
 set sdc_mode func
 set shift_period 40.0
 set constraints_dir $root_dir/constraints
+source $constraints_dir/grade.tcl
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
