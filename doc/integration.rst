@@ -11,9 +11,9 @@ power-fail detector. Test pins are on the east edge. The ports and registers
 are specified in the interface specification.
 
 Figures that change with each layout run name the run that made them.
-These notes describe release 4.0, the current release, whose figures come
-from run r42 (commit 433e154). Releases 3.1 (bd6013c, r38), 3.0 (4bf042c,
-r34), 2.0 and 2.1 are built from their own commits (r25, ad98f5a, and r28,
+These notes describe release 4.1, the current release, whose figures come
+from run r45 (commit f1aa418). Releases 4.0 (433e154, r42), 3.1 (bd6013c,
+r38), 3.0 (4bf042c, r34), 2.0 and 2.1 are built from their own commits (r25, ad98f5a, and r28,
 f07d9b7), and their notes are in those commits. None is signed off (see
 Known weaknesses).
 
@@ -106,7 +106,7 @@ region marks between rows 2 and 3 beside the tracker.
 
 .. BEGIN PIN POSITIONS
 
-Written by ``scripts/pin_table.py`` from the final DEF of run r42, commit 433e154. Positions run
+Written by ``scripts/pin_table.py`` from the final DEF of run r45, commit f1aa418. Positions run
 west to east on the north and south edges and south to north on the west
 and east edges, measured from the die's lower left corner.
 
@@ -195,33 +195,34 @@ a synchronizer or an asynchronous FIFO. In test mode ``clk_core`` and
 capture clock controllers run on them.
 
 Insertion delay from the clock pin to the registers, from the clock report
-of r42 (release 4.0). The DFI output and input registers each hang on a
-subtree of their own, clocked early within the window so that the DFI
-outputs meet their budget at the pin; the controllers' own flops, on the
+of r45 (release 4.1). The DFI output and input registers each hang on a
+subtree of their own, the output subtree clocked early within the window so
+that the DFI outputs meet their budget at the pin; the controllers' own flops, on the
 free clock ahead of their AND-ORs, are left out.
 
-===================  =======  =============  =============
-domain               mode     ss (ns)        ff (ns)
-===================  =======  =============  =============
-clk_core             func     2.72 to 3.19   0.97 to 1.14
-clk_core             capture  2.72 to 3.19   0.97 to 1.14
-clk_core (shift)     shift    4.28 to 4.75   1.55 to 1.72
-DFI output registers func     2.85 to 2.89   1.02 to 1.05
-clk_nand             func     1.69 to 2.14   0.62 to 0.76
-clk_nand             capture  1.69 to 2.14   0.62 to 0.76
-clk_nand (shift)     shift    4.11 to 4.56   1.52 to 1.66
-clk_ctl              func     2.55 to 3.08   0.92 to 1.12
-clk_ctl (shift)      shift    4.17 to 4.70   1.51 to 1.71
-===================  =======  =============  =============
+====================  =======  =============  =============
+domain                mode     ss (ns)        ff (ns)
+====================  =======  =============  =============
+clk_core              func     2.70 to 3.22   0.96 to 1.15
+clk_core              capture  2.70 to 3.22   0.96 to 1.15
+clk_core (shift)      shift    4.28 to 4.80   1.53 to 1.72
+DFI output registers  func     2.81 to 2.85   1.00 to 1.04
+clk_nand              func     1.84 to 2.31   0.68 to 0.83
+clk_nand              capture  1.84 to 2.31   0.68 to 0.83
+clk_nand (shift)      shift    4.07 to 4.54   1.51 to 1.66
+clk_ctl               func     2.43 to 2.95   0.88 to 1.08
+clk_ctl (shift)       shift    4.13 to 4.65   1.50 to 1.70
+====================  =======  =============  =============
 
 The functional clock passes each controller's AND-OR in func and capture,
 so the two modes have one latency. The targets are 3.0 ns on ``clk_core``
 and 3.5 ns on ``clk_nand`` with 0.6 ns of skew at ss; ``clk_nand`` meets
-them, and ``clk_core`` meets its skew (0.47 ns) but not its insertion (see
+them, and ``clk_core`` meets its skew (0.52 ns) but not its insertion (see
 Known weaknesses). In shift every domain takes ``clk_shift`` through its
 controller's AND-OR or mux, and ``scan_en`` reaches every AND-OR copy with
-at least 4.0 ns of the 10 ns lead that the protocol gives to spare, at
-every corner.
+at least 0.42 ns of the 10 ns lead that the protocol gives to spare, at ss
+(5.1 ns at tt, 7.0 ns at ff). ``scan_en`` is buffered as a chain, so the
+top must not shorten that lead.
 
 Port timing
 ===========
@@ -270,31 +271,31 @@ uncertainty.
 
 .. BEGIN PORT FIGURES
 
-Figures of run r42 (commit 433e154) in ns, written by ``scripts/model_table.py``
+Figures of run r45 (commit f1aa418) in ns, written by ``scripts/model_table.py``
 (``make port-figures``) from the func models and from the block's own timing
 with that corner's parasitics. Each row gives the worst port of its group.
 
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
 ports                           corner  timed          figure    model  block  figure    model  block
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
-DFI read data (in)              ss      145            setup     1.179  1.179  hold      0.717  0.717
-DFI commands, write data (out)  ss      172 (19 tied)  latest    3.842  4.045  earliest  3.625  3.458
-Channel 0 stream (in)           ss      19             setup     2.508  2.508  hold      0.720  0.720
-Channel 0 stream (out)          ss      19             latest    3.634  3.937  earliest  3.050  2.909
-AXI4-Lite (in)                  ss      61 (4 tied)    setup     7.187  7.187  hold      1.916  1.916
-AXI4-Lite (out)                 ss      42             latest    5.388  5.840  earliest  3.927  3.786
-clk_core insertion              ss                     earliest  0.290  2.715  latest    3.085  3.185
-clk_nand insertion              ss                     earliest  0.000  1.686  latest    2.098  2.137
-clk_ctl insertion               ss                     earliest  2.436  2.551  latest    3.216  3.077
-DFI read data (in)              ff      145            setup     0.240  0.240  hold      0.319  0.319
-DFI commands, write data (out)  ff      172 (19 tied)  latest    1.361  1.433  earliest  1.273  1.214
-Channel 0 stream (in)           ff      19             setup     0.758  0.758  hold      0.303  0.303
-Channel 0 stream (out)          ff      19             latest    1.234  1.349  earliest  1.044  1.015
-AXI4-Lite (in)                  ff      61 (4 tied)    setup     2.123  2.123  hold      0.721  0.721
-AXI4-Lite (out)                 ff      42             latest    1.861  2.023  earliest  1.367  1.309
-clk_core insertion              ff                     earliest  0.115  0.968  latest    1.119  1.140
-clk_nand insertion              ff                     earliest  0.000  0.615  latest    0.747  0.759
-clk_ctl insertion               ff                     earliest  0.879  0.921  latest    1.160  1.117
+DFI read data (in)              ss      145            setup     1.308  1.308  hold      0.685  0.685
+DFI commands, write data (out)  ss      172 (19 tied)  latest    3.736  3.939  earliest  3.583  3.416
+Channel 0 stream (in)           ss      19             setup     2.678  2.678  hold      0.972  0.972
+Channel 0 stream (out)          ss      19             latest    3.700  4.071  earliest  3.211  3.067
+AXI4-Lite (in)                  ss      61 (4 tied)    setup     7.464  7.464  hold      1.732  1.732
+AXI4-Lite (out)                 ss      42             latest    5.669  6.250  earliest  3.692  3.560
+clk_core insertion              ss                     earliest  0.291  2.701  latest    3.109  3.221
+clk_nand insertion              ss                     earliest  0.000  1.843  latest    2.209  2.314
+clk_ctl insertion               ss                     earliest  2.312  2.431  latest    3.076  2.951
+DFI read data (in)              ff      145            setup     0.243  0.243  hold      0.314  0.314
+DFI commands, write data (out)  ff      172 (19 tied)  latest    1.332  1.403  earliest  1.258  1.203
+Channel 0 stream (in)           ff      19             setup     0.813  0.813  hold      0.408  0.408
+Channel 0 stream (out)          ff      19             latest    1.255  1.383  earliest  1.108  1.066
+AXI4-Lite (in)                  ff      61 (4 tied)    setup     2.129  2.129  hold      0.656  0.656
+AXI4-Lite (out)                 ff      42             latest    1.928  2.144  earliest  1.285  1.229
+clk_core insertion              ff                     earliest  0.115  0.961  latest    1.125  1.151
+clk_nand insertion              ff                     earliest  0.000  0.676  latest    0.791  0.827
+clk_ctl insertion               ff                     earliest  0.841  0.884  latest    1.113  1.079
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
 
 .. END PORT FIGURES
@@ -359,7 +360,7 @@ with ``scan_en`` low in functional mode. It changes ``test_mode`` only with
 the three resets asserted and ``scan_en`` low, and moves ``scan_en`` at
 least 10 ns from either edge of ``clk_shift`` (interface, Test mode). There are 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``, each of at most 600 flops and of one clock
-domain (13 on ``clk_core``, 2 on ``clk_nand``, 1 on ``clk_ctl`` in r25, r28, r34, r38, r40 and r42),
+domain (13 on ``clk_core``, 2 on ``clk_nand``, 1 on ``clk_ctl`` in r25, r28, r34, r38, r40, r42 and r45),
 shifted on ``clk_shift`` with ``scan_en`` high. The chain description gives
 each chain's domain, length and order.
 
@@ -395,7 +396,7 @@ Power
 - The static drop limit of 3% per rail is shared between the block and the
   top, since their drops add. The block's own drop, measured from its pins
   at the slow corner with 8 mW per SRAM, is 0.075% (1.2 mV) in r25, r28,
-  r34, r38, r40 and r42, which leaves the top 2.92% (46.8 mV at 1.60 V).
+  r34, r38, r40, r42 and r45, which leaves the top 2.92% (46.8 mV at 1.60 V).
 
 SRAM views
 ==========
@@ -452,7 +453,7 @@ Checks on the views and the netlist
 -----------------------------------
 
 ``make signoff`` runs ``check-lef`` and ``sim-capture-netlist`` after the
-views. In r42:
+views. In r45:
 
 - ``make check-lef`` reads the abstract back in a fresh layout session with
   the technology LEF alone and compares every pin's shapes, layer and edge
@@ -521,33 +522,33 @@ of the scan chains unless the change rewires one.
 
 .. BEGIN SPARE CELLS
 
-Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of run r42, commit 433e154:
+Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of run r45, commit f1aa418:
 294 spare cells in 21 groups, 2627.5 um2 (21 conb_1, 84 inv_2, 21 mux2_2, 63 nand2_2, 63 nor2_2, 21 sdfrtp_1, 21 sdfxtp_1).
 
 =========  =====================  ==============  ===========  =====
 group      region                 site x, y (um)  extent (um)  cells
 =========  =====================  ==============  ===========  =====
-spare_g00  north strip            1075.5, 2623.4  15.6 x 13.6  14
-spare_g01  centre channel, north  852.8, 2333.8   25.8 x 10.9  14
-spare_g02  centre channel, north  1075.5, 2331.0  22.1 x 10.9  14
-spare_g03  centre channel, north  1303.9, 2332.4  20.7 x 13.6  14
-spare_g04  centre channel, north  852.8, 2034.6   24.8 x 10.9  14
-spare_g05  centre channel, north  1073.6, 2038.6  22.1 x 13.6  14
-spare_g06  centre channel, north  1305.2, 2034.6  24.4 x 16.3  14
-spare_g07  gap 1-2, west          367.5, 1925.8   16.6 x 10.9  14
-spare_g08  gap 1-2, east          1785.5, 1924.4  14.3 x 13.6  14
-spare_g09  centre channel, north  848.5, 1740.8   16.1 x 10.9  14
-spare_g10  centre channel, north  1079.2, 1742.2  25.8 x 19.0  14
-spare_g11  centre channel, north  1305.9, 1739.4  20.2 x 13.6  14
-spare_g12  centre channel, north  849.6, 1441.6   17.5 x 10.9  14
-spare_g13  centre channel, north  1077.5, 1443.0  27.1 x 13.6  14
-spare_g14  centre channel, north  1301.6, 1438.9  21.6 x 10.9  14
-spare_g15  gap 2-3, west          368.9, 1273.0   19.3 x 10.9  14
-spare_g16  gap 2-3, east          1784.1, 1273.0  15.2 x 10.9  14
-spare_g17  centre channel, south  1077.5, 745.3   17.0 x 10.9  14
-spare_g18  gap 3-4, west          367.8, 707.2    17.9 x 10.9  14
-spare_g19  gap 3-4, east          1786.4, 707.2   16.1 x 10.9  14
-spare_g20  south strip            1077.3, 110.2   15.6 x 13.6  14
+spare_g00  north strip            1077.8, 2624.8  15.6 x 10.9  14
+spare_g01  centre channel, north  850.1, 2333.8   13.8 x 10.9  14
+spare_g02  centre channel, north  1077.5, 2335.1  25.3 x 13.6  14
+spare_g03  centre channel, north  1303.4, 2333.8  17.9 x 10.9  14
+spare_g04  centre channel, north  850.5, 2035.9   20.2 x 13.6  14
+spare_g05  centre channel, north  1077.8, 2037.3  26.7 x 10.9  14
+spare_g06  centre channel, north  1307.3, 2035.9  24.8 x 8.2   14
+spare_g07  gap 1-2, west          367.1, 1925.8   20.2 x 10.9  14
+spare_g08  gap 1-2, east          1783.9, 1925.8  23.0 x 10.9  14
+spare_g09  centre channel, north  851.0, 1740.8   39.6 x 16.3  14
+spare_g10  centre channel, north  1077.5, 1740.8  19.8 x 16.3  14
+spare_g11  centre channel, north  1305.9, 1739.4  23.9 x 13.6  14
+spare_g12  centre channel, north  852.1, 1438.9   24.4 x 16.3  14
+spare_g13  centre channel, north  1074.6, 1441.6  21.2 x 16.3  14
+spare_g14  centre channel, north  1300.0, 1443.0  13.8 x 13.6  14
+spare_g15  gap 2-3, west          368.5, 1273.0   19.3 x 10.9  14
+spare_g16  gap 2-3, east          1786.4, 1273.0  18.9 x 10.9  14
+spare_g17  centre channel, south  1076.6, 746.6   17.0 x 13.6  14
+spare_g18  gap 3-4, west          366.9, 707.2    16.1 x 10.9  14
+spare_g19  gap 3-4, east          1786.2, 707.2   15.6 x 10.9  14
+spare_g20  south strip            1076.9, 111.5   14.7 x 10.9  14
 =========  =====================  ==============  ===========  =====
 
 .. END SPARE CELLS
@@ -555,19 +556,19 @@ spare_g20  south strip            1077.3, 110.2   15.6 x 13.6  14
 Known weaknesses
 ================
 
-The block is not signed off. The release run of 4.0, r42 (``make signoff``
-of commit 433e154), ended SIGNOFF OPEN with the mutant check open. Setup
+The block is not signed off. The release run of 4.1, r45 (``make signoff``
+of commit f1aa418), ended SIGNOFF OPEN with the mutant check open. Setup
 and hold pass in every mode at ss, tt and ff on sign-off's extraction, so
 the top sees no timing miss inside the block. It must take the clock
 latencies below as they are. The open items, each with its figure from
-r42:
+r45:
 
-- ``clk_core`` insertion is 2.72 to 3.19 ns at ss in func and capture,
-  against the target of 3.0 ns. The skew, 0.47, 0.26 and 0.17 ns at ss, tt
+- ``clk_core`` insertion is 2.70 to 3.22 ns at ss in func and capture,
+  against the target of 3.0 ns. The skew, 0.52, 0.29 and 0.19 ns at ss, tt
   and ff, meets the 0.6 ns target, and so do the DFI output registers
-  (2.85 to 2.89 ns, 0.34 ns below the latest sink, inside 2.98 ns), the
-  shift-mode skew of each domain, ``clk_nand`` (1.69 to 2.14 ns, 0.45 ns
-  of skew) and ``clk_ctl`` (2.55 to 3.08 ns).
+  (2.81 to 2.85 ns, 0.42 ns below the latest sink, inside 2.98 ns), the
+  shift-mode skew of each domain, ``clk_nand`` (1.84 to 2.31 ns, 0.47 ns
+  of skew) and ``clk_ctl`` (2.43 to 2.95 ns).
 - The design's bench catches 24 of 30 mutants and both benches 25 of 30,
   against 26, and 20 of 20 control mutants, which passes. Four of the
   survivors are proved to leave the ports unchanged under the interface's
@@ -576,17 +577,15 @@ r42:
   ``clk_shift`` pulse with ``scan_en`` high, which the design's bench
   cannot make on the stitched netlists. The verification notes describe
   each one.
-- The standard-cell area (logic without taps) is 521,690 um2 against the
+- The standard-cell area (logic without taps) is 522,003 um2 against the
   goal of 520,000 um2.
 
 Weaknesses found by reasoning or review and not tested:
 
 - A core event or counter increment is lost when ``rst_core_n`` falls in
   the two or three ``clk_core`` cycles before its report is taken, as the
-  interface states. The benches sweep the reset over that window for a
-  complete and a truncated vault, RESTORE_DONE, CLEAR_DONE and MARK_COUNT,
-  and not for RESTORE_ERROR, the vault start or the SEC-DED counts, which
-  take the same report.
+  interface states. The benches sweep the reset over that window for every
+  event and count.
 - ``test_mode`` is timed against no clock. A change under the resets is
   what the interface allows, and no bench changes it inside a latch's
   window; memory contents are not kept across it.
@@ -603,27 +602,34 @@ Weaknesses found by reasoning or review and not tested:
   far runs are bounded by their items' box and not by the fork's wire, so
   another placement can put a far fork over about 580 um and move the
   latest sink (design review, H1).
+- The DRAM model cannot see tCKSRE, tCKSRX or MR3 to MR6, and no run puts
+  five ACTs within tFAW or a READ after a WRITE (design review, S3). The
+  block relies on the DRAM entering the self-refresh it takes over with its
+  DLL off.
+- At speed grade 2 (``clk_nand`` at 7.5 ns, measured and not released)
+  ``ch_rx_ready`` can rise up to 2.7 ns before the clk_core reset ends,
+  against the interface's reset rule, and setup fails at ss (r46).
 
 ``clk_core`` arrivals by class of sink at ss in func, on the clock report's
-extraction of r42:
+extraction of r45:
 
 ===========================  =====  =============  ===========
 sinks                        count  earliest (ns)  latest (ns)
 ===========================  =====  =============  ===========
-DFI output registers         172    2.85           2.89
-DFI input registers          145    2.79           2.86
-registers of the north half  6,459  2.72           3.15
-framer SRAM clock pins       8      2.75           2.94
-tracker and walker           359    2.81           3.19
-directory read registers     128    2.84           3.04
-directory SRAM clock pins    8      2.79           3.12
+DFI output registers         172    2.81           2.85
+DFI input registers          145    2.99           3.06
+registers of the north half  6,459  2.70           3.21
+framer SRAM clock pins       8      2.74           2.96
+tracker and walker           359    2.85           3.22
+directory read registers     128    2.83           3.06
+directory SRAM clock pins    8      2.78           3.10
 ===========================  =====  =============  ===========
 
 The latest sink is a tracker register behind a far run of three trunks,
 1.4 mm from the tree's root.
 
 Every figure on a path through an SRAM rests on the typical-only SRAM view
-and is an estimate (see SRAM views), and so are the power (137.8 mW in r42, 97.4 mW of it in the SRAMs) and the
+and is an estimate (see SRAM views), and so are the power (138.1 mW in r45, 97.4 mW of it in the SRAMs) and the
 IR drop (0.075 %). The timing models' output arcs carry no OCV (see Timing
 models against the block).
 

@@ -461,6 +461,24 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 522,003
+   * - r45
+     - f1aa418
+     - full sign-off (release 4.1)
+     - +0.220
+     - 0
+     - +0.102
+     - none
+     - 0
+     - 522,003
+   * - r46
+     - f1aa418
+     - grade 2 bench and timing on r45's layout (measured)
+     - -1.427
+     - -62.54
+     - +0.102
+     - none
+     - n/a
+     - 522,003
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -482,8 +500,9 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r37_release_3_1_layouts.rst``, ``r38_release_3_1.rst``,
 ``r39_functional_change_layout.rst``, ``r40_release_4_0.rst``,
 ``r41_far_runs.rst``, ``r42_release_4_0.rst``,
-``r43_ddr4_fix_layout.rst``, ``r44_release_4_1_attempt.rst``.
-``signoff.csv`` holds the main figures of r42 for sign-off's record check,
+``r43_ddr4_fix_layout.rst``, ``r44_release_4_1_attempt.rst``,
+``r45_release_4_1.rst``, ``r46_grade_2_measurement.rst``.
+``signoff.csv`` holds the main figures of r45 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
 cell area includes the clock tree and repair cells.

@@ -98,6 +98,9 @@ Two figures within their limits moved further than the rest:
   r42. Repair buffers ``scan_en`` as a chain: the path to that copy passes
   20 slew buffers across the die before the shift select's AND.
 - The skews grew by 0.02 to 0.05 ns, still within 0.6 ns.
+- The DFI input registers lie at 2.99 to 3.06 ns routed, 0.17 to 0.22 ns
+  later than placed (r42: 2.79 to 2.86 ns), near the window's late end but
+  inside it, and their setup and hold pass.
 
 No flow change was made: the insertion and area targets are the issue's,
 not the specification's, and a fix for the detour or the run length would

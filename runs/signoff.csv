@@ -1,21 +1,21 @@
 name,figure,value
 vault_engine,bench_channels,4
 vault_engine,bench_vault_mbps,791.6
-vault_engine,cell_area_um2,521685
+vault_engine,cell_area_um2,522003
 vault_engine,core_area_um2,5.77439e+06
 vault_engine,die_area_um2,5.93647e+06
-vault_engine,excepted_endpoints,4203
+vault_engine,excepted_endpoints,4245
 vault_engine,exceptions,29
-vault_engine,hold_slack_ns,0.115174
+vault_engine,hold_slack_ns,0.101577
 vault_engine,max_delays_ns,10
 vault_engine,multicycles,0
 vault_engine,period_ns,13.333
-vault_engine,power_mw,137.8
-vault_engine,setup_slack_ns,0.123707
-vault_engine,synth_cells,30070
+vault_engine,power_mw,138.103
+vault_engine,setup_slack_ns,0.220023
+vault_engine,synth_cells,30069
 vault_engine,timed_endpoints,62621
 vault_engine,vault_mbps_per_channel,197.9
-vault_engine,wire_length_um,4.44224e+06
+vault_engine,wire_length_um,4.54337e+06
 vault_engine_eco1,bench_channels,4
 vault_engine_eco1,bench_vault_mbps,791.6
 vault_engine_eco1,cell_area_um2,507407
