@@ -959,6 +959,11 @@ above) the latest sink is a tracker register at 3.19 ns, behind a far run
 of three trunks that the change left as it was (3.22 ns in r39), and the
 window at ss is 2.72 to 3.19 ns (0.47 ns, r41).
 
+Release 4.1 keeps this flow. Its netlist placed that run's fork 157 um
+further west, and the run's second wide segment was routed 160 um longer
+than its placed distance, so the same tracker register is the latest sink
+at 3.22 ns and the window at ss is 2.70 to 3.22 ns (0.52 ns, r43 and r45).
+
 Balance and window
 ------------------
 
