@@ -224,6 +224,13 @@ Restore
 DFI sequencer
 -------------
 
+The DRAM is an 8 Gb DDR4 SDRAM, x8, speed bin DDR4-2400U, run in DLL-off
+mode at a case temperature of 0 to 85 C. Its spacings and mode-register
+values are those of the JEDEC standard JESD79-4, DDR4 SDRAM (sections
+"Refresh Command", "Speed Bin Tables", "Timing Parameters by Speed Grade"
+and "DLL-off Mode"), and the interface's Timing section gives each with
+its nCK and nanosecond terms and the sequencer's count.
+
 - The sequencer keeps pages open, with a table of the open row of each of
   the 16 banks. An access to the open row issues at once, an access to
   another row gets PRE and ACT, and one to a closed bank gets ACT.
