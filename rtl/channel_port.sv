@@ -12,7 +12,8 @@ module channel_port (
   input  logic        tx_last,
   input  logic        tx_valid,
   output logic        tx_ready,
-  output logic [3:0]  tx_read_count,
+  output logic [3:0]  tx_free_count,
+  output logic [3:0]  tx_sent_count,
   output logic [31:0] rx_word,
   output logic        rx_last,
   output logic        rx_valid,
@@ -62,16 +63,19 @@ module channel_port (
   end
 
   // TX FIFO
+  // The read side stands beside the storage, on clk_nand. A word leaves the
+  // storage when it enters the read register, and its place is free for the
+  // core side from then on.
   logic [3:0]  tx_fifo_write_count;
   logic        tx_fifo_fetch;
-  logic        tx_fifo_release;
   logic        tx_fifo_empty;
   logic [32:0] tx_fifo_word;
 
-  assign tx_ready = tx_fifo_write_count - tx_read_count != 4'd8;
+  assign tx_ready = tx_fifo_write_count - tx_free_count != 4'd8;
 
   async_fifo #(
-    .WIDTH (33)
+    .WIDTH            (33),
+    .SEPARATE_RELEASE (1'b0)
   ) u_tx_fifo (
     .scan_en             (scan_en),
     .write_clk           (clk_core),
@@ -79,43 +83,128 @@ module channel_port (
     .write_enable        (tx_valid && tx_ready),
     .write_data          ({tx_last, tx_word}),
     .write_count         (tx_fifo_write_count),
-    .write_release_count (tx_read_count),
+    .write_release_count (tx_free_count),
     .read_clk            (clk_nand),
     .read_rst_n          (nand_rst_n),
     .read_fetch          (tx_fifo_fetch),
-    .read_release        (tx_fifo_release),
+    .read_release        (tx_fifo_fetch),
     .read_empty          (tx_fifo_empty),
     .read_data           (tx_fifo_word)
   );
 
+  // TX READ STAGE
+  // A word is fetched only against a free entry of the output buffer. The
+  // read register drives the hop to the buffer by the pins, and each freed
+  // entry comes back as a registered credit.
+  localparam int TX_BUFFER_DEPTH = 3;
+
+  logic [1:0]  tx_credits;
+  logic        tx_credit_return;
+  logic        tx_read_valid;
+  logic [32:0] tx_read_word;
+
+  assign tx_fifo_fetch = !tx_fifo_empty && tx_credits != 2'd0;
+
+  always_ff @(posedge clk_nand or negedge nand_rst_n) begin
+    if (!nand_rst_n) begin
+      tx_credits <= 2'(TX_BUFFER_DEPTH);
+      tx_read_valid <= 1'b0;
+    end else begin
+      tx_credits <= tx_credits - {1'b0, tx_fifo_fetch} + {1'b0, tx_credit_return};
+      tx_read_valid <= tx_fifo_fetch;
+    end
+  end
+
+  // The read stage hangs on plain clock leaves, without a clock gate, to
+  // keep its stage of the clk_nand tree short.
+  always_ff @(posedge clk_nand or negedge nand_rst_n) begin
+    if (!nand_rst_n) begin
+      tx_read_word <= 33'd0;
+    end else if (tx_fifo_fetch) begin
+      tx_read_word <= tx_fifo_word;
+    end
+  end
+
+  // TX OUTPUT BUFFER
+  logic [1:0]  tx_buffer_write;
+  logic        tx_buffer_write_wrap;
+  logic [1:0]  tx_buffer_read;
+  logic        tx_buffer_read_wrap;
+  logic        tx_buffer_empty;
+  logic [32:0] tx_buffer_word [TX_BUFFER_DEPTH];
+
+  assign tx_buffer_empty = tx_buffer_write == tx_buffer_read && tx_buffer_write_wrap == tx_buffer_read_wrap;
+
+  always_ff @(posedge clk_nand or negedge nand_rst_n) begin
+    if (!nand_rst_n) begin
+      tx_buffer_write <= 2'd0;
+      tx_buffer_write_wrap <= 1'b0;
+    end else if (tx_read_valid) begin
+      tx_buffer_write <= tx_buffer_write == 2'(TX_BUFFER_DEPTH - 1) ? 2'd0 : tx_buffer_write + 2'd1;
+      tx_buffer_write_wrap <= tx_buffer_write_wrap ^ (tx_buffer_write == 2'(TX_BUFFER_DEPTH - 1));
+    end
+  end
+
+  for (genvar i = 0; i < TX_BUFFER_DEPTH; i++) begin : g_tx_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk_nand),
+      .enable      (tx_read_valid && tx_buffer_write == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      tx_buffer_word[i] <= tx_read_word;
+    end
+  end
+
   // TX BEATS
-  // A word is fetched when its low half enters the output register, and released only when its
-  // high half has moved, so the core side sees the word as sent only once the channel took it.
-  // ch_tx_ready arrives late in the cycle, so the beat and half registers take it only through
-  // their clock gates, and their data comes from flops alone.
+  // The pins' ready drives only the buffer's read side: the beat registers'
+  // enables, the read pointer and the flops that report a freed entry and a
+  // word sent. The beat data comes from flops alone. An entry is freed when
+  // its high half enters the beat register.
   logic        tx_load;
   logic        tx_beat_high;
-  logic        tx_high_pending;
-  logic [16:0] tx_high_half;
+  logic        tx_low_shown;
   logic        tx_beat_waiting;
+  logic        tx_entry_done;
+  logic [32:0] tx_entry;
   logic        tx_beat_clk;
-  logic        tx_half_clk;
 
+  assign tx_entry = tx_buffer_word[tx_buffer_read];
   assign tx_load = !ch_tx_valid || ch_tx_ready;
-  assign tx_beat_waiting = tx_high_pending || !tx_fifo_empty;
-  assign tx_fifo_fetch = tx_load && !tx_high_pending && !tx_fifo_empty;
-  assign tx_fifo_release = ch_tx_valid && ch_tx_ready && tx_beat_high;
+  assign tx_low_shown = ch_tx_valid && !tx_beat_high;
+  assign tx_beat_waiting = tx_low_shown || !tx_buffer_empty;
+  assign tx_entry_done = tx_load && tx_low_shown;
 
   // beat state
   always_ff @(posedge clk_nand or negedge nand_rst_n) begin
     if (!nand_rst_n) begin
       ch_tx_valid <= 1'b0;
       tx_beat_high <= 1'b0;
-      tx_high_pending <= 1'b0;
     end else if (tx_load) begin
       ch_tx_valid <= tx_beat_waiting;
-      tx_beat_high <= tx_high_pending;
-      tx_high_pending <= !tx_high_pending && !tx_fifo_empty;
+      tx_beat_high <= tx_low_shown;
+    end
+  end
+
+  always_ff @(posedge clk_nand or negedge nand_rst_n) begin
+    if (!nand_rst_n) begin
+      tx_buffer_read <= 2'd0;
+      tx_buffer_read_wrap <= 1'b0;
+    end else if (tx_entry_done) begin
+      tx_buffer_read <= tx_buffer_read == 2'(TX_BUFFER_DEPTH - 1) ? 2'd0 : tx_buffer_read + 2'd1;
+      tx_buffer_read_wrap <= tx_buffer_read_wrap ^ (tx_buffer_read == 2'(TX_BUFFER_DEPTH - 1));
+    end
+  end
+
+  always_ff @(posedge clk_nand or negedge nand_rst_n) begin
+    if (!nand_rst_n) begin
+      tx_credit_return <= 1'b0;
+    end else begin
+      tx_credit_return <= tx_entry_done;
     end
   end
 
@@ -132,24 +221,50 @@ module channel_port (
       ch_tx_data <= 16'd0;
       ch_tx_last <= 1'b0;
     end else begin
-      ch_tx_data <= tx_high_pending ? tx_high_half[15:0] : tx_fifo_word[15:0];
-      ch_tx_last <= tx_high_pending && tx_high_half[16];
+      ch_tx_data <= tx_low_shown ? tx_entry[31:16] : tx_entry[15:0];
+      ch_tx_last <= tx_low_shown && tx_entry[32];
     end
   end
 
-  // high half
-  clock_gate u_tx_half_gate (
-    .clk         (clk_nand),
-    .enable      (tx_fifo_fetch),
-    .test_enable (scan_en),
-    .gated_clk   (tx_half_clk)
-  );
+  // TX SENT COUNT
+  // The core side counts a word as sent once its high half has been taken
+  // at the pins, so a clk_nand reset never drops a word that the core side
+  // counts as sent. The count moves at most once in two clk_nand cycles and
+  // crosses in Gray code.
+  logic       tx_high_taken;
+  logic [3:0] tx_sent;
+  logic [3:0] tx_sent_next;
+  logic [3:0] tx_sent_gray;
+  logic [3:0] tx_sent_gray_synced;
 
-  always_ff @(posedge tx_half_clk or negedge nand_rst_n) begin
+  assign tx_sent_next = tx_sent + 4'd1;
+
+  always_ff @(posedge clk_nand or negedge nand_rst_n) begin
     if (!nand_rst_n) begin
-      tx_high_half <= 17'd0;
+      tx_high_taken <= 1'b0;
+      tx_sent <= 4'd0;
+      tx_sent_gray <= 4'd0;
     end else begin
-      tx_high_half <= tx_fifo_word[32:16];
+      tx_high_taken <= ch_tx_valid && ch_tx_ready && tx_beat_high;
+      if (tx_high_taken) begin
+        tx_sent <= tx_sent_next;
+        tx_sent_gray <= tx_sent_next ^ (tx_sent_next >> 1);
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_sent_sync
+    sync_cell u_sync (
+      .clk      (clk_core),
+      .rst_n    (core_rst_n),
+      .data_in  (tx_sent_gray[b]),
+      .data_out (tx_sent_gray_synced[b])
+    );
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      tx_sent_count[b] = ^(tx_sent_gray_synced >> b);
     end
   end
 
@@ -163,7 +278,6 @@ module channel_port (
   logic [32:0] rx_fifo_write_word;
   logic [2:0]  rx_fifo_write_count;
   logic [2:0]  rx_fifo_release_count;
-  logic [2:0]  rx_fifo_level_next;
   logic        rx_take;
 
   assign rx_take = ch_rx_valid && ch_rx_ready;
@@ -223,32 +337,57 @@ module channel_port (
   );
 
   // RX READY
-  // Ready needs room for the two words that beats already taken can still form.
+  // Ready needs room for the words that beats already taken can still form.
+  // The level term is registered a cycle ahead and the ready flop takes it
+  // from there: with the bound of one word after the next write, at most
+  // two more words can form before the term sees them, and the page gate
+  // closes ready after a last beat. A taken last beat still closes the gate
+  // from the pins.
+  logic [2:0] rx_fifo_level_next;
+  logic       rx_room;
+  logic       rx_core_ready;
+  logic       rx_core_ready_synced;
+
   assign rx_fifo_level_next = rx_fifo_write_count + {2'd0, rx_fifo_write} - rx_fifo_release_count;
+
+  // The nand half opens the stream only once the core half has left reset.
+  // In test mode the synchronizer is passed, as the reset synchronizers are,
+  // so that a clk_nand capture does not depend on a clk_core pulse.
+  sync_cell u_core_ready_sync (
+    .clk      (clk_nand),
+    .rst_n    (nand_rst_n),
+    .data_in  (!core_side_reset),
+    .data_out (rx_core_ready_synced)
+  );
+
+  assign rx_core_ready = test_mode ? !core_side_reset : rx_core_ready_synced;
 
   always_ff @(posedge clk_nand or negedge nand_rst_n) begin
     if (!nand_rst_n) begin
       rx_page_toggle <= 1'b0;
+      rx_room <= 1'b0;
       ch_rx_ready <= 1'b0;
     end else begin
       rx_page_toggle <= rx_page_toggle_next;
-      ch_rx_ready <= rx_fifo_level_next <= 3'd1 && rx_page_toggle_next == rx_release_synced;
+      rx_room <= rx_fifo_level_next <= 3'd1;
+      ch_rx_ready <= rx_room && rx_core_ready && rx_page_toggle_next == rx_release_synced;
     end
   end
 
   // RX FIFO
-  // The framer takes each word straight from the FIFO's storage.
+  // The word register stands beside the framer and takes the word straight
+  // from the FIFO's read mux, so the framer's CRC starts from a flop.
   logic        rx_fifo_fetch;
   logic        rx_fifo_empty;
   logic [32:0] rx_fifo_word;
+  logic [32:0] rx_word_held;
+  logic        rx_word_clk;
 
-  assign rx_valid = !rx_fifo_empty;
-  assign rx_fifo_fetch = rx_valid && rx_ready;
-  assign rx_word = rx_fifo_word[31:0];
-  assign rx_last = rx_fifo_word[32];
+  assign rx_fifo_fetch = !rx_fifo_empty && (!rx_valid || rx_ready);
+  assign rx_word = rx_word_held[31:0];
+  assign rx_last = rx_word_held[32];
 
-  // Four words are enough here: restore has no throughput goal, and the depth keeps the clk_nand
-  // flops within two scan chains.
+  // Four words are enough here, since restore has no throughput goal.
   async_fifo #(
     .WIDTH            (33),
     .ADDRESS_BITS     (2),
@@ -269,12 +408,43 @@ module channel_port (
     .read_data           (rx_fifo_word)
   );
 
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rx_valid <= 1'b0;
+    end else if (!rx_valid || rx_ready) begin
+      rx_valid <= !rx_fifo_empty;
+    end
+  end
+
+  clock_gate u_rx_word_gate (
+    .clk         (clk_core),
+    .enable      (rx_fifo_fetch),
+    .test_enable (scan_en),
+    .gated_clk   (rx_word_clk)
+  );
+
+  always_ff @(posedge rx_word_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rx_word_held <= 33'd0;
+    end else begin
+      rx_word_held <= rx_fifo_word;
+    end
+  end
+
   // CHECKS
   // The empty reset branch keeps this block in the asynchronous-reset form that synthesis reads.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
     end else begin
       tx_overflow: assert (!(tx_valid && !tx_ready));
+    end
+  end
+
+  always_ff @(posedge clk_nand or negedge nand_rst_n) begin
+    if (!nand_rst_n) begin
+    end else begin
+      tx_buffer_overrun: assert (!(tx_read_valid && tx_buffer_write == tx_buffer_read
+                                   && tx_buffer_write_wrap != tx_buffer_read_wrap));
     end
   end
 

@@ -52,7 +52,8 @@ module page_framer #(
   output logic         tx_last,
   output logic         tx_valid,
   input  logic         tx_ready,
-  input  logic [3:0]   tx_read_count,
+  input  logic [3:0]   tx_free_count,
+  input  logic [3:0]   tx_sent_count,
   input  logic [31:0]  rx_word,
   input  logic         rx_last,
   input  logic         rx_valid,
@@ -195,12 +196,12 @@ module page_framer #(
   logic [2:0] issue_source;
 
   // The FIFO holds eight words, so it is full when the counts differ in the wrap bit only.
-  assign fifo_full = issued_count == {!tx_read_count[3], tx_read_count[2:0]};
+  assign fifo_full = issued_count == {!tx_free_count[3], tx_free_count[2:0]};
   // Data pages read exactly 512 words, so the ring read pointer is the data word count and a wrap bit.
   assign ring_has_word = ring_fill != {ring_read_wrap, data_word};
   assign page_in_progress = stream_phase != PHASE_HEADER || header_word != 2'd0;
 
-  // The read count comes late, from the synchronizer through a Gray decode, so the full flag is
+  // The free count comes late, from the synchronizer through a Gray decode, so the full flag is
   // applied last to the issue and to the credit return.
   assign issue_waiting = (page_in_progress || descriptor_valid) && !restore_active && !channel_reset
                          && (stream_phase != PHASE_DATA || stream_manifest || ring_has_word);
@@ -397,13 +398,13 @@ module page_framer #(
   assign tx_last = stage2_sources[SOURCE_CRC];
 
   // PAGE SENT
-  // Words enter the FIFO in issue order, so the CRC word has left once the read count synchronized
+  // Words enter the FIFO in issue order, so the CRC word has left once the sent count synchronized
   // from the channel side reaches the issue count that followed it.
   logic [3:0] sent_count;
   logic       sent_pending;
   logic       sent_match;
 
-  assign sent_match = sent_pending && tx_read_count == sent_count;
+  assign sent_match = sent_pending && tx_sent_count == sent_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -566,7 +566,8 @@ module vault_engine #(
     logic        tx_last;
     logic        tx_valid;
     logic        tx_ready;
-    logic [3:0]  tx_read_count;
+    logic [3:0]  tx_free_count;
+    logic [3:0]  tx_sent_count;
     logic [31:0] rx_word;
     logic        rx_last;
     logic        rx_valid;
@@ -618,7 +619,8 @@ module vault_engine #(
       .tx_last                 (tx_last),
       .tx_valid                (tx_valid),
       .tx_ready                (tx_ready),
-      .tx_read_count           (tx_read_count),
+      .tx_free_count           (tx_free_count),
+      .tx_sent_count           (tx_sent_count),
       .rx_word                 (rx_word),
       .rx_last                 (rx_last),
       .rx_valid                (rx_valid),
@@ -637,7 +639,8 @@ module vault_engine #(
       .tx_last         (tx_last),
       .tx_valid        (tx_valid),
       .tx_ready        (tx_ready),
-      .tx_read_count   (tx_read_count),
+      .tx_free_count   (tx_free_count),
+      .tx_sent_count   (tx_sent_count),
       .rx_word         (rx_word),
       .rx_last         (rx_last),
       .rx_valid        (rx_valid),

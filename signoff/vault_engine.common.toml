@@ -128,13 +128,25 @@ reason = "static test selects, each sampled by its clock controller's two-flop s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_channel[*].u_channel.u_tx_fifo.write_gray", "g_channel[*].u_channel.u_tx_fifo.release_gray", "g_channel[*].u_channel.u_rx_fifo.write_gray", "g_channel[*].u_channel.u_rx_fifo.release_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per step, each bit through a two-flop synchronizer"
+from = ["g_channel[*].u_channel.u_tx_fifo.write_gray", "g_channel[*].u_channel.u_tx_fifo.release_gray", "g_channel[*].u_channel.u_rx_fifo.write_gray", "g_channel[*].u_channel.u_rx_fifo.release_gray", "g_channel[*].u_channel.tx_sent_gray"]
+reason = "Gray-coded FIFO pointers and the sent-word count, one bit changing per step, each bit through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_channel[*].u_channel.rx_release_toggle"]
 reason = "page release toggle from the framer, taken into clk_nand by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_channel[*].u_channel.core_side_reset"]
+modes = ["func"]
+reason = "the core half's reset state, a level taken into clk_nand by a two-flop synchronizer that holds the receive ready low until the core half has left reset"
+
+[[crossing]]
+scheme = "other"
+from = ["g_channel[*].u_channel.core_side_reset"]
+modes = ["shift", "capture"]
+reason = "test mode passes the core-ready synchronizer as it passes the reset synchronizers; clk_core and clk_nand never pulse in the same capture, so the level is static while clk_nand captures"
 
 [[crossing]]
 scheme = "qualified"
