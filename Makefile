@@ -31,6 +31,15 @@ SYNTH_STAGES_DIR := $(SYNTH_DIR)/stages
 LAYOUT_VARIABLES = DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(THREADS) RUN_SDC=$(abspath $(FLOW_SDC)) RUN_NETLIST=$(NETLIST) RUN_VIEWS=$(VIEWS)
 
+# FLOW SPEED GRADE
+# One layout serves both grades. Synthesis and layout close against grade
+# 2's constraints, the tighter of the two on clk_nand, and grade 1 is timed
+# on the same database. Measurements outside the flow keep their own grade.
+FLOW_GRADE := 2
+SYNTH_SETTINGS += grade $(FLOW_GRADE)
+LAYOUT_SETTINGS += grade $(FLOW_GRADE)
+run-synth run-floorplan run-place run-cts run-route run-eco run-final controller-trial clock-estimate: export SPEED_GRADE := $(FLOW_GRADE)
+
 # CONTENT STAMPS
 # A stage runs again only when the checksum of its inputs (files, and the
 # tool versions and settings that shape its result) differs from the one it

@@ -1,9 +1,14 @@
 # SPEED GRADE
 # Grade 2 runs the flash channels at the next NV-DDR2 timing mode and keeps
 # every other clock. A configuration picks it by setting speed_grade ahead of
-# the mode's constraints.
+# the mode's constraints, and the layout flow by SPEED_GRADE in the
+# environment of its sessions.
 if {![info exists speed_grade]} {
-  set speed_grade 1
+  if {[info exists ::env(SPEED_GRADE)]} {
+    set speed_grade $::env(SPEED_GRADE)
+  } else {
+    set speed_grade 1
+  }
 }
 
 # The channel streams take 40% of the clk_nand period and its setup
