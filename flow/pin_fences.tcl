@@ -230,7 +230,8 @@ proc unit_cells {pattern} {
 # UNIT OF EVERY CELL
 # Synthesis keeps the unit's name only on registers, clock gates and
 # macros. Other cells join the unit that most of their neighbours on small
-# nets belong to, over a few passes outwards from the named ones. A region
+# nets belong to, over a few passes outwards from the named ones, where the
+# loads of a cell's output count twice. A region
 # keeps every cell that does not belong to it outside, so with the
 # registers alone fenced, their logic piled up along the region's edges
 # and global routing overflowed there.
@@ -261,10 +262,11 @@ proc label_cells {patterns} {
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} {
           continue
         }
+        set weight [expr {[$iterm isOutputSignal] ? 2 : 1}]
         foreach other [$net getITerms] {
           set neighbour [$other getInst]
           if {$neighbour ne $inst && [dict exists $labels $neighbour]} {
-            dict incr votes [dict get $labels $neighbour]
+            dict incr votes [dict get $labels $neighbour] $weight
           }
         }
       }
@@ -296,45 +298,120 @@ proc label_cells {patterns} {
 # (the framers in the channel beside their macros, the control in the
 # north strip) global routing overflowed at the boxes' edges and did not
 # converge.
-set labels [label_cells {
-  north {^(u_datapath|u_sequencer|u_vault|u_budget|u_ctl_regs|g_channel\[\d+\]\.u_framer)\.}
-  south {^(u_tracker|u_walker)\.}
-  channel {^g_channel\[\d+\]\.u_channel\.}
-}]
-# A channel port is split by clock: its registers by their clock, its
-# other cells by the side that most of their channel-port neighbours lie on.
-dict for {inst label} $labels {
-  if {$label eq "channel" && [dict exists $core_registers $inst]} {
-    dict set labels $inst north
-  } elseif {$label eq "channel" && [dict exists $nand_registers $inst]} {
-    dict set labels $inst strip
+set channels 0
+foreach bterm [$block getBTerms] {
+  if {[string match ch_tx_valid* [$bterm getName]]} {
+    incr channels
   }
 }
-dict for {inst label} $labels {
-  if {$label ne "channel"} {
-    continue
-  }
-  set votes [dict create north 0 strip 0]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] > 24} {
+set patterns {
+  north {^(u_datapath|u_sequencer|u_vault|u_budget|u_ctl_regs|g_channel\[\d+\]\.u_framer)\.}
+  south {^(u_tracker|u_walker)\.}
+}
+for {set k 0} {$k < $channels} {incr k} {
+  lappend patterns outbound_$k "^g_channel\\\[$k\\\]\\.u_channel\\.(u_tx_fifo\\.|tx_read_|tx_credits)"
+  lappend patterns channel_$k "^g_channel\\\[$k\\\]\\.u_channel\\."
+}
+set labels [label_cells $patterns]
+
+# A channel port is split by clock: its registers by their clock, into
+# the north half and the channel's own box in the south strip, and the
+# outbound FIFO with its read register into the storage on clk_core and
+# the read stage on clk_nand. Each other cell takes the side that most of
+# its neighbours lie on, where the loads of a cell's output count twice,
+# and a tie goes to its own part of the port, clk_core first. With equal
+# weights the gates ahead of ch_rx_ready, which mix the strip's state with
+# the core half's reset, went north and put 1.5 mm of wire on that pin's
+# input path; with the FIFO's read mux voting apart from the rest of the
+# port, one of its gates went to the strip.
+proc split_channel {labels k core_registers nand_registers} {
+  set parts [dict create channel_$k [list north strip_$k] outbound_$k {storage read_stage}]
+  set sides [concat {*}[dict values $parts]]
+  dict for {inst current} $labels {
+    if {![dict exists $parts $current]} {
       continue
     }
-    foreach other [$net getITerms] {
-      set side [expr {[dict exists $labels [$other getInst]] ? [dict get $labels [$other getInst]] : ""}]
-      if {$side in {north strip}} {
-        dict incr votes $side
-      }
+    lassign [dict get $parts $current] core_side nand_side
+    if {[dict exists $core_registers $inst]} {
+      dict set labels $inst $core_side
+    } elseif {[dict exists $nand_registers $inst]} {
+      dict set labels $inst $nand_side
     }
   }
-  dict set labels $inst [expr {[dict get $votes strip] > [dict get $votes north] ? "strip" : "north"}]
+  dict for {inst current} $labels {
+    if {![dict exists $parts $current]} {
+      continue
+    }
+    set votes [dict create]
+    foreach side [concat [dict get $parts $current] $sides] {
+      dict set votes $side 0
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] > 24} {
+        continue
+      }
+      set weight [expr {[$iterm isOutputSignal] ? 2 : 1}]
+      foreach other [$net getITerms] {
+        set side [expr {[dict exists $labels [$other getInst]] ? [dict get $labels [$other getInst]] : ""}]
+        if {$side in $sides} {
+          dict incr votes $side $weight
+        }
+      }
+    }
+    set best ""
+    dict for {side count} $votes {
+      if {$best eq "" || $count > [dict get $votes $best]} {
+        set best $side
+      }
+    }
+    dict set labels $inst $best
+  }
+  return $labels
 }
 set north {}
 set south {}
-set strip {}
+set storage {}
+set read_stage {}
+for {set k 0} {$k < $channels} {incr k} {
+  set labels [split_channel $labels $k $core_registers $nand_registers]
+  set strip_$k {}
+}
 dict for {inst label} $labels {
   lappend $label $inst
 }
+
+# OUTBOUND STORAGE AND READ STAGE
+# The read stage hangs on a trunk of the clk_nand tree up the centre
+# channel, which meets the tree's insertion limit only within 1.5 mm of
+# route from the clk_nand pin. Its box stands at the bottom of the gap
+# between rows 2 and 3, centred on the pin, as wide as keeps its far
+# corners 50 um inside that reach. The storage, written from the framers
+# and read through the read stage's mux, takes a band across the channel
+# at the south end of the north half, just above the gap: the gap also
+# holds the tracker and the walker, and all three would fill it past the
+# density limit.
+set outbound_fill 0.5
+set read_reach [expr {round(1450.0 * $dbu)}]
+set nand_pin [[$block findBTerm clk_nand] getBBox]
+set nand_x [expr {([$nand_pin xMin] + [$nand_pin xMax]) / 2}]
+set nand_y [expr {([$nand_pin yMin] + [$nand_pin yMax]) / 2}]
+set read_bottom [expr {$directory_top + $halo}]
+set read_area [expr {[cell_area $read_stage] / $outbound_fill}]
+set reach_left [expr {double($read_reach - ($read_bottom - $nand_y))}]
+if {$reach_left * $reach_left < 2.0 * $read_area} {
+  utl::error FLW 908 "the read stages need [format %.0f [expr {$read_area / $dbu / $dbu}]] um2 within 1.5 mm of clk_nand, beyond the gap's reach"
+}
+set read_width [expr {min(round($reach_left + sqrt($reach_left * $reach_left - 2.0 * $read_area)), $channel_x1 - $channel_x0 - 2 * $halo)}]
+set read_height [expr {round($read_area / $read_width)}]
+set read_box [list [expr {$nand_x - $read_width / 2}] $read_bottom [expr {$nand_x + $read_width / 2}] \
+  [expr {$read_bottom + $read_height}]]
+fence tx_read_stages $read_stage $read_box
+
+set storage_bottom [expr {$framer_bottom - $halo}]
+set storage_width [expr {$channel_x1 - $channel_x0 - 2 * $halo}]
+set storage_top [expr {$storage_bottom + round([cell_area $storage] / $outbound_fill / $storage_width)}]
+fence tx_storage $storage [list [expr {$channel_x0 + $halo}] $storage_bottom [expr {$channel_x1 - $halo}] $storage_top]
 set strip_bottom [expr {$framer_top + $halo}]
 # A region keeps out every cell that is not its own, the port buffers and
 # the DFI read delays too, which placement adds later: with the north strip
@@ -343,7 +420,7 @@ set strip_bottom [expr {$framer_top + $halo}]
 # each pin edge stays free.
 set edge_margin [expr {round(40.0 * $dbu)}]
 set region [odb::dbRegion_create $block north_units]
-odb::dbBox_create $region [expr {$channel_x0 + $halo}] [expr {$framer_bottom - $halo}] [expr {$channel_x1 - $halo}] $strip_bottom
+odb::dbBox_create $region [expr {$channel_x0 + $halo}] $storage_top [expr {$channel_x1 - $halo}] $strip_bottom
 odb::dbBox_create $region [expr {[$core xMin] + $edge_margin}] $strip_bottom [expr {[$core xMax] - $edge_margin}] \
   [expr {[$core yMax] - $band_height - $edge_margin}]
 set group [odb::dbGroup_create $region north_units]
@@ -353,11 +430,35 @@ foreach inst $north {
 puts "north_units: [llength $north] cells fenced to the channel above row 3 and the north strip"
 
 # SOUTH HALF
-# The tracker and the walker take the channel between rows 2 and 3, the
-# nearest place to the root beside their macros (beside the upper half of
-# row 3 their registers came 0.25 ns later); the clk_nand halves of the
-# channel ports take the south strip.
-fence tracker_walker $south [list [expr {$channel_x0 + $halo}] [expr {$directory_top + $halo}] \
-  [expr {$channel_x1 - $halo}] [expr {$framer_bottom - $halo}]]
-fence nand_halves $strip [list [expr {[$core xMin] + $edge_margin}] [expr {[$core yMin] + $edge_margin}] \
-  [expr {[$core xMax] - $edge_margin}] [expr {$directory_bottom - $halo}]]
+# The tracker and the walker take the channel between rows 2 and 3 around
+# the read stages, the nearest place to the root beside their macros
+# (beside the upper half of row 3 their registers came 0.25 ns later); the
+# clk_nand halves of the channel ports take the south strip.
+lassign $read_box read_x0 read_y0 read_x1 read_y1
+set region [odb::dbRegion_create $block tracker_walker]
+odb::dbBox_create $region [expr {$channel_x0 + $halo}] $read_y0 $read_x0 $read_y1
+odb::dbBox_create $region $read_x1 $read_y0 [expr {$channel_x1 - $halo}] $read_y1
+odb::dbBox_create $region [expr {$channel_x0 + $halo}] $read_y1 [expr {$channel_x1 - $halo}] [expr {$framer_bottom - $halo}]
+set group [odb::dbGroup_create $region tracker_walker]
+foreach inst $south {
+  $group addInst $inst
+}
+puts "tracker_walker: [llength $south] cells fenced to the channel between rows 2 and 3 around the read stages"
+
+# Each channel's nand half, its output buffer and beat registers among
+# them, stands over its own stretch of stream pins. In one box for all
+# channels the placer spread a channel's registers up to 800 um from its
+# pins, towards the clk_nand root and the others' logic.
+for {set k 0} {$k < $channels} {incr k} {
+  set xs {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^ch_(tx|rx)_(data|valid|last|ready)\[(\d+)\]$} [$bterm getName] -> direction port bit]
+        && ($port eq "data" ? $bit / 16 : $bit) == $k} {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  set x0 [expr {max([tcl::mathfunc::min {*}$xs] - round(5.0 * $dbu), [$core xMin] + $edge_margin)}]
+  set x1 [expr {min([tcl::mathfunc::max {*}$xs] + round(5.0 * $dbu), [$core xMax] - $edge_margin)}]
+  fence nand_half_$k [set strip_$k] [list $x0 [expr {[$core yMin] + $edge_margin}] $x1 [expr {$directory_bottom - $halo}]]
+}
