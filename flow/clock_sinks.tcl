@@ -163,3 +163,11 @@ proc select_cells {controller} {
 proc domain_nets {controller} {
   return [lmap cell [select_cells $controller] {[$cell findITerm X] getNet}]
 }
+
+# OUTBOUND READ STAGES
+# The outbound FIFO of each channel port and its read register, by
+# instance name. Its clk_nand registers are the read stage, its clk_core
+# ones the storage.
+proc is_outbound {name} {
+  return [regexp {^g_channel\[\d+\]\.u_channel\.(u_tx_fifo\.|tx_read_|tx_credits)} [string map {\\ {}} $name]]
+}

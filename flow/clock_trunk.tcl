@@ -564,7 +564,55 @@ proc build_tree {domain root_name {copies 1}} {
 # take the tap's net without a leaf, and trunks go without a spine.
 set ::far_distance [expr {round(1250.0 * $::dbu)}]
 build_tree clk_core u_core_clock.u_clock_select.u_cell $::env(CLOCK_SELECT_COPIES)
+
+# CLK_NAND TRUNK TO THE READ STAGES
+# The outbound read stages stand at the bottom of the gap between rows 2
+# and 3, about 1.2 mm above the clk_nand root, and every other clk_nand
+# register in the south strip. Left to the tree of one domain, the read
+# stages would share the strip's runs and spines. Their clock pins are held
+# off the root net while the strip's tree is built, and then take a trunk
+# of their own: a root buffer beside the AND-OR, wide wire up the centre
+# channel with repeaters at most 1.2 mm apart, a trunk buffer amid each
+# group of ten leaves and a plain leaf buffer for each 16 registers, with
+# no clock gate on the way.
+set nand_root [$block findInst u_nand_clock.u_clock_select.u_cell]
+set nand_root_net [output_net $nand_root X]
+set read_hold [odb::dbNet_create $block clk_nand_read_hold]
+foreach iterm [$nand_root_net getITerms] {
+  if {![$iterm isOutputSignal] && [is_outbound [[$iterm getInst] getName]]} {
+    $iterm disconnect
+    $iterm connect $read_hold
+  }
+}
+if {[llength [$read_hold getITerms]] == 0} {
+  utl::error FLW 985 "no read stage registers on the clk_nand root"
+}
+
 build_tree clk_nand u_nand_clock.u_clock_select.u_cell
+
+set read_pins [lmap iterm [$read_hold getITerms] {list $iterm {*}[position $iterm]}]
+set read_leaves [lmap cluster [split_items $read_pins 16 [expr {round(120.0 * $dbu)}]] {
+  list [lmap item $cluster {lindex $item 0}] {*}[centre $cluster] "" 0
+}]
+set read_trunks [split_items $read_leaves 10 [expr {round(400.0 * $dbu)}]]
+lassign [centre [lmap trunk $read_trunks {list {} {*}[centre $trunk]}]] fork_x fork_y
+lassign [$nand_root getLocation] root_x root_y
+set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set read_net [clock_buffer clk_nand_read_root $buffer $root_x $root_y $nand_root_net]
+wide_clock_net $read_net
+set read_net [clock_run clk_nand_read_repeater $root_x $root_y $fork_x $fork_y $read_net [expr {round(1200.0 * $dbu)}] 1]
+set index 0
+foreach trunk $read_trunks {
+  lassign [centre $trunk] x y
+  set trunk_net [clock_buffer clk_nand_trunk_read_$index $buffer $x $y $read_net]
+  foreach leaf $trunk {
+    build_leaf clk_nand $leaf $trunk_net
+  }
+  incr index
+}
+odb::dbNet_destroy $read_hold
+puts [format "clk_nand read stages: %d registers on %d leaves under %d trunks, fork at %.1f %.1f um" [llength $read_pins] \
+  [llength $read_leaves] [llength $read_trunks] [expr {$fork_x / double($dbu)}] [expr {$fork_y / double($dbu)}]]
 build_tree clk_ctl u_ctl_clock.u_cell
 
 # SHIFT CLOCK TO THE CONTROLLERS
