@@ -302,7 +302,7 @@ clock-estimate: cts
 	      $(call run_layout_script,scripts/clock_estimate.tcl,$(CLOCK_ESTIMATE)/$${database}_$$mode.log); \
 	  done; \
 	done
-	@head -12 $(CLOCK_ESTIMATE)/4_1_unbalanced_func.txt $(CLOCK_ESTIMATE)/4_cts_func.txt $(CLOCK_ESTIMATE)/4_cts_capture.txt
+	@head -15 $(CLOCK_ESTIMATE)/4_1_unbalanced_func.txt $(CLOCK_ESTIMATE)/4_cts_func.txt $(CLOCK_ESTIMATE)/4_cts_capture.txt
 
 # DFI OUTPUT PATHS
 # The worst path of each DFI output register at the slow corner, on the

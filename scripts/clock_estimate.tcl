@@ -46,6 +46,9 @@ proc sink_class {tree iterm} {
   global dfi
   set inst [$iterm getInst]
   set name [string map {\\ {}} [$inst getName]]
+  if {$tree eq "nand"} {
+    return [expr {[is_outbound $name] ? "nand_read_stages" : "nand_strip"}]
+  }
   if {$tree ne "core"} {
     return $tree
   }
@@ -94,7 +97,10 @@ puts $report "mode $mode, slow corner, [expr {[info exists ::env(CLOCK_SPEF)] &&
 puts $report [format "%-18s %6s %8s %8s %8s" class sinks earliest latest spread]
 set core_min 1e9
 set core_max 0.0
-foreach class {dfi_output dfi_input north_registers framer_macros tracker_walker directory_read directory_macros ctl nand} {
+set nand_min 1e9
+set nand_max 0.0
+foreach class {dfi_output dfi_input north_registers framer_macros tracker_walker directory_read directory_macros ctl
+               nand_strip nand_read_stages} {
   if {![dict exists $arrivals $class]} {
     error "no sinks in class $class"
   }
@@ -102,12 +108,16 @@ foreach class {dfi_output dfi_input north_registers framer_macros tracker_walker
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
   puts $report [format "%-18s %6d %8.3f %8.3f %8.3f" $class [llength $values] $low $high [expr {$high - $low}]]
-  if {$class ne "nand"} {
+  if {[string match nand_* $class]} {
+    set nand_min [expr {min($nand_min, $low)}]
+    set nand_max [expr {max($nand_max, $high)}]
+  } else {
     set core_min [expr {min($core_min, $low)}]
     set core_max [expr {max($core_max, $high)}]
   }
 }
 puts $report [format "clk_core and clk_ctl window %.3f to %.3f ns (%.3f ns)" $core_min $core_max [expr {$core_max - $core_min}]]
+puts $report [format "clk_nand window %.3f to %.3f ns (%.3f ns)" $nand_min $nand_max [expr {$nand_max - $nand_min}]]
 puts $report "\nlatest clk_core sink $latest_sink at [format %.3f $latest] ns"
 
 # TREE SLEW
