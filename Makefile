@@ -12,7 +12,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route eco final gds clock-report dfi-paths clock-wires test-clock-report reset-noise test-reset-noise picture signoff \
   equivalence sim-capture sim-reset model \
-  check-floorplan early ci clean-layout
+  check-floorplan test-check-floorplan early ci clean-layout
 all: place
 
 # FOLDERS
@@ -694,6 +694,17 @@ check-floorplan: place
 	  grep -h "^FAIL\|^OPEN\|checks," $(BUILD)/check_$$stage.log || tail -20 $(BUILD)/check_$$stage.log; \
 	done; \
 	exit $$status
+
+# The check on a placement whose channel ports break the placement rules:
+# it must fail on the read stages, the output buffers and the southern
+# limit of clk_core.
+test-check-floorplan: place
+	@if $(MAKE) --no-print-directory check-floorplan CHECK_EDIT=tests/cases/floorplan_channel_bad.tcl \
+	    > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	  echo "the floorplan check passed tests/cases/floorplan_channel_bad.tcl"; exit 1; \
+	fi; \
+	grep "^FAIL   channel read_stages\|^FAIL   channel output_buffers\|^FAIL   clk_core south_limit" $(BUILD)/check_place.log; \
+	test $$(grep -c "^FAIL   channel read_stages\|^FAIL   channel output_buffers\|^FAIL   clk_core south_limit" $(BUILD)/check_place.log) -eq 3
 
 # SMALL BENCHES
 # Capture pulses per fast domain, and unknown control outputs after reset,

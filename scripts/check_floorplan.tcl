@@ -396,7 +396,7 @@ if {$stage eq "place"} {
           continue
         }
         if {($domain eq "core" && ![dict exists $core_registers $inst])
-            || ($domain eq "nand" && ![dict exists $nand_registers $inst])} {
+            || ($domain eq "nand" && (![dict exists $nand_registers $inst] || [is_outbound [$inst getName]]))} {
           continue
         }
         incr total
@@ -417,6 +417,113 @@ if {$stage eq "place"} {
         [format "%.1f %% of %d registers in %s (at least %.0f)" $share $total $region $unit_share]
     }
   }
+}
+
+# CHANNEL PORTS
+# The read stages (the clk_nand registers of each outbound FIFO and its
+# read register) lie in the centre channel between rows 2 and 3, within
+# 1.5 mm of route from the clk_nand pin. The storage lies at most 150 um
+# above that gap. The output buffers, beat registers and sent counts lie in
+# the south strip, within 500 um across of the middle of their channel's
+# stream pins. No clk_core register lies south of the lowest clock pin of
+# the directory macros. Positions are the legalized ones, with the unit
+# margin on the boxes.
+if {$stage eq "place" && [llength $row_edges] == 4 && [info exists core_registers]} {
+  set read_limit 1500.0
+  set storage_rise 150.0
+  set buffer_reach 500.0
+  set margin [expr {round($unit_margin * $dbu)}]
+  set gap_bottom [lindex $row_edges 2 0]
+  set gap_top [lindex $row_edges 1 1]
+  set strip_top [expr {[lindex $row_edges 3 1] - round($halo * $dbu)}]
+  set nand_pin [[$block findBTerm clk_nand] getBBox]
+  set nand_x [expr {([$nand_pin xMin] + [$nand_pin xMax]) / 2}]
+  set nand_y [expr {([$nand_pin yMin] + [$nand_pin yMax]) / 2}]
+
+  # Middle of each channel's stream pins
+  set pin_middle [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^ch_tx_data\[(\d+)\]$} [$bterm getName] -> bit]} {
+      set box [$bterm getBBox]
+      dict lappend pin_middle [expr {$bit / 16}] [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  dict for {channel xs} $pin_middle {
+    dict set pin_middle $channel [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  }
+
+  # Lowest directory clock pin
+  set clock_floor [$core yMax]
+  foreach inst $macros {
+    if {![string match *directory* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk0 clk1}} {
+        set box [$iterm getBBox]
+        set clock_floor [expr {min($clock_floor, ([$box yMin] + [$box yMax]) / 2)}]
+      }
+    }
+  }
+
+  set counts [dict create read 0 read_out 0 storage 0 storage_out 0 buffer 0 buffer_out 0 core_low 0]
+  set farthest_read 0
+  set worst_buffer 0
+  set lowest_core [$core yMax]
+  set lowest_core_name ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm CLK] eq "NULL" || ![$inst isPlaced]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    lassign [centre $inst] x y
+    if {[dict exists $core_registers $inst] && $y < $lowest_core} {
+      set lowest_core $y
+      set lowest_core_name $name
+    }
+    if {[dict exists $core_registers $inst] && $y < $clock_floor} {
+      dict incr counts core_low
+    }
+    if {![regexp {^g_channel\[(\d+)\]\.u_channel\.(.*)$} $name -> channel local]} {
+      continue
+    }
+    if {[is_outbound $name] && [dict exists $nand_registers $inst]} {
+      dict incr counts read
+      set route [expr {abs($x - $nand_x) + abs($y - $nand_y)}]
+      set farthest_read [expr {max($farthest_read, $route)}]
+      if {$route > round($read_limit * $dbu) || $y < $gap_bottom - $margin || $y > $gap_top + $margin
+          || $x < $channel_x0 - $margin || $x > $channel_x1 + $margin} {
+        dict incr counts read_out
+      }
+    } elseif {[is_outbound $name] && [dict exists $core_registers $inst]} {
+      dict incr counts storage
+      if {$y < $gap_bottom - $margin || $y > $gap_top + round($storage_rise * $dbu) + $margin} {
+        dict incr counts storage_out
+      }
+    } elseif {[regexp {^(g_tx_entry|tx_buffer_|ch_tx_|tx_beat_|tx_credit_return|tx_high_taken|tx_sent)} $local]
+              && [dict exists $nand_registers $inst]} {
+      dict incr counts buffer
+      set across [expr {abs($x - [dict get $pin_middle $channel])}]
+      set worst_buffer [expr {max($worst_buffer, $across)}]
+      if {$y > $strip_top + $margin || $across > round($buffer_reach * $dbu)} {
+        dict incr counts buffer_out
+      }
+    }
+  }
+  record "channel read_stages" [expr {[dict get $counts read] > 0 && [dict get $counts read_out] == 0}] \
+    [format "%d of %d registers outside the gap or beyond %.0f um of route from clk_nand, farthest %.1f um" \
+      [dict get $counts read_out] [dict get $counts read] $read_limit [um $farthest_read]]
+  record "channel storage" [expr {[dict get $counts storage] > 0 && [dict get $counts storage_out] == 0}] \
+    [format "%d of %d registers outside the gap and the %.0f um above it" \
+      [dict get $counts storage_out] [dict get $counts storage] $storage_rise]
+  record "channel output_buffers" [expr {[dict get $counts buffer] > 0 && [dict get $counts buffer_out] == 0}] \
+    [format "%d of %d registers outside the south strip or beyond %.0f um of their pins, farthest %.1f um across" \
+      [dict get $counts buffer_out] [dict get $counts buffer] $buffer_reach [um $worst_buffer]]
+  record "clk_core south_limit" [expr {[dict get $counts core_low] == 0}] \
+    [format "%d registers below the lowest directory clock pin at y %.1f um, lowest %s at %.1f um" \
+      [dict get $counts core_low] [um $clock_floor] $lowest_core_name [um $lowest_core]]
+} elseif {$stage eq "place"} {
+  record "channel ports" 0 "no macro rows or clock domains to judge them by"
 }
 
 # PIN SIDES
