@@ -317,13 +317,47 @@ set labels [label_cells $patterns]
 # A channel port is split by clock: its registers by their clock, into
 # the north half and the channel's own box in the south strip, and the
 # outbound FIFO with its read register into the storage on clk_core and
-# the read stage on clk_nand. Each other cell takes the side that most of
-# its neighbours lie on, where the loads of a cell's output count twice,
-# and a tie goes to its own part of the port, clk_core first. With equal
-# weights the gates ahead of ch_rx_ready, which mix the strip's state with
-# the core half's reset, went north and put 1.5 mm of wire on that pin's
-# input path; with the FIFO's read mux voting apart from the rest of the
-# port, one of its gates went to the strip.
+# the read stage on clk_nand. Each other cell goes with the registers that
+# its output reaches through logic, to the side of most of them, and
+# otherwise (a cell that drives only ports) to the side of most of its
+# neighbours; a tie goes to its own part of the port, clk_core first.
+# Voting by neighbours alone put a gate of each read mux in the strip,
+# since the read register's output also feeds the output buffer, and the
+# gates ahead of ch_rx_ready in the north; each such gate added 1 to 1.5 mm
+# of wire to a clk_nand path.
+proc register_sides {inst labels sides} {
+  set counts [dict create]
+  set seen [dict create $inst 1]
+  set cells [list $inst]
+  for {set depth 0} {$depth < 8 && $cells ne ""} {incr depth} {
+    set next {}
+    foreach cell $cells {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set other [$load getInst]
+          if {[$load isOutputSignal] || [dict exists $seen $other]} {
+            continue
+          }
+          dict set seen $other 1
+          if {[[$other getMaster] findMTerm CLK] ne "NULL" || [[$other getMaster] getType] ne "CORE"} {
+            set side [expr {[dict exists $labels $other] ? [dict get $labels $other] : ""}]
+            if {$side in $sides} {
+              dict incr counts $side
+            }
+          } else {
+            lappend next $other
+          }
+        }
+      }
+    }
+    set cells $next
+  }
+  return $counts
+}
+
 proc split_channel {labels k core_registers nand_registers} {
   set parts [dict create channel_$k [list north strip_$k] outbound_$k {storage read_stage}]
   set sides [concat {*}[dict values $parts]]
@@ -338,6 +372,7 @@ proc split_channel {labels k core_registers nand_registers} {
       dict set labels $inst $nand_side
     }
   }
+  set decided [dict create]
   dict for {inst current} $labels {
     if {![dict exists $parts $current]} {
       continue
@@ -346,16 +381,20 @@ proc split_channel {labels k core_registers nand_registers} {
     foreach side [concat [dict get $parts $current] $sides] {
       dict set votes $side 0
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [llength [$net getITerms]] > 24} {
-        continue
-      }
-      set weight [expr {[$iterm isOutputSignal] ? 2 : 1}]
-      foreach other [$net getITerms] {
-        set side [expr {[dict exists $labels [$other getInst]] ? [dict get $labels [$other getInst]] : ""}]
-        if {$side in $sides} {
-          dict incr votes $side $weight
+    set reached [register_sides $inst $labels $sides]
+    if {[dict size $reached] > 0} {
+      set votes [dict merge $votes $reached]
+    } else {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] > 24} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set side [expr {[dict exists $labels [$other getInst]] ? [dict get $labels [$other getInst]] : ""}]
+          if {$side in $sides} {
+            dict incr votes $side
+          }
         }
       }
     }
@@ -365,9 +404,9 @@ proc split_channel {labels k core_registers nand_registers} {
         set best $side
       }
     }
-    dict set labels $inst $best
+    dict set decided $inst $best
   }
-  return $labels
+  return [dict merge $labels $decided]
 }
 set north {}
 set south {}
