@@ -314,26 +314,7 @@ foreach kind {output input} {
     [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]]
 }
 
-# CLK_NAND STRIP
-# The strip's runs spread about 1 ns between the centre and the outer
-# channels. Each run is first delayed ahead of its root buffer, by as much
-# as takes its earliest sink towards the floor without its latest passing
-# the domain's latest sink, so that a few cells do the work of one on every
-# gate and leaf below it; the balance of the domain then pads what is left.
-set nand_nets [domain_nets u_nand_clock]
-set nand_latest [latest $nand_nets]
-set nand_floor [expr {$nand_latest - $::balance_window}]
-set cells 0
-foreach inst [$block getInsts] {
-  if {![string match clk_nand_root_* [$inst getName]]} {
-    continue
-  }
-  set run_latencies [sink_latencies [driven_net $inst]]
-  set run_spread [expr {[tcl::mathfunc::max {*}$run_latencies] - [tcl::mathfunc::min {*}$run_latencies]}]
-  incr cells [delay_to [driven_net $inst] [clock_input $inst] [expr {min($nand_latest, $nand_floor + $run_spread)}]]
-}
-puts [format "clk_nand strip runs delayed towards %.3f ns with %d cells" $nand_floor $cells]
-balance_domain clk_nand $nand_nets
+balance_domain clk_nand [domain_nets u_nand_clock]
 set ctl_mean [balance_domain clk_ctl [driven_net [$block findInst u_ctl_clock.u_cell]]]
 
 # CLK_CTL ROOT
