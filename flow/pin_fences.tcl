@@ -270,6 +270,23 @@ proc label_cells {patterns} {
           }
         }
       }
+      # A gate whose nets are all large, such as the one between
+      # ch_tx_ready and the beat registers' clock gates, follows the drivers
+      # of its inputs. Left unlabelled it was kept out of every region and
+      # landed 1.2 mm from its channel. Buffers of large nets stay free.
+      if {[dict size $votes] == 0 && ![is_buffer $inst]} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+          }
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [dict exists $labels [$other getInst]]} {
+              dict incr votes [dict get $labels [$other getInst]]
+            }
+          }
+        }
+      }
       set best ""
       dict for {label count} $votes {
         if {$best eq "" || $count > [dict get $votes $best]} {
@@ -317,15 +334,53 @@ set labels [label_cells $patterns]
 # A channel port is split by clock: its registers by their clock, into
 # the north half and the channel's own box in the south strip, and the
 # outbound FIFO with its read register into the storage on clk_core and
-# the read stage on clk_nand. Each other cell goes with the registers that
-# its output reaches through logic, to the side of most of them, and
-# otherwise (a cell that drives only ports) to the side of most of its
-# neighbours; a tie goes to its own part of the port, clk_core first.
-# Voting by neighbours alone put a gate of each read mux in the strip,
-# since the read register's output also feeds the output buffer, and the
-# gates ahead of ch_rx_ready in the north; each such gate added 1 to 1.5 mm
-# of wire to a clk_nand path.
-proc register_sides {inst labels sides} {
+# the read stage on clk_nand. A FIFO's read mux, any cell with a storage
+# word in its fan-in, stays with the storage, so that one word crosses
+# between the halves and not all of them: with the inbound muxes beside
+# the framers the crossing missed its bound by 2.2 ns. Every other cell
+# goes with most of the registers that its output reaches, and one that
+# reaches none with most of its neighbours; a tie goes to its own part of
+# the port, clk_core first. With votes of neighbours alone the gates ahead
+# of ch_rx_ready went north and a gate of each outbound read mux to the
+# strip, each with 1 to 1.5 mm of wire on a clk_nand path.
+proc is_register {inst} {
+  return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL" || [[$inst getMaster] getType] ne "CORE"}]
+}
+
+# The side of a storage word in the fan-in of a cell, or "".
+proc storage_side {inst labels} {
+  set seen [dict create $inst 1]
+  set cells [list $inst]
+  for {set depth 0} {$depth < 6 && $cells ne ""} {incr depth} {
+    set next {}
+    foreach cell $cells {
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach source [[$iterm getNet] getITerms] {
+          set other [$source getInst]
+          if {![$source isOutputSignal] || [dict exists $seen $other]} {
+            continue
+          }
+          dict set seen $other 1
+          if {[is_register $other]} {
+            if {[regexp {\.u_(tx|rx)_fifo\.g_word\[} [string map {\\ {}} [$other getName]]] && [dict exists $labels $other]} {
+              return [dict get $labels $other]
+            }
+          } else {
+            lappend next $other
+          }
+        }
+      }
+    }
+    set cells $next
+  }
+  return ""
+}
+
+# Counts of each side among the registers that a cell's output reaches.
+proc reached_sides {inst labels sides} {
   set counts [dict create]
   set seen [dict create $inst 1]
   set cells [list $inst]
@@ -342,7 +397,16 @@ proc register_sides {inst labels sides} {
             continue
           }
           dict set seen $other 1
-          if {[[$other getMaster] findMTerm CLK] ne "NULL" || [[$other getMaster] getType] ne "CORE"} {
+          if {[regexp {__s?dlclkp_} [[$other getMaster] getName]]} {
+            # A clock gate counts as the registers that it clocks.
+            foreach clocked [[[$other findITerm GCLK] getNet] getITerms] {
+              set register [$clocked getInst]
+              set side [expr {[dict exists $labels $register] ? [dict get $labels $register] : ""}]
+              if {![$clocked isOutputSignal] && $side in $sides} {
+                dict incr counts $side
+              }
+            }
+          } elseif {[is_register $other]} {
             set side [expr {[dict exists $labels $other] ? [dict get $labels $other] : ""}]
             if {$side in $sides} {
               dict incr counts $side
@@ -377,11 +441,16 @@ proc split_channel {labels k core_registers nand_registers} {
     if {![dict exists $parts $current]} {
       continue
     }
+    set side [storage_side $inst $labels]
+    if {$side in $sides} {
+      dict set decided $inst $side
+      continue
+    }
     set votes [dict create]
     foreach side [concat [dict get $parts $current] $sides] {
       dict set votes $side 0
     }
-    set reached [register_sides $inst $labels $sides]
+    set reached [reached_sides $inst $labels $sides]
     if {[dict size $reached] > 0} {
       set votes [dict merge $votes $reached]
     } else {
