@@ -326,11 +326,14 @@ excluded from hold. 10 ns is the shorter of the two periods, so a Gray
 pointer always settles before its next value is launched.
 
 Speed grade 2 runs the flash channels at the next NV-DDR2 timing mode, with
-``clk_nand`` at 7.5 ns, and keeps the other three clocks. It is timed on the
-grade 1 layout and is not yet released. The constraints take the grade's
+``clk_nand`` at 7.5 ns, and keeps the other three clocks. One layout
+serves both grades: synthesis and layout close against grade 2, and grade
+1 is timed on the same database. The constraints take the grade's
 ``clk_nand`` period, its 3% setup uncertainty, the channel streams' budget
 of 40% of the period and the crossing bound, the shorter of the two periods,
-from one table, picked by the configuration's ``speed_grade``:
+from one table, picked by the configuration's ``speed_grade`` or, in the
+flow's own sessions, by ``SPEED_GRADE`` in their environment, which make
+sets to 2 (``FLOW_GRADE``):
 
 =====  ===========  ===========  ==============  ==============
 grade  clk_nand     uncertainty  channel budget  crossing bound
@@ -665,13 +668,18 @@ north strip       DFI flops in pin order along the edge with the read-data hold
 centre, north     the framers' logic and staging banks, the sequencer, the
                   vault control, the budget, the register file, the rest of
                   the datapath, the ``clk_core`` halves of the channel ports
-gap 2-3 and the   the tracker and the walker, beside the upper half of row 3
-channel at row 3
+centre, bottom    the outbound FIFOs' storage, in a band across the channel
+of row 2          at the south end of the north half
+gap 2-3, centre   the outbound read stages, at the bottom of the gap and
+                  within 1.5 mm of route from ``clk_nand``
+gap 2-3 and the   the tracker and the walker, beside the upper half of row 3,
+channel at row 3  around the read stages
 gaps              read registers above each macro's ``dout1`` pins: for the
                   directory at the channel end of the pins
-centre, south     routing: channel streams, region numbers, the tree's runs
-south strip       the ``clk_nand`` halves of the channel ports, the clk_nand
-                  controller at the centre beside ``clk_nand``
+centre, south     routing: channel streams, region numbers, the trees' runs
+south strip       the ``clk_nand`` halves of the channel ports, each over its
+                  own stream pins, the clk_nand controller at the centre
+                  beside ``clk_nand``
 outer corridors   routing to port 1's side pins only, no cell rows
 ================  ==================================================================
 
@@ -684,19 +692,55 @@ global routing (run r22).
 
 Synthesis keeps unit names only on registers, clock gates and macros, so the
 floorplan script gives every other cell the unit that most of its
-neighbours on small nets belong to, and holds each unit's cells to its
-region during global placement only. A region keeps out every cell that
+neighbours on small nets belong to (the loads of its output counting
+twice, and a gate whose nets are all large following the drivers of its
+inputs), and holds each unit's cells to its region during global
+placement only. A region keeps out every cell that
 does not belong to it: with the registers alone held, their logic piled up
 along the regions' edges and global routing did not converge (run r22).
 Each channel port is split by clock: its registers by the controller that
-clocks them, its other cells by the side that most of their neighbours lie
-on. The outbound FIFO's storage thus stays with ``clk_core`` in the north
-and the inbound FIFO's with ``clk_nand`` in the south strip. Across the
-die run the Gray pointers and the read data, bounded by the crossings'
-10 ns maximum delay, and each FIFO's read address to its storage's read
-mux and the word back, which are paths of the reading clock and are timed
-at its period (10 ns for the outbound FIFO, 13.333 ns for the inbound
-one); sign-off's slack covers both.
+clocks them. A FIFO's read mux (any cell with a storage word in its
+fan-in) stays with the storage, so that one word crosses between the
+halves and not all four or eight. Every other cell goes with most of the
+registers that its output reaches, a clock gate counting as the registers
+that it clocks, and a cell that reaches none with most of its neighbours.
+Votes of neighbours alone put the gates ahead of ``ch_rx_ready``, which
+mix the strip's state with the core half's reset, in the north, and a gate
+of each outbound read mux in the strip, each with 1 to 1.5 mm of wire on a
+``clk_nand`` path. The inbound FIFO's storage and read mux stay with
+``clk_nand`` in the south strip, and its read side and the word register
+that feeds the framer's CRC (``rx_word_held``) with ``clk_core`` in the
+north. Each channel's ``clk_nand`` half, with the output buffer and the
+beat registers, has a box of its own in the south strip over its stream
+pins: in one box for all four channels the placer spread a channel's
+registers up to 800 um from its pins.
+
+The outbound FIFO is split three ways. Its read side (fetch pointer,
+write-pointer synchronizer, release pointer), the read register
+``tx_read_word`` and the credit count form the read stage, on ``clk_nand``
+without a clock gate. The read stages of all channels share one box at the
+bottom of gap 2-3, centred on the ``clk_nand`` pin and sized for 50%
+fill with its far corners 1.45 mm of route from the pin (445 by 30 um in
+r48): the clk_nand trunk meets its insertion limit only within about
+1.5 mm (design review, T3). The storage, its read mux and its write side
+take a band across the channel at the bottom of row 2, the south end of
+the north half (87 um high in r48). Gap 2-3 cannot hold the storage as
+well: with the read stages (about 6,700 um2) and the tracker and walker
+(about 17,400 um2) the storage (about 31,400 um2) would need 111,000 um2
+at 50% fill against the channel's 108,000 um2 in the gap. The tracker and
+the walker keep the rest of the gap, as in release 4.1. The storage's
+gated registers hang on far runs of ``clk_core`` and hold its latest sink
+in r48, at 3.33 ns routed at ss, against the tracker's 3.22 ns in release
+4.1.
+
+Across the die run the Gray pointers of both FIFOs, the inbound FIFO's
+words and the outbound read stage's registered hop to the output buffer
+with its credit back. Every crossing path, words and Gray pointers alike,
+is bounded by the crossing bound of the grade (the shorter period: 10 ns
+at grade 1, 7.5 ns at grade 2). The outbound word crosses from the read
+mux in the storage band to the read register, about 200 um, and the hop
+and the credit are ``clk_nand`` paths of about 1.2 mm, each from a flop to
+a flop.
 
 The floorplan script reports the standard-cell density of each region at
 placement (north strip, the two halves of the centre channel, each gap, the
@@ -1033,8 +1077,8 @@ at 0.97 to 1.17 ns at ff, where the cells give about 0.65 ns. Hold is
 repaired at both corners: the ECO rounds repair it on each corner's
 extraction.
 
-``clk_nand`` starts at the south centre with the same cells, its runs along
-the south strip where its sinks lie. ``clk_ctl`` is built by the same
+``clk_nand`` starts at the south centre with the same cells (``clk_nand``
+below). ``clk_ctl`` is built by the same
 script and delayed ahead of its mux towards the mean latency of
 ``clk_core``. In shift mode ``clk_shift`` uses the same trees below the
 controllers' AND-ORs. ``clk_shift`` reaches each controller (all copies of
@@ -1057,6 +1101,60 @@ capture, with each class's latest stage table. ``make clock-report``
 measures insertion, skew and clock-pin slew at every corner and mode on
 the final extraction, and the arrival of ``scan_en`` at every copy's shift
 select against the 10 ns lead that the test protocol gives.
+
+``clk_nand``
+------------
+
+Most ``clk_nand`` sinks lie in the south strip: each channel's nand half
+with its output buffer, beat registers and inbound FIFO, and the clk_nand
+controller at the centre beside the pin. Their runs go along the strip
+from root buffers beside the controller's AND-OR, as for ``clk_core``.
+
+The outbound read stages (208 registers at four channels) lie at the
+bottom of gap 2-3, about 1.2 mm above the pin (Regions). They take a trunk
+of their own. The tree script holds their clock pins off the root net while
+the strip's tree is built, then gives them a root buffer beside the
+AND-OR, 1.2 mm of wide wire up the centre channel to one repeater, two
+trunk buffers and 16 plain leaf buffers, with no clock gate on the way.
+At ``clk_core``'s routed stage delays a sink 1.5 mm from the root arrives
+at about 3.2 to 3.3 ns and each further run stage adds about 0.5 ns, so
+the read stages must lie within 1.5 mm of route from the pin and hang on
+plain leaves to keep the 3.5 ns limit (design review, T3). The balance
+pads the early branches of both towards 0.30 ns below the latest sink, as
+for ``clk_core``.
+
+The latest read-stage sink on the placed tree at ss, before the balance
+(r48, ``make clock-estimate``):
+
+========================  ========  ========  ==========
+cell                      delay ns  slew ns   drives um
+========================  ========  ========  ==========
+pin to the AND-OR         0.13
+AND-OR (a22o_4)           0.42      0.21      23
+read root (clkbuf_16)     0.43      0.26      1,197
+repeater (clkbuf_16)      0.36      0.13      262
+trunk (clkbuf_16)         0.36      0.20      224
+leaf (clkbuf_16)          0.33      0.12      61
+register clock pin        2.07
+========================  ========  ========  ==========
+
+The strip's latest sink, an output buffer entry behind its clock gate,
+arrives at 2.41 ns, so the read stages fall inside the strip's window and
+the trunk adds nothing to the domain's insertion. Arrivals at ss:
+
+========================  ======  ==============  ==============  ==============
+sinks                     count   placed, before  placed, after   routed
+========================  ======  ==============  ==============  ==============
+south strip               1,288   1.76 to 2.41    1.95 to 2.41    1.99 to 2.49
+outbound read stages      208     2.04 to 2.07    2.04 to 2.06    2.13 to 2.17
+========================  ======  ==============  ==============  ==============
+
+Routed, ``clk_nand`` spans 1.99 to 2.49 ns at ss (skew 0.50 ns), 0.71 to
+0.88 ns at ff and 1.09 to 1.34 ns at tt, with 0.31 ns of clock-path slew
+at most (at the read trunk's repeater), and 4.25 to 4.74 ns in shift at ss
+(r48, ``make clock-report``). Release 4.1 had 1.84 to 2.31 ns (skew
+0.47 ns). One tree serves both grades, since the grade changes the period
+and not the tree.
 
 Repair margins
 --------------
