@@ -109,10 +109,10 @@ The control units and the data units meet at a few handshakes, all on
   encoded data exactly three cycles after each request cycle, which puts it
   in the WRITE's data cycles.
 - A framer reports a page as sent when the last beat of its CRC word has
-  moved on the stream. The nand side releases a FIFO word only after its
-  high half has moved, and the framer watches the release pointer,
-  synchronized into ``clk_core``. The rewind after a clk_nand reset is based
-  on these reports.
+  moved on the stream. The nand side counts a word as sent only after its
+  high half has moved, and the framer watches that count, synchronized
+  into ``clk_core``. The rewind after a clk_nand reset is based on these
+  reports.
 - The core half of each channel port reports its reset as a level, and the
   framer then drops its page and returns its credits.
 
@@ -121,6 +121,109 @@ restore order, rewind) and the tracker pipeline cycle by cycle were checked
 in Murphi models before their RTL was written. The protocol models document
 gives the models and their counterexamples, and the rules below that cite a
 model case come from them.
+
+Channel ports
+-------------
+
+Each channel port carries 32-bit words between its framer on ``clk_core``
+and the 16-bit streams on ``clk_nand``. Both directions cross in an
+asynchronous FIFO with Gray pointers, and every path between the clocks,
+words as well as pointers, is bounded by the shorter period (Clocking and
+modes). Release 5.0 rebuilt both directions for speed grade 2 (run r46
+gave the causes).
+
+.. list-table:: Outbound stages
+   :header-rows: 1
+   :widths: 24 14 22 40
+
+   * - stage
+     - clock
+     - placed
+     - content
+   * - FIFO storage, eight words
+     - clk_core
+     - south end of the north half
+     - written by the framer
+   * - FIFO read side and read register
+     - clk_nand
+     - beside the storage
+     - fetch pointer, write-pointer synchronizer, read register, credits
+   * - output buffer, three words
+     - clk_nand
+     - south strip, by the pins
+     - entries, pointers, beat registers, sent count
+
+- A word leaves the storage when it enters the read register, and its place
+  is free for the core side from then on. The framer's full flag follows
+  this free count.
+- The read register drives a registered hop across the die to the output
+  buffer. It fetches only against a credit, one for each free entry, and an
+  entry is freed when its high half enters the beat register. The freed
+  entry returns as a registered credit.
+- ``ch_tx_ready`` drives only the buffer's read side: the beat registers'
+  enables, the read pointer and the flops that note a freed entry and a
+  word sent. The beat data comes from the entries alone.
+- The sent count moves one cycle after a word's high half is taken at the
+  pins, at most once in two ``clk_nand`` cycles, and crosses in Gray code.
+  The framer's page-sent report follows it.
+
+The buffer depth follows from the credit round trip. The entry of word k is
+freed at the edge that takes its high half into the beat register (e0).
+The credit flop is set at e0, the credit count at e1, the read register
+takes the next word at e2, the entry at e3, and the word's low half can
+enter the beat register at e4, a round trip of four cycles. The stream
+takes a low half every two cycles, word k+n at e0 - 1 + 2n, so the entry of
+word k is needed again at e0 - 1 + 2N for a depth of N words. The buffer
+therefore holds the beats of one round trip and one more, five beats, in
+three words, and word k+3 arrives a cycle early. Two words would give four
+beats in five cycles, 211 MB/s at 7.5 ns.
+
+The inbound word is registered beside the framer. The register takes the
+word straight from the FIFO's read mux whenever it is empty or the framer
+takes its word, so the CRC starts from a flop and the crossing path is the
+storage, the mux and the wire.
+
+``ch_rx_ready`` leaves a flop. Its level term is registered one cycle
+ahead from registered state: the FIFO holds at most one word after the
+write in progress. Beats taken before the term sees them can still close
+two words, a second one in a row only from a last beat, after which the
+page gate holds ready low, so the four-word FIFO never overflows (the
+FIFO's overflow assertion holds in every bench run at both grades). A
+taken last beat clears the ready flop straight from the pins. No path runs
+from a pin through the level adder.
+
+Each channel's ``clk_nand`` half holds ``ch_rx_ready`` low until the core
+half has left reset. The core half's reset flag falls at the first
+``clk_core`` edge after its reset synchronizer releases, and crosses to
+``clk_nand`` through a two-flop synchronizer, so the rule holds at any
+ratio of the two periods. Test mode passes this synchronizer, as it
+passes the reset synchronizers. ``ch_tx_valid`` needs no such hold: the
+buffer receives a word only after the core half has written it.
+
+.. list-table:: Stream latency against release 4.1
+   :header-rows: 1
+   :widths: 30 70
+
+   * - direction
+     - change
+   * - outbound
+     - two ``clk_nand`` cycles more from the FIFO write to the first
+       beat (read register and buffer entry)
+   * - inbound
+     - one ``clk_core`` cycle more from the FIFO word to the framer
+   * - ``ch_rx_ready`` after reset
+     - two ``clk_nand`` edges after the core half's reset flag falls
+       (one more edge for the level term after a clk_nand reset alone)
+
+The interface leaves these latencies open, and neither changes the vault's
+rate.
+
+A ``rst_nand_n`` pulse clears both halves of every channel port, the read
+register and the output buffer included. The words in the buffer are lost
+with the rest of the page in flight. None of them has been counted as
+sent, since the sent count moves only after a word's high half is taken at
+the pins, so the framer has not reported that page, and the vault sends it
+again (interface, A clk_nand reset during a vault).
 
 Control
 =======
@@ -485,11 +588,16 @@ the stream restarts at a page boundary, and after a clk_nand reset the vault
 sends the lost pages again.
 
 The minimum reset length must cover every synchronizer that a reset reaches
-through a crossing: the far half of each FIFO, and the core and ctl sides of
-each toggle or held level between ``clk_core`` and ``clk_ctl``. Two edges of
-the slowest of these clocks (``clk_ctl``, 53.3 ns) are enough, and we double that
-for margin. The resulting minimum and what each reset alone does are given
-in the interface specification, Clocks, resets and power fail.
+through a crossing: the far half of each FIFO, the core-ready synchronizer
+of each channel port, and the core and ctl sides of each toggle or held
+level between ``clk_core`` and ``clk_ctl``. Two edges of the slowest of
+these clocks (``clk_ctl``, 53.3 ns) are enough, and we double that for
+margin, 8 ``clk_core`` periods (106.7 ns). The minimum is the same at both
+speed grades, since ``clk_ctl`` sets it: it spans ten ``clk_nand`` edges at
+10 ns and fourteen at 7.5 ns. A channel's synchronizers are cleared
+directly by either pin through the AND, so their release is the only part
+that needs edges. The minimum and what each reset alone does are given in
+the interface specification, Clocks, resets and power fail.
 
 Memories
 ========
@@ -1343,13 +1451,14 @@ The rest of the path is faster:
   the sequencer's rotation over four framers matches one line every four
   cycles.
 - Transmit FIFO: the core side writes a word per ``clk_core`` cycle, and
-  the nand side reads one every two ``clk_nand`` cycles (20 ns). A pointer
-  round trip through both synchronizers takes up to about 70 ns, and with
-  the FIFO's storage in the north and its reader in the south strip the
-  pointers cross the die twice more, each within the crossings' 10 ns
-  bound: up to about 90 ns, four and a half words at the stream's rate, so
-  eight words still keep the stream busy (the workload run measures 197.9
-  MB/s per channel, r25).
+  the nand side reads one every two ``clk_nand`` cycles (20 ns, 15 ns at
+  grade 2). The read side stands beside the storage and frees a word as it
+  enters the read register, so the pointer round trip through both
+  synchronizers, the framer's issue stages and the FIFO write takes about
+  90 ns, six words at grade 2's rate, and eight words keep the stream
+  busy. The output buffer's own round trip is covered by its depth
+  (Channel ports). The workload run measures 197.9 MB/s per channel at
+  grade 1 and 263.9 MB/s at grade 2.
 
 The DRAM side is the faster, so the rings fill and the line reads wait on
 the credits. The framer prepares the next page's header while the current

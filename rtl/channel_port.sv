@@ -146,7 +146,8 @@ module channel_port (
   end
 
   for (genvar i = 0; i < TX_BUFFER_DEPTH; i++) begin : g_tx_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [32:0] entry_word;
 
     clock_gate u_gate (
       .clk         (clk_nand),
@@ -156,8 +157,10 @@ module channel_port (
     );
 
     always_ff @(posedge entry_clk) begin
-      tx_buffer_word[i] <= tx_read_word;
+      entry_word <= tx_read_word;
     end
+
+    assign tx_buffer_word[i] = entry_word;
   end
 
   // TX BEATS
@@ -351,8 +354,9 @@ module channel_port (
   assign rx_fifo_level_next = rx_fifo_write_count + {2'd0, rx_fifo_write} - rx_fifo_release_count;
 
   // The nand half opens the stream only once the core half has left reset.
-  // In test mode the synchronizer is passed, as the reset synchronizers are,
-  // so that a clk_nand capture does not depend on a clk_core pulse.
+  // In test mode the core half's reset comes straight from the pins, as
+  // every reset does, so the hold follows it and no clk_core pulse is
+  // needed before a clk_nand capture.
   sync_cell u_core_ready_sync (
     .clk      (clk_nand),
     .rst_n    (nand_rst_n),
@@ -360,7 +364,7 @@ module channel_port (
     .data_out (rx_core_ready_synced)
   );
 
-  assign rx_core_ready = test_mode ? !core_side_reset : rx_core_ready_synced;
+  assign rx_core_ready = test_mode ? core_rst_n : rx_core_ready_synced;
 
   always_ff @(posedge clk_nand or negedge nand_rst_n) begin
     if (!nand_rst_n) begin
@@ -411,8 +415,8 @@ module channel_port (
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       rx_valid <= 1'b0;
-    end else if (!rx_valid || rx_ready) begin
-      rx_valid <= !rx_fifo_empty;
+    end else begin
+      rx_valid <= rx_fifo_fetch || (rx_valid && !rx_ready);
     end
   end
 

@@ -139,14 +139,7 @@ reason = "page release toggle from the framer, taken into clk_nand by a two-flop
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_channel[*].u_channel.core_side_reset"]
-modes = ["func"]
 reason = "the core half's reset state, a level taken into clk_nand by a two-flop synchronizer that holds the receive ready low until the core half has left reset"
-
-[[crossing]]
-scheme = "other"
-from = ["g_channel[*].u_channel.core_side_reset"]
-modes = ["shift", "capture"]
-reason = "test mode passes the core-ready synchronizer as it passes the reset synchronizers; clk_core and clk_nand never pulse in the same capture, so the level is static while clk_nand captures"
 
 [[crossing]]
 scheme = "qualified"

@@ -713,7 +713,7 @@ module test_clocking_tb;
       2: return "u_datapath.u_port_gate.u_cell";
       3: return "u_nand_clock.u_clock_select.u_cell";
       4: return $sformatf("g_channel[%0d].u_channel.u_tx_beat_gate.u_cell", MANIFEST_CHANNEL);
-      5: return "g_channel[0].u_channel.u_tx_half_gate.u_cell";
+      5: return "g_channel[0].u_channel.g_tx_entry[0].u_gate.u_cell";
       default: return "u_ctl_regs.u_rdata_gate.u_cell";
     endcase
   endfunction
