@@ -1327,3 +1327,80 @@ The minor note, that the clock report's DFI top of 2.98 ns is a grade 1
 figure, holds: a figure that a grade changes is taken from the grade's
 configuration. Grade 2 keeps every clk_core figure, so the clock report is
 the same at both grades.
+
+Grade 2 structures (release 5.0)
+================================
+
+The structures that replace the four failing path classes of r46 were
+reviewed by one reviewer, given the requirements, the whole plan with the
+structures drawn from r46, grade 2's limits, r46's record, the crossing
+constraints, the channel port and FIFO RTL of release 4.1 and the
+specification's channel, reset, clock and scan sections. The reviewer
+found the reset-status synchronizer, the inbound crossing, the Gray
+pointers, the new ``ch_tx_ready`` path, the throughput figures and the FIFO
+round trip sound. T numbers are new.
+
+.. list-table:: Findings of the review of the grade 2 structures
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Each domain takes ``ceil(flops / 600)`` chains of its own. The
+       outbound read stages and buffers and the inbound registers take
+       clk_nand past 1,200 flops, so per-domain rounding needs 13 + 3 + 1
+       = 17 chains and the scan step stops.
+     - serious
+     - The flops were counted from the grade 2 netlist before the RTL was
+       final: 7,431 clk_core, 1,496 clk_nand and 475 clk_ctl, 9,402 in
+       all against 16 chains of 600 (9,600). Where the rounding needs more
+       than 16 chains, a chain crosses from one domain into the next
+       through a lockup latch (specification, Scan).
+     - The scan step's count, the scan shift simulation through every
+       chain (``make sim-scan``), the crossing one included, and shift
+       timing.
+   * - T2
+     - A ready flop loaded only from registered state stays high in the
+       cycle after a page's last beat is taken, so a sender that holds
+       valid has page P+1's first beat taken before the framer has
+       written or dropped page P.
+     - serious
+     - Only the FIFO-level term is registered a cycle ahead. A taken last
+       beat still clears the ready flop from the pins, one gate after the
+       input (specification, Channel ports).
+     - The locked bench's port rules at 7.5 ns (all twelve runs of
+       ``vault_engine_sg2``), and grade 2's ``ch_*`` input timing.
+   * - T3
+     - At clk_core's routed stage delays a sink 1.6 mm from its root
+       arrives at about 3.28 ns. Nothing held the outbound storage at the
+       south end of its region, and its write side lies 2.0 to 2.6 mm of
+       route from the south edge, so one or two more run stages put the
+       read stages at 3.7 to 4.2 ns and the balance would pad all 968
+       south sinks by more than 1 ns.
+     - serious
+     - The outbound storage and its read stage are held at the south end
+       of the north half, within 1.5 mm of route from ``clk_nand``, on
+       plain leaves without a clock gate, and the clk_nand trunk is built
+       and balanced against the south strip.
+     - The placed-tree estimate of clk_nand before routing, the clock
+       report at both grades and the CI floorplan check.
+   * - T4
+     - With a registered credit an entry freed at one edge is refilled and
+       usable four edges later, so a two-entry output buffer carries four
+       beats in five cycles, 211 MB/s at 7.5 ns, against 263.5.
+     - serious
+     - The buffer holds the beats of one credit round trip and one more,
+       three words (specification, Channel ports).
+     - Grade 2's throughput goal: 1,055.7 MB/s, 263.9 MB/s per channel,
+       in the ``workload`` run of ``vault_engine_sg2``.
+
+The reviewer also noted, as no fault of the plan, that a FIFO that frees
+a word at the north read stage lets a clk_nand reset drop words in the
+south buffer that the core side already counts as sent. The block frees
+the storage there but counts a word as sent only once its high half has
+left the pins, so a page with words in the buffer is never reported sent
+and the vault sends it again (specification, Channel ports).
