@@ -35,9 +35,15 @@ port              dir   width  edge        meaning
 ``rst_core_n``    in    1      north       clk_core domain reset, low active, asynchronous
 ``clk_ctl``       in    1      west        37.5 MHz (26.666 ns), 2:1 and edge-aligned to clk_core
 ``rst_ctl_n``     in    1      west        clk_ctl domain reset, low active, asynchronous
-``clk_nand``      in    1      south       100 MHz (10.0 ns), asynchronous to clk_core
+``clk_nand``      in    1      south       100 MHz (10 ns) or 133 MHz (7.5 ns), asynchronous
 ``rst_nand_n``    in    1      south       clk_nand domain reset, low active, asynchronous
 ================  ====  =====  ==========  ==================================================
+
+The block comes in two speed grades, which differ only in ``clk_nand``:
+10 ns at grade 1 and 7.5 ns at grade 2, where the flash channels run at the
+next NV-DDR2 timing mode. Every rule below holds at both. The stream
+budgets scale with the period (Channel streams), and every other figure is
+the same.
 
 DFI
 ---
@@ -147,7 +153,7 @@ Channel streams
 
 Channel k uses bits [16k+15:16k] of ``ch_tx_data`` and ``ch_rx_data`` and bit
 k of the other ``ch_*`` vectors. All are on ``clk_nand`` and have a budget of
-4.0 ns in and out.
+40% of its period in and out: 4.0 ns at grade 1 and 3.0 ns at grade 2.
 
 ==================  ====  =====  =========================================================
 port                dir   width  meaning
@@ -602,8 +608,9 @@ Each channel streams its pages back to back. The throughput figure is the
 number of DRAM data bytes in data pages on all channels, divided by the time
 from the first to the last data beat, measured with every ``ch_tx_ready``
 held high over at least 16 pages per channel. It must reach 197.5 MB/s per
-channel. In steady state that allows at most two idle beats between the
-pages of a channel. The block sends none. With ready high, the first beat
+channel with ``clk_nand`` at 10 ns (speed grade 1) and 263.5 MB/s at 7.5 ns
+(speed grade 2). In steady state either allows at most two idle beats
+between the pages of a channel. The block sends none. With ready high, the first beat
 of each page follows the last beat of the page before in the next
 ``clk_nand`` cycle.
 
