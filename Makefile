@@ -272,7 +272,7 @@ run-final:
 # pulse gate and mux with 1, 3, 4, 6 and 17 branch roots on the mux.
 CONTROLLER_TRIAL = $(BUILD)/controller_trial.txt
 
-.PHONY: controller-trial clock-estimate
+.PHONY: controller-trial clock-estimate clock-estimate-route
 controller-trial: place
 	TRIAL_DB=$(RESULTS)/3_place.odb TRIAL_SRAM_LIB=$(SRAM_LIB) TRIAL_OUT=$(CONTROLLER_TRIAL) \
 	  $(call run_layout_script,scripts/controller_trial.tcl,$(BUILD)/controller_trial.log)
@@ -294,6 +294,21 @@ clock-estimate: cts
 	  done; \
 	done
 	@head -12 $(CLOCK_ESTIMATE)/4_1_unbalanced_func.txt $(CLOCK_ESTIMATE)/4_cts_func.txt $(CLOCK_ESTIMATE)/4_cts_capture.txt
+
+# The same on the global routes of the balanced tree, which show the
+# detours that the placed estimate cannot see. Global routing runs here
+# outside the route stage, whose checksum is dropped, so that the next route
+# stage starts again from the tree.
+clock-estimate-route: cts
+	@mkdir -p $(CLOCK_ESTIMATE)
+	rm -f $(RESULTS)/5_*.odb $(RESULTS)/5_route.sdc $(STAMPS)/route
+	$(call run_layout,do-5_1_grt)
+	for mode in func capture; do \
+	  CLOCK_DB=$(RESULTS)/5_1_grt.odb CLOCK_SRAM_LIB=$(SRAM_LIB) CLOCK_MODE=$$mode CLOCK_GLOBAL_ROUTES=1 \
+	    CLOCK_OUT=$(CLOCK_ESTIMATE)/5_1_grt_$$mode.txt \
+	    $(call run_layout_script,scripts/clock_estimate.tcl,$(CLOCK_ESTIMATE)/5_1_grt_$$mode.log); \
+	done
+	@head -12 $(CLOCK_ESTIMATE)/5_1_grt_func.txt
 
 # DFI OUTPUT PATHS
 # The worst path of each DFI output register at the slow corner, on the

@@ -15,12 +15,20 @@ read_sdc [file join $root_dir constraints $mode.sdc]
 set_propagated_clock [all_clocks]
 unset_timing_derate
 hold_enable_latches
-# A routed database is read with its extraction instead, when one is given.
+# A routed database is read with its extraction instead, when one is given,
+# and a globally routed one with estimates on its routes.
+set ::global_routes [expr {[info exists ::env(CLOCK_GLOBAL_ROUTES)] && $::env(CLOCK_GLOBAL_ROUTES)}]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
+  set source extraction
+} elseif {$::global_routes} {
+  source $::env(WIRE_ESTIMATES)
+  estimate_parasitics -global_routing
+  set source "global-route estimates"
 } else {
   source $::env(WIRE_ESTIMATES)
   estimate_parasitics -placement
+  set source "placement estimates"
 }
 
 set block [ord::get_db_block]
@@ -90,7 +98,7 @@ dict for {tree nets} $tree_nets {
 
 # REPORT
 set report [open $::env(CLOCK_OUT) w]
-puts $report "mode $mode, slow corner, [expr {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne "" ? "extraction" : "placement estimates"}]"
+puts $report "mode $mode, slow corner, $source"
 puts $report [format "%-18s %6s %8s %8s %8s" class sinks earliest latest spread]
 set core_min 1e9
 set core_max 0.0

@@ -1,7 +1,19 @@
+# Length of a net's global route in um.
+proc global_route_length {name} {
+  utl::teeStringBegin
+  report_wire_length -net $name -global_route
+  set text [utl::teeStringEnd]
+  if {![regexp {length: ([0-9.]+)} $text -> length]} {
+    error "no global route for $name"
+  }
+  return $length
+}
+
 # STAGES OF ONE CLOCK PATH
 # From a sink up to the clock port, each cell with its delay (output arrival
 # less input arrival), output slew, load, wire and fan-out. A routed net gives
-# its routed length, a placed one its bounding box.
+# its routed length, a globally routed one its global route, and a placed one
+# its bounding box.
 proc clock_stages {sink} {
   set block [ord::get_db_block]
   set corner [sta::cmd_corner]
@@ -24,6 +36,8 @@ proc clock_stages {sink} {
     set wire [$db_net getWire]
     if {$wire ne "NULL"} {
       set length [expr {[$wire getLength] / 1000.0}]
+    } elseif {[info exists ::global_routes] && $::global_routes} {
+      set length [global_route_length [get_full_name $net]]
     } else {
       set box [$db_net getTermBBox]
       set length [expr {([$box dx] + [$box dy]) / 1000.0}]
