@@ -135,6 +135,84 @@ dict for {tree nets} $tree_nets {
 }
 puts $report [format "worst tree slew %.3f ns at %s" $worst $worst_pin]
 
+# FAR FORKS
+# The last repeater of a clk_core run more than 1.25 mm below the controller
+# forks where it drives two or more items (trunk buffers or macro clock pins,
+# through any delay cells of the balance). The slowest fork and the one with
+# the longest wire are reported with their wire, load and items.
+proc net_length {net} {
+  if {$::global_routes} {
+    return [global_route_length [$net getName]]
+  }
+  set box [$net getTermBBox]
+  return [expr {([$box dx] + [$box dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc past_balance {iterm} {
+  set inst [$iterm getInst]
+  while {[string match clk_balance* [$inst getName]]} {
+    set next ""
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+      if {![$load isOutputSignal]} {
+        set next [$load getInst]
+      }
+    }
+    set inst $next
+  }
+  return $inst
+}
+
+set dbu [$block getDbUnitsPerMicron]
+lassign [[$block findInst u_core_clock.u_clock_select.u_cell] getLocation] root_x root_y
+set forks {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clk_core_root_\d+$} [$inst getName]]} {
+    continue
+  }
+  set fork $inst
+  while 1 {
+    set next ""
+    set net [[$fork findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match clk_core_repeater_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set fork $next
+  }
+  lassign [$fork getLocation] fork_x fork_y
+  if {abs($fork_y - $root_y) <= round(1250.0 * $dbu)} {
+    continue
+  }
+  set items 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set item [past_balance $iterm]
+    if {[string match clk_core_trunk_* [$item getName]] || [[$item getMaster] getType] eq "BLOCK"} {
+      incr items
+    }
+  }
+  if {$items < 2} {
+    continue
+  }
+  set name [$fork getName]
+  set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+  set load [expr {[[sta::find_net [$net getName]] capacitance [sta::cmd_corner] max] * 1e15}]
+  lappend forks [list $name $delay [net_length $net] $load $items]
+}
+puts $report "far forks: [llength $forks]"
+foreach {label index} {slowest 1 longest 2} {
+  if {$forks ne ""} {
+    lassign [lindex [lsort -real -decreasing -index $index $forks] 0] name delay length load items
+    puts $report [format "%s far fork %s: %.3f ns, %.0f um, %.1f fF, %d items" $label $name $delay $length $load $items]
+  }
+}
+
 # STAGE TABLES
 # The latest sink of each class, from the port down. Each cell's delay is
 # its output's arrival less its input's, and the wire ahead of it is its
