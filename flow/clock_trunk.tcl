@@ -31,8 +31,10 @@ proc clock_buffer {name master x y input} {
 }
 
 # Cuts a list of items {payload x y ...} in halves along the longer side
-# until each part holds at most max_items within max_span.
-proc split_items {items max_items max_span} {
+# until each part holds at most max_items within max_span: the longer side
+# of their box, or with measure wire its half perimeter, which is the
+# Steiner wire of up to three items.
+proc split_items {items max_items max_span {measure side}} {
   if {$items eq ""} {
     return {}
   }
@@ -40,14 +42,15 @@ proc split_items {items max_items max_span} {
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] <= $max_items && max($width, $height) <= $max_span} {
+  set extent [expr {$measure eq "wire" ? $width + $height : max($width, $height)}]
+  if {[llength $items] <= $max_items && $extent <= $max_span} {
     return [list $items]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
   set items [lsort -integer -index $axis $items]
   set half [expr {[llength $items] / 2}]
-  return [concat [split_items [lrange $items 0 [expr {$half - 1}]] $max_items $max_span] \
-    [split_items [lrange $items $half end] $max_items $max_span]]
+  return [concat [split_items [lrange $items 0 [expr {$half - 1}]] $max_items $max_span $measure] \
+    [split_items [lrange $items $half end] $max_items $max_span $measure]]
 }
 
 proc centre {items} {
@@ -411,13 +414,10 @@ proc build_tree {domain root_name {copies 1}} {
   # trunks within 600 um a spine buffer (within 800 um the routed slew at a
   # trunk reached 0.53 ns). Trunks more than 1.25 mm below or above the
   # root, and the macro clock pins there, go without a spine. At most four
-  # spines within 700 um share a run, and at most three far items within
-  # 300 um: with four within 700 um a row 4 read register hung on 1.1 mm
-  # of fork wire and was the latest sink (r24), and with two 434 um apart
-  # the fork took 0.42 ns and its near trunk held the latest sink (r39). Repeaters every 700 um cost
-  # 0.39 ns each, more than the wire they cut; a root that drove 1.2 mm
-  # reached 0.39 ns of routed slew, and one repeater that fed eight spines
-  # over 1.3 mm 0.68 ns.
+  # spines within 700 um share a run. Repeaters every 700 um cost 0.39 ns
+  # each, more than the wire they cut; a root that drove 1.2 mm reached
+  # 0.39 ns of routed slew, and one repeater that fed eight spines over
+  # 1.3 mm 0.68 ns.
   set core_leaves [lmap leaf $leaves {expr {[lindex $leaf 4] ? [continue] : $leaf}}]
   set dfi_leaves [lmap leaf $leaves {expr {[lindex $leaf 4] == 1 ? $leaf : [continue]}}]
   set output_leaves [lmap leaf $leaves {expr {[lindex $leaf 4] == 2 ? $leaf : [continue]}}]
@@ -434,8 +434,24 @@ proc build_tree {domain root_name {copies 1}} {
   }
   set spines [split_items $near_trunks 6 [expr {round(600.0 * $dbu)}]]
   set spine_items [lmap spine $spines {list $spine {*}[centre $spine]}]
-  set runs [concat [split_items $spine_items $::env(CLOCK_RUN_SPINES) [expr {round(700.0 * $dbu)}]] \
-    [split_items $far_items 3 [expr {round(300.0 * $dbu)}]]]
+
+  # FAR RUNS
+  # In clk_core each far trunk takes a run of its own, whose last repeater
+  # drives the trunk's leaves. Three far trunks on one fork put a fork
+  # stage and a trunk stage (0.37 and 0.31 ns) on each of the seven latest
+  # runs, with only 150 to 280 um of fork wire (r47). Far macro pins need
+  # no trunk and share a run, at most three on 300 um of fork wire: with
+  # four items within 700 um a row 4 read register hung on 1.1 mm of fork
+  # wire (r24), and two trunks 434 um apart took 0.42 ns at the fork (r39).
+  # The other trees keep three far items within a 300 um box.
+  if {$domain eq "clk_core"} {
+    set far_runs [lmap item $far_items {expr {[lindex $item 0 0] eq "trunk" ? [list $item] : [continue]}}]
+    set far_macros [lmap item $far_items {expr {[lindex $item 0 0] eq "macro" ? $item : [continue]}}]
+    set far_runs [concat $far_runs [split_items $far_macros 3 [expr {round(300.0 * $dbu)}] wire]]
+  } else {
+    set far_runs [split_items $far_items 3 [expr {round(300.0 * $dbu)}]]
+  }
+  set runs [concat [split_items $spine_items $::env(CLOCK_RUN_SPINES) [expr {round(700.0 * $dbu)}]] $far_runs]
   set max_segment [expr {round(1200.0 * $dbu)}]
   set fork_distance [expr {round(500.0 * $dbu)}]
 

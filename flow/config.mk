@@ -79,8 +79,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)post_cts.tcl
 # Copies of clk_core's AND-OR that drive the run roots, behind the pin's
 # buffer, from the controller trial: five roots a copy, with the DFI input
-# and output roots on the first.
-export CLOCK_SELECT_COPIES        = 13
+# and output roots on the first: 82 runs and the two DFI roots take 17
+# copies (r47).
+export CLOCK_SELECT_COPIES        = 17
 export CLOCK_BUFFERED_CONTROLLERS = u_core_clock
 # Spines that one run of clk_core serves in the north half.
 export CLOCK_RUN_SPINES           = 1
