@@ -813,12 +813,15 @@ Controller
 The tree for ``clk_core`` starts at its controller at the north centre
 (Clocking and modes, Clock controller). The pin's port buffer (clkbuf_16)
 drives the controller's own registers, its enable latch (dlxtn_4) and
-13 copies of its AND-OR (a22o_4), abutted beside it, and each copy drives
+17 copies of its AND-OR (a22o_4), abutted beside it, and each copy drives
 at most five of the loads below it: the run roots (59 in release 3.1, 60
-in release 4.0) and the roots of the two DFI subtrees. With twelve copies
-for these loads each drove six, which put the latest sink 0.05 ns later on
-the estimates (r37). The copies take the loads in order of direction,
-five at a time, so 63 runs is the most that keeps five loads a copy.
+in release 4.0, 82 in release 5.0) and the roots of the two DFI subtrees.
+With twelve copies for 61 loads each drove six, which put the latest sink
+0.05 ns later on the estimates (r37). The copies take the loads in order
+of direction, five at a time, so 83 runs is the most that keeps five loads
+a copy. The four copies added in release 5.0 load the pin's buffer with
+25 inputs in place of 21, which costs about 0.03 ns there and as much in
+the copies' input slew (r47).
 ``clk_nand`` has one AND-OR on its pin, ahead of its port buffer, driving
 the roots of its five runs. The copies, the latch and the shift select's
 AND are held from every repair once the tree stands.
@@ -873,17 +876,19 @@ each half, until a trunk holds at most six leaves: the output subtree has
 input subtree 17 leaves east of it.
 
 A run serves one spine's trunks (at most six within 600 um) in the north
-half, or at most three far items within 300 um more than 1.25 mm below the
-root: trunks, or the macros' clock pins, which hang on the fork itself
-(design review, F2). Far items were grouped within 400 um up to release
-3.1. On release 4.0's placement that put two trunks 434 um apart on one
-fork, whose repeater then took 0.42 ns, and the near trunk held the latest
-sink at 3.35 ns (r39). Within 300 um those two take runs of their own, and
-so do the trunks of a second far run that spanned 315 um, so clk_core has
-60 runs in place of 58, and the latest sink falls to 3.19 ns (r41). The
-span is the longer side of the items' bounding box, so three items at the
-corners of a 300 um square still share one fork over about 600 um of wire
-(design review, H1). It is a root buffer that drives a wide wire towards
+half, or far items more than 1.25 mm below the root: one trunk, or at most
+three macro clock pins on 300 um of fork wire, which hang on the fork
+itself (design review, F2). The fork wire is the half perimeter of the
+pins, which is the Steiner wire of three points (design review, H1). Far
+items were grouped within 400 um up to release 3.1 and within a 300 um
+box in releases 4.0 and 4.1. On release 4.0's placement the 400 um rule
+put two trunks 434 um apart on one fork, whose repeater then took 0.42 ns,
+and the near trunk held the latest sink at 3.35 ns (r39). With the box,
+the seven latest runs of release 4.1 each served three far items (three
+trunks, or two and a macro pin) on a short fork (150 to 280 um of wire),
+so their sinks passed a fork repeater and a trunk buffer (0.37 and 0.31 ns on the global routes) that a run of
+their own does without (r47). ``clk_nand`` and ``clk_ctl`` keep the
+300 um box. It is a root buffer that drives a wide wire towards
 the item nearest the controller through repeaters at most 1.2 mm apart,
 the last at the fork; a run within 500 um of the controller forks at the
 root itself. The repeaters follow the straight line from the root towards
@@ -907,8 +912,16 @@ itself put 0.21 ns of slew on the clock pins at tt, against sign-off's
 directory's read registers load on an enable rather than behind a gate,
 since they stand at the far end of the tree.
 
-The root and repeater wires take a wide rule on met3 and met4 (0.6 um width
-and spacing, twice the minimum). All tree cells are clkbuf_16 except the
+The root, repeater and spine wires and the DFI subtrees take a wide rule
+on met3 and met4 (0.6 um width and spacing, twice the minimum). The
+global routes put 96 to 98 % of the root and repeater wire on those
+layers. Trunks, leaves and gate outputs take the default rule. The wide
+rule on clk_core's trunks put 53 % of their wire on met1 and met2 (37 %
+without it), lengthened the runs around them and delayed the latest sink
+by 0.03 ns on the global routes. Twice the width on the far runs adds
+capacitance faster than it cuts resistance (0.15 ns at the latest sink
+on the same routes). Neither is used (r47). All tree cells are clkbuf_16
+except the
 leaves. Every clock path is held to 0.5 ns of transition at every corner,
 set in each mode's constraints as a clock-path limit and measured by the
 clock report on the extraction of the final layout at every pin of the
@@ -970,6 +983,17 @@ Release 4.1 keeps this flow. Its netlist placed that run's fork 157 um
 further west, and the run's second wide segment was routed 160 um longer
 than its placed distance, so the same tracker register is the latest sink
 at 3.22 ns and the window at ss is 2.70 to 3.22 ns (0.52 ns, r43 and r45).
+
+Release 5.0 gives each far trunk of ``clk_core`` a run of its own (run
+above), so the tree has 82 runs and needs 219 delay cells for its balance
+in place of 697. The latest sink is a directory read register at the end of
+a run of three repeaters (2.8 mm of wide wire), at 3.17 ns routed:
+pin and port buffer 0.46, AND-OR copy 0.48, run root 0.51, repeaters 0.53,
+0.50 and 0.34 (the last drives the leaves) and leaf 0.27 ns. The window at
+ss is 2.62 to 3.17 ns (0.55 ns, r47). The 3.0 ns target stays missed:
+a far sink still passes the controller (about 0.95 ns), two or three run
+stages of 0.45 to 0.53 ns, the repeater that drives its leaves and the
+leaf.
 
 Balance and window
 ------------------
@@ -1053,7 +1077,9 @@ and the skew figure.
 
 ``make clock-estimate`` reports the arrivals of each class at the slow
 corner on the placed tree, before and after the balance, in func and
-capture, with each class's latest stage table. ``make clock-report``
+capture, with each class's latest stage table and the slowest and longest
+far fork. ``make clock-estimate-route`` reports the same on the global
+routes of the balanced tree, where the detours of the runs show. ``make clock-report``
 measures insertion, skew and clock-pin slew at every corner and mode on
 the final extraction, and the arrival of ``scan_en`` at every copy's shift
 select against the 10 ns lead that the test protocol gives.
