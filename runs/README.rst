@@ -479,6 +479,24 @@ area excludes macros, taps and fill.
      - none
      - n/a
      - 522,003
+   * - r47a to r47d
+     - 6fc3122 (and diffs)
+     - global route (clk_core tree trials)
+     - n/a
+     - n/a
+     - n/a
+     - 3,410 tracks over adjusted capacity (r47a), all with free tracks
+     - n/a
+     - n/a
+   * - r47e
+     - 2564df5
+     - final layout, sign-off's slack, electrical and clocks
+     - +0.359
+     - 0
+     - +0.094
+     - none
+     - 0
+     - 521,849 (own count)
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -501,7 +519,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r39_functional_change_layout.rst``, ``r40_release_4_0.rst``,
 ``r41_far_runs.rst``, ``r42_release_4_0.rst``,
 ``r43_ddr4_fix_layout.rst``, ``r44_release_4_1_attempt.rst``,
-``r45_release_4_1.rst``, ``r46_grade_2_measurement.rst``.
+``r45_release_4_1.rst``, ``r46_grade_2_measurement.rst``,
+``r47_clock_core_attempt.rst``.
 ``signoff.csv`` holds the main figures of r45 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
