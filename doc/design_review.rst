@@ -1198,11 +1198,12 @@ after r41 and while the release run r42 ran. H numbers are new.
        fail the gate again.
      - serious
      - No fix in release 4.0, whose placement passes every gate with the
-       rule (the latest far fork takes 0.38 ns routed). Listed: the next
-       layout change bounds each far run by the fork's wire and has the
-       placed estimate report the worst far fork.
+       rule (the latest far fork takes 0.38 ns routed). Release 5.0 puts
+       far macro pins on one fork only within 300 um of fork wire, gives
+       each far trunk a run of its own, and has the placed estimate
+       report the slowest and longest far fork.
      - The placed gate in ``make clock-estimate`` and the clock report
-       on every layout (r41, r42).
+       on every layout (r41, r42, r47).
    * - H2
      - The latest sink of r41 was said to hang on a spine run. It hangs on
        a far run of three trunks that the change left as it was (3.22 ns
