@@ -48,7 +48,8 @@ r47e    2564df5              r47d with 17 copies (five roots a copy)    2.952   
 Latest clk_core sink at ss in ns, func. The placed figure is ``make
 clock-estimate`` after the balance and the global-route figure is ``make
 clock-estimate-route``. The committed r47e differs from the run's working
-tree in comments only.
+tree in comments only. ``make clock-estimate`` at 36f0074 in a fresh
+folder (``build/r47f``) wrote r47e's tree database byte for byte.
 
 - **r47b.** The trunks took the rule but ran more on met1 and met2 (53 %
   against 37 %), the runs' wires grew from 56.5 to 58.3 mm (roots) and
