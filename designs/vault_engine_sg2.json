@@ -115,5 +115,5 @@
     "kind": "own",
     "documents": []
   },
-  "generated": "written by scripts/grade_design.py sg2 from design.json; edit those instead"
+  "generated": "written by scripts/grade_design.py sg2 from design.json and constraints/grade.tcl; edit those instead"
 }
