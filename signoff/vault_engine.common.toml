@@ -181,5 +181,6 @@ files = ["tests/bench_clocks.sv", "tests/test_clocking_tb.sv"]
 plusargs = ["+test=capture", "+test=capture_live", "+test=limits"]
 
 # POWER
-[power]
-workload = "test=workload"
+# The power check takes its default run, the one named after the workload,
+# in each configuration. Naming it here would match grade 1's run alone,
+# since grade 2's name carries the clk_nand plusarg.
