@@ -10,7 +10,8 @@ module bench_clocks #(
 
   localparam real CORE_HIGH = 6.666;
   localparam real CORE_LOW = 6.667;
-  localparam real NAND_PERIOD = 10.0;
+
+  real nand_period;                       // +nand_period_ns, 10 ns when it is not given
 
   initial begin
     clk_core = 1'b0;
@@ -26,13 +27,15 @@ module bench_clocks #(
   end
 
   initial begin
+    if (!$value$plusargs("nand_period_ns=%f", nand_period))
+      nand_period = 10.0;
     clk_nand = 1'b0;
     #(NAND_START);
     forever begin
       clk_nand = 1'b1;
-      #(NAND_PERIOD / 2.0);
+      #(nand_period / 2.0);
       clk_nand = 1'b0;
-      #(NAND_PERIOD / 2.0);
+      #(nand_period / 2.0);
     end
   end
 

@@ -1,7 +1,6 @@
 module capture_netlist_tb;
 
   localparam real CORE_PERIOD = 13.333;
-  localparam real NAND_PERIOD = 10.0;
   localparam real SHIFT_PERIOD = 40.0;
   localparam int PINS = 16;
   localparam int UNLOADS = 2;
@@ -280,7 +279,7 @@ module capture_netlist_tb;
   task automatic capture(input bit core);
     real period;
     real fall_time;
-    period = core ? CORE_PERIOD : NAND_PERIOD;
+    period = core ? CORE_PERIOD : u_clocks.nand_period;
     for (int p = 0; p < PROBES; p++) begin
       pulses[p] = 0;
       first_rise[p] = 0.0;
@@ -333,8 +332,9 @@ module capture_netlist_tb;
                          period));
         if (shortest_high[p] < 0.4 * period)
           fail($sformatf("%s pulse only %0.3f ns high", probe_name(p), shortest_high[p]));
-        $display("capture of %s: pulses at the %s at %0.3f and %0.3f ns after scan_en fell",
-                 core ? "clk_core" : "clk_nand", probe_name(p), first_rise[p] - fall_time, second_rise[p] - fall_time);
+        $display("capture of %s at %0.3f ns: pulses at the %s at %0.3f and %0.3f ns after scan_en fell",
+                 core ? "clk_core" : "clk_nand", period, probe_name(p), first_rise[p] - fall_time,
+                 second_rise[p] - fall_time);
       end
     end
     #(3.0 * SHIFT_PERIOD);

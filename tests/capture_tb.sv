@@ -13,7 +13,6 @@ module capture_tb;
 
   localparam real CORE_PERIOD = 13.333;
   localparam real CTL_PERIOD = 26.666;
-  localparam real NAND_PERIOD = 10.0;
   localparam real SHIFT_PERIOD = 40.0;
   localparam int PROBES = 6;                // unit core, unit nand, top core, top nand, top ctl, unit ctl mux
 
@@ -240,7 +239,7 @@ module capture_tb;
     real second_pulse;
     int selected [2];
     int others [4];
-    period = core ? CORE_PERIOD : NAND_PERIOD;
+    period = core ? CORE_PERIOD : u_clocks.nand_period;
     capture_core = core;
     capture_nand = !core;
     shift(6);
@@ -283,8 +282,8 @@ module capture_tb;
     scan_en = 1'b1;
     #(3.0 * SHIFT_PERIOD);
     shift(6);
-    $display("capture of %s, scan_en falling %0.3f ns after an edge: pulses at %0.3f and %0.3f ns after the fall",
-             core ? "clk_core" : "clk_nand", offset, first_pulse, second_pulse);
+    $display("capture of %s at %0.3f ns, scan_en falling %0.3f ns after an edge: pulses at %0.3f and %0.3f ns after the fall",
+             core ? "clk_core" : "clk_nand", period, offset, first_pulse, second_pulse);
   endtask
 
   // CAPTURE OF THE CLK_CTL FLOPS
@@ -332,7 +331,7 @@ module capture_tb;
     #(3.0 * SHIFT_PERIOD);
     for (int step = 0; step < 4; step++) begin
       capture_fast(1'b1, 0.9 + 3.1 * step);
-      capture_fast(1'b0, 0.7 + 2.3 * step);
+      capture_fast(1'b0, (0.07 + 0.23 * step) * u_clocks.nand_period);
     end
     capture_ctl();
     if (errors == 0) begin
