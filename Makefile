@@ -28,6 +28,22 @@ RESULTS    := $(ORFS_WORK)/results/sky130hd/$(TOP)/base
 REPORTS    := $(ORFS_WORK)/reports/sky130hd/$(TOP)/base
 SYNTH_STAGES_DIR := $(SYNTH_DIR)/stages
 
+# SPEED GRADE
+# One layout serves both grades. GRADE picks the sign-off configuration
+# whose design description gives the benches their clk_nand period and
+# whose speed_grade the constraints read. Grade 1's results stay in the
+# build folder, and each other grade's go to a folder of its own below it.
+GRADES := 1 2
+GRADE  ?= 1
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error unknown speed grade $(GRADE), not one of $(GRADES))
+endif
+grade_config  = $(if $(filter 1,$(1)),$(TOP),$(TOP)_sg$(1))
+GRADE_CONFIG := $(call grade_config,$(GRADE))
+GRADE_DESIGN := $(shell sed -n 's/^design *= *"\(.*\)"/\1/p' signoff/$(GRADE_CONFIG).toml)
+GRADE_OUT    := $(if $(filter 1,$(GRADE)),$(BUILD),$(BUILD)/grade$(GRADE))
+NAND_PERIOD  := $(shell python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_nand"))' $(GRADE_DESIGN))
+
 LAYOUT_VARIABLES = DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(THREADS) RUN_SDC=$(abspath $(FLOW_SDC)) RUN_NETLIST=$(NETLIST) RUN_VIEWS=$(VIEWS)
 
@@ -308,16 +324,16 @@ dfi-paths: final
 
 # CLOCK TREES
 # Insertion, skew and clock-pin slew of every tree at each corner and mode
-# on the final layout; the test run holds the report to tightened limits,
-# on which it must fail.
-CLOCK_REPORT = $(BUILD)/clock_report
+# on the final layout, with the constraints of the speed grade GRADE; the
+# test run holds the report to tightened limits, on which it must fail.
+CLOCK_REPORT = $(GRADE_OUT)/clock_report
 CLOCK_LIMITS ?=
 CLOCK_DB     ?= $(RESULTS)/6_final.odb
 
 clock-report: final
-	CLOCK_DB=$(CLOCK_DB) CLOCK_OUT=$(CLOCK_REPORT) CLOCK_SRAM_LIB=$(SRAM_LIB) CLOCK_THREADS=$(THREADS) \
-	  CLOCK_LIMITS=$(abspath $(CLOCK_LIMITS)) $(call run_layout_script,scripts/clock_report.tcl,$(BUILD)/clock_report.log)
-	@sed -n '/^corner/,$$p' $(BUILD)/clock_report.log
+	CLOCK_DB=$(CLOCK_DB) CLOCK_OUT=$(CLOCK_REPORT) CLOCK_SRAM_LIB=$(SRAM_LIB) CLOCK_THREADS=$(THREADS) CLOCK_GRADE=$(GRADE) \
+	  CLOCK_LIMITS=$(abspath $(CLOCK_LIMITS)) $(call run_layout_script,scripts/clock_report.tcl,$(GRADE_OUT)/clock_report.log)
+	@sed -n '/^corner/,$$p' $(GRADE_OUT)/clock_report.log
 
 test-clock-report: final
 	@if $(MAKE) --no-print-directory clock-report CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl \
@@ -377,18 +393,20 @@ hold-trace: $(SRAM_LIB)
 
 # RESET NETS AGAINST THEIR NEIGHBOURS
 # Every net ahead of an asynchronous set or reset pin on the final layout,
-# against the couplings of each corner's extraction; NOISE_SPEF_DIR may name
-# other parasitics (one CORNER.spef each). The test run lowers the limit,
+# against the couplings of each corner's extraction, with the neighbours'
+# slews in the functional mode of the speed grade GRADE; NOISE_SPEF_DIR may
+# name other parasitics (one CORNER.spef each). The test run lowers the limit,
 # on which the check must fail.
-RESET_NOISE     = $(BUILD)/reset_noise
+RESET_NOISE     = $(GRADE_OUT)/reset_noise
 RESET_NOISE_DB ?= $(RESULTS)/6_final.odb
 NOISE_LIMIT    ?=
 NOISE_SPEF_DIR ?=
 
 reset-noise: final
 	NOISE_DB=$(RESET_NOISE_DB) NOISE_OUT=$(RESET_NOISE) NOISE_SRAM_LIB=$(SRAM_LIB) NOISE_SDC=$(abspath constraints/func.sdc) \
-	  NOISE_THREADS=$(THREADS) NOISE_LIMIT=$(NOISE_LIMIT) NOISE_SPEF_DIR=$(if $(NOISE_SPEF_DIR),$(abspath $(NOISE_SPEF_DIR))) \
-	  $(call run_layout_script,scripts/reset_noise.tcl,$(BUILD)/reset_noise.log)
+	  NOISE_GRADE=$(GRADE) NOISE_THREADS=$(THREADS) NOISE_LIMIT=$(NOISE_LIMIT) \
+	  NOISE_SPEF_DIR=$(if $(NOISE_SPEF_DIR),$(abspath $(NOISE_SPEF_DIR))) \
+	  $(call run_layout_script,scripts/reset_noise.tcl,$(GRADE_OUT)/reset_noise.log)
 	@cat $(RESET_NOISE)/reset_noise.txt
 
 test-reset-noise: final
@@ -401,18 +419,22 @@ test-reset-noise: final
 
 # HAND-OFF VIEWS
 # Written from the final results as they stand, so that no stage runs
-# again here; after a change, make final comes first. Every timing model
-# and SDC is written in a layout session of its own, with one corner's
-# libraries and parasitics loaded.
+# again here; after a change, make final comes first. One GDS, abstract,
+# netlist and SPEF per corner serve both speed grades, and each grade has
+# its own SDC per mode and timing model per mode and corner, named after
+# its sign-off configuration. Every view is written in a layout session of
+# its own with one corner's libraries and parasitics loaded, since with
+# several corners loaded the fast model takes the slow delays.
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 HANDOFF_MODES   := func shift capture
 HANDOFF_INPUTS  := $(RESULTS)/6_final.odb $(FINAL_GDS) $(BUILD)/cts/scan_chains.txt
 HANDOFF_CHAINS  ?= $(BUILD)/cts/scan_chains.txt
+HANDOFF_GRADES  := $(foreach grade,$(GRADES),$(grade):$(call grade_config,$(grade)))
 HANDOFF_VIEWS = gds/$(TOP).gds lef/$(TOP).lef netlist/$(TOP).v netlist/$(TOP)_power.v scan/$(TOP)_scan_chains.txt \
-  $(foreach mode,$(HANDOFF_MODES),sdc/$(TOP)_$(mode).sdc) \
+  $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),sdc/$(call grade_config,$(grade))_$(mode).sdc)) \
   $(foreach corner,$(HANDOFF_CORNERS),spef/$(TOP)_$(corner).spef \
-    $(foreach mode,$(HANDOFF_MODES),lib/$(TOP)_$(mode)_$(corner).lib))
+    $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),lib/$(call grade_config,$(grade))_$(mode)_$(corner).lib)))
 HANDOFF_SESSION = HANDOFF_OUT=$(HANDOFF) HANDOFF_TOP=$(TOP) HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_SRAM_LIB=$(SRAM_LIB)
 
 .PHONY: handoff test-scan-trace check-lef test-check-lef port-figures
@@ -427,16 +449,22 @@ handoff: $(HANDOFF_INPUTS) $(SRAM_LIB)
 	  $(call run_layout_script,scripts/handoff_views.tcl,$(HANDOFF)/log/abstract.log)
 	python3 scripts/scan_chains.py $(HANDOFF_CHAINS) $(HANDOFF)/netlist/$(TOP).v -o $(HANDOFF)/scan/$(TOP)_scan_chains.txt \
 	  > $(HANDOFF)/log/scan_chains.log 2>&1 || { grep -h "^FAIL\|^scan_chains:" $(HANDOFF)/log/scan_chains.log; exit 1; }
-	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_STEP=sdc HANDOFF_MODE=$$mode $(HANDOFF_SESSION) \
-	    $(call run_layout_script,scripts/handoff_views.tcl,$(HANDOFF)/log/sdc_$$mode.log); \
+	for entry in $(HANDOFF_GRADES); do \
+	  grade=$${entry%%:*}; name=$${entry#*:}; \
+	  for mode in $(HANDOFF_MODES); do \
+	    HANDOFF_STEP=sdc HANDOFF_GRADE=$$grade HANDOFF_NAME=$$name HANDOFF_MODE=$$mode $(HANDOFF_SESSION) \
+	      $(call run_layout_script,scripts/handoff_views.tcl,$(HANDOFF)/log/sdc_$${name}_$$mode.log); \
+	  done; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_STEP=extract HANDOFF_CORNER=$$corner $(HANDOFF_SESSION) \
 	    $(call run_layout_script,scripts/handoff_views.tcl,$(HANDOFF)/log/extract_$$corner.log); \
-	  for mode in $(HANDOFF_MODES); do \
-	    HANDOFF_STEP=model HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(HANDOFF_SESSION) \
-	      $(call run_layout_script,scripts/handoff_views.tcl,$(HANDOFF)/log/model_$${mode}_$$corner.log); \
+	  for entry in $(HANDOFF_GRADES); do \
+	    grade=$${entry%%:*}; name=$${entry#*:}; \
+	    for mode in $(HANDOFF_MODES); do \
+	      HANDOFF_STEP=model HANDOFF_CORNER=$$corner HANDOFF_GRADE=$$grade HANDOFF_NAME=$$name HANDOFF_MODE=$$mode \
+	        $(HANDOFF_SESSION) $(call run_layout_script,scripts/handoff_views.tcl,$(HANDOFF)/log/model_$${name}_$${mode}_$$corner.log); \
+	    done; \
 	  done; \
 	done
 	@missing=0; \
@@ -616,21 +644,31 @@ test-cell-sources:
 	done
 
 # SIGN-OFF
-# Every stage again from nothing, then the sign-off command and the
-# project's own checks. Each runs whatever the others gave, and the target
-# fails if any of them failed.
-SIGNOFF_ARGS ?=
+# Every stage again from nothing, then the project's own checks and the
+# sign-off command, each at both speed grades on the one layout. Each runs
+# whatever the others gave, and the target fails if any of them failed.
+# The configurations run one after the other, since each takes most of the
+# machine, and each writes its own folder and rows of runs/signoff.csv.
+SIGNOFF_ARGS  ?=
+GRADE_TARGETS := clock-report reset-noise sim-capture sim-capture-netlist
 
 signoff:
 	rm -rf $(BUILD)/*
 	@status=0; \
 	$(MAKE) --no-print-directory final || exit 1; \
-	for target in check-floorplan check-spares clock-report clock-wires cell-sources reset-noise sim-capture sim-reset sim-scan handoff \
-	    check-lef sim-capture-netlist pictures clock-estimate; do \
+	for target in check-grade-designs check-floorplan check-spares clock-report clock-wires cell-sources reset-noise sim-capture \
+	    sim-reset sim-scan handoff check-lef sim-capture-netlist pictures clock-estimate; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
 	done; \
+	for grade in $(filter-out 1,$(GRADES)); do \
+	  for target in $(GRADE_TARGETS); do \
+	    $(MAKE) --no-print-directory $$target GRADE=$$grade || { echo "FAILED: make $$target GRADE=$$grade"; status=1; }; \
+	  done; \
+	done; \
 	$(MAKE) --no-print-directory mutant-survivors > $(BUILD)/mutant_survivors.log 2>&1 & proofs=$$!; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) || { echo "FAILED: signoff run signoff/$(TOP).toml"; status=1; }; \
+	for config in $(foreach grade,$(GRADES),$(call grade_config,$(grade))); do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || { echo "FAILED: signoff run signoff/$$config.toml"; status=1; }; \
+	done; \
 	wait $$proofs || { echo "FAILED: make mutant-survivors"; status=1; }; \
 	cat $(BUILD)/mutant_survivors.log; \
 	exit $$status
@@ -687,18 +725,20 @@ check-floorplan: place
 	exit $$status
 
 # SMALL BENCHES
-# Capture pulses per fast domain, and unknown control outputs after reset,
-# in the four-state simulator on the RTL.
+# Capture pulses per fast domain, with clk_nand at the period of the speed
+# grade GRADE, and unknown control outputs after reset, in the four-state
+# simulator on the RTL.
 sim-capture:
-	$(call run_simulation,capture_tb,tests/bench_clocks.sv tests/capture_tb.sv,$(BUILD)/sim/capture.log)
+	$(call run_simulation,capture_tb,tests/bench_clocks.sv tests/capture_tb.sv +nand_period_ns=$(NAND_PERIOD),$(GRADE_OUT)/sim/capture.log)
 
 # CAPTURE PULSES ON THE FINAL NETLIST
 # Shift, clk_core capture, shift, clk_nand capture and shift on the routed
 # netlist with each corner's SDF, against a zero-delay run of the same
-# netlist whose controller outputs carry two ideal pulses. CAPTURE_MUTANT
+# netlist whose controller outputs carry two ideal pulses; clk_nand runs at
+# the period of the speed grade GRADE. CAPTURE_MUTANT
 # (one or three) gives the clk_core controller another pulse count, on
 # which the bench must fail.
-CAPTURE_SIM     ?= $(BUILD)/sim/capture_netlist
+CAPTURE_SIM     ?= $(GRADE_OUT)/sim/capture_netlist
 CAPTURE_MUTANT  ?=
 CAPTURE_CORNERS := ss_100C_1v60 ff_n40C_1v95
 CAPTURE_NETLIST  = $(if $(CAPTURE_MUTANT),$(CAPTURE_SIM)/mutant.v,$(FINAL)/$(TOP).v)
@@ -717,11 +757,11 @@ sim-capture-netlist: $(HANDOFF_INPUTS) $(SRAM_LIB) $(CAPTURE_SPEF)
 	  SDF_CORNER=$$corner SDF_DB=$(RESULTS)/6_final.odb SDF_SRAM_LIB=$(SRAM_LIB) SDF_SPEF=$(HANDOFF)/spef/$(TOP)_$$corner.spef \
 	  SDF_OUT=$(CAPTURE_SIM)/$$corner.sdf $(call run_layout_script,scripts/write_sdf.tcl,$(CAPTURE_SIM)/sdf_$$corner.log); \
 	done
-	$(call run_netlist_simulation_args,capture_netlist_tb,tests/bench_clocks.sv tests/capture_netlist_tb.sv,$(CAPTURE_NETLIST),$(CAPTURE_SIM),$(CAPTURE_SIM)/reference.log,+reference +record=$(CAPTURE_SIM)/reference.txt)
+	$(call run_netlist_simulation_args,capture_netlist_tb,tests/bench_clocks.sv tests/capture_netlist_tb.sv,$(CAPTURE_NETLIST),$(CAPTURE_SIM),$(CAPTURE_SIM)/reference.log,+reference +record=$(CAPTURE_SIM)/reference.txt +nand_period_ns=$(NAND_PERIOD))
 	@status=0; \
 	for corner in $(CAPTURE_CORNERS); do \
 	  log=$(CAPTURE_SIM)/$$corner.log; \
-	  $(call sdf_simulation_status,capture_netlist_tb,tests/bench_clocks.sv tests/capture_netlist_tb.sv,$(CAPTURE_NETLIST),$(CAPTURE_SIM),$(CAPTURE_SIM)/$$corner.sdf,$(CAPTURE_SIM)/$$corner.log,+expected=$(CAPTURE_SIM)/reference.txt); \
+	  $(call sdf_simulation_status,capture_netlist_tb,tests/bench_clocks.sv tests/capture_netlist_tb.sv,$(CAPTURE_NETLIST),$(CAPTURE_SIM),$(CAPTURE_SIM)/$$corner.sdf,$(CAPTURE_SIM)/$$corner.log,+expected=$(CAPTURE_SIM)/reference.txt +nand_period_ns=$(NAND_PERIOD)); \
 	  grep -q "^CAPTURE PASS" $$log || status=1; \
 	  grep -q "^\[sdf\].*(0 not found, 0 CELLTYPE mismatch).*parse errors 0;" $$log || { echo "$$corner: SDF not annotated on every cell"; status=1; }; \
 	  echo "$$corner:"; grep -o "INTERCONNECT/PORT [^)]*)" $$log | sed 's/^/  /'; \

@@ -90,10 +90,16 @@ if {[info exists ::env(CLOCK_STEP)] && $::env(CLOCK_STEP) eq "measure"} {
   set mode $::env(CLOCK_MODE)
   set routed [load_corner $corner]
   set ::clock_tree_built 1
+  if {[info exists ::env(CLOCK_GRADE)]} {
+    set speed_grade $::env(CLOCK_GRADE)
+  }
   read_sdc [file join $root_dir constraints $mode.sdc]
   set_propagated_clock [all_clocks]
   unset_timing_derate
   hold_enable_latches
+  set period_file [open $out/${corner}_${mode}_nand.txt w]
+  puts $period_file [get_property [get_clocks clk_nand] period]
+  close $period_file
   if {$routed} {
     read_spef $out/$corner.spef
   } else {
@@ -402,6 +408,13 @@ foreach {corner rc} $corners {
   }
 }
 
+# CLK_NAND AS READ
+set grade [expr {[info exists ::env(CLOCK_GRADE)] ? $::env(CLOCK_GRADE) : 1}]
+set nand_period [string trim [read [set channel [open $out/ss_100C_1v60_func_nand.txt]]]]
+close $channel
+set line [format "constraints of speed grade %s: clk_nand at %.3f ns in func" $grade $nand_period]
+puts $report $line
+puts $line
 set limits [format "limits: insertion %s ns, skew %.2f ns, DFI outputs %.2f ns below the latest sink to %.2f ns (func, ss), clock-pin slew 150 ps at tt, clock-path slew %s at every corner, scan_en at the shift selects ahead of clk_shift with %.1f ns of lead" \
   [join [lmap {clock value} $limit_insertion {format "%s %.2f" $clock $value}] ", "] $limit_skew $dfi_below_latest $dfi_latest_top \
   "$slew_limit ns" $scan_en_lead]

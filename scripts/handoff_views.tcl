@@ -3,6 +3,15 @@ set step $::env(HANDOFF_STEP)
 set out $::env(HANDOFF_OUT)
 set top $::env(HANDOFF_TOP)
 
+# SPEED GRADE
+# The constraints and models of a grade are named after its sign-off
+# configuration. The constraints run at this level and set variables of
+# their own (name, selects), so the view name keeps a prefix.
+if {[info exists ::env(HANDOFF_GRADE)]} {
+  set speed_grade $::env(HANDOFF_GRADE)
+}
+set handoff_name [expr {[info exists ::env(HANDOFF_NAME)] ? $::env(HANDOFF_NAME) : $top}]
+
 # LIBRARIES AND DATABASE
 # The SRAM has a typical view only, which serves every corner.
 set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : "ss_100C_1v60"}]
@@ -22,7 +31,7 @@ if {$step eq "sdc"} {
   set mode $::env(HANDOFF_MODE)
   set ::clock_tree_built 1
   read_sdc $root_dir/constraints/$mode.sdc
-  write_sdc $out/sdc/${top}_$mode.sdc
+  write_sdc $out/sdc/${handoff_name}_$mode.sdc
 }
 
 # TIMING MODEL
@@ -36,7 +45,7 @@ if {$step eq "model"} {
   set ::clock_tree_built 1
   read_sdc $root_dir/constraints/$mode.sdc
   set_propagated_clock [all_clocks]
-  write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $out/lib/${top}_${mode}_$corner.lib
+  write_timing_model -library_name ${handoff_name}_${mode}_$corner -cell_name $top $out/lib/${handoff_name}_${mode}_$corner.lib
 }
 
 # ABSTRACT AND NETLISTS

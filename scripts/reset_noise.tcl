@@ -50,6 +50,9 @@ if {[info exists ::env(NOISE_CORNER)]} {
   # Slews of the neighbours in the functional mode, with the test pins
   # free, since they switch in the test modes.
   set ::clock_tree_built 1
+  if {[info exists ::env(NOISE_GRADE)]} {
+    set speed_grade $::env(NOISE_GRADE)
+  }
   read_sdc $::env(NOISE_SDC)
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports {test_mode scan_en}]
