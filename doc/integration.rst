@@ -415,6 +415,13 @@ after a change. Each timing model and SPEF is written in a layout session of
 its own with one corner loaded, and the models are written without the
 constraints' input drivers. None of the views is committed.
 
+The GDS, abstract, netlists, SPEF and chain description serve both speed
+grades. Each grade has its own constraints and timing models, named after
+its sign-off configuration: ``vault_engine`` for grade 1 (``clk_nand`` at
+10 ns) and ``vault_engine_sg2`` for grade 2 (7.5 ns). They differ in the
+``clk_nand`` period and setup uncertainty, the channel stream budgets and
+the crossing bound.
+
 .. list-table::
    :header-rows: 1
    :widths: 42 58
@@ -432,13 +439,16 @@ constraints' input drivers. None of the views is committed.
    * - ``scan/vault_engine_scan_chains.txt``
      - ``make handoff``, ``scripts/scan_chains.py`` (every chain traced in
        the netlist)
-   * - ``sdc/vault_engine_{func,shift,capture}.sdc``
-     - ``make handoff``, step ``sdc``, one session per mode
+   * - ``sdc/vault_engine_{func,shift,capture}.sdc``,
+       ``sdc/vault_engine_sg2_{func,shift,capture}.sdc``
+     - ``make handoff``, step ``sdc``, one session per grade and mode
    * - ``spef/vault_engine_{ss_100C_1v60,ff_n40C_1v95,tt_025C_1v80}.spef``
      - ``make handoff``, step ``extract``, one session per corner, with the
        PDK's maximum, minimum and nominal RC rules
-   * - ``lib/vault_engine_MODE_CORNER.lib`` (9 files)
-     - ``make handoff``, step ``model``, one session per mode and corner
+   * - ``lib/vault_engine_MODE_CORNER.lib``,
+       ``lib/vault_engine_sg2_MODE_CORNER.lib`` (18 files)
+     - ``make handoff``, step ``model``, one session per grade, mode and
+       corner
 
 The chain description gives each chain on one line, followed by one line
 per flop in shift order (position, cell, instance). Position 0 takes

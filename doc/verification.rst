@@ -786,6 +786,115 @@ test-sim-capture-netlist`` must fail on three changed netlists: a clk_core
 controller that gives one pulse, one that gives three, and one whose
 enable latch is transparent while its clock is high.
 
+Speed grades
+============
+
+One layout is signed off at two speed grades, which differ only in the
+``clk_nand`` period: 10 ns at grade 1 and 7.5 ns at grade 2. Each grade has
+its own sign-off configuration, ``signoff/vault_engine.toml`` and
+``signoff/vault_engine_sg2.toml``, and its own design description,
+``design.json`` and ``designs/vault_engine_sg2.json``. The grade table in
+``constraints/grade.tcl`` holds every figure that a grade changes (the
+``clk_nand`` period and setup uncertainty, the channel stream budget and the
+crossing bound), and a mode's constraints pick their row by
+``speed_grade``. ``make grade-designs`` writes grade 2's description from
+``design.json`` and that table, and ``make check-grade-designs`` (part of
+``make ci``) fails when the committed one differs or when ``design.json``
+disagrees with grade 1's row.
+
+``make signoff`` builds the layout once and runs every check below at both
+grades, grade 1 first. The project's own targets take ``GRADE=1`` (the
+default) or ``GRADE=2``. They read the grade's ``clk_nand`` period from its
+design description and give the constraints its ``speed_grade``, and grade
+2's results go to ``grade2/`` in the build folder, so that neither grade
+overwrites the other:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - check
+     - grade 1
+     - grade 2
+   * - ``signoff run`` (every check of the command, bench, timing and
+       power included)
+     - ``signoff/vault_engine.toml``, report in ``build/signoff/vault_engine/``
+     - ``signoff/vault_engine_sg2.toml``, report in
+       ``build/signoff/vault_engine_sg2/``
+   * - ``make clock-report``
+     - ``clock_report/``
+     - ``grade2/clock_report/``
+   * - ``make reset-noise``
+     - ``reset_noise/``
+     - ``grade2/reset_noise/``
+   * - ``make sim-capture``
+     - ``sim/capture.log``
+     - ``grade2/sim/capture.log``
+   * - ``make sim-capture-netlist``
+     - ``sim/capture_netlist/``
+     - ``grade2/sim/capture_netlist/``
+   * - ``make handoff``
+     - ``handoff/``: ``vault_engine_MODE``
+     - the same folder: ``vault_engine_sg2_MODE``
+
+Power is one of the command's own checks. In each configuration it takes
+the run named after the workload, so grade 2's power comes from
+``test=workload`` at 7.5 ns. The configurations run one after the other,
+and ``--record`` renews only the rows of ``runs/signoff.csv`` that carry the
+running configuration's name, so the file holds one block of rows for
+each grade.
+
+The other checks do not depend on the grade and run once: the floorplan,
+spare, scan and reset benches, the abstract check, the cell table, the
+clock wires and the placed-tree estimate. The clock report and reset noise
+give the same figures at both grades, since neither arrivals nor slews
+depend on the period, and run at grade 2 to show that its constraints read
+as intended. The clock report names the ``clk_nand`` period that the timer
+read.
+
+On release 4.1's layout, built again at four threads (its sign-off timing
+equals r45's), every target gave (run r47):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - target
+     - grade 1
+     - grade 2
+   * - ``make clock-report``
+     - clk_core insertion 3.221 ns at ss, the pending row; 2 rows over a
+       limit
+     - the same rows, with ``clk_nand at 7.500 ns`` as read
+   * - ``make reset-noise``
+     - 570 nets, worst 0.258 of the supply at ff, 0.234 at ss
+     - the same
+   * - ``make sim-capture``
+     - ``CAPTURE PASS``, clk_nand pulses 10.000 ns apart
+     - ``CAPTURE PASS``, clk_nand pulses 7.500 ns apart, none on clk_core
+   * - ``make sim-capture-netlist``
+     - pass at ss and ff, no timing-check violation
+     - pass at ss and ff, no timing-check violation
+   * - power (``signoff run --only power``)
+     - 138.1 mW
+     - 142.5 mW
+   * - timing (``signoff run --only timing``)
+     - pass, setup +0.220 ns, hold +0.102 ns
+     - setup -1.427 ns at ss in func and capture (161 endpoints), hold
+       +0.102 ns
+   * - bench (``signoff run --only bench``)
+     - 12 of 12 runs pass, 791.6 MB/s
+     - 9 of 12 runs pass, 1,055.7 MB/s; ``clear``, ``resets`` and
+       ``nand_resets`` fail on the ``ch_rx_ready`` reset check
+
+Grade 2's setup misses and its ``ch_rx_ready`` reset shortfall belong to
+release 4.1's RTL and are left to grade 2's own structures. The capture
+bench on the netlist passes at 7.5 ns because its inputs are held steady,
+so it does not exercise the paths that miss.
+
+The test-mode bench (``tests/test_clocking_tb.sv``), which both
+configurations run as an extra bench, keeps ``clk_nand`` at 10 ns in both.
+
 Limits
 ======
 
@@ -2036,7 +2145,8 @@ Speed grade 2
 -------------
 
 The twelve runs were also made with ``+nand_period_ns=7.5`` on the present
-RTL, seed 1, as a measurement. No sign-off configuration runs them yet.
+RTL, seed 1, as a measurement. ``signoff/vault_engine_sg2.toml`` now runs
+them as its bench (Speed grades, above).
 
 .. list-table::
    :header-rows: 1
