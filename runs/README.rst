@@ -479,6 +479,15 @@ area excludes macros, taps and fill.
      - none
      - n/a
      - 522,003
+   * - r47
+     - after 3a95e16
+     - the project's checks at both grades on release 4.1's layout (grade 1 / grade 2)
+     - +0.220 / -1.427
+     - 0 / -62.54
+     - +0.102
+     - none
+     - n/a
+     - n/a
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -501,7 +510,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r39_functional_change_layout.rst``, ``r40_release_4_0.rst``,
 ``r41_far_runs.rst``, ``r42_release_4_0.rst``,
 ``r43_ddr4_fix_layout.rst``, ``r44_release_4_1_attempt.rst``,
-``r45_release_4_1.rst``, ``r46_grade_2_measurement.rst``.
+``r45_release_4_1.rst``, ``r46_grade_2_measurement.rst``,
+``r47_grade_checks.rst``.
 ``signoff.csv`` holds the main figures of r45 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
