@@ -106,8 +106,13 @@ PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scan_domains.tcl flow/pos
   flow/dfi_read_delay.tcl flow/pre_detail_place.tcl flow/density.tcl flow/supply_pins.tcl flow/place_checks.tcl \
   flow/write_placed.tcl
 
+# The scan chain bound is the specification's 600. A test run may set a
+# shorter one, which makes the present domains need more than 16 chains.
+SCAN_MAX_LENGTH ?= 600
+export SCAN_MAX_LENGTH
+
 place: floorplan
-	$(call stage_if_changed,place,$(PLACE_INPUTS),$(PLACED)/$(TOP).def,$(LAYOUT_SETTINGS))
+	$(call stage_if_changed,place,$(PLACE_INPUTS),$(PLACED)/$(TOP).def,$(LAYOUT_SETTINGS) scan_max_length=$(SCAN_MAX_LENGTH))
 
 run-place:
 	$(call run_layout,do-place)
@@ -139,7 +144,7 @@ CTS_INPUTS = $(STAMPS)/place $(SDC_FILES) flow/config.mk flow/pre_detail_place.t
   tools/setup_repair.tcl
 
 cts: place
-	$(call stage_if_changed,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,$(LAYOUT_SETTINGS) $(HOLD_MARGIN_SHIFT) $(HOLD_MARGIN_CAPTURE))
+	$(call stage_if_changed,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,$(LAYOUT_SETTINGS) $(HOLD_MARGIN_SHIFT) $(HOLD_MARGIN_CAPTURE) scan_max_length=$(SCAN_MAX_LENGTH))
 
 run-cts:
 	rm -f $(RESULTS)/4_*.odb $(RESULTS)/4_cts.sdc
