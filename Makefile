@@ -691,6 +691,33 @@ check-floorplan: place
 	done; \
 	exit $$status
 
+# The scan check must refuse a chain that crosses domains without its
+# lockup latch, and a crossing where per-domain chains fit. Both cases need a
+# placement with a crossing chain (SCAN_MAX_LENGTH=550 on the present RTL);
+# the second judges it at the specification's 600.
+SCAN_CHECK_TEST := $(BUILD)/scan_check_test
+
+.PHONY: test-check-scan
+test-check-scan: place
+	@mkdir -p $(SCAN_CHECK_TEST)
+	@status=0; \
+	for case in lockup_removed crossing_unneeded; do \
+	  if [ $$case = lockup_removed ]; then edit=$(abspath tests/cases/scan_lockup_removed.tcl); bound=$(SCAN_MAX_LENGTH); \
+	    reason="without a lockup latch"; else edit=; bound=600; reason="^FAIL   scan_crossing"; fi; \
+	  log=$(SCAN_CHECK_TEST)/$$case.log; \
+	  if ( status=0; FLOW_CONFIG=$(abspath $(CHECK_CONFIG)) CHECK_EDIT=$$edit CHECK_STAGE=place \
+	      CHECK_ODB=$(RESULTS)/3_place.odb CHECK_PENDING=$(abspath $(CHECK_PENDING)) CHECK_CHAINS=$(PLACED)/scan_chains.txt \
+	      SCAN_MAX_LENGTH=$$bound CHECK_REPORT=$(SCAN_CHECK_TEST)/$$case.rpt \
+	      $(call layout_script_status,scripts/check_floorplan.tcl,$$log); exit $$status ); then \
+	    echo "the scan check passed the case $$case"; status=1; \
+	  elif grep -q "$$reason" $(SCAN_CHECK_TEST)/$$case.rpt 2>/dev/null; then \
+	    echo "$$case:"; grep "^FAIL" $(SCAN_CHECK_TEST)/$$case.rpt | sed 's/^/  /'; \
+	  else \
+	    echo "the scan check did not fail on the case $$case for its reason: see $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # SMALL BENCHES
 # Capture pulses per fast domain, and unknown control outputs after reset,
 # in the four-state simulator on the RTL.

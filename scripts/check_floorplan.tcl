@@ -592,11 +592,22 @@ foreach net_name {VDD VSS} pin_name {vccd1 vssd1} {
 }
 
 # SCAN CHAINS
-# Sixteen chains of at most 600 flops, one clock domain each, the sum over
-# the domains of ceil(flops/600) within sixteen, no chain ending on a
-# synchronizer's first stage, and the netlist wired as the description says.
+# Sixteen chains of at most 600 flops, or of the flow's shorter bound. A
+# chain keeps to one clock domain unless the per-domain rounding needs more
+# than sixteen chains, and then it crosses each join through a lockup latch
+# on the launching register's clock net, transparent while that clock is
+# low, with no falling-edge register behind it. No chain or segment ends on
+# a synchronizer's first stage, and the netlist is wired as the description
+# says.
 if {$stage eq "place"} {
+  set bound $chain_length
+  if {[info exists ::env(SCAN_MAX_LENGTH)] && $::env(SCAN_MAX_LENGTH) ne ""} {
+    set bound $::env(SCAN_MAX_LENGTH)
+  }
+  record scan_bound [expr {$bound <= $chain_length}] "chains of at most $bound flops against $chain_length"
+
   set domain_of [dict create]
+  set falling [dict create]
   set scan_registers {}
   set plain {}
   set spares 0
@@ -613,9 +624,10 @@ if {$stage eq "place"} {
     if {!$is_scan && [scan_twin [$master getName]] eq ""} {
       continue
     }
-    lassign [scan_clock_root $inst] port through_mux
+    lassign [scan_clock_root $inst] port through_mux inverted
     if {$is_scan} {
       dict set domain_of [$inst getName] $port
+      dict set falling [$inst getName] $inverted
       lappend scan_registers [$inst getName]
     } elseif {$through_mux} {
       lappend plain [$inst getName]
@@ -629,22 +641,34 @@ if {$stage eq "place"} {
   }
   set needed 0
   dict for {port size} $sizes {
-    incr needed [expr {($size + $chain_length - 1) / $chain_length}]
+    incr needed [expr {($size + $bound - 1) / $bound}]
   }
-  record scan_capacity [expr {$needed <= $chain_count}] "sum of ceil(flops/$chain_length) is $needed ($sizes)"
+  set total [dict size $domain_of]
+  record scan_capacity [expr {$total <= $chain_count * $bound}] \
+    "$total flops in $chain_count chains of $bound, per-domain rounding $needed ($sizes)"
 
+  # A chain is its index, clock label, length, ports, members and segments;
+  # each segment is its domain, its listed size, its first member's position
+  # and the lockup latch ahead of it.
   set chains {}
   set current ""
   if {[catch {open $::env(CHECK_CHAINS)} file]} {
     record scan_description 0 $file
   } else {
+    set lockup ""
     foreach line [split [read $file] \n] {
       if {[regexp {^chain (\d+) clock (\S+) length (\d+) in (\S+) out (\S+)$} $line -> index clock length in out]} {
         if {$current ne ""} {
           lappend chains $current
         }
-        set current [list $index $clock $length $in $out {}]
-      } elseif {[regexp {^\s+(\S+)$} $line -> member]} {
+        set current [list $index $clock $length $in $out {} {}]
+        set lockup ""
+      } elseif {[regexp {^\s+segment (\S+) (\d+)$} $line -> domain size] && $current ne ""} {
+        lset current 6 [concat [lindex $current 6] [list [list $domain $size [llength [lindex $current 5]] $lockup]]]
+        set lockup ""
+      } elseif {[regexp {^\s+lockup (\S+)$} $line -> name] && $current ne ""} {
+        set lockup $name
+      } elseif {[regexp {^\s+(\S+)$} $line -> member] && $current ne ""} {
         lset current 5 [concat [lindex $current 5] [list $member]]
       } elseif {[string trim $line] ne ""} {
         record scan_description 0 "unread line: $line"
@@ -683,26 +707,93 @@ if {$stage eq "place"} {
 
   set scan_enable [[$block findBTerm scan_en] getNet]
   set seen [dict create]
+  set crossing 0
   foreach chain $chains {
-    lassign $chain index clock length in out members
+    lassign $chain index clock length in out members segments
     set faults {}
     if {[llength $members] != $length} {
       lappend faults "lists [llength $members] flops"
     }
-    if {$length > $chain_length} {
-      lappend faults "longer than $chain_length"
+    if {$length > $bound} {
+      lappend faults "longer than $bound"
     }
+
+    # Domain of each position, and the lockup latch ahead of a segment.
+    if {$segments eq ""} {
+      set segments [list [list $clock $length 0 ""]]
+    } elseif {$clock ne [join [lmap segment $segments {lindex $segment 0}] ,]} {
+      lappend faults "clock $clock against segments [join [lmap segment $segments {lindex $segment 0}] ,]"
+    }
+    set expected {}
+    set lockup_at [dict create]
+    set segment_ends {}
+    foreach segment $segments {
+      lassign $segment domain size start lockup
+      if {[llength $expected] != $start} {
+        lappend faults "segment $domain listed as $size flops"
+      }
+      if {$start > 0} {
+        dict set lockup_at $start [list $lockup [lindex $expected end] $domain]
+        lappend segment_ends [expr {$start - 1}]
+      }
+      for {set i 0} {$i < $size} {incr i} {
+        lappend expected $domain
+      }
+    }
+    if {[llength $expected] != [llength $members]} {
+      lappend faults "segments give [llength $expected] flops"
+    }
+    if {[llength $segments] > 1} {
+      incr crossing
+    }
+
     set net [[$block findBTerm $in] getNet]
+    set position 0
+    set previous ""
     foreach name $members {
       dict incr seen $name
       set inst [$block findInst $name]
       if {$inst eq "NULL" || [$inst findITerm SCD] eq "NULL"} {
         lappend faults "$name is no scan register"
         set net ""
+        incr position
         continue
       }
-      if {[dict get $domain_of $name] ne $clock} {
+      if {[dict get $domain_of $name] ne [lindex $expected $position]} {
         lappend faults "$name is on [dict get $domain_of $name]"
+      }
+
+      # The latch must sit on the launching register's own clock net and
+      # be transparent while it is low (GATE_N).
+      if {[dict exists $lockup_at $position]} {
+        lassign [dict get $lockup_at $position] lockup from to
+        set latch [expr {$lockup eq "" ? "NULL" : [$block findInst $lockup]}]
+        if {$lockup eq ""} {
+          lappend faults "crosses from $from to $to without a lockup latch"
+        } elseif {$latch eq "NULL" || ![regexp {__dlx[tb]n_\d+$} [[$latch getMaster] getName]]} {
+          lappend faults "$lockup is no latch transparent while its clock is low"
+        } else {
+          if {[source_net [[$latch findITerm D] getNet]] ne $net} {
+            lappend faults "$lockup is not fed by $previous"
+          }
+          set launching [$block findInst $previous]
+          set launch_clock "NULL"
+          if {$launching ne "NULL"} {
+            set launch_clock [$launching findITerm CLK]
+            if {$launch_clock eq "NULL"} {
+              set launch_clock [$launching findITerm CLK_N]
+            }
+          }
+          if {$launch_clock eq "NULL" || [[$latch findITerm GATE_N] getNet] ne [$launch_clock getNet]} {
+            lappend faults "$lockup is not on the clock net of $previous"
+          }
+          set net [[$latch findITerm Q] getNet]
+        }
+        if {[dict get $falling $name]} {
+          lappend faults "$name behind a lockup latch is on the falling edge"
+        }
+      } elseif {$position > 0 && [lindex $expected $position] ne [lindex $expected $position-1]} {
+        lappend faults "crosses to [lindex $expected $position] at $name without a segment"
       }
       if {[source_net [[$inst findITerm SCD] getNet]] ne $net} {
         lappend faults "$name is not fed by the previous link"
@@ -711,16 +802,22 @@ if {$stage eq "place"} {
         lappend faults "$name has no scan_en"
       }
       set net [[$inst findITerm Q] getNet]
+      set previous $name
+      incr position
     }
     if {[source_net [[$block findBTerm $out] getNet]] ne $net} {
       lappend faults "$out is not driven by the last flop"
     }
-    set last [$block findInst [lindex $members end]]
-    if {$last ne "NULL" && [scan_first_stage $last $domain_of]} {
-      lappend faults "ends on the first stage of a synchronizer, [lindex $members end]"
+    foreach end [concat $segment_ends [list [expr {[llength $members] - 1}]]] {
+      set last [$block findInst [lindex $members $end]]
+      if {$last ne "NULL" && [scan_first_stage $last $domain_of]} {
+        lappend faults "a segment ends on the first stage of a synchronizer, [lindex $members $end]"
+      }
     }
     record "chain $index" [expr {[llength $faults] == 0}] "$clock, $length flops [lrange $faults 0 2]"
   }
+  record scan_crossing [expr {$crossing == 0 || $needed > $chain_count}] \
+    "$crossing chains cross domains, per-domain rounding needs $needed of $chain_count"
   set missing 0
   set repeated 0
   foreach name $scan_registers {
