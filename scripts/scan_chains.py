@@ -5,6 +5,9 @@ import sys
 
 HEADER = re.compile(r"^chain (\d+) clock (\S+) length (\d+) in (scan_in\[\d+\]) out (scan_out\[\d+\])$")
 MEMBER = re.compile(r"^  (\S+)$")
+SEGMENT = re.compile(r"^  segment (\S+) (\d+)$")
+LOCKUP = re.compile(r"^  lockup (\S+)$")
+LATCH = re.compile(r"sky130_fd_sc_hd__dlx[tb]n_\d+$")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^(){}\s]+)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*$", re.S)
@@ -34,13 +37,20 @@ def read_chains(path):
         for number, line in enumerate(chain_file, 1):
             line = line.rstrip("\n")
             header = HEADER.match(line)
+            segment = SEGMENT.match(line)
+            lockup = LOCKUP.match(line)
             member = MEMBER.match(line)
             if header:
                 index, clock, length, port_in, port_out = header.groups()
                 chains.append({"index": int(index), "clock": clock, "length": int(length),
-                               "in": port_in, "out": port_out, "flops": []})
+                               "in": port_in, "out": port_out, "flops": [], "links": [], "segments": []})
+            elif segment and chains:
+                chains[-1]["segments"].append((segment.group(1), int(segment.group(2)), len(chains[-1]["flops"])))
+            elif lockup and chains:
+                chains[-1]["links"].append(plain(lockup.group(1)))
             elif member and chains:
                 chains[-1]["flops"].append(plain(member.group(1)))
+                chains[-1]["links"].append(plain(member.group(1)))
             else:
                 fail(f"{path}:{number}: line not understood: {line!r}")
     if not chains:
@@ -108,8 +118,9 @@ class Netlist:
     def add_port(self, port):
         self.ports[self.find(port)] = port
 
-    # Every scan data pin and scan output port that a net reaches through
-    # buffers and inverters, with the count of inversions on the way.
+    # Every scan data pin, lockup latch and scan output port that a net
+    # reaches through buffers and inverters, with the count of inversions on
+    # the way.
     def scan_loads(self, net):
         reached = []
         pending = [(self.find(net), 0)]
@@ -122,7 +133,7 @@ class Netlist:
             if net in self.ports:
                 reached.append((self.ports[net], inversions))
             for name, pin in self.loads.get(net, []):
-                if pin == "SCD":
+                if pin == "SCD" or (pin == "D" and LATCH.match(self.cell[name])):
                     reached.append((name, inversions))
                     continue
                 if pin != "A":
@@ -137,7 +148,7 @@ def trace(chain, netlist):
     faults = []
     net = chain["in"]
     previous = chain["in"]
-    for target in chain["flops"] + [chain["out"]]:
+    for target in chain["links"] + [chain["out"]]:
         reached = netlist.scan_loads(net)
         names = [name for name, _ in reached]
         if names != [target]:
@@ -151,6 +162,9 @@ def trace(chain, netlist):
         if netlist.cell.get(target) is None or "Q" not in netlist.pins[target]:
             faults.append(f"{target} has no Q output in the netlist")
             break
+        if target not in chain["flops"] and not LATCH.match(netlist.cell[target]):
+            faults.append(f"{target} is listed as a lockup latch but is a {netlist.cell[target]}")
+            break
         net = netlist.pins[target]["Q"]
         previous = target
     return faults
@@ -161,8 +175,16 @@ def write_description(path, chains, netlist):
         for chain in chains:
             description.write(f"chain {chain['index']} scan_in {chain['in']} scan_out {chain['out']} "
                               f"clock {chain['clock']} length {len(chain['flops'])}\n")
-            for position, name in enumerate(chain["flops"]):
+            segments = {start: (domain, size) for domain, size, start in chain["segments"]}
+            position = 0
+            for name in chain["links"]:
+                if name not in chain["flops"]:
+                    description.write(f"  lockup {netlist.cell[name]} {name}\n")
+                    continue
+                if position in segments:
+                    description.write("  segment {} {}\n".format(*segments[position]))
                 description.write(f"  {position} {netlist.cell[name]} {name}\n")
+                position += 1
 
 
 def main():

@@ -5,6 +5,8 @@ import sys
 
 HEADER = re.compile(r"^chain (\d+) clock (\S+) length (\d+) in scan_in\[(\d+)\] out scan_out\[(\d+)\]$")
 MEMBER = re.compile(r"^  (\S+)$")
+SEGMENT = re.compile(r"^  segment (\S+) (\d+)$")
+LOCKUP = re.compile(r"^  lockup (\S+)$")
 EDIT = re.compile(r"^chain (\d+) length ([+-]\d+)$")
 
 
@@ -25,7 +27,12 @@ def read_chains(path):
                 index = int(index)
                 if index != len(chains) or int(port_in) != index or int(port_out) != index:
                     fail(f"{path}:{number}: chain {index} out of order or on the pins of another chain")
-                chains.append({"clock": clock, "length": int(length), "flops": 0})
+                chains.append({"clock": clock, "length": int(length), "flops": 0, "lockups": 0})
+            elif SEGMENT.match(line) and chains:
+                continue
+            elif LOCKUP.match(line) and chains:
+                # The latch holds a bit for half a cycle and adds no shift cycle.
+                chains[-1]["lockups"] += 1
             elif member and chains:
                 name = member.group(1)
                 if name in members:
@@ -77,7 +84,8 @@ def main():
         include.write(f"localparam int SCAN_CHAINS = {len(chains)};\n")
         include.write(f"localparam int SCAN_LENGTH [SCAN_CHAINS] = '{{{lengths}}};\n")
         include.write(f"localparam string SCAN_CLOCK [SCAN_CHAINS] = '{{{clocks}}};\n")
-    print(f"scan_lengths: {len(chains)} chains, {sum(chain['length'] for chain in chains)} flops")
+    print(f"scan_lengths: {len(chains)} chains, {sum(chain['length'] for chain in chains)} flops, "
+          f"{sum(chain['lockups'] for chain in chains)} lockup latches")
 
 
 if __name__ == "__main__":
