@@ -49,12 +49,18 @@ layout_script_status = $(PNR_EXE) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || 
 # files, $(4) libraries. The scan outputs come off both sides and scan_en is
 # held low, so that the proof covers the functional logic; every clock port
 # is listed, and glitches and crossings are left to sign-off (control_rule).
+# A lockup latch of a chain that crosses domains has no partner in the RTL,
+# and the paired proof gives no answer while it stands: in the copy each one
+# becomes a wire from D to Q, which changes nothing while scan_en is low.
 define run_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(GATESYN) ref --top $(TOP) $(foreach lib,$(4),--lib $(lib)) --remove-port scan_out \
 	  --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(3) > $(1)/reference.log 2>&1 \
 	  || { tail -20 $(1)/reference.log; exit 1; }
-	perl -0pe 's/,\s*scan_out(\s*\))/$$1/; s/\bscan_out,\s*//; s/^\s*output\s+(\[[^\]]*\]\s*)?scan_out;/ wire $$1scan_out;/m' $(2) > $(1)/in/netlist.v
+	perl -0pe 's/,\s*scan_out(\s*\))/$$1/; s/\bscan_out,\s*//; s/^\s*output\s+(\[[^\]]*\]\s*)?scan_out;/ wire $$1scan_out;/m; \
+	  s/^\s*sky130_fd_sc_hd__dlx[tb]n_\d+\s+scan_lockup_\w+\s*\(\.D\(([^)]*)\),\s*\.Q\(([^)]*)\),\s*\.GATE_N\([^)]*\)\);/ assign $$2 = $$1;/mg' \
+	  $(2) > $(1)/in/netlist.v
+	@echo "lockup latches taken out of the proof: $$(grep -c '^ *sky130_fd_sc_hd__dlx[tb]n_[0-9]* *scan_lockup_' $(2))"
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
