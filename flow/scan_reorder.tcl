@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] scan_domains.tcl]
 
 set block [ord::get_db_block]
 set ::max_length 600
+if {[info exists ::env(SCAN_MAX_LENGTH)] && $::env(SCAN_MAX_LENGTH) ne ""} {
+  set ::max_length $::env(SCAN_MAX_LENGTH)
+}
 set ::bin_width 0.1
 set dfi_patterns {u_datapath.dfi_wrdata* u_sequencer.dfi_* u_datapath.port_data* u_datapath.port_valid*}
 estimate_parasitics -placement
@@ -61,17 +64,38 @@ proc repeater_kind {inst} {
 }
 
 # CHAINS AS STITCHED
+# Each chain is its index, clock label, ports, members and segments. A
+# segment is its domain, its members and the lockup latch ahead of it; a
+# chain within one domain is a single segment without a latch.
 set stitched {}
+set lockup ""
 set file [open $::env(RESULTS_DIR)/3_scan_chains.txt]
 foreach line [split [read $file] \n] {
   if {[regexp {^chain (\d+) clock (\S+) length (\d+) in (\S+) out (\S+)$} $line -> index domain length in out]} {
-    lappend stitched [list $index $domain $in $out {}]
+    lappend stitched [list $index $domain $in $out {} [list [list $domain {} ""]]]
+    set lockup ""
+  } elseif {[regexp {^  segment (\S+) \d+$} $line -> domain]} {
+    set segments [lindex $stitched end 5]
+    if {[lindex $segments end 1] eq ""} {
+      set segments [lrange $segments 0 end-1]
+    }
+    lappend segments [list $domain {} $lockup]
+    lset stitched end 5 $segments
+    set lockup ""
+  } elseif {[regexp {^  lockup (\S+)$} $line -> name]} {
+    set lockup [$block findInst $name]
+    if {$lockup eq "NULL"} {
+      utl::error FLW 934 "the stitched chains list the lockup latch $name, which the block lacks"
+    }
   } elseif {[regexp {^  (\S+)$} $line -> name]} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       utl::error FLW 934 "the stitched chains list $name, which the block lacks"
     }
     lset stitched end 4 [concat [lindex $stitched end 4] [list $inst]]
+    set segments [lindex $stitched end 5]
+    lset segments end 1 [concat [lindex $segments end 1] [list $inst]]
+    lset stitched end 5 $segments
   } elseif {$line ne ""} {
     utl::error FLW 934 "line not understood in 3_scan_chains.txt: $line"
   }
@@ -108,12 +132,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set ::domain_of $domain_of
+set ::falling $falling
+set ::dfi $dfi
+
 set listed 0
 foreach chain $stitched {
-  lassign $chain index domain in out members
-  foreach inst $members {
-    if {[dict get $domain_of [$inst getName]] ne $domain} {
-      utl::error FLW 934 "[$inst getName] of chain $index is not clocked from $domain"
+  lassign $chain index label in out members segments
+  foreach segment $segments {
+    lassign $segment domain insts
+    foreach inst $insts {
+      if {[dict get $domain_of [$inst getName]] ne $domain} {
+        utl::error FLW 934 "[$inst getName] of chain $index is not clocked from $domain"
+      }
     }
   }
   incr listed [llength $members]
@@ -152,10 +183,11 @@ proc chain_figures {members in out} {
 }
 
 # PARTITION BY LEAF
-# Each domain keeps its number of chains. Its leaf groups are cut in two
-# along the longer side of their spread, in proportion to the chains on
-# each side, until every part is one chain; a leaf group never spans two
-# chains.
+# Each domain keeps its number of chains within the domain. Its leaf
+# groups are cut in two along the longer side of their spread, in
+# proportion to the chains on each side, until every part is one chain; a
+# leaf group spans two chains only where the bound leaves no other cut.
+# Chains that cross domains keep their registers, segments and latches.
 proc split_groups {groups count} {
   if {$count == 1} {
     return [list $groups]
@@ -182,8 +214,39 @@ proc split_groups {groups count} {
       set best_sum $sum
     }
   }
+  # Where no cut between whole leaf groups keeps both sides within the
+  # bound, as with chains filled to within a few registers of it, the group
+  # that straddles the share is cut along the same axis.
   if {$best eq ""} {
-    utl::error FLW 935 "$total registers do not fall into $count chains of at most $::max_length by whole leaf groups"
+    set sum 0
+    set i 0
+    while {$sum + [llength [lindex $groups $i 3]] < $target} {
+      incr sum [llength [lindex $groups $i 3]]
+      incr i
+    }
+    lassign [lindex $groups $i] leaf x y insts
+    set low [expr {$total - $::max_length * ($count - $first_count) - $sum}]
+    set high [expr {$::max_length * $first_count - $sum}]
+    set take [expr {min(max(int($target) - $sum, $low, 1), $high, [llength $insts] - 1)}]
+    if {$take < 1 || $take < $low} {
+      utl::error FLW 935 "$total registers do not fall into $count chains of at most $::max_length"
+    }
+    set keyed [lsort -integer -index 0 [lmap inst $insts {list [lindex [inst_centre $inst] [expr {$axis - 1}]] $inst}]]
+    set insts [lmap item $keyed {lindex $item 1}]
+    set halves {}
+    foreach half [list [lrange $insts 0 [expr {$take - 1}]] [lrange $insts $take end]] {
+      set sum_x 0
+      set sum_y 0
+      foreach inst $half {
+        lassign [inst_centre $inst] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      lappend halves [list $leaf [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}] $half]
+    }
+    set groups [lreplace $groups $i $i {*}$halves]
+    set best $i
+    puts "scan reorder: leaf group $leaf cut $take + [expr {[llength $insts] - $take}] to keep $count chains within $::max_length"
   }
   return [concat [split_groups [lrange $groups 0 $best] $first_count] \
     [split_groups [lrange $groups [expr {$best + 1}] end] [expr {$count - $first_count}]]]
@@ -253,7 +316,48 @@ proc order_part {members point} {
   return $ordered
 }
 
-set domains [lsort -unique [lmap chain $stitched {lindex $chain 1}]]
+# Falling-edge registers lead, then the body, then the DFI port registers,
+# and no segment may end on a synchronizer's first stage, whose output
+# would then reach a port or a lockup latch unfiltered.
+proc order_segment {members point domain} {
+  set head {}
+  set body {}
+  set tail {}
+  foreach inst $members {
+    set name [$inst getName]
+    if {[dict get $::falling $name]} {
+      lappend head $inst
+    } elseif {[dict get $::dfi $name]} {
+      lappend tail $inst
+    } else {
+      lappend body $inst
+    }
+  }
+  set ordered {}
+  foreach part [list $head $body $tail] {
+    if {$part ne ""} {
+      lappend ordered {*}[order_part $part $point]
+      set point [inst_centre [lindex $ordered end]]
+    }
+  }
+
+  set end [expr {[llength $ordered] - 1}]
+  while {$end >= 0 && [scan_first_stage [lindex $ordered $end] $::domain_of]} {
+    incr end -1
+  }
+  if {$end < 0} {
+    utl::error FLW 936 "a chain segment of $domain holds only first synchronizer stages"
+  }
+  return [concat [lreplace $ordered $end $end] [list [lindex $ordered $end]]]
+}
+
+set domains {}
+foreach chain $stitched {
+  if {[llength [lindex $chain 5]] == 1} {
+    lappend domains [lindex $chain 1]
+  }
+}
+set domains [lsort -unique $domains]
 set chains {}
 foreach domain $domains {
   set own [lsearch -all -inline -index 1 $stitched $domain]
@@ -327,42 +431,34 @@ foreach domain $domains {
     incr p
     set chain [lsearch -inline -index 0 $own $index]
     lassign $chain index domain in out
-    set head {}
-    set body {}
-    set tail {}
+    set members {}
     foreach group $part {
-      foreach inst [lindex $group 3] {
-        set name [$inst getName]
-        if {[dict get $falling $name]} {
-          lappend head $inst
-        } elseif {[dict get $dfi $name]} {
-          lappend tail $inst
-        } else {
-          lappend body $inst
-        }
-      }
+      lappend members {*}[lindex $group 3]
     }
-    set point [port_centre [$block findBTerm $in]]
-    set ordered {}
-    foreach members [list $head $body $tail] {
-      if {$members ne ""} {
-        lappend ordered {*}[order_part $members $point]
-        set point [inst_centre [lindex $ordered end]]
-      }
-    }
-
-    # No chain may end on a synchronizer's first stage, whose output would
-    # then reach a port unfiltered.
-    set end [expr {[llength $ordered] - 1}]
-    while {$end >= 0 && [scan_first_stage [lindex $ordered $end] $domain_of]} {
-      incr end -1
-    }
-    if {$end < 0} {
-      utl::error FLW 936 "a chain of $domain holds only first synchronizer stages"
-    }
-    set ordered [concat [lreplace $ordered $end $end] [list [lindex $ordered $end]]]
-    lappend chains [list $index $domain $in $out $ordered]
+    set ordered [order_segment $members [port_centre [$block findBTerm $in]] $domain]
+    lappend chains [list $index $domain $in $out $ordered [list [list $domain $ordered ""]]]
   }
+}
+
+# CHAINS ACROSS DOMAINS
+# Each segment is ordered as a chain of its own, from the end of the one
+# before it.
+foreach chain $stitched {
+  lassign $chain index label in out members segments
+  if {[llength $segments] == 1} {
+    continue
+  }
+  set point [port_centre [$block findBTerm $in]]
+  set ordered {}
+  set reordered {}
+  foreach segment $segments {
+    lassign $segment domain insts lockup
+    set part [order_segment $insts $point $domain]
+    lappend ordered {*}$part
+    lappend reordered [list $domain $part $lockup]
+    set point [inst_centre [lindex $part end]]
+  }
+  lappend chains [list $index $label $in $out $ordered $reordered]
 }
 set chains [lsort -integer -index 0 $chains]
 
@@ -458,21 +554,52 @@ foreach chain $chains {
 }
 set t 0
 foreach chain $chains {
-  lassign $chain index domain in out members
+  lassign $chain index domain in out members segments
   lassign [lrange $taps $t [expr {$t + 1}]] net out_input
   incr t 2
-  foreach inst $members {
-    set scan_data [$inst findITerm SCD]
-    if {[$scan_data getNet] ne "NULL"} {
-      lappend loose [[$scan_data getNet] getName]
-      $scan_data disconnect
+  set previous ""
+  foreach segment $segments {
+    lassign $segment segment_domain insts lockup
+
+    # A lockup latch follows the new last register of the segment before
+    # it, onto that register's clock net and beside it; the detailed
+    # placement after the repair legalizes it.
+    if {$lockup ne ""} {
+      set data [$lockup findITerm D]
+      if {[$data getNet] ne "NULL"} {
+        lappend loose [[$data getNet] getName]
+        $data disconnect
+      }
+      $data connect $net
+      set clock [$previous findITerm CLK]
+      if {$clock eq "NULL"} {
+        set clock [$previous findITerm CLK_N]
+      }
+      set gate [$lockup findITerm GATE_N]
+      if {[$gate getNet] ne [$clock getNet]} {
+        $gate disconnect
+        $gate connect [$clock getNet]
+      }
+      set box [$previous getBBox]
+      $lockup setLocation [$box xMax] [$box yMin]
+      set net [[$lockup findITerm Q] getNet]
+      puts "scan reorder: chain $index, lockup latch [$lockup getName] behind [$previous getName] on [[$clock getNet] getName]"
     }
-    $scan_data connect $net
-    set output [$inst findITerm Q]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "[$inst getName]_scan"]
-      $output connect $net
+
+    foreach inst $insts {
+      set scan_data [$inst findITerm SCD]
+      if {[$scan_data getNet] ne "NULL"} {
+        lappend loose [[$scan_data getNet] getName]
+        $scan_data disconnect
+      }
+      $scan_data connect $net
+      set output [$inst findITerm Q]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan"]
+        $output connect $net
+      }
+      set previous $inst
     }
   }
   set out_port [$block findBTerm $out]
@@ -528,13 +655,22 @@ foreach name [dict keys $domain_of] {
 # CHAIN FILE
 set report [open $::env(RESULTS_DIR)/4_scan_chains.txt w]
 foreach chain $chains {
-  lassign $chain index domain in out members
+  lassign $chain index domain in out members segments
   if {[llength $members] > $::max_length} {
     utl::error FLW 938 "chain $index holds [llength $members] registers"
   }
   puts $report "chain $index clock $domain length [llength $members] in $in out $out"
-  foreach inst $members {
-    puts $report "  [$inst getName]"
+  foreach segment $segments {
+    lassign $segment segment_domain insts lockup
+    if {$lockup ne ""} {
+      puts $report "  lockup [$lockup getName]"
+    }
+    if {[llength $segments] > 1} {
+      puts $report "  segment $segment_domain [llength $insts]"
+    }
+    foreach inst $insts {
+      puts $report "  [$inst getName]"
+    }
   }
 }
 close $report
