@@ -228,6 +228,20 @@ def main():
     lines.append("localparam int SCAN_LENGTH [SCAN_CHAINS] = '{" + ", ".join(map(str, lengths)) + "};")
     lines.append("localparam string SCAN_CLOCK [SCAN_CHAINS] = '{" + ", ".join(f'"{clock}"' for clock in domains) + "};")
 
+    # The domain of every position from scan_in, a letter each (c, n, t), so
+    # that a chain across domains is judged segment by segment.
+    letters = {"clk_core": "c", "clk_nand": "n", "clk_ctl": "t"}
+    positions = []
+    for chain in chains:
+        if chain["segments"]:
+            text = "".join(letters[domain] * size for domain, size, _ in chain["segments"])
+        else:
+            text = letters[chain["clock"]] * len(chain["flops"])
+        if len(text) != len(chain["flops"]):
+            fail(f"chain {chain['index']}: segments give {len(text)} flops, {len(chain['flops'])} listed")
+        positions.append(text)
+    lines.append("localparam string SCAN_DOMAIN [SCAN_CHAINS] = '{" + ", ".join(f'"{text}"' for text in positions) + "};")
+
     # MEMORIES
     memories = sorted(name for name, master in netlist.cell.items() if SRAM.match(master))
     if not memories:

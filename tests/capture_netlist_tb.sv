@@ -231,13 +231,24 @@ module capture_netlist_tb;
   int record_file;
   int mismatches [PINS];
   int changed [PINS];
+  int changed_in [PINS][3];                 // by domain: clk_core, clk_nand, clk_ctl
   int unknown [PINS];
+
+  function automatic int domain_index(byte letter);
+    case (letter)
+      "c": return 0;
+      "n": return 1;
+      default: return 2;
+    endcase
+  endfunction
 
   task automatic shift(input int load, input int unload);
     int position;
     for (int chain = 0; chain < PINS; chain++) begin
       mismatches[chain] = 0;
       changed[chain] = 0;
+      for (int domain = 0; domain < 3; domain++)
+        changed_in[chain][domain] = 0;
       unknown[chain] = 0;
     end
     for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
@@ -262,8 +273,10 @@ module capture_netlist_tb;
             unknown[chain]++;
           // the flop at this position was loaded SHIFT_CYCLES - 1 - position cycles into the last load
           position = SCAN_LENGTH[chain] - 1 - cycle;
-          if (position >= 0 && scan_out[chain] !== scan_bit(load - 1, chain, SHIFT_CYCLES - 1 - position))
+          if (position >= 0 && scan_out[chain] !== scan_bit(load - 1, chain, SHIFT_CYCLES - 1 - position)) begin
             changed[chain]++;
+            changed_in[chain][domain_index(SCAN_DOMAIN[chain][position])]++;
+          end
         end
       end
 
@@ -353,21 +366,23 @@ module capture_netlist_tb;
   endtask
 
   // UNLOAD RESULTS
-  // Chains of the captured domain must change, and every other chain must
-  // give back exactly what it loaded.
+  // Flops of the captured domain must change, and every other flop must
+  // give back exactly what it loaded, in a chain across domains too.
   task automatic judge(input int unload, input string captured);
     int moved;
+    int own;
     moved = 0;
+    own = captured == "clk_core" ? 0 : captured == "clk_nand" ? 1 : 2;
     for (int chain = 0; chain < PINS; chain++) begin
       $display("unload %0d  chain %2d  %8s  length %3d  changed by capture %4d  unknown %4d  reference mismatches %4d",
                unload, chain, SCAN_CLOCK[chain], SCAN_LENGTH[chain], changed[chain], unknown[chain],
                reference ? 0 : mismatches[chain]);
       if (!reference && mismatches[chain] != 0)
         fail($sformatf("chain %0d differs from the reference in %0d bits", chain, mismatches[chain]));
-      if (SCAN_CLOCK[chain] == captured)
-        moved += changed[chain];
-      else if (changed[chain] != 0)
-        fail($sformatf("chain %0d on %s changed in a %s capture", chain, SCAN_CLOCK[chain], captured));
+      moved += changed_in[chain][own];
+      if (changed[chain] != changed_in[chain][own])
+        fail($sformatf("chain %0d on %s changed %0d flops of another domain in a %s capture", chain, SCAN_CLOCK[chain],
+                       changed[chain] - changed_in[chain][own], captured));
     end
     if (moved == 0)
       fail($sformatf("no %s flop changed in its capture", captured));
