@@ -362,7 +362,11 @@ least 10 ns from either edge of ``clk_shift`` (interface, Test mode). There are 
 ``scan_in[i]`` to ``scan_out[i]``, each of at most 600 flops and of one clock
 domain (13 on ``clk_core``, 2 on ``clk_nand``, 1 on ``clk_ctl`` in r25, r28, r34, r38, r40, r42 and r45),
 shifted on ``clk_shift`` with ``scan_en`` high. The chain description gives
-each chain's domain, length and order.
+each chain's domain, length and order. A layout whose domains need more
+than 16 whole chains has a chain that crosses from one domain into the next
+through a lockup latch, which adds no shift cycle. Its description then
+lists the domains in order as its clock, a ``segment`` line ahead of each
+domain's flops and a ``lockup`` line with the latch's cell and name.
 
 A capture follows the protocol of the interface specification, Test mode:
 

@@ -1215,11 +1215,13 @@ Scan
 ====
 
 The block has full scan in 16 chains of at most 600 flops, stitched by
-location after a first global placement. A chain never mixes clock domains,
-so no lockup latches are needed, and each domain needs whole chains. The
-capacity rule is that ``ceil(flops / 600)`` summed over ``clk_core``,
-``clk_nand`` and ``clk_ctl`` is at most 16. No chain ends on the first stage
-of a synchronizer.
+location after a first global placement. Where the domains allow it, every
+chain keeps to one clock domain and each domain takes whole chains, which
+holds while ``ceil(flops / 600)`` summed over ``clk_core``, ``clk_nand`` and
+``clk_ctl`` is at most 16. Only where that sum is over 16 may a chain cross
+from one domain into another, through a lockup latch at the boundary, and
+the total must then fit 16 chains of 600 (9,600 flops). No chain, and no
+segment ahead of a lockup latch, ends on the first stage of a synchronizer.
 
 The planned flops at ``NUM_CHANNELS`` = 4 are about 8,300: DFI 340, staging
 banks 2,048, channel FIFOs 1,900, framers 1,000 plus 640 for the restore
@@ -1241,12 +1243,45 @@ eight words it needs three, which leaves too few for clk_core. Two chains
 for clk_nand and one for clk_ctl leave 13 for clk_core, up to 7,800 flops.
 
 The counts that bind are the flow's. The scan step counts the flops of each
-domain, gives each ``ceil(flops / 600)`` chains, stops if they need more than
-16, and hands the spare chains one at a time to the domain with the longest
-chains. At ``NUM_CHANNELS`` = 5 the per-domain rounding needs about 18
-chains, so 5 and 6 do not fit.
+domain and gives each ``ceil(flops / 600)`` chains. If they need more than
+16, it joins domains end to end, with the fewest joins that fit and, among
+those, the order that leaves the most chains spare, and cuts each joined
+group into chains of equal length. It stops only if no join fits. The spare
+chains go one at a time to the domain or group with the longest chains.
+The number of channels was set at 4 under the per-domain rule, which at
+``NUM_CHANNELS`` = 5 needs about 18 chains.
 
 At 25 MHz a full load of 600 flops takes 24 us.
+
+Chains across domains
+---------------------
+
+A chain that crosses a join shifts through its segments in order, one
+segment a domain, with a lockup latch between each segment and the next.
+We use ``sky130_fd_sc_hd__dlxtn_1``, placed beside the last register of the
+launching segment and clocked from that register's own clock net. The latch
+is transparent while that clock is low, so it takes the new bit half a
+cycle after the launching edge and holds it through the next rising edge.
+The first register of the next domain then captures the held bit whatever
+the skew between the two shift trees, up to half the shift period (20 ns).
+In shift mode the launching register to the latch is timed as a full
+cycle, and the latch to the next register as half a cycle from the falling
+edge.
+
+- The latch adds no shift cycle, so a chain's length is its flop count.
+- A segment behind a latch holds no falling-edge register, because such a
+  register captures on the same falling edge on which the latch opens. The
+  scan step moves a receiving domain's falling-edge registers to its far
+  end, out of the shared chain, and stops if one is left.
+- The first domain of a group runs toward the second, and each later domain
+  starts from the end of its order nearer to the last register before it,
+  so that the latch and its hop stay short.
+- The chain file gives a crossing chain the domains in order as its clock
+  (``clk_core,clk_nand``), a ``segment`` line with the domain and flop count
+  ahead of each segment, and a ``lockup`` line with the latch's name between
+  segments.
+- In functional and capture modes the latch output reaches only a scan data
+  pin, which ``scan_en`` deselects.
 
 The chains are ordered again once the clock tree stands, before any timing
 repair, because almost every hop from one register's output to the next
@@ -1267,6 +1302,13 @@ reorder works as follows:
 - Falling-edge registers still lead, and the DFI port registers, clocked
   1.0 to 1.5 ns earlier than the rest of ``clk_core``, close their chains.
   No chain ends on the first stage of a synchronizer.
+- A chain across domains keeps its segments, their registers and its
+  latches. Each segment is ordered as a chain of its own, and each latch
+  moves onto the clock net of its segment's new last register and beside
+  it.
+- A leaf group is cut between two chains only where no cut between whole
+  groups keeps every chain within the bound, which happens when the chains
+  are filled to within a few flops of it.
 - Every scan input takes its new predecessor's output net. The repeaters
   between each port and its chain end stay, and the first and last
   registers join that path at its point nearest to them with even
