@@ -704,7 +704,7 @@ test-check-scan: place
 	for case in lockup_removed crossing_unneeded; do \
 	  if [ $$case = lockup_removed ]; then edit=$(abspath tests/cases/scan_lockup_removed.tcl); bound=$(SCAN_MAX_LENGTH); \
 	    reason="without a lockup latch"; else edit=; bound=600; reason="^FAIL   scan_crossing"; fi; \
-	  log=$(SCAN_CHECK_TEST)/$$case.log; \
+	  log=$(SCAN_CHECK_TEST)/$$case.log; rm -f $$log $(SCAN_CHECK_TEST)/$$case.rpt; \
 	  if ( status=0; FLOW_CONFIG=$(abspath $(CHECK_CONFIG)) CHECK_EDIT=$$edit CHECK_STAGE=place \
 	      CHECK_ODB=$(RESULTS)/3_place.odb CHECK_PENDING=$(abspath $(CHECK_PENDING)) CHECK_CHAINS=$(PLACED)/scan_chains.txt \
 	      SCAN_MAX_LENGTH=$$bound CHECK_REPORT=$(SCAN_CHECK_TEST)/$$case.rpt \

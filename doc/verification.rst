@@ -763,6 +763,27 @@ placed netlist of the RTL before the wrapper blocked the chip selects with
 ``scan_en`` it failed with 5,194 edges, and on one of the present RTL it
 passes.
 
+A chain that crosses domains is flushed like any other, through its lockup
+latch, which adds no shift cycle. The present RTL needs no such chain at
+600 flops, so the flow is tried on one with a shorter bound that only a test
+run sets (``SCAN_MAX_LENGTH=550`` on every make call). Its 8,706 scan flops
+then need 14 + 2 + 1 = 17 per-domain chains, and the stitch joins
+``clk_core`` and ``clk_nand`` into 15 chains with one crossing (run r47).
+The capture bench on the routed netlist judges such a chain flop by flop,
+so that only the captured domain's flops may change. The proof of the
+placed netlist against the RTL turns each lockup latch into a wire in its
+copy of the netlist, because the latch has no partner in the RTL and the
+equivalence checker gives no answer while it stands. With ``scan_en`` held
+low the latch reaches nothing that the proof compares.
+
+``make test-check-scan`` runs the placement stage of the floorplan and scan
+check on two bad inputs, and fails unless the check refuses both for their
+own reason: the placement with its lockup latches taken out of the netlist
+and of the chain file (``tests/cases/scan_lockup_removed.tcl``), and the
+same placement judged at the specification's 600 flops, at which per-domain
+chains fit and no chain may cross. It needs a placement with a crossing
+chain.
+
 The three benches are run by the four-state simulator through the make include
 in ``tools/``, with the kit's cell and SRAM models, and exit with an error on
 a failure. Each was seen to fail on a bad input: a controller that counts
