@@ -661,6 +661,9 @@ if {$stage eq "place"} {
         if {$current ne ""} {
           lappend chains $current
         }
+        if {$lockup ne ""} {
+          record scan_description 0 "lockup $lockup with no segment behind it"
+        }
         set current [list $index $clock $length $in $out {} {}]
         set lockup ""
       } elseif {[regexp {^\s+segment (\S+) (\d+)$} $line -> domain size] && $current ne ""} {
@@ -677,6 +680,9 @@ if {$stage eq "place"} {
     close $file
     if {$current ne ""} {
       lappend chains $current
+    }
+    if {$lockup ne ""} {
+      record scan_description 0 "lockup $lockup with no segment behind it"
     }
   }
   set scan_in_ports [llength [lsearch -all -regexp [lmap b [$block getBTerms] {$b getName}] {^scan_in\[}]]
