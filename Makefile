@@ -122,8 +122,13 @@ PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/scan_domains.tcl flow/pos
   flow/dfi_read_delay.tcl flow/pre_detail_place.tcl flow/density.tcl flow/supply_pins.tcl flow/place_checks.tcl \
   flow/write_placed.tcl
 
+# The scan chain bound is the specification's 600. A test run may set a
+# shorter one, which makes the present domains need more than 16 chains.
+SCAN_MAX_LENGTH ?= 600
+export SCAN_MAX_LENGTH
+
 place: floorplan
-	$(call stage_if_changed,place,$(PLACE_INPUTS),$(PLACED)/$(TOP).def,$(LAYOUT_SETTINGS))
+	$(call stage_if_changed,place,$(PLACE_INPUTS),$(PLACED)/$(TOP).def,$(LAYOUT_SETTINGS) scan_max_length=$(SCAN_MAX_LENGTH))
 
 run-place:
 	$(call run_layout,do-place)
@@ -155,7 +160,7 @@ CTS_INPUTS = $(STAMPS)/place $(SDC_FILES) flow/config.mk flow/pre_detail_place.t
   tools/setup_repair.tcl
 
 cts: place
-	$(call stage_if_changed,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,$(LAYOUT_SETTINGS) $(HOLD_MARGIN_SHIFT) $(HOLD_MARGIN_CAPTURE))
+	$(call stage_if_changed,cts,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,$(LAYOUT_SETTINGS) $(HOLD_MARGIN_SHIFT) $(HOLD_MARGIN_CAPTURE) scan_max_length=$(SCAN_MAX_LENGTH))
 
 run-cts:
 	rm -f $(RESULTS)/4_*.odb $(RESULTS)/4_cts.sdc
@@ -736,6 +741,33 @@ check-floorplan: place
 	  CHECK_CHAINS=$(PLACED)/scan_chains.txt CHECK_REPORT=$(BUILD)/check_$$stage.rpt \
 	  $(call layout_script_status,scripts/check_floorplan.tcl,$(BUILD)/check_$$stage.log); \
 	  grep -h "^FAIL\|^OPEN\|checks," $(BUILD)/check_$$stage.log || tail -20 $(BUILD)/check_$$stage.log; \
+	done; \
+	exit $$status
+
+# The scan check must refuse a chain that crosses domains without its
+# lockup latch, and a crossing where per-domain chains fit. Both cases need a
+# placement with a crossing chain (SCAN_MAX_LENGTH=550 on the present RTL);
+# the second judges it at the specification's 600.
+SCAN_CHECK_TEST := $(BUILD)/scan_check_test
+
+.PHONY: test-check-scan
+test-check-scan: place
+	@mkdir -p $(SCAN_CHECK_TEST)
+	@status=0; \
+	for case in lockup_removed crossing_unneeded; do \
+	  if [ $$case = lockup_removed ]; then edit=$(abspath tests/cases/scan_lockup_removed.tcl); bound=$(SCAN_MAX_LENGTH); \
+	    reason="without a lockup latch"; else edit=; bound=600; reason="^FAIL   scan_crossing"; fi; \
+	  log=$(SCAN_CHECK_TEST)/$$case.log; rm -f $$log $(SCAN_CHECK_TEST)/$$case.rpt; \
+	  if ( status=0; FLOW_CONFIG=$(abspath $(CHECK_CONFIG)) CHECK_EDIT=$$edit CHECK_STAGE=place \
+	      CHECK_ODB=$(RESULTS)/3_place.odb CHECK_PENDING=$(abspath $(CHECK_PENDING)) CHECK_CHAINS=$(PLACED)/scan_chains.txt \
+	      SCAN_MAX_LENGTH=$$bound CHECK_REPORT=$(SCAN_CHECK_TEST)/$$case.rpt \
+	      $(call layout_script_status,scripts/check_floorplan.tcl,$$log); exit $$status ); then \
+	    echo "the scan check passed the case $$case"; status=1; \
+	  elif grep -q "$$reason" $(SCAN_CHECK_TEST)/$$case.rpt 2>/dev/null; then \
+	    echo "$$case:"; grep "^FAIL" $(SCAN_CHECK_TEST)/$$case.rpt | sed 's/^/  /'; \
+	  else \
+	    echo "the scan check did not fail on the case $$case for its reason: see $$log"; status=1; \
+	  fi; \
 	done; \
 	exit $$status
 
