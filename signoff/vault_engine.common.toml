@@ -89,6 +89,11 @@ names = ["u_core_clock.u_enable_latch.u_cell", "u_nand_clock.u_enable_latch.u_ce
 reason = "each fast clock controller holds its clock enable in a latch that is transparent while the functional clock is low, so that the enable reaches the AND-OR on the clock path only in the low phase (specification, Clock controller)"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a scan chain that crosses from one clock domain into the next passes a lockup latch at the join, transparent while the launching register's clock is low, so that the next domain takes the held bit whatever the skew between the two shift trees (specification, Scan)"
+
+[[allow]]
 what = "unread_input"
 names = ["ctl_awaddr[0]", "ctl_awaddr[1]", "ctl_araddr[0]", "ctl_araddr[1]"]
 reason = "registers are 32-bit words, so the two low address bits are ignored by the specification"
