@@ -1361,9 +1361,10 @@ round trip sound. T numbers are new.
        all against 16 chains of 600 (9,600). Where the rounding needs more
        than 16 chains, a chain crosses from one domain into the next
        through a lockup latch (specification, Scan).
-     - The scan step's count, the scan shift simulation through every
+     - The scan step's count, the CI scan check and its bad inputs
+       (``make test-check-scan``), the scan shift simulation through every
        chain (``make sim-scan``), the crossing one included, and shift
-       timing.
+       timing through the latch (r49, and the release run).
    * - T2
      - A ready flop loaded only from registered state stays high in the
        cycle after a page's last beat is taken, so a sender that holds

@@ -2307,3 +2307,61 @@ check after a ``clk_core`` reset that Speed grade 2 above lists. In
 ``nand_resets`` it now comes in the clk_nand captures that follow the new
 case, since they start later against the drawn ``clk_nand`` phase. The
 other nine runs pass. The netlist runs were not made.
+
+Release 5.0 bench
+=================
+
+The testbench and the DRAM model are release 4.1's, unchanged. Release
+5.0 changes the channel ports (specification, Channel ports), and the
+twelve runs were made at both speed grades on commit 8fba91b:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - item
+     - grade 1 (``clk_nand`` 10 ns)
+     - grade 2 (``clk_nand`` 7.5 ns)
+   * - twelve runs, sign-off's build
+     - all pass
+     - all pass (release 4.1: nine)
+   * - twelve runs, four-state simulator, seed 1
+     - all pass
+     - all pass
+   * - workload, sign-off's build / four-state
+     - 791.6 / 791.5 MB/s
+     - 1,055.7 / 1,054.8 MB/s
+   * - coverage by the design's bench, lines / branches
+     - 99.4 / 99.1 %
+     -
+
+The three runs that failed the reset rule at grade 2 on release 4.1
+(Speed grade 2 above) pass, since ``ch_rx_ready`` now waits for the core
+half's reset flag through a synchronizer on ``clk_nand``. The vault's rate
+is the same as on release 4.1 at both grades: the output buffer keeps the
+stream at one beat per cycle, and the free count lets the FIFO take the
+next word as soon as one enters the read register.
+
+The design's bench has no ``tb/pending`` item: no check was found wrong by
+the new structure. The test-mode bench (``tests/test_clocking_tb.sv``)
+probes one clock gate by name, and its probe moved from the removed
+half-word gate to the gate of the first output buffer entry.
+
+The inbound word register holds its word while the framer is not ready,
+but no run reaches that case: the page gate holds ``ch_rx_ready`` low
+after a page's last beat until the framer has released the page, so a word
+never waits on the framer. The register is written as one expression, so
+the case is not a branch of its own in the coverage figures.
+
+Words in the output buffer at a clk_nand reset
+----------------------------------------------
+
+A ``rst_nand_n`` pulse clears the output buffer with the rest of the
+channel port, and the words in it must belong to a page that the core side
+has not reported sent. A probe, a copy of the RTL with a display at each
+fall of ``rst_nand_n`` that gives the number of words in each channel's
+buffer (not part of the bench), ran ``nand_resets`` in the four-state
+simulator. Of its 29 pulses, seen by four channels each, 37 met one to
+three words in a buffer at both grades (19, 17 and 1 at 10 ns; 17, 19 and
+1 at 7.5 ns), and the run passes: every page is found whole on the flash
+model, and the pages cut by a pulse are sent again.
