@@ -349,7 +349,10 @@ if {$::env(ECO_MODE) eq "func" || [string match slew* $::env(ECO_MODE)]} {
       foreach bigger {2 4 6 8 12 16} {
         set stronger [[ord::get_db] findMaster $stem$bigger]
         if {$bigger > $size && $stronger ne "NULL" && [$stronger getType] eq "CORE"} {
+          set held [$inst isDoNotTouch]
+          $inst setDoNotTouch 0
           $inst swapMaster $stronger
+          $inst setDoNotTouch $held
           incr upsized
           break
         }
