@@ -133,8 +133,8 @@ HOLD_MARGIN_CAPTURE ?= 0.10
 # again (post_cts.tcl), and hold repair in shift and capture mode, each in a
 # session of its own, since one session reads one mode's constraints.
 CTS_INPUTS = $(STAMPS)/place $(SDC_FILES) flow/config.mk flow/pre_detail_place.tcl flow/dfi_read_delay.tcl \
-  flow/net_span.tcl flow/pre_cts.tcl flow/dfi_outputs.tcl flow/clock_trunk.tcl flow/clock_sinks.tcl flow/clock_balance.tcl flow/post_cts.tcl \
-  flow/test_hold.tcl flow/port_buffers.tcl flow/scan_domains.tcl flow/scan_reorder.tcl flow/repair_classes.tcl \
+  flow/net_span.tcl flow/pre_cts.tcl flow/dfi_outputs.tcl flow/clock_trunk.tcl flow/scan_en_tree.tcl flow/clock_sinks.tcl flow/clock_balance.tcl \
+  flow/post_cts.tcl flow/test_hold.tcl flow/port_buffers.tcl flow/scan_domains.tcl flow/scan_reorder.tcl flow/repair_classes.tcl \
   tools/wire_estimates.tcl \
   tools/setup_repair.tcl
 

@@ -52,6 +52,11 @@ detailed_placement
 # CLK_CORE AND CLK_NAND TREES
 source [file join [file dirname [info script]] clock_trunk.tcl]
 
+# SCAN_EN TO THE CLOCK CONTROLLERS
+# After the trees, which move each controller's shift select beside its
+# AND-OR copies.
+source [file join [file dirname [info script]] scan_en_tree.tcl]
+
 # GATED BRANCHES OF CLK_CTL
 # Built ahead of the stage's own call, which then builds the tree from the
 # root and balances it against these branches.
