@@ -84,6 +84,30 @@ if {[info exists ::env(CLOCK_STEP)] && $::env(CLOCK_STEP) eq "extract"} {
   exit 0
 }
 
+# In shift and capture, the latest arrival of scan_en at the shift select
+# of every AND-OR copy, from the pin, against the earliest arrival of
+# clk_shift at the same copies. The test protocol moves scan_en at least
+# scan_en_lead ns ahead of a clk_shift edge at the pin: the first shift
+# edge after scan_en rises, and the clk_ctl capture pulse after it falls,
+# which must find the shift selects of clk_core and clk_nand closed.
+proc scan_en_arrivals {file} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0.0 -clock clk_shift [get_ports scan_en]
+  set select_file [open $file w]
+  foreach controller {u_core_clock u_nand_clock} {
+    set select_latest 0.0
+    set shift_earliest 1e9
+    foreach cell [select_cells $controller] {
+      set name [$cell getName]
+      set select_latest [expr {max($select_latest, [get_property [get_pins $name/B2] arrival_max_rise], \
+        [get_property [get_pins $name/B2] arrival_max_fall])}]
+      set shift_earliest [expr {min($shift_earliest, [get_property [get_pins $name/B1] arrival_min_rise])}]
+    }
+    puts $select_file [list $controller $select_latest $shift_earliest]
+  }
+  close $select_file
+}
+
 # ONE CORNER AND MODE: MEASURE
 if {[info exists ::env(CLOCK_STEP)] && $::env(CLOCK_STEP) eq "measure"} {
   set corner $::env(CLOCK_CORNER)
@@ -194,26 +218,8 @@ if {[info exists ::env(CLOCK_STEP)] && $::env(CLOCK_STEP) eq "measure"} {
   close $excluded
 
   # SCAN_EN AT THE SHIFT SELECTS
-  # In shift, the latest arrival of scan_en at the shift select of every
-  # AND-OR copy, from the pin, against the earliest arrival of clk_shift at
-  # the same copies. The test protocol moves scan_en at least
-  # scan_en_lead ns ahead of a clk_shift edge at the pin.
   if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_input_delay 0.0 -clock clk_shift [get_ports scan_en]
-    set select_file [open $out/${corner}_scan_en.txt w]
-    foreach controller {u_core_clock u_nand_clock} {
-      set select_latest 0.0
-      set shift_earliest 1e9
-      foreach cell [select_cells $controller] {
-        set name [$cell getName]
-        set select_latest [expr {max($select_latest, [get_property [get_pins $name/B2] arrival_max_rise], \
-          [get_property [get_pins $name/B2] arrival_max_fall])}]
-        set shift_earliest [expr {min($shift_earliest, [get_property [get_pins $name/B1] arrival_min_rise])}]
-      }
-      puts $select_file [list $controller $select_latest $shift_earliest]
-    }
-    close $select_file
+    scan_en_arrivals $out/${corner}_${mode}_scan_en.txt
   }
 
   set dfi {}
@@ -228,6 +234,13 @@ if {[info exists ::env(CLOCK_STEP)] && $::env(CLOCK_STEP) eq "measure"} {
   }
   puts $rows [list dfi_out - [llength $dfi] [tcl::mathfunc::min {*}$dfi] [tcl::mathfunc::max {*}$dfi] 0 0]
   close $rows
+
+  # Freeing scan_en in capture lets clk_shift through the AND-ORs, so it
+  # comes after the trees and the DFI band of that mode are measured.
+  if {$mode eq "capture"} {
+    scan_en_arrivals $out/${corner}_${mode}_scan_en.txt
+  }
+
   set slew_file [open $out/${corner}_${mode}_slew.txt w]
   foreach tree [array names worst_slew] {
     puts $slew_file [list $tree {*}$worst_slew($tree)]
@@ -340,24 +353,26 @@ foreach entry $entries {
 }
 
 foreach {corner rc} $corners {
-  set file $out/${corner}_scan_en.txt
-  if {![file exists $file]} {
-    puts "FAIL no scan_en arrivals for $corner"
-    exit 1
-  }
-  foreach entry [split [string trim [read [set channel [open $file]]]] \n] {
-    lassign $entry controller select_latest shift_earliest
-    set margin [expr {$scan_en_lead + $shift_earliest - $select_latest}]
-    set result [expr {$margin >= 0.0 ? "pass" : "FAIL scan_en"}]
-    if {$margin < 0.0} {
-      incr failures
+  foreach mode {shift capture} {
+    set file $out/${corner}_${mode}_scan_en.txt
+    if {![file exists $file]} {
+      puts "FAIL no scan_en arrivals for $corner in $mode"
+      exit 1
     }
-    set line [format "%-13s shift    %-12s scan_en at the shift selects %.3f ns, clk_shift %.3f ns, margin %.3f ns  %s" \
-      $corner $controller $select_latest $shift_earliest $margin $result]
-    puts $report $line
-    puts $line
+    foreach entry [split [string trim [read [set channel [open $file]]]] \n] {
+      lassign $entry controller select_latest shift_earliest
+      set margin [expr {$scan_en_lead + $shift_earliest - $select_latest}]
+      set result [expr {$margin >= 0.0 ? "pass" : "FAIL scan_en"}]
+      if {$margin < 0.0} {
+        incr failures
+      }
+      set line [format "%-13s %-8s %-12s scan_en at the shift selects %.3f ns, clk_shift %.3f ns, margin %.3f ns  %s" \
+        $corner $mode $controller $select_latest $shift_earliest $margin $result]
+      puts $report $line
+      puts $line
+    }
+    close $channel
   }
-  close $channel
 }
 
 # STAGE TABLE OF THE LATEST CLK_CORE SINK
