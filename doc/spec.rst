@@ -852,6 +852,36 @@ mux and branch). With 36 runs, where the north half's runs serve up to four
 spines, six copies on the pin gave 0.85 ns, but the spine level cost more
 than it saved.
 
+``scan_en`` reaches the two controllers through a tree of its own, built in
+the clock tree step once the controllers' cells stand beside their pins.
+The port buffer of ``scan_en`` drives two buffers and nothing else:
+
+- a buf_16 root beside it for the SCE pins of the scan registers and the
+  clock gates, whose net the repairs buffer as they need;
+- a trunk of buf_8 repeaters along the north strip to the controllers'
+  column, where it forks into one branch for each controller, north to
+  ``u_core_clock`` and down the centre channel to ``u_nand_clock``.
+
+Repeaters stand at most 600 um apart, and each branch ends on its
+controller's shift select AND and the first stage of its ``scan_en``
+synchronizer. The port net, the trunk and the branches are held from every
+repair. Repair buffers a net by its fanout and length, and on the one
+shared net it had put ``u_core_clock`` behind a chain of buffers that also
+served the scan registers (r43). At ss on the routed layout, the part of the test
+protocol's 10 ns lead that is left at the shift selects is the same in
+shift and capture. The buffers are counted from the pin to the AND, port
+buffer included:
+
+================  ==========  ==========  ==========  ==========
+controller        r45         r45 lead    r47         r47 lead
+================  ==========  ==========  ==========  ==========
+``u_core_clock``  18 buffers  0.42 ns     3 buffers   10.23 ns
+``u_nand_clock``  15 buffers  3.39 ns     7 buffers   8.77 ns
+================  ==========  ==========  ==========  ==========
+
+The lead at ``u_core_clock`` exceeds 10 ns because ``scan_en`` reaches its
+shift select about 0.2 ns before ``clk_shift`` reaches the copies.
+
 Structure
 ---------
 
@@ -1056,7 +1086,8 @@ corner on the placed tree, before and after the balance, in func and
 capture, with each class's latest stage table. ``make clock-report``
 measures insertion, skew and clock-pin slew at every corner and mode on
 the final extraction, and the arrival of ``scan_en`` at every copy's shift
-select against the 10 ns lead that the test protocol gives.
+select against the 10 ns lead that the test protocol gives, in shift and
+in capture.
 
 Repair margins
 --------------
