@@ -7,7 +7,7 @@ set root_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
 set pin_loads [[[$block findBTerm scan_en] getNet] getITerms]
 set port_buffer [[lindex $pin_loads 0] getInst]
 if {[llength $pin_loads] != 1 || ![regexp {__buf_\d+$} [[$port_buffer getMaster] getName]]} {
-  utl::error FLW 961 "scan_en reaches more than its port buffer"
+  utl::error FLW 961 "scan_en drives more than one port buffer"
 }
 set port_net [[$port_buffer findITerm X] getNet]
 
@@ -116,8 +116,7 @@ proc centre_of {iterms} {
 
 # CONTROLLER BRANCHES
 # A trunk runs from the port buffer along its row to the column of the
-# controllers and forks there into one branch for each controller. The
-# port net takes no repair, since only the two roots hang on it.
+# controllers and forks there into one branch for each controller.
 set max_segment [expr {round(600.0 * $dbu)}]
 lassign [centre_of [concat {*}[dict values $controller_pins]]] column_x
 set trunk_net [repeater_run scan_en_trunk $buffer_master $port_x $port_y $column_x $port_y $port_net $max_segment]
@@ -135,11 +134,13 @@ foreach controller {u_core_clock u_nand_clock} {
 }
 
 # KEPT FROM REPAIR
-# The repairs at placement, after the tree, at global route and in the ECO
-# rounds rebuffer a net by its fanout and length, and on the scan_en net
-# they strung the controllers behind the scan flops in a chain of 20
-# buffers. The branches, their buffers and the port net are therefore
-# dont_touch, so they keep the sizes and places given here.
+# The repairs after the tree, at global route and in the ECO rounds
+# rebuffer a net by its fanout and length, and on the one scan_en net the
+# repair at placement had put the controllers at the end of a chain of 18
+# buffers through the scan flops. The port net, the branches and every
+# buffer of the tree are therefore dont_touch. The root's own net stays
+# free for repair, but the root itself is kept, since removing it would put
+# the scan flops back on the port net.
 $port_net setDoNotTouch 1
 foreach inst [$block getInsts] {
   if {[string match scan_en_* [$inst getName]]} {
