@@ -479,6 +479,15 @@ area excludes macros, taps and fill.
      - none
      - n/a
      - 522,003
+   * - r47
+     - 5ada135
+     - final, clock report, timing at both grades (``scan_en`` tree)
+     - +0.258
+     - 0
+     - +0.100
+     - none
+     - 0
+     - 521,401 (final database count)
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -501,7 +510,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r39_functional_change_layout.rst``, ``r40_release_4_0.rst``,
 ``r41_far_runs.rst``, ``r42_release_4_0.rst``,
 ``r43_ddr4_fix_layout.rst``, ``r44_release_4_1_attempt.rst``,
-``r45_release_4_1.rst``, ``r46_grade_2_measurement.rst``.
+``r45_release_4_1.rst``, ``r46_grade_2_measurement.rst``,
+``r47_scan_en_tree.rst``.
 ``signoff.csv`` holds the main figures of r45 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
