@@ -109,10 +109,10 @@ The control units and the data units meet at a few handshakes, all on
   encoded data exactly three cycles after each request cycle, which puts it
   in the WRITE's data cycles.
 - A framer reports a page as sent when the last beat of its CRC word has
-  moved on the stream. The nand side releases a FIFO word only after its
-  high half has moved, and the framer watches the release pointer,
-  synchronized into ``clk_core``. The rewind after a clk_nand reset is based
-  on these reports.
+  moved on the stream. The nand side counts a word as sent only after its
+  high half has moved, and the framer watches that count, synchronized
+  into ``clk_core``. The rewind after a clk_nand reset is based on these
+  reports.
 - The core half of each channel port reports its reset as a level, and the
   framer then drops its page and returns its credits.
 
@@ -121,6 +121,109 @@ restore order, rewind) and the tracker pipeline cycle by cycle were checked
 in Murphi models before their RTL was written. The protocol models document
 gives the models and their counterexamples, and the rules below that cite a
 model case come from them.
+
+Channel ports
+-------------
+
+Each channel port carries 32-bit words between its framer on ``clk_core``
+and the 16-bit streams on ``clk_nand``. Both directions cross in an
+asynchronous FIFO with Gray pointers, and every path between the clocks,
+words as well as pointers, is bounded by the shorter period (Clocking and
+modes). Release 5.0 rebuilt both directions for speed grade 2 (run r46
+gave the causes).
+
+.. list-table:: Outbound stages
+   :header-rows: 1
+   :widths: 24 14 22 40
+
+   * - stage
+     - clock
+     - placed
+     - content
+   * - FIFO storage, eight words
+     - clk_core
+     - south end of the north half
+     - written by the framer
+   * - FIFO read side and read register
+     - clk_nand
+     - beside the storage
+     - fetch pointer, write-pointer synchronizer, read register, credits
+   * - output buffer, three words
+     - clk_nand
+     - south strip, by the pins
+     - entries, pointers, beat registers, sent count
+
+- A word leaves the storage when it enters the read register, and its place
+  is free for the core side from then on. The framer's full flag follows
+  this free count.
+- The read register drives a registered hop across the die to the output
+  buffer. It fetches only against a credit, one for each free entry, and an
+  entry is freed when its high half enters the beat register. The freed
+  entry returns as a registered credit.
+- ``ch_tx_ready`` drives only the buffer's read side: the beat registers'
+  enables, the read pointer and the flops that note a freed entry and a
+  word sent. The beat data comes from the entries alone.
+- The sent count moves one cycle after a word's high half is taken at the
+  pins, at most once in two ``clk_nand`` cycles, and crosses in Gray code.
+  The framer's page-sent report follows it.
+
+The buffer depth follows from the credit round trip. The entry of word k is
+freed at the edge that takes its high half into the beat register (e0).
+The credit flop is set at e0, the credit count at e1, the read register
+takes the next word at e2, the entry at e3, and the word's low half can
+enter the beat register at e4, a round trip of four cycles. The stream
+takes a low half every two cycles, word k+n at e0 - 1 + 2n, so the entry of
+word k is needed again at e0 - 1 + 2N for a depth of N words. The buffer
+therefore holds the beats of one round trip and one more, five beats, in
+three words, and word k+3 arrives a cycle early. Two words would give four
+beats in five cycles, 211 MB/s at 7.5 ns.
+
+The inbound word is registered beside the framer. The register takes the
+word straight from the FIFO's read mux whenever it is empty or the framer
+takes its word, so the CRC starts from a flop and the crossing path is the
+storage, the mux and the wire.
+
+``ch_rx_ready`` leaves a flop. Its level term is registered one cycle
+ahead from registered state: the FIFO holds at most one word after the
+write in progress. Beats taken before the term sees them can still close
+two words, a second one in a row only from a last beat, after which the
+page gate holds ready low, so the four-word FIFO never overflows (the
+FIFO's overflow assertion holds in every bench run at both grades). A
+taken last beat clears the ready flop straight from the pins. No path runs
+from a pin through the level adder.
+
+Each channel's ``clk_nand`` half holds ``ch_rx_ready`` low until the core
+half has left reset. The core half's reset flag falls at the first
+``clk_core`` edge after its reset synchronizer releases, and crosses to
+``clk_nand`` through a two-flop synchronizer, so the rule holds at any
+ratio of the two periods. Test mode passes this synchronizer, as it
+passes the reset synchronizers. ``ch_tx_valid`` needs no such hold: the
+buffer receives a word only after the core half has written it.
+
+.. list-table:: Stream latency against release 4.1
+   :header-rows: 1
+   :widths: 30 70
+
+   * - direction
+     - change
+   * - outbound
+     - two ``clk_nand`` cycles more from the FIFO write to the first
+       beat (read register and buffer entry)
+   * - inbound
+     - one ``clk_core`` cycle more from the FIFO word to the framer
+   * - ``ch_rx_ready`` after reset
+     - two ``clk_nand`` edges after the core half's reset flag falls
+       (one more edge for the level term after a clk_nand reset alone)
+
+The interface leaves these latencies open, and neither changes the vault's
+rate.
+
+A ``rst_nand_n`` pulse clears both halves of every channel port, the read
+register and the output buffer included. The words in the buffer are lost
+with the rest of the page in flight. None of them has been counted as
+sent, since the sent count moves only after a word's high half is taken at
+the pins, so the framer has not reported that page, and the vault sends it
+again (interface, A clk_nand reset during a vault).
 
 Control
 =======
@@ -488,11 +591,16 @@ the stream restarts at a page boundary, and after a clk_nand reset the vault
 sends the lost pages again.
 
 The minimum reset length must cover every synchronizer that a reset reaches
-through a crossing: the far half of each FIFO, and the core and ctl sides of
-each toggle or held level between ``clk_core`` and ``clk_ctl``. Two edges of
-the slowest of these clocks (``clk_ctl``, 53.3 ns) are enough, and we double that
-for margin. The resulting minimum and what each reset alone does are given
-in the interface specification, Clocks, resets and power fail.
+through a crossing: the far half of each FIFO, the core-ready synchronizer
+of each channel port, and the core and ctl sides of each toggle or held
+level between ``clk_core`` and ``clk_ctl``. Two edges of the slowest of
+these clocks (``clk_ctl``, 53.3 ns) are enough, and we double that for
+margin, 8 ``clk_core`` periods (106.7 ns). The minimum is the same at both
+speed grades, since ``clk_ctl`` sets it: it spans ten ``clk_nand`` edges at
+10 ns and fourteen at 7.5 ns. A channel's synchronizers are cleared
+directly by either pin through the AND, so their release is the only part
+that needs edges. The minimum and what each reset alone does are given in
+the interface specification, Clocks, resets and power fail.
 
 Memories
 ========
@@ -721,16 +829,16 @@ write-pointer synchronizer, release pointer), the read register
 without a clock gate. The read stages of all channels share one box at the
 bottom of gap 2-3, centred on the ``clk_nand`` pin and sized for 50%
 fill with its far corners 1.45 mm of route from the pin (445 by 30 um in
-r48): the clk_nand trunk meets its insertion limit only within about
+r51): the clk_nand trunk meets its insertion limit only within about
 1.5 mm (design review, T3). The storage, its read mux and its write side
 take a band across the channel at the bottom of row 2, the south end of
-the north half (87 um high in r48). Gap 2-3 cannot hold the storage as
+the north half (87 um high in r51). Gap 2-3 cannot hold the storage as
 well: with the read stages (about 6,700 um2) and the tracker and walker
 (about 17,400 um2) the storage (about 31,400 um2) would need 111,000 um2
 at 50% fill against the channel's 108,000 um2 in the gap. The tracker and
 the walker keep the rest of the gap, as in release 4.1. The storage's
 gated registers hang on far runs of ``clk_core`` and hold its latest sink
-in r48, at 3.33 ns routed at ss, against the tracker's 3.22 ns in release
+in r51, at 3.33 ns routed at ss, against the tracker's 3.22 ns in release
 4.1.
 
 Across the die run the Gray pointers of both FIFOs, the inbound FIFO's
@@ -857,12 +965,15 @@ Controller
 The tree for ``clk_core`` starts at its controller at the north centre
 (Clocking and modes, Clock controller). The pin's port buffer (clkbuf_16)
 drives the controller's own registers, its enable latch (dlxtn_4) and
-13 copies of its AND-OR (a22o_4), abutted beside it, and each copy drives
+17 copies of its AND-OR (a22o_4), abutted beside it, and each copy drives
 at most five of the loads below it: the run roots (59 in release 3.1, 60
-in release 4.0) and the roots of the two DFI subtrees. With twelve copies
-for these loads each drove six, which put the latest sink 0.05 ns later on
-the estimates (r37). The copies take the loads in order of direction,
-five at a time, so 63 runs is the most that keeps five loads a copy.
+in release 4.0, 82 in release 5.0) and the roots of the two DFI subtrees.
+With twelve copies for 61 loads each drove six, which put the latest sink
+0.05 ns later on the estimates (r37). The copies take the loads in order
+of direction, five at a time, so 83 runs is the most that keeps five loads
+a copy. The four copies added in release 5.0 load the pin's buffer with
+25 inputs in place of 21, which costs about 0.03 ns there and as much in
+the copies' input slew (r47).
 ``clk_nand`` has one AND-OR on its pin, ahead of its port buffer, driving
 the roots of its five runs. The copies, the latch and the shift select's
 AND are held from every repair once the tree stands.
@@ -896,6 +1007,36 @@ mux and branch). With 36 runs, where the north half's runs serve up to four
 spines, six copies on the pin gave 0.85 ns, but the spine level cost more
 than it saved.
 
+``scan_en`` reaches the two controllers through a tree of its own, built in
+the clock tree step once the controllers' cells stand beside their pins.
+The port buffer of ``scan_en`` drives two buffers and nothing else:
+
+- a buf_16 root beside it for the SCE pins of the scan registers and the
+  clock gates, whose net the repairs buffer as they need;
+- a trunk of buf_8 repeaters along the north strip to the controllers'
+  column, where it forks into one branch for each controller, north to
+  ``u_core_clock`` and down the centre channel to ``u_nand_clock``.
+
+Repeaters stand at most 600 um apart, and each branch ends on its
+controller's shift select AND and the first stage of its ``scan_en``
+synchronizer. The port net, the trunk and the branches are held from every
+repair. Repair buffers a net by its fanout and length, and on the one
+shared net it had put ``u_core_clock`` behind a chain of buffers that also
+served the scan registers (r43). At ss on the routed layout, the part of the test
+protocol's 10 ns lead that is left at the shift selects is the same in
+shift and capture. The buffers are counted from the pin to the AND, port
+buffer included:
+
+================  ==========  ==========  ==========  ==========
+controller        r45         r45 lead    r50         r50 lead
+================  ==========  ==========  ==========  ==========
+``u_core_clock``  18 buffers  0.42 ns     3 buffers   10.23 ns
+``u_nand_clock``  15 buffers  3.39 ns     7 buffers   8.77 ns
+================  ==========  ==========  ==========  ==========
+
+The lead at ``u_core_clock`` exceeds 10 ns because ``scan_en`` reaches its
+shift select about 0.2 ns before ``clk_shift`` reaches the copies.
+
 Structure
 ---------
 
@@ -917,17 +1058,19 @@ each half, until a trunk holds at most six leaves: the output subtree has
 input subtree 17 leaves east of it.
 
 A run serves one spine's trunks (at most six within 600 um) in the north
-half, or at most three far items within 300 um more than 1.25 mm below the
-root: trunks, or the macros' clock pins, which hang on the fork itself
-(design review, F2). Far items were grouped within 400 um up to release
-3.1. On release 4.0's placement that put two trunks 434 um apart on one
-fork, whose repeater then took 0.42 ns, and the near trunk held the latest
-sink at 3.35 ns (r39). Within 300 um those two take runs of their own, and
-so do the trunks of a second far run that spanned 315 um, so clk_core has
-60 runs in place of 58, and the latest sink falls to 3.19 ns (r41). The
-span is the longer side of the items' bounding box, so three items at the
-corners of a 300 um square still share one fork over about 600 um of wire
-(design review, H1). It is a root buffer that drives a wide wire towards
+half, or far items more than 1.25 mm below the root: one trunk, or at most
+three macro clock pins on 300 um of fork wire, which hang on the fork
+itself (design review, F2). The fork wire is the half perimeter of the
+pins, which is the Steiner wire of three points (design review, H1). Far
+items were grouped within 400 um up to release 3.1 and within a 300 um
+box in releases 4.0 and 4.1. On release 4.0's placement the 400 um rule
+put two trunks 434 um apart on one fork, whose repeater then took 0.42 ns,
+and the near trunk held the latest sink at 3.35 ns (r39). With the box,
+the seven latest runs of release 4.1 each served three far items (three
+trunks, or two and a macro pin) on a short fork (150 to 280 um of wire),
+so their sinks passed a fork repeater and a trunk buffer (0.37 and 0.31 ns on the global routes) that a run of
+their own does without (r47). ``clk_nand`` and ``clk_ctl`` keep the
+300 um box. It is a root buffer that drives a wide wire towards
 the item nearest the controller through repeaters at most 1.2 mm apart,
 the last at the fork; a run within 500 um of the controller forks at the
 root itself. The repeaters follow the straight line from the root towards
@@ -951,8 +1094,16 @@ itself put 0.21 ns of slew on the clock pins at tt, against sign-off's
 directory's read registers load on an enable rather than behind a gate,
 since they stand at the far end of the tree.
 
-The root and repeater wires take a wide rule on met3 and met4 (0.6 um width
-and spacing, twice the minimum). All tree cells are clkbuf_16 except the
+The root, repeater and spine wires and the DFI subtrees take a wide rule
+on met3 and met4 (0.6 um width and spacing, twice the minimum). The
+global routes put 96 to 98 % of the root and repeater wire on those
+layers. Trunks, leaves and gate outputs take the default rule. The wide
+rule on clk_core's trunks put 53 % of their wire on met1 and met2 (37 %
+without it), lengthened the runs around them and delayed the latest sink
+by 0.03 ns on the global routes. Twice the width on the far runs adds
+capacitance faster than it cuts resistance (0.15 ns at the latest sink
+on the same routes). Neither is used (r47). All tree cells are clkbuf_16
+except the
 leaves. Every clock path is held to 0.5 ns of transition at every corner,
 set in each mode's constraints as a clock-path limit and measured by the
 clock report on the extraction of the final layout at every pin of the
@@ -1014,6 +1165,17 @@ Release 4.1 keeps this flow. Its netlist placed that run's fork 157 um
 further west, and the run's second wide segment was routed 160 um longer
 than its placed distance, so the same tracker register is the latest sink
 at 3.22 ns and the window at ss is 2.70 to 3.22 ns (0.52 ns, r43 and r45).
+
+Release 5.0 gives each far trunk of ``clk_core`` a run of its own (run
+above), so the tree has 82 runs and needs 219 delay cells for its balance
+in place of 697. The latest sink is a directory read register at the end of
+a run of three repeaters (2.8 mm of wide wire), at 3.17 ns routed:
+pin and port buffer 0.46, AND-OR copy 0.48, run root 0.51, repeaters 0.53,
+0.50 and 0.34 (the last drives the leaves) and leaf 0.27 ns. The window at
+ss is 2.62 to 3.17 ns (0.55 ns, r47). The 3.0 ns target stays missed:
+a far sink still passes the controller (about 0.95 ns), two or three run
+stages of 0.45 to 0.53 ns, the repeater that drives its leaves and the
+leaf.
 
 Balance and window
 ------------------
@@ -1097,10 +1259,13 @@ and the skew figure.
 
 ``make clock-estimate`` reports the arrivals of each class at the slow
 corner on the placed tree, before and after the balance, in func and
-capture, with each class's latest stage table. ``make clock-report``
+capture, with each class's latest stage table and the slowest and longest
+far fork. ``make clock-estimate-route`` reports the same on the global
+routes of the balanced tree, where the detours of the runs show. ``make clock-report``
 measures insertion, skew and clock-pin slew at every corner and mode on
 the final extraction, and the arrival of ``scan_en`` at every copy's shift
-select against the 10 ns lead that the test protocol gives.
+select against the 10 ns lead that the test protocol gives, in shift and
+in capture.
 
 ``clk_nand``
 ------------
@@ -1124,7 +1289,7 @@ pads the early branches of both towards 0.30 ns below the latest sink, as
 for ``clk_core``.
 
 The latest read-stage sink on the placed tree at ss, before the balance
-(r48, ``make clock-estimate``):
+(r51, ``make clock-estimate``):
 
 ========================  ========  ========  ==========
 cell                      delay ns  slew ns   drives um
@@ -1152,7 +1317,7 @@ outbound read stages      208     2.04 to 2.07    2.04 to 2.06    2.13 to 2.17
 Routed, ``clk_nand`` spans 1.99 to 2.49 ns at ss (skew 0.50 ns), 0.71 to
 0.88 ns at ff and 1.09 to 1.34 ns at tt, with 0.31 ns of clock-path slew
 at most (at the read trunk's repeater), and 4.25 to 4.74 ns in shift at ss
-(r48, ``make clock-report``). Release 4.1 had 1.84 to 2.31 ns (skew
+(r51, ``make clock-report``). Release 4.1 had 1.84 to 2.31 ns (skew
 0.47 ns). One tree serves both grades, since the grade changes the period
 and not the tree.
 
@@ -1313,11 +1478,13 @@ Scan
 ====
 
 The block has full scan in 16 chains of at most 600 flops, stitched by
-location after a first global placement. A chain never mixes clock domains,
-so no lockup latches are needed, and each domain needs whole chains. The
-capacity rule is that ``ceil(flops / 600)`` summed over ``clk_core``,
-``clk_nand`` and ``clk_ctl`` is at most 16. No chain ends on the first stage
-of a synchronizer.
+location after a first global placement. Where the domains allow it, every
+chain keeps to one clock domain and each domain takes whole chains, which
+holds while ``ceil(flops / 600)`` summed over ``clk_core``, ``clk_nand`` and
+``clk_ctl`` is at most 16. Only where that sum is over 16 may a chain cross
+from one domain into another, through a lockup latch at the boundary, and
+the total must then fit 16 chains of 600 (9,600 flops). No chain, and no
+segment ahead of a lockup latch, ends on the first stage of a synchronizer.
 
 The planned flops at ``NUM_CHANNELS`` = 4 are about 8,300: DFI 340, staging
 banks 2,048, channel FIFOs 1,900, framers 1,000 plus 640 for the restore
@@ -1339,12 +1506,45 @@ eight words it needs three, which leaves too few for clk_core. Two chains
 for clk_nand and one for clk_ctl leave 13 for clk_core, up to 7,800 flops.
 
 The counts that bind are the flow's. The scan step counts the flops of each
-domain, gives each ``ceil(flops / 600)`` chains, stops if they need more than
-16, and hands the spare chains one at a time to the domain with the longest
-chains. At ``NUM_CHANNELS`` = 5 the per-domain rounding needs about 18
-chains, so 5 and 6 do not fit.
+domain and gives each ``ceil(flops / 600)`` chains. If they need more than
+16, it joins domains end to end, with the fewest joins that fit and, among
+those, the order that leaves the most chains spare, and cuts each joined
+group into chains of equal length. It stops only if no join fits. The spare
+chains go one at a time to the domain or group with the longest chains.
+The number of channels was set at 4 under the per-domain rule, which at
+``NUM_CHANNELS`` = 5 needs about 18 chains.
 
 At 25 MHz a full load of 600 flops takes 24 us.
+
+Chains across domains
+---------------------
+
+A chain that crosses a join shifts through its segments in order, one
+segment a domain, with a lockup latch between each segment and the next.
+We use ``sky130_fd_sc_hd__dlxtn_1``, placed beside the last register of the
+launching segment and clocked from that register's own clock net. The latch
+is transparent while that clock is low, so it takes the new bit half a
+cycle after the launching edge and holds it through the next rising edge.
+The first register of the next domain then captures the held bit whatever
+the skew between the two shift trees, up to half the shift period (20 ns).
+In shift mode the launching register to the latch is timed as a full
+cycle, and the latch to the next register as half a cycle from the falling
+edge.
+
+- The latch adds no shift cycle, so a chain's length is its flop count.
+- A segment behind a latch holds no falling-edge register, because such a
+  register captures on the same falling edge on which the latch opens. The
+  scan step moves a receiving domain's falling-edge registers to its far
+  end, out of the shared chain, and stops if one is left.
+- The first domain of a group runs toward the second, and each later domain
+  starts from the end of its order nearer to the last register before it,
+  so that the latch and its hop stay short.
+- The chain file gives a crossing chain the domains in order as its clock
+  (``clk_core,clk_nand``), a ``segment`` line with the domain and flop count
+  ahead of each segment, and a ``lockup`` line with the latch's name between
+  segments.
+- In functional and capture modes the latch output reaches only a scan data
+  pin, which ``scan_en`` deselects.
 
 The chains are ordered again once the clock tree stands, before any timing
 repair, because almost every hop from one register's output to the next
@@ -1365,6 +1565,13 @@ reorder works as follows:
 - Falling-edge registers still lead, and the DFI port registers, clocked
   1.0 to 1.5 ns earlier than the rest of ``clk_core``, close their chains.
   No chain ends on the first stage of a synchronizer.
+- A chain across domains keeps its segments, their registers and its
+  latches. Each segment is ordered as a chain of its own, and each latch
+  moves onto the clock net of its segment's new last register and beside
+  it.
+- A leaf group is cut between two chains only where no cut between whole
+  groups keeps every chain within the bound, which happens when the chains
+  are filled to within a few flops of it.
 - Every scan input takes its new predecessor's output net. The repeaters
   between each port and its chain end stay, and the first and last
   registers join that path at its point nearest to them with even
@@ -1441,13 +1648,14 @@ The rest of the path is faster:
   the sequencer's rotation over four framers matches one line every four
   cycles.
 - Transmit FIFO: the core side writes a word per ``clk_core`` cycle, and
-  the nand side reads one every two ``clk_nand`` cycles (20 ns). A pointer
-  round trip through both synchronizers takes up to about 70 ns, and with
-  the FIFO's storage in the north and its reader in the south strip the
-  pointers cross the die twice more, each within the crossings' 10 ns
-  bound: up to about 90 ns, four and a half words at the stream's rate, so
-  eight words still keep the stream busy (the workload run measures 197.9
-  MB/s per channel, r25).
+  the nand side reads one every two ``clk_nand`` cycles (20 ns, 15 ns at
+  grade 2). The read side stands beside the storage and frees a word as it
+  enters the read register, so the pointer round trip through both
+  synchronizers, the framer's issue stages and the FIFO write takes about
+  90 ns, six words at grade 2's rate, and eight words keep the stream
+  busy. The output buffer's own round trip is covered by its depth
+  (Channel ports). The workload run measures 197.9 MB/s per channel at
+  grade 1 and 263.9 MB/s at grade 2.
 
 The DRAM side is the faster, so the rings fill and the line reads wait on
 the credits. The framer prepares the next page's header while the current

@@ -763,6 +763,27 @@ placed netlist of the RTL before the wrapper blocked the chip selects with
 ``scan_en`` it failed with 5,194 edges, and on one of the present RTL it
 passes.
 
+A chain that crosses domains is flushed like any other, through its lockup
+latch, which adds no shift cycle. The present RTL needs no such chain at
+600 flops, so the flow is tried on one with a shorter bound that only a test
+run sets (``SCAN_MAX_LENGTH=550`` on every make call). Its 8,706 scan flops
+then need 14 + 2 + 1 = 17 per-domain chains, and the stitch joins
+``clk_core`` and ``clk_nand`` into 15 chains with one crossing (run r49).
+The capture bench on the routed netlist judges such a chain flop by flop,
+so that only the captured domain's flops may change. The proof of the
+placed netlist against the RTL turns each lockup latch into a wire in its
+copy of the netlist, because the latch has no partner in the RTL and the
+equivalence checker gives no answer while it stands. With ``scan_en`` held
+low the latch reaches nothing that the proof compares.
+
+``make test-check-scan`` runs the placement stage of the floorplan and scan
+check on two bad inputs, and fails unless the check refuses both for their
+own reason: the placement with its lockup latches taken out of the netlist
+and of the chain file (``tests/cases/scan_lockup_removed.tcl``), and the
+same placement judged at the specification's 600 flops, at which per-domain
+chains fit and no chain may cross. It needs a placement with a crossing
+chain.
+
 The three benches are run by the four-state simulator through the make include
 in ``tools/``, with the kit's cell and SRAM models, and exit with an error on
 a failure. Each was seen to fail on a bad input: a controller that counts
@@ -785,6 +806,115 @@ r30); on release 3.0's netlist the bench reports none. ``make
 test-sim-capture-netlist`` must fail on three changed netlists: a clk_core
 controller that gives one pulse, one that gives three, and one whose
 enable latch is transparent while its clock is high.
+
+Speed grades
+============
+
+One layout is signed off at two speed grades, which differ only in the
+``clk_nand`` period: 10 ns at grade 1 and 7.5 ns at grade 2. Each grade has
+its own sign-off configuration, ``signoff/vault_engine.toml`` and
+``signoff/vault_engine_sg2.toml``, and its own design description,
+``design.json`` and ``designs/vault_engine_sg2.json``. The grade table in
+``constraints/grade.tcl`` holds every figure that a grade changes (the
+``clk_nand`` period and setup uncertainty, the channel stream budget and the
+crossing bound), and a mode's constraints pick their row by
+``speed_grade``. ``make grade-designs`` writes grade 2's description from
+``design.json`` and that table, and ``make check-grade-designs`` (part of
+``make ci``) fails when the committed one differs or when ``design.json``
+disagrees with grade 1's row.
+
+``make signoff`` builds the layout once and runs every check below at both
+grades, grade 1 first. The project's own targets take ``GRADE=1`` (the
+default) or ``GRADE=2``. They read the grade's ``clk_nand`` period from its
+design description and give the constraints its ``speed_grade``, and grade
+2's results go to ``grade2/`` in the build folder, so that neither grade
+overwrites the other:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - check
+     - grade 1
+     - grade 2
+   * - ``signoff run`` (every check of the command, bench, timing and
+       power included)
+     - ``signoff/vault_engine.toml``, report in ``build/signoff/vault_engine/``
+     - ``signoff/vault_engine_sg2.toml``, report in
+       ``build/signoff/vault_engine_sg2/``
+   * - ``make clock-report``
+     - ``clock_report/``
+     - ``grade2/clock_report/``
+   * - ``make reset-noise``
+     - ``reset_noise/``
+     - ``grade2/reset_noise/``
+   * - ``make sim-capture``
+     - ``sim/capture.log``
+     - ``grade2/sim/capture.log``
+   * - ``make sim-capture-netlist``
+     - ``sim/capture_netlist/``
+     - ``grade2/sim/capture_netlist/``
+   * - ``make handoff``
+     - ``handoff/``: ``vault_engine_MODE``
+     - the same folder: ``vault_engine_sg2_MODE``
+
+Power is one of the command's own checks. In each configuration it takes
+the run named after the workload, so grade 2's power comes from
+``test=workload`` at 7.5 ns. The configurations run one after the other,
+and ``--record`` renews only the rows of ``runs/signoff.csv`` that carry the
+running configuration's name, so the file holds one block of rows for
+each grade.
+
+The other checks do not depend on the grade and run once: the floorplan,
+spare, scan and reset benches, the abstract check, the cell table, the
+clock wires and the placed-tree estimate. The clock report and reset noise
+give the same figures at both grades, since neither arrivals nor slews
+depend on the period, and run at grade 2 to show that its constraints read
+as intended. The clock report names the ``clk_nand`` period that the timer
+read.
+
+On release 4.1's layout, built again at four threads (its sign-off timing
+equals r45's), every target gave (run r48):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - target
+     - grade 1
+     - grade 2
+   * - ``make clock-report``
+     - clk_core insertion 3.221 ns at ss, the pending row; 2 rows over a
+       limit
+     - the same rows, with ``clk_nand at 7.500 ns`` as read
+   * - ``make reset-noise``
+     - 570 nets, worst 0.258 of the supply at ff, 0.234 at ss
+     - the same
+   * - ``make sim-capture``
+     - ``CAPTURE PASS``, clk_nand pulses 10.000 ns apart
+     - ``CAPTURE PASS``, clk_nand pulses 7.500 ns apart, none on clk_core
+   * - ``make sim-capture-netlist``
+     - pass at ss and ff, no timing-check violation
+     - pass at ss and ff, no timing-check violation
+   * - power (``signoff run --only power``)
+     - 138.1 mW
+     - 142.5 mW
+   * - timing (``signoff run --only timing``)
+     - pass, setup +0.220 ns, hold +0.102 ns
+     - setup -1.427 ns at ss in func and capture (161 endpoints), hold
+       +0.102 ns
+   * - bench (``signoff run --only bench``)
+     - 12 of 12 runs pass, 791.6 MB/s
+     - 9 of 12 runs pass, 1,055.7 MB/s; ``clear``, ``resets`` and
+       ``nand_resets`` fail on the ``ch_rx_ready`` reset check
+
+Grade 2's setup misses and its ``ch_rx_ready`` reset shortfall belong to
+release 4.1's RTL and are left to grade 2's own structures. The capture
+bench on the netlist passes at 7.5 ns because its inputs are held steady,
+so it does not exercise the paths that miss.
+
+The test-mode bench (``tests/test_clocking_tb.sv``), which both
+configurations run as an extra bench, keeps ``clk_nand`` at 10 ns in both.
 
 Limits
 ======
@@ -2036,7 +2166,8 @@ Speed grade 2
 -------------
 
 The twelve runs were also made with ``+nand_period_ns=7.5`` on the present
-RTL, seed 1, as a measurement. No sign-off configuration runs them yet.
+RTL, seed 1, as a measurement. ``signoff/vault_engine_sg2.toml`` now runs
+them as its bench (Speed grades, above).
 
 .. list-table::
    :header-rows: 1
@@ -2176,3 +2307,61 @@ check after a ``clk_core`` reset that Speed grade 2 above lists. In
 ``nand_resets`` it now comes in the clk_nand captures that follow the new
 case, since they start later against the drawn ``clk_nand`` phase. The
 other nine runs pass. The netlist runs were not made.
+
+Release 5.0 bench
+=================
+
+The testbench and the DRAM model are release 4.1's, unchanged. Release
+5.0 changes the channel ports (specification, Channel ports), and the
+twelve runs were made at both speed grades on commit 8fba91b:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - item
+     - grade 1 (``clk_nand`` 10 ns)
+     - grade 2 (``clk_nand`` 7.5 ns)
+   * - twelve runs, sign-off's build
+     - all pass
+     - all pass (release 4.1: nine)
+   * - twelve runs, four-state simulator, seed 1
+     - all pass
+     - all pass
+   * - workload, sign-off's build / four-state
+     - 791.6 / 791.5 MB/s
+     - 1,055.7 / 1,054.8 MB/s
+   * - coverage by the design's bench, lines / branches
+     - 99.4 / 99.1 %
+     -
+
+The three runs that failed the reset rule at grade 2 on release 4.1
+(Speed grade 2 above) pass, since ``ch_rx_ready`` now waits for the core
+half's reset flag through a synchronizer on ``clk_nand``. The vault's rate
+is the same as on release 4.1 at both grades: the output buffer keeps the
+stream at one beat per cycle, and the free count lets the FIFO take the
+next word as soon as one enters the read register.
+
+The design's bench has no ``tb/pending`` item: no check was found wrong by
+the new structure. The test-mode bench (``tests/test_clocking_tb.sv``)
+probes one clock gate by name, and its probe moved from the removed
+half-word gate to the gate of the first output buffer entry.
+
+The inbound word register holds its word while the framer is not ready,
+but no run reaches that case: the page gate holds ``ch_rx_ready`` low
+after a page's last beat until the framer has released the page, so a word
+never waits on the framer. The register is written as one expression, so
+the case is not a branch of its own in the coverage figures.
+
+Words in the output buffer at a clk_nand reset
+----------------------------------------------
+
+A ``rst_nand_n`` pulse clears the output buffer with the rest of the
+channel port, and the words in it must belong to a page that the core side
+has not reported sent. A probe, a copy of the RTL with a display at each
+fall of ``rst_nand_n`` that gives the number of words in each channel's
+buffer (not part of the bench), ran ``nand_resets`` in the four-state
+simulator. Of its 29 pulses, seen by four channels each, 37 met one to
+three words in a buffer at both grades (19, 17 and 1 at 10 ns; 17, 19 and
+1 at 7.5 ns), and the run passes: every page is found whole on the flash
+model, and the pages cut by a pulse are sent again.

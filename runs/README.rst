@@ -479,7 +479,52 @@ area excludes macros, taps and fill.
      - none
      - n/a
      - 522,003
+   * - r47a to r47d
+     - 6fc3122 (and diffs)
+     - global route (clk_core tree trials)
+     - n/a
+     - n/a
+     - n/a
+     - 3,410 tracks over adjusted capacity (r47a), all with free tracks
+     - n/a
+     - n/a
+   * - r47e
+     - 2564df5
+     - final layout, sign-off's slack, electrical and clocks
+     - +0.359
+     - 0
+     - +0.094
+     - none
+     - 0
+     - 521,849 (own count)
    * - r48
+     - after 3a95e16
+     - the project's checks at both grades on release 4.1's layout (grade 1 / grade 2)
+     - +0.220 / -1.427
+     - 0 / -62.54
+     - +0.102
+     - none
+     - n/a
+     - n/a
+   * - r49
+     - fe68495 to 4ea81e7
+     - final layout with ``SCAN_MAX_LENGTH=550``, one chain across domains (test run)
+     - +0.256
+     - 0
+     - +0.080
+     - none
+     - not run
+     - 522,288
+   * - r50
+     - 5ada135
+     - final, clock report, timing at both grades (``scan_en`` tree)
+     - +0.258
+     - 0
+     - +0.100
+     - none
+     - 0
+     - 521,401 (final database count)
+   * - r51a
      - 6ff8fd1, chain bound 620
      - grade 2 timing on the final layout
      - +0.023
@@ -511,7 +556,9 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r41_far_runs.rst``, ``r42_release_4_0.rst``,
 ``r43_ddr4_fix_layout.rst``, ``r44_release_4_1_attempt.rst``,
 ``r45_release_4_1.rst``, ``r46_grade_2_measurement.rst``,
-``r48_channel_floorplan.rst``.
+``r47_clock_core_attempt.rst``, ``r48_grade_checks.rst``,
+``r49_scan_crossing_test.rst``, ``r50_scan_en_tree.rst``,
+``r51_channel_floorplan.rst``.
 ``signoff.csv`` holds the main figures of r45 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;

@@ -89,6 +89,11 @@ names = ["u_core_clock.u_enable_latch.u_cell", "u_nand_clock.u_enable_latch.u_ce
 reason = "each fast clock controller holds its clock enable in a latch that is transparent while the functional clock is low, so that the enable reaches the AND-OR on the clock path only in the low phase (specification, Clock controller)"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a scan chain that crosses from one clock domain into the next passes a lockup latch at the join, transparent while the launching register's clock is low, so that the next domain takes the held bit whatever the skew between the two shift trees (specification, Scan)"
+
+[[allow]]
 what = "unread_input"
 names = ["ctl_awaddr[0]", "ctl_awaddr[1]", "ctl_araddr[0]", "ctl_araddr[1]"]
 reason = "registers are 32-bit words, so the two low address bits are ignored by the specification"
@@ -139,14 +144,7 @@ reason = "page release toggle from the framer, taken into clk_nand by a two-flop
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_channel[*].u_channel.core_side_reset"]
-modes = ["func"]
 reason = "the core half's reset state, a level taken into clk_nand by a two-flop synchronizer that holds the receive ready low until the core half has left reset"
-
-[[crossing]]
-scheme = "other"
-from = ["g_channel[*].u_channel.core_side_reset"]
-modes = ["shift", "capture"]
-reason = "test mode passes the core-ready synchronizer as it passes the reset synchronizers; clk_core and clk_nand never pulse in the same capture, so the level is static while clk_nand captures"
 
 [[crossing]]
 scheme = "qualified"
@@ -193,5 +191,6 @@ files = ["tests/bench_clocks.sv", "tests/test_clocking_tb.sv"]
 plusargs = ["+test=capture", "+test=capture_live", "+test=limits"]
 
 # POWER
-[power]
-workload = "test=workload"
+# The power check takes its default run, the one named after the workload,
+# in each configuration. Naming it here would match grade 1's run alone,
+# since grade 2's name carries the clk_nand plusarg.

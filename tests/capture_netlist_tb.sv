@@ -1,7 +1,6 @@
 module capture_netlist_tb;
 
   localparam real CORE_PERIOD = 13.333;
-  localparam real NAND_PERIOD = 10.0;
   localparam real SHIFT_PERIOD = 40.0;
   localparam int PINS = 16;
   localparam int UNLOADS = 2;
@@ -231,13 +230,24 @@ module capture_netlist_tb;
   int record_file;
   int mismatches [PINS];
   int changed [PINS];
+  int changed_in [PINS][3];                 // by domain: clk_core, clk_nand, clk_ctl
   int unknown [PINS];
+
+  function automatic int domain_index(byte letter);
+    case (letter)
+      "c": return 0;
+      "n": return 1;
+      default: return 2;
+    endcase
+  endfunction
 
   task automatic shift(input int load, input int unload);
     int position;
     for (int chain = 0; chain < PINS; chain++) begin
       mismatches[chain] = 0;
       changed[chain] = 0;
+      for (int domain = 0; domain < 3; domain++)
+        changed_in[chain][domain] = 0;
       unknown[chain] = 0;
     end
     for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
@@ -262,8 +272,10 @@ module capture_netlist_tb;
             unknown[chain]++;
           // the flop at this position was loaded SHIFT_CYCLES - 1 - position cycles into the last load
           position = SCAN_LENGTH[chain] - 1 - cycle;
-          if (position >= 0 && scan_out[chain] !== scan_bit(load - 1, chain, SHIFT_CYCLES - 1 - position))
+          if (position >= 0 && scan_out[chain] !== scan_bit(load - 1, chain, SHIFT_CYCLES - 1 - position)) begin
             changed[chain]++;
+            changed_in[chain][domain_index(SCAN_DOMAIN[chain][position])]++;
+          end
         end
       end
 
@@ -280,7 +292,7 @@ module capture_netlist_tb;
   task automatic capture(input bit core);
     real period;
     real fall_time;
-    period = core ? CORE_PERIOD : NAND_PERIOD;
+    period = core ? CORE_PERIOD : u_clocks.nand_period;
     for (int p = 0; p < PROBES; p++) begin
       pulses[p] = 0;
       first_rise[p] = 0.0;
@@ -333,8 +345,9 @@ module capture_netlist_tb;
                          period));
         if (shortest_high[p] < 0.4 * period)
           fail($sformatf("%s pulse only %0.3f ns high", probe_name(p), shortest_high[p]));
-        $display("capture of %s: pulses at the %s at %0.3f and %0.3f ns after scan_en fell",
-                 core ? "clk_core" : "clk_nand", probe_name(p), first_rise[p] - fall_time, second_rise[p] - fall_time);
+        $display("capture of %s at %0.3f ns: pulses at the %s at %0.3f and %0.3f ns after scan_en fell",
+                 core ? "clk_core" : "clk_nand", period, probe_name(p), first_rise[p] - fall_time,
+                 second_rise[p] - fall_time);
       end
     end
     #(3.0 * SHIFT_PERIOD);
@@ -353,21 +366,23 @@ module capture_netlist_tb;
   endtask
 
   // UNLOAD RESULTS
-  // Chains of the captured domain must change, and every other chain must
-  // give back exactly what it loaded.
+  // Flops of the captured domain must change, and every other flop must
+  // give back exactly what it loaded, in a chain across domains too.
   task automatic judge(input int unload, input string captured);
     int moved;
+    int own;
     moved = 0;
+    own = captured == "clk_core" ? 0 : captured == "clk_nand" ? 1 : 2;
     for (int chain = 0; chain < PINS; chain++) begin
       $display("unload %0d  chain %2d  %8s  length %3d  changed by capture %4d  unknown %4d  reference mismatches %4d",
                unload, chain, SCAN_CLOCK[chain], SCAN_LENGTH[chain], changed[chain], unknown[chain],
                reference ? 0 : mismatches[chain]);
       if (!reference && mismatches[chain] != 0)
         fail($sformatf("chain %0d differs from the reference in %0d bits", chain, mismatches[chain]));
-      if (SCAN_CLOCK[chain] == captured)
-        moved += changed[chain];
-      else if (changed[chain] != 0)
-        fail($sformatf("chain %0d on %s changed in a %s capture", chain, SCAN_CLOCK[chain], captured));
+      moved += changed_in[chain][own];
+      if (changed[chain] != changed_in[chain][own])
+        fail($sformatf("chain %0d on %s changed %0d flops of another domain in a %s capture", chain, SCAN_CLOCK[chain],
+                       changed[chain] - changed_in[chain][own], captured));
     end
     if (moved == 0)
       fail($sformatf("no %s flop changed in its capture", captured));

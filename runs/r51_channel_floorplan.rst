@@ -1,4 +1,4 @@
-r48: channel floorplan and clk_nand trunk for grade 2
+r51: channel floorplan and clk_nand trunk for grade 2
 =====================================================
 
 Release 5.0's channel RTL (0fccd3d) moves the outbound FIFO's read side
