@@ -15,5 +15,5 @@ proc move_first {prefix x y} {
 }
 
 move_first {g_channel[0].u_channel.tx_read_word[0]} 750.0 1300.0
-move_first {g_channel[0].u_channel.tx_buffer_word[0][0]} 1000.0 900.0
+move_first {g_channel[0].u_channel.g_tx_entry[0].entry_word[0]} 1000.0 900.0
 move_first {g_channel[0].u_channel.rx_word_held[0]} 200.0 100.0
