@@ -832,14 +832,16 @@ fill with its far corners 1.45 mm of route from the pin (445 by 30 um in
 r51): the clk_nand trunk meets its insertion limit only within about
 1.5 mm (design review, T3). The storage, its read mux and its write side
 take a band across the channel at the bottom of row 2, the south end of
-the north half (87 um high in r51). Gap 2-3 cannot hold the storage as
+the north half (88 um high in r51). Gap 2-3 cannot hold the storage as
 well: with the read stages (about 6,700 um2) and the tracker and walker
 (about 17,400 um2) the storage (about 31,400 um2) would need 111,000 um2
 at 50% fill against the channel's 108,000 um2 in the gap. The tracker and
-the walker keep the rest of the gap, as in release 4.1. The storage's
-gated registers hang on far runs of ``clk_core`` and hold its latest sink
-in r51, at 3.33 ns routed at ss, against the tracker's 3.22 ns in release
-4.1.
+the walker keep the rest of the gap, as in release 4.1. In r51 the
+tightest gcells at global route (106% of what detailed routing can fill)
+lie just above the read-stage box, where ``clk_core``'s far runs pass down
+the channel, and ``clk_core``'s latest sink is a row-4 directory clock pin
+at 3.39 ns routed at ss, against 3.17 ns in r47 on release 4.1's
+floorplan.
 
 Across the die run the Gray pointers of both FIFOs, the inbound FIFO's
 words and the outbound read stage's registered hop to the output buffer
@@ -1295,28 +1297,28 @@ The latest read-stage sink on the placed tree at ss, before the balance
 cell                      delay ns  slew ns   drives um
 ========================  ========  ========  ==========
 pin to the AND-OR         0.13
-AND-OR (a22o_4)           0.42      0.21      23
-read root (clkbuf_16)     0.43      0.26      1,197
-repeater (clkbuf_16)      0.36      0.13      262
-trunk (clkbuf_16)         0.36      0.20      224
-leaf (clkbuf_16)          0.33      0.12      61
-register clock pin        2.07
+AND-OR (a22o_4)           0.42      0.22      26
+read root (clkbuf_16)     0.43      0.26      1,209
+repeater (clkbuf_16)      0.37      0.14      259
+trunk (clkbuf_16)         0.36      0.20      231
+leaf (clkbuf_16)          0.33      0.12      58
+register clock pin        2.08
 ========================  ========  ========  ==========
 
 The strip's latest sink, an output buffer entry behind its clock gate,
-arrives at 2.41 ns, so the read stages fall inside the strip's window and
+arrives at 2.43 ns, so the read stages fall inside the strip's window and
 the trunk adds nothing to the domain's insertion. Arrivals at ss:
 
 ========================  ======  ==============  ==============  ==============
 sinks                     count   placed, before  placed, after   routed
 ========================  ======  ==============  ==============  ==============
-south strip               1,288   1.76 to 2.41    1.95 to 2.41    1.99 to 2.49
-outbound read stages      208     2.04 to 2.07    2.04 to 2.06    2.13 to 2.17
+south strip               1,288   1.77 to 2.43    1.97 to 2.42    1.99 to 2.48
+outbound read stages      208     2.07 to 2.08    2.07 to 2.10    2.12 to 2.15
 ========================  ======  ==============  ==============  ==============
 
-Routed, ``clk_nand`` spans 1.99 to 2.49 ns at ss (skew 0.50 ns), 0.71 to
-0.88 ns at ff and 1.09 to 1.34 ns at tt, with 0.31 ns of clock-path slew
-at most (at the read trunk's repeater), and 4.25 to 4.74 ns in shift at ss
+Routed, ``clk_nand`` spans 1.99 to 2.48 ns at ss (skew 0.49 ns), 0.73 to
+0.89 ns at ff and 1.10 to 1.34 ns at tt, with 0.29 ns of clock-path slew
+at most (at the read trunk's repeater), and 4.12 to 4.61 ns in shift at ss
 (r51, ``make clock-report``). Release 4.1 had 1.84 to 2.31 ns (skew
 0.47 ns). One tree serves both grades, since the grade changes the period
 and not the tree.

@@ -526,13 +526,22 @@ area excludes macros, taps and fill.
      - 521,401 (final database count)
    * - r51a
      - 6ff8fd1, chain bound 620
-     - grade 2 timing on the final layout
-     - +0.023
+     - timing at both grades on the final layout (grade 1 / grade 2)
+     - +0.170 / +0.023
      - 0
      - +0.083
      - 1,788
      - 0
      - 550,811
+   * - r51b
+     - 4f0267c
+     - timing at both grades on the final layout (grade 1 / grade 2)
+     - +0.208 / +0.208
+     - 0
+     - +0.091
+     - 805
+     - 0
+     - 551,778
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,

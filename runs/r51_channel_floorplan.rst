@@ -7,13 +7,16 @@ release 4.1's floorplan, the read stage fell in the south strip with the
 other ``clk_nand`` registers, 1.2 mm from its storage, and the flow closed
 against grade 1. This run lays the channel ports out as the plan places
 them and closes the flow against grade 2 (design review, T3). Build folder
-``/var/cache/dnvc/h_nand_build``, ``THREADS=4``, commits f326c6b to
-6ff8fd1.
+``/var/cache/dnvc/h_nand_build``, ``THREADS=4``.
 
-The scan step ran with a chain bound of 620 flops (12 + 1 + 3 chains), in
-a change that is not committed: at 600 the domains need 17 chains
-(design review, T1), and the step stops. The chains of this layout are
-therefore not the release's, and nothing here checks them.
+- r51a: commits f326c6b to 6ff8fd1, on release 5.0's first RTL. The scan
+  step ran with a chain bound of 620 flops in a change that was not
+  committed, since at 600 the domains need 17 chains (design review, T1)
+  and chains could not yet cross domains.
+- r51b: 9a8c42a and 4f0267c, the same floorplan merged with the chains
+  across domains, the ``clk_core`` far-trunk tree of r47 and the channel
+  port's plain buffer entries. Its chains are the release's (16 of at most
+  600, one across ``clk_core`` and ``clk_nand``).
 
 Changes
 -------
@@ -34,8 +37,9 @@ Changes
 Cell assignment
 ---------------
 
-The first layouts failed on channel cells assigned to the wrong side, each
-seen in the placement's worst paths at ss (grade 2, ideal clocks):
+The first layouts of r51a failed on channel cells assigned to the wrong
+side, each seen in the placement's worst paths at ss (grade 2, ideal
+clocks):
 
 ==========================================  ========  ========  ==========================================
 rule for a channel port's logic cells       clk_nand  recovery  cause
@@ -63,77 +67,84 @@ are all large (the enable of the beat registers' clock gates) had stayed
 unassigned, been kept out of every region and landed 1.2 mm from its
 channel; it now follows the drivers of its inputs.
 
-Figures of the last layout
---------------------------
+Figures
+-------
 
-At placement every class meets grade 2 with ideal clocks: ``clk_nand``
-+0.74 ns (write-pointer synchronizer to ``tx_read_word``), the crossings
-+3.45 ns, recovery +1.33 ns, ``clk_core`` +1.22 ns. The floorplan check
-finds the read stages at most 1,453 um of route from ``clk_nand``, the
-storage within the gap and the 150 um above it, the output buffers in the
-strip at most 264 um across from their pins, and the lowest ``clk_core``
-register at 657 um against the lowest directory clock pin at 268 um.
+At placement every class meets grade 2 with ideal clocks in r51b:
+``clk_nand`` +0.52 ns (write-pointer synchronizer to ``tx_read_word``),
+the crossings +3.09 ns, recovery +1.33 ns, ``clk_core`` +1.05 ns. The
+floorplan check passes all 139 rows: the read stages at most 1,448 um of
+route from ``clk_nand``, the storage within the gap and the 150 um above
+it, the output buffers in the strip at most 263 um across from their pins,
+the lowest ``clk_core`` register at 654 um against the lowest directory
+clock pin at 268 um.
 
-Placed tree at ss (``make clock-estimate``): the read stages arrive at
-2.04 to 2.07 ns before the balance, inside the strip's 1.76 to 2.41 ns, so
-the balance needs 17 cells and ``clk_nand`` spans 1.95 to 2.41 ns.
+On the placed tree at ss (``make clock-estimate``) the read stages arrive
+at 2.07 to 2.08 ns before the balance, inside the strip's 1.77 to 2.43 ns,
+so the balance needs 15 cells and ``clk_nand`` spans 1.97 to 2.42 ns.
 
-At global route the repair ends at +0.179 ns (``dfi_wrdata[10]``) with no
-failing endpoint. The router reports 1,788 gcell edges over capacity,
-729 gcells in the picture, mostly among the framers as before, and
-detailed routing ends with no violation. The ECO ends at +0.090 ns setup
-at ss and +0.082 ns hold at ff on the flow's extraction, with no slew
-violation.
+At global route the repair ends at +0.160 ns (``dfi_rddata_en``) with no
+failing endpoint; the router's congestion total is 805 (1,788 in r51a),
+the tightest area (106%) just above the read-stage box, and detailed
+routing ends with no violation. The ECO ends at +0.108 ns setup at ss and
++0.093 ns hold at ff on the flow's extraction, with one clock pin over its
+slew limit (below).
 
-Clock report (``make clock-report``), ss, func:
-
-========  =======  ==============  ======  ===========  =======
-tree      sinks    arrival ns      skew    tree slew    result
-========  =======  ==============  ======  ===========  =======
-clk_core  7,447    2.779 to 3.329  0.550   484 ps       over
-clk_nand  1,496    1.991 to 2.486  0.495   314 ps       pass
-clk_ctl   475      2.612 to 3.143  0.531   292 ps       pass
-========  =======  ==============  ======  ===========  =======
-
-``clk_nand`` in shift: 4.246 to 4.741 ns (skew 0.495 ns). Its read stages
-land at 2.128 to 2.166 ns and the strip at 1.991 to 2.486 ns. The
-``clk_core`` row fails insertion: its latest sink is an outbound storage
-register of channel 1 at 3.329 ns, behind a far run with two repeaters,
-where release 4.1's latest was a tracker register at 3.221 ns.
+=========================================  =================  =================
+figure (ss unless named)                   r51a               r51b
+=========================================  =================  =================
+``clk_nand`` routed, func                  1.991 to 2.486     1.989 to 2.475
+``clk_nand`` skew, func / shift            0.495 / 0.495      0.486 / 0.486
+read stages routed                         2.128 to 2.166     2.116 to 2.148
+``clk_nand`` clock-path slew               314 ps             286 ps
+``clk_core`` routed                        2.779 to 3.329     2.675 to 3.388
+``clk_core`` skew, clock-path slew         0.550, 484 ps      0.713, 551 ps
+grade 2 setup / hold (sign-off)            +0.023 / +0.083    +0.208 / +0.091
+grade 1 setup / hold (sign-off)            +0.170 / +0.083    +0.208 / +0.091
+standard cells (um2)                       550,811            551,778
+=========================================  =================  =================
 
 Grade 2 sign-off timing (``signoff run signoff/vault_engine_sg2.toml
---only timing``): parasitics, corners, electrical, slack, exceptions,
-constrained, clocks and sdc pass, setup +0.023 ns and hold +0.083 ns.
-Worst path of each class at ss in func, from sign-off's own report:
+--only timing``) on r51b passes parasitics, corners, electrical, slack,
+exceptions, constrained, clocks and sdc. Worst path of each class at ss in
+func, from sign-off's report:
 
 ====================  =========  =========  ===================================================
 class                 endpoints  worst ns   path
 ====================  =========  =========  ===================================================
-clk_nand to clk_core  176        +2.919     inbound storage to ``rx_word_held``
-clk_core to clk_nand  168        +3.385     ``core_side_reset`` to the core-ready synchronizer
-clk_nand internal     2,846      +0.846     write-pointer synchronizer to ``tx_read_word``
-``ch_*`` inputs       108        +0.023     ``ch_rx_valid[2]`` to ``rx_beat_data[9]``
-``ch_*`` outputs      76         +2.615     ``ch_tx_data[9]``
-clk_nand recovery     572        +0.892     channel 3's nand reset to ``tx_sent[2]``
+clk_nand to clk_core  176        +2.765     inbound storage to ``rx_word_held``
+clk_core to clk_nand  168        +3.175     ``core_side_reset`` to the core-ready synchronizer
+clk_nand internal     2,846      +0.952     ``rx_low_valid`` to ``rx_room``
+``ch_*`` inputs       108        +0.836     ``ch_rx_valid[0]`` to ``rx_beat_data[6]``
+``ch_*`` outputs      76         +2.535     ``ch_tx_data[50]``
+clk_nand recovery     572        +0.973     channel 0's nand reset to ``tx_sent[3]``
 ====================  =========  =========  ===================================================
 
 Grade 1 on the same database (``signoff run signoff/vault_engine.toml
---only timing``) passes the same eight checks, setup +0.170 ns (a DFI
-output, as at grade 2 in ``clk_core``) and hold +0.083 ns; its
-``clk_nand`` classes keep 1.4 to 5.9 ns, the ``ch_*`` inputs +1.448 ns.
+--only timing``) passes the same eight checks; its ``clk_nand`` classes
+keep +1.0 to +5.7 ns, the ``ch_*`` inputs +2.261 ns. Both grades' worst
+setup path is a DFI output of ``clk_core``.
+
+The clock report fails ``clk_core`` in r51b on insertion, skew and
+clock-path slew. Its latest sink is ``u_directory_3``'s ``clk1`` at
+3.388 ns, on a far run of three repeaters whose second drives 1,021 um
+of wire (0.612 ns, 551 ps of slew at the next repeater), and behind a
+clkbuf_4 that the balance put ahead of the pin. In r47 the same tree on
+release 4.1's floorplan gave 2.621 to 3.171 ns.
 
 Open
 ----
 
-- ``clk_core`` insertion: 3.329 ns against 3.0 ns, 0.11 ns later than
-  release 4.1, at the outbound storage.
-- The grade 2 ``ch_*`` inputs keep 0.023 ns: ``ch_rx_valid`` fans out to
-  the 18 enables of the receive beat register.
-- The scan chains of the release, which need the chain-crossing rule.
+- ``clk_core`` on this floorplan: insertion 3.388 ns, skew 0.713 ns and
+  551 ps of clock-path slew at ss, all over their limits. Whether the
+  read-stage box, which lies on the far runs' way down the channel and
+  under the tightest gcells, lengthens that run was not measured.
+- The scan chains of r51a were not the release's; r51b has them, but the
+  shift simulation and scan checks of sign-off were not run here.
 - Equivalence of the placed netlist (``make equivalence``) ends
-  inconclusive: 68 points differ on an unknown bit of the reference,
-  beside the beat data registers (``ch_tx_data``). The output buffer has
-  three entries behind a two-bit read pointer, so its read mux has an
-  undefined fourth input in the RTL. The layout does not change logic, and
-  this is left to the RTL.
+  inconclusive in both layouts: 68 points differ on an unknown bit of the
+  reference, at the beat data registers (``ch_tx_data``). The output
+  buffer has three entries behind a two-bit read pointer, so the RTL's
+  read of entry 3 is undefined. The layout does not change logic, and this
+  is left to the RTL.
 - Not run: the bench, DRC, LVS, IR drop, power and the rest of sign-off.
