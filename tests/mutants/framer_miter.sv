@@ -25,7 +25,8 @@ module framer_miter #(
   input logic [1:0]   write_beat_tag,
   input logic         channel_reset,
   input logic         tx_ready,
-  input logic [3:0]   tx_read_count,
+  input logic [3:0]   tx_free_count,
+  input logic [3:0]   tx_sent_count,
   input logic [31:0]  rx_word,
   input logic         rx_last,
   input logic         rx_valid
@@ -54,8 +55,8 @@ module framer_miter #(
     .write_line_ready (OUT[92]), .write_line_index (OUT[97:93]), .write_beat_request (write_beat_request), \
     .write_beat_tag (write_beat_tag), .write_beat_data (OUT[225:98]), .write_beat_poison (OUT[226]), \
     .channel_reset (channel_reset), .tx_word (OUT[258:227]), .tx_last (OUT[259]), .tx_valid (OUT[260]), \
-    .tx_ready (tx_ready), .tx_read_count (tx_read_count), .rx_word (rx_word), .rx_last (rx_last), \
-    .rx_valid (rx_valid), .rx_ready (OUT[261]), .rx_page_release (OUT[262])
+    .tx_ready (tx_ready), .tx_free_count (tx_free_count), .tx_sent_count (tx_sent_count), \
+    .rx_word (rx_word), .rx_last (rx_last), .rx_valid (rx_valid), .rx_ready (OUT[261]), .rx_page_release (OUT[262])
 
   page_framer #(.FRAMER_INDEX (FRAMER_INDEX)) original (`FRAMER_PORTS(original_out, original_crc_ok));
   page_framer_mutant #(.FRAMER_INDEX (FRAMER_INDEX)) mutant (`FRAMER_PORTS(mutant_out, mutant_crc_ok));

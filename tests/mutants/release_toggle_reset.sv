@@ -22,9 +22,9 @@ module release_toggle_reset (
   channel_port u_channel (
     .clk_core (clk_core), .clk_nand (clk_nand), .rst_core_n (rst_core_n), .rst_nand_n (rst_nand_n),
     .test_mode (1'b0), .scan_en (1'b0), .tx_word (tx_word), .tx_last (tx_last), .tx_valid (tx_valid),
-    .tx_ready (), .tx_read_count (), .rx_word (), .rx_last (rx_last), .rx_valid (rx_valid), .rx_ready (rx_ready),
-    .rx_page_release (rx_page_release), .core_side_reset (core_side_reset), .ch_tx_data (), .ch_tx_valid (),
-    .ch_tx_last (), .ch_tx_ready (ch_tx_ready), .ch_rx_data (ch_rx_data), .ch_rx_valid (ch_rx_valid),
+    .tx_ready (), .tx_free_count (), .tx_sent_count (), .rx_word (), .rx_last (rx_last), .rx_valid (rx_valid),
+    .rx_ready (rx_ready), .rx_page_release (rx_page_release), .core_side_reset (core_side_reset), .ch_tx_data (),
+    .ch_tx_valid (), .ch_tx_last (), .ch_tx_ready (ch_tx_ready), .ch_rx_data (ch_rx_data), .ch_rx_valid (ch_rx_valid),
     .ch_rx_last (ch_rx_last), .ch_rx_ready ()
   );
 
@@ -64,7 +64,8 @@ module release_toggle_reset (
     end else begin
       synchronizer_order: assert ((!u_channel.u_nand_side_reset.stage2 || u_channel.u_nand_side_reset.stage1)
                                   && (!u_channel.u_core_side_reset.stage2 || u_channel.u_core_side_reset.stage1));
-      receive_empty: assert (!nand_reset || (!write_seen && u_channel.u_rx_fifo.fetch_pointer == 3'd0 && !last_taken));
+      receive_empty: assert (!nand_reset || (!write_seen && u_channel.u_rx_fifo.fetch_pointer == 3'd0 && !u_channel.rx_valid
+                                             && !last_taken));
       toggle_low: assert (!nand_reset || !u_channel.rx_release_toggle);
     end
   end
