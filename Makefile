@@ -948,7 +948,7 @@ ci: check-grade-designs place check-floorplan equivalence early
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 # SURVIVING MUTANTS
-# Proofs that six surviving mutants of the sign-off draw leave the ports
+# Proofs that seven surviving mutants of the sign-off draw leave the ports
 # unchanged under the interface's rules (tests/mutants), each on the unit
 # that holds it with the unit's inputs held to those rules.
 # test-mutant-survivors checks that each proof rejects a changed design that
@@ -957,10 +957,11 @@ ci: check-grade-designs place check-floorplan equivalence early
 # which the interface leaves free.
 MUTANT_BUILD  ?= $(BUILD)/mutants
 MUTANT_PROOFS := rx_pos_saturation rx_crc_ok_channel_reset rx_crc_ok_use uncorrectable_count_reset \
-  release_toggle_reset release_sync_stage1_reset page_start_in_progress beat_full_early
+  release_toggle_reset release_sync_stage1_reset nand_side_stage1_reset page_start_in_progress beat_full_early
 MUTANT_CASES  := rx_pos_saturation:rx_pos_saturation_516 rx_crc_ok_channel_reset:rx_crc_ok_stale \
   rx_crc_ok_use:crc_flag_unheld uncorrectable_count_reset:uncorrectable_count_held \
   release_toggle_reset:release_toggle_unreset release_sync_stage1_reset:release_sync_stage1_set \
+  nand_side_stage1_reset:core_ready_unheld \
   page_start_in_progress:page_kind_from_bus beat_full_early:beat_full_never
 
 .PHONY: mutant-survivors test-mutant-survivors mutant-equivalence
@@ -999,6 +1000,7 @@ MUTANT_UNITS := \
   beat_full_early:page_framer:clk:rst_n=0:scan_en=0:FRAMER_INDEX=0: \
   uncorrectable_count_reset:line_datapath:clk:rst_n=0:scan_en=0:: \
   release_sync_stage1_reset:channel_port:clk_core,clk_nand:rst_core_n=0,rst_nand_n=0:scan_en=0,test_mode=0::RELEASE_STAGE1_RESET=0 \
+  nand_side_stage1_reset:channel_port:clk_core,clk_nand:rst_core_n=0,rst_nand_n=0:scan_en=0,test_mode=0::NAND_STAGE1_RESET=0 \
   page_start_in_progress:page_framer:clk:rst_n=0:scan_en=0:FRAMER_INDEX=1: \
   rx_pos_saturation:page_framer:clk:rst_n=0:scan_en=0:FRAMER_INDEX=0: \
   rx_crc_ok_channel_reset:page_framer:clk:rst_n=0:scan_en=0:FRAMER_INDEX=1:
