@@ -834,26 +834,48 @@ only the control registers' report and ID, so its draw is release 3.1's: the
 same 51 mutants with the same changes, one in vault control (94) set aside
 by sign-off's own rule and redrawn as before, and only the line numbers in
 ``ctl_regs`` moved. No mutant of the draw falls in the new report bits.
+Release 4.1 has the same counts and survivors.
+
+Release 5.0 rebuilds the channel port, splits the framer's read count into
+free and sent counts and changes the top, so its draw moves where their
+text changed. Two new survivors come with it, and both are proved below:
+
+- 14 is the same change as in release 4.1, ``stage1`` of channel 0's
+  nand-side reset synchronizer never reset. Release 4.1's ``regs`` run
+  caught it through the reset rule on ``ch_rx_ready``, which the new
+  core-ready hold keeps in release 5.0 whatever the nand half's
+  synchronizer does.
+- 29 is drawn anew. Release 4.1's 29 was the sent match in framer 0,
+  whose text the sent count changed, and the draw now falls on framer 0's
+  receive position.
+
+Neither needs a bench change, so both benches and their run times stay as
+they are. Sign-off again sets one control mutant in vault control aside
+(95) and redraws it.
 
 .. list-table:: Mutants caught, from ``signoff run --only mutants``
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - benches
      - release 3.1 (r38)
      - release 4.0, 3.1's bench
      - release 4.0 (r40, r42)
+     - release 5.0
    * - all modules, main and test-mode bench
      - 25 of 30
      - 25 of 30
      - 25 of 30
+     - 23 of 30
    * - all modules, main bench alone
      - 23 of 30
      - 23 of 30
      - 24 of 30
+     - 22 of 30
    * - control logic, main bench alone
      - 17 of 20
      - 17 of 20
+     - 20 of 20
      - 20 of 20
 
 Sign-off counts the test-mode bench only outside a release. In release
@@ -869,8 +891,12 @@ enable inverted, clk_ctl's mux input stuck at 0). In a draw with another
 seed the ``limits`` run alone caught three more there (shift select stuck
 at 1, B2 inverted, the latch's clock stuck at 0).
 
-Every survivor of release 3.1's draw is listed below with what it changes
-at the ports.
+Every survivor of the draws of releases 3.1 and 5.0 is listed below with
+what it changes at the ports. Mutants 0, 1, 15, 18 and 25 keep their
+numbers and changes in both draws, 14 and 29 survive in release 5.0 only,
+and the control mutants 92, 95 and 106 are release 3.1's (release 5.0
+draws other mutants under those numbers and catches them or sets them
+aside).
 
 .. list-table::
    :header-rows: 1
@@ -888,6 +914,11 @@ at the ports.
      - framer 0's occupancy flag of beat 3 set by beat 1
      - none under the interface's rules
      - proof ``beat_full_early``
+   * - 14
+     - ``stage1`` of channel 0's nand-side reset synchronizer never reset
+       (release 5.0)
+     - none while ``clk_nand`` is faster than ``clk_core``
+     - proof ``nand_side_stage1_reset``
    * - 15
      - ``uncorrectable_count_inc`` never reset
      - none for a reset of the minimum length
@@ -900,6 +931,11 @@ at the ports.
      - framer 1's ``page_start`` with ``page_in_progress`` inverted
      - none under the interface's rules
      - proof ``page_start_in_progress``
+   * - 29
+     - framer 0's ``rx_pos`` bit 8 inverted in the saturation compare
+       (release 5.0)
+     - none
+     - proof ``rx_pos_saturation``
    * - 92
      - framer 3's ``rx_page_release`` stuck at 1
      - ``ch_rx_ready[3]`` rises while channel 3 holds a page
@@ -924,27 +960,36 @@ applied to a copy of the RTL. The unit that holds it and the patched copy run
 side by side on the same inputs, from one arbitrary start state with the
 reset asserted, and the proof shows that their outputs never differ. Where
 that needs a rule on the unit's inputs, the harness assumes it, and the
-tables below say where the rule comes from. All eight proofs below pass on
-release 4.0's RTL, though only four of their mutants are in its draw.
-None of the units that they cover changed in release 4.0, and the reader of
-``uncorrectable_count_inc`` in ``ctl_regs`` keeps its reset.
+tables below say where the rule comes from. All nine proofs below pass on
+release 5.0's RTL, and six of their mutants are in its draw (1, 14, 15, 18,
+25 and 29). The reader of ``uncorrectable_count_inc`` in ``ctl_regs`` keeps
+its reset.
+
+Release 5.0 replaced the read count between the framer and the channel
+port by a free count and a sent count. Five of release 4.0's proofs then
+stopped at elaboration on the old port, so their harnesses now take the
+two counts. The channel port also registers the receive word on
+``clk_core`` now, and ``release_toggle_reset`` closes only with that
+register held empty while the clk_nand half is in reset, which its
+invariant now states.
 
 ``make mutant-survivors`` runs every proof and fails unless all of them
 pass. ``make test-mutant-survivors`` runs each proof once more on a patch in
 ``tests/cases`` that does change the ports, and fails unless every proof
 rejects its patch. On release 3.0's RTL and again on release 4.0's, every
-one of the eight rejected its patch.
+one of the eight rejected its patch, and on release 5.0's every one of the
+nine.
 
 Proofs
 ------
 
 The equivalence checker was tried first on every survivor, unit against
 patched unit from a reset of 8 clock ticks with free inputs after it. It
-reports a difference or no answer for five (listed at the end of this
+reports a difference or no answer for six (listed at the end of this
 section), because a difference is reachable once the inputs break a rule
 that it has no way to hold. It proved the rx position mutant once, with 4
 threads in 35 s, but stopped undecided on the same job with 2 and 3 threads
-after about 550 s, so that one is not counted as proved by it. All six are
+after about 550 s, so that one is not counted as proved by it. All seven are
 proved with SymbiYosys by k-induction (yosys-smtbmc and z3), with the clocks
 as free inputs. Besides the outputs, each harness asserts a relation between
 the two copies' registers that makes the induction close. The SRAM macro is
@@ -964,7 +1009,7 @@ proof checks that both macros see the same writes and reads.
      - the two framers have equal outputs. The design's position stays at
        or below 517, and the copy's is equal to it or both have stopped.
      - none
-     - passes, depth 2, in 76 s
+     - passes, depth 2, in 76 s (87 s on release 5.0)
    * - framer 1's ``rx_crc_ok`` not cleared by a channel reset
        (``rx_crc_ok_channel_reset``)
      - the two framers have equal outputs, apart from ``rx_crc_ok``, which
@@ -987,6 +1032,16 @@ proof checks that both macros see the same writes and reads.
      - a framer releases a page only after taking its last word, a reset
        covers two ``clk_nand`` edges
      - both pass, depth 12 and 8
+   * - ``stage1`` of channel 0's nand-side reset synchronizer never reset
+       (``nand_side_stage1_reset``)
+     - the two channel ports have equal outputs. The copy's clk_nand half
+       leaves reset one edge early and takes one step from its reset state
+       ahead of the design, in which only the room flag behind
+       ``ch_rx_ready`` moves. Until its third edge after the reset the
+       core half holds every register that the clk_nand half samples at
+       its reset value.
+     - ``clk_nand`` rises at least once between two ``clk_core`` edges
+     - passes, depth 8, in 6 s
    * - framer 1's ``page_start`` with ``page_in_progress`` inverted
        (``page_start_in_progress``)
      - the two framers have equal outputs, and equal page kinds outside the
@@ -1002,7 +1057,7 @@ proof checks that both macros see the same writes and reads.
        cycle n.
      - whole lines, lines of one framer 16 cycles apart, no accepted beat
        after a dropped one, at most 32 lines in flight
-     - passes, depth 4, in 19 to 30 minutes
+     - passes, depth 4, in 17 to 30 minutes
 
 The rules come from the RTL that drives each unit and from the interface
 specification:
@@ -1027,6 +1082,19 @@ specification:
   After a channel reset it starts no read until ``sequencer_idle``, which
   waits for ``read_busy`` to fall. It issues a read only on a framer's
   credit, and a framer has 32.
+- ``clk_nand`` runs at 10 ns (7.5 ns at grade 2) and ``clk_core`` at
+  13.333 ns (interface specification, Clocks and resets), so ``clk_nand``
+  rises at least once between two ``clk_core`` edges. Both halves of a
+  channel port leave reset when the later reset pin rises. The clk_nand
+  half leaves at its second edge, before the third ``clk_core`` edge, which
+  is the first at which the core half can move the core-ready flag, a FIFO
+  pointer or the release toggle. The copy leaves at the first edge, and
+  the core-ready hold keeps ``ch_rx_ready`` as in the design. Without the
+  rule the solver puts three ``clk_core`` edges ahead of the first
+  ``clk_nand`` edge, and the copy's ``ch_rx_ready`` rises one ``clk_nand``
+  cycle early. This proof needs no reset length. Whatever the copy's
+  ``stage1`` holds when a reset ends, its clk_nand half leaves at the first
+  or the second edge.
 
 The proofs and the equivalence checker run in functional mode, with
 ``scan_en`` and ``test_mode`` low where the unit has them. The beat proof
@@ -1062,6 +1130,12 @@ Seen to fail
    * - ``release_sync_stage1_reset``
      - ``stage1`` is set, not cleared, by the reset
      - counterexample at step 4 (``first_stage``)
+   * - ``nand_side_stage1_reset``
+     - the same mutant with ``ch_rx_ready`` not held for the core half, as
+       in release 4.1
+     - counterexample at step 6 (``outputs``): the copy's ``ch_rx_ready``
+       rises with the fall of the core half's reset flag, where the
+       design's waits for the core-ready synchronizer
    * - ``page_start_in_progress``
      - framer 1 takes the page kind from the open bus
      - induction fails on ``related``
@@ -1091,7 +1165,9 @@ sequencer and the DRAM timing together, and we have not run one. The
 equivalence checker finds ``dfi_address`` different, as expected.
 
 The equivalence checker on each survivor (``make mutant-equivalence``), unit
-against the patched unit from a reset of 8 ticks:
+against the patched unit from a reset of 8 ticks. On release 5.0's RTL only
+``nand_side_stage1_reset`` was run, and the other answers are from earlier
+releases.
 
 .. list-table::
    :header-rows: 1
@@ -1110,6 +1186,9 @@ against the patched unit from a reset of 8 ticks:
      - ``line_datapath``
      - not equivalent, ``uncorrectable_count_inc`` in a later reset
    * - ``release_sync_stage1_reset``
+     - ``channel_port``
+     - not equivalent, ``ch_rx_ready``
+   * - ``nand_side_stage1_reset``
      - ``channel_port``
      - not equivalent, ``ch_rx_ready``
    * - ``page_start_in_progress``
