@@ -12,7 +12,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route eco final gds clock-report dfi-paths clock-wires test-clock-report reset-noise test-reset-noise picture signoff \
   equivalence sim-capture sim-reset model \
-  check-floorplan early ci clean-layout
+  check-floorplan test-check-floorplan early ci clean-layout
 all: place
 
 # FOLDERS
@@ -46,6 +46,15 @@ NAND_PERIOD  := $(shell python3 -c 'import json, sys; print(next(c["period_ns"] 
 
 LAYOUT_VARIABLES = DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(THREADS) RUN_SDC=$(abspath $(FLOW_SDC)) RUN_NETLIST=$(NETLIST) RUN_VIEWS=$(VIEWS)
+
+# FLOW SPEED GRADE
+# Synthesis and layout close against grade 2's constraints, the tighter of
+# the two on clk_nand, whatever GRADE picks for the measurements, and grade
+# 1 is timed on the same database.
+FLOW_GRADE := 2
+SYNTH_SETTINGS += grade $(FLOW_GRADE)
+LAYOUT_SETTINGS += grade $(FLOW_GRADE)
+run-synth run-floorplan run-place run-cts run-route run-eco run-final controller-trial clock-estimate: export SPEED_GRADE := $(FLOW_GRADE)
 
 # CONTENT STAMPS
 # A stage runs again only when the checksum of its inputs (files, and the
@@ -314,7 +323,7 @@ clock-estimate: cts
 	      $(call run_layout_script,scripts/clock_estimate.tcl,$(CLOCK_ESTIMATE)/$${database}_$$mode.log); \
 	  done; \
 	done
-	@head -12 $(CLOCK_ESTIMATE)/4_1_unbalanced_func.txt $(CLOCK_ESTIMATE)/4_cts_func.txt $(CLOCK_ESTIMATE)/4_cts_capture.txt
+	@head -15 $(CLOCK_ESTIMATE)/4_1_unbalanced_func.txt $(CLOCK_ESTIMATE)/4_cts_func.txt $(CLOCK_ESTIMATE)/4_cts_capture.txt
 
 # The same on the global routes of the balanced tree, which show the
 # detours that the placed estimate cannot see. Global routing runs here
@@ -743,6 +752,17 @@ check-floorplan: place
 	  grep -h "^FAIL\|^OPEN\|checks," $(BUILD)/check_$$stage.log || tail -20 $(BUILD)/check_$$stage.log; \
 	done; \
 	exit $$status
+
+# The check on a placement whose channel ports break the placement rules:
+# it must fail on the read stages, the output buffers and the southern
+# limit of clk_core.
+test-check-floorplan: place
+	@if $(MAKE) --no-print-directory check-floorplan CHECK_EDIT=tests/cases/floorplan_channel_bad.tcl \
+	    > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	  echo "the floorplan check passed tests/cases/floorplan_channel_bad.tcl"; exit 1; \
+	fi; \
+	grep "^FAIL   channel read_stages\|^FAIL   channel output_buffers\|^FAIL   clk_core south_limit" $(BUILD)/check_place.log; \
+	test $$(grep -c "^FAIL   channel read_stages\|^FAIL   channel output_buffers\|^FAIL   clk_core south_limit" $(BUILD)/check_place.log) -eq 3
 
 # The scan check must refuse a chain that crosses domains without its
 # lockup latch, and a crossing where per-domain chains fit. Both cases need a

@@ -313,6 +313,7 @@ foreach kind {output input} {
     $kind [llength $leaves] $resized $cells [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
     [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]]
 }
+
 balance_domain clk_nand [domain_nets u_nand_clock]
 set ctl_mean [balance_domain clk_ctl [driven_net [$block findInst u_ctl_clock.u_cell]]]
 

@@ -524,6 +524,24 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 521,401 (final database count)
+   * - r51a
+     - 6ff8fd1, chain bound 620
+     - timing at both grades on the final layout (grade 1 / grade 2)
+     - +0.170 / +0.023
+     - 0
+     - +0.083
+     - 1,788
+     - 0
+     - 550,811
+   * - r51b
+     - 4f0267c
+     - timing at both grades on the final layout (grade 1 / grade 2)
+     - +0.208 / +0.208
+     - 0
+     - +0.091
+     - 805
+     - 0
+     - 551,778
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -548,7 +566,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r43_ddr4_fix_layout.rst``, ``r44_release_4_1_attempt.rst``,
 ``r45_release_4_1.rst``, ``r46_grade_2_measurement.rst``,
 ``r47_clock_core_attempt.rst``, ``r48_grade_checks.rst``,
-``r49_scan_crossing_test.rst``, ``r50_scan_en_tree.rst``.
+``r49_scan_crossing_test.rst``, ``r50_scan_en_tree.rst``,
+``r51_channel_floorplan.rst``.
 ``signoff.csv`` holds the main figures of r45 for sign-off's record check,
 written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
