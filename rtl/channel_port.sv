@@ -176,7 +176,8 @@ module channel_port (
   logic [32:0] tx_entry;
   logic        tx_beat_clk;
 
-  assign tx_entry = tx_buffer_word[tx_buffer_read];
+  // The read pointer never holds 3, so the mux names each entry.
+  assign tx_entry = tx_buffer_read == 2'd2 ? tx_buffer_word[2] : tx_buffer_read == 2'd1 ? tx_buffer_word[1] : tx_buffer_word[0];
   assign tx_load = !ch_tx_valid || ch_tx_ready;
   assign tx_low_shown = ch_tx_valid && !tx_beat_high;
   assign tx_beat_waiting = tx_low_shown || !tx_buffer_empty;
