@@ -13,7 +13,7 @@ module channel_port (
   input  logic        tx_valid,
   output logic        tx_ready,
   output logic [3:0]  tx_free_count,
-  output logic [3:0]  tx_sent_count,
+  output logic [4:0]  tx_sent_count,
   output logic [31:0] rx_word,
   output logic        rx_last,
   output logic        rx_valid,
@@ -236,18 +236,18 @@ module channel_port (
   // counts as sent. The count moves at most once in two clk_nand cycles and
   // crosses in Gray code.
   logic       tx_high_taken;
-  logic [3:0] tx_sent;
-  logic [3:0] tx_sent_next;
-  logic [3:0] tx_sent_gray;
-  logic [3:0] tx_sent_gray_synced;
+  logic [4:0] tx_sent;
+  logic [4:0] tx_sent_next;
+  logic [4:0] tx_sent_gray;
+  logic [4:0] tx_sent_gray_synced;
 
-  assign tx_sent_next = tx_sent + 4'd1;
+  assign tx_sent_next = tx_sent + 5'd1;
 
   always_ff @(posedge clk_nand or negedge nand_rst_n) begin
     if (!nand_rst_n) begin
       tx_high_taken <= 1'b0;
-      tx_sent <= 4'd0;
-      tx_sent_gray <= 4'd0;
+      tx_sent <= 5'd0;
+      tx_sent_gray <= 5'd0;
     end else begin
       tx_high_taken <= ch_tx_valid && ch_tx_ready && tx_beat_high;
       if (tx_high_taken) begin
@@ -257,7 +257,7 @@ module channel_port (
     end
   end
 
-  for (genvar b = 0; b < 4; b++) begin : g_sent_sync
+  for (genvar b = 0; b < 5; b++) begin : g_sent_sync
     sync_cell u_sync (
       .clk      (clk_core),
       .rst_n    (core_rst_n),
@@ -267,7 +267,7 @@ module channel_port (
   end
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < 5; b++) begin
       tx_sent_count[b] = ^(tx_sent_gray_synced >> b);
     end
   end

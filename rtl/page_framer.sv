@@ -53,7 +53,7 @@ module page_framer #(
   output logic         tx_valid,
   input  logic         tx_ready,
   input  logic [3:0]   tx_free_count,
-  input  logic [3:0]   tx_sent_count,
+  input  logic [4:0]   tx_sent_count,
   input  logic [31:0]  rx_word,
   input  logic         rx_last,
   input  logic         rx_valid,
@@ -182,7 +182,7 @@ module page_framer #(
   logic [1:0] stream_phase;
   logic [1:0] header_word;
   logic [8:0] data_word;
-  logic [3:0] issued_count;
+  logic [4:0] issued_count;
   logic       fifo_full;
   logic [9:0] ring_fill;
   logic       ring_read_wrap;
@@ -196,7 +196,7 @@ module page_framer #(
   logic [2:0] issue_source;
 
   // The FIFO holds eight words, so it is full when the counts differ in the wrap bit only.
-  assign fifo_full = issued_count == {!tx_free_count[3], tx_free_count[2:0]};
+  assign fifo_full = issued_count[3:0] == {!tx_free_count[3], tx_free_count[2:0]};
   // Data pages read exactly 512 words, so the ring read pointer is the data word count and a wrap bit.
   assign ring_has_word = ring_fill != {ring_read_wrap, data_word};
   assign page_in_progress = stream_phase != PHASE_HEADER || header_word != 2'd0;
@@ -236,14 +236,14 @@ module page_framer #(
       stream_phase <= PHASE_HEADER;
       header_word <= 2'd0;
       data_word <= 9'd0;
-      issued_count <= 4'd0;
+      issued_count <= 5'd0;
     end else if (channel_reset) begin
       stream_phase <= PHASE_HEADER;
       header_word <= 2'd0;
       data_word <= 9'd0;
-      issued_count <= 4'd0;
+      issued_count <= 5'd0;
     end else if (stream_issue) begin
-      issued_count <= issued_count + 4'd1;
+      issued_count <= issued_count + 5'd1;
       case (stream_phase)
         PHASE_HEADER: begin
           header_word <= header_word + 2'd1;
@@ -399,26 +399,31 @@ module page_framer #(
 
   // PAGE SENT
   // Words enter the FIFO in issue order, so the CRC word has left once the sent count synchronized
-  // from the channel side reaches the issue count that followed it.
-  logic [3:0] sent_count;
+  // from the channel side has reached the issue count that followed it.
+  logic [4:0] sent_count;
+  logic [4:0] sent_distance;
   logic       sent_pending;
   logic       sent_match;
 
-  assign sent_match = sent_pending && tx_sent_count == sent_count;
+  // At most 13 words are between the issue and the pins, so the CRC word has
+  // left once the distance is no longer negative. A synchronized count can
+  // step past a value when its bits arrive apart.
+  assign sent_distance = tx_sent_count - sent_count;
+  assign sent_match = sent_pending && !sent_distance[4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sent_count <= 4'd0;
+      sent_count <= 5'd0;
       sent_pending <= 1'b0;
       page_sent <= 1'b0;
     end else if (channel_reset) begin
-      sent_count <= 4'd0;
+      sent_count <= 5'd0;
       sent_pending <= 1'b0;
       page_sent <= 1'b0;
     end else begin
       page_sent <= sent_match;
       if (stream_issue && stream_phase == PHASE_CRC) begin
-        sent_count <= issued_count + 4'd1;
+        sent_count <= issued_count + 5'd1;
         sent_pending <= 1'b1;
       end else if (sent_match) begin
         sent_pending <= 1'b0;

@@ -567,7 +567,7 @@ module vault_engine #(
     logic        tx_valid;
     logic        tx_ready;
     logic [3:0]  tx_free_count;
-    logic [3:0]  tx_sent_count;
+    logic [4:0]  tx_sent_count;
     logic [31:0] rx_word;
     logic        rx_last;
     logic        rx_valid;
