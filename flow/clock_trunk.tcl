@@ -278,9 +278,66 @@ proc clock_run {name x y to_x to_y input max_segment fork} {
       set point_y $to_y
     }
     set net [clock_buffer ${name}_$index $buffer $point_x $point_y $net]
+    hold_repeater [lindex [$net getITerms] 0]
     wide_clock_net $net
   }
   return $net
+}
+
+# A run's repeater is held where the run puts it, on the row and site there,
+# unless that spot lies on a macro, a tap or a repeater held before. Left to the
+# legalizer, a repeater meant for the packed gap above a directory macro went
+# 430 um along the run, its segment before grew to 1,021 um and reached
+# 0.55 ns of slew, and the macro's clock pin became the latest sink (r51).
+set ::held_cells [dict create]
+set ::macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend ::macro_boxes [$inst getBBox]
+  } elseif {[$inst isFixed]} {
+    set box [$inst getBBox]
+    dict lappend ::held_cells [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set ::row_orient [dict create]
+foreach row [[ord::get_db_block] getRows] {
+  dict set ::row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+proc hold_repeater {iterm} {
+  set inst [$iterm getInst]
+  set block [ord::get_db_block]
+  set row [lindex [$block getRows] 0]
+  set site [$row getSite]
+  set origin [$row getOrigin]
+  set pitch_x [$site getWidth]
+  set pitch_y [$site getHeight]
+  lassign [$inst getLocation] x y
+  set x [expr {[lindex $origin 0] + round(double($x - [lindex $origin 0]) / $pitch_x) * $pitch_x}]
+  set y [expr {[lindex $origin 1] + round(double($y - [lindex $origin 1]) / $pitch_y) * $pitch_y}]
+  set width [[$inst getMaster] getWidth]
+  if {![dict exists $::row_orient $y]} {
+    return
+  }
+  set margin [expr {round(10.0 * $::dbu)}]
+  foreach box $::macro_boxes {
+    if {$x + $width > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y + $pitch_y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      return
+    }
+  }
+  # Detailed placement pads every cell by a few sites on each side.
+  set pad [expr {2 * $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) * $pitch_x}]
+  if {[dict exists $::held_cells $y]} {
+    foreach span [dict get $::held_cells $y] {
+      lassign $span x0 x1
+      if {$x + $width + $pad > $x0 && $x < $x1 + $pad} {
+        return
+      }
+    }
+  }
+  $inst setLocation $x $y
+  $inst setOrient [dict get $::row_orient $y]
+  $inst setPlacementStatus FIRM
+  dict lappend ::held_cells $y [list $x [expr {$x + $width}]]
 }
 
 # CENTRE CHANNEL

@@ -11,6 +11,15 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_balance.tcl]
 detailed_placement
 
+# The runs' repeaters were held on their spots while the cells around them
+# were legalized. Released now, they move only off the taps they sit on.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [string match clk_*_repeater_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays that count from the mean clock arrival take a reference pin
 # once the tree stands, so the constraints are read again.
