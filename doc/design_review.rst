@@ -1406,3 +1406,60 @@ south buffer that the core side already counts as sent. The block frees
 the storage there but counts a word as sent only once its high half has
 left the pins, so a page with words in the buffer is never reported sent
 and the vault sends it again (specification, Channel ports).
+
+Release 5.0 as built
+====================
+
+The channel port, framer and FIFO RTL of release 5.0, its specification
+sections (Channel ports, Resets, Scan, the clock tree and the channel
+floorplan), the crossing declarations and constraints were given to one
+reviewer who had no part in them, with the requirements and the plan. The
+reviewer ran a testbench of the channel port alone at both grades with
+random arrivals and resets, and the timer on a routed database. U numbers
+are new.
+
+.. list-table:: Findings of the review of release 5.0 as built
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - The page-sent report compared the synchronized sent count with its
+       target for equality. At 7.5 ns each value stands for 15 ns against
+       13.333 ns between ``clk_core`` samples, so bits that arrive more
+       than 1.67 ns apart can hide a value, which the 7.5 ns crossing bound
+       allows (bit 0 at 7.0 ns and bit 1 at 1.8 ns skip value 5). A
+       manifest whose count is skipped is never reported, and the vault
+       stays in CLOSING. The routed database of the time had 0.46 ns of
+       spread, so it did not fail there.
+     - serious, latent
+     - The sent count and its target are five bits, and the report comes
+       once the count has reached the target (at most 13 words are
+       outstanding). The crossing constraints' comment says why no
+       equality is used.
+     - The twelve runs at both grades and the release run (all pages and
+       manifests reported).
+   * - U2
+     - The specification put ``ch_rx_ready`` two ``clk_nand`` edges after
+       the core half's reset flag falls. A trace at 7.5 ns shows it at the
+       third, and a clk_nand reset alone adds no edge, since it also
+       resets the core half.
+     - minor
+     - The latency table gives the third edge.
+     - The reviewer's trace.
+   * - U3
+     - The specification's scan table still gave the first plan (clk_nand
+       about 1,000 flops in two chains, 8,300 in all).
+     - minor
+     - The table gives release 4.1's and release 5.0's counts and the join.
+     - The scan step's count in every layout log.
+
+The reviewer checked the receive FIFO's level term (no overflow in 64
+random runs at both grades), the page gate after a last beat, the output
+buffer's credits and depth at one beat per cycle, the core-ready hold and
+its test-mode path, the ``ch_rx_valid`` to ``ch_rx_ready`` input path and
+the lockup latch's windows, and found them sound.

@@ -165,7 +165,14 @@ gave the causes).
   word sent. The beat data comes from the entries alone.
 - The sent count moves one cycle after a word's high half is taken at the
   pins, at most once in two ``clk_nand`` cycles, and crosses in Gray code.
-  The framer's page-sent report follows it.
+  The framer reports a page sent once the count has reached the issue
+  count after its CRC word. It does not compare for equality: at 7.5 ns a
+  value stands for 15 ns against 13.333 ns between samples, so bits that
+  arrive more than 1.67 ns apart could let the synchronizer step past
+  it. At most 13 words lie between the issue and the pins (eight in the
+  FIFO and its issue stages, one in the read register, three in the
+  buffer, one on the pins), so a five-bit count tells reached from not
+  yet.
 
 The buffer depth follows from the credit round trip. The entry of word k is
 freed at the edge that takes its high half into the beat register (e0).
@@ -212,8 +219,8 @@ buffer receives a word only after the core half has written it.
    * - inbound
      - one ``clk_core`` cycle more from the FIFO word to the framer
    * - ``ch_rx_ready`` after reset
-     - two ``clk_nand`` edges after the core half's reset flag falls
-       (one more edge for the level term after a clk_nand reset alone)
+     - at the third ``clk_nand`` edge after the core half's reset flag
+       falls (two for the synchronizer, one for the ready flop)
 
 The interface leaves these latencies open, and neither changes the vault's
 rate.
@@ -1488,24 +1495,27 @@ from one domain into another, through a lockup latch at the boundary, and
 the total must then fit 16 chains of 600 (9,600 flops). No chain, and no
 segment ahead of a lockup latch, ends on the first stage of a synchronizer.
 
-The planned flops at ``NUM_CHANNELS`` = 4 are about 8,300: DFI 340, staging
-banks 2,048, channel FIFOs 1,900, framers 1,000 plus 640 for the restore
-header and CRC, datapath 700, control and registers 1,700. By domain:
+The planned flops at ``NUM_CHANNELS`` = 4 were about 8,300: DFI 340,
+staging banks 2,048, channel FIFOs 1,900, framers 1,000 plus 640 for the
+restore header and CRC, datapath 700, control and registers 1,700. Release
+5.0's channel ports add the outbound read stages, output buffers and sent
+counts on ``clk_nand`` and the inbound word registers and sent-count
+synchronizers on ``clk_core``. Counted from the grade 2 netlist:
 
-==========  ==============  ======
-domain      flops (plan)    chains
-==========  ==============  ======
-clk_core    about 6,850     12
-clk_nand    about 1,000     2
-clk_ctl     about 480       1
-total       about 8,300     15
-==========  ==============  ======
+==========  =====================  ======================  ===========
+domain      flops (release 4.1)    flops (release 5.0)     chains
+==========  =====================  ======================  ===========
+clk_core    7,261                  7,447                   13 alone
+clk_nand    968                    1,504                   3 alone
+clk_ctl     475                    475                     1
+total       8,704                  9,426                   16 (17 alone)
+==========  =====================  ======================  ===========
 
-The clk_nand count is the receive FIFO storage (written on ``clk_nand``) and
-the nand halves' pointers and serializers. The receive FIFOs are four words
-deep, against eight for transmit, so that clk_nand fits two chains. With
-eight words it needs three, which leaves too few for clk_core. Two chains
-for clk_nand and one for clk_ctl leave 13 for clk_core, up to 7,800 flops.
+By domain alone release 5.0 needs 13 + 3 + 1 = 17 chains, so the scan
+step joins clk_core and clk_nand into 15 chains, one of them across the
+join, and clk_ctl keeps one. The 9,426 flops leave 174 of the 9,600
+places. The receive FIFOs stay four words deep, since eight would add 528
+clk_nand flops and no longer fit.
 
 The counts that bind are the flow's. The scan step counts the flops of each
 domain and gives each ``ceil(flops / 600)`` chains. If they need more than
