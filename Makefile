@@ -766,8 +766,8 @@ test-check-floorplan: place
 
 # The scan check must refuse a chain that crosses domains without its
 # lockup latch, and a crossing where per-domain chains fit. Both cases need a
-# placement with a crossing chain (SCAN_MAX_LENGTH=550 on the present RTL);
-# the second judges it at the specification's 600.
+# placement with a crossing chain, which release 5.0's flops give at 600; the
+# second judges it at 650, where per-domain chains fit 16.
 SCAN_CHECK_TEST := $(BUILD)/scan_check_test
 
 .PHONY: test-check-scan
@@ -776,7 +776,7 @@ test-check-scan: place
 	@status=0; \
 	for case in lockup_removed crossing_unneeded; do \
 	  if [ $$case = lockup_removed ]; then edit=$(abspath tests/cases/scan_lockup_removed.tcl); bound=$(SCAN_MAX_LENGTH); \
-	    reason="without a lockup latch"; else edit=; bound=600; reason="^FAIL   scan_crossing"; fi; \
+	    reason="without a lockup latch"; else edit=; bound=650; reason="^FAIL   scan_crossing"; fi; \
 	  log=$(SCAN_CHECK_TEST)/$$case.log; rm -f $$log $(SCAN_CHECK_TEST)/$$case.rpt; \
 	  if ( status=0; FLOW_CONFIG=$(abspath $(CHECK_CONFIG)) CHECK_EDIT=$$edit CHECK_STAGE=place \
 	      CHECK_ODB=$(RESULTS)/3_place.odb CHECK_PENDING=$(abspath $(CHECK_PENDING)) CHECK_CHAINS=$(PLACED)/scan_chains.txt \
@@ -1051,7 +1051,7 @@ early: place
 	signoff run signoff/$(TOP).toml --early $(PLACED)/$(TOP).def
 
 # CONTINUOUS INTEGRATION
-ci: check-grade-designs place check-floorplan equivalence early
+ci: check-grade-designs place check-floorplan test-check-scan equivalence early
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 # SURVIVING MUTANTS

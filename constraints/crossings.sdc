@@ -1,6 +1,7 @@
 # CLK_CORE AND CLK_NAND
 # Every path between the two goes through a channel FIFO's Gray pointers, its words qualified by them, or a two-flop synchronizer.
 # The bound is the shorter period, so a Gray pointer is never overtaken by its next value.
+# The page-sent report does not need to see every value of the sent count, which a bit skew could hide.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] -to [get_clocks clk_nand]
 # Same bound from the nand side.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_nand] -to [get_clocks clk_core]

@@ -15,7 +15,7 @@ module channel_miter (
   input logic        ch_rx_last
 );
 
-  localparam int OUTPUT_BITS = 1 + 4 + 4 + 32 + 1 + 1 + 1 + 16 + 1 + 1 + 1;
+  localparam int OUTPUT_BITS = 1 + 4 + 5 + 32 + 1 + 1 + 1 + 16 + 1 + 1 + 1;
 
   logic [OUTPUT_BITS-1:0] original_out;
   logic [OUTPUT_BITS-1:0] mutant_out;
@@ -24,11 +24,11 @@ module channel_miter (
   `define CHANNEL_PORTS(OUT) \
     .clk_core (clk_core), .clk_nand (clk_nand), .rst_core_n (rst_core_n), .rst_nand_n (rst_nand_n), \
     .test_mode (1'b0), .scan_en (1'b0), .tx_word (tx_word), .tx_last (tx_last), .tx_valid (tx_valid), \
-    .tx_ready (OUT[0]), .tx_free_count (OUT[4:1]), .tx_sent_count (OUT[8:5]), .rx_word (OUT[40:9]), \
-    .rx_last (OUT[41]), .rx_valid (OUT[42]), .rx_ready (rx_ready), .rx_page_release (rx_page_release), \
-    .core_side_reset (OUT[43]), .ch_tx_data (OUT[59:44]), .ch_tx_valid (OUT[60]), .ch_tx_last (OUT[61]), \
+    .tx_ready (OUT[0]), .tx_free_count (OUT[4:1]), .tx_sent_count (OUT[9:5]), .rx_word (OUT[41:10]), \
+    .rx_last (OUT[42]), .rx_valid (OUT[43]), .rx_ready (rx_ready), .rx_page_release (rx_page_release), \
+    .core_side_reset (OUT[44]), .ch_tx_data (OUT[60:45]), .ch_tx_valid (OUT[61]), .ch_tx_last (OUT[62]), \
     .ch_tx_ready (ch_tx_ready), .ch_rx_data (ch_rx_data), .ch_rx_valid (ch_rx_valid), .ch_rx_last (ch_rx_last), \
-    .ch_rx_ready (OUT[62])
+    .ch_rx_ready (OUT[63])
 
   channel_port original (`CHANNEL_PORTS(original_out));
   channel_port_mutant #(.NAND_STAGE1_RESET (1'b0)) mutant (`CHANNEL_PORTS(mutant_out));
@@ -138,6 +138,7 @@ module channel_miter (
                    && `SYNC_SAME(u_rx_fifo.g_write_sync[2].u_sync)
                    && `SYNC_SAME(g_sent_sync[0].u_sync) && `SYNC_SAME(g_sent_sync[1].u_sync)
                    && `SYNC_SAME(g_sent_sync[2].u_sync) && `SYNC_SAME(g_sent_sync[3].u_sync)
+                   && `SYNC_SAME(g_sent_sync[4].u_sync)
                    && `SYNC_SAME(u_release_sync) && `SYNC_SAME(u_core_ready_sync);
 
   // every register but the nand half's reset synchronizer and the room flag

@@ -26,7 +26,7 @@ module framer_miter #(
   input logic         channel_reset,
   input logic         tx_ready,
   input logic [3:0]   tx_free_count,
-  input logic [3:0]   tx_sent_count,
+  input logic [4:0]   tx_sent_count,
   input logic [31:0]  rx_word,
   input logic         rx_last,
   input logic         rx_valid
