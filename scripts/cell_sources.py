@@ -108,6 +108,8 @@ CLASSES = [
     ("port buffers, own", r"port_buffer\d+", BUFFER, r"4_1_cts"),
     ("tree buffers", r"clk_(core|nand|ctl|shift)_\w+|clkbuf_(leaf_)?\d+_\w+", BUFFER, r"4_1_cts"),
     ("tree balance delays", r"clk_balance\d+", DELAY, r"4_1_cts"),
+    ("scan_en tree", r"scan_en_\w+", BUFFER, r"4_1_cts"),
+    ("scan lockup latches", r"scan_lockup_\d+_\d+", r"sky130_fd_sc_hd__dlxtn_\d+", r"3_3_place_gp"),
     ("tree buffers in place of a gate", r"clk_core_match_\d+", DELAY, r"4_1_cts"),
     ("clock gate copies", r".*_copy\d+", r"sky130_fd_sc_hd__sdlclkp_\d+", r"4_1_cts"),
     ("controller AND-OR copies", r".*_copy\d+", r"sky130_fd_sc_hd__a22o_\d+", r"4_1_cts"),
