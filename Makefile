@@ -218,7 +218,10 @@ ECO_CORNERS  := ss_100C_1v60:max ff_n40C_1v95:min
 # 0.25 ns and one takes only a shortfall of 0.2 ns or more. At 0.4 ns a
 # leaf 0.603 ns below the latest sink stayed unpadded (r37). The DFI
 # subtrees keep the arrival that the balance gave them.
-ECO_MODES    := clock_slew clock clock_again func slew slew_again shift capture slew_last
+ECO_MODES    := clock_slew clock clock_again func slew slew_again shift capture slew_last contacts
+# Cells whose own pin contact a router contact met, each with that contact
+# in the cell's frame (um): the last round keeps the router off it (r52).
+ECO_CONTACT_BLOCKS := u_sequencer.gap_write\\[1\\]$$_DFFE_PN1P_ 6.640 1.445 6.810 1.615
 ECO_CLOCK    := ECO_CLOCK_WINDOW=0.35
 ECO_VARIABLES = ECO_SDC=$(abspath constraints/func.sdc) ECO_SRAM_LIB=$(SRAM_LIB)
 # The slow corner's slew again in shift mode, on the SPEF of its functional
@@ -231,7 +234,7 @@ ECO_INPUTS = $(STAMPS)/route $(SDC_FILES) $(SRAM_LIB) flow/sdc_strict.tcl flow/p
   constraints/shift.sdc constraints/capture.sdc
 
 eco: route
-	$(call stage_if_changed,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(LAYOUT_SETTINGS) $(ECO_CORNERS) $(ECO_MODES) $(ECO_CLOCK) $(SYNTH_DONT_USE))
+	$(call stage_if_changed,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(LAYOUT_SETTINGS) $(ECO_CORNERS) $(ECO_MODES) $(ECO_CLOCK) $(ECO_CONTACT_BLOCKS) $(SYNTH_DONT_USE))
 	@cat $(ECO)/figures.txt
 
 run-eco:
@@ -245,7 +248,7 @@ run-eco:
 	input=$(RESULTS)/5_3_fillcell.odb; \
 	for mode in $(ECO_MODES); do \
 	  mkdir -p $(ECO)/$$mode; \
-	  sdc=$(abspath constraints)/$$mode.sdc; case $$mode in slew) sdc=$(abspath constraints/shift.sdc);; slew*|clock*) sdc=$(abspath constraints/func.sdc);; esac; \
+	  sdc=$(abspath constraints)/$$mode.sdc; case $$mode in slew) sdc=$(abspath constraints/shift.sdc);; slew*|clock*|contacts) sdc=$(abspath constraints/func.sdc);; esac; \
 	  spef=$(ECO)/before; \
 	  if [ $$input != $(RESULTS)/5_3_fillcell.odb ]; then \
 	    spef=$(ECO)/$$mode; \
@@ -257,6 +260,7 @@ run-eco:
 	  fi; \
 	  ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$(RESULTS)/5_4_eco_$$mode.odb ECO_SPEF_DIR=$$spef ECO_REPORTS=$(ECO)/$$mode \
 	    ECO_DONT_USE="$(SYNTH_DONT_USE) $(HOLD_DONT_USE)" ECO_SDC=$$sdc ECO_SRAM_LIB=$(SRAM_LIB) $(ECO_CLOCK) \
+	    ECO_CONTACT_BLOCKS='$(ECO_CONTACT_BLOCKS)' \
 	    $(call run_layout_script,flow/eco_repair.tcl,$(ECO)/repair_$$mode.log); \
 	  if [ -f $(RESULTS)/5_4_eco_$$mode.odb ]; then \
 	    input=$(RESULTS)/5_4_eco_$$mode.odb; \

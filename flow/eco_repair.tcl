@@ -307,6 +307,61 @@ if {$clock_round && $::env(ECO_MODE) ne "clock_slew"} {
   release_enable_latches
 }
 
+# CONTACTS
+# The router can land its contact on a pin across the cell's own contact
+# of that pin, and the merged cut breaks the deck's maximum contact length
+# (ct.1_b), which the router does not check (r52). Each entry of
+# ECO_CONTACT_BLOCKS names a cell and the cell's own contact as a box in
+# the cell's frame (um). The box is kept from the router on the contact
+# layer, and the nets on the cell's pins are routed again.
+if {$::env(ECO_MODE) eq "contacts"} {
+  set contact_layer [[ord::get_db_tech] findLayer mcon]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach {name x0 y0 x1 y1} $::env(ECO_CONTACT_BLOCKS) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 961 "contact block: no cell $name"
+    }
+    lassign [$inst getLocation] origin_x origin_y
+    set height [[$inst getMaster] getHeight]
+    set box_x0 [expr {$origin_x + round($x0 * $dbu)}]
+    set box_x1 [expr {$origin_x + round($x1 * $dbu)}]
+    switch [$inst getOrient] {
+      R0 {
+        set box_y0 [expr {$origin_y + round($y0 * $dbu)}]
+        set box_y1 [expr {$origin_y + round($y1 * $dbu)}]
+      }
+      MX {
+        set box_y0 [expr {$origin_y + $height - round($y1 * $dbu)}]
+        set box_y1 [expr {$origin_y + $height - round($y0 * $dbu)}]
+      }
+      default {
+        utl::error FLW 962 "contact block: $name stands in [$inst getOrient]"
+      }
+    }
+    odb::dbObstruction_create $block $contact_layer $box_x0 $box_y0 $box_x1 $box_y1
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set net_held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $net setDoNotTouch $net_held
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: [$net getName] on $name routed again, contact kept from [format {%.3f %.3f} [expr {$box_x0 / double($dbu)}] [expr {$box_y0 / double($dbu)}]]"
+    }
+    $inst setDoNotTouch $held
+  }
+}
+
 # SLEW, LOAD AND SETUP
 # Slew, load and setup in the functional round; the rounds in shift and
 # capture mode repair the hold misses that only those modes time, after the
@@ -386,7 +441,7 @@ if {$::env(ECO_MODE) eq "func" || [string match slew* $::env(ECO_MODE)]} {
 # Hold is judged on the extraction itself here, with a margin of 0.025 ns:
 # this extraction reads hold slack at ff 0.017 to 0.025 ns (p99) higher than
 # sign-off's, and its worst shift end 0.023 ns higher (r36).
-if {![string match slew* $::env(ECO_MODE)] && !$clock_round} {
+if {![string match slew* $::env(ECO_MODE)] && $::env(ECO_MODE) ne "contacts" && !$clock_round} {
   repair_timing -hold -hold_margin 0.025
 }
 
