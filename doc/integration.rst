@@ -11,11 +11,41 @@ power-fail detector. Test pins are on the east edge. The ports and registers
 are specified in the interface specification.
 
 Figures that change with each layout run name the run that made them.
-These notes describe release 4.1, the current release, whose figures come
-from run r45 (commit f1aa418). Releases 4.0 (433e154, r42), 3.1 (bd6013c,
+These notes describe release 5.0, whose figures come from run r53 (commit
+2259146). Release 4.1 (f1aa418, r45), release 4.0 (433e154, r42), 3.1 (bd6013c,
 r38), 3.0 (4bf042c, r34), 2.0 and 2.1 are built from their own commits (r25, ad98f5a, and r28,
 f07d9b7), and their notes are in those commits. None is signed off (see
 Known weaknesses).
+
+Release 5.0
+===========
+
+Release 5.0 adds speed grade 2, ``clk_nand`` at 7.5 ns (133 MHz), and
+signs one layout off at both grades. Its pins, outline, registers and ID
+(0x5645_0404) are release 4.1's. For the top, the flash side and test:
+
+- Grade 1 runs ``clk_nand`` at 10 ns, grade 2 at 7.5 ns. Every other clock
+  and budget is the same at both grades.
+- The ``ch_*`` budgets are 40% of the ``clk_nand`` period in and out: 4.0
+  ns at grade 1 and 3.0 ns at grade 2, counted from the mean arrival of
+  ``clk_nand`` at the port registers (Port timing). The crossing bound is
+  the shorter period, 10 ns or 7.5 ns, inside the block only.
+- A channel's outbound stream starts two ``clk_nand`` cycles later after
+  a word enters its FIFO (the read register and the output buffer by the
+  pins), and an inbound word reaches the framer one ``clk_core`` cycle
+  later. The interface leaves both latencies open, and the vault's rate is
+  unchanged: 197.9 MB/s per channel at grade 1 and 263.9 MB/s at grade 2.
+- ``ch_rx_ready`` stays low until the channel's core half has left reset,
+  at the third ``clk_nand`` edge after the core half's reset flag falls,
+  whatever the ratio of the two periods. Grade 2 meets the interface's
+  reset rule in every bench run.
+- Each grade has its own constraints and timing models (Hand-off views).
+  The GDS, abstract, netlists and SPEF are one set.
+- One scan chain crosses from ``clk_core`` into ``clk_nand`` through a
+  lockup latch, since the flops no longer fit 16 chains of one domain each
+  (9,426 flops). The chain description names its segments and latch.
+- ``scan_en`` reaches the two clock controllers through a buffer tree of
+  its own, so the lead left at their shift selects is no longer thin.
 
 Release 4.1
 ===========
@@ -106,7 +136,7 @@ region marks between rows 2 and 3 beside the tracker.
 
 .. BEGIN PIN POSITIONS
 
-Written by ``scripts/pin_table.py`` from the final DEF of run r45, commit f1aa418. Positions run
+Written by ``scripts/pin_table.py`` from the final DEF of run r53, commit 2259146. Positions run
 west to east on the north and south edges and south to north on the west
 and east edges, measured from the die's lower left corner.
 
@@ -195,34 +225,34 @@ a synchronizer or an asynchronous FIFO. In test mode ``clk_core`` and
 capture clock controllers run on them.
 
 Insertion delay from the clock pin to the registers, from the clock report
-of r45 (release 4.1). The DFI output and input registers each hang on a
+of r53 (release 5.0). The DFI output and input registers each hang on a
 subtree of their own, the output subtree clocked early within the window so
 that the DFI outputs meet their budget at the pin; the controllers' own flops, on the
-free clock ahead of their AND-ORs, are left out.
+free clock ahead of their AND-ORs, are left out. The figures are the same
+at both speed grades, since the tree is one.
 
 ====================  =======  =============  =============
 domain                mode     ss (ns)        ff (ns)
 ====================  =======  =============  =============
-clk_core              func     2.70 to 3.22   0.96 to 1.15
-clk_core              capture  2.70 to 3.22   0.96 to 1.15
-clk_core (shift)      shift    4.28 to 4.80   1.53 to 1.72
-DFI output registers  func     2.81 to 2.85   1.00 to 1.04
-clk_nand              func     1.84 to 2.31   0.68 to 0.83
-clk_nand              capture  1.84 to 2.31   0.68 to 0.83
-clk_nand (shift)      shift    4.07 to 4.54   1.51 to 1.66
-clk_ctl               func     2.43 to 2.95   0.88 to 1.08
-clk_ctl (shift)       shift    4.13 to 4.65   1.50 to 1.70
+clk_core              func     2.70 to 3.29   0.97 to 1.18
+clk_core              capture  2.70 to 3.29   0.97 to 1.18
+clk_core (shift)      shift    4.31 to 4.89   1.55 to 1.75
+DFI output registers  func     2.70 to 2.74   0.97 to 0.99
+clk_nand              func     2.08 to 2.55   0.75 to 0.91
+clk_nand              capture  2.08 to 2.55   0.75 to 0.91
+clk_nand (shift)      shift    4.21 to 4.68   1.55 to 1.71
+clk_ctl               func     2.63 to 3.11   0.95 to 1.13
+clk_ctl (shift)       shift    4.47 to 4.95   1.62 to 1.80
 ====================  =======  =============  =============
 
 The functional clock passes each controller's AND-OR in func and capture,
 so the two modes have one latency. The targets are 3.0 ns on ``clk_core``
 and 3.5 ns on ``clk_nand`` with 0.6 ns of skew at ss; ``clk_nand`` meets
-them, and ``clk_core`` meets its skew (0.52 ns) but not its insertion (see
+them, and ``clk_core`` meets its skew (0.59 ns) but not its insertion (see
 Known weaknesses). In shift every domain takes ``clk_shift`` through its
-controller's AND-OR or mux, and ``scan_en`` reaches every AND-OR copy with
-at least 0.42 ns of the 10 ns lead that the protocol gives to spare, at ss
-(5.1 ns at tt, 7.0 ns at ff). ``scan_en`` is buffered as a chain, so the
-top must not shorten that lead.
+controller's AND-OR or mux, and ``scan_en`` reaches the two controllers
+through a buffer tree of its own, with 9.71 ns (clk_core) and 8.60 ns
+(clk_nand) of the protocol's 10 ns lead left at their shift selects at ss.
 
 Port timing
 ===========
@@ -245,7 +275,8 @@ pin before the next edge.
 ports               clock      in (ns)       out (ns)  driver  load
 ==================  =========  ============  ========  ======  =======
 ``dfi_*``           clk_core   above         above     buf_2   20 fF
-``ch_*``            clk_nand   4.0           4.0       buf_2   10 fF
+``ch_*``, grade 1   clk_nand   4.0           4.0       buf_2   10 fF
+``ch_*``, grade 2   clk_nand   3.0           3.0       buf_2   10 fF
 ``mark_*``          clk_core   6.0                     buf_2
 ``ctl_*``           clk_ctl    13.0          13.0      buf_2   10 fF
 ``power_fail``      none       asynchronous            buf_2
@@ -271,31 +302,31 @@ uncertainty.
 
 .. BEGIN PORT FIGURES
 
-Figures of run r45 (commit f1aa418) in ns, written by ``scripts/model_table.py``
+Figures of run r53 (commit 2259146) in ns, written by ``scripts/model_table.py``
 (``make port-figures``) from the func models and from the block's own timing
 with that corner's parasitics. Each row gives the worst port of its group.
 
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
 ports                           corner  timed          figure    model  block  figure    model  block
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
-DFI read data (in)              ss      145            setup     1.308  1.308  hold      0.685  0.685
-DFI commands, write data (out)  ss      172 (19 tied)  latest    3.736  3.939  earliest  3.583  3.416
-Channel 0 stream (in)           ss      19             setup     2.678  2.678  hold      0.972  0.972
-Channel 0 stream (out)          ss      19             latest    3.700  4.071  earliest  3.211  3.067
-AXI4-Lite (in)                  ss      61 (4 tied)    setup     7.464  7.464  hold      1.732  1.732
-AXI4-Lite (out)                 ss      42             latest    5.669  6.250  earliest  3.692  3.560
-clk_core insertion              ss                     earliest  0.291  2.701  latest    3.109  3.221
-clk_nand insertion              ss                     earliest  0.000  1.843  latest    2.209  2.314
-clk_ctl insertion               ss                     earliest  2.312  2.431  latest    3.076  2.951
-DFI read data (in)              ff      145            setup     0.243  0.243  hold      0.314  0.314
-DFI commands, write data (out)  ff      172 (19 tied)  latest    1.332  1.403  earliest  1.258  1.203
-Channel 0 stream (in)           ff      19             setup     0.813  0.813  hold      0.408  0.408
-Channel 0 stream (out)          ff      19             latest    1.255  1.383  earliest  1.108  1.066
-AXI4-Lite (in)                  ff      61 (4 tied)    setup     2.129  2.129  hold      0.656  0.656
-AXI4-Lite (out)                 ff      42             latest    1.928  2.144  earliest  1.285  1.229
-clk_core insertion              ff                     earliest  0.115  0.961  latest    1.125  1.151
-clk_nand insertion              ff                     earliest  0.000  0.676  latest    0.791  0.827
-clk_ctl insertion               ff                     earliest  0.841  0.884  latest    1.113  1.079
+DFI read data (in)              ss      145            setup     0.918  0.918  hold      0.664  0.664
+DFI commands, write data (out)  ss      172 (19 tied)  latest    3.629  3.820  earliest  3.451  3.289
+Channel 0 stream (in)           ss      19             setup     1.776  1.776  hold      0.875  0.875
+Channel 0 stream (out)          ss      19             latest    3.755  3.950  earliest  3.140  3.135
+AXI4-Lite (in)                  ss      61 (4 tied)    setup     7.732  7.732  hold      1.504  1.504
+AXI4-Lite (out)                 ss      42             latest    5.647  6.129  earliest  3.722  3.602
+clk_core insertion              ss                     earliest  0.312  2.695  latest    3.144  3.286
+clk_nand insertion              ss                     earliest  0.001  2.081  latest    2.379  2.554
+clk_ctl insertion               ss                     earliest  2.507  2.631  latest    3.240  3.110
+DFI read data (in)              ff      145            setup     0.144  0.144  hold      0.297  0.297
+DFI commands, write data (out)  ff      172 (19 tied)  latest    1.283  1.352  earliest  1.221  1.164
+Channel 0 stream (in)           ff      19             setup     0.466  0.466  hold      0.384  0.384
+Channel 0 stream (out)          ff      19             latest    1.287  1.355  earliest  1.095  1.091
+AXI4-Lite (in)                  ff      61 (4 tied)    setup     2.410  2.410  hold      0.556  0.556
+AXI4-Lite (out)                 ff      42             latest    1.941  2.120  earliest  1.308  1.256
+clk_core insertion              ff                     earliest  0.122  0.965  latest    1.146  1.177
+clk_nand insertion              ff                     earliest  0.000  0.752  latest    0.856  0.914
+clk_ctl insertion               ff                     earliest  0.901  0.946  latest    1.171  1.130
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
 
 .. END PORT FIGURES
@@ -360,7 +391,7 @@ with ``scan_en`` low in functional mode. It changes ``test_mode`` only with
 the three resets asserted and ``scan_en`` low, and moves ``scan_en`` at
 least 10 ns from either edge of ``clk_shift`` (interface, Test mode). There are 16 chains from
 ``scan_in[i]`` to ``scan_out[i]``, each of at most 600 flops and of one clock
-domain (13 on ``clk_core``, 2 on ``clk_nand``, 1 on ``clk_ctl`` in r25, r28, r34, r38, r40, r42 and r45),
+domain while the domains fit (13 on ``clk_core``, 2 on ``clk_nand``, 1 on ``clk_ctl`` up to r45),
 shifted on ``clk_shift`` with ``scan_en`` high. The chain description gives
 each chain's domain, length and order. A layout whose domains need more
 than 16 whole chains has a chain that crosses from one domain into the next
@@ -400,7 +431,7 @@ Power
 - The static drop limit of 3% per rail is shared between the block and the
   top, since their drops add. The block's own drop, measured from its pins
   at the slow corner with 8 mW per SRAM, is 0.075% (1.2 mV) in r25, r28,
-  r34, r38, r40, r42 and r45, which leaves the top 2.92% (46.8 mV at 1.60 V).
+  r34, r38, r40, r42, r45 and r53, which leaves the top 2.92% (46.8 mV at 1.60 V).
 
 SRAM views
 ==========
@@ -467,7 +498,7 @@ Checks on the views and the netlist
 -----------------------------------
 
 ``make signoff`` runs ``check-lef`` and ``sim-capture-netlist`` after the
-views. In r45:
+views. In r53:
 
 - ``make check-lef`` reads the abstract back in a fresh layout session with
   the technology LEF alone and compares every pin's shapes, layer and edge
@@ -536,33 +567,33 @@ of the scan chains unless the change rewires one.
 
 .. BEGIN SPARE CELLS
 
-Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of run r45, commit f1aa418:
+Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of run r53, commit 2259146:
 294 spare cells in 21 groups, 2627.5 um2 (21 conb_1, 84 inv_2, 21 mux2_2, 63 nand2_2, 63 nor2_2, 21 sdfrtp_1, 21 sdfxtp_1).
 
 =========  =====================  ==============  ===========  =====
 group      region                 site x, y (um)  extent (um)  cells
 =========  =====================  ==============  ===========  =====
-spare_g00  north strip            1077.8, 2624.8  15.6 x 10.9  14
-spare_g01  centre channel, north  850.1, 2333.8   13.8 x 10.9  14
-spare_g02  centre channel, north  1077.5, 2335.1  25.3 x 13.6  14
-spare_g03  centre channel, north  1303.4, 2333.8  17.9 x 10.9  14
-spare_g04  centre channel, north  850.5, 2035.9   20.2 x 13.6  14
-spare_g05  centre channel, north  1077.8, 2037.3  26.7 x 10.9  14
-spare_g06  centre channel, north  1307.3, 2035.9  24.8 x 8.2   14
-spare_g07  gap 1-2, west          367.1, 1925.8   20.2 x 10.9  14
-spare_g08  gap 1-2, east          1783.9, 1925.8  23.0 x 10.9  14
-spare_g09  centre channel, north  851.0, 1740.8   39.6 x 16.3  14
-spare_g10  centre channel, north  1077.5, 1740.8  19.8 x 16.3  14
-spare_g11  centre channel, north  1305.9, 1739.4  23.9 x 13.6  14
-spare_g12  centre channel, north  852.1, 1438.9   24.4 x 16.3  14
-spare_g13  centre channel, north  1074.6, 1441.6  21.2 x 16.3  14
-spare_g14  centre channel, north  1300.0, 1443.0  13.8 x 13.6  14
-spare_g15  gap 2-3, west          368.5, 1273.0   19.3 x 10.9  14
-spare_g16  gap 2-3, east          1786.4, 1273.0  18.9 x 10.9  14
-spare_g17  centre channel, south  1076.6, 746.6   17.0 x 13.6  14
-spare_g18  gap 3-4, west          366.9, 707.2    16.1 x 10.9  14
-spare_g19  gap 3-4, east          1786.2, 707.2   15.6 x 10.9  14
-spare_g20  south strip            1076.9, 111.5   14.7 x 10.9  14
+spare_g00  north strip            1077.8, 2624.8  16.6 x 10.9  14
+spare_g01  centre channel, north  847.5, 2333.8   17.0 x 10.9  14
+spare_g02  centre channel, north  1078.0, 2333.8  24.4 x 16.3  14
+spare_g03  centre channel, north  1303.0, 2333.8  29.0 x 10.9  14
+spare_g04  centre channel, north  850.3, 2035.9   18.9 x 13.6  14
+spare_g05  centre channel, north  1073.4, 2034.6  25.3 x 10.9  14
+spare_g06  centre channel, north  1304.8, 2038.6  17.9 x 19.0  14
+spare_g07  gap 1-2, west          368.0, 1925.8   18.4 x 10.9  14
+spare_g08  gap 1-2, east          1785.3, 1924.4  12.9 x 13.6  14
+spare_g09  centre channel, north  849.2, 1740.8   19.3 x 10.9  14
+spare_g10  centre channel, north  1078.5, 1742.2  25.3 x 19.0  14
+spare_g11  centre channel, north  1305.7, 1739.4  12.4 x 13.6  14
+spare_g12  centre channel, north  848.2, 1440.2   20.2 x 13.6  14
+spare_g13  centre channel, north  1070.0, 1438.9  27.6 x 16.3  14
+spare_g14  centre channel, north  1305.2, 1438.9  20.7 x 16.3  14
+spare_g15  gap 2-3, west          368.0, 1271.6   14.7 x 13.6  14
+spare_g16  gap 2-3, east          1784.8, 1273.0  15.6 x 10.9  14
+spare_g17  centre channel, south  1077.8, 745.3   17.5 x 10.9  14
+spare_g18  gap 3-4, west          366.6, 707.2    19.3 x 10.9  14
+spare_g19  gap 3-4, east          1787.1, 707.2   16.6 x 10.9  14
+spare_g20  south strip            1076.2, 111.5   18.9 x 10.9  14
 =========  =====================  ==============  ===========  =====
 
 .. END SPARE CELLS
@@ -570,28 +601,26 @@ spare_g20  south strip            1076.9, 111.5   14.7 x 10.9  14
 Known weaknesses
 ================
 
-The block is not signed off. The release run of 4.1, r45 (``make signoff``
-of commit f1aa418), ended SIGNOFF OPEN with the mutant check open. Setup
-and hold pass in every mode at ss, tt and ff on sign-off's extraction, so
-the top sees no timing miss inside the block. It must take the clock
-latencies below as they are. The open items, each with its figure from
-r45:
+The block is not signed off. The release run of 5.0, r53 (``make signoff``
+of commit 2259146), ended SIGNOFF OPEN with the mutant check open at both
+speed grades. Setup and hold pass in every mode at ss, tt and ff on
+sign-off's extraction at both grades, so the top sees no timing miss
+inside the block. It must take the clock latencies below as they are. The
+open items, each with its figure from r53:
 
-- ``clk_core`` insertion is 2.70 to 3.22 ns at ss in func and capture,
-  against the target of 3.0 ns. The skew, 0.52, 0.29 and 0.19 ns at ss, tt
+- ``clk_core`` insertion is 2.70 to 3.29 ns at ss in func and capture,
+  against the target of 3.0 ns. The skew, 0.59, 0.32 and 0.21 ns at ss, tt
   and ff, meets the 0.6 ns target, and so do the DFI output registers
-  (2.81 to 2.85 ns, 0.42 ns below the latest sink, inside 2.98 ns), the
-  shift-mode skew of each domain, ``clk_nand`` (1.84 to 2.31 ns, 0.47 ns
-  of skew) and ``clk_ctl`` (2.43 to 2.95 ns).
-- The design's bench catches 24 of 30 mutants and both benches 25 of 30,
-  against 26, and 20 of 20 control mutants, which passes. Four of the
-  survivors are proved to leave the ports unchanged under the interface's
-  input rules and reset lengths, one changes only the order of writes
-  between channels, which the interface leaves free, and one needs a
-  ``clk_shift`` pulse with ``scan_en`` high, which the design's bench
-  cannot make on the stitched netlists. The verification notes describe
-  each one.
-- The standard-cell area (logic without taps) is 522,003 um2 against the
+  (2.70 to 2.74 ns, 0.55 ns below the latest sink, inside 2.98 ns), the
+  shift-mode skew of each domain, ``clk_nand`` (2.08 to 2.55 ns, 0.47 ns
+  of skew) and ``clk_ctl`` (2.63 to 3.11 ns).
+- The design's bench catches 22 of 30 mutants and both benches 23 of 30,
+  against 26, and 20 of 20 control mutants, which passes, at both grades.
+  Six of the survivors are proved to leave the ports unchanged under the
+  interface's input rules, reset lengths and clock periods, and one
+  changes only the order of writes between channels, which the interface
+  leaves free. The verification notes describe each one.
+- The standard-cell area (logic without taps) is 552,504 um2 against the
   goal of 520,000 um2.
 
 Weaknesses found by reasoning or review and not tested:
@@ -612,38 +641,37 @@ Weaknesses found by reasoning or review and not tested:
   The chain test and the capture simulation cover them.
 - No step moves a DFI subtree after routing if its band leaves the
   window, and a split of a long tree net near the latest sink would be
-  caught only by the clock report (design review, D1 and D3). The tree's
-  far runs are bounded by their items' box and not by the fork's wire, so
-  another placement can put a far fork over about 580 um and move the
-  latest sink (design review, H1).
+  caught only by the clock report (design review, D1 and D3).
 - The DRAM model cannot see tCKSRE, tCKSRX or MR3 to MR6, and no run puts
   five ACTs within tFAW or a READ after a WRITE (design review, S3). The
   block relies on the DRAM entering the self-refresh it takes over with its
   DLL off.
-- At speed grade 2 (``clk_nand`` at 7.5 ns, measured and not released)
-  ``ch_rx_ready`` can rise up to 2.7 ns before the clk_core reset ends,
-  against the interface's reset rule, and setup fails at ss (r46).
+- At speed grade 2 the clk_core skew at ss is 0.591 ns against 0.6 ns,
+  and the sign-off clock-pin slew at tt 141 ps against 150 ps (r53).
 
-``clk_core`` arrivals by class of sink at ss in func, on the clock report's
-extraction of r45:
+``clk_core`` and ``clk_nand`` arrivals by class of sink at ss in func, on
+the clock report's extraction of r53:
 
 ===========================  =====  =============  ===========
 sinks                        count  earliest (ns)  latest (ns)
 ===========================  =====  =============  ===========
-DFI output registers         172    2.81           2.85
-DFI input registers          145    2.99           3.06
-registers of the north half  6,459  2.70           3.21
-framer SRAM clock pins       8      2.74           2.96
-tracker and walker           359    2.85           3.22
-directory read registers     128    2.83           3.06
-directory SRAM clock pins    8      2.78           3.10
+DFI output registers         172    2.70           2.74
+DFI input registers          145    2.78           2.81
+registers of the north half  6,644  2.76           3.29
+framer SRAM clock pins       8      2.83           2.92
+tracker and walker           359    2.80           3.17
+directory read registers     128    2.96           3.17
+directory SRAM clock pins    8      2.79           3.22
+clk_nand, south strip        1,296  2.08           2.55
+clk_nand, read stages        208    2.22           2.25
 ===========================  =====  =============  ===========
 
-The latest sink is a tracker register behind a far run of three trunks,
-1.4 mm from the tree's root.
+The latest sink is an inbound word register of channel 2
+(``rx_word_held``), at the south end of the north half beside the read mux
+of its FIFO's storage.
 
 Every figure on a path through an SRAM rests on the typical-only SRAM view
-and is an estimate (see SRAM views), and so are the power (138.1 mW in r45, 97.4 mW of it in the SRAMs) and the
+and is an estimate (see SRAM views), and so are the power (142.2 mW at grade 1 and 147.0 mW at grade 2 in r53) and the
 IR drop (0.075 %). The timing models' output arcs carry no OCV (see Timing
 models against the block).
 

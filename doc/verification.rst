@@ -2392,7 +2392,9 @@ Release 5.0 bench
 
 The testbench and the DRAM model are release 4.1's, unchanged. Release
 5.0 changes the channel ports (specification, Channel ports), and the
-twelve runs were made at both speed grades on commit 8fba91b:
+twelve runs were made at both speed grades on commit 8fba91b, and again
+by sign-off in the release run r53 (commit 2259146, with the five-bit sent
+count of design review U1), with the same results:
 
 .. list-table::
    :header-rows: 1

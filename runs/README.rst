@@ -542,6 +542,24 @@ area excludes macros, taps and fill.
      - 805
      - 0
      - 551,778
+   * - r52
+     - 784aff5
+     - release run, both grades (grade 1 / grade 2)
+     - +0.335 / +0.254
+     - 0
+     - +0.101
+     - none
+     - 2 (deck, ct.1_b)
+     - 552,504
+   * - r53
+     - 2259146
+     - release run, both grades (grade 1 / grade 2)
+     - +0.335 / +0.254
+     - 0
+     - +0.101
+     - none
+     - 0
+     - 552,504
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -567,8 +585,9 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r45_release_4_1.rst``, ``r46_grade_2_measurement.rst``,
 ``r47_clock_core_attempt.rst``, ``r48_grade_checks.rst``,
 ``r49_scan_crossing_test.rst``, ``r50_scan_en_tree.rst``,
-``r51_channel_floorplan.rst``.
-``signoff.csv`` holds the main figures of r45 for sign-off's record check,
-written by that run (``--record``).
+``r51_channel_floorplan.rst``, ``r52_release_5_0_attempt.rst``,
+``r53_release_5_0.rst``.
+``signoff.csv`` holds the main figures of r53 at both grades for sign-off's
+record check, written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
 cell area includes the clock tree and repair cells.
