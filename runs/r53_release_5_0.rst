@@ -83,3 +83,17 @@ the spare check found 294 of 294 spare cells in place.
 Not run in this run: the test-mode bench at 7.5 ns (both configurations
 run it with ``clk_nand`` at 10 ns) and the netlist runs of the design's
 bench at grade 2 beyond sign-off's gate simulation.
+
+Grade 1's written-out constraints
+---------------------------------
+
+Against r45's hand-off SDC of grade 1, with the comment lines left out,
+r53's differ only in names: the reference pins of the port delays, which
+the constraints take from a register of each group on the built tree
+(``clk_nand``'s is now ``g_channel[1].u_channel.rx_room``, a register of
+release 5.0's RTL), and, in func and capture, the data checks and clock
+gating settings of the four AND-OR copies ``u_cell_copy13`` to
+``u_cell_copy16`` that the tree's runs added. Shift mode's file is equal.
+No delay, period, uncertainty or exception value changed; the constraint
+files' only edits are the grade table's reading of ``SPEED_GRADE`` and a
+comment in the crossing constraints.
