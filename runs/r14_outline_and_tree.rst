@@ -33,15 +33,15 @@ balance cells on every level) reached 4.0 to 4.6 ns on the placed new
 outline, with 0.9 ns of balance cells on the path of the latest sink.
 Three structures were tried on placement estimates before routing:
 
-===============================================  ===================
-tree below the mux (estimates at ss)             clk_core latest
-===============================================  ===================
-r12's tree on the new outline                    4.60 ns
+================================================  ===================
+tree below the mux (estimates at ss)              clk_core latest
+================================================  ===================
+r12's tree on the new outline                     4.60 ns
 5 cells, spines of 4 trunks (16 roots)            4.58 ns
 5 cells, 8 roots, repeater past 1.3 mm            4.43 ns
 5 cells, 32 roots, smaller leaves and trunks      4.58 ns
 5 cells, 16 roots of at most 6 trunks, DFI apart  4.44 ns
-===============================================  ===================
+================================================  ===================
 
 Each clkbuf_16 stage costs 0.4 to 0.6 ns at ss with its wire (1.2 mm of
 met3 is about 0.25 pF), the pulse gate and mux 1.0 ns, so five cells below

@@ -56,15 +56,15 @@ Clock wires and congestion
 the Manhattan distance from driver to load, for the 57 clock wires longer
 than 200 um:
 
-====================================  ===========  ===========  =====
+====================================  ===========  ===========  ===========================
 wire                                  routed (um)  distance     ratio
-====================================  ===========  ===========  =====
+====================================  ===========  ===========  ===========================
 longest clk_core, root 6 to spine      1,956        1,613        1.21
 longest clk_core, root 0 to spine      1,631        1,586        1.03
 clk_shift root to the clk_core mux     2,154        1,856        1.16
 worst ratio, clk_ctl repeater 4          999          673        1.48
-the other 53                           within 15 % of the distance
-====================================  ===========  ===========  =====
+the other 53                                                      within 15 % of the distance
+====================================  ===========  ===========  ===========================
 
 In r12 one trunk wire ran 4.6 mm for 2.2 mm of distance. Use of the met2 to
 met4 tracks at global route, per section (counting the tracks that the

@@ -13,38 +13,38 @@ check, as the table shows.
 Layouts
 -------
 
-=====  ==========================================================  =====================================================
-run    change (the step that changed)                              result
-=====  ==========================================================  =====================================================
-r17a   everything above integrated (placement)                     stopped in the tree step: the scan reorder counted
-                                                                   the 42 spare flops (FLW-0934)
-r17b   spare flops left out of the reorder (tree)                  routed; repair after the tree removed 4,139 buffers,
-                                                                   added 9,167 and resized 13,288 cells for one
-                                                                   -1.117 ns miss at a gate copy's enable; ECO hold
-                                                                   rounds at 0.05 ns added 1,210 buffers
-r17c   pulse gate on the pin, setup repair on failing paths only   the setup repair changed nothing and left -1.117 ns;
-       (tree)                                                      stopped at routing
-r17d   slew and load repair after the tree, before setup repair;   cells 531,402 um2; ECO shift round padded 655 ends
-       reset nets at triple spacing (tree, global route)           that met hold
-r17e   ECO hold margin below zero (ECO)                            sign-off slack passes (hold +0.003 ns); 8 slew
-                                                                   misses; clock pins 0.205 ns at tt (limit 0.15);
-                                                                   clk_core 2.41 to 4.31 ns, tree slew 0.65 ns at a
-                                                                   fork; two reset nets over 0.30
+=====  ===========================================================  =====================================================
+run    change (the step that changed)                               result
+=====  ===========================================================  =====================================================
+r17a   everything above integrated (placement)                      stopped in the tree step: the scan reorder counted
+                                                                    the 42 spare flops (FLW-0934)
+r17b   spare flops left out of the reorder (tree)                   routed; repair after the tree removed 4,139 buffers,
+                                                                    added 9,167 and resized 13,288 cells for one
+                                                                    -1.117 ns miss at a gate copy's enable; ECO hold
+                                                                    rounds at 0.05 ns added 1,210 buffers
+r17c   pulse gate on the pin, setup repair on failing paths only    the setup repair changed nothing and left -1.117 ns;
+       (tree)                                                       stopped at routing
+r17d   slew and load repair after the tree, before setup repair;    cells 531,402 um2; ECO shift round padded 655 ends
+       reset nets at triple spacing (tree, global route)            that met hold
+r17e   ECO hold margin below zero (ECO)                             sign-off slack passes (hold +0.003 ns); 8 slew
+                                                                    misses; clock pins 0.205 ns at tt (limit 0.15);
+                                                                    clk_core 2.41 to 4.31 ns, tree slew 0.65 ns at a
+                                                                    fork; two reset nets over 0.30
 r17f   gate drives a clkbuf_8 leaf; fork repeater; balance 0.4 ns;  cells 527,851 um2; 15 slew misses; clock pins
        repair after the tree at the limits; second slew round       0.176 ns at tt; one reset net at 0.307
        (tree, ECO)
 r17g   clkbuf_16 leaves; spines within 600 um; clk_shift runs;      cells 539,889 um2; clocks pass; 6 slew misses; a
        ECO last round upsizing only; placement margins 5/12/16 %    scan input misses hold by 0.031 ns (slew rounds after
-       (placement)                                                 the hold rounds); clk_nand skew 0.70 ns
-r17h   gates moved up to the trunk level (tree)                    84 gate copies but 32 runs and 4.55 ns on estimates;
-                                                                   stopped, structure dropped
-r17i   leaf buffers sized by their registers; ECO order with       cells 530,690 um2; slack passes; 2 slew misses
+       (placement)                                                  the hold rounds); clk_nand skew 0.70 ns
+r17h   gates moved up to the trunk level (tree)                     84 gate copies but 32 runs and 4.55 ns on estimates;
+                                                                    stopped, structure dropped
+r17i   leaf buffers sized by their registers; ECO order with        cells 530,690 um2; slack passes; 2 slew misses
        shift and capture after the slew rounds; reset drivers by    (an antenna buffer of a hold round); clk_core 2.39 to
-       fan-out (tree, global route, ECO)                           4.66 ns, tree slew 0.555 ns; clk_nand skew 0.604 ns;
-                                                                   three reset nets over 0.30
+       fan-out (tree, global route, ECO)                            4.66 ns, tree slew 0.555 ns; clk_nand skew 0.604 ns;
+                                                                    three reset nets over 0.30
 r17j   repeaters at most 1.2 mm apart; balance 0.35 ns; a last      the layout of the release run (see below)
        slew round (tree, ECO)
-=====  ==========================================================  =====================================================
+=====  ===========================================================  =====================================================
 
 What the trials showed
 ----------------------

@@ -65,7 +65,7 @@ clock-path slew at ss                  426 ps             477 ps
 clock-pin slew at tt                   118 ps             110 ps
 setup, func at ss                      +0.231 ns          +0.112 ns
 hold at ff (removal)                   +0.106 (+0.138)    +0.120 (+0.066)
-global route, over adjusted capacity  709 tracks         2,855 tracks
+global route, over adjusted capacity   709 tracks         2,855 tracks
 global route, tightest spot            106 %              109 %
 router's violations                    0                  0
 hold buffers                           675                804
