@@ -648,6 +648,20 @@ Weaknesses found by reasoning or review and not tested:
   DLL off.
 - At speed grade 2 the clk_core skew at ss is 0.591 ns against 0.6 ns,
   and the sign-off clock-pin slew at tt 141 ps against 150 ps (r53).
+- The spare flops have no clock until a metal change gives them one (see
+  Spare cells).
+
+Weaknesses of the flow:
+
+- The layout tool gives no slew to buffers of scan wires in func, so the
+  ECO reads slew in shift mode as well (specification, Closure after
+  routing).
+- Release 4.0's first layout on release 3.1's tree was routed although its
+  DFI bands lay 0.500 and 0.485 ns below the placed latest sink, against
+  the gate's 0.47 ns (r39).
+- The ECO's contact round keeps the router off the cell contacts that it
+  lists. A new overlap of a router contact with a cell's own contact is
+  found only by the deck (r52).
 
 ``clk_core`` and ``clk_nand`` arrivals by class of sink at ss in func, on
 the clock report's extraction of r53:
@@ -682,6 +696,8 @@ dropped and only counted in MARK_COUNT, as the interface states.
 Not checked
 -----------
 
+- The test-mode bench runs ``clk_nand`` at 10 ns in both configurations.
+  Only the capture benches give grade 2's pulses.
 - The views were not read into a top, and the models were not compared
   with flat timing of a top.
 - In the capture simulation the SRAM model's read timing is its own fixed
