@@ -1240,9 +1240,9 @@ DDR4 timing and speed grade 2 (releases 4.1 and 5.0)
 The plan for a second speed grade was reviewed by one reviewer, given the
 requirements, the whole plan, both grades' limits, the interface's DRAM
 timing, power-fail, reset and report sections, the specification's
-throughput and sequencer sections, release 4.0's README section and run
-record, the sequencer's timing constants, the bench's clock generation,
-the DRAM model and the design description. The plan's first draft ran grade
+throughput and sequencer sections, release 4.0's section of the release
+notes and run record, the sequencer's timing constants, the bench's clock
+generation, the DRAM model and the design description. The plan's first draft ran grade
 2 at clk_core 90 MHz, clk_ctl 45 MHz and clk_nand 125 MHz, with every setup
 budget scaled to the period. S numbers are new.
 

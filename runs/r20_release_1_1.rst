@@ -53,8 +53,9 @@ shift-mode skew over the clk_core registers, and the DFI window.
 Cells by source
 ---------------
 
-Written by ``make cell-sources`` in this run, grouped as in the README
-(the full table is ``cell_sources/cell_sources.txt`` of the build):
+Written by ``make cell-sources`` in this run, grouped as in Release 1.1
+of the release notes (the full table is ``cell_sources/cell_sources.txt``
+of the build):
 
 ==============================================  =========  ==========  =========  ==========
 cause                                           r18 cells  r18 um2     r20 cells  r20 um2

@@ -89,7 +89,8 @@ Cells by source
 ---------------
 
 Written by ``make cell-sources`` in this run (the full table is
-``cell_sources/cell_sources.rst`` of the build); grouped as in the README.
+``cell_sources/cell_sources.rst`` of the build); grouped as in Release 2.0
+of the release notes.
 Placement repair fell from 67,661 to 60,656 um2, and the repairs after
 the tree, at global route and in the ECO from 23,995 to 10,091 um2.
 
