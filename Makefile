@@ -218,7 +218,11 @@ ECO_CORNERS  := ss_100C_1v60:max ff_n40C_1v95:min
 # 0.25 ns and one takes only a shortfall of 0.2 ns or more. At 0.4 ns a
 # leaf 0.603 ns below the latest sink stayed unpadded (r37). The DFI
 # subtrees keep the arrival that the balance gave them.
-ECO_MODES    := clock_slew clock clock_again func slew slew_again shift capture slew_last contacts
+ECO_MODES    := clock_slew clock clock_again recover func slew slew_again shift capture slew_last contacts
+# The recovery round times its changes in grade 2's functional mode and
+# reads every other mode and grade from tables of slack by cell, which
+# sessions of their own write on the round's extraction.
+RECOVER_SESSIONS := 1:func 1:capture 1:shift 2:capture 2:shift
 # Cells whose own pin contact a router contact met, each with that contact
 # in the cell's frame (um): the last round keeps the router off it (r52).
 ECO_CONTACT_BLOCKS := u_sequencer.gap_write\\[1\\]$$_DFFE_PN1P_ 6.640 1.445 6.810 1.615
@@ -230,11 +234,11 @@ eco_shift_slew = ECO_CORNER=ss_100C_1v60 ECO_RC=max ECO_DB=$(1) ECO_OUT=$(2) ECO
   ECO_SDC=$(abspath constraints/shift.sdc) ECO_SRAM_LIB=$(SRAM_LIB) $(call run_layout_script,flow/eco_measure.tcl,$(2)/ss_100C_1v60_shift.log)
 ECO_INPUTS = $(STAMPS)/route $(SDC_FILES) $(SRAM_LIB) flow/sdc_strict.tcl flow/pre_global_route.tcl flow/repair_classes.tcl \
   flow/reset_spacing.tcl flow/pre_detail_place.tcl flow/dfi_read_delay.tcl flow/eco_measure.tcl flow/eco_repair.tcl flow/net_span.tcl \
-  flow/clock_sinks.tcl flow/dfi_outputs.tcl \
+  flow/clock_sinks.tcl flow/dfi_outputs.tcl flow/eco_recover.tcl flow/eco_slacks.tcl \
   constraints/shift.sdc constraints/capture.sdc
 
 eco: route
-	$(call stage_if_changed,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(LAYOUT_SETTINGS) $(ECO_CORNERS) $(ECO_MODES) $(ECO_CLOCK) $(ECO_CONTACT_BLOCKS) $(SYNTH_DONT_USE))
+	$(call stage_if_changed,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(LAYOUT_SETTINGS) $(ECO_CORNERS) $(ECO_MODES) $(ECO_CLOCK) $(ECO_CONTACT_BLOCKS) $(RECOVER_SESSIONS) $(SYNTH_DONT_USE))
 	@cat $(ECO)/figures.txt
 
 run-eco:
@@ -248,7 +252,7 @@ run-eco:
 	input=$(RESULTS)/5_3_fillcell.odb; \
 	for mode in $(ECO_MODES); do \
 	  mkdir -p $(ECO)/$$mode; \
-	  sdc=$(abspath constraints)/$$mode.sdc; case $$mode in slew) sdc=$(abspath constraints/shift.sdc);; slew*|clock*|contacts) sdc=$(abspath constraints/func.sdc);; esac; \
+	  sdc=$(abspath constraints)/$$mode.sdc; case $$mode in slew) sdc=$(abspath constraints/shift.sdc);; slew*|clock*|contacts|recover) sdc=$(abspath constraints/func.sdc);; esac; \
 	  spef=$(ECO)/before; \
 	  if [ $$input != $(RESULTS)/5_3_fillcell.odb ]; then \
 	    spef=$(ECO)/$$mode; \
@@ -258,8 +262,16 @@ run-eco:
 	    done; \
 	    $(call eco_shift_slew,$$input,$$spef); \
 	  fi; \
+	  tables=""; \
+	  if [ $$mode = recover ]; then \
+	    for session in $(RECOVER_SESSIONS); do \
+	      table=$(ECO)/$$mode/slacks_$${session%:*}_$${session#*:}.txt; tables="$$tables $$table"; \
+	      SPEED_GRADE=$${session%:*} ECO_DB=$$input ECO_SPEF_DIR=$$spef ECO_SDC=$(abspath constraints)/$${session#*:}.sdc \
+	        ECO_SRAM_LIB=$(SRAM_LIB) ECO_SLACKS=$$table $(call run_layout_script,flow/eco_slacks.tcl,$$table.log); \
+	    done; \
+	  fi; \
 	  ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$(RESULTS)/5_4_eco_$$mode.odb ECO_SPEF_DIR=$$spef ECO_REPORTS=$(ECO)/$$mode \
-	    ECO_DONT_USE="$(SYNTH_DONT_USE) $(HOLD_DONT_USE)" ECO_SDC=$$sdc ECO_SRAM_LIB=$(SRAM_LIB) $(ECO_CLOCK) \
+	    ECO_DONT_USE="$(SYNTH_DONT_USE) $(HOLD_DONT_USE)" ECO_SDC=$$sdc ECO_SRAM_LIB=$(SRAM_LIB) $(ECO_CLOCK) ECO_SLACK_TABLES="$$tables" \
 	    ECO_CONTACT_BLOCKS='$(ECO_CONTACT_BLOCKS)' \
 	    $(call run_layout_script,flow/eco_repair.tcl,$(ECO)/repair_$$mode.log); \
 	  if [ -f $(RESULTS)/5_4_eco_$$mode.odb ]; then \

@@ -362,6 +362,11 @@ if {$::env(ECO_MODE) eq "contacts"} {
   }
 }
 
+# AREA RECOVERY
+if {$::env(ECO_MODE) eq "recover"} {
+  source $flow_dir/eco_recover.tcl
+}
+
 # SLEW, LOAD AND SETUP
 # Slew, load and setup in the functional round; the rounds in shift and
 # capture mode repair the hold misses that only those modes time, after the
@@ -441,7 +446,7 @@ if {$::env(ECO_MODE) eq "func" || [string match slew* $::env(ECO_MODE)]} {
 # Hold is judged on the extraction itself here, with a margin of 0.025 ns:
 # this extraction reads hold slack at ff 0.017 to 0.025 ns (p99) higher than
 # sign-off's, and its worst shift end 0.023 ns higher (r36).
-if {![string match slew* $::env(ECO_MODE)] && $::env(ECO_MODE) ne "contacts" && !$clock_round} {
+if {![string match slew* $::env(ECO_MODE)] && $::env(ECO_MODE) ni {contacts recover} && !$clock_round} {
   repair_timing -hold -hold_margin 0.025
 }
 

@@ -1,0 +1,227 @@
+# AREA RECOVERY ON THE ROUTED DATABASE
+# A cell that setup or slew repair sized up, or that synthesis sized for an
+# estimate, takes the next smaller size where every mode at both grades keeps
+# its slack. The round runs in grade 2's functional mode, where the changes
+# are timed cell by cell. The other modes and grade 1 are read from tables
+# that sessions of their own wrote on the same extraction (ECO_SLACK_TABLES):
+# a cell whose slack there lies below this mode's takes that difference on
+# its guard, and a cell that this mode does not time at all (a scan wire)
+# changes only with wide slack and a sharp edge in every table.
+set recover_setup 0.25
+set recover_hold 0.05
+set recover_slew 0.55
+set untimed_setup 2.0
+set untimed_hold 0.3
+set untimed_slew 0.2
+
+source $flow_dir/reset_spacing.tcl
+set reset_drivers [dict create]
+foreach name $::reset_net_names {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set reset_drivers [[$iterm getInst] getName] 1
+    }
+  }
+}
+
+proc cell_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "NULL"} {
+        lappend pins $pin [$iterm isOutputSignal]
+      }
+    }
+  }
+  return $pins
+}
+
+proc finite {value} {
+  return [expr {$value ne "" && [string is double -strict $value] && abs($value) < 1e6}]
+}
+
+# The cell's worst setup and hold slack and the worst slew on the nets that
+# it drives, at their loads too.
+proc cell_timing {inst} {
+  set setup ""
+  set hold ""
+  set slew 0.0
+  foreach {pin output} [cell_pins $inst] {
+    foreach {kind value} [list setup [get_property $pin slack_max] hold [get_property $pin slack_min]] {
+      if {[finite $value] && ([set $kind] eq "" || $value < [set $kind])} {
+        set $kind $value
+      }
+    }
+    if {$output} {
+      set net [$pin net]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects [get_nets [get_full_name $net]]] {
+        set value [get_property $load slew_max]
+        if {[finite $value] && $value > $slew} {
+          set slew $value
+        }
+      }
+    }
+  }
+  return [list $setup $hold $slew]
+}
+
+# TABLES OF THE OTHER MODES
+set other [dict create]
+foreach file $::env(ECO_SLACK_TABLES) {
+  set table [open $file]
+  set count 0
+  while {[gets $table line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 4} {
+      utl::error FLW 971 "recovery: line of $file not understood: $line"
+    }
+    lassign $fields name setup hold slew
+    dict lappend other $name [list $setup $hold $slew]
+    incr count
+  }
+  close $table
+  if {$count == 0} {
+    utl::error FLW 972 "recovery: $file holds no cell"
+  }
+}
+set tables [llength $::env(ECO_SLACK_TABLES)]
+
+# CANDIDATES
+# Held cells (the clock trees, flops and gates on clock nets), ports,
+# spares, the DFI delays, the scan_en tree, antenna cells and the drivers
+# of reset nets keep their sizes.
+set dont_use $::env(ECO_DONT_USE)
+# A delay cell that hold repair put in takes a plain buffer, where its hold
+# slack allows.
+proc next_smaller {master} {
+  if {[regexp {^sky130_fd_sc_hd__(clkdlybuf4s|dlygate4sd|dlybuf4s|dlymetal6s)} [$master getName]]} {
+    set next [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+    return [expr {[$next getWidth] < [$master getWidth] ? $next : ""}]
+  }
+  if {![regexp {^(sky130_fd_sc_hd__\w+_)(\d+)$} [$master getName] -> stem size]} {
+    return ""
+  }
+  foreach step {12 8 6 4 2 1} {
+    set next [[ord::get_db] findMaster $stem$step]
+    if {$step >= $size || $next eq "NULL" || [$next getWidth] >= [$master getWidth]} {
+      continue
+    }
+    set usable 1
+    foreach pattern $::dont_use {
+      if {[string match $pattern $stem$step]} {
+        set usable 0
+      }
+    }
+    if {$usable} {
+      return $next
+    }
+  }
+  return ""
+}
+proc candidates {} {
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[$inst isDoNotTouch] || [$master getType] ne "CORE" || [$master isFiller] || [dict exists $::reset_drivers $name]
+        || [regexp {^(port_buffer|input|output|spare_|dfi_|scan_en_|scan_lockup_|clk_|antbuf|antload|ANTENNA_|TAP_|FILLER_)} $name]} {
+      continue
+    }
+    if {![dict exists $::other $name] || [llength [dict get $::other $name]] != $::tables} {
+      utl::error FLW 973 "recovery: $name is missing from a mode's table"
+    }
+    set smaller [next_smaller $master]
+    if {$smaller ne ""} {
+      lappend candidates [list [expr {[$master getWidth] - [$smaller getWidth]}] $name]
+    }
+  }
+  return [lsort -integer -decreasing -index 0 $candidates]
+}
+
+# ONE CELL AT A TIME
+# Largest gain first. A change stands where the cell keeps its guards after
+# it, with every change before it in place. A cell goes one size down in a
+# pass, and passes repeat while they find cells.
+set area_before [rsz::design_area]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set candidates [candidates]
+  set taken 0
+  set refused [dict create]
+  foreach entry $candidates {
+    set inst [$block findInst [lindex $entry 1]]
+    set master [$inst getMaster]
+    lassign [cell_timing $inst] setup hold slew
+    set setup_guard $recover_setup
+    set hold_guard $recover_hold
+    set untimed [expr {$setup eq ""}]
+    set refusal ""
+    set other_worst 0.0
+    foreach row [dict get $other [$inst getName]] {
+      lassign $row other_setup other_hold other_slew
+      if {$untimed} {
+        if {($other_setup ne "-" && $other_setup < $untimed_setup) || ($other_hold ne "-" && $other_hold < $untimed_hold)
+            || ($other_slew ne "-" && $other_slew > $untimed_slew)} {
+          set refusal "untimed here, narrow in another mode"
+        }
+        if {$other_slew ne "-"} {
+          set other_worst [expr {max($other_worst, $other_slew)}]
+        }
+        continue
+      }
+      if {$other_setup ne "-" && $other_setup < $setup} {
+        set setup_guard [expr {max($setup_guard, $recover_setup + $setup - $other_setup)}]
+      }
+      if {$other_hold ne "-" && $hold ne "" && $other_hold < $hold} {
+        set hold_guard [expr {max($hold_guard, $recover_hold + $hold - $other_hold)}]
+      }
+      if {$other_slew ne "-" && $other_slew > $slew} {
+        set other_worst [expr {max($other_worst, $other_slew)}]
+      }
+    }
+    if {$refusal eq "" && !$untimed && $setup < $setup_guard} {
+      set refusal "setup"
+    }
+    # The test pins are constant in every mode's tables, so their nets show
+    # no slew anywhere, but sign-off judges them too (3 to 4 ns on the
+    # scan_en buffers that a first try of this round made smaller).
+    if {$refusal eq "" && $slew <= 0 && $other_worst <= 0} {
+      set refusal "no mode times its slew"
+    }
+    if {$refusal ne ""} {
+      dict incr refused $refusal
+      continue
+    }
+    set smaller [next_smaller $master]
+    $inst swapMaster $smaller
+    lassign [cell_timing $inst] setup_after hold_after slew_after
+    # Where another mode sees a slower edge on the same net, it grows by
+    # the same ratio.
+    if {$slew_after > $recover_slew || ($other_worst > 0 && ($slew <= 0 || $other_worst * $slew_after / $slew > $recover_slew))} {
+      set refusal "slew after"
+    } elseif {!$untimed && $setup_after < $setup_guard} {
+      set refusal "setup after"
+    } elseif {$hold ne "" && $hold_after ne "" && $hold_after < $hold_guard && $hold_after < $hold} {
+      set refusal "hold after"
+    }
+    if {$refusal ne ""} {
+      $inst swapMaster $master
+      dict incr refused $refusal
+      continue
+    }
+    incr taken
+  }
+  puts "eco: pass $pass, $taken of [llength $candidates] cells take a smaller size"
+  dict for {reason count} $refused {
+    puts "eco: pass $pass, $count cells kept: $reason"
+  }
+  if {$taken == 0} {
+    break
+  }
+}
+puts "eco: recovery gave [format %.1f [expr {($area_before - [rsz::design_area]) * 1e12}]] um2,\
+  worst setup [format %.3f [worst_slack -max]] ns, worst hold [format %.3f [worst_slack -min]] ns,\
+  [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
