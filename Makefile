@@ -621,9 +621,7 @@ CELL_RESULTS   ?= $(RESULTS)
 CELL_RUN       ?= commit $(shell git describe --always --dirty)
 CELL_REFERENCE ?= 1_synth
 CELL_STAGES    ?= 2_1_floorplan 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 4_2_hold_shift \
-  4_3_hold_capture 5_1_grt 5_2_route 5_3_fillcell 5_4_eco_clock_slew 5_4_eco_clock 5_4_eco_clock_again 5_4_eco_func 5_4_eco_slew \
-  5_4_eco_slew_again 5_4_eco_shift \
-  5_4_eco_capture 5_4_eco_slew_last 6_final
+  4_3_hold_capture 5_1_grt 5_2_route 5_3_fillcell $(addprefix 5_4_eco_,$(ECO_MODES)) 6_final
 CELL_MERGED    ?= 4_2_hold_shift+4_3_hold_capture=4_cts
 CELL_OPTIONS    = --reference $(CELL_REFERENCE) --merged "$(CELL_MERGED)"
 CELL_DUMPS      = $(foreach stage,$(CELL_REFERENCE) $(CELL_DATABASES),$(CELL_SOURCES)/dumps/$(stage).txt)
@@ -641,8 +639,10 @@ cell-sources:
 
 cell-dumps: $(CELL_DUMPS)
 
+# CELL_NETS=1 adds each database's nets and pins to its dump.
 $(CELL_SOURCES)/dumps/%.txt:
-	CELL_DB=$(CELL_RESULTS)/$*.odb CELL_DUMP=$@ $(call run_layout_script,scripts/cell_sources.tcl,$(CELL_SOURCES)/dumps/$*.log)
+	CELL_DB=$(CELL_RESULTS)/$*.odb CELL_DUMP=$@ CELL_NETS=$(CELL_NETS) \
+	  $(call run_layout_script,scripts/cell_sources.tcl,$(CELL_SOURCES)/dumps/$*.log)
 
 # The count must pass on the build as it stands, and fail on a stage list
 # without global placement, whose port buffers then seem to come from the
