@@ -676,6 +676,81 @@ test-cell-sources:
 	  grep -q "^FAIL" $$log || { echo "  failed with no reason given"; exit 1; }; \
 	done
 
+# AREA AND POWER ACCOUNT
+# The cells by source as make cell-sources counts them, in finer rows: the
+# placement repair by reason and by the span of the net it repairs, each
+# tree by role, hold buffers by session and each ECO round, with each row's
+# power from the sign-off power table of every grade in ACCOUNT_POWER. The
+# dumps carry each database's connections. ACCOUNT_RESULTS, ACCOUNT_LOGS
+# and ACCOUNT_SIGNOFF may name another build, which is only read, and
+# ACCOUNT_POWER empty gives area alone. ACCOUNT_AGAINST names another
+# account's JSON, against which a table of both and the change is written.
+ACCOUNT         ?= $(BUILD)/account
+ACCOUNT_RESULTS ?= $(CELL_RESULTS)
+ACCOUNT_LOGS    ?= $(ORFS_WORK)/logs/sky130hd/$(TOP)/base
+ACCOUNT_SIGNOFF ?= $(dir $(BUILD))signoff
+ACCOUNT_POWER   ?= $(GRADES)
+ACCOUNT_RUN     ?= $(CELL_RUN)
+ACCOUNT_AGAINST ?=
+ACCOUNT_OPTIONS  = $(CELL_OPTIONS) --repair-log $(ACCOUNT_LOGS)/3_4_place_resized.log --repair-classes flow/release_fences.tcl \
+  --power $(foreach grade,$(ACCOUNT_POWER),$(grade)=$(ACCOUNT_SIGNOFF)/$(call grade_config,$(grade))=signoff/$(call grade_config,$(grade)).toml)
+
+.PHONY: account test-account
+account:
+	rm -rf $(ACCOUNT)
+	mkdir -p $(ACCOUNT)/dumps
+	python3 scripts/cell_sources.py $(CELL_OPTIONS) --stages "$(CELL_STAGES)" --results $(ACCOUNT_RESULTS) --databases \
+	  > $(ACCOUNT)/databases.txt || { cat $(ACCOUNT)/databases.txt; exit 1; }
+	$(MAKE) --no-print-directory -j 4 cell-dumps THREADS=1 CELL_SOURCES=$(ACCOUNT) CELL_RESULTS=$(ACCOUNT_RESULTS) CELL_NETS=1 \
+	  CELL_DATABASES="$$(cat $(ACCOUNT)/databases.txt)"
+	python3 scripts/account.py $(ACCOUNT_OPTIONS) --stages "$$(cat $(ACCOUNT)/databases.txt)" --dumps $(ACCOUNT)/dumps \
+	  --run "$(ACCOUNT_RUN)" --text $(ACCOUNT)/account.txt --rst $(ACCOUNT)/account.rst --json $(ACCOUNT)/account.json \
+	  $(if $(ACCOUNT_AGAINST),--against $(ACCOUNT_AGAINST) --compare-text $(ACCOUNT)/against.txt --compare-rst $(ACCOUNT)/against.rst)
+	cat $(ACCOUNT)/account.txt
+
+# The account must pass on the build as it stands, and fail on a stage list
+# without the hold sessions, on a power table that lacks the row of one
+# leaf buffer, and on a tree whose leaf buffer takes a name that gives no
+# role. The first grade of ACCOUNT_POWER gives the power table.
+ACCOUNT_TEST := $(BUILD)/account_test
+ACCOUNT_LEAF ?= clk_core_leaf_0
+
+test-account:
+	@rm -rf $(ACCOUNT_TEST) && mkdir -p $(ACCOUNT_TEST)
+	@$(MAKE) --no-print-directory account ACCOUNT=$(ACCOUNT_TEST)/as_built > $(ACCOUNT_TEST)/as_built.log 2>&1 \
+	  || { tail -5 $(ACCOUNT_TEST)/as_built.log; echo "the account failed on the build as it stands"; exit 1; }
+	@built=$(ACCOUNT_TEST)/as_built; grade=$(firstword $(ACCOUNT_POWER)); \
+	[ -n "$$grade" ] || { echo "the power case needs a grade in ACCOUNT_POWER"; exit 1; }; \
+	grep -q "^inst $(ACCOUNT_LEAF) " $$built/dumps/$(lastword $(CELL_STAGES)).txt \
+	  || { echo "$(ACCOUNT_LEAF) is not in the final database"; exit 1; }; \
+	for case in without_hold_sessions power_row_missing leaf_renamed; do \
+	  folder=$(ACCOUNT_TEST)/$$case; log=$(ACCOUNT_TEST)/$$case.log; mkdir -p $$folder; \
+	  stages="$$(cat $$built/databases.txt)"; dumps=$$built/dumps; \
+	  options="$(CELL_OPTIONS) --repair-log $(ACCOUNT_LOGS)/3_4_place_resized.log --repair-classes flow/release_fences.tcl"; \
+	  source=$(ACCOUNT_SIGNOFF)/$$( [ $$grade = 1 ] && echo $(TOP) || echo $(TOP)_sg$$grade ); \
+	  config=signoff/$$(basename $$source).toml; \
+	  case $$case in \
+	    without_hold_sessions) \
+	      stages="$$(echo $$stages | tr ' ' '\n' | grep -v -e '^4_2_' -e '^4_3_' -e '^4_cts$$' | tr '\n' ' ')";; \
+	    power_row_missing) \
+	      mkdir -p $$folder/signoff/power; cp $$source/report.json $$folder/signoff/; \
+	      grep -v "^$(ACCOUNT_LEAF)	" $$source/power/instances.tsv > $$folder/signoff/power/instances.tsv; \
+	      source=$$folder/signoff;; \
+	    leaf_renamed) \
+	      mkdir -p $$folder/dumps; dumps=$$folder/dumps; \
+	      for dump in $$built/dumps/*.txt; do \
+	        sed 's/\b$(ACCOUNT_LEAF)\b/$(subst _leaf_,_twig_,$(ACCOUNT_LEAF))/g' $$dump > $$dumps/$$(basename $$dump); \
+	      done;; \
+	  esac; \
+	  if python3 scripts/account.py $$options --power $$grade=$$source=$$config --stages "$$stages" --dumps $$dumps \
+	      --text $$folder/account.txt > $$log 2>&1; then \
+	    echo "the account passed the case $$case"; exit 1; \
+	  fi; \
+	  echo "$$case:"; \
+	  grep "^FAIL" $$log | head -3 | sed 's/^/  /'; \
+	  grep -q "^FAIL" $$log || { echo "  failed with no reason given"; exit 1; }; \
+	done
+
 # SIGN-OFF
 # Every stage again from nothing, then the project's own checks and the
 # sign-off command, each at both speed grades on the one layout. Each runs
