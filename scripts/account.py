@@ -103,9 +103,9 @@ def session_of(stage):
     return HOLD_SESSIONS[stage]
 
 
-def milliwatts(value):
-    text = "%.3f" % value
-    return "0.000" if text == "-0.000" else text
+def milliwatts(value, sign=""):
+    text = ("%" + sign + ".3f") % value
+    return text.replace("-", sign) if text == "-0.000" else text
 
 
 # ROWS
@@ -392,15 +392,15 @@ def compared(account_file, against_file, text, rst):
     keys.sort(key=lambda key: SECTIONS.index(key[0]))
     other_rows = {(entry["section"], entry["row"]): entry for entry in other["rows"]}
     this_rows = {(entry["section"], entry["row"]): entry for entry in this["rows"]}
-    names = (other["run"] or "against", this["run"] or "this")
+    names = [(run or label).split(" (")[0] for run, label in ((other["run"], "before"), (this["run"], "after"))]
+
+    # A grade that the other account lacks is compared with its first.
+    bases = {grade: grade if grade in other["grades"] else other["grades"][0] for grade in this["grades"] if other["grades"]}
     heading = ["section", "row", "%s cells" % names[0], "%s um2" % names[0], "%s cells" % names[1], "%s um2" % names[1],
-               "change um2"]
-    pairs = []
-    for grade in this["grades"]:
-        base = grade if grade in other["grades"] else (other["grades"][0] if other["grades"] else None)
-        if base is not None:
-            pairs.append((base, grade))
-            heading += ["%s g%s mW" % (names[0], base), "%s g%s mW" % (names[1], grade), "change mW"]
+               "change um2"] + ["%s g%s mW" % (names[0], grade) for grade in other["grades"]]
+    for grade in bases:
+        heading += ["%s g%s mW" % (names[1], grade), "change mW"]
+
     body = []
     previous = None
     empty = {"cells": 0, "area_um2": 0.0, "power_mw": {}}
@@ -413,31 +413,35 @@ def compared(account_file, against_file, text, rst):
                 "{:,}".format(after["cells"]), "{:,.1f}".format(after["area_um2"]),
                 "{:+,.1f}".format(after["area_um2"] - before["area_um2"])]
         previous = key[0]
-        for base, grade in pairs:
-            if base in before["power_mw"] or grade in after["power_mw"]:
-                old = before["power_mw"].get(base, 0.0)
-                new = after["power_mw"].get(grade, 0.0)
-                line += [milliwatts(old), milliwatts(new), "%+.3f" % (new - old)]
-            else:
-                line += ["", "", ""]
+        powered = before["power_mw"] or after["power_mw"]
+        line += [milliwatts(before["power_mw"].get(grade, 0.0)) if powered else "" for grade in other["grades"]]
+        for grade, base in bases.items():
+            new = after["power_mw"].get(grade, 0.0)
+            line += [milliwatts(new), milliwatts(new - before["power_mw"].get(base, 0.0), "+")] if powered else ["", ""]
         body.append(line)
-    summary_heading = ["group", "%s um2" % names[0], "%s um2" % names[1], "change um2"]
-    for base, grade in pairs:
-        summary_heading += ["%s g%s mW" % (names[0], base), "%s g%s mW" % (names[1], grade), "change mW"]
+
+    summary_heading = ["group", "%s um2" % names[0], "%s um2" % names[1], "change um2"] + \
+        ["%s g%s mW" % (names[0], grade) for grade in other["grades"]]
+    for grade in bases:
+        summary_heading += ["%s g%s mW" % (names[1], grade), "change mW"]
     summary = []
     other_summary = {entry["group"]: entry for entry in other["summary"]}
     for entry in this["summary"]:
         before = other_summary.get(entry["group"], {})
-        line = [entry["group"], before.get("area (um2)", ""), entry["area (um2)"],
-                "{:+,.1f}".format(float(entry["area (um2)"].replace(",", "")) - float(before["area (um2)"].replace(",", "")))
-                if entry["area (um2)"] and before.get("area (um2)") else ""]
-        for base, grade in pairs:
+        old_area = before.get("area (um2)", "")
+        new_area = entry["area (um2)"]
+        line = [entry["group"], old_area, new_area,
+                "{:+,.1f}".format(float(new_area.replace(",", "")) - float(old_area.replace(",", ""))) if old_area and new_area else ""]
+        line += [before.get("grade %s (mW)" % grade, "") for grade in other["grades"]]
+        for grade, base in bases.items():
             old = before.get("grade %s (mW)" % base, "")
             new = entry.get("grade %s (mW)" % grade, "")
-            line += [old, new, "%+.3f" % (float(new) - float(old)) if old and new else ""]
+            line += [new, milliwatts(float(new) - float(old), "+") if old and new else ""]
         summary.append(line)
-    notes = ["Area and power by source, %s against %s, with the change from the first to the second. Rows empty in both "
-             "are left out." % (names[1], names[0])]
+    notes = ["Area and power by source, %s against %s, with the change from the first to the second%s. Rows empty in "
+             "both are left out." % (this["run"] or names[1], other["run"] or names[0],
+                                     "".join(", grade %s against grade %s" % (grade, base) for grade, base in bases.items()
+                                             if grade != base))]
     for path, is_rst in ((text, False), (rst, True)):
         if path:
             write(path, notes, [(heading, body, 2), (summary_heading, summary, 1)], is_rst)
@@ -718,6 +722,9 @@ def main():
     changed = [key for key in keys if not account.rows[key]["group"]]
     summary.append(["synthesized cells resized, swapped, removed", "{:,}".format(account.total(changed, "cells")),
                     "{:,.1f}".format(account.total(changed, "area") / square)] + ["" for grade in grade_names])
+    summary.append(["standard cells without taps and fill", "{:,}".format(account.total(logic_keys, "cells")),
+                    "{:,.1f}".format(account.total(logic_keys, "area") / square)]
+                   + [milliwatts(account.total(logic_keys, "power", grade)) for grade in grade_names])
     summary.append(["total", "{:,}".format(totals["final_cells"]), "{:,.1f}".format(totals["final_area"] / square)]
                    + [milliwatts(powers[grade]["total"]) for grade in grade_names])
     summary.append(["sign-off power_mw", "", ""] + [milliwatts(powers[grade]["figure"]) for grade in grade_names])
