@@ -560,6 +560,15 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 552,504
+   * - r54
+     - 2f38814 on r45's and r53's builds
+     - area and power account by source (no layout run)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 522,003 / 552,504
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -586,7 +595,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r47_clock_core_attempt.rst``, ``r48_grade_checks.rst``,
 ``r49_scan_crossing_test.rst``, ``r50_scan_en_tree.rst``,
 ``r51_channel_floorplan.rst``, ``r52_release_5_0_attempt.rst``,
-``r53_release_5_0.rst``.
+``r53_release_5_0.rst``, ``r54_area_power_account.rst``.
 ``signoff.csv`` holds the main figures of r53 at both grades for sign-off's
 record check, written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
