@@ -9,7 +9,10 @@
 # changes only with wide slack and a sharp edge in every table.
 set recover_setup 0.25
 set recover_hold 0.05
-set recover_slew 0.55
+# The rounds that follow take a pin as over its slew limit from 0.6 ns
+# (eco_measure.tcl), a margin on the 0.75 ns limit for the wires that a
+# round moves, and this round's wires move only where a cell shrinks.
+set recover_slew 0.6
 set untimed_setup 2.0
 set untimed_hold 0.3
 set untimed_slew 0.2
@@ -23,6 +26,42 @@ foreach name $::reset_net_names {
     }
   }
 }
+
+# The test pins are constant in every mode's tables, so the buffers that
+# carry them show no slew anywhere, but sign-off judges those nets too: a
+# first try of this round made them smaller and left 2.8 to 4.2 ns on the
+# scan enable pins. The reset pins' buffers carry 38 stages to the far
+# channels' bypass muxes within the reset's 10 ns, and a second try left
+# -0.03 ns there once the functional round had sized their loads up. Every
+# buffer and inverter below the test pins keeps its size, and every cell
+# below the reset pins up to the registers, which the round holds.
+proc buffers_below {ports {cells {__(clk)?(buf|inv|bufinv|clkinv)_\d+$}}} {
+  set buffers [dict create]
+  set nets {}
+  foreach port $ports {
+    lappend nets [[[ord::get_db_block] findBTerm $port] getNet]
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![dict exists $buffers [$inst getName]]
+          && ![[$inst getMaster] isSequential] && [regexp $cells [[$inst getMaster] getName]]} {
+        dict set buffers [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $buffers
+}
+set test_buffers [buffers_below {test_mode scan_en}]
+set reset_buffers [buffers_below {rst_core_n rst_ctl_n rst_nand_n} .]
+puts "eco: [dict size $test_buffers] buffers below the test pins and [dict size $reset_buffers] cells below the reset pins keep their sizes"
 
 proc cell_pins {inst} {
   set pins {}
@@ -128,6 +167,7 @@ proc candidates {} {
     set name [$inst getName]
     set master [$inst getMaster]
     if {[$inst isDoNotTouch] || [$master getType] ne "CORE" || [$master isFiller] || [dict exists $::reset_drivers $name]
+        || [dict exists $::test_buffers $name] || [dict exists $::reset_buffers $name]
         || [regexp {^(port_buffer|input|output|spare_|dfi_|scan_en_|scan_lockup_|clk_|antbuf|antload|ANTENNA_|TAP_|FILLER_)} $name]} {
       continue
     }
@@ -185,9 +225,6 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if {$refusal eq "" && !$untimed && $setup < $setup_guard} {
       set refusal "setup"
     }
-    # The test pins are constant in every mode's tables, so their nets show
-    # no slew anywhere, but sign-off judges them too (3 to 4 ns on the
-    # scan_en buffers that a first try of this round made smaller).
     if {$refusal eq "" && $slew <= 0 && $other_worst <= 0} {
       set refusal "no mode times its slew"
     }
@@ -225,3 +262,29 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 puts "eco: recovery gave [format %.1f [expr {($area_before - [rsz::design_area]) * 1e12}]] um2,\
   worst setup [format %.3f [worst_slack -max]] ns, worst hold [format %.3f [worst_slack -min]] ns,\
   [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+# TEST PIN BUFFERS
+# With the test pins freed, as sign-off judges their nets, the buffers
+# below them take a smaller size where their nets keep the slew guard.
+# Nothing is timed through them in any mode.
+unset_case_analysis [get_ports {test_mode scan_en}]
+set area_before [rsz::design_area]
+set taken 0
+foreach name [dict keys $test_buffers] {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  if {[$inst isDoNotTouch] || [regexp {^(scan_en_|port_buffer|input|spare_|clk_)} $name]} {
+    continue
+  }
+  for {set smaller [next_smaller $master]} {$smaller ne ""} {set smaller [next_smaller $master]} {
+    $inst swapMaster $smaller
+    if {[lindex [cell_timing $inst] 2] > $recover_slew} {
+      $inst swapMaster $master
+      break
+    }
+    set master $smaller
+    incr taken
+  }
+}
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+puts "eco: $taken steps down on the buffers below the test pins, [format %.1f [expr {($area_before - [rsz::design_area]) * 1e12}]] um2"
