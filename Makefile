@@ -54,7 +54,7 @@ LAYOUT_VARIABLES = DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK
 FLOW_GRADE := 2
 SYNTH_SETTINGS += grade $(FLOW_GRADE)
 LAYOUT_SETTINGS += grade $(FLOW_GRADE)
-run-synth run-floorplan run-place run-cts run-route run-eco run-final controller-trial clock-estimate: export SPEED_GRADE := $(FLOW_GRADE)
+run-synth run-floorplan run-place run-cts run-route run-eco eco-contacts run-final controller-trial clock-estimate: export SPEED_GRADE := $(FLOW_GRADE)
 
 # CONTENT STAMPS
 # A stage runs again only when the checksum of its inputs (files, and the
@@ -218,23 +218,31 @@ ECO_CORNERS  := ss_100C_1v60:max ff_n40C_1v95:min
 # 0.25 ns and one takes only a shortfall of 0.2 ns or more. At 0.4 ns a
 # leaf 0.603 ns below the latest sink stayed unpadded (r37). The DFI
 # subtrees keep the arrival that the balance gave them.
+# The last round keeps router contacts off the cells' own contacts, which
+# only the cell GDS holds (r52, r56). It times nothing, so it gets no
+# extraction of its own.
 ECO_MODES    := clock_slew clock clock_again func slew slew_again shift capture slew_last contacts
-# Cells whose own pin contact a router contact met, each with that contact
-# in the cell's frame (um): the last round keeps the router off it (r52).
-ECO_CONTACT_BLOCKS := u_sequencer.gap_write\\[1\\]$$_DFFE_PN1P_ 6.640 1.445 6.810 1.615
+CONTACT_CELL_GDS ?= $(PDK_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+PYTHON_EXE       ?= python3
 ECO_CLOCK    := ECO_CLOCK_WINDOW=0.35
 ECO_VARIABLES = ECO_SDC=$(abspath constraints/func.sdc) ECO_SRAM_LIB=$(SRAM_LIB)
 # The slow corner's slew again in shift mode, on the SPEF of its functional
 # session; $(1) database, $(2) folder.
 eco_shift_slew = ECO_CORNER=ss_100C_1v60 ECO_RC=max ECO_DB=$(1) ECO_OUT=$(2) ECO_MEASURE_MODE=shift \
   ECO_SDC=$(abspath constraints/shift.sdc) ECO_SRAM_LIB=$(SRAM_LIB) $(call run_layout_script,flow/eco_measure.tcl,$(2)/ss_100C_1v60_shift.log)
+# One round; $(1) mode, $(2) input database, $(3) SDC, $(4) folder of the
+# input's extraction.
+eco_round = ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(RESULTS)/5_4_eco_$(1).odb ECO_SPEF_DIR=$(4) ECO_REPORTS=$(ECO)/$(1) \
+  ECO_DONT_USE="$(SYNTH_DONT_USE) $(HOLD_DONT_USE)" ECO_SDC=$(3) ECO_SRAM_LIB=$(SRAM_LIB) $(ECO_CLOCK) \
+  CONTACT_CELL_GDS=$(CONTACT_CELL_GDS) CONTACT_PYTHON=$(PYTHON_EXE) \
+  $(call run_layout_script,flow/eco_repair.tcl,$(ECO)/repair_$(1).log)
 ECO_INPUTS = $(STAMPS)/route $(SDC_FILES) $(SRAM_LIB) flow/sdc_strict.tcl flow/pre_global_route.tcl flow/repair_classes.tcl \
   flow/reset_spacing.tcl flow/pre_detail_place.tcl flow/dfi_read_delay.tcl flow/eco_measure.tcl flow/eco_repair.tcl flow/net_span.tcl \
-  flow/clock_sinks.tcl flow/dfi_outputs.tcl \
+  flow/clock_sinks.tcl flow/dfi_outputs.tcl flow/contact_query.tcl flow/cell_contacts.py $(CONTACT_CELL_GDS) \
   constraints/shift.sdc constraints/capture.sdc
 
 eco: route
-	$(call stage_if_changed,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(LAYOUT_SETTINGS) $(ECO_CORNERS) $(ECO_MODES) $(ECO_CLOCK) $(ECO_CONTACT_BLOCKS) $(SYNTH_DONT_USE))
+	$(call stage_if_changed,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(LAYOUT_SETTINGS) $(ECO_CORNERS) $(ECO_MODES) $(ECO_CLOCK) $(SYNTH_DONT_USE))
 	@cat $(ECO)/figures.txt
 
 run-eco:
@@ -250,7 +258,7 @@ run-eco:
 	  mkdir -p $(ECO)/$$mode; \
 	  sdc=$(abspath constraints)/$$mode.sdc; case $$mode in slew) sdc=$(abspath constraints/shift.sdc);; slew*|clock*|contacts) sdc=$(abspath constraints/func.sdc);; esac; \
 	  spef=$(ECO)/before; \
-	  if [ $$input != $(RESULTS)/5_3_fillcell.odb ]; then \
+	  if [ $$input != $(RESULTS)/5_3_fillcell.odb ] && [ $$mode != contacts ]; then \
 	    spef=$(ECO)/$$mode; \
 	    for pair in $(ECO_CORNERS); do \
 	      ECO_CORNER=$${pair%:*} ECO_RC=$${pair#*:} ECO_DB=$$input ECO_OUT=$$spef $(ECO_VARIABLES) \
@@ -258,10 +266,7 @@ run-eco:
 	    done; \
 	    $(call eco_shift_slew,$$input,$$spef); \
 	  fi; \
-	  ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$(RESULTS)/5_4_eco_$$mode.odb ECO_SPEF_DIR=$$spef ECO_REPORTS=$(ECO)/$$mode \
-	    ECO_DONT_USE="$(SYNTH_DONT_USE) $(HOLD_DONT_USE)" ECO_SDC=$$sdc ECO_SRAM_LIB=$(SRAM_LIB) $(ECO_CLOCK) \
-	    ECO_CONTACT_BLOCKS='$(ECO_CONTACT_BLOCKS)' \
-	    $(call run_layout_script,flow/eco_repair.tcl,$(ECO)/repair_$$mode.log); \
+	  $(call eco_round,$$mode,$$input,$$sdc,$$spef); \
 	  if [ -f $(RESULTS)/5_4_eco_$$mode.odb ]; then \
 	    input=$(RESULTS)/5_4_eco_$$mode.odb; \
 	  else \
@@ -277,6 +282,17 @@ run-eco:
 	$(call eco_shift_slew,$(RESULTS)/5_4_eco.odb,$(ECO)/after)
 	for step in before after; do sed "s/^/$$step /" $(ECO)/$$step/*_summary.txt; done > $(ECO)/figures.txt
 	if [ -f $(ECO)/rounds.txt ]; then cat $(ECO)/rounds.txt >> $(ECO)/figures.txt; fi
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+
+# The contact round alone, on the database that went into it, for a build
+# whose ECO stage has run; its result replaces the stage's, and make
+# run-final then writes the GDS from it. The stage's figures stay as they
+# were, since the round changes no cell.
+.PHONY: eco-contacts
+eco-contacts: $(SRAM_LIB)
+	mkdir -p $(ECO)/contacts
+	$(call eco_round,contacts,$(RESULTS)/5_4_eco_slew_last.odb,$(abspath constraints/func.sdc),$(ECO)/before)
+	cp $(RESULTS)/5_4_eco_contacts.odb $(RESULTS)/5_4_eco.odb
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 
 # FINAL DATABASE AND GDS
@@ -300,6 +316,53 @@ run-final:
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(RESULTS)/6_final.v $(FINAL)/$(TOP).v
 	klayout -b -r flow/gds_pins.py -rd source=$(RESULTS)/6_final.gds -rd target=$(FINAL_GDS)
+
+# CONTACT QUERY
+# Router contacts against the cells' own contacts from the cell GDS, on a
+# routed database as it stands (CONTACT_DB, the final one by default); it
+# fails on each pair that the deck's contact rules refuse, as the ECO's
+# contact round does after its repair.
+CONTACT_DB    ?= $(RESULTS)/6_final.odb
+CONTACT_QUERY ?= $(BUILD)/contact_query
+
+.PHONY: contact-query test-contact-query
+contact-query:
+	@mkdir -p $(CONTACT_QUERY)
+	@status=0; \
+	CONTACT_DB=$(abspath $(CONTACT_DB)) CONTACT_OUT=$(CONTACT_QUERY) CONTACT_CELL_GDS=$(CONTACT_CELL_GDS) CONTACT_PYTHON=$(PYTHON_EXE) \
+	  $(call layout_script_status,scripts/contact_query.tcl,$(CONTACT_QUERY)/contact_query.log); \
+	grep "^cell contacts\|^ \|^contact\|FLW-09" $(CONTACT_QUERY)/contact_query.log || tail -20 $(CONTACT_QUERY)/contact_query.log; \
+	exit $$status
+
+# The query must stop on a cell GDS that lacks a placed master (the kit's,
+# less the tap cell, written to the build folder), on the database at
+# CONTACT_DB. It must find r52's contact on a copy of the database that
+# went into that run's last ECO round, at CONTACT_CASE_DB; without that
+# copy the test fails as not run.
+CONTACT_CASE_DB  ?= $(dir $(BUILD))r52/5_4_eco_slew_last.odb
+CONTACT_BAD_GDS  := $(BUILD)/contact_test/cells_without_tap.gds
+CONTACT_CASE     := u_sequencer.gap_write\[1\]$$_DFFE_PN1P_ (sky130_fd_sc_hd__sdfstp_1 R0) pin SET_B, net net97503
+
+test-contact-query:
+	@mkdir -p $(dir $(CONTACT_BAD_GDS))
+	@$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.delete_cell(layout.cell("sky130_fd_sc_hd__tapvpwrvgnd_1").cell_index()); layout.write(sys.argv[2])' \
+	  $(CONTACT_CELL_GDS) $(CONTACT_BAD_GDS)
+	@if $(MAKE) --no-print-directory contact-query CONTACT_CELL_GDS=$(CONTACT_BAD_GDS) CONTACT_QUERY=$(BUILD)/contact_test/bad \
+	    > $(BUILD)/contact_test/bad.log 2>&1; then \
+	  echo "the contact query passed a cell GDS without the tap cell"; exit 1; \
+	fi; \
+	echo "cell GDS without the tap cell:"; \
+	grep "sky130_fd_sc_hd__tapvpwrvgnd_1: no such cell" $(BUILD)/contact_test/bad.log || { tail -5 $(BUILD)/contact_test/bad.log; exit 1; }
+	@if [ ! -f $(CONTACT_CASE_DB) ]; then \
+	  echo "known case not run: no copy of r52's last ECO input at $(CONTACT_CASE_DB)"; exit 1; \
+	fi; \
+	if $(MAKE) --no-print-directory contact-query CONTACT_DB=$(CONTACT_CASE_DB) CONTACT_QUERY=$(BUILD)/contact_test/r52 \
+	    > $(BUILD)/contact_test/r52.log 2>&1; then \
+	  echo "the contact query found nothing on r52's copy"; exit 1; \
+	fi; \
+	echo "r52's last ECO input:"; \
+	grep -F 'contact fault ct.1_b: $(CONTACT_CASE)' $(BUILD)/contact_test/r52.log || { tail -5 $(BUILD)/contact_test/r52.log; exit 1; }
 
 # CLOCK CONTROLLER TRIAL
 # The clk_core controller alone on the placed database, at the slow corner:

@@ -14,6 +14,23 @@ read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 source $flow_dir/net_span.tcl
 
+# CONTACT QUERY
+# The contact round has work only where a router contact breaks the deck's
+# contact rules against a cell's own contact. With none found, its input
+# goes on as it is.
+if {$::env(ECO_MODE) eq "contacts"} {
+  source $flow_dir/contact_query.tcl
+  set contact_table [cell_contact_table $block $::env(CONTACT_CELL_GDS) $::env(ECO_REPORTS)]
+  set contact_faults [contact_faults $block $contact_table]
+  foreach fault $contact_faults {
+    puts "eco: [contact_fault_line $fault]"
+  }
+  if {[llength $contact_faults] == 0} {
+    file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+    exit 0
+  }
+}
+
 # CONSTRAINTS
 # As sign-off reads them: the round's mode on the built tree.
 set ::clock_tree_built 1
@@ -72,9 +89,12 @@ foreach net [$block getNets] {
 # Each corner's extraction of the routed layout, read ahead of the
 # incremental global route; the nets that the repair adds or changes are
 # estimated from their global routes.
-read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef
-puts "eco: before repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+# The contact round times nothing and reads none.
+if {$::env(ECO_MODE) ne "contacts"} {
+  read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
+  read_spef -corner fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef
+  puts "eco: before repair, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
 
 # REPAIR
 remove_fillers
@@ -308,58 +328,48 @@ if {$clock_round && $::env(ECO_MODE) ne "clock_slew"} {
 }
 
 # CONTACTS
-# The router can land its contact on a pin across the cell's own contact
-# of that pin, and the merged cut breaks the deck's maximum contact length
-# (ct.1_b), which the router does not check (r52). Each entry of
-# ECO_CONTACT_BLOCKS names a cell and the cell's own contact as a box in
-# the cell's frame (um). The box is kept from the router on the contact
-# layer, and the nets on the cell's pins are routed again.
+# Each cell contact that the query found gets an obstruction on the contact
+# layer, which the router keeps its own contacts off by the contact
+# spacing. The nets of that cell and the router contact's net are routed
+# again, the latter even where it is a clock net, since nothing else moves
+# the contact. The incremental global route takes a net as changed once
+# one of its pins is connected again, so held cells and nets are released
+# for that.
 if {$::env(ECO_MODE) eq "contacts"} {
   set contact_layer [[ord::get_db_tech] findLayer mcon]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  foreach {name x0 y0 x1 y1} $::env(ECO_CONTACT_BLOCKS) {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 961 "contact block: no cell $name"
-    }
-    lassign [$inst getLocation] origin_x origin_y
-    set height [[$inst getMaster] getHeight]
-    set box_x0 [expr {$origin_x + round($x0 * $dbu)}]
-    set box_x1 [expr {$origin_x + round($x1 * $dbu)}]
-    switch [$inst getOrient] {
-      R0 {
-        set box_y0 [expr {$origin_y + round($y0 * $dbu)}]
-        set box_y1 [expr {$origin_y + round($y1 * $dbu)}]
-      }
-      MX {
-        set box_y0 [expr {$origin_y + $height - round($y1 * $dbu)}]
-        set box_y1 [expr {$origin_y + $height - round($y0 * $dbu)}]
-      }
-      default {
-        utl::error FLW 962 "contact block: $name stands in [$inst getOrient]"
-      }
-    }
-    odb::dbObstruction_create $block $contact_layer $box_x0 $box_y0 $box_x1 $box_y1
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
+  set rerouted [dict create]
+  foreach fault $contact_faults {
+    odb::dbObstruction_create $block $contact_layer {*}[dict get $fault cell]
+    set inst [$block findInst [dict get $fault inst]]
+    set nets [list [$block findNet [dict get $fault net]]]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        lappend nets $net
+      }
+    }
+    foreach net $nets {
+      if {[dict exists $rerouted [$net getName]]} {
         continue
       }
+      dict set rerouted [$net getName] 1
+      set iterm [lindex [$net getITerms] 0]
+      set pin_inst [$iterm getInst]
+      set inst_held [$pin_inst isDoNotTouch]
       set net_held [$net isDoNotTouch]
+      $pin_inst setDoNotTouch 0
       $net setDoNotTouch 0
       $iterm disconnect
       $iterm connect $net
       $net setDoNotTouch $net_held
+      $pin_inst setDoNotTouch $inst_held
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
-      puts "eco: [$net getName] on $name routed again, contact kept from [format {%.3f %.3f} [expr {$box_x0 / double($dbu)}] [expr {$box_y0 / double($dbu)}]]"
     }
-    $inst setDoNotTouch $held
   }
+  puts "eco: cell contacts kept from the router: [llength $contact_faults], nets routed again: [join [dict keys $rerouted] {, }]"
 }
 
 # SLEW, LOAD AND SETUP
@@ -549,9 +559,26 @@ foreach line [split [read $drc] \n] {
   }
 }
 close $drc
+# The contact round's input still holds the contacts that it repairs, so
+# there a violation left stops the stage.
 if {$remaining > 0} {
+  if {$::env(ECO_MODE) eq "contacts"} {
+    utl::error FLW 969 "$remaining routing violations remain after the contact repair"
+  }
   puts "eco: $remaining routing violations remain after the incremental route, so the repaired database is not written"
   exit 0
+}
+
+# CONTACTS AFTER REPAIR
+if {$::env(ECO_MODE) eq "contacts"} {
+  set contact_table [cell_contact_table $block $::env(CONTACT_CELL_GDS) $::env(ECO_REPORTS)]
+  set contact_faults [contact_faults $block $contact_table]
+  foreach fault $contact_faults {
+    puts "eco: after repair, [contact_fault_line $fault]"
+  }
+  if {[llength $contact_faults] > 0} {
+    utl::error FLW 969 "router contacts that still break the deck's contact rules after the repair: [llength $contact_faults]"
+  }
 }
 
 foreach net $held_nets {
