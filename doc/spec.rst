@@ -1381,8 +1381,8 @@ Closure after routing
 ---------------------
 
 The routed database goes through an ECO stage before the final one, in
-nine rounds, each on the previous round's result and a fresh extraction
-of it:
+ten rounds, each on the previous round's result. The first nine each work
+on a fresh extraction of it:
 
 - clock slew: a clk_core tree net over 0.49 ns of slew at ss that ends in
   a run of single repeaters has them all, the fork's repeater included,
@@ -1416,7 +1416,9 @@ of it:
   of the slew rounds made faster (a scan input missed by 0.031 ns when the
   slew rounds came last);
 - slew, once more: upsizing only, for the antenna buffers that the hold
-  rounds add.
+  rounds add;
+- contacts: router contacts against the cells' own contacts (below). It
+  times nothing and reads no extraction.
 
 Hold is repaired on the extraction itself with a margin of 0.025 ns. This
 extraction reads hold slack at ff 0.017 to 0.025 ns (p99) higher than
@@ -1433,6 +1435,54 @@ violations is not written. After the clock rounds the clock nets and every
 cell on them are held.
 The repair after global routing works from global-route estimates, which
 miss the detailed router's detours.
+
+Router contacts on cell contacts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router reaches a cell's li1 pin through an mcon contact of its own
+(``L1M1_PR``, 0.17 um square) and keeps it off the cell contacts that the
+cell's LEF lists, as pin shapes or obstructions. The LEF lacks a few. Of
+the 4,233 contacts of the 213 masters placed in release 5.0, 8 lie in the
+GDS alone: the ``RESET_B`` contact of ``sdfrtp_1``, ``_2`` and ``_4``, the
+``SET_B`` contact of ``sdfstp_1``, ``_2`` and ``_4``, and two inner
+contacts of ``xor2_2``, which together have 9,327 instances. A router
+contact can overlap such a contact, and the deck then sees one merged
+cut. Outside the memory core the kit's KLayout deck wants every mcon
+shape to be a rectangle (ct.1), with no edge longer than 0.17 um (ct.1_b),
+and 0.19 um from the next one (ct.2). A router contact that coincides with
+a cell contact breaks none of them. In r52 a router contact overlapped the
+``SET_B`` contact of ``u_sequencer.gap_write[1]`` (``sdfstp_1``) by
+0.045 um, and the deck saw a cut 0.295 um long (ct.1_b).
+
+The last ECO round finds every such case by query on the routed database,
+with no cell named in advance:
+
+- the masters placed, less the macros, are read from the kit's cell GDS
+  at run time. Each master's contacts are taken in its own frame, which
+  must match the LEF (met1 rails from 0 to the LEF width, and every
+  contact that the LEF lists present in the GDS). A master that is missing
+  or cannot be read stops the round. The contacts in the GDS alone are
+  listed by master;
+- the mcon cut of every via in the routed wires of every net other than
+  the supplies is placed against the contacts of each cell near it, with
+  the cell's orientation (R0, MX, MY and R180 occur), and each pair is
+  judged by the three rules above;
+- no router contact may lie over a macro or within 0.19 um of one, since
+  a macro's contacts are not read, or the round stops;
+- each pair found is reported with the cell, its master and orientation,
+  the pin whose LEF shapes hold the cell contact, the router contact's net
+  and the overlap or distance;
+- each cell contact found gets an obstruction on the mcon layer, which the
+  router keeps its contacts off by the contact spacing, and the router
+  contact's net and the cell's other nets except its clock are routed
+  again;
+- the query runs again on the routed result, and the round stops on any
+  pair left or any routing violation, because the round's input still holds
+  the pairs that it repairs. A round that finds nothing passes its input on
+  unchanged.
+
+``make contact-query`` runs the same query on any routed database
+(``CONTACT_DB``, the final one by default) and fails on each pair found.
 
 Reset nets against their neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -784,6 +784,18 @@ same placement judged at the specification's 600 flops, at which per-domain
 chains fit and no chain may cross. It needs a placement with a crossing
 chain.
 
+``make test-contact-query`` runs the contact query of the ECO's last round
+(specification, Router contacts on cell contacts) twice and fails unless
+both runs fail for their own reason. The first reads the cell contacts from
+a copy of the kit's cell GDS without the tap cell, written to the build
+folder, and must stop on ``sky130_fd_sc_hd__tapvpwrvgnd_1: no such cell``
+rather than find nothing. It runs on the final database (``CONTACT_DB``).
+The second runs on a copy of the database that went into r52's last ECO
+round (``CONTACT_CASE_DB``, by default ``r52/5_4_eco_slew_last.odb`` beside
+the build folder) and must report the ct.1_b pair on the ``SET_B`` contact
+of ``u_sequencer.gap_write[1]``. Without that copy the test fails as not
+run. Both databases are taken as they stand, so no stage runs.
+
 The three benches are run by the four-state simulator through the make include
 in ``tools/``, with the kit's cell and SRAM models, and exit with an error on
 a failure. Each was seen to fail on a bad input: a controller that counts
