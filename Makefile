@@ -308,7 +308,9 @@ final: eco
 
 gds: final
 
-run-final:
+# The GDS merge places each SRAM by its LEF view: without the view it takes
+# a dummy, and the macros land mirrored about their own edge (r56).
+run-final: $(SRAM_LEF)
 	rm -f $(RESULTS)/6_*
 	$(call run_layout,do-finish)
 	$(call run_layout,do-gds)
