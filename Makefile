@@ -859,22 +859,23 @@ sim-reset:
 
 # TEST-MODE BENCH
 # The sign-off runs of the test-mode bench on the RTL, in the four-state
-# simulator, each with its own log.
+# simulator, each with its own log, with clk_nand at the period of the
+# speed grade GRADE.
 CLOCKING_RUNS := capture capture_live limits
-CLOCKING_SIM  ?= $(BUILD)/sim/clocking
+CLOCKING_SIM  ?= $(GRADE_OUT)/sim/clocking
 
 .PHONY: sim-clocking test-sim-clocking $(addprefix sim-clocking-,$(CLOCKING_RUNS))
 sim-clocking: $(addprefix sim-clocking-,$(CLOCKING_RUNS))
 
 $(addprefix sim-clocking-,$(CLOCKING_RUNS)): sim-clocking-%:
-	$(call run_simulation,test_clocking_tb,tests/bench_clocks.sv tests/test_clocking_tb.sv +test=$*,$(CLOCKING_SIM)/$*.log)
+	$(call run_simulation,test_clocking_tb,tests/bench_clocks.sv tests/test_clocking_tb.sv +test=$* +nand_period_ns=$(NAND_PERIOD),$(CLOCKING_SIM)/$*.log)
 
 # The capture run must fail on copies of the controller that give one pulse,
 # three pulses, whose enable latch is open while its clock is high, or whose
 # shift select ignores scan_en, so that the clk_ctl capture pulse reaches the
 # fast domains. The copies are made here from rtl/clock_controller.sv and are
 # not kept.
-CONTROLLER_COPIES := $(BUILD)/sim/controller_copies
+CONTROLLER_COPIES := $(GRADE_OUT)/sim/controller_copies
 
 test-sim-clocking:
 	@rm -rf $(CONTROLLER_COPIES) && mkdir -p $(CONTROLLER_COPIES)
@@ -905,9 +906,10 @@ test-sim-clocking:
 # The design's own bench must fail its test-mode runs on each controller
 # copy above, its report sweeps on a copy whose report ignores the core
 # reset, and its next-vault case on a copy that never sets VAULT_TRUNCATED.
-# Each case is a copy of the RTL and the runs that must fail on it.
+# Each case is a copy of the RTL and the runs that must fail on it, with
+# clk_nand at the period of the speed grade GRADE.
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_COPIES := $(BUILD)/sim/bench_copies
+BENCH_COPIES := $(GRADE_OUT)/sim/bench_copies
 BENCH_CASES := one:resets,nand_resets,stalls three:resets,nand_resets,stalls open:resets,nand_resets,stalls \
   leak:resets,nand_resets,stalls report_without_core_reset:truncated_reset,regs truncated_bit_never_set:truncated_irq \
   ddr4_trtp_2:workload,marks,budget,restore,ecc,clear,stalls,resets,nand_resets,truncated_irq,truncated_reset \
@@ -948,7 +950,7 @@ test-bench-cases:
 	exit $$status
 
 run-bench-copy:
-	$(call run_simulation,vault_engine_tb,$(BENCH_FILES) +test=$(BENCH_RUN) +period_ns=13.333,$(BENCH_LOG))
+	$(call run_simulation,vault_engine_tb,$(BENCH_FILES) +test=$(BENCH_RUN) +nand_period_ns=$(NAND_PERIOD) +period_ns=13.333,$(BENCH_LOG))
 
 # SCAN SHIFT
 # A flush of every chain of the final netlist, with the lengths taken from

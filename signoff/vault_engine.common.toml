@@ -181,15 +181,6 @@ scheme = "static"
 from = ["test_mode"]
 reason = "test_mode is held for a whole test session and selects clocks and reset bypasses only"
 
-# TEST-MODE BENCH
-# Capture pulses seen at the functional ports, from reset within the test-mode rules (capture) and in mid-vault
-# with test_mode raised under running clocks (capture_live), and scan_en switched at the protocol's limits seen at
-# the clock pins. Its chains run needs a netlist with scan inserted.
-[[extra_bench]]
-top = "test_clocking_tb"
-files = ["tests/bench_clocks.sv", "tests/test_clocking_tb.sv"]
-plusargs = ["+test=capture", "+test=capture_live", "+test=limits"]
-
 # POWER
 # The power check takes its default run, the one named after the workload,
 # in each configuration. Naming it here would match grade 1's run alone,

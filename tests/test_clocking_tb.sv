@@ -52,7 +52,6 @@ module test_clocking_tb;
 
   localparam real CORE_PERIOD = 13.333;
   localparam real CTL_PERIOD = 26.666;
-  localparam real NAND_PERIOD = 10.0;
   localparam real SHIFT_PERIOD = 40.0;
   localparam real DRIVE = 0.3;              // inputs change this share of a period after an edge
   localparam int CHAINS = 16;
@@ -61,6 +60,8 @@ module test_clocking_tb;
   localparam int MANIFEST_CHANNEL = SEQ_BASE % 4;
   localparam int HELD_BEAT = 8;             // first data word of the manifest, low half
   localparam real WATCHDOG_NS = 800000.0;
+
+  real nand_period;                         // +nand_period_ns, 10 ns when it is not given
 
   // CLOCKS
   // The generators run free. Each pin is gated on the clock's own low phase,
@@ -437,7 +438,7 @@ module test_clocking_tb;
     @(posedge clk_nand);
     if (sink_on && !test_mode && ch_tx_valid[MANIFEST_CHANNEL] && ch_tx_ready[MANIFEST_CHANNEL]) begin
       manifest_beat.push_back(ch_tx_data[16*MANIFEST_CHANNEL +: 16]);
-      #(DRIVE * NAND_PERIOD);
+      #(DRIVE * nand_period);
       if (manifest_beat.size() == HELD_BEAT)
         ch_tx_ready[MANIFEST_CHANNEL] = 1'b0;
     end
@@ -485,7 +486,7 @@ module test_clocking_tb;
   // selected clock, and rises 12 periods later, with clk_shift low throughout.
   task automatic capture_fast(input bit core, input real offset, output real fall_time);
     real period;
-    period = core ? CORE_PERIOD : NAND_PERIOD;
+    period = core ? CORE_PERIOD : nand_period;
     capture_core = core;
     capture_nand = !core;
     hold_shift(core ? "clk_core select set in shift" : "clk_nand select set in shift", 6.0 * period);
@@ -623,7 +624,7 @@ module test_clocking_tb;
 
     // clk_nand capture
     capture_fast(1'b0, 2.3, fall_time);
-    expect_pulse_times("clk_nand capture", 1, fall_time, NAND_PERIOD, 2);
+    expect_pulse_times("clk_nand capture", 1, fall_time, nand_period, 2);
     if (lane_after.size() == 2) begin
       for (int step = 0; step < 2; step++)
         if (lane_valid_after[step] !== 1'b1 || lane_after[step] !== expected_beat(HELD_BEAT + 1 + step))
@@ -678,7 +679,6 @@ module test_clocking_tb;
   localparam int LEAD_PULSES = 3;
   localparam int TRAIL_PULSES = 3;
   localparam real CORE_HIGH = 6.666;
-  localparam real NAND_HIGH = 5.0;
   localparam real SHIFT_HIGH = SHIFT_PERIOD / 2.0;
   localparam real TOUCH = 0.01;             // "right after" and "just before" an edge
   localparam real NEAR = 0.1;               // a change this close to an edge may take one edge more
@@ -735,11 +735,11 @@ module test_clocking_tb;
   endfunction
 
   function automatic real domain_period(int domain);
-    return domain == 0 ? CORE_PERIOD : NAND_PERIOD;
+    return domain == 0 ? CORE_PERIOD : nand_period;
   endfunction
 
   function automatic real domain_high(int domain);
-    return domain == 0 ? CORE_HIGH : NAND_HIGH;
+    return domain == 0 ? CORE_HIGH : nand_period / 2.0;
   endfunction
 
   function automatic string phase_name(int phase);
@@ -1329,10 +1329,10 @@ module test_clocking_tb;
   // the bench and the other clocks stopped.
   task automatic reference_pulses(input bit offer);
     wait_rise(1);
-    #(FALL_AT * NAND_PERIOD);
+    #(FALL_AT * nand_period);
     for (int edge_number = 1; edge_number <= CAPTURE_EDGES; edge_number++) begin
       wait_rise(1);
-      #(DRIVE * NAND_PERIOD);
+      #(DRIVE * nand_period);
       if (offer)
         ch_rx_valid = offered(edge_number + 1);
       if (edge_number == 3)
@@ -1683,6 +1683,9 @@ module test_clocking_tb;
     ctl_arvalid = 1'b0;
     ctl_rready = 1'b0;
     rst_n = 1'b1;
+    if (!$value$plusargs("nand_period_ns=%f", nand_period))
+      nand_period = 10.0;
+    $display("clk_nand period %0.3f ns", nand_period);
     #0.1;
     reset_block();
 
