@@ -699,11 +699,13 @@ signoff:
 	  done; \
 	done; \
 	$(MAKE) --no-print-directory mutant-survivors > $(BUILD)/mutant_survivors.log 2>&1 & proofs=$$!; \
+	$(MAKE) --no-print-directory prove-dram-spacing > $(BUILD)/dram_spacing.log 2>&1 & spacing=$$!; \
 	for config in $(foreach grade,$(GRADES),$(call grade_config,$(grade))); do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || { echo "FAILED: signoff run signoff/$$config.toml"; status=1; }; \
 	done; \
 	wait $$proofs || { echo "FAILED: make mutant-survivors"; status=1; }; \
-	cat $(BUILD)/mutant_survivors.log; \
+	wait $$spacing || { echo "FAILED: make prove-dram-spacing"; status=1; }; \
+	cat $(BUILD)/mutant_survivors.log $(BUILD)/dram_spacing.log; \
 	exit $$status
 
 # SPEED GRADE 2
@@ -1057,7 +1059,7 @@ early: place
 	signoff run signoff/$(TOP).toml --early $(PLACED)/$(TOP).def
 
 # CONTINUOUS INTEGRATION
-ci: check-grade-designs place check-floorplan test-check-scan equivalence early
+ci: check-grade-designs prove-dram-spacing test-dram-spacing place check-floorplan test-check-scan equivalence early
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 # SURVIVING MUTANTS
@@ -1130,6 +1132,49 @@ mutant-equivalence: $(SRAM_LIB)
 	  echo "$$name ($$unit):"; \
 	  $(call mutant_equivalence_status,$$folder,$$unit,$(abspath $(RTL)),$(addprefix $$folder.copy/,$(RTL)),$(SLOW_LIBS),$$clocks,8,$$resets,$$held,$${both:+-G $$both},$${copy:+-G $$copy}); \
 	done
+
+# DRAM SPACINGS
+# No run of the design's bench brings five ACTs within tFAW or a READ after
+# a WRITE, so the sequencer's counts are proved at its DFI ports for any
+# inputs (tests/formal): each spacing by induction, and a cover of each at
+# exactly its minimum, two tasks side by side. A task that has not ended
+# within the budget in the .sby file (600 s) fails, as does any answer but
+# a pass.
+SPACING_BUILD := $(BUILD)/spacing
+SPACING_FILES := rtl/dfi_sequencer.sv rtl/clock_gate.sv tests/mutants/formal_cells.sv tests/mutants/step_history.v \
+  tests/formal/dram_spacing.sv tests/formal/dram_spacing.sby
+
+.PHONY: prove-dram-spacing test-dram-spacing
+prove-dram-spacing:
+	@rm -rf $(SPACING_BUILD)/proof && mkdir -p $(SPACING_BUILD)/proof
+	@cp $(SPACING_FILES) $(SPACING_BUILD)/proof/
+	@start=$$(date +%s); status=0; \
+	( cd $(SPACING_BUILD)/proof && sby -j 2 -f dram_spacing.sby prove reach > sby.log 2>&1 ) || status=1; \
+	grep "summary: *\(successful\|failed\|reached\|unreached\)\|DONE" $(SPACING_BUILD)/proof/sby.log; \
+	echo "prove-dram-spacing: $$(( $$(date +%s) - start )) s"; \
+	[ $$(grep -c "DONE (PASS" $(SPACING_BUILD)/proof/sby.log) -eq 2 ] || status=1; \
+	exit $$status
+
+# Release 4.0's counts, tFAW 16 and WRITE to READ 9 (tests/cases), each on
+# its own copy of the sequencer: the bounded search must end on that
+# spacing's assertion, whose line is printed.
+SPACING_CASES := ddr4_tfaw_16:four_activate_window ddr4_write_read_9:write_to_read
+
+test-dram-spacing:
+	@status=0; \
+	for entry in $(SPACING_CASES); do \
+	  case=$${entry%%:*}; property=$${entry#*:}; work=$(SPACING_BUILD)/$$case; \
+	  rm -rf $$work && mkdir -p $$work && cp $(SPACING_FILES) $$work/ && patch -s -d $$work -p2 < tests/cases/$$case.patch || exit 1; \
+	  if cmp -s rtl/dfi_sequencer.sv $$work/dfi_sequencer.sv; then echo "$$case no longer applies"; exit 1; fi; \
+	  start=$$(date +%s); \
+	  ( cd $$work && sby -f dram_spacing.sby counts > sby.log 2>&1 ); \
+	  if grep -q "failed assertion dram_spacing\.$$property " $$work/sby.log; then \
+	    echo "$$case ($$(( $$(date +%s) - start )) s): $$(grep -h -m1 'failed assertion' $$work/sby.log | sed 's/.*summary: *//')"; \
+	  else \
+	    echo "$$case: $$property did not fail, see $$work/sby.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 clean-layout:
 	rm -rf $(ORFS_WORK) $(PLACED) $(ECO) $(FINAL) $(STAMPS)/floorplan $(STAMPS)/place $(STAMPS)/cts $(STAMPS)/route \
