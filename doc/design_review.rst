@@ -1300,7 +1300,10 @@ budget scaled to the period. S numbers are new.
        tRTP 2 fails eleven runs, tCKESR 2 the ``truncated_irq`` run, WRITE
        to PRE 9 four runs and CL 12 all twelve. tFAW 16 and WRITE to READ
        9 pass every run, since no run puts five ACTs within 20 cycles and
-       no run writes before it reads. Both are listed.
+       no run writes before it reads. Those two counts are proved at the
+       sequencer's DFI ports for any inputs instead (``make
+       prove-dram-spacing``), and the proof fails on both copies (``make
+       test-dram-spacing``, in CI).
    * - S4
      - Capture declares clk_shift at 26.666 ns, twice clk_core, to time
        clk_ctl against clk_core 2:1. At clk_core 11.111 ns that relation

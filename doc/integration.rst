@@ -642,10 +642,11 @@ Weaknesses found by reasoning or review and not tested:
 - No step moves a DFI subtree after routing if its band leaves the
   window, and a split of a long tree net near the latest sink would be
   caught only by the clock report (design review, D1 and D3).
-- The DRAM model cannot see tCKSRE, tCKSRX or MR3 to MR6, and no run puts
-  five ACTs within tFAW or a READ after a WRITE (design review, S3). The
-  block relies on the DRAM entering the self-refresh it takes over with its
-  DLL off.
+- The DRAM model cannot see tCKSRE, tCKSRX or MR3 to MR6. No run puts
+  five ACTs within tFAW or a READ after a WRITE (design review, S3), so the
+  sequencer's counts for those two are proved at its DFI ports instead
+  (verification, DRAM spacings by proof). The block relies on the DRAM
+  entering the self-refresh it takes over with its DLL off.
 - At speed grade 2 the clk_core skew at ss is 0.591 ns against 0.6 ns,
   and the sign-off clock-pin slew at tt 141 ps against 150 ps (r53).
 

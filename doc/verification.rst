@@ -17,7 +17,8 @@ alike. Smaller benches in ``tests/`` cover what the main bench does not
 show: shift and the clock controllers' own pins (inside the block, and at
 the ports in the test-mode bench, which sign-off runs as an extra bench),
 unknown values on the control outputs after reset, and the scan chains
-with the SRAMs kept idle in shift.
+with the SRAMs kept idle in shift. Two DRAM spacings that no run reaches
+are proved on the sequencer instead (DRAM spacings by proof).
 
 Testbench
 =========
@@ -649,9 +650,12 @@ What the ports do not show
   the power fail, and the model cannot see it.
 - The model counts at the DFI ports and takes the PHY's command latency
   as equal for every command, as the interface specification does.
-- Five ACTs within tFAW never occur in the runs, so the tFAW check is not
-  exercised (Seen to fail, below). WRITE to READ and READ to WRITE never
-  occur either, since a vault only reads and a restore only writes.
+- Five ACTs within tFAW never occur in the runs, and a READ and a WRITE
+  never meet within one DRAM entry, since a vault only reads and a
+  restore only writes. The model's tFAW, tWTR and tRTW checks therefore
+  never see a spacing near its limit. The sequencer's tFAW and WRITE to
+  READ counts are proved at its ports instead (DRAM spacings by proof,
+  below), and its READ to WRITE count is neither reached nor proved.
 
 Seen to fail
 ------------
@@ -714,18 +718,99 @@ in ``tests/cases``, on the present RTL, run in the four-state simulator:
        10`` (``workload``)
    * - ``ddr4_tfaw_16.patch``
      - none
-     - every run passes
+     - every run passes, and the proof fails (below)
    * - ``ddr4_write_read_9.patch``
      - none
-     - every run passes
+     - every run passes, and the proof fails (below)
 
 ``make test-bench-cases`` repeats the first four against the runs listed.
-The last two stay listed as misses and are not in that target, which
-fails on a copy that every run passes. WRITE to READ never occurs in
-operation. For tFAW, the closest that any run brings five ACTs is 35
-cycles (``workload`` and ``marks``) and 43 in ``restore``, on release
-4.0's sequencer and on the present one, so a count of 16 is never reached.
-No case was added for it.
+The last two pass every run, so they are not in that target, which fails
+on a copy that every run passes. For tFAW, the closest that any run brings
+five ACTs is 35 cycles (``workload`` and ``marks``) and 43 in ``restore``,
+on release 4.0's sequencer and on the present one, so a count of 16 is
+never reached, and no run has a READ soon after a WRITE. Both copies
+fail the proof below instead (``make test-dram-spacing``).
+
+DRAM spacings by proof
+----------------------
+
+The bench cannot bring five ACTs within tFAW or a READ after a WRITE
+through the block's ports, as far as we can find:
+
+- A vault group opens one bank in each of the four bank groups, with one
+  ACT each. The next ACT comes with the next group, 128 READs later, or
+  after a refresh, whose REF holds every ACT back for tRFC (27 cycles). A
+  group cut short by a channel reset is started again only once the
+  sequencer is idle, 32 cycles after its last READ.
+- A restore writes one page per framer at a time, each page in one bank,
+  and a framer takes its next page only after its 32 WRITEs. An ACT that
+  needs a PRE after a WRITE waits for WRITE to PRE (15 cycles).
+- The sequencer reads only in a vault and writes only in a restore, and
+  each ends in self-refresh. A READ can therefore follow a WRITE only
+  after a self-refresh and a new entry: PREA 15 cycles after the WRITE,
+  SRE 2 later, CKE 4 later, then tXS, two tMRD and tMOD before the first
+  ACT and tRCD before the READ, at least 92 cycles after the WRITE.
+
+So both counts are proved on the sequencer alone, at its DFI ports, for
+any values of its inputs after a reset (``tests/formal/dram_spacing.sv``
+and ``.sby``, SymbiYosys). The harness decodes ACT, READ and WRITE at the
+ports as the DRAM model does, keeps the age in cycles of each of the last
+four ACTs and of the last WRITE, and asserts that every ACT comes at least
+20 cycles after the fourth ACT before it (``four_activate_window``) and
+every READ at least 17 cycles after the last WRITE (``write_to_read``).
+The two counts are typed into the harness from the interface
+specification's Timing section, not taken from the RTL. The single count
+of 17 also covers tWTR_S to another bank group (15). The ages clear in
+reset, since ``dfi_reset_n`` is low then and the DRAM starts again. The
+registers behind the sequencer's clock gates (the access address, the
+group and restore pages and the open rows) are cut to free values, which
+covers whatever they can hold and leaves one clock. Free inputs also allow
+what the block never does, such as a group started in mid-restore, so the
+proof covers a READ soon after a WRITE as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 38 16
+
+   * - task
+     - method
+     - result
+     - time
+   * - ``prove``
+     - k-induction, yosys-smtbmc and z3, depth 28
+     - both assertions hold, and the induction closes at about 21 steps
+     - 7 to 10 s
+   * - ``reach``
+     - cover, yosys-smtbmc and yices, depth 110
+     - a fifth ACT exactly 20 cycles after the first, and a READ exactly 17
+       cycles after a WRITE, both at step 93, so each count is the one that
+       holds the command back
+     - about 70 s
+   * - ``counts`` on release 4.0's tFAW 16
+     - bounded search, abc bmc3, depth 110
+     - ``failed assertion dram_spacing.four_activate_window at
+       dram_spacing.sv:103.7-103.75 step 89``, after ACTs at steps 73, 77,
+       81 and 85
+     - 3 s
+   * - ``counts`` on release 4.0's WRITE to READ 9
+     - bounded search, abc bmc3, depth 110
+     - ``failed assertion dram_spacing.write_to_read at
+       dram_spacing.sv:104.7-104.75 step 85``, after a WRITE at step 76
+     - 3 s
+
+``make prove-dram-spacing`` runs ``prove`` and ``reach`` side by side, and
+``make test-dram-spacing`` runs ``counts`` on a copy of the sequencer with
+each of the two patches in ``tests/cases``, printing the failing line, and
+fails unless each copy fails on its own assertion. Both are in ``make ci``,
+and the proof also runs beside the mutant proofs in ``make signoff``. A
+task that has not ended within 600 s fails, and so does any answer but a
+pass: on either patched copy the induction ends undecided (UNKNOWN), since
+its base case reaches only 28 steps.
+
+The proof covers the sequencer's port flops, which drive the block's DFI
+ports that the DRAM model reads, and like the model it takes the PHY's
+command latency as equal for every command. It says nothing of the model's other checks, which the runs
+exercise.
 
 Other benches
 =============
@@ -854,6 +939,12 @@ overwrites the other:
    * - ``make sim-capture-netlist``
      - ``sim/capture_netlist/``
      - ``grade2/sim/capture_netlist/``
+   * - ``make sim-clocking``, ``make test-sim-clocking``
+     - ``sim/clocking/``, ``sim/controller_copies/``
+     - ``grade2/sim/clocking/``, ``grade2/sim/controller_copies/``
+   * - ``make test-bench-cases``
+     - ``sim/bench_copies/``
+     - ``grade2/sim/bench_copies/``
    * - ``make handoff``
      - ``handoff/``: ``vault_engine_MODE``
      - the same folder: ``vault_engine_sg2_MODE``
@@ -913,8 +1004,9 @@ release 4.1's RTL and are left to grade 2's own structures. The capture
 bench on the netlist passes at 7.5 ns because its inputs are held steady,
 so it does not exercise the paths that miss.
 
-The test-mode bench (``tests/test_clocking_tb.sv``), which both
-configurations run as an extra bench, keeps ``clk_nand`` at 10 ns in both.
+The test-mode bench (``tests/test_clocking_tb.sv``), which each
+configuration runs as its extra bench, runs ``clk_nand`` at the grade's
+period, 10 ns and 7.5 ns (Test-mode bench at grade 2, below).
 
 Limits
 ======
@@ -1400,8 +1492,13 @@ Test-mode bench
 ``tests/test_clocking_tb.sv`` drives the ports and reads them, and reads
 the clock at the outputs of the clock controllers' kit cells through probes
 bound into them. Its runs ``capture``, ``capture_live`` and ``limits`` are
-the extra bench of the sign-off configuration, and ``make sim-clocking``
-runs the three on the RTL in the four-state simulator.
+the extra bench of each sign-off configuration, and ``make sim-clocking``
+runs the three on the RTL in the four-state simulator. ``clk_nand`` runs at
+``+nand_period_ns`` (10 ns when it is not given), as in the main bench:
+grade 2's configuration and ``make sim-clocking GRADE=2`` give 7.5 ns, and
+grade 1's leaves the default. Every time of the bench that rests on
+``clk_nand`` (its high phase, drive points, the ``scan_en`` phases and the
+capture pulse spacing) is taken from that period.
 
 The ``capture`` run keeps to the interface's test-mode rules. It holds all
 three resets low from two ``clk_core`` periods before ``test_mode`` rises
@@ -1585,6 +1682,48 @@ Each chain changes in exactly one kind of capture, so no chain mixes
 domains and no domain is clocked in another's capture. The chains do not
 show how many pulses a capture gave, because the bench does not know which
 flop of a chain is which. The count is shown by the ``capture`` run.
+
+Test-mode bench at grade 2
+--------------------------
+
+The bench ran at both periods on commit f62bead, in the four-state
+simulator (seed 1) and in sign-off's build, which runs the extra bench in
+its coverage check (``signoff run --only coverage``, each with its own
+output folder):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - check
+     - grade 1 (``clk_nand`` 10 ns)
+     - grade 2 (``clk_nand`` 7.5 ns)
+   * - ``make sim-clocking``, runs ``capture``, ``capture_live`` and
+       ``limits``
+     - all pass
+     - all pass, with the same lines apart from the period
+   * - the same runs in sign-off's build
+     - all pass; coverage passes, lines 99.4 % and branches 99.1 %
+     - all pass; coverage passes, lines 99.6 % and branches 99.2 %
+   * - ``make test-sim-clocking``, the ``capture`` run on the four
+       controller copies
+     - each fails: one 13 errors, three 13, open 13, leak 22
+     - each fails with the same counts and kinds of error
+   * - ``make test-bench-cases``, the design's bench on its 14 copies
+     - 44 of 47 runs fail, every copy caught
+     - the same 44 runs fail
+   * - sign-off's mutant check
+     - not run
+     - open as listed: 23 of 30 caught with the test-mode bench, 22 by the
+       design's bench alone, control 20 of 20
+
+In ``limits`` at 7.5 ns the selected root took exactly two pulses in each
+of the 56 fast captures, the first on the fourth edge after the fall 24
+times and on the third 4 times (the falls on an edge), as at 10 ns, and
+``scan_en`` fell and rose four times at each of the seven planned phases
+of ``clk_nand``. In ``capture`` the 12 clk_nand captures gave the same
+``ch_rx_ready`` as the bench-made pulse pairs, and the power-fail filter
+rose after clk_core captures 9 and 10.
 
 Test mode in the main bench
 ===========================

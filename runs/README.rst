@@ -560,6 +560,15 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 552,504
+   * - r55
+     - cdd552d, f62bead
+     - proof of two DRAM spacings, test-mode bench at 7.5 ns (no layout)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -586,7 +595,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r47_clock_core_attempt.rst``, ``r48_grade_checks.rst``,
 ``r49_scan_crossing_test.rst``, ``r50_scan_en_tree.rst``,
 ``r51_channel_floorplan.rst``, ``r52_release_5_0_attempt.rst``,
-``r53_release_5_0.rst``.
+``r53_release_5_0.rst``, ``r55_dram_spacing.rst``.
 ``signoff.csv`` holds the main figures of r53 at both grades for sign-off's
 record check, written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
