@@ -851,11 +851,13 @@ signoff:
 	  done; \
 	done; \
 	$(MAKE) --no-print-directory mutant-survivors > $(BUILD)/mutant_survivors.log 2>&1 & proofs=$$!; \
+	$(MAKE) --no-print-directory prove-dram-spacing > $(BUILD)/dram_spacing.log 2>&1 & spacing=$$!; \
 	for config in $(foreach grade,$(GRADES),$(call grade_config,$(grade))); do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || { echo "FAILED: signoff run signoff/$$config.toml"; status=1; }; \
 	done; \
 	wait $$proofs || { echo "FAILED: make mutant-survivors"; status=1; }; \
-	cat $(BUILD)/mutant_survivors.log; \
+	wait $$spacing || { echo "FAILED: make prove-dram-spacing"; status=1; }; \
+	cat $(BUILD)/mutant_survivors.log $(BUILD)/dram_spacing.log; \
 	exit $$status
 
 # SPEED GRADE 2
@@ -1011,22 +1013,23 @@ sim-reset:
 
 # TEST-MODE BENCH
 # The sign-off runs of the test-mode bench on the RTL, in the four-state
-# simulator, each with its own log.
+# simulator, each with its own log, with clk_nand at the period of the
+# speed grade GRADE.
 CLOCKING_RUNS := capture capture_live limits
-CLOCKING_SIM  ?= $(BUILD)/sim/clocking
+CLOCKING_SIM  ?= $(GRADE_OUT)/sim/clocking
 
 .PHONY: sim-clocking test-sim-clocking $(addprefix sim-clocking-,$(CLOCKING_RUNS))
 sim-clocking: $(addprefix sim-clocking-,$(CLOCKING_RUNS))
 
 $(addprefix sim-clocking-,$(CLOCKING_RUNS)): sim-clocking-%:
-	$(call run_simulation,test_clocking_tb,tests/bench_clocks.sv tests/test_clocking_tb.sv +test=$*,$(CLOCKING_SIM)/$*.log)
+	$(call run_simulation,test_clocking_tb,tests/bench_clocks.sv tests/test_clocking_tb.sv +test=$* +nand_period_ns=$(NAND_PERIOD),$(CLOCKING_SIM)/$*.log)
 
 # The capture run must fail on copies of the controller that give one pulse,
 # three pulses, whose enable latch is open while its clock is high, or whose
 # shift select ignores scan_en, so that the clk_ctl capture pulse reaches the
 # fast domains. The copies are made here from rtl/clock_controller.sv and are
 # not kept.
-CONTROLLER_COPIES := $(BUILD)/sim/controller_copies
+CONTROLLER_COPIES := $(GRADE_OUT)/sim/controller_copies
 
 test-sim-clocking:
 	@rm -rf $(CONTROLLER_COPIES) && mkdir -p $(CONTROLLER_COPIES)
@@ -1057,9 +1060,10 @@ test-sim-clocking:
 # The design's own bench must fail its test-mode runs on each controller
 # copy above, its report sweeps on a copy whose report ignores the core
 # reset, and its next-vault case on a copy that never sets VAULT_TRUNCATED.
-# Each case is a copy of the RTL and the runs that must fail on it.
+# Each case is a copy of the RTL and the runs that must fail on it, with
+# clk_nand at the period of the speed grade GRADE.
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_COPIES := $(BUILD)/sim/bench_copies
+BENCH_COPIES := $(GRADE_OUT)/sim/bench_copies
 BENCH_CASES := one:resets,nand_resets,stalls three:resets,nand_resets,stalls open:resets,nand_resets,stalls \
   leak:resets,nand_resets,stalls report_without_core_reset:truncated_reset,regs truncated_bit_never_set:truncated_irq \
   ddr4_trtp_2:workload,marks,budget,restore,ecc,clear,stalls,resets,nand_resets,truncated_irq,truncated_reset \
@@ -1100,7 +1104,7 @@ test-bench-cases:
 	exit $$status
 
 run-bench-copy:
-	$(call run_simulation,vault_engine_tb,$(BENCH_FILES) +test=$(BENCH_RUN) +period_ns=13.333,$(BENCH_LOG))
+	$(call run_simulation,vault_engine_tb,$(BENCH_FILES) +test=$(BENCH_RUN) +nand_period_ns=$(NAND_PERIOD) +period_ns=13.333,$(BENCH_LOG))
 
 # SCAN SHIFT
 # A flush of every chain of the final netlist, with the lengths taken from
@@ -1207,7 +1211,7 @@ early: place
 	signoff run signoff/$(TOP).toml --early $(PLACED)/$(TOP).def
 
 # CONTINUOUS INTEGRATION
-ci: check-grade-designs place check-floorplan test-check-scan equivalence early
+ci: check-grade-designs prove-dram-spacing test-dram-spacing place check-floorplan test-check-scan equivalence early
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 # SURVIVING MUTANTS
@@ -1280,6 +1284,49 @@ mutant-equivalence: $(SRAM_LIB)
 	  echo "$$name ($$unit):"; \
 	  $(call mutant_equivalence_status,$$folder,$$unit,$(abspath $(RTL)),$(addprefix $$folder.copy/,$(RTL)),$(SLOW_LIBS),$$clocks,8,$$resets,$$held,$${both:+-G $$both},$${copy:+-G $$copy}); \
 	done
+
+# DRAM SPACINGS
+# No run of the design's bench brings five ACTs within tFAW or a READ after
+# a WRITE, so the sequencer's counts are proved at its DFI ports for any
+# inputs (tests/formal): each spacing by induction, and a cover of each at
+# exactly its minimum, two tasks side by side. A task that has not ended
+# within the budget in the .sby file (600 s) fails, as does any answer but
+# a pass.
+SPACING_BUILD := $(BUILD)/spacing
+SPACING_FILES := rtl/dfi_sequencer.sv rtl/clock_gate.sv tests/mutants/formal_cells.sv tests/mutants/step_history.v \
+  tests/formal/dram_spacing.sv tests/formal/dram_spacing.sby
+
+.PHONY: prove-dram-spacing test-dram-spacing
+prove-dram-spacing:
+	@rm -rf $(SPACING_BUILD)/proof && mkdir -p $(SPACING_BUILD)/proof
+	@cp $(SPACING_FILES) $(SPACING_BUILD)/proof/
+	@start=$$(date +%s); status=0; \
+	( cd $(SPACING_BUILD)/proof && sby -j 2 -f dram_spacing.sby prove reach > sby.log 2>&1 ) || status=1; \
+	grep "summary: *\(successful\|failed\|reached\|unreached\)\|DONE" $(SPACING_BUILD)/proof/sby.log; \
+	echo "prove-dram-spacing: $$(( $$(date +%s) - start )) s"; \
+	[ $$(grep -c "DONE (PASS" $(SPACING_BUILD)/proof/sby.log) -eq 2 ] || status=1; \
+	exit $$status
+
+# Release 4.0's counts, tFAW 16 and WRITE to READ 9 (tests/cases), each on
+# its own copy of the sequencer: the bounded search must end on that
+# spacing's assertion, whose line is printed.
+SPACING_CASES := ddr4_tfaw_16:four_activate_window ddr4_write_read_9:write_to_read
+
+test-dram-spacing:
+	@status=0; \
+	for entry in $(SPACING_CASES); do \
+	  case=$${entry%%:*}; property=$${entry#*:}; work=$(SPACING_BUILD)/$$case; \
+	  rm -rf $$work && mkdir -p $$work && cp $(SPACING_FILES) $$work/ && patch -s -d $$work -p2 < tests/cases/$$case.patch || exit 1; \
+	  if cmp -s rtl/dfi_sequencer.sv $$work/dfi_sequencer.sv; then echo "$$case no longer applies"; exit 1; fi; \
+	  start=$$(date +%s); \
+	  ( cd $$work && sby -f dram_spacing.sby counts > sby.log 2>&1 ); \
+	  if grep -q "failed assertion dram_spacing\.$$property " $$work/sby.log; then \
+	    echo "$$case ($$(( $$(date +%s) - start )) s): $$(grep -h -m1 'failed assertion' $$work/sby.log | sed 's/.*summary: *//')"; \
+	  else \
+	    echo "$$case: $$property did not fail, see $$work/sby.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 clean-layout:
 	rm -rf $(ORFS_WORK) $(PLACED) $(ECO) $(FINAL) $(STAMPS)/floorplan $(STAMPS)/place $(STAMPS)/cts $(STAMPS)/route \

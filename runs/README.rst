@@ -569,6 +569,15 @@ area excludes macros, taps and fill.
      - n/a
      - n/a
      - 522,003 / 552,504
+   * - r55
+     - cdd552d, f62bead
+     - proof of two DRAM spacings, test-mode bench at 7.5 ns (no layout)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - r56
      - r52's database, fe9a6db
      - ECO contact round, final, DRC (grade 1)
@@ -605,7 +614,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r49_scan_crossing_test.rst``, ``r50_scan_en_tree.rst``,
 ``r51_channel_floorplan.rst``, ``r52_release_5_0_attempt.rst``,
 ``r53_release_5_0.rst``, ``r54_area_power_account.rst``,
-``r56_contact_query.rst``.
+``r55_dram_spacing.rst``, ``r56_contact_query.rst``.
 ``signoff.csv`` holds the main figures of r53 at both grades for sign-off's
 record check, written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
