@@ -56,6 +56,14 @@ SYNTH_SETTINGS += grade $(FLOW_GRADE)
 LAYOUT_SETTINGS += grade $(FLOW_GRADE)
 run-synth run-floorplan run-place run-cts run-route run-eco eco-contacts run-final controller-trial clock-estimate: export SPEED_GRADE := $(FLOW_GRADE)
 
+# SLEW TARGET BEFORE ROUTING
+# The steps up to routing repair data nets to half the sign-off limit, as
+# the constraints describe; the ECO and sign-off read the limit itself.
+LAYOUT_SLEW_TARGET := 0.75
+SYNTH_SETTINGS += slew $(LAYOUT_SLEW_TARGET)
+LAYOUT_SETTINGS += slew $(LAYOUT_SLEW_TARGET)
+run-synth run-floorplan run-place run-cts run-route controller-trial clock-estimate: export LAYOUT_SLEW_TARGET := $(LAYOUT_SLEW_TARGET)
+
 # CONTENT STAMPS
 # A stage runs again only when the checksum of its inputs (files, and the
 # tool versions and settings that shape its result) differs from the one it
@@ -220,11 +228,14 @@ ECO_CORNERS  := ss_100C_1v60:max ff_n40C_1v95:min
 # subtrees keep the arrival that the balance gave them.
 # The recovery round times its changes in grade 2's functional mode and
 # reads every other mode and grade from tables of slack by cell, which
-# sessions of their own write on the round's extraction. The last round
+# sessions of their own write on the round's extraction. It follows the hold
+# rounds, so that it times their buffers, and the shift round's hold
+# buffers cannot land on a path that it has narrowed: before them, they took
+# a functional path to -0.36 ns (r57). The last round
 # keeps router contacts off the cells' own contacts, which only the cell
 # GDS holds (r52, r56); it times nothing, so it gets no extraction of its
 # own.
-ECO_MODES    := clock_slew clock clock_again recover func slew slew_again shift capture slew_last contacts
+ECO_MODES    := clock_slew clock clock_again func slew slew_again shift capture recover slew_last contacts
 RECOVER_SESSIONS := 1:func 1:capture 1:shift 2:capture 2:shift
 CONTACT_CELL_GDS ?= $(PDK_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 PYTHON_EXE       ?= python3

@@ -7,9 +7,18 @@ set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports -filter "direction == output" dfi_*]
 
 # TRANSITION
-# The SRAM's address and mask pins carry a 0.04 ns limit that no cell meets, so they are held to this one,
-# half of the kit's own limit at the slow corner.
-set_max_transition 0.75 [current_design]
+# Data nets take the kit's own limit at the slow corner. The layout's steps
+# up to routing repair every data net to half of it (LAYOUT_SLEW_TARGET),
+# since their estimates miss the routed wires, and the ECO gives back the
+# cells that the extraction shows to be in excess. The SRAM's address and
+# mask pins carry a 0.04 ns limit that no cell meets, beyond the 0.04 ns
+# that its tables reach, so the layout's copy of its Liberty leaves it out
+# and the ECO keeps the nets to them under 0.6 ns.
+if {[info exists ::env(LAYOUT_SLEW_TARGET)]} {
+  set_max_transition $::env(LAYOUT_SLEW_TARGET) [current_design]
+} else {
+  set_max_transition 1.5 [current_design]
+}
 
 # Clock paths are held tighter than data: at 0.5 ns a tree stage at the slow
 # corner stays within its 0.4 to 0.6 ns delay budget, and the registers and

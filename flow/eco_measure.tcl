@@ -22,9 +22,9 @@ if {$mode eq "func"} {
 # CONSTRAINTS AS SIGN-OFF READS THEM
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
-# Pins are taken as over their slew limit from 0.6 ns, a margin on the
-# 0.75 ns limit for the wires that the round itself moves.
-set_max_transition 0.6 [current_design]
+# Pins are taken as over their slew limit from 1.2 ns, 80 % of it, a margin
+# for the wires that the round itself moves.
+set_max_transition 1.2 [current_design]
 set_propagated_clock [all_clocks]
 read_spef $out/$corner.spef
 

@@ -7,12 +7,17 @@
 # a cell whose slack there lies below this mode's takes that difference on
 # its guard, and a cell that this mode does not time at all (a scan wire)
 # changes only with wide slack and a sharp edge in every table.
-set recover_setup 0.25
+# Setup keeps 0.5 ns: on a path whose edges the round had slowed to
+# 1.0 to 1.3 ns, sign-off read 0.25 ns less slack than this extraction
+# (r57).
+set recover_setup 0.5
 set recover_hold 0.05
-# The rounds that follow take a pin as over its slew limit from 0.6 ns
-# (eco_measure.tcl), a margin on the 0.75 ns limit for the wires that a
-# round moves, and this round's wires move only where a cell shrinks.
-set recover_slew 0.6
+# The rounds that follow take a pin as over its slew limit from 1.2 ns
+# (eco_measure.tcl), a margin on the 1.5 ns limit for the wires that a
+# round moves, and this round's wires move only where a cell shrinks. Nets
+# to the SRAMs' pins keep 0.6 ns against their 0.75 ns.
+set recover_slew 1.2
+set recover_macro_slew 0.6
 set untimed_setup 2.0
 set untimed_hold 0.3
 set untimed_slew 0.2
@@ -86,6 +91,7 @@ proc cell_timing {inst} {
   set setup ""
   set hold ""
   set slew 0.0
+  set limit $::recover_slew
   foreach {pin output} [cell_pins $inst] {
     foreach {kind value} [list setup [get_property $pin slack_max] hold [get_property $pin slack_min]] {
       if {[finite $value] && ([set $kind] eq "" || $value < [set $kind])} {
@@ -102,10 +108,14 @@ proc cell_timing {inst} {
         if {[finite $value] && $value > $slew} {
           set slew $value
         }
+        set load_inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $load]]]
+        if {$load_inst ne "NULL" && [[$load_inst getMaster] isBlock]} {
+          set limit $::recover_macro_slew
+        }
       }
     }
   }
-  return [list $setup $hold $slew]
+  return [list $setup $hold [expr {$slew * $::recover_slew / $limit}]]
 }
 
 # TABLES OF THE OTHER MODES
@@ -136,8 +146,11 @@ set tables [llength $::env(ECO_SLACK_TABLES)]
 set dont_use $::env(ECO_DONT_USE)
 # A delay cell that hold repair put in takes a plain buffer, where its hold
 # slack allows.
+proc is_delay_cell {master} {
+  return [regexp {^sky130_fd_sc_hd__(clkdlybuf4s|dlygate4sd|dlybuf4s|dlymetal6s)} [$master getName]]
+}
 proc next_smaller {master} {
-  if {[regexp {^sky130_fd_sc_hd__(clkdlybuf4s|dlygate4sd|dlybuf4s|dlymetal6s)} [$master getName]]} {
+  if {[is_delay_cell $master]} {
     set next [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
     return [expr {[$next getWidth] < [$master getWidth] ? $next : ""}]
   }
@@ -182,6 +195,17 @@ proc candidates {} {
   return [lsort -integer -decreasing -index 0 $candidates]
 }
 
+# OWN SLACK AT THE START
+# The other modes' tables were written before any change, so a cell's
+# difference to them is taken from this mode's slack at the same point: a
+# difference read after the changes around it shrank with each one, and a
+# chain of six hold buffers lost 0.18 ns of capture hold that way.
+set initial [dict create]
+foreach entry [candidates] {
+  set inst [$block findInst [lindex $entry 1]]
+  dict set initial [$inst getName] [lrange [cell_timing $inst] 0 1]
+}
+
 # ONE CELL AT A TIME
 # Largest gain first. A change stands where the cell keeps its guards after
 # it, with every change before it in place. A cell goes one size down in a
@@ -212,11 +236,12 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         }
         continue
       }
-      if {$other_setup ne "-" && $other_setup < $setup} {
-        set setup_guard [expr {max($setup_guard, $recover_setup + $setup - $other_setup)}]
+      lassign [dict get $initial [$inst getName]] initial_setup initial_hold
+      if {$other_setup ne "-" && $initial_setup ne "" && $other_setup < $initial_setup} {
+        set setup_guard [expr {max($setup_guard, $recover_setup + $initial_setup - $other_setup)}]
       }
-      if {$other_hold ne "-" && $hold ne "" && $other_hold < $hold} {
-        set hold_guard [expr {max($hold_guard, $recover_hold + $hold - $other_hold)}]
+      if {$other_hold ne "-" && $initial_hold ne "" && $other_hold < $initial_hold} {
+        set hold_guard [expr {max($hold_guard, $recover_hold + $initial_hold - $other_hold)}]
       }
       if {$other_slew ne "-" && $other_slew > $slew} {
         set other_worst [expr {max($other_worst, $other_slew)}]
@@ -227,6 +252,12 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
     if {$refusal eq "" && $slew <= 0 && $other_worst <= 0} {
       set refusal "no mode times its slew"
+    }
+    # A hold delay cell loses most of its delay as a buffer, so it changes
+    # only where this mode times its hold: capture alone times the hold of
+    # the clk_core to clk_ctl paths, and buffers there missed by 0.18 ns.
+    if {$refusal eq "" && $hold eq "" && [is_delay_cell $master]} {
+      set refusal "hold of a delay cell untimed here"
     }
     if {$refusal ne ""} {
       dict incr refused $refusal
