@@ -1345,6 +1345,18 @@ margins, so the ECO rounds repair more. Slew and load are repaired in one
 pass per class of net length, longest first with the shorter nets held,
 since the constraints take one transition limit for the whole design.
 
+Data nets are held to the kit's own limit at the slow corner, 1.5 ns,
+which sign-off and the ECO read. Every step up to routing (synthesis,
+placement, the repair after the tree, global route) repairs to half of it,
+0.75 ns, below these margins, so that the layout up to routing stays
+release 5.0's and the estimates' misses stay covered. The ECO then gives
+back the cells that the extraction shows in excess (release 5.1). The
+SRAM's address and mask pins carry a 0.04 ns limit in its Liberty that no
+cell meets and its tables do not go beyond. The layout's copy of that
+Liberty leaves it out, the steps up to routing hold the nets to the SRAM to
+0.75 ns with the rest, and the recovery keeps them under 0.6 ns. Clock
+paths keep 0.5 ns.
+
 =============  ===============  ==================  ==================
 net span (um)  placement slew   global-route slew   global-route load
 =============  ===============  ==================  ==================
@@ -1381,7 +1393,7 @@ Closure after routing
 ---------------------
 
 The routed database goes through an ECO stage before the final one, in
-ten rounds, each on the previous round's result. The first nine each work
+eleven rounds, each on the previous round's result. The first ten each work
 on a fresh extraction of it:
 
 - clock slew: a clk_core tree net over 0.49 ns of slew at ss that ends in
@@ -1400,8 +1412,8 @@ on a fresh extraction of it:
   they route its changed nets again;
 
 - func: from each corner's extraction of the routed layout, the driver of
-  every pin over 0.6 ns of slew or over its load at the slow corner takes a
-  stronger size. The slew is read in func and again in shift mode, since
+  every pin over 1.2 ns of slew (80 % of the limit) or over its load at the
+  slow corner takes a stronger size. The slew is read in func and again in shift mode, since
   the layout tool gives no slew to buffers of scan wires in func (sign-off
   read 1.21 ns on such a chain that the functional reading had passed).
   The remaining long nets get buffers at a 25 % margin, and setup and hold
@@ -1415,8 +1427,23 @@ on a fresh extraction of it:
   paths that only those modes time and for those that the larger drivers
   of the slew rounds made faster (a scan input missed by 0.031 ns when the
   slew rounds came last);
+- recovery: every cell that repair or synthesis sized above the smallest
+  size, and every hold delay cell, is tried one size smaller (a delay cell
+  as a ``clkbuf_1``), largest gain first, and keeps the change where it
+  keeps its guards. The round times each change in grade 2's func mode at
+  ss and ff on the extraction. Grade 1's func and both grades' shift and
+  capture are read from tables of slack by cell, which sessions of their
+  own write on the same extraction, and a cell whose slack there lies below
+  func's takes the difference on its guard. The guards are 0.5 ns of
+  setup, 0.05 ns of hold and 1.2 ns of slew (0.6 ns on nets to the SRAMs).
+  The clock trees, held cells, port buffers, spares, the DFI delays, the
+  scan_en tree, antenna cells and every cell below the reset pins keep
+  their sizes. The buffers below the test pins step down by slew alone,
+  with the test pins freed, since no mode times them. The round follows
+  the hold rounds, so that it times their buffers and none of them lands
+  later on a path that it has narrowed (r57);
 - slew, once more: upsizing only, for the antenna buffers that the hold
-  rounds add;
+  rounds add and the wires that the recovery moved;
 - contacts: router contacts against the cells' own contacts (below). It
   times nothing and reads no extraction.
 

@@ -587,6 +587,15 @@ area excludes macros, taps and fill.
      - none
      - 0
      - r52's (no cell changed)
+   * - r57
+     - 5.0's database to routing, ECO recovery, eight layouts (h: d878362)
+     - final; sign-off slack, electrical, clocks, power (h)
+     - +0.232 (h)
+     - 0
+     - +0.029 (h)
+     - none
+     - not run
+     - 525,861 (h)
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -614,7 +623,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r49_scan_crossing_test.rst``, ``r50_scan_en_tree.rst``,
 ``r51_channel_floorplan.rst``, ``r52_release_5_0_attempt.rst``,
 ``r53_release_5_0.rst``, ``r54_area_power_account.rst``,
-``r55_dram_spacing.rst``, ``r56_contact_query.rst``.
+``r55_dram_spacing.rst``, ``r56_contact_query.rst``,
+``r57_recovery_layouts.rst``.
 ``signoff.csv`` holds the main figures of r53 at both grades for sign-off's
 record check, written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
