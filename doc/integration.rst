@@ -11,11 +11,28 @@ power-fail detector. Test pins are on the east edge. The ports and registers
 are specified in the interface specification.
 
 Figures that change with each layout run name the run that made them.
-These notes describe release 5.0, whose figures come from run r53 (commit
-2259146). Release 4.1 (f1aa418, r45), release 4.0 (433e154, r42), 3.1 (bd6013c,
+These notes describe release 5.1, whose figures come from run r58 (commit
+d878362). Release 5.0 (2259146, r53), release 4.1 (f1aa418, r45), release 4.0 (433e154, r42), 3.1 (bd6013c,
 r38), 3.0 (4bf042c, r34), 2.0 and 2.1 are built from their own commits (r25, ad98f5a, and r28,
 f07d9b7), and their notes are in those commits. None is signed off (see
 Known weaknesses).
+
+Release 5.1
+===========
+
+Release 5.1 has release 5.0's pins, outline, registers, ID, constraints
+and layout up to routing, and takes 26,643 um2 of cells and about 1 mW
+back after routing. For the top:
+
+- Data nets inside the block reach up to about 1.2 ns of slew at ss
+  against the kit's 1.5 ns, which the constraints now state for data (5.0
+  held them to 0.75 ns). Clock paths keep 0.5 ns, and the nets to the SRAMs
+  stay under 0.6 ns. Port timing is as the models and the figures below
+  give it.
+- Setup and hold keep less in hand than in 5.0: +0.232 ns and +0.029 ns
+  at sign-off.
+- The channel and AXI4-Lite outputs leave later than in 5.0 (Port timing),
+  within their budgets.
 
 Release 5.0
 ===========
@@ -136,7 +153,7 @@ region marks between rows 2 and 3 beside the tracker.
 
 .. BEGIN PIN POSITIONS
 
-Written by ``scripts/pin_table.py`` from the final DEF of run r53, commit 2259146. Positions run
+Written by ``scripts/pin_table.py`` from the final DEF of run r58, commit d878362. Positions run
 west to east on the north and south edges and south to north on the west
 and east edges, measured from the die's lower left corner.
 
@@ -251,7 +268,7 @@ and 3.5 ns on ``clk_nand`` with 0.6 ns of skew at ss; ``clk_nand`` meets
 them, and ``clk_core`` meets its skew (0.59 ns) but not its insertion (see
 Known weaknesses). In shift every domain takes ``clk_shift`` through its
 controller's AND-OR or mux, and ``scan_en`` reaches the two controllers
-through a buffer tree of its own, with 9.71 ns (clk_core) and 8.60 ns
+through a buffer tree of its own, with 10.15 ns (clk_core) and 8.62 ns
 (clk_nand) of the protocol's 10 ns lead left at their shift selects at ss.
 
 Port timing
@@ -302,31 +319,31 @@ uncertainty.
 
 .. BEGIN PORT FIGURES
 
-Figures of run r53 (commit 2259146) in ns, written by ``scripts/model_table.py``
+Figures of run r58 (commit d878362) in ns, written by ``scripts/model_table.py``
 (``make port-figures``) from the func models and from the block's own timing
 with that corner's parasitics. Each row gives the worst port of its group.
 
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
 ports                           corner  timed          figure    model  block  figure    model  block
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
-DFI read data (in)              ss      145            setup     0.918  0.918  hold      0.664  0.664
-DFI commands, write data (out)  ss      172 (19 tied)  latest    3.629  3.820  earliest  3.451  3.289
-Channel 0 stream (in)           ss      19             setup     1.776  1.776  hold      0.875  0.875
-Channel 0 stream (out)          ss      19             latest    3.755  3.950  earliest  3.140  3.135
-AXI4-Lite (in)                  ss      61 (4 tied)    setup     7.732  7.732  hold      1.504  1.504
-AXI4-Lite (out)                 ss      42             latest    5.647  6.129  earliest  3.722  3.602
-clk_core insertion              ss                     earliest  0.312  2.695  latest    3.144  3.286
-clk_nand insertion              ss                     earliest  0.001  2.081  latest    2.379  2.554
-clk_ctl insertion               ss                     earliest  2.507  2.631  latest    3.240  3.110
-DFI read data (in)              ff      145            setup     0.144  0.144  hold      0.297  0.297
-DFI commands, write data (out)  ff      172 (19 tied)  latest    1.283  1.352  earliest  1.221  1.164
-Channel 0 stream (in)           ff      19             setup     0.466  0.466  hold      0.384  0.384
-Channel 0 stream (out)          ff      19             latest    1.287  1.355  earliest  1.095  1.091
-AXI4-Lite (in)                  ff      61 (4 tied)    setup     2.410  2.410  hold      0.556  0.556
-AXI4-Lite (out)                 ff      42             latest    1.941  2.120  earliest  1.308  1.256
-clk_core insertion              ff                     earliest  0.122  0.965  latest    1.146  1.177
-clk_nand insertion              ff                     earliest  0.000  0.752  latest    0.856  0.914
-clk_ctl insertion               ff                     earliest  0.901  0.946  latest    1.171  1.130
+DFI read data (in)              ss      145            setup     0.916  0.916  hold      0.666  0.666
+DFI commands, write data (out)  ss      172 (19 tied)  latest    3.636  3.827  earliest  3.463  3.301
+Channel 0 stream (in)           ss      19             setup     1.780  1.780  hold      1.082  1.082
+Channel 0 stream (out)          ss      19             latest    3.746  4.310  earliest  3.135  3.130
+AXI4-Lite (in)                  ss      61 (4 tied)    setup     8.924  8.924  hold      1.642  1.642
+AXI4-Lite (out)                 ss      42             latest    6.603  7.372  earliest  3.699  3.565
+clk_core insertion              ss                     earliest  0.312  2.701  latest    3.128  3.264
+clk_nand insertion              ss                     earliest  0.001  2.083  latest    2.378  2.553
+clk_ctl insertion               ss                     earliest  2.508  2.631  latest    3.232  3.099
+DFI read data (in)              ff      145            setup     0.143  0.143  hold      0.299  0.299
+DFI commands, write data (out)  ff      172 (19 tied)  latest    1.286  1.356  earliest  1.223  1.166
+Channel 0 stream (in)           ff      19             setup     0.467  0.467  hold      0.423  0.423
+Channel 0 stream (out)          ff      19             latest    1.284  1.515  earliest  1.094  1.089
+AXI4-Lite (in)                  ff      61 (4 tied)    setup     2.595  2.595  hold      0.628  0.628
+AXI4-Lite (out)                 ff      42             latest    2.182  2.469  earliest  1.292  1.240
+clk_core insertion              ff                     earliest  0.121  0.966  latest    1.140  1.170
+clk_nand insertion              ff                     earliest  0.000  0.751  latest    0.856  0.914
+clk_ctl insertion               ff                     earliest  0.902  0.947  latest    1.169  1.126
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
 
 .. END PORT FIGURES
@@ -567,7 +584,7 @@ of the scan chains unless the change rewires one.
 
 .. BEGIN SPARE CELLS
 
-Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of run r53, commit 2259146:
+Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of run r58, commit d878362:
 294 spare cells in 21 groups, 2627.5 um2 (21 conb_1, 84 inv_2, 21 mux2_2, 63 nand2_2, 63 nor2_2, 21 sdfrtp_1, 21 sdfxtp_1).
 
 =========  =====================  ==============  ===========  =====
@@ -601,27 +618,38 @@ spare_g20  south strip            1076.2, 111.5   18.9 x 10.9  14
 Known weaknesses
 ================
 
-The block is not signed off. The release run of 5.0, r53 (``make signoff``
-of commit 2259146), ended SIGNOFF OPEN with the mutant check open at both
+The block is not signed off. The release run of 5.1, r58 (``make signoff``
+of commit d878362), ended SIGNOFF OPEN with the mutant check open at both
 speed grades. Setup and hold pass in every mode at ss, tt and ff on
 sign-off's extraction at both grades, so the top sees no timing miss
 inside the block. It must take the clock latencies below as they are. The
-open items, each with its figure from r53:
+open items, each with its figure from r58:
 
-- ``clk_core`` insertion is 2.70 to 3.29 ns at ss in func and capture,
-  against the target of 3.0 ns. The skew, 0.59, 0.32 and 0.21 ns at ss, tt
+- ``clk_core`` insertion is 2.70 to 3.26 ns at ss in func and capture,
+  against the target of 3.0 ns. The skew, 0.56, 0.31 and 0.20 ns at ss, tt
   and ff, meets the 0.6 ns target, and so do the DFI output registers
-  (2.70 to 2.74 ns, 0.55 ns below the latest sink, inside 2.98 ns), the
+  (2.70 to 2.75 ns, 0.52 ns below the latest sink, inside 2.98 ns), the
   shift-mode skew of each domain, ``clk_nand`` (2.08 to 2.55 ns, 0.47 ns
-  of skew) and ``clk_ctl`` (2.63 to 3.11 ns).
+  of skew) and ``clk_ctl`` (2.63 to 3.10 ns).
 - The design's bench catches 22 of 30 mutants and both benches 23 of 30,
   against 26, and 20 of 20 control mutants, which passes, at both grades.
   Six of the survivors are proved to leave the ports unchanged under the
   interface's input rules, reset lengths and clock periods, and one
   changes only the order of writes between channels, which the interface
   leaves free. The verification notes describe each one.
-- The standard-cell area (logic without taps) is 552,504 um2 against the
+- The standard-cell area (logic without taps) is 525,861 um2 against the
   goal of 520,000 um2.
+
+Found by probes in release 5.1:
+
+- The Liberty models' latest output arrival lies below the block's own
+  timing by more than in 5.0, at ss 0.56 ns on the channel 0 stream
+  (3.746 against 4.310 ns, 5.0: 0.195) and 0.77 ns on AXI4-Lite (6.603
+  against 7.372 ns), at ff 0.23 ns on the channel stream (Port figures).
+  The paths behind these outputs now have slower edges. A top timed on the
+  models alone sees these outputs too early, by that much.
+- Hold keeps +0.029 ns at ff in capture (``u_ctl_regs``) against 5.0's
+  +0.101 ns, and setup +0.232 ns on an inbound word register.
 
 Weaknesses found by reasoning or review and not tested:
 

@@ -8,6 +8,162 @@ from f07d9b7 (run r28), whose ``make signoff`` rebuilds release 2.0 and
 then makes the metal change on its final database (``make eco1``, signed
 off by ``signoff/vault_engine_eco1.toml`` in that commit).
 
+Release 5.1
+===========
+
+Release 5.1 takes area and power back from release 5.0's layout at both
+speed grades. The function, pins, outline, modes, registers and ID
+(0x5645_0404) are release 5.0's, and so is the layout up to routing,
+database for database. Release 5.1 is commit d878362, built and checked by
+run r58.
+
+Account
+-------
+
+``make account`` gives the area and the power of a database by source,
+power on each grade's workload as sign-off's own per-instance table gives
+it (r54 for releases 4.1 and 5.0). It showed that of release 5.0's
+30,500 um2 over release 4.1, synthesis and its scan swap give 24,768 and
+the clock trees 6,529, while the repair buffers together changed by only
++159 um2. They are still the largest part of the layout after synthesis,
+and 57,666 um2 of the placement repair is slew repair at the design's
+0.75 ns limit. The account of r58 against release 5.0 (r53):
+
+============================  =========  =========  =======  ===============  ===============
+source                        5.0 um2    5.1 um2    change   5.0 mW, g1 / g2  5.1 mW, g1 / g2
+============================  =========  =========  =======  ===============  ===============
+clock trees                   53,537.6   53,537.6   0        21.96 / 23.20    21.91 / 23.15
+registers                     208,164.6  208,164.6  0        11.61 / 13.09    11.63 / 13.11
+logic                         153,991.4  155,251.4  +1,260   4.22 / 4.79      4.19 / 4.75
+repair buffers, placement     59,169.2   42,198.0   -16,971  5.83 / 7.13      5.31 / 6.48
+repair buffers, tree step     6,637.6    5,285.1    -1,353   0.40 / 0.47      0.36 / 0.43
+repair buffers, global route  3,716.1    2,688.8    -1,027   0.46 / 0.58      0.41 / 0.51
+hold buffers                  6,551.3    5,066.1    -1,485   0.15 / 0.16      0.13 / 0.14
+ECO repair                    2,456.1    187.7      -2,268   0.17 / 0.20      0.00 / 0.00
+synthesized cells resized     58,279.6   53,481.3   -4,798   in their rows    in their rows
+macros (estimate)                                            97.37 / 97.39    97.35 / 97.37
+standard cells, total power   552,503.6  525,860.6  -26,643  142.17 / 147.00  141.29 / 145.95
+============================  =========  =========  =======  ===============  ===============
+
+The logic row grows by the antenna cells of the rerouted nets
+(+1,263 um2).
+
+Recoveries
+----------
+
+- **Slew limit** (placement, tree-step and global-route repair, the ECO's
+  functional round). Data nets take the kit's own limit at the slow
+  corner, 1.5 ns, which sign-off and the ECO read. Every step up to
+  routing still repairs to 0.75 ns (``LAYOUT_SLEW_TARGET``), as in 5.0,
+  so that the tree and the placement stay 5.0's. Running every step at
+  1.5 ns took placement to 436,894 um2 and the end to 511,493, but moved
+  the tree to 3.43 ns and 0.68 ns of skew (r57d). The ECO's slew threshold
+  is 1.2 ns, 80 % of the limit, so its functional round no longer repairs
+  pins between 0.6 and 1.2 ns: -2,268 um2.
+- **Recovery round** (every repair row and the resized synthesized cells).
+  A new ECO round after the hold rounds tries every cell above its
+  smallest size one size down, largest gain first, timed cell by cell in
+  grade 2's func mode at ss and ff. Grade 1 and both grades' shift and
+  capture come from tables of slack by cell. Guards are 0.5 ns of setup,
+  0.05 ns of hold and 1.2 ns of slew (0.6 ns on nets to the SRAMs). The
+  clock trees, DFI delays, port buffers, spares, ``scan_en`` tree and every
+  cell below the reset pins keep their sizes. Placement repair -16,971 um2
+  (slew -16,403, load -568), tree-step repair -1,353, global-route repair
+  -1,027, synthesized cells -3,840.
+- **Hold delay cells** (hold buffers). A hold delay cell whose hold slack
+  allows it becomes a ``clkbuf_1``, only where func times its hold and with
+  each other mode's difference taken before any change: -1,485 um2. Three
+  of six delay cells on one capture path had first lost their delay, since
+  the guard shrank with each change (r57f, hold -0.179 ns).
+- **Test-pin buffers** (``scan_en`` tree's own repair). They step down by
+  slew alone with the test pins freed: -283 um2.
+
+The causes read first:
+
+- Repair on ``clk_nand`` paths and crossings that grade 2 drove: the
+  account counts no more repair than release 4.1's. Grade 2's extra
+  1.30 mW in placement repair is the same buffers at 7.5 ns. The recovery
+  treats these cells as any other, with both grades' tables.
+- The balance padding that lifts clk_core's earliest sinks: it stays
+  (4,586.9 um2). Without it the DFI output registers at 2.70 ns would fall
+  out of their window and the skew past 0.6 ns, and no round touches a
+  tree.
+- Cells that setup repair upsized on paths that keep slack after routing:
+  the recovery round.
+- Hold buffers with hold slack well beyond the margin at ff: the delay
+  cells above.
+
+Figures
+-------
+
+Run r58, commit d878362 (``make signoff THREADS=8 SIGNOFF_ARGS=--record``
+from a clean clone, both configurations on one layout):
+
+======================================  =============================  =============================
+figure                                  5.0 (r53)                      5.1 (r58)
+======================================  =============================  =============================
+verdict, grade 1 and grade 2            OPEN, 28 passed, mutants open  OPEN, 28 passed, mutants open
+setup func / shift / capture, grade 1   +0.335 / +2.516 / +1.677       +0.232 / +2.516 / +0.232
+setup func / shift / capture, grade 2   +0.254 / +1.341 / +0.254       +0.232 / +1.341 / +0.232
+hold, every mode, both grades           +0.101                         +0.029 (capture, ff)
+clk_core at ss                          2.695 to 3.286                 2.701 to 3.264
+clk_core skew, ss / tt / ff             0.591 / 0.321 / 0.213          0.563 / 0.306 / 0.203
+DFI output band at ss                   2.695 to 2.740                 2.701 to 2.746
+clk_nand at ss, skew                    2.081 to 2.554, 0.473          2.083 to 2.553, 0.470
+shift skew at ss, core / nand / ctl     0.575 / 0.473 / 0.479          0.547 / 0.470 / 0.468
+clock-path slew / clock-pin slew at tt  455 / 141.5 ps                 451 / 141.2 ps
+scan_en lead, core / nand               9.711 / 8.596 ns               10.154 / 8.615 ns
+standard cells                          552,504 um2                    525,861 um2
+power, grade 1 / grade 2                142.2 / 147.0 mW               141.3 / 145.9 mW
+IR drop / reset noise at ff             0.075 % / 0.259                0.075 % / 0.196
+throughput, grade 1 / grade 2           791.6 / 1,055.7 MB/s           791.6 / 1,055.7 MB/s
+bench time, grade 1 / grade 2           22.4 / 24.3 s                  19.6 / 21.6 s
+coverage lines / branches, grade 1      99.4 / 99.1 %                  99.4 / 99.1 %
+coverage lines / branches, grade 2      99.6 / 99.2 %                  99.6 / 99.2 %
+mutants, design bench / with extra      22 / 23 of 30, control 20      22 / 23 of 30, control 20
+======================================  =============================  =============================
+
+Every check that 5.0 passes passes at both grades, DRC and LVS included,
+and the project's clock report fails only on clk_core's insertion, as in
+5.0. The standard cells are 16,391 um2 under the release's target of
+542,252 um2 (release 4.1 plus 5.0's own synthesized cells) and 5,861 um2
+over the specification's 520,000 um2, which stays listed. The mutant draw
+is 5.0's, with the same seven survivors.
+
+Also in 5.1
+-----------
+
+- The ECO's contact round finds every router contact on a cell's own
+  contact by query, from the kit's cell layouts, and names no cell. On
+  r52's database it found ``u_sequencer.gap_write[1]`` and the deck passed
+  the repaired copy (r56).
+- tFAW and WRITE to READ, which no run reaches, are proved on the DRAM
+  sequencer with free inputs, and the proof fails on release 4.0's counts
+  (``make prove-dram-spacing``, ``make test-dram-spacing``, r55).
+- The test-mode bench runs ``clk_nand`` at 7.5 ns in grade 2's
+  configuration.
+- The README is short, and the release sections moved here.
+
+Weaknesses
+----------
+
+- Hold is at +0.029 ns (capture, ff) against 5.0's +0.101, and setup at
+  +0.232 ns, on paths that the recovery narrowed.
+- The recovery's setup guard of 0.5 ns stands for the gap between the
+  ECO's extraction and sign-off's on paths whose edges it slowed, which
+  reached 0.25 ns in r57f. Data nets now reach about 1.2 ns of slew.
+- The other modes are read from tables written before the round, with one
+  difference per cell, so a mode whose paths differ from func's through a
+  cell is only approximated. Sign-off times every mode in full.
+- The clock-pin slew at tt, 141.2 ps, leaves 0.3 ps to 5.0's figure.
+- The hand-off Liberty models give the channel and AXI4-Lite outputs
+  earlier than the block's own timing, by 0.56 and 0.77 ns at ss against
+  0.20 and 0.48 ns in 5.0 (integration notes, Port figures).
+- With every step at 1.5 ns (r57d) the workload failed on the final
+  netlist, one bit of channel 3's page header. That netlist came from a
+  different synthesis and was not traced; release 5.1's netlist passes
+  every bench and gate-level run.
+
 Release 5.0
 ===========
 

@@ -596,6 +596,15 @@ area excludes macros, taps and fill.
      - none
      - not run
      - 525,861 (h)
+   * - r58
+     - release 5.1, d878362
+     - sign-off, both grades
+     - +0.232
+     - 0
+     - +0.029
+     - none
+     - 0
+     - 525,861
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -624,8 +633,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r51_channel_floorplan.rst``, ``r52_release_5_0_attempt.rst``,
 ``r53_release_5_0.rst``, ``r54_area_power_account.rst``,
 ``r55_dram_spacing.rst``, ``r56_contact_query.rst``,
-``r57_recovery_layouts.rst``.
-``signoff.csv`` holds the main figures of r53 at both grades for sign-off's
+``r57_recovery_layouts.rst``, ``r58_release_5_1.rst``.
+``signoff.csv`` holds the main figures of r58 at both grades for sign-off's
 record check, written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
 cell area includes the clock tree and repair cells.
