@@ -267,10 +267,9 @@ channel.
        Core status values read 0. Marks offered during the reset are lost,
        and so are events and counter increments whose report has not yet
        been taken (Reports from the core).
-       CONTROL.CLEAR and CONTROL.RESTORE written during the reset, or still
-       held from their write when it ends, are dropped (a command is held
-       for one ``clk_ctl`` cycle). STATUS.CORE_IN_RESET reads 1 while it
-       lasts.
+       CONTROL.CLEAR and CONTROL.RESTORE whose write takes effect at or
+       before the ``clk_core`` edge at which the reset ends are dropped.
+       STATUS.CORE_IN_RESET reads 1 while it lasts.
        ``dfi_reset_n`` and ``dfi_cke`` are 0 and ``dfi_cs_n`` is 1.
      - Directory contents (the SRAMs have no reset), every register held in
        the clk_ctl domain (configuration, CONTROL.ARM, IRQ_STATUS, IRQ_ENABLE,
@@ -281,7 +280,9 @@ channel.
        during the reset are lost.
      - The clk_core and clk_nand logic. A vault or restore in progress goes
        on with the configuration that it took at its start. Marks are
-       handled as without the reset.
+       handled as without the reset. A CLEAR or RESTORE is taken by the
+       clk_core domain at the first ``clk_core`` edge after its write takes
+       effect. A ``rst_ctl_n`` fall before that edge drops it.
    * - ``rst_nand_n``
      - The clk_nand logic and both halves of every channel FIFO.
        ``ch_tx_valid`` and ``ch_rx_ready`` are low. The page in flight on
@@ -399,6 +400,7 @@ edge   event
 1      the synchronizer output is high
 17     filter edge, the filter output rises
 18     start edge, the state is VAULT_WAIT
+19     the state is VAULTING
 20     the walker starts (cut-off), the last mark write lands on port 0
 21     the walker's first read (RAM 0 word 0) is registered
 =====  ==================================================================
@@ -475,7 +477,7 @@ code   state             meaning
 =====  ================  ==============================================================
 0      IDLE              after reset, after a clear
 1      CLEARING          directory clear in progress
-2      VAULT_WAIT        vault started, walker not yet started
+2      VAULT_WAIT        vault started, for the cycle after the start edge
 3      VAULTING          walker and data pages, DRAM entry at first
 4      CLOSING           manifest page
 5      VAULT_DONE        vault finished, DRAM put into self-refresh
@@ -534,8 +536,8 @@ A clk_nand reset during a vault
 A ``rst_nand_n`` pulse during VAULT_WAIT, VAULTING or CLOSING drops the pages
 in flight on every channel. No page is opened while any channel is in
 reset. The vault then goes back to the oldest group of which not all four
-pages were sent whole, reads that group again from the DRAM and sends all its
-pages again with the same sequence numbers, followed by every later group.
+pages were sent whole since that group was last issued, reads that group
+again from the DRAM and sends all its pages again with the same sequence numbers, followed by every later group.
 Each group sent again passes the budget check again like a new group and is
 charged again. A check that fails there closes the vault with a truncated
 manifest that counts only the groups before it. Pages of a group that were
@@ -654,8 +656,10 @@ MRS        0      1      0     0     0     ``{dfi_bg[0], dfi_bank}`` register, `
 For ACT, bits A16 to A14 carry row bits 16 to 14, which are 0 for every row
 that the block opens. ``dfi_odt`` and ``dfi_wrdata_mask`` are always 0. The
 block drives DES in every cycle without a command and never issues NOP.
-``dfi_cke`` is 0 in reset, in IDLE and CLEARING, and after the self-refresh
-entry that ends a vault or restore.
+``dfi_cke`` is 0 in reset and from the SRE that ends a vault or restore
+until the next entry sequence. A clear taken while that exit runs does not
+wait for it, so ``dfi_cke`` can still be high early in CLEARING and in the
+IDLE that a stopped clear leaves.
 
 Address map
 -----------
@@ -937,7 +941,9 @@ holds line word ``2c`` and ``dfi_rddata[143:72]`` line word ``2c+1``. Each
 bytes ``8w`` to ``8w+7``, the lowest byte in data bits [7:0].
 
 The block issues at most one READ every four cycles, and consecutive READs
-go to different bank groups. It reads line ``j`` of each of the group's open
+go to different bank groups, apart from the first READ of a group read again
+after a clk_nand reset, which comes tCCD_L or more after the READ before it.
+It reads line ``j`` of each of the group's open
 pages in turn, then line ``j+1``, so the READs of one page are at least 16
 cycles apart.
 
@@ -1450,9 +1456,11 @@ resource is given above. This table collects them.
        (Same-cycle rules).
    * - An AXI read and write of one register in one cycle
      - The read returns the value before the write.
-   * - A command written while the clk_core domain is in reset, or held
-       when the reset ends
+   * - A CLEAR or RESTORE whose write takes effect at or before the
+       ``clk_core`` edge at which a clk_core reset ends
      - Dropped.
+   * - A CLEAR or RESTORE command in the cycle in which a vault starts
+     - The vault starts, and the command is dropped.
    * - CLEAR and RESTORE in one CONTROL write
      - The clear is taken, the restore dropped.
    * - Pages of different channels

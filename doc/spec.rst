@@ -586,9 +586,10 @@ interface specification, Test mode.
 Resets
 ======
 
-Each domain has its own ``reset_sync`` (``u_core_reset``, ``u_ctl_reset``,
-``u_nand_reset``), clocked by that domain's controller output. It asserts at
-once and releases on the second edge. In test mode a mux takes the pin
+The clk_core and clk_ctl domains have their own ``reset_sync``
+(``u_core_reset``, ``u_ctl_reset``). The clk_nand logic lies in the channel
+ports, whose synchronizers are described below. Each ``reset_sync`` is
+clocked by its domain's controller output. It asserts at once and releases on the second edge. In test mode a mux takes the pin
 directly, so scan controls every reset.
 
 Each half of a channel FIFO has a reset synchronizer of its own, fed by the
