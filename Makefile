@@ -86,15 +86,16 @@ endef
 
 # RUN-TIME VIEWS
 # The SRAM's typical Liberty sets a 0.04 ns slew limit on its address and
-# mask pins that no cell meets; the copy leaves it out and the SDC bounds
-# slew instead. The LEF copy gives each input an antenna gate area, which
-# the kit's LEF lacks, so that antenna repair sees those nets.
+# mask pins that no cell meets; the copy sets 0.5 ns there instead, so that
+# every repair aims below the 0.6 ns that sram-pin-slew checks. The LEF
+# copy gives each input an antenna gate area, which the kit's LEF lacks, so
+# that antenna repair sees those nets.
 SRAM_LIB := $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(VIEWS)/$(SRAM).lef
 
 $(SRAM_LIB): $(PDK_LIBS)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 	@mkdir -p $(VIEWS)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	sed 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' $< > $@
 
 $(SRAM_LEF): $(PDK_LIBS)/sky130_sram_macros/lef/$(SRAM).lef
 	@mkdir -p $(VIEWS)
@@ -538,6 +539,31 @@ test-reset-noise: final
 	  grep -c "FAIL$$" $(BUILD)/reset_noise_low/reset_noise.txt | sed 's/^/rows over the lowered limit: /'; \
 	fi
 
+# SRAM ADDRESS AND MASK PIN SLEW
+# Every address and mask pin of the eight macros at ss, in every mode, on
+# its own extraction of the final layout. SRAM_SLEW_EDIT names a Tcl file
+# that changes the database before it is measured, such as
+# tests/cases/sram_address_weak_driver.tcl, on which the check must fail.
+SRAM_SLEW      ?= $(BUILD)/sram_pin_slew
+SRAM_SLEW_DB   ?= $(RESULTS)/6_final.odb
+SRAM_SLEW_EDIT ?=
+
+.PHONY: sram-pin-slew test-sram-pin-slew
+sram-pin-slew: final
+	SRAM_SLEW_DB=$(SRAM_SLEW_DB) SRAM_SLEW_OUT=$(SRAM_SLEW) SRAM_SLEW_SRAM_LIB=$(SRAM_LIB) SRAM_SLEW_THREADS=$(THREADS) \
+	  SRAM_SLEW_EDIT=$(if $(SRAM_SLEW_EDIT),$(abspath $(SRAM_SLEW_EDIT))) \
+	  $(call run_layout_script,scripts/sram_pin_slew.tcl,$(BUILD)/sram_pin_slew.log)
+	@cat $(SRAM_SLEW)/sram_pin_slew.txt
+
+test-sram-pin-slew: final
+	@if $(MAKE) --no-print-directory sram-pin-slew SRAM_SLEW_EDIT=tests/cases/sram_address_weak_driver.tcl \
+	    SRAM_SLEW=$(BUILD)/sram_pin_slew_weak > $(BUILD)/sram_pin_slew_weak.log 2>&1; then \
+	  echo "the SRAM pin slew check passed tests/cases/sram_address_weak_driver.tcl"; exit 1; \
+	else \
+	  grep "^FAIL" $(BUILD)/sram_pin_slew_weak/sram_pin_slew.txt \
+	    || { echo "the check failed with no row over the limit: see $(BUILD)/sram_pin_slew_weak.log"; exit 1; }; \
+	fi
+
 # HAND-OFF VIEWS
 # Written from the final results as they stand, so that no stage runs
 # again here; after a change, make final comes first. One GDS, abstract,
@@ -852,7 +878,7 @@ signoff:
 	rm -rf $(BUILD)/*
 	@status=0; \
 	$(MAKE) --no-print-directory final || exit 1; \
-	for target in check-grade-designs check-floorplan check-spares clock-report clock-wires cell-sources reset-noise sim-capture \
+	for target in check-grade-designs check-floorplan check-spares clock-report clock-wires cell-sources reset-noise sram-pin-slew sim-capture \
 	    sim-reset sim-scan handoff check-lef sim-capture-netlist pictures clock-estimate; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
 	done; \

@@ -12,8 +12,8 @@ set_load 0.020 [get_ports -filter "direction == output" dfi_*]
 # since their estimates miss the routed wires, and the ECO gives back the
 # cells that the extraction shows to be in excess. The SRAM's address and
 # mask pins carry a 0.04 ns limit that no cell meets, beyond the 0.04 ns
-# that its tables reach, so the layout's copy of its Liberty leaves it out
-# and the ECO keeps the nets to them under 0.6 ns.
+# that its tables reach, so the layout's copy of its Liberty sets 0.5 ns on
+# them instead, which every repair step reads.
 if {[info exists ::env(LAYOUT_SLEW_TARGET)]} {
   set_max_transition $::env(LAYOUT_SLEW_TARGET) [current_design]
 } else {

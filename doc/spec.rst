@@ -1348,14 +1348,18 @@ since the constraints take one transition limit for the whole design.
 Data nets are held to the kit's own limit at the slow corner, 1.5 ns,
 which sign-off and the ECO read. Every step up to routing (synthesis,
 placement, the repair after the tree, global route) repairs to half of it,
-0.75 ns, below these margins, so that the layout up to routing stays
-release 5.0's and the estimates' misses stay covered. The ECO then gives
-back the cells that the extraction shows in excess (release 5.1). The
-SRAM's address and mask pins carry a 0.04 ns limit in its Liberty that no
-cell meets and its tables do not go beyond. The layout's copy of that
-Liberty leaves it out, the steps up to routing hold the nets to the SRAM to
-0.75 ns with the rest, and the recovery keeps them under 0.6 ns. Clock
-paths keep 0.5 ns.
+0.75 ns, below these margins, so that the estimates' misses stay covered.
+The ECO then gives back the cells that the extraction shows in excess.
+Clock paths keep 0.5 ns.
+
+The SRAM's address and mask pins carry a 0.04 ns limit in its Liberty that
+no cell meets and its tables do not go beyond. Sign-off waives that limit,
+and these pins are held to 0.6 ns at ss on the final extraction in every
+mode instead, which ``make sram-pin-slew`` checks. The layout's copy of the
+Liberty sets 0.5 ns on them, so that every repair step, the ECO's slew
+rounds and the recovery's guard included, aims below that. The read setup
+at these pins is still timed on tables read beyond their last index, so it
+is an estimate.
 
 =============  ===============  ==================  ==================
 net span (um)  placement slew   global-route slew   global-route load
@@ -1435,7 +1439,7 @@ on a fresh extraction of it:
   capture are read from tables of slack by cell, which sessions of their
   own write on the same extraction, and a cell whose slack there lies below
   func's takes the difference on its guard. The guards are 0.5 ns of
-  setup, 0.05 ns of hold and 1.2 ns of slew (0.6 ns on nets to the SRAMs).
+  setup, 0.05 ns of hold and 1.2 ns of slew (0.5 ns on nets to the SRAMs).
   The clock trees, held cells, port buffers, spares, the DFI delays, the
   scan_en tree, antenna cells and every cell below the reset pins keep
   their sizes. The buffers below the test pins step down by slew alone,

@@ -15,9 +15,10 @@ set recover_hold 0.05
 # The rounds that follow take a pin as over its slew limit from 1.2 ns
 # (eco_measure.tcl), a margin on the 1.5 ns limit for the wires that a
 # round moves, and this round's wires move only where a cell shrinks. Nets
-# to the SRAMs' pins keep 0.6 ns against their 0.75 ns.
+# to the SRAMs' pins keep the 0.5 ns that the layout's copy of the SRAM
+# view sets on its address and mask pins.
 set recover_slew 1.2
-set recover_macro_slew 0.6
+set recover_macro_slew 0.5
 set untimed_setup 2.0
 set untimed_hold 0.3
 set untimed_slew 0.2

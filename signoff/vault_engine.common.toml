@@ -70,7 +70,7 @@ reason = "DFI is timed against the clock at the block pin, and the output budget
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM view limits these pins to 0.04 ns, its largest table index, which no kit cell can drive; the SDC's design-wide transition limit holds them instead"
+reason = "the SRAM view limits these pins to 0.04 ns, its largest table index, which no kit cell can drive; the project's SRAM pin slew check (make sram-pin-slew) holds them to 0.6 ns at ss on the final extraction in every mode instead"
 
 # NETLIST
 [[allow]]
