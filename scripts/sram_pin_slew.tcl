@@ -22,9 +22,6 @@ proc load_design {} {
   read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
   read_liberty $::env(SRAM_SLEW_SRAM_LIB)
   read_db $::env(SRAM_SLEW_DB)
-  if {[info exists ::env(SRAM_SLEW_EDIT)] && $::env(SRAM_SLEW_EDIT) ne ""} {
-    source $::env(SRAM_SLEW_EDIT)
-  }
 }
 
 # ONE SESSION: PARASITICS
@@ -41,6 +38,12 @@ if {[info exists ::env(SRAM_SLEW_STEP)] && $::env(SRAM_SLEW_STEP) eq "extract"} 
 if {[info exists ::env(SRAM_SLEW_STEP)] && $::env(SRAM_SLEW_STEP) eq "measure"} {
   set mode $::env(SRAM_SLEW_MODE)
   load_design
+
+  # An edit changes cells only after the extraction, so that the wires
+  # still reach their pins.
+  if {[info exists ::env(SRAM_SLEW_EDIT)] && $::env(SRAM_SLEW_EDIT) ne ""} {
+    source $::env(SRAM_SLEW_EDIT)
+  }
   set ::clock_tree_built 1
   if {[info exists ::env(SRAM_SLEW_GRADE)]} {
     set speed_grade $::env(SRAM_SLEW_GRADE)
