@@ -353,8 +353,13 @@ its nCK and nanosecond terms and the sequencer's count.
   apart. A vault only reads and a restore only writes, so these gaps cost no
   throughput.
 - A refresh is requested 560 cycles after the last REF or the rise of CKE,
-  25 cycles inside tREFI. The sequencer finishes its access, issues PREA and
-  then REF, so every REF follows a PREA.
+  25 cycles inside tREFI. From the rise of CKE until the first READ or
+  WRITE, the sequencer also refreshes whenever it is idle and 280 cycles
+  have passed since the rise of CKE or the last REF. A vault's first
+  refresh among its reads therefore comes 280 cycles or more after its
+  first ACT, wherever the first dirty region lies, and never among the
+  lines of the first pages (Throughput). The sequencer finishes its access,
+  issues PREA and then REF, so every REF follows a PREA.
 - CKE stays low at least tCKESR after SRE. Cycles without a command are DES.
 - MR0 opcode 0x0004 sets CL 10, the one CAS latency that DLL-off mode must
   support, and MR2 opcode 0x0000 sets CWL 9. In DLL-off mode the read
@@ -1751,6 +1756,16 @@ the credits. The framer prepares the next page's header while the current
 page's CRC leaves, and the next page's first lines are already in the ring,
 so the first beat of a page follows the last beat of the one before with no
 idle beat.
+
+The rings are empty when a vault's reads start, and during the first page
+the DRAM side gains only about two cycles per line on each stream at grade
+2 (a line every 16 cycles against one every 18). A refresh there holds the
+reads for about 35 cycles and stalls every stream inside its first page,
+by up to 0.9 MB/s per channel. The sequencer therefore refreshes early
+while it waits for the first region (DFI sequencer). With four dirty
+regions, every ``ch_tx_ready`` high and PHY latency 12, we measure 263.91
+to 263.93 MB/s per channel at grade 2 with the first region at each of
+193 words from word 1 to word 2035.
 
 Restore has no throughput target. Each framer takes one page at a time and
 holds its channel while it writes that page to the DRAM, and the four-word

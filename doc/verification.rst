@@ -1618,7 +1618,8 @@ enters shift with ``clk_shift`` low:
   beat 8, whose next two beats (the high half of SEQ_BASE, then the low half
   of SEQ_BASE - 1) differ from each other and from beat 8 and beat 11.
 - The DFI command is recorded at every ``clk_core`` edge, and the refresh
-  interval is measured (565 cycles). The block enters shift two edges
+  interval is measured (285 cycles, since the sequencer refreshes early
+  while no region has been read). The block enters shift two edges
   before a refresh.
 
 ``test_mode`` and ``scan_en`` rise together. In shift the outputs must stay

@@ -71,6 +71,7 @@ module dfi_sequencer (
   localparam int T_WRITE_RD  = 17;
   localparam int T_READ_WR   = 20;
   localparam int REFRESH_DUE = 560;
+  localparam int REFRESH_EARLY = 280;
   localparam int READ_DRAIN  = 32;
   localparam int WRITE_DRAIN = 12;
   localparam int WRITE_HOLD  = 7;
@@ -104,6 +105,9 @@ module dfi_sequencer (
   refresh_t    refresh_phase;
   logic [9:0]  refresh_timer;
   logic        refresh_due;
+  logic        refresh_early;
+  logic        no_access_yet;  // no READ or WRITE loaded since CKE rose
+  logic        refresh_idle;
 
   logic [3:0]  credit_q;
   logic [3:0]  write_ready_q;
@@ -352,6 +356,14 @@ module dfi_sequencer (
   assign lookup_open = bank_open[bank_index];
   assign lookup_hit = lookup_open && bank_row[bank_index] == access_row;
 
+  // EARLY REFRESH
+  // Until the first access after CKE rises, an idle sequencer refreshes whenever the timer
+  // passes REFRESH_EARLY. The first refresh among the reads is then due at least
+  // REFRESH_DUE - REFRESH_EARLY cycles after they start, once the rings are ahead of their
+  // streams, rather than among the first page's lines.
+  assign refresh_idle = refresh_early && no_access_yet && !access_valid && !group_active && !group_start
+                     && !exit_pending && !dram_exit;
+
   // MODE AND REFRESH STATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -363,6 +375,8 @@ module dfi_sequencer (
       refresh_phase <= REFRESH_NONE;
       refresh_timer <= 10'd0;
       refresh_due <= 1'b0;
+      refresh_early <= 1'b0;
+      no_access_yet <= 1'b0;
     end else begin
       if (dram_enter && (mode == MODE_OFF || exit_pending)) begin
         enter_pending <= 1'b1;
@@ -408,7 +422,13 @@ module dfi_sequencer (
         default: mode <= MODE_OFF;
       endcase
 
-      if (mode == MODE_READY && refresh_phase == REFRESH_NONE && refresh_due) begin
+      if (cke_rise) begin
+        no_access_yet <= 1'b1;
+      end else if (load_access) begin
+        no_access_yet <= 1'b0;
+      end
+
+      if (mode == MODE_READY && refresh_phase == REFRESH_NONE && (refresh_due || refresh_idle)) begin
         refresh_phase <= REFRESH_PRECHARGE;
       end else if (refresh_phase == REFRESH_PRECHARGE && issue_prea) begin
         refresh_phase <= REFRESH_COMMAND;
@@ -422,6 +442,7 @@ module dfi_sequencer (
         refresh_timer <= refresh_timer + 10'd1;
       end
       refresh_due <= refresh_timer >= 10'(REFRESH_DUE) && !issue_ref;
+      refresh_early <= refresh_timer >= 10'(REFRESH_EARLY) && !issue_ref;
     end
   end
 
