@@ -399,7 +399,10 @@ Register file
   but never change its kind. VAULT_DONE takes either bit, VAULT_TRUNCATED
   only the second.
 - STATUS.CORE_IN_RESET comes from a core flop that is low in reset,
-  synchronized into ``clk_ctl``, rather than from the reset net.
+  synchronized into ``clk_ctl``, rather than from the reset net. The
+  synchronizer has no reset, so a clk_ctl reset leaves it showing the core
+  as it is, also in the first read after that reset. Every other core
+  status value is read straight from its clk_core flop.
 
 Clocking and modes
 ==================

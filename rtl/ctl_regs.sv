@@ -172,7 +172,8 @@ module ctl_regs (
 
   // CORE RESET STATUS
   // A core flop that is low during the core reset is synchronized, rather than the reset
-  // net itself.
+  // net itself. The synchronizer takes no reset, so that it still shows the core's state
+  // in the first read after a clk_ctl reset.
   logic core_alive;
   logic core_running;
 
@@ -186,7 +187,7 @@ module ctl_regs (
 
   sync_cell u_core_reset_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .data_in  (core_alive),
     .data_out (core_running)
   );
