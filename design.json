@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/sync_reset.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_latch.sv",

@@ -87,7 +87,8 @@ by line through the staging bank and the SEC-DED encoder to a DFI WRITE.
 Cells that need to stay as drawn sit behind wrappers: ``sram_512x32`` (the
 macro, port 0 write and port 1 read), ``clock_gate`` (the kit's latch gate,
 with its test enable on ``scan_en``), ``sync_cell`` (two flops),
-``reset_sync`` and ``clock_mux`` (one kit mux cell).
+``reset_sync``, ``sync_reset`` (a reset synchronizer whose output also
+asserts at an edge) and ``clock_mux`` (one kit mux cell).
 
 Unit interfaces
 ---------------
@@ -403,6 +404,18 @@ Register file
   synchronizer has no reset, so a clk_ctl reset leaves it showing the core
   as it is, also in the first read after that reset. Every other core
   status value is read straight from its clk_core flop.
+- ARM, CLEAR, RESTORE and the eight configuration registers feed clk_core
+  logic directly, so ``rst_ctl_n`` clears them only at ``clk_ctl`` edges,
+  from ``u_view_reset``, a ``sync_reset`` of the clk_ctl reset. ARM and the
+  commands clear at the third ``clk_ctl`` edge after the pin falls and the
+  configuration one edge later, or at the fourth and fifth when the first
+  stage misses the fall. A vault takes SEQ_BASE at its start edge and the
+  budget registers at the next ``clk_core`` edge, so a vault that starts
+  before ARM clears takes the whole configuration as written, and none
+  starts after. A restore takes its three registers at its start edge. At
+  the minimum reset length both clears come before the clk_ctl reset ends,
+  and they end two edges after it, at the edge before the first write can
+  take effect.
 
 Clocking and modes
 ==================
@@ -598,6 +611,10 @@ Each domain has its own ``reset_sync`` (``u_core_reset``, ``u_ctl_reset``,
 ``u_nand_reset``), clocked by that domain's controller output. It asserts at
 once and releases on the second edge. In test mode a mux takes the pin
 directly, so scan controls every reset.
+
+The register file's ARM, commands and configuration take ``rst_ctl_n`` at a
+``clk_ctl`` edge instead, through ``u_view_reset`` (Register file). Like the
+reset synchronizers, it passes the pin in test mode.
 
 Each half of a channel FIFO has a reset synchronizer of its own, fed by the
 AND of ``rst_core_n`` and ``rst_nand_n``. Either pin therefore clears both

@@ -2,6 +2,7 @@
 module ctl_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -275,6 +276,28 @@ module ctl_regs (
     end
   end
 
+  // CORE VIEW RESET
+  // ARM, the commands and the configuration feed clk_core logic directly, so the clk_ctl
+  // reset clears them only at clk_ctl edges, through a synchronizer of its assertion. ARM
+  // and the commands clear one clk_ctl edge before the configuration, because a vault takes
+  // SEQ_BASE at its start edge and the budget registers one core edge later.
+  logic view_rst_n;
+  logic view_rst_seen_n;
+  logic config_clear;
+
+  sync_reset u_view_reset (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (view_rst_n)
+  );
+
+  always_ff @(posedge clk) begin
+    view_rst_seen_n <= view_rst_n;
+  end
+
+  assign config_clear = !view_rst_n && !view_rst_seen_n;
+
   // CONFIGURATION REGISTERS
   logic        write_any_lane;
   logic [31:0] lane_mask;
@@ -303,13 +326,13 @@ module ctl_regs (
 
     clock_gate u_config_gate (
       .clk         (clk),
-      .enable      (write_hit && write_index == config_index[slot] && write_any_lane),
+      .enable      (config_clear || (write_hit && write_index == config_index[slot] && write_any_lane)),
       .test_enable (scan_en),
       .gated_clk   (config_clk)
     );
 
-    always_ff @(posedge config_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge config_clk) begin
+      if (config_clear) begin
         config_hold <= 32'd0;
       end else begin
         config_hold <= (w_data_q & lane_mask) | (config_hold & ~lane_mask);
@@ -370,14 +393,11 @@ module ctl_regs (
 
   assign irq_events = {taken_flags[2], taken_flags[5:3], taken_flags[1] || taken_flags[2]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!view_rst_n) begin
       arm <= 1'b0;
       clear_level <= 1'b0;
       restore_level <= 1'b0;
-      irq_status <= 5'd0;
-      irq_enable <= 5'd0;
-      ctl_irq <= 1'b0;
     end else begin
       if (taken_flags[0]) begin
         arm <= 1'b0;
@@ -386,7 +406,15 @@ module ctl_regs (
       end
       clear_level <= write_control && w_data_q[1];
       restore_level <= write_control && w_data_q[2];
+    end
+  end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_status <= 5'd0;
+      irq_enable <= 5'd0;
+      ctl_irq <= 1'b0;
+    end else begin
       irq_status <= (irq_status & ~({5{write_irq_status}} & w_data_q[4:0])) | irq_events;
       if (write_irq_enable) begin
         irq_enable <= w_data_q[4:0];

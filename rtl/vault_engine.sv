@@ -248,6 +248,7 @@ module vault_engine #(
   ctl_regs u_ctl_regs (
     .clk                 (ctl_clock),
     .rst_n               (ctl_rst_n),
+    .test_mode           (test_mode),
     .scan_en             (scan_en),
     .clk_core            (core_clock),
     .rst_core_n          (core_rst_n),
