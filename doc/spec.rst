@@ -249,6 +249,10 @@ Tracker and walker
 - On port 0 the tracker comes first and the sweep waits. The clear-abort
   comparison against the sweep's next index is made in the cycle in which a
   mark's write is on port 0, and the sweep writes nothing from then on.
+- A filtered power fail stops the sweep at the edge after vault control's
+  cancel. The cancel does not gate the sweep's write in its own cycle,
+  since the core reset clears its flop between edges, so that cycle's word
+  is still cleared.
 - The walker starts on a fixed schedule. Its first read is registered at the
   fourth edge after the filter edge, whatever marks arrive. By then the
   write of every mark registered at or before the filter edge has been made.
@@ -615,6 +619,18 @@ directly, so scan controls every reset.
 The register file's ARM, commands and configuration take ``rst_ctl_n`` at a
 ``clk_ctl`` edge instead, through ``u_view_reset`` (Register file). Like the
 reset synchronizers, it passes the pin in test mode.
+
+The flops behind the directory's port-0 controls (write enable, address and
+data) also take the core reset at an edge. The valid bits and read flags of
+the tracker's stages, its bypass history and the clear sweep's state sample
+``core_rst_n`` rather than being cleared by it, and the bypass selects and
+the sweep index take no reset, so they always agree with the valid bits.
+The macros sample the controls at every edge, and a clear between edges
+could let a macro take a write with part of its controls changed, such as
+zero data or an address part way to the sweep's. Each valid bit takes the
+reset at the first or second edge after the pin falls, so a write that the
+reset meets is made whole or not at all, and every other directory word
+keeps its contents.
 
 Each half of a channel FIFO has a reset synchronizer of its own, fed by the
 AND of ``rst_core_n`` and ``rst_nand_n``. Either pin therefore clears both

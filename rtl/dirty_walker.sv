@@ -245,30 +245,44 @@ module dirty_walker (
 
   assign mark_ahead = mark_write_valid && mark_write_word >= clear_index[8:0];
   assign clear_word = clear_index[8:0];
-  assign clear_write = clearing && !clear_index[9] && !mark_write_valid && !clear_cancel;
+  assign clear_write = clearing && !clear_index[9] && !mark_write_valid;
+
+  // The sweep drives the port-0 controls, so a core reset clears it at an edge, never
+  // between edges. Vault control's cancel comes from a flop that the core reset clears
+  // between edges, so it stops the sweep at the next edge but does not gate that
+  // cycle's write.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clearing <= 1'b0;
+    end else if (clear_start) begin
+      clearing <= 1'b1;
+    end else if (clear_cancel || mark_ahead || clear_index[9]) begin
+      clearing <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!clearing) begin
+      clear_index <= 10'd0;
+    end else if (clear_write) begin
+      clear_index <= clear_index + 10'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clearing <= 1'b0;
-      clear_index <= 10'd0;
       clear_finished <= 1'b0;
       clear_aborted <= 1'b0;
     end else begin
       clear_finished <= 1'b0;
       if (clear_start) begin
-        clearing <= 1'b1;
-        clear_index <= 10'd0;
         clear_aborted <= 1'b0;
       end else if (clearing) begin
         if (clear_cancel || (!clear_index[9] && mark_ahead)) begin
-          clearing <= 1'b0;
           clear_finished <= 1'b1;
           clear_aborted <= 1'b1;
         end else if (clear_index[9]) begin
-          clearing <= 1'b0;
           clear_finished <= 1'b1;
-        end else if (clear_write) begin
-          clear_index <= clear_index + 10'd1;
         end
       end
     end

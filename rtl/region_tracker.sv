@@ -70,9 +70,18 @@ module region_tracker (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_taken <= 1'b0;
-      mark1_valid <= 1'b0;
     end else begin
       mark_taken <= mark_valid;
+    end
+  end
+
+  // The macros sample the port-0 controls at every edge, and those controls follow from
+  // the valid bits of the pipeline. A core reset therefore clears the valid bits at an
+  // edge, never between edges, so that a write is either made whole or not made.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark1_valid <= 1'b0;
+    end else begin
       mark1_valid <= mark_valid && !marks_closed;
     end
   end
@@ -96,7 +105,7 @@ module region_tracker (
   logic [8:0]  mark2_word;
   logic [31:0] mark2_mask;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       mark2_valid <= 1'b0;
     end else begin
@@ -116,7 +125,7 @@ module region_tracker (
   logic [3:0]  read_pending;
   logic [31:0] read_word [4];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 4'd0;
     end else begin
@@ -166,22 +175,22 @@ module region_tracker (
                    && (recent_all || recent_ram == mark2_ram)
                    && recent_word == mark2_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       mark3_valid <= 1'b0;
-      mark3_hit_recent <= 1'b0;
-      mark3_hit_older <= 1'b0;
     end else begin
       mark3_valid <= mark2_valid && !marks_closed;
-      mark3_hit_recent <= mark2_valid && hit_now;
-      mark3_hit_older <= mark2_valid && hit_recent;
     end
   end
 
+  // The bypass selects take no reset, so that they always agree with the valid bit beside
+  // them, also at the edge at which the reset falls.
   always_ff @(posedge clk) begin
     mark3_ram <= mark2_ram;
     mark3_word <= mark2_word;
     mark3_mask <= mark2_mask;
+    mark3_hit_recent <= mark2_valid && hit_now;
+    mark3_hit_older <= mark2_valid && hit_recent;
   end
 
   logic        bypass_valid;
@@ -206,7 +215,7 @@ module region_tracker (
   assign write_now = mark3_valid || clear_write;
   assign write_now_data = mark3_valid ? merged[mark3_ram] : 32'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       recent_valid <= 1'b0;
     end else begin
