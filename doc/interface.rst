@@ -446,6 +446,9 @@ the sweep has not yet cleared, in any RAM), the sweep stops at once. The
 comparison is made in the cycle in which the mark's write is on port 0, and
 the sweep issues no write after it. STATUS.CLEAR_ABORTED is set and the
 words from ``p`` on keep their contents.
+A mark whose write is registered on port 0 at or after the edge at which the
+clear is taken, on a word that the sweep has not yet cleared, stops the
+sweep. The clear is taken at the edge from which STATE reads CLEARING.
 A mark on a word that is already cleared is kept and does not stop the
 sweep. When the sweep ends, either way, IRQ_STATUS.CLEAR_DONE is set and the
 state returns to IDLE. STATUS.CLEAR_ABORTED is 0 after a clear that

@@ -249,6 +249,12 @@ Tracker and walker
 - On port 0 the tracker comes first and the sweep waits. The clear-abort
   comparison against the sweep's next index is made in the cycle in which a
   mark's write is on port 0, and the sweep writes nothing from then on.
+  Vault control raises the clear start at the edge at which it takes the
+  clear, the walker starts the sweep at the next edge, and the sweep's
+  first write is registered on port 0 at the edge after that. The walker
+  keeps the port-0 write of the cycle before the clear start in a flop, so
+  a mark write registered at the take edge or the next stops the clear at
+  its start, before anything is cleared.
 - A filtered power fail stops the sweep at the edge after vault control's
   cancel. The cancel does not gate the sweep's write in its own cycle,
   since the core reset clears its flop between edges, so that cycle's word

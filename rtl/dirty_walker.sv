@@ -238,12 +238,17 @@ module dirty_walker (
 
   // CLEAR SWEEP
   // A mark written to a word that the sweep has not reached yet would be wiped out by
-  // the sweep, so the sweep stops there and reports the abort.
+  // the sweep, so the sweep stops there and reports the abort. A mark write registered on
+  // port 0 at the edge that takes the command, or at the next, meets the sweep before its
+  // first write and stops it there.
   logic       clearing;
   logic [9:0] clear_index;
   logic       mark_ahead;
+  logic       mark_write_seen;
+  logic       start_abort;
 
   assign mark_ahead = mark_write_valid && mark_write_word >= clear_index[8:0];
+  assign start_abort = mark_write_seen || mark_write_valid;
   assign clear_word = clear_index[8:0];
   assign clear_write = clearing && !clear_index[9] && !mark_write_valid;
 
@@ -255,13 +260,14 @@ module dirty_walker (
     if (!rst_n) begin
       clearing <= 1'b0;
     end else if (clear_start) begin
-      clearing <= 1'b1;
+      clearing <= !start_abort;
     end else if (clear_cancel || mark_ahead || clear_index[9]) begin
       clearing <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
+    mark_write_seen <= mark_write_valid;
     if (!clearing) begin
       clear_index <= 10'd0;
     end else if (clear_write) begin
@@ -276,7 +282,8 @@ module dirty_walker (
     end else begin
       clear_finished <= 1'b0;
       if (clear_start) begin
-        clear_aborted <= 1'b0;
+        clear_finished <= start_abort;
+        clear_aborted <= start_abort;
       end else if (clearing) begin
         if (clear_cancel || (!clear_index[9] && mark_ahead)) begin
           clear_finished <= 1'b1;
