@@ -87,7 +87,8 @@ by line through the staging bank and the SEC-DED encoder to a DFI WRITE.
 Cells that need to stay as drawn sit behind wrappers: ``sram_512x32`` (the
 macro, port 0 write and port 1 read), ``clock_gate`` (the kit's latch gate,
 with its test enable on ``scan_en``), ``sync_cell`` (two flops),
-``reset_sync`` and ``clock_mux`` (one kit mux cell).
+``reset_sync``, ``sync_reset`` (a reset synchronizer whose output also
+asserts at an edge) and ``clock_mux`` (one kit mux cell).
 
 Unit interfaces
 ---------------
@@ -248,6 +249,16 @@ Tracker and walker
 - On port 0 the tracker comes first and the sweep waits. The clear-abort
   comparison against the sweep's next index is made in the cycle in which a
   mark's write is on port 0, and the sweep writes nothing from then on.
+  Vault control raises the clear start at the edge at which it takes the
+  clear, the walker starts the sweep at the next edge, and the sweep's
+  first write is registered on port 0 at the edge after that. The walker
+  keeps the port-0 write of the cycle before the clear start in a flop, so
+  a mark write registered at the take edge or the next stops the clear at
+  its start, before anything is cleared.
+- A filtered power fail stops the sweep at the edge after vault control's
+  cancel. The cancel does not gate the sweep's write in its own cycle,
+  since the core reset clears its flop between edges, so that cycle's word
+  is still cleared.
 - The walker starts on a fixed schedule. Its first read is registered at the
   fourth edge after the filter edge, whatever marks arrive. By then the
   write of every mark registered at or before the filter edge has been made.
@@ -353,8 +364,13 @@ its nCK and nanosecond terms and the sequencer's count.
   apart. A vault only reads and a restore only writes, so these gaps cost no
   throughput.
 - A refresh is requested 560 cycles after the last REF or the rise of CKE,
-  25 cycles inside tREFI. The sequencer finishes its access, issues PREA and
-  then REF, so every REF follows a PREA.
+  25 cycles inside tREFI. From the rise of CKE until the first READ or
+  WRITE, the sequencer also refreshes whenever it is idle and 280 cycles
+  have passed since the rise of CKE or the last REF. A vault's first
+  refresh among its reads therefore comes 280 cycles or more after its
+  first ACT, wherever the first dirty region lies, and never among the
+  lines of the first pages (Throughput). The sequencer finishes its access,
+  issues PREA and then REF, so every REF follows a PREA.
 - CKE stays low at least tCKESR after SRE. Cycles without a command are DES.
 - MR0 opcode 0x0004 sets CL 10, the one CAS latency that DLL-off mode must
   support, and MR2 opcode 0x0000 sets CWL 9. In DLL-off mode the read
@@ -394,7 +410,22 @@ Register file
   but never change its kind. VAULT_DONE takes either bit, VAULT_TRUNCATED
   only the second.
 - STATUS.CORE_IN_RESET comes from a core flop that is low in reset,
-  synchronized into ``clk_ctl``, rather than from the reset net.
+  synchronized into ``clk_ctl``, rather than from the reset net. The
+  synchronizer has no reset, so a clk_ctl reset leaves it showing the core
+  as it is, also in the first read after that reset. Every other core
+  status value is read straight from its clk_core flop.
+- ARM, CLEAR, RESTORE and the eight configuration registers feed clk_core
+  logic directly, so ``rst_ctl_n`` clears them only at ``clk_ctl`` edges,
+  from ``u_view_reset``, a ``sync_reset`` of the clk_ctl reset. ARM and the
+  commands clear at the third ``clk_ctl`` edge after the pin falls and the
+  configuration one edge later, or at the fourth and fifth when the first
+  stage misses the fall. A vault takes SEQ_BASE at its start edge and the
+  budget registers at the next ``clk_core`` edge, so a vault that starts
+  before ARM clears takes the whole configuration as written, and none
+  starts after. A restore takes its three registers at its start edge. At
+  the minimum reset length both clears come before the clk_ctl reset ends,
+  and they end two edges after it, at the edge before the first write can
+  take effect.
 
 Clocking and modes
 ==================
@@ -591,6 +622,22 @@ The clk_core and clk_ctl domains have their own ``reset_sync``
 ports, whose synchronizers are described below. Each ``reset_sync`` is
 clocked by its domain's controller output. It asserts at once and releases on the second edge. In test mode a mux takes the pin
 directly, so scan controls every reset.
+
+The register file's ARM, commands and configuration take ``rst_ctl_n`` at a
+``clk_ctl`` edge instead, through ``u_view_reset`` (Register file). Like the
+reset synchronizers, it passes the pin in test mode.
+
+The flops behind the directory's port-0 controls (write enable, address and
+data) also take the core reset at an edge. The valid bits and read flags of
+the tracker's stages, its bypass history and the clear sweep's state sample
+``core_rst_n`` rather than being cleared by it, and the bypass selects and
+the sweep index take no reset, so they always agree with the valid bits.
+The macros sample the controls at every edge, and a clear between edges
+could let a macro take a write with part of its controls changed, such as
+zero data or an address part way to the sweep's. Each valid bit takes the
+reset at the first or second edge after the pin falls, so a write that the
+reset meets is made whole or not at all, and every other directory word
+keeps its contents.
 
 Each half of a channel FIFO has a reset synchronizer of its own, fed by the
 AND of ``rst_core_n`` and ``rst_nand_n``. Either pin therefore clears both
@@ -1756,6 +1803,16 @@ the credits. The framer prepares the next page's header while the current
 page's CRC leaves, and the next page's first lines are already in the ring,
 so the first beat of a page follows the last beat of the one before with no
 idle beat.
+
+The rings are empty when a vault's reads start, and during the first page
+the DRAM side gains only about two cycles per line on each stream at grade
+2 (a line every 16 cycles against one every 18). A refresh there holds the
+reads for about 35 cycles and stalls every stream inside its first page,
+by up to 0.9 MB/s per channel. The sequencer therefore refreshes early
+while it waits for the first region (DFI sequencer). With four dirty
+regions, every ``ch_tx_ready`` high and PHY latency 12, we measure 263.91
+to 263.93 MB/s per channel at grade 2 with the first region at each of
+193 words from word 1 to word 2035.
 
 Restore has no throughput target. Each framer takes one page at a time and
 holds its channel while it writes that page to the DRAM, and the four-word
