@@ -6,6 +6,8 @@ if {$sdc_mode eq "func"} {
   set_max_delay -ignore_clock_latency 10.0 -from $reset_inputs
   # No hold or removal check applies to an asynchronous pin.
   set_false_path -hold -from $reset_inputs
+  # rst_nand_n is also data to the channel reset's two-flop synchronizer on clk_core. The zero input delay only starts its paths in the timer, and the bound above limits them.
+  set_input_delay 0.0 -clock clk_core [get_ports rst_nand_n]
 } elseif {$sdc_mode eq "shift"} {
   # Test mode bypasses the synchronizers, so the tester drives the resets on clk_shift like the scan inputs.
   set outside [at_mean_arrival clk_shift]

@@ -200,12 +200,12 @@ taken last beat clears the ready flop straight from the pins. No path runs
 from a pin through the level adder.
 
 Each channel's ``clk_nand`` half holds ``ch_rx_ready`` low until the core
-half has left reset. The core half's reset flag falls at the first
-``clk_core`` edge after its reset synchronizer releases, and crosses to
-``clk_nand`` through a two-flop synchronizer, so the rule holds at any
-ratio of the two periods. Test mode passes this synchronizer, as it
-passes the reset synchronizers. ``ch_tx_valid`` needs no such hold: the
-buffer receives a word only after the core half has written it.
+half has left reset, that is until the channel reset has fallen (Resets).
+The channel reset crosses to ``clk_nand`` through a two-flop synchronizer,
+so the rule holds at any ratio of the two periods. Test mode passes this
+synchronizer, as it passes the reset synchronizers. ``ch_tx_valid`` needs
+no such hold: the buffer receives a word only after the core half has
+written it.
 
 .. list-table:: Stream latency against release 4.1
    :header-rows: 1
@@ -219,8 +219,8 @@ buffer receives a word only after the core half has written it.
    * - inbound
      - one ``clk_core`` cycle more from the FIFO word to the framer
    * - ``ch_rx_ready`` after reset
-     - at the third ``clk_nand`` edge after the core half's reset flag
-       falls (two for the synchronizer, one for the ready flop)
+     - at the third ``clk_nand`` edge after the channel reset falls (two
+       for the synchronizer, one for the ready flop)
 
 The interface leaves these latencies open, and neither changes the vault's
 rate.
@@ -591,23 +591,44 @@ Each domain has its own ``reset_sync`` (``u_core_reset``, ``u_ctl_reset``,
 once and releases on the second edge. In test mode a mux takes the pin
 directly, so scan controls every reset.
 
-Each half of a channel FIFO has a reset synchronizer of its own, fed by the
-AND of ``rst_core_n`` and ``rst_nand_n``. Either pin therefore clears both
-halves and their pointers stay in step. The page in flight is dropped and
-the stream restarts at a page boundary, and after a clk_nand reset the vault
-sends the lost pages again.
+The clk_nand half of each channel port has a reset synchronizer of its
+own, fed by the AND of ``rst_core_n`` and ``rst_nand_n``, so either pin
+clears it at once. The clk_core half has its own synchronizer for
+``rst_core_n`` and takes ``rst_nand_n`` as the channel reset
+(``channel_reset``). That level comes from one two-flop synchronizer on
+``clk_core`` (``u_nand_reset_sync``), reset by the clk_core domain's reset
+and shared by the four channels. It clears the clk_core half of every FIFO
+at a clock edge, and vault control and the framers take the same level, so
+every clk_core register that reacts to a clk_nand reset sees it at the same
+edge. Either pin therefore clears both halves and their pointers stay in
+step. The page in flight is dropped and the stream restarts at a page
+boundary, and after a clk_nand reset the vault sends the lost pages again.
+
+A clk_nand reset takes the clk_nand half's Gray pointers to zero in one
+step, and their synchronizers can pass that jump a cycle ahead of the
+channel reset. The free count and the sent count are therefore registered
+on the clk_core side and cleared by the channel reset, so the framer never
+sees the jump first. The receive side needs no such register, since its
+valid flag is already a register behind the FIFO's empty compare.
 
 The minimum reset length must cover every synchronizer that a reset reaches
 through a crossing: the far half of each FIFO, the core-ready synchronizer
-of each channel port, and the core and ctl sides of each toggle or held
-level between ``clk_core`` and ``clk_ctl``. Two edges of the slowest of
-these clocks (``clk_ctl``, 53.3 ns) are enough, and we double that for
-margin, 8 ``clk_core`` periods (106.7 ns). The minimum is the same at both
-speed grades, since ``clk_ctl`` sets it: it spans ten ``clk_nand`` edges at
-10 ns and fourteen at 7.5 ns. A channel's synchronizers are cleared
-directly by either pin through the AND, so their release is the only part
-that needs edges. The minimum and what each reset alone does are given in
-the interface specification, Clocks, resets and power fail.
+of each channel port, the channel reset's synchronizer, and the core and
+ctl sides of each toggle or held level between ``clk_core`` and
+``clk_ctl``. Two edges of the slowest of these clocks (``clk_ctl``,
+53.3 ns) are enough, and we double that for margin, 8 ``clk_core`` periods
+(106.7 ns). The minimum is the same at both speed grades, since ``clk_ctl``
+sets it: it spans ten ``clk_nand`` edges at 10 ns and fourteen at 7.5 ns.
+A channel's clk_nand half is cleared directly by either pin through the AND,
+so its release is the only part that needs edges. Its clk_core half needs
+edges at both ends of a clk_nand reset. The channel reset rises at most
+three ``clk_core`` edges after the pin falls (two for the synchronizer, one
+more if its first flop resolves late) and the half is empty at the edge
+after, 53.3 ns at most, well within the minimum and so before the clk_nand
+half can leave reset. The channel reset falls two or three edges after the
+pin rises, and the clk_nand half keeps ``ch_rx_ready`` low until it has
+seen that fall (Channel ports). The minimum and what each reset alone does
+are given in the interface specification, Clocks, resets and power fail.
 
 Memories
 ========

@@ -9,6 +9,7 @@ module async_fifo #(
   // WRITE SIDE
   input  logic             write_clk,
   input  logic             write_rst_n,
+  input  logic             write_clear,
   input  logic             write_enable,
   input  logic [WIDTH-1:0] write_data,
   output logic [ADDRESS_BITS:0] write_count,
@@ -17,6 +18,7 @@ module async_fifo #(
   // READ SIDE
   input  logic             read_clk,
   input  logic             read_rst_n,
+  input  logic             read_clear,
   input  logic             read_fetch,
   input  logic             read_release,
   output logic             read_empty,
@@ -40,10 +42,15 @@ module async_fifo #(
   logic [ADDRESS_BITS:0] release_gray_synced;
 
   // WRITE POINTER
+  // The clears empty a side at a clock edge, for a reset of the other domain that reaches this
+  // side through a synchronizer.
   assign write_pointer_next = write_pointer + 1'b1;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else if (write_clear) begin
       write_pointer <= '0;
       write_gray <= '0;
     end else if (write_enable) begin
@@ -111,6 +118,8 @@ module async_fifo #(
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       fetch_pointer <= '0;
+    end else if (read_clear) begin
+      fetch_pointer <= '0;
     end else if (read_fetch) begin
       fetch_pointer <= fetch_pointer + 1'b1;
     end
@@ -120,6 +129,8 @@ module async_fifo #(
   if (SEPARATE_RELEASE) begin : g_release
     always_ff @(posedge read_clk or negedge read_rst_n) begin
       if (!read_rst_n) begin
+        release_pointer <= '0;
+      end else if (read_clear) begin
         release_pointer <= '0;
       end else if (read_release) begin
         release_pointer <= release_pointer_next;
@@ -131,6 +142,8 @@ module async_fifo #(
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
+      release_gray <= '0;
+    end else if (read_clear) begin
       release_gray <= '0;
     end else if (read_release) begin
       release_gray <= release_pointer_next ^ (release_pointer_next >> 1);
@@ -145,15 +158,15 @@ module async_fifo #(
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
     end else begin
-      write_overflow: assert (!(write_enable && write_pointer - write_release_count == (ADDRESS_BITS+1)'(DEPTH)));
+      write_overflow: assert (!(write_enable && !write_clear && write_pointer - write_release_count == (ADDRESS_BITS+1)'(DEPTH)));
     end
   end
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
     end else begin
-      read_underflow: assert (!(read_fetch && read_empty));
-      release_ahead: assert (!(SEPARATE_RELEASE && read_release && release_pointer == fetch_pointer));
+      read_underflow: assert (!(read_fetch && !read_clear && read_empty));
+      release_ahead: assert (!(SEPARATE_RELEASE && read_release && !read_clear && release_pointer == fetch_pointer));
     end
   end
 

@@ -4,6 +4,7 @@ module channel_port (
   input  logic        clk_nand,
   input  logic        rst_core_n,
   input  logic        rst_nand_n,
+  input  logic        channel_reset,
   input  logic        test_mode,
   input  logic        scan_en,
 
@@ -19,7 +20,6 @@ module channel_port (
   output logic        rx_valid,
   input  logic        rx_ready,
   input  logic        rx_page_release,
-  output logic        core_side_reset,
 
   // STREAMS
   output logic [15:0] ch_tx_data,
@@ -37,12 +37,15 @@ module channel_port (
   logic nand_rst_n;
 
   // RESETS
-  // Either pin clears both halves, so the pointers of the two FIFOs never go out of step.
+  // Either pin clears both halves, so the pointers of the two FIFOs never go out of step. The
+  // clk_nand half takes both pins at once. The clk_core half takes rst_core_n at once and
+  // rst_nand_n as channel_reset, its synchronized view, which clears the half at a clk_core edge.
+  // Its outputs then move at the edge at which the framer sees the reset, never before.
   assign either_reset_n = rst_core_n & rst_nand_n;
 
   reset_sync u_core_side_reset (
     .clk       (clk_core),
-    .rst_in_n  (either_reset_n),
+    .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
     .rst_out_n (core_rst_n)
   );
@@ -54,19 +57,12 @@ module channel_port (
     .rst_out_n (nand_rst_n)
   );
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      core_side_reset <= 1'b1;
-    end else begin
-      core_side_reset <= 1'b0;
-    end
-  end
-
   // TX FIFO
   // The read side stands beside the storage, on clk_nand. A word leaves the
   // storage when it enters the read register, and its place is free for the
   // core side from then on.
   logic [3:0]  tx_fifo_write_count;
+  logic [3:0]  tx_fifo_free_count;
   logic        tx_fifo_fetch;
   logic        tx_fifo_empty;
   logic [32:0] tx_fifo_word;
@@ -80,12 +76,14 @@ module channel_port (
     .scan_en             (scan_en),
     .write_clk           (clk_core),
     .write_rst_n         (core_rst_n),
+    .write_clear         (channel_reset),
     .write_enable        (tx_valid && tx_ready),
     .write_data          ({tx_last, tx_word}),
     .write_count         (tx_fifo_write_count),
-    .write_release_count (tx_free_count),
+    .write_release_count (tx_fifo_free_count),
     .read_clk            (clk_nand),
     .read_rst_n          (nand_rst_n),
+    .read_clear          (1'b0),
     .read_fetch          (tx_fifo_fetch),
     .read_release        (tx_fifo_fetch),
     .read_empty          (tx_fifo_empty),
@@ -240,6 +238,7 @@ module channel_port (
   logic [4:0] tx_sent_next;
   logic [4:0] tx_sent_gray;
   logic [4:0] tx_sent_gray_synced;
+  logic [4:0] tx_sent_synced;
 
   assign tx_sent_next = tx_sent + 5'd1;
 
@@ -268,7 +267,24 @@ module channel_port (
 
   always_comb begin
     for (int b = 0; b < 5; b++) begin
-      tx_sent_count[b] = ^(tx_sent_gray_synced >> b);
+      tx_sent_synced[b] = ^(tx_sent_gray_synced >> b);
+    end
+  end
+
+  // CORE SIDE COUNTS
+  // A clk_nand reset takes the free and sent counts back to zero in one step, which the
+  // synchronizers can pass a cycle ahead of channel_reset. Each count is registered and cleared
+  // by channel_reset, so the framer never sees the jump before the reset.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tx_free_count <= 4'd0;
+      tx_sent_count <= 5'd0;
+    end else if (channel_reset) begin
+      tx_free_count <= 4'd0;
+      tx_sent_count <= 5'd0;
+    end else begin
+      tx_free_count <= tx_fifo_free_count;
+      tx_sent_count <= tx_sent_synced;
     end
   end
 
@@ -328,6 +344,8 @@ module channel_port (
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       rx_release_toggle <= 1'b0;
+    end else if (channel_reset) begin
+      rx_release_toggle <= 1'b0;
     end else if (rx_page_release) begin
       rx_release_toggle <= !rx_release_toggle;
     end
@@ -361,7 +379,7 @@ module channel_port (
   sync_cell u_core_ready_sync (
     .clk      (clk_nand),
     .rst_n    (nand_rst_n),
-    .data_in  (!core_side_reset),
+    .data_in  (!channel_reset),
     .data_out (rx_core_ready_synced)
   );
 
@@ -401,12 +419,14 @@ module channel_port (
     .scan_en             (scan_en),
     .write_clk           (clk_nand),
     .write_rst_n         (nand_rst_n),
+    .write_clear         (1'b0),
     .write_enable        (rx_fifo_write),
     .write_data          (rx_fifo_write_word),
     .write_count         (rx_fifo_write_count),
     .write_release_count (rx_fifo_release_count),
     .read_clk            (clk_core),
     .read_rst_n          (core_rst_n),
+    .read_clear          (channel_reset),
     .read_fetch          (rx_fifo_fetch),
     .read_release        (rx_fifo_fetch),
     .read_empty          (rx_fifo_empty),
@@ -415,6 +435,8 @@ module channel_port (
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      rx_valid <= 1'b0;
+    end else if (channel_reset) begin
       rx_valid <= 1'b0;
     end else begin
       rx_valid <= rx_fifo_fetch || (rx_valid && !rx_ready);

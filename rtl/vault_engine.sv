@@ -106,10 +106,11 @@ module vault_engine #(
   );
 
   // RESETS
-  // The channel ports synchronize their own two halves from the pins, so the clk_nand
+  // The channel ports synchronize their own clk_nand halves from the pins, so the clk_nand
   // domain needs no synchronizer here.
   logic core_rst_n;
   logic ctl_rst_n;
+  logic nand_reset_synced_n;
 
   reset_sync u_core_reset (
     .clk       (core_clock),
@@ -123,6 +124,15 @@ module vault_engine #(
     .rst_in_n  (rst_ctl_n),
     .test_mode (test_mode),
     .rst_out_n (ctl_rst_n)
+  );
+
+  // One synchronizer serves every channel, so that vault control, the framers and the core
+  // halves of the channel ports all take a clk_nand reset at the same clk_core edge.
+  sync_cell u_nand_reset_sync (
+    .clk      (core_clock),
+    .rst_n    (core_rst_n),
+    .data_in  (rst_nand_n),
+    .data_out (nand_reset_synced_n)
   );
 
   // CONFIGURATION AND EVENTS
@@ -561,6 +571,8 @@ module vault_engine #(
   );
 
   // CHANNELS
+  assign channel_reset = {4{!nand_reset_synced_n}};
+
   for (genvar k = 0; k < NUM_CHANNELS; k++) begin : g_channel
     logic [31:0] tx_word;
     logic        tx_last;
@@ -633,6 +645,7 @@ module vault_engine #(
       .clk_nand        (nand_clock),
       .rst_core_n      (rst_core_n),
       .rst_nand_n      (rst_nand_n),
+      .channel_reset   (channel_reset[k]),
       .test_mode       (test_mode),
       .scan_en         (scan_en),
       .tx_word         (tx_word),
@@ -646,7 +659,6 @@ module vault_engine #(
       .rx_valid        (rx_valid),
       .rx_ready        (rx_ready),
       .rx_page_release (rx_page_release),
-      .core_side_reset (channel_reset[k]),
       .ch_tx_data      (ch_tx_data[16*k +: 16]),
       .ch_tx_valid     (ch_tx_valid[k]),
       .ch_tx_last      (ch_tx_last[k]),

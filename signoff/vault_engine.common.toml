@@ -143,13 +143,20 @@ reason = "page release toggle from the framer, taken into clk_nand by a two-flop
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_channel[*].u_channel.core_side_reset"]
-reason = "the core half's reset state, a level taken into clk_nand by a two-flop synchronizer that holds the receive ready low until the core half has left reset"
+from = ["u_nand_reset_sync.stage2"]
+reason = "the channel reset, a clk_core level taken into each channel's clk_nand half by a two-flop synchronizer that holds the receive ready low until the core half has left reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["g_channel[*].u_channel.u_tx_fifo.g_word[*].word_data", "g_channel[*].u_channel.u_rx_fifo.g_word[*].word_data"]
 reason = "FIFO words, written before the Gray write pointer moves and read only once the synchronized pointer shows them"
+
+# rst_nand_n also enters clk_core as data, so this entry comes before the reset entry.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_nand_n"]
+to = ["u_nand_reset_sync.stage1"]
+reason = "the clk_nand reset, taken into clk_core by one two-flop synchronizer that only the clk_core reset clears. Its output, the channel reset, clears the core halves of the channel ports at a clk_core edge and is the level that vault control and the framers take, so its assertion reaches them all at the same edge"
 
 [[crossing]]
 scheme = "reset"
