@@ -544,6 +544,12 @@ pages were sent, only the manifest is sent again, with its own sequence
 number, and PROGRAM_COST is taken again, stopping at zero. Lines read again
 count again in CORRECTED_COUNT and UNCORRECTABLE_COUNT.
 
+The block learns that a page was sent whole some cycles after its last beat
+has moved. A group whose pages all finished at least 8 ``clk_core`` periods
+(106.7 ns) before ``rst_nand_n`` falls is not sent again, and a group whose
+last page finished later may be. This holds for every reset of at least the
+minimum length, whatever the vault is doing when it comes.
+
 After such a truncated close, the manifest's sequence number can equal that
 of a data page that reached the flash before the reset on the same channel.
 Restore never reads that data page, and software takes the last page of kind

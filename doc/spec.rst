@@ -297,6 +297,16 @@ Vault control
   (message model, case 2). A report taken when the page enters the FIFO
   instead of after its last beat lets VAULT_DONE come while the manifest can
   still be lost (case 5).
+- Every clk_nand reset during a vault leads to one rewind, however short
+  it is and whatever step vault control is in. A budget check in progress
+  runs to its answer first, since the budget unit answers every check that
+  it starts, but the sequencer is stopped at once. Otherwise it would fill
+  the framers again as soon as their reset ends, and a page sent again
+  after the rewind would carry those lines.
+- In the rewind's cycle no group retires, issues or opens a page, and the
+  page-sent reports of that cycle are dropped with the counts. The head's
+  sequence number and the table's first entry therefore stay together. A
+  region that the walker hands over in that cycle is kept with the cursor.
 - A manifest sent again after a reset is charged again, stopping at zero.
   That is the only charge that can take the energy left below the reserve.
 - A budget close stops the walker and flushes the region FIFO. Regions that

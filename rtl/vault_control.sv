@@ -195,6 +195,9 @@ module vault_control (
   logic [1:0]  manifest_framer;
   logic        head_sent;
   logic        retire;
+  logic        vault_running;
+  logic        rewind_pending;
+  logic        rewind_due;
   logic        rewind_now;
   logic        rewind_load;
   logic        budget_close;
@@ -209,12 +212,27 @@ module vault_control (
 
   assign head_sent = sent_count[0] != 2'd0 && sent_count[1] != 2'd0
                   && sent_count[2] != 2'd0 && sent_count[3] != 2'd0;
-  assign retire = issued_count != 2'd0 && head_sent;
-  assign rewind_now = any_channel_reset
-                   && (state == STATE_VAULTING || state == STATE_CLOSING)
-                   && step != STEP_REWIND && step != STEP_CHECK;
-  assign rewind_load = rewind_now || (step == STEP_CHECK && check_done && any_channel_reset);
-  assign budget_close = step == STEP_CHECK && check_done && !any_channel_reset && !check_pass;
+
+  // REWIND
+  // Every channel reset during a vault leads to one rewind. The walker's start step and a budget
+  // check finish first, so a reset seen there is held until then. In the rewind's cycle no group
+  // retires, issues or opens, and the page-sent reports of that cycle are dropped with the counts.
+  assign vault_running = state == STATE_VAULT_WAIT || state == STATE_VAULTING || state == STATE_CLOSING;
+  assign rewind_due = vault_running && (any_channel_reset || rewind_pending);
+  assign rewind_now = rewind_due && step != STEP_REWIND && step != STEP_CHECK && step != STEP_WALK_START;
+  assign rewind_load = rewind_now || (step == STEP_CHECK && check_done && rewind_due);
+  assign retire = issued_count != 2'd0 && head_sent && !rewind_load;
+  assign budget_close = step == STEP_CHECK && check_done && !rewind_due && !check_pass;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rewind_pending <= 1'b0;
+    end else if (rewind_load || !vault_running) begin
+      rewind_pending <= 1'b0;
+    end else if (any_channel_reset && step != STEP_REWIND) begin
+      rewind_pending <= 1'b1;
+    end
+  end
 
   // RESTORE REGISTERS
   logic [31:0] expect_seq;
@@ -308,7 +326,7 @@ module vault_control (
       dram_exit <= 1'b0;
       sequencer_abort <= 1'b0;
 
-      if (rewind_now) begin
+      if (rewind_load) begin
         step <= STEP_REWIND;
         state <= STATE_VAULTING;
         sequencer_abort <= 1'b1;
@@ -373,12 +391,13 @@ module vault_control (
             end
           end
 
+          // The budget unit answers every check that it starts, so a rewind waits for the answer.
+          // The sequencer stops at once, or it would go on filling the framers once their reset ends.
           STEP_CHECK: begin
-            if (check_done) begin
-              if (any_channel_reset) begin
-                step <= STEP_REWIND;
-                sequencer_abort <= 1'b1;
-              end else if (check_pass) begin
+            if (rewind_due) begin
+              sequencer_abort <= 1'b1;
+            end else if (check_done) begin
+              if (check_pass) begin
                 step <= STEP_ISSUE;
               end else begin
                 step <= STEP_CLOSE;
@@ -515,7 +534,7 @@ module vault_control (
   end
 
   // GROUP ISSUE
-  assign group_start = step == STEP_ISSUE;
+  assign group_start = step == STEP_ISSUE && !rewind_load;
   assign group_region = plan_region;
   assign group_bank = plan_group;
   assign group_framer = issue_seq[1:0];
@@ -543,11 +562,6 @@ module vault_control (
       for (int framer = 0; framer < 4; framer++) begin
         sent_count[framer] <= 2'd0;
       end
-    end else if (rewind_load) begin
-      issued_count <= 2'd0;
-      for (int framer = 0; framer < 4; framer++) begin
-        sent_count[framer] <= 2'd0;
-      end
     end else begin
       if (budget_close) begin
         cursor_valid <= 1'b0;
@@ -565,7 +579,11 @@ module vault_control (
       // Pages of one framer leave in sequence order, so a send always belongs to the
       // oldest group or the manifest that still lacks one from that framer.
       for (int framer = 0; framer < 4; framer++) begin
-        sent_count[framer] <= sent_count[framer] + {1'b0, page_sent[framer]} - {1'b0, retire};
+        if (rewind_load) begin
+          sent_count[framer] <= 2'd0;
+        end else begin
+          sent_count[framer] <= sent_count[framer] + {1'b0, page_sent[framer]} - {1'b0, retire};
+        end
       end
 
       if (retire) begin
@@ -582,7 +600,11 @@ module vault_control (
       end else begin
         table_count <= table_count + {1'b0, group_start && !replaying} - {1'b0, retire};
       end
-      issued_count <= issued_count + {1'b0, group_start} - {1'b0, retire};
+      if (rewind_load) begin
+        issued_count <= 2'd0;
+      end else begin
+        issued_count <= issued_count + {1'b0, group_start} - {1'b0, retire};
+      end
     end
   end
 
@@ -668,7 +690,7 @@ module vault_control (
   // next block of four for the framers before it.
   logic manifest_open_now;
 
-  assign manifest_open_now = step == STEP_MANIFEST_OPEN;
+  assign manifest_open_now = step == STEP_MANIFEST_OPEN && !rewind_load;
   assign page_kind = manifest_open_now ? 2'd2 : 2'd1;
   assign page_region = manifest_open_now ? 16'd0 : plan_region;
   assign manifest_complete = !close_truncated;
