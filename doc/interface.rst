@@ -1079,9 +1079,13 @@ the next restore starts. Restore does not check ``page_in_region`` order.
 A ``rst_nand_n`` pulse during restore drops every page that is being
 received, held or written. When pages were being written, the expected page
 goes back to the oldest of them, so the sources must send again from that
-page on. The timeout count of the expected page starts again once the
+page on. A page counts as being written from the edge at which it is
+accepted. The timeout count of the expected page starts again once the
 channels are out of reset. Pages before the expected one that arrive again
-are discarded as above.
+are discarded as above. The same holds while an error waits for the pages
+before it: the pages that the reset drops are expected and written again,
+and the error is reported once the failing page has arrived and been judged
+again, or its timeout has run out again.
 
 Registers
 =========

@@ -328,18 +328,23 @@ Restore
 - Up to four accepted pages, one per framer, are written at once. The
   sequencer serves their WRITEs round-robin over the framers that have a
   line staged.
-- A clk_nand reset drops the pages being written, and the expected page goes
-  back to the oldest of them, whose timeout starts again. Pages are accepted
-  in order, one per framer, so the oldest is found from which framers were
-  writing. A WRITE can still issue a cycle after the reset reaches the
-  framer, so the framer serves a line already requested through all four
-  beats before it drops the page, and the DRAM never receives a wrong line.
+- A clk_nand reset drops the pages accepted and not yet written, and the
+  expected page goes back to the oldest of them, whose timeout starts again.
+  A page counts from its accept pulse, a cycle before the framer's writing
+  flag, and no page is accepted or discarded in the cycle in which the reset
+  is taken. Pages are accepted in order, one per framer, so the oldest is
+  found from which framers hold such a page. This holds at every step of
+  restore apart from the DRAM entry, when no page has been accepted yet. A
+  WRITE can still issue a cycle after the reset reaches the framer, so the
+  framer serves a line already requested through all four beats before it
+  drops the page, and the DRAM never receives a wrong line.
 - The timeout counter is loaded whenever a page becomes the expected one and
   counts only while restore waits for that page, so its first count starts
   after the DRAM entry sequence.
 - On an error, vault control waits until the pages accepted before it are
   written and the sequencer is idle, then reports the error and starts the
-  DRAM exit.
+  DRAM exit. A clk_nand reset during that wait rewinds as above, and the
+  error is reported once the failing page has been judged again.
 
 DFI sequencer
 -------------

@@ -266,19 +266,24 @@ module vault_control (
   assign expect_framer = expect_seq[1:0];
   assign page_offered = rx_page_ready[expect_framer] && !channel_reset[expect_framer] && !writing[expect_framer];
   assign restore_reset_now = any_channel_reset && state == STATE_RESTORING
-                          && step != STEP_RESTORE_REWIND && step != STEP_ENTER && step != STEP_ERROR_DRAIN;
+                          && step != STEP_RESTORE_REWIND && step != STEP_ENTER;
 
-  // A channel reset drops every page still being written, so restore goes back to the
-  // oldest of them. Pages are accepted in order, one per framer, so the oldest writer
-  // is found from its distance behind the expected page.
+  // A channel reset drops every page accepted and not yet written, so restore goes back to the
+  // oldest of them. A page counts from the accept pulse, a cycle before its writing flag. Pages
+  // are accepted in order, one per framer, so the oldest is found from its distance behind the
+  // expected page.
+  logic [3:0] unwritten;
+
+  assign unwritten = writing | rx_page_accept;
+
   always_comb begin
-    if (writing[expect_framer]) begin
+    if (unwritten[expect_framer]) begin
       rewind_amount = 3'd4;
-    end else if (writing[2'(expect_framer + 2'd1)]) begin
+    end else if (unwritten[2'(expect_framer + 2'd1)]) begin
       rewind_amount = 3'd3;
-    end else if (writing[2'(expect_framer + 2'd2)]) begin
+    end else if (unwritten[2'(expect_framer + 2'd2)]) begin
       rewind_amount = 3'd2;
-    end else if (writing[2'(expect_framer + 2'd3)]) begin
+    end else if (unwritten[2'(expect_framer + 2'd3)]) begin
       rewind_amount = 3'd1;
     end else begin
       rewind_amount = 3'd0;
@@ -784,7 +789,7 @@ module vault_control (
   logic left_down;
 
   assign restore_begin = step == STEP_REST && at_rest && !vault_go && !clear_command && restore_command;
-  assign seq_up = step == STEP_DECIDE && chosen_crc_ok && chosen_header_ok && seq_equal;
+  assign seq_up = step == STEP_DECIDE && chosen_crc_ok && chosen_header_ok && seq_equal && !restore_reset_now;
   assign seq_down = step == STEP_RESTORE_REWIND && rewind_left != 3'd0;
   assign left_up = seq_down;
   assign left_down = seq_up;
@@ -950,8 +955,9 @@ module vault_control (
   logic decide_accept;
   logic decide_discard;
 
-  assign decide_accept = step == STEP_DECIDE && chosen_crc_ok && chosen_header_ok && seq_equal;
-  assign decide_discard = step == STEP_DECIDE && chosen_crc_ok && chosen_header_ok && seq_below;
+  // No page is accepted or discarded in the cycle in which a channel reset takes the rewind.
+  assign decide_accept = step == STEP_DECIDE && chosen_crc_ok && chosen_header_ok && seq_equal && !restore_reset_now;
+  assign decide_discard = step == STEP_DECIDE && chosen_crc_ok && chosen_header_ok && seq_below && !restore_reset_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
