@@ -549,6 +549,12 @@ pages were sent, only the manifest is sent again, with its own sequence
 number, and PROGRAM_COST is taken again, stopping at zero. Lines read again
 count again in CORRECTED_COUNT and UNCORRECTABLE_COUNT.
 
+The block learns that a page was sent whole some cycles after its last beat
+has moved. A group whose pages all finished at least 8 ``clk_core`` periods
+(106.7 ns) before ``rst_nand_n`` falls is not sent again, and a group whose
+last page finished later may be. This holds for every reset of at least the
+minimum length, whatever the vault is doing when it comes.
+
 After such a truncated close, the manifest's sequence number can equal that
 of a data page that reached the flash before the reset on the same channel.
 Restore never reads that data page, and software takes the last page of kind
@@ -1082,9 +1088,13 @@ the next restore starts. Restore does not check ``page_in_region`` order.
 A ``rst_nand_n`` pulse during restore drops every page that is being
 received, held or written. When pages were being written, the expected page
 goes back to the oldest of them, so the sources must send again from that
-page on. The timeout count of the expected page starts again once the
+page on. A page counts as being written from the edge at which it is
+accepted. The timeout count of the expected page starts again once the
 channels are out of reset. Pages before the expected one that arrive again
-are discarded as above.
+are discarded as above. The same holds while an error waits for the pages
+before it: the pages that the reset drops are expected and written again,
+and the error is reported once the failing page has arrived and been judged
+again, or its timeout has run out again.
 
 Registers
 =========

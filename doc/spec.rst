@@ -201,12 +201,12 @@ taken last beat clears the ready flop straight from the pins. No path runs
 from a pin through the level adder.
 
 Each channel's ``clk_nand`` half holds ``ch_rx_ready`` low until the core
-half has left reset. The core half's reset flag falls at the first
-``clk_core`` edge after its reset synchronizer releases, and crosses to
-``clk_nand`` through a two-flop synchronizer, so the rule holds at any
-ratio of the two periods. Test mode passes this synchronizer, as it
-passes the reset synchronizers. ``ch_tx_valid`` needs no such hold: the
-buffer receives a word only after the core half has written it.
+half has left reset, that is until the channel reset has fallen (Resets).
+The channel reset crosses to ``clk_nand`` through a two-flop synchronizer,
+so the rule holds at any ratio of the two periods. Test mode passes this
+synchronizer, as it passes the reset synchronizers. ``ch_tx_valid`` needs
+no such hold: the buffer receives a word only after the core half has
+written it.
 
 .. list-table:: Stream latency against release 4.1
    :header-rows: 1
@@ -220,8 +220,8 @@ buffer receives a word only after the core half has written it.
    * - inbound
      - one ``clk_core`` cycle more from the FIFO word to the framer
    * - ``ch_rx_ready`` after reset
-     - at the third ``clk_nand`` edge after the core half's reset flag
-       falls (two for the synchronizer, one for the ready flop)
+     - at the third ``clk_nand`` edge after the channel reset falls (two
+       for the synchronizer, one for the ready flop)
 
 The interface leaves these latencies open, and neither changes the vault's
 rate.
@@ -308,6 +308,16 @@ Vault control
   (message model, case 2). A report taken when the page enters the FIFO
   instead of after its last beat lets VAULT_DONE come while the manifest can
   still be lost (case 5).
+- Every clk_nand reset during a vault leads to one rewind, however short
+  it is and whatever step vault control is in. A budget check in progress
+  runs to its answer first, since the budget unit answers every check that
+  it starts, but the sequencer is stopped at once. Otherwise it would fill
+  the framers again as soon as their reset ends, and a page sent again
+  after the rewind would carry those lines.
+- In the rewind's cycle no group retires, issues or opens a page, and the
+  page-sent reports of that cycle are dropped with the counts. The head's
+  sequence number and the table's first entry therefore stay together. A
+  region that the walker hands over in that cycle is kept with the cursor.
 - A manifest sent again after a reset is charged again, stopping at zero.
   That is the only charge that can take the energy left below the reserve.
 - A budget close stops the walker and flushes the region FIFO. Regions that
@@ -329,18 +339,23 @@ Restore
 - Up to four accepted pages, one per framer, are written at once. The
   sequencer serves their WRITEs round-robin over the framers that have a
   line staged.
-- A clk_nand reset drops the pages being written, and the expected page goes
-  back to the oldest of them, whose timeout starts again. Pages are accepted
-  in order, one per framer, so the oldest is found from which framers were
-  writing. A WRITE can still issue a cycle after the reset reaches the
-  framer, so the framer serves a line already requested through all four
-  beats before it drops the page, and the DRAM never receives a wrong line.
+- A clk_nand reset drops the pages accepted and not yet written, and the
+  expected page goes back to the oldest of them, whose timeout starts again.
+  A page counts from its accept pulse, a cycle before the framer's writing
+  flag, and no page is accepted or discarded in the cycle in which the reset
+  is taken. Pages are accepted in order, one per framer, so the oldest is
+  found from which framers hold such a page. This holds at every step of
+  restore apart from the DRAM entry, when no page has been accepted yet. A
+  WRITE can still issue a cycle after the reset reaches the framer, so the
+  framer serves a line already requested through all four beats before it
+  drops the page, and the DRAM never receives a wrong line.
 - The timeout counter is loaded whenever a page becomes the expected one and
   counts only while restore waits for that page, so its first count starts
   after the DRAM entry sequence.
 - On an error, vault control waits until the pages accepted before it are
   written and the sequencer is idle, then reports the error and starts the
-  DRAM exit.
+  DRAM exit. A clk_nand reset during that wait rewinds as above, and the
+  error is reported once the failing page has been judged again.
 
 DFI sequencer
 -------------
@@ -620,8 +635,9 @@ Resets
 The clk_core and clk_ctl domains have their own ``reset_sync``
 (``u_core_reset``, ``u_ctl_reset``). The clk_nand logic lies in the channel
 ports, whose synchronizers are described below. Each ``reset_sync`` is
-clocked by its domain's controller output. It asserts at once and releases on the second edge. In test mode a mux takes the pin
-directly, so scan controls every reset.
+clocked by its domain's controller output. It asserts at once and releases
+on the second edge. In test mode a mux takes the pin directly, so scan
+controls every reset.
 
 The register file's ARM, commands and configuration take ``rst_ctl_n`` at a
 ``clk_ctl`` edge instead, through ``u_view_reset`` (Register file). Like the
@@ -639,23 +655,44 @@ reset at the first or second edge after the pin falls, so a write that the
 reset meets is made whole or not at all, and every other directory word
 keeps its contents.
 
-Each half of a channel FIFO has a reset synchronizer of its own, fed by the
-AND of ``rst_core_n`` and ``rst_nand_n``. Either pin therefore clears both
-halves and their pointers stay in step. The page in flight is dropped and
-the stream restarts at a page boundary, and after a clk_nand reset the vault
-sends the lost pages again.
+The clk_nand half of each channel port has a reset synchronizer of its
+own, fed by the AND of ``rst_core_n`` and ``rst_nand_n``, so either pin
+clears it at once. The clk_core half has its own synchronizer for
+``rst_core_n`` and takes ``rst_nand_n`` as the channel reset
+(``channel_reset``). That level comes from one two-flop synchronizer on
+``clk_core`` (``u_nand_reset_sync``), reset by the clk_core domain's reset
+and shared by the four channels. It clears the clk_core half of every FIFO
+at a clock edge, and vault control and the framers take the same level, so
+every clk_core register that reacts to a clk_nand reset sees it at the same
+edge. Either pin therefore clears both halves and their pointers stay in
+step. The page in flight is dropped and the stream restarts at a page
+boundary, and after a clk_nand reset the vault sends the lost pages again.
+
+A clk_nand reset takes the clk_nand half's Gray pointers to zero in one
+step, and their synchronizers can pass that jump a cycle ahead of the
+channel reset. The free count and the sent count are therefore registered
+on the clk_core side and cleared by the channel reset, so the framer never
+sees the jump first. The receive side needs no such register, since its
+valid flag is already a register behind the FIFO's empty compare.
 
 The minimum reset length must cover every synchronizer that a reset reaches
 through a crossing: the far half of each FIFO, the core-ready synchronizer
-of each channel port, and the core and ctl sides of each toggle or held
-level between ``clk_core`` and ``clk_ctl``. Two edges of the slowest of
-these clocks (``clk_ctl``, 53.3 ns) are enough, and we double that for
-margin, 8 ``clk_core`` periods (106.7 ns). The minimum is the same at both
-speed grades, since ``clk_ctl`` sets it: it spans ten ``clk_nand`` edges at
-10 ns and fourteen at 7.5 ns. A channel's synchronizers are cleared
-directly by either pin through the AND, so their release is the only part
-that needs edges. The minimum and what each reset alone does are given in
-the interface specification, Clocks, resets and power fail.
+of each channel port, the channel reset's synchronizer, and the core and
+ctl sides of each toggle or held level between ``clk_core`` and
+``clk_ctl``. Two edges of the slowest of these clocks (``clk_ctl``,
+53.3 ns) are enough, and we double that for margin, 8 ``clk_core`` periods
+(106.7 ns). The minimum is the same at both speed grades, since ``clk_ctl``
+sets it: it spans ten ``clk_nand`` edges at 10 ns and fourteen at 7.5 ns.
+A channel's clk_nand half is cleared directly by either pin through the AND,
+so its release is the only part that needs edges. Its clk_core half needs
+edges at both ends of a clk_nand reset. The channel reset rises at most
+three ``clk_core`` edges after the pin falls (two for the synchronizer, one
+more if its first flop resolves late) and the half is empty at the edge
+after, 53.3 ns at most, well within the minimum and so before the clk_nand
+half can leave reset. The channel reset falls two or three edges after the
+pin rises, and the clk_nand half keeps ``ch_rx_ready`` low until it has
+seen that fall (Channel ports). The minimum and what each reset alone does
+are given in the interface specification, Clocks, resets and power fail.
 
 Memories
 ========
