@@ -158,6 +158,9 @@ What is checked
   their check bits XOR 0x03, no write of a page that must not be written,
   every line of every accepted page written, the end state, the cause and
   RESTORE_PAGE.
+- Resets against the block's own events: the pages that each channel starts
+  after a ``rst_nand_n`` pulse in a vault, and the pages in the DRAM against
+  RESTORE_PAGE after one in a restore (Resets against internal events).
 - Streams and bus: valid, data and last held until the beat moves; AXI
   responses held until taken; ready and valid low while the domain behind a
   port is in reset, and no handshake before the third edge after its reset
@@ -216,7 +219,8 @@ Runs
        ``restore_held_pages`` (three pages held whole behind a withheld
        one keep ``ch_rx_ready`` low, and are then written to one bank in
        three rows) and ``restore_rewind_carry`` (a ``rst_nand_n`` rewind
-       across the low half's carry), and the scenario ``restore_wrap``.
+       across the low half's carry), the scenario ``restore_wrap``, and the
+       cases ``restore_reset_accept`` and ``restore_reset_drain``.
      - R3, R13, C2, C5
    * - ``ecc``
      - One bit flipped in 72 words (every bit position), two bits in six words
@@ -268,10 +272,11 @@ Runs
        in the main bench).
      - R6
    * - ``nand_resets``
-     - The scenarios ``nand_reset_budget`` and ``nand_reset_manifest``.
-       Then eight ``rst_nand_n`` pulses during one vault, each timed from a
-       beat on channel 0 and stepped by 1.25 ns across a ``clk_nand``
-       period. Every page must still arrive, sent again with its own
+     - The scenarios ``nand_reset_budget`` and ``nand_reset_manifest``, and
+       the cases ``nand_reset_retire``, ``nand_reset_check`` and
+       ``nand_reset_take``. Then eight ``rst_nand_n`` pulses during one
+       vault, each timed from a beat on channel 0 and stepped by 1.25 ns
+       across a ``clk_nand`` period. Every page must still arrive, sent again with its own
        sequence number. The flash copy, repeats included, is then restored,
        with one more ``rst_nand_n`` pulse in the middle, and the case
        ``restore_reset_on_write`` (sixteen pulses stepped across the DFI
@@ -433,6 +438,72 @@ Each scenario was seen to fail on a copy of the RTL in which the rule that
 its case rejects was put back. For pipeline 6 the copy had a filter two
 edges short, which puts the walker's first read two edges early against the
 specified filter edge. The copies are not kept in the repository.
+
+Resets against internal events
+------------------------------
+
+Some rules of the interface specification concern a reset that meets an
+event inside the block, such as a page-sent report, a budget check or the
+decision to accept a restored page. The ports show such an event only by
+its effect, so each case takes its place from a port event that comes a
+fixed number of cycles before or after it, and sweeps the reset across a
+window of cycles around that place. Most trials end as soon as the pages
+after the reset have been judged, with a ``rst_core_n`` pulse that keeps the
+directory, and the trials named below run to the end and are checked in
+full.
+
+Two rules are checked after every ``rst_nand_n`` pulse in these cases:
+
+- In a vault, the first page that each channel starts once the pin has
+  risen must belong to one group, no later than the oldest group of which a
+  page had not moved whole when the pin fell. Every page header must carry
+  the region and ``page_in_region`` of its sequence number.
+- In a restore, 20 cycles after the pulse, every page before RESTORE_PAGE
+  must be in the DRAM whole, also when the restore has stopped on an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - case
+     - run
+     - sequence and check
+   * - ``nand_reset_retire``
+     - ``nand_resets``
+     - One region with no costs. ``rst_nand_n`` falls 30 to 77 ns, in steps
+       of half a ``clk_core`` period, after the edge at which the last of
+       group 0's pages moved whole, which is where vault control counts that
+       page's page-sent report. A second pulse falls 100 ns after the group
+       that the vault went back to has moved whole again. The trial at
+       56.7 ns runs to the end.
+   * - ``nand_reset_check``
+     - ``nand_resets``
+     - Two regions, every ready high and the PHY at 7 cycles. A first vault
+       measures the cycles from group 0's first READ (bank 0) to group 1's
+       (bank 1), and ``rst_nand_n`` then falls 10 to 40 cycles before the
+       latter in steps of 3, while vault control checks group 1's budget and
+       group 0's pages are on the channels. The trial at 22 cycles runs to
+       the end.
+   * - ``nand_reset_take``
+     - ``nand_resets``
+     - Two regions, the first in RAM 0 word 3. ``rst_nand_n`` falls in the
+       middle of each of the 16 cycles after the start edge, while the
+       walker queues the first region and vault control takes it. The first
+       pages must be the first region's.
+   * - ``restore_reset_accept``
+     - ``restore``
+     - Two pages on two channels. A restore without a reset brackets the
+       edge at which RESTORE_PAGE moves on from page F by two reads, and
+       ``rst_nand_n`` then falls in the middle of each cycle from one before
+       that bracket to one after it, counted from F's last beat. A trial in
+       the middle of the bracket runs to the end.
+   * - ``restore_reset_drain``
+     - ``restore``
+     - Two pages with a data bit flipped in the second, which fails its CRC
+       while the first is written. ``rst_nand_n`` falls 20 to 200 ns after
+       the failing page's last beat, in steps of 30 ns. A restore of eight
+       pages with page F+5 failing and the pulse 80 ns after it must end in
+       RESTORE_ERROR at F+5 with pages F to F+4 in the DRAM.
 
 DRAM model
 ==========

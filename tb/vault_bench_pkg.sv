@@ -1900,6 +1900,8 @@ package vault_bench_pkg;
       scenario_restore_held_pages();
       scenario_restore_rewind_carry();
       scenario_restore_wrap();
+      scenario_restore_reset_accept();
+      scenario_restore_reset_drain();
     endtask
 
     // HELD PAGES IN ONE BANK
@@ -2006,6 +2008,144 @@ package vault_bench_pkg;
         bench_fail($sformatf("%0d source rewinds for %0d clk_nand resets during the restore writes",
                              rx_rewinds - rewinds_before, RESET_ON_WRITE_STEPS));
       finish_restore(pages, 0, 32'h0003_1008, 300000.0, 1'b1);
+    endtask
+
+    // CLK_NAND RESET AS A PAGE IS JUDGED
+    // Each trial restores two pages and ends with both resets, which also clear the sources. The
+    // reset clears every page being received, held or written, so once it has ended every page
+    // before RESTORE_PAGE must be in the DRAM whole, and a restore that has stopped on an error
+    // must have written every page before the failing one.
+    task wait_rx_last_beat(input int channel, input real timeout_ns, input string what, output real edge_time);
+      real deadline;
+      deadline = $realtime + timeout_ns;
+      do begin
+        @(posedge bus.clk_nand);
+        if ($realtime > deadline)
+          fatal($sformatf("%s: no last beat on ch_rx %0d", what, channel));
+      end while (!(bus.ch_rx_valid[channel] === 1'b1 && bus.ch_rx_ready[channel] === 1'b1
+                   && bus.ch_rx_last[channel] === 1'b1));
+      edge_time = $realtime;
+    endtask
+
+    task check_restore_rewind(input vault_page pages [$], input bit [31:0] first, input string what);
+      bit [31:0] status;
+      bit [31:0] page_number;
+      core_cycles(20);
+      reg_read(ADDR_STATUS, status);
+      reg_read(ADDR_RESTORE_PAGE, page_number);
+      if (status[3:0] != STATE_RESTORING && status[3:0] != STATE_RESTORE_ERROR && status[3:0] != STATE_RESTORE_DONE)
+        bench_fail($sformatf("%s: state %0d after the clk_nand reset", what, status[3:0]));
+      for (int i = 0; i < pages.size() && first + 32'(i) != page_number; i++)
+        if (!page_fully_written(pages[i].region(), pages[i].page_index()))
+          bench_fail($sformatf("%s: RESTORE_PAGE %08h in state %0d after the clk_nand reset while page %08h is not in the DRAM whole (a reset sends the expected page back to the oldest page being written)",
+                               what, page_number, status[3:0], pages[i].seq()));
+    endtask
+
+    // ACCEPT
+    // A trial without a reset finds the last beat of page F and the clk_ctl edges between which
+    // RESTORE_PAGE moves on to F+1. rst_nand_n then falls in the middle of each cycle from one
+    // before that window to one after it.
+    task restore_reset_start(input vault_page pages [$], input bit [31:0] first);
+      flush_channels();
+      reg_write(ADDR_IRQ_STATUS, {27'd0, IRQ_BITS});
+      start_restore(first, pages.size(), 32'd0);
+      queue_restore_pages(pages);
+    endtask
+
+    task scenario_restore_reset_accept();
+      vault_page pages [$];
+      bit [31:0] first;
+      bit [31:0] page_number;
+      longint origin_count;
+      real origin;
+      real last_beat;
+      real before_edge;
+      real after_edge;
+      real fall;
+      int window_first;
+      int window_last;
+      string what;
+      scenario("restore_reset_accept");
+      first = 32'h0005_0002;
+      build_restore_pages(16'h4C10, first, 2, 64'h31, pages);
+
+      // window
+      restore_reset_start(pages, first);
+      @(posedge bus.sample_ctl);
+      origin_count = bus.ctl_cycle;
+      origin = bus.last_core_edge;
+      wait_rx_last_beat(int'(first % CHANNELS), 40000.0, "restore_reset_accept", last_beat);
+      before_edge = last_beat;
+      page_number = first;
+      while (page_number == first) begin
+        reg_read(ADDR_RESTORE_PAGE, page_number);
+        if (page_number == first)
+          before_edge = origin + 2.0 * real'(read_accept_edge - origin_count) * core_period;
+        if ($realtime > last_beat + 20000.0)
+          fatal("restore_reset_accept: RESTORE_PAGE never moved on");
+      end
+      after_edge = origin + 2.0 * real'(read_accept_edge - origin_count) * core_period;
+      window_first = int'($floor((before_edge - last_beat) / core_period)) - 1;
+      window_last = int'($ceil((after_edge - last_beat) / core_period)) + 1;
+      bench_note($sformatf("restore_reset_accept: RESTORE_PAGE moves on between %0.1f and %0.1f ns after the last beat",
+                           before_edge - last_beat, after_edge - last_beat));
+
+      // sweep
+      for (int cycle = window_first; cycle <= window_last; cycle++) begin
+        what = $sformatf("restore_reset_accept, fall %0d.5 cycles after the last beat", cycle);
+        restore_reset_start(pages, first);
+        wait_rx_last_beat(int'(first % CHANNELS), 40000.0, what, last_beat);
+        nand_reset_at(last_beat + (real'(cycle) + 0.5) * core_period, fall);
+        check_restore_rewind(pages, first, what);
+      end
+
+      // the fall in the middle of the window, then to the end
+      restore_reset_start(pages, first);
+      wait_rx_last_beat(int'(first % CHANNELS), 40000.0, "restore_reset_accept", last_beat);
+      nand_reset_at(last_beat + (real'(window_first + window_last) / 2.0 + 0.5) * core_period, fall);
+      check_restore_rewind(pages, first, "restore_reset_accept, to the end");
+      finish_restore(pages, 0, first + 32'd2, 200000.0, 1'b1);
+      flush_channels();
+    endtask
+
+    // ERROR DRAIN
+    // Page F+1 fails its CRC while page F, on the next channel down, is being written. rst_nand_n
+    // falls a stepped time from 20 to 200 ns after F+1's last beat.
+    localparam int DRAIN_STEPS = 7;
+
+    task scenario_restore_reset_drain();
+      vault_page pages [$];
+      vault_page sent [$];
+      bit [31:0] first;
+      real last_beat;
+      real fall;
+      string what;
+      scenario("restore_reset_drain");
+      first = 32'h0005_1003;
+      build_restore_pages(16'h4C30, first, 2, 64'h33, pages);
+      sent = pages;
+      sent[1] = corrupt_page(pages[1], 200, 32'h0001_0000, 1'b0);
+      for (int step = 0; step < DRAIN_STEPS; step++) begin
+        real delay;
+        delay = 20.0 + 30.0 * real'(step);
+        what = $sformatf("restore_reset_drain, fall %0.0f ns after the failing page", delay);
+        restore_reset_start(sent, first);
+        wait_rx_last_beat(int'((first + 1) % CHANNELS), 40000.0, what, last_beat);
+        nand_reset_at(last_beat + delay, fall);
+        check_restore_rewind(pages, first, what);
+      end
+
+      // eight pages with F+5 failing, the fall 80 ns after its last beat
+      build_restore_pages(16'h4C40, first, 8, 64'h34, pages);
+      sent = pages;
+      sent[5] = corrupt_page(pages[5], 300, 32'h0000_0040, 1'b0);
+      restore_reset_start(sent, first);
+      wait_rx_last_beat(int'((first + 5) % CHANNELS), 40000.0, "restore_reset_drain", last_beat);
+      wait_rx_last_beat(int'((first + 5) % CHANNELS), 40000.0, "restore_reset_drain", last_beat);
+      nand_reset_at(last_beat + 80.0, fall);
+      check_restore_rewind(pages, first, "restore_reset_drain, eight pages");
+      finish_restore(pages[0:4], CAUSE_CRC, first + 32'd5, 200000.0, 1'b1);
+      flush_channels();
     endtask
 
     // ECC
@@ -3364,6 +3504,321 @@ package vault_bench_pkg;
       reg_expect(ADDR_STATUS, 32'd0, 32'hFFF, "STATUS after test mode");
     endtask
 
+    // GROUPS SENT AGAIN AFTER A CLK_NAND RESET
+    // Each trial starts from a clk_core reset, which abandons the last trial's vault and keeps the
+    // directory, and lets the trial stop as soon as the pages after its resets have been judged.
+    task vault_trial_start(input budget_t budget);
+      pulse_resets(1'b1, 1'b0, 1'b0, 8);
+      bus.power_fail_drive = 1'b0;
+      pins_now();
+      core_cycles(4);
+      read_seq_base = budget.seq_base;
+      clear_sink_state();
+      reg_write(ADDR_IRQ_STATUS, {27'd0, IRQ_BITS});
+      reg_write(ADDR_CONTROL, CONTROL_ARM);
+      mark_queue.push_back('{ACTION_POWER_HIGH, 0});
+      drain_marks();
+    endtask
+
+    task vault_trial_abandon();
+      pulse_resets(1'b1, 1'b0, 1'b0, 8);
+      bus.power_fail_drive = 1'b0;
+      pins_now();
+      core_cycles(4);
+    endtask
+
+    task nand_reset_at(input real fall_time, output real fall);
+      if (fall_time > $realtime)
+        #(fall_time - $realtime);
+      fall = $realtime;
+      pulse_resets(1'b0, 1'b0, 1'b1, 8);
+    endtask
+
+    // Oldest group of the vault with a page that had not moved whole by the given time.
+    function int oldest_open_group(bit [31:0] seq_base, real fall);
+      bit whole [int];
+      int group;
+      foreach (received[i])
+        if (received_time[i] < fall && received[i].kind() == KIND_DATA)
+          whole[int'(received[i].seq() - seq_base)] = 1'b1;
+      group = 0;
+      while (whole.exists(4 * group) && whole.exists(4 * group + 1) && whole.exists(4 * group + 2)
+             && whole.exists(4 * group + 3))
+        group++;
+      return group;
+    endfunction
+
+    // Latest clk_nand edge at which a page of the group moved its last beat after the given time,
+    // or -1 while one of its pages has not.
+    function real group_whole_after(bit [31:0] seq_base, int group, real after);
+      real latest [GROUP_PAGES];
+      real result;
+      foreach (latest[slot])
+        latest[slot] = -1.0;
+      foreach (received[i]) begin
+        int offset;
+        offset = int'(received[i].seq() - seq_base);
+        if (received_time[i] > after && received[i].kind() == KIND_DATA && offset / GROUP_PAGES == group)
+          latest[offset % GROUP_PAGES] = received_time[i];
+      end
+      result = 0.0;
+      foreach (latest[slot]) begin
+        if (latest[slot] < 0.0)
+          return -1.0;
+        if (latest[slot] > result)
+          result = latest[slot];
+      end
+      return result;
+    endfunction
+
+    task wait_group_whole(input bit [31:0] seq_base, input int group, input real after, input string what,
+                          output real whole);
+      real deadline;
+      deadline = $realtime + 100000.0;
+      whole = group_whole_after(seq_base, group, after);
+      while (whole < 0.0) begin
+        @(posedge bus.sample_nand);
+        if ($realtime > deadline)
+          fatal($sformatf("%s: group %0d never moved whole", what, group));
+        whole = group_whole_after(seq_base, group, after);
+      end
+    endtask
+
+    // Every data page header must carry the region and page_in_region of its sequence number.
+    function void check_page_labels(bit [31:0] seq_base, int regions [$], string what);
+      foreach (page_starts[i]) begin
+        int offset;
+        bit [15:0] region;
+        if (page_starts[i].kind != KIND_DATA)
+          continue;
+        offset = int'(page_starts[i].seq - seq_base);
+        if (offset < 0 || offset >= PAGES_PER_REGION * regions.size()) begin
+          bench_fail($sformatf("%s: data page %08h beyond the %0d pages of the dirty regions", what, page_starts[i].seq,
+                               PAGES_PER_REGION * regions.size()));
+          continue;
+        end
+        region = 16'(regions[offset / PAGES_PER_REGION]);
+        if (page_starts[i].region != region || page_starts[i].page_index != 4'(offset % PAGES_PER_REGION))
+          bench_fail($sformatf("%s: page %08h carries region %04h page %0d, where that number is region %04h page %0d (every dirty region is dumped in ascending order, and a group sent again keeps its own numbers)",
+                               what, page_starts[i].seq, page_starts[i].region, page_starts[i].page_index, region,
+                               offset % PAGES_PER_REGION));
+      end
+    endfunction
+
+    // The first page that each channel starts once the pin has risen must belong to one group, no
+    // later than the oldest group that had not moved whole when it fell. A manifest counts as the
+    // group after the last data page. A beat that the sink took at its sample just before the fall
+    // is logged at the next edge, which the fall has cut, so pages are counted from the rise.
+    task check_resume(input bit [31:0] seq_base, input real fall, input string what, output int group);
+      int oldest;
+      int first [CHANNELS];
+      bit manifest_seen;
+      bit complete;
+      real deadline;
+      string pages;
+      oldest = oldest_open_group(seq_base, fall);
+      deadline = $realtime + 60000.0;
+      do begin
+        @(posedge bus.sample_nand);
+        foreach (first[k])
+          first[k] = -1;
+        manifest_seen = 1'b0;
+        foreach (page_starts[i]) begin
+          if (page_starts[i].time_ns > fall + 8.0 * core_period && first[page_starts[i].channel] < 0) begin
+            first[page_starts[i].channel] = i;
+            if (page_starts[i].kind == KIND_MANIFEST)
+              manifest_seen = 1'b1;
+          end
+        end
+        complete = 1'b1;
+        foreach (first[k])
+          if (first[k] < 0)
+            complete = 1'b0;
+        if ($realtime > deadline)
+          fatal($sformatf("%s: not every channel started a page within 60 us of the clk_nand reset", what));
+      end while (!complete && !manifest_seen);
+      group = -1;
+      pages = "";
+      foreach (first[k]) begin
+        int offset;
+        if (first[k] < 0)
+          continue;
+        offset = int'(page_starts[first[k]].seq - seq_base);
+        pages = {pages, $sformatf(" %08h", page_starts[first[k]].seq)};
+        if (group < 0 || offset / GROUP_PAGES < group)
+          group = offset / GROUP_PAGES;
+      end
+      foreach (first[k]) begin
+        if (first[k] >= 0 && page_starts[first[k]].kind == KIND_DATA
+            && int'(page_starts[first[k]].seq - seq_base) / GROUP_PAGES != group)
+          bench_fail($sformatf("%s: after the clk_nand reset the channels started pages%s, not the pages of one group",
+                               what, pages));
+      end
+      if (group > oldest)
+        bench_fail($sformatf("%s: after the clk_nand reset the vault went on at group %0d (pages%s) while group %0d had not moved whole (the vault must go back to the oldest group not sent whole)",
+                             what, group, pages, oldest));
+    endtask
+
+    // RESET AS THE HEAD GROUP RETIRES
+    // One region and no costs. rst_nand_n falls a stepped time after the clk_nand edge at which the
+    // last of group 0's pages moved whole, across the cycles in which its page-sent report reaches
+    // vault control. A second fall 100 ns after the resumed group has moved whole again must send
+    // the next group again under its own numbers.
+    localparam int RETIRE_STEPS = 8;
+    localparam int RETIRE_WHOLE_STEP = 4;   // the step near 56 ns runs to the manifest
+
+    task scenario_nand_reset_retire();
+      budget_t budget;
+      int regions [$];
+      int dumped [$];
+      int none [$];
+      int resumed;
+      real whole;
+      real fall;
+      string what;
+      scenario("nand_reset_retire");
+      regions = {int'(vault_model::region_of(0, 5, 11))};
+      queue_mark(regions[0]);
+      drain_marks();
+      budget.energy = 32'hFFFF_FFFF;
+      budget.reserve = 32'd0;
+      budget.line_cost = 32'd0;
+      budget.program_cost = 32'd0;
+      budget.seq_base = 32'h0004_1000;
+      write_budget(budget);
+      for (int step = 0; step < RETIRE_STEPS; step++) begin
+        real delay;
+        int errors_before;
+        errors_before = error_count;
+        delay = 30.0 + real'(step) * core_period / 2.0;
+        what = $sformatf("nand_reset_retire, fall %0.1f ns after group 0 moved whole", delay);
+        vault_trial_start(budget);
+        wait_group_whole(budget.seq_base, 0, 0.0, what, whole);
+        nand_reset_at(whole + delay, fall);
+        check_resume(budget.seq_base, fall, what, resumed);
+        wait_group_whole(budget.seq_base, resumed, fall, what, whole);
+        nand_reset_at(whole + 100.0, fall);
+        check_resume(budget.seq_base, fall, {what, ", second reset"}, resumed);
+        check_page_labels(budget.seq_base, regions, what);
+        if (step == RETIRE_WHOLE_STEP && error_count == errors_before) begin
+          finish_vault(200000.0);
+          check_page_labels(budget.seq_base, regions, what);
+          check_vault(budget, power_fail_time, 1'b1, 1'b0, regions, none, dumped);
+        end
+      end
+      vault_trial_abandon();
+      clear_directory(1'b0);
+    endtask
+
+    // RESET IN A BUDGET CHECK
+    // Two regions with every ready high and the PHY latency fixed. A first vault measures the
+    // cycles from group 0's first READ (bank 0) to group 1's first READ (bank 1), and rst_nand_n
+    // then falls a stepped number of cycles before the latter, while vault control checks group
+    // 1's budget and group 0's pages are still on the channels.
+    localparam int CHECK_FIRST = 10;        // cycles before group 1's first READ
+    localparam int CHECK_LAST = 40;
+    localparam int CHECK_STEP = 3;
+    localparam int CHECK_WHOLE = 22;        // the step that runs to the manifest
+
+    task wait_dfi_read(input bit [1:0] bank, input real timeout_ns, input string what, output real edge_time);
+      real deadline;
+      deadline = $realtime + timeout_ns;
+      do begin
+        @(posedge bus.sample_core);
+        if ($realtime > deadline)
+          fatal($sformatf("%s: no READ of bank %0d", what, bank));
+      end while (!(bus.dfi_cke === 1'b1 && bus.dfi_cs_n === 1'b0 && bus.dfi_act_n === 1'b1
+                   && bus.dfi_address[16:14] === 3'b101 && bus.dfi_bank === bank));
+      edge_time = bus.last_core_edge;
+    endtask
+
+    task scenario_nand_reset_check();
+      budget_t budget;
+      int regions [$];
+      int dumped [$];
+      int none [$];
+      int resumed;
+      int gap;
+      real first_read;
+      real second_read;
+      real fall;
+      string what;
+      scenario("nand_reset_check");
+      regions = {int'(vault_model::region_of(0, 7, 2)), int'(vault_model::region_of(1, 3, 30))};
+      foreach (regions[i])
+        queue_mark(regions[i]);
+      drain_marks();
+      budget = ample_budget(32'h0004_2000);
+      write_budget(budget);
+      read_latency_min = 7;
+      read_latency_max = 7;
+      vault_trial_start(budget);
+      wait_dfi_read(2'd0, 20000.0, "nand_reset_check", first_read);
+      wait_dfi_read(2'd1, 20000.0, "nand_reset_check", second_read);
+      gap = int'((second_read - first_read) / core_period);
+      bench_note($sformatf("group 1's first READ %0d cycles after group 0's", gap));
+      for (int lead = CHECK_FIRST; lead <= CHECK_LAST; lead += CHECK_STEP) begin
+        int errors_before;
+        errors_before = error_count;
+        what = $sformatf("nand_reset_check, fall %0d cycles before group 1's first READ", lead);
+        vault_trial_start(budget);
+        wait_dfi_read(2'd0, 20000.0, what, first_read);
+        nand_reset_at(first_read + (real'(gap - lead) + 0.5) * core_period, fall);
+        check_resume(budget.seq_base, fall, what, resumed);
+        check_page_labels(budget.seq_base, regions, what);
+        if (lead == CHECK_WHOLE && error_count == errors_before) begin
+          finish_vault(400000.0);
+          check_page_labels(budget.seq_base, regions, what);
+          check_vault(budget, power_fail_time, 1'b1, 1'b0, regions, none, dumped);
+        end
+      end
+      vault_trial_abandon();
+      read_latency_min = 2;
+      read_latency_max = 12;
+      clear_directory(1'b0);
+    endtask
+
+    // RESET AS A REGION IS TAKEN
+    // Two regions, the first in RAM 0 word 3. The start edge follows from the rise of power_fail,
+    // and rst_nand_n falls in the middle of each cycle from the start edge to 16 cycles after it,
+    // while the walker queues the first region and vault control takes it.
+    localparam int TAKE_CYCLES = 16;
+
+    task scenario_nand_reset_take();
+      budget_t budget;
+      int regions [$];
+      int resumed;
+      real start_edge;
+      real fall;
+      string what;
+      scenario("nand_reset_take");
+      regions = {int'(vault_model::region_of(0, 3, 6)), int'(vault_model::region_of(0, 40, 1))};
+      foreach (regions[i])
+        queue_mark(regions[i]);
+      drain_marks();
+      budget = ample_budget(32'h0004_3000);
+      write_budget(budget);
+      for (int cycle = 0; cycle < TAKE_CYCLES; cycle++) begin
+        what = $sformatf("nand_reset_take, fall %0d.5 cycles after the start edge", cycle);
+        pulse_resets(1'b1, 1'b0, 1'b0, 8);
+        bus.power_fail_drive = 1'b0;
+        pins_now();
+        core_cycles(4);
+        read_seq_base = budget.seq_base;
+        clear_sink_state();
+        reg_write(ADDR_CONTROL, CONTROL_ARM);
+        @(posedge bus.sample_core);
+        start_edge = bus.last_core_edge + real'(1 + START_EDGE) * core_period;
+        bus.power_fail_drive = 1'b1;
+        power_fail_time = $realtime;
+        nand_reset_at(start_edge + (real'(cycle) + 0.5) * core_period, fall);
+        check_resume(budget.seq_base, fall, what, resumed);
+        check_page_labels(budget.seq_base, regions, what);
+      end
+      vault_trial_abandon();
+      clear_directory(1'b0);
+    endtask
+
     // CLK_NAND RESETS DURING A VAULT
     task run_nand_resets();
       vault_page pages [$];
@@ -3375,6 +3830,9 @@ package vault_bench_pkg;
       bench_start(1'b1);
       scenario_nand_reset_budget();
       scenario_nand_reset_manifest();
+      scenario_nand_reset_retire();
+      scenario_nand_reset_check();
+      scenario_nand_reset_take();
 
       queue_mark(16'h2468);
       queue_mark(16'hACE0);

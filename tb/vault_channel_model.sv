@@ -75,6 +75,13 @@ module vault_channel_model #(
   endfunction
 
   // TX SINK
+  // A beat taken at a sample moves at the next clk_nand edge, 70% of a period later.
+  function automatic real moving_edge();
+    int period_ps;
+    period_ps = $rtoi(nand_period_ns() * 1000.0 + 0.5);
+    return $realtime + real'(period_ps - (3 * period_ps) / 10) / 1000.0;
+  endfunction
+
   function automatic void take_beat();
     int word_index;
     word_index = beat_index / 2;
@@ -95,12 +102,23 @@ module vault_channel_model #(
         first_data_time = $realtime;
       last_data_time = $realtime;
     end
+    if (beat_index == 2*HEADER_WORDS - 1) begin
+      page_start_t start;
+      start.channel = CHANNEL;
+      start.kind = building.word[0][23:16];
+      start.region = building.word[1][15:0];
+      start.page_index = building.word[1][19:16];
+      start.seq = building.word[2];
+      start.time_ns = moving_edge();
+      page_starts.push_back(start);
+    end
     beats_taken[CHANNEL]++;
     if (tx_last !== (beat_index == PAGE_BEATS - 1))
       complain($sformatf("ch_tx_last %b on beat %0d", tx_last, beat_index));
     if (beat_index == PAGE_BEATS - 1) begin
       building.channel = CHANNEL;
       received.push_back(building);
+      received_time.push_back(moving_edge());
       if (page_is_data)
         data_pages_seen++;
       building = new();

@@ -23,9 +23,20 @@ package vault_tb_pkg;
   endfunction
 
   // CHANNEL SINKS
+  typedef struct {
+    int channel;
+    bit [7:0] kind;
+    bit [15:0] region;
+    bit [3:0] page_index;
+    bit [31:0] seq;
+    real time_ns;                         // clk_nand edge at which the header's last beat moved
+  } page_start_t;
+
   int ready_percent [CHANNELS];           // chance of ready in each clk_nand cycle
   real ready_low_until [CHANNELS];        // ready held low until this time
   vault_page received [$];                // whole pages in order of their last beat
+  real received_time [$];                 // clk_nand edge at which the last beat of each moved
+  page_start_t page_starts [$];           // every page header, whole page or not
   bit [15:0] opening_beats [CHANNELS][3]; // first three beats on each channel since the sinks were cleared
   int partial_drops [CHANNELS];           // pages cut by a reset
   longint beats_taken [CHANNELS];
@@ -59,6 +70,8 @@ package vault_tb_pkg;
 
   function automatic void clear_sink_state();
     received.delete();
+    received_time.delete();
+    page_starts.delete();
     for (int k = 0; k < CHANNELS; k++) begin
       partial_drops[k] = 0;
       beats_taken[k] = 0;
