@@ -234,14 +234,17 @@ Runs
        kept and the clear completes. CLEAR during a vault is dropped.
        ``power_fail`` during a clear stops it and starts the vault. CLEAR and
        RESTORE together start the clear only. Then the scenarios
-       ``clear_mark_collision`` and ``clear_abort``.
+       ``clear_mark_collision`` and ``clear_abort``, and the case
+       ``clear_command_mark``.
      - C3, M2
    * - ``stalls``
-     - Random ready on three channels, one channel at 50%, ready held low for
-       25 us on one channel and for 6 us on all. The PHY returns read data in
-       bursts, so the lines that queue behind each slow READ come back to
-       back. The pages are then restored from sources with gaps. Then
-       clk_core captures from reset (Test mode in the main bench).
+     - Two vaults of four regions from directory words 508 and 425, each
+       held to the throughput goal. Random ready on three channels, one
+       channel at 50%, ready held low for 25 us on one channel and for 6 us
+       on all. The PHY returns read data in bursts, so the lines that queue
+       behind each slow READ come back to back. The pages are then restored
+       from sources with gaps. Then clk_core captures from reset (Test mode
+       in the main bench).
      -
    * - ``regs``
      - Reset values, every RW register in each order of AW and W, unlisted
@@ -267,7 +270,9 @@ Runs
        ``clk_core``. STATUS during a long ``rst_core_n`` and a CLEAR written
        then (dropped). ``rst_ctl_n`` during a vault (the vault goes on with
        its configuration), ``rst_core_n`` during a vault (abandoned, then a
-       full vault), all three during a vault. Then test mode entered and
+       full vault), all three during a vault. The core status values in the
+       first read after ``rst_ctl_n``, ``rst_core_n`` across a mark's write
+       and ``rst_ctl_n`` across the start edge. Then test mode entered and
        left under the resets, with AXI accesses on ``clk_shift`` (Test mode
        in the main bench).
      - R6
@@ -312,9 +317,9 @@ Two timings matter at the ports:
   first read comes four edges later. The marks scenarios place their marks
   against this edge, and check both sides of each boundary.
 - The delay from the CLEAR write to the first sweep write is not specified.
-  The clear scenarios therefore sweep the mark over eight consecutive
-  ``clk_core`` cycles after the write, and sort each outcome as mark
-  erased with the clear, clear stopped, or mark kept. Over the sweep the
+  The clear scenarios therefore sweep the mark over eight or nine
+  consecutive ``clk_core`` cycles from the write, and sort each outcome as
+  mark erased with the clear, clear stopped, or mark kept. Over the sweep the
   outcomes must come in that order, the first step must be the first kind,
   the last step the last kind, and some step must stop the clear. A change
   of the crossing latency that moves the window out of the sweep fails the
@@ -391,9 +396,10 @@ Two timings matter at the ports:
      - ``clear``
      - pipeline 4
      - CLEAR with marks on RAM 1 word 0 and, a cycle later, RAM 0 word 1,
-       one to eight cycles after the write. The second mark must survive
-       every clear that had started before its write, and where the sweep
-       had not passed word 1, CLEAR_ABORTED must be 1.
+       zero to eight cycles after the write, so that both marks of the
+       first step are written before the clear is taken. The second mark
+       must survive every clear that had started before its write, and
+       where the sweep had not passed word 1, CLEAR_ABORTED must be 1.
      - C3
    * - ``nand_reset_budget``
      - ``nand_resets``
@@ -504,6 +510,39 @@ Two rules are checked after every ``rst_nand_n`` pulse in these cases:
        the failing page's last beat, in steps of 30 ns. A restore of eight
        pages with page F+5 failing and the pulse 80 ns after it must end in
        RESTORE_ERROR at F+5 with pages F to F+4 in the DRAM.
+   * - ``clear_command_mark``
+     - ``clear``
+     - RAM 0 word 100 marked at each edge from X-6 to X+2, where X is the
+       ``clk_ctl`` edge at which the CLEAR write takes effect. STATUS is read
+       at X+2 and returns the state registered at X+1, so CLEARING there
+       puts the edge at which the clear is taken at X+1. A mark whose write
+       is registered on port 0 before that edge must be erased, and one at
+       or after it must stop the clear and be kept. Over the sweep the
+       outcome must go from erased to stopped once.
+   * - core status values
+     - ``resets``
+     - STATUS, ENERGY_LEFT, PAGES_WRITTEN, FIRST_SEQ, LAST_SEQ and
+       RESTORE_PAGE after a vault, each read in the first cycle after its
+       own ``rst_ctl_n`` pulse (taken at the fourth ``clk_ctl`` edge after
+       the pin rises), must read as before the pulse.
+   * - mark write
+     - ``resets``
+     - Region A of RAM 0 word 6 set, then region B of the same word marked
+       with ``rst_core_n`` falling in the middle of each of the six cycles
+       from B's registration edge. A probe must find A first.
+   * - start edge
+     - ``resets``
+     - An empty directory, and ``rst_ctl_n`` falling in the middle of each
+       cycle from three before the start edge to one after it. Either no
+       vault starts, or its manifest, FIRST_SEQ and ENERGY_LEFT follow the
+       SEQ_BASE and ENERGY written before the pulse.
+   * - first region late in the scan
+     - ``stalls``
+     - Four regions 37 apart from bit 3 of directory word 508, and then of
+       word 425, every ready high and the PHY at 12 cycles, so that the
+       walker reaches the first region near the DRAM's first refresh. The
+       rate is measured as the workload's and held to the same goal.
+
 
 DRAM model
 ==========

@@ -1187,7 +1187,7 @@ package vault_bench_pkg;
       first = vault_model::region_of(1, 0, 0);
       target = vault_model::region_of(0, 1, 0);
       sentinel = vault_model::region_of(0, 8, 0);
-      for (int offset = 1; offset <= 8; offset++) begin
+      for (int offset = 0; offset <= 8; offset++) begin
         clear_directory(1'b0);
         actions.delete();
         for (int i = 0; i < offset; i++)
@@ -1214,6 +1214,131 @@ package vault_bench_pkg;
       end
       check_clear_sweep("clear_abort", classes);
       forget_directory(1'b1);
+    endtask
+
+    // MARK AGAINST THE CLEAR COMMAND
+    // Region r in RAM 0 word 100, which the sweep reaches long after it starts, is marked at a
+    // stepped edge around X, the clk_ctl edge at which the CLEAR write takes effect (ctl_bvalid
+    // rises). A mark's write is registered on port 0 three edges after the mark. STATUS is read at
+    // X+2, which returns the state registered at X+1, so CLEARING there fixes the edge at which
+    // the clk_core domain takes the clear at X+1. A later take leaves the edges from X+2 on open.
+    // A write before the take must be erased by the completed clear, and a write at or after it
+    // must stop the sweep and keep the bit.
+    localparam int COMMAND_MARK_FIRST = -5;  // mark edges from X
+    localparam int COMMAND_MARK_LAST = 1;
+
+    function string edge_name(int from_effect);
+      if (from_effect < 0)
+        return $sformatf("X-%0d", -from_effect);
+      return $sformatf("X+%0d", from_effect);
+    endfunction
+
+    task clear_command_trial(input int region, input int sentinel, input int delay, input bit [31:0] seq_base,
+                             output int from_effect, output bit clearing, output bit aborted, output int found);
+      mark_action_t actions [$];
+      real effect_edge;
+      real mark_edge;
+      longint effect_count;
+      bit [31:0] status;
+      bit [4:0] seen;
+      bit [1:0] response;
+      effect_edge = -1.0;
+      mark_edge = -1.0;
+      for (int i = 0; i < delay; i++)
+        actions.push_back('{ACTION_IDLE, 0});
+      actions.push_back('{ACTION_MARK, region});
+      @(posedge bus.sample_ctl);
+      #0.5;
+      write_order = 0;
+      fork
+        begin
+          foreach (actions[i])
+            mark_queue.push_back(actions[i]);
+          @(posedge bus.sample_ctl);
+          #0.5;
+          reg_write(ADDR_CONTROL, CONTROL_CLEAR);
+        end
+        begin
+          while (bus.ctl_bvalid !== 1'b1)
+            @(posedge bus.sample_ctl);
+          effect_edge = bus.last_core_edge;
+          effect_count = bus.ctl_cycle;
+        end
+        begin
+          // taken at the clk_ctl edge after the one at which the write takes effect
+          ctl_cycles(3);
+          #0.5;
+          axi_read(ADDR_STATUS, status, response);
+        end
+        begin
+          while (mark_edge < 0.0) begin
+            @(posedge bus.clk_core);
+            if (bus.mark_valid === 1'b1 && bus.mark_region === 16'(region))
+              mark_edge = $realtime;
+          end
+        end
+      join
+      write_order = -1;
+      if (read_accept_edge != effect_count + 1)
+        fatal($sformatf("clear_command_mark: STATUS read taken %0d clk_ctl edges after the CLEAR write took effect, not 1",
+                        read_accept_edge - effect_count));
+      clearing = status[3:0] == 4'd1;
+      from_effect = int'((mark_edge - effect_edge) / core_period);
+      wait_irq(IRQ_CLEAR_DONE, 40000.0, seen);
+      reg_read(ADDR_STATUS, status);
+      aborted = status[4];
+      drain_marks();
+      queue_mark(sentinel);
+      drain_marks();
+      probe_directory(seq_base, found);
+    endtask
+
+    task scenario_clear_command_mark(input bit [31:0] seq_base);
+      int region;
+      int sentinel;
+      int from_effect;
+      int found;
+      int covered [int];
+      int stops [$];
+      bit clearing;
+      bit aborted;
+      scenario("clear_command_mark");
+      write_budget(ample_budget(seq_base));
+      region = vault_model::region_of(0, 100, 7);
+      sentinel = vault_model::region_of(0, 101, 0);
+      clear_directory(1'b0);
+      for (int delay = 0; delay <= 8; delay++) begin
+        int write_edge;
+        string what;
+        clear_command_trial(region, sentinel, delay, seq_base, from_effect, clearing, aborted, found);
+        write_edge = from_effect + 3;
+        what = $sformatf("mark registered at %s, its write on port 0 at %s, STATUS at X+2 state %s", edge_name(from_effect),
+                         edge_name(write_edge), clearing ? "CLEARING" : "IDLE");
+        bench_note($sformatf("clear_command_mark: %s: stopped %0d, first region %0h", what, aborted, found));
+        covered[from_effect] = 1;
+        stops.push_back(aborted);
+        if (aborted && found != region || !aborted && found != sentinel)
+          bench_fail($sformatf("clear_command_mark, %s: CLEAR_ABORTED %0d with region %04h first, neither the mark erased nor kept",
+                               what, aborted, found));
+        else if (write_edge <= 0 && aborted)
+          bench_fail($sformatf("clear_command_mark, %s: the clear stopped, though the write came before the clear was taken",
+                               what));
+        else if (write_edge >= 1 && clearing && !aborted)
+          bench_fail($sformatf("clear_command_mark, %s: the clear completed and erased the mark, though the write came at or after the edge at which the clear was taken, on a word not yet cleared (such a mark must stop the sweep)",
+                               what));
+        else if (write_edge == 1 && !clearing && aborted)
+          bench_fail($sformatf("clear_command_mark, %s: the clear stopped, though it was taken after the write", what));
+      end
+      for (int offset = COMMAND_MARK_FIRST; offset <= COMMAND_MARK_LAST; offset++)
+        if (!covered.exists(offset))
+          bench_fail($sformatf("clear_command_mark: no trial with the mark at %s", edge_name(offset)));
+      foreach (stops[i])
+        if (i > 0 && stops[i] < stops[i - 1])
+          bench_fail("clear_command_mark: a later mark was erased after an earlier one had stopped the clear");
+      if (stops[0] || !stops[stops.size() - 1])
+        bench_fail("clear_command_mark: the marks do not span the edge at which the clear is taken");
+      forget_directory(1'b1);
+      clear_directory(1'b0);
     endtask
 
     // MODEL CASES: THE END OF A VAULT
@@ -2092,7 +2217,7 @@ package vault_bench_pkg;
 
       // sweep
       for (int cycle = window_first; cycle <= window_last; cycle++) begin
-        what = $sformatf("restore_reset_accept, fall %0d.5 cycles after the last beat", cycle);
+        what = $sformatf("restore_reset_accept, fall %0.1f cycles after the last beat", real'(cycle) + 0.5);
         restore_reset_start(pages, first);
         wait_rx_last_beat(int'(first % CHANNELS), 40000.0, what, last_beat);
         nand_reset_at(last_beat + (real'(cycle) + 0.5) * core_period, fall);
@@ -2298,6 +2423,41 @@ package vault_bench_pkg;
 
       scenario_clear_mark_collision(32'h0000_0500);
       scenario_clear_abort(32'h0000_0500);
+      scenario_clear_command_mark(32'h0000_0500);
+    endtask
+
+    // STREAM RATE WITH THE FIRST REGION LATE IN THE SCAN
+    // Four regions 37 apart from bit 3 of a directory word, every ready high and the PHY at its
+    // longest latency, so that the walker reaches the first region about when the DRAM's first
+    // refresh falls due. The rate is measured as the workload's figure.
+    localparam int RATE_WORDS [2] = '{508, 425};
+
+    task stream_rate_vault(input int word, input bit [31:0] seq_base);
+      int dumped [$];
+      int none [$];
+      int first;
+      real rate;
+      real goal;
+      clear_directory(1'b0);
+      first = 32 * word + 3;
+      for (int i = 0; i < 4; i++)
+        queue_mark(first + 37 * i);
+      drain_marks();
+      read_latency_min = 12;
+      read_latency_max = 12;
+      run_vault(ample_budget(seq_base), 400000.0, 1'b0, none, none, dumped);
+      read_latency_min = 2;
+      if (data_pages_seen < 16 * CHANNELS || last_data_time <= first_data_time) begin
+        bench_fail($sformatf("%0d data pages with the first region in directory word %0d, 64 expected", data_pages_seen,
+                             word));
+        return;
+      end
+      rate = 1000.0 * real'(data_pages_seen) * real'(PAGE_DATA_BYTES) / (last_data_time - first_data_time) / CHANNELS;
+      goal = vault_model::stream_goal_mbps(nand_period);
+      bench_note($sformatf("first region in directory word %0d: %0.2f MB/s per channel", word, rate));
+      if (rate < goal)
+        bench_fail($sformatf("%0.2f MB/s per channel with the first dirty region in directory word %0d, below %0.1f (the stream rate with every ch_tx_ready high)",
+                             rate, word, goal));
     endtask
 
     // STALLS
@@ -2307,6 +2467,11 @@ package vault_bench_pkg;
       int none [$];
       budget_t budget;
       bench_start(1'b1);
+      foreach (RATE_WORDS[i])
+        stream_rate_vault(RATE_WORDS[i], 32'h0000_0A00 + 32'h100 * i);
+      clear_directory(1'b0);
+
+      // RANDOM READY
       queue_mark(16'h6543);
       drain_marks();
       ready_percent[0] = 70;
@@ -2835,6 +3000,138 @@ package vault_bench_pkg;
       flush_channels();
     endtask
 
+    // CORE STATUS IN THE FIRST READ AFTER A CLK_CTL RESET
+    // rst_ctl_n keeps the clk_core logic, so each core status value must read as before the reset
+    // in the read whose address is taken at the fourth clk_ctl edge after the pin rises, the first
+    // edge that can take it.
+    task core_status_first_read();
+      bit [11:0] addresses [6];
+      bit [31:0] earlier;
+      bit [31:0] value;
+      bit [1:0] response;
+      longint release_edge;
+      addresses = '{ADDR_STATUS, ADDR_ENERGY_LEFT, ADDR_PAGES_WRITTEN, ADDR_FIRST_SEQ, ADDR_LAST_SEQ,
+                    ADDR_RESTORE_PAGE};
+      foreach (addresses[i]) begin
+        reg_read(addresses[i], earlier);
+        @(posedge bus.sample_ctl);
+        pulse_resets(1'b0, 1'b1, 1'b0, 8);
+        release_edge = bus.ctl_cycle;
+        axi_read(addresses[i], value, response);
+        if (read_accept_edge != release_edge + 4)
+          bench_fail($sformatf("read of %03h taken %0d clk_ctl edges after rst_ctl_n rose, not at the fourth",
+                               addresses[i], read_accept_edge - release_edge));
+        else if (response !== 2'b00 || value !== earlier)
+          bench_fail($sformatf("register %03h reads %08h (response %0d) in the first read after a clk_ctl reset and %08h before it (rst_ctl_n keeps the clk_core logic and its status values)",
+                               addresses[i], value, response, earlier));
+      end
+    endtask
+
+    // CORE RESET DURING A MARK'S WRITE
+    // Region A is set in RAM 0 word 6, and region B of the same word is marked with rst_core_n
+    // falling in the middle of each cycle from B's registration edge to five edges later, across
+    // its read-modify-write. The reset keeps the directory, so word 6 must still hold A, whatever
+    // becomes of B, and no other word may take its bits.
+    localparam int MARK_WRITE_CYCLES = 6;
+
+    task core_reset_on_mark_write();
+      int region_a;
+      int region_b;
+      int sentinel;
+      int found;
+      real mark_edge;
+      region_a = vault_model::region_of(0, 6, 1);
+      region_b = vault_model::region_of(0, 6, 9);
+      sentinel = vault_model::region_of(0, 9, 0);
+      clear_directory(1'b0);
+      queue_mark(sentinel);
+      drain_marks();
+      for (int cycle = 0; cycle < MARK_WRITE_CYCLES; cycle++) begin
+        mark_edge = -1.0;
+        queue_mark(region_a);
+        queue_idle(6);
+        queue_mark(region_b);
+        while (mark_edge < 0.0) begin
+          @(posedge bus.clk_core);
+          if (bus.mark_valid === 1'b1 && bus.mark_region === 16'(region_b))
+            mark_edge = $realtime;
+        end
+        #((real'(cycle) + 0.5) * core_period);
+        pulse_resets(1'b1, 1'b0, 1'b0, 8);
+        core_cycles(4);
+        probe_directory(32'h0000_0E00, found);
+        if (found != region_a)
+          bench_fail($sformatf("rst_core_n %0d.5 cycles after the mark of region %04h: the first dirty region is %04h, not %04h of the same word (a clk_core reset keeps the directory)",
+                               cycle, region_b, found, region_a));
+      end
+      forget_directory(1'b1);
+      clear_directory(1'b0);
+    endtask
+
+    // CLK_CTL RESET AT THE START EDGE
+    // An empty directory, so that a vault sends the manifest alone. rst_ctl_n falls in the middle
+    // of each cycle from three before the start edge to one after it. Either the vault starts whole
+    // with the configuration as written, or no vault starts.
+    task ctl_reset_on_start();
+      budget_t budget;
+      bit [31:0] status;
+      bit [31:0] value;
+      real start_edge;
+      real deadline;
+      vault_page expected;
+      clear_directory(1'b0);
+      for (int cycle = -3; cycle <= 0; cycle++) begin
+        string what;
+        what = $sformatf("rst_ctl_n %0.1f cycles from the start edge", real'(cycle) + 0.5);
+        budget.energy = 32'd5000 + 32'(cycle + 3);
+        budget.reserve = 32'd0;
+        budget.line_cost = 32'd1;
+        budget.program_cost = 32'd7;
+        budget.seq_base = 32'h00E8_0000 + 32'h10 * 32'(cycle + 3);
+        pulse_resets(1'b1, 1'b0, 1'b0, 8);
+        core_cycles(4);
+        write_budget(budget);
+        read_seq_base = budget.seq_base;
+        clear_sink_state();
+        bus.cke_seen_high = 1'b0;
+        reg_write(ADDR_CONTROL, CONTROL_ARM);
+        @(posedge bus.sample_core);
+        start_edge = bus.last_core_edge + real'(1 + START_EDGE) * core_period;
+        bus.power_fail_drive = 1'b1;
+        power_fail_time = $realtime;
+        #(start_edge + (real'(cycle) + 0.5) * core_period - $realtime);
+        pulse_resets(1'b0, 1'b1, 1'b0, 8);
+        core_cycles(20);
+        reg_read(ADDR_STATUS, status);
+        if (status[3:0] == STATE_IDLE) begin
+          core_cycles(200);
+          if (bus.cke_seen_high || received.size() != 0)
+            bench_fail($sformatf("%s: the DRAM woke or a page came out with the state IDLE", what));
+          reg_expect(ADDR_STATUS, 32'd0, 32'hF, {what, ": no vault started, state"});
+        end else begin
+          deadline = $realtime + 40000.0;
+          while (received.size() == 0) begin
+            @(posedge bus.sample_nand);
+            if ($realtime > deadline)
+              fatal($sformatf("%s: state %0d and no manifest within 40 us", what, status[3:0]));
+          end
+          wait_streams_quiet();
+          expected = vault_model::manifest_page(budget.seq_base, 32'd0, 1'b1);
+          if (received.size() != 1 || received[0].compare(expected) >= 0)
+            bench_fail($sformatf("%s: the vault sent %0d pages, the first %08h of kind %0d, not the manifest from SEQ_BASE %08h as written (a vault starts whole with its configuration or not at all)",
+                                 what, received.size(), received[0].seq(), received[0].kind(), budget.seq_base));
+          core_cycles(60);
+          reg_expect(ADDR_STATUS, {26'd0, 1'b1, 1'b0, 4'(STATE_VAULT_DONE)}, 32'h2F, {what, ": STATUS after the vault"});
+          reg_expect(ADDR_FIRST_SEQ, budget.seq_base, '1, {what, ": FIRST_SEQ"});
+          reg_expect(ADDR_ENERGY_LEFT, budget.energy - budget.program_cost, '1, {what, ": ENERGY_LEFT"});
+        end
+        bus.power_fail_drive = 1'b0;
+        reg_expect(ADDR_CONTROL, 32'd0, 32'h1, {what, ": CONTROL.ARM after the clk_ctl reset"});
+      end
+      pulse_resets(1'b1, 1'b0, 1'b0, 8);
+      core_cycles(4);
+    endtask
+
     task run_resets();
       bit [31:0] value;
       bit [31:0] status;
@@ -2956,6 +3253,7 @@ package vault_bench_pkg;
       check_vault(budget, power_fail_time + 14.0 * core_period, 1'b0, 1'b0, none, none, dumped);
       if (dumped.size() != 1 || dumped[0] != kept_region)
         bench_fail("vault after the resets did not dump exactly the mark taken on the third edge");
+      core_status_first_read();
       write_budget(budget);
 
       // CLK_CORE RESET DURING A VAULT ABANDONS IT
@@ -2995,6 +3293,10 @@ package vault_bench_pkg;
       write_budget(budget);
       budget.seq_base = 32'h0000_0D00;
       run_vault(budget, 300000.0, 1'b0, none, none, dumped);
+
+      // RESETS ACROSS THE DIRECTORY WRITE AND THE VAULT START
+      core_reset_on_mark_write();
+      ctl_reset_on_start();
 
       // TEST MODE ENTRY AND EXIT
       test_mode_entry_exit();
