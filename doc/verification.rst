@@ -18,7 +18,9 @@ show: shift and the clock controllers' own pins (inside the block, and at
 the ports in the test-mode bench, which sign-off runs as an extra bench),
 unknown values on the control outputs after reset, and the scan chains
 with the SRAMs kept idle in shift. Two DRAM spacings that no run reaches
-are proved on the sequencer instead (DRAM spacings by proof).
+are proved on the sequencer instead (DRAM spacings by proof). The crossing
+bench runs the main bench's runs with watchers on the nets where a reset of
+one domain reaches the clk_core logic (Other benches).
 
 Testbench
 =========
@@ -991,9 +993,38 @@ the build folder) and must report the ct.1_b pair on the ``SET_B`` contact
 of ``u_sequencer.gap_write[1]``. Without that copy the test fails as not
 run. Both databases are taken as they stand, so no stage runs.
 
-The three benches are run by the four-state simulator through the make include
-in ``tools/``, with the kit's cell and SRAM models, and exit with an error on
-a failure. Each was seen to fail on a bad input: a controller that counts
+``tb/vault_crossing_tb.sv`` holds the main bench as an instance and takes
+its run names. It watches the nets where a reset of another domain reaches
+the clk_core logic: ``channel_reset`` and the core half of each channel
+port (``tx_ready``, ``tx_free_count``, ``tx_sent_count``, ``rx_valid``, and
+``rx_word`` and ``rx_last`` while ``rx_valid`` is high), the configuration
+and commands from the register file, and port 0 of the directory RAMs
+(``ram_write_enable``, ``ram_write_address``, ``ram_write_data``). Each
+of them may change only at a ``clk_core`` edge, the nets into the clk_core
+logic while that domain runs, and port 0 at all times, since the RAMs have
+no reset. A change between edges fails the run.
+
+A zero-delay simulation gives every flop such a change at the next edge,
+where a real flop near its setup time can take it one edge later than the
+rest. The bench forces that split for one edge when it sees the change, and
+the main bench's checks then judge the outcome at the ports:
+
+- ARM keeps its old value for the flops that start a vault, while the
+  configuration already reads cleared (``rst_ctl_n`` at the start edge).
+- The directory RAMs take the old enable and address of a write that
+  ``rst_core_n`` cut, with the new data.
+- The group counts in vault control, which ``rewind_load`` loads, take a
+  channel reset one edge after ``step`` and ``state`` do. This is the one
+  net inside a unit that the bench names.
+
+The bench reaches inside the design, so it runs on the RTL alone and is not
+part of the design's bench that sign-off runs. In Verilator a released net
+keeps the forced value until its driver changes, so the splits last longer
+there than in the four-state simulator.
+
+The three benches in ``tests/`` are run by the four-state simulator
+through the make include in ``tools/``, with the kit's cell and SRAM
+models, and exit with an error on a failure. Each was seen to fail on a bad input: a controller that counts
 three capture pulses, and a bench that never asserts ``rst_ctl_n``.
 
 The capture bench on the routed netlist (``tests/capture_netlist_tb.sv``,

@@ -1407,6 +1407,7 @@ package vault_bench_pkg;
       int pages;
       int channel;
       bit reset_done;
+      real deadline;
       bit [15:0] region;
       scenario("nand_reset_budget");
       region = 16'h5A5A;
@@ -1422,7 +1423,10 @@ package vault_bench_pkg;
       floor = {8'd0, budget.reserve} + {8'd0, budget.program_cost};
       start_vault(budget, 1'b0);
       reset_done = 1'b0;
+      deadline = $realtime + 200000.0;
       do begin
+        if ($realtime > deadline)
+          fatal("nand_reset_budget: no VAULT_DONE within 200 us of the start (a vault goes on after a clk_nand reset and closes)");
         reg_read(ADDR_STATUS, state_before);
         reg_read(ADDR_ENERGY_LEFT, energy_left);
         reg_read(ADDR_STATUS, state_after);
