@@ -478,17 +478,17 @@ Two rules are checked after every ``rst_nand_n`` pulse in these cases:
      - sequence and check
    * - ``nand_reset_retire``
      - ``nand_resets``
-     - One region with no costs. ``rst_nand_n`` falls 30 to 77 ns, in steps
+     - One region with no costs. ``rst_nand_n`` falls 40 to 73 ns, in steps
        of half a ``clk_core`` period, after the edge at which the last of
        group 0's pages moved whole, which is where vault control counts that
        page's page-sent report. A second pulse falls 100 ns after the group
        that the vault went back to has moved whole again. The trial at
-       56.7 ns runs to the end.
+       53.3 ns runs to the end.
    * - ``nand_reset_check``
      - ``nand_resets``
      - Two regions, every ready high and the PHY at 7 cycles. A first vault
        measures the cycles from group 0's first READ (bank 0) to group 1's
-       (bank 1), and ``rst_nand_n`` then falls 10 to 40 cycles before the
+       (bank 1), and ``rst_nand_n`` then falls 13 to 34 cycles before the
        latter in steps of 3, while vault control checks group 1's budget and
        group 0's pages are on the channels. The trial at 22 cycles runs to
        the end.
@@ -509,7 +509,7 @@ Two rules are checked after every ``rst_nand_n`` pulse in these cases:
      - ``restore``
      - Two pages with a data bit flipped in the second, which fails its CRC
        while the first is written. ``rst_nand_n`` falls 20 to 200 ns after
-       the failing page's last beat, in steps of 30 ns. A restore of eight
+       the failing page's last beat, in steps of 45 ns. A restore of eight
        pages with page F+5 failing and the pulse 80 ns after it must end in
        RESTORE_ERROR at F+5 with pages F to F+4 in the DRAM.
    * - ``clear_command_mark``

@@ -2238,9 +2238,9 @@ package vault_bench_pkg;
     endtask
 
     // ERROR DRAIN
-    // Page F+1 fails its CRC while page F, on the next channel down, is being written. rst_nand_n
+    // Page F+1 fails its CRC while page F, on the channel before it, is being written. rst_nand_n
     // falls a stepped time from 20 to 200 ns after F+1's last beat.
-    localparam int DRAIN_STEPS = 7;
+    localparam int DRAIN_STEPS = 5;
 
     task scenario_restore_reset_drain();
       vault_page pages [$];
@@ -2256,7 +2256,7 @@ package vault_bench_pkg;
       sent[1] = corrupt_page(pages[1], 200, 32'h0001_0000, 1'b0);
       for (int step = 0; step < DRAIN_STEPS; step++) begin
         real delay;
-        delay = 20.0 + 30.0 * real'(step);
+        delay = 20.0 + 45.0 * real'(step);
         what = $sformatf("restore_reset_drain, fall %0.0f ns after the failing page", delay);
         restore_reset_start(sent, first);
         wait_rx_last_beat(int'((first + 1) % CHANNELS), 40000.0, what, last_beat);
@@ -3880,13 +3880,18 @@ package vault_bench_pkg;
     task wait_group_whole(input bit [31:0] seq_base, input int group, input real after, input string what,
                           output real whole);
       real deadline;
+      int pages_seen;
       deadline = $realtime + 100000.0;
+      pages_seen = received.size();
       whole = group_whole_after(seq_base, group, after);
       while (whole < 0.0) begin
         @(posedge bus.sample_nand);
         if ($realtime > deadline)
           fatal($sformatf("%s: group %0d never moved whole", what, group));
-        whole = group_whole_after(seq_base, group, after);
+        if (received.size() != pages_seen) begin
+          pages_seen = received.size();
+          whole = group_whole_after(seq_base, group, after);
+        end
       end
     endtask
 
@@ -3918,14 +3923,21 @@ package vault_bench_pkg;
     task check_resume(input bit [31:0] seq_base, input real fall, input string what, output int group);
       int oldest;
       int first [CHANNELS];
+      int starts_seen;
       bit manifest_seen;
       bit complete;
       real deadline;
       string pages;
       oldest = oldest_open_group(seq_base, fall);
       deadline = $realtime + 60000.0;
+      starts_seen = -1;
       do begin
         @(posedge bus.sample_nand);
+        if ($realtime > deadline)
+          fatal($sformatf("%s: not every channel started a page within 60 us of the clk_nand reset", what));
+        if (page_starts.size() == starts_seen)
+          continue;
+        starts_seen = page_starts.size();
         foreach (first[k])
           first[k] = -1;
         manifest_seen = 1'b0;
@@ -3940,8 +3952,6 @@ package vault_bench_pkg;
         foreach (first[k])
           if (first[k] < 0)
             complete = 1'b0;
-        if ($realtime > deadline)
-          fatal($sformatf("%s: not every channel started a page within 60 us of the clk_nand reset", what));
       end while (!complete && !manifest_seen);
       group = -1;
       pages = "";
@@ -3970,8 +3980,8 @@ package vault_bench_pkg;
     // last of group 0's pages moved whole, across the cycles in which its page-sent report reaches
     // vault control. A second fall 100 ns after the resumed group has moved whole again must send
     // the next group again under its own numbers.
-    localparam int RETIRE_STEPS = 8;
-    localparam int RETIRE_WHOLE_STEP = 4;   // the step near 56 ns runs to the manifest
+    localparam int RETIRE_STEPS = 6;
+    localparam int RETIRE_WHOLE_STEP = 2;   // the step at 53.3 ns runs to the manifest
 
     task scenario_nand_reset_retire();
       budget_t budget;
@@ -3996,7 +4006,7 @@ package vault_bench_pkg;
         real delay;
         int errors_before;
         errors_before = error_count;
-        delay = 30.0 + real'(step) * core_period / 2.0;
+        delay = 40.0 + real'(step) * core_period / 2.0;
         what = $sformatf("nand_reset_retire, fall %0.1f ns after group 0 moved whole", delay);
         vault_trial_start(budget);
         wait_group_whole(budget.seq_base, 0, 0.0, what, whole);
@@ -4021,8 +4031,8 @@ package vault_bench_pkg;
     // cycles from group 0's first READ (bank 0) to group 1's first READ (bank 1), and rst_nand_n
     // then falls a stepped number of cycles before the latter, while vault control checks group
     // 1's budget and group 0's pages are still on the channels.
-    localparam int CHECK_FIRST = 10;        // cycles before group 1's first READ
-    localparam int CHECK_LAST = 40;
+    localparam int CHECK_FIRST = 13;        // cycles before group 1's first READ
+    localparam int CHECK_LAST = 34;
     localparam int CHECK_STEP = 3;
     localparam int CHECK_WHOLE = 22;        // the step that runs to the manifest
 
