@@ -18,7 +18,9 @@ show: shift and the clock controllers' own pins (inside the block, and at
 the ports in the test-mode bench, which sign-off runs as an extra bench),
 unknown values on the control outputs after reset, and the scan chains
 with the SRAMs kept idle in shift. Two DRAM spacings that no run reaches
-are proved on the sequencer instead (DRAM spacings by proof).
+are proved on the sequencer instead (DRAM spacings by proof). The crossing
+bench runs the main bench's runs with watchers on the nets where a reset of
+one domain reaches the clk_core logic (Other benches).
 
 Testbench
 =========
@@ -158,6 +160,9 @@ What is checked
   their check bits XOR 0x03, no write of a page that must not be written,
   every line of every accepted page written, the end state, the cause and
   RESTORE_PAGE.
+- Resets against the block's own events: the pages that each channel starts
+  after a ``rst_nand_n`` pulse in a vault, and the pages in the DRAM against
+  RESTORE_PAGE after one in a restore (Resets against internal events).
 - Streams and bus: valid, data and last held until the beat moves; AXI
   responses held until taken; ready and valid low while the domain behind a
   port is in reset, and no handshake before the third edge after its reset
@@ -216,7 +221,8 @@ Runs
        ``restore_held_pages`` (three pages held whole behind a withheld
        one keep ``ch_rx_ready`` low, and are then written to one bank in
        three rows) and ``restore_rewind_carry`` (a ``rst_nand_n`` rewind
-       across the low half's carry), and the scenario ``restore_wrap``.
+       across the low half's carry), the scenario ``restore_wrap``, and the
+       cases ``restore_reset_accept`` and ``restore_reset_drain``.
      - R3, R13, C2, C5
    * - ``ecc``
      - One bit flipped in 72 words (every bit position), two bits in six words
@@ -230,14 +236,17 @@ Runs
        kept and the clear completes. CLEAR during a vault is dropped.
        ``power_fail`` during a clear stops it and starts the vault. CLEAR and
        RESTORE together start the clear only. Then the scenarios
-       ``clear_mark_collision`` and ``clear_abort``.
+       ``clear_mark_collision`` and ``clear_abort``, and the case
+       ``clear_command_mark``.
      - C3, M2
    * - ``stalls``
-     - Random ready on three channels, one channel at 50%, ready held low for
-       25 us on one channel and for 6 us on all. The PHY returns read data in
-       bursts, so the lines that queue behind each slow READ come back to
-       back. The pages are then restored from sources with gaps. Then
-       clk_core captures from reset (Test mode in the main bench).
+     - Two vaults of four regions from directory words 508 and 425, each
+       held to the throughput goal. Random ready on three channels, one
+       channel at 50%, ready held low for 25 us on one channel and for 6 us
+       on all. The PHY returns read data in bursts, so the lines that queue
+       behind each slow READ come back to back. The pages are then restored
+       from sources with gaps. Then clk_core captures from reset (Test mode
+       in the main bench).
      -
    * - ``regs``
      - Reset values, every RW register in each order of AW and W, unlisted
@@ -263,15 +272,18 @@ Runs
        ``clk_core``. STATUS during a long ``rst_core_n`` and a CLEAR written
        then (dropped). ``rst_ctl_n`` during a vault (the vault goes on with
        its configuration), ``rst_core_n`` during a vault (abandoned, then a
-       full vault), all three during a vault. Then test mode entered and
+       full vault), all three during a vault. The core status values in the
+       first read after ``rst_ctl_n``, ``rst_core_n`` across a mark's write
+       and ``rst_ctl_n`` across the start edge. Then test mode entered and
        left under the resets, with AXI accesses on ``clk_shift`` (Test mode
        in the main bench).
      - R6
    * - ``nand_resets``
-     - The scenarios ``nand_reset_budget`` and ``nand_reset_manifest``.
-       Then eight ``rst_nand_n`` pulses during one vault, each timed from a
-       beat on channel 0 and stepped by 1.25 ns across a ``clk_nand``
-       period. Every page must still arrive, sent again with its own
+     - The scenarios ``nand_reset_budget`` and ``nand_reset_manifest``, and
+       the cases ``nand_reset_retire``, ``nand_reset_check`` and
+       ``nand_reset_take``. Then eight ``rst_nand_n`` pulses during one
+       vault, each timed from a beat on channel 0 and stepped by 1.25 ns
+       across a ``clk_nand`` period. Every page must still arrive, sent again with its own
        sequence number. The flash copy, repeats included, is then restored,
        with one more ``rst_nand_n`` pulse in the middle, and the case
        ``restore_reset_on_write`` (sixteen pulses stepped across the DFI
@@ -307,9 +319,9 @@ Two timings matter at the ports:
   first read comes four edges later. The marks scenarios place their marks
   against this edge, and check both sides of each boundary.
 - The delay from the CLEAR write to the first sweep write is not specified.
-  The clear scenarios therefore sweep the mark over eight consecutive
-  ``clk_core`` cycles after the write, and sort each outcome as mark
-  erased with the clear, clear stopped, or mark kept. Over the sweep the
+  The clear scenarios therefore sweep the mark over eight or nine
+  consecutive ``clk_core`` cycles from the write, and sort each outcome as
+  mark erased with the clear, clear stopped, or mark kept. Over the sweep the
   outcomes must come in that order, the first step must be the first kind,
   the last step the last kind, and some step must stop the clear. A change
   of the crossing latency that moves the window out of the sweep fails the
@@ -386,9 +398,10 @@ Two timings matter at the ports:
      - ``clear``
      - pipeline 4
      - CLEAR with marks on RAM 1 word 0 and, a cycle later, RAM 0 word 1,
-       one to eight cycles after the write. The second mark must survive
-       every clear that had started before its write, and where the sweep
-       had not passed word 1, CLEAR_ABORTED must be 1.
+       zero to eight cycles after the write, so that both marks of the
+       first step are written before the clear is taken. The second mark
+       must survive every clear that had started before its write, and
+       where the sweep had not passed word 1, CLEAR_ABORTED must be 1.
      - C3
    * - ``nand_reset_budget``
      - ``nand_resets``
@@ -433,6 +446,105 @@ Each scenario was seen to fail on a copy of the RTL in which the rule that
 its case rejects was put back. For pipeline 6 the copy had a filter two
 edges short, which puts the walker's first read two edges early against the
 specified filter edge. The copies are not kept in the repository.
+
+Resets against internal events
+------------------------------
+
+Some rules of the interface specification concern a reset that meets an
+event inside the block, such as a page-sent report, a budget check or the
+decision to accept a restored page. The ports show such an event only by
+its effect, so each case takes its place from a port event that comes a
+fixed number of cycles before or after it, and sweeps the reset across a
+window of cycles around that place. Most trials end as soon as the pages
+after the reset have been judged, with a ``rst_core_n`` pulse that keeps the
+directory, and the trials named below run to the end and are checked in
+full.
+
+Two rules are checked after every ``rst_nand_n`` pulse in these cases:
+
+- In a vault, the first page that each channel starts once the pin has
+  risen must belong to one group, no later than the oldest group of which a
+  page had not moved whole when the pin fell. Every page header must carry
+  the region and ``page_in_region`` of its sequence number.
+- In a restore, 20 cycles after the pulse, every page before RESTORE_PAGE
+  must be in the DRAM whole, also when the restore has stopped on an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - case
+     - run
+     - sequence and check
+   * - ``nand_reset_retire``
+     - ``nand_resets``
+     - One region with no costs. ``rst_nand_n`` falls 40 to 73 ns, in steps
+       of half a ``clk_core`` period, after the edge at which the last of
+       group 0's pages moved whole, which is where vault control counts that
+       page's page-sent report. A second pulse falls 100 ns after the group
+       that the vault went back to has moved whole again. The trial at
+       53.3 ns runs to the end.
+   * - ``nand_reset_check``
+     - ``nand_resets``
+     - Two regions, every ready high and the PHY at 7 cycles. A first vault
+       measures the cycles from group 0's first READ (bank 0) to group 1's
+       (bank 1), and ``rst_nand_n`` then falls 13 to 34 cycles before the
+       latter in steps of 3, while vault control checks group 1's budget and
+       group 0's pages are on the channels. The trial at 22 cycles runs to
+       the end.
+   * - ``nand_reset_take``
+     - ``nand_resets``
+     - Two regions, the first in RAM 0 word 3. ``rst_nand_n`` falls in the
+       middle of each of the 16 cycles after the start edge, while the
+       walker queues the first region and vault control takes it. The first
+       pages must be the first region's.
+   * - ``restore_reset_accept``
+     - ``restore``
+     - Two pages on two channels. A restore without a reset brackets the
+       edge at which RESTORE_PAGE moves on from page F by two reads, and
+       ``rst_nand_n`` then falls in the middle of each cycle from one before
+       that bracket to one after it, counted from F's last beat. A trial in
+       the middle of the bracket runs to the end.
+   * - ``restore_reset_drain``
+     - ``restore``
+     - Two pages with a data bit flipped in the second, which fails its CRC
+       while the first is written. ``rst_nand_n`` falls 20 to 200 ns after
+       the failing page's last beat, in steps of 45 ns. A restore of eight
+       pages with page F+5 failing and the pulse 80 ns after it must end in
+       RESTORE_ERROR at F+5 with pages F to F+4 in the DRAM.
+   * - ``clear_command_mark``
+     - ``clear``
+     - RAM 0 word 100 marked at each edge from X-6 to X+2, where X is the
+       ``clk_ctl`` edge at which the CLEAR write takes effect. STATUS is read
+       at X+2 and returns the state registered at X+1, so CLEARING there
+       puts the edge at which the clear is taken at X+1. A mark whose write
+       is registered on port 0 before that edge must be erased, and one at
+       or after it must stop the clear and be kept. Over the sweep the
+       outcome must go from erased to stopped once.
+   * - core status values
+     - ``resets``
+     - STATUS, ENERGY_LEFT, PAGES_WRITTEN, FIRST_SEQ, LAST_SEQ and
+       RESTORE_PAGE after a vault, each read in the first cycle after its
+       own ``rst_ctl_n`` pulse (taken at the fourth ``clk_ctl`` edge after
+       the pin rises), must read as before the pulse.
+   * - mark write
+     - ``resets``
+     - Region A of RAM 0 word 6 set, then region B of the same word marked
+       with ``rst_core_n`` falling in the middle of each of the six cycles
+       from B's registration edge. A probe must find A first.
+   * - start edge
+     - ``resets``
+     - An empty directory, and ``rst_ctl_n`` falling in the middle of each
+       cycle from three before the start edge to one after it. Either no
+       vault starts, or its manifest, FIRST_SEQ and ENERGY_LEFT follow the
+       SEQ_BASE and ENERGY written before the pulse.
+   * - first region late in the scan
+     - ``stalls``
+     - Four regions 37 apart from bit 3 of directory word 508, and then of
+       word 425, every ready high and the PHY at 12 cycles, so that the
+       walker reaches the first region near the DRAM's first refresh. The
+       rate is measured as the workload's and held to the same goal.
+
 
 DRAM model
 ==========
@@ -881,9 +993,38 @@ the build folder) and must report the ct.1_b pair on the ``SET_B`` contact
 of ``u_sequencer.gap_write[1]``. Without that copy the test fails as not
 run. Both databases are taken as they stand, so no stage runs.
 
-The three benches are run by the four-state simulator through the make include
-in ``tools/``, with the kit's cell and SRAM models, and exit with an error on
-a failure. Each was seen to fail on a bad input: a controller that counts
+``tb/vault_crossing_tb.sv`` holds the main bench as an instance and takes
+its run names. It watches the nets where a reset of another domain reaches
+the clk_core logic: ``channel_reset`` and the core half of each channel
+port (``tx_ready``, ``tx_free_count``, ``tx_sent_count``, ``rx_valid``, and
+``rx_word`` and ``rx_last`` while ``rx_valid`` is high), the configuration
+and commands from the register file, and port 0 of the directory RAMs
+(``ram_write_enable``, ``ram_write_address``, ``ram_write_data``). Each
+of them may change only at a ``clk_core`` edge, the nets into the clk_core
+logic while that domain runs, and port 0 at all times, since the RAMs have
+no reset. A change between edges fails the run.
+
+A zero-delay simulation gives every flop such a change at the next edge,
+where a real flop near its setup time can take it one edge later than the
+rest. The bench forces that split for one edge when it sees the change, and
+the main bench's checks then judge the outcome at the ports:
+
+- ARM keeps its old value for the flops that start a vault, while the
+  configuration already reads cleared (``rst_ctl_n`` at the start edge).
+- The directory RAMs take the old enable and address of a write that
+  ``rst_core_n`` cut, with the new data.
+- The group counts in vault control, which ``rewind_load`` loads, take a
+  channel reset one edge after ``step`` and ``state`` do. This is the one
+  net inside a unit that the bench names.
+
+The bench reaches inside the design, so it runs on the RTL alone and is not
+part of the design's bench that sign-off runs. In Verilator a released net
+keeps the forced value until its driver changes, so the splits last longer
+there than in the four-state simulator.
+
+The three benches in ``tests/`` are run by the four-state simulator
+through the make include in ``tools/``, with the kit's cell and SRAM
+models, and exit with an error on a failure. Each was seen to fail on a bad input: a controller that counts
 three capture pulses, and a bench that never asserts ``rst_ctl_n``.
 
 The capture bench on the routed netlist (``tests/capture_netlist_tb.sv``,

@@ -1187,7 +1187,7 @@ package vault_bench_pkg;
       first = vault_model::region_of(1, 0, 0);
       target = vault_model::region_of(0, 1, 0);
       sentinel = vault_model::region_of(0, 8, 0);
-      for (int offset = 1; offset <= 8; offset++) begin
+      for (int offset = 0; offset <= 8; offset++) begin
         clear_directory(1'b0);
         actions.delete();
         for (int i = 0; i < offset; i++)
@@ -1214,6 +1214,131 @@ package vault_bench_pkg;
       end
       check_clear_sweep("clear_abort", classes);
       forget_directory(1'b1);
+    endtask
+
+    // MARK AGAINST THE CLEAR COMMAND
+    // Region r in RAM 0 word 100, which the sweep reaches long after it starts, is marked at a
+    // stepped edge around X, the clk_ctl edge at which the CLEAR write takes effect (ctl_bvalid
+    // rises). A mark's write is registered on port 0 three edges after the mark. STATUS is read at
+    // X+2, which returns the state registered at X+1, so CLEARING there fixes the edge at which
+    // the clk_core domain takes the clear at X+1. A later take leaves the edges from X+2 on open.
+    // A write before the take must be erased by the completed clear, and a write at or after it
+    // must stop the sweep and keep the bit.
+    localparam int COMMAND_MARK_FIRST = -5;  // mark edges from X
+    localparam int COMMAND_MARK_LAST = 1;
+
+    function string edge_name(int from_effect);
+      if (from_effect < 0)
+        return $sformatf("X-%0d", -from_effect);
+      return $sformatf("X+%0d", from_effect);
+    endfunction
+
+    task clear_command_trial(input int region, input int sentinel, input int delay, input bit [31:0] seq_base,
+                             output int from_effect, output bit clearing, output bit aborted, output int found);
+      mark_action_t actions [$];
+      real effect_edge;
+      real mark_edge;
+      longint effect_count;
+      bit [31:0] status;
+      bit [4:0] seen;
+      bit [1:0] response;
+      effect_edge = -1.0;
+      mark_edge = -1.0;
+      for (int i = 0; i < delay; i++)
+        actions.push_back('{ACTION_IDLE, 0});
+      actions.push_back('{ACTION_MARK, region});
+      @(posedge bus.sample_ctl);
+      #0.5;
+      write_order = 0;
+      fork
+        begin
+          foreach (actions[i])
+            mark_queue.push_back(actions[i]);
+          @(posedge bus.sample_ctl);
+          #0.5;
+          reg_write(ADDR_CONTROL, CONTROL_CLEAR);
+        end
+        begin
+          while (bus.ctl_bvalid !== 1'b1)
+            @(posedge bus.sample_ctl);
+          effect_edge = bus.last_core_edge;
+          effect_count = bus.ctl_cycle;
+        end
+        begin
+          // taken at the clk_ctl edge after the one at which the write takes effect
+          ctl_cycles(3);
+          #0.5;
+          axi_read(ADDR_STATUS, status, response);
+        end
+        begin
+          while (mark_edge < 0.0) begin
+            @(posedge bus.clk_core);
+            if (bus.mark_valid === 1'b1 && bus.mark_region === 16'(region))
+              mark_edge = $realtime;
+          end
+        end
+      join
+      write_order = -1;
+      if (read_accept_edge != effect_count + 1)
+        fatal($sformatf("clear_command_mark: STATUS read taken %0d clk_ctl edges after the CLEAR write took effect, not 1",
+                        read_accept_edge - effect_count));
+      clearing = status[3:0] == 4'd1;
+      from_effect = int'((mark_edge - effect_edge) / core_period);
+      wait_irq(IRQ_CLEAR_DONE, 40000.0, seen);
+      reg_read(ADDR_STATUS, status);
+      aborted = status[4];
+      drain_marks();
+      queue_mark(sentinel);
+      drain_marks();
+      probe_directory(seq_base, found);
+    endtask
+
+    task scenario_clear_command_mark(input bit [31:0] seq_base);
+      int region;
+      int sentinel;
+      int from_effect;
+      int found;
+      int covered [int];
+      int stops [$];
+      bit clearing;
+      bit aborted;
+      scenario("clear_command_mark");
+      write_budget(ample_budget(seq_base));
+      region = vault_model::region_of(0, 100, 7);
+      sentinel = vault_model::region_of(0, 101, 0);
+      clear_directory(1'b0);
+      for (int delay = 0; delay <= 8; delay++) begin
+        int write_edge;
+        string what;
+        clear_command_trial(region, sentinel, delay, seq_base, from_effect, clearing, aborted, found);
+        write_edge = from_effect + 3;
+        what = $sformatf("mark registered at %s, its write on port 0 at %s, STATUS at X+2 state %s", edge_name(from_effect),
+                         edge_name(write_edge), clearing ? "CLEARING" : "IDLE");
+        bench_note($sformatf("clear_command_mark: %s: stopped %0d, first region %0h", what, aborted, found));
+        covered[from_effect] = 1;
+        stops.push_back(aborted);
+        if (aborted && found != region || !aborted && found != sentinel)
+          bench_fail($sformatf("clear_command_mark, %s: CLEAR_ABORTED %0d with region %04h first, neither the mark erased nor kept",
+                               what, aborted, found));
+        else if (write_edge <= 0 && aborted)
+          bench_fail($sformatf("clear_command_mark, %s: the clear stopped, though the write came before the clear was taken",
+                               what));
+        else if (write_edge >= 1 && clearing && !aborted)
+          bench_fail($sformatf("clear_command_mark, %s: the clear completed and erased the mark, though the write came at or after the edge at which the clear was taken, on a word not yet cleared (such a mark must stop the sweep)",
+                               what));
+        else if (write_edge == 1 && !clearing && aborted)
+          bench_fail($sformatf("clear_command_mark, %s: the clear stopped, though it was taken after the write", what));
+      end
+      for (int offset = COMMAND_MARK_FIRST; offset <= COMMAND_MARK_LAST; offset++)
+        if (!covered.exists(offset))
+          bench_fail($sformatf("clear_command_mark: no trial with the mark at %s", edge_name(offset)));
+      foreach (stops[i])
+        if (i > 0 && stops[i] < stops[i - 1])
+          bench_fail("clear_command_mark: a later mark was erased after an earlier one had stopped the clear");
+      if (stops[0] || !stops[stops.size() - 1])
+        bench_fail("clear_command_mark: the marks do not span the edge at which the clear is taken");
+      forget_directory(1'b1);
+      clear_directory(1'b0);
     endtask
 
     // MODEL CASES: THE END OF A VAULT
@@ -1282,6 +1407,7 @@ package vault_bench_pkg;
       int pages;
       int channel;
       bit reset_done;
+      real deadline;
       bit [15:0] region;
       scenario("nand_reset_budget");
       region = 16'h5A5A;
@@ -1297,7 +1423,10 @@ package vault_bench_pkg;
       floor = {8'd0, budget.reserve} + {8'd0, budget.program_cost};
       start_vault(budget, 1'b0);
       reset_done = 1'b0;
+      deadline = $realtime + 200000.0;
       do begin
+        if ($realtime > deadline)
+          fatal("nand_reset_budget: no VAULT_DONE within 200 us of the start (a vault goes on after a clk_nand reset and closes)");
         reg_read(ADDR_STATUS, state_before);
         reg_read(ADDR_ENERGY_LEFT, energy_left);
         reg_read(ADDR_STATUS, state_after);
@@ -1900,6 +2029,8 @@ package vault_bench_pkg;
       scenario_restore_held_pages();
       scenario_restore_rewind_carry();
       scenario_restore_wrap();
+      scenario_restore_reset_accept();
+      scenario_restore_reset_drain();
     endtask
 
     // HELD PAGES IN ONE BANK
@@ -2006,6 +2137,144 @@ package vault_bench_pkg;
         bench_fail($sformatf("%0d source rewinds for %0d clk_nand resets during the restore writes",
                              rx_rewinds - rewinds_before, RESET_ON_WRITE_STEPS));
       finish_restore(pages, 0, 32'h0003_1008, 300000.0, 1'b1);
+    endtask
+
+    // CLK_NAND RESET AS A PAGE IS JUDGED
+    // Each trial restores two pages and ends with both resets, which also clear the sources. The
+    // reset clears every page being received, held or written, so once it has ended every page
+    // before RESTORE_PAGE must be in the DRAM whole, and a restore that has stopped on an error
+    // must have written every page before the failing one.
+    task wait_rx_last_beat(input int channel, input real timeout_ns, input string what, output real edge_time);
+      real deadline;
+      deadline = $realtime + timeout_ns;
+      do begin
+        @(posedge bus.clk_nand);
+        if ($realtime > deadline)
+          fatal($sformatf("%s: no last beat on ch_rx %0d", what, channel));
+      end while (!(bus.ch_rx_valid[channel] === 1'b1 && bus.ch_rx_ready[channel] === 1'b1
+                   && bus.ch_rx_last[channel] === 1'b1));
+      edge_time = $realtime;
+    endtask
+
+    task check_restore_rewind(input vault_page pages [$], input bit [31:0] first, input string what);
+      bit [31:0] status;
+      bit [31:0] page_number;
+      core_cycles(20);
+      reg_read(ADDR_STATUS, status);
+      reg_read(ADDR_RESTORE_PAGE, page_number);
+      if (status[3:0] != STATE_RESTORING && status[3:0] != STATE_RESTORE_ERROR && status[3:0] != STATE_RESTORE_DONE)
+        bench_fail($sformatf("%s: state %0d after the clk_nand reset", what, status[3:0]));
+      for (int i = 0; i < pages.size() && first + 32'(i) != page_number; i++)
+        if (!page_fully_written(pages[i].region(), pages[i].page_index()))
+          bench_fail($sformatf("%s: RESTORE_PAGE %08h in state %0d after the clk_nand reset while page %08h is not in the DRAM whole (a reset sends the expected page back to the oldest page being written)",
+                               what, page_number, status[3:0], pages[i].seq()));
+    endtask
+
+    // ACCEPT
+    // A trial without a reset finds the last beat of page F and the clk_ctl edges between which
+    // RESTORE_PAGE moves on to F+1. rst_nand_n then falls in the middle of each cycle from one
+    // before that window to one after it.
+    task restore_reset_start(input vault_page pages [$], input bit [31:0] first);
+      flush_channels();
+      reg_write(ADDR_IRQ_STATUS, {27'd0, IRQ_BITS});
+      start_restore(first, pages.size(), 32'd0);
+      queue_restore_pages(pages);
+    endtask
+
+    task scenario_restore_reset_accept();
+      vault_page pages [$];
+      bit [31:0] first;
+      bit [31:0] page_number;
+      longint origin_count;
+      real origin;
+      real last_beat;
+      real before_edge;
+      real after_edge;
+      real fall;
+      int window_first;
+      int window_last;
+      string what;
+      scenario("restore_reset_accept");
+      first = 32'h0005_0002;
+      build_restore_pages(16'h4C10, first, 2, 64'h31, pages);
+
+      // window
+      restore_reset_start(pages, first);
+      @(posedge bus.sample_ctl);
+      origin_count = bus.ctl_cycle;
+      origin = bus.last_core_edge;
+      wait_rx_last_beat(int'(first % CHANNELS), 40000.0, "restore_reset_accept", last_beat);
+      before_edge = last_beat;
+      page_number = first;
+      while (page_number == first) begin
+        reg_read(ADDR_RESTORE_PAGE, page_number);
+        if (page_number == first)
+          before_edge = origin + 2.0 * real'(read_accept_edge - origin_count) * core_period;
+        if ($realtime > last_beat + 20000.0)
+          fatal("restore_reset_accept: RESTORE_PAGE never moved on");
+      end
+      after_edge = origin + 2.0 * real'(read_accept_edge - origin_count) * core_period;
+      window_first = int'($floor((before_edge - last_beat) / core_period)) - 1;
+      window_last = int'($ceil((after_edge - last_beat) / core_period)) + 1;
+      bench_note($sformatf("restore_reset_accept: RESTORE_PAGE moves on between %0.1f and %0.1f ns after the last beat",
+                           before_edge - last_beat, after_edge - last_beat));
+
+      // sweep
+      for (int cycle = window_first; cycle <= window_last; cycle++) begin
+        what = $sformatf("restore_reset_accept, fall %0.1f cycles after the last beat", real'(cycle) + 0.5);
+        restore_reset_start(pages, first);
+        wait_rx_last_beat(int'(first % CHANNELS), 40000.0, what, last_beat);
+        nand_reset_at(last_beat + (real'(cycle) + 0.5) * core_period, fall);
+        check_restore_rewind(pages, first, what);
+      end
+
+      // the fall in the middle of the window, then to the end
+      restore_reset_start(pages, first);
+      wait_rx_last_beat(int'(first % CHANNELS), 40000.0, "restore_reset_accept", last_beat);
+      nand_reset_at(last_beat + (real'(window_first + window_last) / 2.0 + 0.5) * core_period, fall);
+      check_restore_rewind(pages, first, "restore_reset_accept, to the end");
+      finish_restore(pages, 0, first + 32'd2, 200000.0, 1'b1);
+      flush_channels();
+    endtask
+
+    // ERROR DRAIN
+    // Page F+1 fails its CRC while page F, on the channel before it, is being written. rst_nand_n
+    // falls a stepped time from 20 to 200 ns after F+1's last beat.
+    localparam int DRAIN_STEPS = 5;
+
+    task scenario_restore_reset_drain();
+      vault_page pages [$];
+      vault_page sent [$];
+      bit [31:0] first;
+      real last_beat;
+      real fall;
+      string what;
+      scenario("restore_reset_drain");
+      first = 32'h0005_1003;
+      build_restore_pages(16'h4C30, first, 2, 64'h33, pages);
+      sent = pages;
+      sent[1] = corrupt_page(pages[1], 200, 32'h0001_0000, 1'b0);
+      for (int step = 0; step < DRAIN_STEPS; step++) begin
+        real delay;
+        delay = 20.0 + 45.0 * real'(step);
+        what = $sformatf("restore_reset_drain, fall %0.0f ns after the failing page", delay);
+        restore_reset_start(sent, first);
+        wait_rx_last_beat(int'((first + 1) % CHANNELS), 40000.0, what, last_beat);
+        nand_reset_at(last_beat + delay, fall);
+        check_restore_rewind(pages, first, what);
+      end
+
+      // eight pages with F+5 failing, the fall 80 ns after its last beat
+      build_restore_pages(16'h4C40, first, 8, 64'h34, pages);
+      sent = pages;
+      sent[5] = corrupt_page(pages[5], 300, 32'h0000_0040, 1'b0);
+      restore_reset_start(sent, first);
+      wait_rx_last_beat(int'((first + 5) % CHANNELS), 40000.0, "restore_reset_drain", last_beat);
+      wait_rx_last_beat(int'((first + 5) % CHANNELS), 40000.0, "restore_reset_drain", last_beat);
+      nand_reset_at(last_beat + 80.0, fall);
+      check_restore_rewind(pages, first, "restore_reset_drain, eight pages");
+      finish_restore(pages[0:4], CAUSE_CRC, first + 32'd5, 200000.0, 1'b1);
+      flush_channels();
     endtask
 
     // ECC
@@ -2158,6 +2427,41 @@ package vault_bench_pkg;
 
       scenario_clear_mark_collision(32'h0000_0500);
       scenario_clear_abort(32'h0000_0500);
+      scenario_clear_command_mark(32'h0000_0500);
+    endtask
+
+    // STREAM RATE WITH THE FIRST REGION LATE IN THE SCAN
+    // Four regions 37 apart from bit 3 of a directory word, every ready high and the PHY at its
+    // longest latency, so that the walker reaches the first region about when the DRAM's first
+    // refresh falls due. The rate is measured as the workload's figure.
+    localparam int RATE_WORDS [2] = '{508, 425};
+
+    task stream_rate_vault(input int word, input bit [31:0] seq_base);
+      int dumped [$];
+      int none [$];
+      int first;
+      real rate;
+      real goal;
+      clear_directory(1'b0);
+      first = 32 * word + 3;
+      for (int i = 0; i < 4; i++)
+        queue_mark(first + 37 * i);
+      drain_marks();
+      read_latency_min = 12;
+      read_latency_max = 12;
+      run_vault(ample_budget(seq_base), 400000.0, 1'b0, none, none, dumped);
+      read_latency_min = 2;
+      if (data_pages_seen < 16 * CHANNELS || last_data_time <= first_data_time) begin
+        bench_fail($sformatf("%0d data pages with the first region in directory word %0d, 64 expected", data_pages_seen,
+                             word));
+        return;
+      end
+      rate = 1000.0 * real'(data_pages_seen) * real'(PAGE_DATA_BYTES) / (last_data_time - first_data_time) / CHANNELS;
+      goal = vault_model::stream_goal_mbps(nand_period);
+      bench_note($sformatf("first region in directory word %0d: %0.2f MB/s per channel", word, rate));
+      if (rate < goal)
+        bench_fail($sformatf("%0.2f MB/s per channel with the first dirty region in directory word %0d, below %0.1f (the stream rate with every ch_tx_ready high)",
+                             rate, word, goal));
     endtask
 
     // STALLS
@@ -2167,6 +2471,11 @@ package vault_bench_pkg;
       int none [$];
       budget_t budget;
       bench_start(1'b1);
+      foreach (RATE_WORDS[i])
+        stream_rate_vault(RATE_WORDS[i], 32'h0000_0A00 + 32'h100 * i);
+      clear_directory(1'b0);
+
+      // RANDOM READY
       queue_mark(16'h6543);
       drain_marks();
       ready_percent[0] = 70;
@@ -2695,6 +3004,138 @@ package vault_bench_pkg;
       flush_channels();
     endtask
 
+    // CORE STATUS IN THE FIRST READ AFTER A CLK_CTL RESET
+    // rst_ctl_n keeps the clk_core logic, so each core status value must read as before the reset
+    // in the read whose address is taken at the fourth clk_ctl edge after the pin rises, the first
+    // edge that can take it.
+    task core_status_first_read();
+      bit [11:0] addresses [6];
+      bit [31:0] earlier;
+      bit [31:0] value;
+      bit [1:0] response;
+      longint release_edge;
+      addresses = '{ADDR_STATUS, ADDR_ENERGY_LEFT, ADDR_PAGES_WRITTEN, ADDR_FIRST_SEQ, ADDR_LAST_SEQ,
+                    ADDR_RESTORE_PAGE};
+      foreach (addresses[i]) begin
+        reg_read(addresses[i], earlier);
+        @(posedge bus.sample_ctl);
+        pulse_resets(1'b0, 1'b1, 1'b0, 8);
+        release_edge = bus.ctl_cycle;
+        axi_read(addresses[i], value, response);
+        if (read_accept_edge != release_edge + 4)
+          bench_fail($sformatf("read of %03h taken %0d clk_ctl edges after rst_ctl_n rose, not at the fourth",
+                               addresses[i], read_accept_edge - release_edge));
+        else if (response !== 2'b00 || value !== earlier)
+          bench_fail($sformatf("register %03h reads %08h (response %0d) in the first read after a clk_ctl reset and %08h before it (rst_ctl_n keeps the clk_core logic and its status values)",
+                               addresses[i], value, response, earlier));
+      end
+    endtask
+
+    // CORE RESET DURING A MARK'S WRITE
+    // Region A is set in RAM 0 word 6, and region B of the same word is marked with rst_core_n
+    // falling in the middle of each cycle from B's registration edge to five edges later, across
+    // its read-modify-write. The reset keeps the directory, so word 6 must still hold A, whatever
+    // becomes of B, and no other word may take its bits.
+    localparam int MARK_WRITE_CYCLES = 6;
+
+    task core_reset_on_mark_write();
+      int region_a;
+      int region_b;
+      int sentinel;
+      int found;
+      real mark_edge;
+      region_a = vault_model::region_of(0, 6, 1);
+      region_b = vault_model::region_of(0, 6, 9);
+      sentinel = vault_model::region_of(0, 9, 0);
+      clear_directory(1'b0);
+      queue_mark(sentinel);
+      drain_marks();
+      for (int cycle = 0; cycle < MARK_WRITE_CYCLES; cycle++) begin
+        mark_edge = -1.0;
+        queue_mark(region_a);
+        queue_idle(6);
+        queue_mark(region_b);
+        while (mark_edge < 0.0) begin
+          @(posedge bus.clk_core);
+          if (bus.mark_valid === 1'b1 && bus.mark_region === 16'(region_b))
+            mark_edge = $realtime;
+        end
+        #((real'(cycle) + 0.5) * core_period);
+        pulse_resets(1'b1, 1'b0, 1'b0, 8);
+        core_cycles(4);
+        probe_directory(32'h0000_0E00, found);
+        if (found != region_a)
+          bench_fail($sformatf("rst_core_n %0d.5 cycles after the mark of region %04h: the first dirty region is %04h, not %04h of the same word (a clk_core reset keeps the directory)",
+                               cycle, region_b, found, region_a));
+      end
+      forget_directory(1'b1);
+      clear_directory(1'b0);
+    endtask
+
+    // CLK_CTL RESET AT THE START EDGE
+    // An empty directory, so that a vault sends the manifest alone. rst_ctl_n falls in the middle
+    // of each cycle from three before the start edge to one after it. Either the vault starts whole
+    // with the configuration as written, or no vault starts.
+    task ctl_reset_on_start();
+      budget_t budget;
+      bit [31:0] status;
+      bit [31:0] value;
+      real start_edge;
+      real deadline;
+      vault_page expected;
+      clear_directory(1'b0);
+      for (int cycle = -3; cycle <= 0; cycle++) begin
+        string what;
+        what = $sformatf("rst_ctl_n %0.1f cycles from the start edge", real'(cycle) + 0.5);
+        budget.energy = 32'd5000 + 32'(cycle + 3);
+        budget.reserve = 32'd0;
+        budget.line_cost = 32'd1;
+        budget.program_cost = 32'd7;
+        budget.seq_base = 32'h00E8_0000 + 32'h10 * 32'(cycle + 3);
+        pulse_resets(1'b1, 1'b0, 1'b0, 8);
+        core_cycles(4);
+        write_budget(budget);
+        read_seq_base = budget.seq_base;
+        clear_sink_state();
+        bus.cke_seen_high = 1'b0;
+        reg_write(ADDR_CONTROL, CONTROL_ARM);
+        @(posedge bus.sample_core);
+        start_edge = bus.last_core_edge + real'(1 + START_EDGE) * core_period;
+        bus.power_fail_drive = 1'b1;
+        power_fail_time = $realtime;
+        #(start_edge + (real'(cycle) + 0.5) * core_period - $realtime);
+        pulse_resets(1'b0, 1'b1, 1'b0, 8);
+        core_cycles(20);
+        reg_read(ADDR_STATUS, status);
+        if (status[3:0] == STATE_IDLE) begin
+          core_cycles(200);
+          if (bus.cke_seen_high || received.size() != 0)
+            bench_fail($sformatf("%s: the DRAM woke or a page came out with the state IDLE", what));
+          reg_expect(ADDR_STATUS, 32'd0, 32'hF, {what, ": no vault started, state"});
+        end else begin
+          deadline = $realtime + 40000.0;
+          while (received.size() == 0) begin
+            @(posedge bus.sample_nand);
+            if ($realtime > deadline)
+              fatal($sformatf("%s: state %0d and no manifest within 40 us", what, status[3:0]));
+          end
+          wait_streams_quiet();
+          expected = vault_model::manifest_page(budget.seq_base, 32'd0, 1'b1);
+          if (received.size() != 1 || received[0].compare(expected) >= 0)
+            bench_fail($sformatf("%s: the vault sent %0d pages, the first %08h of kind %0d, not the manifest from SEQ_BASE %08h as written (a vault starts whole with its configuration or not at all)",
+                                 what, received.size(), received[0].seq(), received[0].kind(), budget.seq_base));
+          core_cycles(60);
+          reg_expect(ADDR_STATUS, {26'd0, 1'b1, 1'b0, 4'(STATE_VAULT_DONE)}, 32'h2F, {what, ": STATUS after the vault"});
+          reg_expect(ADDR_FIRST_SEQ, budget.seq_base, '1, {what, ": FIRST_SEQ"});
+          reg_expect(ADDR_ENERGY_LEFT, budget.energy - budget.program_cost, '1, {what, ": ENERGY_LEFT"});
+        end
+        bus.power_fail_drive = 1'b0;
+        reg_expect(ADDR_CONTROL, 32'd0, 32'h1, {what, ": CONTROL.ARM after the clk_ctl reset"});
+      end
+      pulse_resets(1'b1, 1'b0, 1'b0, 8);
+      core_cycles(4);
+    endtask
+
     task run_resets();
       bit [31:0] value;
       bit [31:0] status;
@@ -2816,6 +3257,7 @@ package vault_bench_pkg;
       check_vault(budget, power_fail_time + 14.0 * core_period, 1'b0, 1'b0, none, none, dumped);
       if (dumped.size() != 1 || dumped[0] != kept_region)
         bench_fail("vault after the resets did not dump exactly the mark taken on the third edge");
+      core_status_first_read();
       write_budget(budget);
 
       // CLK_CORE RESET DURING A VAULT ABANDONS IT
@@ -2855,6 +3297,10 @@ package vault_bench_pkg;
       write_budget(budget);
       budget.seq_base = 32'h0000_0D00;
       run_vault(budget, 300000.0, 1'b0, none, none, dumped);
+
+      // RESETS ACROSS THE DIRECTORY WRITE AND THE VAULT START
+      core_reset_on_mark_write();
+      ctl_reset_on_start();
 
       // TEST MODE ENTRY AND EXIT
       test_mode_entry_exit();
@@ -3364,6 +3810,331 @@ package vault_bench_pkg;
       reg_expect(ADDR_STATUS, 32'd0, 32'hFFF, "STATUS after test mode");
     endtask
 
+    // GROUPS SENT AGAIN AFTER A CLK_NAND RESET
+    // Each trial starts from a clk_core reset, which abandons the last trial's vault and keeps the
+    // directory, and lets the trial stop as soon as the pages after its resets have been judged.
+    task vault_trial_start(input budget_t budget);
+      pulse_resets(1'b1, 1'b0, 1'b0, 8);
+      bus.power_fail_drive = 1'b0;
+      pins_now();
+      core_cycles(4);
+      read_seq_base = budget.seq_base;
+      clear_sink_state();
+      reg_write(ADDR_IRQ_STATUS, {27'd0, IRQ_BITS});
+      reg_write(ADDR_CONTROL, CONTROL_ARM);
+      mark_queue.push_back('{ACTION_POWER_HIGH, 0});
+      drain_marks();
+    endtask
+
+    task vault_trial_abandon();
+      pulse_resets(1'b1, 1'b0, 1'b0, 8);
+      bus.power_fail_drive = 1'b0;
+      pins_now();
+      core_cycles(4);
+    endtask
+
+    task nand_reset_at(input real fall_time, output real fall);
+      if (fall_time > $realtime)
+        #(fall_time - $realtime);
+      fall = $realtime;
+      pulse_resets(1'b0, 1'b0, 1'b1, 8);
+    endtask
+
+    // Oldest group of the vault with a page that had not moved whole by the given time.
+    function int oldest_open_group(bit [31:0] seq_base, real fall);
+      bit whole [int];
+      int group;
+      foreach (received[i])
+        if (received_time[i] < fall && received[i].kind() == KIND_DATA)
+          whole[int'(received[i].seq() - seq_base)] = 1'b1;
+      group = 0;
+      while (whole.exists(4 * group) && whole.exists(4 * group + 1) && whole.exists(4 * group + 2)
+             && whole.exists(4 * group + 3))
+        group++;
+      return group;
+    endfunction
+
+    // Latest clk_nand edge at which a page of the group moved its last beat after the given time,
+    // or -1 while one of its pages has not.
+    function real group_whole_after(bit [31:0] seq_base, int group, real after);
+      real latest [GROUP_PAGES];
+      real result;
+      foreach (latest[slot])
+        latest[slot] = -1.0;
+      foreach (received[i]) begin
+        int offset;
+        offset = int'(received[i].seq() - seq_base);
+        if (received_time[i] > after && received[i].kind() == KIND_DATA && offset / GROUP_PAGES == group)
+          latest[offset % GROUP_PAGES] = received_time[i];
+      end
+      result = 0.0;
+      foreach (latest[slot]) begin
+        if (latest[slot] < 0.0)
+          return -1.0;
+        if (latest[slot] > result)
+          result = latest[slot];
+      end
+      return result;
+    endfunction
+
+    task wait_group_whole(input bit [31:0] seq_base, input int group, input real after, input string what,
+                          output real whole);
+      real deadline;
+      int pages_seen;
+      deadline = $realtime + 100000.0;
+      pages_seen = received.size();
+      whole = group_whole_after(seq_base, group, after);
+      while (whole < 0.0) begin
+        @(posedge bus.sample_nand);
+        if ($realtime > deadline)
+          fatal($sformatf("%s: group %0d never moved whole", what, group));
+        if (received.size() != pages_seen) begin
+          pages_seen = received.size();
+          whole = group_whole_after(seq_base, group, after);
+        end
+      end
+    endtask
+
+    // Every data page header must carry the region and page_in_region of its sequence number.
+    function void check_page_labels(bit [31:0] seq_base, int regions [$], string what);
+      foreach (page_starts[i]) begin
+        int offset;
+        bit [15:0] region;
+        if (page_starts[i].kind != KIND_DATA)
+          continue;
+        offset = int'(page_starts[i].seq - seq_base);
+        if (offset < 0 || offset >= PAGES_PER_REGION * regions.size()) begin
+          bench_fail($sformatf("%s: data page %08h beyond the %0d pages of the dirty regions", what, page_starts[i].seq,
+                               PAGES_PER_REGION * regions.size()));
+          continue;
+        end
+        region = 16'(regions[offset / PAGES_PER_REGION]);
+        if (page_starts[i].region != region || page_starts[i].page_index != 4'(offset % PAGES_PER_REGION))
+          bench_fail($sformatf("%s: page %08h carries region %04h page %0d, where that number is region %04h page %0d (every dirty region is dumped in ascending order, and a group sent again keeps its own numbers)",
+                               what, page_starts[i].seq, page_starts[i].region, page_starts[i].page_index, region,
+                               offset % PAGES_PER_REGION));
+      end
+    endfunction
+
+    // The first page that each channel starts once the pin has risen must belong to one group, no
+    // later than the oldest group that had not moved whole when it fell. A manifest counts as the
+    // group after the last data page. A beat that the sink took at its sample just before the fall
+    // is logged at the next edge, which the fall has cut, so pages are counted from the rise.
+    task check_resume(input bit [31:0] seq_base, input real fall, input string what, output int group);
+      int oldest;
+      int first [CHANNELS];
+      int starts_seen;
+      bit manifest_seen;
+      bit complete;
+      real deadline;
+      string pages;
+      oldest = oldest_open_group(seq_base, fall);
+      deadline = $realtime + 60000.0;
+      starts_seen = -1;
+      do begin
+        @(posedge bus.sample_nand);
+        if ($realtime > deadline)
+          fatal($sformatf("%s: not every channel started a page within 60 us of the clk_nand reset", what));
+        if (page_starts.size() == starts_seen)
+          continue;
+        starts_seen = page_starts.size();
+        foreach (first[k])
+          first[k] = -1;
+        manifest_seen = 1'b0;
+        foreach (page_starts[i]) begin
+          if (page_starts[i].time_ns > fall + 8.0 * core_period && first[page_starts[i].channel] < 0) begin
+            first[page_starts[i].channel] = i;
+            if (page_starts[i].kind == KIND_MANIFEST)
+              manifest_seen = 1'b1;
+          end
+        end
+        complete = 1'b1;
+        foreach (first[k])
+          if (first[k] < 0)
+            complete = 1'b0;
+      end while (!complete && !manifest_seen);
+      group = -1;
+      pages = "";
+      foreach (first[k]) begin
+        int offset;
+        if (first[k] < 0)
+          continue;
+        offset = int'(page_starts[first[k]].seq - seq_base);
+        pages = {pages, $sformatf(" %08h", page_starts[first[k]].seq)};
+        if (group < 0 || offset / GROUP_PAGES < group)
+          group = offset / GROUP_PAGES;
+      end
+      foreach (first[k]) begin
+        if (first[k] >= 0 && page_starts[first[k]].kind == KIND_DATA
+            && int'(page_starts[first[k]].seq - seq_base) / GROUP_PAGES != group)
+          bench_fail($sformatf("%s: after the clk_nand reset the channels started pages%s, not the pages of one group",
+                               what, pages));
+      end
+      if (group > oldest)
+        bench_fail($sformatf("%s: after the clk_nand reset the vault went on at group %0d (pages%s) while group %0d had not moved whole (the vault must go back to the oldest group not sent whole)",
+                             what, group, pages, oldest));
+    endtask
+
+    // RESET AS THE HEAD GROUP RETIRES
+    // One region and no costs. rst_nand_n falls a stepped time after the clk_nand edge at which the
+    // last of group 0's pages moved whole, across the cycles in which its page-sent report reaches
+    // vault control. A second fall 100 ns after the resumed group has moved whole again must send
+    // the next group again under its own numbers.
+    localparam int RETIRE_STEPS = 6;
+    localparam int RETIRE_WHOLE_STEP = 2;   // the step at 53.3 ns runs to the manifest
+
+    task scenario_nand_reset_retire();
+      budget_t budget;
+      int regions [$];
+      int dumped [$];
+      int none [$];
+      int resumed;
+      real whole;
+      real fall;
+      string what;
+      scenario("nand_reset_retire");
+      regions = {int'(vault_model::region_of(0, 5, 11))};
+      queue_mark(regions[0]);
+      drain_marks();
+      budget.energy = 32'hFFFF_FFFF;
+      budget.reserve = 32'd0;
+      budget.line_cost = 32'd0;
+      budget.program_cost = 32'd0;
+      budget.seq_base = 32'h0004_1000;
+      write_budget(budget);
+      for (int step = 0; step < RETIRE_STEPS; step++) begin
+        real delay;
+        int errors_before;
+        errors_before = error_count;
+        delay = 40.0 + real'(step) * core_period / 2.0;
+        what = $sformatf("nand_reset_retire, fall %0.1f ns after group 0 moved whole", delay);
+        vault_trial_start(budget);
+        wait_group_whole(budget.seq_base, 0, 0.0, what, whole);
+        nand_reset_at(whole + delay, fall);
+        check_resume(budget.seq_base, fall, what, resumed);
+        wait_group_whole(budget.seq_base, resumed, fall, what, whole);
+        nand_reset_at(whole + 100.0, fall);
+        check_resume(budget.seq_base, fall, {what, ", second reset"}, resumed);
+        check_page_labels(budget.seq_base, regions, what);
+        if (step == RETIRE_WHOLE_STEP && error_count == errors_before) begin
+          finish_vault(200000.0);
+          check_page_labels(budget.seq_base, regions, what);
+          check_vault(budget, power_fail_time, 1'b1, 1'b0, regions, none, dumped);
+        end
+      end
+      vault_trial_abandon();
+      clear_directory(1'b0);
+    endtask
+
+    // RESET IN A BUDGET CHECK
+    // Two regions with every ready high and the PHY latency fixed. A first vault measures the
+    // cycles from group 0's first READ (bank 0) to group 1's first READ (bank 1), and rst_nand_n
+    // then falls a stepped number of cycles before the latter, while vault control checks group
+    // 1's budget and group 0's pages are still on the channels.
+    localparam int CHECK_FIRST = 13;        // cycles before group 1's first READ
+    localparam int CHECK_LAST = 34;
+    localparam int CHECK_STEP = 3;
+    localparam int CHECK_WHOLE = 22;        // the step that runs to the manifest
+
+    task wait_dfi_read(input bit [1:0] bank, input real timeout_ns, input string what, output real edge_time);
+      real deadline;
+      deadline = $realtime + timeout_ns;
+      do begin
+        @(posedge bus.sample_core);
+        if ($realtime > deadline)
+          fatal($sformatf("%s: no READ of bank %0d", what, bank));
+      end while (!(bus.dfi_cke === 1'b1 && bus.dfi_cs_n === 1'b0 && bus.dfi_act_n === 1'b1
+                   && bus.dfi_address[16:14] === 3'b101 && bus.dfi_bank === bank));
+      edge_time = bus.last_core_edge;
+    endtask
+
+    task scenario_nand_reset_check();
+      budget_t budget;
+      int regions [$];
+      int dumped [$];
+      int none [$];
+      int resumed;
+      int gap;
+      real first_read;
+      real second_read;
+      real fall;
+      string what;
+      scenario("nand_reset_check");
+      regions = {int'(vault_model::region_of(0, 7, 2)), int'(vault_model::region_of(1, 3, 30))};
+      foreach (regions[i])
+        queue_mark(regions[i]);
+      drain_marks();
+      budget = ample_budget(32'h0004_2000);
+      write_budget(budget);
+      read_latency_min = 7;
+      read_latency_max = 7;
+      vault_trial_start(budget);
+      wait_dfi_read(2'd0, 20000.0, "nand_reset_check", first_read);
+      wait_dfi_read(2'd1, 20000.0, "nand_reset_check", second_read);
+      gap = int'((second_read - first_read) / core_period);
+      bench_note($sformatf("group 1's first READ %0d cycles after group 0's", gap));
+      for (int lead = CHECK_FIRST; lead <= CHECK_LAST; lead += CHECK_STEP) begin
+        int errors_before;
+        errors_before = error_count;
+        what = $sformatf("nand_reset_check, fall %0d cycles before group 1's first READ", lead);
+        vault_trial_start(budget);
+        wait_dfi_read(2'd0, 20000.0, what, first_read);
+        nand_reset_at(first_read + (real'(gap - lead) + 0.5) * core_period, fall);
+        check_resume(budget.seq_base, fall, what, resumed);
+        check_page_labels(budget.seq_base, regions, what);
+        if (lead == CHECK_WHOLE && error_count == errors_before) begin
+          finish_vault(400000.0);
+          check_page_labels(budget.seq_base, regions, what);
+          check_vault(budget, power_fail_time, 1'b1, 1'b0, regions, none, dumped);
+        end
+      end
+      vault_trial_abandon();
+      read_latency_min = 2;
+      read_latency_max = 12;
+      clear_directory(1'b0);
+    endtask
+
+    // RESET AS A REGION IS TAKEN
+    // Two regions, the first in RAM 0 word 3. The start edge follows from the rise of power_fail,
+    // and rst_nand_n falls in the middle of each cycle from the start edge to 16 cycles after it,
+    // while the walker queues the first region and vault control takes it.
+    localparam int TAKE_CYCLES = 16;
+
+    task scenario_nand_reset_take();
+      budget_t budget;
+      int regions [$];
+      int resumed;
+      real start_edge;
+      real fall;
+      string what;
+      scenario("nand_reset_take");
+      regions = {int'(vault_model::region_of(0, 3, 6)), int'(vault_model::region_of(0, 40, 1))};
+      foreach (regions[i])
+        queue_mark(regions[i]);
+      drain_marks();
+      budget = ample_budget(32'h0004_3000);
+      write_budget(budget);
+      for (int cycle = 0; cycle < TAKE_CYCLES; cycle++) begin
+        what = $sformatf("nand_reset_take, fall %0d.5 cycles after the start edge", cycle);
+        pulse_resets(1'b1, 1'b0, 1'b0, 8);
+        bus.power_fail_drive = 1'b0;
+        pins_now();
+        core_cycles(4);
+        read_seq_base = budget.seq_base;
+        clear_sink_state();
+        reg_write(ADDR_CONTROL, CONTROL_ARM);
+        @(posedge bus.sample_core);
+        start_edge = bus.last_core_edge + real'(1 + START_EDGE) * core_period;
+        bus.power_fail_drive = 1'b1;
+        power_fail_time = $realtime;
+        nand_reset_at(start_edge + (real'(cycle) + 0.5) * core_period, fall);
+        check_resume(budget.seq_base, fall, what, resumed);
+        check_page_labels(budget.seq_base, regions, what);
+      end
+      vault_trial_abandon();
+      clear_directory(1'b0);
+    endtask
+
     // CLK_NAND RESETS DURING A VAULT
     task run_nand_resets();
       vault_page pages [$];
@@ -3375,6 +4146,9 @@ package vault_bench_pkg;
       bench_start(1'b1);
       scenario_nand_reset_budget();
       scenario_nand_reset_manifest();
+      scenario_nand_reset_retire();
+      scenario_nand_reset_check();
+      scenario_nand_reset_take();
 
       queue_mark(16'h2468);
       queue_mark(16'hACE0);
