@@ -488,6 +488,9 @@ foreach {step list} [list stitched $stitched reordered $chains] {
 # even number of inversions; the new last register drives the input of the
 # repeater on the scan_out path nearest to it whose path to the port does
 # not invert. Whatever lies beyond goes with the unloaded cells below.
+# Where the scan_out net also feeds logic, the path is not taken and the
+# port alone moves to the new last register, since a tap there would hand
+# that logic the scan data.
 proc scan_in_tap {bterm point} {
   set net [$bterm getNet]
   set best ""
@@ -519,6 +522,9 @@ proc scan_out_tap {bterm point} {
   set net [$bterm getNet]
   set best ""
   set inverted 0
+  if {[loads_of $net] ne ""} {
+    return $best
+  }
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [net_driver $net]
     if {$driver eq ""} {
