@@ -872,14 +872,14 @@ test-account:
 # The configurations run one after the other, since each takes most of the
 # machine, and each writes its own folder and rows of runs/signoff.csv.
 SIGNOFF_ARGS  ?=
-GRADE_TARGETS := clock-report reset-noise sim-capture sim-capture-netlist
+GRADE_TARGETS := clock-report reset-noise sim-capture sim-capture-netlist sim-crossing
 
 signoff:
 	rm -rf $(BUILD)/*
 	@status=0; \
 	$(MAKE) --no-print-directory final || exit 1; \
 	for target in check-grade-designs check-floorplan check-spares clock-report clock-wires cell-sources reset-noise sram-pin-slew sim-capture \
-	    sim-reset sim-scan handoff check-lef sim-capture-netlist pictures clock-estimate; do \
+	    sim-reset sim-crossing sim-scan handoff check-lef sim-capture-netlist pictures clock-estimate; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
 	done; \
 	for grade in $(filter-out 1,$(GRADES)); do \
@@ -1098,7 +1098,8 @@ test-sim-clocking:
 # copy above, its report sweeps on a copy whose report ignores the core
 # reset, and its next-vault case on a copy that never sets VAULT_TRUNCATED.
 # Each case is a copy of the RTL and the runs that must fail on it, with
-# clk_nand at the period of the speed grade GRADE.
+# clk_nand at the period of the speed grade GRADE, or of the grade after
+# an @. A run under crossing/ is the crossing bench's.
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_COPIES := $(GRADE_OUT)/sim/bench_copies
 BENCH_CASES := one:resets,nand_resets,stalls three:resets,nand_resets,stalls open:resets,nand_resets,stalls \
@@ -1107,7 +1108,11 @@ BENCH_CASES := one:resets,nand_resets,stalls three:resets,nand_resets,stalls ope
   ddr4_tckesr_2:truncated_irq ddr4_write_pre_9:restore,ecc,stalls,nand_resets \
   ddr4_mr0_cl_12:workload,marks,budget,restore,ecc,clear,stalls,regs,resets,nand_resets,truncated_irq,truncated_reset \
   restore_error_kept_in_core_reset:regs vault_start_kept_in_core_reset:truncated_reset \
-  corrected_count_kept_in_core_reset:truncated_reset abort_keeps_write_mask:nand_resets
+  corrected_count_kept_in_core_reset:truncated_reset abort_keeps_write_mask:nand_resets \
+  rewind_level_sampled:nand_resets restore_rewind_writers_only:restore \
+  mark_before_sweep_erased:clear core_in_reset_cleared_by_ctl_reset:resets refresh_on_count_only:stalls@2 \
+  core_view_async_ctl_reset:resets channel_reset_unsynchronized:crossing/nand_resets,crossing/restore \
+  directory_controls_async_reset:crossing/resets
 
 .PHONY: test-bench-cases run-bench-copy
 test-bench-cases:
@@ -1127,21 +1132,50 @@ test-bench-cases:
 	  esac; \
 	  if diff -qr rtl $$copy/rtl > /dev/null; then echo "the change $$name no longer applies"; exit 1; fi; \
 	  caught=""; \
-	  for run in $$(echo $$runs | tr , ' '); do \
-	    $(MAKE) --no-print-directory run-bench-copy BENCH_RUN=$$run BENCH_LOG=$$copy/$$run.log \
+	  for entry in $$(echo $$runs | tr , ' '); do \
+	    run=$${entry%@*}; grade=$(GRADE); top=vault_engine_tb; \
+	    case $$entry in *@*) grade=$${entry#*@} ;; esac; \
+	    case $$run in crossing/*) run=$${run#crossing/}; top=vault_crossing_tb ;; esac; \
+	    log=$$copy/$$(echo $$entry | tr '/@' '__').log; \
+	    $(MAKE) --no-print-directory run-bench-copy GRADE=$$grade BENCH_TOP=$$top BENCH_RUN=$$run BENCH_LOG=$$log \
 	      RTL="$(addprefix $$copy/,$(RTL))" > /dev/null 2>&1; \
-	    grep -q "^BENCH PASS" $$copy/$$run.log && continue; \
-	    grep -q "BENCH FAIL\|Error\|error:" $$copy/$$run.log \
-	      || { echo "$$name, run $$run: no verdict, see $$copy/$$run.log"; exit 1; }; \
-	    caught="$$caught $$run"; \
-	    echo "$$name, run $$run: $$(grep -m1 'BENCH FAIL\|Error' $$copy/$$run.log)"; \
+	    grep -q "^BENCH PASS" $$log && continue; \
+	    grep -q "BENCH FAIL\|Error\|error:" $$log \
+	      || { echo "$$name, run $$entry: no verdict, see $$log"; exit 1; }; \
+	    caught="$$caught $$entry"; \
+	    echo "$$name, run $$entry: $$(grep -m1 'BENCH FAIL\|Error' $$log)"; \
 	  done; \
 	  [ -n "$$caught" ] || { echo "FAIL: every run passed the change $$name"; status=1; }; \
 	done; \
 	exit $$status
 
+BENCH_TOP ?= vault_engine_tb
+BENCH_TOP_FILES = $(BENCH_FILES) $(if $(filter vault_crossing_tb,$(BENCH_TOP)),tb/vault_crossing_tb.sv)
+
 run-bench-copy:
-	$(call run_simulation,vault_engine_tb,$(BENCH_FILES) +test=$(BENCH_RUN) +nand_period_ns=$(NAND_PERIOD) +period_ns=13.333,$(BENCH_LOG))
+	$(call run_simulation,$(BENCH_TOP),$(BENCH_TOP_FILES) +test=$(BENCH_RUN) +nand_period_ns=$(NAND_PERIOD) +period_ns=13.333,$(BENCH_LOG))
+
+# CROSSING BENCH
+# The design's bench inside a top that watches the nets where another
+# domain's reset reaches clk_core logic and forces a split edge where one
+# changes between clk_core edges. It takes the design's runs, on the RTL.
+CROSSING_RUNS := $(shell python3 -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+CROSSING_SIM  := $(GRADE_OUT)/sim/crossing
+
+.PHONY: sim-crossing
+sim-crossing:
+	@mkdir -p $(CROSSING_SIM)
+	@status=0; \
+	for run in $(CROSSING_RUNS); do \
+	  $(MAKE) --no-print-directory run-bench-copy BENCH_TOP=vault_crossing_tb BENCH_RUN=$$run BENCH_LOG=$(CROSSING_SIM)/$$run.log \
+	    > /dev/null 2>&1 || status=1; \
+	  if grep -q "^BENCH PASS" $(CROSSING_SIM)/$$run.log; then \
+	    echo "$$run: BENCH PASS"; \
+	  else \
+	    echo "$$run: $$(grep -m1 'BENCH FAIL\|Error\|error:' $(CROSSING_SIM)/$$run.log || echo 'no verdict')"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # SCAN SHIFT
 # A flush of every chain of the final netlist, with the lengths taken from
@@ -1248,7 +1282,7 @@ early: place
 	signoff run signoff/$(TOP).toml --early $(PLACED)/$(TOP).def
 
 # CONTINUOUS INTEGRATION
-ci: check-grade-designs prove-dram-spacing test-dram-spacing place check-floorplan test-check-scan equivalence early
+ci: check-grade-designs prove-dram-spacing test-dram-spacing sim-crossing place check-floorplan test-check-scan equivalence early
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 # SURVIVING MUTANTS
