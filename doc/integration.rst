@@ -53,7 +53,7 @@ signs one layout off at both grades. Its pins, outline, registers and ID
   later. The interface leaves both latencies open, and the vault's rate is
   unchanged: 197.9 MB/s per channel at grade 1 and 263.9 MB/s at grade 2.
 - ``ch_rx_ready`` stays low until the channel's core half has left reset,
-  at the third ``clk_nand`` edge after the core half's reset flag falls,
+  at the third ``clk_nand`` edge after the channel reset falls,
   whatever the ratio of the two periods. Grade 2 meets the interface's
   reset rule in every bench run.
 - Each grade has its own constraints and timing models (Hand-off views).

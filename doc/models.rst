@@ -99,9 +99,9 @@ expects. Any other message is an error.
      - nand side, vault control
      - VAULTING and CLOSING, for a page in flight not yet reported
 
-``channel_reset`` is a level, not a message, because the core-side reset
-synchronizer of every channel drives both the framer and vault control in
-the same clk_core cycle.
+``channel_reset`` is a level, not a message, because one clk_core
+synchronizer of ``rst_nand_n`` drives every framer, every channel's core
+half and vault control in the same clk_core cycle.
 
 The model covers:
 

@@ -905,7 +905,7 @@ halves and not all four or eight. Every other cell goes with most of the
 registers that its output reaches, a clock gate counting as the registers
 that it clocks, and a cell that reaches none with most of its neighbours.
 Votes of neighbours alone put the gates ahead of ``ch_rx_ready``, which
-mix the strip's state with the core half's reset, in the north, and a gate
+mix the strip's state with the channel reset, in the north, and a gate
 of each outbound read mux in the strip, each with 1 to 1.5 mm of wire on a
 ``clk_nand`` path. The inbound FIFO's storage and read mux stay with
 ``clk_nand`` in the south strip, and its read side and the word register
