@@ -236,29 +236,38 @@ ECO_CORNERS  := ss_100C_1v60:max ff_n40C_1v95:min
 # keeps router contacts off the cells' own contacts, which only the cell
 # GDS holds (r52, r56); it times nothing, so it gets no extraction of its
 # own.
-ECO_MODES    := clock_slew clock clock_again func slew slew_again shift capture recover slew_last contacts
+# The late rounds repeat the functional, shift and capture rounds on the
+# open extractor's reading of the layout, which is sign-off's, and the
+# figures after the stage come from it too; the rounds before them read the
+# layout tool's own extraction, which missed a load and a slew over their
+# limits, a setup path by 0.09 ns and a capture hold path by 0.02 ns at
+# sign-off (r60).
+ECO_MODES    := clock_slew clock clock_again func slew slew_again shift capture recover slew_last \
+  late_func late_shift late_capture contacts
+ECO_EXTRACTOR ?= openroad -no_splash -threads 1
+ECO_LEFS      = $(CELL_LEFS) $(SRAM_LEF)
 RECOVER_SESSIONS := 1:func 1:capture 1:shift 2:capture 2:shift
 CONTACT_CELL_GDS ?= $(PDK_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 PYTHON_EXE       ?= python3
 ECO_CLOCK    := ECO_CLOCK_WINDOW=0.35
-ECO_VARIABLES = ECO_SDC=$(abspath constraints/func.sdc) ECO_SRAM_LIB=$(SRAM_LIB)
+ECO_VARIABLES = ECO_SDC=$(abspath constraints/func.sdc) ECO_SRAM_LIB=$(SRAM_LIB) EXTRACT_LEFS="$(ECO_LEFS)"
 # The slow corner's slew again in shift mode, on the SPEF of its functional
 # session; $(1) database, $(2) folder.
 eco_shift_slew = ECO_CORNER=ss_100C_1v60 ECO_RC=max ECO_DB=$(1) ECO_OUT=$(2) ECO_MEASURE_MODE=shift \
   ECO_SDC=$(abspath constraints/shift.sdc) ECO_SRAM_LIB=$(SRAM_LIB) $(call run_layout_script,flow/eco_measure.tcl,$(2)/ss_100C_1v60_shift.log)
 # One round; $(1) mode, $(2) input database, $(3) SDC, $(4) folder of the
 # input's extraction.
-eco_round = ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(RESULTS)/5_4_eco_$(1).odb ECO_SPEF_DIR=$(4) ECO_REPORTS=$(ECO)/$(1) \
+eco_round = ECO_MODE=$$(echo $(1) | sed 's/^late_//') ECO_INPUT=$(2) ECO_OUTPUT=$(RESULTS)/5_4_eco_$(1).odb ECO_SPEF_DIR=$(4) ECO_REPORTS=$(ECO)/$(1) \
   ECO_DONT_USE="$(SYNTH_DONT_USE) $(HOLD_DONT_USE)" ECO_SDC=$(3) ECO_SRAM_LIB=$(SRAM_LIB) $(ECO_CLOCK) \
   CONTACT_CELL_GDS=$(CONTACT_CELL_GDS) CONTACT_PYTHON=$(PYTHON_EXE) \
   $(call run_layout_script,flow/eco_repair.tcl,$(ECO)/repair_$(1).log)
 ECO_INPUTS = $(STAMPS)/route $(SDC_FILES) $(SRAM_LIB) flow/sdc_strict.tcl flow/pre_global_route.tcl flow/repair_classes.tcl \
   flow/reset_spacing.tcl flow/pre_detail_place.tcl flow/dfi_read_delay.tcl flow/eco_measure.tcl flow/eco_repair.tcl flow/net_span.tcl \
   flow/clock_sinks.tcl flow/dfi_outputs.tcl flow/eco_recover.tcl flow/eco_slacks.tcl flow/contact_query.tcl \
-  flow/cell_contacts.py $(CONTACT_CELL_GDS) constraints/shift.sdc constraints/capture.sdc
+  flow/cell_contacts.py $(CONTACT_CELL_GDS) constraints/shift.sdc constraints/capture.sdc flow/open_extract.tcl
 
 eco: route
-	$(call stage_if_changed,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(LAYOUT_SETTINGS) $(ECO_CORNERS) $(ECO_MODES) $(ECO_CLOCK) $(RECOVER_SESSIONS) $(SYNTH_DONT_USE))
+	$(call stage_if_changed,eco,$(ECO_INPUTS),$(RESULTS)/5_4_eco.odb,$(LAYOUT_SETTINGS) $(ECO_CORNERS) $(ECO_MODES) $(ECO_CLOCK) $(RECOVER_SESSIONS) $(SYNTH_DONT_USE) $(ECO_EXTRACTOR))
 	@cat $(ECO)/figures.txt
 
 run-eco:
@@ -272,12 +281,13 @@ run-eco:
 	input=$(RESULTS)/5_3_fillcell.odb; \
 	for mode in $(ECO_MODES); do \
 	  mkdir -p $(ECO)/$$mode; \
-	  sdc=$(abspath constraints)/$$mode.sdc; case $$mode in slew) sdc=$(abspath constraints/shift.sdc);; slew*|clock*|contacts|recover) sdc=$(abspath constraints/func.sdc);; esac; \
+	  sdc=$(abspath constraints)/$${mode#late_}.sdc; case $$mode in slew) sdc=$(abspath constraints/shift.sdc);; slew*|clock*|contacts|recover) sdc=$(abspath constraints/func.sdc);; esac; \
+	  extractor=""; case $$mode in late_*) extractor="$(ECO_EXTRACTOR)";; esac; \
 	  spef=$(ECO)/before; \
 	  if [ $$input != $(RESULTS)/5_3_fillcell.odb ] && [ $$mode != contacts ]; then \
 	    spef=$(ECO)/$$mode; \
 	    for pair in $(ECO_CORNERS); do \
-	      ECO_CORNER=$${pair%:*} ECO_RC=$${pair#*:} ECO_DB=$$input ECO_OUT=$$spef $(ECO_VARIABLES) \
+	      ECO_CORNER=$${pair%:*} ECO_RC=$${pair#*:} ECO_DB=$$input ECO_OUT=$$spef ECO_EXTRACTOR="$$extractor" $(ECO_VARIABLES) \
 	        $(call run_layout_script,flow/eco_measure.tcl,$$spef/$${pair%:*}.log); \
 	    done; \
 	    $(call eco_shift_slew,$$input,$$spef); \
@@ -300,7 +310,7 @@ run-eco:
 	done; \
 	cp $$input $(RESULTS)/5_4_eco.odb
 	for pair in $(ECO_CORNERS); do \
-	  ECO_CORNER=$${pair%:*} ECO_RC=$${pair#*:} ECO_DB=$(RESULTS)/5_4_eco.odb ECO_OUT=$(ECO)/after $(ECO_VARIABLES) \
+	  ECO_CORNER=$${pair%:*} ECO_RC=$${pair#*:} ECO_DB=$(RESULTS)/5_4_eco.odb ECO_OUT=$(ECO)/after ECO_EXTRACTOR="$(ECO_EXTRACTOR)" $(ECO_VARIABLES) \
 	    $(call run_layout_script,flow/eco_measure.tcl,$(ECO)/after/$${pair%:*}.log) || exit 1; \
 	done
 	$(call eco_shift_slew,$(RESULTS)/5_4_eco.odb,$(ECO)/after)
@@ -315,7 +325,7 @@ run-eco:
 .PHONY: eco-contacts
 eco-contacts: $(SRAM_LIB)
 	mkdir -p $(ECO)/contacts
-	$(call eco_round,contacts,$(RESULTS)/5_4_eco_slew_last.odb,$(abspath constraints/func.sdc),$(ECO)/before)
+	$(call eco_round,contacts,$(RESULTS)/5_4_eco_late_capture.odb,$(abspath constraints/func.sdc),$(ECO)/before)
 	cp $(RESULTS)/5_4_eco_contacts.odb $(RESULTS)/5_4_eco.odb
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 

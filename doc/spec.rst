@@ -1533,6 +1533,12 @@ on a fresh extraction of it:
   later on a path that it has narrowed (r57);
 - slew, once more: upsizing only, for the antenna buffers that the hold
   rounds add and the wires that the recovery moved;
+- late func, late shift and late capture: the functional, shift and
+  capture rounds again, on the open extractor's reading of the layout,
+  which is the one that sign-off makes. The rounds before them read the
+  layout tool's own extraction, which gives 5 % more wire capacitance than
+  the open extractor's at the median but up to 32 % less on some nets
+  (r60). The figures after the stage are read the same way;
 - contacts: router contacts against the cells' own contacts (below). It
   times nothing and reads no extraction.
 

@@ -13,10 +13,25 @@ read_db $::env(ECO_DB)
 
 # EXTRACTION
 # The functional session extracts, and a session of another mode reads its
-# SPEF.
+# SPEF. Where ECO_EXTRACTOR names the open extractor, the layout goes to it
+# as DEF, as sign-off's does: the layout tool's own extraction read 22 %
+# less wire capacitance than sign-off's on a long FIFO pointer net and up
+# to 32 % less on others, which hid a load and a slew over their limits
+# (r60).
 if {$mode eq "func"} {
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-  write_spef $out/$corner.spef
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+  if {[info exists ::env(ECO_EXTRACTOR)] && $::env(ECO_EXTRACTOR) ne ""} {
+    write_def $out/$corner.def
+    set ::env(EXTRACT_DEF) $out/$corner.def
+    set ::env(EXTRACT_RULES) $rules
+    set ::env(EXTRACT_SPEF) $out/$corner.spef
+    exec {*}$::env(ECO_EXTRACTOR) -exit [file join [file dirname [file normalize [info script]]] open_extract.tcl] \
+      > $out/${corner}_extract.log 2>@1
+    file delete $out/$corner.def
+  } else {
+    extract_parasitics -ext_model_file $rules
+    write_spef $out/$corner.spef
+  }
 }
 
 # CONSTRAINTS AS SIGN-OFF READS THEM
