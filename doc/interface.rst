@@ -536,18 +536,19 @@ pages and ENERGY_LEFT ends at 200.
 A clk_nand reset during a vault
 -------------------------------
 
-A ``rst_nand_n`` pulse during VAULT_WAIT, VAULTING or CLOSING drops the pages
-in flight on every channel. No page is opened while any channel is in
+A ``rst_nand_n`` pulse during VAULT_WAIT, VAULTING or CLOSING drops the
+pages in flight on every channel. No page is opened while any channel is in
 reset. The vault then goes back to the oldest group of which not all four
 pages were sent whole since that group was last issued, reads that group
-again from the DRAM and sends all its pages again with the same sequence numbers, followed by every later group.
-Each group sent again passes the budget check again like a new group and is
-charged again. A check that fails there closes the vault with a truncated
-manifest that counts only the groups before it. Pages of a group that were
-sent whole before the reset can therefore appear twice on flash. If all data
-pages were sent, only the manifest is sent again, with its own sequence
-number, and PROGRAM_COST is taken again, stopping at zero. Lines read again
-count again in CORRECTED_COUNT and UNCORRECTABLE_COUNT.
+again from the DRAM and sends all its pages again with the same sequence
+numbers, followed by every later group. Each group sent again passes the
+budget check again like a new group and is charged again. A check that fails
+there closes the vault with a truncated manifest that counts only the groups
+before it. Pages of a group that were sent whole before the reset can
+therefore appear twice on flash. If all data pages were sent, only the
+manifest is sent again, with its own sequence number, and PROGRAM_COST is
+taken again, stopping at zero. Lines read again count again in
+CORRECTED_COUNT and UNCORRECTABLE_COUNT.
 
 The block learns that a page was sent whole some cycles after its last beat
 has moved. A group whose pages all finished at least 8 ``clk_core`` periods
@@ -952,9 +953,8 @@ bytes ``8w`` to ``8w+7``, the lowest byte in data bits [7:0].
 The block issues at most one READ every four cycles, and consecutive READs
 go to different bank groups, apart from the first READ of a group read again
 after a clk_nand reset, which comes tCCD_L or more after the READ before it.
-It reads line ``j`` of each of the group's open
-pages in turn, then line ``j+1``, so the READs of one page are at least 16
-cycles apart.
+It reads line ``j`` of each of the group's open pages in turn, then line
+``j+1``, so the READs of one page are at least 16 cycles apart.
 
 Writes
 ------
