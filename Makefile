@@ -1252,9 +1252,13 @@ ci: check-grade-designs prove-dram-spacing test-dram-spacing place check-floorpl
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 # SURVIVING MUTANTS
-# Proofs that seven surviving mutants of the sign-off draw leave the ports
+# Proofs that surviving mutants of the sign-off draws leave the ports
 # unchanged under the interface's rules (tests/mutants), each on the unit
-# that holds it with the unit's inputs held to those rules.
+# that holds it with the unit's inputs held to those rules. They cover seven
+# mutants: five survive the current draw, and the receive position and CRC
+# flag mutants survived earlier ones. The nand-side synchronizer mutant lets
+# ch_rx_ready rise a clk_nand cycle early after a clk_nand reset, so its
+# proof fails and the target with it.
 # test-mutant-survivors checks that each proof rejects a changed design that
 # does change the ports (tests/cases). The restore write pointer mutant has
 # no proof, because it changes only the order of WRITEs between channels,

@@ -1,6 +1,6 @@
 [options]
 mode prove
-depth 8
+depth 12
 multiclock on
 
 [engines]
