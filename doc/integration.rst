@@ -17,6 +17,30 @@ r38), 3.0 (4bf042c, r34), 2.0 and 2.1 are built from their own commits (r25, ad9
 f07d9b7), and their notes are in those commits. None is signed off (see
 Known weaknesses).
 
+Release 5.2
+===========
+
+Release 5.2 repairs the function where resets meet traffic, and keeps
+release 5.1's pins, outline, registers, ID (0x5645_0404) and constraints.
+It is laid out again from synthesis. For the top and for software:
+
+- A ``rst_nand_n`` pulse during a vault always sends the vault back to the
+  oldest group not sent whole, and during restore every accepted page is
+  expected and written again, at every step (interface, A clk_nand reset
+  during a vault, and Restore).
+- A mark registered just before a CLEAR command now stops the clear
+  (interface, Directory clear), and STATUS.CORE_IN_RESET reads 0 in the
+  first read after a clk_ctl reset.
+- A vault refreshes the DRAM early while it waits for its first page, so
+  the first refresh never falls inside the first page at grade 2.
+- ``rst_nand_n`` reaches the clk_core logic through one synchronizer, and
+  ``rst_core_n`` and ``rst_ctl_n`` reach the directory's write port and the
+  register file's view of the core at clock edges. The reset minimums of the
+  interface are unchanged.
+- The SRAM address and mask pins are held to 0.6 ns at ss (0.370 ns at
+  worst), and the last ECO rounds judge the layout on the same extraction
+  as sign-off.
+
 Release 5.1
 ===========
 
