@@ -1018,7 +1018,9 @@ the main bench's checks then judge the outcome at the ports:
   net inside a unit that the bench names.
 
 The bench reaches inside the design, so it runs on the RTL alone and is not
-part of the design's bench that sign-off runs. In Verilator a released net
+part of the design's bench that sign-off runs. ``make sim-crossing`` runs
+its twelve runs at the grade ``GRADE``, at grade 1 in ``make ci`` and at
+both grades in ``make signoff``. In Verilator a released net
 keeps the forced value until its driver changes, so the splits last longer
 there than in the four-state simulator.
 
@@ -1228,28 +1230,45 @@ Neither needs a bench change, so both benches and their run times stay as
 they are. Sign-off again sets one control mutant in vault control aside
 (95) and redraws it.
 
+The shared channel reset synchronizer (``u_nand_reset_sync``) came with
+changes to the text of nine RTL files, and the draw moves with them. Six
+mutants survive it:
+
+- 0, 1, 14, 15 and 18 keep their numbers and changes.
+- 26 is release 5.0's 25, framer 1's ``page_start`` with
+  ``page_in_progress`` inverted.
+- 29 now falls on the MARK_COUNT clear in ``ctl_regs``, which ``regs``
+  catches, so framer 0's receive position is no longer drawn.
+
+Mutant 14 now changes ``ch_rx_ready`` (see Proofs), and no bench run has a
+case for it.
+
 .. list-table:: Mutants caught, from ``signoff run --only mutants``
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 15 15 15 15 16
 
    * - benches
      - release 3.1 (r38)
      - release 4.0, 3.1's bench
      - release 4.0 (r40, r42)
      - release 5.0
+     - shared channel reset
    * - all modules, main and test-mode bench
      - 25 of 30
      - 25 of 30
      - 25 of 30
      - 23 of 30
+     - 24 of 30
    * - all modules, main bench alone
      - 23 of 30
      - 23 of 30
      - 24 of 30
      - 22 of 30
+     - 23 of 30
    * - control logic, main bench alone
      - 17 of 20
      - 17 of 20
+     - 20 of 20
      - 20 of 20
      - 20 of 20
 
@@ -1292,8 +1311,10 @@ aside).
    * - 14
      - ``stage1`` of channel 0's nand-side reset synchronizer never reset
        (release 5.0)
-     - none while ``clk_nand`` is faster than ``clk_core``
-     - proof ``nand_side_stage1_reset``
+     - ``ch_rx_ready`` rises one ``clk_nand`` cycle early after a
+       ``rst_nand_n`` pulse whose channel reset falls before the clk_nand
+       half's second edge
+     - none, proof ``nand_side_stage1_reset`` fails
    * - 15
      - ``uncorrectable_count_inc`` never reset
      - none for a reset of the minimum length
@@ -1302,7 +1323,7 @@ aside).
      - ``stage1`` of channel 1's release synchronizer never reset
      - none for a reset of the minimum length
      - proofs ``release_toggle_reset`` and ``release_sync_stage1_reset``
-   * - 25
+   * - 25 (26 with the shared channel reset)
      - framer 1's ``page_start`` with ``page_in_progress`` inverted
      - none under the interface's rules
      - proof ``page_start_in_progress``
@@ -1335,10 +1356,11 @@ applied to a copy of the RTL. The unit that holds it and the patched copy run
 side by side on the same inputs, from one arbitrary start state with the
 reset asserted, and the proof shows that their outputs never differ. Where
 that needs a rule on the unit's inputs, the harness assumes it, and the
-tables below say where the rule comes from. All nine proofs below pass on
-release 5.0's RTL, and six of their mutants are in its draw (1, 14, 15, 18,
-25 and 29). The reader of ``uncorrectable_count_inc`` in ``ctl_regs`` keeps
-its reset.
+tables below say where the rule comes from. On the RTL with the shared
+channel reset eight of the nine proofs below pass and
+``nand_side_stage1_reset`` fails. Five of their mutants are in its draw
+(1, 14, 15, 18 and 26). The reader of ``uncorrectable_count_inc`` in
+``ctl_regs`` keeps its reset.
 
 Release 5.0 replaced the read count between the framer and the channel
 port by a free count and a sent count. Five of release 4.0's proofs then
@@ -1348,25 +1370,37 @@ two counts. The channel port also registers the receive word on
 register held empty while the clk_nand half is in reset, which its
 invariant now states.
 
+The channel port now takes the clk_nand reset on its clk_core half as an
+input, ``channel_reset``, a clk_core level from ``u_nand_reset_sync``. The
+channel port harnesses leave it free under the synchronizer's rule: high
+while the core half is in reset, rising two or three ``clk_core`` edges
+after ``rst_nand_n`` falls, falling no earlier than two edges after it
+rises, and otherwise changing only at ``clk_core`` edges. The release
+toggle is cleared at the edge after the channel reset rises, so it can
+still be high early in a clk_nand reset. ``release_toggle_reset`` therefore
+shows it low in the last step before the clk_nand half leaves reset, which
+happens only at a ``clk_nand`` edge, and that is what the synchronizer proof
+assumes.
+
 ``make mutant-survivors`` runs every proof and fails unless all of them
 pass. ``make test-mutant-survivors`` runs each proof once more on a patch in
 ``tests/cases`` that does change the ports, and fails unless every proof
 rejects its patch. On release 3.0's RTL and again on release 4.0's, every
-one of the eight rejected its patch, and on release 5.0's every one of the
-nine.
+one of the eight rejected its patch, and on release 5.0's and with the
+shared channel reset every one of the nine.
 
 Proofs
 ------
 
 The equivalence checker was tried first on every survivor, unit against
 patched unit from a reset of 8 clock ticks with free inputs after it. It
-reports a difference or no answer for six (listed at the end of this
+reports a difference or no answer for every one (listed at the end of this
 section), because a difference is reachable once the inputs break a rule
-that it has no way to hold. It proved the rx position mutant once, with 4
-threads in 35 s, but stopped undecided on the same job with 2 and 3 threads
-after about 550 s, so that one is not counted as proved by it. All seven are
-proved with SymbiYosys by k-induction (yosys-smtbmc and z3), with the clocks
-as free inputs. Besides the outputs, each harness asserts a relation between
+that it has no way to hold. On release 5.0's RTL it proved the rx position
+mutant once, with 4 threads in 35 s, but stopped undecided on the same job
+with 2 and 3 threads after about 550 s, so that one is not counted as proved
+by it. The proofs use SymbiYosys with k-induction (yosys-smtbmc and z3),
+with the clocks as free inputs. Besides the outputs, each harness asserts a relation between
 the two copies' registers that makes the induction close. The SRAM macro is
 cut out, and the read data of the two copies is tied together while the
 proof checks that both macros see the same writes and reads.
@@ -1402,21 +1436,26 @@ proof checks that both macros see the same writes and reads.
      - passes, depth 8
    * - ``stage1`` of channel 1's release synchronizer never reset
        (``release_toggle_reset``, ``release_sync_stage1_reset``)
-     - the channel port's release toggle is low while its clk_nand half is
-       in reset, and the two synchronizers then have equal outputs
-     - a framer releases a page only after taking its last word, a reset
-       covers two ``clk_nand`` edges
+     - the channel port's release toggle is low in the last step before
+       its clk_nand half leaves reset at a ``clk_nand`` edge, and the two
+       synchronizers then have equal outputs
+     - a framer releases a page only after taking its last word, the
+       channel reset follows its synchronizer, a clk_nand reset covers four
+       ``clk_core`` edges
      - both pass, depth 12 and 8
    * - ``stage1`` of channel 0's nand-side reset synchronizer never reset
        (``nand_side_stage1_reset``)
      - the two channel ports have equal outputs. The copy's clk_nand half
        leaves reset one edge early and takes one step from its reset state
        ahead of the design, in which only the room flag behind
-       ``ch_rx_ready`` moves. Until its third edge after the reset the
-       core half holds every register that the clk_nand half samples at
-       its reset value.
-     - ``clk_nand`` rises at least once between two ``clk_core`` edges
-     - passes, depth 8, in 6 s
+       ``ch_rx_ready`` may move. Until the design's clk_nand half leaves
+       reset, the channel reset must stay high and the core half must hold
+       every register that the clk_nand half samples at its reset value.
+     - ``clk_nand`` rises at least once between two ``clk_core`` edges, the
+       channel reset follows its synchronizer, a clk_nand reset covers four
+       ``clk_core`` edges
+     - fails, depth 12, in 86 s: the channel reset falls before the
+       design's second ``clk_nand`` edge (step 11)
    * - framer 1's ``page_start`` with ``page_in_progress`` inverted
        (``page_start_in_progress``)
      - the two framers have equal outputs, and equal page kinds outside the
@@ -1439,8 +1478,10 @@ specification:
 
 - The reset lengths follow from the minimum of 8 ``clk_core`` periods
   (106.7 ns, ten ``clk_nand`` periods) and the two synchronizer edges
-  after it. Every reader of ``uncorrectable_count_inc`` in ``ctl_regs`` is
-  held by the same synchronized reset.
+  after it. A clk_nand reset of that length covers the four ``clk_core``
+  edges in which the channel reset rises and clears the core half. Every
+  reader of ``uncorrectable_count_inc`` in ``ctl_regs`` is held by the same
+  synchronized reset.
 - A framer sets ``rx_page_release`` only from RX_RECEIVE on a taken last
   word, or from RX_HELD and RX_WRITE, which only such a word enters, and
   its channel reset returns it to RX_RECEIVE. The receive FIFO of a channel
@@ -1459,17 +1500,16 @@ specification:
   credit, and a framer has 32.
 - ``clk_nand`` runs at 10 ns (7.5 ns at grade 2) and ``clk_core`` at
   13.333 ns (interface specification, Clocks and resets), so ``clk_nand``
-  rises at least once between two ``clk_core`` edges. Both halves of a
-  channel port leave reset when the later reset pin rises. The clk_nand
-  half leaves at its second edge, before the third ``clk_core`` edge, which
-  is the first at which the core half can move the core-ready flag, a FIFO
-  pointer or the release toggle. The copy leaves at the first edge, and
-  the core-ready hold keeps ``ch_rx_ready`` as in the design. Without the
-  rule the solver puts three ``clk_core`` edges ahead of the first
-  ``clk_nand`` edge, and the copy's ``ch_rx_ready`` rises one ``clk_nand``
-  cycle early. This proof needs no reset length. Whatever the copy's
-  ``stage1`` holds when a reset ends, its clk_nand half leaves at the first
-  or the second edge.
+  rises at least once between two ``clk_core`` edges. The clk_nand half of
+  a channel port leaves reset at its second edge after the later reset pin
+  rises, and the copy's at the first. After ``rst_nand_n`` the channel
+  reset falls at the second ``clk_core`` edge, which the rule does not keep
+  after the second ``clk_nand`` edge. With the pin rising 1 ns before a
+  ``clk_core`` edge and 5 ns before a ``clk_nand`` edge, the channel reset
+  falls 14.3 ns after the pin and the design's clk_nand half leaves at
+  15 ns. The copy's core-ready synchronizer then takes the fall one edge
+  ahead of the design's, and the copy's ``ch_rx_ready`` rises one
+  ``clk_nand`` cycle early. The interface leaves that latency open.
 
 The proofs and the equivalence checker run in functional mode, with
 ``scan_en`` and ``test_mode`` low where the unit has them. The beat proof
@@ -1504,13 +1544,13 @@ Seen to fail
      - counterexample at step 1 (``toggle_low``)
    * - ``release_sync_stage1_reset``
      - ``stage1`` is set, not cleared, by the reset
-     - counterexample at step 4 (``first_stage``)
+     - counterexample at step 1 (``first_stage``)
    * - ``nand_side_stage1_reset``
      - the same mutant with ``ch_rx_ready`` not held for the core half, as
        in release 4.1
      - counterexample at step 6 (``outputs``): the copy's ``ch_rx_ready``
-       rises with the fall of the core half's reset flag, where the
-       design's waits for the core-ready synchronizer
+       rises while the core half is still in reset, where the design's
+       waits for the channel reset to fall
    * - ``page_start_in_progress``
      - framer 1 takes the page kind from the open bus
      - induction fails on ``related``
@@ -1540,9 +1580,9 @@ sequencer and the DRAM timing together, and we have not run one. The
 equivalence checker finds ``dfi_address`` different, as expected.
 
 The equivalence checker on each survivor (``make mutant-equivalence``), unit
-against the patched unit from a reset of 8 ticks. On release 5.0's RTL only
-``nand_side_stage1_reset`` was run, and the other answers are from earlier
-releases.
+against the patched unit from a reset of 8 ticks, with 4 threads on the RTL
+with the shared channel reset. The channel port's ``channel_reset`` is left
+free there, as its other inputs are.
 
 .. list-table::
    :header-rows: 1
@@ -1553,7 +1593,7 @@ releases.
      - answer
    * - ``write_pointer_bit1``
      - ``dfi_sequencer``
-     - not equivalent, ``dfi_address[5]``
+     - not equivalent, ``dfi_address[10]``
    * - ``beat_full_early``
      - ``page_framer``
      - not equivalent, ``staging_busy``
@@ -1562,7 +1602,7 @@ releases.
      - not equivalent, ``uncorrectable_count_inc`` in a later reset
    * - ``release_sync_stage1_reset``
      - ``channel_port``
-     - not equivalent, ``ch_rx_ready``
+     - no answer (no relation found between the registers)
    * - ``nand_side_stage1_reset``
      - ``channel_port``
      - not equivalent, ``ch_rx_ready``
@@ -1571,7 +1611,7 @@ releases.
      - not equivalent, the ring read address
    * - ``rx_pos_saturation``
      - ``page_framer``
-     - equivalent with 4 threads, no answer with 2 and 3
+     - no answer (budget used up after 447 s)
    * - ``rx_crc_ok_channel_reset``
      - ``page_framer``
      - no answer (no relation found between the registers)
