@@ -282,7 +282,8 @@ channel.
        on with the configuration that it took at its start. Marks are
        handled as without the reset. A CLEAR or RESTORE is taken by the
        clk_core domain at the first ``clk_core`` edge after its write takes
-       effect. A ``rst_ctl_n`` fall before that edge drops it.
+       effect, also when ``rst_ctl_n`` falls between the two edges. A
+       ``rst_ctl_n`` fall before its write takes effect drops it.
    * - ``rst_nand_n``
      - The clk_nand logic and both halves of every channel FIFO.
        ``ch_tx_valid`` and ``ch_rx_ready`` are low. The page in flight on
