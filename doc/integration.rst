@@ -11,8 +11,8 @@ power-fail detector. Test pins are on the east edge. The ports and registers
 are specified in the interface specification.
 
 Figures that change with each layout run name the run that made them.
-These notes describe release 5.1, whose figures come from run r58 (commit
-d878362). Release 5.0 (2259146, r53), release 4.1 (f1aa418, r45), release 4.0 (433e154, r42), 3.1 (bd6013c,
+These notes describe release 5.2, whose figures come from run r61 (commit
+41dfecf). Release 5.1 (d878362, r58), release 5.0 (2259146, r53), release 4.1 (f1aa418, r45), release 4.0 (433e154, r42), 3.1 (bd6013c,
 r38), 3.0 (4bf042c, r34), 2.0 and 2.1 are built from their own commits (r25, ad98f5a, and r28,
 f07d9b7), and their notes are in those commits. None is signed off (see
 Known weaknesses).
@@ -177,7 +177,7 @@ region marks between rows 2 and 3 beside the tracker.
 
 .. BEGIN PIN POSITIONS
 
-Written by ``scripts/pin_table.py`` from the final DEF of run r58, commit d878362. Positions run
+Written by ``scripts/pin_table.py`` from the final DEF of run r61, commit 41dfecf. Positions run
 west to east on the north and south edges and south to north on the west
 and east edges, measured from the die's lower left corner.
 
@@ -289,11 +289,12 @@ clk_ctl (shift)       shift    4.47 to 4.95   1.62 to 1.80
 The functional clock passes each controller's AND-OR in func and capture,
 so the two modes have one latency. The targets are 3.0 ns on ``clk_core``
 and 3.5 ns on ``clk_nand`` with 0.6 ns of skew at ss; ``clk_nand`` meets
-them, and ``clk_core`` meets its skew (0.59 ns) but not its insertion (see
-Known weaknesses). In shift every domain takes ``clk_shift`` through its
-controller's AND-OR or mux, and ``scan_en`` reaches the two controllers
-through a buffer tree of its own, with 10.15 ns (clk_core) and 8.62 ns
-(clk_nand) of the protocol's 10 ns lead left at their shift selects at ss.
+them, and ``clk_core`` meets its skew (0.53 ns in r61) but not its
+insertion (see Known weaknesses). In shift every domain takes ``clk_shift``
+through its controller's AND-OR or mux, and ``scan_en`` reaches the two
+controllers through a buffer tree of its own, with 9.98 ns (clk_core) and
+8.66 ns (clk_nand) of the protocol's 10 ns lead left at their shift selects
+at ss (r61).
 
 Port timing
 ===========
@@ -343,31 +344,31 @@ uncertainty.
 
 .. BEGIN PORT FIGURES
 
-Figures of run r58 (commit d878362) in ns, written by ``scripts/model_table.py``
+Figures of run r61 (commit 41dfecf) in ns, written by ``scripts/model_table.py``
 (``make port-figures``) from the func models and from the block's own timing
 with that corner's parasitics. Each row gives the worst port of its group.
 
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
 ports                           corner  timed          figure    model  block  figure    model  block
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
-DFI read data (in)              ss      145            setup     0.916  0.916  hold      0.666  0.666
-DFI commands, write data (out)  ss      172 (19 tied)  latest    3.636  3.827  earliest  3.463  3.301
-Channel 0 stream (in)           ss      19             setup     1.780  1.780  hold      1.082  1.082
-Channel 0 stream (out)          ss      19             latest    3.746  4.310  earliest  3.135  3.130
-AXI4-Lite (in)                  ss      61 (4 tied)    setup     8.924  8.924  hold      1.642  1.642
-AXI4-Lite (out)                 ss      42             latest    6.603  7.372  earliest  3.699  3.565
-clk_core insertion              ss                     earliest  0.312  2.701  latest    3.128  3.264
-clk_nand insertion              ss                     earliest  0.001  2.083  latest    2.378  2.553
-clk_ctl insertion               ss                     earliest  2.508  2.631  latest    3.232  3.099
-DFI read data (in)              ff      145            setup     0.143  0.143  hold      0.299  0.299
-DFI commands, write data (out)  ff      172 (19 tied)  latest    1.286  1.356  earliest  1.223  1.166
-Channel 0 stream (in)           ff      19             setup     0.467  0.467  hold      0.423  0.423
-Channel 0 stream (out)          ff      19             latest    1.284  1.515  earliest  1.094  1.089
-AXI4-Lite (in)                  ff      61 (4 tied)    setup     2.595  2.595  hold      0.628  0.628
-AXI4-Lite (out)                 ff      42             latest    2.182  2.469  earliest  1.292  1.240
-clk_core insertion              ff                     earliest  0.121  0.966  latest    1.140  1.170
-clk_nand insertion              ff                     earliest  0.000  0.751  latest    0.856  0.914
-clk_ctl insertion               ff                     earliest  0.902  0.947  latest    1.169  1.126
+DFI read data (in)              ss      145            setup     0.796  0.796  hold      0.695  0.695
+DFI commands, write data (out)  ss      172 (19 tied)  latest    3.756  3.947  earliest  3.601  3.430
+Channel 0 stream (in)           ss      19             setup     1.707  1.707  hold      0.936  0.936
+Channel 0 stream (out)          ss      19             latest    3.794  3.997  earliest  3.229  3.198
+AXI4-Lite (in)                  ss      61 (4 tied)    setup     7.911  7.912  hold      1.336  1.336
+AXI4-Lite (out)                 ss      42             latest    6.180  6.987  earliest  3.528  3.398
+clk_core insertion              ss                     earliest  0.310  2.682  latest    3.094  3.210
+clk_nand insertion              ss                     earliest  0.000  2.104  latest    2.424  2.593
+clk_ctl insertion               ss                     earliest  2.369  2.489  latest    3.059  2.919
+DFI read data (in)              ff      145            setup     0.086  0.086  hold      0.307  0.307
+DFI commands, write data (out)  ff      172 (19 tied)  latest    1.358  1.429  earliest  1.270  1.209
+Channel 0 stream (in)           ff      19             setup     0.424  0.424  hold      0.388  0.388
+Channel 0 stream (out)          ff      19             latest    1.294  1.411  earliest  1.122  1.101
+AXI4-Lite (in)                  ff      61 (4 tied)    setup     2.229  2.229  hold      0.527  0.527
+AXI4-Lite (out)                 ff      42             latest    2.064  2.366  earliest  1.235  1.187
+clk_core insertion              ff                     earliest  0.121  0.955  latest    1.122  1.148
+clk_nand insertion              ff                     earliest  0.000  0.744  latest    0.872  0.929
+clk_ctl insertion               ff                     earliest  0.874  0.918  latest    1.108  1.064
 ==============================  ======  =============  ========  =====  =====  ========  =====  =====
 
 .. END PORT FIGURES
@@ -608,33 +609,33 @@ of the scan chains unless the change rewires one.
 
 .. BEGIN SPARE CELLS
 
-Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of run r58, commit d878362:
+Written by ``scripts/spare_table.tcl`` (``make spare-table``) from the placed database of run r61, commit 41dfecf:
 294 spare cells in 21 groups, 2627.5 um2 (21 conb_1, 84 inv_2, 21 mux2_2, 63 nand2_2, 63 nor2_2, 21 sdfrtp_1, 21 sdfxtp_1).
 
 =========  =====================  ==============  ===========  =====
 group      region                 site x, y (um)  extent (um)  cells
 =========  =====================  ==============  ===========  =====
-spare_g00  north strip            1077.8, 2624.8  16.6 x 10.9  14
-spare_g01  centre channel, north  847.5, 2333.8   17.0 x 10.9  14
-spare_g02  centre channel, north  1078.0, 2333.8  24.4 x 16.3  14
-spare_g03  centre channel, north  1303.0, 2333.8  29.0 x 10.9  14
-spare_g04  centre channel, north  850.3, 2035.9   18.9 x 13.6  14
-spare_g05  centre channel, north  1073.4, 2034.6  25.3 x 10.9  14
-spare_g06  centre channel, north  1304.8, 2038.6  17.9 x 19.0  14
-spare_g07  gap 1-2, west          368.0, 1925.8   18.4 x 10.9  14
-spare_g08  gap 1-2, east          1785.3, 1924.4  12.9 x 13.6  14
-spare_g09  centre channel, north  849.2, 1740.8   19.3 x 10.9  14
-spare_g10  centre channel, north  1078.5, 1742.2  25.3 x 19.0  14
-spare_g11  centre channel, north  1305.7, 1739.4  12.4 x 13.6  14
-spare_g12  centre channel, north  848.2, 1440.2   20.2 x 13.6  14
-spare_g13  centre channel, north  1070.0, 1438.9  27.6 x 16.3  14
-spare_g14  centre channel, north  1305.2, 1438.9  20.7 x 16.3  14
-spare_g15  gap 2-3, west          368.0, 1271.6   14.7 x 13.6  14
-spare_g16  gap 2-3, east          1784.8, 1273.0  15.6 x 10.9  14
-spare_g17  centre channel, south  1077.8, 745.3   17.5 x 10.9  14
-spare_g18  gap 3-4, west          366.6, 707.2    19.3 x 10.9  14
-spare_g19  gap 3-4, east          1787.1, 707.2   16.6 x 10.9  14
-spare_g20  south strip            1076.2, 111.5   18.9 x 10.9  14
+spare_g00  north strip            1079.6, 2624.8  17.5 x 10.9  14
+spare_g01  centre channel, north  850.3, 2332.4   14.3 x 13.6  14
+spare_g02  centre channel, north  1074.8, 2335.1  21.6 x 13.6  14
+spare_g03  centre channel, north  1301.1, 2331.0  28.1 x 16.3  14
+spare_g04  centre channel, north  849.9, 2037.3   20.7 x 10.9  14
+spare_g05  centre channel, north  1078.5, 2035.9  24.4 x 13.6  14
+spare_g06  centre channel, north  1303.6, 2035.9  20.2 x 13.6  14
+spare_g07  gap 1-2, west          368.5, 1925.8   19.3 x 10.9  14
+spare_g08  gap 1-2, east          1785.0, 1925.8  13.3 x 10.9  14
+spare_g09  centre channel, north  845.9, 1739.4   21.2 x 13.6  14
+spare_g10  centre channel, north  1077.8, 1738.1  24.8 x 10.9  14
+spare_g11  centre channel, north  1305.2, 1742.2  13.3 x 19.0  14
+spare_g12  centre channel, north  847.8, 1440.2   28.5 x 13.6  14
+spare_g13  centre channel, north  1076.6, 1441.6  21.6 x 10.9  14
+spare_g14  centre channel, north  1302.3, 1440.2  33.1 x 13.6  14
+spare_g15  gap 2-3, west          368.7, 1273.0   17.0 x 10.9  14
+spare_g16  gap 2-3, east          1786.9, 1273.0  17.0 x 10.9  14
+spare_g17  centre channel, south  1077.8, 743.9   16.6 x 13.6  14
+spare_g18  gap 3-4, west          368.0, 707.2    20.2 x 10.9  14
+spare_g19  gap 3-4, east          1786.2, 707.2   17.5 x 10.9  14
+spare_g20  south strip            1078.0, 111.5   18.9 x 10.9  14
 =========  =====================  ==============  ===========  =====
 
 .. END SPARE CELLS
@@ -642,38 +643,42 @@ spare_g20  south strip            1076.2, 111.5   18.9 x 10.9  14
 Known weaknesses
 ================
 
-The block is not signed off. The release run of 5.1, r58 (``make signoff``
-of commit d878362), ended SIGNOFF OPEN with the mutant check open at both
+The block is not signed off. The release run of 5.2, r61 (``make signoff``
+of commit 41dfecf), ended SIGNOFF OPEN with the mutant check open at both
 speed grades. Setup and hold pass in every mode at ss, tt and ff on
 sign-off's extraction at both grades, so the top sees no timing miss
 inside the block. It must take the clock latencies below as they are. The
-open items, each with its figure from r58:
+open items, each with its figure from r61:
 
-- ``clk_core`` insertion is 2.70 to 3.26 ns at ss in func and capture,
-  against the target of 3.0 ns. The skew, 0.56, 0.31 and 0.20 ns at ss, tt
+- ``clk_core`` insertion is 2.68 to 3.21 ns at ss in func and capture,
+  against the target of 3.0 ns. The skew, 0.53, 0.28 and 0.19 ns at ss, tt
   and ff, meets the 0.6 ns target, and so do the DFI output registers
-  (2.70 to 2.75 ns, 0.52 ns below the latest sink, inside 2.98 ns), the
-  shift-mode skew of each domain, ``clk_nand`` (2.08 to 2.55 ns, 0.47 ns
-  of skew) and ``clk_ctl`` (2.63 to 3.10 ns).
-- The design's bench catches 22 of 30 mutants and both benches 23 of 30,
+  (2.84 to 2.93 ns, the earliest 0.37 ns below the latest sink, inside
+  2.98 ns), the shift-mode skew of each domain, ``clk_nand`` (2.10 to
+  2.59 ns, 0.49 ns of skew) and ``clk_ctl`` (2.49 to 2.92 ns).
+- The design's bench catches 23 of 30 mutants and both benches 24 of 30,
   against 26, and 20 of 20 control mutants, which passes, at both grades.
-  Six of the survivors are proved to leave the ports unchanged under the
+  Four of the survivors are proved to leave the ports unchanged under the
   interface's input rules, reset lengths and clock periods, and one
   changes only the order of writes between channels, which the interface
-  leaves free. The verification notes describe each one.
-- The standard-cell area (logic without taps) is 525,861 um2 against the
+  leaves free. The sixth (stage 1 of channel 0's nand-side reset
+  synchronizer never reset) makes ``ch_rx_ready`` rise one ``clk_nand``
+  cycle early after some clk_nand resets. Its proof fails, no bench run
+  catches it, and the verification notes describe each one.
+- The standard-cell area (logic without taps) is 527,183 um2 against the
   goal of 520,000 um2.
 
-Found by probes in release 5.1:
+Found by probes in releases 5.1 and 5.2:
 
 - The Liberty models' latest output arrival lies below the block's own
-  timing by more than in 5.0, at ss 0.56 ns on the channel 0 stream
-  (3.746 against 4.310 ns, 5.0: 0.195) and 0.77 ns on AXI4-Lite (6.603
-  against 7.372 ns), at ff 0.23 ns on the channel stream (Port figures).
-  The paths behind these outputs now have slower edges. A top timed on the
-  models alone sees these outputs too early, by that much.
-- Hold keeps +0.029 ns at ff in capture (``u_ctl_regs``) against 5.0's
-  +0.101 ns, and setup +0.232 ns on an inbound word register.
+  timing at ss by 0.20 ns on the channel 0 stream (3.794 against
+  3.997 ns) and 0.81 ns on AXI4-Lite (6.180 against 6.987 ns) (Port
+  figures). A top timed on the models alone sees these outputs too early,
+  by that much.
+- Setup keeps +0.057 ns at grade 2 on the ``ch_rx_valid`` inputs, and
+  reset noise reads 0.274 of the supply at ff against 0.30.
+- The crossing bench forces split edges only on the nets that it names
+  and on ``rewind_load`` in vault control, and on the RTL alone.
 
 Weaknesses found by reasoning or review and not tested:
 
@@ -699,8 +704,7 @@ Weaknesses found by reasoning or review and not tested:
   sequencer's counts for those two are proved at its DFI ports instead
   (verification, DRAM spacings by proof). The block relies on the DRAM
   entering the self-refresh it takes over with its DLL off.
-- At speed grade 2 the clk_core skew at ss is 0.591 ns against 0.6 ns,
-  and the sign-off clock-pin slew at tt 141 ps against 150 ps (r53).
+- The sign-off clock-pin slew at tt is 139 ps against 150 ps (r61).
 - The spare flops have no clock until a metal change gives them one (see
   Spare cells).
 

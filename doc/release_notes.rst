@@ -8,6 +8,152 @@ from f07d9b7 (run r28), whose ``make signoff`` rebuilds release 2.0 and
 then makes the metal change on its final database (``make eco1``, signed
 off by ``signoff/vault_engine_eco1.toml`` in that commit).
 
+Release 5.2
+===========
+
+Release 5.2 repairs eight faults of release 5.1 where resets meet traffic
+and in grade 2's rate, and checks the SRAM address and mask pins against
+their own limit. The pins, outline, registers, ID (0x5645_0404),
+constraints and flow stages are release 5.1's. The RTL changed, so the
+block was laid out again from synthesis. Release 5.2 is commit 41dfecf,
+built and checked by run r61.
+
+Repairs
+-------
+
+- **clk_nand reset during a vault.** Every channel reset during VAULT_WAIT,
+  VAULTING or CLOSING now takes one rewind, also when it starts and ends
+  inside a budget check, and the updates of the rewind's cycle (a group's
+  retire, a region take, a group issue, page-sent reports) are held to it.
+  Before, a reset in the cycle of a retire replayed a later group under
+  the head group's numbers, one during a budget check skipped a group, and
+  one at a region take lost the region.
+- **clk_nand reset during restore.** The rewind counts a page from its
+  accept, at every step of restore, the error drain included. Before, a
+  page accepted in the reset's cycle, or one still being written while an
+  error waited, was lost while RESTORE_DONE or RESTORE_ERROR reported it.
+- **Directory clear.** A mark whose write is registered on port 0 at or
+  after the edge that takes the clear stops the sweep. Before, a mark
+  registered one or two edges before the clear was erased.
+- **STATUS after a clk_ctl reset.** The core-reset synchronizer in the
+  register file no longer takes the clk_ctl reset, so CORE_IN_RESET reads 0
+  in the first read after it.
+- **Grade 2 rate.** Before its first read of a vault the sequencer also
+  refreshes whenever 280 cycles have passed, so the first refresh never
+  falls among the first page's lines. The rate with the first dirty region
+  at word 508 went from 263.10 to 263.93 MB/s per channel.
+- **Channel reset.** ``rst_nand_n`` reaches vault control, the framers and
+  every channel port's clk_core half through one clk_core synchronizer, so
+  every clk_core register sees a clk_nand reset at the same edge.
+- **Directory port 0.** The flops behind the write enable, address and data
+  take the core reset at a clock edge, so a core reset never leaves a
+  macro to sample part of a write.
+- **Register file's view of the core.** ARM, the commands and the
+  configuration take ``rst_ctl_n`` at clk_ctl edges, ARM and the commands
+  one edge before the configuration, so a vault starts whole or not at all.
+
+The testbench has a case for each, which fails on release 5.1 and passes
+now (verification notes, Resets against internal events and Other
+benches), and each repair
+has a broken copy in ``make test-bench-cases``. Cases 6 to 8 above are
+shown in a zero-delay simulation by the crossing bench (``make
+sim-crossing``), which forces the split edge that a real flop can take.
+
+Layout and checks
+-----------------
+
+- The layout's copy of the SRAM view limits the address and mask pins to
+  0.5 ns, and ``make sram-pin-slew`` holds them to 0.6 ns at ss on the final
+  extraction in every mode (r59). Release 5.1 had 16 pins over 0.6 ns, up to
+  0.757 ns.
+- The scan reorder no longer taps a scan_out path whose net also feeds
+  logic. On the repaired RTL it had handed channel 3's transmit read word
+  bit 19 the scan data of channel 1 (r60 A). The one-bit failure of channel
+  3's page header in release 5.1's dropped trial r57d fits the same fault,
+  but that netlist is gone and was not traced.
+- Three late ECO rounds (func, shift, capture) judge the layout on the open
+  extractor's reading, which is sign-off's, and the stage's figures come
+  from it. The layout tool's own extraction read up to 32 % less wire
+  capacitance on some nets and hid a load, a slew, a setup end and a hold
+  end that sign-off failed (r60 B).
+- Release 2.1's metal change (``eco/``) is back in the tree as it stands at
+  f07d9b7, where it runs. Nothing in the build reads it.
+
+Figures
+-------
+
+Run r61, commit 41dfecf (``make signoff THREADS=8 SIGNOFF_ARGS=--record``
+from a clean clone, both configurations on one layout):
+
+======================================  =============================  =============================
+figure                                  5.1 (r58)                      5.2 (r61)
+======================================  =============================  =============================
+verdict, grade 1 and grade 2            OPEN, 28 passed, mutants open  OPEN, 28 passed, mutants open
+setup func / shift / capture, grade 1   +0.232 / +2.516 / +0.232       +0.197 / +2.685 / +0.324
+setup func / shift / capture, grade 2   +0.232 / +1.341 / +0.232       +0.057 / +1.510 / +0.057
+hold, every mode, both grades           +0.029 (capture, ff)           +0.098 (func, ff)
+clk_core at ss                          2.701 to 3.264                 2.682 to 3.210
+clk_core skew, ss / tt / ff             0.563 / 0.306 / 0.203          0.528 / 0.284 / 0.193
+DFI output band at ss                   2.701 to 2.746                 2.837 to 2.925
+clk_nand at ss, skew                    2.083 to 2.553, 0.470          2.104 to 2.593, 0.488
+shift skew at ss, core / nand / ctl     0.547 / 0.470 / 0.468          0.526 / 0.488 / 0.430
+clock-path slew / clock-pin slew at tt  451 / 141.2 ps                 443 / 139.2 ps
+scan_en lead, core / nand               10.154 / 8.615 ns              9.979 / 8.658 ns
+SRAM address and mask pins at ss        0.757 ns (r59)                 0.370 ns
+standard cells                          525,861 um2                    527,183 um2
+power, grade 1 / grade 2                141.3 / 145.9 mW               141.5 / 146.2 mW
+IR drop / reset noise at ff             0.075 % / 0.196                0.075 % / 0.274
+throughput, grade 1 / grade 2           791.6 / 1,055.7 MB/s           791.6 / 1,055.7 MB/s
+bench time, grade 1 / grade 2           19.6 / 21.6 s                  56.1 / 76.0 s
+coverage lines / branches, grade 1      99.4 / 99.1 %                  99.6 / 99.2 %
+coverage lines / branches, grade 2      99.6 / 99.2 %                  99.6 / 99.2 %
+mutants, design bench / with extra      22 / 23 of 30, control 20      23 / 24 of 30, control 20
+======================================  =============================  =============================
+
+The project's clock report fails only on clk_core's insertion, as in 5.1,
+and ``make mutant-survivors`` fails on the proof of the nand-side
+synchronizer mutant (mutant 14), which now makes ``ch_rx_ready`` rise one
+``clk_nand`` cycle early after some clk_nand resets, a latency that the
+interface leaves open. The other eight proofs, the DRAM spacing proof,
+the capture benches, the crossing bench, the reset noise, scan, hand-off,
+floorplan, spare and SRAM pin checks passed. The standard cells are
+1,322 um2 over release 5.1's: the repaired RTL synthesizes to 1,045 um2
+more.
+
+Weaknesses
+----------
+
+- Setup at grade 2 is +0.057 ns, on the ``ch_rx_valid`` inputs into the
+  receive beat registers, whose budget is 3.0 ns.
+- The design's bench takes 65 s at grade 1 and 78 s at grade 2 when run
+  alone, against the 40 s of the plan (release 5.1: 36 and 39 s on the same
+  machine). The clk_nand reset sweeps and the second rate vault add most.
+- Reset noise at ff reads 0.274 of the supply against the 0.30 limit
+  (release 5.1: 0.196).
+- Mutant 14 survives and has no bench case: its ``ch_rx_ready`` rises one
+  ``clk_nand`` cycle before the design's after a clk_nand reset whose
+  channel reset falls before the nand half's second edge. That this never
+  comes before the first transfer that the interface allows is reasoned,
+  not proved.
+- The crossing bench forces split edges on the nets that it names, and on
+  one net inside vault control (``rewind_load``); a split elsewhere is not
+  simulated. It runs on the RTL only.
+- A core reset that meets a mark's write completes or drops that write at
+  the first or second edge after the pin falls, and a power fail during a
+  clear clears one more word than before, since vault control's cancel no
+  longer gates the sweep's write in its cycle; the interface leaves that
+  count open.
+- The ECO rounds before the late ones still judge the layout on the layout
+  tool's own extraction, so the late rounds carry the repairs that the
+  difference needs (37 drivers in r60 C).
+- The SRAM's read setup at its address pins is timed on tables read beyond
+  their last index, which is 0.04 ns.
+- A CLEAR or RESTORE whose write has taken effect is now taken by the
+  clk_core domain even when ``rst_ctl_n`` falls before the next
+  ``clk_core`` edge, since the register file clears its commands only at
+  clk_ctl edges. The interface says so. This is read from the RTL, and no
+  bench case drives a ``rst_ctl_n`` fall in that half cycle.
+
 Release 5.1
 ===========
 

@@ -605,6 +605,33 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 525,861
+   * - r59
+     - release 5.1, c2db11e; 5.1's RTL with the 0.5 ns SRAM view
+     - sign-off (5.1); final (trial, four threads)
+     - +0.232
+     - 0
+     - +0.029
+     - none
+     - 0
+     - 525,861
+   * - r60
+     - repaired RTL, three layouts (C: 8bf9f4b)
+     - final; sign-off slack, electrical, power
+     - -0.121 (A), -0.093 (B), +0.057 (C)
+     - 0 (C)
+     - -0.017 (B), +0.098 (C)
+     - none
+     - not run
+     - 527,183 (C)
+   * - r61
+     - release 5.2, 41dfecf
+     - sign-off, both grades
+     - +0.057
+     - 0
+     - +0.098
+     - none
+     - 0
+     - 527,183
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -633,8 +660,10 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r51_channel_floorplan.rst``, ``r52_release_5_0_attempt.rst``,
 ``r53_release_5_0.rst``, ``r54_area_power_account.rst``,
 ``r55_dram_spacing.rst``, ``r56_contact_query.rst``,
-``r57_recovery_layouts.rst``, ``r58_release_5_1.rst``.
-``signoff.csv`` holds the main figures of r58 at both grades for sign-off's
+``r57_recovery_layouts.rst``, ``r58_release_5_1.rst``,
+``r59_sram_pin_slew.rst``, ``r60_release_5_2_layouts.rst``,
+``r61_release_5_2.rst``.
+``signoff.csv`` holds the main figures of r61 at both grades for sign-off's
 record check, written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
 cell area includes the clock tree and repair cells.
