@@ -658,8 +658,9 @@ open items, each with its figure from r61:
   2.59 ns, 0.49 ns of skew) and ``clk_ctl`` (2.49 to 2.92 ns).
 - The design's bench catches 23 of 30 mutants and both benches 24 of 30,
   against 26, and 20 of 20 control mutants, which passes, at both grades.
-  Four of the survivors are proved to leave the ports unchanged under the
-  interface's input rules, reset lengths and clock periods, and one
+  Three of the survivors are proved to leave the ports unchanged under the
+  interface's input rules, reset lengths and clock periods, the proof of a
+  fourth did not finish in r61, and one
   changes only the order of writes between channels, which the interface
   leaves free. The sixth (stage 1 of channel 0's nand-side reset
   synchronizer never reset) makes ``ch_rx_ready`` rise one ``clk_nand``

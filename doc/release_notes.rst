@@ -114,11 +114,12 @@ The project's clock report fails only on clk_core's insertion, as in 5.1,
 and ``make mutant-survivors`` fails on the proof of the nand-side
 synchronizer mutant (mutant 14), which now makes ``ch_rx_ready`` rise one
 ``clk_nand`` cycle early after some clk_nand resets, a latency that the
-interface leaves open. The other eight proofs, the DRAM spacing proof,
-the capture benches, the crossing bench, the reset noise, scan, hand-off,
-floorplan, spare and SRAM pin checks passed. The standard cells are
-1,322 um2 over release 5.1's: the repaired RTL synthesizes to 1,045 um2
-more.
+interface leaves open, and its proof of ``beat_full_early`` was stopped
+undecided after 71 minutes (28 minutes in r58). The other seven proofs, the
+DRAM spacing proof, the capture benches, the crossing bench, the reset
+noise, scan, hand-off, floorplan, spare and SRAM pin checks passed. The
+standard cells are 1,322 um2 over release 5.1's: the repaired RTL
+synthesizes to 1,045 um2 more.
 
 Weaknesses
 ----------

@@ -1357,8 +1357,9 @@ side by side on the same inputs, from one arbitrary start state with the
 reset asserted, and the proof shows that their outputs never differ. Where
 that needs a rule on the unit's inputs, the harness assumes it, and the
 tables below say where the rule comes from. On the RTL with the shared
-channel reset eight of the nine proofs below pass and
-``nand_side_stage1_reset`` fails. Five of their mutants are in its draw
+channel reset seven of the nine proofs below pass, ``nand_side_stage1_reset``
+fails, and ``beat_full_early`` was stopped undecided after 71 minutes in the
+release run r61 (it passed in 28 minutes in r58), so it counts as failed. Five of their mutants are in its draw
 (1, 14, 15, 18 and 26). The reader of ``uncorrectable_count_inc`` in
 ``ctl_regs`` keeps its reset.
 
@@ -1471,7 +1472,8 @@ proof checks that both macros see the same writes and reads.
        cycle n.
      - whole lines, lines of one framer 16 cycles apart, no accepted beat
        after a dropped one, at most 32 lines in flight
-     - passes, depth 4, in 17 to 30 minutes
+     - passed, depth 4, in 17 to 30 minutes up to release 5.1; undecided
+       after 71 minutes on release 5.2 (r61)
 
 The rules come from the RTL that drives each unit and from the interface
 specification:

@@ -23,7 +23,9 @@ The project's checks ran in the same target. The clock report failed at
 both grades only on clk_core's insertion (3.210 ns at ss in func and
 capture). ``make mutant-survivors`` failed on ``nand_side_stage1_reset``,
 whose proof ends on a counterexample at step 11 (mutant 14, see the
-verification notes, Proofs), and its other eight proofs passed. The DRAM
+verification notes, Proofs). ``beat_full_early`` was still in induction
+after 71 minutes, against 28 minutes in r58, and was stopped, so it counts
+as failed. The other seven proofs passed. The DRAM
 spacing proof, the capture benches on the RTL and the routed netlist, the
 crossing bench at both grades, the scan flush, the hand-off views and
 their checks, the floorplan and spare checks and ``make sram-pin-slew``
