@@ -1616,7 +1616,7 @@ free there, as its other inputs are.
      - no answer (budget used up after 447 s)
    * - ``rx_crc_ok_channel_reset``
      - ``page_framer``
-     - no answer (no relation found between the registers)
+     - no answer (budget used up after 380 s)
 
 Control survivors
 -----------------
