@@ -632,6 +632,15 @@ area excludes macros, taps and fill.
      - none
      - 0
      - 527,183
+   * - r62
+     - f8821b9
+     - RTL bench with a scratch monitor, reset cycle counts (no layout)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -662,7 +671,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r55_dram_spacing.rst``, ``r56_contact_query.rst``,
 ``r57_recovery_layouts.rst``, ``r58_release_5_1.rst``,
 ``r59_sram_pin_slew.rst``, ``r60_release_5_2_layouts.rst``,
-``r61_release_5_2.rst``.
+``r61_release_5_2.rst``, ``r62_reset_edges.rst``.
 ``signoff.csv`` holds the main figures of r61 at both grades for sign-off's
 record check, written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
