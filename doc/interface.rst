@@ -234,15 +234,55 @@ Clocks, resets and power fail
 ``clk_ctl`` rises with every second ``clk_core`` edge. ``clk_nand`` has no
 relation to the other two.
 
-Each reset pin asserts its domain's logic at once and is released through a
-two-flop synchronizer on that domain's clock. The reset of a domain ends on
-the second edge of its clock after the pin rises. The first transfer that the
-domain can accept is on the next edge. A mark is therefore accepted from the
-third ``clk_core`` edge after ``rst_core_n`` rises. The AXI ready outputs come
+Each reset pin asserts its domain's logic at once, apart from the parts in
+the table below, and is released through a two-flop synchronizer on that
+domain's clock. The reset of a domain ends on the second edge of its clock
+after the pin rises. The first transfer that the domain can accept is on
+the next edge. A mark is therefore accepted from the third ``clk_core`` edge
+after ``rst_core_n`` rises. The AXI ready outputs come
 from flops that rise at that third ``clk_ctl`` edge after ``rst_ctl_n``
 rises, so the first AXI handshake completes at the fourth. A port
 that takes transfers keeps its ready low, and a port that gives them keeps
 its valid low, while the logic behind it is in reset.
+
+.. list-table:: Parts that take a reset at a clock edge
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - pin
+     - part
+     - cleared at
+   * - ``rst_ctl_n``
+     - CONTROL.ARM, CLEAR and RESTORE as the clk_core domain sees them
+     - the third ``clk_ctl`` edge after the fall
+   * -
+     - ENERGY, RESERVE, LINE_COST, PROGRAM_COST, SEQ_BASE, RESTORE_FIRST,
+       RESTORE_COUNT and RESTORE_TIMEOUT
+     - the fourth ``clk_ctl`` edge after the fall
+   * - ``rst_nand_n``
+     - the clk_core halves of the channels, the framers and vault control
+     - the third ``clk_core`` edge after the fall
+   * - ``rst_core_n``
+     - the tracker's pipeline and the directory clear's sweep
+     - the first ``clk_core`` edge after the fall
+
+The pins are asynchronous, so a fall close to a clock edge can be taken one
+edge later than the table gives, and every cycle count below then grows by
+one.
+
+Until ARM clears, a vault can still start. It then takes the configuration
+as written, since the configuration clears one ``clk_ctl`` edge later.
+
+Until vault control takes a ``rst_nand_n`` fall, restore goes on writing the
+pages that it holds. Counting the ``clk_core`` cycle in which the pin falls
+as cycle 0, WRITEs of those pages can come up to cycle 5, each with its own
+line's data, so their data cycles end in cycle 10 at the latest. A page
+counts as written when its last WRITE came in cycle -3 or earlier. Every
+other page being received, held or written is dropped, also when all its
+lines reach the DRAM (see Restore).
+
+A mark's directory write that is under way when ``rst_core_n`` falls is made
+whole or not at all, and so is a write of the directory clear.
 
 Every reset pin must be held low for at least 8 ``clk_core`` periods
 (106.7 ns), which is 4 ``clk_ctl`` periods and covers two edges of the
@@ -275,7 +315,8 @@ channel.
        the clk_ctl domain (configuration, CONTROL.ARM, IRQ_STATUS, IRQ_ENABLE,
        counters).
    * - ``rst_ctl_n``
-     - Every register to its reset value. All AXI ready and valid outputs
+     - Every register to its reset value, ARM, the commands and the
+       configuration at the edges given above. All AXI ready and valid outputs
        and ``ctl_irq`` are low. Counter increments and IRQ events that occur
        during the reset are lost.
      - The clk_core and clk_nand logic. A vault or restore in progress goes
@@ -285,7 +326,8 @@ channel.
        effect, also when ``rst_ctl_n`` falls between the two edges. A
        ``rst_ctl_n`` fall before its write takes effect drops it.
    * - ``rst_nand_n``
-     - The clk_nand logic and both halves of every channel FIFO.
+     - The clk_nand logic and both halves of every channel FIFO, the clk_core
+       halves at the edge given above.
        ``ch_tx_valid`` and ``ch_rx_ready`` are low. The page in flight on
        each channel is dropped, and each stream starts again at a page
        boundary. During a vault the pages are sent again (see Vault,
@@ -1087,15 +1129,17 @@ and RESTORE_PAGE the failing page ``s``. RESTORE_CAUSE keeps its value until
 the next restore starts. Restore does not check ``page_in_region`` order.
 
 A ``rst_nand_n`` pulse during restore drops every page that is being
-received, held or written. When pages were being written, the expected page
-goes back to the oldest of them, so the sources must send again from that
-page on. A page counts as being written from the edge at which it is
-accepted. The timeout count of the expected page starts again once the
-channels are out of reset. Pages before the expected one that arrive again
-are discarded as above. The same holds while an error waits for the pages
-before it: the pages that the reset drops are expected and written again,
-and the error is reported once the failing page has arrived and been judged
-again, or its timeout has run out again.
+received, held or written when vault control takes it, apart from a page
+whose last WRITE came early enough to count as written (Clocks, resets and
+power fail). When pages were being written, the expected page goes back to
+the oldest of them, so the sources must send again from that page on. A page
+counts as being written from the edge at which it is accepted. The timeout
+count of the expected page starts again once the channels are out of reset.
+Pages before the expected one that arrive again are discarded as above. The
+same holds while an error waits for the pages before it: the pages that the
+reset drops are expected and written again, and the error is reported once
+the failing page has arrived and been judged again, or its timeout has run
+out again.
 
 Registers
 =========
@@ -1460,7 +1504,8 @@ resource is given above. This table collects them.
      - The pages in flight are sent again with their sequence numbers
        (Vault).
    * - A clk_nand reset during restore
-     - Pages being received, held or written are dropped. The expected page
+     - Pages being received, held or written when vault control takes the
+       reset are dropped (Clocks, resets and power fail). The expected page
        goes back to the oldest page that was being written, and its timeout
        count starts again (Restore).
    * - A clk_core reset during a vault or restore

@@ -1201,6 +1201,13 @@ Limits
   ``read_latency_min`` and ``read_latency_max`` in ``tb/vault_tb_pkg.sv``.
   A DRAM model that draws its latency some other way must keep that
   control, or the sweep cannot place its falls.
+- The cycles at which three resets are taken at a clock edge (interface
+  specification, Clocks, resets and power fail) were measured once, in
+  r62, with a monitor on a scratch copy of the bench. The bench checks
+  none of those counts, only that a vault starts whole with its
+  configuration or not at all and that every page before RESTORE_PAGE is
+  whole in the DRAM. A fall that a synchronizer takes one edge late is not
+  simulated.
 
 Mutants that survive
 ====================
