@@ -309,7 +309,12 @@ channel.
        been taken (Reports from the core).
        CONTROL.CLEAR and CONTROL.RESTORE whose write takes effect at or
        before the ``clk_core`` edge at which the reset ends are dropped.
-       STATUS.CORE_IN_RESET reads 1 while it lasts.
+       STATUS.CORE_IN_RESET is read through a two-flop synchronizer on
+       ``clk_ctl``. A read whose address is taken at the third ``clk_ctl``
+       edge after the pin falls, or later, reads it as 1. It reads 0 again
+       from the fourth ``clk_ctl`` edge after the pin rises, or the fifth
+       when the first ``clk_ctl`` edge after the rise is the first
+       ``clk_core`` edge after it.
        ``dfi_reset_n`` and ``dfi_cke`` are 0 and ``dfi_cs_n`` is 1.
      - Directory contents (the SRAMs have no reset), every register held in
        the clk_ctl domain (configuration, CONTROL.ARM, IRQ_STATUS, IRQ_ENABLE,

@@ -20,7 +20,11 @@ sweeps:
   cycle, vault control's restore rewind with its ``writing`` flags, the
   framers' page-written reports, the first cycle of the channel reset, and
   the register file's ARM and SEQ_BASE for 30 cycles after each
-  ``rst_ctl_n`` fall.
+  ``rst_ctl_n`` fall, and the register file's view of the core reset (the
+  source of STATUS.CORE_IN_RESET) at each ``clk_ctl`` edge for 40 cycles
+  after each ``rst_core_n`` edge. The row of the interface on
+  CORE_IN_RESET, which said that it reads 1 while the reset lasts, was
+  made exact from these.
 - The ``rst_ctl_n`` sweep at a vault's start (run resets) went from 10.5
   cycles before the start edge to 0.5 after it, in both phases of
   ``clk_ctl``, where the bench sweeps 3.5 to 0.5.
@@ -58,6 +62,12 @@ the port in the cycle that begins at edge ``t``.
    * - ``rst_ctl_n``: latest fall that still lets the vault start
      - 4.5 or 5.5 cycles before the start edge
      - 5.5 (one phase), 4.5 (the other)
+   * - ``rst_core_n``: STATUS.CORE_IN_RESET reads 1
+     - third ``clk_ctl`` edge after the fall
+     - third, 114 falls in functional mode
+   * - ``rst_core_n``: STATUS.CORE_IN_RESET reads 0 again
+     - fourth or fifth ``clk_ctl`` edge after the rise, by phase
+     - fourth (79 rises) or fifth (37 rises)
    * - ``rst_nand_n``: channel reset high
      - cycle 2, taken at edge 3
      - cycle 2, 70 falls in RESTORING
