@@ -641,6 +641,15 @@ area excludes macros, taps and fill.
      - \-
      - \-
      - \-
+   * - r63
+     - f8821b9
+     - sign-off, both grades (rebuild of r61)
+     - +0.057
+     - 0
+     - +0.098
+     - none
+     - 0
+     - 527,183
 
 Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r03_channel_overflow.rst``, ``r04_first_route.rst``,
@@ -671,7 +680,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_trial_placement.rst``,
 ``r55_dram_spacing.rst``, ``r56_contact_query.rst``,
 ``r57_recovery_layouts.rst``, ``r58_release_5_1.rst``,
 ``r59_sram_pin_slew.rst``, ``r60_release_5_2_layouts.rst``,
-``r61_release_5_2.rst``, ``r62_reset_edges.rst``.
+``r61_release_5_2.rst``, ``r62_reset_edges.rst``,
+``r63_release_5_2_rebuild.rst``.
 ``signoff.csv`` holds the main figures of r61 at both grades for sign-off's
 record check, written by that run (``--record``).
 The hold column of r08 to r15 is the worst of hold and removal in any mode;
